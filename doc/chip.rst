@@ -1,0 +1,173 @@
+Test chip
+=========
+
+The test chip is an image-processing chip built from three kinds of hardened
+partition on ASAP7. Pixel streams enter at the chip pins, pass through chains
+of filter tiles, are encoded by entropy coders, and leave through one stream
+mux whose frame DMA buffers whole coded frames. It exists to exercise
+calamansi-cts: its clock has a divided mode, some partitions are placed
+mirrored, one channel is cut by a hard macro and two by dont-touch nets.
+
+Buses
+-----
+
+Every partition port except the clock, the resets and the static settings
+belongs to a stream bus. A word moves on a rising edge where ``valid`` and
+``ready`` are both high. A sender holds ``valid`` and the word until it is
+taken. The pixel bus carries ``LANES`` pixels of 8 bits, the word bus carries
+32-bit coded words.
+
+=========== ============== ===================================================
+signal      width          meaning
+=========== ============== ===================================================
+valid       1              the sender has a word
+ready       1              the receiver takes it on this edge
+data        8 x LANES (pixel), 32 (word)
+sof / first 1              first word of a frame
+eol         1              last word of a line (pixel bus only)
+last        1              last word of a frame (word bus only)
+=========== ============== ===================================================
+
+A port never accepts a transfer while the logic behind it is in reset:
+``ready`` and ``valid`` are low throughout reset and in the first cycle of
+reset release they only take their idle values.
+
+Partitions
+----------
+
+tile
+~~~~
+
+The image pipeline tile filters a pixel stream with a 3 x 3 window of signed
+8-bit coefficients. Two line buffers hold the previous two lines, one
+``fakeram7_256x32`` macro each, so a line is at most 256 words. Each output
+pixel is the window sum shifted right by ``cfg_shift`` and clamped to 0..255.
+Pixels outside the frame read as zero. Output lines and frames have the input's
+size and flags and lag the input by one line and one word.
+
+============== ===== ============ ==========================================
+port           dir   width        meaning
+============== ===== ============ ==========================================
+clk            in    1            clock
+rst_n          in    1            synchronous reset, active low
+s_valid        in    1            pixel bus in
+s_ready        out   1
+s_data         in    8 x LANES
+s_sof          in    1
+s_eol          in    1
+m_valid        out   1            pixel bus out
+m_ready        in    1
+m_data         out   8 x LANES
+m_sof          out   1
+m_eol          out   1
+cfg_coef       in    72           nine signed coefficients, row major
+cfg_shift      in    4            result shift
+============== ===== ============ ==========================================
+
+coder
+~~~~~
+
+The entropy coder codes each pixel as the Rice code of the zigzag-mapped
+difference from its left neighbour, with parameter ``cfg_k``, and packs the
+codes into 32-bit words, most significant bit first. A frame's last word is
+padded with zeros and flagged ``last``. Two memories buffer the pixel input
+and the packed output. A ``sof`` that arrives in mid-frame closes the frame in
+progress, and after reset the coder drops input words until one with ``sof``.
+
+============== ===== ============ ==========================================
+port           dir   width        meaning
+============== ===== ============ ==========================================
+clk            in    1            clock (master or divided, see modes)
+rst_n          in    1            synchronous reset, active low
+s_*            in    pixel bus    pixels from a tile chain
+m_valid        out   1            word bus out
+m_ready        in    1
+m_data         out   32
+m_first        out   1
+m_last         out   1
+cfg_k          in    3            Rice parameter
+============== ===== ============ ==========================================
+
+dmux
+~~~~
+
+The stream mux takes four word buses, stores each frame whole in one of two
+frame buffers (one ``fakeram7_256x32`` each, ping-pong) and sends stored frames
+out one at a time, in the order they were completed, tagged with their input
+number. A frame longer than 256 words is cut at 256 words and flagged
+``m_last``. ``s_flush`` drops the partial frame of its input, which the top
+raises while that input's coder is in reset.
+
+============== ===== ============ ==========================================
+port           dir   width        meaning
+============== ===== ============ ==========================================
+clk            in    1            clock
+rst_n          in    1            synchronous reset, active low
+s_valid        in    4            four word buses in
+s_ready        out   4
+s_data         in    4 x 32
+s_first        in    4
+s_last         in    4
+s_flush        in    4            drop the partial frame of an input
+m_valid        out   1            word bus out
+m_ready        in    1
+m_data         out   32
+m_id           out   2            input the frame came from
+m_first        out   1
+m_last         out   1
+============== ===== ============ ==========================================
+
+Chip top
+--------
+
+Arrangements
+~~~~~~~~~~~~
+
+======== ====== ======= ====== ======== ==============================
+name     tiles  coders  dmux   LANES    placement
+======== ====== ======= ====== ======== ==============================
+first    4      2       1      4        tiles 1 and 3 placed FN
+second   3      4       1      4        no mirrored copy
+reduced  4      2       1      1        the first floorplan, small
+======== ====== ======= ====== ======== ==============================
+
+The tiles form ``C = min(tiles, coders)`` chains, tile ``t`` in chain
+``t mod C`` in order of ``t``. Chain ``c`` has its own pixel input at the chip
+pins. Coder ``j`` is fed by chain ``j mod C``. Where one chain feeds two
+coders, a word moves only when both take it. Coder ``j`` drives dmux input
+``j``. Unused dmux inputs are tied idle.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+``clk_in`` clocks the tiles, the dmux and every top-level register. A
+divide-by-two flop at the top makes ``clk_half``, and a clock mux selected by
+the ``mode_half`` pin feeds the coders either ``clk_in`` (mode ``func``) or
+``clk_half`` (mode ``half``). ``mode_half`` is static and held by case
+analysis in each mode's SDC.
+
+In ``half`` the full-rate logic on either side of a coder sees the divided
+clock's phase. The divider drives a phase enable, high in ``func`` and high in
+``half`` only on the master edges where ``clk_half`` rises. The bus stages
+that face a coder complete a transfer only on enabled master edges, so every
+coder word is taken exactly once.
+
+Resets
+~~~~~~
+
+``rst_core_n`` resets the ``clk_in`` domain (tiles, dmux, top registers) and
+``rst_coder_n`` the coder domain. Each is synchronized at the top in its own
+domain, asserted at once and released on the second edge. A reset of one
+domain alone discards the frames in progress in that domain. The other domain
+sees no transfer from it during reset, keeps its own state, and after release
+the next frame starts at a word flagged ``sof`` or ``first``. While a coder is
+in reset its dmux input is flushed.
+
+Top-level structure
+~~~~~~~~~~~~~~~~~~~
+
+Every bus between partitions has a pipeline register stage at the top next to
+each end. A top-level ``fakeram7_256x32`` macro (a frame statistics store
+written by the dmux output stage) is placed so that its blockage cuts one
+channel. Two dont-touch nets, the coder-domain reset after its synchronizer and
+the phase enable, are routed before the trunk through two channels.
