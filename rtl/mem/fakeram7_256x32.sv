@@ -1,0 +1,27 @@
+// behavioural model of the platform's 256 x 32 single-port memory macro
+// read-first: a read in a write cycle returns the old word; rd_out holds while ce_in is low
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [31:0] mem [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+  // an unknown control input in an enabled cycle corrupts the macro, so flag it
+  always @(posedge clk)
+    if (ce_in === 1'bx || (ce_in && (^we_in === 1'bx || ^addr_in === 1'bx)))
+      $error("fakeram7_256x32 %m: unknown control at an enabled edge");
+
+endmodule
