@@ -1,4 +1,3 @@
-// behavioural model of the platform's 256 x 32 single-port memory macro
 // read-first: a read in a write cycle returns the old word; rd_out holds while ce_in is low
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
