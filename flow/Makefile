@@ -1,0 +1,27 @@
+ROOT := $(abspath ..)
+BUILD := $(ROOT)/build/flow
+CORES ?= 4
+VARIANT ?= full
+PARTITIONS := tile coder dmux
+
+ifndef FLOW_HOME
+$(error FLOW_HOME is not set)
+endif
+
+work = $(BUILD)/$(1)-$(VARIANT)
+orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(call work,$(1)) FLOW_VARIANT=$(VARIANT) VARIANT=$(VARIANT) NUM_CORES=$(CORES)
+
+.PHONY: all partitions $(PARTITIONS)
+all: partitions
+partitions: $(PARTITIONS)
+
+# a partition is rebuilt from scratch when its sources or settings change
+$(PARTITIONS):
+	./redo.sh $(call work,$@).stamp $(ROOT)/rtl/$@ $(ROOT)/rtl/mem $(ROOT)/flow/$@ \
+	  $(ROOT)/flow/common VARIANT=$(VARIANT) -- \
+	  sh -c 'rm -rf $(call work,$@) && $(call orfs,$@)'
+
+# one stage of a partition, for work on its flow
+stage-%:
+	$(call orfs,$(BLOCK)) $*
