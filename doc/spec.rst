@@ -1,0 +1,386 @@
+calamansi-cts specification
+===========================
+
+calamansi-cts builds the top-level clock trunk of a chip made of hardened
+partitions. It runs after the partitions and the top-level cells are placed
+and before top-level routing. A Tcl package inside OpenROAD exports the placed
+top as a bundle of standard files, the Rust engine ``calamansi-cts`` builds the
+trunk from the bundle alone, and the Tcl package replays the engine's change
+list into the database. The trunk holds every partition's clock arrival, its
+own internal latency included, inside the skew bound at the slow and fast
+corners in every mode, with the same number of stages on every path from the
+root to a partition clock port. Wire and buffers are spent only where the bound
+needs them.
+
+Units
+-----
+
+Times are in ps, capacitances in fF, resistances in ohm and lengths of RC data
+in um. Geometry in DEF, the change list and the tree file is in database units
+(DBU) of the bundle's DEF. ASAP7 has 1000 DBU per um.
+
+Flow
+----
+
+============ ============================ ========================== ==========================
+step         command                      input                      output
+============ ============================ ========================== ==========================
+export       ``calamansi::export``        placed top database        bundle folder
+build        ``calamansi-cts build``      bundle                     change list, tree, report
+apply        ``calamansi::apply``         database, change list      new database
+repair       the flow's post-CTS repair   database                   repaired database
+route        global route, guide merge,   database, tree             routed database
+             detailed route
+measure      ``calamansi::measure``       routed database, SPEF      measurement report
+refine       ``calamansi-cts refine``     new bundle, tree,          change list, tree, report
+                                          measurement report
+eco          ``calamansi-cts eco``        new bundle, tree           change list, tree, report
+============ ============================ ========================== ==========================
+
+The baseline takes the same placed database through the stock
+``clock_tree_synthesis`` with the partitions' insertion delay and its clock-net
+repair on, then the same repair, route, extraction and measurement.
+
+Every run of the engine reads the complete tree of the previous run
+(``tree.json``) where there is one, and writes the complete new tree beside a
+change list that turns the database's trunk into it. The tree file, not the
+database, is the record of targets, reserves and measured corrections, so a
+refinement or netlist drop never loses them.
+
+Bundle
+------
+
+The bundle is a folder written by ``calamansi::export``. Paths inside it are
+relative to the folder.
+
+============================ =================================================
+file                         content
+============================ =================================================
+``manifest.json``            see below
+``floorplan.def``            die, rows, tracks, components (partitions with
+                             orientation, top cells, macros), pins, placement
+                             and routing blockages, special nets, and every
+                             net with the wires of dont-touch nets
+``lef/tech.lef``             technology LEF
+``lef/*.lef``                standard cell, memory and partition abstracts
+``latency.json``             partition internal latency tables
+``clock_network.json``       the clock network traced by the timer per mode
+``sdc/MODE.sdc``             the SDC of each mode as the timer read it
+``lib/CORNER/*.lib``         uncompressed Liberty of each corner: buffers,
+                             inverters, the clock-logic cells at the top and
+                             the partitions' own views; corner ``typical`` too
+``rc.json``                  wire and via RC per corner
+============================ =================================================
+
+manifest.json
+~~~~~~~~~~~~~
+
+==================== ========================================================
+key                  value
+==================== ========================================================
+format               ``"calamansi-bundle 1"``
+design               top module name
+dbu_per_um           integer
+period_ps            period of the master clock
+skew_bound_ps        the bound B, 3% of ``period_ps``
+root                 the clock root port name
+corners              list of ``{name, role, derate_early, derate_late,
+                     max_transition_ps, max_capacitance_ff}``, ``role`` slow
+                     or fast; derates as multipliers (0.95 and 1.05)
+typical              ``{name, max_register_slew_ps}``, the corner of the
+                     register clock-slew check and its limit (60 ps)
+modes                list of ``{name, sdc}``
+gcell                ``{x0, y0, dx, dy, nx, ny}`` of the global router's grid
+                     in DBU
+layers               ``{trunk: [...], horizontal: [...], vertical: [...]}``,
+                     the layers the trunk may use and their directions
+buffers              masters the engine may place, smallest first
+site                 the row site name
+prefix               name prefix of trunk objects (``ctr_``)
+dont_touch_nets      names of nets whose wires are held
+files                ``{def, tech_lef, lefs, latency, clock_network, rc,
+                     liberty: {CORNER: [...]}}``
+==================== ========================================================
+
+latency.json
+~~~~~~~~~~~~
+
+For each partition master and clock port, for each corner, the clock latency
+from the port to the partition's registers and memories, tabulated over the
+port slew. The port is driven by an ideal ramp with no driving cell, and each
+figure is derated once in the partition's own timer session from its routed
+netlist and SPEF, late figures with the late derate and early figures with the
+early one.
+
+.. code-block:: json
+
+   {"format": "calamansi-latency 1",
+    "masters": {"tile": {"clk": {"slow": {
+        "slew_ps": [10, 20, 40, 80, 160],
+        "pin_cap_ff": 1.9,
+        "late":  {"mean": [...], "min": [...], "max": [...]},
+        "early": {"mean": [...], "min": [...], "max": [...]},
+        "sinks": 1412}}}}}
+
+``slew_ps`` holds at least 10, 20, 40, 80 and 160 ps in rising order. Values
+between table points are interpolated linearly. A port slew outside the table
+is an error of the engine and of the measurement.
+
+clock_network.json
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: json
+
+   {"format": "calamansi-clocks 1",
+    "root": "clk_in",
+    "cells": [{"inst": "u_clkmux", "master": "AO22x2_ASAP7_75t_R",
+               "output": "Y",
+               "arcs": {"func": [["A1", "Y"]], "half": [["B1", "Y"]]}}],
+    "nets": [{"name": "clk_in", "driver": ["PIN", "clk_in"],
+              "sinks": [["u_tile0", "clk"], ["u_clkmux", "A1"]]}],
+    "sinks": [{"inst": "u_tile0", "pin": "clk", "kind": "partition",
+               "master": "tile", "modes": ["func", "half"]},
+              {"inst": "u_clkmux", "pin": "A1", "kind": "logic",
+               "modes": ["func"]},
+              {"inst": "u_sync_r_0", "pin": "CLK", "kind": "register",
+               "modes": ["func", "half"]}],
+    "modes": {"half": {"clocks": [{"name": "clk", "source": "clk_in",
+                                   "period_ps": 750}],
+                       "generated": [{"name": "clk_half", "master": "clk",
+                                      "pin": "u_div_buf/Y",
+                                      "divide_by": 2}]}}}
+
+``cells`` lists every clock-logic cell on the network with the arcs that are
+active in each mode under its case analysis (a flop's clock-to-output arc
+counts). ``nets`` lists every net of the clock network from the root down to
+the sinks, as connected now. ``sinks`` lists every pin the trunk must reach,
+with the modes in which a clock arrives there. Kinds are ``partition`` (a
+partition clock port), ``logic`` (an input of a clock-logic cell) and
+``register`` (a top-level register, memory or other leaf).
+
+rc.json
+~~~~~~~
+
+.. code-block:: json
+
+   {"format": "calamansi-rc 1",
+    "corners": {"slow": {"layers": {"M6": [{"width_um": 0.032,
+                                            "r_ohm_per_um": 11.9,
+                                            "c_ff_per_um": 0.176}]},
+                         "vias": {"V6": {"r_ohm": 8.2}}}}}
+
+Each layer lists the widths the trunk may use, the default width first. The
+export calibrates the figures against the extractor on sample wires and the
+calibration is recorded in runs/.
+
+Engine commands
+---------------
+
+============================================================ ===================================
+command                                                      does
+============================================================ ===================================
+``calamansi-cts build --bundle DIR --out DIR``               builds a new trunk
+``calamansi-cts refine --bundle DIR --tree FILE``            corrects the tree against measured
+``--measured FILE --out DIR``                                arrivals
+``calamansi-cts eco --bundle DIR --tree FILE --out DIR``     absorbs a netlist drop, keeping
+                                                             unchanged branches
+``calamansi-cts check --bundle DIR``                         reads and checks the bundle only
+============================================================ ===================================
+
+Every command writes ``changes.txt``, ``tree.json``, ``report.json`` and
+``report.txt`` into its output folder, and nothing at all when it fails. It
+exits 0 on success, 1 when the trunk was built but a bar of the build is not
+met (the report says which), and 2 on bad input. Options:
+
+====================== ======= ===============================================
+option                 default meaning
+====================== ======= ===============================================
+``--build-fraction``   0.40    engine skew target as a fraction of B
+``--margin``           0.10    slew and capacitance margin
+``--max-extra-levels`` 2       extra stage levels tried before a port is
+                               reported out of bound
+``--threads``          1       worker threads
+====================== ======= ===============================================
+
+Errors name the object and stop the engine before any output is written:
+a partition placed in R90, R180 or another rotation other than N, S, FN and
+FS; a partition clock port with no latency table; a corner or mode missing
+from a file; a sink with no legal path; a port slew outside its latency table;
+an unparsed line of any input.
+
+Engine report
+~~~~~~~~~~~~~
+
+``report.json`` has ``format`` ``"calamansi-report 1"`` and these keys:
+
+==================== ========================================================
+key                  value
+==================== ========================================================
+command              build, refine or eco
+design               top module name
+runtime_s            wall time of the command
+bound_ps             B, and ``build_target_ps``, the engine's own skew target
+targets              common target of each corner
+scenarios            list of ``{mode, corner, skew_ps, ports}``, each port
+                     ``{inst, pin, arrival_ps, trunk_ps, slew_ps,
+                     latency_ps, stages}``; registers are listed under
+                     ``registers`` with ``error_ps`` against the target
+stages               stage count of each mode
+capacitance          per corner ``{wire_ff, pin_ff, total_ff}`` of trunk
+                     nets, and the same for leaf nets
+counts               kept, changed, added and removed cells and nets
+out_of_bound         list of ``{inst, pin, scenario, reason, certificate}``;
+                     the certificate holds the required and achievable delay
+                     ratios and the program's dual multipliers
+attempts             each stage-count attempt with its result
+checks               list of ``{name, pass, detail}``
+met                  true when every bar of the build is met
+==================== ========================================================
+
+``report.txt`` says the same in a short table for people.
+
+Change list
+-----------
+
+The change list is a text file, one command a line, fields separated by
+spaces. Its first line is ``calamansi-changes 1`` and its last line
+``end N`` with N the number of command lines between them, so that a
+truncated file is rejected. Lines starting with ``#`` are comments.
+
+=================================================== =========================================
+command                                             effect
+=================================================== =========================================
+``design NAME``                                     must match the database's top
+``ndr NAME LAYER WIDTH SPACING [LAYER ...]``        creates a non-default rule, DBU
+``cell NAME MASTER X Y ORIENT``                     creates a placed, fixed buffer at its
+                                                    lower-left corner
+``resize NAME MASTER``                              swaps a trunk cell's master
+``remove NAME``                                     removes a trunk cell
+``net NAME``                                        creates a net
+``remove_net NAME``                                 removes a trunk net
+``attach NET INST PIN``                             connects a pin (INST ``PIN`` for a
+                                                    top-level port)
+``detach INST PIN``                                 disconnects a pin from its net
+``rule NET NDR``                                    assigns a non-default rule
+``guide NET LAYER X1 Y1 X2 Y2``                     adds a route guide rectangle, DBU, on
+                                                    gcell boundaries
+``clear_guides NET``                                drops a net's guides before new ones
+=================================================== =========================================
+
+Every new object's name starts with the bundle's prefix. ``calamansi::apply``
+checks every line against the database before it changes anything: the design
+name, that new names and rules are not yet present and removed ones are,
+masters, pins and layers exist, and that every new or resized cell lies on
+free row sites. It writes the result to a new database file only after every
+line has succeeded. On any error it reports the line, exits non-zero and
+writes nothing, because the database journal does not undo a created
+non-default rule. It never writes over its input.
+
+Tree file
+---------
+
+``tree.json`` is the complete trunk: every node (root, buffer, clock-logic
+cell, sink) with its master, location and parent, every edge with its layer,
+width and guide rectangles, the common target of each corner, each branch's
+reserve, and the measured correction of each sink in each scenario. Names in
+it match the database. Its ``format`` is ``"calamansi-tree 1"``.
+
+Guides
+------
+
+``read_guides`` drops the guides of every net missing from its file and
+``global_route`` starts from scratch, so the flow runs a full global route,
+writes the router's guides, replaces the trunk nets' entries with the
+engine's, reads the merged file back and then runs detailed routing. After
+detailed routing every trunk net must lie inside its guides with its routed
+length within 10% of the engine's, and the wires of every dont-touch net must
+equal their start. ``calamansi::check_guides`` fails the run otherwise.
+
+Measurement
+-----------
+
+``calamansi::measure`` judges a routed and extracted database. It starts one
+fresh OpenROAD process for each mode and corner, each with only that corner's
+Liberty and SPEF loaded, because with both corners in one session the timer
+gives a divided clock the slow corner's latency up to its divider at the fast
+corner too. It writes ``measure.json`` and ``measure.txt``. It fails on a
+missing file, corner, mode, port or report section, and on any line of a tool
+report it cannot parse.
+
+Figures
+~~~~~~~
+
+============================ ===============================================
+figure                       definition
+============================ ===============================================
+port arrival                 propagated clock arrival at a partition clock
+                             port plus the partition's mean internal
+                             latency at that corner, interpolated at the
+                             port's extracted slew
+global skew (late view)      largest minus smallest port arrival over every
+                             active partition port, every delay late-derated
+                             and the partitions' late latencies
+global skew (early view)     the same with early derates and latencies
+global skew                  the larger of the two views, per mode and corner
+mixed skew                   largest late arrival minus smallest early
+                             arrival; reported, not a bar
+stage count                  cells on the path from the root to a port:
+                             buffers, inverters and clock-logic cells (a
+                             flop's clock-to-output arc counts)
+trunk net                    a top-level clock net whose fanout cone holds a
+                             partition clock port or a clock-logic input
+leaf net                     a top-level clock net that reaches only
+                             registers and memories
+trunk capacitance            at the slow corner, extracted wire capacitance
+                             of every trunk net plus the input pin
+                             capacitance of every pin a trunk net drives,
+                             partition ports included
+trunk violations             max-transition and max-capacitance violations
+                             on trunk nets at each corner
+top timing                   setup and hold WNS and TNS per mode and corner
+DRC                          violations reported by the detailed router
+============================ ===============================================
+
+A generated clock is compared on the master's edges that it follows, so its
+source latency through the divider counts in its ports' arrivals.
+
+Bars
+----
+
+Measured on the whole chip after top-level routing and extraction, at the slow
+and fast corners with a 5% derate, in both modes:
+
+* global skew within B, 3% of the period; a port outside the bound is allowed
+  only with a proof that it is unreachable;
+* the same stage count on every root-to-port path of a mode;
+* no max-transition or max-capacitance violation on a trunk net;
+* top-level setup, hold and DRC no worse than the baseline's, beyond the
+  rerun noise of an unedited baseline;
+* trunk capacitance at the slow corner at least 15% below the stock tree's
+  trunk nets on the same placement, and leaf capacitance no higher;
+* engine run time within 10 minutes at full size.
+
+Register sinks are not held to the stage-count rule. A branch that reaches only
+registers may take extra buffer stages to meet the common target, and its
+arrival is reported against the target at every corner.
+
+Skew budget
+-----------
+
+A skew is a difference of two arrivals, so a per-arrival error counts twice.
+
+================================ ========= ==================================
+consumer                         share     example, 750 ps period
+================================ ========= ==================================
+engine build skew                0.40 B    9.0 ps
+model error after refinement     2 x       2 x 3.94 ps
+                                 0.175 B
+routing and extraction noise     0.10 B    2.25 ps
+derate scaling of the spread     0.05 B    1.13 ps
+margin                           0.10 B    2.25 ps
+total                            1.00 B    22.5 ps
+================================ ========= ==================================
+
+Refinement stops once the measured skew is within 0.90 B (the bound less the
+noise allowance), after at most three rounds. The final figures always come
+from a fresh extraction and fresh timer processes.
