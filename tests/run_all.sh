@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# usage: tests/run_all.sh [SUITE...]
+# suites are listed in tests/suites.txt as NAME COMMAND...; a suite named in
+# tests/known_misses.txt is run and reported, and fails the run only if it
+# unexpectedly passes, so that the list stays true
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/test-logs
+mkdir -p "$log_dir"
+
+declare -A known
+while read -r name reason; do
+  [[ -z $name || $name == \#* ]] && continue
+  known[$name]=$reason
+done <tests/known_misses.txt
+
+passed=0
+failed=0
+missed=0
+failures=()
+while read -r name command; do
+  [[ -z $name || $name == \#* ]] && continue
+  if [[ $# -gt 0 && ! " $* " == *" $name "* ]]; then
+    continue
+  fi
+  start=$(date +%s)
+  if bash -c "$command" >"$log_dir/$name.log" 2>&1; then
+    outcome=pass
+  else
+    outcome=fail
+  fi
+  seconds=$(( $(date +%s) - start ))
+  summary=$(grep -E '^([A-Za-z]+: )?[0-9]+ passed, [0-9]+ failed' "$log_dir/$name.log" | tail -1)
+  if [[ -n ${known[$name]:-} ]]; then
+    if [[ $outcome == fail ]]; then
+      missed=$((missed + 1))
+      echo "known miss  $name (${seconds}s) ${summary:+[$summary] }${known[$name]}"
+    else
+      failed=$((failed + 1))
+      failures+=("$name passed but is listed as a known miss")
+      echo "FAIL        $name (${seconds}s) passed but is listed in tests/known_misses.txt"
+    fi
+  elif [[ $outcome == pass ]]; then
+    passed=$((passed + 1))
+    echo "pass        $name (${seconds}s) $summary"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL        $name (${seconds}s) $summary, log in $log_dir/$name.log"
+    tail -20 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+done <tests/suites.txt
+
+echo "known misses: $missed"
+echo "suites: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
