@@ -1,0 +1,181 @@
+use crate::geom::{Point, Rect};
+use crate::{Error, Result};
+use serde::{Deserialize, Serialize};
+use std::collections::BTreeMap;
+use std::path::Path;
+
+pub const FORMAT: &str = "calamansi-tree 1";
+
+#[derive(Clone, Copy, Debug, PartialEq, Eq, Serialize, Deserialize)]
+#[serde(rename_all = "lowercase")]
+pub enum NodeKind {
+    Root,
+    Buffer,
+    Logic,
+    Sink,
+}
+
+#[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
+pub struct Node {
+    /// instance name, `PIN` for the root port
+    pub name: String,
+    pub kind: NodeKind,
+    pub master: String,
+    pub location: Point,
+    pub orient: String,
+    /// parent node name, none for the root
+    pub parent: Option<String>,
+    /// input pin driven by the parent's net (sink pin for a sink)
+    pub input: Option<String>,
+    /// net driven by this node's output
+    pub net: Option<String>,
+    /// sink pin name for kind sink
+    #[serde(default, skip_serializing_if = "Option::is_none")]
+    pub pin: Option<String>,
+    /// stage level from the root
+    pub level: u32,
+    /// trunk nodes built by the engine carry the prefix; fixed cells do not
+    pub fixed: bool,
+}
+
+#[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
+pub struct Guide {
+    pub layer: String,
+    pub rect: Rect,
+}
+
+#[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
+pub struct Edge {
+    pub net: String,
+    pub from: String,
+    pub to: String,
+    pub layer: String,
+    pub width_um: f64,
+    #[serde(default, skip_serializing_if = "Option::is_none")]
+    pub ndr: Option<String>,
+    pub length_dbu: i64,
+    pub guides: Vec<Guide>,
+}
+
+#[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
+pub struct Ndr {
+    pub name: String,
+    /// (layer, width, spacing) in DBU
+    pub layers: Vec<(String, i64, i64)>,
+}
+
+#[derive(Clone, Debug, Default, PartialEq, Serialize, Deserialize)]
+pub struct Reserve {
+    /// node whose last private stage holds the reserve
+    pub node: String,
+    /// removable delay per corner, ps
+    pub delay_ps: BTreeMap<String, f64>,
+}
+
+#[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
+pub struct Correction {
+    /// sink as inst/pin
+    pub sink: String,
+    /// scenario as mode/corner
+    pub scenario: String,
+    pub delta_ps: f64,
+}
+
+#[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
+pub struct Tree {
+    pub format: String,
+    pub design: String,
+    pub prefix: String,
+    pub root: String,
+    /// common target per corner, ps
+    pub targets: BTreeMap<String, f64>,
+    pub nodes: Vec<Node>,
+    pub edges: Vec<Edge>,
+    #[serde(default)]
+    pub ndrs: Vec<Ndr>,
+    #[serde(default)]
+    pub reserves: Vec<Reserve>,
+    #[serde(default)]
+    pub corrections: Vec<Correction>,
+}
+
+impl Tree {
+    pub fn new(design: &str, prefix: &str, root: &str) -> Tree {
+        Tree {
+            format: FORMAT.to_string(),
+            design: design.to_string(),
+            prefix: prefix.to_string(),
+            root: root.to_string(),
+            targets: BTreeMap::new(),
+            nodes: Vec::new(),
+            edges: Vec::new(),
+            ndrs: Vec::new(),
+            reserves: Vec::new(),
+            corrections: Vec::new(),
+        }
+    }
+
+    pub fn node(&self, name: &str) -> Option<&Node> {
+        self.nodes.iter().find(|n| n.name == name)
+    }
+
+    pub fn children<'a>(&'a self, name: &'a str) -> impl Iterator<Item = &'a Node> + 'a {
+        self.nodes
+            .iter()
+            .filter(move |n| n.parent.as_deref() == Some(name))
+    }
+
+    pub fn to_json(&self) -> Result<String> {
+        serde_json::to_string_pretty(self).map_err(|e| Error::internal(format!("tree: {e}")))
+    }
+
+    pub fn from_json(text: &str, source: &str) -> Result<Tree> {
+        let tree: Tree = serde_json::from_str(text)
+            .map_err(|e| Error::input(format!("{source}:{}: {e}", e.line())))?;
+        if tree.format != FORMAT {
+            return Err(Error::input(format!(
+                "{source}: format is {:?}, expected {FORMAT:?}",
+                tree.format
+            )));
+        }
+        tree.validate(source)?;
+        Ok(tree)
+    }
+
+    pub fn read(path: &Path) -> Result<Tree> {
+        let text = std::fs::read_to_string(path)
+            .map_err(|e| Error::input(format!("{}: {e}", path.display())))?;
+        Tree::from_json(&text, &path.display().to_string())
+    }
+
+    /// Every parent and edge end names a node, and there is one root.
+    pub fn validate(&self, source: &str) -> Result<()> {
+        let names: std::collections::HashSet<&str> =
+            self.nodes.iter().map(|n| n.name.as_str()).collect();
+        let roots = self.nodes.iter().filter(|n| n.parent.is_none()).count();
+        if !self.nodes.is_empty() && roots != 1 {
+            return Err(Error::input(format!("{source}: tree has {roots} roots")));
+        }
+        for n in &self.nodes {
+            if let Some(p) = &n.parent {
+                if !names.contains(p.as_str()) {
+                    return Err(Error::input(format!(
+                        "{source}: node {} has unknown parent {p}",
+                        n.name
+                    )));
+                }
+            }
+        }
+        for e in &self.edges {
+            for end in [&e.from, &e.to] {
+                if !names.contains(end.as_str()) {
+                    return Err(Error::input(format!(
+                        "{source}: edge of net {} names unknown node {end}",
+                        e.net
+                    )));
+                }
+            }
+        }
+        Ok(())
+    }
+}
