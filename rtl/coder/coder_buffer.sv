@@ -1,0 +1,95 @@
+// first-word-fall-through queue in one single-port memory with a short flop
+// queue at its head. A word that finds the memory empty bypasses it. A write
+// takes the port ahead of a read, so the pusher must leave read cycles free.
+module coder_buffer #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  output logic [8:0]       level,
+  output logic             read_wanted,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             pop
+);
+
+  localparam int QUEUE = 3;
+
+  logic [WIDTH-1:0] queue [QUEUE];
+  logic [1:0]       queued;
+  logic [8:0]       stored;
+  logic [7:0]       write_address;
+  logic [7:0]       read_address;
+  logic             reading;
+  // narrow words leave the upper memory bits unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]      read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // port arbitration
+  logic [1:0] occupancy;
+  logic       bypass;
+  logic       write;
+  logic       read;
+
+  assign occupancy   = queued + {1'b0, reading};
+  assign read_wanted = stored != 0 && occupancy < 2'(QUEUE);
+  assign bypass      = push && stored == 0 && !reading && queued < 2'(QUEUE);
+  assign write       = push && !bypass;
+  assign read        = read_wanted && !write;
+
+  logic [31:0] write_word;
+
+  assign write_word = 32'(push_data);
+
+  fakeram7_256x32 memory (
+    .clk     (clk),
+    .ce_in   (write || read),
+    .we_in   (write),
+    .addr_in (write ? write_address : read_address),
+    .wd_in   (write_word),
+    .rd_out  (read_word)
+  );
+
+  // head queue
+  logic             arrive;
+  logic [WIDTH-1:0] arrival;
+  logic             leave;
+  logic [1:0]       slot;
+
+  assign arrive  = reading || bypass;
+  assign arrival = reading ? read_word[WIDTH-1:0] : push_data;
+  assign leave   = pop && queued != 0;
+  assign slot    = queued - {1'b0, leave};
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < QUEUE; i++)
+      if (arrive && slot == 2'(i))
+        queue[i] <= arrival;
+      else if (leave && i < QUEUE - 1)
+        queue[i] <= queue[(i + 1) % QUEUE];
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      queued        <= '0;
+      stored        <= '0;
+      write_address <= '0;
+      read_address  <= '0;
+      reading       <= 1'b0;
+    end else begin
+      reading <= read;
+      queued  <= queued + {1'b0, arrive} - {1'b0, leave};
+      stored  <= stored + 9'(write) - 9'(read);
+      if (write)
+        write_address <= write_address + 8'd1;
+      if (read)
+        read_address <= read_address + 8'd1;
+    end
+
+  assign level     = stored + 9'(queued) + 9'(reading);
+  assign out_valid = queued != 0;
+  assign out_data  = queue[0];
+
+endmodule

@@ -1,0 +1,41 @@
+module coder_tags #(
+  parameter int WIDTH = 9,
+  parameter int DEPTH = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   push,
+  input  logic [WIDTH-1:0]       push_data,
+  input  logic                   pop,
+  output logic                   valid,
+  output logic [WIDTH-1:0]       head,
+  output logic [$clog2(DEPTH):0] count
+);
+
+  localparam int AW = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [AW-1:0]    write_index;
+  logic [AW-1:0]    read_index;
+
+  always_ff @(posedge clk)
+    if (push)
+      entry[write_index] <= push_data;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= '0;
+    end else begin
+      if (push)
+        write_index <= write_index + 1'b1;
+      if (pop && valid)
+        read_index <= read_index + 1'b1;
+      count <= count + (AW + 1)'(push) - (AW + 1)'(pop && valid);
+    end
+
+  assign valid = count != 0;
+  assign head  = entry[read_index];
+
+endmodule
