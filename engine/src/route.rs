@@ -1,0 +1,424 @@
+use crate::geom::{Point, Rect};
+use crate::grid::Grid;
+use std::collections::{BinaryHeap, HashMap, HashSet};
+use std::cmp::Reverse;
+
+pub type Gcell = (usize, usize);
+
+/// Trunk layers the router may use, split by direction, and the gcells in
+/// which each direction is still open.
+#[derive(Clone, Debug)]
+pub struct Router {
+    pub grid: Grid,
+    /// trunk layer indices into `grid.layers`, cheapest first
+    pub horizontal: Vec<usize>,
+    pub vertical: Vec<usize>,
+    pub um_per_dbu: f64,
+}
+
+/// Route of one edge on the gcell grid, from the parent end to the child end.
+#[derive(Clone, Debug, Default, PartialEq)]
+pub struct Path {
+    pub cells: Vec<Gcell>,
+    /// length inside the end gcells, from each end point to its gcell centre, um
+    pub end_um: f64,
+}
+
+#[derive(Clone, Debug, PartialEq)]
+pub struct GuideRect {
+    pub layer: String,
+    pub rect: Rect,
+}
+
+impl Router {
+    /// `cost` orders the layers of one direction, lowest first.
+    pub fn new(grid: &Grid, trunk: &[String], dbu_per_um: i64, cost: impl Fn(&str) -> f64) -> Router {
+        let mut horizontal: Vec<usize> = Vec::new();
+        let mut vertical: Vec<usize> = Vec::new();
+        for name in trunk {
+            if let Some(i) = grid.layer_index(name) {
+                if grid.layers[i].horizontal {
+                    horizontal.push(i);
+                } else {
+                    vertical.push(i);
+                }
+            }
+        }
+        let order = |list: &mut Vec<usize>| {
+            list.sort_by(|a, b| {
+                cost(&grid.layers[*a].name)
+                    .partial_cmp(&cost(&grid.layers[*b].name))
+                    .unwrap_or(std::cmp::Ordering::Equal)
+            })
+        };
+        order(&mut horizontal);
+        order(&mut vertical);
+        Router {
+            grid: grid.clone(),
+            horizontal,
+            vertical,
+            um_per_dbu: 1.0 / dbu_per_um as f64,
+        }
+    }
+
+    pub fn gcell(&self, p: Point) -> Gcell {
+        self.grid.gcell_clamped(p)
+    }
+
+    pub fn step_um(&self, horizontal: bool) -> f64 {
+        if horizontal {
+            self.grid.dx as f64 * self.um_per_dbu
+        } else {
+            self.grid.dy as f64 * self.um_per_dbu
+        }
+    }
+
+    /// Layer that carries a move between two neighbouring gcells, if any.
+    pub fn layer_between(&self, a: Gcell, b: Gcell) -> Option<usize> {
+        let horizontal = a.1 == b.1;
+        let list = if horizontal { &self.horizontal } else { &self.vertical };
+        list.iter()
+            .copied()
+            .find(|&l| self.grid.capacity(l, a.0, a.1) > 0 && self.grid.capacity(l, b.0, b.1) > 0)
+    }
+
+    fn neighbours(&self, c: Gcell) -> impl Iterator<Item = Gcell> + '_ {
+        let (x, y) = (c.0 as i64, c.1 as i64);
+        [(x + 1, y), (x - 1, y), (x, y + 1), (x, y - 1)]
+            .into_iter()
+            .filter(|&(a, b)| a >= 0 && b >= 0 && (a as usize) < self.grid.nx && (b as usize) < self.grid.ny)
+            .map(|(a, b)| (a as usize, b as usize))
+            .filter(move |&n| self.layer_between(c, n).is_some())
+    }
+
+    /// Routed distance in um from one gcell to every reachable gcell.
+    pub fn distances(&self, from: Gcell) -> Vec<f64> {
+        let n = self.grid.nx * self.grid.ny;
+        let mut dist = vec![f64::INFINITY; n];
+        let mut heap = BinaryHeap::new();
+        let key = |d: f64| Reverse((d * 1000.0) as i64);
+        dist[self.grid.index(from.0, from.1)] = 0.0;
+        heap.push((key(0.0), from));
+        while let Some((Reverse(k), c)) = heap.pop() {
+            let d = dist[self.grid.index(c.0, c.1)];
+            if (k as f64) > d * 1000.0 + 0.5 {
+                continue;
+            }
+            for m in self.neighbours(c) {
+                let step = self.step_um(m.1 == c.1);
+                let i = self.grid.index(m.0, m.1);
+                if d + step < dist[i] - 1e-9 {
+                    dist[i] = d + step;
+                    heap.push((key(dist[i]), m));
+                }
+            }
+        }
+        dist
+    }
+
+    /// Shortest routed path with a small penalty on bends.
+    pub fn route(&self, from: Gcell, to: Gcell) -> Option<Vec<Gcell>> {
+        if from == to {
+            return Some(vec![from]);
+        }
+        let bend = 0.25 * self.step_um(true).min(self.step_um(false));
+        let n = self.grid.nx * self.grid.ny;
+        // state: gcell and arrival direction (0 none, 1 horizontal, 2 vertical)
+        let mut dist = vec![[f64::INFINITY; 3]; n];
+        let mut back: HashMap<(Gcell, usize), (Gcell, usize)> = HashMap::new();
+        let mut heap = BinaryHeap::new();
+        let index = |c: Gcell| c.1 * self.grid.nx + c.0;
+        dist[index(from)][0] = 0.0;
+        heap.push((Reverse(0i64), from, 0usize));
+        let mut done: Option<usize> = None;
+        while let Some((Reverse(k), c, dir)) = heap.pop() {
+            let d = dist[index(c)][dir];
+            if (k as f64) > d * 1000.0 + 0.5 {
+                continue;
+            }
+            if c == to {
+                done = Some(dir);
+                break;
+            }
+            // a little goal direction keeps the search small
+            for m in self.neighbours(c) {
+                let horizontal = m.1 == c.1;
+                let ndir = if horizontal { 1 } else { 2 };
+                let mut step = self.step_um(horizontal);
+                if dir != 0 && dir != ndir {
+                    step += bend;
+                }
+                let nd = d + step;
+                if nd < dist[index(m)][ndir] - 1e-9 {
+                    dist[index(m)][ndir] = nd;
+                    back.insert((m, ndir), (c, dir));
+                    heap.push((Reverse((nd * 1000.0) as i64), m, ndir));
+                }
+            }
+        }
+        let mut state = (to, done?);
+        let mut cells = vec![to];
+        while state.0 != from || state.1 != 0 {
+            state = *back.get(&state)?;
+            cells.push(state.0);
+        }
+        cells.reverse();
+        Some(cells)
+    }
+
+    /// Length of a gcell path in um, end offsets excluded.
+    pub fn length_um(&self, cells: &[Gcell]) -> f64 {
+        cells
+            .windows(2)
+            .map(|w| self.step_um(w[0].1 == w[1].1))
+            .sum()
+    }
+
+    /// Offset from a point to the centre of its gcell, um.
+    pub fn end_offset_um(&self, p: Point) -> f64 {
+        let (ix, iy) = self.gcell(p);
+        let c = self.grid.gcell_center(ix, iy);
+        c.manhattan(&p) as f64 * self.um_per_dbu
+    }
+
+    /// Makes a path longer by about `extra_um` with hairpins one gcell wide
+    /// on gcells that are open and not used by `avoid`. Returns the length
+    /// added.
+    pub fn add_detour(&self, cells: &mut Vec<Gcell>, extra_um: f64, avoid: &HashSet<Gcell>) -> f64 {
+        let mut added = 0.0;
+        let mut guard = 0;
+        while extra_um - added > 0.5 * self.step_um(true).min(self.step_um(false)) && guard < 50 {
+            guard += 1;
+            match self.one_hairpin(cells, extra_um - added, avoid) {
+                Some(length) => added += length,
+                None => break,
+            }
+        }
+        added
+    }
+
+    fn one_hairpin(&self, cells: &mut Vec<Gcell>, extra_um: f64, avoid: &HashSet<Gcell>) -> Option<f64> {
+        // a path too short for a hairpin gets a lead-in gcell first
+        if cells.len() < 3 {
+            return None;
+        }
+        let used: HashSet<Gcell> = cells.iter().copied().collect();
+        let open = |c: (i64, i64)| -> Option<Gcell> {
+            if c.0 < 0 || c.1 < 0 || c.0 as usize >= self.grid.nx || c.1 as usize >= self.grid.ny {
+                return None;
+            }
+            let g = (c.0 as usize, c.1 as usize);
+            if used.contains(&g) || avoid.contains(&g) {
+                None
+            } else {
+                Some(g)
+            }
+        };
+        for i in 1..cells.len() - 1 {
+            let (a, m, b) = (cells[i - 1], cells[i], cells[i + 1]);
+            let straight = (a.0 == m.0 && m.0 == b.0) || (a.1 == m.1 && m.1 == b.1);
+            if !straight {
+                continue;
+            }
+            let horizontal = a.1 == m.1;
+            // the hairpin goes out perpendicular to the run and returns
+            let across = self.step_um(!horizontal);
+            let depth = ((extra_um / (2.0 * across)).round() as i64).max(1);
+            for sign in [1i64, -1] {
+                let offset = |c: Gcell, k: i64| -> (i64, i64) {
+                    if horizontal {
+                        (c.0 as i64, c.1 as i64 + sign * k)
+                    } else {
+                        (c.0 as i64 + sign * k, c.1 as i64)
+                    }
+                };
+                let mut up = Vec::new();
+                let mut down = Vec::new();
+                let mut ok = true;
+                for k in 1..=depth {
+                    match (open(offset(a, k)), open(offset(b, k))) {
+                        (Some(p), Some(q)) => {
+                            up.push(p);
+                            down.push(q);
+                        }
+                        _ => {
+                            ok = false;
+                            break;
+                        }
+                    }
+                }
+                let top = open(offset(m, depth));
+                // the gcells beside the hairpin's legs must not join them
+                let inner_free = (1..depth).all(|k| open(offset(m, k)).is_some());
+                if !ok || top.is_none() || !inner_free {
+                    continue;
+                }
+                let mut hairpin = up.clone();
+                hairpin.push(top.unwrap());
+                hairpin.extend(down.iter().rev());
+                let mut all = vec![a];
+                all.extend(&hairpin);
+                all.push(b);
+                if all.windows(2).any(|w| self.layer_between(w[0], w[1]).is_none()) {
+                    continue;
+                }
+                cells.splice(i..i + 1, hairpin);
+                return Some(2.0 * depth as f64 * across);
+            }
+        }
+        None
+    }
+
+    /// Guide rectangles of a set of paths of one net, on gcell boundaries.
+    /// `ends` are (point, pin layer index) of the pins the net connects.
+    pub fn guides(&self, paths: &[Vec<Gcell>], ends: &[(Point, usize)]) -> Vec<GuideRect> {
+        let mut per_layer: HashMap<usize, HashSet<Gcell>> = HashMap::new();
+        let mut top_at: HashMap<Gcell, usize> = HashMap::new();
+        for cells in paths {
+            for w in cells.windows(2) {
+                if let Some(l) = self.layer_between(w[0], w[1]) {
+                    per_layer.entry(l).or_default().insert(w[0]);
+                    per_layer.entry(l).or_default().insert(w[1]);
+                    for c in [w[0], w[1]] {
+                        let t = top_at.entry(c).or_insert(l);
+                        *t = (*t).max(l);
+                    }
+                }
+            }
+        }
+        // vias at bends join the two directions in one gcell
+        let cells_on: Vec<(usize, Gcell)> = per_layer
+            .iter()
+            .flat_map(|(l, set)| set.iter().map(move |c| (*l, *c)))
+            .collect();
+        for (l, c) in cells_on {
+            let top = top_at[&c];
+            for between in l.min(top)..=l.max(top) {
+                per_layer.entry(between).or_default().insert(c);
+            }
+        }
+        for &(p, pin_layer) in ends {
+            let c = self.gcell(p);
+            let top = top_at.get(&c).copied().unwrap_or(pin_layer);
+            for l in pin_layer.min(top)..=pin_layer.max(top) {
+                per_layer.entry(l).or_default().insert(c);
+            }
+        }
+        let mut rects = Vec::new();
+        let mut layers: Vec<usize> = per_layer.keys().copied().collect();
+        layers.sort();
+        for l in layers {
+            let set = &per_layer[&l];
+            let horizontal = self.grid.layers[l].horizontal;
+            let mut cells: Vec<Gcell> = set.iter().copied().collect();
+            // runs along the layer's direction
+            if horizontal {
+                cells.sort_by_key(|c| (c.1, c.0));
+            } else {
+                cells.sort_by_key(|c| (c.0, c.1));
+            }
+            let mut k = 0;
+            while k < cells.len() {
+                let start = cells[k];
+                let mut end = start;
+                while k + 1 < cells.len() {
+                    let next = cells[k + 1];
+                    let joined = if horizontal {
+                        next.1 == end.1 && next.0 == end.0 + 1
+                    } else {
+                        next.0 == end.0 && next.1 == end.1 + 1
+                    };
+                    if !joined {
+                        break;
+                    }
+                    end = next;
+                    k += 1;
+                }
+                let a = self.grid.gcell_rect(start.0, start.1);
+                let b = self.grid.gcell_rect(end.0, end.1);
+                rects.push(GuideRect {
+                    layer: self.grid.layers[l].name.clone(),
+                    rect: a.union(&b),
+                });
+                k += 1;
+            }
+        }
+        rects
+    }
+
+    /// Takes one track on the layer of every move of a path.
+    pub fn occupy(&mut self, cells: &[Gcell]) -> Result<(), Gcell> {
+        for w in cells.windows(2) {
+            let Some(l) = self.layer_between(w[0], w[1]) else {
+                return Err(w[1]);
+            };
+            for c in [w[0], w[1]] {
+                let i = self.grid.index(c.0, c.1);
+                let cap = &mut self.grid.layers[l].capacity[i];
+                *cap = cap.saturating_sub(1);
+            }
+        }
+        Ok(())
+    }
+}
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use crate::json::GcellSpec;
+
+    fn router(nx: usize, ny: usize) -> Router {
+        let spec = GcellSpec {
+            x0: 0,
+            y0: 0,
+            dx: 10_000,
+            dy: 10_000,
+            nx,
+            ny,
+        };
+        let mut grid = Grid::empty(&spec);
+        grid.add_layer("M6", false, 80);
+        grid.add_layer("M7", true, 80);
+        Router::new(&grid, &["M6".into(), "M7".into()], 1000, |_| 1.0)
+    }
+
+    #[test]
+    fn routes_around_a_blocked_column() {
+        let mut r = router(10, 10);
+        // block M7 and M6 in column 5 except the top row
+        for iy in 0..9 {
+            let rect = r.grid.gcell_rect(5, iy);
+            r.grid.block_fully(0, &rect);
+            r.grid.block_fully(1, &rect);
+        }
+        let path = r.route((0, 0), (9, 0)).unwrap();
+        assert!(path.contains(&(5, 9)));
+        let length = r.length_um(&path);
+        assert!((length - (9.0 + 18.0) * 10.0).abs() < 1e-6, "length {length}");
+        let dist = r.distances((0, 0));
+        assert!((dist[9] - length).abs() < 1e-6);
+    }
+
+    #[test]
+    fn hairpin_adds_length_and_guides_stay_on_boundaries() {
+        let r = router(12, 12);
+        let mut path = r.route((1, 5), (10, 5)).unwrap();
+        let before = r.length_um(&path);
+        let added = r.add_detour(&mut path, 40.0, &HashSet::new());
+        assert!((added - 40.0).abs() < 1e-6);
+        assert!((r.length_um(&path) - before - added).abs() < 1e-6);
+        // still a connected chain
+        assert!(path.windows(2).all(|w| (w[0].0 as i64 - w[1].0 as i64).abs()
+            + (w[0].1 as i64 - w[1].1 as i64).abs()
+            == 1));
+        let guides = r.guides(&[path.clone()], &[]);
+        for g in &guides {
+            assert_eq!(g.rect.x1 % 10_000, 0);
+            assert_eq!(g.rect.y2 % 10_000, 0);
+        }
+        // the gcell the hairpin skips is in no guide, so the router must take it
+        let covered = |c: Gcell| guides.iter().any(|g| g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)));
+        let skipped = (2..10).find(|&x| !path.contains(&(x, 5))).unwrap();
+        assert!(!covered((skipped, 5)));
+    }
+}
