@@ -45,27 +45,22 @@ module dmux_input #(
     end
   end
 
-  // frame framing: a frame opens on a first word and ends on its last word or its 256th
+  // a frame opens on a first word and ends on its last word or its 256th, and words
+  // outside a frame are dropped, so the rest of a cut frame is lost
   logic [7:0] frame_count;
   logic       in_frame;
-  logic       discarding;
-  logic       accepted, push, frame_end;
+  logic       push, frame_end;
 
-  assign accepted  = valid_q && ready_seen_q && !flush_q;
-  assign push      = accepted && !discarding && (in_frame || first_q);
+  assign push      = valid_q && ready_seen_q && !flush_q && (in_frame || first_q);
   assign frame_end = last_q || frame_count == 8'd255;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush_q) begin
       frame_count <= '0;
       in_frame    <= 1'b0;
-      discarding  <= 1'b0;
-    end else if (accepted && discarding) begin
-      discarding <= !last_q;
     end else if (push) begin
       frame_count <= frame_end ? '0 : frame_count + 1'b1;
       in_frame    <= !frame_end;
-      discarding  <= frame_end && !last_q;
     end
   end
 

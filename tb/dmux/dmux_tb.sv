@@ -96,7 +96,6 @@ module dmux_tb #(
   logic [31:0] expected [4][$];
   int          lengths [4][$];
   bit          in_frame [4];
-  bit          discarding [4];
 
   // output frame being checked
   int          out_position;
@@ -116,7 +115,6 @@ module dmux_tb #(
       expected[i].delete();
       lengths[i].delete();
       in_frame[i] = 1'b0;
-      discarding[i] = 1'b0;
     end
     out_position = 0;
   endtask
@@ -176,15 +174,10 @@ module dmux_tb #(
         dropped_flushes++;
       partial[i].delete();
       in_frame[i] = 1'b0;
-      discarding[i] = 1'b0;
       return;
     end
     if (!(s_valid[i] && s_ready[i]))
       return;
-    if (discarding[i]) begin
-      discarding[i] = !s_last[i];
-      return;
-    end
     if (!in_frame[i] && !s_first[i])
       return;
     partial[i].push_back(data);
@@ -196,7 +189,6 @@ module dmux_tb #(
       lengths[i].push_back(partial[i].size());
       partial[i].delete();
       in_frame[i] = 1'b0;
-      discarding[i] = !s_last[i];
     end else begin
       in_frame[i] = 1'b1;
     end
