@@ -39,6 +39,10 @@ export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 2
 export PLACE_DENSITY = 0.72
 export MACRO_PLACEMENT_TCL = $(TILE_DIR)/macros.tcl
+# the macro placer still checks a fixed memory with its halo against the reduced core of 50 um
+ifeq ($(VARIANT),reduced)
+export MACRO_PLACE_HALO = 2 2
+endif
 export PDN_TCL = $(TILE_ROOT)/flow/common/partition_pdn.tcl
 
 # placement
