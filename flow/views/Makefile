@@ -1,0 +1,77 @@
+VIEWS := $(abspath .)
+ROOT := $(abspath ../..)
+REDO := $(ROOT)/flow/redo.sh
+
+ifndef BLOCK
+$(error BLOCK is not set)
+endif
+ifndef FLOW_HOME
+$(error FLOW_HOME is not set)
+endif
+
+VARIANT ?= full
+RESULTS ?= $(ROOT)/build/flow/$(BLOCK)-$(VARIANT)/results/asap7/$(BLOCK)/$(VARIANT)
+CONFIG ?= $(ROOT)/flow/$(BLOCK)/config.mk
+OUT ?= $(ROOT)/build/views/$(BLOCK)-$(VARIANT)
+
+ODB ?= $(RESULTS)/6_final.odb
+SDC ?= $(RESULTS)/6_final.sdc
+SPEF ?= $(RESULTS)/6_final.spef
+
+SLEWS ?= 10 20 30 40 60 80 120 160
+MODEL_SLEW ?= 40
+BLOCKED_LAYERS ?= M1 M2 M3 M4 M5
+FREE_LAYERS ?= M6 M7 M8 M9
+
+# each corner's Liberty as the block's own flow read it
+orfs_value = $(shell env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CONFIG) FLOW_VARIANT=$(VARIANT) VARIANT=$(VARIANT) print-$(1) | sed 's/^$(1)[ :=]*//')
+libs_slow = $(call orfs_value,SLOW_LIB_FILES)
+libs_fast = $(call orfs_value,FAST_LIB_FILES)
+
+session = VIEW_ODB=$(ODB) VIEW_SDC=$(SDC) VIEW_SPEF=$(SPEF) VIEW_WORK=$(OUT) VIEW_BLOCK=$(BLOCK)
+openroad = openroad -exit -no_init -threads 1
+
+.PHONY: all lef lib lib-slow lib-fast latency latency-slow latency-fast check
+all: check
+
+lef:
+	@mkdir -p $(OUT)/logs $(OUT)/stamps
+	@test -f $(OUT)/$(BLOCK).lef || rm -f $(OUT)/stamps/lef
+	$(REDO) $(OUT)/stamps/lef $(ODB) $(VIEWS)/abstract.tcl "BLOCKED_LAYERS=$(BLOCKED_LAYERS)" -- \
+	  sh -c 'VIEW_ODB=$(ODB) VIEW_BLOCKED_LAYERS="$(BLOCKED_LAYERS)" VIEW_OUT=$(OUT)/$(BLOCK).lef \
+	    $(openroad) $(VIEWS)/abstract.tcl >$(OUT)/logs/lef.log 2>&1 || { tail -20 $(OUT)/logs/lef.log; exit 1; }'
+
+lib: lib-slow lib-fast
+
+lib-slow lib-fast: lib-%:
+	@mkdir -p $(OUT)/logs $(OUT)/stamps
+	@test -f $(OUT)/$(BLOCK)_$*.lib || rm -f $(OUT)/stamps/lib-$*
+	@test -n "$(libs_$*)" || { echo "views: $(CONFIG) gives no $* Liberty" >&2; exit 1; }
+	$(REDO) $(OUT)/stamps/lib-$* $(ODB) $(SDC) $(SPEF) $(libs_$*) $(VIEWS)/load.tcl $(VIEWS)/model.tcl \
+	  BLOCK=$(BLOCK) MODEL_SLEW=$(MODEL_SLEW) -- \
+	  sh -c '$(session) VIEW_CORNER=$* VIEW_LIBS="$(libs_$*)" VIEW_MODEL_SLEW=$(MODEL_SLEW) \
+	    VIEW_OUT=$(OUT)/$(BLOCK)_$*.lib \
+	    $(openroad) $(VIEWS)/model.tcl >$(OUT)/logs/lib-$*.log 2>&1 || { tail -20 $(OUT)/logs/lib-$*.log; exit 1; }'
+
+latency-slow latency-fast: latency-%:
+	@mkdir -p $(OUT)/logs $(OUT)/stamps
+	@test -f $(OUT)/latency_$*.tcl || rm -f $(OUT)/stamps/latency-$*
+	@test -n "$(libs_$*)" || { echo "views: $(CONFIG) gives no $* Liberty" >&2; exit 1; }
+	$(REDO) $(OUT)/stamps/latency-$* $(ODB) $(SDC) $(SPEF) $(libs_$*) $(VIEWS)/load.tcl $(VIEWS)/latency.tcl \
+	  "SLEWS=$(SLEWS)" -- \
+	  sh -c '$(session) VIEW_CORNER=$* VIEW_LIBS="$(libs_$*)" VIEW_SLEWS="$(SLEWS)" \
+	    VIEW_OUT=$(OUT)/latency_$*.tcl \
+	    $(openroad) $(VIEWS)/latency.tcl >$(OUT)/logs/latency-$*.log 2>&1 || { tail -20 $(OUT)/logs/latency-$*.log; exit 1; }'
+
+latency: latency-slow latency-fast
+	@test -f $(OUT)/latency.json || rm -f $(OUT)/stamps/latency
+	$(REDO) $(OUT)/stamps/latency $(OUT)/latency_slow.tcl $(OUT)/latency_fast.tcl $(VIEWS)/latency_json.tcl \
+	  BLOCK=$(BLOCK) -- tclsh $(VIEWS)/latency_json.tcl $(BLOCK) $(OUT)/latency.json \
+	  $(OUT)/latency_slow.tcl $(OUT)/latency_fast.tcl
+
+check: lef lib latency
+	tclsh $(VIEWS)/check.tcl latency $(OUT)/latency.json $(BLOCK)
+	tclsh $(VIEWS)/check.tcl lib $(OUT)/$(BLOCK)_slow.lib $(BLOCK) $(OUT)/latency.json slow $(MODEL_SLEW)
+	tclsh $(VIEWS)/check.tcl lib $(OUT)/$(BLOCK)_fast.lib $(BLOCK) $(OUT)/latency.json fast $(MODEL_SLEW)
+	tclsh $(VIEWS)/check.tcl lef $(OUT)/$(BLOCK).lef $(BLOCK) "$(BLOCKED_LAYERS)" "$(FREE_LAYERS)"
