@@ -100,7 +100,7 @@ impl Change {
                 Change::Design(s(1))
             }
             "ndr" => {
-                if fields.len() < 5 || (fields.len() - 2) % 3 != 0 {
+                if fields.len() < 5 || !(fields.len() - 2).is_multiple_of(3) {
                     return Err(Error::at(source, line, "ndr takes NAME and LAYER WIDTH SPACING triples"));
                 }
                 let mut layers = Vec::new();

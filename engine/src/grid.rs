@@ -287,7 +287,7 @@ impl Sites {
                 let first = i + 1 - sites;
                 let cx = row.site_x(first) + half;
                 let d = dy + (cx - p.x).abs();
-                if best.map_or(true, |(b, _)| d < b) {
+                if best.is_none_or(|(b, _)| d < b) {
                     best = Some((
                         d,
                         SitePlace {

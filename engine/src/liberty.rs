@@ -196,6 +196,511 @@ impl Library {
     }
 }
 
+/// Liberty value of a simple or complex attribute.
+#[derive(Clone, Debug, PartialEq)]
+pub struct Attribute {
+    pub name: String,
+    pub values: Vec<String>,
+    pub line: usize,
+}
+
+/// A Liberty group with its attributes and subgroups, in file order.
+#[derive(Clone, Debug, Default, PartialEq)]
+pub struct Group {
+    pub kind: String,
+    pub args: Vec<String>,
+    pub attributes: Vec<Attribute>,
+    pub groups: Vec<Group>,
+    pub line: usize,
+}
+
+impl Group {
+    pub fn attr(&self, name: &str) -> Option<&str> {
+        self.attributes
+            .iter()
+            .find(|a| a.name == name)
+            .and_then(|a| a.values.first())
+            .map(String::as_str)
+    }
+
+    pub fn attr_values(&self, name: &str) -> Option<&[String]> {
+        self.attributes
+            .iter()
+            .find(|a| a.name == name)
+            .map(|a| a.values.as_slice())
+    }
+
+    pub fn subgroups<'a>(&'a self, kind: &'a str) -> impl Iterator<Item = &'a Group> + 'a {
+        self.groups.iter().filter(move |g| g.kind == kind)
+    }
+}
+
+#[derive(Clone, Debug, PartialEq)]
+enum Token {
+    Word(String),
+    Text(String),
+    Punct(char),
+}
+
+fn tokenize(text: &str, source: &str) -> Result<Vec<(Token, usize)>> {
+    let bytes = text.as_bytes();
+    let mut out = Vec::new();
+    let mut line = 1;
+    let mut i = 0;
+    while i < bytes.len() {
+        let c = bytes[i];
+        match c {
+            b'\n' => {
+                line += 1;
+                i += 1;
+            }
+            b'\\' => i += 1,
+            b'/' if bytes.get(i + 1) == Some(&b'*') => {
+                let start = line;
+                i += 2;
+                while i + 1 < bytes.len() && !(bytes[i] == b'*' && bytes[i + 1] == b'/') {
+                    if bytes[i] == b'\n' {
+                        line += 1;
+                    }
+                    i += 1;
+                }
+                if i + 1 >= bytes.len() {
+                    return Err(Error::at(source, start, "unterminated comment"));
+                }
+                i += 2;
+            }
+            b'/' if bytes.get(i + 1) == Some(&b'/') => {
+                while i < bytes.len() && bytes[i] != b'\n' {
+                    i += 1;
+                }
+            }
+            b'"' => {
+                let start = line;
+                i += 1;
+                let from = i;
+                while i < bytes.len() && bytes[i] != b'"' {
+                    if bytes[i] == b'\n' {
+                        line += 1;
+                    }
+                    i += 1;
+                }
+                if i >= bytes.len() {
+                    return Err(Error::at(source, start, "unterminated string"));
+                }
+                out.push((Token::Text(text[from..i].replace("\\\n", " ")), start));
+                i += 1;
+            }
+            b'(' | b')' | b'{' | b'}' | b':' | b';' | b',' => {
+                out.push((Token::Punct(c as char), line));
+                i += 1;
+            }
+            _ if c.is_ascii_whitespace() => i += 1,
+            _ => {
+                let from = i;
+                while i < bytes.len() {
+                    let d = bytes[i];
+                    if d.is_ascii_whitespace() || b"(){}:;,\"".contains(&d) {
+                        break;
+                    }
+                    if d == b'\\' && bytes.get(i + 1).is_some_and(|n| n.is_ascii_whitespace()) {
+                        break;
+                    }
+                    i += 1;
+                }
+                out.push((Token::Word(text[from..i].to_string()), line));
+            }
+        }
+    }
+    Ok(out)
+}
+
+struct GroupParser<'a> {
+    tokens: Vec<(Token, usize)>,
+    pos: usize,
+    source: &'a str,
+}
+
+impl GroupParser<'_> {
+    fn line(&self) -> usize {
+        self.tokens
+            .get(self.pos)
+            .or_else(|| self.tokens.last())
+            .map_or(0, |(_, l)| *l)
+    }
+
+    fn error(&self, message: impl std::fmt::Display) -> Error {
+        Error::at(self.source, self.line(), message)
+    }
+
+    fn next(&mut self) -> Result<Token> {
+        let t = self
+            .tokens
+            .get(self.pos)
+            .map(|(t, _)| t.clone())
+            .ok_or_else(|| Error::input(format!("{}: unexpected end of file", self.source)))?;
+        self.pos += 1;
+        Ok(t)
+    }
+
+    fn peek(&self) -> Option<&Token> {
+        self.tokens.get(self.pos).map(|(t, _)| t)
+    }
+
+    fn args(&mut self) -> Result<Vec<String>> {
+        let mut args = Vec::new();
+        loop {
+            match self.next()? {
+                Token::Punct(')') => return Ok(args),
+                Token::Punct(',') => {}
+                Token::Word(w) | Token::Text(w) => args.push(w),
+                Token::Punct(c) => return Err(self.error(format!("unexpected {c:?} in arguments"))),
+            }
+        }
+    }
+
+    /// Statements of a group body up to its closing brace.
+    fn body(&mut self, group: &mut Group, top: bool) -> Result<()> {
+        loop {
+            let line = self.line();
+            let name = match self.next() {
+                Ok(Token::Word(w)) => w,
+                Ok(Token::Punct('}')) if !top => return Ok(()),
+                Ok(Token::Punct(';')) => continue,
+                Ok(other) => return Err(Error::at(self.source, line, format!("unexpected {other:?}"))),
+                Err(e) => {
+                    if top {
+                        return Ok(());
+                    }
+                    return Err(e);
+                }
+            };
+            match self.next()? {
+                Token::Punct(':') => {
+                    let mut values = Vec::new();
+                    loop {
+                        match self.peek() {
+                            Some(Token::Punct(';')) => {
+                                self.pos += 1;
+                                break;
+                            }
+                            Some(Token::Punct('}')) | None => break,
+                            Some(Token::Word(_)) | Some(Token::Text(_)) => {
+                                let next_line = self.tokens[self.pos].1;
+                                if next_line != line && !values.is_empty() {
+                                    break;
+                                }
+                                if let Token::Word(w) | Token::Text(w) = self.next()? {
+                                    values.push(w);
+                                }
+                            }
+                            Some(Token::Punct(c)) => {
+                                let c = *c;
+                                return Err(self.error(format!("attribute {name}: unexpected {c:?}")));
+                            }
+                        }
+                    }
+                    group.attributes.push(Attribute { name, values, line });
+                }
+                Token::Punct('(') => {
+                    let args = self.args()?;
+                    match self.peek() {
+                        Some(Token::Punct('{')) => {
+                            self.pos += 1;
+                            let mut child = Group {
+                                kind: name,
+                                args,
+                                line,
+                                ..Group::default()
+                            };
+                            self.body(&mut child, false)?;
+                            group.groups.push(child);
+                        }
+                        Some(Token::Punct(';')) => {
+                            self.pos += 1;
+                            group.attributes.push(Attribute { name, values: args, line });
+                        }
+                        _ => group.attributes.push(Attribute { name, values: args, line }),
+                    }
+                }
+                other => return Err(Error::at(self.source, line, format!("{name}: unexpected {other:?}"))),
+            }
+        }
+    }
+}
+
+/// Parses a Liberty file into its top groups.
+pub fn parse_groups(text: &str, source: &str) -> Result<Vec<Group>> {
+    let tokens = tokenize(text, source)?;
+    let mut parser = GroupParser {
+        tokens,
+        pos: 0,
+        source,
+    };
+    let mut top = Group::default();
+    parser.body(&mut top, true)?;
+    Ok(top.groups)
+}
+
+fn unit_scale(text: &str, base: &[(&str, f64)], object: &str) -> Result<f64> {
+    let t = text.trim().to_ascii_lowercase();
+    for (suffix, factor) in base {
+        if let Some(number) = t.strip_suffix(suffix) {
+            let n: f64 = if number.trim().is_empty() {
+                1.0
+            } else {
+                number
+                    .trim()
+                    .parse()
+                    .map_err(|_| Error::input(format!("{object}: bad unit {text}")))?
+            };
+            return Ok(n * factor);
+        }
+    }
+    Err(Error::input(format!("{object}: unsupported unit {text}")))
+}
+
+fn numbers(text: &str, object: &str) -> Result<Vec<f64>> {
+    text.split(|c: char| c == ',' || c.is_whitespace())
+        .filter(|s| !s.is_empty())
+        .map(|s| {
+            s.parse::<f64>()
+                .map_err(|_| Error::input(format!("{object}: {s} is not a number")))
+        })
+        .collect()
+}
+
+#[derive(Clone, Debug, Default)]
+struct Template {
+    /// true when variable_1 is the load
+    load_first: bool,
+    index_1: Vec<f64>,
+    index_2: Vec<f64>,
+    one_load: bool,
+}
+
+struct Scales {
+    time: f64,
+    cap: f64,
+}
+
+fn read_table(group: &Group, templates: &HashMap<String, Template>, scales: &Scales, object: &str) -> Result<Table> {
+    let here = format!("{object} {}", group.kind);
+    let name = group.args.first().map(String::as_str).unwrap_or("");
+    let template = if name == "scalar" || name.is_empty() {
+        Template::default()
+    } else {
+        templates
+            .get(name)
+            .cloned()
+            .ok_or_else(|| Error::at("", group.line, format!("{here}: unknown template {name}")))?
+    };
+    let index = |key: &str, fallback: &Vec<f64>| -> Result<Vec<f64>> {
+        match group.attr_values(key) {
+            Some(v) => numbers(&v.join(","), &here),
+            None => Ok(fallback.clone()),
+        }
+    };
+    let index_1 = index("index_1", &template.index_1)?;
+    let index_2 = index("index_2", &template.index_2)?;
+    let rows: Vec<Vec<f64>> = group
+        .attr_values("values")
+        .ok_or_else(|| Error::input(format!("{here}: no values")))?
+        .iter()
+        .map(|row| numbers(row, &here))
+        .collect::<Result<_>>()?;
+    let flat: Vec<f64> = rows.iter().flatten().copied().collect();
+    let (n1, n2) = (index_1.len().max(1), index_2.len().max(1));
+    if flat.len() != n1 * n2 {
+        return Err(Error::input(format!(
+            "{here}: {} values for a {n1} x {n2} table",
+            flat.len()
+        )));
+    }
+    let grid: Vec<Vec<f64>> = flat.chunks(n2).map(|r| r.iter().map(|v| v * scales.time).collect()).collect();
+    let (slew_axis, load_axis, values) = if template.load_first {
+        // transpose to slew by load
+        let mut t = vec![vec![0.0; n1]; n2];
+        for (i, row) in grid.iter().enumerate() {
+            for (j, v) in row.iter().enumerate() {
+                t[j][i] = *v;
+            }
+        }
+        (index_2.clone(), index_1.clone(), t)
+    } else if template.one_load {
+        (vec![0.0], index_1.clone(), grid.concat().chunks(n1 * n2).map(|r| r.to_vec()).collect())
+    } else {
+        (index_1.clone(), index_2.clone(), grid)
+    };
+    let (slew_scale, load_scale) = (scales.time, scales.cap);
+    Ok(Table {
+        slew: if template.one_load { slew_axis } else { slew_axis.iter().map(|v| v * slew_scale).collect() },
+        load: load_axis.iter().map(|v| v * load_scale).collect(),
+        values,
+    })
+}
+
+impl Library {
+    pub fn parse(text: &str, source: &str) -> Result<Library> {
+        let groups = parse_groups(text, source)?;
+        let top = groups
+            .iter()
+            .find(|g| g.kind == "library")
+            .ok_or_else(|| Error::input(format!("{source}: no library group")))?;
+        let mut library = Library {
+            name: top.args.first().cloned().unwrap_or_default(),
+            ..Library::default()
+        };
+        let object = format!("{source}: library {}", library.name);
+        if let Some(t) = top.attr("time_unit") {
+            library.time_scale = unit_scale(t, &[("ps", 1.0), ("ns", 1000.0), ("us", 1e6)], &object)?;
+        }
+        if let Some(v) = top.attr_values("capacitive_load_unit") {
+            let n: f64 = v.first().and_then(|x| x.parse().ok()).unwrap_or(1.0);
+            let unit = v.get(1).map(|u| u.to_ascii_lowercase()).unwrap_or_default();
+            library.cap_scale = n * match unit.as_str() {
+                "ff" => 1.0,
+                "pf" => 1000.0,
+                _ => return Err(Error::input(format!("{object}: unsupported capacitive_load_unit {unit}"))),
+            };
+        }
+        if let Some(r) = top.attr("pulling_resistance_unit") {
+            library.res_scale = unit_scale(r, &[("kohm", 1.0), ("ohm", 0.001)], &object)?;
+        }
+        if let Some(v) = top.attr("slew_lower_threshold_pct_rise") {
+            library.slew_lower = v.parse().unwrap_or(10.0);
+        }
+        if let Some(v) = top.attr("slew_upper_threshold_pct_rise") {
+            library.slew_upper = v.parse().unwrap_or(90.0);
+        }
+        let scales = Scales {
+            time: library.time_scale,
+            cap: library.cap_scale,
+        };
+        if let Some(v) = top.attr("default_max_transition") {
+            library.default_max_transition = v.parse::<f64>().ok().map(|x| x * scales.time);
+        }
+
+        // table templates
+        let mut templates = HashMap::new();
+        for g in top.groups.iter().filter(|g| g.kind.ends_with("_template")) {
+            let name = g.args.first().cloned().unwrap_or_default();
+            let v1 = g.attr("variable_1").unwrap_or("");
+            let v2 = g.attr("variable_2");
+            let mut t = Template {
+                load_first: v1.contains("capacitance") && v2.is_some(),
+                one_load: v1.contains("capacitance") && v2.is_none(),
+                ..Template::default()
+            };
+            if let Some(i) = g.attr_values("index_1") {
+                t.index_1 = numbers(&i.join(","), &format!("{object} template {name}"))?;
+            }
+            if let Some(i) = g.attr_values("index_2") {
+                t.index_2 = numbers(&i.join(","), &format!("{object} template {name}"))?;
+            }
+            templates.insert(name, t);
+        }
+
+        for g in top.subgroups("cell") {
+            let name = g.args.first().cloned().unwrap_or_default();
+            let cell_object = format!("{source}:{}: cell {name}", g.line);
+            let mut cell = Cell {
+                name: name.clone(),
+                area: g.attr("area").and_then(|a| a.parse().ok()).unwrap_or(0.0),
+                pins: Vec::new(),
+            };
+            let mut pin_groups: Vec<&Group> = g.subgroups("pin").collect();
+            for bus in g.groups.iter().filter(|b| b.kind == "bus" || b.kind == "bundle") {
+                pin_groups.push(bus);
+                pin_groups.extend(bus.subgroups("pin"));
+            }
+            for pg in pin_groups {
+                for pin_name in &pg.args {
+                    cell.pins.push(read_pin(pg, pin_name, &templates, &scales, &cell_object)?);
+                }
+            }
+            library.cells.insert(name, cell);
+        }
+        Ok(library)
+    }
+
+    pub fn read(path: &std::path::Path) -> Result<Library> {
+        let text = std::fs::read_to_string(path)
+            .map_err(|e| Error::input(format!("{}: {e}", path.display())))?;
+        Library::parse(&text, &path.display().to_string())
+    }
+
+    /// Adds the cells of another library of the same corner.
+    pub fn merge(&mut self, other: Library) {
+        if self.name.is_empty() {
+            self.name = other.name.clone();
+            self.slew_lower = other.slew_lower;
+            self.slew_upper = other.slew_upper;
+            self.default_max_transition = other.default_max_transition;
+        }
+        self.cells.extend(other.cells);
+    }
+}
+
+fn read_pin(g: &Group, name: &str, templates: &HashMap<String, Template>, scales: &Scales, object: &str) -> Result<Pin> {
+    let here = format!("{object} pin {name}");
+    let number = |key: &str| -> Result<Option<f64>> {
+        match g.attr(key) {
+            None => Ok(None),
+            Some(v) => v
+                .parse::<f64>()
+                .map(Some)
+                .map_err(|_| Error::input(format!("{here}: {key} {v} is not a number"))),
+        }
+    };
+    let direction = match g.attr("direction") {
+        Some("input") => Direction::Input,
+        Some("output") => Direction::Output,
+        Some("inout") => Direction::Inout,
+        _ => Direction::Internal,
+    };
+    let cap = scales.cap;
+    let mut pin = Pin {
+        name: name.to_string(),
+        direction,
+        capacitance: number("capacitance")?.unwrap_or(0.0) * cap,
+        rise_capacitance: number("rise_capacitance")?.map(|v| v * cap),
+        fall_capacitance: number("fall_capacitance")?.map(|v| v * cap),
+        max_capacitance: number("max_capacitance")?.map(|v| v * cap),
+        max_transition: number("max_transition")?.map(|v| v * scales.time),
+        clock: g.attr("clock") == Some("true"),
+        arcs: Vec::new(),
+    };
+    for t in g.subgroups("timing") {
+        let table = |kind: &str| -> Result<Option<Table>> {
+            t.subgroups(kind)
+                .next()
+                .map(|tg| read_table(tg, templates, scales, &here))
+                .transpose()
+        };
+        let arc = Arc {
+            related_pin: String::new(),
+            timing_type: t.attr("timing_type").unwrap_or("combinational").to_string(),
+            timing_sense: t.attr("timing_sense").unwrap_or("").to_string(),
+            cell_rise: table("cell_rise")?,
+            cell_fall: table("cell_fall")?,
+            rise_transition: table("rise_transition")?,
+            fall_transition: table("fall_transition")?,
+        };
+        let related: Vec<&str> = t.attr("related_pin").unwrap_or("").split_whitespace().collect();
+        if related.is_empty() {
+            pin.arcs.push(arc);
+        } else {
+            for r in related {
+                pin.arcs.push(Arc {
+                    related_pin: r.to_string(),
+                    ..arc.clone()
+                });
+            }
+        }
+    }
+    Ok(pin)
+}
+
 #[cfg(test)]
 mod tests {
     use super::*;

@@ -1,3 +1,5 @@
+use crate::{Error, Result};
+
 #[derive(Clone, Debug, PartialEq)]
 pub struct Clock {
     pub name: String,
@@ -56,5 +58,482 @@ impl Sdc {
             .iter()
             .map(|m| m.value_ps)
             .reduce(f64::min)
+    }
+}
+
+
+/// Word of a command after substitution: plain text or the objects a
+/// bracketed query names.
+#[derive(Clone, Debug, PartialEq)]
+pub enum Word {
+    Text(String),
+    Objects(String, Vec<String>),
+}
+
+impl Word {
+    fn names(&self) -> Vec<String> {
+        match self {
+            Word::Text(t) => t.split_whitespace().map(str::to_string).collect(),
+            Word::Objects(_, list) => list.clone(),
+        }
+    }
+
+    fn text(&self) -> Option<&str> {
+        match self {
+            Word::Text(t) => Some(t),
+            Word::Objects(..) => None,
+        }
+    }
+}
+
+#[derive(Clone, Debug, PartialEq)]
+pub struct Command {
+    pub name: String,
+    pub words: Vec<Word>,
+    pub line: usize,
+}
+
+/// Commands of an exported SDC that carry nothing the trunk needs.
+pub const IGNORED: &[&str] = &[
+    "current_design",
+    "set_propagated_clock",
+    "set_clock_transition",
+    "set_clock_latency",
+    "set_clock_groups",
+    "set_clock_sense",
+    "set_sense",
+    "set_input_delay",
+    "set_output_delay",
+    "set_input_transition",
+    "set_load",
+    "set_driving_cell",
+    "set_false_path",
+    "set_multicycle_path",
+    "set_max_delay",
+    "set_min_delay",
+    "group_path",
+    "set_max_fanout",
+    "set_max_area",
+    "set_timing_derate",
+    "set_disable_timing",
+    "set_ideal_network",
+    "set_dont_touch",
+    "set_units",
+    "set_wire_load_model",
+    "set_operating_conditions",
+    "set_fanout_load",
+    "set_logic_zero",
+    "set_logic_one",
+    "set_min_pulse_width",
+    "set_clock_gating_check",
+    "set_data_check",
+];
+
+const QUERIES: &[&str] = &[
+    "get_ports",
+    "get_pins",
+    "get_clocks",
+    "get_nets",
+    "get_cells",
+    "get_lib_cells",
+    "get_lib_pins",
+    "current_design",
+    "all_inputs",
+    "all_outputs",
+    "all_clocks",
+    "all_registers",
+];
+
+struct Lexer<'a> {
+    text: &'a [u8],
+    pos: usize,
+    line: usize,
+    source: &'a str,
+}
+
+impl Lexer<'_> {
+    fn error(&self, line: usize, message: impl std::fmt::Display) -> Error {
+        Error::at(self.source, line, message)
+    }
+
+    fn peek(&self) -> Option<u8> {
+        self.text.get(self.pos).copied()
+    }
+
+    fn bump(&mut self) -> Option<u8> {
+        let c = self.peek()?;
+        self.pos += 1;
+        if c == b'\n' {
+            self.line += 1;
+        }
+        Some(c)
+    }
+
+    fn skip_blanks(&mut self) {
+        while let Some(c) = self.peek() {
+            if c == b' ' || c == b'\t' || c == b'\r' {
+                self.bump();
+            } else if c == b'\\' && self.text.get(self.pos + 1) == Some(&b'\n') {
+                self.bump();
+                self.bump();
+            } else {
+                break;
+            }
+        }
+    }
+
+    /// Next command as words, or None at the end of the text or of a
+    /// bracketed command (`]` is left in place).
+    fn command(&mut self, nested: bool) -> Result<Option<(Vec<Word>, usize)>> {
+        loop {
+            self.skip_blanks();
+            match self.peek() {
+                None => return Ok(None),
+                Some(b'\n') | Some(b';') => {
+                    self.bump();
+                }
+                Some(b'#') => {
+                    while let Some(c) = self.peek() {
+                        if c == b'\n' {
+                            break;
+                        }
+                        self.bump();
+                    }
+                }
+                Some(b']') if nested => return Ok(None),
+                _ => break,
+            }
+        }
+        let line = self.line;
+        let mut words = Vec::new();
+        loop {
+            self.skip_blanks();
+            match self.peek() {
+                None | Some(b'\n') | Some(b';') => break,
+                Some(b']') if nested => break,
+                Some(_) => words.push(self.word(nested)?),
+            }
+        }
+        Ok(Some((words, line)))
+    }
+
+    fn word(&mut self, nested: bool) -> Result<Word> {
+        let line = self.line;
+        match self.peek() {
+            Some(b'{') => {
+                self.bump();
+                let from = self.pos;
+                let mut depth = 1;
+                while depth > 0 {
+                    match self.bump() {
+                        Some(b'{') => depth += 1,
+                        Some(b'}') => depth -= 1,
+                        Some(_) => {}
+                        None => return Err(self.error(line, "unbalanced braces")),
+                    }
+                }
+                let inner = std::str::from_utf8(&self.text[from..self.pos - 1]).unwrap_or("");
+                Ok(Word::Text(inner.to_string()))
+            }
+            Some(b'[') => {
+                self.bump();
+                let (words, at) = self
+                    .command(true)?
+                    .ok_or_else(|| self.error(line, "empty command in brackets"))?;
+                self.skip_blanks();
+                if self.bump() != Some(b']') {
+                    return Err(self.error(line, "unbalanced brackets"));
+                }
+                let name = words
+                    .first()
+                    .and_then(Word::text)
+                    .ok_or_else(|| self.error(at, "bracketed command has no name"))?
+                    .to_string();
+                if !QUERIES.contains(&name.as_str()) {
+                    return Err(self.error(at, format!("unsupported command [{name}]")));
+                }
+                let mut names = Vec::new();
+                let mut skip_value = false;
+                for w in &words[1..] {
+                    if skip_value {
+                        skip_value = false;
+                        continue;
+                    }
+                    if let Some(t) = w.text() {
+                        if t.starts_with('-') {
+                            skip_value = matches!(t, "-filter" | "-of_objects" | "-hsc");
+                            continue;
+                        }
+                    }
+                    names.extend(w.names());
+                }
+                Ok(Word::Objects(name, names))
+            }
+            Some(b'"') => {
+                self.bump();
+                let mut text = String::new();
+                loop {
+                    match self.bump() {
+                        Some(b'"') => break,
+                        Some(b'\\') => {
+                            if let Some(c) = self.bump() {
+                                text.push(c as char);
+                            }
+                        }
+                        Some(c) => text.push(c as char),
+                        None => return Err(self.error(line, "unterminated string")),
+                    }
+                }
+                Ok(Word::Text(text))
+            }
+            _ => {
+                let mut text = String::new();
+                while let Some(c) = self.peek() {
+                    if c.is_ascii_whitespace() || c == b';' || (nested && c == b']') {
+                        break;
+                    }
+                    if c == b'\\' {
+                        self.bump();
+                        if let Some(d) = self.bump() {
+                            text.push(d as char);
+                        }
+                        continue;
+                    }
+                    text.push(c as char);
+                    self.bump();
+                }
+                Ok(Word::Text(text))
+            }
+        }
+    }
+}
+
+/// Reads `-option value` pairs and positional words.
+struct Options {
+    flags: Vec<(String, Option<Word>)>,
+    positional: Vec<Word>,
+}
+
+impl Options {
+    fn new(words: &[Word], with_value: &[&str]) -> Options {
+        let mut flags = Vec::new();
+        let mut positional = Vec::new();
+        let mut i = 0;
+        while i < words.len() {
+            match words[i].text() {
+                Some(t) if t.starts_with('-') && t.parse::<f64>().is_err() => {
+                    if with_value.contains(&t) && i + 1 < words.len() {
+                        flags.push((t.to_string(), Some(words[i + 1].clone())));
+                        i += 2;
+                    } else {
+                        flags.push((t.to_string(), None));
+                        i += 1;
+                    }
+                }
+                _ => {
+                    positional.push(words[i].clone());
+                    i += 1;
+                }
+            }
+        }
+        Options { flags, positional }
+    }
+
+    fn has(&self, flag: &str) -> bool {
+        self.flags.iter().any(|(f, _)| f == flag)
+    }
+
+    fn value(&self, flag: &str) -> Option<&Word> {
+        self.flags
+            .iter()
+            .find(|(f, _)| f == flag)
+            .and_then(|(_, v)| v.as_ref())
+    }
+}
+
+impl Sdc {
+    /// Parses an SDC whose times are in units of `time_scale` ps.
+    pub fn parse(text: &str, source: &str, time_scale: f64) -> Result<Sdc> {
+        let mut lexer = Lexer {
+            text: text.as_bytes(),
+            pos: 0,
+            line: 1,
+            source,
+        };
+        let mut sdc = Sdc {
+            time_scale,
+            ..Sdc::default()
+        };
+        while let Some((words, line)) = lexer.command(false)? {
+            if words.is_empty() {
+                continue;
+            }
+            let name = words[0]
+                .text()
+                .ok_or_else(|| Error::at(source, line, "command has no name"))?
+                .to_string();
+            let command = Command {
+                name,
+                words: words[1..].to_vec(),
+                line,
+            };
+            sdc.apply(&command, source)?;
+        }
+        Ok(sdc)
+    }
+
+    pub fn read(path: &std::path::Path, time_scale: f64) -> Result<Sdc> {
+        let text = std::fs::read_to_string(path)
+            .map_err(|e| Error::input(format!("{}: {e}", path.display())))?;
+        Sdc::parse(&text, &path.display().to_string(), time_scale)
+    }
+
+    fn apply(&mut self, c: &Command, source: &str) -> Result<()> {
+        let at = |message: String| Error::at(source, c.line, format!("{}: {message}", c.name));
+        let number = |w: Option<&Word>, what: &str| -> Result<f64> {
+            w.and_then(Word::text)
+                .and_then(|t| t.parse::<f64>().ok())
+                .ok_or_else(|| at(format!("{what} must be a number")))
+        };
+        let scale = self.time_scale;
+        match c.name.as_str() {
+            "create_clock" => {
+                let o = Options::new(&c.words, &["-name", "-period", "-waveform", "-comment"]);
+                let period = number(o.value("-period"), "-period")? * scale;
+                let sources: Vec<String> = o.positional.iter().flat_map(Word::names).collect();
+                let name = match o.value("-name") {
+                    Some(w) => w.names().join(" "),
+                    None => sources.first().cloned().ok_or_else(|| at("clock has no name or source".into()))?,
+                };
+                let waveform = match o.value("-waveform") {
+                    Some(w) => w
+                        .names()
+                        .iter()
+                        .map(|v| v.parse::<f64>().map(|x| x * scale).map_err(|_| at(format!("bad waveform value {v}"))))
+                        .collect::<Result<Vec<f64>>>()?,
+                    None => vec![0.0, period / 2.0],
+                };
+                self.clocks.push(Clock {
+                    name,
+                    period_ps: period,
+                    sources,
+                    waveform,
+                });
+            }
+            "create_generated_clock" => {
+                let o = Options::new(
+                    &c.words,
+                    &["-name", "-source", "-master_clock", "-divide_by", "-multiply_by", "-edges", "-edge_shift", "-duty_cycle", "-comment"],
+                );
+                if o.has("-multiply_by") || o.has("-edges") {
+                    return Err(at("only -divide_by generated clocks are supported".into()));
+                }
+                let divide_by = number(o.value("-divide_by"), "-divide_by")?;
+                let pins: Vec<String> = o.positional.iter().flat_map(Word::names).collect();
+                let name = match o.value("-name") {
+                    Some(w) => w.names().join(" "),
+                    None => pins.first().cloned().ok_or_else(|| at("generated clock has no name".into()))?,
+                };
+                self.generated.push(GeneratedClock {
+                    name,
+                    master: o.value("-master_clock").map(|w| w.names().join(" ")).unwrap_or_default(),
+                    source: o
+                        .value("-source")
+                        .map(|w| w.names().join(" "))
+                        .ok_or_else(|| at("-source is required".into()))?,
+                    pins,
+                    divide_by: divide_by as u32,
+                });
+            }
+            "set_case_analysis" => {
+                let value = match c.words.first().and_then(Word::text) {
+                    Some("0" | "zero") => 0,
+                    Some("1" | "one") => 1,
+                    other => return Err(at(format!("unsupported value {other:?}"))),
+                };
+                let pins: Vec<String> = c.words[1..].iter().flat_map(Word::names).collect();
+                self.case_analysis.push(CaseValue { value, pins });
+            }
+            "set_max_transition" => {
+                let o = Options::new(&c.words, &[]);
+                let value = number(o.positional.first(), "value")? * scale;
+                self.max_transition.push(MaxTransition {
+                    value_ps: value,
+                    clock_path: !o.has("-data_path"),
+                    objects: o.positional[1..].iter().flat_map(Word::names).collect(),
+                });
+            }
+            "set_clock_uncertainty" => {
+                let o = Options::new(&c.words, &["-from", "-to", "-rise_from", "-fall_from", "-rise_to", "-fall_to"]);
+                let value = number(o.positional.first(), "value")? * scale;
+                let both = !o.has("-setup") && !o.has("-hold");
+                self.uncertainty.push(Uncertainty {
+                    value_ps: value,
+                    setup: both || o.has("-setup"),
+                    hold: both || o.has("-hold"),
+                    objects: o.positional[1..].iter().flat_map(Word::names).collect(),
+                });
+            }
+            "set_max_capacitance" => {}
+            name if IGNORED.contains(&name) => {}
+            other => return Err(Error::at(source, c.line, format!("unsupported SDC command {other}"))),
+        }
+        Ok(())
+    }
+
+    pub fn clock(&self, name: &str) -> Option<&Clock> {
+        self.clocks.iter().find(|c| c.name == name)
+    }
+
+    /// Value held on a pin or port by case analysis.
+    pub fn case_value(&self, pin: &str) -> Option<u8> {
+        self.case_analysis
+            .iter()
+            .find(|c| c.pins.iter().any(|p| p == pin))
+            .map(|c| c.value)
+    }
+}
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+
+    const HALF: &str = r#"
+###############################################################################
+# Created by write_sdc
+###############################################################################
+current_design chip_top
+create_clock -name clk -period 750.0000 [get_ports {clk_in}]
+set_clock_transition 10.0000 [get_clocks {clk}]
+set_clock_uncertainty 15.0000 clk
+set_propagated_clock [get_clocks {clk}]
+create_generated_clock -name clk_half \
+    -source [get_ports {clk_in}] -master_clock [get_clocks {clk}] \
+    -divide_by 2 -add [get_pins {u_div/Q}]
+set_case_analysis 1 [get_ports {mode_half}]
+set_input_delay 100.0000 -clock [get_clocks {clk}] -add_delay [get_ports {s_valid[0]}]
+set_max_transition 320.0000 [current_design]
+set_max_transition -clock_path 80 [get_clocks {clk}]
+"#;
+
+    #[test]
+    fn exported_sdc() {
+        let sdc = Sdc::parse(HALF, "half.sdc", 1.0).unwrap();
+        assert_eq!(sdc.clocks.len(), 1);
+        assert_eq!(sdc.clocks[0].period_ps, 750.0);
+        assert_eq!(sdc.clocks[0].sources, vec!["clk_in"]);
+        assert_eq!(sdc.generated[0].divide_by, 2);
+        assert_eq!(sdc.generated[0].pins, vec!["u_div/Q"]);
+        assert_eq!(sdc.generated[0].master, "clk");
+        assert_eq!(sdc.case_value("mode_half"), Some(1));
+        assert_eq!(sdc.uncertainty[0].value_ps, 15.0);
+        assert_eq!(sdc.clock_max_transition(), Some(80.0));
+    }
+
+    #[test]
+    fn unknown_command_names_its_line() {
+        let err = Sdc::parse("create_clock -period 1 [get_ports clk]\nset_bogus 1\n", "m.sdc", 1.0).unwrap_err();
+        assert!(err.to_string().contains("m.sdc:2"), "{err}");
+        assert!(Sdc::parse("set_max_delay [expr 2*3] -to x\n", "m.sdc", 1.0).is_err());
     }
 }
