@@ -10,9 +10,15 @@ failed=0
 for lanes in 4 1; do
   dir=$out/lanes$lanes
   mkdir -p "$dir"
+  # the bench instantiates the default tile, so a narrower copy is made for other lane counts
+  bench=$root/tb/tile/tile_tb.sv
+  if [[ $lanes != 4 ]]; then
+    sed "s/^  tile dut /  tile #(.LANES($lanes)) dut /" "$bench" >"$dir/tile_tb.sv"
+    bench=$dir/tile_tb.sv
+  fi
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 -GLANES="$lanes" --top-module tile_tb \
       --Mdir "$dir/obj" -o tile_tb \
-      "$root/rtl/mem/fakeram7_256x32.sv" "$root"/rtl/tile/*.sv "$root/tb/tile/tile_tb.sv" \
+      "$root/rtl/mem/fakeram7_256x32.sv" "$root"/rtl/tile/*.sv "$bench" \
       >"$dir/build.log" 2>&1; then
     echo "LANES=$lanes: build failed, see $dir/build.log"
     failed=$((failed + 1))

@@ -27,7 +27,7 @@ module tile_tb;
   logic [71:0]     cfg_coef = '0;
   logic [3:0]      cfg_shift = '0;
 
-  tile #(.LANES(LANES)) dut (.*);
+  tile dut (.*);
 
   // stimulus: whole frames, words of {sof, eol, pixels}
   logic [BITS+1:0] words [$];
