@@ -1,8 +1,6 @@
 `timescale 1ns / 1ps
 
-module dmux_tb #(
-  parameter int LANES = 4
-);
+module dmux_tb;
 
   localparam int MAX_FRAME = 256;
 
@@ -89,7 +87,7 @@ module dmux_tb #(
   logic [31:0]  m_data;
   logic [1:0]   m_id;
 
-  dmux #(.LANES(LANES)) dut (.*);
+  dmux dut (.*);
 
   // reference model state
   logic [31:0] partial [4][$];
@@ -333,8 +331,8 @@ module dmux_tb #(
     if (test == "long" && cut_frames == 0)
       fail("no frame was cut");
 
-    $display("dmux_tb %s seed %0d LANES %0d: %0d frames, %0d words, %0d cut, %0d flushed, %0d checks, %0d errors",
-             test, seed, LANES, frames_out, words_out, cut_frames, dropped_flushes, checks, errors);
+    $display("dmux_tb %s seed %0d: %0d frames, %0d words, %0d cut, %0d flushed, %0d checks, %0d errors",
+             test, seed, frames_out, words_out, cut_frames, dropped_flushes, checks, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else

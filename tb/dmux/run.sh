@@ -6,15 +6,19 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/tb/dmux
 tests=("+test=smoke +seed=1" "+test=stalls +seed=2" "+test=reset +seed=3"
        "+test=flush +seed=4" "+test=long +seed=5" "+test=workload +seed=6")
-sources=("$root/rtl/mem/fakeram7_256x32.sv" "$root/rtl/dmux/dmux_input.sv"
-         "$root/rtl/dmux/dmux.sv" "$root/tb/dmux/dmux_tb.sv")
 
 passed=0
 failed=0
 for lanes in ${LANES_LIST:-4 1}; do
   build=$out/lanes$lanes
   mkdir -p "$build"
-  if ! verilator --binary --timing -Wno-fatal -j 4 --top-module dmux_tb -GLANES="$lanes" \
+
+  # the bench keeps the design's parameters, so each width is built from a copy with its own default
+  sed "s/parameter int LANES = 4/parameter int LANES = $lanes/" "$root/rtl/dmux/dmux.sv" >"$build/dmux.sv"
+  grep -q "parameter int LANES = $lanes\b" "$build/dmux.sv" || { echo "LANES=$lanes: no LANES default to set"; exit 1; }
+  sources=("$root/rtl/mem/fakeram7_256x32.sv" "$root/rtl/dmux/dmux_input.sv" "$build/dmux.sv"
+           "$root/tb/dmux/dmux_tb.sv")
+  if ! verilator --binary --timing -Wno-fatal -j 4 --top-module dmux_tb \
       --Mdir "$build/obj" -o dmux_tb "${sources[@]}" >"$build/build.log" 2>&1; then
     echo "LANES=$lanes: build failed, see $build/build.log"
     failed=$((failed + ${#tests[@]}))
