@@ -1,0 +1,97 @@
+#!/usr/bin/env bash
+# usage: tests/views/run.sh [BLOCK-VARIANT...]
+# builds and checks the views of every routed partition (or those named), runs
+# the checks on the hand-written cases, and has the stock tree builder read
+# each slow view at a small top
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+cases=tests/cases/views
+work=build/views/tests
+mkdir -p "$work"
+passed=0
+failed=0
+
+pass() {
+  passed=$((passed + 1))
+  echo "ok      $1"
+}
+
+fail() {
+  failed=$((failed + 1))
+  echo "FAIL    $1"
+  [[ -n ${2:-} ]] && sed 's/^/    /' <<<"$2"
+}
+
+# expect NAME ok|PATTERN COMMAND...: a good input passes, a bad one fails for the named reason
+expect() {
+  local name=$1 want=$2 output status
+  shift 2
+  output=$("$@" 2>&1)
+  status=$?
+  if [[ $want == ok ]]; then
+    if [[ $status -eq 0 ]]; then pass "$name"; else fail "$name" "$output"; fi
+  elif [[ $status -ne 0 ]] && grep -q -- "$want" <<<"$output"; then
+    pass "$name (rejected: $want)"
+  else
+    fail "$name should fail with '$want'" "$output"
+  fi
+}
+
+# the tree builder must report an insertion delay at both copies
+probe() {
+  local block=$1 lef=$2 lib=$3 out=$4
+  mkdir -p "$out"
+  PROBE_BLOCK=$block PROBE_LEF=$lef PROBE_LIB=$lib PROBE_WORK=$out \
+    openroad -exit -no_init -threads 1 flow/views/cts_probe.tcl >"$out/probe.log" 2>&1 ||
+    { echo "cts_probe failed, log in $out/probe.log"; tail -5 "$out/probe.log"; return 1; }
+  local copy
+  for copy in u_left u_right; do
+    grep -E "sink $copy/clk has insDelay [0-9.]*[1-9]" "$out/probe.log" ||
+      { echo "no insertion delay read at $copy/clk"; return 1; }
+  done
+  grep -m 2 "internal clock latency\|CTS-0036" "$out/probe.log"
+  return 0
+}
+
+check="tclsh flow/views/check.tcl"
+layers=("M1 M2 M3 M4 M5" "M6 M7 M8 M9")
+
+# hand-written cases
+expect "latency good" ok $check latency $cases/latency_good.json probe_block
+expect "latency falling" "falls from" $check latency $cases/latency_falling.json probe_block
+expect "latency short" "misses 160 ps" $check latency $cases/latency_short.json probe_block
+expect "lib good" ok $check lib $cases/lib_good.lib probe_block $cases/latency_good.json slow 40
+expect "lib without tree paths" "no positive-unate max_clock_tree_path" \
+  $check lib $cases/lib_no_tree_path.lib probe_block $cases/latency_good.json slow 40
+expect "lib stale" "differs from the table" $check lib $cases/lib_stale.lib probe_block $cases/latency_good.json slow 40
+expect "lef good" ok $check lef $cases/lef_good.lef probe_block "${layers[@]}"
+expect "lef with an M6 strap" "layer M6 has shapes" $check lef $cases/lef_m6_strap.lef probe_block "${layers[@]}"
+expect "lef with an M3 gap" "layer M3 is not blocked" $check lef $cases/lef_m3_gap.lef probe_block "${layers[@]}"
+expect "tree builder reads tree paths" ok probe probe_block $cases/lef_good.lef $cases/lib_good.lib $work/probe-good
+expect "tree builder without tree paths" "no insertion delay read" \
+  probe probe_block $cases/lef_good.lef $cases/lib_no_tree_path.lib $work/probe-bare
+
+# routed partitions
+views=("$@")
+if [[ ${#views[@]} -eq 0 ]]; then
+  for odb in build/flow/*/results/asap7/*/*/6_final.odb; do
+    [[ -f $odb ]] || continue
+    variant=$(basename "$(dirname "$odb")")
+    block=$(basename "$(dirname "$(dirname "$odb")")")
+    views+=("$block-$variant")
+  done
+fi
+if [[ ${#views[@]} -eq 0 ]]; then
+  fail "no routed partition to build views from"
+fi
+for view in "${views[@]}"; do
+  block=${view%-*}
+  variant=${view##*-}
+  expect "$view views" ok make -s -j2 -C flow/views BLOCK="$block" VARIANT="$variant"
+  expect "$view tree builder" ok probe "$block" build/views/$view/$block.lef \
+    build/views/$view/${block}_slow.lib $work/probe-$view
+done
+
+echo "views: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
