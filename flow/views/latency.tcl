@@ -77,7 +77,13 @@ foreach port $clock_ports {
   dict set result $port [dict create \
     slew_ps $slews pin_cap_ff [format %.3f $pin_cap] \
     late [dict get $table late] early [dict get $table early] sinks [llength $sinks]]
-  puts "views: $port $::env(VIEW_CORNER) [llength $sinks] sinks, pin cap [format %.3f $pin_cap] fF"
+  set memories 0
+  foreach pin $sinks {
+    if {[get_property [get_cells -of_objects $pin] is_memory]} {
+      incr memories
+    }
+  }
+  puts "views: $port $::env(VIEW_CORNER) [llength $sinks] sinks ($memories memories), pin cap [format %.3f $pin_cap] fF"
 }
 
 set sink [open $::env(VIEW_OUT) w]

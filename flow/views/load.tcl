@@ -1,4 +1,4 @@
-foreach name {VIEW_LIBS VIEW_ODB VIEW_SDC VIEW_SPEF VIEW_WORK} {
+foreach name {VIEW_LIBS VIEW_ODB VIEW_SDC VIEW_SPEF VIEW_WORK VIEW_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "views: $name is not set"
   }
@@ -35,7 +35,7 @@ foreach line [split $text "\n"] {
   }
   set command ""
 }
-set view_sdc [file join $::env(VIEW_WORK) [file rootname [file tail $::env(VIEW_SDC)]]_views.sdc]
+set view_sdc [file join $::env(VIEW_WORK) [file rootname [file tail $::env(VIEW_OUT)]]_constraints.sdc]
 set sink [open $view_sdc w]
 puts -nonewline $sink $kept
 close $sink
