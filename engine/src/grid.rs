@@ -16,7 +16,9 @@ pub struct GridLayer {
     pub pitch: i64,
     /// tracks that cross one gcell when nothing blocks it
     pub full: u32,
-    /// tracks left in each gcell, row major (iy * nx + ix)
+    /// tracks of each gcell before blockages, row major (iy * nx + ix)
+    pub tracks: Vec<u32>,
+    /// tracks left in each gcell
     pub capacity: Vec<u32>,
 }
 
@@ -53,9 +55,43 @@ impl Grid {
             horizontal,
             pitch,
             full,
+            tracks: vec![full; self.nx * self.ny],
             capacity: vec![full; self.nx * self.ny],
         });
         self.layers.len() - 1
+    }
+
+    /// Sets a layer's track count per gcell from the track positions
+    /// across its direction (y of a horizontal layer's tracks, x of a
+    /// vertical one's).
+    pub fn set_tracks(&mut self, layer: usize, positions: &[i64]) {
+        let horizontal = self.layers[layer].horizontal;
+        let (origin, step, count) = if horizontal {
+            (self.y0, self.dy, self.ny)
+        } else {
+            (self.x0, self.dx, self.nx)
+        };
+        let mut per_line = vec![0u32; count];
+        for &p in positions {
+            if p < origin {
+                continue;
+            }
+            let k = ((p - origin) / step) as usize;
+            if k < count {
+                per_line[k] += 1;
+            }
+        }
+        let full = per_line.iter().copied().max().unwrap_or(0);
+        let (nx, ny) = (self.nx, self.ny);
+        let l = &mut self.layers[layer];
+        l.full = full;
+        for iy in 0..ny {
+            for ix in 0..nx {
+                let n = if horizontal { per_line[iy] } else { per_line[ix] };
+                l.tracks[iy * nx + ix] = n;
+                l.capacity[iy * nx + ix] = n;
+            }
+        }
     }
 
     pub fn layer_index(&self, name: &str) -> Option<usize> {
@@ -120,10 +156,11 @@ impl Grid {
 
     pub fn state(&self, layer: usize, ix: usize, iy: usize) -> GcellState {
         let l = &self.layers[layer];
-        let c = l.capacity[self.index(ix, iy)];
+        let k = self.index(ix, iy);
+        let c = l.capacity[k];
         if c == 0 {
             GcellState::Blocked
-        } else if c >= l.full {
+        } else if c >= l.tracks[k] {
             GcellState::Free
         } else {
             GcellState::Partial(c)
