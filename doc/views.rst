@@ -1,0 +1,148 @@
+Partition views
+===============
+
+A hardened partition is seen at the top through three views, all made from
+its routed database (``6_final.odb``), the constraints written with it
+(``6_final.sdc``) and its extracted parasitics (``6_final.spef``):
+
+========================== ==================================================
+file                       content
+========================== ==================================================
+``BLOCK.lef``              abstract with pins and obstructions
+``BLOCK_slow.lib``         timing model at the slow corner
+``BLOCK_fast.lib``         timing model at the fast corner
+``latency.json``           internal clock latency over port slew, both
+                           corners, in the format of the specification's
+                           bundle
+========================== ==================================================
+
+They are written into ``build/views/BLOCK-VARIANT/`` by::
+
+    make -C flow/views BLOCK=tile VARIANT=full
+
+which reads the partition's results from
+``build/flow/BLOCK-VARIANT/results/asap7/BLOCK/VARIANT/``. ``RESULTS``,
+``CONFIG`` and ``OUT`` override the results folder, the flow configuration and
+the output folder. Each session's log is kept in ``logs/`` beside the views.
+
+Timer sessions
+--------------
+
+Every Liberty view and every corner of the latency table is made in an
+OpenROAD session of its own, with only that corner's Liberty and the block's
+SPEF loaded. With several corners in one session the fast view gets the slow
+corner's clock-to-output, which hides hold at the top. The Liberty files are
+the lists ``SLOW_LIB_FILES`` and ``FAST_LIB_FILES`` of the partition's own flow
+configuration, memory views included, as ORFS expands them.
+
+Each session reads ``6_final.sdc`` with every ``set_driving_cell`` command
+removed, because ``write_timing_model`` counts the clock port's driving cell
+into every arc of the model, and a latency table must start from an ideal ramp.
+The filtered copy is kept beside the views. Clocks are propagated and their
+source latency is set to zero, so a latency is the delay from the port alone.
+
+A session stops with an error when a clock is defined on no input port, when a
+port carries more than one clock, when a register clock pin has no clock, and
+when an arrival at a sink is not from the rising edge at the port (a tree that
+inverts).
+
+Abstract
+--------
+
+``write_abstract_lef -bloat_occupied_layers`` blocks every layer the block
+uses over the bounding box of its shapes. That box stops short of the die edge
+where the core margin holds no shape, which would leave a strip of M1 to M5
+open to the top's router, so an obstruction over the whole die is added on
+each of ``BLOCKED_LAYERS`` (default M1 to M5) before the abstract is written.
+The partition's routing and power grid end at M5, so M6 to M9 carry no shape
+in the abstract and stay free for the top's grid and the clock trunk.
+
+Timing model
+------------
+
+The model is written by ``write_timing_model`` without derates, because the
+top applies its own derate to the model's arcs. The clock port is driven by an
+ideal ramp of ``MODEL_SLEW`` (40 ps), and every scalar arc of the model holds
+at that slew. The latency table carries the dependence on port slew.
+
+With a propagated clock, ``write_timing_model`` writes the internal clock
+latency itself, as positive-unate ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on the clock pin, rise and fall, scalar at the
+model slew. The maximum arc is the latest register or memory clock pin and the
+minimum arc the earliest, both underated. No generator is needed to add them.
+The stock tree builder reads the arcs as the macro's insertion delay (with
+``set_debug_level CTS clustering 1`` its log prints ``sink INST/clk has
+insDelay``), and OpenSTA reports the maximum arc as internal clock latency
+under ``report_clock_latency -include_internal_latency``.
+
+Note that ``write_timing_model`` leaves the semicolon off the cell's ``area``
+attribute. OpenSTA and OpenROAD read the file as it is.
+
+Latency table
+-------------
+
+For every clock port the table holds, at each port slew of ``SLEWS``, the
+mean, smallest and largest clock arrival over the block's sinks, late and
+early. The sinks are the clock pins of every register and memory that the timer
+counts as a register and that the port's clock reaches. The arrival is that of
+the rising edge at the port. Late figures are derated by 1.05 and early figures
+by 0.95, both once, in the corner's own session, on every cell and net
+delay. The port is driven by an ideal ramp (``set_input_transition``)
+at each slew in turn.
+
+============== ===================== =========================================
+key            default               meaning
+============== ===================== =========================================
+``slew_ps``    10 20 30 40 60 80     port slews, ps
+               120 160
+``pin_cap_ff`` from SPEF             the port net's wire and pin capacitance,
+                                     the larger of rise and fall, fF
+``sinks``      from the netlist      register and memory clock pins reached
+============== ===================== =========================================
+
+Rebuilds
+--------
+
+Each view is made behind ``flow/redo.sh``, which keeps the hash of the
+content of its inputs. A view is made again only when one of these changes:
+
+=========================== ==================================================
+view                        inputs
+=========================== ==================================================
+abstract                    database, ``abstract.tcl``, ``BLOCKED_LAYERS``
+timing model of a corner    database, SDC, SPEF, the corner's Liberty files,
+                            ``load.tcl``, ``model.tcl``, ``MODEL_SLEW``
+latency of a corner         database, SDC, SPEF, the corner's Liberty files,
+                            ``load.tcl``, ``latency.tcl``, ``SLEWS``
+``latency.json``            both corners' tables, ``latency_json.tcl``
+=========================== ==================================================
+
+A view whose file has been removed is made again whatever its stamp says.
+
+Checks
+------
+
+``make`` ends with ``check.tcl`` on every view, and a failed check fails the
+target. ``tests/views/run.sh`` runs the same checks on hand-written good and
+bad inputs in ``tests/cases/views/``, builds and checks the views of every
+routed partition, and places two copies of each slow view at a small top
+(``cts_probe.tcl``) to see the tree builder read the insertion delay.
+
+=========== =================================================================
+view        rule
+=========== =================================================================
+latency     format ``calamansi-latency 1``, the block as master, both corners
+            for every port; slews in rising order and holding 10, 20, 40, 80
+            and 160 ps; every series as long as the slews, positive and never
+            falling as the slew rises; min, mean and max in order; early mean
+            below late mean; slow late mean above fast; positive pin
+            capacitance and sink count
+lib         one library with the block's cell; on every clock port a
+            positive-unate ``min_clock_tree_path`` and
+            ``max_clock_tree_path`` arc with positive rise and fall values,
+            min not above max; the maximum rise arc within 0.5 ps plus 1% of
+            the table's late max divided by 1.05 at ``MODEL_SLEW``, and the
+            minimum within the same of the early min divided by 0.95
+lef         no origin offset; an obstruction covering the whole macro on each
+            of M1 to M5; no shape of M6, M7, M8 or M9, pin or obstruction
+=========== =================================================================
