@@ -13,6 +13,8 @@ pub enum NodeKind {
     Buffer,
     Logic,
     Sink,
+    /// merge point inside a net, with no cell
+    Steiner,
 }
 
 #[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
@@ -36,6 +38,9 @@ pub struct Node {
     pub level: u32,
     /// trunk nodes built by the engine carry the prefix; fixed cells do not
     pub fixed: bool,
+    /// what the node is for, such as trunk, leaf or reserve
+    #[serde(default)]
+    pub role: String,
 }
 
 #[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
@@ -55,6 +60,12 @@ pub struct Edge {
     pub ndr: Option<String>,
     pub length_dbu: i64,
     pub guides: Vec<Guide>,
+    /// gcells of the route, parent end first
+    #[serde(default)]
+    pub path: Vec<(usize, usize)>,
+    /// wire as (layer, um) runs, parent end first
+    #[serde(default)]
+    pub wire: Vec<(String, f64)>,
 }
 
 #[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
@@ -81,6 +92,9 @@ pub struct Correction {
     pub delta_ps: f64,
 }
 
+/// The complete trunk of one run. Edges join a parent node to a child
+/// node, Steiner points included, and `net` is the net of the parent's
+/// driver.
 #[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
 pub struct Tree {
     pub format: String,
@@ -177,5 +191,61 @@ impl Tree {
             }
         }
         Ok(())
+    }
+}
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+
+    fn node(name: &str, kind: NodeKind, parent: Option<&str>) -> Node {
+        Node {
+            name: name.to_string(),
+            kind,
+            master: String::new(),
+            location: Point::new(0, 0),
+            orient: "N".to_string(),
+            parent: parent.map(str::to_string),
+            input: None,
+            net: None,
+            pin: None,
+            level: 0,
+            fixed: false,
+            role: String::new(),
+        }
+    }
+
+    #[test]
+    fn round_trip_and_checks() {
+        let mut tree = Tree::new("chip", "ctr_", "clk_in");
+        tree.targets.insert("slow".into(), 420.0);
+        tree.nodes.push(node("PIN", NodeKind::Root, None));
+        tree.nodes.push(node("ctr_s0", NodeKind::Steiner, Some("PIN")));
+        tree.nodes.push(node("u_tile0", NodeKind::Sink, Some("ctr_s0")));
+        tree.edges.push(Edge {
+            net: "clk_in".into(),
+            from: "PIN".into(),
+            to: "ctr_s0".into(),
+            layer: "M6".into(),
+            width_um: 0.032,
+            ndr: None,
+            length_dbu: 4320,
+            guides: vec![Guide {
+                layer: "M6".into(),
+                rect: Rect::new(0, 0, 4320, 4320),
+            }],
+            path: vec![(0, 0), (1, 0)],
+            wire: vec![("M6".into(), 4.32)],
+        });
+        let text = tree.to_json().unwrap();
+        assert!(text.contains("\"steiner\""));
+        assert_eq!(Tree::from_json(&text, "tree.json").unwrap(), tree);
+
+        let mut broken = tree.clone();
+        broken.nodes[2].parent = Some("ctr_gone".into());
+        let err = Tree::from_json(&broken.to_json().unwrap(), "tree.json").unwrap_err();
+        assert!(err.to_string().contains("ctr_gone"));
+        let wrong = text.replace("calamansi-tree 1", "calamansi-tree 0");
+        assert!(Tree::from_json(&wrong, "tree.json").is_err());
     }
 }
