@@ -1,0 +1,566 @@
+`timescale 1ns/1ps
+
+module chip_tb;
+
+  parameter int TILES  = 4;
+  parameter int CODERS = 2;
+  parameter int LANES  = 1;
+  localparam int CHAINS = TILES < CODERS ? TILES : CODERS;
+  localparam int PIXELS = 8 * LANES;
+  localparam real PERIOD = 0.75;
+  localparam int CYCLE_LIMIT = 400000;
+
+  // pins
+  logic                     clk_in = 1'b0;
+  logic                     rst_core_n = 1'b0;
+  logic                     rst_coder_n = 1'b0;
+  logic                     mode_half = 1'b0;
+  logic [CHAINS-1:0]        pix_valid = '0;
+  logic [CHAINS-1:0]        pix_ready;
+  logic [CHAINS*PIXELS-1:0] pix_data = '0;
+  logic [CHAINS-1:0]        pix_sof = '0;
+  logic [CHAINS-1:0]        pix_eol = '0;
+  logic                     out_valid;
+  logic                     out_ready = 1'b0;
+  logic [31:0]              out_data;
+  logic [1:0]               out_id;
+  logic                     out_first;
+  logic                     out_last;
+  logic                     cfg_we = 1'b0;
+  logic [6:0]               cfg_addr = '0;
+  logic [7:0]               cfg_wdata = '0;
+  logic                     stat_valid = 1'b0;
+  logic                     stat_ready;
+  logic [7:0]               stat_addr = '0;
+  logic                     stat_rvalid;
+  logic [31:0]              stat_rdata;
+  logic [7:0]               stat_count;
+
+  chip #(.TILES(TILES), .CODERS(CODERS), .LANES(LANES)) dut (.*);
+
+  always #(PERIOD / 2.0) clk_in = !clk_in;
+
+  int errors = 0;
+  int cycle = 0;
+
+  function automatic void fail(string message);
+    $display("ERROR %0d: %s", cycle, message);
+    errors++;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  // frames
+  class Frame;
+    int words;
+    int lines;
+    int pixel[];
+
+    function new(int words, int lines);
+      this.words = words;
+      this.lines = lines;
+      pixel = new[words * LANES * lines];
+    endfunction
+
+    function int at(int row, int x);
+      if (row < 0 || row >= lines || x < 0 || x >= words * LANES)
+        return 0;
+      return pixel[row * words * LANES + x];
+    endfunction
+  endclass
+
+  // settings, as written through the cfg pins
+  int coef [TILES][9];
+  int shift [TILES];
+  int rice_k [CODERS];
+
+  // tile: 3 x 3 window over zero-padded pixels, shifted and clamped
+  function automatic Frame filter(Frame in, int t);
+    Frame out = new(in.words, in.lines);
+    for (int row = 0; row < in.lines; row++)
+      for (int x = 0; x < in.words * LANES; x++) begin
+        int sum = 0;
+        for (int i = 0; i < 9; i++)
+          sum += coef[t][i] * in.at(row + i / 3 - 1, x + i % 3 - 1);
+        sum = sum >>> shift[t];
+        out.pixel[row * in.words * LANES + x] = sum < 0 ? 0 : sum > 255 ? 255 : sum;
+      end
+    return out;
+  endfunction
+
+  // coder: Rice codes of the zigzag left difference, packed msb first
+  typedef logic [33:0] words_t[$];
+
+  function automatic words_t code(Frame in, int k);
+    words_t words;
+    bit stream[$];
+    int count = 0;
+    for (int row = 0; row < in.lines; row++)
+      for (int x = 0; x < in.words * LANES; x++) begin
+        int difference = in.at(row, x) - (x == 0 ? 0 : in.at(row, x - 1));
+        int zigzag = difference >= 0 ? 2 * difference : -2 * difference - 1;
+        int quotient = zigzag >> k;
+        if (quotient < 16) begin
+          repeat (quotient) stream.push_back(1'b1);
+          stream.push_back(1'b0);
+          for (int b = k - 1; b >= 0; b--)
+            stream.push_back(bit'((zigzag >> b) & 1));
+        end else begin
+          repeat (16) stream.push_back(1'b1);
+          for (int b = 8; b >= 0; b--)
+            stream.push_back(bit'((zigzag >> b) & 1));
+        end
+        while (stream.size() > 32) begin
+          logic [31:0] data;
+          for (int b = 31; b >= 0; b--)
+            data[b] = stream.pop_front();
+          words.push_back({count == 0, 1'b0, data});
+          count++;
+        end
+      end
+    begin
+      logic [31:0] data = '0;
+      for (int b = 31; b >= 0; b--)
+        if (stream.size() != 0)
+          data[b] = stream.pop_front();
+      words.push_back({count == 0, 1'b1, data});
+    end
+    return words;
+  endfunction
+
+  // expected frames, one queue per coder
+  class Expect;
+    logic [33:0] words[$];
+    int          burst;
+    bit          required;
+  endclass
+
+  Expect expected [CODERS][$];
+  int    burst = 0;
+  bit    lenient [CODERS];
+
+  // stimulus: words of {sof, eol, pixels} per chain
+  logic [PIXELS+1:0] source [CHAINS][$];
+  int send_percent = 100;
+  int take_percent = 100;
+  int stall_until = 0;
+
+  function automatic void add_frame(int c, int words, int lines, bit required, bit black);
+    Frame in = new(words, lines);
+    Frame chain_out;
+    int   kind = pick(0, 2);
+    int   value = pick(0, 255);
+    for (int i = 0; i < in.pixel.size(); i++) begin
+      case (kind)
+        0: value = (value + pick(-4, 4)) & 255;
+        1: value = pick(0, 255);
+        default: value = pick(0, 7) == 0 ? 255 - value : value;
+      endcase
+      in.pixel[i] = black ? 0 : value;
+    end
+    for (int row = 0; row < lines; row++)
+      for (int w = 0; w < words; w++) begin
+        logic [PIXELS-1:0] data;
+        for (int i = 0; i < LANES; i++)
+          data[8*i +: 8] = 8'(in.at(row, w * LANES + i));
+        source[c].push_back({row == 0 && w == 0, w == words - 1, data});
+      end
+    chain_out = in;
+    for (int t = c; t < TILES; t += CHAINS)
+      chain_out = filter(chain_out, t);
+    for (int j = c; j < CODERS; j += CHAINS) begin
+      Expect e = new();
+      e.words = code(chain_out, rice_k[j]);
+      e.burst = burst;
+      e.required = required;
+      expected[j].push_back(e);
+    end
+  endfunction
+
+  // Every frame but the last of a burst is required. The last one closes the
+  // frame before it at the coder and is closed only by the next burst. It is
+  // one word wider than the chain's lag and black, so less than one coded word
+  // of it leaves the chain and the dmux never waits on it.
+  localparam int DEPTH = (TILES + CHAINS - 1) / CHAINS;
+
+  function automatic void add_burst(int frames, int max_words, int max_lines);
+    burst++;
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int f = 0; f < frames; f++)
+        add_frame(c, pick(1, max_words), pick(1, max_lines), 1'b1, 1'b0);
+      add_frame(c, DEPTH + 1, DEPTH + 1, 1'b0, 1'b1);
+    end
+  endfunction
+
+  function automatic void risk_burst();
+    for (int j = 0; j < CODERS; j++) begin
+      foreach (expected[j][i])
+        if (expected[j][i].burst == burst)
+          expected[j][i].required = 1'b0;
+      lenient[j] = 1'b1;
+    end
+  endfunction
+
+  // received frames
+  logic [33:0] receiving [4][$];
+  bit          open_frame;
+  int          open_id;
+  int          matched = 0;
+  int          damaged = 0;
+
+  typedef struct {
+    int id;
+    int words;
+    int fold;
+  } log_entry_t;
+
+  log_entry_t frame_log[$];
+
+  function automatic bit same(logic [33:0] a[$], logic [33:0] b[$]);
+    if (a.size() != b.size())
+      return 0;
+    foreach (a[i])
+      if (a[i] !== b[i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void check_frame(int id, logic [33:0] got[$]);
+    int found = -1;
+    if (id >= CODERS) begin
+      fail($sformatf("frame from unused input %0d", id));
+      return;
+    end
+    foreach (expected[id][i]) begin
+      if (same(expected[id][i].words, got)) begin
+        found = i;
+        break;
+      end
+      if (expected[id][i].required)
+        break;
+    end
+    if (found >= 0) begin
+      repeat (found) void'(expected[id].pop_front());
+      if (expected[id][0].required)
+        lenient[id] = 1'b0;
+      void'(expected[id].pop_front());
+      matched++;
+    end else if (lenient[id]) begin
+      damaged++;
+    end else begin
+      fail($sformatf("input %0d: frame of %0d words %h.. matches no expected frame (next has %0d)",
+                     id, got.size(), got[0], expected[id].size() ? expected[id][0].words.size() : -1));
+    end
+  endfunction
+
+  // pin monitor and drivers, on one edge
+  bit core_seen_1 = 1'b0;
+  bit out_held = 1'b0;
+  logic [35:0] out_last_word;
+  int idle = 0;
+
+  always @(posedge clk_in) begin
+    cycle <= cycle + 1;
+
+    // ports stay quiet in reset and in the first cycle after it
+    if (!rst_core_n || !core_seen_1) begin
+      if (pix_ready != '0)
+        fail("pix_ready while the core is in reset");
+      if (out_valid)
+        fail("out_valid while the core is in reset");
+      if (stat_ready)
+        fail("stat_ready while the core is in reset");
+    end
+    core_seen_1 <= rst_core_n;
+
+    // an offered output word is held until taken
+    if (out_held && rst_core_n && core_seen_1 &&
+        (!out_valid || {out_id, out_first, out_last, out_data} !== out_last_word))
+      fail("output word changed before it was taken");
+    out_held      <= out_valid && !out_ready;
+    out_last_word <= {out_id, out_first, out_last, out_data};
+
+    // output frames
+    if (out_valid && out_ready) begin
+      int fold;
+      if (out_first && open_frame)
+        fail("frame restarted before its last word");
+      if (!out_first && !open_frame)
+        fail("word outside a frame");
+      if (out_first) begin
+        open_frame = 1'b1;
+        open_id = out_id;
+        receiving[out_id].delete();
+      end
+      if (out_id != 2'(open_id))
+        fail("input number changed inside a frame");
+      receiving[open_id].push_back({out_first, out_last, out_data});
+      if (out_last && open_frame) begin
+        fold = 0;
+        foreach (receiving[open_id][i])
+          fold ^= int'(receiving[open_id][i][31:16] ^ receiving[open_id][i][15:0]);
+        frame_log.push_back('{open_id, receiving[open_id].size(), fold});
+        check_frame(open_id, receiving[open_id]);
+        open_frame = 1'b0;
+      end
+    end
+    if (!rst_core_n) begin
+      open_frame = 1'b0;
+      frame_log.delete();
+    end
+
+    if (out_valid || pix_valid != '0)
+      idle <= 0;
+    else
+      idle <= idle + 1;
+
+    // pixel drivers
+    for (int c = 0; c < CHAINS; c++)
+      if (!pix_valid[c] || pix_ready[c]) begin
+        if (source[c].size() != 0 && int'($urandom_range(99)) < send_percent) begin
+          logic [PIXELS+1:0] w;
+          w = source[c].pop_front();
+          pix_valid[c] <= 1'b1;
+          pix_sof[c] <= w[PIXELS+1];
+          pix_eol[c] <= w[PIXELS];
+          pix_data[PIXELS*c +: PIXELS] <= w[PIXELS-1:0];
+        end else begin
+          pix_valid[c] <= 1'b0;
+        end
+      end
+
+    out_ready <= cycle >= stall_until && int'($urandom_range(99)) < take_percent;
+  end
+
+  // coder boundary: each word is taken exactly once, never in reset, and in
+  // half mode nothing the coder samples moves on its own edge
+  int top_in [CODERS];
+  int top_out [CODERS];
+  int coder_in [CODERS];
+  int coder_out [CODERS];
+
+  for (genvar j = 0; j < CODERS; j++) begin : gen_watch
+    logic [PIXELS+3:0] sampled;
+    wire [PIXELS+3:0] now = {dut.gen_coder[j].u_coder.s_valid, dut.gen_coder[j].u_coder.s_data,
+                             dut.gen_coder[j].u_coder.s_sof, dut.gen_coder[j].u_coder.s_eol,
+                             dut.gen_coder[j].u_coder.m_ready};
+
+    always @(posedge clk_in) begin
+      if (dut.gen_coder[j].u_stage_in.m_fire) begin
+        top_in[j]++;
+        if (!dut.rst_coder_sync_n)
+          fail($sformatf("coder %0d input taken in reset", j));
+      end
+      if (dut.gen_coder[j].u_stage_out.s_fire) begin
+        top_out[j]++;
+        if (!dut.rst_coder_sync_n)
+          fail($sformatf("coder %0d output taken in reset", j));
+      end
+    end
+
+    always @(posedge dut.clk_coder) begin
+      if (dut.gen_coder[j].u_coder.s_valid && dut.gen_coder[j].u_coder.s_ready)
+        coder_in[j]++;
+      if (dut.gen_coder[j].u_coder.m_valid && dut.gen_coder[j].u_coder.m_ready)
+        coder_out[j]++;
+      sampled = now;
+      if (mode_half) begin
+        #(PERIOD / 4.0);
+        if (now !== sampled)
+          fail($sformatf("coder %0d input moved on the coder edge", j));
+      end
+    end
+  end
+
+  // settings port
+  task automatic write_setting(int address, int value);
+    @(posedge clk_in);
+    cfg_we <= 1'b1;
+    cfg_addr <= 7'(address);
+    cfg_wdata <= 8'(value);
+    @(posedge clk_in);
+    cfg_we <= 1'b0;
+  endtask
+
+  task automatic configure();
+    for (int t = 0; t < TILES; t++) begin
+      for (int i = 0; i < 9; i++) begin
+        coef[t][i] = i == 4 ? pick(2, 6) : pick(-3, 3);
+        write_setting(16 * t + i, coef[t][i]);
+      end
+      shift[t] = pick(0, 3);
+      write_setting(16 * t + 9, shift[t]);
+    end
+    for (int j = 0; j < CODERS; j++) begin
+      rice_k[j] = pick(0, 7);
+      write_setting(64 + j, rice_k[j]);
+    end
+  endtask
+
+  // statistics port
+  int read_words[$];
+
+  always @(posedge clk_in)
+    if (stat_rvalid)
+      read_words.push_back(int'(stat_rdata));
+
+  task automatic read_entry(int address);
+    @(posedge clk_in);
+    stat_valid <= 1'b1;
+    stat_addr <= 8'(address);
+    do @(posedge clk_in); while (!stat_ready);
+    stat_valid <= 1'b0;
+  endtask
+
+  task automatic check_log();
+    int count = frame_log.size();
+    if (int'(stat_count) != count % 256)
+      fail($sformatf("stat_count %0d, %0d frames logged", stat_count, count));
+    read_words.delete();
+    for (int i = 0; i < count && i < 256; i++)
+      read_entry(i);
+    repeat (4) @(posedge clk_in);
+    if (read_words.size() != count)
+      fail($sformatf("%0d statistics words read for %0d requests", read_words.size(), count));
+    foreach (read_words[i]) begin
+      int want = (frame_log[i].fold & 'hffff) << 16 | frame_log[i].id << 9 | frame_log[i].words;
+      if (i < count && read_words[i] != want)
+        fail($sformatf("statistics entry %0d is %h, expected %h", i, read_words[i], want));
+    end
+  endtask
+
+  // sequencing
+  task automatic wait_sent();
+    int pending;
+    do begin
+      @(posedge clk_in);
+      pending = 0;
+      for (int c = 0; c < CHAINS; c++)
+        pending += source[c].size() + int'(pix_valid[c]);
+    end while (pending != 0 && cycle < CYCLE_LIMIT);
+  endtask
+
+  task automatic drain();
+    wait_sent();
+    do @(posedge clk_in); while (idle < 600 && cycle < CYCLE_LIMIT);
+    if (cycle >= CYCLE_LIMIT)
+      fail("timed out");
+  endtask
+
+  task automatic clear_sources();
+    for (int c = 0; c < CHAINS; c++)
+      source[c].delete();
+  endtask
+
+  task automatic reset_core(int cycles);
+    @(negedge clk_in);
+    rst_core_n = 1'b0;
+    risk_burst();
+    clear_sources();
+    repeat (cycles) @(posedge clk_in);
+    // a sof and a statistics read wait at the pins through the release
+    add_burst(3, 4, 3);
+    stat_valid <= 1'b1;
+    stat_addr <= 8'd0;
+    @(negedge clk_in);
+    rst_core_n = 1'b1;
+    do @(posedge clk_in); while (!stat_ready);
+    stat_valid <= 1'b0;
+  endtask
+
+  task automatic reset_coder(int cycles);
+    @(negedge clk_in);
+    rst_coder_n = 1'b0;
+    risk_burst();
+    repeat (cycles) @(posedge clk_in);
+    @(negedge clk_in);
+    rst_coder_n = 1'b1;
+  endtask
+
+  task automatic finish_checks();
+    for (int j = 0; j < CODERS; j++) begin
+      foreach (expected[j][i])
+        if (expected[j][i].required)
+          fail($sformatf("input %0d: required frame of burst %0d never arrived", j,
+                         expected[j][i].burst));
+      if (top_in[j] != coder_in[j] || top_out[j] != coder_out[j])
+        fail($sformatf("coder %0d: top counted %0d in and %0d out, coder %0d and %0d", j,
+                       top_in[j], top_out[j], coder_in[j], coder_out[j]));
+    end
+    check_log();
+  endtask
+
+  initial begin
+    string test = "frames";
+    string mode = "func";
+    int    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("mode=%s", mode));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    mode_half = mode == "half";
+
+    repeat (4) @(posedge clk_in);
+    configure();
+    @(negedge clk_in);
+    rst_core_n = 1'b1;
+    rst_coder_n = 1'b1;
+    repeat (4) @(posedge clk_in);
+
+    case (test)
+      "frames": begin
+        add_burst(4, 4, 3);
+        drain();
+        add_burst(8, 2, 1);
+        drain();
+        add_burst(6, 6, 4);
+        drain();
+      end
+      "stalls": begin
+        send_percent = 60;
+        take_percent = 40;
+        add_burst(6, 5, 3);
+        stall_until = cycle + 2000;
+        drain();
+        add_burst(6, 3, 2);
+        drain();
+      end
+      "core_reset": begin
+        send_percent = 80;
+        take_percent = 70;
+        add_burst(3, 4, 3);
+        drain();
+        add_burst(8, 4, 3);
+        repeat (pick(150, 400)) @(posedge clk_in);
+        reset_core(pick(1, 6));
+        drain();
+        add_burst(3, 4, 3);
+        drain();
+      end
+      "coder_reset": begin
+        send_percent = 80;
+        take_percent = 70;
+        add_burst(3, 4, 3);
+        drain();
+        add_burst(8, 4, 3);
+        repeat (pick(150, 400)) @(posedge clk_in);
+        reset_coder(pick(1, 6));
+        drain();
+        add_burst(3, 4, 3);
+        drain();
+      end
+      default: fail({"unknown test ", test});
+    endcase
+
+    finish_checks();
+    if (errors == 0)
+      $display("PASS %s %s: %0d frames matched, %0d damaged by reset, %0d cycles",
+               test, mode, matched, damaged, cycle);
+    else
+      $display("FAIL %s %s: %0d errors", test, mode, errors);
+    $finish;
+  end
+
+endmodule
