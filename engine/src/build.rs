@@ -1,0 +1,1888 @@
+use crate::bundle::Bundle;
+use crate::changes::{Change, ChangeList};
+use crate::dme::{self, Builder, Item, Kind, Node, Settings, Slot, Trunk};
+use crate::geom::Point;
+use crate::grid::Sites;
+use crate::json::{Role, SinkKind, View};
+use crate::pad::{self, Element, Knob, Lp, LpOutcome, Sense, Side};
+use crate::report::{self, Report};
+use crate::route::Router;
+use crate::timing::{self, Edge};
+use crate::tree::Tree;
+use crate::{Error, Result};
+use std::collections::{BTreeMap, HashMap, HashSet};
+use std::fmt::Write;
+
+#[derive(Clone, Debug)]
+pub struct Options {
+    pub build_fraction: f64,
+    pub margin: f64,
+    pub max_extra_levels: u32,
+    pub threads: usize,
+}
+
+impl Default for Options {
+    fn default() -> Self {
+        Options {
+            build_fraction: 0.40,
+            margin: 0.10,
+            max_extra_levels: 2,
+            threads: 1,
+        }
+    }
+}
+
+#[derive(Clone, Debug)]
+pub struct Output {
+    pub changes: ChangeList,
+    pub tree: Tree,
+    pub report: Report,
+    pub text: String,
+}
+
+/// Who drives a sink today: the root port or a clock-logic cell's output.
+#[derive(Clone, Copy, Debug, PartialEq, Eq, Hash)]
+pub enum Owner {
+    Root,
+    Logic(usize),
+}
+
+pub fn owners(bundle: &Bundle) -> Result<Vec<Owner>> {
+    let network = &bundle.clock_network;
+    let mut driver_of: HashMap<(String, String), (String, String)> = HashMap::new();
+    for net in &network.nets {
+        for s in &net.sinks {
+            driver_of.insert(s.clone(), net.driver.clone());
+        }
+    }
+    bundle
+        .sinks
+        .iter()
+        .map(|sink| {
+            let key = (sink.inst.clone(), sink.pin.clone());
+            let Some((inst, pin)) = driver_of.get(&key) else {
+                return Err(Error::input(format!("sink {} is on no net of the clock network", sink.name())));
+            };
+            if inst == "PIN" {
+                if *pin != network.root {
+                    return Err(Error::input(format!(
+                        "sink {} is driven by port {pin}, not by the clock root {}",
+                        sink.name(),
+                        network.root
+                    )));
+                }
+                return Ok(Owner::Root);
+            }
+            match network.cells.iter().position(|c| c.inst == *inst) {
+                Some(cell) => Ok(Owner::Logic(cell)),
+                None => Err(Error::input(format!(
+                    "sink {} is driven by {inst}/{pin}, which is neither the root nor a clock-logic cell",
+                    sink.name()
+                ))),
+            }
+        })
+        .collect()
+}
+
+/// Register sinks grouped by location into leaf clusters, at most `size`
+/// registers within a square of `span` DBU.
+pub fn register_clusters(bundle: &Bundle, registers: &[usize], span: i64, size: usize) -> Vec<Vec<usize>> {
+    let mut buckets: BTreeMap<(i64, i64), Vec<usize>> = BTreeMap::new();
+    for &r in registers {
+        let p = bundle.sinks[r].location;
+        buckets.entry((p.x.div_euclid(span), p.y.div_euclid(span))).or_default().push(r);
+    }
+    let mut out = Vec::new();
+    for (_, mut list) in buckets {
+        list.sort_by_key(|&r| (bundle.sinks[r].location.x, bundle.sinks[r].location.y));
+        let parts = list.len().div_ceil(size);
+        let chunk = list.len().div_ceil(parts);
+        for c in list.chunks(chunk) {
+            out.push(c.to_vec());
+        }
+    }
+    out
+}
+
+fn pin_location(bundle: &Bundle, inst: &str, pin: &str) -> Option<Point> {
+    let component = bundle.def.component(inst)?;
+    let master = bundle.lef.macro_named(&component.master)?;
+    let shapes = &master.pin(pin)?.shapes;
+    let r = shapes.first()?.1;
+    Some(component.orient.transform_point(r.center(), component.location, master.size))
+}
+
+fn pin_layer(bundle: &Bundle, router: &Router, inst: &str, pin: &str) -> usize {
+    let name = if inst == "PIN" {
+        bundle.def.pin(pin).and_then(|p| p.shapes.first().map(|s| s.0.clone()))
+    } else if let Some(p) = bundle.partition(inst) {
+        p.pin_shapes(pin).and_then(|s| s.first().map(|s| s.0.clone()))
+    } else {
+        bundle
+            .def
+            .component(inst)
+            .and_then(|c| bundle.lef.macro_named(&c.master))
+            .and_then(|m| m.pin(pin))
+            .and_then(|p| p.shapes.first().map(|s| s.0.clone()))
+    };
+    name.and_then(|n| router.grid.layer_index(&n)).unwrap_or(0)
+}
+
+pub fn settings(bundle: &Bundle, options: &Options) -> Result<Settings> {
+    let slots = dme::slots(bundle);
+    let trunk = &bundle.manifest.layers.trunk;
+    if trunk.is_empty() {
+        return Err(Error::input("manifest: layers.trunk is empty"));
+    }
+    if bundle.manifest.buffers.is_empty() {
+        return Err(Error::input("manifest: no buffers"));
+    }
+    let slow = bundle
+        .corners
+        .iter()
+        .position(|c| c.role == Role::Slow)
+        .ok_or_else(|| Error::input("manifest: no slow corner"))?;
+    // the cheapest layer by RC delay at the slow corner stands in before routing
+    let rc = &bundle.corners[slow].rc;
+    let estimate_layer = trunk
+        .iter()
+        .filter_map(|l| dme::wire_rc(rc, l).ok().map(|w| (l.clone(), w.r_ohm_per_um * w.c_ff_per_um)))
+        .min_by(|a, b| a.1.partial_cmp(&b.1).unwrap())
+        .map(|(l, _)| l)
+        .ok_or_else(|| Error::input("rc: no trunk layer has wire data"))?;
+    let mut max_slew = Vec::new();
+    let mut max_cap = Vec::new();
+    for (i, corner) in bundle.corners.iter().enumerate() {
+        let mut slew = corner.max_transition_ps;
+        if let Some(lib) = corner.library.default_max_transition {
+            slew = slew.min(lib * corner.library.time_scale.max(1e-12) / corner.library.time_scale.max(1e-12));
+        }
+        for mode in &bundle.modes {
+            if let Some(s) = mode.sdc.clock_max_transition() {
+                slew = slew.min(s);
+            }
+        }
+        // a partition port must also stay inside its latency table
+        for sink in &bundle.sinks {
+            if let Some(l) = &sink.latency {
+                slew = slew.min(l.slew_range(i).1);
+            }
+        }
+        max_slew.push(slew * (1.0 - options.margin));
+        max_cap.push(corner.max_capacitance_ff * (1.0 - options.margin));
+    }
+    Ok(Settings {
+        slots,
+        bound_ps: options.build_fraction * bundle.bound_ps(),
+        max_slew_ps: max_slew,
+        max_cap_ff: max_cap,
+        buffers: bundle.manifest.buffers.clone(),
+        estimate_layer,
+        prefix: bundle.manifest.prefix.clone(),
+        input_slew_ps: 30.0,
+        weight_ps: 20.0,
+    })
+}
+
+fn router_for(bundle: &Bundle) -> Result<Router> {
+    let slow = bundle.corners.iter().position(|c| c.role == Role::Slow).unwrap_or(0);
+    let rc = bundle.corners[slow].rc.clone();
+    let router = Router::new(&bundle.grid, &bundle.manifest.layers.trunk, bundle.dbu_per_um(), |layer| {
+        dme::wire_rc(&rc, layer)
+            .map(|w| w.c_ff_per_um * 1000.0 + w.r_ohm_per_um)
+            .unwrap_or(f64::INFINITY)
+    });
+    if router.horizontal.is_empty() || router.vertical.is_empty() {
+        return Err(Error::input("the trunk layers need one horizontal and one vertical layer on the grid"));
+    }
+    Ok(router)
+}
+
+/// Longest wire one stage may drive within the slew limit at the slow
+/// corner, with the largest buffer into one buffer input.
+pub fn stage_reach_um(bundle: &Bundle, settings: &Settings) -> Result<f64> {
+    let slow = bundle.corners.iter().position(|c| c.role == Role::Slow).unwrap_or(0);
+    let corner = &bundle.corners[slow];
+    let master = settings.buffers.last().unwrap();
+    let cell = corner.library.cell(master)?;
+    let (input, _, _) = cell
+        .single_arc()
+        .ok_or_else(|| Error::input(format!("{master}: not a single-arc buffer")))?;
+    let load = input.cap();
+    let wire = dme::wire_rc(&corner.rc, &settings.estimate_layer)?;
+    let slew_at = |length: f64| -> Result<f64> {
+        let mut tree = timing::RcTree::new();
+        let end = tree.add_wire(0, length, &wire);
+        let end = if end == 0 { tree.add(0, 0.0, 0.0) } else { end };
+        tree.set_sink(end, 0, load);
+        let s = timing::stage(cell, &input.name, Edge::Rise, settings.input_slew_ps, &tree, 1.0, &corner.library)?;
+        Ok(s.max_slew())
+    };
+    let (mut low, mut high) = (0.0, 5000.0);
+    if slew_at(high)? <= settings.max_slew_ps[slow] {
+        return Ok(high);
+    }
+    for _ in 0..40 {
+        let mid = 0.5 * (low + high);
+        if slew_at(mid)? <= settings.max_slew_ps[slow] {
+            low = mid;
+        } else {
+            high = mid;
+        }
+    }
+    Ok(low)
+}
+
+/// Result of one topology attempt.
+pub struct Built {
+    pub trunk: Trunk,
+    pub sites: Sites,
+    pub stages: u32,
+    pub overloaded: Vec<String>,
+    pub counter: usize,
+}
+
+struct Grower<'a, 'b> {
+    builder: Builder<'a>,
+    sites: &'b mut Sites,
+    reach_um: f64,
+    overloaded: Vec<String>,
+}
+
+impl Grower<'_, '_> {
+    /// Builds the levels between `items` and the net of `owner`, `top`
+    /// stages below the owner's output. With `single_top` the level under
+    /// the owner holds exactly one buffer.
+    fn grow(&mut self, owner: usize, items: Vec<Item>, top: u32, single_top: bool) -> Result<()> {
+        let mut pending = items;
+        for level in 0..top {
+            let (at, rest): (Vec<Item>, Vec<Item>) = pending.into_iter().partition(|i| i.level == level);
+            pending = rest;
+            if at.is_empty() {
+                continue;
+            }
+            let nets = if level == 0 {
+                // every partition port ends in its own last stage
+                at
+            } else {
+                let single = single_top && level + 1 == top;
+                self.builder.cluster(at, single, self.reach_um)?
+            };
+            for net in nets {
+                match self.builder.promote(&net, self.sites)? {
+                    Some(item) => pending.push(item),
+                    None => {
+                        let name = self.builder.trunk.nodes[net.node].name.clone();
+                        self.overloaded.push(name);
+                        let node = self.builder.trunk.nodes[net.node].parent.unwrap();
+                        pending.push(self.builder.item_of(node, net.flexible)?);
+                    }
+                }
+            }
+        }
+        if let Some(high) = pending.iter().find(|i| i.level > top) {
+            return Err(Error::internal(format!(
+                "{} sits {} stages deep, above the {} of its tree",
+                self.builder.trunk.nodes[high.node].name, high.level, top
+            )));
+        }
+        let last = self.builder.cluster(pending, true, self.reach_um)?;
+        for item in last {
+            self.builder.trunk.connect(owner, item.node);
+            self.builder.route_edge(owner, item.node)?;
+        }
+        Ok(())
+    }
+}
+
+/// Stage levels of clock-logic inputs: the cell itself plus what is below it.
+fn logic_levels(
+    bundle: &Bundle,
+    owners: &[Owner],
+    built: &HashMap<usize, u32>,
+) -> HashMap<usize, u32> {
+    let cells = &bundle.clock_network.cells;
+    let mut level: HashMap<usize, u32> = HashMap::new();
+    // repeat until every chain of kept nets has settled
+    for _ in 0..cells.len() + 1 {
+        for c in 0..cells.len() {
+            if let Some(&top) = built.get(&c) {
+                level.insert(c, top + 1);
+                continue;
+            }
+            let below = bundle
+                .sinks
+                .iter()
+                .enumerate()
+                .filter(|(s, _)| owners[*s] == Owner::Logic(c))
+                .filter_map(|(s, _)| dme::logic_cell_of(bundle, s).and_then(|d| level.get(&d).copied()))
+                .max();
+            if let Some(b) = below {
+                level.insert(c, b + 1);
+            }
+        }
+    }
+    level
+}
+
+pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u32) -> Result<Built> {
+    let owners = owners(bundle)?;
+    let mut sites = bundle.sites.clone();
+    let mut trunk = Trunk::default();
+    let root_pin = bundle
+        .def
+        .pin(&bundle.manifest.root)
+        .ok_or_else(|| Error::input(format!("root port {} is not in the DEF", bundle.manifest.root)))?;
+    let root_net = bundle
+        .clock_network
+        .nets
+        .iter()
+        .find(|n| n.driver.0 == "PIN" && n.driver.1 == bundle.manifest.root)
+        .map(|n| n.name.clone())
+        .unwrap_or_else(|| bundle.manifest.root.clone());
+    let mut root = Node::new(Kind::Root, &bundle.manifest.root, "", root_pin.location);
+    root.net = root_net;
+    trunk.root = trunk.add(root);
+    trunk.source_slew_ps = 10.0;
+
+    // sink and clock-logic nodes
+    let mut sink_node = vec![usize::MAX; bundle.sinks.len()];
+    for (s, sink) in bundle.sinks.iter().enumerate() {
+        let mut node = Node::new(Kind::Sink(s), &sink.inst, &sink.master, sink.location);
+        node.name = sink.name();
+        sink_node[s] = trunk.add(node);
+    }
+    let mut logic_node = HashMap::new();
+    for (c, cell) in bundle.clock_network.cells.iter().enumerate() {
+        let location = pin_location(bundle, &cell.inst, &cell.output)
+            .or_else(|| bundle.def.component(&cell.inst).map(|c| c.location))
+            .ok_or_else(|| Error::input(format!("clock-logic cell {} is not placed", cell.inst)))?;
+        let mut node = Node::new(Kind::Logic(c), &cell.inst, &cell.master, location);
+        node.net = bundle
+            .clock_network
+            .nets
+            .iter()
+            .find(|n| n.driver.0 == cell.inst)
+            .map(|n| n.name.clone())
+            .unwrap_or_default();
+        logic_node.insert(c, trunk.add(node));
+    }
+
+    let mut builder = Builder {
+        bundle,
+        router,
+        settings,
+        trunk,
+        counter: 0,
+    };
+
+    // register leaves
+    let registers: Vec<usize> = (0..bundle.sinks.len())
+        .filter(|&s| bundle.sinks[s].kind == SinkKind::Register)
+        .collect();
+    let span = 40 * bundle.dbu_per_um();
+    let mut leaves: HashMap<Owner, Vec<usize>> = HashMap::new();
+    let mut by_owner: HashMap<Owner, Vec<usize>> = HashMap::new();
+    for &r in &registers {
+        by_owner.entry(owners[r]).or_default().push(r);
+    }
+    for (owner, list) in by_owner {
+        for cluster in register_clusters(bundle, &list, span, 24) {
+            let leaf = leaf_net(&mut builder, &cluster, &sink_node, &mut sites)?;
+            leaves.entry(owner).or_default().push(leaf);
+        }
+    }
+
+    let reach = stage_reach_um(bundle, settings)?;
+    let mut grower = Grower {
+        builder,
+        sites: &mut sites,
+        reach_um: 0.8 * reach,
+        overloaded: Vec::new(),
+    };
+
+    // subtrees below clock-logic cells that drive ports or registers
+    let mut built_top: HashMap<usize, u32> = HashMap::new();
+    let cells = bundle.clock_network.cells.len();
+    for c in 0..cells {
+        let owned: Vec<usize> = (0..bundle.sinks.len()).filter(|&s| owners[s] == Owner::Logic(c)).collect();
+        let drives_leaves = owned.iter().any(|&s| bundle.sinks[s].kind != SinkKind::Logic);
+        if !drives_leaves {
+            continue;
+        }
+        if owned.iter().any(|&s| bundle.sinks[s].kind == SinkKind::Logic) {
+            return Err(Error::input(format!(
+                "clock-logic cell {} drives both leaves and other clock-logic inputs",
+                bundle.clock_network.cells[c].inst
+            )));
+        }
+        let mut items = Vec::new();
+        for &s in &owned {
+            if bundle.sinks[s].kind == SinkKind::Partition {
+                items.push(grower.builder.item_of_sink(sink_node[s])?);
+            }
+        }
+        for &leaf in leaves.get(&Owner::Logic(c)).into_iter().flatten() {
+            items.push(grower.builder.item_of(leaf, true)?);
+        }
+        let top = 1;
+        grower.grow(logic_node[&c], items, top, false)?;
+        built_top.insert(c, top);
+    }
+
+    // kept connections between clock-logic cells
+    for c in 0..cells {
+        if built_top.contains_key(&c) {
+            continue;
+        }
+        for s in (0..bundle.sinks.len()).filter(|&s| owners[s] == Owner::Logic(c)) {
+            let from = logic_node[&c];
+            let to = sink_node[s];
+            grower.builder.trunk.connect(from, to);
+            let length = grower.builder.trunk.nodes[from]
+                .location
+                .manhattan(&grower.builder.trunk.nodes[to].location) as f64
+                / bundle.dbu_per_um() as f64;
+            let node = &mut grower.builder.trunk.nodes[to];
+            node.wire = vec![(settings.estimate_layer.clone(), length)];
+            node.kept = true;
+        }
+    }
+    let levels = logic_levels(bundle, &owners, &built_top);
+    for (&c, &l) in &levels {
+        grower.builder.trunk.nodes[logic_node[&c]].level = l;
+    }
+
+    // the root tree
+    let mut items = Vec::new();
+    for s in 0..bundle.sinks.len() {
+        if owners[s] != Owner::Root {
+            continue;
+        }
+        match bundle.sinks[s].kind {
+            SinkKind::Partition => items.push(grower.builder.item_of_sink(sink_node[s])?),
+            SinkKind::Logic => {
+                let cell = dme::logic_cell_of(bundle, s)
+                    .ok_or_else(|| Error::input(format!("{} is no clock-logic cell", bundle.sinks[s].inst)))?;
+                let level = *levels.get(&cell).ok_or_else(|| {
+                    Error::input(format!("clock-logic cell {} reaches no sink", bundle.sinks[s].inst))
+                })?;
+                if level >= stages {
+                    return Err(Error::internal(format!(
+                        "{} needs {} stages, more than the {stages} tried",
+                        bundle.sinks[s].name(),
+                        level + 1
+                    )));
+                }
+                let mut item = grower.builder.item_of_sink(sink_node[s])?;
+                item.level = level;
+                grower.builder.trunk.nodes[sink_node[s]].level = level;
+                items.push(item);
+            }
+            SinkKind::Register => {}
+        }
+    }
+    for &leaf in leaves.get(&Owner::Root).into_iter().flatten() {
+        items.push(grower.builder.item_of(leaf, true)?);
+    }
+    let root = grower.builder.trunk.root;
+    grower.grow(root, items, stages, true)?;
+
+    let overloaded = grower.overloaded;
+    let counter = grower.builder.counter;
+    Ok(Built {
+        trunk: grower.builder.trunk,
+        sites,
+        stages,
+        overloaded,
+        counter,
+    })
+}
+
+/// A leaf buffer at the centre of a register cluster, driving a chain that
+/// visits the registers nearest first.
+fn leaf_net(builder: &mut Builder, cluster: &[usize], sink_node: &[usize], sites: &mut Sites) -> Result<usize> {
+    let bundle = builder.bundle;
+    let n = cluster.len() as i64;
+    let cx = cluster.iter().map(|&r| bundle.sinks[r].location.x).sum::<i64>() / n;
+    let cy = cluster.iter().map(|&r| bundle.sinks[r].location.y).sum::<i64>() / n;
+    let name = builder.name("leaf");
+    let net = builder.name("leafnet");
+    let mut node = Node::new(Kind::Leaf, &name, &builder.settings.buffers[0], Point::new(cx, cy));
+    node.level = 1;
+    node.net = net;
+    let leaf = builder.trunk.add(node);
+    let layer = builder.settings.estimate_layer.clone();
+    let dbu = bundle.dbu_per_um() as f64;
+
+    let mut left: Vec<usize> = cluster.to_vec();
+    let mut at = leaf;
+    let mut here = Point::new(cx, cy);
+    while !left.is_empty() {
+        let (k, _) = left
+            .iter()
+            .enumerate()
+            .min_by_key(|(_, &r)| bundle.sinks[r].location.manhattan(&here))
+            .unwrap();
+        let r = left.remove(k);
+        let p = bundle.sinks[r].location;
+        let st_name = builder.name("lst");
+        let st = builder.trunk.add(Node::new(Kind::Steiner, &st_name, "", p));
+        builder.trunk.connect(at, st);
+        builder.trunk.nodes[st].wire = vec![(layer.clone(), here.manhattan(&p) as f64 / dbu)];
+        builder.trunk.connect(st, sink_node[r]);
+        at = st;
+        here = p;
+    }
+
+    // leaf size by the register slew at the typical corner
+    let typical = &bundle.typical;
+    let limit = typical.max_register_slew_ps * (1.0 - 0.1);
+    let mut chosen = builder.settings.buffers.last().unwrap().clone();
+    for master in &builder.settings.buffers {
+        builder.trunk.nodes[leaf].master = master.clone();
+        let slew = typical_slew(builder.bundle, &builder.trunk, leaf, builder.settings.input_slew_ps)?;
+        if slew <= limit {
+            chosen = master.clone();
+            break;
+        }
+    }
+    builder.trunk.nodes[leaf].master = chosen.clone();
+    let width = bundle.lef.macro_named(&chosen).map(|m| m.size.0).unwrap_or(0);
+    let count = if sites.site_width > 0 {
+        ((width + sites.site_width - 1) / sites.site_width).max(1) as usize
+    } else {
+        1
+    };
+    let place = sites
+        .nearest_free(Point::new(cx, cy), count)
+        .ok_or_else(|| Error::input(format!("no free site run for leaf buffer {name}")))?;
+    sites.occupy(&place);
+    builder.trunk.nodes[leaf].location = place.location;
+    let first = builder.trunk.nodes[leaf].children[0];
+    let p = builder.trunk.nodes[first].location;
+    builder.trunk.nodes[first].wire = vec![(layer, place.location.manhattan(&p) as f64 / dbu)];
+    Ok(leaf)
+}
+
+/// Worst register slew of a leaf net at the typical corner.
+pub fn typical_slew(bundle: &Bundle, trunk: &Trunk, leaf: usize, input_slew: f64) -> Result<f64> {
+    let slow = bundle.corners.iter().position(|c| c.role == Role::Slow).unwrap_or(0);
+    let (tree, _) = trunk.net_tree(leaf, bundle, slow)?;
+    let library = &bundle.typical.library;
+    let cell = library.cell(&trunk.nodes[leaf].master)?;
+    let input = cell.single_arc().map(|(i, _, _)| i.name.clone()).unwrap_or_default();
+    let rise = timing::stage(cell, &input, Edge::Rise, input_slew, &tree, 1.0, library)?;
+    let fall = timing::stage(cell, &input, Edge::Fall, input_slew, &tree, 1.0, library)?;
+    Ok(rise.max_slew().max(fall.max_slew()))
+}
+
+impl Builder<'_> {
+    /// Item of a sink pin seen from the pin itself.
+    pub fn item_of_sink(&self, node: usize) -> Result<Item> {
+        let mut window = Vec::new();
+        for slot in &self.settings.slots {
+            window.push(self.window_below(node, *slot)?);
+        }
+        let cap_ff = (0..self.bundle.corners.len())
+            .map(|c| match self.trunk.nodes[node].kind {
+                Kind::Sink(s) => self.bundle.sinks[s].pin_cap_ff.get(c).copied().unwrap_or(0.0),
+                _ => 0.0,
+            })
+            .collect();
+        Ok(Item {
+            node,
+            level: self.trunk.nodes[node].level,
+            location: self.trunk.nodes[node].location,
+            window,
+            cap_ff,
+            flexible: false,
+        })
+    }
+}
+
+/// Timing of every slot.
+pub fn evaluate_all(trunk: &Trunk, bundle: &Bundle, slots: &[Slot]) -> Result<Vec<dme::SlotTiming>> {
+    slots.iter().map(|s| trunk.evaluate(bundle, *s)).collect()
+}
+
+fn partition_ports(trunk: &Trunk, bundle: &Bundle) -> Vec<usize> {
+    let reachable = reachable(trunk, bundle);
+    (0..trunk.nodes.len())
+        .filter(|&n| reachable[n])
+        .filter(|&n| matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Partition))
+        .collect()
+}
+
+/// Nodes connected to the root, through clock-logic cells too.
+pub fn reachable(trunk: &Trunk, bundle: &Bundle) -> Vec<bool> {
+    let mut seen = vec![false; trunk.nodes.len()];
+    let mut stack = vec![trunk.root];
+    while let Some(n) = stack.pop() {
+        if seen[n] {
+            continue;
+        }
+        seen[n] = true;
+        stack.extend(trunk.nodes[n].children.iter().copied());
+        if let Kind::Sink(s) = trunk.nodes[n].kind {
+            if bundle.sinks[s].kind == SinkKind::Logic {
+                if let Some(l) = dme::logic_cell_of(bundle, s).and_then(|c| trunk.logic_node(c)) {
+                    stack.push(l);
+                }
+            }
+        }
+    }
+    seen
+}
+
+/// Spread of port arrivals in each slot.
+pub fn spreads(timings: &[dme::SlotTiming], ports: &[usize]) -> Vec<f64> {
+    timings
+        .iter()
+        .map(|t| {
+            let values: Vec<f64> = ports.iter().filter_map(|&p| t.port[p]).collect();
+            if values.is_empty() {
+                0.0
+            } else {
+                values.iter().cloned().fold(f64::NEG_INFINITY, f64::max)
+                    - values.iter().cloned().fold(f64::INFINITY, f64::min)
+            }
+        })
+        .collect()
+}
+
+/// An adjustable element of the whole tree.
+#[derive(Clone, Debug)]
+pub struct Knob2 {
+    pub knob: Knob,
+    pub cap_ff: f64,
+    pub max_units: f64,
+    pub integral: bool,
+}
+
+/// Elements the tree-wide program may use: padding wire on every edge that
+/// leads to partition ports, and one size step either way of every buffer.
+pub fn knobs(trunk: &Trunk, bundle: &Bundle, settings: &Settings, resize_only: bool, no_wire: &HashSet<usize>) -> Vec<Knob2> {
+    let mut list = Vec::new();
+    let reach = reachable(trunk, bundle);
+    let slow = bundle.corners.iter().position(|c| c.role == Role::Slow).unwrap_or(0);
+    let c_per_um = dme::wire_rc(&bundle.corners[slow].rc, &settings.estimate_layer)
+        .map(|w| w.c_ff_per_um)
+        .unwrap_or(0.2);
+    for (n, node) in trunk.nodes.iter().enumerate() {
+        if !reach[n] || node.parent.is_none() || node.kept {
+            continue;
+        }
+        let Some(driver) = trunk.driver_of(n) else { continue };
+        if trunk.nodes[driver].kind == Kind::Leaf {
+            continue;
+        }
+        if !resize_only && !no_wire.contains(&n) && node.path.len() >= 3 {
+            list.push(Knob2 {
+                knob: Knob::Wire {
+                    node: n,
+                    layer: settings.estimate_layer.clone(),
+                    width_um: 0.0,
+                },
+                cap_ff: c_per_um,
+                max_units: 400.0,
+                integral: false,
+            });
+        }
+        if node.kind == Kind::Buffer {
+            let k = settings.buffers.iter().position(|b| *b == node.master);
+            if let Some(k) = k {
+                let input_cap = |m: &str| {
+                    bundle.corners[slow]
+                        .library
+                        .cell(m)
+                        .ok()
+                        .and_then(|c| c.single_arc().map(|(i, _, _)| i.cap()))
+                        .unwrap_or(0.0)
+                };
+                if k > 0 {
+                    list.push(Knob2 {
+                        knob: Knob::Resize {
+                            node: n,
+                            from: node.master.clone(),
+                            to: settings.buffers[k - 1].clone(),
+                        },
+                        cap_ff: input_cap(&settings.buffers[k - 1]) - input_cap(&node.master),
+                        max_units: 1.0,
+                        integral: true,
+                    });
+                }
+                if k + 1 < settings.buffers.len() {
+                    list.push(Knob2 {
+                        knob: Knob::Resize {
+                            node: n,
+                            from: node.master.clone(),
+                            to: settings.buffers[k + 1].clone(),
+                        },
+                        cap_ff: input_cap(&settings.buffers[k + 1]) - input_cap(&node.master),
+                        max_units: 1.0,
+                        integral: true,
+                    });
+                }
+            }
+        }
+    }
+    list
+}
+
+pub fn apply_knob(trunk: &mut Trunk, knob: &Knob, units: f64) {
+    match knob {
+        Knob::Wire { node, .. } => trunk.nodes[*node].detour_um += units,
+        Knob::Load { node } => trunk.nodes[*node].load_ff += units,
+        Knob::Resize { node, to, .. } => {
+            if units > 0.5 {
+                trunk.nodes[*node].master = to.clone();
+            }
+        }
+    }
+}
+
+/// Outcome of the tree-wide program.
+#[derive(Clone, Debug, Default)]
+pub struct Balance {
+    /// common target per (corner, view) as slot-independent keys
+    pub targets: HashMap<(usize, View), f64>,
+    /// (port node, slot) left outside the window, with the shortfall
+    pub misses: Vec<(usize, usize, f64)>,
+    pub moved: usize,
+}
+
+/// Per-sink corrections added to the modelled arrivals, by (node, slot).
+pub type Corrections = HashMap<(usize, usize), f64>;
+
+/// One round of the tree-wide program: every port of every slot inside a
+/// window of half the build bound around the common target of its corner
+/// and view, shared by every mode. Effects come from re-timing the tree
+/// with each element moved.
+pub fn balance_round(
+    trunk: &mut Trunk,
+    bundle: &Bundle,
+    settings: &Settings,
+    window_ps: f64,
+    fixed_targets: Option<&HashMap<(usize, View), f64>>,
+    corrections: &Corrections,
+    resize_only: bool,
+    no_wire: &HashSet<usize>,
+) -> Result<Balance> {
+    let slots = &settings.slots;
+    let ports = partition_ports(trunk, bundle);
+    let base = evaluate_all(trunk, bundle, slots)?;
+    let knobs = knobs(trunk, bundle, settings, resize_only, no_wire);
+    let probe_um = 10.0;
+
+    // effect of every element on every port in every slot
+    let mut effect: Vec<Vec<Vec<f64>>> = Vec::with_capacity(knobs.len());
+    for k in &knobs {
+        let mut moved = trunk.clone();
+        let step = if k.integral { 1.0 } else { probe_um };
+        apply_knob(&mut moved, &k.knob, step);
+        let t = evaluate_all(&moved, bundle, slots)?;
+        let e = (0..slots.len())
+            .map(|s| {
+                ports
+                    .iter()
+                    .map(|&p| match (t[s].port[p], base[s].port[p]) {
+                        (Some(a), Some(b)) => (a - b) / step,
+                        _ => 0.0,
+                    })
+                    .collect()
+            })
+            .collect();
+        effect.push(e);
+    }
+
+    let mut groups: Vec<(usize, View)> = Vec::new();
+    for s in slots {
+        if !groups.contains(&(s.corner, s.view)) {
+            groups.push((s.corner, s.view));
+        }
+    }
+    let nk = knobs.len();
+    let ng = groups.len();
+    // variables: elements, targets, then a slack per port and slot
+    let mut slack_index: HashMap<(usize, usize), usize> = HashMap::new();
+    for (s, _) in slots.iter().enumerate() {
+        for (i, &p) in ports.iter().enumerate() {
+            if base[s].port[p].is_some() {
+                let next = nk + ng + slack_index.len();
+                slack_index.insert((s, i), next);
+            }
+        }
+    }
+    let n = nk + ng + slack_index.len();
+    let mut lp = Lp::new(n);
+    for (j, k) in knobs.iter().enumerate() {
+        lp.cost[j] = k.cap_ff.abs().max(0.01);
+        lp.upper[j] = Some(k.max_units);
+    }
+    for g in 0..ng {
+        lp.cost[nk + g] = 0.001;
+    }
+    for &v in slack_index.values() {
+        lp.cost[v] = 1000.0;
+    }
+    for (s, slot) in slots.iter().enumerate() {
+        let g = groups.iter().position(|&x| x == (slot.corner, slot.view)).unwrap();
+        for (i, &p) in ports.iter().enumerate() {
+            let Some(arrival) = base[s].port[p] else { continue };
+            let arrival = arrival + corrections.get(&(p, s)).copied().unwrap_or(0.0);
+            let slack = slack_index[&(s, i)];
+            let mut coef = vec![0.0; n];
+            for j in 0..nk {
+                coef[j] = effect[j][s][i];
+            }
+            // arrival + shift - target within +-window, slack for what cannot be reached
+            let mut upper = coef.clone();
+            upper[nk + g] = -1.0;
+            upper[slack] = -1.0;
+            lp.add(upper, Sense::Le, window_ps - arrival, format!("{} late", trunk.nodes[p].name));
+            let mut lower = coef;
+            lower[nk + g] = -1.0;
+            lower[slack] = 1.0;
+            lp.add(lower, Sense::Ge, -window_ps - arrival, format!("{} early", trunk.nodes[p].name));
+        }
+    }
+    if let Some(fixed) = fixed_targets {
+        for (g, key) in groups.iter().enumerate() {
+            if let Some(&t) = fixed.get(key) {
+                let mut coef = vec![0.0; n];
+                coef[nk + g] = 1.0;
+                lp.add(coef, Sense::Eq, t, "held target");
+            }
+        }
+    }
+    let solve = |lp: &Lp| -> Result<Vec<f64>> {
+        match lp.solve() {
+            LpOutcome::Optimal { x, .. } => Ok(x),
+            other => Err(Error::internal(format!("padding program: {other:?}"))),
+        }
+    };
+    let mut x = solve(&lp)?;
+    // whole size steps, then the wire again around them
+    let mut fixed_lp = lp.clone();
+    let mut any = false;
+    for (j, k) in knobs.iter().enumerate() {
+        if k.integral {
+            let v = if x[j] > 0.5 { 1.0 } else { 0.0 };
+            let mut coef = vec![0.0; n];
+            coef[j] = 1.0;
+            fixed_lp.add(coef, Sense::Eq, v, "whole step");
+            any = true;
+        }
+    }
+    // one buffer takes at most one step
+    if any {
+        x = solve(&fixed_lp)?;
+    }
+    let mut resized: HashSet<usize> = HashSet::new();
+    let mut moved = 0;
+    for (j, k) in knobs.iter().enumerate() {
+        if x[j] < 1e-6 {
+            continue;
+        }
+        if let Knob::Resize { node, .. } = &k.knob {
+            if !resized.insert(*node) {
+                continue;
+            }
+        }
+        apply_knob(trunk, &k.knob, x[j]);
+        moved += 1;
+    }
+    let mut result = Balance {
+        moved,
+        ..Balance::default()
+    };
+    for (g, key) in groups.iter().enumerate() {
+        result.targets.insert(*key, x[nk + g]);
+    }
+    for (&(s, i), &v) in &slack_index {
+        if x[v] > 1e-6 {
+            result.misses.push((ports[i], s, x[v]));
+        }
+    }
+    result.misses.sort_by(|a, b| (a.0, a.1).cmp(&(b.0, b.1)));
+    Ok(result)
+}
+
+/// Draws the planned padding wire as hairpins. Edges whose path cannot
+/// take one keep nothing and are left out of later rounds.
+pub fn realize_detours(trunk: &mut Trunk, router: &Router, no_wire: &mut HashSet<usize>, builder_wire: impl Fn(&[crate::route::Gcell], Point, Point) -> Vec<(String, f64)>) {
+    for n in 0..trunk.nodes.len() {
+        let extra = trunk.nodes[n].detour_um;
+        if extra <= 0.0 {
+            continue;
+        }
+        let Some(parent) = trunk.nodes[n].parent else { continue };
+        let driver = trunk.driver_of(n).unwrap_or(parent);
+        let avoid: HashSet<_> = trunk
+            .net_nodes(driver)
+            .iter()
+            .filter(|&&m| m != n)
+            .flat_map(|&m| trunk.nodes[m].path.iter().copied())
+            .collect();
+        let mut path = trunk.nodes[n].path.clone();
+        let added = router.add_detour(&mut path, extra, &avoid);
+        if added <= 0.0 {
+            no_wire.insert(n);
+        }
+        let from = trunk.nodes[parent].location;
+        let to = trunk.nodes[n].location;
+        let node = &mut trunk.nodes[n];
+        node.path = path;
+        node.wire = builder_wire(&node.path, from, to);
+        node.detour_um = 0.0;
+    }
+}
+
+/// Gives the target-setting branches their reserve: the private last
+/// stage of the latest port at each slow and fast corner goes one size down.
+pub fn place_reserve(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) -> Result<Vec<(usize, BTreeMap<String, f64>)>> {
+    let slots = &settings.slots;
+    let ports = partition_ports(trunk, bundle);
+    let base = evaluate_all(trunk, bundle, slots)?;
+    let mut setters: Vec<usize> = Vec::new();
+    for (s, slot) in slots.iter().enumerate() {
+        if slot.view != View::Late {
+            continue;
+        }
+        let latest = ports
+            .iter()
+            .filter_map(|&p| base[s].port[p].map(|a| (p, a)))
+            .max_by(|a, b| a.1.partial_cmp(&b.1).unwrap());
+        if let Some((p, _)) = latest {
+            if !setters.contains(&p) {
+                setters.push(p);
+            }
+        }
+    }
+    let mut out = Vec::new();
+    for p in setters {
+        let Some(stage) = trunk.nodes[p].parent.filter(|&b| trunk.nodes[b].kind == Kind::Buffer) else {
+            continue;
+        };
+        let Some(k) = settings.buffers.iter().position(|b| *b == trunk.nodes[stage].master) else {
+            continue;
+        };
+        if k == 0 || trunk.nodes[stage].reserve {
+            continue;
+        }
+        let mut trial = trunk.clone();
+        trial.nodes[stage].master = settings.buffers[k - 1].clone();
+        let after = evaluate_all(&trial, bundle, slots)?;
+        let slew_ok = after.iter().enumerate().all(|(s, t)| {
+            t.slew[p] <= settings.max_slew_ps[slots[s].corner] && t.off_table.is_empty()
+        });
+        if !slew_ok {
+            continue;
+        }
+        let mut delay = BTreeMap::new();
+        for (s, slot) in slots.iter().enumerate() {
+            if slot.view == View::Late && slot.mode == 0 {
+                if let (Some(a), Some(b)) = (after[s].port[p], base[s].port[p]) {
+                    delay.insert(bundle.corners[slot.corner].name.clone(), a - b);
+                }
+            }
+        }
+        *trunk = trial;
+        trunk.nodes[stage].reserve = true;
+        out.push((stage, delay));
+    }
+    Ok(out)
+}
+
+/// Everything a build writes, before the files.
+pub struct Finished {
+    pub trunk: Trunk,
+    pub timings: Vec<dme::SlotTiming>,
+    pub targets: HashMap<(usize, View), f64>,
+    pub misses: Vec<(usize, usize, f64)>,
+    pub reserves: Vec<(usize, BTreeMap<String, f64>)>,
+    pub guides: HashMap<String, Vec<crate::route::GuideRect>>,
+    pub occupancy_errors: Vec<String>,
+    pub stages: u32,
+    pub attempts: Vec<report::Attempt>,
+    pub overloaded: Vec<String>,
+}
+
+pub fn run(bundle: &Bundle, options: &Options) -> Result<Output> {
+    let started = std::time::Instant::now();
+    let finished = construct(bundle, options)?;
+    let mut output = write_outputs(bundle, options, &finished, "build", None)?;
+    output.report.attempts = finished.attempts.clone();
+    output.report.runtime_s = started.elapsed().as_secs_f64();
+    output.text = report_text(&output.report);
+    Ok(output)
+}
+
+/// Longest routed distance from the root to any sink, um.
+fn longest_distance(bundle: &Bundle, router: &Router) -> Result<f64> {
+    let root = bundle
+        .def
+        .pin(&bundle.manifest.root)
+        .ok_or_else(|| Error::input(format!("root port {} is not in the DEF", bundle.manifest.root)))?;
+    let dist = router.distances(router.gcell(root.location));
+    let mut longest: f64 = 0.0;
+    for sink in &bundle.sinks {
+        let (ix, iy) = router.gcell(sink.location);
+        let d = dist[router.grid.index(ix, iy)];
+        if !d.is_finite() {
+            return Err(Error::input(format!("sink {} has no legal path from the root", sink.name())));
+        }
+        longest = longest.max(d);
+    }
+    Ok(longest)
+}
+
+pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
+    let settings = settings(bundle, options)?;
+    let router = router_for(bundle)?;
+    let longest = longest_distance(bundle, &router)?;
+    let reach = stage_reach_um(bundle, &settings)?;
+    let owners = owners(bundle)?;
+    let mut built_top = HashMap::new();
+    for (c, _) in bundle.clock_network.cells.iter().enumerate() {
+        let drives_leaves = bundle
+            .sinks
+            .iter()
+            .enumerate()
+            .any(|(s, k)| owners[s] == Owner::Logic(c) && k.kind != SinkKind::Logic);
+        if drives_leaves {
+            built_top.insert(c, 1);
+        }
+    }
+    let logic = logic_levels(bundle, &owners, &built_top);
+    let deepest_logic = bundle
+        .sinks
+        .iter()
+        .enumerate()
+        .filter(|(s, k)| owners[*s] == Owner::Root && k.kind == SinkKind::Logic)
+        .filter_map(|(s, _)| dme::logic_cell_of(bundle, s).and_then(|c| logic.get(&c).copied()))
+        .max()
+        .unwrap_or(0);
+    // one stage of reach for every 80% of a stage's reach, the last stage private
+    let by_reach = (longest / (0.8 * reach)).ceil() as u32 + 1;
+    let first = by_reach.max(deepest_logic + 1).max(2);
+
+    let mut attempts = Vec::new();
+    let mut best: Option<Finished> = None;
+    for extra in 0..=options.max_extra_levels {
+        let stages = first + extra;
+        let built = match topology(bundle, &settings, &router, stages) {
+            Ok(b) => b,
+            Err(Error::Internal(m)) => {
+                attempts.push(report::Attempt {
+                    stages,
+                    result: format!("failed: {m}"),
+                    skew_ps: None,
+                });
+                continue;
+            }
+            Err(e) => return Err(e),
+        };
+        let finished = settle(bundle, &settings, &router, built)?;
+        let worst = spreads(&finished.timings, &partition_ports(&finished.trunk, bundle))
+            .into_iter()
+            .fold(0.0, f64::max);
+        let ok = finished.misses.is_empty() && finished.overloaded.is_empty();
+        attempts.push(report::Attempt {
+            stages,
+            result: if ok {
+                "met".to_string()
+            } else if !finished.overloaded.is_empty() {
+                format!("nets over the slew limit: {}", finished.overloaded.join(" "))
+            } else {
+                format!("{} port scenarios outside the window", finished.misses.len())
+            },
+            skew_ps: Some(worst),
+        });
+        let better = match &best {
+            None => true,
+            Some(b) => (finished.misses.len(), finished.overloaded.len()) < (b.misses.len(), b.overloaded.len()),
+        };
+        if better {
+            best = Some(finished);
+        }
+        if ok {
+            break;
+        }
+    }
+    let mut best = best.ok_or_else(|| Error::input("no stage count gave a trunk"))?;
+    best.attempts = attempts;
+    Ok(best)
+}
+
+/// Reserve, the tree-wide program in rounds with the wire drawn between
+/// them, then guides and track use.
+pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Built) -> Result<Finished> {
+    let mut trunk = built.trunk;
+    let window = 0.5 * settings.bound_ps;
+    let mut no_wire = HashSet::new();
+    let reserves = place_reserve(&mut trunk, bundle, settings)?;
+    let builder = Builder {
+        bundle,
+        router,
+        settings,
+        trunk: Trunk::default(),
+        counter: 0,
+    };
+    let mut last = Balance::default();
+    for round in 0..4 {
+        let margin = if round == 0 { 0.8 } else { 0.9 };
+        last = balance_round(&mut trunk, bundle, settings, margin * window, None, &Corrections::new(), false, &no_wire)?;
+        realize_detours(&mut trunk, router, &mut no_wire, |cells, from, to| builder.path_wire(cells, from, to));
+        let t = evaluate_all(&trunk, bundle, &settings.slots)?;
+        let worst = spreads(&t, &partition_ports(&trunk, bundle)).into_iter().fold(0.0, f64::max);
+        if worst <= settings.bound_ps && round > 0 {
+            break;
+        }
+    }
+    let timings = evaluate_all(&trunk, bundle, &settings.slots)?;
+    let ports = partition_ports(&trunk, bundle);
+    // misses as the final timing shows them, against the last targets
+    let mut misses = Vec::new();
+    for (s, slot) in settings.slots.iter().enumerate() {
+        let Some(&target) = last.targets.get(&(slot.corner, slot.view)) else { continue };
+        for &p in &ports {
+            if let Some(a) = timings[s].port[p] {
+                let off = (a - target).abs() - window;
+                if off > 1e-6 {
+                    misses.push((p, s, off));
+                }
+            }
+        }
+    }
+    let spread_ok = spreads(&timings, &ports).iter().all(|&w| w <= settings.bound_ps + 1e-6);
+    if spread_ok {
+        misses.clear();
+    }
+
+    let (guides, occupancy_errors) = net_guides(&trunk, bundle, router);
+    Ok(Finished {
+        trunk,
+        timings,
+        targets: last.targets,
+        misses,
+        reserves,
+        guides,
+        occupancy_errors,
+        stages: built.stages,
+        attempts: Vec::new(),
+        overloaded: built.overloaded,
+    })
+}
+
+/// Guides of every trunk net and the track use they need.
+pub fn net_guides(trunk: &Trunk, bundle: &Bundle, router: &Router) -> (HashMap<String, Vec<crate::route::GuideRect>>, Vec<String>) {
+    let mut guides = HashMap::new();
+    let mut errors = Vec::new();
+    let mut occupied = router.clone();
+    let reach = reachable(trunk, bundle);
+    for (d, node) in trunk.nodes.iter().enumerate() {
+        if !reach[d] || !node.is_driver() || node.kind == Kind::Leaf {
+            continue;
+        }
+        let members = trunk.net_nodes(d);
+        if members.is_empty() || members.iter().all(|&m| trunk.nodes[m].kept) {
+            continue;
+        }
+        let paths: Vec<Vec<crate::route::Gcell>> = members.iter().map(|&m| trunk.nodes[m].path.clone()).collect();
+        let mut ends = vec![(node.location, end_layer(trunk, bundle, router, d, true))];
+        for &m in &members {
+            if trunk.nodes[m].kind != Kind::Steiner {
+                ends.push((trunk.nodes[m].location, end_layer(trunk, bundle, router, m, false)));
+            }
+        }
+        for p in &paths {
+            if let Err(c) = occupied.occupy(p) {
+                errors.push(format!("net {} has no free track at gcell {:?}", node.net, c));
+            }
+        }
+        guides.insert(node.net.clone(), router.guides(&paths, &ends));
+    }
+    (guides, errors)
+}
+
+fn end_layer(trunk: &Trunk, bundle: &Bundle, router: &Router, n: usize, output: bool) -> usize {
+    let node = &trunk.nodes[n];
+    match node.kind {
+        Kind::Root => pin_layer(bundle, router, "PIN", &node.name),
+        Kind::Sink(s) => pin_layer(bundle, router, &bundle.sinks[s].inst, &bundle.sinks[s].pin),
+        Kind::Logic(c) => {
+            let cell = &bundle.clock_network.cells[c];
+            pin_layer(bundle, router, &cell.inst, if output { &cell.output } else { "" })
+        }
+        // placed buffers have their pins on the lowest layer
+        _ => 0,
+    }
+}
+
+fn io_pins(bundle: &Bundle, master: &str) -> (String, String) {
+    let corner = &bundle.corners[0];
+    corner
+        .library
+        .cell(master)
+        .ok()
+        .and_then(|c| c.single_arc().map(|(i, o, _)| (i.name.clone(), o.name.clone())))
+        .unwrap_or_else(|| ("A".to_string(), "Y".to_string()))
+}
+
+/// Change list, tree file and report of a finished trunk. `previous` names
+/// the cells and nets of an earlier tree for the kept/changed counts.
+pub fn write_outputs(bundle: &Bundle, options: &Options, f: &Finished, command: &str, previous: Option<&Tree>) -> Result<Output> {
+    let trunk = &f.trunk;
+    let reach = reachable(trunk, bundle);
+    let settings = settings(bundle, options)?;
+    let mut changes = ChangeList::default();
+    changes.push(Change::Design(bundle.design().to_string()));
+
+    // cells
+    for (n, node) in trunk.nodes.iter().enumerate() {
+        if reach[n] && matches!(node.kind, Kind::Buffer | Kind::Leaf) {
+            let orient = orient_at(bundle, node.location);
+            changes.push(Change::Cell {
+                name: node.name.clone(),
+                master: node.master.clone(),
+                x: node.location.x,
+                y: node.location.y,
+                orient,
+            });
+        }
+    }
+
+    // sinks leave their old nets
+    for (n, node) in trunk.nodes.iter().enumerate() {
+        if !reach[n] || node.kept {
+            continue;
+        }
+        if let Kind::Sink(s) = node.kind {
+            changes.push(Change::Detach {
+                inst: bundle.sinks[s].inst.clone(),
+                pin: bundle.sinks[s].pin.clone(),
+            });
+        }
+    }
+
+    // nets, their pins and guides
+    for (d, node) in trunk.nodes.iter().enumerate() {
+        if !reach[d] || !node.is_driver() {
+            continue;
+        }
+        let members = trunk.net_nodes(d);
+        if members.iter().all(|&m| trunk.nodes[m].kept) {
+            continue;
+        }
+        let fresh = matches!(node.kind, Kind::Buffer | Kind::Leaf);
+        if fresh {
+            changes.push(Change::Net(node.net.clone()));
+            let (_, output) = io_pins(bundle, &node.master);
+            changes.push(Change::Attach {
+                net: node.net.clone(),
+                inst: node.name.clone(),
+                pin: output,
+            });
+        }
+        for &m in &members {
+            let member = &trunk.nodes[m];
+            match member.kind {
+                Kind::Buffer | Kind::Leaf => {
+                    let (input, _) = io_pins(bundle, &member.master);
+                    changes.push(Change::Attach {
+                        net: node.net.clone(),
+                        inst: member.name.clone(),
+                        pin: input,
+                    });
+                }
+                Kind::Sink(s) => changes.push(Change::Attach {
+                    net: node.net.clone(),
+                    inst: bundle.sinks[s].inst.clone(),
+                    pin: bundle.sinks[s].pin.clone(),
+                }),
+                _ => {}
+            }
+        }
+        if let Some(list) = f.guides.get(&node.net) {
+            if !fresh {
+                changes.push(Change::ClearGuides(node.net.clone()));
+            }
+            for g in list {
+                changes.push(Change::Guide {
+                    net: node.net.clone(),
+                    layer: g.layer.clone(),
+                    rect: g.rect,
+                });
+            }
+        }
+    }
+
+    let tree = to_tree(bundle, f)?;
+    let report = build_report(bundle, options, &settings, f, command, previous, &tree)?;
+    let text = report_text(&report);
+    Ok(Output {
+        changes,
+        tree,
+        report,
+        text,
+    })
+}
+
+fn orient_at(bundle: &Bundle, p: Point) -> crate::geom::Orient {
+    bundle
+        .sites
+        .rows
+        .iter()
+        .find(|r| r.origin.y == p.y)
+        .map(|r| r.orient)
+        .unwrap_or(crate::geom::Orient::N)
+}
+
+pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
+    use crate::tree::{Edge as TreeEdge, Guide, Node as TreeNode, NodeKind, Reserve};
+    let trunk = &f.trunk;
+    let reach = reachable(trunk, bundle);
+    let mut tree = Tree::new(bundle.design(), &bundle.manifest.prefix, &bundle.manifest.root);
+    for ((corner, view), t) in &f.targets {
+        if *view == View::Late {
+            tree.targets.insert(bundle.corners[*corner].name.clone(), *t);
+        }
+    }
+    let dbu = bundle.dbu_per_um() as f64;
+    for (n, node) in trunk.nodes.iter().enumerate() {
+        if !reach[n] {
+            continue;
+        }
+        let kind = match node.kind {
+            Kind::Root => NodeKind::Root,
+            Kind::Buffer | Kind::Leaf => NodeKind::Buffer,
+            Kind::Logic(_) => NodeKind::Logic,
+            Kind::Sink(_) => NodeKind::Sink,
+            Kind::Steiner => NodeKind::Steiner,
+        };
+        let role = match node.kind {
+            Kind::Root => "root",
+            Kind::Buffer if node.reserve => "reserve",
+            Kind::Buffer => "trunk",
+            Kind::Leaf => "leaf",
+            Kind::Logic(_) => "logic",
+            Kind::Steiner => "steiner",
+            Kind::Sink(s) => bundle.sinks[s].kind.name(),
+        };
+        let (input, pin) = match node.kind {
+            Kind::Sink(s) => (Some(bundle.sinks[s].pin.clone()), Some(bundle.sinks[s].pin.clone())),
+            Kind::Buffer | Kind::Leaf => (Some(io_pins(bundle, &node.master).0), None),
+            _ => (None, None),
+        };
+        tree.nodes.push(TreeNode {
+            name: node.name.clone(),
+            kind,
+            master: node.master.clone(),
+            location: node.location,
+            orient: orient_at(bundle, node.location).name().to_string(),
+            parent: node.parent.map(|p| trunk.nodes[p].name.clone()),
+            input,
+            net: if node.is_driver() { Some(node.net.clone()) } else { None },
+            pin,
+            level: node.level,
+            fixed: matches!(node.kind, Kind::Logic(_) | Kind::Sink(_) | Kind::Root),
+            role: role.to_string(),
+        });
+        let Some(parent) = node.parent else { continue };
+        let driver = trunk.driver_of(n).unwrap_or(parent);
+        let net = &trunk.nodes[driver].net;
+        let guides = f
+            .guides
+            .get(net)
+            .map(|g| {
+                g.iter()
+                    .filter(|r| node.path.iter().any(|c| r.rect.overlaps(&bundle.grid.gcell_rect(c.0, c.1))))
+                    .map(|r| Guide {
+                        layer: r.layer.clone(),
+                        rect: r.rect,
+                    })
+                    .collect()
+            })
+            .unwrap_or_default();
+        tree.edges.push(TreeEdge {
+            net: net.clone(),
+            from: trunk.nodes[parent].name.clone(),
+            to: node.name.clone(),
+            layer: node.wire.first().map(|w| w.0.clone()).unwrap_or_default(),
+            width_um: 0.0,
+            ndr: None,
+            length_dbu: (node.wire_um() * dbu).round() as i64,
+            guides,
+            path: node.path.clone(),
+            wire: node.wire.clone(),
+        });
+    }
+    for (stage, delay) in &f.reserves {
+        tree.reserves.push(Reserve {
+            node: trunk.nodes[*stage].name.clone(),
+            delay_ps: delay.clone(),
+        });
+    }
+    Ok(tree)
+}
+
+fn build_report(
+    bundle: &Bundle,
+    options: &Options,
+    settings: &Settings,
+    f: &Finished,
+    command: &str,
+    previous: Option<&Tree>,
+    tree: &Tree,
+) -> Result<Report> {
+    let trunk = &f.trunk;
+    let mut report = Report::new(command, bundle.design(), bundle.bound_ps(), settings.bound_ps);
+    for ((corner, view), t) in &f.targets {
+        if *view == View::Late {
+            report.targets.insert(bundle.corners[*corner].name.clone(), *t);
+        }
+    }
+    let ports = partition_ports(trunk, bundle);
+    let reach = reachable(trunk, bundle);
+
+    // scenarios: the larger of the two views counts, the late view is listed
+    for mode in 0..bundle.modes.len() {
+        for corner in 0..bundle.corners.len() {
+            let pick = |view: View| settings.slots.iter().position(|s| *s == Slot { mode, corner, view });
+            let (Some(late), Some(early)) = (pick(View::Late), pick(View::Early)) else { continue };
+            let w = spreads(&f.timings, &ports);
+            let t = &f.timings[late];
+            let mut result = report::ScenarioResult {
+                mode: bundle.modes[mode].name.clone(),
+                corner: bundle.corners[corner].name.clone(),
+                skew_ps: w[late].max(w[early]),
+                ports: Vec::new(),
+                registers: Vec::new(),
+            };
+            for &p in &ports {
+                let (Some(arrival), Kind::Sink(s)) = (t.port[p], &trunk.nodes[p].kind) else { continue };
+                result.ports.push(report::PortResult {
+                    inst: bundle.sinks[*s].inst.clone(),
+                    pin: bundle.sinks[*s].pin.clone(),
+                    arrival_ps: arrival,
+                    trunk_ps: t.arrival[p].unwrap_or(0.0),
+                    slew_ps: t.slew[p],
+                    latency_ps: t.latency[p],
+                    stages: t.stages[p],
+                });
+            }
+            let target = f.targets.get(&(corner, View::Late)).copied().unwrap_or(0.0);
+            for (n, node) in trunk.nodes.iter().enumerate() {
+                if let Kind::Sink(s) = node.kind {
+                    if reach[n] && bundle.sinks[s].kind == SinkKind::Register && bundle.sinks[s].active(mode) {
+                        if let Some(a) = t.arrival[n] {
+                            result.registers.push(report::RegisterResult {
+                                inst: bundle.sinks[s].inst.clone(),
+                                pin: bundle.sinks[s].pin.clone(),
+                                arrival_ps: a,
+                                slew_ps: t.slew[n],
+                                error_ps: a - target,
+                            });
+                        }
+                    }
+                }
+            }
+            report.scenarios.push(result);
+        }
+    }
+
+    // stage count of each mode
+    let mut stage_ok = true;
+    let mut stage_detail = String::new();
+    for mode in 0..bundle.modes.len() {
+        let mut counts: Vec<u32> = Vec::new();
+        for (s, slot) in settings.slots.iter().enumerate() {
+            if slot.mode != mode {
+                continue;
+            }
+            for &p in &ports {
+                if f.timings[s].port[p].is_some() {
+                    counts.push(f.timings[s].stages[p]);
+                }
+            }
+        }
+        counts.sort();
+        counts.dedup();
+        if counts.len() > 1 {
+            stage_ok = false;
+        }
+        let _ = write!(stage_detail, "{}: {:?} ", bundle.modes[mode].name, counts);
+        report.stages.insert(bundle.modes[mode].name.clone(), counts.last().copied().unwrap_or(0));
+    }
+
+    // capacitance of trunk and leaf nets per corner
+    for (corner, c) in bundle.corners.iter().enumerate() {
+        let Some(s) = settings.slots.iter().position(|x| x.corner == corner && x.view == View::Late) else {
+            continue;
+        };
+        let mut cc = report::CornerCapacitance::default();
+        for net in &f.timings[s].nets {
+            let target = if net.leaf { &mut cc.leaf } else { &mut cc.trunk };
+            target.wire_ff += net.wire_ff;
+            target.pin_ff += net.pin_ff;
+            target.total_ff += net.wire_ff + net.pin_ff;
+        }
+        report.capacitance.insert(c.name.clone(), cc);
+    }
+
+    // checks
+    let mut slew_bad = Vec::new();
+    let mut cap_bad = Vec::new();
+    for (s, slot) in settings.slots.iter().enumerate() {
+        let limit = settings.max_slew_ps[slot.corner];
+        let cap_limit = settings.max_cap_ff[slot.corner];
+        for net in &f.timings[s].nets {
+            let name = &trunk.nodes[net.driver].net;
+            if net.max_slew_ps > limit + 1e-6 {
+                slew_bad.push(format!("{name} {:.1} ps in {}", net.max_slew_ps, dme::slot_name(bundle, *slot)));
+            }
+            if net.wire_ff + net.pin_ff > cap_limit + 1e-6 {
+                cap_bad.push(format!("{name} {:.1} fF", net.wire_ff + net.pin_ff));
+            }
+        }
+    }
+    slew_bad.dedup();
+    cap_bad.dedup();
+    report.check("net slew", slew_bad.is_empty(), summary(&slew_bad, "every net inside its slew limit with margin"));
+    report.check("net capacitance", cap_bad.is_empty(), summary(&cap_bad, "every net inside its capacitance limit with margin"));
+    let mut off = Vec::new();
+    for (s, t) in f.timings.iter().enumerate() {
+        for (p, slew) in &t.off_table {
+            off.push(format!("{} {:.1} ps in {}", trunk.nodes[*p].name, slew, dme::slot_name(bundle, settings.slots[s])));
+        }
+    }
+    report.check("port slew in latency table", off.is_empty(), summary(&off, "every port slew inside its table"));
+    let mut leaf_bad = Vec::new();
+    for (n, node) in trunk.nodes.iter().enumerate() {
+        if reach[n] && node.kind == Kind::Leaf {
+            let slew = typical_slew(bundle, trunk, n, 30.0)?;
+            if slew > bundle.typical.max_register_slew_ps {
+                leaf_bad.push(format!("{} {:.1} ps", node.name, slew));
+            }
+        }
+    }
+    report.check(
+        "register slew at typical",
+        leaf_bad.is_empty(),
+        summary(&leaf_bad, &format!("every leaf within {} ps", bundle.typical.max_register_slew_ps)),
+    );
+    report.check("stage count", stage_ok, stage_detail.trim().to_string());
+    let site_errors = site_check(bundle, trunk);
+    report.check("buffers on free sites", site_errors.is_empty(), summary(&site_errors, "every buffer on free row sites"));
+    report.check(
+        "guides on free resources",
+        f.occupancy_errors.is_empty(),
+        summary(&f.occupancy_errors, "every guide on open gcells with a free track"),
+    );
+    let over = &f.overloaded;
+    report.check("stage reach", over.is_empty(), summary(over, "every net drivable by one buffer"));
+
+    // ports outside the bound, each with its path program's certificate
+    let mut named = HashSet::new();
+    for &(p, s, off) in &f.misses {
+        if !named.insert((p, s)) {
+            continue;
+        }
+        let Kind::Sink(k) = trunk.nodes[p].kind else { continue };
+        let certificate = path_certificate(bundle, settings, f, p)?;
+        report.out_of_bound.push(report::OutOfBound {
+            inst: bundle.sinks[k].inst.clone(),
+            pin: bundle.sinks[k].pin.clone(),
+            scenario: dme::slot_name(bundle, settings.slots[s]),
+            reason: format!("{off:.2} ps outside the window around the common target"),
+            certificate,
+        });
+    }
+
+    report.counts = counts(tree, previous);
+    let _ = options;
+    let skew_ok = report.scenarios.iter().all(|s| s.skew_ps <= settings.bound_ps + 1e-6);
+    report.check(
+        "engine skew",
+        skew_ok,
+        format!("every scenario within {:.2} ps", settings.bound_ps),
+    );
+    report.met = report.checks.iter().all(|c| c.pass);
+    Ok(report)
+}
+
+fn summary(list: &[String], ok: &str) -> String {
+    if list.is_empty() {
+        ok.to_string()
+    } else {
+        let mut s = list.iter().take(8).cloned().collect::<Vec<_>>().join(", ");
+        if list.len() > 8 {
+            let _ = write!(s, " and {} more", list.len() - 8);
+        }
+        s
+    }
+}
+
+fn site_check(bundle: &Bundle, trunk: &Trunk) -> Vec<String> {
+    let mut sites = bundle.sites.clone();
+    let mut errors = Vec::new();
+    let reach = reachable(trunk, bundle);
+    for (n, node) in trunk.nodes.iter().enumerate() {
+        if !reach[n] || !matches!(node.kind, Kind::Buffer | Kind::Leaf) {
+            continue;
+        }
+        let width = bundle.lef.macro_named(&node.master).map(|m| m.size.0).unwrap_or(0);
+        let row = sites.rows.iter().position(|r| r.origin.y == node.location.y);
+        let ok = row.and_then(|r| {
+            let rr = &sites.rows[r];
+            if rr.step <= 0 || (node.location.x - rr.origin.x) % rr.step != 0 {
+                return None;
+            }
+            let first = ((node.location.x - rr.origin.x) / rr.step) as usize;
+            let count = ((width + rr.step - 1) / rr.step).max(1) as usize;
+            let place = crate::grid::SitePlace {
+                row: r,
+                first,
+                sites: count,
+                location: node.location,
+                orient: rr.orient,
+            };
+            if sites.is_free(&place) {
+                Some(place)
+            } else {
+                None
+            }
+        });
+        match ok {
+            Some(place) => sites.occupy(&place),
+            None => errors.push(format!("{} at ({}, {})", node.name, node.location.x, node.location.y)),
+        }
+    }
+    errors
+}
+
+/// The program over one port's whole path with the targets held: elements
+/// on every edge and buffer from the root to the port.
+fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize) -> Result<serde_json::Value> {
+    let trunk = &f.trunk;
+    let slots = &settings.slots;
+    let names: Vec<String> = slots.iter().map(|s| dme::slot_name(bundle, *s)).collect();
+    let mut on_path = HashSet::new();
+    let mut p = Some(port);
+    while let Some(q) = p {
+        on_path.insert(q);
+        p = trunk.nodes[q].parent;
+    }
+    let base = &f.timings;
+    let mut elements = Vec::new();
+    for k in knobs(trunk, bundle, settings, false, &HashSet::new()) {
+        let node = match &k.knob {
+            Knob::Wire { node, .. } | Knob::Resize { node, .. } | Knob::Load { node } => *node,
+        };
+        if !on_path.contains(&node) {
+            continue;
+        }
+        let mut moved = trunk.clone();
+        let step = if k.integral { 1.0 } else { 10.0 };
+        apply_knob(&mut moved, &k.knob, step);
+        let t = evaluate_all(&moved, bundle, slots)?;
+        let effect = (0..slots.len())
+            .map(|s| match (t[s].port[port], base[s].port[port]) {
+                (Some(a), Some(b)) => (a - b) / step,
+                _ => 0.0,
+            })
+            .collect();
+        elements.push(Element {
+            knob: k.knob.clone(),
+            effect,
+            cap_ff: k.cap_ff,
+            max_units: k.max_units,
+            integral: k.integral,
+        });
+    }
+    let window = 0.5 * settings.bound_ps;
+    let targets = slots
+        .iter()
+        .map(|s| f.targets.get(&(s.corner, s.view)).map(|t| (t - window, t + window)))
+        .collect();
+    let program = pad::Program {
+        scenarios: names,
+        pairs: dme::pairs_of(bundle, slots),
+        bound: vec![settings.bound_ps; slots.len()],
+        targets: Some(targets),
+        sides: vec![Side {
+            name: trunk.nodes[port].name.clone(),
+            window: (0..slots.len()).map(|s| base[s].port[port].map(|a| (a, a))).collect(),
+            elements,
+        }],
+        delay_weight: 0.0,
+    };
+    Ok(match program.solve() {
+        pad::Outcome::Infeasible(c) => serde_json::to_value(&c).unwrap_or_default(),
+        pad::Outcome::Solved(p) => serde_json::json!({
+            "feasible_alone": true,
+            "note": "the path alone can reach the window; the miss comes from elements shared with other ports",
+            "added_cap_ff": p.added_cap_ff,
+        }),
+    })
+}
+
+pub fn counts(tree: &Tree, previous: Option<&Tree>) -> report::Counts {
+    use crate::tree::NodeKind;
+    let cells: HashMap<&str, &str> = tree
+        .nodes
+        .iter()
+        .filter(|n| n.kind == NodeKind::Buffer)
+        .map(|n| (n.name.as_str(), n.master.as_str()))
+        .collect();
+    let nets: HashSet<&str> = tree.nodes.iter().filter_map(|n| n.net.as_deref()).collect();
+    let mut c = report::Counts::default();
+    match previous {
+        None => {
+            c.cells.added = cells.len() as u32;
+            c.nets.added = nets.len() as u32;
+        }
+        Some(old) => {
+            let old_cells: HashMap<&str, (&str, Point)> = old
+                .nodes
+                .iter()
+                .filter(|n| n.kind == NodeKind::Buffer)
+                .map(|n| (n.name.as_str(), (n.master.as_str(), n.location)))
+                .collect();
+            for n in tree.nodes.iter().filter(|n| n.kind == NodeKind::Buffer) {
+                match old_cells.get(n.name.as_str()) {
+                    None => c.cells.added += 1,
+                    Some((m, l)) if *m == n.master && *l == n.location => c.cells.kept += 1,
+                    Some(_) => c.cells.changed += 1,
+                }
+            }
+            c.cells.removed = old_cells.keys().filter(|k| !cells.contains_key(*k)).count() as u32;
+            let old_nets: HashSet<&str> = old.nodes.iter().filter_map(|n| n.net.as_deref()).collect();
+            let guides = |t: &Tree, net: &str| -> Vec<String> {
+                let mut g: Vec<String> = t
+                    .edges
+                    .iter()
+                    .filter(|e| e.net == net)
+                    .flat_map(|e| e.guides.iter().map(|g| format!("{} {:?}", g.layer, g.rect)))
+                    .collect();
+                g.sort();
+                g.dedup();
+                g
+            };
+            for net in &nets {
+                if old_nets.contains(net) {
+                    if guides(tree, net) == guides(old, net) {
+                        c.nets.kept += 1;
+                    } else {
+                        c.nets.changed += 1;
+                    }
+                } else {
+                    c.nets.added += 1;
+                }
+            }
+            c.nets.removed = old_nets.iter().filter(|n| !nets.contains(*n)).count() as u32;
+        }
+    }
+    c
+}
+
+pub fn report_text(report: &Report) -> String {
+    let mut text = String::new();
+    let _ = writeln!(text, "calamansi-cts {} of {}", report.command, report.design);
+    let _ = writeln!(
+        text,
+        "bound {:.2} ps, engine target {:.2} ps, run time {:.2} s",
+        report.bound_ps, report.build_target_ps, report.runtime_s
+    );
+    let targets: Vec<String> = report.targets.iter().map(|(c, t)| format!("{c} {t:.1} ps")).collect();
+    let _ = writeln!(text, "common targets: {}", targets.join(", "));
+    let _ = writeln!(text);
+    let _ = writeln!(text, "{:<8} {:<8} {:>9} {:>6}", "mode", "corner", "skew ps", "ports");
+    for s in &report.scenarios {
+        let _ = writeln!(text, "{:<8} {:<8} {:>9.2} {:>6}", s.mode, s.corner, s.skew_ps, s.ports.len());
+    }
+    let _ = writeln!(text);
+    let _ = writeln!(text, "{:<24} {:<8} {:>10} {:>8} {:>8} {:>8} {:>6}", "port", "scenario", "arrival", "trunk", "slew", "latency", "stages");
+    for s in &report.scenarios {
+        for p in &s.ports {
+            let _ = writeln!(
+                text,
+                "{:<24} {:<8} {:>10.2} {:>8.2} {:>8.2} {:>8.2} {:>6}",
+                format!("{}/{}", p.inst, p.pin),
+                format!("{}/{}", s.mode, s.corner),
+                p.arrival_ps,
+                p.trunk_ps,
+                p.slew_ps,
+                p.latency_ps,
+                p.stages
+            );
+        }
+    }
+    let _ = writeln!(text);
+    for (corner, c) in &report.capacitance {
+        let _ = writeln!(
+            text,
+            "capacitance {corner}: trunk {:.1} fF (wire {:.1}, pins {:.1}), leaf {:.1} fF",
+            c.trunk.total_ff, c.trunk.wire_ff, c.trunk.pin_ff, c.leaf.total_ff
+        );
+    }
+    for s in &report.scenarios {
+        if let Some(worst) = s.registers.iter().map(|r| r.error_ps.abs()).reduce(f64::max) {
+            let _ = writeln!(
+                text,
+                "registers {}/{}: {} pins, largest error against the target {:.1} ps",
+                s.mode,
+                s.corner,
+                s.registers.len(),
+                worst
+            );
+        }
+    }
+    let c = &report.counts;
+    let _ = writeln!(
+        text,
+        "cells kept {} changed {} added {} removed {}, nets kept {} changed {} added {} removed {}",
+        c.cells.kept, c.cells.changed, c.cells.added, c.cells.removed, c.nets.kept, c.nets.changed, c.nets.added, c.nets.removed
+    );
+    let _ = writeln!(text);
+    for a in &report.attempts {
+        let skew = a.skew_ps.map(|s| format!("{s:.2} ps")).unwrap_or_else(|| "-".to_string());
+        let _ = writeln!(text, "attempt with {} stages: {} (worst spread {skew})", a.stages, a.result);
+    }
+    for o in &report.out_of_bound {
+        let _ = writeln!(text, "out of bound {}/{} {}: {}", o.inst, o.pin, o.scenario, o.reason);
+    }
+    for check in &report.checks {
+        let _ = writeln!(text, "{:<4} {:<28} {}", if check.pass { "pass" } else { "FAIL" }, check.name, check.detail);
+    }
+    let _ = writeln!(text, "{}", if report.met { "every bar of the build is met" } else { "a bar of the build is not met" });
+    text
+}
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use crate::bundle::sample;
+
+    fn sample_bundle(name: &str) -> Bundle {
+        let dir = sample::folder(name);
+        sample::write(&dir);
+        Bundle::load(&dir).unwrap()
+    }
+
+    #[test]
+    fn builds_the_sample_end_to_end() {
+        let bundle = sample_bundle("algo-build");
+        let output = run(&bundle, &Options::default()).unwrap();
+        println!("{}", output.text);
+        println!("{}", output.changes.to_text());
+        let text = output.changes.to_text();
+        assert!(text.starts_with("calamansi-changes 1\ndesign chip\n"));
+        assert!(output.report.checks.iter().any(|c| c.name == "stage count" && c.pass));
+        for s in &output.report.scenarios {
+            assert!(s.skew_ps <= 0.4 * 22.5 + 1e-6, "{} {} skew {}", s.mode, s.corner, s.skew_ps);
+        }
+    }
+}

@@ -1,0 +1,868 @@
+use crate::bundle::Bundle;
+use crate::geom::Point;
+use crate::json::{SinkKind, View, WireRc};
+use crate::pad::{self, Element, Knob, Side};
+use crate::route::{Gcell, Router};
+use crate::timing::{self, Edge, RcTree};
+use crate::{Error, Result};
+use std::collections::HashMap;
+
+#[derive(Clone, Debug, PartialEq)]
+pub enum Kind {
+    /// the clock root port
+    Root,
+    /// a trunk buffer placed by the engine
+    Buffer,
+    /// the leaf buffer of a register cluster
+    Leaf,
+    Steiner,
+    /// a pin the trunk reaches, by index into `Bundle::sinks`
+    Sink(usize),
+    /// output of a clock-logic cell, by index into the clock network's cells
+    Logic(usize),
+}
+
+#[derive(Clone, Debug)]
+pub struct Node {
+    pub kind: Kind,
+    pub name: String,
+    pub master: String,
+    pub location: Point,
+    pub parent: Option<usize>,
+    pub children: Vec<usize>,
+    /// stages from this node's input to the partition ports below it
+    pub level: u32,
+    /// route of the edge from the parent, parent end first
+    pub path: Vec<Gcell>,
+    /// wire of the edge above as (layer, um), hairpins included
+    pub wire: Vec<(String, f64)>,
+    /// padding wire planned on the edge above and not yet drawn, um
+    pub detour_um: f64,
+    /// dummy load at this node, fF
+    pub load_ff: f64,
+    /// an existing connection between clock-logic cells, left as it is
+    pub kept: bool,
+    /// this buffer holds the branch's removable reserve
+    pub reserve: bool,
+    /// net driven by this node, for drivers
+    pub net: String,
+}
+
+impl Node {
+    pub fn new(kind: Kind, name: &str, master: &str, location: Point) -> Node {
+        Node {
+            kind,
+            name: name.to_string(),
+            master: master.to_string(),
+            location,
+            parent: None,
+            children: Vec::new(),
+            level: 0,
+            path: Vec::new(),
+            wire: Vec::new(),
+            detour_um: 0.0,
+            load_ff: 0.0,
+            kept: false,
+            reserve: false,
+            net: String::new(),
+        }
+    }
+
+    pub fn is_driver(&self) -> bool {
+        matches!(self.kind, Kind::Root | Kind::Buffer | Kind::Leaf | Kind::Logic(_))
+    }
+
+    pub fn is_stage(&self) -> bool {
+        matches!(self.kind, Kind::Buffer | Kind::Leaf | Kind::Logic(_))
+    }
+
+    pub fn wire_um(&self) -> f64 {
+        self.wire.iter().map(|(_, l)| l).sum::<f64>() + self.detour_um
+    }
+}
+
+/// One evaluation view: a mode, a corner and a derate direction.
+#[derive(Clone, Copy, Debug, PartialEq, Eq, Hash)]
+pub struct Slot {
+    pub mode: usize,
+    pub corner: usize,
+    pub view: View,
+}
+
+pub fn slots(bundle: &Bundle) -> Vec<Slot> {
+    let mut list = Vec::new();
+    for mode in 0..bundle.modes.len() {
+        for corner in 0..bundle.corners.len() {
+            for view in View::BOTH {
+                list.push(Slot { mode, corner, view });
+            }
+        }
+    }
+    list
+}
+
+pub fn slot_name(bundle: &Bundle, slot: Slot) -> String {
+    format!(
+        "{}/{}/{}",
+        bundle.modes[slot.mode].name,
+        bundle.corners[slot.corner].name,
+        slot.view.name()
+    )
+}
+
+#[derive(Clone, Debug, Default)]
+pub struct NetTiming {
+    pub driver: usize,
+    pub wire_ff: f64,
+    pub pin_ff: f64,
+    pub max_slew_ps: f64,
+    /// a net that reaches only registers
+    pub leaf: bool,
+}
+
+#[derive(Clone, Debug, Default)]
+pub struct SlotTiming {
+    /// arrival at the node's input pin (sinks: at the pin), ps
+    pub arrival: Vec<Option<f64>>,
+    pub slew: Vec<f64>,
+    /// stages from the root to the node's input
+    pub stages: Vec<u32>,
+    /// partition port arrival with its internal latency
+    pub port: Vec<Option<f64>>,
+    pub latency: Vec<f64>,
+    pub nets: Vec<NetTiming>,
+    /// port slews outside their latency tables, as (node, slew)
+    pub off_table: Vec<(usize, f64)>,
+}
+
+#[derive(Clone, Debug, Default)]
+pub struct Trunk {
+    pub nodes: Vec<Node>,
+    pub root: usize,
+    pub source_slew_ps: f64,
+}
+
+impl Trunk {
+    pub fn add(&mut self, node: Node) -> usize {
+        self.nodes.push(node);
+        self.nodes.len() - 1
+    }
+
+    pub fn connect(&mut self, parent: usize, child: usize) {
+        if let Some(old) = self.nodes[child].parent {
+            self.nodes[old].children.retain(|&c| c != child);
+        }
+        self.nodes[child].parent = Some(parent);
+        self.nodes[parent].children.push(child);
+    }
+
+    /// The driver whose net holds `node`.
+    pub fn driver_of(&self, node: usize) -> Option<usize> {
+        let mut p = self.nodes[node].parent?;
+        while !self.nodes[p].is_driver() {
+            p = self.nodes[p].parent?;
+        }
+        Some(p)
+    }
+
+    /// Nodes of the net driven by `driver`, Steiner points and ends.
+    pub fn net_nodes(&self, driver: usize) -> Vec<usize> {
+        let mut out = Vec::new();
+        let mut stack: Vec<usize> = self.nodes[driver].children.clone();
+        while let Some(n) = stack.pop() {
+            out.push(n);
+            if self.nodes[n].kind == Kind::Steiner {
+                stack.extend(self.nodes[n].children.iter().copied());
+            }
+        }
+        out
+    }
+
+    pub fn logic_node(&self, cell: usize) -> Option<usize> {
+        self.nodes.iter().position(|n| n.kind == Kind::Logic(cell))
+    }
+
+    /// Sinks below a node in the same tree, following clock-logic cells
+    /// through their inputs.
+    pub fn sinks_below(&self, node: usize, bundle: &Bundle) -> Vec<usize> {
+        let mut out = Vec::new();
+        let mut stack = vec![node];
+        while let Some(n) = stack.pop() {
+            if let Kind::Sink(s) = self.nodes[n].kind {
+                if bundle.sinks[s].kind == SinkKind::Logic {
+                    if let Some(cell) = logic_cell_of(bundle, s) {
+                        if let Some(l) = self.logic_node(cell) {
+                            stack.push(l);
+                            continue;
+                        }
+                    }
+                }
+                out.push(n);
+            }
+            stack.extend(self.nodes[n].children.iter().copied());
+        }
+        out.sort();
+        out.dedup();
+        out
+    }
+
+    pub fn evaluate(&self, bundle: &Bundle, slot: Slot) -> Result<SlotTiming> {
+        let n = self.nodes.len();
+        let corner = &bundle.corners[slot.corner];
+        let library = &corner.library;
+        let derate = corner.derate(slot.view);
+        let mut t = SlotTiming {
+            arrival: vec![None; n],
+            slew: vec![0.0; n],
+            stages: vec![0; n],
+            port: vec![None; n],
+            latency: vec![0.0; n],
+            nets: Vec::new(),
+            off_table: Vec::new(),
+        };
+        let mode_name = &bundle.modes[slot.mode].name;
+        let mut inputs: HashMap<usize, String> = HashMap::new();
+        t.arrival[self.root] = Some(0.0);
+        t.slew[self.root] = self.source_slew_ps;
+        let mut queue = vec![self.root];
+        let mut head = 0;
+        while head < queue.len() {
+            let d = queue[head];
+            head += 1;
+            let arrival = t.arrival[d].unwrap_or(0.0);
+            let (tree, ends) = self.net_tree(d, bundle, slot.corner)?;
+            let node = &self.nodes[d];
+            let sinks = match node.kind {
+                Kind::Root => timing::ideal_stage(t.slew[d], &tree, derate, library),
+                Kind::Buffer | Kind::Leaf | Kind::Logic(_) => {
+                    let cell = library.cell(&node.master)?;
+                    let input = match node.kind {
+                        Kind::Logic(_) => inputs.get(&d).cloned().unwrap_or_default(),
+                        _ => cell
+                            .single_arc()
+                            .map(|(i, _, _)| i.name.clone())
+                            .ok_or_else(|| Error::input(format!("{}: not a buffer", node.master)))?,
+                    };
+                    let rise = timing::stage(cell, &input, Edge::Rise, t.slew[d], &tree, derate, library)?;
+                    let fall = timing::stage(cell, &input, Edge::Fall, t.slew[d], &tree, derate, library)?;
+                    // rise sets the arrival, the worse edge sets the slew
+                    rise.sinks
+                        .iter()
+                        .map(|s| {
+                            let mut s = s.clone();
+                            if let Some(f) = fall.sink(s.sink) {
+                                s.slew_ps = s.slew_ps.max(f.slew_ps);
+                            }
+                            s
+                        })
+                        .collect()
+                }
+                _ => Vec::new(),
+            };
+            let mut net = NetTiming {
+                driver: d,
+                wire_ff: tree.wire_cap(),
+                pin_ff: tree.pin_cap(),
+                max_slew_ps: 0.0,
+                leaf: node.kind == Kind::Leaf,
+            };
+            let stage_here = t.stages[d] + u32::from(node.is_stage());
+            for s in &sinks {
+                let end = ends[s.sink];
+                t.arrival[end] = Some(arrival + s.delay_ps);
+                t.slew[end] = s.slew_ps;
+                t.stages[end] = stage_here;
+                net.max_slew_ps = net.max_slew_ps.max(s.slew_ps);
+                match self.nodes[end].kind {
+                    Kind::Buffer | Kind::Leaf => queue.push(end),
+                    Kind::Sink(k) => {
+                        let sink = &bundle.sinks[k];
+                        match sink.kind {
+                            SinkKind::Logic => {
+                                let Some(cell) = logic_cell_of(bundle, k) else { continue };
+                                let Some(l) = self.logic_node(cell) else { continue };
+                                let active = bundle.clock_network.cells[cell]
+                                    .arcs
+                                    .get(mode_name)
+                                    .is_some_and(|arcs| arcs.iter().any(|(i, _)| *i == sink.pin));
+                                if active && t.arrival[l].is_none() {
+                                    t.arrival[l] = t.arrival[end];
+                                    t.slew[l] = s.slew_ps;
+                                    t.stages[l] = stage_here;
+                                    inputs.insert(l, sink.pin.clone());
+                                    queue.push(l);
+                                }
+                            }
+                            SinkKind::Partition => {
+                                if !sink.active(slot.mode) {
+                                    continue;
+                                }
+                                let latency = sink.latency.as_ref().ok_or_else(|| {
+                                    Error::input(format!("{}: partition port with no latency table", sink.name()))
+                                })?;
+                                let (low, high) = latency.slew_range(slot.corner);
+                                if s.slew_ps < low || s.slew_ps > high {
+                                    t.off_table.push((end, s.slew_ps));
+                                }
+                                let clamped = s.slew_ps.clamp(low, high);
+                                let l = latency.mean(slot.corner, slot.view, clamped)?;
+                                t.latency[end] = l;
+                                t.port[end] = Some(arrival + s.delay_ps + l);
+                            }
+                            SinkKind::Register => {}
+                        }
+                    }
+                    _ => {}
+                }
+            }
+            t.nets.push(net);
+        }
+        Ok(t)
+    }
+
+    /// RC tree of the net that `driver` drives; `ends[k]` is the trunk node
+    /// of RC sink k.
+    pub fn net_tree(&self, driver: usize, bundle: &Bundle, corner: usize) -> Result<(RcTree, Vec<usize>)> {
+        let rc = &bundle.corners[corner].rc;
+        let library = &bundle.corners[corner].library;
+        let mut tree = RcTree::new();
+        let mut ends = Vec::new();
+        let mut stack: Vec<(usize, usize)> = self.nodes[driver].children.iter().map(|&c| (c, 0)).collect();
+        while let Some((n, parent)) = stack.pop() {
+            let node = &self.nodes[n];
+            let mut at = parent;
+            for (layer, length) in &node.wire {
+                let w = wire_rc(rc, layer)?;
+                at = tree.add_wire(at, *length, &w);
+            }
+            if node.detour_um > 0.0 {
+                let layer = node.wire.last().map(|w| w.0.as_str()).unwrap_or("");
+                let w = wire_rc(rc, layer).or_else(|_| first_rc(rc))?;
+                at = tree.add_wire(at, node.detour_um, &w);
+            }
+            if node.kind == Kind::Steiner {
+                if node.load_ff > 0.0 {
+                    tree.nodes[at].pin_cap_ff += node.load_ff;
+                }
+                for &c in &node.children {
+                    stack.push((c, at));
+                }
+                continue;
+            }
+            let cap = self.pin_cap(n, bundle, corner, library)? + node.load_ff;
+            // a pin on the driver's own point still needs its own RC node
+            if at == 0 {
+                at = tree.add(0, 0.0, 0.0);
+            }
+            tree.set_sink(at, ends.len(), cap);
+            ends.push(n);
+        }
+        Ok((tree, ends))
+    }
+
+    fn pin_cap(&self, n: usize, bundle: &Bundle, corner: usize, library: &crate::liberty::Library) -> Result<f64> {
+        let node = &self.nodes[n];
+        Ok(match node.kind {
+            Kind::Buffer | Kind::Leaf => {
+                let cell = library.cell(&node.master)?;
+                cell.single_arc().map(|(i, _, _)| i.cap()).unwrap_or(0.0)
+            }
+            Kind::Sink(s) => bundle.sinks[s].pin_cap_ff.get(corner).copied().unwrap_or(0.0),
+            _ => 0.0,
+        })
+    }
+}
+
+pub fn wire_rc(rc: &crate::json::RcCorner, layer: &str) -> Result<WireRc> {
+    rc.default_wire(layer).copied()
+}
+
+fn first_rc(rc: &crate::json::RcCorner) -> Result<WireRc> {
+    let mut names: Vec<&String> = rc.layers.keys().collect();
+    names.sort();
+    names
+        .first()
+        .and_then(|n| rc.layers[*n].first())
+        .copied()
+        .ok_or_else(|| Error::input("rc: no wire data"))
+}
+
+/// Clock-logic cell whose input is sink `s`.
+pub fn logic_cell_of(bundle: &Bundle, s: usize) -> Option<usize> {
+    let sink = &bundle.sinks[s];
+    bundle.clock_network.cells.iter().position(|c| c.inst == sink.inst)
+}
+
+/// A subtree waiting to be merged, seen from its input point.
+#[derive(Clone, Debug)]
+pub struct Item {
+    pub node: usize,
+    pub level: u32,
+    pub location: Point,
+    /// delay from the input point to the arrivals below, per slot
+    pub window: Vec<Option<(f64, f64)>>,
+    /// capacitance at the input point, per corner
+    pub cap_ff: Vec<f64>,
+    /// a register branch, which may join any level
+    pub flexible: bool,
+}
+
+/// Settings of one topology attempt.
+#[derive(Clone, Debug)]
+pub struct Settings {
+    pub slots: Vec<Slot>,
+    /// bound on the spread of a merge in every slot, ps
+    pub bound_ps: f64,
+    /// slew limit per corner with margin
+    pub max_slew_ps: Vec<f64>,
+    pub max_cap_ff: Vec<f64>,
+    pub buffers: Vec<String>,
+    /// layer used to estimate wire before routing
+    pub estimate_layer: String,
+    pub prefix: String,
+    /// assumed input slew of a stage while its driver is not yet known
+    pub input_slew_ps: f64,
+    pub weight_ps: f64,
+}
+
+/// Bottom-up construction: merging and promotion with names handed out in order.
+pub struct Builder<'a> {
+    pub bundle: &'a Bundle,
+    pub router: &'a Router,
+    pub settings: &'a Settings,
+    pub trunk: Trunk,
+    pub counter: usize,
+}
+
+impl<'a> Builder<'a> {
+    pub fn name(&mut self, what: &str) -> String {
+        self.counter += 1;
+        format!("{}{}_{}", self.settings.prefix, what, self.counter)
+    }
+
+    fn elmore(&self, corner: usize, length_um: f64, load_ff: f64, derate: f64) -> f64 {
+        let rc = wire_rc(&self.bundle.corners[corner].rc, &self.settings.estimate_layer)
+            .unwrap_or(WireRc {
+                width_um: 0.0,
+                r_ohm_per_um: 0.0,
+                c_ff_per_um: 0.0,
+            });
+        rc.r_ohm_per_um * length_um * (rc.c_ff_per_um * length_um / 2.0 + load_ff) * 1e-3 * derate
+    }
+
+    fn wire_cap(&self, corner: usize, length_um: f64) -> f64 {
+        wire_rc(&self.bundle.corners[corner].rc, &self.settings.estimate_layer)
+            .map(|w| w.c_ff_per_um * length_um)
+            .unwrap_or(0.0)
+    }
+
+    /// Wire of a gcell path by the layers the router gives each move.
+    pub fn path_wire(&self, cells: &[Gcell], from: Point, to: Point) -> Vec<(String, f64)> {
+        let mut wire: Vec<(String, f64)> = Vec::new();
+        for w in cells.windows(2) {
+            let horizontal = w[0].1 == w[1].1;
+            let layer = self
+                .router
+                .layer_between(w[0], w[1])
+                .map(|l| self.router.grid.layers[l].name.clone())
+                .unwrap_or_else(|| self.settings.estimate_layer.clone());
+            let step = self.router.step_um(horizontal);
+            match wire.last_mut() {
+                Some((l, length)) if *l == layer => *length += step,
+                _ => wire.push((layer, step)),
+            }
+        }
+        let ends = self.router.end_offset_um(from) + self.router.end_offset_um(to);
+        if ends > 0.0 {
+            match wire.first_mut() {
+                Some((_, length)) => *length += ends,
+                None => wire.push((self.settings.estimate_layer.clone(), ends)),
+            }
+        }
+        wire
+    }
+
+    /// Routes the edge from `parent` to `child` at their locations.
+    pub fn route_edge(&mut self, parent: usize, child: usize) -> Result<()> {
+        let from = self.trunk.nodes[parent].location;
+        let to = self.trunk.nodes[child].location;
+        let cells = self
+            .router
+            .route(self.router.gcell(from), self.router.gcell(to))
+            .ok_or_else(|| {
+                Error::input(format!(
+                    "no legal trunk route from {} to {}",
+                    self.trunk.nodes[parent].name, self.trunk.nodes[child].name
+                ))
+            })?;
+        let wire = self.path_wire(&cells, from, to);
+        let node = &mut self.trunk.nodes[child];
+        node.path = cells;
+        node.wire = wire;
+        Ok(())
+    }
+
+    /// Merges two items of one net at a point of their shortest routed
+    /// path that balances them in every slot, padding both when none does.
+    pub fn merge(&mut self, a: &Item, b: &Item) -> Result<Item> {
+        let ga = self.router.gcell(a.location);
+        let gb = self.router.gcell(b.location);
+        let cells = self.router.route(ga, gb).ok_or_else(|| {
+            Error::input(format!(
+                "no legal trunk route between {} and {}",
+                self.trunk.nodes[a.node].name, self.trunk.nodes[b.node].name
+            ))
+        })?;
+        let total: f64 = self.router.length_um(&cells);
+        let mut along = vec![0.0];
+        for w in cells.windows(2) {
+            let step = self.router.step_um(w[0].1 == w[1].1);
+            along.push(along.last().unwrap() + step);
+        }
+        let slots = &self.settings.slots;
+        let merged_window = |k: usize, extra_a: f64, extra_b: f64, this: &Self| -> Vec<Option<(f64, f64)>> {
+            let la = along[k] + extra_a;
+            let lb = total - along[k] + extra_b;
+            slots
+                .iter()
+                .map(|slot| {
+                    let derate = this.bundle.corners[slot.corner].derate(slot.view);
+                    let i = slots.iter().position(|s| s == slot).unwrap();
+                    let wa = a.window[i].map(|(lo, hi)| {
+                        let d = this.elmore(slot.corner, la, a.cap_ff[slot.corner], derate);
+                        (lo + d, hi + d)
+                    });
+                    let wb = b.window[i].map(|(lo, hi)| {
+                        let d = this.elmore(slot.corner, lb, b.cap_ff[slot.corner], derate);
+                        (lo + d, hi + d)
+                    });
+                    match (wa, wb) {
+                        (Some(x), Some(y)) => Some((x.0.min(y.0), x.1.max(y.1))),
+                        (x, None) => x,
+                        (None, y) => y,
+                    }
+                })
+                .collect()
+        };
+        let spread = |w: &[Option<(f64, f64)>]| -> f64 {
+            w.iter().flatten().map(|(lo, hi)| hi - lo).fold(0.0, f64::max)
+        };
+
+        // merging region: the points of the path inside the bound
+        let scores: Vec<f64> = (0..cells.len()).map(|k| spread(&merged_window(k, 0.0, 0.0, self))).collect();
+        let feasible: Vec<usize> = (0..cells.len())
+            .filter(|&k| scores[k] <= self.settings.bound_ps)
+            .collect();
+        let (k, extra_a, extra_b) = if !feasible.is_empty() {
+            (feasible[feasible.len() / 2], 0.0, 0.0)
+        } else {
+            let best = (0..cells.len())
+                .min_by(|&x, &y| scores[x].partial_cmp(&scores[y]).unwrap())
+                .unwrap();
+            let (ea, eb) = self.pad_merge(a, b, along[best], total - along[best]);
+            (best, ea, eb)
+        };
+
+        let location = self.router.grid.gcell_center(cells[k].0, cells[k].1);
+        let name = self.name("st");
+        let steiner = self.trunk.add(Node::new(Kind::Steiner, &name, "", location));
+        self.trunk.nodes[steiner].level = a.level.max(b.level);
+        for (item, extra) in [(a, extra_a), (b, extra_b)] {
+            self.trunk.connect(steiner, item.node);
+            self.route_edge(steiner, item.node)?;
+            self.trunk.nodes[item.node].detour_um += extra;
+        }
+        let window = merged_window(k, extra_a, extra_b, self);
+        let cap_ff = (0..self.bundle.corners.len())
+            .map(|c| a.cap_ff[c] + b.cap_ff[c] + self.wire_cap(c, total + extra_a + extra_b))
+            .collect();
+        Ok(Item {
+            node: steiner,
+            level: a.level.max(b.level),
+            location,
+            window,
+            cap_ff,
+            flexible: a.flexible && b.flexible,
+        })
+    }
+
+    /// Padding of both children of a merge by the two-sided program, with
+    /// wire as the element and each effect from the Elmore slope at the child.
+    fn pad_merge(&self, a: &Item, b: &Item, la: f64, lb: f64) -> (f64, f64) {
+        let slots = &self.settings.slots;
+        let names: Vec<String> = slots.iter().map(|s| slot_name(self.bundle, *s)).collect();
+        let pairs = pairs_of(self.bundle, slots);
+        let side = |item: &Item, length: f64, tag: &str| -> Side {
+            let effect = slots
+                .iter()
+                .map(|slot| {
+                    let derate = self.bundle.corners[slot.corner].derate(slot.view);
+                    let d1 = self.elmore(slot.corner, length, item.cap_ff[slot.corner], derate);
+                    let d2 = self.elmore(slot.corner, length + 1.0, item.cap_ff[slot.corner], derate);
+                    d2 - d1
+                })
+                .collect();
+            Side {
+                name: tag.to_string(),
+                window: slots
+                    .iter()
+                    .enumerate()
+                    .map(|(i, slot)| {
+                        let derate = self.bundle.corners[slot.corner].derate(slot.view);
+                        let d = self.elmore(slot.corner, length, item.cap_ff[slot.corner], derate);
+                        item.window[i].map(|(lo, hi)| (lo + d, hi + d))
+                    })
+                    .collect(),
+                elements: vec![Element {
+                    knob: Knob::Wire {
+                        node: item.node,
+                        layer: self.settings.estimate_layer.clone(),
+                        width_um: 0.0,
+                    },
+                    effect,
+                    cap_ff: self.wire_cap(0, 1.0),
+                    max_units: 2000.0,
+                    integral: false,
+                }],
+            }
+        };
+        let program = pad::Program {
+            scenarios: names,
+            pairs,
+            bound: vec![self.settings.bound_ps; slots.len()],
+            targets: None,
+            sides: vec![side(a, la, "a"), side(b, lb, "b")],
+            delay_weight: 0.0,
+        };
+        match program.solve() {
+            pad::Outcome::Solved(p) => (p.units[0][0], p.units[1][0]),
+            // the tree-wide program after embedding settles what is left
+            pad::Outcome::Infeasible(_) => (0.0, 0.0),
+        }
+    }
+
+    /// Smallest buffer whose stage over the net keeps slew and load inside
+    /// the limits at every corner; the largest when none does.
+    pub fn size_driver(&self, driver: usize) -> Result<(String, bool)> {
+        let mut chosen = None;
+        for master in &self.settings.buffers {
+            let mut ok = true;
+            for corner in 0..self.bundle.corners.len() {
+                let library = &self.bundle.corners[corner].library;
+                let cell = library.cell(master)?;
+                let mut trunk = self.trunk.clone();
+                trunk.nodes[driver].master = master.clone();
+                let (tree, _) = trunk.net_tree(driver, self.bundle, corner)?;
+                let input = cell.single_arc().map(|(i, _, _)| i.name.clone()).unwrap_or_default();
+                let stage = timing::stage(cell, &input, Edge::Rise, self.settings.input_slew_ps, &tree, 1.0, library)?;
+                let fall = timing::stage(cell, &input, Edge::Fall, self.settings.input_slew_ps, &tree, 1.0, library)?;
+                let slew = stage.max_slew().max(fall.max_slew());
+                if slew > self.settings.max_slew_ps[corner] || tree.total_cap() > self.settings.max_cap_ff[corner] {
+                    ok = false;
+                    break;
+                }
+            }
+            if ok {
+                chosen = Some(master.clone());
+                break;
+            }
+        }
+        match chosen {
+            Some(m) => Ok((m, true)),
+            None => Ok((self.settings.buffers.last().cloned().unwrap_or_default(), false)),
+        }
+    }
+
+    /// Puts a buffer in front of an item at the nearest free site and
+    /// returns the buffer as a new item one level up. None when no buffer
+    /// size can drive the net inside the limits.
+    pub fn promote(&mut self, item: &Item, sites: &mut crate::grid::Sites) -> Result<Option<Item>> {
+        let name = self.name("buf");
+        let net = self.name("net");
+        let mut node = Node::new(Kind::Buffer, &name, &self.settings.buffers[0], item.location);
+        node.level = item.level + 1;
+        node.net = net;
+        let b = self.trunk.add(node);
+        self.trunk.connect(b, item.node);
+
+        let (master, fits) = self.size_driver(b)?;
+        self.trunk.nodes[b].master = master.clone();
+        let width = self.bundle.lef.macro_named(&master).map(|m| m.size.0).unwrap_or(0);
+        let site_count = if sites.site_width > 0 {
+            ((width + sites.site_width - 1) / sites.site_width).max(1) as usize
+        } else {
+            1
+        };
+        let place = sites.nearest_free(item.location, site_count).ok_or_else(|| {
+            Error::input(format!("no free site run of {site_count} sites for buffer {name}"))
+        })?;
+        sites.occupy(&place);
+        self.trunk.nodes[b].location = place.location;
+        self.route_edge(b, item.node)?;
+        let (master, fits_after) = self.size_driver(b)?;
+        self.trunk.nodes[b].master = master;
+        if !(fits || fits_after) {
+            return Ok(None);
+        }
+        Ok(Some(self.item_of(b, item.flexible)?))
+    }
+
+    /// Item of a driver from the stage timing of its own net.
+    pub fn item_of(&self, driver: usize, flexible: bool) -> Result<Item> {
+        let slots = &self.settings.slots;
+        let node = &self.trunk.nodes[driver];
+        let mut window = Vec::with_capacity(slots.len());
+        let mut cap_ff = vec![0.0; self.bundle.corners.len()];
+        for corner in 0..self.bundle.corners.len() {
+            let library = &self.bundle.corners[corner].library;
+            let cell = library.cell(&node.master)?;
+            cap_ff[corner] = cell.single_arc().map(|(i, _, _)| i.cap()).unwrap_or(0.0);
+        }
+        for slot in slots.iter() {
+            window.push(self.window_below(driver, *slot)?);
+        }
+        Ok(Item {
+            node: driver,
+            level: node.level,
+            location: node.location,
+            window,
+            cap_ff,
+            flexible,
+        })
+    }
+
+    /// Delay interval from the driver's input to the arrivals of the active
+    /// sinks below it, by evaluating only its subtree.
+    pub fn window_below(&self, driver: usize, slot: Slot) -> Result<Option<(f64, f64)>> {
+        let mut sub = self.trunk.clone();
+        // cut the subtree loose and time it from an ideal input ramp
+        if let Some(p) = sub.nodes[driver].parent {
+            sub.nodes[p].children.retain(|&c| c != driver);
+        }
+        let root = sub.add(Node::new(Kind::Root, "estimate", "", sub.nodes[driver].location));
+        sub.nodes[driver].parent = None;
+        sub.connect(root, driver);
+        sub.nodes[driver].wire.clear();
+        sub.nodes[driver].detour_um = 0.0;
+        sub.root = root;
+        sub.source_slew_ps = self.settings.input_slew_ps;
+        let t = sub.evaluate(self.bundle, slot)?;
+        let below = sub.sinks_below(driver, self.bundle);
+        let mut window: Option<(f64, f64)> = None;
+        for n in below {
+            let value = match sub.nodes[n].kind {
+                Kind::Sink(s) if self.bundle.sinks[s].kind == SinkKind::Partition => t.port[n],
+                Kind::Sink(_) => None,
+                _ => None,
+            };
+            if let Some(v) = value {
+                window = Some(match window {
+                    None => (v, v),
+                    Some((lo, hi)) => (lo.min(v), hi.max(v)),
+                });
+            }
+        }
+        Ok(window)
+    }
+
+    /// Groups the items of one level into nets, nearest first by routed
+    /// distance weighted by the difference of their required delays. With
+    /// `single` every item ends in one net.
+    pub fn cluster(&mut self, items: Vec<Item>, single: bool, reach_um: f64) -> Result<Vec<Item>> {
+        let mut items = items;
+        loop {
+            if items.len() < 2 {
+                return Ok(items);
+            }
+            let mut best: Option<(f64, usize, usize)> = None;
+            for i in 0..items.len() {
+                let dist = self.router.distances(self.router.gcell(items[i].location));
+                for j in i + 1..items.len() {
+                    let (jx, jy) = self.router.gcell(items[j].location);
+                    let d = dist[self.router.grid.index(jx, jy)];
+                    if !d.is_finite() {
+                        continue;
+                    }
+                    let diff = centre_gap(&items[i].window, &items[j].window);
+                    let cost = d * (1.0 + diff / self.settings.weight_ps);
+                    if !single && d > reach_um {
+                        continue;
+                    }
+                    if best.map_or(true, |(c, _, _)| cost < c) {
+                        best = Some((cost, i, j));
+                    }
+                }
+            }
+            let Some((_, i, j)) = best else {
+                if single {
+                    return Err(Error::input("trunk items cannot be joined by a legal route"));
+                }
+                return Ok(items);
+            };
+            let b = items.remove(j);
+            let a = items.remove(i);
+            let merged = self.merge(&a, &b)?;
+            // a net that grew past one stage's reach is undone
+            if !single && self.net_length(merged.node) > reach_um {
+                self.unmerge(merged.node);
+                items.push(a);
+                items.push(b);
+                return Ok(items);
+            }
+            items.push(merged);
+        }
+    }
+
+    fn net_length(&self, top: usize) -> f64 {
+        let mut total = 0.0;
+        let mut stack = vec![top];
+        while let Some(n) = stack.pop() {
+            for &c in &self.trunk.nodes[n].children {
+                total += self.trunk.nodes[c].wire_um();
+                if self.trunk.nodes[c].kind == Kind::Steiner {
+                    stack.push(c);
+                }
+            }
+        }
+        total
+    }
+
+    fn unmerge(&mut self, steiner: usize) {
+        let children = self.trunk.nodes[steiner].children.clone();
+        for c in children {
+            let node = &mut self.trunk.nodes[c];
+            node.parent = None;
+            node.path.clear();
+            node.wire.clear();
+            node.detour_um = 0.0;
+        }
+        self.trunk.nodes[steiner].children.clear();
+    }
+}
+
+fn centre_gap(a: &[Option<(f64, f64)>], b: &[Option<(f64, f64)>]) -> f64 {
+    a.iter()
+        .zip(b)
+        .filter_map(|(x, y)| {
+            let (x, y) = ((*x)?, (*y)?);
+            Some((0.5 * (x.0 + x.1) - 0.5 * (y.0 + y.1)).abs())
+        })
+        .fold(0.0, f64::max)
+}
+
+/// (slow, fast) slot pairs of each mode and view, for certificate ratios.
+pub fn pairs_of(bundle: &Bundle, slots: &[Slot]) -> Vec<(usize, usize)> {
+    use crate::json::Role;
+    let mut pairs = Vec::new();
+    for (i, s) in slots.iter().enumerate() {
+        if bundle.corners[s.corner].role != Role::Slow || s.view != View::Late {
+            continue;
+        }
+        if let Some(j) = slots.iter().position(|f| {
+            f.mode == s.mode && f.view == s.view && bundle.corners[f.corner].role == Role::Fast
+        }) {
+            pairs.push((i, j));
+        }
+    }
+    pairs
+}
