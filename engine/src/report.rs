@@ -1,6 +1,8 @@
 use crate::{Error, Result};
 use serde::{Deserialize, Serialize};
 use std::collections::BTreeMap;
+use std::io::Write;
+use std::path::{Path, PathBuf};
 
 pub const FORMAT: &str = "calamansi-report 1";
 
@@ -136,5 +138,103 @@ impl Report {
 
     pub fn to_json(&self) -> Result<String> {
         serde_json::to_string_pretty(self).map_err(|e| Error::internal(format!("report: {e}")))
+    }
+}
+
+/// Writes `files` (name, text) into the folder `out` so that either all
+/// of them appear or none. They are written into a temporary sibling
+/// folder that is then renamed; an existing `out` must be empty.
+pub fn write_folder(out: &Path, files: &[(&str, &str)]) -> Result<()> {
+    if out.exists() {
+        let empty = std::fs::read_dir(out)
+            .map_err(|e| Error::io(format!("{}: {e}", out.display())))?
+            .next()
+            .is_none();
+        if !out.is_dir() || !empty {
+            return Err(Error::input(format!(
+                "output folder {} exists and is not empty",
+                out.display()
+            )));
+        }
+    }
+    let name = out
+        .file_name()
+        .ok_or_else(|| Error::input(format!("output folder {} has no name", out.display())))?
+        .to_string_lossy()
+        .to_string();
+    let parent = match out.parent() {
+        Some(p) if !p.as_os_str().is_empty() => p.to_path_buf(),
+        _ => PathBuf::from("."),
+    };
+    std::fs::create_dir_all(&parent).map_err(|e| Error::io(format!("{}: {e}", parent.display())))?;
+    let partial = parent.join(format!(".{name}.partial-{}", std::process::id()));
+    let _ = std::fs::remove_dir_all(&partial);
+    let result = (|| -> Result<()> {
+        std::fs::create_dir(&partial).map_err(|e| Error::io(format!("{}: {e}", partial.display())))?;
+        for (file, text) in files {
+            let path = partial.join(file);
+            let mut f = std::fs::File::create(&path).map_err(|e| Error::io(format!("{}: {e}", path.display())))?;
+            f.write_all(text.as_bytes())
+                .and_then(|_| f.sync_all())
+                .map_err(|e| Error::io(format!("{}: {e}", path.display())))?;
+        }
+        std::fs::rename(&partial, out).map_err(|e| Error::io(format!("{}: {e}", out.display())))
+    })();
+    if result.is_err() {
+        let _ = std::fs::remove_dir_all(&partial);
+    }
+    result
+}
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+
+    fn scratch(name: &str) -> PathBuf {
+        let dir = std::env::temp_dir().join(format!("calamansi-report-{}-{name}", std::process::id()));
+        let _ = std::fs::remove_dir_all(&dir);
+        std::fs::create_dir_all(&dir).unwrap();
+        dir
+    }
+
+    #[test]
+    fn folder_appears_whole() {
+        let dir = scratch("whole");
+        let out = dir.join("run");
+        write_folder(&out, &[("a.txt", "one\n"), ("b.txt", "two\n")]).unwrap();
+        assert_eq!(std::fs::read_to_string(out.join("b.txt")).unwrap(), "two\n");
+        let names: Vec<_> = std::fs::read_dir(&dir).unwrap().map(|e| e.unwrap().file_name()).collect();
+        assert_eq!(names.len(), 1);
+        std::fs::remove_dir_all(&dir).unwrap();
+    }
+
+    #[test]
+    fn full_folder_is_never_written_over() {
+        let dir = scratch("full");
+        let out = dir.join("run");
+        std::fs::create_dir_all(&out).unwrap();
+        std::fs::write(out.join("old.txt"), "x").unwrap();
+        assert!(write_folder(&out, &[("a.txt", "one\n")]).is_err());
+        assert!(!out.join("a.txt").exists());
+        std::fs::remove_dir_all(&dir).unwrap();
+    }
+
+    #[test]
+    fn failed_write_leaves_nothing() {
+        let dir = scratch("fail");
+        let out = dir.join("run");
+        assert!(write_folder(&out, &[("a.txt", "one\n"), ("no/such/b.txt", "two\n")]).is_err());
+        assert!(!out.exists());
+        assert_eq!(std::fs::read_dir(&dir).unwrap().count(), 0);
+        std::fs::remove_dir_all(&dir).unwrap();
+    }
+
+    #[test]
+    fn report_serializes_with_its_format() {
+        let mut r = Report::new("build", "chip", 22.5, 9.0);
+        r.check("stage count", true, "4 in func");
+        let text = r.to_json().unwrap();
+        assert!(text.contains("\"format\": \"calamansi-report 1\""));
+        assert!(text.contains("\"out_of_bound\""));
     }
 }
