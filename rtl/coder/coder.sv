@@ -74,7 +74,7 @@ module coder #(
     .rst_n       (reset_n),
     .push        (keep),
     .push_data   (in_data),
-    .level       (in_level),
+    .stored      (in_level),
     .read_wanted (in_read_wanted),
     .out_valid   (pixel_valid),
     .out_data    (pixel_word),
@@ -107,8 +107,8 @@ module coder #(
         pixel_sequence <= pixel_sequence + 9'd1;
     end
 
-  // s_ready is a flop, so room is kept for the word in the boundary register,
-  // one taken at this edge and one at the next. While the memory holds words
+  // s_ready is a flop, so memory room is kept for the word in the boundary
+  // register, one taken at this edge and one at the next. While the memory holds words
   // and the head queue runs low, ready drops every other cycle to leave the
   // single port free for reads.
   logic input_room;
@@ -245,7 +245,7 @@ module coder #(
   assign closing   = string_valid && string_sof && frame_open;
   assign emit_full = filled > FILL'(32);
   assign emit_last = closing && !emit_full;
-  assign emit      = (emit_full || emit_last) && out_level < 9'd256 && !out_read_wanted
+  assign emit      = (emit_full || emit_last) && out_level != 9'd256 && !out_read_wanted
                      && (!emit_last || last_count < 3'(LASTS));
 
   assign filled_after      = !emit ? filled : emit_last ? '0 : filled - FILL'(32);
@@ -280,12 +280,12 @@ module coder #(
   logic        word_last;
   logic        next_first;
 
-  coder_buffer #(.WIDTH(32)) output_buffer (
+  coder_buffer #(.WIDTH(32), .READ_FIRST(1'b1)) output_buffer (
     .clk         (clk),
     .rst_n       (reset_n),
     .push        (emit),
     .push_data   (accumulator[ACCUM-1 -: 32]),
-    .level       (out_level),
+    .stored      (out_level),
     .read_wanted (out_read_wanted),
     .out_valid   (word_valid),
     .out_data    (word),

@@ -1,14 +1,17 @@
 // first-word-fall-through queue in one single-port memory with a short flop
-// queue at its head. A word that finds the memory empty bypasses it. A write
-// takes the port ahead of a read, so the pusher must leave read cycles free.
+// queue at its head. A word that finds the memory empty bypasses it. By
+// default a write takes the port ahead of a read, so the pusher must leave
+// read cycles free. With READ_FIRST the pusher must instead hold off while
+// read_wanted is high, which keeps the memory address off the push path.
 module coder_buffer #(
-  parameter int WIDTH = 32
+  parameter int WIDTH      = 32,
+  parameter bit READ_FIRST = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
-  output logic [8:0]       level,
+  output logic [8:0]       stored,
   output logic             read_wanted,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
@@ -19,7 +22,6 @@ module coder_buffer #(
 
   logic [WIDTH-1:0] queue [QUEUE];
   logic [1:0]       queued;
-  logic [8:0]       stored;
   logic [7:0]       write_address;
   logic [7:0]       read_address;
   logic             reading;
@@ -38,7 +40,7 @@ module coder_buffer #(
   assign read_wanted = stored != 0 && occupancy < 2'(QUEUE);
   assign bypass      = push && stored == 0 && !reading && queued < 2'(QUEUE);
   assign write       = push && !bypass;
-  assign read        = read_wanted && !write;
+  assign read        = READ_FIRST ? read_wanted : read_wanted && !write;
 
   logic [31:0] write_word;
 
@@ -48,7 +50,7 @@ module coder_buffer #(
     .clk     (clk),
     .ce_in   (write || read),
     .we_in   (write),
-    .addr_in (write ? write_address : read_address),
+    .addr_in (read ? read_address : write_address),
     .wd_in   (write_word),
     .rd_out  (read_word)
   );
@@ -88,7 +90,6 @@ module coder_buffer #(
         read_address <= read_address + 8'd1;
     end
 
-  assign level     = stored + 9'(queued) + 9'(reading);
   assign out_valid = queued != 0;
   assign out_data  = queue[0];
 
