@@ -684,8 +684,9 @@ pub fn build_sites(manifest: &Manifest, def: &Def, lef: &Lef) -> Result<Sites> {
     Ok(sites)
 }
 
-/// A small two-partition bundle written from inline text, for tests.
-#[cfg(test)]
+/// A small two-partition bundle written from inline text, for tests of
+/// this crate and of the programs around it.
+#[doc(hidden)]
 pub mod sample {
     use std::path::{Path, PathBuf};
 
