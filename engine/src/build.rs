@@ -184,7 +184,7 @@ pub fn settings(bundle: &Bundle, options: &Options) -> Result<Settings> {
     })
 }
 
-fn router_for(bundle: &Bundle) -> Result<Router> {
+pub fn router(bundle: &Bundle) -> Result<Router> {
     let slow = bundle.corners.iter().position(|c| c.role == Role::Slow).unwrap_or(0);
     let rc = bundle.corners[slow].rc.clone();
     let router = Router::new(&bundle.grid, &bundle.manifest.layers.trunk, bundle.dbu_per_um(), |layer| {
@@ -759,6 +759,7 @@ pub type Corrections = HashMap<(usize, usize), f64>;
 /// window of half the build bound around the common target of its corner
 /// and view, shared by every mode. Effects come from re-timing the tree
 /// with each element moved.
+#[allow(clippy::too_many_arguments)]
 pub fn balance_round(
     trunk: &mut Trunk,
     bundle: &Bundle,
@@ -768,11 +769,15 @@ pub fn balance_round(
     corrections: &Corrections,
     resize_only: bool,
     no_wire: &HashSet<usize>,
+    allowed: &dyn Fn(&Trunk, &Knob) -> bool,
 ) -> Result<Balance> {
     let slots = &settings.slots;
     let ports = partition_ports(trunk, bundle);
     let base = evaluate_all(trunk, bundle, slots)?;
-    let knobs = knobs(trunk, bundle, settings, resize_only, no_wire);
+    let knobs: Vec<Knob2> = knobs(trunk, bundle, settings, resize_only, no_wire)
+        .into_iter()
+        .filter(|k| allowed(trunk, &k.knob))
+        .collect();
     let probe_um = 10.0;
 
     // effect of every element on every port in every slot
@@ -1040,7 +1045,7 @@ fn longest_distance(bundle: &Bundle, router: &Router) -> Result<f64> {
 
 pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
     let settings = settings(bundle, options)?;
-    let router = router_for(bundle)?;
+    let router = router(bundle)?;
     let longest = longest_distance(bundle, &router)?;
     let reach = stage_reach_um(bundle, &settings)?;
     let owners = owners(bundle)?;
@@ -1133,7 +1138,17 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
     let mut last = Balance::default();
     for round in 0..4 {
         let margin = if round == 0 { 0.8 } else { 0.9 };
-        last = balance_round(&mut trunk, bundle, settings, margin * window, None, &Corrections::new(), false, &no_wire)?;
+        last = balance_round(
+            &mut trunk,
+            bundle,
+            settings,
+            margin * window,
+            None,
+            &Corrections::new(),
+            false,
+            &no_wire,
+            &|_, _| true,
+        )?;
         realize_detours(&mut trunk, router, &mut no_wire, |cells, from, to| builder.path_wire(cells, from, to));
         let t = evaluate_all(&trunk, bundle, &settings.slots)?;
         let worst = spreads(&t, &partition_ports(&trunk, bundle)).into_iter().fold(0.0, f64::max);
@@ -1345,10 +1360,13 @@ pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
     let trunk = &f.trunk;
     let reach = reachable(trunk, bundle);
     let mut tree = Tree::new(bundle.design(), &bundle.manifest.prefix, &bundle.manifest.root);
+    // the late view's target carries the corner's plain name
     for ((corner, view), t) in &f.targets {
-        if *view == View::Late {
-            tree.targets.insert(bundle.corners[*corner].name.clone(), *t);
-        }
+        let name = &bundle.corners[*corner].name;
+        match view {
+            View::Late => tree.targets.insert(name.clone(), *t),
+            View::Early => tree.targets.insert(format!("{name}/early"), *t),
+        };
     }
     let dbu = bundle.dbu_per_um() as f64;
     for (n, node) in trunk.nodes.iter().enumerate() {
