@@ -70,10 +70,12 @@ latency itself, as positive-unate ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pin, rise and fall, scalar at the
 model slew. The maximum arc is the latest register or memory clock pin and the
 minimum arc the earliest, both underated. No generator is needed to add them.
-The stock tree builder reads the arcs as the macro's insertion delay (with
+The stock tree builder takes the mean of the rise and fall maximum arcs as the
+macro's insertion delay and turns it into an equivalent wire length (with
 ``set_debug_level CTS clustering 1`` its log prints ``sink INST/clk has
-insDelay``), and OpenSTA reports the maximum arc as internal clock latency
-under ``report_clock_latency -include_internal_latency``.
+insDelay`` in wire segment units). The minimum arcs are not used by it.
+OpenSTA reports the maximum arc as internal clock latency under
+``report_clock_latency -include_internal_latency``.
 
 Note that ``write_timing_model`` leaves the semicolon off the cell's ``area``
 attribute. OpenSTA and OpenROAD read the file as it is.
