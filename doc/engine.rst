@@ -1,0 +1,304 @@
+Engine library reference
+========================
+
+The engine is the Rust crate in ``engine/``. Its package and binary are
+``calamansi-cts`` and its library is ``calamansi``. The binary reads a bundle
+with ``bundle::Bundle::load``, hands it to one of the algorithm entry points
+(``build::run`` and, once they are part of the release, ``refine::run`` and
+``eco::run``) and writes the four output files through
+``report::write_folder``. Everything the algorithm needs is in the loaded
+``Bundle``, so the algorithm modules never open a file of the bundle
+themselves.
+
+The readers, the data model, the timing model and the writers form the base
+of the crate. The algorithm modules are ``pad`` (the padding program),
+``dme`` (the trunk and its evaluation), ``route`` (the maze router on the
+gcell grid), ``build``, ``refine`` and ``eco``.
+
+Conventions
+-----------
+
+Geometry is in integer DBU of the bundle's DEF. LEF figures are converted to
+these DBU when they are read. Times are in ps, capacitances in fF and wire
+resistances in ohm. Liberty tables are converted to ps and fF on reading,
+whatever units the library declares.
+
+Every fallible function returns ``calamansi::Result<T>``. An
+``Error::Input`` is bad or unsupported input and names the file and line, or
+the file and JSON key path, and the object. ``Error::Io`` and
+``Error::Internal`` are failures of the engine itself.
+
+=========== =====================================================================
+exit code   meaning
+=========== =====================================================================
+0           the command succeeded and every bar of the build is met
+1           the trunk was built and written, but a bar is not met
+2           bad input or any other failure; nothing was written
+=========== =====================================================================
+
+Indices rather than names are used inside the model. A mode is an index into
+``Bundle::modes``, a corner an index into ``Bundle::corners`` and a sink an
+index into ``Bundle::sinks``.
+
+Geometry (``geom``)
+-------------------
+
+=============================================== ================================================
+item                                            use
+=============================================== ================================================
+``Point``                                       a point in DBU, ``manhattan`` distance (fields x, y)
+``Rect``                                        closed rectangle, ``new`` orders the corners (fields
+                                                x1, y1, x2, y2)
+``Rect::overlaps``                              interiors overlap (touching edges do not)
+``Rect::intersection``, ``union``, ``bloat``    the usual set and size operations
+``Rect::distance(p)``                           Manhattan distance to the rectangle, 0 inside
+``Orient``                                      the four accepted placements (values N, S, FN and FS)
+``Orient::parse(text, object)``                 any other DEF orientation is an error naming
+                                                ``object``
+``Orient::transform_point(p, origin, size)``    master-relative point to the die
+``Orient::transform_rect(r, origin, size)``     master-relative rectangle to the die
+``um_to_dbu``, ``dbu_to_um``                    length conversion
+=============================================== ================================================
+
+``origin`` is the placement location from DEF, the lower-left corner of the
+placed bounding box, and ``size`` the master's width and height. ``FN``
+mirrors x (x becomes W minus x), ``FS`` mirrors y, and ``S`` does both.
+
+Bundle (``bundle``, ``json``)
+-----------------------------
+
+=============================================== ================================================
+item                                            use
+=============================================== ================================================
+``Bundle::load(dir)``                           reads and cross-checks every file of a bundle
+``Bundle``                                      the loaded bundle (fields manifest, corners,
+                                                typical, modes, clock_network, def, lef, partitions,
+                                                sinks, grid, sites)
+``Bundle::scenarios()``                         every (mode, corner) pair, mode major
+``Bundle::scenario_name(s)``                    ``mode/corner``
+``Bundle::corner_index``, ``mode_index``        index of a name
+``Bundle::partition(inst)``                     placed partition by instance name
+``Scenario``                                    a mode and a corner, as indices (fields mode,
+                                                corner)
+``Corner``                                      one sign-off corner with its Liberty and RC (fields
+                                                name, role, derate_early, derate_late,
+                                                max_transition_ps, max_capacitance_ff, library, rc)
+``Corner::derate(view)``                        the multiplier of a derate view
+``Typical``                                     the register clock-slew check corner; ``rc`` is none
+                                                when rc.json has no such corner (fields name,
+                                                max_register_slew_ps, library, rc)
+``Mode``                                        one mode and its SDC (fields name, sdc)
+``Sink``                                        a pin the trunk must reach; ``modes[m]`` is true
+                                                when a clock arrives in mode ``m`` (fields kind,
+                                                inst, pin, master, location, modes, pin_cap_ff,
+                                                latency)
+``Sink::active(mode)``, ``name()``              activity and ``inst/pin``
+``PortLatency::mean(corner, view, slew)``       partition latency at a port slew; a slew outside the
+                                                table is an error
+``PortLatency::slew_range(corner)``             first and last slew of the table
+``Partition``                                   a placed partition, pins and obstructions on the die
+                                                (fields inst, master, origin, orient, outline, pins,
+                                                obstructions)
+``place_shapes(macro, origin, orient, shapes)`` master shapes to the die
+``View``                                        derate view, ``View::BOTH`` (values Early and Late)
+``SinkKind``                                    kinds of ``clock_network.json`` (values Partition,
+                                                Logic and Register)
+``Role``                                        corner role of the manifest (values Slow and Fast)
+``WireRc``                                      one allowed width of a layer (fields width_um,
+                                                r_ohm_per_um, c_ff_per_um)
+``RcCorner::wire(layer, width)``                RC of a width of a layer
+``RcCorner::default_wire(layer)``               RC of the default (first) width
+``RcCorner::vias``                              via layer name to resistance in ohm
+``ClockNetwork``                                ``clock_network.json`` as read (fields root, cells,
+                                                nets, sinks, modes)
+``json::manifest``, ``json::latencies``         readers of the JSON files, each checking its
+                                                ``format`` and every key it uses
+``json::clock_network``, ``json::rc``           the same
+=============================================== ================================================
+
+``Bundle::load`` stops with an error naming the object on any of these: a
+missing file, a design name or DBU that differs between manifest and DEF, a
+component whose master is in no LEF, a rotated component, a corner missing from
+``rc.json`` or the Liberty list, a trunk layer without RC, a buffer that is not
+a one-input one-output cell in every corner, a mode of the manifest missing
+from ``clock_network.json`` (or the reverse), a sink on an unknown instance or
+pin, a partition clock port with no latency table at a corner, a latency table
+without the 10, 20, 40, 80 and 160 ps points, a partition without a clock sink,
+and a dont-touch net that is not in the DEF.
+
+A sink's location is the centre of its pin's shapes on the topmost layer,
+after the instance's orientation is applied. A partition port's capacitance
+is ``pin_cap_ff`` of its latency table, another sink's is the Liberty pin
+capacitance (the largest of the plain, rise and fall figures).
+
+Routing grid and sites (``grid``)
+---------------------------------
+
+=============================================== ================================================
+item                                            use
+=============================================== ================================================
+``Grid``                                        the router's gcell grid, one plane per routing layer
+                                                of the LEF (fields x0, y0, dx, dy, nx, ny, layers)
+``GridLayer``                                   ``tracks`` is the track count of each gcell from the
+                                                DEF, ``capacity`` what is left (fields name,
+                                                horizontal, pitch, full, tracks, capacity)
+``Grid::layer_index(name)``                     plane of a layer
+``Grid::gcell_at(p)``, ``gcell_clamped(p)``     gcell of a point
+``Grid::gcell_rect``, ``gcell_center``          extent of a gcell
+``Grid::capacity(layer, ix, iy)``               free tracks of a gcell
+``Grid::state(layer, ix, iy)``                  ``Free``, ``Partial(tracks)`` or ``Blocked``
+``Grid::block(layer, rect)``                    removes the tracks a shape covers
+``Sites``                                       row sites of the manifest's site (fields site_width,
+                                                site_height, rows)
+``Sites::nearest_free(p, width)``               nearest run of ``width`` free sites to ``p``
+``Sites::is_free``, ``occupy``, ``release``     use of a ``SitePlace``
+``SitePlace``                                   a run of sites; ``location`` is its lower-left
+                                                corner and ``orient`` the row's (fields row, first,
+                                                sites, location, orient)
+=============================================== ================================================
+
+A shape on a layer removes, in each gcell it crosses, the tracks it covers
+across the layer's direction plus one for spacing, so a shape as wide as the
+gcell blocks it. The grid is built from partition obstructions, obstructions
+of other block macros, routing blockages, the routed wires of the dont-touch
+nets (at the LEF width when the DEF gives none) and special-net shapes.
+
+A site is taken when it overlaps a placed component of any kind, partitions
+included, or a placement blockage (soft and partial ones are taken too).
+``nearest_free`` measures from the centre of the run and breaks ties towards
+the lower row and lower x.
+
+Readers (``def``, ``lef``, ``liberty``, ``sdc``)
+------------------------------------------------
+
+=============================================== ================================================
+item                                            use
+=============================================== ================================================
+``Def::parse(text, source)``, ``Def::read``     DEF subset: DESIGN, UNITS, DIEAREA, ROW, TRACKS,
+                                                GCELLGRID, COMPONENTS, PINS, BLOCKAGES, SPECIALNETS,
+                                                NETS
+``Def::component``, ``pin``, ``net``            look-up by name
+``Shape``                                       a routed wire piece on the die (values Segment, Via
+                                                and Rect)
+``Lef::new(dbu)``, ``add``, ``add_file``        LEF subset: UNITS, LAYER, VIA names, SITE, MACRO
+                                                with PIN PORT and OBS
+``Lef::layer``, ``routing_layers``              look-up
+``Lef::macro_named``                            look-up of a master
+``Macro``                                       a master, shapes relative to its box (fields name,
+                                                class, size, site, pins, obstructions)
+``Library::parse(text, source)``, ``read``      Liberty cells, pins and NLDM arcs
+``Library::merge(other)``                       adds the cells of another file of a corner
+``Library::cell(name)``                         a cell, or an error naming the library
+``Cell::pin``, ``inputs``, ``outputs``          pins of a cell
+``Cell::single_arc``                            the one arc of a buffer or inverter
+``Pin::cap()``                                  largest input capacitance figure
+``Pin::arc_from(related)``                      the delay arc from a pin (not a check and not a
+                                                clock-tree-path arc)
+``Pin::arc_of_type(related, type)``             an arc by timing type, for example
+                                                ``max_clock_tree_path``
+``Table::lookup(slew, load)``                   bilinear interpolation, extrapolated linearly past
+                                                the edges
+``Sdc::parse(text, source, time_scale)``        SDC subset of one mode
+``Sdc``                                         what the engine uses of it (fields clocks,
+                                                generated, case_analysis, max_transition,
+                                                uncertainty)
+``Sdc::case_value(pin)``                        value held by case analysis
+``Sdc::clock_max_transition()``                 tightest max transition set in the SDC
+``sdc::IGNORED``                                commands read and dropped
+=============================================== ================================================
+
+Unsupported input is an error naming the file and line: an unknown DEF
+section or option, an unknown LEF statement at top level or in a macro, pin
+port or obstruction, a Liberty syntax error, an unknown SDC command, a
+bracketed command other than an object query, and a generated clock other
+than a divided one. Statements inside a LEF layer and other Liberty groups
+and attributes are read and dropped. A Liberty table whose template puts the
+load first is transposed to slew by load on reading.
+
+Timing model (``timing``)
+-------------------------
+
+=============================================== ================================================
+item                                            use
+=============================================== ================================================
+``RcTree::new()``                               a net with node 0 at the driver output
+``RcTree::add(parent, r_ohm, c_ff)``            one resistor and a grounded capacitor
+``RcTree::add_wire(parent, um, rc)``            a wire as pi sections of at most 20 um
+``RcTree::add_via(parent, r_ohm)``              a via resistance
+``RcTree::set_sink(node, sink, cap)``           a load pin at a node
+``RcTree::elmore()``                            Elmore delay to every node, ps
+``RcTree::pi_model()``                          (near C, R, far C) of the driving point
+``RcTree::wire_cap``, ``pin_cap``               capacitance totals, fF
+``RcTree::total_cap``                           wire and pins together, fF
+``stage(cell, input, edge, slew, ...)``         delay and slew to every sink of one stage, from
+                                                ``cell`` pin ``input`` with ``tree``, ``derate``
+                                                and ``library``
+``ideal_stage(slew, tree, derate, library)``    the same from an ideal source, such as the clock
+                                                root port
+``StageTiming``                                 result of ``stage``; ``sinks`` has one entry per
+                                                sink of the tree (fields edge, cell_delay_ps,
+                                                driver_slew_ps, load_ff, ceff_ff, sinks)
+``SinkTiming``                                  delay from the driver input to a sink, derated
+                                                (fields node, sink, delay_ps, slew_ps, wire_ps)
+``Edge``                                        output edge of an arc, ``flip`` for an inverting one
+                                                (values Rise and Fall)
+=============================================== ================================================
+
+The driver sees an effective capacitance. The tree's driving-point
+admittance moments y1, y2 and y3 give the pi model C2 = y2^2 / y3,
+C1 = y1 - C2 and R = -y3^2 / y2^3 (O'Brien and Savarino). With the driver's
+output taken as a ramp of duration T (the table slew divided by the slew
+threshold span, 0.8 for 10% and 90%) and tau = R C2, the effective capacitance
+is the one that takes the same charge by the end of the ramp:
+
+   Ceff = C1 + C2 (1 - (tau / T) (1 - exp(-T / tau)))
+
+The slew and Ceff are iterated to within 1e-4 fF, at most 20 times. This
+charge match at the end of the ramp gives a larger Ceff than matching at the
+50% point, so it errs towards a slower driver.
+
+The cell delay and driver slew are looked up at (input slew, Ceff). Wire delay
+is the Elmore delay with the total capacitance, pins included. The slew at a
+sink is sqrt(s^2 + (k x Elmore)^2), with s the driver slew and
+k = ln((1 - lower) / (1 - upper)) for the library's slew thresholds, which is
+ln 9 at 10% and 90%. Delays, cell and wire, are multiplied by the derate.
+Slews are not derated.
+
+Writers (``changes``, ``tree``, ``report``)
+-------------------------------------------
+
+=============================================== ================================================
+item                                            use
+=============================================== ================================================
+``Change``                                      one change-list command of the specification
+``ChangeList::push``, ``to_text``               builds the file, ending with ``end N``
+``ChangeList::parse(text, source)``             reads a change list and rejects a missing or wrong
+                                                ``end`` line
+``Tree``                                        the tree file, with serde field names as in the JSON
+                                                (fields format, design, prefix, root, targets,
+                                                nodes, edges, ndrs, reserves, corrections)
+``Node``                                        one node; ``kind`` is root, buffer, logic, sink or
+                                                steiner (fields name, kind, master, location,
+                                                orient, parent, input, net, pin, level, fixed, role)
+``Edge``                                        one parent to child edge with its guides, its gcell
+                                                path and its wire runs (fields net, from, to, layer,
+                                                width_um, ndr, length_dbu, guides, path, wire)
+``Tree::read``, ``from_json``, ``to_json``      reading checks the format, parents, edge ends and
+                                                that there is one root
+``Report``                                      ``report.json``, fields as in the specification
+``Report::check(name, pass, detail)``           adds a check
+``write_folder(out, files)``                    writes every file or none
+=============================================== ================================================
+
+``write_folder`` refuses an output folder that exists and is not empty. It
+writes the files into a hidden sibling folder and renames that folder to the
+output folder, so a failure at any point leaves nothing behind.
+
+Tests
+-----
+
+``cargo test`` in ``engine/`` runs the unit tests. ``bundle::sample`` writes a
+small bundle from inline text (two partitions, one placed FN, a register, a
+routing blockage, a power strap and a dont-touch wire) that the bundle, command
+line and algorithm tests load. Test inputs that are files of their own go in
+``tests/cases/``.
