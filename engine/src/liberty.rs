@@ -728,3 +728,88 @@ mod tests {
         assert!((t.lookup(0.0, 0.0) - 7.0).abs() < 1e-9);
     }
 }
+
+#[cfg(test)]
+mod parse_tests {
+    use super::*;
+
+    const LIB: &str = r#"
+/* two cells in a nanosecond library */
+library (small) {
+  time_unit : "1ns";
+  capacitive_load_unit (1, pf);
+  slew_lower_threshold_pct_rise : 20;
+  slew_upper_threshold_pct_rise : 80;
+  default_max_transition : 0.32;
+  lu_table_template (load_first) {
+    variable_1 : total_output_net_capacitance;
+    variable_2 : input_net_transition;
+    index_1 ("0.001, 0.002");
+    index_2 ("0.01, 0.02, 0.04");
+  }
+  lu_table_template (slew_only) {
+    variable_1 : input_net_transition;
+    index_1 ("0.01, 0.16");
+  }
+  cell (INV) {
+    area : 0.05;
+    pin (A) { direction : input; capacitance : 0.0005; rise_capacitance : 0.0006; }
+    pin (Y) {
+      direction : output;
+      max_capacitance : 0.04;
+      timing () {
+        related_pin : "A";
+        timing_sense : negative_unate;
+        cell_rise (load_first) {
+          values ("0.010, 0.011, 0.012", \
+                  "0.020, 0.021, 0.022");
+        }
+      }
+    }
+  }
+  cell (tile) {
+    bus (s_data) { bus_type : d8; direction : input; capacitance : 0.0004; }
+    pin (clk) {
+      direction : input;
+      clock : true;
+      capacitance : 0.0019;
+      timing () {
+        timing_type : max_clock_tree_path;
+        timing_sense : positive_unate;
+        cell_rise (slow_only) { values ("0.100, 0.130"); }
+      }
+    }
+  }
+}
+"#;
+
+    #[test]
+    fn units_templates_and_tree_path_arcs() {
+        let lib = Library::parse(&LIB.replace("slow_only", "slew_only"), "small.lib").unwrap();
+        assert_eq!((lib.time_scale, lib.cap_scale), (1000.0, 1000.0));
+        assert_eq!((lib.slew_lower, lib.slew_upper), (20.0, 80.0));
+        assert_eq!(lib.default_max_transition, Some(320.0));
+        let inv = lib.cell("INV").unwrap();
+        assert!((inv.pin("A").unwrap().cap() - 0.6).abs() < 1e-9);
+        let rise = inv.pin("Y").unwrap().arc_from("A").unwrap().cell_rise.as_ref().unwrap();
+        // transposed to slew by load, in ps and fF
+        assert_eq!(rise.slew, vec![10.0, 20.0, 40.0]);
+        assert_eq!(rise.load, vec![1.0, 2.0]);
+        assert!((rise.lookup(20.0, 2.0) - 21.0).abs() < 1e-9);
+        let tile = lib.cell("tile").unwrap();
+        assert!(tile.pin("s_data").is_some());
+        let clk = tile.pin("clk").unwrap();
+        assert!(clk.clock && clk.arc_from("").is_none());
+        let path = clk.arc_of_type("", "max_clock_tree_path").unwrap();
+        assert!((path.cell_rise.as_ref().unwrap().lookup(85.0, 0.0) - 115.0).abs() < 1e-9);
+    }
+
+    #[test]
+    fn errors_name_the_line() {
+        let err = Library::parse(LIB, "small.lib").unwrap_err();
+        assert!(err.to_string().contains("slow_only"), "{err}");
+        let broken = LIB.replace("area : 0.05;", "area 0.05;");
+        let err = Library::parse(&broken, "small.lib").unwrap_err();
+        assert!(err.to_string().contains("small.lib:20"), "{err}");
+    }
+}

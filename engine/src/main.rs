@@ -3,7 +3,7 @@ use calamansi::bundle::Bundle;
 use calamansi::json::SinkKind;
 use calamansi::report;
 use calamansi::tree::Tree;
-use calamansi::{Error, Result};
+use calamansi::{refine, Error, Result};
 use std::path::PathBuf;
 use std::process::ExitCode;
 use std::time::Instant;
@@ -157,6 +157,11 @@ fn run(args: &Arguments) -> Result<u8> {
 
     let mut output = match args.command.as_str() {
         "build" => build::run(&bundle, &args.options)?,
+        "refine" => {
+            let tree = Tree::read(args.tree.as_ref().expect("checked with the options"))?;
+            let measured = args.measured.as_ref().expect("checked with the options");
+            refine::run(&bundle, &tree, measured, &args.options)?
+        }
         command => {
             Tree::read(args.tree.as_ref().expect("checked with the options"))?;
             return Err(Error::internal(format!("{command} is not part of this release yet")));

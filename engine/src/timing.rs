@@ -308,3 +308,122 @@ pub fn ideal_stage(source_slew_ps: f64, tree: &RcTree, derate: f64, library: &Li
         })
         .collect()
 }
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use crate::liberty::{Direction, Pin};
+
+    fn buffer() -> (Cell, Library) {
+        let table = |base: f64, slope: f64| Table {
+            slew: vec![10.0, 80.0],
+            load: vec![1.0, 41.0],
+            values: vec![vec![base, base + 40.0 * slope], vec![base + 10.0, base + 10.0 + 40.0 * slope]],
+        };
+        let arc = Arc {
+            related_pin: "A".into(),
+            timing_type: "combinational".into(),
+            timing_sense: "positive_unate".into(),
+            cell_rise: Some(table(20.0, 1.0)),
+            cell_fall: Some(table(22.0, 1.0)),
+            rise_transition: Some(table(8.0, 2.0)),
+            fall_transition: Some(table(7.0, 2.0)),
+        };
+        let pin = |name: &str, direction, arcs| Pin {
+            name: name.into(),
+            direction,
+            capacitance: 0.6,
+            rise_capacitance: None,
+            fall_capacitance: None,
+            max_capacitance: None,
+            max_transition: None,
+            clock: false,
+            arcs,
+        };
+        let cell = Cell {
+            name: "BUF".into(),
+            area: 0.1,
+            pins: vec![pin("A", Direction::Input, vec![]), pin("Y", Direction::Output, vec![arc])],
+        };
+        (cell, Library::default())
+    }
+
+    #[test]
+    fn elmore_of_a_chain() {
+        let mut t = RcTree::new();
+        let a = t.add(0, 100.0, 2.0);
+        let b = t.add(a, 200.0, 3.0);
+        t.set_sink(b, 0, 1.0);
+        let d = t.elmore();
+        // 100 ohm x 6 fF + 200 ohm x 4 fF = 1400 ohm.fF = 1.4 ps
+        assert!((d[b] - 1.4).abs() < 1e-9);
+        assert!((t.total_cap() - 6.0).abs() < 1e-12);
+    }
+
+    #[test]
+    fn wire_sections_keep_totals() {
+        let rc = WireRc {
+            width_um: 0.032,
+            r_ohm_per_um: 11.9,
+            c_ff_per_um: 0.176,
+        };
+        let mut t = RcTree::new();
+        let end = t.add_wire(0, 100.0, &rc);
+        t.set_sink(end, 0, 0.0);
+        assert!((t.wire_cap() - 17.6).abs() < 1e-9);
+        // a distributed line is RC / 2: 1190 ohm x 17.6 fF / 2 = 10.47 ps
+        let d = t.elmore()[end];
+        assert!((d - 10.472).abs() < 0.01, "{d}");
+    }
+
+    #[test]
+    fn pi_model_of_a_lumped_load_is_the_load() {
+        let mut t = RcTree::new();
+        t.set_sink(0, 0, 5.0);
+        let (c1, r, c2) = t.pi_model();
+        assert!((c1 - 5.0).abs() < 1e-12 && r == 0.0 && c2 == 0.0);
+        let mut t = RcTree::new();
+        let n = t.add(0, 1000.0, 0.0);
+        t.set_sink(n, 0, 10.0);
+        let (c1, r, c2) = t.pi_model();
+        assert!(c1.abs() < 1e-9 && (r - 1000.0).abs() < 1e-6 && (c2 - 10.0).abs() < 1e-9);
+    }
+
+    #[test]
+    fn effective_cap_shields_far_load() {
+        let lib = Library::default();
+        assert!((effective_cap(2.0, 0.0, 8.0, 20.0, &lib) - 10.0).abs() < 1e-12);
+        let shielded = effective_cap(2.0, 2000.0, 8.0, 20.0, &lib);
+        assert!(shielded > 2.0 && shielded < 10.0);
+        assert!(effective_cap(2.0, 2000.0, 8.0, 200.0, &lib) > shielded);
+    }
+
+    #[test]
+    fn stage_adds_wire_and_derate() {
+        let (cell, lib) = buffer();
+        let mut t = RcTree::new();
+        t.set_sink(0, 7, 11.0);
+        let s = stage(&cell, "A", Edge::Rise, 10.0, &t, 1.0, &lib).unwrap();
+        // lumped 11 fF: 20 + 10 x 1.0 = 30 ps, slew 8 + 10 x 2 = 28 ps
+        assert!((s.cell_delay_ps - 30.0).abs() < 1e-9);
+        assert!((s.sink(7).unwrap().slew_ps - 28.0).abs() < 1e-9);
+        let slow = stage(&cell, "A", Edge::Rise, 10.0, &t, 1.05, &lib).unwrap();
+        assert!((slow.sink(7).unwrap().delay_ps - 31.5).abs() < 1e-9);
+
+        let rc = WireRc {
+            width_um: 0.032,
+            r_ohm_per_um: 11.9,
+            c_ff_per_um: 0.176,
+        };
+        let mut w = RcTree::new();
+        let end = w.add_wire(0, 200.0, &rc);
+        w.set_sink(end, 3, 2.0);
+        let s = stage(&cell, "A", Edge::Fall, 10.0, &w, 1.0, &lib).unwrap();
+        let sink = s.sink(3).unwrap();
+        assert!(s.ceff_ff < w.total_cap());
+        assert!((sink.delay_ps - s.cell_delay_ps - w.elmore()[end]).abs() < 1e-9);
+        let step = 9f64.ln() * w.elmore()[end];
+        assert!((sink.slew_ps - (s.driver_slew_ps.powi(2) + step * step).sqrt()).abs() < 1e-9);
+        assert!(stage(&cell, "B", Edge::Rise, 10.0, &w, 1.0, &lib).is_err());
+    }
+}
