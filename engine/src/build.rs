@@ -910,7 +910,7 @@ pub fn balance_round(
             result.misses.push((ports[i], s, x[v]));
         }
     }
-    result.misses.sort_by(|a, b| (a.0, a.1).cmp(&(b.0, b.1)));
+    result.misses.sort_by_key(|m| (m.0, m.1));
     Ok(result)
 }
 

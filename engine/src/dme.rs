@@ -712,11 +712,10 @@ impl<'a> Builder<'a> {
         let slots = &self.settings.slots;
         let node = &self.trunk.nodes[driver];
         let mut window = Vec::with_capacity(slots.len());
-        let mut cap_ff = vec![0.0; self.bundle.corners.len()];
-        for corner in 0..self.bundle.corners.len() {
-            let library = &self.bundle.corners[corner].library;
-            let cell = library.cell(&node.master)?;
-            cap_ff[corner] = cell.single_arc().map(|(i, _, _)| i.cap()).unwrap_or(0.0);
+        let mut cap_ff = Vec::with_capacity(self.bundle.corners.len());
+        for corner in &self.bundle.corners {
+            let cell = corner.library.cell(&node.master)?;
+            cap_ff.push(cell.single_arc().map(|(i, _, _)| i.cap()).unwrap_or(0.0));
         }
         for slot in slots.iter() {
             window.push(self.window_below(driver, *slot)?);
@@ -788,7 +787,7 @@ impl<'a> Builder<'a> {
                     if !single && d > reach_um {
                         continue;
                     }
-                    if best.map_or(true, |(c, _, _)| cost < c) {
+                    if best.is_none_or(|(c, _, _)| cost < c) {
                         best = Some((cost, i, j));
                     }
                 }

@@ -1,0 +1,311 @@
+use crate::build::{self, Corrections, Finished, Options, Output};
+use crate::bundle::Bundle;
+use crate::dme::{Builder, Kind, Node, Trunk};
+use crate::json::{SinkKind, View};
+use crate::pad::Knob;
+use crate::refine::{self, delta, fits, from_tree, targets_of};
+use crate::tree::Tree;
+use crate::{Error, Result};
+use std::collections::{HashMap, HashSet};
+
+/// Nodes whose elements move only the given port: the port's own chain up
+/// to the first node that also leads to another port.
+fn own_branch(trunk: &Trunk, bundle: &Bundle, port: usize) -> HashSet<usize> {
+    let mut out = HashSet::new();
+    let mut n = port;
+    loop {
+        out.insert(n);
+        let Some(p) = trunk.nodes[n].parent else { break };
+        let ports = trunk
+            .sinks_below(p, bundle)
+            .into_iter()
+            .filter(|&s| matches!(trunk.nodes[s].kind, Kind::Sink(k) if bundle.sinks[k].kind == SinkKind::Partition))
+            .count();
+        if ports > 1 || trunk.nodes[p].kind == Kind::Root {
+            break;
+        }
+        n = p;
+    }
+    out
+}
+
+fn knob_node(knob: &Knob) -> usize {
+    match knob {
+        Knob::Wire { node, .. } | Knob::Resize { node, .. } | Knob::Load { node } => *node,
+    }
+}
+
+/// Frees the sites a placed trunk buffer holds in the new bundle.
+fn release(sites: &mut crate::grid::Sites, bundle: &Bundle, node: &Node) {
+    let width = bundle.lef.macro_named(&node.master).map(|m| m.size.0).unwrap_or(0);
+    for row in &mut sites.rows {
+        if row.origin.y != node.location.y || row.step <= 0 {
+            continue;
+        }
+        let first = ((node.location.x - row.origin.x) / row.step).max(0) as usize;
+        let last = (((node.location.x + width - row.origin.x) + row.step - 1) / row.step).max(0) as usize;
+        for u in row.used.iter_mut().take(last.min(row.count)).skip(first) {
+            *u = false;
+        }
+    }
+}
+
+pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
+    let started = std::time::Instant::now();
+    let settings = build::settings(bundle, options)?;
+    let router = build::router(bundle)?;
+    let (mut trunk, removed) = from_tree(bundle, tree)?;
+    let held = targets_of(bundle, tree);
+    if held.is_empty() {
+        return Err(Error::input("tree: no common targets to hold"));
+    }
+    let mut sites = bundle.sites.clone();
+    let mut builder = Builder {
+        bundle,
+        router: &router,
+        settings: &settings,
+        trunk: Trunk::default(),
+        counter: 0,
+    };
+    // new names continue after the highest number in the tree
+    builder.counter = tree
+        .nodes
+        .iter()
+        .filter_map(|n| n.name.rsplit('_').next().and_then(|t| t.parse::<usize>().ok()))
+        .max()
+        .unwrap_or(0)
+        + 1;
+
+    // buffers left with nothing below them go
+    loop {
+        let empty: Vec<usize> = (0..trunk.nodes.len())
+            .filter(|&n| {
+                matches!(trunk.nodes[n].kind, Kind::Buffer | Kind::Leaf | Kind::Steiner)
+                    && trunk.nodes[n].parent.is_some()
+                    && trunk.nodes[n].children.is_empty()
+            })
+            .collect();
+        if empty.is_empty() {
+            break;
+        }
+        for n in empty {
+            if let Some(p) = trunk.nodes[n].parent {
+                trunk.nodes[p].children.retain(|&c| c != n);
+            }
+            trunk.nodes[n].parent = None;
+        }
+    }
+
+    // moved ports are rerouted from their private stage, which moves with them
+    let mut changed: HashSet<usize> = HashSet::new();
+    let mut notes = Vec::new();
+    for (n, node) in tree.nodes.iter().enumerate() {
+        let _ = n;
+        let Some(i) = trunk.nodes.iter().position(|t| t.name == node.name) else { continue };
+        let Kind::Sink(s) = trunk.nodes[i].kind else { continue };
+        if bundle.sinks[s].kind != SinkKind::Partition || trunk.nodes[i].location == node.location {
+            continue;
+        }
+        changed.insert(i);
+        let Some(stage) = trunk.nodes[i].parent else { continue };
+        if trunk.nodes[stage].kind == Kind::Buffer && trunk.nodes[stage].children.len() == 1 {
+            let old = trunk.nodes[stage].clone();
+            release(&mut sites, bundle, &old);
+            let width = bundle.lef.macro_named(&old.master).map(|m| m.size.0).unwrap_or(0);
+            let count = if sites.site_width > 0 { ((width + sites.site_width - 1) / sites.site_width).max(1) as usize } else { 1 };
+            let place = sites
+                .nearest_free(trunk.nodes[i].location, count)
+                .ok_or_else(|| Error::input(format!("no free site near moved port {}", trunk.nodes[i].name)))?;
+            sites.occupy(&place);
+            // a moved cell takes a new name, so the old one can be removed first
+            let name = builder.name("buf");
+            notes.push(format!("{} moved, its stage {} is now {name}", trunk.nodes[i].name, old.name));
+            trunk.nodes[stage].name = name;
+            trunk.nodes[stage].location = place.location;
+            builder.trunk = trunk;
+            let parent = builder.trunk.nodes[stage].parent.unwrap();
+            builder.route_edge(parent, stage)?;
+            builder.route_edge(stage, i)?;
+            trunk = std::mem::take(&mut builder.trunk);
+        } else {
+            builder.trunk = trunk;
+            builder.route_edge(stage, i)?;
+            trunk = std::mem::take(&mut builder.trunk);
+        }
+    }
+    for s in 0..bundle.sinks.len() {
+        if !trunk.nodes.iter().any(|n| n.kind == Kind::Sink(s) && n.parent.is_some()) {
+            return Err(Error::input(format!(
+                "sink {} is new; eco absorbs changed and moved sinks, and a new sink needs a build",
+                bundle.sinks[s].name()
+            )));
+        }
+    }
+
+    // ports out of their window at the held targets are the changed ones
+    let window = 0.5 * settings.bound_ps;
+    let timings = build::evaluate_all(&trunk, bundle, &settings.slots)?;
+    for (s, slot) in settings.slots.iter().enumerate() {
+        let Some(&target) = held.get(&(slot.corner, slot.view)) else { continue };
+        for (n, a) in timings[s].port.iter().enumerate() {
+            if let Some(a) = a {
+                if (a - target).abs() > window {
+                    changed.insert(n);
+                }
+            }
+        }
+    }
+    let mut own: HashSet<usize> = HashSet::new();
+    for &p in &changed {
+        own.extend(own_branch(&trunk, bundle, p));
+    }
+
+    // absorb inside the changed branches with the targets held
+    let before = trunk.clone();
+    let mut no_wire = HashSet::new();
+    let allowed_own = |t: &Trunk, k: &Knob| {
+        own.contains(&knob_node(k)) && !matches!(k, Knob::Resize { node, to, .. } if !fits(bundle, t, *node, to))
+    };
+    let mut result = build::Balance::default();
+    let mut retargeted = false;
+    if !changed.is_empty() {
+        for _ in 0..3 {
+            result = build::balance_round(
+                &mut trunk,
+                bundle,
+                &settings,
+                0.9 * window,
+                Some(&held),
+                &Corrections::new(),
+                false,
+                &no_wire,
+                &allowed_own,
+            )?;
+            build::realize_detours(&mut trunk, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
+        }
+        if !result.misses.is_empty() {
+            // the change exceeds what the branches hold, so the targets move
+            retargeted = true;
+            trunk = before.clone();
+            no_wire.clear();
+            let allowed_all = |t: &Trunk, k: &Knob| !matches!(k, Knob::Resize { node, to, .. } if !fits(bundle, t, *node, to));
+            for _ in 0..3 {
+                result = build::balance_round(
+                    &mut trunk,
+                    bundle,
+                    &settings,
+                    0.9 * window,
+                    None,
+                    &Corrections::new(),
+                    false,
+                    &no_wire,
+                    &allowed_all,
+                )?;
+                build::realize_detours(&mut trunk, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
+            }
+        }
+    }
+    let targets = if result.targets.is_empty() { held.clone() } else { result.targets.clone() };
+
+    // unchanged branches that moved
+    let mut touched = Vec::new();
+    for (n, node) in trunk.nodes.iter().enumerate() {
+        if own.contains(&n) || n >= before.nodes.len() {
+            continue;
+        }
+        let old = &before.nodes[n];
+        if node.master != old.master || node.wire != old.wire || node.path != old.path {
+            touched.push(format!("{} ({})", node.name, if node.master != old.master { "resized" } else { "rerouted" }));
+        }
+    }
+
+    let timings = build::evaluate_all(&trunk, bundle, &settings.slots)?;
+    let (guides, occupancy_errors) = build::net_guides(&trunk, bundle, &router);
+    let finished = Finished {
+        trunk,
+        timings,
+        targets,
+        misses: result.misses.clone(),
+        reserves: Vec::new(),
+        guides,
+        occupancy_errors,
+        stages: 0,
+        attempts: Vec::new(),
+        overloaded: Vec::new(),
+    };
+    let mut output = build::write_outputs(bundle, options, &finished, "eco", Some(tree))?;
+    let names: HashSet<String> = output.tree.nodes.iter().map(|n| n.name.clone()).collect();
+    output.tree.reserves = tree.reserves.iter().filter(|r| names.contains(&r.node)).cloned().collect();
+    output.changes = delta(bundle, tree, &output.tree);
+    let late_targets: HashMap<String, f64> = output.report.targets.clone().into_iter().collect();
+    let held_detail = if retargeted {
+        format!(
+            "the change exceeds the reserve, targets moved to {late_targets:?}; unchanged branches touched: {}",
+            if touched.is_empty() { "none".to_string() } else { touched.join(", ") }
+        )
+    } else {
+        "previous common targets held; every change absorbed in its own branch".to_string()
+    };
+    output.report.check("targets held", !retargeted, held_detail);
+    for note in notes {
+        output.report.check("moved port", true, note);
+    }
+    if !removed.is_empty() {
+        output.report.check("removed sinks", true, removed.join(" "));
+    }
+    let _ = refine::MEASURE_FORMAT;
+    let _ = View::Late;
+    output.report.met = output.report.checks.iter().all(|c| c.pass || c.name == "targets held");
+    output.report.runtime_s = started.elapsed().as_secs_f64();
+    output.text = build::report_text(&output.report);
+    Ok(output)
+}
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use crate::bundle::sample;
+    use crate::changes::Change;
+
+    fn bundle_with(name: &str, edit: impl Fn(&str, String) -> String) -> Bundle {
+        let dir = sample::folder(name);
+        sample::write_with(&dir, edit);
+        Bundle::load(&dir).unwrap()
+    }
+
+    #[test]
+    fn unchanged_bundle_keeps_everything() {
+        let bundle = bundle_with("algo-eco-same", |_, t| t);
+        let first = build::run(&bundle, &Options::default()).unwrap();
+        let again = run(&bundle, &first.tree, &Options::default()).unwrap();
+        println!("{}", again.text);
+        assert_eq!(again.changes.changes.len(), 1, "{}", again.changes.to_text());
+        let c = again.report.counts;
+        assert_eq!(c.cells.changed + c.cells.added + c.cells.removed, 0);
+        assert!(c.cells.kept > 0);
+    }
+
+    #[test]
+    fn moved_port_is_rerouted_and_the_rest_is_kept() {
+        let bundle = bundle_with("algo-eco-base", |_, t| t);
+        let first = build::run(&bundle, &Options::default()).unwrap();
+        // the second tile moves 8 um down with its port
+        let moved = bundle_with("algo-eco-moved", |name, text| {
+            if name == "floorplan.def" {
+                text.replace("u_tile1 tile + FIXED ( 110000 20000 )", "u_tile1 tile + FIXED ( 110000 12000 )")
+            } else {
+                text
+            }
+        });
+        let eco = run(&moved, &first.tree, &Options::default()).unwrap();
+        println!("{}", eco.text);
+        println!("{}", eco.changes.to_text());
+        let c = eco.report.counts;
+        assert!(c.cells.kept >= 3, "{c:?}");
+        assert!(c.cells.added + c.cells.changed >= 1);
+        assert!(eco.changes.changes.iter().any(|x| matches!(x, Change::Remove(_))));
+        for s in &eco.report.scenarios {
+            assert!(s.skew_ps <= 0.4 * 22.5 + 1e-6, "{} {}", s.corner, s.skew_ps);
+        }
+    }
+}

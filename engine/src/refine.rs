@@ -229,6 +229,13 @@ pub fn delta(bundle: &Bundle, old: &Tree, new: &Tree) -> ChangeList {
     let (guides_before, guides_after) = (guides(old), guides(new));
     let orient = |o: &str| crate::geom::Orient::parse(o, "tree").unwrap_or(crate::geom::Orient::N);
 
+    // removed cells first, so a moved cell's new site is free when it is created
+    for name in before.keys() {
+        if !after.contains_key(name) {
+            changes.push(Change::Remove(name.clone()));
+        }
+    }
+
     // cells
     for (name, (master, at, o)) in &after {
         match before.get(name) {
@@ -269,11 +276,6 @@ pub fn delta(bundle: &Bundle, old: &Tree, new: &Tree) -> ChangeList {
             });
         }
     }
-    for name in before.keys() {
-        if !after.contains_key(name) {
-            changes.push(Change::Remove(name.clone()));
-        }
-    }
     let drivers_after: HashMap<String, (String, String)> = new
         .nodes
         .iter()
@@ -285,8 +287,23 @@ pub fn delta(bundle: &Bundle, old: &Tree, new: &Tree) -> ChangeList {
             changes.push(Change::RemoveNet(net.clone()));
         }
     }
+    let drivers_before: HashMap<String, String> = old
+        .nodes
+        .iter()
+        .filter(|n| n.kind == NodeKind::Buffer)
+        .filter_map(|n| n.net.clone().map(|net| (net, n.name.clone())))
+        .collect();
     for (net, list) in &members_after {
         let fresh = !members_before.contains_key(net) && net.starts_with(&bundle.manifest.prefix);
+        if let (false, Some((driver, master))) = (fresh, drivers_after.get(net)) {
+            if drivers_before.get(net) != Some(driver) {
+                changes.push(Change::Attach {
+                    net: net.clone(),
+                    inst: driver.clone(),
+                    pin: output_pin(bundle, master),
+                });
+            }
+        }
         if fresh {
             changes.push(Change::Net(net.clone()));
             if let Some((driver, master)) = drivers_after.get(net) {
