@@ -1,0 +1,124 @@
+Coder partition
+===============
+
+The coder turns a pixel stream into a bit stream of Rice codes. Each pixel is
+predicted by its left neighbour, the difference is mapped to an unsigned
+value, and that value is Rice coded with parameter ``cfg_k``. Codes are packed
+most significant bit first into 32-bit words, which leave on the word bus. One
+``fakeram7_256x32`` memory buffers input words and a second buffers output
+words, so that short stalls on either side do not reach the other.
+
+Ports
+-----
+
+The ports are those of the test chip (see the coder in *Test chip*, section
+Partitions). ``LANES`` is 4 in the chip and 1 in the reduced chip.
+
+============== ===== ============ ==========================================
+port           dir   width        meaning
+============== ===== ============ ==========================================
+clk            in    1            clock
+rst_n          in    1            synchronous reset, active low
+s_valid        in    1            pixel word valid
+s_ready        out   1            pixel word taken on this edge
+s_data         in    8 x LANES    pixels, lane 0 in bits 7..0 and leftmost
+s_sof          in    1            first word of a frame
+s_eol          in    1            last word of a line
+m_valid        out   1            coded word valid
+m_ready        in    1            coded word taken on this edge
+m_data         out   32           coded word, first bit in bit 31
+m_first        out   1            first word of a frame
+m_last         out   1            last word of a frame, zero padded
+cfg_k          in    3            Rice parameter, 0 to 7
+============== ===== ============ ==========================================
+
+Every input is captured in a flop at the boundary and every output comes from
+a flop. The one exception is ``m_ready``, which also selects between holding
+and reloading the output register, because a sender that learned of a
+transfer a cycle late would repeat the word. That path is one multiplexer deep.
+
+Coding
+------
+
+Pixels of a line are taken in order, lane 0 first within a word. The
+prediction of a pixel is the pixel to its left, and 0 for the first pixel of a
+line. A line starts at a word flagged ``s_sof`` and at the word after one
+flagged ``s_eol``. The difference ``d`` (-255 to 255) is mapped to
+``z = 2d`` for ``d >= 0`` and ``z = -2d - 1`` otherwise (0 to 510).
+
+With ``q = z >> k``, a code is:
+
+* for ``q < 16``: ``q`` ones, one zero, then the low ``k`` bits of ``z``,
+  ``q + k + 1`` bits in all (at most 23);
+* for ``q >= 16``: sixteen ones, then ``z`` as 9 bits (25 bits).
+
+A decoder that counts sixteen ones reads the 9-bit escape value next, so every
+code is at most 25 bits and a word of four pixels at most 100.
+
+Frames
+------
+
+A frame starts at a word flagged ``s_sof``. The pixel bus has no end-of-frame
+flag, so a frame is closed by the next word flagged ``s_sof``. Its last code
+bits are then sent as one word, padded with zeros and flagged ``m_last``. The
+first word of each frame is flagged ``m_first``, and a frame of 32 bits or
+fewer is one word with both flags set. A full word leaves only once a later
+bit of the same frame exists, so the last word of a frame waits for the next
+``s_sof``. After reset every input word is dropped until one with ``s_sof``.
+
+Structure and latency
+---------------------
+
+================= ==========================================================
+stage             content
+================= ==========================================================
+boundary          ``s_*`` and ``cfg_k`` registers, ``rst_n`` register
+input buffer      memory queue of pixel words, a 3-word head queue, and a
+                  queue of 8 pending ``sof``/``eol`` flags kept by word number
+residual          zigzag differences of one word
+code              one code per lane, aligned to the top of a 25-bit field
+string            the word's codes joined, lane 0 first, and their length
+packer            accumulator of ``32 + 25 x LANES`` bits
+output buffer     memory queue of coded words, a 3-word head queue, and a
+                  queue of 4 pending frame ends kept by word number
+output register   ``m_valid``, ``m_data``, ``m_first``, ``m_last``
+================= ==========================================================
+
+A word that finds its memory empty bypasses it into the head queue, so with
+both sides ready a pixel word is taken every cycle. Each memory has one port.
+While the input memory holds words, ``s_ready`` drops every other cycle to
+leave cycles for reads, and the output buffer gives its reads priority over
+the packer's writes, so either side runs at one word in two cycles while its
+memory is in use. The packer takes a pixel word only if all its codes fit in
+the accumulator and sends at most one coded word a cycle, so long codes stall
+the input.
+
+The input stalls as well when 6 flags are pending, because ``s_ready`` keeps
+room for two words beyond the boundary register. With short lines this, and
+not the memory, limits how many input words are buffered.
+
+Reset
+-----
+
+The reset is synchronous and active low. ``s_ready`` and ``m_valid`` are low
+after every edge at which ``rst_n`` is sampled low and after the first edge at
+which it is sampled high again, so the earliest transfer after reset is on the
+third edge with ``rst_n`` high. A word that is transferred on the edge that
+first samples ``rst_n`` low is discarded, as is every frame in progress, and
+the memories' contents are not cleared.
+
+``cfg_k`` is a static setting, held constant at the chip top. It may change
+only while ``rst_n`` is low. It is timed like the other registered inputs, so
+its constraints need no exception.
+
+Verification
+------------
+
+``tb/coder/run.sh`` builds the testbench with Verilator for ``LANES`` of 4
+and 1 and runs it against a behavioural model in the bench, which codes bit by
+bit and forms words by the rules above. The scenarios cover every ``cfg_k``,
+smooth, noisy and flat pixels, escapes, random stalls on both sides, a long
+output stall that fills both memories, frames of one word, and resets in mid
+frame. During each reset the bench offers a word and is ready for one, checks
+that ``s_ready`` and ``m_valid`` stay low, and offers a word in the first
+cycle after release.
