@@ -118,7 +118,6 @@ pub const IGNORED: &[&str] = &[
     "set_disable_timing",
     "set_ideal_network",
     "set_dont_touch",
-    "set_units",
     "set_wire_load_model",
     "set_operating_conditions",
     "set_fanout_load",
@@ -127,6 +126,17 @@ pub const IGNORED: &[&str] = &[
     "set_min_pulse_width",
     "set_clock_gating_check",
     "set_data_check",
+    "set_max_time_borrow",
+    "set_min_capacitance",
+    "set_port_fanout_number",
+    "set_resistance",
+    "set_wire_load_mode",
+    "set_wire_load_selection_group",
+    "set_ideal_latency",
+    "set_ideal_transition",
+    "set_max_dynamic_power",
+    "set_max_leakage_power",
+    "set_voltage",
 ];
 
 const QUERIES: &[&str] = &[
@@ -474,6 +484,16 @@ impl Sdc {
                     objects: o.positional[1..].iter().flat_map(Word::names).collect(),
                 });
             }
+            "set_units" => {
+                let o = Options::new(&c.words, &["-time", "-capacitance", "-resistance", "-voltage", "-current", "-power", "-distance"]);
+                if let Some(unit) = o.value("-time").and_then(Word::text) {
+                    self.time_scale = match unit.to_ascii_lowercase().as_str() {
+                        "ps" | "1ps" => 1.0,
+                        "ns" | "1ns" => 1000.0,
+                        other => return Err(at(format!("unsupported time unit {other}"))),
+                    };
+                }
+            }
             "set_max_capacitance" => {}
             name if IGNORED.contains(&name) => {}
             other => return Err(Error::at(source, c.line, format!("unsupported SDC command {other}"))),
@@ -528,6 +548,12 @@ set_max_transition -clock_path 80 [get_clocks {clk}]
         assert_eq!(sdc.case_value("mode_half"), Some(1));
         assert_eq!(sdc.uncertainty[0].value_ps, 15.0);
         assert_eq!(sdc.clock_max_transition(), Some(80.0));
+    }
+
+    #[test]
+    fn set_units_scales_later_times() {
+        let sdc = Sdc::parse("set_units -time ns\ncreate_clock -name c -period 0.75 [get_ports clk]\n", "u.sdc", 1.0).unwrap();
+        assert_eq!(sdc.clocks[0].period_ps, 750.0);
     }
 
     #[test]
