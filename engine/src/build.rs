@@ -779,14 +779,45 @@ pub fn balance_round(
         .filter(|k| allowed(trunk, &k.knob))
         .collect();
     let probe_um = 10.0;
+    let reach = stage_reach_um(bundle, settings)?;
 
-    // effect of every element on every port in every slot
+    // effect of every element on every port in every slot, and how far it
+    // may go before a slew in the tree reaches its limit
+    let mut knobs = knobs;
     let mut effect: Vec<Vec<Vec<f64>>> = Vec::with_capacity(knobs.len());
-    for k in &knobs {
+    for k in knobs.iter_mut() {
         let mut moved = trunk.clone();
         let step = if k.integral { 1.0 } else { probe_um };
         apply_knob(&mut moved, &k.knob, step);
         let t = evaluate_all(&moved, bundle, slots)?;
+        let mut room = f64::INFINITY;
+        for (s, slot) in slots.iter().enumerate() {
+            let limit = settings.max_slew_ps[slot.corner];
+            for (n, (&after, &now)) in t[s].slew.iter().zip(&base[s].slew).enumerate() {
+                if t[s].arrival[n].is_none() || after <= now + 1e-9 {
+                    continue;
+                }
+                let rate = (after - now) / step;
+                room = room.min(((limit - now).max(0.0)) / rate);
+            }
+            if !t[s].off_table.is_empty() && base[s].off_table.is_empty() {
+                room = 0.0;
+            }
+        }
+        if k.integral {
+            if room < 1.0 {
+                k.max_units = 0.0;
+            }
+        } else {
+            // the net may grow to 80% of one stage's reach and no further
+            let node = match &k.knob {
+                Knob::Wire { node, .. } => *node,
+                _ => 0,
+            };
+            let driver = trunk.driver_of(node).unwrap_or(trunk.root);
+            let length: f64 = trunk.net_nodes(driver).iter().map(|&m| trunk.nodes[m].wire_um()).sum();
+            k.max_units = k.max_units.min(0.9 * room).min((0.8 * reach - length).max(0.0));
+        }
         let e = (0..slots.len())
             .map(|s| {
                 ports
@@ -1902,5 +1933,142 @@ mod tests {
         for s in &output.report.scenarios {
             assert!(s.skew_ps <= 0.4 * 22.5 + 1e-6, "{} {} skew {}", s.mode, s.corner, s.skew_ps);
         }
+    }
+}
+
+#[cfg(test)]
+mod modes {
+    use super::*;
+    use crate::bundle::sample;
+
+    fn table(name: &str, base: f64, slope: f64) -> String {
+        format!(
+            "      {name} (delay_2x2) {{ index_1 (\"10, 80\"); index_2 (\"1, 41\"); values (\"{:.1}, {:.1}\", \"{:.1}, {:.1}\"); }}\n",
+            base,
+            base + 40.0 * slope,
+            base + 10.0,
+            base + 10.0 + 40.0 * slope
+        )
+    }
+
+    // the divider's clock-to-output is 80 ps at SS and 40 ps at FF
+    fn logic_cells(corner: &str) -> String {
+        let (clk_q, mux, scale) = match corner {
+            "slow" => (80.0, 30.0, 1.6),
+            "fast" => (40.0, 18.0, 1.0),
+            _ => (55.0, 22.0, 1.2),
+        };
+        let mut text = String::new();
+        text += "  cell (MUX) {\n    area : 0.2;\n    pin (A1) { direction : input; capacitance : 0.7; }\n    pin (B1) { direction : input; capacitance : 0.7; }\n";
+        text += "    pin (Y) {\n      direction : output;\n      max_capacitance : 46;\n";
+        for input in ["A1", "B1"] {
+            text += &format!("      timing () {{\n        related_pin : \"{input}\";\n        timing_sense : positive_unate;\n");
+            for name in ["cell_rise", "cell_fall"] {
+                text += &table(name, mux, scale);
+            }
+            for name in ["rise_transition", "fall_transition"] {
+                text += &table(name, 9.0 * scale, 2.0 * scale);
+            }
+            text += "      }\n";
+        }
+        text += "    }\n  }\n";
+        text += "  cell (DIV) {\n    area : 0.3;\n    pin (CLK) { direction : input; clock : true; capacitance : 0.5; }\n";
+        text += "    pin (QN) {\n      direction : output;\n      max_capacitance : 46;\n      timing () {\n        related_pin : \"CLK\";\n        timing_type : rising_edge;\n";
+        for name in ["cell_rise", "cell_fall"] {
+            text += &table(name, clk_q, scale);
+        }
+        for name in ["rise_transition", "fall_transition"] {
+            text += &table(name, 12.0 * scale, 2.0 * scale);
+        }
+        text += "      }\n    }\n  }\n";
+        text
+    }
+
+    const LEF: &str = "MACRO MUX\n  CLASS CORE ;\n  SIZE 0.432 BY 0.27 ;\n  SITE core ;\n\
+  PIN A1\n    DIRECTION INPUT ;\n    PORT\n      LAYER M1 ;\n        RECT 0.05 0.1 0.07 0.2 ;\n    END\n  END A1\n\
+  PIN B1\n    DIRECTION INPUT ;\n    PORT\n      LAYER M1 ;\n        RECT 0.15 0.1 0.17 0.2 ;\n    END\n  END B1\n\
+  PIN Y\n    DIRECTION OUTPUT ;\n    PORT\n      LAYER M1 ;\n        RECT 0.35 0.1 0.37 0.2 ;\n    END\n  END Y\nEND MUX\n\
+MACRO DIV\n  CLASS CORE ;\n  SIZE 1.08 BY 0.27 ;\n  SITE core ;\n\
+  PIN CLK\n    DIRECTION INPUT ;\n    PORT\n      LAYER M1 ;\n        RECT 0.01 0.1 0.03 0.2 ;\n    END\n  END CLK\n\
+  PIN QN\n    DIRECTION OUTPUT ;\n    PORT\n      LAYER M1 ;\n        RECT 0.9 0.1 0.92 0.2 ;\n    END\n  END QN\nEND DIV\nEND LIBRARY\n";
+
+    const NETWORK: &str = r#"{"format": "calamansi-clocks 1", "root": "clk_in",
+ "cells": [{"inst": "u_mux", "master": "MUX", "output": "Y", "arcs": {"func": [["A1", "Y"]], "half": [["B1", "Y"]]}},
+           {"inst": "u_div", "master": "DIV", "output": "QN", "arcs": {"func": [["CLK", "QN"]], "half": [["CLK", "QN"]]}}],
+ "nets": [{"name": "clk_in", "driver": ["PIN", "clk_in"],
+           "sinks": [["u_tile0", "clk"], ["u_mux", "A1"], ["u_div", "CLK"], ["u_reg0", "CLK"]]},
+          {"name": "clk_div", "driver": ["u_div", "QN"], "sinks": [["u_mux", "B1"]]},
+          {"name": "clk_mux", "driver": ["u_mux", "Y"], "sinks": [["u_tile1", "clk"]]}],
+ "sinks": [{"inst": "u_tile0", "pin": "clk", "kind": "partition", "master": "tile", "modes": ["func", "half"]},
+           {"inst": "u_tile1", "pin": "clk", "kind": "partition", "master": "tile", "modes": ["func", "half"]},
+           {"inst": "u_mux", "pin": "A1", "kind": "logic", "modes": ["func"]},
+           {"inst": "u_mux", "pin": "B1", "kind": "logic", "modes": ["half"]},
+           {"inst": "u_div", "pin": "CLK", "kind": "logic", "modes": ["func", "half"]},
+           {"inst": "u_reg0", "pin": "CLK", "kind": "register", "modes": ["func", "half"]}],
+ "modes": {"func": {"clocks": [{"name": "clk", "source": "clk_in", "period_ps": 750}], "generated": []},
+           "half": {"clocks": [{"name": "clk", "source": "clk_in", "period_ps": 750}],
+                    "generated": [{"name": "clk_half", "master": "clk", "pin": "u_div/QN", "divide_by": 2}]}}}"#;
+
+    fn two_mode_bundle(name: &str) -> Bundle {
+        let dir = sample::folder(name);
+        sample::write_with(&dir, |file, text| match file {
+            "manifest.json" => text.replace(
+                r#""modes": [{"name": "func", "sdc": "sdc/func.sdc"}]"#,
+                r#""modes": [{"name": "func", "sdc": "sdc/func.sdc"}, {"name": "half", "sdc": "sdc/half.sdc"}]"#,
+            ),
+            "floorplan.def" => text
+                .replace("COMPONENTS 4 ;", "COMPONENTS 6 ;\n    - u_mux MUX + PLACED ( 100440 1620 ) N ;\n    - u_div DIV + PLACED ( 60048 1080 ) N ;")
+                .replace(
+                    "NETS 2 ;\n    - clk_in ( PIN clk_in ) ( u_tile0 clk ) ( u_tile1 clk ) ( u_reg0 CLK ) + USE CLOCK ;",
+                    "NETS 4 ;\n    - clk_in ( PIN clk_in ) ( u_tile0 clk ) ( u_mux A1 ) ( u_div CLK ) ( u_reg0 CLK ) + USE CLOCK ;\n    \
+                     - clk_div ( u_div QN ) ( u_mux B1 ) + USE CLOCK ;\n    - clk_mux ( u_mux Y ) ( u_tile1 clk ) + USE CLOCK ;",
+                ),
+            "lef/cells.lef" => text.replace("END LIBRARY\n", LEF),
+            "clock_network.json" => NETWORK.to_string(),
+            f if f.starts_with("lib/") => {
+                let corner = f.split('/').nth(1).unwrap_or("typical").to_string();
+                let cut = text.rfind('}').unwrap();
+                format!("{}{}}}\n", &text[..cut], logic_cells(&corner))
+            }
+            _ => text,
+        });
+        std::fs::write(dir.join("sdc/half.sdc"), sample::SDC).unwrap();
+        Bundle::load(&dir).unwrap()
+    }
+
+    #[test]
+    fn one_target_per_corner_serves_both_modes() {
+        let bundle = two_mode_bundle("algo-two-modes");
+        let output = run(&bundle, &Options::default()).unwrap();
+        println!("{}", output.text);
+        let report = &output.report;
+        // the same stage count in both modes, the mux and divider included
+        let stages: Vec<u32> = report.stages.values().copied().collect();
+        assert_eq!(stages.len(), 2);
+        assert_eq!(stages[0], stages[1]);
+        assert!(report.checks.iter().any(|c| c.name == "stage count" && c.pass));
+        // with one buffer size the bypass leg has only wire, whose slow/fast
+        // ratio is below the divider's 2.0, so the miss in half must be
+        // reported with its certificate rather than hidden
+        for s in &report.scenarios {
+            let listed = report.out_of_bound.iter().any(|o| o.scenario.starts_with(&format!("{}/{}", s.mode, s.corner)));
+            assert!(s.skew_ps <= 0.4 * 22.5 + 1e-6 || listed, "{} {} skew {}", s.mode, s.corner, s.skew_ps);
+        }
+        assert!(report.checks.iter().filter(|c| c.name != "engine skew").all(|c| c.pass));
+        // the tile outside the mux has one delay in both modes
+        let arrival = |mode: &str, corner: &str| {
+            report
+                .scenarios
+                .iter()
+                .find(|s| s.mode == mode && s.corner == corner)
+                .unwrap()
+                .ports
+                .iter()
+                .find(|p| p.inst == "u_tile0")
+                .unwrap()
+                .arrival_ps
+        };
+        assert!((arrival("func", "slow") - arrival("half", "slow")).abs() < 1e-9);
+        assert_eq!(report.targets.len(), 2);
     }
 }
