@@ -341,3 +341,79 @@ impl Sites {
         best.map(|(_, place)| place)
     }
 }
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+
+    fn grid() -> Grid {
+        let mut g = Grid::empty(&GcellSpec {
+            x0: 0,
+            y0: 0,
+            dx: 1000,
+            dy: 1000,
+            nx: 4,
+            ny: 3,
+        });
+        let h = g.add_layer("M6", true, 100);
+        let positions: Vec<i64> = (0..30).map(|k| 50 + 100 * k).collect();
+        g.set_tracks(h, &positions);
+        g
+    }
+
+    #[test]
+    fn tracks_and_blocking() {
+        let mut g = grid();
+        assert_eq!(g.capacity(0, 2, 1), 10);
+        assert_eq!(g.state(0, 2, 1), GcellState::Free);
+
+        // a strap 150 DBU wide over two tracks takes them plus one
+        g.block(0, &Rect::new(0, 1400, 4000, 1550));
+        assert_eq!(g.state(0, 3, 1), GcellState::Partial(8));
+        assert_eq!(g.state(0, 3, 0), GcellState::Free);
+
+        // a shape filling a gcell across the tracks blocks it
+        g.block(0, &Rect::new(1000, 2000, 2000, 3000));
+        assert_eq!(g.state(0, 1, 2), GcellState::Blocked);
+        assert_eq!(g.state(0, 0, 2), GcellState::Free);
+    }
+
+    #[test]
+    fn gcell_lookup_at_edges() {
+        let g = grid();
+        assert_eq!(g.gcell_at(Point::new(0, 0)), Some((0, 0)));
+        assert_eq!(g.gcell_at(Point::new(4000, 3000)), Some((3, 2)));
+        assert_eq!(g.gcell_at(Point::new(4001, 0)), None);
+        assert_eq!(g.gcell_clamped(Point::new(-5, 9000)), (0, 2));
+        assert_eq!(g.gcell_rect(1, 2), Rect::new(1000, 2000, 2000, 3000));
+        assert_eq!(g.gcells_under(&Rect::new(999, 0, 1001, 1000)), Some((0, 0, 1, 0)));
+    }
+
+    #[test]
+    fn nearest_free_run() {
+        let row = |y: i64, orient| SiteRow {
+            name: format!("r{y}"),
+            origin: Point::new(0, y),
+            orient,
+            count: 20,
+            step: 54,
+            height: 270,
+            used: vec![false; 20],
+        };
+        let mut sites = Sites {
+            site_width: 54,
+            site_height: 270,
+            rows: vec![row(0, Orient::N), row(270, Orient::FS)],
+        };
+        sites.take(&Rect::new(0, 0, 540, 270));
+        let place = sites.nearest_free(Point::new(700, 100), 4).unwrap();
+        assert_eq!((place.row, place.first, place.location), (0, 11, Point::new(594, 0)));
+        let upper = sites.nearest_free(Point::new(100, 400), 4).unwrap();
+        assert_eq!((upper.row, upper.first, upper.orient), (1, 0, Orient::FS));
+        sites.occupy(&upper);
+        assert!(!sites.is_free(&upper));
+        sites.release(&upper);
+        assert!(sites.is_free(&upper));
+        assert!(sites.nearest_free(Point::new(0, 0), 21).is_none());
+    }
+}
