@@ -4,7 +4,7 @@ proc calamansi::export {args} {
   set o [options export {
     {-out REQUIRED} {-modes REQUIRED} {-liberty REQUIRED} {-latency REQUIRED}
     {-lefs REQUIRED} {-rc_rules REQUIRED} {-buffers REQUIRED}
-    {-root {}} {-derate 0.05} {-trunk_layers {M4 M5 M6 M7}} {-widths {1 2}}
+    {-root {}} {-derate 0.05} {-trunk_layers {M4 M5 M6 M7}} {-wide_widths 1}
     {-prefix ctr_} {-dont_touch {}} {-register_slew_ps 60} {-bound_fraction 0.03}
   } $args]
   set block [block export]
@@ -34,9 +34,6 @@ proc calamansi::export {args} {
     if {$corner ni {slow fast typical}} {
       fail export "-liberty corner $corner is not slow, fast or typical"
     }
-  }
-  if {[lindex [dict get $o -widths] 0] != 1} {
-    fail export "-widths must start with the default width, 1"
   }
   set lefs [dict get $o -lefs]
   foreach path $lefs {
@@ -138,8 +135,9 @@ proc calamansi::export {args} {
   }
 
   # rc from the extractor
+  set widths [trunk_widths [lindex $lefs 0] [dict get $o -trunk_layers] [dict get $o -wide_widths]]
   set rc_job [dict create tech_lef [lindex $lefs 0] rules [file normalize [dict get $o -rc_rules]] \
-    layers [dict get $o -trunk_layers] widths [dict get $o -widths] \
+    layers [dict get $o -trunk_layers] widths $widths \
     spef [file join $scratch calibration.spef]]
   set rc [run_worker export rc $rc_job $scratch]
   write_text [file join $partial rc.json] [rc_json $rc]
@@ -623,6 +621,53 @@ proc calamansi::sdc_limits {folder modes} {
   return $limits
 }
 
+# legal trunk widths of each layer with their spacing, in DBU: the default
+# width, then the next entries of the layer's width table
+proc calamansi::trunk_widths {tech_lef layers wide} {
+  set text [read_text $tech_lef]
+  set dbu 1000
+  regexp {DATABASE\s+MICRONS\s+(\d+)} $text -> dbu
+  set out {}
+  foreach layer $layers {
+    if {![regexp "\nLAYER\\s+$layer\\s*\n(.*?)\nEND\\s+$layer\\s*\n" $text -> body]} {
+      fail export "technology LEF has no layer $layer"
+    }
+    regexp {\n\s*WIDTH\s+([0-9.]+)\s*;} $body -> width
+    regexp {\n\s*SPACING\s+([0-9.]+)\s*;} $body -> spacing
+    set table {}
+    if {[regexp {WIDTHTABLE\s+([0-9.\s]+);} $body -> values]} {
+      set table [lsort -real [regexp -all -inline {[0-9.]+} $values]]
+    }
+    set rows {}
+    if {[regexp {SPACINGTABLE\s+PARALLELRUNLENGTH[^;]*?((?:\s*WIDTH\s+[0-9.]+\s+[0-9.\s]+)+);} $body -> block]} {
+      foreach {match row_width row_spacing} [regexp -all -inline {WIDTH\s+([0-9.]+)\s+([0-9.]+)} $block] {
+        lappend rows [list $row_width $row_spacing]
+      }
+    }
+    set pairs [list [list [expr {round($width * $dbu)}] [expr {round($spacing * $dbu)}]]]
+    set wider {}
+    foreach entry $table {
+      if {$entry > $width + 1e-9} {
+        lappend wider $entry
+      }
+    }
+    if {![llength $table]} {
+      set wider [list [expr {2 * $width}]]
+    }
+    foreach wide_width [lrange $wider 0 [expr {$wide - 1}]] {
+      set wide_spacing [expr {2 * $spacing}]
+      foreach row $rows {
+        if {$wide_width > [lindex $row 0] + 1e-9 && [lindex $row 1] > $wide_spacing} {
+          set wide_spacing [lindex $row 1]
+        }
+      }
+      lappend pairs [list [expr {round($wide_width * $dbu)}] [expr {round($wide_spacing * $dbu)}]]
+    }
+    dict set out $layer $pairs
+  }
+  return $out
+}
+
 # sample wires in a scratch block, extracted with the flow's rules
 proc calamansi::rc_session {job} {
   read_lef [dict get $job tech_lef]
@@ -643,9 +688,10 @@ proc calamansi::rc_session {job} {
   foreach layer_name [dict get $job layers] {
     set layer [$tech findLayer $layer_name]
     set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-    foreach multiple [dict get $job widths] {
-      set width [expr {int(round([$layer getWidth] * $multiple))}]
-      set spacing [expr {int(round([$layer getSpacing] * $multiple))}]
+    set multiple 0
+    foreach pair [dict get $job widths $layer_name] {
+      lassign $pair width spacing
+      incr multiple
       set rule_name rc_${layer_name}_$multiple
       set rule [odb::dbTechNonDefaultRule_create $block $rule_name]
       set layer_rule [odb::dbTechLayerRule_create $rule $layer]
@@ -670,7 +716,8 @@ proc calamansi::rc_session {job} {
         }
         $encoder end
       }
-      lappend samples [list wire $layer_name $multiple s${group}_0 [expr {$width / double($dbu)}]]
+      lappend samples [list wire $layer_name $multiple s${group}_0 [expr {$width / double($dbu)}] \
+        [expr {$spacing / double($dbu)}]]
       incr group
     }
   }
@@ -724,14 +771,14 @@ proc calamansi::rc_session {job} {
   set note {}
   foreach sample $samples {
     if {[lindex $sample 0] eq "wire"} {
-      lassign $sample kind layer_name multiple net width
+      lassign $sample kind layer_name multiple net width spacing
       lassign [dict get $parasitics $net] resistance capacitance
       set r_per_um [expr {$resistance / 100.0}]
       set c_per_um [expr {$capacitance / 100.0}]
       dict lappend wires $layer_name [list $width $r_per_um $c_per_um]
       dict set single $layer_name,$multiple $r_per_um
-      lappend note [format "%-4s width %.3f um: %.3f ohm/um, %.4f fF/um (100 um, neighbours at %gx spacing)" \
-        $layer_name $width $r_per_um $c_per_um $multiple]
+      lappend note [format "%-4s width %.3f um: %.3f ohm/um, %.4f fF/um (100 um, neighbours at %.3f um)" \
+        $layer_name $width $r_per_um $c_per_um $spacing]
     }
   }
   foreach sample $samples {
