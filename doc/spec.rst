@@ -344,6 +344,36 @@ DRC                          violations reported by the detailed router
 A generated clock is compared on the master's edges that it follows, so its
 source latency through the divider counts in its ports' arrivals.
 
+measure.json
+~~~~~~~~~~~~
+
+``measure.json`` has ``format`` ``"calamansi-measure 1"`` and these keys:
+
+==================== ========================================================
+key                  value
+==================== ========================================================
+design, odb          top module and the database measured
+bound_ps             B
+scenarios            one entry per mode, corner and view (``late`` or
+                     ``early``): ``{mode, corner, view, skew_ps, ports,
+                     stages}``, each port ``{inst, pin, master,
+                     clock_arrival_ps, slew_ps, latency_ps, arrival_ps,
+                     stages}``, where ``arrival_ps`` is the clock arrival
+                     plus the interpolated latency
+mixed                per mode and corner, the mixed skew
+skew                 per mode and corner, the larger of the two views
+stage_counts         per mode, the set of stage counts over all ports
+trunk_violations     per corner ``{max_transition, max_capacitance}`` counts
+                     with the nets named
+capacitance          at the slow corner ``{trunk: {wire_ff, pin_ff,
+                     total_ff, nets}, leaf: {...}}``
+timing               per mode and corner ``{setup_wns_ps, setup_tns_ps,
+                     hold_wns_ps, hold_tns_ps}``
+drc                  ``{count, report}`` from the detailed router
+==================== ========================================================
+
+``refine`` reads ``scenarios`` and takes each port's ``arrival_ps``.
+
 Bars
 ----
 
