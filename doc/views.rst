@@ -21,9 +21,12 @@ They are written into ``build/views/BLOCK-VARIANT/`` by::
     make -C flow/views BLOCK=tile VARIANT=full
 
 which reads the partition's results from
-``build/flow/BLOCK-VARIANT/results/asap7/BLOCK/VARIANT/``. ``RESULTS``,
-``CONFIG`` and ``OUT`` override the results folder, the flow configuration and
-the output folder. Each session's log is kept in ``logs/`` beside the views.
+``build/flow/BLOCK-VARIANT/results/asap7/BLOCK/VARIANT/``. It refuses to start
+while ``build/flow/BLOCK-VARIANT.stamp`` is missing, because the partition's
+flow removes that stamp when it starts a run and writes it back only at the
+end, so views are never made from a layout that is being rebuilt. ``RESULTS``,
+``CONFIG``, ``OUT`` and ``FLOW_STAMP`` override the results folder, the flow
+configuration, the output folder and the stamp (empty to skip the test). Each session's log is kept in ``logs/`` beside the views.
 
 Timer sessions
 --------------
@@ -127,7 +130,7 @@ Checks
 ``make`` ends with ``check.tcl`` on every view, and a failed check fails the
 target. ``tests/views/run.sh`` runs the same checks on hand-written good and
 bad inputs in ``tests/cases/views/``, builds and checks the views of every
-routed partition, and places two copies of each slow view at a small top
+partition whose flow has finished, and places two copies of each slow view at a small top
 (``cts_probe.tcl``) to see the tree builder read the insertion delay.
 
 =========== =================================================================

@@ -14,6 +14,9 @@ RESULTS ?= $(ROOT)/build/flow/$(BLOCK)-$(VARIANT)/results/asap7/$(BLOCK)/$(VARIA
 CONFIG ?= $(ROOT)/flow/$(BLOCK)/config.mk
 OUT ?= $(ROOT)/build/views/$(BLOCK)-$(VARIANT)
 
+# the partition's flow writes its stamp only after a finished run
+FLOW_STAMP ?= $(ROOT)/build/flow/$(BLOCK)-$(VARIANT).stamp
+
 ODB ?= $(RESULTS)/6_final.odb
 SDC ?= $(RESULTS)/6_final.sdc
 SPEF ?= $(RESULTS)/6_final.spef
@@ -32,10 +35,14 @@ libs_fast = $(call orfs_value,FAST_LIB_FILES)
 session = VIEW_ODB=$(ODB) VIEW_SDC=$(SDC) VIEW_SPEF=$(SPEF) VIEW_WORK=$(OUT) VIEW_BLOCK=$(BLOCK)
 openroad = openroad -exit -no_init -threads 1
 
-.PHONY: all lef lib lib-slow lib-fast latency latency-slow latency-fast check
+.PHONY: all finished lef lib lib-slow lib-fast latency latency-slow latency-fast check
 all: check
 
-lef:
+finished:
+	@test -z "$(FLOW_STAMP)" -o -f "$(FLOW_STAMP)" || \
+	  { echo "views: $(BLOCK)-$(VARIANT) has no finished flow run ($(FLOW_STAMP) is missing)" >&2; exit 1; }
+
+lef: finished
 	@mkdir -p $(OUT)/logs $(OUT)/stamps
 	@test -f $(OUT)/$(BLOCK).lef || rm -f $(OUT)/stamps/lef
 	$(REDO) $(OUT)/stamps/lef $(ODB) $(VIEWS)/abstract.tcl "BLOCKED_LAYERS=$(BLOCKED_LAYERS)" -- \
@@ -44,7 +51,7 @@ lef:
 
 lib: lib-slow lib-fast
 
-lib-slow lib-fast: lib-%:
+lib-slow lib-fast: lib-%: finished
 	@mkdir -p $(OUT)/logs $(OUT)/stamps
 	@test -f $(OUT)/$(BLOCK)_$*.lib || rm -f $(OUT)/stamps/lib-$*
 	@test -n "$(libs_$*)" || { echo "views: $(CONFIG) gives no $* Liberty" >&2; exit 1; }
@@ -54,7 +61,7 @@ lib-slow lib-fast: lib-%:
 	    VIEW_OUT=$(OUT)/$(BLOCK)_$*.lib \
 	    $(openroad) $(VIEWS)/model.tcl >$(OUT)/logs/lib-$*.log 2>&1 || { tail -20 $(OUT)/logs/lib-$*.log; exit 1; }'
 
-latency-slow latency-fast: latency-%:
+latency-slow latency-fast: latency-%: finished
 	@mkdir -p $(OUT)/logs $(OUT)/stamps
 	@test -f $(OUT)/latency_$*.tcl || rm -f $(OUT)/stamps/latency-$*
 	@test -n "$(libs_$*)" || { echo "views: $(CONFIG) gives no $* Liberty" >&2; exit 1; }

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: tests/views/run.sh [BLOCK-VARIANT...]
-# builds and checks the views of every routed partition (or those named), runs
+# builds and checks the views of every partition whose flow has finished (or those named), runs
 # the checks on the hand-written cases, and has the stock tree builder read
 # each slow view at a small top
 set -uo pipefail
@@ -75,11 +75,9 @@ expect "tree builder without tree paths" "no insertion delay read" \
 # routed partitions
 views=("$@")
 if [[ ${#views[@]} -eq 0 ]]; then
-  for odb in build/flow/*/results/asap7/*/*/6_final.odb; do
-    [[ -f $odb ]] || continue
-    variant=$(basename "$(dirname "$odb")")
-    block=$(basename "$(dirname "$(dirname "$odb")")")
-    views+=("$block-$variant")
+  for stamp in build/flow/*-*.stamp; do
+    [[ -f $stamp ]] || continue
+    views+=("$(basename "$stamp" .stamp)")
   done
 fi
 if [[ ${#views[@]} -eq 0 ]]; then
