@@ -26,7 +26,8 @@ while ``build/flow/BLOCK-VARIANT.stamp`` is missing, because the partition's
 flow removes that stamp when it starts a run and writes it back only at the
 end, so views are never made from a layout that is being rebuilt. ``RESULTS``,
 ``CONFIG``, ``OUT`` and ``FLOW_STAMP`` override the results folder, the flow
-configuration, the output folder and the stamp (empty to skip the test). Each session's log is kept in ``logs/`` beside the views.
+configuration, the output folder and the stamp (empty to skip the test).
+Each session's log is kept in ``logs/`` beside the views.
 
 Timer sessions
 --------------
