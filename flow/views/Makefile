@@ -29,8 +29,8 @@ FREE_LAYERS ?= M6 M7 M8 M9
 # each corner's Liberty as the block's own flow read it
 orfs_value = $(shell env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CONFIG) FLOW_VARIANT=$(VARIANT) VARIANT=$(VARIANT) print-$(1) | sed 's/^$(1)[ :=]*//')
-libs_slow = $(call orfs_value,SLOW_LIB_FILES)
-libs_fast = $(call orfs_value,FAST_LIB_FILES)
+libs_slow := $(call orfs_value,SLOW_LIB_FILES)
+libs_fast := $(call orfs_value,FAST_LIB_FILES)
 
 session = VIEW_ODB=$(ODB) VIEW_SDC=$(SDC) VIEW_SPEF=$(SPEF) VIEW_WORK=$(OUT) VIEW_BLOCK=$(BLOCK)
 openroad = openroad -exit -no_init -threads 1
