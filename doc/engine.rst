@@ -184,6 +184,8 @@ item                                            use
                                                 with PIN PORT and OBS
 ``Lef::layer``, ``routing_layers``              look-up
 ``Lef::macro_named``                            look-up of a master
+``Lef::cuts_between(a, b)``                     cut layers between two routing layers, by LEF
+                                                order
 ``Macro``                                       a master, shapes relative to its box (fields name,
                                                 class, size, site, pins, obstructions)
 ``Library::parse(text, source)``, ``read``      Liberty cells, pins and NLDM arcs
@@ -225,6 +227,9 @@ item                                            use
 ``RcTree::add(parent, r_ohm, c_ff)``            one resistor and a grounded capacitor
 ``RcTree::add_wire(parent, um, rc)``            a wire as pi sections of at most 20 um
 ``RcTree::add_via(parent, r_ohm)``              a via resistance
+``RcTree::add_runs(parent, layer, runs, ...)``  wire runs (layer, um) at default widths with the
+                                                via stack wherever the layer changes
+``RcTree::add_cuts(parent, a, b, rc, lef)``     the via stack between two routing layers
 ``RcTree::set_sink(node, sink, cap)``           a load pin at a node
 ``RcTree::elmore()``                            Elmore delay to every node, ps
 ``RcTree::pi_model()``                          (near C, R, far C) of the driving point
@@ -233,6 +238,8 @@ item                                            use
 ``stage(cell, input, edge, slew, ...)``         delay and slew to every sink of one stage, from
                                                 ``cell`` pin ``input`` with ``tree``, ``derate``
                                                 and ``library``
+``cell_stage(corner, view, master, ...)``       ``stage`` for a one-input cell of a corner,
+                                                derated in ``view``
 ``ideal_stage(slew, tree, derate, library)``    the same from an ideal source, such as the clock
                                                 root port
 ``StageTiming``                                 result of ``stage``; ``sinks`` has one entry per

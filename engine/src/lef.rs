@@ -85,6 +85,19 @@ impl Lef {
     pub fn macro_named(&self, name: &str) -> Option<&Macro> {
         self.macros.get(name)
     }
+
+    /// Cut layers between two routing layers, from the lower one up.
+    pub fn cuts_between(&self, a: &str, b: &str) -> Vec<&str> {
+        let (Some(la), Some(lb)) = (self.layer(a), self.layer(b)) else {
+            return Vec::new();
+        };
+        let (low, high) = (la.order.min(lb.order), la.order.max(lb.order));
+        self.layers
+            .iter()
+            .filter(|l| l.kind == LayerType::Cut && l.order > low && l.order < high)
+            .map(|l| l.name.as_str())
+            .collect()
+    }
 }
 
 fn layer_type(word: &str) -> LayerType {

@@ -1,4 +1,5 @@
-use crate::json::WireRc;
+use crate::json::{RcCorner, WireRc};
+use crate::lef::Lef;
 use crate::liberty::{Arc, Cell, Library, Table};
 use crate::{Error, Result};
 
@@ -87,6 +88,43 @@ impl RcTree {
 
     pub fn add_via(&mut self, parent: usize, r_ohm: f64) -> usize {
         self.add(parent, r_ohm, 0.0)
+    }
+
+    /// Adds wire runs (layer, um) at each layer's default width, with the
+    /// resistance of every cut between consecutive layers, starting on
+    /// `from_layer` at `parent`. Returns the far node.
+    pub fn add_runs(
+        &mut self,
+        parent: usize,
+        from_layer: Option<&str>,
+        runs: &[(String, f64)],
+        rc: &RcCorner,
+        lef: &Lef,
+    ) -> Result<usize> {
+        let mut node = parent;
+        let mut layer = from_layer.map(str::to_string);
+        for (next, length) in runs {
+            if let Some(current) = &layer {
+                if current != next {
+                    node = self.add_cuts(node, current, next, rc, lef)?;
+                }
+            }
+            node = self.add_wire(node, *length, rc.default_wire(next)?);
+            layer = Some(next.clone());
+        }
+        Ok(node)
+    }
+
+    /// Adds the via stack between two routing layers.
+    pub fn add_cuts(&mut self, parent: usize, a: &str, b: &str, rc: &RcCorner, lef: &Lef) -> Result<usize> {
+        let mut r = 0.0;
+        for cut in lef.cuts_between(a, b) {
+            r += rc
+                .vias
+                .get(cut)
+                .ok_or_else(|| Error::input(format!("rc: via layer {cut} has no resistance")))?;
+        }
+        Ok(if r > 0.0 { self.add_via(parent, r) } else { parent })
     }
 
     pub fn set_sink(&mut self, node: usize, sink: usize, pin_cap_ff: f64) {
@@ -287,6 +325,22 @@ pub fn stage(
     })
 }
 
+/// `stage` for a one-input cell of a corner's library, derated in `view`.
+pub fn cell_stage(
+    corner: &crate::bundle::Corner,
+    view: crate::json::View,
+    master: &str,
+    edge: Edge,
+    input_slew_ps: f64,
+    tree: &RcTree,
+) -> Result<StageTiming> {
+    let cell = corner.library.cell(master)?;
+    let (input, _, _) = cell
+        .single_arc()
+        .ok_or_else(|| Error::input(format!("cell {master} at corner {} is not a one-input cell", corner.name)))?;
+    stage(cell, &input.name, edge, input_slew_ps, tree, corner.derate(view), &corner.library)
+}
+
 /// Wire delay and slew from an ideal source of `source_slew_ps` (a port
 /// driven by the clock root), with the same Elmore and slew rules.
 pub fn ideal_stage(source_slew_ps: f64, tree: &RcTree, derate: f64, library: &Library) -> Vec<SinkTiming> {
@@ -377,6 +431,23 @@ mod tests {
     }
 
     #[test]
+    fn runs_add_via_stacks() {
+        let mut lef = Lef::new(1000);
+        lef.add(crate::bundle::sample::TECH, "tech.lef").unwrap();
+        assert_eq!(lef.cuts_between("M7", "M4"), vec!["V4", "V5", "V6"]);
+        let value = crate::json::parse_text(crate::bundle::sample::RC, "rc.json").unwrap();
+        let rc = crate::json::rc(&value, "rc.json").unwrap().remove("slow").unwrap();
+        let mut t = RcTree::new();
+        let runs = vec![("M6".to_string(), 10.0), ("M7".to_string(), 10.0)];
+        let end = t.add_runs(0, Some("M4"), &runs, &rc, &lef).unwrap();
+        let r: f64 = t.nodes.iter().map(|n| n.r_ohm).sum();
+        // V4 and V5 up to M6, V6 to M7, and 10 um on each
+        assert!((r - (12.0 + 10.0 + 8.2 + 119.0 + 119.0)).abs() < 1e-9, "{r}");
+        assert!(end > 0);
+        assert!(t.add_runs(0, None, &[("M9".to_string(), 1.0)], &rc, &lef).is_err());
+    }
+
+    #[test]
     fn pi_model_of_a_lumped_load_is_the_load() {
         let mut t = RcTree::new();
         t.set_sink(0, 0, 5.0);
@@ -425,5 +496,22 @@ mod tests {
         let step = 9f64.ln() * w.elmore()[end];
         assert!((sink.slew_ps - (s.driver_slew_ps.powi(2) + step * step).sqrt()).abs() < 1e-9);
         assert!(stage(&cell, "B", Edge::Rise, 10.0, &w, 1.0, &lib).is_err());
+    }
+
+    #[test]
+    fn cell_stage_takes_the_corner_derate() {
+        let dir = crate::bundle::sample::folder("cell-stage");
+        crate::bundle::sample::write(&dir);
+        let bundle = crate::bundle::Bundle::load(&dir).unwrap();
+        std::fs::remove_dir_all(&dir).unwrap();
+        let mut t = RcTree::new();
+        t.set_sink(0, 0, 11.0);
+        let slow = &bundle.corners[0];
+        let late = cell_stage(slow, crate::json::View::Late, "BUF", Edge::Rise, 10.0, &t).unwrap();
+        let early = cell_stage(slow, crate::json::View::Early, "BUF", Edge::Rise, 10.0, &t).unwrap();
+        // sample slow BUF at 10 ps: 32 ps at 1 fF, 72 ps at 41 fF
+        assert!((late.cell_delay_ps - 42.0 * 1.05).abs() < 1e-9);
+        assert!((early.cell_delay_ps - 42.0 * 0.95).abs() < 1e-9);
+        assert!(cell_stage(slow, crate::json::View::Late, "DFF", Edge::Rise, 10.0, &t).is_err());
     }
 }
