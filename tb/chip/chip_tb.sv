@@ -137,12 +137,13 @@ module chip_tb;
     bit          required;
   endclass
 
-  Expect expected [CODERS][$];
+  Expect expected [4][$];
   int    burst = 0;
   bit    lenient [CODERS];
 
   // stimulus: words of {sof, eol, pixels} per chain
-  logic [PIXELS+1:0] source [CHAINS][$];
+  // The simulator mishandles an array of three queues, so there are always four.
+  logic [PIXELS+1:0] source [4][$];
   int send_percent = 100;
   int take_percent = 100;
   int stall_until = 0;

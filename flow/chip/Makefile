@@ -1,0 +1,56 @@
+ROOT := $(abspath ../..)
+REDO := $(ROOT)/flow/redo.sh
+ARR ?= reduced
+RUN ?= base
+CORES ?= 2
+BUILD := $(ROOT)/build/chip/$(ARR)
+CHIP := $(abspath .)
+
+ifndef FLOW_HOME
+$(error FLOW_HOME is not set)
+endif
+
+ifeq ($(ARR),reduced)
+PARTITION_VARIANT := reduced
+else
+PARTITION_VARIANT := full
+endif
+VIEWS := $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(PARTITION_VARIANT))
+VIEW_FILES := $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(PARTITION_VARIANT)/$(p).lef \
+  $(ROOT)/build/views/$(p)-$(PARTITION_VARIANT)/$(p)_slow.lib \
+  $(ROOT)/build/views/$(p)-$(PARTITION_VARIANT)/$(p)_fast.lib \
+  $(ROOT)/build/views/$(p)-$(PARTITION_VARIANT)/latency.json)
+MEMORY_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+WORK := $(BUILD)/orfs
+RESULTS := $(WORK)/results/asap7/chip/$(ARR)
+orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHIP)/config.mk WORK_HOME=$(WORK) \
+  FLOW_VARIANT=$(ARR) ARR=$(ARR) NUM_CORES=$(CORES)
+
+.PHONY: place baseline geometry views-present
+place: $(BUILD)/3_place.odb
+
+views-present:
+	@for f in $(VIEW_FILES); do test -f $$f || { echo "chip: missing view $$f" >&2; exit 1; }; done
+
+geometry: views-present
+	@mkdir -p $(BUILD)
+	tclsh $(CHIP)/geometry.tcl $(ARR) $(BUILD) $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(PARTITION_VARIANT)/$(p).lef) $(MEMORY_LEF)
+
+# synthesis to placement, redone from scratch when a source, view or setting changes
+$(BUILD)/3_place.odb: geometry FORCE
+	$(REDO) $(BUILD)/place.stamp $(ROOT)/rtl/chip $(ROOT)/rtl/tile $(ROOT)/rtl/coder $(ROOT)/rtl/dmux \
+	  $(ROOT)/rtl/mem $(CHIP) $(VIEW_FILES) ARR=$(ARR) -- \
+	  sh -c 'rm -rf $(WORK) && $(orfs) place && cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BUILD)/'
+
+# post-placement flow with the stock tree builder, one folder a run
+baseline: place
+	@mkdir -p $(BUILD)/$(RUN)
+	$(REDO) $(BUILD)/$(RUN)/finish.stamp $(BUILD)/3_place.odb $(CHIP)/finish.tcl $(CHIP)/func.sdc \
+	  $(VIEW_FILES) ARR=$(ARR) CTS=stock -- \
+	  sh -c 'cd $(BUILD)/$(RUN) && CHIP_ARR=$(ARR) CHIP_CTS=stock CHIP_OUT=$(BUILD)/$(RUN) \
+	    CHIP_PLACED=$(BUILD)/3_place.odb CHIP_VIEWS="$(VIEWS)" CHIP_FLOW=$(CHIP) \
+	    openroad -exit -no_init -threads $(CORES) $(CHIP)/finish.tcl >$(BUILD)/$(RUN)/finish.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(RUN)/finish.log; exit 1; }'
+
+FORCE:

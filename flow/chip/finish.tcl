@@ -1,0 +1,117 @@
+# Post-placement flow shared by the stock baseline and the calamansi trunk.
+# Environment: CHIP_PLACED, CHIP_VIEWS, CHIP_FLOW, CHIP_OUT, CHIP_CTS
+# (stock or calamansi), CHIP_CTS_HOOK and CHIP_GUIDE_HOOK for calamansi.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set out $::env(CHIP_OUT)
+file mkdir $out
+
+proc require {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "finish: $name is not set"
+  }
+  return $::env($name)
+}
+
+# libraries
+set cell_groups {AO_%s_%c_nldm_211120.lib.gz INVBUF_%s_%c_nldm_220122.lib.gz
+  OA_%s_%c_nldm_211120.lib.gz SIMPLE_%s_%c_nldm_211120.lib.gz SEQ_%s_%c_nldm_220123.lib}
+set libs(slow) {}
+set libs(fast) {}
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {RVT LVT} {
+    foreach group $cell_groups {
+      set name [string map [list %s $vt %c $tag] $group]
+      lappend libs($corner) $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  foreach view [require CHIP_VIEWS] {
+    set block [lindex [split [file tail $view] -] 0]
+    lappend libs($corner) $view/${block}_$corner.lib
+  }
+  lappend libs($corner) $platform/lib/NLDM/fakeram7_256x32.lib
+}
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $libs($corner) {
+    if {![file exists $lib]} {
+      error "finish: missing Liberty $lib"
+    }
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db [require CHIP_PLACED]
+read_sdc [require CHIP_FLOW]/func.sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# clock tree
+set cts [require CHIP_CTS]
+if {$cts eq "stock"} {
+  # clock wires are estimated on M5 rather than the platform's average, which
+  # is nearly three times the resistance
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+    -root_buf BUFx16f_ASAP7_75t_R
+  set clock_nets_repaired 1
+} elseif {$cts eq "calamansi"} {
+  set clock_nets_repaired 0
+  source [require CHIP_CTS_HOOK]
+} else {
+  error "finish: CHIP_CTS must be stock or calamansi, not $cts"
+}
+set_propagated_clock [all_clocks]
+write_db $out/4_1_cts.odb
+
+# repair
+estimate_parasitics -placement
+if {!$clock_nets_repaired} {
+  repair_clock_nets
+}
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_db $out/4_2_repair.odb
+
+# global route, then the trunk's guides where the flow has them
+global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
+write_guides $out/5_1_route.guide
+if {[info exists ::env(CHIP_GUIDE_HOOK)] && $::env(CHIP_GUIDE_HOOK) ne ""} {
+  source $::env(CHIP_GUIDE_HOOK)
+}
+write_db $out/5_1_grt.odb
+
+# detailed route
+detailed_route -output_drc $out/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -verbose 1
+write_db $out/5_2_route.odb
+
+# extraction
+# ASAP7 has one set of extraction rules, so the slow and fast files hold the
+# same figures under their own names.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/slow.spef
+file copy -force $out/slow.spef $out/fast.spef
+write_db $out/6_final.odb
+write_verilog $out/6_final.v
+
+# reports
+read_spef -corner slow $out/slow.spef
+read_spef -corner fast $out/fast.spef
+foreach corner {slow fast} {
+  report_worst_slack -max -corner $corner -digits 1
+  report_worst_slack -min -corner $corner -digits 1
+  report_tns -corner $corner -digits 1
+}
+report_clock_skew
+report_check_types -max_slew -max_capacitance -violators
