@@ -161,7 +161,9 @@ module coder_tb;
       add_frame(pick(1, max_lines), pick(1, max_words), kind < 0 ? pick(0, 3) : kind);
   endfunction
 
-  // bench process: checks, model and drivers on one edge
+  // bench process: checks, model and drivers on one edge. The reset is driven
+  // from here too, so that the coder and the model see it on the same edge.
+  bit reset_request = 1'b1;
   bit reset_seen_1;
   bit reset_seen_2;
 
@@ -197,6 +199,7 @@ module coder_tb;
 
     reset_seen_2 <= reset_seen_1;
     reset_seen_1 <= rst_n;
+    rst_n        <= !reset_request;
 
     if (!s_valid || s_ready) begin
       if (source.size() != 0 && (!rst_n || int'($urandom_range(99)) < send_percent)) begin
@@ -224,11 +227,11 @@ module coder_tb;
   // cfg_k is static, so it only changes while the coder is in reset
   task automatic reset_for(int cycles, int k);
     @(posedge clk);
-    rst_n <= 1'b0;
+    reset_request = 1'b1;
     repeat (cycles) @(posedge clk);
     cfg_k <= 3'(k);
     @(posedge clk);
-    rst_n <= 1'b1;
+    reset_request = 1'b0;
   endtask
 
   task automatic drain(int limit);
@@ -324,9 +327,9 @@ module coder_tb;
   // first cycle after release
   task automatic reset_during_traffic();
     @(posedge clk);
-    rst_n <= 1'b0;
+    reset_request = 1'b1;
     repeat (pick(1, 4)) @(posedge clk);
-    rst_n <= 1'b1;
+    reset_request = 1'b0;
   endtask
 
   string scenarios[$] = '{"smooth", "every_k", "escapes", "stalls", "backlog", "short_frames",
