@@ -80,7 +80,8 @@ and an input has a staged word. The granted input's words are written to that
 buffer at one word a cycle through a write register. When the frame's end is
 written, the buffer is marked full with the frame's length and input number,
 and filling moves to the other buffer. The grant passes on two cycles after
-the end word leaves the queue.
+the end word leaves the queue. An input that stops in mid-frame keeps the
+grant until its frame ends or it is flushed, and the other inputs wait.
 
 The read side drains the buffer whose turn it is as soon as it is full. Since
 the buffers are filled and drained in turn, frames leave in the order they

@@ -259,7 +259,7 @@ module dmux_tb;
         if (position[i] == frame[i].size())
           frame[i].delete();
       end
-      if (rst_n && s_valid[i] && !s_ready[i])
+      if (rst_n && !s_flush[i] && s_valid[i] && !s_ready[i])
         continue;
       if (!rst_n || flush_left[i] > 0 || $urandom_range(99) < valid_percent)
         offer(i);
