@@ -281,6 +281,8 @@ item                                            use
 ``ChangeList::push``, ``to_text``               builds the file, ending with ``end N``
 ``ChangeList::parse(text, source)``             reads a change list and rejects a missing or wrong
                                                 ``end`` line
+``ChangeList::check(bundle)``                   checks the list against the bundle before it is
+                                                written
 ``Tree``                                        the tree file, with serde field names as in the JSON
                                                 (fields format, design, prefix, root, targets,
                                                 nodes, edges, ndrs, reserves, corrections)
@@ -296,6 +298,17 @@ item                                            use
 ``Report::check(name, pass, detail)``           adds a check
 ``write_folder(out, files)``                    writes every file or none
 =============================================== ================================================
+
+``ChangeList::check`` applies, against the bundle, the checks that
+``calamansi::apply`` makes against the database: ``design`` comes first and
+matches, every new cell, net and rule carries the prefix and is new, removed and
+resized cells and nets are trunk objects, masters are in the LEF and in every
+corner's Liberty, attached and detached pins exist, and guides lie on gcell
+boundaries of a routing layer. A new or resized cell must sit on the site grid
+of a row, in the row's orientation or its mirror in x, on sites that are free
+once removed and resized cells have given theirs back and earlier cells of the
+list have taken theirs. The command line runs this check before it writes
+anything, and a failure is an internal error.
 
 ``write_folder`` refuses an output folder that exists and is not empty. It
 writes the files into a hidden sibling folder and renames that folder to the

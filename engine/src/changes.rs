@@ -1,5 +1,8 @@
-use crate::geom::{Orient, Rect};
+use crate::bundle::Bundle;
+use crate::geom::{Orient, Point, Rect};
+use crate::grid::SitePlace;
 use crate::{Error, Result};
+use std::collections::{HashMap, HashSet};
 use std::fmt::Write;
 
 pub const HEADER: &str = "calamansi-changes 1";
@@ -240,6 +243,202 @@ impl ChangeList {
     }
 }
 
+/// Row and first site of a cell placed at `at` with `width` DBU, when it
+/// sits exactly on the site grid of a row whose orientation it may take.
+fn site_run(bundle: &Bundle, at: Point, width: i64, orient: Orient) -> Option<SitePlace> {
+    let sites = &bundle.sites;
+    sites.rows.iter().enumerate().find_map(|(r, row)| {
+        if row.origin.y != at.y || at.x < row.origin.x || (at.x - row.origin.x) % row.step != 0 {
+            return None;
+        }
+        let mirrored = match row.orient {
+            Orient::N => Orient::FN,
+            Orient::FN => Orient::N,
+            Orient::S => Orient::FS,
+            Orient::FS => Orient::S,
+        };
+        if orient != row.orient && orient != mirrored {
+            return None;
+        }
+        let count = ((width + row.step - 1) / row.step) as usize;
+        Some(SitePlace {
+            row: r,
+            first: ((at.x - row.origin.x) / row.step) as usize,
+            sites: count,
+            location: at,
+            orient,
+        })
+    })
+}
+
+impl ChangeList {
+    /// Checks the list against the bundle it was built from, as the apply
+    /// step will check it against the database: the design, the prefix of
+    /// every new name, masters, pins, layers, cells on free row sites that
+    /// no other new cell takes, and guides on gcell boundaries of routing
+    /// layers.
+    pub fn check(&self, bundle: &Bundle) -> Result<()> {
+        let prefix = &bundle.manifest.prefix;
+        let fail = |line: usize, message: String| Error::internal(format!("change list line {}: {message}", line + 2));
+        match self.changes.first() {
+            Some(Change::Design(name)) if name == bundle.design() => {}
+            _ => return Err(fail(0, format!("the first command must be design {}", bundle.design()))),
+        }
+
+        let mut sites = bundle.sites.clone();
+        let mut cells: HashMap<String, String> = bundle
+            .def
+            .components
+            .iter()
+            .map(|c| (c.name.clone(), c.master.clone()))
+            .collect();
+        let mut nets: HashSet<String> = bundle.def.nets.iter().map(|n| n.name.clone()).collect();
+        let mut ndrs = HashSet::new();
+        let grid = &bundle.grid;
+
+        let master_size = |master: &str| bundle.lef.macro_named(master).map(|m| m.size);
+        let placed_rect = |name: &str| -> Option<Rect> {
+            let c = bundle.def.component(name)?;
+            let (w, h) = master_size(&c.master)?;
+            Some(Rect::new(c.location.x, c.location.y, c.location.x + w, c.location.y + h))
+        };
+        let known_master = |line: usize, master: &str| -> Result<(i64, i64)> {
+            let size = master_size(master).ok_or_else(|| fail(line, format!("master {master} is in no LEF")))?;
+            for corner in &bundle.corners {
+                if !corner.library.cells.contains_key(master) {
+                    return Err(fail(line, format!("master {master} has no Liberty view at {}", corner.name)));
+                }
+            }
+            Ok(size)
+        };
+
+        let pin_exists = |line: usize, cells: &HashMap<String, String>, inst: &str, pin: &str| -> Result<()> {
+            if inst == "PIN" {
+                if bundle.def.pin(pin).is_none() {
+                    return Err(fail(line, format!("top-level port {pin} does not exist")));
+                }
+                return Ok(());
+            }
+            let master = cells.get(inst).ok_or_else(|| fail(line, format!("instance {inst} does not exist")))?;
+            if bundle.lef.macro_named(master).is_some_and(|m| m.pin(pin).is_some()) {
+                Ok(())
+            } else {
+                Err(fail(line, format!("{inst} ({master}) has no pin {pin}")))
+            }
+        };
+
+        // sites of removed and resized cells are free for the list
+        for change in &self.changes {
+            if let Change::Remove(name) | Change::Resize { name, .. } = change {
+                if let Some(r) = placed_rect(name) {
+                    for row in &mut sites.rows {
+                        let rr = row.rect();
+                        if r.y1 < rr.y2 && rr.y1 < r.y2 && row.step > 0 {
+                            let a = ((r.x1 - row.origin.x).div_euclid(row.step)).max(0) as usize;
+                            let b = ((r.x2 - row.origin.x - 1).div_euclid(row.step)).min(row.count as i64 - 1);
+                            for i in a..=(b.max(0) as usize) {
+                                row.used[i] = false;
+                            }
+                        }
+                    }
+                }
+            }
+        }
+
+        for (line, change) in self.changes.iter().enumerate().skip(1) {
+            let is_new = |name: &str| name.starts_with(prefix.as_str());
+            match change {
+                Change::Design(_) => return Err(fail(line, "design may only be the first command".into())),
+                Change::Ndr(name, layers) => {
+                    if !is_new(name) || !ndrs.insert(name.clone()) {
+                        return Err(fail(line, format!("rule {name} lacks the prefix {prefix} or is made twice")));
+                    }
+                    for (layer, width, spacing) in layers {
+                        if grid.layer_index(layer).is_none() || *width <= 0 || *spacing < 0 {
+                            return Err(fail(line, format!("rule {name}: bad layer {layer} or sizes")));
+                        }
+                    }
+                }
+                Change::Cell { name, master, x, y, orient } => {
+                    if !is_new(name) || cells.contains_key(name) {
+                        return Err(fail(line, format!("cell {name} lacks the prefix {prefix} or exists")));
+                    }
+                    let (width, _) = known_master(line, master)?;
+                    let place = site_run(bundle, Point::new(*x, *y), width, *orient)
+                        .ok_or_else(|| fail(line, format!("cell {name} at {x} {y} {orient} is not on a row site")))?;
+                    if !sites.is_free(&place) {
+                        return Err(fail(line, format!("cell {name} at {x} {y} is not on free row sites")));
+                    }
+                    sites.occupy(&place);
+                    cells.insert(name.clone(), master.clone());
+                }
+                Change::Resize { name, master } => {
+                    if !is_new(name) || !cells.contains_key(name) {
+                        return Err(fail(line, format!("resize of {name}, which is not a trunk cell")));
+                    }
+                    let (width, _) = known_master(line, master)?;
+                    if let Some(c) = bundle.def.component(name) {
+                        let place = site_run(bundle, c.location, width, c.orient)
+                            .ok_or_else(|| fail(line, format!("cell {name} is not on a row site")))?;
+                        if !sites.is_free(&place) {
+                            return Err(fail(line, format!("{master} does not fit the free sites at {name}")));
+                        }
+                        sites.occupy(&place);
+                    }
+                    cells.insert(name.clone(), master.clone());
+                }
+                Change::Remove(name) => {
+                    if !is_new(name) || cells.remove(name).is_none() {
+                        return Err(fail(line, format!("remove of {name}, which is not a trunk cell")));
+                    }
+                }
+                Change::Net(name) => {
+                    if !is_new(name) || !nets.insert(name.clone()) {
+                        return Err(fail(line, format!("net {name} lacks the prefix {prefix} or exists")));
+                    }
+                }
+                Change::RemoveNet(name) => {
+                    if !is_new(name) || !nets.remove(name) {
+                        return Err(fail(line, format!("remove_net of {name}, which is not a trunk net")));
+                    }
+                }
+                Change::Attach { net, inst, pin } => {
+                    if !nets.contains(net) {
+                        return Err(fail(line, format!("attach to unknown net {net}")));
+                    }
+                    pin_exists(line, &cells, inst, pin)?;
+                }
+                Change::Detach { inst, pin } => pin_exists(line, &cells, inst, pin)?,
+                Change::Rule { net, ndr } => {
+                    if !nets.contains(net) || !(ndrs.contains(ndr) || ndr.starts_with(prefix.as_str())) {
+                        return Err(fail(line, format!("rule {ndr} on net {net}: unknown net or rule")));
+                    }
+                }
+                Change::Guide { net, layer, rect } => {
+                    if !nets.contains(net) {
+                        return Err(fail(line, format!("guide of unknown net {net}")));
+                    }
+                    // pin access needs guides below the trunk layers too
+                    if grid.layer_index(layer).is_none() {
+                        return Err(fail(line, format!("guide of {net} on {layer}, which is not a routing layer")));
+                    }
+                    let on_x = |v: i64| (v - grid.x0) % grid.dx == 0;
+                    let on_y = |v: i64| (v - grid.y0) % grid.dy == 0;
+                    if !(on_x(rect.x1) && on_x(rect.x2) && on_y(rect.y1) && on_y(rect.y2)) || rect.area() == 0 {
+                        return Err(fail(line, format!("guide of {net} is not on gcell boundaries")));
+                    }
+                }
+                Change::ClearGuides(net) => {
+                    if !nets.contains(net) {
+                        return Err(fail(line, format!("clear_guides of unknown net {net}")));
+                    }
+                }
+            }
+        }
+        Ok(())
+    }
+}
+
 #[cfg(test)]
 mod tests {
     use super::*;
@@ -270,6 +469,52 @@ mod tests {
         let text = list.to_text();
         assert!(text.ends_with("end 6\n"));
         assert_eq!(ChangeList::parse(&text, "changes.txt").unwrap(), list);
+    }
+
+    fn sample_bundle() -> Bundle {
+        let dir = crate::bundle::sample::folder("changes");
+        crate::bundle::sample::write(&dir);
+        let bundle = Bundle::load(&dir).unwrap();
+        std::fs::remove_dir_all(&dir).unwrap();
+        bundle
+    }
+
+    const GOOD: &str = "calamansi-changes 1
+design chip
+ndr ctr_ndr_2w M6 64 64
+cell ctr_buf_0 BUF 50058 1080 N
+cell ctr_buf_1 BUF 50382 1350 S
+detach u_tile0 clk
+net ctr_net_0
+attach ctr_net_0 ctr_buf_0 Y
+attach ctr_net_0 u_tile0 clk
+rule ctr_net_0 ctr_ndr_2w
+attach clk_in ctr_buf_0 A
+clear_guides clk_in
+guide ctr_net_0 M6 8640 0 51840 4320
+end 12
+";
+
+    #[test]
+    fn list_checked_against_the_bundle() {
+        let bundle = sample_bundle();
+        let good = ChangeList::parse(GOOD, "c").unwrap();
+        good.check(&bundle).unwrap();
+        let bad = |from: &str, to: &str| {
+            let text = GOOD.replace(from, to);
+            ChangeList::parse(&text, "c").unwrap().check(&bundle).unwrap_err().to_string()
+        };
+        assert!(bad("design chip", "design other").contains("line 2"));
+        assert!(bad("cell ctr_buf_1 BUF 50382", "cell buf_1 BUF 50382").contains("prefix"));
+        assert!(bad("50382 1350 S", "50058 1080 N").contains("free row sites"));
+        assert!(bad("50382 1350 S", "100008 1080 N").contains("free row sites"));
+        assert!(bad("50382 1350 S", "50383 1350 S").contains("row site"));
+        assert!(bad("50382 1350 S", "50382 1350 N").contains("row site"));
+        assert!(bad("ctr_buf_0 Y", "ctr_buf_0 Z").contains("no pin Z"));
+        assert!(bad("M6 8640 0 51840 4320", "M6 8640 0 51841 4320").contains("gcell"));
+        assert!(bad("guide ctr_net_0 M6", "guide ctr_net_0 V6").contains("routing layer"));
+        assert!(bad("cell ctr_buf_1 BUF", "cell ctr_buf_1 DFF_X").contains("no LEF"));
+        assert!(bad("detach u_tile0 clk", "detach u_tile9 clk").contains("u_tile9"));
     }
 
     #[test]

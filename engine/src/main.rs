@@ -167,6 +167,7 @@ fn run(args: &Arguments) -> Result<u8> {
             return Err(Error::internal(format!("{command} is not part of this release yet")));
         }
     };
+    output.changes.check(&bundle)?;
     output.report.runtime_s = start.elapsed().as_secs_f64();
     output.text = build::report_text(&output.report);
     let changes = output.changes.to_text();
