@@ -53,5 +53,35 @@ stock balancing of hard-partition latency is coarse. The same probe with the
 arcs removed (`tests/cases/views/lib_no_tree_path.lib`) read no insertion
 delay.
 
+## tile, reduced
+
+Layout: `flow/tile` at commit 26608ee, built by `make -C flow tile VARIANT=reduced`
+(database hash e12d69fd9180). Views and checks from `tests/views/run.sh
+tile-reduced` at commit 387b4a2, 13 passed, 0 failed.
+
+| corner | view | mean at 20 ps | mean at 80 ps | min to max at 20 ps |
+|---|---|---|---|---|
+| slow | late | 138.85 | 150.00 | 122.59 to 151.00 |
+| slow | early | 116.64 | 126.90 | 104.28 to 126.80 |
+| fast | late | 92.02 | 97.72 | 75.33 to 103.88 |
+| fast | early | 77.85 | 83.12 | 64.64 to 87.60 |
+
+629 sinks, of which 2 are the line-buffer memories. The clock port presents
+9.065 fF at the slow corner and 9.980 fF at the fast one. From 20 to 80 ps of
+port slew the slow late mean grows by 11.2 ps and the fast one by 5.7 ps.
+The spread inside the block (late max minus min at 20 ps) is 28.4 ps at the
+slow corner and 28.6 ps at the fast one.
+
+`write_timing_model` again wrote both arcs, matching the table:
+
+```
+slow  min_clock_tree_path rise 114.24   max_clock_tree_path rise 148.18
+fast  min_clock_tree_path rise  70.34   max_clock_tree_path rise 101.17
+```
+
+The probe top read `insDelay 20.35` at both copies and inserted 4 delay
+buffers on the register tree. The registers arrived at 275 ps, the ports at
+135 and 152 ps, and the timer added the 148.18 ps arc as internal latency.
+
 Not checked here: the fast view at the probe top, and the views of a layout
 with the top-level straps (no top exists yet).
