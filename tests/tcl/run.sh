@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+# runs the Tcl package's tests on the mini top; prints "N passed, N failed"
+set -uo pipefail
+
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+here=$repo/tests/tcl
+mini=$repo/tests/cases/mini
+work=$repo/build/tcl/mini
+logs=$work/logs
+
+# every run starts from nothing, so no stale result can pass
+rm -rf "$work"
+mkdir -p "$logs"
+passed=0
+failed=0
+
+pass() { echo "pass  $1"; passed=$((passed + 1)); }
+fail() { echo "FAIL  $1: $2"; failed=$((failed + 1)); }
+
+openroad_run=(openroad -no_init -no_splash -threads 2 -exit)
+
+# name, then the command; passes when the command does
+check() {
+  local name=$1
+  shift
+  if "$@" >"$logs/$name.log" 2>&1; then
+    pass "$name"
+  else
+    fail "$name" "see $logs/$name.log: $(tail -n 3 "$logs/$name.log" | tr '\n' ' ')"
+  fi
+}
+
+# name, a pattern the error must show, then the command; passes when it fails so
+check_fails() {
+  local name=$1 pattern=$2
+  shift 2
+  if "$@" >"$logs/$name.log" 2>&1; then
+    fail "$name" "succeeded on a bad input"
+  elif grep -q -- "$pattern" "$logs/$name.log"; then
+    pass "$name"
+  else
+    fail "$name" "failed without '$pattern', see $logs/$name.log"
+  fi
+}
+
+for tool in openroad python3; do
+  if ! command -v $tool >/dev/null; then
+    fail tools "$tool is not on the path"
+  fi
+done
+if [[ -z ${FLOW_HOME:-} ]]; then
+  fail tools "FLOW_HOME is not set"
+fi
+
+# mini top
+check build env MINI_ODB="$work/placed.odb" "${openroad_run[@]}" "$mini/build.tcl"
+
+# bundle
+check export "${openroad_run[@]}" "$here/export.tcl"
+check bundle python3 "$here/check_bundle.py" "$work/bundle"
+check_fails export_missing_corner "has no corner typical" \
+  env DROP_CORNER=typical "${openroad_run[@]}" "$here/export.tcl"
+
+# change lists
+check apply "${openroad_run[@]}" "$here/apply.tcl"
+check applied "${openroad_run[@]}" "$here/check_applied.tcl"
+check apply_bad_unchanged "${openroad_run[@]}" "$here/apply_bad.tcl"
+check_fails apply_bad_exit "net ctr_clk_2 exists" \
+  env CHANGES="$mini/changes_bad.txt" OUT="$work/bad_process.odb" "${openroad_run[@]}" "$here/apply.tcl"
+if [[ -e $work/bad_process.odb ]]; then
+  fail apply_bad_output "a rejected change list wrote $work/bad_process.odb"
+else
+  pass apply_bad_output
+fi
+
+# routing with the engine's guides
+check route "${openroad_run[@]}" "$here/route.tcl"
+check_fails moved_guide "trunk net ctr_clk_2 leaves its guides" \
+  env TREE="$mini/tree_moved_guide.json" "${openroad_run[@]}" "$here/check_routed.tcl"
+
+# extraction and measurement
+check extract "${openroad_run[@]}" "$here/extract.tcl"
+check measure "${openroad_run[@]}" "$here/measure.tcl"
+check measure_figures python3 "$here/check_measure.py" "$work/measure/measure.json"
+check_fails measure_missing_corner "no SPEF for corner fast" \
+  env DROP_CORNER=fast "${openroad_run[@]}" "$here/measure.tcl"
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
