@@ -366,6 +366,26 @@ impl Bundle {
             if sdc.clocks.is_empty() {
                 return Err(Error::input(format!("{}: mode {} creates no clock", spec.sdc, spec.name)));
             }
+
+            // the traced clocks must be the SDC's
+            let traced = &network.modes[&spec.name];
+            for clock in &traced.clocks {
+                let defined = sdc.clock(&clock.name).ok_or_else(|| {
+                    Error::input(format!("{}: clock {} of mode {} is not created", spec.sdc, clock.name, spec.name))
+                })?;
+                if (defined.period_ps - clock.period_ps).abs() > 1e-3 {
+                    return Err(Error::input(format!(
+                        "clock {} of mode {}: period {} ps in {}, {} ps in {}",
+                        clock.name, spec.name, defined.period_ps, spec.sdc, clock.period_ps, files.clock_network
+                    )));
+                }
+                if (clock.period_ps - manifest.period_ps).abs() > 1e-3 {
+                    return Err(Error::input(format!(
+                        "clock {} of mode {}: period {} ps, the manifest's period_ps is {}",
+                        clock.name, spec.name, clock.period_ps, manifest.period_ps
+                    )));
+                }
+            }
             modes.push(Mode {
                 name: spec.name.clone(),
                 sdc,
@@ -380,13 +400,36 @@ impl Bundle {
                 )));
             }
         }
+        if def.pin(&manifest.root).is_none() {
+            return Err(Error::input(format!("clock root {} is not a port of the floorplan", manifest.root)));
+        }
         for cell in &network.cells {
-            if def.component(&cell.inst).is_none() {
-                return Err(Error::input(format!("clock cell {} is not in the floorplan", cell.inst)));
+            let component = def
+                .component(&cell.inst)
+                .ok_or_else(|| Error::input(format!("clock cell {} is not in the floorplan", cell.inst)))?;
+            if component.master != cell.master {
+                return Err(Error::input(format!(
+                    "clock cell {}: master {} in {}, {} in the floorplan",
+                    cell.inst, cell.master, files.clock_network, component.master
+                )));
             }
-            for mode in cell.arcs.keys() {
-                if !mode_names.contains(mode.as_str()) {
-                    return Err(Error::input(format!("clock cell {}: mode {mode} is not in the manifest", cell.inst)));
+            for corner in &corners {
+                let lib_cell = corner.library.cell(&cell.master).map_err(|_| {
+                    Error::input(format!("clock cell {} ({}) has no Liberty view at corner {}", cell.inst, cell.master, corner.name))
+                })?;
+                for (mode, arcs) in &cell.arcs {
+                    if !mode_names.contains(mode.as_str()) {
+                        return Err(Error::input(format!("clock cell {}: mode {mode} is not in the manifest", cell.inst)));
+                    }
+                    for (from, to) in arcs {
+                        let arc = lib_cell.pin(to).and_then(|p| p.arcs.iter().find(|a| &a.related_pin == from));
+                        if arc.is_none() {
+                            return Err(Error::input(format!(
+                                "clock cell {} ({}): no Liberty arc {from} -> {to} at corner {}",
+                                cell.inst, cell.master, corner.name
+                            )));
+                        }
+                    }
                 }
             }
         }
@@ -1095,6 +1138,32 @@ mod tests {
         })
         .unwrap_err();
         assert!(err.to_string().contains("func"), "{err}");
+    }
+
+    #[test]
+    fn clock_period_must_agree() {
+        let err = load_edited("period", |name, t| {
+            if name == "sdc/func.sdc" {
+                t.replace("-period 750", "-period 700")
+            } else {
+                t
+            }
+        })
+        .unwrap_err();
+        assert!(err.to_string().contains("period 700"), "{err}");
+    }
+
+    #[test]
+    fn root_must_be_a_port() {
+        let err = load_edited("root", |name, t| {
+            if name == "manifest.json" || name == "clock_network.json" {
+                t.replace("\"root\": \"clk_in\"", "\"root\": \"clk_x\"")
+            } else {
+                t
+            }
+        })
+        .unwrap_err();
+        assert!(err.to_string().contains("clk_x"), "{err}");
     }
 
     #[test]
