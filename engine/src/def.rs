@@ -376,7 +376,7 @@ impl Parser {
             let line = self.t.line();
             let keyword = self.t.next()?;
             match keyword.as_str() {
-                "VERSION" | "DIVIDERCHAR" | "BUSBITCHARS" | "TECHNOLOGY" | "HISTORY" => {
+                "VERSION" | "DIVIDERCHAR" | "BUSBITCHARS" | "TECHNOLOGY" | "HISTORY" | "COMPONENTMASKSHIFT" => {
                     self.t.skip_statement()?
                 }
                 "DESIGN" => {
@@ -417,7 +417,7 @@ impl Parser {
                     self.def.gcell_grid.push(GcellGrid { axis, start, num, step });
                 }
                 "PROPERTYDEFINITIONS" | "VIAS" | "NONDEFAULTRULES" | "REGIONS" | "GROUPS"
-                | "SCANCHAINS" | "FILLS" | "STYLES" => self.t.skip_block(&keyword)?,
+                | "SCANCHAINS" | "FILLS" | "STYLES" | "PINPROPERTIES" | "SLOTS" => self.t.skip_block(&keyword)?,
                 "COMPONENTS" => self.components()?,
                 "PINS" => self.pins()?,
                 "BLOCKAGES" => self.blockages()?,
