@@ -130,9 +130,14 @@ Checks
 
 ``make`` ends with ``check.tcl`` on every view, and a failed check fails the
 target. ``tests/views/run.sh`` runs the same checks on hand-written good and
-bad inputs in ``tests/cases/views/``, builds and checks the views of every
-partition whose flow has finished, and places two copies of each slow view at a small top
-(``cts_probe.tcl``) to see the tree builder read the insertion delay.
+bad inputs in ``tests/cases/views/``, and builds and checks the views of every
+partition whose flow has finished. It makes the first partition's views again
+from a copy of its results: with every input touched no view may be remade,
+and with a comment added to the SDC exactly the four timer views must be. A
+guard that ignores its stamp (``redo_always.sh``) must fail that test. Last,
+it places two copies of each slow view at a small top (``cts_probe.tcl``) and
+requires the tree builder's trace to show an insertion delay at both, which a
+view without clock-tree-path arcs must fail.
 
 =========== =================================================================
 view        rule

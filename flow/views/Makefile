@@ -1,6 +1,6 @@
 VIEWS := $(abspath .)
 ROOT := $(abspath ../..)
-REDO := $(ROOT)/flow/redo.sh
+REDO ?= $(ROOT)/flow/redo.sh
 
 ifndef BLOCK
 $(error BLOCK is not set)

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # usage: tests/views/run.sh [BLOCK-VARIANT...]
-# builds and checks the views of every partition whose flow has finished (or those named), runs
-# the checks on the hand-written cases, and has the stock tree builder read
-# each slow view at a small top
+# runs the view checks on the hand-written cases, builds and checks the views
+# of every partition whose flow has finished (or of those named), remakes the
+# first from a copy of its inputs to see that only content counts, and has the
+# stock tree builder read each slow view at a small top
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -54,6 +55,33 @@ probe() {
   return 0
 }
 
+# rebuilt by content, not by date: a touched input keeps every view, a changed SDC remakes the four timer views only
+rebuilds() {
+  local block=$1 variant=$2 guard=$3 guarded=$4 copy=$work/redo-$1-$2 output
+  shift 4
+  rm -rf "$copy"
+  mkdir -p "$copy/results"
+  cp build/flow/$block-$variant/results/asap7/$block/$variant/6_final.{odb,sdc,spef} "$copy/results/" || return 1
+  local views=(make -s -j2 -C flow/views BLOCK=$block VARIANT=$variant RESULTS=$PWD/$copy/results
+    OUT=$PWD/$copy/out FLOW_STAMP= REDO=$PWD/$guard "$@")
+  "${views[@]}" >"$copy/first.log" 2>&1 || { tail -5 "$copy/first.log"; return 1; }
+  touch "$copy"/results/*
+  output=$("${views[@]}" 2>&1) || { echo "$output" | tail -5; return 1; }
+  [[ $(grep -c "is current, skipped" <<<"$output") -eq $guarded ]] ||
+    { echo "touched inputs remade a view:"; head -3 <<<"$output"; return 1; }
+  [[ $# -gt 0 ]] && return 0
+  echo "# unchanged constraints" >>"$copy/results/6_final.sdc"
+  output=$("${views[@]}" 2>&1) || { echo "$output" | tail -5; return 1; }
+  local stamp
+  for stamp in lef latency; do
+    grep -q "stamps/$stamp is current" <<<"$output" || { echo "$stamp was remade"; return 1; }
+  done
+  for stamp in lib-slow lib-fast latency-slow latency-fast; do
+    grep -q "stamps/$stamp is current" <<<"$output" && { echo "$stamp was not remade"; return 1; }
+  done
+  return 0
+}
+
 check="tclsh flow/views/check.tcl"
 layers=("M1 M2 M3 M4 M5" "M6 M7 M8 M9")
 
@@ -83,6 +111,11 @@ fi
 if [[ ${#views[@]} -eq 0 ]]; then
   fail "no routed partition to build views from"
 fi
+for view in "${views[@]:0:1}"; do
+  expect "$view rebuilt by content" ok rebuilds "${view%-*}" "${view##*-}" flow/redo.sh 6
+  expect "$view with a guard that always runs" "touched inputs remade a view" \
+    rebuilds "${view%-*}" "${view##*-}" $cases/redo_always.sh 1 lef
+done
 for view in "${views[@]}"; do
   block=${view%-*}
   variant=${view##*-}
