@@ -68,10 +68,10 @@ module chip_stage #(
 
   // ready promises the skid register for the next accepted word
   always_ff @(posedge clk) begin
-    if (!rst_n || clear)
+    if (!rst_n)
       s_ready <= 1'b0;
     else if (!SINK_FACES_CODER || move_enable)
-      s_ready <= !skid_next;
+      s_ready <= !clear && !skid_next;
   end
 
 endmodule

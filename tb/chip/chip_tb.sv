@@ -7,7 +7,7 @@ module chip_tb;
   parameter int LANES  = 1;
   localparam int CHAINS = TILES < CODERS ? TILES : CODERS;
   localparam int PIXELS = 8 * LANES;
-  localparam real PERIOD = 0.75;
+  real period_ns = 0.75;
   localparam int CYCLE_LIMIT = 400000;
 
   // pins
@@ -38,7 +38,18 @@ module chip_tb;
 
   chip #(.TILES(TILES), .CODERS(CODERS), .LANES(LANES)) dut (.*);
 
-  always #(PERIOD / 2.0) clk_in = !clk_in;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_in = !clk_in;
+  end
+
+  // watchdog
+  initial begin
+    #(period_ns * CYCLE_LIMIT * 1.2);
+    $display("ERROR: watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
 
   int errors = 0;
   int cycle = 0;
@@ -337,6 +348,8 @@ module chip_tb;
 
   // coder boundary: each word is taken exactly once, never in reset, and in
   // half mode nothing the coder samples moves on its own edge
+  // These checks look inside the chip, so they are built only on request.
+`ifdef CHIP_INTERNAL_CHECKS
   int top_in [CODERS];
   int top_out [CODERS];
   int coder_in [CODERS];
@@ -366,14 +379,21 @@ module chip_tb;
         coder_in[j]++;
       if (dut.gen_coder[j].u_coder.m_valid && dut.gen_coder[j].u_coder.m_ready)
         coder_out[j]++;
-      sampled = now;
-      if (mode_half) begin
-        #(PERIOD / 4.0);
+    end
+
+    // In half mode the coder's clock rises a few delta cycles after clk_in,
+    // so its inputs are sampled here, at the master edge, before the top's
+    // registers update.
+    always @(posedge clk_in)
+      if (mode_half && !dut.clk_half) begin
+        sampled = now;
+        #(period_ns / 4.0);
         if (now !== sampled)
           fail($sformatf("coder %0d input moved on the coder edge", j));
       end
-    end
   end
+
+`endif
 
   // settings port
   task automatic write_setting(int address, int value);
@@ -486,9 +506,11 @@ module chip_tb;
         if (expected[j][i].required)
           fail($sformatf("input %0d: required frame of burst %0d never arrived", j,
                          expected[j][i].burst));
+`ifdef CHIP_INTERNAL_CHECKS
       if (top_in[j] != coder_in[j] || top_out[j] != coder_out[j])
         fail($sformatf("coder %0d: top counted %0d in and %0d out, coder %0d and %0d", j,
                        top_in[j], top_out[j], coder_in[j], coder_out[j]));
+`endif
     end
     check_log();
   endtask
@@ -556,11 +578,14 @@ module chip_tb;
     endcase
 
     finish_checks();
-    if (errors == 0)
+    if (errors == 0) begin
       $display("PASS %s %s: %0d frames matched, %0d damaged by reset, %0d cycles",
                test, mode, matched, damaged, cycle);
-    else
+      $display("BENCH PASS");
+    end else begin
       $display("FAIL %s %s: %0d errors", test, mode, errors);
+      $display("BENCH FAIL");
+    end
     $finish;
   end
 

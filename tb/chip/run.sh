@@ -28,7 +28,7 @@ for arrangement in "${@:-reduced fork}"; do
     dir=$out/$name
     mkdir -p "$dir"
     # shellcheck disable=SC2086
-    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 $params \
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 $params +define+CHIP_INTERNAL_CHECKS \
         --top-module chip_tb --Mdir "$dir/obj" -o chip_tb \
         "$root/tb/chip/cells.sv" "$root/rtl/mem/fakeram7_256x32.sv" \
         "$root"/rtl/tile/*.sv "$root"/rtl/coder/*.sv "$root"/rtl/dmux/*.sv \
@@ -43,7 +43,7 @@ for arrangement in "${@:-reduced fork}"; do
         for seed in $seeds; do
           log=$dir/$test-$mode-$seed.log
           if timeout 300 "$dir/obj/chip_tb" "+test=$test" "+mode=$mode" "+seed=$seed" >"$log" 2>&1 \
-              && grep -q "^PASS $test $mode" "$log" && ! grep -q "^ERROR\|^FAIL\|%Error" "$log"; then
+              && [[ $(grep -v '^- ' "$log" | tail -1) == "BENCH PASS" ]] && ! grep -q "^ERROR\|^FAIL\|%Error" "$log"; then
             passed=$((passed + 1))
             echo "$name $test $mode seed $seed: $(grep "^PASS" "$log")"
           else

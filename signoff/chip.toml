@@ -1,0 +1,42 @@
+include = "signoff/chip.limits.toml"
+name = "chip-$arrangement-$run"
+design = "designs/chip.json"
+
+[vars]
+arrangement = "first"
+run = "base"
+
+[files]
+synth = "build/chip/$arrangement/orfs/results/asap7/chip/$arrangement/1_2_yosys.v"
+odb = "build/chip/$arrangement/$run/6_final.odb"
+gds = "build/chip/$arrangement/$run/6_final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/mem/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "tile"
+lef = "build/views/tile-full/tile.lef"
+gds = "build/flow/tile-full/results/asap7/tile/full/6_final.gds"
+lib = { slow = "build/views/tile-full/tile_slow.lib", fast = "build/views/tile-full/tile_fast.lib" }
+
+[[macro]]
+name = "coder"
+lef = "build/views/coder-full/coder.lef"
+gds = "build/flow/coder-full/results/asap7/coder/full/6_final.gds"
+lib = { slow = "build/views/coder-full/coder_slow.lib", fast = "build/views/coder-full/coder_fast.lib" }
+
+[[macro]]
+name = "dmux"
+lef = "build/views/dmux-full/dmux.lef"
+gds = "build/flow/dmux-full/results/asap7/dmux/full/6_final.gds"
+lib = { slow = "build/views/dmux-full/dmux_slow.lib", fast = "build/views/dmux-full/dmux_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/chip/func.sdc"]
+
+[[mode]]
+name = "half"
+sdc = ["flow/chip/half.sdc"]
