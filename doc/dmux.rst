@@ -121,7 +121,8 @@ that edge and every staged word after the end of its last complete frame. A
 frame whose end word was accepted before the flush is kept, whether it is
 still staged or already stored. If the granted input is flushed before the
 end of its frame is staged, the partial frame in the buffer is abandoned and
-the grant passes on. A flush sampled at one edge holds ``s_ready[i]`` low in
+the grant passes on. Otherwise the granted input pauses for the cycle of the
+flush, so that a flush never meets a read of the same staging queue. A flush sampled at one edge holds ``s_ready[i]`` low in
 the cycle after the next edge. After a flush the input waits for a word
 flagged ``s_first``.
 

@@ -70,14 +70,12 @@ module dmux #(
 
   // a flush of the granted input abandons its frame unless the end of that frame is already staged
   logic abandon, take, frame_end;
-  assign abandon   = filling && flushing[grant] && !committed[grant];
-  assign take      = filling && !abandon && head_valid[grant];
-  assign frame_end = head_end[grant];
-
-  always_comb begin
-    pop = '0;
-    pop[grant] = take;
-  end
+  // the granted input also pauses for the cycle of a flush, so that a flush never meets a pop
+  logic [3:0] granted;
+  assign abandon   = filling && |(granted & flushing & ~committed);
+  assign pop       = {4{filling}} & granted & head_valid & ~flushing;
+  assign take      = |pop;
+  assign frame_end = |(granted & head_end);
 
   // buffer write stage
   logic        write_valid;
@@ -96,6 +94,7 @@ module dmux #(
     if (!reset_n) begin
       filling     <= 1'b0;
       grant       <= 2'd3;
+      granted     <= 4'b1000;
       count       <= '0;
       fill_buffer <= 1'b0;
       write_valid <= 1'b0;
@@ -105,6 +104,7 @@ module dmux #(
         if (any_eligible && !full[fill_buffer]) begin
           filling  <= 1'b1;
           grant    <= pick;
+          granted  <= 4'b1 << pick;
         end
       end else if (abandon) begin
         filling <= 1'b0;

@@ -102,9 +102,10 @@ module dmux_input #(
       read_ptr <= read_next;
       ends     <= ends_next;
 
-      // a flush keeps every word up to the last frame end, so complete frames survive it
+      // a flush keeps every word up to the last frame end, so complete frames survive it,
+      // and never meets a pop, which keeps the pop off this path
       if (flush_q) begin
-        write_ptr <= (ends_next == '0) ? read_next : end_ptr;
+        write_ptr <= (ends == '0) ? read_ptr : end_ptr;
       end else if (push) begin
         write_ptr <= write_ptr + 1'b1;
         if (frame_end)
@@ -113,7 +114,10 @@ module dmux_input #(
     end
   end
 
-  assign head_valid = level != '0;
+  assign head_valid = write_ptr != read_ptr;
+
+  always_ff @(posedge clk)
+    assert (!(rst_n && flush_q && pop)) else $error("dmux_input %m: pop during a flush");
   assign {head_end, head_data} = word[read_ptr[AW-1:0]];
   assign flushing  = flush_q;
   assign committed = ends != '0;
