@@ -301,6 +301,7 @@ proc calamansi::check_guides {args} {
       lappend access [gcell_box $grid [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1]
     }
     set outside 0
+    set first {}
     foreach segment $segments {
       lassign $segment layer x1 y1 x2 y2
       set span [expr {max(abs($x2 - $x1), abs($y2 - $y1))}]
@@ -310,11 +311,14 @@ proc calamansi::check_guides {args} {
         set y [expr {$y1 + ($y2 - $y1) * $i / $count}]
         if {![inside_guides $x $y $layer [dict get $info guides]] && ![inside_boxes $x $y $access]} {
           incr outside
-          if {$outside <= 3} {
-            lappend failures "trunk net $name leaves its guides on $layer at ($x $y)"
+          if {$first eq ""} {
+            set first "$layer at ($x $y)"
           }
         }
       }
+    }
+    if {$outside} {
+      lappend failures "trunk net $name leaves its guides at $outside sample points, first on $first"
     }
     set routed [segment_length $segments]
     set expected [dict get $info length]
