@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# runs the Tcl package's tests on the mini top; prints "N passed, N failed"
 set -uo pipefail
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
