@@ -164,8 +164,8 @@ module coder_tb;
   // bench process: checks, model and drivers on one edge. The reset is driven
   // from here too, so that the coder and the model see it on the same edge.
   bit reset_request = 1'b1;
-  bit reset_seen_1;
-  bit reset_seen_2;
+  bit reset_seen_1 = 1'b1;
+  bit reset_seen_2 = 1'b1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
