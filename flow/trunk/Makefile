@@ -1,0 +1,58 @@
+ROOT := $(abspath ../..)
+REDO := $(ROOT)/flow/redo.sh
+ARR ?= reduced
+RUN ?= trunk
+BASE ?= base
+CORES ?= 2
+BUILD := $(ROOT)/build/chip/$(ARR)
+OUT := $(BUILD)/$(RUN)
+CHIP := $(ROOT)/flow/chip
+TRUNK := $(abspath .)
+ENGINE_TARGET := $(ROOT)/build/engine
+ENGINE := $(ENGINE_TARGET)/release/calamansi-cts
+
+ifndef FLOW_HOME
+$(error FLOW_HOME is not set)
+endif
+
+ifeq ($(ARR),reduced)
+PARTITION_VARIANT := reduced
+else
+PARTITION_VARIANT := full
+endif
+VIEWS := $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(PARTITION_VARIANT))
+TRUNK_ENV := TRUNK_VIEWS="$(VIEWS)" CLOCK_PERIOD_PS=$(or $(CLOCK_PERIOD_PS),750)
+OPENROAD := openroad -exit -no_init -no_splash -threads $(CORES)
+
+.PHONY: engine bundle trunk measure-base measure-trunk refine
+engine:
+	CARGO_TARGET_DIR=$(ENGINE_TARGET) cargo build --release --quiet --manifest-path $(ROOT)/engine/Cargo.toml
+
+# bundle of the frozen placement, shared by both flows' measurements
+bundle:
+	@test -f $(BUILD)/3_place.odb || { echo "trunk: no placement, run make -C flow/chip place ARR=$(ARR)" >&2; exit 1; }
+	$(REDO) $(BUILD)/bundle.stamp $(BUILD)/3_place.odb $(ROOT)/tcl $(TRUNK) $(CHIP)/func.sdc $(CHIP)/half.sdc \
+	  $(VIEWS) -- sh -c '$(TRUNK_ENV) TRUNK_DB=$(BUILD)/3_place.odb TRUNK_BUNDLE=$(BUILD)/bundle \
+	  $(OPENROAD) $(TRUNK)/export.tcl >$(BUILD)/bundle.log 2>&1 || { tail -30 $(BUILD)/bundle.log; exit 1; }'
+
+# engine build, then the shared post-placement flow with the engine's trunk
+trunk: engine bundle
+	rm -rf $(OUT) && mkdir -p $(OUT)
+	$(ENGINE) build --bundle $(BUILD)/bundle --out $(OUT)/engine >$(OUT)/engine.log 2>&1; \
+	  status=$$?; cat $(OUT)/engine/report.txt 2>/dev/null || tail -30 $(OUT)/engine.log; \
+	  test $$status -le 1
+	cd $(OUT) && $(TRUNK_ENV) CHIP_ARR=$(ARR) CHIP_CTS=calamansi CHIP_OUT=$(OUT) \
+	  CHIP_PLACED=$(BUILD)/3_place.odb CHIP_VIEWS="$(VIEWS)" CHIP_FLOW=$(CHIP) \
+	  CHIP_CTS_HOOK=$(TRUNK)/cts_hook.tcl CHIP_GUIDE_HOOK=$(TRUNK)/guide_hook.tcl \
+	  TRUNK_CHANGES=$(OUT)/engine/changes.txt TRUNK_TREE=$(OUT)/engine/tree.json \
+	  $(OPENROAD) $(CHIP)/finish.tcl >$(OUT)/finish.log 2>&1 || { tail -30 $(OUT)/finish.log; exit 1; }
+	$(TRUNK_ENV) TRUNK_ROUTED=$(OUT)/6_final.odb TRUNK_TREE=$(OUT)/engine/tree.json \
+	  TRUNK_BUNDLE=$(BUILD)/bundle TRUNK_REPORT=$(OUT)/guides.txt \
+	  $(OPENROAD) $(TRUNK)/check.tcl >$(OUT)/check.log 2>&1 || { tail -30 $(OUT)/check.log; exit 1; }
+	$(MAKE) measure-trunk
+
+measure-base measure-trunk: measure-%:
+	$(TRUNK_ENV) TRUNK_RUN=$(BUILD)/$(if $(filter base,$*),$(BASE),$(RUN)) TRUNK_BUNDLE=$(BUILD)/bundle \
+	  $(OPENROAD) $(TRUNK)/measure.tcl >$(BUILD)/$(if $(filter base,$*),$(BASE),$(RUN))/measure.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(if $(filter base,$*),$(BASE),$(RUN))/measure.log; exit 1; }
+	cat $(BUILD)/$(if $(filter base,$*),$(BASE),$(RUN))/measure/measure.txt
