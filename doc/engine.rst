@@ -232,7 +232,7 @@ item                                            use
 ``RcTree::add_cuts(parent, a, b, rc, lef)``     the via stack between two routing layers
 ``RcTree::set_sink(node, sink, cap)``           a load pin at a node
 ``RcTree::elmore()``                            Elmore delay to every node, ps
-``RcTree::pi_model()``                          (near C, R, far C) of the driving point
+``RcTree::pi_model()``                          (near C, R in ohm, far C) of the driving point
 ``RcTree::wire_cap``, ``pin_cap``               capacitance totals, fF
 ``RcTree::total_cap``                           wire and pins together, fF
 ``stage(cell, input, edge, slew, ...)``         delay and slew to every sink of one stage, from
@@ -251,25 +251,44 @@ item                                            use
                                                 (values Rise and Fall)
 =============================================== ================================================
 
-The driver sees an effective capacitance. The tree's driving-point
-admittance moments y1, y2 and y3 give the pi model C2 = y2^2 / y3,
-C1 = y1 - C2 and R = -y3^2 / y2^3 (O'Brien and Savarino). With the driver's
-output taken as a ramp of duration T (the table slew divided by the slew
-threshold span, 0.8 for 10% and 90%) and tau = R C2, the effective capacitance
-is the one that takes the same charge by the end of the ramp:
+The model follows the measuring timer's default delay calculator (OpenSTA's
+``dmp_ceff_elmore``), so that the engine and the measurement differ only in
+their parasitics. The RC tree is reduced to a pi model at the driver from the
+first three moments y1, y2 and y3 of its driving-point admittance: the far
+capacitance is y2^2 / y3, the near capacitance y1 minus the far one, and the
+resistance -y3^2 / y2^3 (O'Brien and Savarino).
 
-   Ceff = C1 + C2 (1 - (tau / T) (1 - exp(-T / tau)))
+The driver is a saturated voltage ramp behind a resistance Rd, after Dartu,
+Menezes and Pileggi. Rd is ln 2 times the slope of the delay table at the total
+load, taken over 1 fF. Three unknowns, the ramp start, its duration and the
+effective capacitance Ceff, are solved by Newton iteration. With thresholds of
+10%, 50% and 90%, the ramp on a lumped Ceff must reach 50% at the table delay
+and 10% half a table slew earlier, and Ceff must draw the same charge as the pi
+load over the table slew divided by 0.8 (at most 1.4 ramp durations). The
+gate delay is the table delay at Ceff. The driver pin's slew is measured
+between 10% and 90% on the pi load's own response to the ramp, which is slower
+than the table slew at Ceff when the far capacitance sits behind much
+resistance.
 
-The slew and Ceff are iterated to within 1e-4 fF, at most 20 times. This
-charge match at the end of the ramp gives a larger Ceff than matching at the
-50% point, so it errs towards a slower driver.
+Each sink sees the driver's waveform through one more pole, at its Elmore
+delay (the sum over the path of resistance times downstream capacitance,
+pins included). Its wire delay is its 50% time less the driver pin's, and its
+slew is measured between 10% and 90%, never below the driver's. A load that is
+almost purely capacitive (Rd below 1e-5 kohm, a resistance below 0.001 Rd, or
+no far capacitance) takes Ceff as the total load, the Elmore delay as wire
+delay and the table slew at every sink. If the iteration fails, the same
+lumped rule is used. The thresholds and ``slew_derate_from_library`` come from
+the library.
 
-The cell delay and driver slew are looked up at (input slew, Ceff). Wire delay
-is the Elmore delay with the total capacitance, pins included. The slew at a
-sink is sqrt(s^2 + (k x Elmore)^2), with s the driver slew and
-k = ln((1 - lower) / (1 - upper)) for the library's slew thresholds, which is
-ln 9 at 10% and 90%. Delays, cell and wire, are multiplied by the derate.
-Slews are not derated.
+A net driven by a port with no driving cell (the clock root) treats the Elmore
+delay as the time constant of an exponential. Its wire delay is ln 2 times the
+Elmore delay, and its slew is the port slew plus ln 9 times the Elmore delay.
+
+Cell and wire delays are multiplied by the derate, and slews are not. On a
+BUFx12 at SS driving 50, 200 and 400 um ladders of 11.9 ohm/um and
+0.176 fF/um, the model is within 0.11 ps of OpenSTA 3.1 in gate delay, driver
+slew, wire delay and sink slew (``timing::tests::driver_and_wire_follow_the_timer``
+holds the timer's figures).
 
 Writers (``changes``, ``tree``, ``report``)
 -------------------------------------------

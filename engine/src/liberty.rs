@@ -59,9 +59,12 @@ pub struct Library {
     pub cap_scale: f64,
     pub res_scale: f64,
     pub default_max_transition: Option<f64>,
-    /// slew thresholds in percent of the swing
+    /// slew thresholds and delay threshold in percent of the swing
     pub slew_lower: f64,
     pub slew_upper: f64,
+    pub output_threshold: f64,
+    /// table slews times this are the slews between the thresholds
+    pub slew_derate: f64,
     pub cells: HashMap<String, Cell>,
 }
 
@@ -75,6 +78,8 @@ impl Default for Library {
             default_max_transition: None,
             slew_lower: 10.0,
             slew_upper: 90.0,
+            output_threshold: 50.0,
+            slew_derate: 1.0,
             cells: HashMap::new(),
         }
     }
@@ -572,6 +577,12 @@ impl Library {
         if let Some(v) = top.attr("slew_upper_threshold_pct_rise") {
             library.slew_upper = v.parse().unwrap_or(90.0);
         }
+        if let Some(v) = top.attr("output_threshold_pct_rise") {
+            library.output_threshold = v.parse().unwrap_or(50.0);
+        }
+        if let Some(v) = top.attr("slew_derate_from_library") {
+            library.slew_derate = v.parse().unwrap_or(1.0);
+        }
         let scales = Scales {
             time: library.time_scale,
             cap: library.cap_scale,
@@ -635,6 +646,8 @@ impl Library {
             self.name = other.name.clone();
             self.slew_lower = other.slew_lower;
             self.slew_upper = other.slew_upper;
+            self.output_threshold = other.output_threshold;
+            self.slew_derate = other.slew_derate;
             self.default_max_transition = other.default_max_transition;
         }
         self.cells.extend(other.cells);

@@ -246,23 +246,270 @@ fn arc_tables(arc: &Arc, edge: Edge) -> Option<(&Table, &Table)> {
     }
 }
 
-/// Effective capacitance of a pi load seen by a driver whose output is a
-/// ramp of `slew_ps` (measured between the library thresholds): the
-/// capacitance that takes the same charge as the pi load by the end of the
-/// ramp.
-pub fn effective_cap(c1: f64, r_ohm: f64, c2: f64, slew_ps: f64, library: &Library) -> f64 {
-    let span = ((library.slew_upper - library.slew_lower) / 100.0).max(0.1);
-    let ramp = (slew_ps / span).max(1e-3);
-    let tau = r_ohm * c2 * 1e-3;
-    if tau < 1e-9 {
-        return c1 + c2;
+/// Response of a network with transfer (1 + s/z) / prod(1 + s/p) to a
+/// unit ramp from t = 0, as t + b + sum(k e^(-p t)). Times in ps.
+#[derive(Clone, Debug)]
+struct RampResponse {
+    b: f64,
+    terms: Vec<(f64, f64)>,
+}
+
+impl RampResponse {
+    fn new(zero: Option<f64>, poles: &[f64]) -> RampResponse {
+        let inverse_zero = zero.map_or(0.0, |z| 1.0 / z);
+        let mut b = inverse_zero;
+        let mut terms = Vec::new();
+        for (k, &p) in poles.iter().enumerate() {
+            b -= 1.0 / p;
+            let mut product = 1.0;
+            for (i, &q) in poles.iter().enumerate() {
+                if i != k {
+                    product *= 1.0 - p / q;
+                }
+            }
+            terms.push(((1.0 - p * inverse_zero) / (p * product), p));
+        }
+        RampResponse { b, terms }
     }
-    let x = ramp / tau;
-    c1 + c2 * (1.0 - (1.0 - (-x).exp()) / x)
+
+    fn ramp(&self, t: f64) -> f64 {
+        if t <= 0.0 {
+            return 0.0;
+        }
+        t + self.b + self.terms.iter().map(|(k, p)| k * (-p * t).exp()).sum::<f64>()
+    }
+
+    /// Output for an input rising from 0 to 1 between t0 and t0 + span.
+    fn value(&self, t: f64, t0: f64, span: f64) -> f64 {
+        (self.ramp(t - t0) - self.ramp(t - t0 - span)) / span
+    }
+
+    /// Integral of (input - output) up to t for the unsaturated unit ramp,
+    /// proportional to the charge drawn through the driver resistance.
+    fn charge(&self, t: f64) -> f64 {
+        -(self.b * t + self.terms.iter().map(|(k, p)| k / p * (1.0 - (-p * t).exp())).sum::<f64>())
+    }
+
+    /// Time at which the output of the saturated ramp reaches v.
+    fn crossing(&self, v: f64, t0: f64, span: f64, upper: f64) -> Option<f64> {
+        let (mut low, mut high) = (t0, upper.max(t0 + span));
+        let mut grow = 0;
+        while self.value(high, t0, span) < v {
+            high = t0 + 2.0 * (high - t0) + 1.0;
+            grow += 1;
+            if grow > 60 {
+                return None;
+            }
+        }
+        for _ in 0..200 {
+            let middle = 0.5 * (low + high);
+            if self.value(middle, t0, span) < v {
+                low = middle;
+            } else {
+                high = middle;
+            }
+            if high - low < 1e-6 * (1.0 + high.abs()) {
+                break;
+            }
+        }
+        Some(0.5 * (low + high))
+    }
+}
+
+/// Library thresholds as fractions of the swing.
+#[derive(Clone, Copy, Debug)]
+struct Thresholds {
+    middle: f64,
+    lower: f64,
+    upper: f64,
+    derate: f64,
+}
+
+impl Thresholds {
+    fn of(library: &Library) -> Thresholds {
+        Thresholds {
+            middle: library.output_threshold / 100.0,
+            lower: library.slew_lower / 100.0,
+            upper: library.slew_upper / 100.0,
+            derate: if library.slew_derate > 0.0 { library.slew_derate } else { 1.0 },
+        }
+    }
+}
+
+/// Driver model fitted to the NLDM tables: a ramp of `span` ps starting at
+/// `t0` (the input crossing is t = 0) behind `rd` kohm, seen through the
+/// pi load. `waveform` is the pi load's response at the driver pin.
+struct Driver {
+    ceff: f64,
+    gate_delay: f64,
+    table_slew: f64,
+    t0: f64,
+    span: f64,
+    waveform: Option<RampResponse>,
+    poles: Vec<f64>,
+    zero: Option<f64>,
+    upper: f64,
+}
+
+fn solve3(m: [[f64; 3]; 3], r: [f64; 3]) -> Option<[f64; 3]> {
+    let mut a = [[0.0; 4]; 3];
+    for i in 0..3 {
+        a[i][..3].copy_from_slice(&m[i]);
+        a[i][3] = r[i];
+    }
+    for col in 0..3 {
+        let pivot = (col..3).max_by(|&x, &y| a[x][col].abs().total_cmp(&a[y][col].abs()))?;
+        if a[pivot][col].abs() < 1e-300 {
+            return None;
+        }
+        a.swap(col, pivot);
+        let pivot_row = a[col];
+        for (row, line) in a.iter_mut().enumerate() {
+            if row != col {
+                let f = line[col] / pivot_row[col];
+                for (value, p) in line.iter_mut().zip(pivot_row.iter()).skip(col) {
+                    *value -= f * p;
+                }
+            }
+        }
+    }
+    Some([a[0][3] / a[0][0], a[1][3] / a[1][1], a[2][3] / a[2][2]])
+}
+
+/// Fits the driver to a pi load (near cap, resistance in kohm, far cap)
+/// after Dartu, Menezes and Pileggi: the ramp and its resistance must give
+/// the table's delay and lower-threshold time on Ceff, and Ceff must draw
+/// the same charge as the pi load over the transition.
+fn fit_driver(delay: &Table, slew: &Table, input_slew: f64, near: f64, r: f64, far: f64, th: Thresholds) -> Driver {
+    let total = near + far;
+    let table = |c: f64| (delay.lookup(input_slew, c), slew.lookup(input_slew, c).max(1e-3) * th.derate);
+    let lumped = |c: f64| -> Driver {
+        let (d, s) = table(c);
+        Driver {
+            ceff: c,
+            gate_delay: d,
+            table_slew: s / th.derate,
+            t0: 0.0,
+            span: 0.0,
+            waveform: None,
+            poles: Vec::new(),
+            zero: None,
+            upper: 0.0,
+        }
+    };
+
+    // drive resistance from the delay slope at the total load
+    let rd = -th.middle.ln() * (delay.lookup(input_slew, total + 1.0) - delay.lookup(input_slew, total)).abs();
+    if rd < 1e-5 || r < rd * 1e-3 || far <= 0.0 || far < near * 1e-3 || r <= 0.0 {
+        return lumped(total);
+    }
+
+    // pi load behind rd: poles of 1 + b s + a s^2 and the far branch's zero
+    let (poles, zero, fixed_ceff) = if near < far * 1e-3 {
+        (vec![1.0 / (far * (rd + r))], Some(1.0 / (r * far)), Some(far))
+    } else {
+        let a = rd * r * near * far;
+        let b = rd * (near + far) + r * far;
+        let root = (b * b - 4.0 * a).max(0.0).sqrt();
+        (vec![(b + root) / (2.0 * a), (b - root) / (2.0 * a)], Some(1.0 / (r * far)), None)
+    };
+    let pi = RampResponse::new(zero, &poles);
+    let upper_of = |t0: f64, span: f64| t0 + span + 2.0 * total * (rd + r);
+
+    // residuals of the three conditions for (t0, span, ceff)
+    let residual = |x: [f64; 3]| -> Option<[f64; 3]> {
+        let (t0, span, c) = (x[0], x[1], x[2]);
+        if span <= 0.0 || c <= 0.0 || c > total * (1.0 + 1e-9) {
+            return None;
+        }
+        let (d, s) = table(c);
+        let lumped = RampResponse::new(None, &[1.0 / (rd * c)]);
+        let t_low = d - s * (th.middle - th.lower) / (th.upper - th.lower);
+        let window = (s / (th.upper - th.lower)).min(1.4 * span);
+        Some([
+            lumped.value(d, t0, span) - th.middle,
+            lumped.value(t_low, t0, span) - th.lower,
+            if fixed_ceff.is_some() { 0.0 } else { (pi.charge(window) - lumped.charge(window)) / window },
+        ])
+    };
+
+    let start = |c: f64| -> [f64; 3] {
+        let (d, s) = table(c);
+        let span = s / (th.upper - th.lower);
+        [d + (1.0 - th.middle).ln() * rd * c - th.middle * span, span, c]
+    };
+    let newton = |mut x: [f64; 3]| -> Option<[f64; 3]> {
+        for _ in 0..100 {
+            let f = residual(x)?;
+            let mut jacobian = [[0.0; 3]; 3];
+            for (j, scale) in [x[1].abs().max(1.0), x[1].abs().max(1.0), x[2].abs().max(1e-3)].iter().enumerate() {
+                let h = 1e-6 * scale;
+                let mut y = x;
+                y[j] += h;
+                let g = residual(y).or_else(|| {
+                    y[j] = x[j] - h;
+                    residual(y).map(|g| {
+                        let mut g = g;
+                        for k in 0..3 {
+                            g[k] = 2.0 * f[k] - g[k];
+                        }
+                        g
+                    })
+                })?;
+                for i in 0..3 {
+                    jacobian[i][j] = (g[i] - f[i]) / h;
+                }
+            }
+            if fixed_ceff.is_some() {
+                jacobian[2] = [0.0, 0.0, 1.0];
+            }
+            let step = solve3(jacobian, [-f[0], -f[1], -f[2]])?;
+            let mut next = x;
+            let mut damping = 1.0;
+            loop {
+                for i in 0..3 {
+                    next[i] = x[i] + damping * step[i];
+                }
+                next[2] = next[2].clamp(total * 1e-6, total);
+                if next[1] > 0.0 || damping < 1e-3 {
+                    break;
+                }
+                damping *= 0.5;
+            }
+            let done = (0..3).all(|i| (next[i] - x[i]).abs() <= 1e-7 * x[i].abs().max(1e-3));
+            x = next;
+            if done {
+                return residual(x).map(|_| x);
+            }
+        }
+        None
+    };
+
+    let solution = match fixed_ceff {
+        Some(c) => newton(start(c)),
+        None => newton(start(total)).or_else(|| newton(start(near))),
+    };
+    let Some([t0, span, ceff]) = solution else {
+        return lumped(total);
+    };
+    let (gate_delay, table_slew) = table(ceff);
+    Driver {
+        ceff,
+        gate_delay,
+        table_slew: table_slew / th.derate,
+        t0,
+        span,
+        waveform: Some(pi),
+        poles,
+        zero,
+        upper: upper_of(t0, span),
+    }
 }
 
 /// Delay and slew from the input of `cell` (pin `input`) to every sink of
 /// `tree`, for output edge `edge`, with every delay multiplied by `derate`.
+/// The driver is fitted to the tree's pi model and each sink sees the
+/// driver's waveform through one pole at its Elmore delay.
 pub fn stage(
     cell: &Cell,
     input: &str,
@@ -283,44 +530,71 @@ pub fn stage(
             cell.name, output.name, edge
         ))
     })?;
+    let th = Thresholds::of(library);
 
-    // ceff iteration
+    // driver
     let load = tree.total_cap();
-    let (c1, r, c2) = tree.pi_model();
-    let mut ceff = load;
-    for _ in 0..20 {
-        let slew = slew_table.lookup(input_slew_ps, ceff).max(0.1);
-        let next = effective_cap(c1, r, c2, slew, library);
-        if (next - ceff).abs() < 1e-4 {
-            ceff = next;
-            break;
+    let (near, r_ohm, far) = tree.pi_model();
+    let driver = fit_driver(delay_table, slew_table, input_slew_ps, near, r_ohm * 1e-3, far, th);
+    let (driver_slew, driver_crossing) = match &driver.waveform {
+        Some(wave) => {
+            let low = wave.crossing(th.lower, driver.t0, driver.span, driver.upper);
+            let middle = wave.crossing(th.middle, driver.t0, driver.span, driver.upper);
+            let high = wave.crossing(th.upper, driver.t0, driver.span, driver.upper);
+            match (low, middle, high) {
+                (Some(l), Some(m), Some(h)) => ((h - l) / th.derate, Some(m)),
+                _ => (driver.table_slew, None),
+            }
         }
-        ceff = next;
-    }
-    let cell_delay = delay_table.lookup(input_slew_ps, ceff);
-    let driver_slew = slew_table.lookup(input_slew_ps, ceff).max(0.0);
+        None => (driver.table_slew, None),
+    };
+    let gate_delay = match (&driver.waveform, driver.poles.len(), driver_crossing) {
+        // with no near capacitance the fitted waveform gives the delay
+        (Some(_), 1, Some(m)) => m,
+        _ => driver.gate_delay,
+    };
 
-    // wire to each sink
+    // each sink through one pole at its Elmore delay
     let elmore = tree.elmore();
-    let factor = slew_factor(library);
     let mut sinks = Vec::new();
     for (i, node) in tree.nodes.iter().enumerate() {
         let Some(sink) = node.sink else { continue };
-        let step = factor * elmore[i];
+        let tau = elmore[i];
+        let mut wire = tau;
+        let mut slew = driver_slew;
+        if let (Some(_), Some(start)) = (&driver.waveform, driver_crossing) {
+            if tau > 1e-3 * driver_slew && tau > 0.0 {
+                let mut poles = driver.poles.clone();
+                let mut p3 = 1.0 / tau;
+                if poles.iter().any(|p| (p - p3).abs() < 1e-6 * p.abs()) {
+                    p3 *= 1.0 + 1e-4;
+                }
+                poles.push(p3);
+                let at_sink = RampResponse::new(driver.zero, &poles);
+                let upper = driver.upper + 2.0 * tau;
+                let low = at_sink.crossing(th.lower, driver.t0, driver.span, upper);
+                let middle = at_sink.crossing(th.middle, driver.t0, driver.span, upper);
+                let high = at_sink.crossing(th.upper, driver.t0, driver.span, upper);
+                if let (Some(l), Some(m), Some(h)) = (low, middle, high) {
+                    wire = if m - start < 0.0 { tau } else { m - start };
+                    slew = ((h - l) / th.derate).max(driver_slew);
+                }
+            }
+        }
         sinks.push(SinkTiming {
             node: i,
             sink,
-            delay_ps: (cell_delay + elmore[i]) * derate,
-            slew_ps: (driver_slew * driver_slew + step * step).sqrt(),
-            wire_ps: elmore[i] * derate,
+            delay_ps: (gate_delay + wire) * derate,
+            slew_ps: slew,
+            wire_ps: wire * derate,
         });
     }
     Ok(StageTiming {
         edge,
-        cell_delay_ps: cell_delay * derate,
+        cell_delay_ps: gate_delay * derate,
         driver_slew_ps: driver_slew,
         load_ff: load,
-        ceff_ff: ceff,
+        ceff_ff: driver.ceff,
         sinks,
     })
 }
@@ -341,23 +615,26 @@ pub fn cell_stage(
     stage(cell, &input.name, edge, input_slew_ps, tree, corner.derate(view), &corner.library)
 }
 
-/// Wire delay and slew from an ideal source of `source_slew_ps` (a port
-/// driven by the clock root), with the same Elmore and slew rules.
+/// Wire delay and slew from a port with no driving cell and a ramp of
+/// `source_slew_ps`: the Elmore delay is taken as the time constant of an
+/// exponential, so the delay is ln 2 of it and the slew grows by ln 9 of it
+/// at 10% and 90%.
 pub fn ideal_stage(source_slew_ps: f64, tree: &RcTree, derate: f64, library: &Library) -> Vec<SinkTiming> {
     let elmore = tree.elmore();
-    let factor = slew_factor(library);
+    let th = Thresholds::of(library);
+    let factor = slew_factor(library) / th.derate;
     tree.nodes
         .iter()
         .enumerate()
         .filter_map(|(i, node)| {
             let sink = node.sink?;
-            let step = factor * elmore[i];
+            let wire = -(1.0 - th.middle).ln() * elmore[i];
             Some(SinkTiming {
                 node: i,
                 sink,
-                delay_ps: elmore[i] * derate,
-                slew_ps: (source_slew_ps * source_slew_ps + step * step).sqrt(),
-                wire_ps: elmore[i] * derate,
+                delay_ps: wire * derate,
+                slew_ps: source_slew_ps + factor * elmore[i],
+                wire_ps: wire * derate,
             })
         })
         .collect()
@@ -460,13 +737,75 @@ mod tests {
         assert!(c1.abs() < 1e-9 && (r - 1000.0).abs() < 1e-6 && (c2 - 10.0).abs() < 1e-9);
     }
 
+    /// BUFx12 at SS, rise, from the ASAP7 INVBUF library: input slews 10
+    /// and 20 ps, loads 5.76 to 92.16 fF.
+    fn bufx12_slow() -> (Cell, Library) {
+        let table = |rows: [[f64; 5]; 2]| Table {
+            slew: vec![10.0, 20.0],
+            load: vec![5.76, 11.52, 23.04, 46.08, 92.16],
+            values: rows.iter().map(|r| r.to_vec()).collect(),
+        };
+        let delay = table([
+            [31.3543, 35.837, 43.3837, 56.883, 82.6566],
+            [35.0087, 39.4826, 47.0244, 60.5187, 86.3238],
+        ]);
+        let slew = table([
+            [17.9482, 24.9278, 38.8372, 67.1526, 124.972],
+            [17.9346, 24.925, 38.8381, 67.1606, 124.967],
+        ]);
+        let (mut cell, lib) = buffer();
+        let arc = &mut cell.pins[1].arcs[0];
+        arc.cell_rise = Some(delay);
+        arc.rise_transition = Some(slew);
+        (cell, lib)
+    }
+
+    /// 20-section ladder of `um` at 11.9 ohm/um and 0.176 fF/um with half
+    /// sections at both ends, loaded by 0.511 fF.
+    fn ladder(um: f64) -> (RcTree, usize) {
+        let n = 20;
+        let (r, c) = (11.9 * um / n as f64, 0.176 * um / n as f64);
+        let mut t = RcTree::new();
+        t.nodes[0].c_ff = c / 2.0;
+        let mut at = 0;
+        for i in 0..n {
+            at = t.add(at, r, if i == n - 1 { c / 2.0 } else { c });
+        }
+        t.set_sink(at, 0, 0.511385);
+        (t, at)
+    }
+
     #[test]
-    fn effective_cap_shields_far_load() {
+    fn driver_and_wire_follow_the_timer() {
+        // OpenSTA 3.1 with its default delay calculator on the same ladder
+        // written as SPEF, input slew 15.35 ps: gate delay, driver slew,
+        // wire delay and sink slew in ps
+        let expected = [
+            (50.0, 35.305, 23.503, 2.854, 24.747),
+            (200.0, 40.567, 59.969, 36.023, 123.681),
+            (400.0, 42.222, 77.221, 133.821, 422.060),
+        ];
+        let (cell, lib) = bufx12_slow();
+        for (um, gate, driver, wire, sink) in expected {
+            let (t, _) = ladder(um);
+            let s = stage(&cell, "A", Edge::Rise, 15.35, &t, 1.0, &lib).unwrap();
+            let close = |a: f64, b: f64| (a - b).abs() <= 0.15 + 0.003 * b;
+            assert!(close(s.cell_delay_ps, gate), "{um} um: gate {} against {gate}", s.cell_delay_ps);
+            assert!(close(s.driver_slew_ps, driver), "{um} um: driver slew {} against {driver}", s.driver_slew_ps);
+            assert!(close(s.sinks[0].wire_ps, wire), "{um} um: wire {} against {wire}", s.sinks[0].wire_ps);
+            assert!(close(s.sinks[0].slew_ps, sink), "{um} um: sink slew {} against {sink}", s.sinks[0].slew_ps);
+            assert!(s.ceff_ff < t.total_cap());
+        }
+    }
+
+    #[test]
+    fn port_net_uses_the_exponential_rule() {
+        let (t, end) = ladder(100.0);
         let lib = Library::default();
-        assert!((effective_cap(2.0, 0.0, 8.0, 20.0, &lib) - 10.0).abs() < 1e-12);
-        let shielded = effective_cap(2.0, 2000.0, 8.0, 20.0, &lib);
-        assert!(shielded > 2.0 && shielded < 10.0);
-        assert!(effective_cap(2.0, 2000.0, 8.0, 200.0, &lib) > shielded);
+        let s = ideal_stage(20.0, &t, 1.05, &lib);
+        let tau = t.elmore()[end];
+        assert!((s[0].delay_ps - 2f64.ln() * tau * 1.05).abs() < 1e-9);
+        assert!((s[0].slew_ps - (20.0 + 9f64.ln() * tau)).abs() < 1e-9);
     }
 
     #[test]
@@ -492,9 +831,10 @@ mod tests {
         let s = stage(&cell, "A", Edge::Fall, 10.0, &w, 1.0, &lib).unwrap();
         let sink = s.sink(3).unwrap();
         assert!(s.ceff_ff < w.total_cap());
-        assert!((sink.delay_ps - s.cell_delay_ps - w.elmore()[end]).abs() < 1e-9);
-        let step = 9f64.ln() * w.elmore()[end];
-        assert!((sink.slew_ps - (s.driver_slew_ps.powi(2) + step * step).sqrt()).abs() < 1e-9);
+        let tau = w.elmore()[end];
+        assert!((sink.delay_ps - s.cell_delay_ps - sink.wire_ps).abs() < 1e-9);
+        assert!(sink.wire_ps < tau && sink.wire_ps > 0.5 * tau, "{} against {tau}", sink.wire_ps);
+        assert!(sink.slew_ps > s.driver_slew_ps);
         assert!(stage(&cell, "B", Edge::Rise, 10.0, &w, 1.0, &lib).is_err());
     }
 
