@@ -799,6 +799,34 @@ mod tests {
     }
 
     #[test]
+    fn branches_follow_the_timer() {
+        // 100 um trunk, then 50 um to a 0.511 fF pin and 200 um to a 1.121 fF
+        // pin, in 10 um sections; OpenSTA 3.1 figures as above
+        let (cell, lib) = bufx12_slow();
+        let mut t = RcTree::new();
+        let chain = |t: &mut RcTree, from: usize, sections: usize| {
+            let mut at = from;
+            for _ in 0..sections {
+                t.nodes[at].c_ff += 0.88;
+                at = t.add(at, 119.0, 0.88);
+            }
+            at
+        };
+        let trunk = chain(&mut t, 0, 10);
+        let near = chain(&mut t, trunk, 5);
+        let far = chain(&mut t, trunk, 20);
+        t.set_sink(near, 0, 0.511385);
+        t.set_sink(far, 1, 1.121);
+        let s = stage(&cell, "A", Edge::Rise, 15.35, &t, 1.0, &lib).unwrap();
+        let close = |a: f64, b: f64| (a - b).abs() <= 0.15 + 0.003 * b;
+        assert!(close(s.cell_delay_ps, 41.975), "{}", s.cell_delay_ps);
+        assert!(close(s.driver_slew_ps, 90.114), "{}", s.driver_slew_ps);
+        let (a, b) = (s.sink(0).unwrap(), s.sink(1).unwrap());
+        assert!(close(a.wire_ps, 56.621) && close(a.slew_ps, 200.668), "{a:?}");
+        assert!(close(b.wire_ps, 89.449) && close(b.slew_ps, 284.977), "{b:?}");
+    }
+
+    #[test]
     fn port_net_uses_the_exponential_rule() {
         let (t, end) = ladder(100.0);
         let lib = Library::default();
