@@ -203,8 +203,10 @@ item                                            use
 ``Sdc::parse(text, source, time_scale)``        SDC subset of one mode
 ``Sdc``                                         what the engine uses of it (fields clocks,
                                                 generated, case_analysis, max_transition,
-                                                uncertainty)
+                                                uncertainty, input_transitions, driving_cells)
 ``Sdc::case_value(pin)``                        value held by case analysis
+``Sdc::port_transition(port)``                  rise and fall slew set on an input port
+``Sdc::driving_cell(port)``                      driving cell set on an input port
 ``Sdc::clock_max_transition()``                 tightest max transition set in the SDC
 ``sdc::IGNORED``                                commands read and dropped
 =============================================== ================================================

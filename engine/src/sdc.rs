@@ -39,6 +39,24 @@ pub struct Uncertainty {
     pub objects: Vec<String>,
 }
 
+#[derive(Clone, Debug, PartialEq)]
+pub struct InputTransition {
+    pub value_ps: f64,
+    pub rise: bool,
+    pub fall: bool,
+    pub ports: Vec<String>,
+}
+
+#[derive(Clone, Debug, PartialEq)]
+pub struct DrivingCell {
+    pub lib_cell: String,
+    pub pin: Option<String>,
+    pub from_pin: Option<String>,
+    /// slew at the driving cell's input, rise and fall
+    pub input_transition_ps: (f64, f64),
+    pub ports: Vec<String>,
+}
+
 /// The subset of one mode's SDC that the engine uses.
 #[derive(Clone, Debug, Default, PartialEq)]
 pub struct Sdc {
@@ -47,6 +65,8 @@ pub struct Sdc {
     pub case_analysis: Vec<CaseValue>,
     pub max_transition: Vec<MaxTransition>,
     pub uncertainty: Vec<Uncertainty>,
+    pub input_transitions: Vec<InputTransition>,
+    pub driving_cells: Vec<DrivingCell>,
     /// ps per SDC time unit
     pub time_scale: f64,
 }
@@ -104,9 +124,7 @@ pub const IGNORED: &[&str] = &[
     "set_sense",
     "set_input_delay",
     "set_output_delay",
-    "set_input_transition",
     "set_load",
-    "set_driving_cell",
     "set_false_path",
     "set_multicycle_path",
     "set_max_delay",
@@ -484,6 +502,40 @@ impl Sdc {
                     objects: o.positional[1..].iter().flat_map(Word::names).collect(),
                 });
             }
+            "set_input_transition" => {
+                let o = Options::new(&c.words, &["-clock", "-clock_fall"]);
+                let value = number(o.positional.first(), "value")? * scale;
+                let both = !o.has("-rise") && !o.has("-fall");
+                self.input_transitions.push(InputTransition {
+                    value_ps: value,
+                    rise: both || o.has("-rise"),
+                    fall: both || o.has("-fall"),
+                    ports: o.positional[1..].iter().flat_map(Word::names).collect(),
+                });
+            }
+            "set_driving_cell" => {
+                let o = Options::new(
+                    &c.words,
+                    &["-lib_cell", "-library", "-pin", "-from_pin", "-input_transition_rise", "-input_transition_fall", "-cell", "-multiply_by"],
+                );
+                let text = |flag: &str| o.value(flag).map(|w| w.names().join(" "));
+                let transition = |flag: &str| -> Result<f64> {
+                    match o.value(flag) {
+                        Some(_) => Ok(number(o.value(flag), flag)? * scale),
+                        None => Ok(0.0),
+                    }
+                };
+                let lib_cell = text("-lib_cell")
+                    .or_else(|| text("-cell"))
+                    .ok_or_else(|| at("-lib_cell is required".into()))?;
+                self.driving_cells.push(DrivingCell {
+                    lib_cell,
+                    pin: text("-pin"),
+                    from_pin: text("-from_pin"),
+                    input_transition_ps: (transition("-input_transition_rise")?, transition("-input_transition_fall")?),
+                    ports: o.positional.iter().flat_map(Word::names).collect(),
+                });
+            }
             "set_units" => {
                 let o = Options::new(&c.words, &["-time", "-capacitance", "-resistance", "-voltage", "-current", "-power", "-distance"]);
                 if let Some(unit) = o.value("-time").and_then(Word::text) {
@@ -503,6 +555,27 @@ impl Sdc {
 
     pub fn clock(&self, name: &str) -> Option<&Clock> {
         self.clocks.iter().find(|c| c.name == name)
+    }
+
+    /// Slew set on an input port (rise, fall), the last command winning.
+    pub fn port_transition(&self, port: &str) -> Option<(f64, f64)> {
+        let mut found: Option<(f64, f64)> = None;
+        for t in self.input_transitions.iter().filter(|t| t.ports.iter().any(|p| p == port)) {
+            let (mut rise, mut fall) = found.unwrap_or((0.0, 0.0));
+            if t.rise {
+                rise = t.value_ps;
+            }
+            if t.fall {
+                fall = t.value_ps;
+            }
+            found = Some((rise, fall));
+        }
+        found
+    }
+
+    /// Driving cell set on an input port, the last command winning.
+    pub fn driving_cell(&self, port: &str) -> Option<&DrivingCell> {
+        self.driving_cells.iter().rev().find(|d| d.ports.iter().any(|p| p == port))
     }
 
     /// Value held on a pin or port by case analysis.
@@ -534,6 +607,8 @@ set_case_analysis 1 [get_ports {mode_half}]
 set_input_delay 100.0000 -clock [get_clocks {clk}] -add_delay [get_ports {s_valid[0]}]
 set_max_transition 320.0000 [current_design]
 set_max_transition -clock_path 80 [get_clocks {clk}]
+set_input_transition -rise 12.0000 [get_ports {clk_in}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 5.0000 -input_transition_fall 6.0000 [get_ports {s_valid[0]}]
 "#;
 
     #[test]
@@ -548,6 +623,11 @@ set_max_transition -clock_path 80 [get_clocks {clk}]
         assert_eq!(sdc.case_value("mode_half"), Some(1));
         assert_eq!(sdc.uncertainty[0].value_ps, 15.0);
         assert_eq!(sdc.clock_max_transition(), Some(80.0));
+        assert_eq!(sdc.port_transition("clk_in"), Some((12.0, 0.0)));
+        let driver = sdc.driving_cell("s_valid[0]").unwrap();
+        assert_eq!((driver.lib_cell.as_str(), driver.pin.as_deref()), ("BUFx4_ASAP7_75t_R", Some("Y")));
+        assert_eq!(driver.input_transition_ps, (5.0, 6.0));
+        assert!(sdc.driving_cell("clk_in").is_none());
     }
 
     #[test]
