@@ -24,6 +24,8 @@ pub struct Arc {
     pub related_pin: String,
     pub timing_type: String,
     pub timing_sense: String,
+    /// state condition of a conditional arc
+    pub when: Option<String>,
     pub cell_rise: Option<Table>,
     pub cell_fall: Option<Table>,
     pub rise_transition: Option<Table>,
@@ -138,12 +140,17 @@ impl Pin {
         c
     }
 
+    /// The delay arc from a pin, the unconditional one where the library
+    /// also gives arcs for particular states of the other inputs.
     pub fn arc_from(&self, related: &str) -> Option<&Arc> {
-        self.arcs.iter().find(|a| {
-            a.related_pin == related
-                && !a.timing_type.contains("clock_tree_path")
-                && !is_check(&a.timing_type)
-        })
+        let mut delay_arcs = self.arcs.iter().filter(|a| {
+            a.related_pin == related && !a.timing_type.contains("clock_tree_path") && !is_check(&a.timing_type)
+        });
+        let first = delay_arcs.next()?;
+        if first.when.is_none() {
+            return Some(first);
+        }
+        Some(delay_arcs.find(|a| a.when.is_none()).unwrap_or(first))
     }
 
     pub fn arc_of_type(&self, related: &str, timing_type: &str) -> Option<&Arc> {
@@ -694,6 +701,7 @@ fn read_pin(g: &Group, name: &str, templates: &HashMap<String, Template>, scales
             related_pin: String::new(),
             timing_type: t.attr("timing_type").unwrap_or("combinational").to_string(),
             timing_sense: t.attr("timing_sense").unwrap_or("").to_string(),
+            when: t.attr("when").map(str::to_string),
             cell_rise: table("cell_rise")?,
             cell_fall: table("cell_fall")?,
             rise_transition: table("rise_transition")?,
@@ -770,6 +778,12 @@ library (small) {
     pin (Y) {
       direction : output;
       max_capacitance : 0.04;
+      timing () {
+        related_pin : "A";
+        timing_sense : negative_unate;
+        when : "B";
+        cell_rise (scalar) { values ("0.5"); }
+      }
       timing () {
         related_pin : "A";
         timing_sense : negative_unate;

@@ -655,6 +655,7 @@ mod tests {
             related_pin: "A".into(),
             timing_type: "combinational".into(),
             timing_sense: "positive_unate".into(),
+            when: None,
             cell_rise: Some(table(20.0, 1.0)),
             cell_fall: Some(table(22.0, 1.0)),
             rise_transition: Some(table(8.0, 2.0)),
