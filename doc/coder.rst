@@ -122,3 +122,30 @@ output stall that fills both memories, frames of one word, and resets in mid
 frame. During each reset the bench offers a word and is ready for one, checks
 that ``s_ready`` and ``m_valid`` stay low, and offers a word in the first
 cycle after release.
+
+Floorplan and constraints
+-------------------------
+
+The core is sized by ORFS for 65% utilization of cells and memories together.
+It is square in the chip variant. In the reduced variant it is 1.6 times
+taller than wide, because a square core of that area would be lower than a
+42 um memory. The input memory is placed in the top left corner of the core,
+mirrored so that its pins (all on one edge, on M4) face the logic, and the
+output memory in the top right corner unmirrored. The logic and the hold
+buffers at the memory pins fill the area between them.
+
+============ ============================================================
+pins         place
+============ ============================================================
+clk          bottom edge, 30% of the width from the left, on M5
+rst_n        bottom edge, 1.44 um right of ``clk``
+s_*          left edge, below the input memory
+m_*          right edge, below the output memory
+cfg_k        top edge
+============ ============================================================
+
+Signal routing and the power grid end at M5, so M6 and M7 stay free for the
+chip top. The constraints are in ps. Every port except ``clk`` has an input
+or output delay of half the period, counted from the mean clock arrival at
+the registers, so that the top and the coder each get half a period on every
+boundary path.
