@@ -717,7 +717,13 @@ pub fn build_sites(manifest: &Manifest, def: &Def, lef: &Lef) -> Result<Sites> {
             continue;
         }
         let Some(m) = lef.macro_named(&c.master) else { continue };
-        sites.take(&Rect::new(c.location.x, c.location.y, c.location.x + m.size.0, c.location.y + m.size.1));
+        let [left, bottom, right, top] = c.halo.unwrap_or([0; 4]);
+        sites.take(&Rect::new(
+            c.location.x - left,
+            c.location.y - bottom,
+            c.location.x + m.size.0 + right,
+            c.location.y + m.size.1 + top,
+        ));
     }
     for b in def.blockages.iter().filter(|b| b.kind == BlockageKind::Placement) {
         for r in &b.rects {

@@ -46,6 +46,8 @@ pub struct Component {
     pub status: Status,
     pub location: Point,
     pub orient: Orient,
+    /// placement halo (left, bottom, right, top)
+    pub halo: Option<[i64; 4]>,
     pub line: usize,
 }
 
@@ -539,6 +541,7 @@ impl Parser {
                 status: Status::Unplaced,
                 location: Point::default(),
                 orient: Orient::N,
+                halo: None,
                 line,
             };
             while self.t.peek() != Some(";") {
@@ -560,9 +563,11 @@ impl Parser {
                     }
                     "HALO" => {
                         self.t.accept("SOFT");
-                        for _ in 0..4 {
-                            self.t.int()?;
+                        let mut halo = [0; 4];
+                        for side in &mut halo {
+                            *side = self.t.int()?;
                         }
+                        component.halo = Some(halo);
                     }
                     "ROUTEHALO" => {
                         self.t.int()?;
@@ -963,7 +968,7 @@ TRACKS Y 12 DO 2083 STEP 48 LAYER M4 ;
 GCELLGRID X 0 DO 50 STEP 4320 ;
 COMPONENTS 3 ;
     - u_tile0 tile + FIXED ( 10000 20000 ) N ;
-    - u_tile1 tile + FIXED ( 110000 20000 ) FN ;
+    - u_tile1 tile + FIXED ( 110000 20000 ) FN + HALO 2000 0 2000 0 ;
     - u_buf BUFx2_ASAP7_75t_R + PLACED ( 1188 1080 ) N ;
 END COMPONENTS
 PINS 1 ;
@@ -998,6 +1003,7 @@ END DESIGN
         assert_eq!(def.rows.len(), 2);
         assert_eq!(def.rows[1].orient, Orient::FS);
         assert_eq!(def.component("u_tile1").unwrap().orient, Orient::FN);
+        assert_eq!(def.component("u_tile1").unwrap().halo, Some([2000, 0, 2000, 0]));
         assert_eq!(def.pin("clk_in").unwrap().shapes[0].1, Rect::new(99_988, 0, 100_012, 84));
         assert_eq!(def.blockages[1].kind, BlockageKind::Placement);
         assert_eq!(def.special_nets[0].shapes.len(), 2);
