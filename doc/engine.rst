@@ -164,8 +164,8 @@ of other block macros, routing blockages, the routed wires of the dont-touch
 nets (at the LEF width when the DEF gives none) and special-net shapes.
 
 A site is taken when it overlaps a placed component of any kind with its DEF
-halo, partitions
-included, or a placement blockage (soft and partial ones are taken too).
+halo, partitions included, or a placement blockage (soft and partial ones are
+taken too).
 ``nearest_free`` measures from the centre of the run and breaks ties towards
 the lower row and lower x.
 
