@@ -261,9 +261,14 @@ fn site_run(bundle: &Bundle, at: Point, width: i64, orient: Orient) -> Option<Si
             return None;
         }
         let count = ((width + row.step - 1) / row.step) as usize;
+        let first = ((at.x - row.origin.x) / row.step) as usize;
+        // rows cut by blocks share a y, so the run must lie inside this one
+        if first + count > row.count {
+            return None;
+        }
         Some(SitePlace {
             row: r,
-            first: ((at.x - row.origin.x) / row.step) as usize,
+            first,
             sites: count,
             location: at,
             orient,
@@ -515,6 +520,27 @@ end 12
         assert!(bad("guide ctr_net_0 M6", "guide ctr_net_0 V6").contains("routing layer"));
         assert!(bad("cell ctr_buf_1 BUF", "cell ctr_buf_1 DFF_X").contains("no LEF"));
         assert!(bad("detach u_tile0 clk", "detach u_tile9 clk").contains("u_tile9"));
+    }
+
+    #[test]
+    fn cell_on_a_row_cut_by_a_block() {
+        let dir = crate::bundle::sample::folder("split-rows");
+        crate::bundle::sample::write_with(&dir, |name, text| {
+            if name == "floorplan.def" {
+                text.replace(
+                    "ROW ROW_0 core 1080 1080 N DO 3600 BY 1 STEP 54 0 ;",
+                    "ROW ROW_0 core 1080 1080 N DO 100 BY 1 STEP 54 0 ;\nROW ROW_0b core 50058 1080 N DO 2000 BY 1 STEP 54 0 ;",
+                )
+            } else {
+                text
+            }
+        });
+        let bundle = Bundle::load(&dir).unwrap();
+        std::fs::remove_dir_all(&dir).unwrap();
+        ChangeList::parse(GOOD, "c").unwrap().check(&bundle).unwrap();
+        let outside = GOOD.replace("50058 1080 N", "7020 1080 N");
+        let err = ChangeList::parse(&outside, "c").unwrap().check(&bundle).unwrap_err();
+        assert!(err.to_string().contains("row site"), "{err}");
     }
 
     #[test]
