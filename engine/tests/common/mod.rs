@@ -139,3 +139,90 @@ pub fn small(name: &str) -> Case {
 pub fn close(a: f64, b: f64, tolerance: f64) -> bool {
     (a - b).abs() <= tolerance
 }
+
+/// Writes into the case's bundle what the export would see after the
+/// change list is applied: the trunk cells as placed components, the trunk
+/// nets with their pins, and the clock network as now connected.
+pub fn apply(case: &Case, changes: &str) {
+    use calamansi::changes::{Change, ChangeList};
+    let list = ChangeList::parse(changes, "changes.txt").unwrap();
+    let mut cells: Vec<(String, String, i64, i64, String)> = Vec::new();
+    let mut nets: Vec<(String, Vec<(String, String)>)> = Vec::new();
+    let mut detached: Vec<(String, String)> = Vec::new();
+    for change in &list.changes {
+        match change {
+            Change::Cell { name, master, x, y, orient } => cells.push((name.clone(), master.clone(), *x, *y, orient.name().to_string())),
+            Change::Resize { name, master } => cells.iter_mut().filter(|c| &c.0 == name).for_each(|c| c.1 = master.clone()),
+            Change::Remove(name) => cells.retain(|c| &c.0 != name),
+            Change::Net(name) => nets.push((name.clone(), Vec::new())),
+            Change::RemoveNet(name) => nets.retain(|n| &n.0 != name),
+            Change::Attach { net, inst, pin } => {
+                if let Some(n) = nets.iter_mut().find(|n| &n.0 == net) {
+                    n.1.push((inst.clone(), pin.clone()));
+                } else {
+                    nets.push((net.clone(), vec![(inst.clone(), pin.clone())]));
+                }
+            }
+            Change::Detach { inst, pin } => detached.push((inst.clone(), pin.clone())),
+            _ => {}
+        }
+    }
+
+    let mut def = case.read("floorplan.def");
+    for change in &list.changes {
+        if let Change::Resize { name, master } = change {
+            def = def
+                .lines()
+                .map(|l| {
+                    let words: Vec<&str> = l.split_whitespace().collect();
+                    if words.len() > 2 && words[0] == "-" && words[1] == name {
+                        l.replacen(&format!(" {} ", words[2]), &format!(" {master} "), 1)
+                    } else {
+                        l.to_string()
+                    }
+                })
+                .collect::<Vec<_>>()
+                .join("\n")
+                + "\n";
+        }
+    }
+    let components: String = cells.iter().map(|c| format!("    - {} {} + PLACED ( {} {} ) {} ;\n", c.0, c.1, c.2, c.3, c.4)).collect();
+    let count: usize = def.lines().find(|l| l.starts_with("COMPONENTS")).unwrap().split_whitespace().nth(1).unwrap().parse().unwrap();
+    def = def.replace(&format!("COMPONENTS {count} ;"), &format!("COMPONENTS {} ;", count + cells.len()));
+    def = def.replace("END COMPONENTS", &format!("{components}END COMPONENTS"));
+    for (inst, pin) in &detached {
+        def = def.replace(&format!(" ( {inst} {pin} )"), "");
+    }
+    let mut root_pins = String::new();
+    let mut trunk = String::new();
+    for (name, pins) in &nets {
+        let listed: String = pins.iter().map(|(i, p)| if i == "PIN" { format!(" ( PIN {p} )") } else { format!(" ( {i} {p} )") }).collect();
+        if name == "clk_in" {
+            root_pins += &listed;
+        } else {
+            trunk += &format!("    - {name}{listed} + USE CLOCK ;\n");
+        }
+    }
+    if !root_pins.is_empty() {
+        def = def.replace("( PIN clk_in )", &format!("( PIN clk_in ){root_pins}"));
+    }
+    let count: usize = def.lines().find(|l| l.starts_with("NETS")).unwrap().split_whitespace().nth(1).unwrap().parse().unwrap();
+    let added = nets.iter().filter(|n| n.0 != "clk_in").count();
+    def = def.replace(&format!("NETS {count} ;"), &format!("NETS {} ;", count + added));
+    def = def.replace("END NETS", &format!("{trunk}END NETS"));
+    case.write("floorplan.def", &def);
+
+    if nets.is_empty() {
+        return;
+    }
+    case.edit_json("clock_network.json", |network| {
+        let mut list = Vec::new();
+        for (name, pins) in &nets {
+            let driver = pins.iter().find(|(i, p)| i == "PIN" || (p == "Y" && i.starts_with("ctr_"))).cloned();
+            let driver = if name == "clk_in" { ("PIN".to_string(), "clk_in".to_string()) } else { driver.unwrap_or_default() };
+            let sinks: Vec<Value> = pins.iter().filter(|p| **p != driver).map(|(i, p)| serde_json::json!([i, p])).collect();
+            list.push(serde_json::json!({"name": name, "driver": [driver.0, driver.1], "sinks": sinks}));
+        }
+        network["nets"] = Value::Array(list);
+    });
+}

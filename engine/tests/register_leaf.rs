@@ -1,0 +1,105 @@
+mod common;
+
+use calamansi::build::{self, Options};
+use calamansi::tree::{NodeKind, Tree};
+use common::Case;
+
+const BUFX2: &str = "BUFx2_ASAP7_75t_R";
+
+/// Twenty-four flops of one leaf cluster, six columns 5.4 um apart on four
+/// rows of the channel, about 20 fF with their wire at the typical corner.
+fn with_cluster(name: &str) -> Case {
+    let case = Case::new(name);
+    let mut components = String::new();
+    let mut pins = String::new();
+    let mut sinks = Vec::new();
+    for column in 0..6 {
+        for row in 0..4 {
+            let inst = format!("u_line_reg_{column}_{row}");
+            components += &format!("    - {inst} DFFHQNx1_ASAP7_75t_R + PLACED ( {} {} ) N ;\n", 41040 + column * 5400, 51300 + row * 540);
+            pins += &format!(" ( {inst} CLK )");
+            sinks.push(serde_json::json!({"inst": inst, "pin": "CLK", "kind": "register", "modes": ["func"]}));
+        }
+    }
+    case.replace("floorplan.def", "COMPONENTS 6 ;", "COMPONENTS 30 ;");
+    case.replace("floorplan.def", "END COMPONENTS", &format!("{components}END COMPONENTS"));
+    case.replace("floorplan.def", "( PIN clk_in )", &format!("( PIN clk_in ){pins}"));
+    case.edit_json("clock_network.json", |network| {
+        for s in &sinks {
+            network["sinks"].as_array_mut().unwrap().push(s.clone());
+            network["nets"][0]["sinks"].as_array_mut().unwrap().push(serde_json::json!([s["inst"], "CLK"]));
+        }
+    });
+    case
+}
+
+/// Pin and wire capacitance a leaf buffer drives, from the tree file.
+fn leaf_load(tree: &Tree, leaf: &str, pin_ff: f64, wire_ff_per_um: f64) -> f64 {
+    let mut load = 0.0;
+    let mut open = vec![leaf.to_string()];
+    while let Some(name) = open.pop() {
+        for child in tree.children(&name) {
+            let edge = tree.edges.iter().find(|e| e.to == child.name).unwrap();
+            load += edge.length_dbu as f64 / 1000.0 * wire_ff_per_um;
+            match child.kind {
+                NodeKind::Sink => load += pin_ff,
+                NodeKind::Steiner => open.push(child.name.clone()),
+                _ => {}
+            }
+        }
+    }
+    load
+}
+
+#[test]
+fn bufx2_breaks_the_typical_register_slew_at_20_ff() {
+    let bundle = Case::new("leaf-table").load().unwrap();
+    let (_, _, arc) = bundle.typical.library.cell(BUFX2).unwrap().single_arc().unwrap();
+    let rise = arc.rise_transition.as_ref().unwrap().lookup(30.0, 20.0);
+    assert!(rise > 60.0 && rise < 100.0, "{rise}");
+    let slow = &bundle.corners[bundle.corner_index("slow").unwrap()].library;
+    let (_, _, arc) = slow.cell(BUFX2).unwrap().single_arc().unwrap();
+    let at_slow = arc.rise_transition.as_ref().unwrap().lookup(30.0, 20.0);
+    assert!(at_slow > 140.0 && at_slow < 320.0, "inside Liberty's limit at SS: {at_slow}");
+}
+
+#[test]
+fn register_leaf_at_20_ff_is_not_given_a_bufx2() {
+    let case = with_cluster("leaf");
+    let bundle = case.load().unwrap();
+    let output = build::run(&bundle, &Options::default()).unwrap();
+    let check = output.report.checks.iter().find(|c| c.name == "register slew at typical").unwrap();
+    assert!(check.pass, "{}", check.detail);
+
+    let tree = &output.tree;
+    let mut heavy = 0;
+    for leaf in tree.nodes.iter().filter(|n| n.role == "leaf") {
+        let load = leaf_load(tree, &leaf.name, 0.4747, 0.176);
+        if load >= 20.0 {
+            heavy += 1;
+            assert_ne!(leaf.master, BUFX2, "{} drives {load:.1} fF", leaf.name);
+        }
+    }
+    assert!(heavy >= 1, "the cluster must load one leaf with 20 fF or more");
+}
+
+#[test]
+fn register_leaf_with_only_bufx2_on_offer_is_rejected() {
+    let case = with_cluster("leaf-bufx2");
+    case.replace(
+        "manifest.json",
+        r#""buffers": ["BUFx2_ASAP7_75t_R", "BUFx4_ASAP7_75t_R", "BUFx8_ASAP7_75t_R"]"#,
+        r#""buffers": ["BUFx2_ASAP7_75t_R"]"#,
+    );
+    let run = case.run(&["build", "--bundle", "bundle", "--out", "out"]);
+    match run.status.code() {
+        Some(1) => {
+            let report: serde_json::Value = serde_json::from_str(&std::fs::read_to_string(case.path("out/report.json")).unwrap()).unwrap();
+            assert_eq!(report["met"], false);
+            let check = report["checks"].as_array().unwrap().iter().find(|c| c["name"] == "register slew at typical").unwrap();
+            assert_eq!(check["pass"], false, "{check}");
+        }
+        Some(2) => assert!(!case.path("out").exists()),
+        other => panic!("a BUFx2 leaf at 20 fF passed: exit {other:?}"),
+    }
+}
