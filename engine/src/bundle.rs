@@ -224,10 +224,10 @@ fn file_in(dir: &Path, relative: &str) -> Result<PathBuf> {
     Ok(path)
 }
 
-fn read_library(dir: &Path, corner: &str, files: &[String]) -> Result<Library> {
+fn read_library(dir: &Path, corner: &str, files: &[String], needed: &HashSet<String>) -> Result<Library> {
     let mut library = Library::default();
     for f in files {
-        library.merge(Library::read(&file_in(dir, f)?)?);
+        library.merge(Library::read_cells(&file_in(dir, f)?, |cell| needed.contains(cell))?);
     }
     if library.cells.is_empty() {
         return Err(Error::input(format!("corner {corner}: its Liberty files hold no cell")));
@@ -287,6 +287,24 @@ impl Bundle {
             }
         }
 
+        // cells the engine times: buffers, clock logic, sinks and the
+        // partitions, and driving cells of the SDC
+        let network = json::clock_network(
+            &json::read_value(&file_in(dir, &files.clock_network)?)?,
+            &files.clock_network,
+        )?;
+        let mut needed: HashSet<String> = manifest.buffers.iter().cloned().collect();
+        needed.extend(network.cells.iter().map(|c| c.master.clone()));
+        for sink in &network.sinks {
+            if let Some(c) = def.component(&sink.inst) {
+                needed.insert(c.master.clone());
+            }
+        }
+        for spec in &manifest.modes {
+            let sdc = Sdc::read(&file_in(dir, &spec.sdc)?, 1.0)?;
+            needed.extend(sdc.driving_cells.iter().map(|d| d.lib_cell.clone()));
+        }
+
         // corners
         let rc_data = json::rc(&json::read_value(&file_in(dir, &files.rc)?)?, &files.rc)?;
         let liberty_of = |corner: &str| -> Result<&Vec<String>> {
@@ -318,14 +336,14 @@ impl Bundle {
                 derate_late: spec.derate_late,
                 max_transition_ps: spec.max_transition_ps,
                 max_capacitance_ff: spec.max_capacitance_ff,
-                library: read_library(dir, &spec.name, liberty_of(&spec.name)?)?,
+                library: read_library(dir, &spec.name, liberty_of(&spec.name)?, &needed)?,
                 rc,
             });
         }
         let typical = Typical {
             name: manifest.typical.name.clone(),
             max_register_slew_ps: manifest.typical.max_register_slew_ps,
-            library: read_library(dir, &manifest.typical.name, liberty_of(&manifest.typical.name)?)?,
+            library: read_library(dir, &manifest.typical.name, liberty_of(&manifest.typical.name)?, &needed)?,
             rc: rc_data.get(&manifest.typical.name).cloned(),
         };
         for buffer in &manifest.buffers {
@@ -346,10 +364,6 @@ impl Bundle {
         }
 
         // modes
-        let network = json::clock_network(
-            &json::read_value(&file_in(dir, &files.clock_network)?)?,
-            &files.clock_network,
-        )?;
         if network.root != manifest.root {
             return Err(Error::input(format!(
                 "{}: root {} does not match the manifest's {}",

@@ -453,6 +453,100 @@ pub fn parse_groups(text: &str, source: &str) -> Result<Vec<Group>> {
     Ok(top.groups)
 }
 
+/// Copy of a Liberty text with the groups `cell (NAME) { ... }` of the
+/// library level whose NAME fails `keep` reduced to their line breaks.
+fn blank_cells(text: &str, keep: impl Fn(&str) -> bool) -> String {
+    let bytes = text.as_bytes();
+    let mut out = String::with_capacity(text.len());
+    let mut depth = 0usize;
+    let mut copied = 0;
+    let mut i = 0;
+    while i < bytes.len() {
+        match bytes[i] {
+            b'"' => {
+                i += 1;
+                while i < bytes.len() && bytes[i] != b'"' {
+                    i += 1;
+                }
+                i += 1;
+            }
+            b'/' if bytes.get(i + 1) == Some(&b'*') => {
+                i += 2;
+                while i + 1 < bytes.len() && !(bytes[i] == b'*' && bytes[i + 1] == b'/') {
+                    i += 1;
+                }
+                i += 2;
+            }
+            b'{' => {
+                depth += 1;
+                i += 1;
+            }
+            b'}' => {
+                depth = depth.saturating_sub(1);
+                i += 1;
+            }
+            b'c' if depth == 1
+                && text[i..].starts_with("cell")
+                && (i == 0 || !(bytes[i - 1].is_ascii_alphanumeric() || bytes[i - 1] == b'_')) =>
+            {
+                // cell ( NAME ) {
+                let mut j = i + 4;
+                while j < bytes.len() && bytes[j].is_ascii_whitespace() {
+                    j += 1;
+                }
+                if bytes.get(j) != Some(&b'(') {
+                    i += 4;
+                    continue;
+                }
+                let close = match text[j..].find(')') {
+                    Some(k) => j + k,
+                    None => break,
+                };
+                let name = text[j + 1..close].trim().trim_matches('"').trim();
+                let mut k = close + 1;
+                while k < bytes.len() && bytes[k].is_ascii_whitespace() {
+                    k += 1;
+                }
+                if bytes.get(k) != Some(&b'{') || keep(name) {
+                    i = close + 1;
+                    continue;
+                }
+
+                // skip the body to its closing brace
+                let mut level = 0usize;
+                let mut end = k;
+                while end < bytes.len() {
+                    match bytes[end] {
+                        b'"' => {
+                            end += 1;
+                            while end < bytes.len() && bytes[end] != b'"' {
+                                end += 1;
+                            }
+                        }
+                        b'{' => level += 1,
+                        b'}' => {
+                            level -= 1;
+                            if level == 0 {
+                                break;
+                            }
+                        }
+                        _ => {}
+                    }
+                    end += 1;
+                }
+                out.push_str(&text[copied..i]);
+                let end = (end + 1).min(bytes.len());
+                out.extend(text[i..end].bytes().filter(|b| *b == b'\n').map(|_| '\n'));
+                copied = end;
+                i = end;
+            }
+            _ => i += 1,
+        }
+    }
+    out.push_str(&text[copied..]);
+    out
+}
+
 fn unit_scale(text: &str, base: &[(&str, f64)], object: &str) -> Result<f64> {
     let t = text.trim().to_ascii_lowercase();
     for (suffix, factor) in base {
@@ -647,6 +741,15 @@ impl Library {
         Library::parse(&text, &path.display().to_string())
     }
 
+    /// Reads only the cells for which `keep` holds. The other cells'
+    /// bodies are blanked before parsing, keeping their line breaks, so
+    /// line numbers in errors stay those of the file.
+    pub fn read_cells(path: &std::path::Path, keep: impl Fn(&str) -> bool) -> Result<Library> {
+        let text = std::fs::read_to_string(path)
+            .map_err(|e| Error::input(format!("{}: {e}", path.display())))?;
+        Library::parse(&blank_cells(&text, keep), &path.display().to_string())
+    }
+
     /// Adds the cells of another library of the same corner.
     pub fn merge(&mut self, other: Library) {
         if self.name.is_empty() {
@@ -829,6 +932,19 @@ library (small) {
         assert!(clk.clock && clk.arc_from("").is_none());
         let path = clk.arc_of_type("", "max_clock_tree_path").unwrap();
         assert!((path.cell_rise.as_ref().unwrap().lookup(85.0, 0.0) - 115.0).abs() < 1e-9);
+    }
+
+    #[test]
+    fn unwanted_cells_are_skipped_with_their_lines() {
+        let text = LIB.replace("slow_only", "slew_only");
+        let kept = blank_cells(&text, |name| name != "INV");
+        assert_eq!(kept.lines().count(), text.lines().count());
+        let lib = Library::parse(&kept, "small.lib").unwrap();
+        assert!(lib.cells.contains_key("tile") && !lib.cells.contains_key("INV"));
+        let broken = text.replace("clock : true;", "clock true;");
+        let err = Library::parse(&blank_cells(&broken, |name| name != "INV"), "small.lib").unwrap_err();
+        let line = broken.lines().position(|l| l.contains("clock true")).unwrap() + 1;
+        assert!(err.to_string().contains(&format!("small.lib:{line}")), "{err}");
     }
 
     #[test]
