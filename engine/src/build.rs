@@ -218,7 +218,12 @@ pub fn stage_reach_um(bundle: &Bundle, settings: &Settings) -> Result<f64> {
         let s = timing::stage(cell, &input.name, Edge::Rise, settings.input_slew_ps, &tree, 1.0, &corner.library)?;
         Ok(s.max_slew())
     };
-    let (mut low, mut high) = (0.0, 5000.0);
+    // the net's capacitance limit bounds the reach too
+    let by_cap = (0..bundle.corners.len())
+        .map(|c| settings.max_cap_ff[c])
+        .fold(f64::INFINITY, f64::min);
+    let by_cap = ((by_cap - 2.0 * load) / wire.c_ff_per_um.max(1e-9)).max(0.0);
+    let (mut low, mut high) = (0.0, by_cap.min(5000.0));
     if slew_at(high)? <= settings.max_slew_ps[slow] {
         return Ok(high);
     }
@@ -250,26 +255,46 @@ struct Grower<'a, 'b> {
 }
 
 impl Grower<'_, '_> {
-    /// Builds the levels between `items` and the net of `owner`, `top`
-    /// stages below the owner's output. With `single_top` the level under
-    /// the owner holds exactly one buffer.
-    fn grow(&mut self, owner: usize, items: Vec<Item>, top: u32, single_top: bool) -> Result<()> {
+    /// Builds the levels between `items` and the net of `owner`, at least
+    /// `top` stages deep, until one buffer under the owner drives them all.
+    /// Returns the depth reached.
+    fn grow(&mut self, owner: usize, items: Vec<Item>, top: u32) -> Result<u32> {
         let mut pending = items;
-        for level in 0..top {
+        // a clock-logic cell is a weak driver, so its one buffer sits beside it
+        let beside_owner = match self.builder.trunk.nodes[owner].kind {
+            Kind::Logic(_) => Some(self.builder.trunk.nodes[owner].location),
+            _ => None,
+        };
+        let mut level = 0;
+        loop {
             let (at, rest): (Vec<Item>, Vec<Item>) = pending.into_iter().partition(|i| i.level == level);
             pending = rest;
+            let higher = pending.iter().any(|i| i.level > level);
             if at.is_empty() {
+                if !higher {
+                    return Err(Error::internal("a trunk level was left empty"));
+                }
+                level += 1;
                 continue;
             }
             let nets = if level == 0 {
                 // every partition port ends in its own last stage
                 at
             } else {
-                let single = single_top && level + 1 == top;
-                self.builder.cluster(at, single, self.reach_um)?
+                let count = at.len();
+                let mut reach = self.reach_um;
+                let mut nets = self.builder.cluster(at, false, reach)?;
+                // items farther apart than one reach join at a wider one
+                while nets.len() == count && count > 1 {
+                    reach *= 1.5;
+                    nets = self.builder.cluster(nets, false, reach)?;
+                }
+                nets
             };
+            let last = level + 1 >= top && !higher && nets.len() == 1;
             for net in nets {
-                match self.builder.promote(&net, self.sites)? {
+                let place = if last { beside_owner } else { None };
+                match self.builder.promote_at(&net, self.sites, place)? {
                     Some(item) => pending.push(item),
                     None => {
                         let name = self.builder.trunk.nodes[net.node].name.clone();
@@ -279,20 +304,49 @@ impl Grower<'_, '_> {
                     }
                 }
             }
+            level += 1;
+            if last {
+                break;
+            }
+            if level > top + 32 {
+                return Err(Error::internal(format!("the trunk did not close within {level} levels")));
+            }
         }
-        if let Some(high) = pending.iter().find(|i| i.level > top) {
-            return Err(Error::internal(format!(
-                "{} sits {} stages deep, above the {} of its tree",
-                self.builder.trunk.nodes[high.node].name, high.level, top
-            )));
-        }
-        let last = self.builder.cluster(pending, true, self.reach_um)?;
-        for item in last {
+        for item in pending {
             self.builder.trunk.connect(owner, item.node);
             self.builder.route_edge(owner, item.node)?;
         }
-        Ok(())
+        Ok(level)
     }
+}
+
+/// Levels below each clock-logic cell that drives ports or registers: one
+/// buffer beside the cell, then as many levels as the routed distance to
+/// its farthest sink needs.
+pub fn logic_tops(bundle: &Bundle, router: &Router, owners: &[Owner], reach_um: f64) -> Result<HashMap<usize, u32>> {
+    let mut tops = HashMap::new();
+    for (c, cell) in bundle.clock_network.cells.iter().enumerate() {
+        let owned: Vec<usize> = (0..bundle.sinks.len()).filter(|&s| owners[s] == Owner::Logic(c)).collect();
+        if !owned.iter().any(|&s| bundle.sinks[s].kind != SinkKind::Logic) {
+            continue;
+        }
+        let from = pin_location(bundle, &cell.inst, &cell.output)
+            .or_else(|| bundle.def.component(&cell.inst).map(|c| c.location))
+            .ok_or_else(|| Error::input(format!("clock-logic cell {} is not placed", cell.inst)))?;
+        let dist = router.distances(router.gcell(from));
+        let mut longest: f64 = 0.0;
+        for &s in &owned {
+            let (ix, iy) = router.gcell(bundle.sinks[s].location);
+            let d = dist[router.grid.index(ix, iy)];
+            if !d.is_finite() {
+                return Err(Error::input(format!("sink {} has no legal path from {}", bundle.sinks[s].name(), cell.inst)));
+            }
+            longest = longest.max(d);
+        }
+        let by_reach = (longest / (0.8 * reach_um)).ceil() as u32 + 1;
+        tops.insert(c, by_reach.max(2));
+    }
+    Ok(tops)
 }
 
 /// Stage levels of clock-logic inputs: the cell itself plus what is below it.
@@ -394,6 +448,7 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
     }
 
     let reach = stage_reach_um(bundle, settings)?;
+    let tops = logic_tops(bundle, router, &owners, reach)?;
     let mut grower = Grower {
         builder,
         sites: &mut sites,
@@ -425,8 +480,7 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
         for &leaf in leaves.get(&Owner::Logic(c)).into_iter().flatten() {
             items.push(grower.builder.item_of(leaf, true)?);
         }
-        let top = 1;
-        grower.grow(logic_node[&c], items, top, false)?;
+        let top = grower.grow(logic_node[&c], items, tops[&c])?;
         built_top.insert(c, top);
     }
 
@@ -453,7 +507,13 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
         grower.builder.trunk.nodes[logic_node[&c]].level = l;
     }
 
-    // the root tree
+    // the root tree, deep enough for the deepest clock-logic input
+    let deepest = (0..bundle.sinks.len())
+        .filter(|&s| owners[s] == Owner::Root && bundle.sinks[s].kind == SinkKind::Logic)
+        .filter_map(|s| dme::logic_cell_of(bundle, s).and_then(|c| levels.get(&c).copied()))
+        .max()
+        .unwrap_or(0);
+    let stages = stages.max(deepest + 1);
     let mut items = Vec::new();
     for s in 0..bundle.sinks.len() {
         if owners[s] != Owner::Root {
@@ -467,13 +527,6 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
                 let level = *levels.get(&cell).ok_or_else(|| {
                     Error::input(format!("clock-logic cell {} reaches no sink", bundle.sinks[s].inst))
                 })?;
-                if level >= stages {
-                    return Err(Error::internal(format!(
-                        "{} needs {} stages, more than the {stages} tried",
-                        bundle.sinks[s].name(),
-                        level + 1
-                    )));
-                }
                 let mut item = grower.builder.item_of_sink(sink_node[s])?;
                 item.level = level;
                 grower.builder.trunk.nodes[sink_node[s]].level = level;
@@ -486,7 +539,7 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
         items.push(grower.builder.item_of(leaf, true)?);
     }
     let root = grower.builder.trunk.root;
-    grower.grow(root, items, stages, true)?;
+    let stages = grower.grow(root, items, stages)?;
 
     let overloaded = grower.overloaded;
     let counter = grower.builder.counter;
@@ -780,6 +833,15 @@ pub fn balance_round(
         .collect();
     let probe_um = 10.0;
     let reach = stage_reach_um(bundle, settings)?;
+    // hairpins may land on any trunk layer
+    let worst_c_per_um = bundle
+        .manifest
+        .layers
+        .trunk
+        .iter()
+        .filter_map(|l| dme::wire_rc(&bundle.corners[0].rc, l).ok())
+        .map(|w| w.c_ff_per_um)
+        .fold(1e-6, f64::max);
 
     // effect of every element on every port in every slot, and how far it
     // may go before a slew in the tree reaches its limit
@@ -817,6 +879,13 @@ pub fn balance_round(
             let driver = trunk.driver_of(node).unwrap_or(trunk.root);
             let length: f64 = trunk.net_nodes(driver).iter().map(|&m| trunk.nodes[m].wire_um()).sum();
             k.max_units = k.max_units.min(0.9 * room).min((0.8 * reach - length).max(0.0));
+            // and the net's capacitance stays inside its limit
+            for (s, slot) in slots.iter().enumerate() {
+                if let Some(net) = base[s].nets.iter().find(|n| n.driver == driver) {
+                    let left = settings.max_cap_ff[slot.corner] - net.wire_ff - net.pin_ff;
+                    k.max_units = k.max_units.min((0.8 * left / worst_c_per_um).max(0.0));
+                }
+            }
         }
         let e = (0..slots.len())
             .map(|s| {
@@ -858,6 +927,24 @@ pub fn balance_round(
     }
     for g in 0..ng {
         lp.cost[nk + g] = 0.001;
+    }
+    // the padding wire of one net shares that net's capacitance room
+    let mut by_net: HashMap<usize, Vec<usize>> = HashMap::new();
+    for (j, k) in knobs.iter().enumerate() {
+        if let Knob::Wire { node, .. } = &k.knob {
+            by_net.entry(trunk.driver_of(*node).unwrap_or(trunk.root)).or_default().push(j);
+        }
+    }
+    for (driver, list) in &by_net {
+        for (s, slot) in slots.iter().enumerate() {
+            let Some(net) = base[s].nets.iter().find(|x| x.driver == *driver) else { continue };
+            let left = (settings.max_cap_ff[slot.corner] - net.wire_ff - net.pin_ff).max(0.0);
+            let mut coef = vec![0.0; n];
+            for &j in list {
+                coef[j] = worst_c_per_um;
+            }
+            lp.add(coef, Sense::Le, 0.8 * left, format!("{} capacitance", trunk.nodes[*driver].net));
+        }
     }
     for &v in slack_index.values() {
         lp.cost[v] = 1000.0;
@@ -1080,17 +1167,7 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
     let longest = longest_distance(bundle, &router)?;
     let reach = stage_reach_um(bundle, &settings)?;
     let owners = owners(bundle)?;
-    let mut built_top = HashMap::new();
-    for (c, _) in bundle.clock_network.cells.iter().enumerate() {
-        let drives_leaves = bundle
-            .sinks
-            .iter()
-            .enumerate()
-            .any(|(s, k)| owners[s] == Owner::Logic(c) && k.kind != SinkKind::Logic);
-        if drives_leaves {
-            built_top.insert(c, 1);
-        }
-    }
+    let built_top = logic_tops(bundle, &router, &owners, reach)?;
     let logic = logic_levels(bundle, &owners, &built_top);
     let deepest_logic = bundle
         .sinks
@@ -1381,7 +1458,7 @@ fn orient_at(bundle: &Bundle, p: Point) -> crate::geom::Orient {
         .sites
         .rows
         .iter()
-        .find(|r| r.origin.y == p.y)
+        .find(|r| r.origin.y == p.y && r.rect().x1 <= p.x && p.x < r.rect().x2)
         .map(|r| r.orient)
         .unwrap_or(crate::geom::Orient::N)
 }
@@ -1683,7 +1760,11 @@ fn site_check(bundle: &Bundle, trunk: &Trunk) -> Vec<String> {
             continue;
         }
         let width = bundle.lef.macro_named(&node.master).map(|m| m.size.0).unwrap_or(0);
-        let row = sites.rows.iter().position(|r| r.origin.y == node.location.y);
+        // split rows share a y, so the row must also hold the cell's x
+        let row = sites.rows.iter().position(|r| {
+            let rect = r.rect();
+            r.origin.y == node.location.y && rect.x1 <= node.location.x && node.location.x + width <= rect.x2
+        });
         let ok = row.and_then(|r| {
             let rr = &sites.rows[r];
             if rr.step <= 0 || (node.location.x - rr.origin.x) % rr.step != 0 {

@@ -504,7 +504,7 @@ impl<'a> Builder<'a> {
 
     /// Merges two items of one net at a point of their shortest routed
     /// path that balances them in every slot, padding both when none does.
-    pub fn merge(&mut self, a: &Item, b: &Item) -> Result<Item> {
+    pub fn merge(&mut self, a: &Item, b: &Item, reach_um: f64) -> Result<Item> {
         let ga = self.router.gcell(a.location);
         let gb = self.router.gcell(b.location);
         let cells = self.router.route(ga, gb).ok_or_else(|| {
@@ -559,7 +559,8 @@ impl<'a> Builder<'a> {
             let best = (0..cells.len())
                 .min_by(|&x, &y| scores[x].partial_cmp(&scores[y]).unwrap())
                 .unwrap();
-            let (ea, eb) = self.pad_merge(a, b, along[best], total - along[best]);
+            let room = (reach_um - total - self.net_wire(a.node) - self.net_wire(b.node)).max(0.0);
+            let (ea, eb) = self.pad_merge(a, b, along[best], total - along[best], room);
             (best, ea, eb)
         };
 
@@ -588,7 +589,7 @@ impl<'a> Builder<'a> {
 
     /// Padding of both children of a merge by the two-sided program, with
     /// wire as the element and each effect from the Elmore slope at the child.
-    fn pad_merge(&self, a: &Item, b: &Item, la: f64, lb: f64) -> (f64, f64) {
+    fn pad_merge(&self, a: &Item, b: &Item, la: f64, lb: f64, room_um: f64) -> (f64, f64) {
         let slots = &self.settings.slots;
         let names: Vec<String> = slots.iter().map(|s| slot_name(self.bundle, *s)).collect();
         let pairs = pairs_of(self.bundle, slots);
@@ -621,7 +622,7 @@ impl<'a> Builder<'a> {
                     },
                     effect,
                     cap_ff: self.wire_cap(0, 1.0),
-                    max_units: 2000.0,
+                    max_units: room_um,
                     integral: false,
                 }],
             }
@@ -677,6 +678,11 @@ impl<'a> Builder<'a> {
     /// returns the buffer as a new item one level up. None when no buffer
     /// size can drive the net inside the limits.
     pub fn promote(&mut self, item: &Item, sites: &mut crate::grid::Sites) -> Result<Option<Item>> {
+        self.promote_at(item, sites, None)
+    }
+
+    /// `promote` with the buffer at the free site nearest to `at` when given.
+    pub fn promote_at(&mut self, item: &Item, sites: &mut crate::grid::Sites, at: Option<Point>) -> Result<Option<Item>> {
         let name = self.name("buf");
         let net = self.name("net");
         let mut node = Node::new(Kind::Buffer, &name, &self.settings.buffers[0], item.location);
@@ -686,14 +692,21 @@ impl<'a> Builder<'a> {
         self.trunk.connect(b, item.node);
 
         let (master, fits) = self.size_driver(b)?;
-        self.trunk.nodes[b].master = master.clone();
-        let width = self.bundle.lef.macro_named(&master).map(|m| m.size.0).unwrap_or(0);
+        self.trunk.nodes[b].master = master;
+        // sites for the largest size, so that later resizing stays legal
+        let width = self
+            .settings
+            .buffers
+            .iter()
+            .filter_map(|m| self.bundle.lef.macro_named(m).map(|m| m.size.0))
+            .max()
+            .unwrap_or(0);
         let site_count = if sites.site_width > 0 {
             ((width + sites.site_width - 1) / sites.site_width).max(1) as usize
         } else {
             1
         };
-        let place = sites.nearest_free(item.location, site_count).ok_or_else(|| {
+        let place = sites.nearest_free(at.unwrap_or(item.location), site_count).ok_or_else(|| {
             Error::input(format!("no free site run of {site_count} sites for buffer {name}"))
         })?;
         sites.occupy(&place);
@@ -769,6 +782,8 @@ impl<'a> Builder<'a> {
     /// `single` every item ends in one net.
     pub fn cluster(&mut self, items: Vec<Item>, single: bool, reach_um: f64) -> Result<Vec<Item>> {
         let mut items = items;
+        // pairs whose merged net grew past the reach, by node
+        let mut refused: Vec<(usize, usize)> = Vec::new();
         loop {
             if items.len() < 2 {
                 return Ok(items);
@@ -777,6 +792,9 @@ impl<'a> Builder<'a> {
             for i in 0..items.len() {
                 let dist = self.router.distances(self.router.gcell(items[i].location));
                 for j in i + 1..items.len() {
+                    if refused.contains(&(items[i].node, items[j].node)) {
+                        continue;
+                    }
                     let (jx, jy) = self.router.gcell(items[j].location);
                     let d = dist[self.router.grid.index(jx, jy)];
                     if !d.is_finite() {
@@ -800,15 +818,26 @@ impl<'a> Builder<'a> {
             };
             let b = items.remove(j);
             let a = items.remove(i);
-            let merged = self.merge(&a, &b)?;
+            let merged = self.merge(&a, &b, if single { f64::INFINITY } else { reach_um })?;
             // a net that grew past one stage's reach is undone
             if !single && self.net_length(merged.node) > reach_um {
                 self.unmerge(merged.node);
+                refused.push((a.node, b.node));
+                refused.push((b.node, a.node));
                 items.push(a);
                 items.push(b);
-                return Ok(items);
+                continue;
             }
             items.push(merged);
+        }
+    }
+
+    /// Wire below a Steiner point down to the next drivers and sinks.
+    fn net_wire(&self, node: usize) -> f64 {
+        if self.trunk.nodes[node].kind == Kind::Steiner {
+            self.net_length(node)
+        } else {
+            0.0
         }
     }
 

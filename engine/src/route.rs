@@ -223,7 +223,11 @@ impl Router {
             let horizontal = a.1 == m.1;
             // the hairpin goes out perpendicular to the run and returns
             let across = self.step_um(!horizontal);
-            let depth = ((extra_um / (2.0 * across)).round() as i64).max(1);
+            // a hairpin deeper than asked by half a gcell is refused
+            let depth = (extra_um / (2.0 * across)).round() as i64;
+            if depth < 1 {
+                return None;
+            }
             for sign in [1i64, -1] {
                 let offset = |c: Gcell, k: i64| -> (i64, i64) {
                     if horizontal {
