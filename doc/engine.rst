@@ -127,9 +127,14 @@ without the 10, 20, 40, 80 and 160 ps points, a partition without a clock sink,
 and a dont-touch net that is not in the DEF.
 
 A sink's location is the centre of its pin's shapes on the topmost layer,
-after the instance's orientation is applied. A partition port's capacitance
-is ``pin_cap_ff`` of its latency table, another sink's is the Liberty pin
-capacitance (the largest of the plain, rise and fall figures).
+after the instance's orientation is applied. A sink's capacitance is its
+Liberty pin capacitance (the largest of the plain, rise and fall figures). A
+partition port without a Liberty pin takes ``pin_cap_ff`` of its latency
+table, and where both exist they must agree within 0.5 fF plus 25%.
+
+Only the Liberty cells the engine times are parsed: the buffers, the clock-logic
+cells, the masters of the sink instances (partitions included) and the SDC's
+driving cells.
 
 Routing grid and sites (``grid``)
 ---------------------------------

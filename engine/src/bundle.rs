@@ -524,7 +524,23 @@ impl Bundle {
                             spec.pin, corner.name
                         ))
                     })?;
-                    pin_cap_ff.push(table.pin_cap_ff);
+                    // the timer loads the port with the Liberty view's figure
+                    let liberty_cap = corner
+                        .library
+                        .cells
+                        .get(master)
+                        .and_then(|cell| cell.pin(&spec.pin))
+                        .map(|p| p.cap());
+                    match liberty_cap {
+                        Some(cap) if (cap - table.pin_cap_ff).abs() > 0.5 + 0.25 * table.pin_cap_ff => {
+                            return Err(Error::input(format!(
+                                "partition clock port {name}: {cap:.3} fF in the Liberty view of {master} at corner {}, {:.3} fF in {}",
+                                corner.name, table.pin_cap_ff, files.latency
+                            )))
+                        }
+                        Some(cap) => pin_cap_ff.push(cap),
+                        None => pin_cap_ff.push(table.pin_cap_ff),
+                    }
                     per_corner.push(table.clone());
                 }
                 latency = Some(PortLatency {
@@ -1184,6 +1200,19 @@ mod tests {
         })
         .unwrap_err();
         assert!(err.to_string().contains("clk_x"), "{err}");
+    }
+
+    #[test]
+    fn port_capacitance_must_agree_with_liberty() {
+        let err = load_edited("pincap", |name, t| {
+            if name.starts_with("lib/fast") {
+                t.replace("capacitance : 1.9;", "capacitance : 19;")
+            } else {
+                t
+            }
+        })
+        .unwrap_err();
+        assert!(err.to_string().contains("u_tile0/clk") && err.to_string().contains("fast"), "{err}");
     }
 
     #[test]
