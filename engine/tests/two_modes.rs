@@ -1,0 +1,98 @@
+mod common;
+
+use calamansi::build::{self, Options};
+use common::{cases, small, Case};
+
+const BUILD_BOUND: f64 = 9.0;
+
+/// The small floorplan with the stream mux fed through a clock mux whose
+/// second input comes from a divide-by-two flop, as the coders are fed in
+/// the half mode.
+fn two_mode_case(name: &str) -> Case {
+    let case = small(name);
+    let dir = cases().join("two_modes");
+    let copy = |from: &str, to: &str| case.write(to, &std::fs::read_to_string(dir.join(from)).unwrap());
+    copy("logic.lef", "lef/logic.lef");
+    copy("half.sdc", "sdc/half.sdc");
+    copy("clock_network.json", "clock_network.json");
+    for corner in ["slow", "fast", "typical"] {
+        copy(&format!("{corner}.lib"), &format!("lib/{corner}/logic.lib"));
+    }
+    case.edit_json("manifest.json", |m| {
+        m["modes"].as_array_mut().unwrap().push(serde_json::json!({"name": "half", "sdc": "sdc/half.sdc"}));
+        m["files"]["lefs"].as_array_mut().unwrap().push("lef/logic.lef".into());
+        for corner in ["slow", "fast", "typical"] {
+            m["files"]["liberty"][corner].as_array_mut().unwrap().push(format!("lib/{corner}/logic.lib").into());
+        }
+    });
+    case.replace("floorplan.def", "COMPONENTS 2 ;", "COMPONENTS 4 ;");
+    case.replace(
+        "floorplan.def",
+        "END COMPONENTS",
+        "    - u_mux CKMUX2 + PLACED ( 49680 51300 ) N ;\n    - u_div CKDIV2 + PLACED ( 87480 51300 ) N ;\nEND COMPONENTS",
+    );
+    case.replace("floorplan.def", " ( u_dmux clk )", " ( u_mux A1 ) ( u_div CLK )");
+    case.replace("floorplan.def", "NETS 3 ;", "NETS 5 ;");
+    case.replace(
+        "floorplan.def",
+        "END NETS",
+        "    - clk_div ( u_div QN ) ( u_mux B1 ) + USE CLOCK ;\n    - clk_mux ( u_mux Y ) ( u_dmux clk ) + USE CLOCK ;\nEND NETS",
+    );
+    case
+}
+
+#[test]
+fn two_modes_share_one_target_per_corner_and_differ_only_in_the_divider_and_bypass_legs() {
+    let case = two_mode_case("two-modes");
+    let bundle = case.load().unwrap();
+    let output = build::run(&bundle, &Options::default()).unwrap();
+    let report = &output.report;
+
+    // one common target per corner, shared by both modes
+    let mut corners: Vec<&String> = report.targets.keys().collect();
+    corners.sort();
+    assert_eq!(corners, ["fast", "slow"]);
+    let mut late: Vec<&String> = output.tree.targets.keys().filter(|k| !k.contains('/')).collect();
+    late.sort();
+    assert_eq!(late, ["fast", "slow"]);
+
+    let port = |mode: &str, corner: &str, inst: &str| {
+        report
+            .scenarios
+            .iter()
+            .find(|s| s.mode == mode && s.corner == corner)
+            .unwrap_or_else(|| panic!("no scenario {mode}/{corner}"))
+            .ports
+            .iter()
+            .find(|p| p.inst == inst)
+            .unwrap_or_else(|| panic!("{inst} not in {mode}/{corner}"))
+            .clone()
+    };
+    for corner in ["slow", "fast"] {
+        // a plain branch has one delay in both modes
+        let (f, h) = (port("func", corner, "u_tile0"), port("half", corner, "u_tile0"));
+        assert!((f.trunk_ps - h.trunk_ps).abs() < 1e-9, "{corner}: u_tile0 {} against {}", f.trunk_ps, h.trunk_ps);
+
+        // the bypass leg carries the divider's 80 ps at SS and 40 ps at FF
+        let (f, h) = (port("func", corner, "u_dmux"), port("half", corner, "u_dmux"));
+        assert!((f.arrival_ps - h.arrival_ps).abs() <= BUILD_BOUND, "{corner}: u_dmux {} in func, {} in half", f.arrival_ps, h.arrival_ps);
+    }
+
+    // the same stage count on every path, and in both modes
+    for s in &report.scenarios {
+        assert!(s.ports.iter().all(|p| p.stages == s.ports[0].stages), "{}/{}", s.mode, s.corner);
+    }
+    assert_eq!(report.stages.len(), 2);
+    assert_eq!(report.stages["func"], report.stages["half"]);
+    assert!(report.checks.iter().any(|c| c.name == "stage count" && c.pass));
+
+    // every scenario inside the build skew, or its ports proved out of reach
+    for s in &report.scenarios {
+        let scenario = format!("{}/{}", s.mode, s.corner);
+        let listed: Vec<_> = report.out_of_bound.iter().filter(|o| o.scenario.starts_with(&scenario)).collect();
+        assert!(s.skew_ps <= BUILD_BOUND + 1e-6 || !listed.is_empty(), "{scenario}: {}", s.skew_ps);
+        for o in listed {
+            assert!(o.certificate.get("multipliers").is_some(), "{}/{} has no certificate", o.inst, o.pin);
+        }
+    }
+}
