@@ -290,7 +290,19 @@ impl RampResponse {
         -(self.b * t + self.terms.iter().map(|(k, p)| k / p * (1.0 - (-p * t).exp())).sum::<f64>())
     }
 
-    /// Time at which the output of the saturated ramp reaches v.
+    fn ramp_slope(&self, t: f64) -> f64 {
+        if t <= 0.0 {
+            return 0.0;
+        }
+        1.0 - self.terms.iter().map(|(k, p)| k * p * (-p * t).exp()).sum::<f64>()
+    }
+
+    fn value_slope(&self, t: f64, t0: f64, span: f64) -> f64 {
+        (self.ramp_slope(t - t0) - self.ramp_slope(t - t0 - span)) / span
+    }
+
+    /// Time at which the output of the saturated ramp reaches v: Newton
+    /// steps kept inside a shrinking bracket, bisection where they leave it.
     fn crossing(&self, v: f64, t0: f64, span: f64, upper: f64) -> Option<f64> {
         let (mut low, mut high) = (t0, upper.max(t0 + span));
         let mut grow = 0;
@@ -301,18 +313,25 @@ impl RampResponse {
                 return None;
             }
         }
-        for _ in 0..200 {
-            let middle = 0.5 * (low + high);
-            if self.value(middle, t0, span) < v {
-                low = middle;
+        let mut t = 0.5 * (low + high);
+        for _ in 0..100 {
+            let f = self.value(t, t0, span) - v;
+            if f < 0.0 {
+                low = t;
             } else {
-                high = middle;
+                high = t;
             }
-            if high - low < 1e-6 * (1.0 + high.abs()) {
-                break;
+            let slope = self.value_slope(t, t0, span);
+            let mut next = if slope > 0.0 { t - f / slope } else { f64::NAN };
+            if !(next > low && next < high) {
+                next = 0.5 * (low + high);
             }
+            if (next - t).abs() < 1e-7 * (1.0 + t.abs()) || high - low < 1e-9 * (1.0 + high.abs()) {
+                return Some(next);
+            }
+            t = next;
         }
-        Some(0.5 * (low + high))
+        Some(t)
     }
 }
 
