@@ -1,87 +1,89 @@
 # Partition views
 
-Views are made with `make -C flow/views BLOCK=... VARIANT=...` and checked with
-`tests/views/run.sh BLOCK-VARIANT`. Figures are from `build/views/BLOCK-VARIANT/`
-(`latency.json`, the Liberty views and `logs/`).
+Views are made with `make -C flow/views BLOCK=... VARIANT=...` and checked, with
+the tree-builder probe, by `tests/views/run.sh BLOCK-VARIANT...`. Each layout is
+named by the first 12 hex digits of the SHA-256 of its `6_final.odb`, as built
+by `make -C flow BLOCK VARIANT=...`. Figures come from
+`build/views/BLOCK-VARIANT/` (`latency.json`, the Liberty views, `logs/`) and
+from `build/views/tests/probe-BLOCK-VARIANT/probe.log`.
 
-## dmux, reduced
+## Latency tables
 
-Layout: the first routed run of `flow/dmux` (commit 2eb268e), since rebuilt by
-its flow. View scripts at commit 40cc659.
+Late and early means in ps, each derated once, at port slews of 20 and 80 ps.
 
-| corner | view | mean at 20 ps | mean at 80 ps | min to max at 20 ps |
+| view | layout | sinks (memories) | pin cap slow / fast, fF | slow late 20 / 80 | slow early 20 / 80 | fast late 20 / 80 | fast early 20 / 80 |
+|---|---|---|---|---|---|---|---|
+| dmux-reduced | first run, since rebuilt | 1093 (2) | 7.192 / 8.035 | 185.78 / 204.47 | 153.42 / 170.50 | 111.11 / 120.69 | 92.39 / 101.19 |
+| tile-reduced | e12d69fd9180 | 629 (2) | 9.065 / 9.980 | 138.85 / 150.00 | 116.64 / 126.90 | 92.02 / 97.72 | 77.85 / 83.12 |
+| coder-reduced | e829beeff858 | 561 (2) | 7.537 / 8.451 | 129.90 / 140.93 | 109.07 / 119.28 | 83.92 / 89.53 | 71.02 / 76.24 |
+| tile-full | 1c326d6af643 | 1775 (2) | 9.785 / 10.699 | 186.67 / 197.06 | 158.29 / 167.94 | 124.43 / 129.66 | 105.77 / 110.67 |
+
+The memories are the partitions' two fakeram macros, which the timer counts as
+registers by their checks. The pin capacitance is the port net's wire and pin
+capacitance from the SPEF.
+
+From 20 to 80 ps of port slew the slow late mean grows by 10.4 to 18.7 ps and
+the fast one by 5.2 to 9.6 ps. Against a bound of about 22.5 ps this confirms
+that one latency figure per partition is not enough. The spread inside a block
+(late max minus min at 20 ps, slow corner) is 12.2 ps for the reduced coder,
+26.9 ps for the reduced dmux, 28.4 ps for the reduced tile and 35.1 ps for the
+full tile.
+
+The views of dmux-reduced were made from the first routed run of `flow/dmux`
+(commit 2eb268e), with the view scripts at commit 40cc659. That layout has
+since been rebuilt by its flow and its hash was not kept. The others were made
+by `tests/views/run.sh coder-reduced tile-full tile-reduced` at commit 9a9e866,
+19 passed and 0 failed.
+
+## Timing models
+
+`write_timing_model` wrote the clock-tree-path arcs itself in every view, as
+positive-unate scalars at the 40 ps model slew, so no generator was needed.
+The view check found every maximum arc equal to the table's late max over 1.05
+and every minimum arc equal to its early min over 0.95, within 0.5 ps plus 1%.
+
+| view | slow min rise | slow max rise | fast min rise | fast max rise |
 |---|---|---|---|---|
-| slow | late | 185.78 | 204.47 | 175.20 to 202.09 |
-| slow | early | 153.42 | 170.50 | 145.10 to 165.40 |
-| fast | late | 111.11 | 120.69 | 99.90 to 130.03 |
-| fast | early | 92.39 | 101.19 | 84.19 to 106.31 |
+| dmux-reduced | 159.59 | 199.24 | 92.47 | 127.61 |
+| tile-reduced | 114.24 | 148.18 | 70.34 | 101.17 |
+| coder-reduced | 114.39 | 133.50 | 71.09 | 87.73 |
+| tile-full | 157.30 | 197.64 | 101.72 | 136.11 |
 
-Latencies in ps, each derated once. The clock port reaches 1093 sinks, of which
-2 are the frame-buffer memories. Its net presents 7.192 fF at the slow corner
-and 8.035 fF at the fast one (wire and pins, from the SPEF). Going from 20 to
-80 ps of port slew adds 18.7 ps to the slow late mean and 9.6 ps to the fast
-one, so a single figure would hide most of a 22.5 ps bound.
+Each session log shows the SDC's `set_driving_cell` commands dropped before
+the model was written (147 for dmux-reduced, 90 for tile-reduced, 17 for
+coder-reduced, 114 for tile-full). `write_timing_model` leaves the semicolon
+off the cell's `area` line, which OpenSTA reads without a message.
 
-`write_timing_model` wrote the clock-tree-path arcs itself, as scalars at the
-40 ps model slew, and the view check found them equal to the table's late max
-and early min with the derate divided out:
+## Tree builder at a small top
 
-```
-slow  min_clock_tree_path rise 159.59   max_clock_tree_path rise 199.24
-fast  min_clock_tree_path rise  92.47   max_clock_tree_path rise 127.61
-```
-
-Each session log shows the 147 `set_driving_cell` commands of `6_final.sdc`
-dropped before the model was written.
-
-At the probe top (two copies of the slow view, 16 registers, stock
-`clock_tree_synthesis`), the tree builder read the arcs as insertion delay and
-built a separate macro tree, then delayed the register tree:
+The probe places two copies of a slow view and 16 registers, and runs the
+stock `clock_tree_synthesis` with the clustering trace on. In every view the
+builder read an insertion delay at both copies, built a separate macro tree
+and delayed the register tree:
 
 ```
-[DEBUG CTS-clustering] sink u_right/clk has insDelay 27.242453703703703 at [(88.080, 22.253)]
-[DEBUG CTS-clustering] sink u_left/clk has insDelay 27.242453703703703 at [(32.258, 22.253)]
+[DEBUG CTS-clustering] sink u_right/clk has insDelay 27.210853587962962 at [(124.169, 22.253)]
+[DEBUG CTS-clustering] sink u_left/clk has insDelay 27.210853587962962 at [(40.613, 22.253)]
 [INFO CTS-0033] Balancing latency for clock clk
 [INFO CTS-0036]  inserted 5 delay buffers
-   0.00  199.24 internal clock latency
+   0.00  197.64 internal clock latency
 ```
 
-The registers arrived at 319 to 326 ps and the partition ports at 165 and
-178 ps. With the 206 ps mean of the maximum arcs that the builder balances to,
-the partitions' latest sinks sit about 50 ps after the top's registers, so the
-stock balancing of hard-partition latency is coarse. The same probe with the
-arcs removed (`tests/cases/views/lib_no_tree_path.lib`) read no insertion
-delay.
-
-## tile, reduced
-
-Layout: `flow/tile` at commit 26608ee, built by `make -C flow tile VARIANT=reduced`
-(database hash e12d69fd9180). Views and checks from `tests/views/run.sh
-tile-reduced` at commit 387b4a2, 13 passed, 0 failed.
-
-| corner | view | mean at 20 ps | mean at 80 ps | min to max at 20 ps |
+| view | insDelay | delay buffers | port arrivals, ps | register arrival, ps |
 |---|---|---|---|---|
-| slow | late | 138.85 | 150.00 | 122.59 to 151.00 |
-| slow | early | 116.64 | 126.90 | 104.28 to 126.80 |
-| fast | late | 92.02 | 97.72 | 75.33 to 103.88 |
-| fast | early | 77.85 | 83.12 | 64.64 to 87.60 |
+| dmux-reduced | 27.24 | 5 | 165, 178 | 319 to 326 |
+| tile-reduced | 20.35 | 4 | 135, 152 | 275 |
+| coder-reduced | 18.36 | 3 | 123, 132 | 243 |
+| tile-full | 27.21 | 5 | 209, 210 | 352 |
 
-629 sinks, of which 2 are the line-buffer memories. The clock port presents
-9.065 fF at the slow corner and 9.980 fF at the fast one. From 20 to 80 ps of
-port slew the slow late mean grows by 11.2 ps and the fast one by 5.7 ps.
-The spread inside the block (late max minus min at 20 ps) is 28.4 ps at the
-slow corner and 28.6 ps at the fast one.
+The builder balances to the mean of the rise and fall maximum arcs (the largest
+sink of the partition) but lands short of it: for tile-full, port arrival plus
+that mean (206 ps) is about 415 ps, while the top's registers sit at 352 ps.
+With the arcs removed (`tests/cases/views/lib_no_tree_path.lib`) the same probe
+reads no insertion delay and the test fails as intended.
 
-`write_timing_model` again wrote both arcs, matching the table:
+## Not run
 
-```
-slow  min_clock_tree_path rise 114.24   max_clock_tree_path rise 148.18
-fast  min_clock_tree_path rise  70.34   max_clock_tree_path rise 101.17
-```
-
-The probe top read `insDelay 20.35` at both copies and inserted 4 delay
-buffers on the register tree. The registers arrived at 275 ps, the ports at
-135 and 152 ps, and the timer added the 148.18 ps arc as internal latency.
-
-Not checked here: the fast view at the probe top, and the views of a layout
-with the top-level straps (no top exists yet).
+The full dmux and coder were still in their flows, and the fast views were not
+placed at the probe top. No view has yet been read at the real top, so the
+abstracts' pins inside the M4 and M5 obstructions have not been routed to.
