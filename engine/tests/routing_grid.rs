@@ -67,7 +67,6 @@ fn channel_cut_by_a_routing_blockage_and_a_held_wire_is_blocked_on_their_layers_
 }
 
 #[test]
-#[ignore = "known miss: a clk_in guide on M6 spans gcell (16, 9) under the M6 routing blockage"]
 fn trunk_guides_stay_off_blocked_gcells() {
     let case = Case::new("channel-guides");
     let bundle = case.load().unwrap();
