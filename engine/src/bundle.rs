@@ -83,7 +83,10 @@ impl PortLatency {
 
     pub fn slew_range(&self, corner: usize) -> (f64, f64) {
         let t = &self.corners[corner].slew_ps;
-        (t.first().copied().unwrap_or(0.0), t.last().copied().unwrap_or(0.0))
+        (
+            t.first().copied().unwrap_or(0.0),
+            t.last().copied().unwrap_or(0.0),
+        )
     }
 
     pub fn pin_cap_ff(&self, corner: usize) -> f64 {
@@ -200,7 +203,10 @@ impl Bundle {
     }
 
     pub fn scenario_name(&self, s: Scenario) -> String {
-        format!("{}/{}", self.modes[s.mode].name, self.corners[s.corner].name)
+        format!(
+            "{}/{}",
+            self.modes[s.mode].name, self.corners[s.corner].name
+        )
     }
 
     pub fn corner_index(&self, name: &str) -> Option<usize> {
@@ -224,13 +230,22 @@ fn file_in(dir: &Path, relative: &str) -> Result<PathBuf> {
     Ok(path)
 }
 
-fn read_library(dir: &Path, corner: &str, files: &[String], needed: &HashSet<String>) -> Result<Library> {
+fn read_library(
+    dir: &Path,
+    corner: &str,
+    files: &[String],
+    needed: &HashSet<String>,
+) -> Result<Library> {
     let mut library = Library::default();
     for f in files {
-        library.merge(Library::read_cells(&file_in(dir, f)?, |cell| needed.contains(cell))?);
+        library.merge(Library::read_cells(&file_in(dir, f)?, |cell| {
+            needed.contains(cell)
+        })?);
     }
     if library.cells.is_empty() {
-        return Err(Error::input(format!("corner {corner}: its Liberty files hold no cell")));
+        return Err(Error::input(format!(
+            "corner {corner}: its Liberty files hold no cell"
+        )));
     }
     Ok(library)
 }
@@ -248,7 +263,12 @@ fn pin_box(shapes: &[(String, Rect)], lef: &Lef) -> Option<Rect> {
 }
 
 /// Pin and obstruction shapes of a placed instance on the die.
-pub fn place_shapes(m: &Macro, origin: Point, orient: Orient, shapes: &[(String, Rect)]) -> Vec<(String, Rect)> {
+pub fn place_shapes(
+    m: &Macro,
+    origin: Point,
+    orient: Orient,
+    shapes: &[(String, Rect)],
+) -> Vec<(String, Rect)> {
     shapes
         .iter()
         .map(|(layer, r)| (layer.clone(), orient.transform_rect(r, origin, m.size)))
@@ -283,7 +303,10 @@ impl Bundle {
         }
         for c in &def.components {
             if lef.macro_named(&c.master).is_none() {
-                return Err(Error::input(format!("component {}: master {} is in no LEF", c.name, c.master)));
+                return Err(Error::input(format!(
+                    "component {}: master {} is in no LEF",
+                    c.name, c.master
+                )));
             }
         }
 
@@ -313,14 +336,17 @@ impl Bundle {
                 .iter()
                 .find(|(name, _)| name == corner)
                 .map(|(_, f)| f)
-                .ok_or_else(|| Error::input(format!("manifest.json: files.liberty has no corner {corner}")))
+                .ok_or_else(|| {
+                    Error::input(format!(
+                        "manifest.json: files.liberty has no corner {corner}"
+                    ))
+                })
         };
         let mut corners = Vec::new();
         for spec in &manifest.corners {
-            let rc = rc_data
-                .get(&spec.name)
-                .cloned()
-                .ok_or_else(|| Error::input(format!("{}: corner {} is missing", files.rc, spec.name)))?;
+            let rc = rc_data.get(&spec.name).cloned().ok_or_else(|| {
+                Error::input(format!("{}: corner {} is missing", files.rc, spec.name))
+            })?;
             for layer in &manifest.layers.trunk {
                 if !rc.layers.contains_key(layer) {
                     return Err(Error::input(format!(
@@ -343,16 +369,28 @@ impl Bundle {
         let typical = Typical {
             name: manifest.typical.name.clone(),
             max_register_slew_ps: manifest.typical.max_register_slew_ps,
-            library: read_library(dir, &manifest.typical.name, liberty_of(&manifest.typical.name)?, &needed)?,
+            library: read_library(
+                dir,
+                &manifest.typical.name,
+                liberty_of(&manifest.typical.name)?,
+                &needed,
+            )?,
             rc: rc_data.get(&manifest.typical.name).cloned(),
         };
         for buffer in &manifest.buffers {
             if lef.macro_named(buffer).is_none() {
                 return Err(Error::input(format!("buffer {buffer} is in no LEF")));
             }
-            for library in corners.iter().map(|c| (&c.name, &c.library)).chain([(&typical.name, &typical.library)]) {
+            for library in corners
+                .iter()
+                .map(|c| (&c.name, &c.library))
+                .chain([(&typical.name, &typical.library)])
+            {
                 let cell = library.1.cell(buffer).map_err(|_| {
-                    Error::input(format!("buffer {buffer} has no Liberty view at corner {}", library.0))
+                    Error::input(format!(
+                        "buffer {buffer} has no Liberty view at corner {}",
+                        library.0
+                    ))
                 })?;
                 if cell.single_arc().is_none() {
                     return Err(Error::input(format!(
@@ -374,23 +412,37 @@ impl Bundle {
         let mut modes = Vec::new();
         for spec in &manifest.modes {
             if !network.modes.contains_key(&spec.name) {
-                return Err(Error::input(format!("{}: mode {} is missing", files.clock_network, spec.name)));
+                return Err(Error::input(format!(
+                    "{}: mode {} is missing",
+                    files.clock_network, spec.name
+                )));
             }
             let sdc = Sdc::read(&file_in(dir, &spec.sdc)?, time_scale)?;
             if sdc.clocks.is_empty() {
-                return Err(Error::input(format!("{}: mode {} creates no clock", spec.sdc, spec.name)));
+                return Err(Error::input(format!(
+                    "{}: mode {} creates no clock",
+                    spec.sdc, spec.name
+                )));
             }
 
             // the traced clocks must be the SDC's
             let traced = &network.modes[&spec.name];
             for clock in &traced.clocks {
                 let defined = sdc.clock(&clock.name).ok_or_else(|| {
-                    Error::input(format!("{}: clock {} of mode {} is not created", spec.sdc, clock.name, spec.name))
+                    Error::input(format!(
+                        "{}: clock {} of mode {} is not created",
+                        spec.sdc, clock.name, spec.name
+                    ))
                 })?;
                 if (defined.period_ps - clock.period_ps).abs() > 1e-3 {
                     return Err(Error::input(format!(
                         "clock {} of mode {}: period {} ps in {}, {} ps in {}",
-                        clock.name, spec.name, defined.period_ps, spec.sdc, clock.period_ps, files.clock_network
+                        clock.name,
+                        spec.name,
+                        defined.period_ps,
+                        spec.sdc,
+                        clock.period_ps,
+                        files.clock_network
                     )));
                 }
                 if (clock.period_ps - manifest.period_ps).abs() > 1e-3 {
@@ -415,12 +467,15 @@ impl Bundle {
             }
         }
         if def.pin(&manifest.root).is_none() {
-            return Err(Error::input(format!("clock root {} is not a port of the floorplan", manifest.root)));
+            return Err(Error::input(format!(
+                "clock root {} is not a port of the floorplan",
+                manifest.root
+            )));
         }
         for cell in &network.cells {
-            let component = def
-                .component(&cell.inst)
-                .ok_or_else(|| Error::input(format!("clock cell {} is not in the floorplan", cell.inst)))?;
+            let component = def.component(&cell.inst).ok_or_else(|| {
+                Error::input(format!("clock cell {} is not in the floorplan", cell.inst))
+            })?;
             if component.master != cell.master {
                 return Err(Error::input(format!(
                     "clock cell {}: master {} in {}, {} in the floorplan",
@@ -429,14 +484,22 @@ impl Bundle {
             }
             for corner in &corners {
                 let lib_cell = corner.library.cell(&cell.master).map_err(|_| {
-                    Error::input(format!("clock cell {} ({}) has no Liberty view at corner {}", cell.inst, cell.master, corner.name))
+                    Error::input(format!(
+                        "clock cell {} ({}) has no Liberty view at corner {}",
+                        cell.inst, cell.master, corner.name
+                    ))
                 })?;
                 for (mode, arcs) in &cell.arcs {
                     if !mode_names.contains(mode.as_str()) {
-                        return Err(Error::input(format!("clock cell {}: mode {mode} is not in the manifest", cell.inst)));
+                        return Err(Error::input(format!(
+                            "clock cell {}: mode {mode} is not in the manifest",
+                            cell.inst
+                        )));
                     }
                     for (from, to) in arcs {
-                        let arc = lib_cell.pin(to).and_then(|p| p.arcs.iter().find(|a| &a.related_pin == from));
+                        let arc = lib_cell
+                            .pin(to)
+                            .and_then(|p| p.arcs.iter().find(|a| &a.related_pin == from));
                         if arc.is_none() {
                             return Err(Error::input(format!(
                                 "clock cell {} ({}): no Liberty arc {from} -> {to} at corner {}",
@@ -449,7 +512,10 @@ impl Bundle {
         }
 
         // partitions
-        let latencies = json::latencies(&json::read_value(&file_in(dir, &files.latency)?)?, &files.latency)?;
+        let latencies = json::latencies(
+            &json::read_value(&file_in(dir, &files.latency)?)?,
+            &files.latency,
+        )?;
         let mut partitions = Vec::new();
         for c in &def.components {
             if !latencies.contains_key(&c.master) {
@@ -459,7 +525,12 @@ impl Bundle {
             if c.status == Status::Unplaced {
                 return Err(Error::input(format!("partition {} is not placed", c.name)));
             }
-            let outline = Rect::new(c.location.x, c.location.y, c.location.x + m.size.0, c.location.y + m.size.1);
+            let outline = Rect::new(
+                c.location.x,
+                c.location.y,
+                c.location.x + m.size.0,
+                c.location.y + m.size.1,
+            );
             partitions.push(Partition {
                 inst: c.name.clone(),
                 master: c.master.clone(),
@@ -469,7 +540,12 @@ impl Bundle {
                 pins: m
                     .pins
                     .iter()
-                    .map(|p| (p.name.clone(), place_shapes(m, c.location, c.orient, &p.shapes)))
+                    .map(|p| {
+                        (
+                            p.name.clone(),
+                            place_shapes(m, c.location, c.orient, &p.shapes),
+                        )
+                    })
                     .collect(),
                 obstructions: place_shapes(m, c.location, c.orient, &m.obstructions),
             });
@@ -481,23 +557,31 @@ impl Bundle {
         for spec in &network.sinks {
             let name = format!("{}/{}", spec.inst, spec.pin);
             if !seen.insert(name.clone()) {
-                return Err(Error::input(format!("{}: sink {name} is listed twice", files.clock_network)));
+                return Err(Error::input(format!(
+                    "{}: sink {name} is listed twice",
+                    files.clock_network
+                )));
             }
             let mut active = vec![false; modes.len()];
             for mode in &spec.modes {
-                let index = modes
-                    .iter()
-                    .position(|m| &m.name == mode)
-                    .ok_or_else(|| Error::input(format!("sink {name}: mode {mode} is not in the manifest")))?;
+                let index = modes.iter().position(|m| &m.name == mode).ok_or_else(|| {
+                    Error::input(format!("sink {name}: mode {mode} is not in the manifest"))
+                })?;
                 active[index] = true;
             }
-            let component = def
-                .component(&spec.inst)
-                .ok_or_else(|| Error::input(format!("sink {name}: instance {} is not in the floorplan", spec.inst)))?;
+            let component = def.component(&spec.inst).ok_or_else(|| {
+                Error::input(format!(
+                    "sink {name}: instance {} is not in the floorplan",
+                    spec.inst
+                ))
+            })?;
             let m = lef.macro_named(&component.master).expect("checked above");
-            let pin = m
-                .pin(&spec.pin)
-                .ok_or_else(|| Error::input(format!("sink {name}: master {} has no pin {}", m.name, spec.pin)))?;
+            let pin = m.pin(&spec.pin).ok_or_else(|| {
+                Error::input(format!(
+                    "sink {name}: master {} has no pin {}",
+                    m.name, spec.pin
+                ))
+            })?;
             let shapes = place_shapes(m, component.location, component.orient, &pin.shapes);
             let location = pin_box(&shapes, &lef)
                 .ok_or_else(|| Error::input(format!("sink {name}: pin has no shape")))?
@@ -515,7 +599,12 @@ impl Bundle {
                 let tables = latencies
                     .get(master)
                     .and_then(|pins| pins.get(&spec.pin))
-                    .ok_or_else(|| Error::input(format!("partition clock port {name} ({master}/{}) has no latency table", spec.pin)))?;
+                    .ok_or_else(|| {
+                        Error::input(format!(
+                            "partition clock port {name} ({master}/{}) has no latency table",
+                            spec.pin
+                        ))
+                    })?;
                 let mut per_corner = Vec::new();
                 for corner in &corners {
                     let table = tables.get(&corner.name).ok_or_else(|| {
@@ -586,11 +675,17 @@ impl Bundle {
             });
         }
         if !sinks.iter().any(|s| s.kind == SinkKind::Partition) {
-            return Err(Error::input(format!("{}: no partition clock port is a sink", files.clock_network)));
+            return Err(Error::input(format!(
+                "{}: no partition clock port is a sink",
+                files.clock_network
+            )));
         }
         for p in &partitions {
             if !sinks.iter().any(|s| s.inst == p.inst) {
-                return Err(Error::input(format!("partition {} has no clock sink in the clock network", p.inst)));
+                return Err(Error::input(format!(
+                    "partition {} has no clock sink in the clock network",
+                    p.inst
+                )));
             }
         }
 
@@ -614,7 +709,12 @@ impl Bundle {
 }
 
 /// Gcell grid of every routing layer with its blockages.
-pub fn build_grid(manifest: &Manifest, def: &Def, lef: &Lef, partitions: &[Partition]) -> Result<Grid> {
+pub fn build_grid(
+    manifest: &Manifest,
+    def: &Def,
+    lef: &Lef,
+    partitions: &[Partition],
+) -> Result<Grid> {
     let mut grid = Grid::empty(&manifest.gcell);
     let mut index = HashMap::new();
     for layer in lef.routing_layers() {
@@ -628,7 +728,11 @@ pub fn build_grid(manifest: &Manifest, def: &Def, lef: &Lef, partitions: &[Parti
         let i = grid.add_layer(&layer.name, horizontal, layer.pitch);
         let axis = if horizontal { 'Y' } else { 'X' };
         let mut positions = Vec::new();
-        for t in def.tracks.iter().filter(|t| t.axis == axis && t.layers.contains(&layer.name)) {
+        for t in def
+            .tracks
+            .iter()
+            .filter(|t| t.axis == axis && t.layers.contains(&layer.name))
+        {
             positions.extend((0..t.num).map(|k| t.start + k as i64 * t.step));
         }
         if !positions.is_empty() {
@@ -640,7 +744,9 @@ pub fn build_grid(manifest: &Manifest, def: &Def, lef: &Lef, partitions: &[Parti
     }
     for layer in &manifest.layers.trunk {
         if !index.contains_key(layer) {
-            return Err(Error::input(format!("trunk layer {layer} is not a routing layer of the LEF")));
+            return Err(Error::input(format!(
+                "trunk layer {layer} is not a routing layer of the LEF"
+            )));
         }
     }
     let width_of = |layer: &str| lef.layer(layer).map_or(0, |l| l.width);
@@ -658,7 +764,9 @@ pub fn build_grid(manifest: &Manifest, def: &Def, lef: &Lef, partitions: &[Parti
         if partition_names.contains(c.name.as_str()) || c.status == Status::Unplaced {
             continue;
         }
-        let Some(m) = lef.macro_named(&c.master) else { continue };
+        let Some(m) = lef.macro_named(&c.master) else {
+            continue;
+        };
         if !m.is_block() {
             continue;
         }
@@ -670,7 +778,11 @@ pub fn build_grid(manifest: &Manifest, def: &Def, lef: &Lef, partitions: &[Parti
     }
 
     // routing blockages
-    for b in def.blockages.iter().filter(|b| b.kind == BlockageKind::Routing) {
+    for b in def
+        .blockages
+        .iter()
+        .filter(|b| b.kind == BlockageKind::Routing)
+    {
         let layer = b.layer.as_deref().unwrap_or("");
         if let Some(&i) = index.get(layer) {
             for r in &b.rects {
@@ -680,10 +792,16 @@ pub fn build_grid(manifest: &Manifest, def: &Def, lef: &Lef, partitions: &[Parti
     }
 
     // held wires and power straps
-    let held: HashSet<&str> = manifest.dont_touch_nets.iter().map(String::as_str).collect();
+    let held: HashSet<&str> = manifest
+        .dont_touch_nets
+        .iter()
+        .map(String::as_str)
+        .collect();
     for name in &held {
         if def.net(name).is_none() {
-            return Err(Error::input(format!("dont-touch net {name} is not in the floorplan")));
+            return Err(Error::input(format!(
+                "dont-touch net {name} is not in the floorplan"
+            )));
         }
     }
     let nets = def
@@ -694,7 +812,12 @@ pub fn build_grid(manifest: &Manifest, def: &Def, lef: &Lef, partitions: &[Parti
     for net in nets {
         for shape in &net.shapes {
             match shape {
-                Shape::Segment { layer, width, from, to } => {
+                Shape::Segment {
+                    layer,
+                    width,
+                    from,
+                    to,
+                } => {
                     let Some(&i) = index.get(layer) else { continue };
                     let w = if *width > 0 { *width } else { width_of(layer) };
                     let r = Rect::from_points(*from, *to).bloat(w / 2);
@@ -726,9 +849,16 @@ pub fn build_sites(manifest: &Manifest, def: &Def, lef: &Lef) -> Result<Sites> {
     };
     for row in def.rows.iter().filter(|r| r.site == manifest.site) {
         if row.num_y != 1 {
-            return Err(Error::input(format!("row {}: only rows one site high are supported", row.name)));
+            return Err(Error::input(format!(
+                "row {}: only rows one site high are supported",
+                row.name
+            )));
         }
-        let step = if row.step_x > 0 { row.step_x } else { site.width };
+        let step = if row.step_x > 0 {
+            row.step_x
+        } else {
+            site.width
+        };
         sites.rows.push(SiteRow {
             name: row.name.clone(),
             origin: row.origin,
@@ -740,13 +870,18 @@ pub fn build_sites(manifest: &Manifest, def: &Def, lef: &Lef) -> Result<Sites> {
         });
     }
     if sites.rows.is_empty() {
-        return Err(Error::input(format!("the floorplan has no row of site {}", manifest.site)));
+        return Err(Error::input(format!(
+            "the floorplan has no row of site {}",
+            manifest.site
+        )));
     }
     for c in &def.components {
         if c.status == Status::Unplaced {
             continue;
         }
-        let Some(m) = lef.macro_named(&c.master) else { continue };
+        let Some(m) = lef.macro_named(&c.master) else {
+            continue;
+        };
         let [left, bottom, right, top] = c.halo.unwrap_or([0; 4]);
         sites.take(&Rect::new(
             c.location.x - left,
@@ -755,7 +890,11 @@ pub fn build_sites(manifest: &Manifest, def: &Def, lef: &Lef) -> Result<Sites> {
             c.location.y + m.size.1 + top,
         ));
     }
-    for b in def.blockages.iter().filter(|b| b.kind == BlockageKind::Placement) {
+    for b in def
+        .blockages
+        .iter()
+        .filter(|b| b.kind == BlockageKind::Placement)
+    {
         for r in &b.rects {
             sites.take(r);
         }
@@ -945,7 +1084,12 @@ END LIBRARY
         );
         text += "  cell (BUF) {\n    area : 0.087;\n    pin (A) { direction : input; capacitance : 0.6; }\n";
         text += "    pin (Y) {\n      direction : output;\n      max_capacitance : 46;\n      function : \"A\";\n      timing () {\n        related_pin : \"A\";\n        timing_sense : positive_unate;\n";
-        for (name, base) in [("cell_rise", 20.0), ("cell_fall", 22.0), ("rise_transition", 8.0), ("fall_transition", 7.0)] {
+        for (name, base) in [
+            ("cell_rise", 20.0),
+            ("cell_fall", 22.0),
+            ("rise_transition", 8.0),
+            ("fall_transition", 7.0),
+        ] {
             text += &table(name, base * scale);
         }
         text += "      }\n    }\n  }\n";
@@ -969,7 +1113,11 @@ END LIBRARY
                 base + 30.0
             )
         };
-        let fast = if with_fast { format!(", \"fast\": {}", table(60.0)) } else { String::new() };
+        let fast = if with_fast {
+            format!(", \"fast\": {}", table(60.0))
+        } else {
+            String::new()
+        };
         format!(
             "{{\"format\": \"calamansi-latency 1\", \"masters\": {{\"tile\": {{\"clk\": {{\"slow\": {}{fast}}}}}}}}}",
             table(100.0)
@@ -1017,7 +1165,8 @@ END LIBRARY
 
     /// A fresh empty folder under the build's temporary directory.
     pub fn folder(name: &str) -> PathBuf {
-        let dir = std::env::temp_dir().join(format!("calamansi-test-{}-{name}", std::process::id()));
+        let dir =
+            std::env::temp_dir().join(format!("calamansi-test-{}-{name}", std::process::id()));
         let _ = std::fs::remove_dir_all(&dir);
         std::fs::create_dir_all(&dir).unwrap();
         dir
@@ -1105,9 +1254,15 @@ mod tests {
         let top = g.gcell_at(Point::new(50_000, 95_000)).unwrap();
         assert_eq!(g.state(m6, top.0, top.1), GcellState::Blocked);
         let strap = g.gcell_at(Point::new(60_000, 50_000)).unwrap();
-        assert!(matches!(g.state(m7, strap.0, strap.1), GcellState::Partial(_)));
+        assert!(matches!(
+            g.state(m7, strap.0, strap.1),
+            GcellState::Partial(_)
+        ));
         let held = g.gcell_at(Point::new(5_000, 10_000)).unwrap();
-        assert!(matches!(g.state(m4, held.0, held.1), GcellState::Partial(_)));
+        assert!(matches!(
+            g.state(m4, held.0, held.1),
+            GcellState::Partial(_)
+        ));
     }
 
     #[test]
@@ -1212,7 +1367,10 @@ mod tests {
             }
         })
         .unwrap_err();
-        assert!(err.to_string().contains("u_tile0/clk") && err.to_string().contains("fast"), "{err}");
+        assert!(
+            err.to_string().contains("u_tile0/clk") && err.to_string().contains("fast"),
+            "{err}"
+        );
     }
 
     #[test]

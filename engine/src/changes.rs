@@ -88,7 +88,12 @@ impl Change {
                 Err(Error::at(
                     source,
                     line,
-                    format!("{} takes {} fields, found {}", fields[0], n - 1, fields.len() - 1),
+                    format!(
+                        "{} takes {} fields, found {}",
+                        fields[0],
+                        n - 1,
+                        fields.len() - 1
+                    ),
                 ))
             }
         };
@@ -104,7 +109,11 @@ impl Change {
             }
             "ndr" => {
                 if fields.len() < 5 || !(fields.len() - 2).is_multiple_of(3) {
-                    return Err(Error::at(source, line, "ndr takes NAME and LAYER WIDTH SPACING triples"));
+                    return Err(Error::at(
+                        source,
+                        line,
+                        "ndr takes NAME and LAYER WIDTH SPACING triples",
+                    ));
                 }
                 let mut layers = Vec::new();
                 for triple in fields[2..].chunks(3) {
@@ -152,18 +161,29 @@ impl Change {
             }
             "detach" => {
                 count(3)?;
-                Change::Detach { inst: s(1), pin: s(2) }
+                Change::Detach {
+                    inst: s(1),
+                    pin: s(2),
+                }
             }
             "rule" => {
                 count(3)?;
-                Change::Rule { net: s(1), ndr: s(2) }
+                Change::Rule {
+                    net: s(1),
+                    ndr: s(2),
+                }
             }
             "guide" => {
                 count(7)?;
                 Change::Guide {
                     net: s(1),
                     layer: s(2),
-                    rect: Rect::new(int(fields[3])?, int(fields[4])?, int(fields[5])?, int(fields[6])?),
+                    rect: Rect::new(
+                        int(fields[3])?,
+                        int(fields[4])?,
+                        int(fields[5])?,
+                        int(fields[6])?,
+                    ),
                 }
             }
             "clear_guides" => {
@@ -203,7 +223,13 @@ impl ChangeList {
         let mut lines = text.lines().enumerate();
         match lines.next() {
             Some((_, first)) if first.trim() == HEADER => {}
-            _ => return Err(Error::at(source, 1, format!("first line must be {HEADER:?}"))),
+            _ => {
+                return Err(Error::at(
+                    source,
+                    1,
+                    format!("first line must be {HEADER:?}"),
+                ))
+            }
         }
         let mut list = ChangeList::default();
         let mut ended = None;
@@ -221,9 +247,9 @@ impl ChangeList {
                 if fields.len() != 2 {
                     return Err(Error::at(source, number, "end takes the command count"));
                 }
-                let n: usize = fields[1]
-                    .parse()
-                    .map_err(|_| Error::at(source, number, format!("{} is not a count", fields[1])))?;
+                let n: usize = fields[1].parse().map_err(|_| {
+                    Error::at(source, number, format!("{} is not a count", fields[1]))
+                })?;
                 if n != list.changes.len() {
                     return Err(Error::at(
                         source,
@@ -237,7 +263,9 @@ impl ChangeList {
             list.changes.push(Change::parse(&fields, source, number)?);
         }
         if ended.is_none() {
-            return Err(Error::input(format!("{source}: no end line, the file is truncated")));
+            return Err(Error::input(format!(
+                "{source}: no end line, the file is truncated"
+            )));
         }
         Ok(list)
     }
@@ -284,10 +312,17 @@ impl ChangeList {
     /// layers.
     pub fn check(&self, bundle: &Bundle) -> Result<()> {
         let prefix = &bundle.manifest.prefix;
-        let fail = |line: usize, message: String| Error::internal(format!("change list line {}: {message}", line + 2));
+        let fail = |line: usize, message: String| {
+            Error::internal(format!("change list line {}: {message}", line + 2))
+        };
         match self.changes.first() {
             Some(Change::Design(name)) if name == bundle.design() => {}
-            _ => return Err(fail(0, format!("the first command must be design {}", bundle.design()))),
+            _ => {
+                return Err(fail(
+                    0,
+                    format!("the first command must be design {}", bundle.design()),
+                ))
+            }
         }
 
         let mut sites = bundle.sites.clone();
@@ -305,32 +340,48 @@ impl ChangeList {
         let placed_rect = |name: &str| -> Option<Rect> {
             let c = bundle.def.component(name)?;
             let (w, h) = master_size(&c.master)?;
-            Some(Rect::new(c.location.x, c.location.y, c.location.x + w, c.location.y + h))
+            Some(Rect::new(
+                c.location.x,
+                c.location.y,
+                c.location.x + w,
+                c.location.y + h,
+            ))
         };
         let known_master = |line: usize, master: &str| -> Result<(i64, i64)> {
-            let size = master_size(master).ok_or_else(|| fail(line, format!("master {master} is in no LEF")))?;
+            let size = master_size(master)
+                .ok_or_else(|| fail(line, format!("master {master} is in no LEF")))?;
             for corner in &bundle.corners {
                 if !corner.library.cells.contains_key(master) {
-                    return Err(fail(line, format!("master {master} has no Liberty view at {}", corner.name)));
+                    return Err(fail(
+                        line,
+                        format!("master {master} has no Liberty view at {}", corner.name),
+                    ));
                 }
             }
             Ok(size)
         };
 
-        let pin_exists = |line: usize, cells: &HashMap<String, String>, inst: &str, pin: &str| -> Result<()> {
-            if inst == "PIN" {
-                if bundle.def.pin(pin).is_none() {
-                    return Err(fail(line, format!("top-level port {pin} does not exist")));
+        let pin_exists =
+            |line: usize, cells: &HashMap<String, String>, inst: &str, pin: &str| -> Result<()> {
+                if inst == "PIN" {
+                    if bundle.def.pin(pin).is_none() {
+                        return Err(fail(line, format!("top-level port {pin} does not exist")));
+                    }
+                    return Ok(());
                 }
-                return Ok(());
-            }
-            let master = cells.get(inst).ok_or_else(|| fail(line, format!("instance {inst} does not exist")))?;
-            if bundle.lef.macro_named(master).is_some_and(|m| m.pin(pin).is_some()) {
-                Ok(())
-            } else {
-                Err(fail(line, format!("{inst} ({master}) has no pin {pin}")))
-            }
-        };
+                let master = cells
+                    .get(inst)
+                    .ok_or_else(|| fail(line, format!("instance {inst} does not exist")))?;
+                if bundle
+                    .lef
+                    .macro_named(master)
+                    .is_some_and(|m| m.pin(pin).is_some())
+                {
+                    Ok(())
+                } else {
+                    Err(fail(line, format!("{inst} ({master}) has no pin {pin}")))
+                }
+            };
 
         // sites of removed and resized cells are free for the list
         for change in &self.changes {
@@ -340,7 +391,8 @@ impl ChangeList {
                         let rr = row.rect();
                         if r.y1 < rr.y2 && rr.y1 < r.y2 && row.step > 0 {
                             let a = ((r.x1 - row.origin.x).div_euclid(row.step)).max(0) as usize;
-                            let b = ((r.x2 - row.origin.x - 1).div_euclid(row.step)).min(row.count as i64 - 1);
+                            let b = ((r.x2 - row.origin.x - 1).div_euclid(row.step))
+                                .min(row.count as i64 - 1);
                             for i in a..=(b.max(0) as usize) {
                                 row.used[i] = false;
                             }
@@ -353,40 +405,73 @@ impl ChangeList {
         for (line, change) in self.changes.iter().enumerate().skip(1) {
             let is_new = |name: &str| name.starts_with(prefix.as_str());
             match change {
-                Change::Design(_) => return Err(fail(line, "design may only be the first command".into())),
+                Change::Design(_) => {
+                    return Err(fail(line, "design may only be the first command".into()))
+                }
                 Change::Ndr(name, layers) => {
                     if !is_new(name) || !ndrs.insert(name.clone()) {
-                        return Err(fail(line, format!("rule {name} lacks the prefix {prefix} or is made twice")));
+                        return Err(fail(
+                            line,
+                            format!("rule {name} lacks the prefix {prefix} or is made twice"),
+                        ));
                     }
                     for (layer, width, spacing) in layers {
                         if grid.layer_index(layer).is_none() || *width <= 0 || *spacing < 0 {
-                            return Err(fail(line, format!("rule {name}: bad layer {layer} or sizes")));
+                            return Err(fail(
+                                line,
+                                format!("rule {name}: bad layer {layer} or sizes"),
+                            ));
                         }
                     }
                 }
-                Change::Cell { name, master, x, y, orient } => {
+                Change::Cell {
+                    name,
+                    master,
+                    x,
+                    y,
+                    orient,
+                } => {
                     if !is_new(name) || cells.contains_key(name) {
-                        return Err(fail(line, format!("cell {name} lacks the prefix {prefix} or exists")));
+                        return Err(fail(
+                            line,
+                            format!("cell {name} lacks the prefix {prefix} or exists"),
+                        ));
                     }
                     let (width, _) = known_master(line, master)?;
-                    let place = site_run(bundle, Point::new(*x, *y), width, *orient)
-                        .ok_or_else(|| fail(line, format!("cell {name} at {x} {y} {orient} is not on a row site")))?;
+                    let place =
+                        site_run(bundle, Point::new(*x, *y), width, *orient).ok_or_else(|| {
+                            fail(
+                                line,
+                                format!("cell {name} at {x} {y} {orient} is not on a row site"),
+                            )
+                        })?;
                     if !sites.is_free(&place) {
-                        return Err(fail(line, format!("cell {name} at {x} {y} is not on free row sites")));
+                        return Err(fail(
+                            line,
+                            format!("cell {name} at {x} {y} is not on free row sites"),
+                        ));
                     }
                     sites.occupy(&place);
                     cells.insert(name.clone(), master.clone());
                 }
                 Change::Resize { name, master } => {
                     if !is_new(name) || !cells.contains_key(name) {
-                        return Err(fail(line, format!("resize of {name}, which is not a trunk cell")));
+                        return Err(fail(
+                            line,
+                            format!("resize of {name}, which is not a trunk cell"),
+                        ));
                     }
                     let (width, _) = known_master(line, master)?;
                     if let Some(c) = bundle.def.component(name) {
-                        let place = site_run(bundle, c.location, width, c.orient)
-                            .ok_or_else(|| fail(line, format!("cell {name} is not on a row site")))?;
+                        let place =
+                            site_run(bundle, c.location, width, c.orient).ok_or_else(|| {
+                                fail(line, format!("cell {name} is not on a row site"))
+                            })?;
                         if !sites.is_free(&place) {
-                            return Err(fail(line, format!("{master} does not fit the free sites at {name}")));
+                            return Err(fail(
+                                line,
+                                format!("{master} does not fit the free sites at {name}"),
+                            ));
                         }
                         sites.occupy(&place);
                     }
@@ -394,17 +479,26 @@ impl ChangeList {
                 }
                 Change::Remove(name) => {
                     if !is_new(name) || cells.remove(name).is_none() {
-                        return Err(fail(line, format!("remove of {name}, which is not a trunk cell")));
+                        return Err(fail(
+                            line,
+                            format!("remove of {name}, which is not a trunk cell"),
+                        ));
                     }
                 }
                 Change::Net(name) => {
                     if !is_new(name) || !nets.insert(name.clone()) {
-                        return Err(fail(line, format!("net {name} lacks the prefix {prefix} or exists")));
+                        return Err(fail(
+                            line,
+                            format!("net {name} lacks the prefix {prefix} or exists"),
+                        ));
                     }
                 }
                 Change::RemoveNet(name) => {
                     if !is_new(name) || !nets.remove(name) {
-                        return Err(fail(line, format!("remove_net of {name}, which is not a trunk net")));
+                        return Err(fail(
+                            line,
+                            format!("remove_net of {name}, which is not a trunk net"),
+                        ));
                     }
                 }
                 Change::Attach { net, inst, pin } => {
@@ -415,8 +509,13 @@ impl ChangeList {
                 }
                 Change::Detach { inst, pin } => pin_exists(line, &cells, inst, pin)?,
                 Change::Rule { net, ndr } => {
-                    if !nets.contains(net) || !(ndrs.contains(ndr) || ndr.starts_with(prefix.as_str())) {
-                        return Err(fail(line, format!("rule {ndr} on net {net}: unknown net or rule")));
+                    if !nets.contains(net)
+                        || !(ndrs.contains(ndr) || ndr.starts_with(prefix.as_str()))
+                    {
+                        return Err(fail(
+                            line,
+                            format!("rule {ndr} on net {net}: unknown net or rule"),
+                        ));
                     }
                 }
                 Change::Guide { net, layer, rect } => {
@@ -425,12 +524,20 @@ impl ChangeList {
                     }
                     // pin access needs guides below the trunk layers too
                     if grid.layer_index(layer).is_none() {
-                        return Err(fail(line, format!("guide of {net} on {layer}, which is not a routing layer")));
+                        return Err(fail(
+                            line,
+                            format!("guide of {net} on {layer}, which is not a routing layer"),
+                        ));
                     }
                     let on_x = |v: i64| (v - grid.x0) % grid.dx == 0;
                     let on_y = |v: i64| (v - grid.y0) % grid.dy == 0;
-                    if !(on_x(rect.x1) && on_x(rect.x2) && on_y(rect.y1) && on_y(rect.y2)) || rect.area() == 0 {
-                        return Err(fail(line, format!("guide of {net} is not on gcell boundaries")));
+                    if !(on_x(rect.x1) && on_x(rect.x2) && on_y(rect.y1) && on_y(rect.y2))
+                        || rect.area() == 0
+                    {
+                        return Err(fail(
+                            line,
+                            format!("guide of {net} is not on gcell boundaries"),
+                        ));
                     }
                 }
                 Change::ClearGuides(net) => {
@@ -452,7 +559,10 @@ mod tests {
     fn round_trip() {
         let mut list = ChangeList::default();
         list.push(Change::Design("top".into()));
-        list.push(Change::Ndr("ctr_ndr_2w".into(), vec![("M6".into(), 64, 64), ("M7".into(), 64, 64)]));
+        list.push(Change::Ndr(
+            "ctr_ndr_2w".into(),
+            vec![("M6".into(), 64, 64), ("M7".into(), 64, 64)],
+        ));
         list.push(Change::Cell {
             name: "ctr_buf_0".into(),
             master: "BUFx12_ASAP7_75t_R".into(),
@@ -507,7 +617,11 @@ end 12
         good.check(&bundle).unwrap();
         let bad = |from: &str, to: &str| {
             let text = GOOD.replace(from, to);
-            ChangeList::parse(&text, "c").unwrap().check(&bundle).unwrap_err().to_string()
+            ChangeList::parse(&text, "c")
+                .unwrap()
+                .check(&bundle)
+                .unwrap_err()
+                .to_string()
         };
         assert!(bad("design chip", "design other").contains("line 2"));
         assert!(bad("cell ctr_buf_1 BUF 50382", "cell buf_1 BUF 50382").contains("prefix"));
@@ -537,9 +651,15 @@ end 12
         });
         let bundle = Bundle::load(&dir).unwrap();
         std::fs::remove_dir_all(&dir).unwrap();
-        ChangeList::parse(GOOD, "c").unwrap().check(&bundle).unwrap();
+        ChangeList::parse(GOOD, "c")
+            .unwrap()
+            .check(&bundle)
+            .unwrap();
         let outside = GOOD.replace("50058 1080 N", "7020 1080 N");
-        let err = ChangeList::parse(&outside, "c").unwrap().check(&bundle).unwrap_err();
+        let err = ChangeList::parse(&outside, "c")
+            .unwrap()
+            .check(&bundle)
+            .unwrap_err();
         assert!(err.to_string().contains("row site"), "{err}");
     }
 

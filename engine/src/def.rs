@@ -234,7 +234,10 @@ impl Tokens {
                 self.pos += 1;
                 Ok(t.clone())
             }
-            None => Err(Error::input(format!("{}: unexpected end of file", self.source))),
+            None => Err(Error::input(format!(
+                "{}: unexpected end of file",
+                self.source
+            ))),
         }
     }
 
@@ -244,7 +247,11 @@ impl Tokens {
         if t == word {
             Ok(())
         } else {
-            Err(Error::at(&self.source, line, format!("expected {word}, found {t}")))
+            Err(Error::at(
+                &self.source,
+                line,
+                format!("expected {word}, found {t}"),
+            ))
         }
     }
 
@@ -275,7 +282,13 @@ impl Tokens {
                     .map(|v| v as i64)
                     .ok_or(())
             })
-            .map_err(|_| Error::at(&self.source, line, format!("expected an integer, found {t}")))
+            .map_err(|_| {
+                Error::at(
+                    &self.source,
+                    line,
+                    format!("expected an integer, found {t}"),
+                )
+            })
     }
 
     /// Skips to just after the next `;`.
@@ -297,7 +310,11 @@ impl Tokens {
             }
             self.pos += 1;
         }
-        Err(Error::at(&self.source, line, format!("no END {name} for this block")))
+        Err(Error::at(
+            &self.source,
+            line,
+            format!("no END {name} for this block"),
+        ))
     }
 }
 
@@ -378,9 +395,8 @@ impl Parser {
             let line = self.t.line();
             let keyword = self.t.next()?;
             match keyword.as_str() {
-                "VERSION" | "DIVIDERCHAR" | "BUSBITCHARS" | "TECHNOLOGY" | "HISTORY" | "COMPONENTMASKSHIFT" => {
-                    self.t.skip_statement()?
-                }
+                "VERSION" | "DIVIDERCHAR" | "BUSBITCHARS" | "TECHNOLOGY" | "HISTORY"
+                | "COMPONENTMASKSHIFT" => self.t.skip_statement()?,
                 "DESIGN" => {
                     self.def.design = self.t.next()?;
                     self.t.expect(";")?;
@@ -416,10 +432,23 @@ impl Parser {
                     self.t.expect("STEP")?;
                     let step = self.t.int()?;
                     self.t.expect(";")?;
-                    self.def.gcell_grid.push(GcellGrid { axis, start, num, step });
+                    self.def.gcell_grid.push(GcellGrid {
+                        axis,
+                        start,
+                        num,
+                        step,
+                    });
                 }
-                "PROPERTYDEFINITIONS" | "VIAS" | "NONDEFAULTRULES" | "REGIONS" | "GROUPS"
-                | "SCANCHAINS" | "FILLS" | "STYLES" | "PINPROPERTIES" | "SLOTS" => self.t.skip_block(&keyword)?,
+                "PROPERTYDEFINITIONS"
+                | "VIAS"
+                | "NONDEFAULTRULES"
+                | "REGIONS"
+                | "GROUPS"
+                | "SCANCHAINS"
+                | "FILLS"
+                | "STYLES"
+                | "PINPROPERTIES"
+                | "SLOTS" => self.t.skip_block(&keyword)?,
                 "COMPONENTS" => self.components()?,
                 "PINS" => self.pins()?,
                 "BLOCKAGES" => self.blockages()?,
@@ -442,7 +471,10 @@ impl Parser {
             }
         }
         if self.def.dbu_per_um == 0 {
-            return Err(Error::input(format!("{}: no UNITS DISTANCE MICRONS", self.t.source)));
+            return Err(Error::input(format!(
+                "{}: no UNITS DISTANCE MICRONS",
+                self.t.source
+            )));
         }
         Ok(self.def)
     }
@@ -531,7 +563,13 @@ impl Parser {
                     self.t.expect("COMPONENTS")?;
                     return Ok(());
                 }
-                other => return Err(Error::at(&self.t.source, line, format!("expected - or END COMPONENTS, found {other}"))),
+                other => {
+                    return Err(Error::at(
+                        &self.t.source,
+                        line,
+                        format!("expected - or END COMPONENTS, found {other}"),
+                    ))
+                }
             }
             let name = self.t.next()?;
             let master = self.t.next()?;
@@ -552,8 +590,9 @@ impl Parser {
                     if status != Status::Unplaced || self.t.peek() == Some("(") {
                         component.location = self.point()?;
                         let word = self.t.next()?;
-                        component.orient = Orient::parse(&word, &format!("component {}", component.name))
-                            .map_err(|e| self.t.error(e.message()))?;
+                        component.orient =
+                            Orient::parse(&word, &format!("component {}", component.name))
+                                .map_err(|e| self.t.error(e.message()))?;
                     }
                     continue;
                 }
@@ -578,7 +617,12 @@ impl Parser {
                         self.t.next()?;
                         self.t.next()?;
                     }
-                    other => return Err(self.t.error(format!("component {}: unsupported option + {other}", component.name))),
+                    other => {
+                        return Err(self.t.error(format!(
+                            "component {}: unsupported option + {other}",
+                            component.name
+                        )))
+                    }
                 }
             }
             self.t.expect(";")?;
@@ -596,7 +640,13 @@ impl Parser {
                     self.t.expect("PINS")?;
                     return Ok(());
                 }
-                other => return Err(Error::at(&self.t.source, line, format!("expected - or END PINS, found {other}"))),
+                other => {
+                    return Err(Error::at(
+                        &self.t.source,
+                        line,
+                        format!("expected - or END PINS, found {other}"),
+                    ))
+                }
             }
             let name = self.t.next()?;
             let mut pin = DefPin {
@@ -613,11 +663,16 @@ impl Parser {
             // shapes of the current port, placed when its placement is read
             let mut local: Vec<(String, Rect)> = Vec::new();
             let mut orient_word = String::from("N");
-            let flush = |pin: &mut DefPin, local: &mut Vec<(String, Rect)>, orient_word: &str, at: Point| -> Option<()> {
+            let flush = |pin: &mut DefPin,
+                         local: &mut Vec<(String, Rect)>,
+                         orient_word: &str,
+                         at: Point|
+             -> Option<()> {
                 for (layer, r) in local.drain(..) {
                     let (ax, ay) = orient_offset(orient_word, r.x1, r.y1)?;
                     let (bx, by) = orient_offset(orient_word, r.x2, r.y2)?;
-                    pin.shapes.push((layer, Rect::new(ax + at.x, ay + at.y, bx + at.x, by + at.y)));
+                    pin.shapes
+                        .push((layer, Rect::new(ax + at.x, ay + at.y, bx + at.x, by + at.y)));
                 }
                 Some(())
             };
@@ -632,8 +687,10 @@ impl Parser {
                         pin.orient = o;
                     }
                     let at = pin.location;
-                    flush(&mut pin, &mut local, &orient_word, at)
-                        .ok_or_else(|| self.t.error(format!("pin {}: bad orientation {orient_word}", pin.name)))?;
+                    flush(&mut pin, &mut local, &orient_word, at).ok_or_else(|| {
+                        self.t
+                            .error(format!("pin {}: bad orientation {orient_word}", pin.name))
+                    })?;
                     continue;
                 }
                 match option.as_str() {
@@ -673,14 +730,20 @@ impl Parser {
                     "SUPPLYSENSITIVITY" | "GROUNDSENSITIVITY" | "NETEXPR" | "MUSTJOIN" => {
                         self.t.next()?;
                     }
-                    other => return Err(self.t.error(format!("pin {}: unsupported option + {other}", pin.name))),
+                    other => {
+                        return Err(self
+                            .t
+                            .error(format!("pin {}: unsupported option + {other}", pin.name)))
+                    }
                 }
             }
             self.t.expect(";")?;
             if !local.is_empty() && pin.status != Status::Unplaced {
                 let at = pin.location;
-                flush(&mut pin, &mut local, &orient_word, at)
-                    .ok_or_else(|| self.t.error(format!("pin {}: bad orientation {orient_word}", pin.name)))?;
+                flush(&mut pin, &mut local, &orient_word, at).ok_or_else(|| {
+                    self.t
+                        .error(format!("pin {}: bad orientation {orient_word}", pin.name))
+                })?;
             }
             self.def.pins.push(pin);
         }
@@ -696,7 +759,13 @@ impl Parser {
                     self.t.expect("BLOCKAGES")?;
                     return Ok(());
                 }
-                other => return Err(Error::at(&self.t.source, line, format!("expected - or END BLOCKAGES, found {other}"))),
+                other => {
+                    return Err(Error::at(
+                        &self.t.source,
+                        line,
+                        format!("expected - or END BLOCKAGES, found {other}"),
+                    ))
+                }
             }
             let kind = match self.t.next()?.as_str() {
                 "LAYER" => BlockageKind::Routing,
@@ -724,7 +793,11 @@ impl Parser {
                             "SPACING" | "DESIGNRULEWIDTH" | "MASK" | "PARTIAL" => {
                                 self.t.next()?;
                             }
-                            other => return Err(self.t.error(format!("blockage: unsupported option + {other}"))),
+                            other => {
+                                return Err(self
+                                    .t
+                                    .error(format!("blockage: unsupported option + {other}")))
+                            }
                         }
                     }
                     "RECT" => {
@@ -763,7 +836,13 @@ impl Parser {
                     self.t.expect(section)?;
                     return Ok(());
                 }
-                other => return Err(Error::at(&self.t.source, line, format!("expected - or END {section}, found {other}"))),
+                other => {
+                    return Err(Error::at(
+                        &self.t.source,
+                        line,
+                        format!("expected - or END {section}, found {other}"),
+                    ))
+                }
             }
             let name = self.t.next()?;
             let mut net = Net {
@@ -825,9 +904,15 @@ impl Parser {
                         self.t.int()?;
                     }
                     "SUBNET" | "VPIN" => {
-                        return Err(self.t.error(format!("net {}: + {option} is not supported", net.name)))
+                        return Err(self
+                            .t
+                            .error(format!("net {}: + {option} is not supported", net.name)))
                     }
-                    other => return Err(self.t.error(format!("net {}: unsupported option + {other}", net.name))),
+                    other => {
+                        return Err(self
+                            .t
+                            .error(format!("net {}: unsupported option + {other}", net.name)))
+                    }
                 }
             }
             self.t.expect(";")?;
@@ -915,8 +1000,12 @@ impl Parser {
                     Some("NEW") | Some("+") | Some(";") | None => break,
                     Some(_) => {
                         let name = self.t.next()?;
-                        let at = last.ok_or_else(|| self.t.error(format!("via {name} before any point")))?;
-                        if matches!(self.t.peek(), Some("N" | "S" | "E" | "W" | "FN" | "FS" | "FE" | "FW")) {
+                        let at = last
+                            .ok_or_else(|| self.t.error(format!("via {name} before any point")))?;
+                        if matches!(
+                            self.t.peek(),
+                            Some("N" | "S" | "E" | "W" | "FN" | "FS" | "FE" | "FW")
+                        ) {
                             self.t.next()?;
                         }
                         if self.t.peek() == Some("DO") {
@@ -997,14 +1086,26 @@ END DESIGN
 
     #[test]
     fn reads_placement_and_wires() {
-        let def = Def::parse(SMALL.replace("( 0 50000 20000 52000 )", "( 0 50000 ) ( 20000 52000 )").as_str(), "f.def").unwrap();
+        let def = Def::parse(
+            SMALL
+                .replace("( 0 50000 20000 52000 )", "( 0 50000 ) ( 20000 52000 )")
+                .as_str(),
+            "f.def",
+        )
+        .unwrap();
         assert_eq!(def.design, "chip");
         assert_eq!(def.dbu_per_um, 1000);
         assert_eq!(def.rows.len(), 2);
         assert_eq!(def.rows[1].orient, Orient::FS);
         assert_eq!(def.component("u_tile1").unwrap().orient, Orient::FN);
-        assert_eq!(def.component("u_tile1").unwrap().halo, Some([2000, 0, 2000, 0]));
-        assert_eq!(def.pin("clk_in").unwrap().shapes[0].1, Rect::new(99_988, 0, 100_012, 84));
+        assert_eq!(
+            def.component("u_tile1").unwrap().halo,
+            Some([2000, 0, 2000, 0])
+        );
+        assert_eq!(
+            def.pin("clk_in").unwrap().shapes[0].1,
+            Rect::new(99_988, 0, 100_012, 84)
+        );
         assert_eq!(def.blockages[1].kind, BlockageKind::Placement);
         assert_eq!(def.special_nets[0].shapes.len(), 2);
         let net = def.net("rst_sync").unwrap();

@@ -2,7 +2,9 @@ use crate::Error;
 use serde::{Deserialize, Serialize};
 use std::fmt;
 
-#[derive(Clone, Copy, Debug, Default, PartialEq, Eq, Hash, PartialOrd, Ord, Serialize, Deserialize)]
+#[derive(
+    Clone, Copy, Debug, Default, PartialEq, Eq, Hash, PartialOrd, Ord, Serialize, Deserialize,
+)]
 pub struct Point {
     pub x: i64,
     pub y: i64,
@@ -216,8 +218,14 @@ mod tests {
             Rect::new(109_800, 44_000, 110_000, 46_000)
         );
         let corner = Point::new(0, 0);
-        assert_eq!(Orient::FS.transform_point(corner, origin, size), Point::new(10_000, 70_000));
-        assert_eq!(Orient::S.transform_point(corner, origin, size), Point::new(110_000, 70_000));
+        assert_eq!(
+            Orient::FS.transform_point(corner, origin, size),
+            Point::new(10_000, 70_000)
+        );
+        assert_eq!(
+            Orient::S.transform_point(corner, origin, size),
+            Point::new(110_000, 70_000)
+        );
     }
 
     #[test]

@@ -49,7 +49,11 @@ impl Grid {
 
     pub fn add_layer(&mut self, name: &str, horizontal: bool, pitch: i64) -> usize {
         let span = if horizontal { self.dy } else { self.dx };
-        let full = if pitch > 0 { (span / pitch).max(0) as u32 } else { 0 };
+        let full = if pitch > 0 {
+            (span / pitch).max(0) as u32
+        } else {
+            0
+        };
         self.layers.push(GridLayer {
             name: name.to_string(),
             horizontal,
@@ -87,7 +91,11 @@ impl Grid {
         l.full = full;
         for iy in 0..ny {
             for ix in 0..nx {
-                let n = if horizontal { per_line[iy] } else { per_line[ix] };
+                let n = if horizontal {
+                    per_line[iy]
+                } else {
+                    per_line[ix]
+                };
                 l.tracks[iy * nx + ix] = n;
                 l.capacity[iy * nx + ix] = n;
             }
@@ -109,8 +117,16 @@ impl Grid {
         }
         let ix = ((p.x - self.x0) / self.dx) as usize;
         let iy = ((p.y - self.y0) / self.dy) as usize;
-        let ix = if ix == self.nx && (p.x - self.x0) % self.dx == 0 { ix - 1 } else { ix };
-        let iy = if iy == self.ny && (p.y - self.y0) % self.dy == 0 { iy - 1 } else { iy };
+        let ix = if ix == self.nx && (p.x - self.x0) % self.dx == 0 {
+            ix - 1
+        } else {
+            ix
+        };
+        let iy = if iy == self.ny && (p.y - self.y0) % self.dy == 0 {
+            iy - 1
+        } else {
+            iy
+        };
         if ix < self.nx && iy < self.ny {
             Some((ix, iy))
         } else {
@@ -178,9 +194,19 @@ impl Grid {
         for iy in iy1..=iy2 {
             for ix in ix1..=ix2 {
                 let cell = self.gcell_rect(ix, iy);
-                let Some(cut) = cell.intersection(r) else { continue };
-                let across = if horizontal { cut.height() } else { cut.width() };
-                let along = if horizontal { cut.width() } else { cut.height() };
+                let Some(cut) = cell.intersection(r) else {
+                    continue;
+                };
+                let across = if horizontal {
+                    cut.height()
+                } else {
+                    cut.width()
+                };
+                let along = if horizontal {
+                    cut.width()
+                } else {
+                    cut.height()
+                };
                 if along <= 0 {
                     continue;
                 }
@@ -278,7 +304,9 @@ impl Sites {
     pub fn is_free(&self, place: &SitePlace) -> bool {
         let row = &self.rows[place.row];
         place.first + place.sites <= row.count
-            && row.used[place.first..place.first + place.sites].iter().all(|u| !u)
+            && row.used[place.first..place.first + place.sites]
+                .iter()
+                .all(|u| !u)
     }
 
     pub fn occupy(&mut self, place: &SitePlace) {
@@ -386,7 +414,10 @@ mod tests {
         assert_eq!(g.gcell_at(Point::new(4001, 0)), None);
         assert_eq!(g.gcell_clamped(Point::new(-5, 9000)), (0, 2));
         assert_eq!(g.gcell_rect(1, 2), Rect::new(1000, 2000, 2000, 3000));
-        assert_eq!(g.gcells_under(&Rect::new(999, 0, 1001, 1000)), Some((0, 0, 1, 0)));
+        assert_eq!(
+            g.gcells_under(&Rect::new(999, 0, 1001, 1000)),
+            Some((0, 0, 1, 0))
+        );
     }
 
     #[test]
@@ -407,7 +438,10 @@ mod tests {
         };
         sites.take(&Rect::new(0, 0, 540, 270));
         let place = sites.nearest_free(Point::new(700, 100), 4).unwrap();
-        assert_eq!((place.row, place.first, place.location), (0, 11, Point::new(594, 0)));
+        assert_eq!(
+            (place.row, place.first, place.location),
+            (0, 11, Point::new(594, 0))
+        );
         let upper = sites.nearest_free(Point::new(100, 400), 4).unwrap();
         assert_eq!((upper.row, upper.first, upper.orient), (1, 0, Orient::FS));
         sites.occupy(&upper);

@@ -236,7 +236,6 @@ impl RcCorner {
 /// corner -> RC
 pub type RcData = HashMap<String, RcCorner>;
 
-
 /// A JSON value with the file and key path it came from, for errors.
 #[derive(Clone)]
 pub struct At<'a> {
@@ -250,7 +249,8 @@ pub fn parse_text(text: &str, file: &str) -> Result<Value> {
 }
 
 pub fn read_value(path: &std::path::Path) -> Result<Value> {
-    let text = std::fs::read_to_string(path).map_err(|e| Error::input(format!("{}: {e}", path.display())))?;
+    let text = std::fs::read_to_string(path)
+        .map_err(|e| Error::input(format!("{}: {e}", path.display())))?;
     parse_text(&text, &path.display().to_string())
 }
 
@@ -272,13 +272,21 @@ impl<'a> At<'a> {
     }
 
     fn object(&self) -> Result<&'a Map<String, Value>> {
-        self.value.as_object().ok_or_else(|| self.error("must be an object"))
+        self.value
+            .as_object()
+            .ok_or_else(|| self.error("must be an object"))
     }
 
     pub fn key(&self, key: &str) -> Result<At<'a>> {
         let map = self.object()?;
-        let value = map.get(key).ok_or_else(|| self.error(format!("has no key {key}")))?;
-        let path = if self.path.is_empty() { key.to_string() } else { format!("{}.{key}", self.path) };
+        let value = map
+            .get(key)
+            .ok_or_else(|| self.error(format!("has no key {key}")))?;
+        let path = if self.path.is_empty() {
+            key.to_string()
+        } else {
+            format!("{}.{key}", self.path)
+        };
         Ok(At {
             value,
             file: self.file,
@@ -291,15 +299,21 @@ impl<'a> At<'a> {
     }
 
     pub fn items(&self) -> Result<&'a Vec<Value>> {
-        self.value.as_array().ok_or_else(|| self.error("must be a list"))
+        self.value
+            .as_array()
+            .ok_or_else(|| self.error("must be a list"))
     }
 
     pub fn str(&self) -> Result<&'a str> {
-        self.value.as_str().ok_or_else(|| self.error("must be a string"))
+        self.value
+            .as_str()
+            .ok_or_else(|| self.error("must be a string"))
     }
 
     pub fn f64(&self) -> Result<f64> {
-        self.value.as_f64().ok_or_else(|| self.error("must be a number"))
+        self.value
+            .as_f64()
+            .ok_or_else(|| self.error("must be a number"))
     }
 
     pub fn i64(&self) -> Result<i64> {
@@ -315,14 +329,21 @@ impl<'a> At<'a> {
     pub fn strings(&self) -> Result<Vec<String>> {
         self.items()?
             .iter()
-            .map(|v| v.as_str().map(str::to_string).ok_or_else(|| self.error("must be a list of strings")))
+            .map(|v| {
+                v.as_str()
+                    .map(str::to_string)
+                    .ok_or_else(|| self.error("must be a list of strings"))
+            })
             .collect()
     }
 
     pub fn numbers(&self) -> Result<Vec<f64>> {
         self.items()?
             .iter()
-            .map(|v| v.as_f64().ok_or_else(|| self.error("must be a list of numbers")))
+            .map(|v| {
+                v.as_f64()
+                    .ok_or_else(|| self.error("must be a list of numbers"))
+            })
             .collect()
     }
 
@@ -365,7 +386,11 @@ pub fn manifest(value: &Value, file: &str) -> Result<Manifest> {
         let mut out = Vec::new();
         for (i, v) in list.items()?.iter().enumerate() {
             let path = index_path(&list.path, i);
-            let c = At { value: v, file, path: path.clone() };
+            let c = At {
+                value: v,
+                file,
+                path: path.clone(),
+            };
             let role = match field!(c, "role", str)? {
                 "slow" => Role::Slow,
                 "fast" => Role::Fast,
@@ -392,7 +417,11 @@ pub fn manifest(value: &Value, file: &str) -> Result<Manifest> {
         let mut out = Vec::new();
         for (i, v) in list.items()?.iter().enumerate() {
             let path = index_path(&list.path, i);
-            let m = At { value: v, file, path: path.clone() };
+            let m = At {
+                value: v,
+                file,
+                path: path.clone(),
+            };
             out.push(ModeSpec {
                 name: field!(m, "name", str)?.to_string(),
                 sdc: field!(m, "sdc", str)?.to_string(),
@@ -426,7 +455,12 @@ pub fn manifest(value: &Value, file: &str) -> Result<Manifest> {
             let mut out = Vec::new();
             for (corner, v) in l.entries()? {
                 let path = format!("{}.{corner}", l.path);
-                let files = At { value: v, file, path: path.clone() }.strings()?;
+                let files = At {
+                    value: v,
+                    file,
+                    path: path.clone(),
+                }
+                .strings()?;
                 out.push((corner.clone(), files));
             }
             Ok(out)
@@ -465,7 +499,10 @@ pub fn manifest(value: &Value, file: &str) -> Result<Manifest> {
     }
     for role in [Role::Slow, Role::Fast] {
         if !manifest.corners.iter().any(|c| c.role == role) {
-            return Err(root.error(format!("corners have no {} corner", if role == Role::Slow { "slow" } else { "fast" })));
+            return Err(root.error(format!(
+                "corners have no {} corner",
+                if role == Role::Slow { "slow" } else { "fast" }
+            )));
         }
     }
     if manifest.modes.is_empty() {
@@ -477,14 +514,27 @@ pub fn manifest(value: &Value, file: &str) -> Result<Manifest> {
     if manifest.prefix.is_empty() {
         return Err(root.error("prefix is empty"));
     }
-    for corner in manifest.corners.iter().map(|c| &c.name).chain([&manifest.typical.name]) {
-        if !manifest.files.liberty.iter().any(|(name, files)| name == corner && !files.is_empty()) {
+    for corner in manifest
+        .corners
+        .iter()
+        .map(|c| &c.name)
+        .chain([&manifest.typical.name])
+    {
+        if !manifest
+            .files
+            .liberty
+            .iter()
+            .any(|(name, files)| name == corner && !files.is_empty())
+        {
             return Err(root.error(format!("files.liberty has no files for corner {corner}")));
         }
     }
     for layer in &manifest.layers.trunk {
-        if !manifest.layers.horizontal.contains(layer) && !manifest.layers.vertical.contains(layer) {
-            return Err(root.error(format!("trunk layer {layer} is neither horizontal nor vertical")));
+        if !manifest.layers.horizontal.contains(layer) && !manifest.layers.vertical.contains(layer)
+        {
+            return Err(root.error(format!(
+                "trunk layer {layer} is neither horizontal nor vertical"
+            )));
         }
     }
     Ok(manifest)
@@ -513,13 +563,18 @@ fn latency_table(t: &At) -> Result<LatencyTable> {
     }
     for required in [10.0, 20.0, 40.0, 80.0, 160.0] {
         if !table.slew_ps.iter().any(|s| (s - required).abs() < 1e-6) {
-            return Err(t.error(format!("slew_ps has no point at {required} ps, so the table does not cover 10..160 ps")));
+            return Err(t.error(format!(
+                "slew_ps has no point at {required} ps, so the table does not cover 10..160 ps"
+            )));
         }
     }
     for (view, s) in [("late", &table.late), ("early", &table.early)] {
         for (name, list) in [("mean", &s.mean), ("min", &s.min), ("max", &s.max)] {
             if list.len() != n {
-                return Err(t.error(format!("{view}.{name} has {} values for {n} slews", list.len())));
+                return Err(t.error(format!(
+                    "{view}.{name} has {} values for {n} slews",
+                    list.len()
+                )));
             }
         }
     }
@@ -533,13 +588,25 @@ pub fn latencies(value: &Value, file: &str) -> Result<Latencies> {
     with(&root, "masters", |masters| {
         for (master, pins) in masters.entries()? {
             let mpath = format!("masters.{master}");
-            let pins = At { value: pins, file, path: mpath.clone() };
+            let pins = At {
+                value: pins,
+                file,
+                path: mpath.clone(),
+            };
             for (pin, corners) in pins.entries()? {
                 let ppath = format!("{mpath}.{pin}");
-                let corners = At { value: corners, file, path: ppath.clone() };
+                let corners = At {
+                    value: corners,
+                    file,
+                    path: ppath.clone(),
+                };
                 for (corner, table) in corners.entries()? {
                     let cpath = format!("{ppath}.{corner}");
-                    let table = latency_table(&At { value: table, file, path: cpath.clone() })?;
+                    let table = latency_table(&At {
+                        value: table,
+                        file,
+                        path: cpath.clone(),
+                    })?;
                     out.entry(master.clone())
                         .or_default()
                         .entry(pin.clone())
@@ -563,16 +630,31 @@ pub fn clock_network(value: &Value, file: &str) -> Result<ClockNetwork> {
     with(&root, "cells", |list| {
         for (i, v) in list.items()?.iter().enumerate() {
             let path = index_path(&list.path, i);
-            let c = At { value: v, file, path: path.clone() };
+            let c = At {
+                value: v,
+                file,
+                path: path.clone(),
+            };
             let mut arcs = HashMap::new();
             with(&c, "arcs", |a| {
                 for (mode, pairs) in a.entries()? {
                     let apath = format!("{path}.arcs.{mode}");
-                    let pairs = At { value: pairs, file, path: apath.clone() };
+                    let pairs = At {
+                        value: pairs,
+                        file,
+                        path: apath.clone(),
+                    };
                     let mut list = Vec::new();
                     for (k, p) in pairs.items()?.iter().enumerate() {
                         let ppath = index_path(&apath, k);
-                        list.push(At { value: p, file, path: ppath.clone() }.pair()?);
+                        list.push(
+                            At {
+                                value: p,
+                                file,
+                                path: ppath.clone(),
+                            }
+                            .pair()?,
+                        );
                     }
                     arcs.insert(mode.clone(), list);
                 }
@@ -590,14 +672,23 @@ pub fn clock_network(value: &Value, file: &str) -> Result<ClockNetwork> {
     with(&root, "nets", |list| {
         for (i, v) in list.items()?.iter().enumerate() {
             let path = index_path(&list.path, i);
-            let n = At { value: v, file, path: path.clone() };
+            let n = At {
+                value: v,
+                file,
+                path: path.clone(),
+            };
             let sinks = with(&n, "sinks", |s| {
                 s.items()?
                     .iter()
                     .enumerate()
                     .map(|(k, p)| {
                         let spath = index_path(&s.path, k);
-                        At { value: p, file, path: spath.clone() }.pair()
+                        At {
+                            value: p,
+                            file,
+                            path: spath.clone(),
+                        }
+                        .pair()
                     })
                     .collect::<Result<Vec<_>>>()
             })?;
@@ -612,12 +703,18 @@ pub fn clock_network(value: &Value, file: &str) -> Result<ClockNetwork> {
     with(&root, "sinks", |list| {
         for (i, v) in list.items()?.iter().enumerate() {
             let path = index_path(&list.path, i);
-            let s = At { value: v, file, path: path.clone() };
+            let s = At {
+                value: v,
+                file,
+                path: path.clone(),
+            };
             let kind = match field!(s, "kind", str)? {
                 "partition" => SinkKind::Partition,
                 "logic" => SinkKind::Logic,
                 "register" => SinkKind::Register,
-                other => return Err(s.error(format!("kind {other} is not partition, logic or register"))),
+                other => {
+                    return Err(s.error(format!("kind {other} is not partition, logic or register")))
+                }
             };
             let master = match s.value.get("master") {
                 Some(Value::String(m)) => Some(m.clone()),
@@ -640,12 +737,20 @@ pub fn clock_network(value: &Value, file: &str) -> Result<ClockNetwork> {
     with(&root, "modes", |modes| {
         for (mode, v) in modes.entries()? {
             let mpath = format!("modes.{mode}");
-            let m = At { value: v, file, path: mpath.clone() };
+            let m = At {
+                value: v,
+                file,
+                path: mpath.clone(),
+            };
             let mut clocks = ModeClocks::default();
             with(&m, "clocks", |list| {
                 for (i, c) in list.items()?.iter().enumerate() {
                     let path = index_path(&list.path, i);
-                    let c = At { value: c, file, path: path.clone() };
+                    let c = At {
+                        value: c,
+                        file,
+                        path: path.clone(),
+                    };
                     clocks.clocks.push(ClockSpec {
                         name: field!(c, "name", str)?.to_string(),
                         source: field!(c, "source", str)?.to_string(),
@@ -657,7 +762,11 @@ pub fn clock_network(value: &Value, file: &str) -> Result<ClockNetwork> {
             with(&m, "generated", |list| {
                 for (i, c) in list.items()?.iter().enumerate() {
                     let path = index_path(&list.path, i);
-                    let c = At { value: c, file, path: path.clone() };
+                    let c = At {
+                        value: c,
+                        file,
+                        path: path.clone(),
+                    };
                     if let Some(m) = c.value.get("multiply_by").and_then(Value::as_f64) {
                         if m != 0.0 && m != 1.0 {
                             return Err(c.error("multiplied generated clocks are not supported"));
@@ -690,23 +799,37 @@ pub fn rc(value: &Value, file: &str) -> Result<RcData> {
     with(&root, "corners", |corners| {
         for (corner, v) in corners.entries()? {
             let cpath = format!("corners.{corner}");
-            let c = At { value: v, file, path: cpath.clone() };
+            let c = At {
+                value: v,
+                file,
+                path: cpath.clone(),
+            };
             let mut data = RcCorner::default();
             with(&c, "layers", |layers| {
                 for (layer, widths) in layers.entries()? {
                     let lpath = format!("{cpath}.layers.{layer}");
-                    let widths = At { value: widths, file, path: lpath.clone() };
+                    let widths = At {
+                        value: widths,
+                        file,
+                        path: lpath.clone(),
+                    };
                     let mut list = Vec::new();
                     for (i, w) in widths.items()?.iter().enumerate() {
                         let path = index_path(&lpath, i);
-                        let w = At { value: w, file, path: path.clone() };
+                        let w = At {
+                            value: w,
+                            file,
+                            path: path.clone(),
+                        };
                         let rc = WireRc {
                             width_um: field!(w, "width_um", f64)?,
                             r_ohm_per_um: field!(w, "r_ohm_per_um", f64)?,
                             c_ff_per_um: field!(w, "c_ff_per_um", f64)?,
                         };
                         if rc.width_um <= 0.0 || rc.r_ohm_per_um <= 0.0 || rc.c_ff_per_um <= 0.0 {
-                            return Err(w.error("width, resistance and capacitance must be positive"));
+                            return Err(
+                                w.error("width, resistance and capacitance must be positive")
+                            );
                         }
                         list.push(rc);
                     }
@@ -720,7 +843,11 @@ pub fn rc(value: &Value, file: &str) -> Result<RcData> {
             with(&c, "vias", |vias| {
                 for (via, v) in vias.entries()? {
                     let vpath = format!("{cpath}.vias.{via}");
-                    let v = At { value: v, file, path: vpath.clone() };
+                    let v = At {
+                        value: v,
+                        file,
+                        path: vpath.clone(),
+                    };
                     data.vias.insert(via.clone(), field!(v, "r_ohm", f64)?);
                 }
                 Ok(())

@@ -133,9 +133,18 @@ impl Reader<'_> {
             let line = self.t.line();
             let keyword = self.t.next()?;
             match keyword.as_str() {
-                "VERSION" | "BUSBITCHARS" | "DIVIDERCHAR" | "NAMESCASESENSITIVE" | "CLEARANCEMEASURE"
-                | "USEMINSPACING" | "MANUFACTURINGGRID" | "FIXEDMASK" | "MAXVIASTACK"
-                | "NOWIREEXTENSIONATPIN" | "ANTENNAINPUTGATEAREA" | "ANTENNAINOUTDIFFAREA"
+                "VERSION"
+                | "BUSBITCHARS"
+                | "DIVIDERCHAR"
+                | "NAMESCASESENSITIVE"
+                | "CLEARANCEMEASURE"
+                | "USEMINSPACING"
+                | "MANUFACTURINGGRID"
+                | "FIXEDMASK"
+                | "MAXVIASTACK"
+                | "NOWIREEXTENSIONATPIN"
+                | "ANTENNAINPUTGATEAREA"
+                | "ANTENNAINOUTDIFFAREA"
                 | "ANTENNAOUTPUTDIFFAREA" => self.t.skip_statement()?,
                 "UNITS" => self.units()?,
                 "PROPERTYDEFINITIONS" => self.t.skip_block("PROPERTYDEFINITIONS")?,
@@ -152,15 +161,17 @@ impl Reader<'_> {
                 }
                 "SITE" => self.site()?,
                 "MACRO" => self.macro_block()?,
-                "BEGINEXT" => {
-                    while self.t.next()? != "ENDEXT" {}
-                }
+                "BEGINEXT" => while self.t.next()? != "ENDEXT" {},
                 "END" => {
                     self.t.expect("LIBRARY")?;
                     break;
                 }
                 other => {
-                    return Err(Error::at(&self.t.source, line, format!("unsupported LEF statement {other}")))
+                    return Err(Error::at(
+                        &self.t.source,
+                        line,
+                        format!("unsupported LEF statement {other}"),
+                    ))
                 }
             }
         }
@@ -173,15 +184,17 @@ impl Reader<'_> {
             let words = self.statement_or_end("UNITS")?;
             let Some(words) = words else { return Ok(()) };
             if words.first().map(String::as_str) == Some("DATABASE") {
-                let value: f64 = words
-                    .get(2)
-                    .and_then(|w| w.parse().ok())
-                    .ok_or_else(|| Error::at(&self.t.source, line, "DATABASE MICRONS needs a number"))?;
+                let value: f64 = words.get(2).and_then(|w| w.parse().ok()).ok_or_else(|| {
+                    Error::at(&self.t.source, line, "DATABASE MICRONS needs a number")
+                })?;
                 if self.lef.dbu_per_um != 0 && (value as i64) > self.lef.dbu_per_um {
                     return Err(Error::at(
                         &self.t.source,
                         line,
-                        format!("LEF has {value} DBU per um, finer than the DEF's {}", self.lef.dbu_per_um),
+                        format!(
+                            "LEF has {value} DBU per um, finer than the DEF's {}",
+                            self.lef.dbu_per_um
+                        ),
                     ));
                 }
             }
@@ -195,7 +208,11 @@ impl Reader<'_> {
             self.t.next()?;
             let end = self.t.next()?;
             if end != name {
-                return Err(Error::at(&self.t.source, line, format!("expected END {name}, found END {end}")));
+                return Err(Error::at(
+                    &self.t.source,
+                    line,
+                    format!("expected END {name}, found END {end}"),
+                ));
             }
             return Ok(None);
         }
@@ -222,19 +239,33 @@ impl Reader<'_> {
         let mut pitch = (0, 0);
         loop {
             let line = self.t.line();
-            let Some(words) = self.statement_or_end(&layer.name)? else { break };
+            let Some(words) = self.statement_or_end(&layer.name)? else {
+                break;
+            };
             match words.first().map(String::as_str) {
                 Some("TYPE") => layer.kind = layer_type(words.get(1).map_or("", |w| w.as_str())),
-                Some("DIRECTION") => layer.horizontal = words.get(1).map(String::as_str) == Some("HORIZONTAL"),
+                Some("DIRECTION") => {
+                    layer.horizontal = words.get(1).map(String::as_str) == Some("HORIZONTAL")
+                }
                 Some("PITCH") => {
                     let x = dbu(&self.t.source, line, words.get(1))?;
-                    let y = if words.len() > 2 { dbu(&self.t.source, line, words.get(2))? } else { x };
+                    let y = if words.len() > 2 {
+                        dbu(&self.t.source, line, words.get(2))?
+                    } else {
+                        x
+                    };
                     pitch = (x, y);
                 }
-                Some("WIDTH") if words.len() == 2 => layer.width = dbu(&self.t.source, line, words.get(1))?,
+                Some("WIDTH") if words.len() == 2 => {
+                    layer.width = dbu(&self.t.source, line, words.get(1))?
+                }
                 Some("SPACING") if words.len() == 2 => {
                     let v = dbu(&self.t.source, line, words.get(1))?;
-                    layer.spacing = if layer.spacing == 0 { v } else { layer.spacing.min(v) };
+                    layer.spacing = if layer.spacing == 0 {
+                        v
+                    } else {
+                        layer.spacing.min(v)
+                    };
                 }
                 _ => {}
             }
@@ -255,7 +286,9 @@ impl Reader<'_> {
         };
         loop {
             let line = self.t.line();
-            let Some(words) = self.statement_or_end(&name)? else { break };
+            let Some(words) = self.statement_or_end(&name)? else {
+                break;
+            };
             match words.first().map(String::as_str) {
                 Some("CLASS") => site.class = words.get(1).cloned().unwrap_or_default(),
                 Some("SIZE") => {
@@ -274,8 +307,15 @@ impl Reader<'_> {
         let w = words.get(1).and_then(|v| v.parse::<f64>().ok());
         let h = words.get(3).and_then(|v| v.parse::<f64>().ok());
         match (w, h, words.get(2).map(String::as_str)) {
-            (Some(w), Some(h), Some("BY")) => Ok((um_to_dbu(w, self.lef.dbu_per_um), um_to_dbu(h, self.lef.dbu_per_um))),
-            _ => Err(Error::at(&self.t.source, line, format!("{object}: SIZE must be W BY H"))),
+            (Some(w), Some(h), Some("BY")) => Ok((
+                um_to_dbu(w, self.lef.dbu_per_um),
+                um_to_dbu(h, self.lef.dbu_per_um),
+            )),
+            _ => Err(Error::at(
+                &self.t.source,
+                line,
+                format!("{object}: SIZE must be W BY H"),
+            )),
         }
     }
 
@@ -312,7 +352,9 @@ impl Reader<'_> {
                 }
                 _ => {}
             }
-            let Some(words) = self.statement_or_end(&name)? else { break };
+            let Some(words) = self.statement_or_end(&name)? else {
+                break;
+            };
             match words.first().map(String::as_str) {
                 Some("CLASS") => m.class = words[1..].join(" "),
                 Some("SIZE") => m.size = self.size(&words, line, &name)?,
@@ -321,15 +363,31 @@ impl Reader<'_> {
                     let y = words.get(2).and_then(|v| v.parse::<f64>().ok());
                     match (x, y) {
                         (Some(x), Some(y)) => {
-                            origin = (um_to_dbu(x, self.lef.dbu_per_um), um_to_dbu(y, self.lef.dbu_per_um))
+                            origin = (
+                                um_to_dbu(x, self.lef.dbu_per_um),
+                                um_to_dbu(y, self.lef.dbu_per_um),
+                            )
                         }
-                        _ => return Err(Error::at(&self.t.source, line, format!("macro {name}: ORIGIN needs x y"))),
+                        _ => {
+                            return Err(Error::at(
+                                &self.t.source,
+                                line,
+                                format!("macro {name}: ORIGIN needs x y"),
+                            ))
+                        }
                     }
                 }
                 Some("SITE") => m.site = words.get(1).cloned(),
-                Some("FOREIGN" | "SYMMETRY" | "EEQ" | "LEQ" | "SOURCE" | "POWER" | "PROPERTY" | "FIXEDMASK") => {}
+                Some(
+                    "FOREIGN" | "SYMMETRY" | "EEQ" | "LEQ" | "SOURCE" | "POWER" | "PROPERTY"
+                    | "FIXEDMASK",
+                ) => {}
                 Some(other) => {
-                    return Err(Error::at(&self.t.source, line, format!("macro {name}: unsupported statement {other}")))
+                    return Err(Error::at(
+                        &self.t.source,
+                        line,
+                        format!("macro {name}: unsupported statement {other}"),
+                    ))
                 }
                 None => {}
             }
@@ -364,7 +422,9 @@ impl Reader<'_> {
                 pin.shapes.extend(shapes);
                 continue;
             }
-            let Some(words) = self.statement_or_end(&name)? else { break };
+            let Some(words) = self.statement_or_end(&name)? else {
+                break;
+            };
             match words.first().map(String::as_str) {
                 Some("DIRECTION") => pin.direction = words.get(1).cloned().unwrap_or_default(),
                 Some("USE") => pin.usage = words.get(1).cloned().unwrap_or_default(),
@@ -388,7 +448,13 @@ impl Reader<'_> {
             let number = |w: &String| -> Result<i64> {
                 w.parse::<f64>()
                     .map(|v| um_to_dbu(v, self.lef.dbu_per_um))
-                    .map_err(|_| Error::at(&self.t.source, line, format!("{object}: expected a number, found {w}")))
+                    .map_err(|_| {
+                        Error::at(
+                            &self.t.source,
+                            line,
+                            format!("{object}: expected a number, found {w}"),
+                        )
+                    })
             };
             match words.first().map(String::as_str) {
                 Some("LAYER") => layer = words.get(1).cloned().unwrap_or_default(),
@@ -398,7 +464,11 @@ impl Reader<'_> {
                         values = &values[2..];
                     }
                     if values.len() != 4 {
-                        return Err(Error::at(&self.t.source, line, format!("{object}: RECT needs four numbers")));
+                        return Err(Error::at(
+                            &self.t.source,
+                            line,
+                            format!("{object}: RECT needs four numbers"),
+                        ));
                     }
                     let v: Vec<i64> = values.iter().map(number).collect::<Result<_>>()?;
                     shapes.push((layer.clone(), Rect::new(v[0], v[1], v[2], v[3])));
@@ -410,7 +480,11 @@ impl Reader<'_> {
                     }
                     let v: Vec<i64> = values.iter().map(number).collect::<Result<_>>()?;
                     if v.len() < 6 || !v.len().is_multiple_of(2) {
-                        return Err(Error::at(&self.t.source, line, format!("{object}: bad POLYGON")));
+                        return Err(Error::at(
+                            &self.t.source,
+                            line,
+                            format!("{object}: bad POLYGON"),
+                        ));
                     }
                     let mut r = Rect::new(v[0], v[1], v[0], v[1]);
                     for xy in v.chunks(2) {
@@ -420,7 +494,11 @@ impl Reader<'_> {
                 }
                 Some("WIDTH" | "CLASS" | "VIA" | "PATH" | "DESIGNRULEWIDTH" | "SPACING") => {}
                 Some(other) => {
-                    return Err(Error::at(&self.t.source, line, format!("{object}: unsupported statement {other}")))
+                    return Err(Error::at(
+                        &self.t.source,
+                        line,
+                        format!("{object}: unsupported statement {other}"),
+                    ))
                 }
                 None => {}
             }
@@ -504,19 +582,27 @@ END LIBRARY
         let mut lef = Lef::new(1000);
         lef.add(ABSTRACT, "tile.lef").unwrap();
         let m5 = lef.layer("M5").unwrap();
-        assert_eq!((m5.pitch, m5.width, m5.spacing, m5.horizontal), (48, 24, 24, false));
+        assert_eq!(
+            (m5.pitch, m5.width, m5.spacing, m5.horizontal),
+            (48, 24, 24, false)
+        );
         assert_eq!(lef.sites["asap7sc7p5t"].height, 270);
         let tile = lef.macro_named("tile").unwrap();
         assert!(tile.is_block());
         assert_eq!(tile.size, (100_000, 50_000));
-        assert_eq!(tile.pin("clk").unwrap().shapes[0], ("M5".to_string(), Rect::new(0, 24_000, 200, 26_000)));
+        assert_eq!(
+            tile.pin("clk").unwrap().shapes[0],
+            ("M5".to_string(), Rect::new(0, 24_000, 200, 26_000))
+        );
         assert_eq!(tile.obstructions.len(), 1);
     }
 
     #[test]
     fn unknown_macro_statement_names_its_line() {
         let mut lef = Lef::new(1000);
-        let err = lef.add(&ABSTRACT.replace("ORIGIN 0 0 ;", "BOGUS 1 ;"), "tile.lef").unwrap_err();
+        let err = lef
+            .add(&ABSTRACT.replace("ORIGIN 0 0 ;", "BOGUS 1 ;"), "tile.lef")
+            .unwrap_err();
         assert!(err.to_string().contains("tile.lef:22"), "{err}");
     }
 }

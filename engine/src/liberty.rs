@@ -121,7 +121,11 @@ fn bracket(axis: &[f64], x: f64) -> (usize, usize, f64) {
                 k += 1;
             }
             let span = axis[k + 1] - axis[k];
-            let t = if span.abs() < 1e-30 { 0.0 } else { (x - axis[k]) / span };
+            let t = if span.abs() < 1e-30 {
+                0.0
+            } else {
+                (x - axis[k]) / span
+            };
             (k, k + 1, t)
         }
     }
@@ -144,7 +148,9 @@ impl Pin {
     /// also gives arcs for particular states of the other inputs.
     pub fn arc_from(&self, related: &str) -> Option<&Arc> {
         let mut delay_arcs = self.arcs.iter().filter(|a| {
-            a.related_pin == related && !a.timing_type.contains("clock_tree_path") && !is_check(&a.timing_type)
+            a.related_pin == related
+                && !a.timing_type.contains("clock_tree_path")
+                && !is_check(&a.timing_type)
         });
         let first = delay_arcs.next()?;
         if first.when.is_none() {
@@ -180,7 +186,9 @@ impl Cell {
     }
 
     pub fn outputs(&self) -> impl Iterator<Item = &Pin> {
-        self.pins.iter().filter(|p| p.direction == Direction::Output)
+        self.pins
+            .iter()
+            .filter(|p| p.direction == Direction::Output)
     }
 
     /// Input, output and arc of a single-input single-output cell.
@@ -378,7 +386,13 @@ impl GroupParser<'_> {
                 Ok(Token::Word(w)) => w,
                 Ok(Token::Punct('}')) if !top => return Ok(()),
                 Ok(Token::Punct(';')) => continue,
-                Ok(other) => return Err(Error::at(self.source, line, format!("unexpected {other:?}"))),
+                Ok(other) => {
+                    return Err(Error::at(
+                        self.source,
+                        line,
+                        format!("unexpected {other:?}"),
+                    ))
+                }
                 Err(e) => {
                     if top {
                         return Ok(());
@@ -407,7 +421,9 @@ impl GroupParser<'_> {
                             }
                             Some(Token::Punct(c)) => {
                                 let c = *c;
-                                return Err(self.error(format!("attribute {name}: unexpected {c:?}")));
+                                return Err(
+                                    self.error(format!("attribute {name}: unexpected {c:?}"))
+                                );
                             }
                         }
                     }
@@ -429,12 +445,26 @@ impl GroupParser<'_> {
                         }
                         Some(Token::Punct(';')) => {
                             self.pos += 1;
-                            group.attributes.push(Attribute { name, values: args, line });
+                            group.attributes.push(Attribute {
+                                name,
+                                values: args,
+                                line,
+                            });
                         }
-                        _ => group.attributes.push(Attribute { name, values: args, line }),
+                        _ => group.attributes.push(Attribute {
+                            name,
+                            values: args,
+                            line,
+                        }),
                     }
                 }
-                other => return Err(Error::at(self.source, line, format!("{name}: unexpected {other:?}"))),
+                other => {
+                    return Err(Error::at(
+                        self.source,
+                        line,
+                        format!("{name}: unexpected {other:?}"),
+                    ))
+                }
             }
         }
     }
@@ -589,7 +619,12 @@ struct Scales {
     cap: f64,
 }
 
-fn read_table(group: &Group, templates: &HashMap<String, Template>, scales: &Scales, object: &str) -> Result<Table> {
+fn read_table(
+    group: &Group,
+    templates: &HashMap<String, Template>,
+    scales: &Scales,
+    object: &str,
+) -> Result<Table> {
     let here = format!("{object} {}", group.kind);
     let name = group.args.first().map(String::as_str).unwrap_or("");
     let template = if name == "scalar" || name.is_empty() {
@@ -622,7 +657,10 @@ fn read_table(group: &Group, templates: &HashMap<String, Template>, scales: &Sca
             flat.len()
         )));
     }
-    let grid: Vec<Vec<f64>> = flat.chunks(n2).map(|r| r.iter().map(|v| v * scales.time).collect()).collect();
+    let grid: Vec<Vec<f64>> = flat
+        .chunks(n2)
+        .map(|r| r.iter().map(|v| v * scales.time).collect())
+        .collect();
     let (slew_axis, load_axis, values) = if template.load_first {
         // transpose to slew by load
         let mut t = vec![vec![0.0; n1]; n2];
@@ -633,13 +671,21 @@ fn read_table(group: &Group, templates: &HashMap<String, Template>, scales: &Sca
         }
         (index_2.clone(), index_1.clone(), t)
     } else if template.one_load {
-        (vec![0.0], index_1.clone(), grid.concat().chunks(n1 * n2).map(|r| r.to_vec()).collect())
+        (
+            vec![0.0],
+            index_1.clone(),
+            grid.concat().chunks(n1 * n2).map(|r| r.to_vec()).collect(),
+        )
     } else {
         (index_1.clone(), index_2.clone(), grid)
     };
     let (slew_scale, load_scale) = (scales.time, scales.cap);
     Ok(Table {
-        slew: if template.one_load { slew_axis } else { slew_axis.iter().map(|v| v * slew_scale).collect() },
+        slew: if template.one_load {
+            slew_axis
+        } else {
+            slew_axis.iter().map(|v| v * slew_scale).collect()
+        },
         load: load_axis.iter().map(|v| v * load_scale).collect(),
         values,
     })
@@ -658,7 +704,8 @@ impl Library {
         };
         let object = format!("{source}: library {}", library.name);
         if let Some(t) = top.attr("time_unit") {
-            library.time_scale = unit_scale(t, &[("ps", 1.0), ("ns", 1000.0), ("us", 1e6)], &object)?;
+            library.time_scale =
+                unit_scale(t, &[("ps", 1.0), ("ns", 1000.0), ("us", 1e6)], &object)?;
         }
         if let Some(v) = top.attr_values("capacitive_load_unit") {
             let n: f64 = v.first().and_then(|x| x.parse().ok()).unwrap_or(1.0);
@@ -666,7 +713,11 @@ impl Library {
             library.cap_scale = n * match unit.as_str() {
                 "ff" => 1.0,
                 "pf" => 1000.0,
-                _ => return Err(Error::input(format!("{object}: unsupported capacitive_load_unit {unit}"))),
+                _ => {
+                    return Err(Error::input(format!(
+                        "{object}: unsupported capacitive_load_unit {unit}"
+                    )))
+                }
             };
         }
         if let Some(r) = top.attr("pulling_resistance_unit") {
@@ -721,13 +772,18 @@ impl Library {
                 pins: Vec::new(),
             };
             let mut pin_groups: Vec<&Group> = g.subgroups("pin").collect();
-            for bus in g.groups.iter().filter(|b| b.kind == "bus" || b.kind == "bundle") {
+            for bus in g
+                .groups
+                .iter()
+                .filter(|b| b.kind == "bus" || b.kind == "bundle")
+            {
                 pin_groups.push(bus);
                 pin_groups.extend(bus.subgroups("pin"));
             }
             for pg in pin_groups {
                 for pin_name in &pg.args {
-                    cell.pins.push(read_pin(pg, pin_name, &templates, &scales, &cell_object)?);
+                    cell.pins
+                        .push(read_pin(pg, pin_name, &templates, &scales, &cell_object)?);
                 }
             }
             library.cells.insert(name, cell);
@@ -764,7 +820,13 @@ impl Library {
     }
 }
 
-fn read_pin(g: &Group, name: &str, templates: &HashMap<String, Template>, scales: &Scales, object: &str) -> Result<Pin> {
+fn read_pin(
+    g: &Group,
+    name: &str,
+    templates: &HashMap<String, Template>,
+    scales: &Scales,
+    object: &str,
+) -> Result<Pin> {
     let here = format!("{object} pin {name}");
     let number = |key: &str| -> Result<Option<f64>> {
         match g.attr(key) {
@@ -810,7 +872,11 @@ fn read_pin(g: &Group, name: &str, templates: &HashMap<String, Template>, scales
             rise_transition: table("rise_transition")?,
             fall_transition: table("fall_transition")?,
         };
-        let related: Vec<&str> = t.attr("related_pin").unwrap_or("").split_whitespace().collect();
+        let related: Vec<&str> = t
+            .attr("related_pin")
+            .unwrap_or("")
+            .split_whitespace()
+            .collect();
         if related.is_empty() {
             pin.arcs.push(arc);
         } else {
@@ -921,7 +987,14 @@ library (small) {
         assert_eq!(lib.default_max_transition, Some(320.0));
         let inv = lib.cell("INV").unwrap();
         assert!((inv.pin("A").unwrap().cap() - 0.6).abs() < 1e-9);
-        let rise = inv.pin("Y").unwrap().arc_from("A").unwrap().cell_rise.as_ref().unwrap();
+        let rise = inv
+            .pin("Y")
+            .unwrap()
+            .arc_from("A")
+            .unwrap()
+            .cell_rise
+            .as_ref()
+            .unwrap();
         // transposed to slew by load, in ps and fF
         assert_eq!(rise.slew, vec![10.0, 20.0, 40.0]);
         assert_eq!(rise.load, vec![1.0, 2.0]);
@@ -942,9 +1015,17 @@ library (small) {
         let lib = Library::parse(&kept, "small.lib").unwrap();
         assert!(lib.cells.contains_key("tile") && !lib.cells.contains_key("INV"));
         let broken = text.replace("clock : true;", "clock true;");
-        let err = Library::parse(&blank_cells(&broken, |name| name != "INV"), "small.lib").unwrap_err();
-        let line = broken.lines().position(|l| l.contains("clock true")).unwrap() + 1;
-        assert!(err.to_string().contains(&format!("small.lib:{line}")), "{err}");
+        let err =
+            Library::parse(&blank_cells(&broken, |name| name != "INV"), "small.lib").unwrap_err();
+        let line = broken
+            .lines()
+            .position(|l| l.contains("clock true"))
+            .unwrap()
+            + 1;
+        assert!(
+            err.to_string().contains(&format!("small.lib:{line}")),
+            "{err}"
+        );
     }
 
     #[test]

@@ -33,7 +33,9 @@ struct Arguments {
 fn parse_arguments(args: &[String]) -> Result<Arguments> {
     let command = args.first().cloned().unwrap_or_default();
     if !matches!(command.as_str(), "build" | "refine" | "eco" | "check") {
-        return Err(Error::input(format!("unknown command {command:?}\n{USAGE}")));
+        return Err(Error::input(format!(
+            "unknown command {command:?}\n{USAGE}"
+        )));
     }
     let mut parsed = Arguments {
         command,
@@ -50,14 +52,22 @@ fn parse_arguments(args: &[String]) -> Result<Arguments> {
                 .parse::<f64>()
                 .ok()
                 .filter(|v| *v >= low && *v <= high)
-                .ok_or_else(|| Error::input(format!("{flag} {value}: must be a number from {low} to {high}")))
+                .ok_or_else(|| {
+                    Error::input(format!(
+                        "{flag} {value}: must be a number from {low} to {high}"
+                    ))
+                })
         };
         let count = |low: u32| -> Result<u32> {
             value
                 .parse::<u32>()
                 .ok()
                 .filter(|v| *v >= low)
-                .ok_or_else(|| Error::input(format!("{flag} {value}: must be an integer of at least {low}")))
+                .ok_or_else(|| {
+                    Error::input(format!(
+                        "{flag} {value}: must be an integer of at least {low}"
+                    ))
+                })
         };
         match flag {
             "--bundle" => parsed.bundle = Some(PathBuf::from(value)),
@@ -75,7 +85,10 @@ fn parse_arguments(args: &[String]) -> Result<Arguments> {
 
     // required options of each command
     let needs: &[(&str, bool)] = match parsed.command.as_str() {
-        "build" => &[("--bundle", parsed.bundle.is_some()), ("--out", parsed.out.is_some())],
+        "build" => &[
+            ("--bundle", parsed.bundle.is_some()),
+            ("--out", parsed.out.is_some()),
+        ],
         "refine" => &[
             ("--bundle", parsed.bundle.is_some()),
             ("--tree", parsed.tree.is_some()),
@@ -91,17 +104,27 @@ fn parse_arguments(args: &[String]) -> Result<Arguments> {
     };
     for (flag, present) in needs {
         if !present {
-            return Err(Error::input(format!("{} needs {flag}\n{USAGE}", parsed.command)));
+            return Err(Error::input(format!(
+                "{} needs {flag}\n{USAGE}",
+                parsed.command
+            )));
         }
     }
     let allowed: &[bool] = match parsed.command.as_str() {
         "build" => &[parsed.tree.is_none(), parsed.measured.is_none()],
         "eco" => &[parsed.measured.is_none()],
-        "check" => &[parsed.out.is_none(), parsed.tree.is_none(), parsed.measured.is_none()],
+        "check" => &[
+            parsed.out.is_none(),
+            parsed.tree.is_none(),
+            parsed.measured.is_none(),
+        ],
         _ => &[],
     };
     if allowed.iter().any(|ok| !ok) {
-        return Err(Error::input(format!("{} was given an option it does not take\n{USAGE}", parsed.command)));
+        return Err(Error::input(format!(
+            "{} was given an option it does not take\n{USAGE}",
+            parsed.command
+        )));
     }
     Ok(parsed)
 }
@@ -120,7 +143,10 @@ fn check(bundle: &Bundle) -> String {
         count(SinkKind::Register)
     );
     for p in &bundle.partitions {
-        text += &format!("partition {} ({}) at {} {} {}\n", p.inst, p.master, p.origin.x, p.origin.y, p.orient);
+        text += &format!(
+            "partition {} ({}) at {} {} {}\n",
+            p.inst, p.master, p.origin.x, p.origin.y, p.orient
+        );
     }
     let free: usize = bundle
         .sites
@@ -151,8 +177,15 @@ fn run(args: &Arguments) -> Result<u8> {
 
     // output folder is checked before the work starts
     let out = args.out.as_ref().expect("checked with the options");
-    if out.exists() && std::fs::read_dir(out).map(|mut d| d.next().is_some()).unwrap_or(true) {
-        return Err(Error::input(format!("output folder {} exists and is not empty", out.display())));
+    if out.exists()
+        && std::fs::read_dir(out)
+            .map(|mut d| d.next().is_some())
+            .unwrap_or(true)
+    {
+        return Err(Error::input(format!(
+            "output folder {} exists and is not empty",
+            out.display()
+        )));
     }
 
     let mut output = match args.command.as_str() {
@@ -164,7 +197,9 @@ fn run(args: &Arguments) -> Result<u8> {
         }
         command => {
             Tree::read(args.tree.as_ref().expect("checked with the options"))?;
-            return Err(Error::internal(format!("{command} is not part of this release yet")));
+            return Err(Error::internal(format!(
+                "{command} is not part of this release yet"
+            )));
         }
     };
     output.changes.check(&bundle)?;
@@ -224,21 +259,29 @@ mod tests {
     fn build_writes_four_files() {
         let dir = sample("build");
         let out = dir.join("out");
-        let line = format!("build --bundle {} --out {}", dir.join("bundle").display(), out.display());
+        let line = format!(
+            "build --bundle {} --out {}",
+            dir.join("bundle").display(),
+            out.display()
+        );
         let code = run(&parse_arguments(&words(&line)).unwrap()).unwrap();
         assert!(code <= 1);
         let changes = std::fs::read_to_string(out.join("changes.txt")).unwrap();
         calamansi::changes::ChangeList::parse(&changes, "changes.txt").unwrap();
         Tree::read(&out.join("tree.json")).unwrap();
         let report: serde_json::Value =
-            serde_json::from_str(&std::fs::read_to_string(out.join("report.json")).unwrap()).unwrap();
+            serde_json::from_str(&std::fs::read_to_string(out.join("report.json")).unwrap())
+                .unwrap();
         assert_eq!(report["format"], "calamansi-report 1");
         assert_eq!(report["met"].as_bool().unwrap(), code == 0);
         assert!(out.join("report.txt").is_file());
 
         // a second run into the same folder is refused and changes nothing
         assert!(run(&parse_arguments(&words(&line)).unwrap()).is_err());
-        assert_eq!(std::fs::read_to_string(out.join("changes.txt")).unwrap(), changes);
+        assert_eq!(
+            std::fs::read_to_string(out.join("changes.txt")).unwrap(),
+            changes
+        );
         std::fs::remove_dir_all(&dir).unwrap();
     }
 
@@ -246,10 +289,16 @@ mod tests {
     fn bad_bundle_writes_nothing() {
         let dir = sample("bad");
         let def = dir.join("bundle/floorplan.def");
-        let text = std::fs::read_to_string(&def).unwrap().replace("( 110000 20000 ) FN", "( 110000 20000 ) E");
+        let text = std::fs::read_to_string(&def)
+            .unwrap()
+            .replace("( 110000 20000 ) FN", "( 110000 20000 ) E");
         std::fs::write(&def, text).unwrap();
         let out = dir.join("out");
-        let line = format!("build --bundle {} --out {}", dir.join("bundle").display(), out.display());
+        let line = format!(
+            "build --bundle {} --out {}",
+            dir.join("bundle").display(),
+            out.display()
+        );
         let err = run(&parse_arguments(&words(&line)).unwrap()).unwrap_err();
         assert!(matches!(err, Error::Input(_)));
         assert!(err.to_string().contains("u_tile1"));
@@ -259,7 +308,8 @@ mod tests {
 
     #[test]
     fn options_are_read_and_checked() {
-        let a = parse_arguments(&words("build --bundle b --out o --margin 0.2 --threads 4")).unwrap();
+        let a =
+            parse_arguments(&words("build --bundle b --out o --margin 0.2 --threads 4")).unwrap();
         assert_eq!(a.options.margin, 0.2);
         assert_eq!(a.options.threads, 4);
         assert_eq!(a.options.build_fraction, 0.40);

@@ -166,14 +166,17 @@ pub fn write_folder(out: &Path, files: &[(&str, &str)]) -> Result<()> {
         Some(p) if !p.as_os_str().is_empty() => p.to_path_buf(),
         _ => PathBuf::from("."),
     };
-    std::fs::create_dir_all(&parent).map_err(|e| Error::io(format!("{}: {e}", parent.display())))?;
+    std::fs::create_dir_all(&parent)
+        .map_err(|e| Error::io(format!("{}: {e}", parent.display())))?;
     let partial = parent.join(format!(".{name}.partial-{}", std::process::id()));
     let _ = std::fs::remove_dir_all(&partial);
     let result = (|| -> Result<()> {
-        std::fs::create_dir(&partial).map_err(|e| Error::io(format!("{}: {e}", partial.display())))?;
+        std::fs::create_dir(&partial)
+            .map_err(|e| Error::io(format!("{}: {e}", partial.display())))?;
         for (file, text) in files {
             let path = partial.join(file);
-            let mut f = std::fs::File::create(&path).map_err(|e| Error::io(format!("{}: {e}", path.display())))?;
+            let mut f = std::fs::File::create(&path)
+                .map_err(|e| Error::io(format!("{}: {e}", path.display())))?;
             f.write_all(text.as_bytes())
                 .and_then(|_| f.sync_all())
                 .map_err(|e| Error::io(format!("{}: {e}", path.display())))?;
@@ -191,7 +194,8 @@ mod tests {
     use super::*;
 
     fn scratch(name: &str) -> PathBuf {
-        let dir = std::env::temp_dir().join(format!("calamansi-report-{}-{name}", std::process::id()));
+        let dir =
+            std::env::temp_dir().join(format!("calamansi-report-{}-{name}", std::process::id()));
         let _ = std::fs::remove_dir_all(&dir);
         std::fs::create_dir_all(&dir).unwrap();
         dir
@@ -203,7 +207,10 @@ mod tests {
         let out = dir.join("run");
         write_folder(&out, &[("a.txt", "one\n"), ("b.txt", "two\n")]).unwrap();
         assert_eq!(std::fs::read_to_string(out.join("b.txt")).unwrap(), "two\n");
-        let names: Vec<_> = std::fs::read_dir(&dir).unwrap().map(|e| e.unwrap().file_name()).collect();
+        let names: Vec<_> = std::fs::read_dir(&dir)
+            .unwrap()
+            .map(|e| e.unwrap().file_name())
+            .collect();
         assert_eq!(names.len(), 1);
         std::fs::remove_dir_all(&dir).unwrap();
     }

@@ -81,7 +81,6 @@ impl Sdc {
     }
 }
 
-
 /// Word of a command after substitution: plain text or the objects a
 /// bracketed query names.
 #[derive(Clone, Debug, PartialEq)]
@@ -431,13 +430,20 @@ impl Sdc {
                 let sources: Vec<String> = o.positional.iter().flat_map(Word::names).collect();
                 let name = match o.value("-name") {
                     Some(w) => w.names().join(" "),
-                    None => sources.first().cloned().ok_or_else(|| at("clock has no name or source".into()))?,
+                    None => sources
+                        .first()
+                        .cloned()
+                        .ok_or_else(|| at("clock has no name or source".into()))?,
                 };
                 let waveform = match o.value("-waveform") {
                     Some(w) => w
                         .names()
                         .iter()
-                        .map(|v| v.parse::<f64>().map(|x| x * scale).map_err(|_| at(format!("bad waveform value {v}"))))
+                        .map(|v| {
+                            v.parse::<f64>()
+                                .map(|x| x * scale)
+                                .map_err(|_| at(format!("bad waveform value {v}")))
+                        })
                         .collect::<Result<Vec<f64>>>()?,
                     None => vec![0.0, period / 2.0],
                 };
@@ -451,7 +457,17 @@ impl Sdc {
             "create_generated_clock" => {
                 let o = Options::new(
                     &c.words,
-                    &["-name", "-source", "-master_clock", "-divide_by", "-multiply_by", "-edges", "-edge_shift", "-duty_cycle", "-comment"],
+                    &[
+                        "-name",
+                        "-source",
+                        "-master_clock",
+                        "-divide_by",
+                        "-multiply_by",
+                        "-edges",
+                        "-edge_shift",
+                        "-duty_cycle",
+                        "-comment",
+                    ],
                 );
                 if o.has("-multiply_by") || o.has("-edges") {
                     return Err(at("only -divide_by generated clocks are supported".into()));
@@ -460,11 +476,17 @@ impl Sdc {
                 let pins: Vec<String> = o.positional.iter().flat_map(Word::names).collect();
                 let name = match o.value("-name") {
                     Some(w) => w.names().join(" "),
-                    None => pins.first().cloned().ok_or_else(|| at("generated clock has no name".into()))?,
+                    None => pins
+                        .first()
+                        .cloned()
+                        .ok_or_else(|| at("generated clock has no name".into()))?,
                 };
                 self.generated.push(GeneratedClock {
                     name,
-                    master: o.value("-master_clock").map(|w| w.names().join(" ")).unwrap_or_default(),
+                    master: o
+                        .value("-master_clock")
+                        .map(|w| w.names().join(" "))
+                        .unwrap_or_default(),
                     source: o
                         .value("-source")
                         .map(|w| w.names().join(" "))
@@ -492,7 +514,17 @@ impl Sdc {
                 });
             }
             "set_clock_uncertainty" => {
-                let o = Options::new(&c.words, &["-from", "-to", "-rise_from", "-fall_from", "-rise_to", "-fall_to"]);
+                let o = Options::new(
+                    &c.words,
+                    &[
+                        "-from",
+                        "-to",
+                        "-rise_from",
+                        "-fall_from",
+                        "-rise_to",
+                        "-fall_to",
+                    ],
+                );
                 let value = number(o.positional.first(), "value")? * scale;
                 let both = !o.has("-setup") && !o.has("-hold");
                 self.uncertainty.push(Uncertainty {
@@ -516,7 +548,16 @@ impl Sdc {
             "set_driving_cell" => {
                 let o = Options::new(
                     &c.words,
-                    &["-lib_cell", "-library", "-pin", "-from_pin", "-input_transition_rise", "-input_transition_fall", "-cell", "-multiply_by"],
+                    &[
+                        "-lib_cell",
+                        "-library",
+                        "-pin",
+                        "-from_pin",
+                        "-input_transition_rise",
+                        "-input_transition_fall",
+                        "-cell",
+                        "-multiply_by",
+                    ],
                 );
                 let text = |flag: &str| o.value(flag).map(|w| w.names().join(" "));
                 let transition = |flag: &str| -> Result<f64> {
@@ -532,12 +573,26 @@ impl Sdc {
                     lib_cell,
                     pin: text("-pin"),
                     from_pin: text("-from_pin"),
-                    input_transition_ps: (transition("-input_transition_rise")?, transition("-input_transition_fall")?),
+                    input_transition_ps: (
+                        transition("-input_transition_rise")?,
+                        transition("-input_transition_fall")?,
+                    ),
                     ports: o.positional.iter().flat_map(Word::names).collect(),
                 });
             }
             "set_units" => {
-                let o = Options::new(&c.words, &["-time", "-capacitance", "-resistance", "-voltage", "-current", "-power", "-distance"]);
+                let o = Options::new(
+                    &c.words,
+                    &[
+                        "-time",
+                        "-capacitance",
+                        "-resistance",
+                        "-voltage",
+                        "-current",
+                        "-power",
+                        "-distance",
+                    ],
+                );
                 if let Some(unit) = o.value("-time").and_then(Word::text) {
                     self.time_scale = match unit.to_ascii_lowercase().as_str() {
                         "ps" | "1ps" => 1.0,
@@ -548,7 +603,13 @@ impl Sdc {
             }
             "set_max_capacitance" => {}
             name if IGNORED.contains(&name) => {}
-            other => return Err(Error::at(source, c.line, format!("unsupported SDC command {other}"))),
+            other => {
+                return Err(Error::at(
+                    source,
+                    c.line,
+                    format!("unsupported SDC command {other}"),
+                ))
+            }
         }
         Ok(())
     }
@@ -560,7 +621,11 @@ impl Sdc {
     /// Slew set on an input port (rise, fall), the last command winning.
     pub fn port_transition(&self, port: &str) -> Option<(f64, f64)> {
         let mut found: Option<(f64, f64)> = None;
-        for t in self.input_transitions.iter().filter(|t| t.ports.iter().any(|p| p == port)) {
+        for t in self
+            .input_transitions
+            .iter()
+            .filter(|t| t.ports.iter().any(|p| p == port))
+        {
             let (mut rise, mut fall) = found.unwrap_or((0.0, 0.0));
             if t.rise {
                 rise = t.value_ps;
@@ -575,7 +640,10 @@ impl Sdc {
 
     /// Driving cell set on an input port, the last command winning.
     pub fn driving_cell(&self, port: &str) -> Option<&DrivingCell> {
-        self.driving_cells.iter().rev().find(|d| d.ports.iter().any(|p| p == port))
+        self.driving_cells
+            .iter()
+            .rev()
+            .find(|d| d.ports.iter().any(|p| p == port))
     }
 
     /// Value held on a pin or port by case analysis.
@@ -625,20 +693,33 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 5.0
         assert_eq!(sdc.clock_max_transition(), Some(80.0));
         assert_eq!(sdc.port_transition("clk_in"), Some((12.0, 0.0)));
         let driver = sdc.driving_cell("s_valid[0]").unwrap();
-        assert_eq!((driver.lib_cell.as_str(), driver.pin.as_deref()), ("BUFx4_ASAP7_75t_R", Some("Y")));
+        assert_eq!(
+            (driver.lib_cell.as_str(), driver.pin.as_deref()),
+            ("BUFx4_ASAP7_75t_R", Some("Y"))
+        );
         assert_eq!(driver.input_transition_ps, (5.0, 6.0));
         assert!(sdc.driving_cell("clk_in").is_none());
     }
 
     #[test]
     fn set_units_scales_later_times() {
-        let sdc = Sdc::parse("set_units -time ns\ncreate_clock -name c -period 0.75 [get_ports clk]\n", "u.sdc", 1.0).unwrap();
+        let sdc = Sdc::parse(
+            "set_units -time ns\ncreate_clock -name c -period 0.75 [get_ports clk]\n",
+            "u.sdc",
+            1.0,
+        )
+        .unwrap();
         assert_eq!(sdc.clocks[0].period_ps, 750.0);
     }
 
     #[test]
     fn unknown_command_names_its_line() {
-        let err = Sdc::parse("create_clock -period 1 [get_ports clk]\nset_bogus 1\n", "m.sdc", 1.0).unwrap_err();
+        let err = Sdc::parse(
+            "create_clock -period 1 [get_ports clk]\nset_bogus 1\n",
+            "m.sdc",
+            1.0,
+        )
+        .unwrap_err();
         assert!(err.to_string().contains("m.sdc:2"), "{err}");
         assert!(Sdc::parse("set_max_delay [expr 2*3] -to x\n", "m.sdc", 1.0).is_err());
     }

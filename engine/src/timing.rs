@@ -116,7 +116,14 @@ impl RcTree {
     }
 
     /// Adds the via stack between two routing layers.
-    pub fn add_cuts(&mut self, parent: usize, a: &str, b: &str, rc: &RcCorner, lef: &Lef) -> Result<usize> {
+    pub fn add_cuts(
+        &mut self,
+        parent: usize,
+        a: &str,
+        b: &str,
+        rc: &RcCorner,
+        lef: &Lef,
+    ) -> Result<usize> {
         let mut r = 0.0;
         for cut in lef.cuts_between(a, b) {
             r += rc
@@ -124,7 +131,11 @@ impl RcTree {
                 .get(cut)
                 .ok_or_else(|| Error::input(format!("rc: via layer {cut} has no resistance")))?;
         }
-        Ok(if r > 0.0 { self.add_via(parent, r) } else { parent })
+        Ok(if r > 0.0 {
+            self.add_via(parent, r)
+        } else {
+            parent
+        })
     }
 
     pub fn set_sink(&mut self, node: usize, sink: usize, pin_cap_ff: f64) {
@@ -276,7 +287,12 @@ impl RampResponse {
         if t <= 0.0 {
             return 0.0;
         }
-        t + self.b + self.terms.iter().map(|(k, p)| k * (-p * t).exp()).sum::<f64>()
+        t + self.b
+            + self
+                .terms
+                .iter()
+                .map(|(k, p)| k * (-p * t).exp())
+                .sum::<f64>()
     }
 
     /// Output for an input rising from 0 to 1 between t0 and t0 + span.
@@ -287,14 +303,23 @@ impl RampResponse {
     /// Integral of (input - output) up to t for the unsaturated unit ramp,
     /// proportional to the charge drawn through the driver resistance.
     fn charge(&self, t: f64) -> f64 {
-        -(self.b * t + self.terms.iter().map(|(k, p)| k / p * (1.0 - (-p * t).exp())).sum::<f64>())
+        -(self.b * t
+            + self
+                .terms
+                .iter()
+                .map(|(k, p)| k / p * (1.0 - (-p * t).exp()))
+                .sum::<f64>())
     }
 
     fn ramp_slope(&self, t: f64) -> f64 {
         if t <= 0.0 {
             return 0.0;
         }
-        1.0 - self.terms.iter().map(|(k, p)| k * p * (-p * t).exp()).sum::<f64>()
+        1.0 - self
+            .terms
+            .iter()
+            .map(|(k, p)| k * p * (-p * t).exp())
+            .sum::<f64>()
     }
 
     fn value_slope(&self, t: f64, t0: f64, span: f64) -> f64 {
@@ -350,7 +375,11 @@ impl Thresholds {
             middle: library.output_threshold / 100.0,
             lower: library.slew_lower / 100.0,
             upper: library.slew_upper / 100.0,
-            derate: if library.slew_derate > 0.0 { library.slew_derate } else { 1.0 },
+            derate: if library.slew_derate > 0.0 {
+                library.slew_derate
+            } else {
+                1.0
+            },
         }
     }
 }
@@ -399,9 +428,22 @@ fn solve3(m: [[f64; 3]; 3], r: [f64; 3]) -> Option<[f64; 3]> {
 /// after Dartu, Menezes and Pileggi: the ramp and its resistance must give
 /// the table's delay and lower-threshold time on Ceff, and Ceff must draw
 /// the same charge as the pi load over the transition.
-fn fit_driver(delay: &Table, slew: &Table, input_slew: f64, near: f64, r: f64, far: f64, th: Thresholds) -> Driver {
+fn fit_driver(
+    delay: &Table,
+    slew: &Table,
+    input_slew: f64,
+    near: f64,
+    r: f64,
+    far: f64,
+    th: Thresholds,
+) -> Driver {
     let total = near + far;
-    let table = |c: f64| (delay.lookup(input_slew, c), slew.lookup(input_slew, c).max(1e-3) * th.derate);
+    let table = |c: f64| {
+        (
+            delay.lookup(input_slew, c),
+            slew.lookup(input_slew, c).max(1e-3) * th.derate,
+        )
+    };
     let lumped = |c: f64| -> Driver {
         let (d, s) = table(c);
         Driver {
@@ -418,19 +460,28 @@ fn fit_driver(delay: &Table, slew: &Table, input_slew: f64, near: f64, r: f64, f
     };
 
     // drive resistance from the delay slope at the total load
-    let rd = -th.middle.ln() * (delay.lookup(input_slew, total + 1.0) - delay.lookup(input_slew, total)).abs();
+    let rd = -th.middle.ln()
+        * (delay.lookup(input_slew, total + 1.0) - delay.lookup(input_slew, total)).abs();
     if rd < 1e-5 || r < rd * 1e-3 || far <= 0.0 || far < near * 1e-3 || r <= 0.0 {
         return lumped(total);
     }
 
     // pi load behind rd: poles of 1 + b s + a s^2 and the far branch's zero
     let (poles, zero, fixed_ceff) = if near < far * 1e-3 {
-        (vec![1.0 / (far * (rd + r))], Some(1.0 / (r * far)), Some(far))
+        (
+            vec![1.0 / (far * (rd + r))],
+            Some(1.0 / (r * far)),
+            Some(far),
+        )
     } else {
         let a = rd * r * near * far;
         let b = rd * (near + far) + r * far;
         let root = (b * b - 4.0 * a).max(0.0).sqrt();
-        (vec![(b + root) / (2.0 * a), (b - root) / (2.0 * a)], Some(1.0 / (r * far)), None)
+        (
+            vec![(b + root) / (2.0 * a), (b - root) / (2.0 * a)],
+            Some(1.0 / (r * far)),
+            None,
+        )
     };
     let pi = RampResponse::new(zero, &poles);
     let upper_of = |t0: f64, span: f64| t0 + span + 2.0 * total * (rd + r);
@@ -448,20 +499,35 @@ fn fit_driver(delay: &Table, slew: &Table, input_slew: f64, near: f64, r: f64, f
         Some([
             lumped.value(d, t0, span) - th.middle,
             lumped.value(t_low, t0, span) - th.lower,
-            if fixed_ceff.is_some() { 0.0 } else { (pi.charge(window) - lumped.charge(window)) / window },
+            if fixed_ceff.is_some() {
+                0.0
+            } else {
+                (pi.charge(window) - lumped.charge(window)) / window
+            },
         ])
     };
 
     let start = |c: f64| -> [f64; 3] {
         let (d, s) = table(c);
         let span = s / (th.upper - th.lower);
-        [d + (1.0 - th.middle).ln() * rd * c - th.middle * span, span, c]
+        [
+            d + (1.0 - th.middle).ln() * rd * c - th.middle * span,
+            span,
+            c,
+        ]
     };
     let newton = |mut x: [f64; 3]| -> Option<[f64; 3]> {
         for _ in 0..100 {
             let f = residual(x)?;
             let mut jacobian = [[0.0; 3]; 3];
-            for (j, scale) in [x[1].abs().max(1.0), x[1].abs().max(1.0), x[2].abs().max(1e-3)].iter().enumerate() {
+            for (j, scale) in [
+                x[1].abs().max(1.0),
+                x[1].abs().max(1.0),
+                x[2].abs().max(1e-3),
+            ]
+            .iter()
+            .enumerate()
+            {
                 let h = 1e-6 * scale;
                 let mut y = x;
                 y[j] += h;
@@ -554,7 +620,15 @@ pub fn stage(
     // driver
     let load = tree.total_cap();
     let (near, r_ohm, far) = tree.pi_model();
-    let driver = fit_driver(delay_table, slew_table, input_slew_ps, near, r_ohm * 1e-3, far, th);
+    let driver = fit_driver(
+        delay_table,
+        slew_table,
+        input_slew_ps,
+        near,
+        r_ohm * 1e-3,
+        far,
+        th,
+    );
     let (driver_slew, driver_crossing) = match &driver.waveform {
         Some(wave) => {
             let low = wave.crossing(th.lower, driver.t0, driver.span, driver.upper);
@@ -628,17 +702,33 @@ pub fn cell_stage(
     tree: &RcTree,
 ) -> Result<StageTiming> {
     let cell = corner.library.cell(master)?;
-    let (input, _, _) = cell
-        .single_arc()
-        .ok_or_else(|| Error::input(format!("cell {master} at corner {} is not a one-input cell", corner.name)))?;
-    stage(cell, &input.name, edge, input_slew_ps, tree, corner.derate(view), &corner.library)
+    let (input, _, _) = cell.single_arc().ok_or_else(|| {
+        Error::input(format!(
+            "cell {master} at corner {} is not a one-input cell",
+            corner.name
+        ))
+    })?;
+    stage(
+        cell,
+        &input.name,
+        edge,
+        input_slew_ps,
+        tree,
+        corner.derate(view),
+        &corner.library,
+    )
 }
 
 /// Wire delay and slew from a port with no driving cell and a ramp of
 /// `source_slew_ps`: the Elmore delay is taken as the time constant of an
 /// exponential, so the delay is ln 2 of it and the slew grows by ln 9 of it
 /// at 10% and 90%.
-pub fn ideal_stage(source_slew_ps: f64, tree: &RcTree, derate: f64, library: &Library) -> Vec<SinkTiming> {
+pub fn ideal_stage(
+    source_slew_ps: f64,
+    tree: &RcTree,
+    derate: f64,
+    library: &Library,
+) -> Vec<SinkTiming> {
     let elmore = tree.elmore();
     let th = Thresholds::of(library);
     let factor = slew_factor(library) / th.derate;
@@ -668,7 +758,10 @@ mod tests {
         let table = |base: f64, slope: f64| Table {
             slew: vec![10.0, 80.0],
             load: vec![1.0, 41.0],
-            values: vec![vec![base, base + 40.0 * slope], vec![base + 10.0, base + 10.0 + 40.0 * slope]],
+            values: vec![
+                vec![base, base + 40.0 * slope],
+                vec![base + 10.0, base + 10.0 + 40.0 * slope],
+            ],
         };
         let arc = Arc {
             related_pin: "A".into(),
@@ -694,7 +787,10 @@ mod tests {
         let cell = Cell {
             name: "BUF".into(),
             area: 0.1,
-            pins: vec![pin("A", Direction::Input, vec![]), pin("Y", Direction::Output, vec![arc])],
+            pins: vec![
+                pin("A", Direction::Input, vec![]),
+                pin("Y", Direction::Output, vec![arc]),
+            ],
         };
         (cell, Library::default())
     }
@@ -733,15 +829,23 @@ mod tests {
         lef.add(crate::bundle::sample::TECH, "tech.lef").unwrap();
         assert_eq!(lef.cuts_between("M7", "M4"), vec!["V4", "V5", "V6"]);
         let value = crate::json::parse_text(crate::bundle::sample::RC, "rc.json").unwrap();
-        let rc = crate::json::rc(&value, "rc.json").unwrap().remove("slow").unwrap();
+        let rc = crate::json::rc(&value, "rc.json")
+            .unwrap()
+            .remove("slow")
+            .unwrap();
         let mut t = RcTree::new();
         let runs = vec![("M6".to_string(), 10.0), ("M7".to_string(), 10.0)];
         let end = t.add_runs(0, Some("M4"), &runs, &rc, &lef).unwrap();
         let r: f64 = t.nodes.iter().map(|n| n.r_ohm).sum();
         // V4 and V5 up to M6, V6 to M7, and 10 um on each
-        assert!((r - (12.0 + 10.0 + 8.2 + 119.0 + 119.0)).abs() < 1e-9, "{r}");
+        assert!(
+            (r - (12.0 + 10.0 + 8.2 + 119.0 + 119.0)).abs() < 1e-9,
+            "{r}"
+        );
         assert!(end > 0);
-        assert!(t.add_runs(0, None, &[("M9".to_string(), 1.0)], &rc, &lef).is_err());
+        assert!(t
+            .add_runs(0, None, &[("M9".to_string(), 1.0)], &rc, &lef)
+            .is_err());
     }
 
     #[test]
@@ -810,10 +914,26 @@ mod tests {
             let (t, _) = ladder(um);
             let s = stage(&cell, "A", Edge::Rise, 15.35, &t, 1.0, &lib).unwrap();
             let close = |a: f64, b: f64| (a - b).abs() <= 0.15 + 0.003 * b;
-            assert!(close(s.cell_delay_ps, gate), "{um} um: gate {} against {gate}", s.cell_delay_ps);
-            assert!(close(s.driver_slew_ps, driver), "{um} um: driver slew {} against {driver}", s.driver_slew_ps);
-            assert!(close(s.sinks[0].wire_ps, wire), "{um} um: wire {} against {wire}", s.sinks[0].wire_ps);
-            assert!(close(s.sinks[0].slew_ps, sink), "{um} um: sink slew {} against {sink}", s.sinks[0].slew_ps);
+            assert!(
+                close(s.cell_delay_ps, gate),
+                "{um} um: gate {} against {gate}",
+                s.cell_delay_ps
+            );
+            assert!(
+                close(s.driver_slew_ps, driver),
+                "{um} um: driver slew {} against {driver}",
+                s.driver_slew_ps
+            );
+            assert!(
+                close(s.sinks[0].wire_ps, wire),
+                "{um} um: wire {} against {wire}",
+                s.sinks[0].wire_ps
+            );
+            assert!(
+                close(s.sinks[0].slew_ps, sink),
+                "{um} um: sink slew {} against {sink}",
+                s.sinks[0].slew_ps
+            );
             assert!(s.ceff_ff < t.total_cap());
         }
     }
@@ -842,8 +962,14 @@ mod tests {
         assert!(close(s.cell_delay_ps, 41.975), "{}", s.cell_delay_ps);
         assert!(close(s.driver_slew_ps, 90.114), "{}", s.driver_slew_ps);
         let (a, b) = (s.sink(0).unwrap(), s.sink(1).unwrap());
-        assert!(close(a.wire_ps, 56.621) && close(a.slew_ps, 200.668), "{a:?}");
-        assert!(close(b.wire_ps, 89.449) && close(b.slew_ps, 284.977), "{b:?}");
+        assert!(
+            close(a.wire_ps, 56.621) && close(a.slew_ps, 200.668),
+            "{a:?}"
+        );
+        assert!(
+            close(b.wire_ps, 89.449) && close(b.slew_ps, 284.977),
+            "{b:?}"
+        );
     }
 
     #[test]
@@ -881,7 +1007,11 @@ mod tests {
         assert!(s.ceff_ff < w.total_cap());
         let tau = w.elmore()[end];
         assert!((sink.delay_ps - s.cell_delay_ps - sink.wire_ps).abs() < 1e-9);
-        assert!(sink.wire_ps < tau && sink.wire_ps > 0.5 * tau, "{} against {tau}", sink.wire_ps);
+        assert!(
+            sink.wire_ps < tau && sink.wire_ps > 0.5 * tau,
+            "{} against {tau}",
+            sink.wire_ps
+        );
         assert!(sink.slew_ps > s.driver_slew_ps);
         assert!(stage(&cell, "B", Edge::Rise, 10.0, &w, 1.0, &lib).is_err());
     }
@@ -896,7 +1026,8 @@ mod tests {
         t.set_sink(0, 0, 11.0);
         let slow = &bundle.corners[0];
         let late = cell_stage(slow, crate::json::View::Late, "BUF", Edge::Rise, 10.0, &t).unwrap();
-        let early = cell_stage(slow, crate::json::View::Early, "BUF", Edge::Rise, 10.0, &t).unwrap();
+        let early =
+            cell_stage(slow, crate::json::View::Early, "BUF", Edge::Rise, 10.0, &t).unwrap();
         // sample slow BUF at 10 ps: 32 ps at 1 fF, 72 ps at 41 fF
         assert!((late.cell_delay_ps - 42.0 * 1.05).abs() < 1e-9);
         assert!((early.cell_delay_ps - 42.0 * 0.95).abs() < 1e-9);

@@ -220,8 +220,10 @@ mod tests {
         let mut tree = Tree::new("chip", "ctr_", "clk_in");
         tree.targets.insert("slow".into(), 420.0);
         tree.nodes.push(node("PIN", NodeKind::Root, None));
-        tree.nodes.push(node("ctr_s0", NodeKind::Steiner, Some("PIN")));
-        tree.nodes.push(node("u_tile0", NodeKind::Sink, Some("ctr_s0")));
+        tree.nodes
+            .push(node("ctr_s0", NodeKind::Steiner, Some("PIN")));
+        tree.nodes
+            .push(node("u_tile0", NodeKind::Sink, Some("ctr_s0")));
         tree.edges.push(Edge {
             net: "clk_in".into(),
             from: "PIN".into(),
