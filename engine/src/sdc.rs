@@ -45,6 +45,8 @@ pub struct InputTransition {
     pub rise: bool,
     pub fall: bool,
     pub ports: Vec<String>,
+    /// set on [all_inputs]
+    pub all_inputs: bool,
 }
 
 #[derive(Clone, Debug, PartialEq)]
@@ -55,6 +57,8 @@ pub struct DrivingCell {
     /// slew at the driving cell's input, rise and fall
     pub input_transition_ps: (f64, f64),
     pub ports: Vec<String>,
+    /// set on [all_inputs]
+    pub all_inputs: bool,
 }
 
 /// The subset of one mode's SDC that the engine uses.
@@ -320,6 +324,10 @@ impl Lexer<'_> {
                         break;
                     }
                     if c == b'\\' {
+                        // a backslash before a line break ends the word, as in Tcl
+                        if self.text.get(self.pos + 1) == Some(&b'\n') {
+                            break;
+                        }
                         self.bump();
                         if let Some(d) = self.bump() {
                             text.push(d as char);
@@ -333,6 +341,10 @@ impl Lexer<'_> {
             }
         }
     }
+}
+
+fn is_all_inputs(word: &Word) -> bool {
+    matches!(word, Word::Objects(query, _) if query == "all_inputs")
 }
 
 /// Reads `-option value` pairs and positional words.
@@ -543,6 +555,7 @@ impl Sdc {
                     rise: both || o.has("-rise"),
                     fall: both || o.has("-fall"),
                     ports: o.positional[1..].iter().flat_map(Word::names).collect(),
+                    all_inputs: o.positional[1..].iter().any(is_all_inputs),
                 });
             }
             "set_driving_cell" => {
@@ -578,6 +591,7 @@ impl Sdc {
                         transition("-input_transition_fall")?,
                     ),
                     ports: o.positional.iter().flat_map(Word::names).collect(),
+                    all_inputs: o.positional.iter().any(is_all_inputs),
                 });
             }
             "set_units" => {
@@ -643,7 +657,7 @@ impl Sdc {
         self.driving_cells
             .iter()
             .rev()
-            .find(|d| d.ports.iter().any(|p| p == port))
+            .find(|d| d.all_inputs || d.ports.iter().any(|p| p == port))
     }
 
     /// Value held on a pin or port by case analysis.
@@ -676,6 +690,9 @@ set_input_delay 100.0000 -clock [get_clocks {clk}] -add_delay [get_ports {s_vali
 set_max_transition 320.0000 [current_design]
 set_max_transition -clock_path 80 [get_clocks {clk}]
 set_input_transition -rise 12.0000 [get_ports {clk_in}]
+set_max_delay\
+    -from [get_ports {s_valid[0]}]\
+    -to [get_ports {clk_in}] 300.0000
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 5.0000 -input_transition_fall 6.0000 [get_ports {s_valid[0]}]
 "#;
 
@@ -699,6 +716,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 5.0
         );
         assert_eq!(driver.input_transition_ps, (5.0, 6.0));
         assert!(sdc.driving_cell("clk_in").is_none());
+        let all = Sdc::parse(
+            "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]\n",
+            "a.sdc",
+            1.0,
+        )
+        .unwrap();
+        assert_eq!(
+            all.driving_cell("clk_in").unwrap().lib_cell,
+            "BUFx4_ASAP7_75t_R"
+        );
     }
 
     #[test]
