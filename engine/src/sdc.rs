@@ -173,6 +173,7 @@ const QUERIES: &[&str] = &[
     "all_outputs",
     "all_clocks",
     "all_registers",
+    "list",
 ];
 
 struct Lexer<'a> {
@@ -737,6 +738,66 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 5.0
         )
         .unwrap();
         assert_eq!(sdc.clocks[0].period_ps, 750.0);
+    }
+
+    /// What write_sdc prints for a broad set of constraints.
+    const WRITTEN: &str = r#"current_design t
+create_clock -name clk -period 500.0000 [get_ports {clk_in}]
+set_clock_transition 10.0000 [get_clocks {clk}]
+set_clock_uncertainty -setup 20.0000 clk
+set_clock_uncertainty -hold 10.0000 clk
+set_propagated_clock [get_clocks {clk}]
+create_generated_clock -name clk_half -source [get_ports {clk_in}] -divide_by 2 [get_pins {u_r0/QN}]
+set_propagated_clock [get_clocks {clk_half}]
+set_clock_latency -source 20.0000 [get_clocks {clk}]
+set_sense -type clock -stop_propagation [get_pins {u_b1/A}]
+set_clock_groups -name group1 -asynchronous \
+ -group [get_clocks {clk}]\
+ -group [get_clocks {clk_half}]
+set_input_delay 100.0000 -clock [get_clocks {clk}] -add_delay [get_ports {a}]
+set_input_delay 50.0000 -clock [get_clocks {clk}] -clock_fall -add_delay [get_ports {a}]
+set_output_delay 100.0000 -clock [get_clocks {clk}] -add_delay [get_ports {y}]
+set_disable_timing [get_cells {u_b1}]
+group_path -name io\
+    -from [list [get_ports {a}]\
+           [get_ports {clk_in}]]
+set_multicycle_path -setup\
+    -from [get_clocks {clk}]\
+    -to [get_clocks {clk}] 2
+set_min_delay\
+    -from [get_ports {a}]\
+    -to [get_ports {y}] 10.0000
+set_max_delay\
+    -from [get_ports {a}]\
+    -to [get_ports {y}] 300.0000
+set_false_path\
+    -from [get_ports {a}]\
+    -to [get_pins {u_r0/D}]
+set_load -pin_load 4.0000 [get_ports {y}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {clk_in}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {a}]
+set_input_transition 12.0000 [get_ports {a}]
+set_case_analysis 0 [get_pins {u_b0/A}]
+set_timing_derate -cell_delay -early 0.9500
+set_timing_derate -net_delay -late 1.0500
+set_max_transition 320.0000 [current_design]
+set_max_capacitance 100.0000 [current_design]
+set_max_fanout 20.0000 [current_design]
+
+"#;
+
+    #[test]
+    fn everything_write_sdc_prints() {
+        let sdc = Sdc::parse(WRITTEN, "written.sdc", 1.0).unwrap();
+        assert_eq!((sdc.clocks.len(), sdc.generated.len()), (1, 1));
+        assert_eq!(sdc.generated[0].source, "clk_in");
+        assert_eq!(
+            sdc.driving_cell("clk_in").unwrap().lib_cell,
+            "BUFx4_ASAP7_75t_R"
+        );
+        assert_eq!(sdc.port_transition("a"), Some((12.0, 12.0)));
+        assert_eq!(sdc.case_value("u_b0/A"), Some(0));
+        assert_eq!(sdc.uncertainty.len(), 2);
     }
 
     #[test]
