@@ -1122,6 +1122,33 @@ END DESIGN
     }
 
     #[test]
+    fn power_grid_as_written_by_the_grid_generator() {
+        let text = SMALL.replace("( 0 50000 20000 52000 )", "( 0 50000 ) ( 20000 52000 )").replace(
+            "SPECIALNETS 1 ;\n    - VDD ( * VDD ) + USE POWER\n      + ROUTED M6 576 + SHAPE STRIPE ( 0 30000 ) ( 200000 * )\n      \
+             NEW M7 576 + SHAPE STRIPE ( 60000 0 ) ( * 100000 ) ;\nEND SPECIALNETS",
+            "VIAS 1 ;\n    - via5_6_120_288_1_2_58_322 + VIARULE M6_M5widePWR1p152 + CUTSIZE 24 288  + LAYERS M5 V5 M6  \
+             + CUTSPACING 34 34  + ENCLOSURE 19 0 0 0  + ROWCOL 1 2  ;\nEND VIAS\n\
+             SPECIALNETS 1 ;\n    - VDD ( PIN VDD ) ( * VDD ) + USE POWER\n\
+             + ROUTED M6 288 + SHAPE STRIPE ( 1026 34377 ) ( 78948 34377 )\n\
+             NEW M2 18 + SHAPE FOLLOWPIN ( 60393 19710 ) ( 78948 19710 )\n\
+             NEW M5 0 + SHAPE STRIPE ( 77118 34377 ) via5_6_120_288_1_2_58_322\n\
+             NEW M5 120 + SHAPE STRIPE ( 77118 1327 ) ( 77118 38633 ) ;\nEND SPECIALNETS",
+        );
+        assert!(text.contains("FOLLOWPIN"));
+        let def = Def::parse(&text, "pdn.def").unwrap();
+        let shapes = &def.special_nets[0].shapes;
+        assert_eq!(shapes.len(), 4);
+        assert_eq!(
+            shapes[2],
+            Shape::Via {
+                name: "via5_6_120_288_1_2_58_322".into(),
+                at: Point::new(77118, 34377)
+            }
+        );
+        assert!(matches!(&shapes[1], Shape::Segment { layer, width: 18, .. } if layer == "M2"));
+    }
+
+    #[test]
     fn rotated_component_is_rejected_by_name() {
         let text = SMALL.replace("( 0 50000 20000 52000 )", "( 0 50000 ) ( 20000 52000 )");
         let text = text.replace("( 110000 20000 ) FN", "( 110000 20000 ) E");
