@@ -466,6 +466,27 @@ impl Bundle {
                 )));
             }
         }
+        // traced nets as connected in the floorplan
+        for net in &network.nets {
+            let placed = def.net(&net.name).ok_or_else(|| {
+                Error::input(format!(
+                    "{}: clock net {} is not in the floorplan",
+                    files.clock_network, net.name
+                ))
+            })?;
+            for (inst, pin) in std::iter::once(&net.driver).chain(net.sinks.iter()) {
+                if !placed
+                    .connections
+                    .iter()
+                    .any(|(i, p)| i == inst && p == pin)
+                {
+                    return Err(Error::input(format!(
+                        "{}: clock net {} connects {inst}/{pin}, the floorplan's does not",
+                        files.clock_network, net.name
+                    )));
+                }
+            }
+        }
         if def.pin(&manifest.root).is_none() {
             return Err(Error::input(format!(
                 "clock root {} is not a port of the floorplan",
@@ -1342,6 +1363,19 @@ mod tests {
         })
         .unwrap_err();
         assert!(err.to_string().contains("period 700"), "{err}");
+    }
+
+    #[test]
+    fn traced_net_must_match_the_floorplan() {
+        let err = load_edited("netpin", |name, t| {
+            if name == "clock_network.json" {
+                t.replace("[\"u_reg0\", \"CLK\"]]", "[\"u_reg1\", \"CLK\"]]")
+            } else {
+                t
+            }
+        })
+        .unwrap_err();
+        assert!(err.to_string().contains("u_reg1/CLK"), "{err}");
     }
 
     #[test]
