@@ -154,6 +154,10 @@ lib         one library with the block's cell; on every clock port a
             min not above max; the maximum rise arc within 0.5 ps plus 1% of
             the table's late max divided by 1.05 at ``MODEL_SLEW``, and the
             minimum within the same of the early min divided by 0.95
+corners     every clock-to-output (``rising_edge``) and clock-tree-path arc
+            of the slow view present in the fast view with a smaller first
+            ``cell_rise`` value, which a fast view made with the slow
+            corner's Liberty also loaded fails
 lef         no origin offset; an obstruction covering the whole macro on each
             of M1 to M5; no shape of M6, M7, M8 or M9, pin or obstruction
 =========== =================================================================

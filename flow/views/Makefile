@@ -81,4 +81,8 @@ check: lef lib latency
 	tclsh $(VIEWS)/check.tcl latency $(OUT)/latency.json $(BLOCK)
 	tclsh $(VIEWS)/check.tcl lib $(OUT)/$(BLOCK)_slow.lib $(BLOCK) $(OUT)/latency.json slow $(MODEL_SLEW)
 	tclsh $(VIEWS)/check.tcl lib $(OUT)/$(BLOCK)_fast.lib $(BLOCK) $(OUT)/latency.json fast $(MODEL_SLEW)
+	tclsh $(VIEWS)/check.tcl corners $(OUT)/$(BLOCK)_slow.lib $(BLOCK) $(OUT)/$(BLOCK)_fast.lib
 	tclsh $(VIEWS)/check.tcl lef $(OUT)/$(BLOCK).lef $(BLOCK) "$(BLOCKED_LAYERS)" "$(FREE_LAYERS)"
+
+print-%:
+	@echo $($*)

@@ -130,9 +130,9 @@ proc check_table {where table} {
   }
 }
 
-# body of every group whose header matches pattern, at the top level of text
-proc groups {text pattern} {
-  set bodies {}
+# header and body of every group whose header matches pattern, at the top level of text
+proc group_pairs {text pattern} {
+  set pairs {}
   set depth 0
   set length [string length $text]
   set header_start 0
@@ -141,7 +141,7 @@ proc groups {text pattern} {
     if {$char eq "\{"} {
       if {$depth == 0} {
         set header [string trim [string range $text $header_start $index-1]]
-        set header [lindex [split $header ";\}"] end]
+        set header [string trim [lindex [split $header ";\}"] end]]
         set body_start [expr {$index + 1}]
       }
       incr depth
@@ -151,8 +151,8 @@ proc groups {text pattern} {
         error "unbalanced braces"
       }
       if {$depth == 0} {
-        if {[regexp $pattern [string trim $header]]} {
-          lappend bodies [string range $text $body_start $index-1]
+        if {[regexp $pattern $header]} {
+          lappend pairs $header [string range $text $body_start $index-1]
         }
         set header_start [expr {$index + 1}]
       }
@@ -162,6 +162,14 @@ proc groups {text pattern} {
   }
   if {$depth != 0} {
     error "unbalanced braces"
+  }
+  return $pairs
+}
+
+proc groups {text pattern} {
+  set bodies {}
+  foreach {header body} [group_pairs $text $pattern] {
+    lappend bodies $body
   }
   return $bodies
 }
@@ -244,6 +252,66 @@ proc check_lib {path block latency corner slew} {
       fail "pin $port min_clock_tree_path $min_rise ps differs from the table's early min / 0.95 = [format %.2f $early] ps"
     }
   }
+}
+
+# first value of every clock-to-output and clock-tree-path table, by pin
+proc clocked_arcs {path block} {
+  set libraries [groups [read_file $path] {^library\s*\(}]
+  set cells [groups [lindex $libraries 0] "^cell\\s*\\(\\s*\"?$block\"?\\s*\\)"]
+  if {[llength $cells] != 1} {
+    error "no cell $block in $path"
+  }
+  set arcs [dict create]
+  set pins {}
+  foreach {header body} [group_pairs [lindex $cells 0] {^(pin|bus)\s*\(}] {
+    if {[string match bus* $header]} {
+      lappend pins {*}[group_pairs $body {^pin\s*\(}]
+    } else {
+      lappend pins $header $body
+    }
+  }
+  foreach {header body} $pins {
+    regexp {\(\s*"?([^")]+)"?\s*\)} $header -> name
+    foreach timing [groups $body {^timing\s*\(}] {
+      if {![regexp {timing_type\s*:\s*"?(\w+)"?\s*;} $timing -> type]} {
+        continue
+      }
+      if {$type ni {rising_edge min_clock_tree_path max_clock_tree_path}} {
+        continue
+      }
+      set tables [groups $timing {^cell_rise\s*\(}]
+      if {[llength $tables] == 0 ||
+          ![regexp {values\s*\(\s*"\s*([-0-9.eE+]+)} [lindex $tables 0] -> value]} {
+        error "no cell_rise value on $name $type in $path"
+      }
+      dict lappend arcs "$name $type" $value
+    }
+  }
+  return $arcs
+}
+
+# a fast view made with the slow corner loaded as well keeps slow clocked arcs
+proc check_corners {slow_path block fast_path} {
+  set slow [clocked_arcs $slow_path $block]
+  set fast [clocked_arcs $fast_path $block]
+  if {[dict size $slow] == 0} {
+    fail "no clock-to-output or clock-tree-path arc"
+    return
+  }
+  set compared 0
+  dict for {arc values} $slow {
+    if {![dict exists $fast $arc] || [llength [dict get $fast $arc]] != [llength $values]} {
+      fail "the fast view lacks $arc"
+      continue
+    }
+    foreach slow_value $values fast_value [dict get $fast $arc] {
+      incr compared
+      if {$fast_value >= $slow_value} {
+        fail "$arc is $fast_value ps in the fast view and $slow_value ps in the slow one"
+      }
+    }
+  }
+  puts "check corners: $compared arcs compared"
 }
 
 # abstract: own layers blocked over the whole macro, the top's layers untouched
@@ -352,6 +420,7 @@ if {![file readable $path]} {
     latency { check_latency $path {*}$arguments }
     lib { check_lib $path {*}$arguments }
     lef { check_lef $path {*}$arguments }
+    corners { check_corners $path {*}$arguments }
     default { fail "unknown check $kind" }
   }
 } message]} {

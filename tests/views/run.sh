@@ -82,6 +82,20 @@ rebuilds() {
   return 0
 }
 
+# a fast view written with both corners loaded, then checked against the slow view
+two_corners() {
+  local block=$1 variant=$2 out=$work/two-corners-$1-$2
+  local results=build/flow/$block-$variant/results/asap7/$block/$variant
+  local views=(make -s -C flow/views BLOCK=$block VARIANT=$variant)
+  mkdir -p "$out"
+  VIEW_LIBS_SLOW=$("${views[@]}" print-libs_slow) VIEW_LIBS_FAST=$("${views[@]}" print-libs_fast) \
+    VIEW_ODB=$results/6_final.odb VIEW_SPEF=$results/6_final.spef VIEW_BLOCK=$block \
+    VIEW_SDC=build/views/$block-$variant/${block}_fast_constraints.sdc VIEW_OUT=$out/${block}_fast.lib \
+    openroad -exit -no_init -threads 1 tests/views/two_corners.tcl >"$out/two_corners.log" 2>&1 ||
+    { echo "two_corners.tcl failed, log in $out/two_corners.log"; return 1; }
+  tclsh flow/views/check.tcl corners build/views/$block-$variant/${block}_slow.lib $block $out/${block}_fast.lib
+}
+
 check="tclsh flow/views/check.tcl"
 layers=("M1 M2 M3 M4 M5" "M6 M7 M8 M9")
 
@@ -93,6 +107,9 @@ expect "lib good" ok $check lib $cases/lib_good.lib probe_block $cases/latency_g
 expect "lib without tree paths" "no positive-unate max_clock_tree_path" \
   $check lib $cases/lib_no_tree_path.lib probe_block $cases/latency_good.json slow 40
 expect "lib stale" "differs from the table" $check lib $cases/lib_stale.lib probe_block $cases/latency_good.json slow 40
+expect "corners good" ok $check corners $cases/lib_good.lib probe_block $cases/lib_fast.lib
+expect "corners with a slow fast view" "in the fast view" \
+  $check corners $cases/lib_good.lib probe_block $cases/lib_good.lib
 expect "lef good" ok $check lef $cases/lef_good.lef probe_block "${layers[@]}"
 expect "lef with an M6 strap" "layer M6 has shapes" $check lef $cases/lef_m6_strap.lef probe_block "${layers[@]}"
 expect "lef with an M3 gap" "layer M3 is not blocked" $check lef $cases/lef_m3_gap.lef probe_block "${layers[@]}"
@@ -111,17 +128,19 @@ fi
 if [[ ${#views[@]} -eq 0 ]]; then
   fail "no routed partition to build views from"
 fi
-for view in "${views[@]:0:1}"; do
-  expect "$view rebuilt by content" ok rebuilds "${view%-*}" "${view##*-}" flow/redo.sh 6
-  expect "$view with a guard that always runs" "touched inputs remade a view" \
-    rebuilds "${view%-*}" "${view##*-}" $cases/redo_always.sh 1 lef
-done
 for view in "${views[@]}"; do
   block=${view%-*}
   variant=${view##*-}
   expect "$view views" ok make -s -j2 -C flow/views BLOCK="$block" VARIANT="$variant"
   expect "$view tree builder" ok probe "$block" build/views/$view/$block.lef \
     build/views/$view/${block}_slow.lib $work/probe-$view
+done
+
+for view in "${views[@]:0:1}"; do
+  expect "$view rebuilt by content" ok rebuilds "${view%-*}" "${view##*-}" flow/redo.sh 6
+  expect "$view with a guard that always runs" "touched inputs remade a view" \
+    rebuilds "${view%-*}" "${view##*-}" $cases/redo_always.sh 1 lef
+  expect "$view fast view with both corners loaded" "in the fast view" two_corners "${view%-*}" "${view##*-}"
 done
 
 echo "views: $passed passed, $failed failed"
