@@ -134,7 +134,9 @@ bad inputs in ``tests/cases/views/``, and builds and checks the views of every
 partition whose flow has finished. It makes the first partition's views again
 from a copy of its results: with every input touched no view may be remade,
 and with a comment added to the SDC exactly the four timer views must be. A
-guard that ignores its stamp (``redo_always.sh``) must fail that test. Last,
+guard that ignores its stamp (``redo_always.sh``) must fail that test. A
+fast view written with both corners loaded (``two_corners.tcl``) must fail the
+corners check. Last,
 it places two copies of each slow view at a small top (``cts_probe.tcl``) and
 requires the tree builder's trace to show an insertion delay at both, which a
 view without clock-tree-path arcs must fail.

@@ -54,6 +54,22 @@ the model was written (147 for dmux-reduced, 90 for tile-reduced, 17 for
 coder-reduced, 114 for tile-full). `write_timing_model` leaves the semicolon
 off the cell's `area` line, which OpenSTA reads without a message.
 
+## Two corners in one session
+
+`tests/views/run.sh tile-reduced` at commit 437c31e also writes the reduced
+tile's fast view in one session with both corners loaded
+(`tests/views/two_corners.tcl`). Its clock-tree-path arcs came out right
+(70.34 and 101.17 ps), but every clock-to-output arc kept the slow corner's
+delay, and the corners check rejected it:
+
+| arc, first table point | slow view | fast view, own session | fast view, both corners loaded |
+|---|---|---|---|
+| `m_valid` rising_edge | 262.96 | 157.87 | 263.00 |
+| `s_ready` rising_edge | 245.14 | 145.90 | 248.42 |
+
+A top timed with that view would see the tile's outputs about 105 ps late at
+the fast corner and miss hold paths that exist.
+
 ## Tree builder at a small top
 
 The probe places two copies of a slow view and 16 registers, and runs the
