@@ -4,9 +4,8 @@ Engine library reference
 The engine is the Rust crate in ``engine/``. Its package and binary are
 ``calamansi-cts`` and its library is ``calamansi``. The binary reads a bundle
 with ``bundle::Bundle::load``, hands it to one of the algorithm entry points
-(``build::run`` and, once they are part of the release, ``refine::run`` and
-``eco::run``) and writes the four output files through
-``report::write_folder``. Everything the algorithm needs is in the loaded
+(``build::run``, ``refine::run`` or ``eco::run``) and writes the four output
+files through ``report::write_folder``. Everything the algorithm needs is in the loaded
 ``Bundle``, so the algorithm modules never open a file of the bundle
 themselves.
 
@@ -14,6 +13,16 @@ The readers, the data model, the timing model and the writers form the base
 of the crate. The algorithm modules are ``pad`` (the padding program),
 ``dme`` (the trunk and its evaluation), ``route`` (the maze router on the
 gcell grid), ``build``, ``refine`` and ``eco``.
+
+Command line
+------------
+
+``main.rs`` reads the options of the specification, loads the bundle, and for
+``check`` prints a summary (design, corners, modes, partitions with placement,
+sink counts, grid size, free row sites and buffers) and exits 0. For ``build``,
+``refine`` and ``eco`` it refuses an output folder that is not empty before any
+work, runs the algorithm, checks the change list against the bundle, sets the
+report's run time and writes the four files at once.
 
 Conventions
 -----------

@@ -3,7 +3,7 @@ use calamansi::bundle::Bundle;
 use calamansi::json::SinkKind;
 use calamansi::report;
 use calamansi::tree::Tree;
-use calamansi::{refine, Error, Result};
+use calamansi::{eco, refine, Error, Result};
 use std::path::PathBuf;
 use std::process::ExitCode;
 use std::time::Instant;
@@ -195,11 +195,9 @@ fn run(args: &Arguments) -> Result<u8> {
             let measured = args.measured.as_ref().expect("checked with the options");
             refine::run(&bundle, &tree, measured, &args.options)?
         }
-        command => {
-            Tree::read(args.tree.as_ref().expect("checked with the options"))?;
-            return Err(Error::internal(format!(
-                "{command} is not part of this release yet"
-            )));
+        _ => {
+            let tree = Tree::read(args.tree.as_ref().expect("checked with the options"))?;
+            eco::run(&bundle, &tree, &args.options)?
         }
     };
     output.changes.check(&bundle)?;
