@@ -68,7 +68,7 @@ delay, and the corners check rejected it:
 | `s_ready` rising_edge | 245.14 | 145.90 | 248.42 |
 
 A top timed with that view would see the tile's outputs about 105 ps late at
-the fast corner and miss hold paths that exist.
+the fast corner, which hides hold misses.
 
 ## Tree builder at a small top
 
