@@ -108,7 +108,7 @@ impl Change {
                 Change::Design(s(1))
             }
             "ndr" => {
-                if fields.len() < 5 || !(fields.len() - 2).is_multiple_of(3) {
+                if fields.len() < 5 || (fields.len() - 2) % 3 != 0 {
                     return Err(Error::at(
                         source,
                         line,

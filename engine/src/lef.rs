@@ -479,7 +479,7 @@ impl Reader<'_> {
                         values = &values[2..];
                     }
                     let v: Vec<i64> = values.iter().map(number).collect::<Result<_>>()?;
-                    if v.len() < 6 || !v.len().is_multiple_of(2) {
+                    if v.len() < 6 || v.len() % 2 != 0 {
                         return Err(Error::at(
                             &self.t.source,
                             line,
