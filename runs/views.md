@@ -17,6 +17,7 @@ Late and early means in ps, each derated once, at port slews of 20 and 80 ps.
 | tile-reduced | e12d69fd9180 | 629 (2) | 9.065 / 9.980 | 138.85 / 150.00 | 116.64 / 126.90 | 92.02 / 97.72 | 77.85 / 83.12 |
 | coder-reduced | e829beeff858 | 561 (2) | 7.537 / 8.451 | 129.90 / 140.93 | 109.07 / 119.28 | 83.92 / 89.53 | 71.02 / 76.24 |
 | tile-full | 1c326d6af643 | 1775 (2) | 9.785 / 10.699 | 186.67 / 197.06 | 158.29 / 167.94 | 124.43 / 129.66 | 105.77 / 110.67 |
+| coder-full | 553f642f953c | 928 (2) | 8.334 / 9.248 | 139.80 / 150.60 | 116.82 / 126.83 | 90.52 / 96.00 | 76.29 / 81.40 |
 
 The memories are the partitions' two fakeram macros, which the timer counts as
 registers by their checks. The pin capacitance is the port net's wire and pin
@@ -26,14 +27,15 @@ From 20 to 80 ps of port slew the slow late mean grows by 10.4 to 18.7 ps and
 the fast one by 5.2 to 9.6 ps. Against a bound of about 22.5 ps this confirms
 that one latency figure per partition is not enough. The spread inside a block
 (late max minus min at 20 ps, slow corner) is 12.2 ps for the reduced coder,
-26.9 ps for the reduced dmux, 28.4 ps for the reduced tile and 35.1 ps for the
-full tile.
+20.5 ps for the full coder, 26.9 ps for the reduced dmux, 28.4 ps for the
+reduced tile and 35.1 ps for the full tile.
 
 The views of dmux-reduced were made from the first routed run of `flow/dmux`
 (commit 2eb268e), with the view scripts at commit 40cc659. That layout has
 since been rebuilt by its flow and its hash was not kept. The others were made
 by `tests/views/run.sh coder-reduced tile-full tile-reduced` at commit 9a9e866,
-19 passed and 0 failed.
+19 passed and 0 failed, and coder-full by `tests/views/run.sh coder-full` at
+commit 1b40db3, 18 passed and 0 failed.
 
 ## Timing models
 
@@ -48,10 +50,11 @@ and every minimum arc equal to its early min over 0.95, within 0.5 ps plus 1%.
 | tile-reduced | 114.24 | 148.18 | 70.34 | 101.17 |
 | coder-reduced | 114.39 | 133.50 | 71.09 | 87.73 |
 | tile-full | 157.30 | 197.64 | 101.72 | 136.11 |
+| coder-full | 120.15 | 145.12 | 76.22 | 96.30 |
 
 Each session log shows the SDC's `set_driving_cell` commands dropped before
 the model was written (147 for dmux-reduced, 90 for tile-reduced, 17 for
-coder-reduced, 114 for tile-full). `write_timing_model` leaves the semicolon
+coder-reduced, 114 for tile-full, 41 for coder-full). `write_timing_model` leaves the semicolon
 off the cell's `area` line, which OpenSTA reads without a message.
 
 ## Two corners in one session
@@ -91,6 +94,7 @@ and delayed the register tree:
 | tile-reduced | 20.35 | 4 | 135, 152 | 275 |
 | coder-reduced | 18.36 | 3 | 123, 132 | 243 |
 | tile-full | 27.21 | 5 | 209, 210 | 352 |
+| coder-full | 19.85 | 4 | 133, 150 | 275 |
 
 The builder balances to the mean of the rise and fall maximum arcs (the largest
 sink of the partition) but lands short of it: for tile-full, port arrival plus
@@ -100,6 +104,6 @@ reads no insertion delay and the test fails as intended.
 
 ## Not run
 
-The full dmux and coder were still in their flows, and the fast views were not
+The full dmux was still in its flow, and the fast views were not
 placed at the probe top. No view has yet been read at the real top, so the
 abstracts' pins inside the M4 and M5 obstructions have not been routed to.
