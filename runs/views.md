@@ -54,8 +54,9 @@ and every minimum arc equal to its early min over 0.95, within 0.5 ps plus 1%.
 
 Each session log shows the SDC's `set_driving_cell` commands dropped before
 the model was written (147 for dmux-reduced, 90 for tile-reduced, 17 for
-coder-reduced, 114 for tile-full, 41 for coder-full). `write_timing_model` leaves the semicolon
-off the cell's `area` line, which OpenSTA reads without a message.
+coder-reduced, 114 for tile-full, 41 for coder-full). `write_timing_model`
+leaves the semicolon off the cell's `area` line, which OpenSTA reads without a
+message.
 
 ## Two corners in one session
 
@@ -71,7 +72,9 @@ delay, and the corners check rejected it:
 | `s_ready` rising_edge | 245.14 | 145.90 | 248.42 |
 
 A top timed with that view would see the tile's outputs about 105 ps late at
-the fast corner, which hides hold misses.
+the fast corner, which hides hold misses. The same test on coder-full (commit
+1b40db3) rejected its two-corner view as well, with `m_valid` at 238.59 ps
+against 237.72 ps in the slow view.
 
 ## Tree builder at a small top
 
