@@ -198,6 +198,19 @@ pub fn router(bundle: &Bundle) -> Result<Router> {
     Ok(router)
 }
 
+/// Slew at the clock root port: the largest input transition any mode's SDC
+/// sets on it, or none, as the timer sees a port without one.
+pub fn root_slew(bundle: &Bundle) -> f64 {
+    let root = &bundle.manifest.root;
+    bundle
+        .modes
+        .iter()
+        .flat_map(|m| m.sdc.input_transitions.iter())
+        .filter(|t| t.all_inputs || t.ports.iter().any(|p| p == root))
+        .map(|t| t.value_ps)
+        .fold(0.0, f64::max)
+}
+
 /// Longest wire one stage may drive within the slew limit at the slow
 /// corner, with the largest buffer into one buffer input.
 pub fn stage_reach_um(bundle: &Bundle, settings: &Settings) -> Result<f64> {
@@ -397,7 +410,7 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
     let mut root = Node::new(Kind::Root, &bundle.manifest.root, "", root_pin.location);
     root.net = root_net;
     trunk.root = trunk.add(root);
-    trunk.source_slew_ps = 10.0;
+    trunk.source_slew_ps = root_slew(bundle);
 
     // sink and clock-logic nodes
     let mut sink_node = vec![usize::MAX; bundle.sinks.len()];
@@ -552,8 +565,9 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
     })
 }
 
-/// A leaf buffer at the centre of a register cluster, driving a chain that
-/// visits the registers nearest first.
+/// A leaf buffer at the centre of a register cluster, driving a spanning
+/// tree that joins each register to the nearest point already on the net.
+/// Its edges are routed like the trunk's, so they get guides too.
 fn leaf_net(builder: &mut Builder, cluster: &[usize], sink_node: &[usize], sites: &mut Sites) -> Result<usize> {
     let bundle = builder.bundle;
     let n = cluster.len() as i64;
@@ -565,27 +579,49 @@ fn leaf_net(builder: &mut Builder, cluster: &[usize], sink_node: &[usize], sites
     node.level = 1;
     node.net = net;
     let leaf = builder.trunk.add(node);
-    let layer = builder.settings.estimate_layer.clone();
-    let dbu = bundle.dbu_per_um() as f64;
 
+    // placed first, on a run that fits every size
+    let width = builder
+        .settings
+        .buffers
+        .iter()
+        .filter_map(|m| bundle.lef.macro_named(m).map(|m| m.size.0))
+        .max()
+        .unwrap_or(0);
+    let count = if sites.site_width > 0 {
+        ((width + sites.site_width - 1) / sites.site_width).max(1) as usize
+    } else {
+        1
+    };
+    let place = sites
+        .nearest_free(Point::new(cx, cy), count)
+        .ok_or_else(|| Error::input(format!("no free site run for leaf buffer {name}")))?;
+    sites.occupy(&place);
+    builder.trunk.nodes[leaf].location = place.location;
+
+    // spanning tree from the buffer
+    let mut joined: Vec<usize> = vec![leaf];
     let mut left: Vec<usize> = cluster.to_vec();
-    let mut at = leaf;
-    let mut here = Point::new(cx, cy);
     while !left.is_empty() {
-        let (k, _) = left
-            .iter()
-            .enumerate()
-            .min_by_key(|(_, &r)| bundle.sinks[r].location.manhattan(&here))
-            .unwrap();
+        let mut best: Option<(i64, usize, usize)> = None;
+        for (k, &r) in left.iter().enumerate() {
+            let p = bundle.sinks[r].location;
+            for &j in &joined {
+                let d = builder.trunk.nodes[j].location.manhattan(&p);
+                if best.is_none_or(|(b, _, _)| d < b) {
+                    best = Some((d, k, j));
+                }
+            }
+        }
+        let (_, k, from) = best.unwrap();
         let r = left.remove(k);
-        let p = bundle.sinks[r].location;
         let st_name = builder.name("lst");
-        let st = builder.trunk.add(Node::new(Kind::Steiner, &st_name, "", p));
-        builder.trunk.connect(at, st);
-        builder.trunk.nodes[st].wire = vec![(layer.clone(), here.manhattan(&p) as f64 / dbu)];
+        let st = builder.trunk.add(Node::new(Kind::Steiner, &st_name, "", bundle.sinks[r].location));
+        builder.trunk.connect(from, st);
+        builder.route_edge(from, st)?;
         builder.trunk.connect(st, sink_node[r]);
-        at = st;
-        here = p;
+        builder.route_edge(st, sink_node[r])?;
+        joined.push(st);
     }
 
     // leaf size by the register slew at the typical corner
@@ -600,21 +636,7 @@ fn leaf_net(builder: &mut Builder, cluster: &[usize], sink_node: &[usize], sites
             break;
         }
     }
-    builder.trunk.nodes[leaf].master = chosen.clone();
-    let width = bundle.lef.macro_named(&chosen).map(|m| m.size.0).unwrap_or(0);
-    let count = if sites.site_width > 0 {
-        ((width + sites.site_width - 1) / sites.site_width).max(1) as usize
-    } else {
-        1
-    };
-    let place = sites
-        .nearest_free(Point::new(cx, cy), count)
-        .ok_or_else(|| Error::input(format!("no free site run for leaf buffer {name}")))?;
-    sites.occupy(&place);
-    builder.trunk.nodes[leaf].location = place.location;
-    let first = builder.trunk.nodes[leaf].children[0];
-    let p = builder.trunk.nodes[first].location;
-    builder.trunk.nodes[first].wire = vec![(layer, place.location.manhattan(&p) as f64 / dbu)];
+    builder.trunk.nodes[leaf].master = chosen;
     Ok(leaf)
 }
 
@@ -862,7 +884,21 @@ pub fn balance_round(
                 let rate = (after - now) / step;
                 room = room.min(((limit - now).max(0.0)) / rate);
             }
-            if !t[s].off_table.is_empty() && base[s].off_table.is_empty() {
+            // no element may push a port slew further out of its table
+            let outside = |timing: &dme::SlotTiming| -> f64 {
+                timing
+                    .off_table
+                    .iter()
+                    .map(|&(p, slew)| match trunk.nodes[p].kind {
+                        Kind::Sink(k) => bundle.sinks[k].latency.as_ref().map_or(0.0, |l| {
+                            let (low, high) = l.slew_range(slot.corner);
+                            (low - slew).max(slew - high).max(0.0)
+                        }),
+                        _ => 0.0,
+                    })
+                    .sum()
+            };
+            if outside(&t[s]) > outside(&base[s]) + 1e-9 {
                 room = 0.0;
             }
         }
@@ -1034,7 +1070,7 @@ pub fn balance_round(
 
 /// Draws the planned padding wire as hairpins. Edges whose path cannot
 /// take one keep nothing and are left out of later rounds.
-pub fn realize_detours(trunk: &mut Trunk, router: &Router, no_wire: &mut HashSet<usize>, builder_wire: impl Fn(&[crate::route::Gcell], Point, Point) -> Vec<(String, f64)>) {
+pub fn realize_detours(trunk: &mut Trunk, bundle: &Bundle, router: &Router, no_wire: &mut HashSet<usize>, builder_wire: impl Fn(&[crate::route::Gcell], Point, Point) -> Vec<(String, f64)>) {
     for n in 0..trunk.nodes.len() {
         let extra = trunk.nodes[n].detour_um;
         if extra <= 0.0 {
@@ -1053,13 +1089,88 @@ pub fn realize_detours(trunk: &mut Trunk, router: &Router, no_wire: &mut HashSet
         if added <= 0.0 {
             no_wire.insert(n);
         }
-        let from = trunk.nodes[parent].location;
-        let to = trunk.nodes[n].location;
+        let from = dme::pin_point_of(bundle, trunk, parent, true);
+        let to = dme::pin_point_of(bundle, trunk, n, false);
         let node = &mut trunk.nodes[n];
         node.path = path;
         node.wire = builder_wire(&node.path, from, to);
         node.detour_um = 0.0;
     }
+}
+
+/// Sizes down the last stage of every port whose slew falls below its
+/// latency table, since the latency is not known there. When the smallest
+/// buffer is still too fast, the buffer moves away from the port so that
+/// the wire's resistance slows the edge.
+pub fn slow_down_fast_ports(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings, router: &Router, sites: &mut Sites) -> Result<()> {
+    let mut distance: HashMap<usize, f64> = HashMap::new();
+    for _ in 0..settings.buffers.len() + 6 {
+        let timings = evaluate_all(trunk, bundle, &settings.slots)?;
+        let mut moved = false;
+        for n in 0..trunk.nodes.len() {
+            let Kind::Sink(s) = trunk.nodes[n].kind else { continue };
+            let Some(latency) = &bundle.sinks[s].latency else { continue };
+            let fast = timings.iter().zip(&settings.slots).any(|(t, slot)| {
+                t.arrival[n].is_some() && t.slew[n] < latency.slew_range(slot.corner).0 * 1.05
+            });
+            if !fast {
+                continue;
+            }
+            let Some(driver) = trunk.driver_of(n).filter(|&d| trunk.nodes[d].kind == Kind::Buffer) else { continue };
+            let Some(k) = settings.buffers.iter().position(|b| *b == trunk.nodes[driver].master) else { continue };
+            if k > 0 {
+                trunk.nodes[driver].master = settings.buffers[k - 1].clone();
+                moved = true;
+                continue;
+            }
+            let Some(parent) = trunk.nodes[driver].parent else { continue };
+            let step = distance.entry(driver).or_insert(0.0);
+            *step = (*step * 2.0).max(5.0);
+            if *step > 80.0 {
+                continue;
+            }
+            // a site the given distance from the port, towards the parent
+            let port = trunk.nodes[n].location;
+            let toward = trunk.nodes[parent].location;
+            let dbu = bundle.dbu_per_um() as f64;
+            let span = port.manhattan(&toward).max(1) as f64;
+            let reach = (*step * dbu).min(span);
+            let at = Point::new(
+                port.x + ((toward.x - port.x) as f64 * reach / span) as i64,
+                port.y + ((toward.y - port.y) as f64 * reach / span) as i64,
+            );
+            let width = settings
+                .buffers
+                .iter()
+                .filter_map(|m| bundle.lef.macro_named(m).map(|m| m.size.0))
+                .max()
+                .unwrap_or(0);
+            let count = ((width + sites.site_width - 1) / sites.site_width.max(1)).max(1) as usize;
+            let old = trunk.nodes[driver].location;
+            let Some(place) = sites.nearest_free(at, count) else { continue };
+            sites.occupy(&place);
+            if let Some(r) = sites.rows.iter().position(|r| r.origin.y == old.y && r.rect().x1 <= old.x && old.x < r.rect().x2) {
+                let first = ((old.x - sites.rows[r].origin.x) / sites.rows[r].step) as usize;
+                sites.release(&crate::grid::SitePlace { row: r, first, sites: count, location: old, orient: sites.rows[r].orient });
+            }
+            let mut builder = Builder {
+                bundle,
+                router,
+                settings,
+                trunk: std::mem::take(trunk),
+                counter: 0,
+            };
+            builder.trunk.nodes[driver].location = place.location;
+            let routed = builder.route_edge(parent, driver).and_then(|_| builder.route_edge(driver, n));
+            *trunk = builder.trunk;
+            routed?;
+            moved = true;
+        }
+        if !moved {
+            break;
+        }
+    }
+    Ok(())
 }
 
 /// Gives the target-setting branches their reserve: the private last
@@ -1233,8 +1344,10 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
 /// them, then guides and track use.
 pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Built) -> Result<Finished> {
     let mut trunk = built.trunk;
+    let mut sites = built.sites;
     let window = 0.5 * settings.bound_ps;
     let mut no_wire = HashSet::new();
+    slow_down_fast_ports(&mut trunk, bundle, settings, router, &mut sites)?;
     let reserves = place_reserve(&mut trunk, bundle, settings)?;
     let builder = Builder {
         bundle,
@@ -1257,7 +1370,7 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
             &no_wire,
             &|_, _| true,
         )?;
-        realize_detours(&mut trunk, router, &mut no_wire, |cells, from, to| builder.path_wire(cells, from, to));
+        realize_detours(&mut trunk, bundle, router, &mut no_wire, |cells, from, to| builder.path_wire(cells, from, to));
         let t = evaluate_all(&trunk, bundle, &settings.slots)?;
         let worst = spreads(&t, &partition_ports(&trunk, bundle)).into_iter().fold(0.0, f64::max);
         if worst <= settings.bound_ps && round > 0 {
@@ -1306,7 +1419,7 @@ pub fn net_guides(trunk: &Trunk, bundle: &Bundle, router: &Router) -> (HashMap<S
     let mut occupied = router.clone();
     let reach = reachable(trunk, bundle);
     for (d, node) in trunk.nodes.iter().enumerate() {
-        if !reach[d] || !node.is_driver() || node.kind == Kind::Leaf {
+        if !reach[d] || !node.is_driver() {
             continue;
         }
         let members = trunk.net_nodes(d);
@@ -1502,13 +1615,21 @@ pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
             Kind::Buffer | Kind::Leaf => (Some(io_pins(bundle, &node.master).0), None),
             _ => (None, None),
         };
+        // a clock-logic cell hangs from its first input in the tree file
+        let fed_from = match node.kind {
+            Kind::Logic(c) => trunk.nodes.iter().enumerate().find_map(|(i, m)| match m.kind {
+                Kind::Sink(s) if reach[i] && dme::logic_cell_of(bundle, s) == Some(c) => Some(m.name.clone()),
+                _ => None,
+            }),
+            _ => node.parent.map(|p| trunk.nodes[p].name.clone()),
+        };
         tree.nodes.push(TreeNode {
             name: node.name.clone(),
             kind,
             master: node.master.clone(),
             location: node.location,
             orient: orient_at(bundle, node.location).name().to_string(),
-            parent: node.parent.map(|p| trunk.nodes[p].name.clone()),
+            parent: fed_from,
             input,
             net: if node.is_driver() { Some(node.net.clone()) } else { None },
             pin,
@@ -1516,7 +1637,8 @@ pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
             fixed: matches!(node.kind, Kind::Logic(_) | Kind::Sink(_) | Kind::Root),
             role: role.to_string(),
         });
-        let Some(parent) = node.parent else { continue };
+        // connections between clock-logic cells stay the design's own nets
+        let Some(parent) = node.parent.filter(|_| !node.kept) else { continue };
         let driver = trunk.driver_of(n).unwrap_or(parent);
         let net = &trunk.nodes[driver].net;
         let guides = f

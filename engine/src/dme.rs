@@ -393,6 +393,36 @@ pub fn logic_cell_of(bundle: &Bundle, s: usize) -> Option<usize> {
     bundle.clock_network.cells.iter().position(|c| c.inst == sink.inst)
 }
 
+/// Point of a node's pin: a placed buffer's input or output pin centre,
+/// else the node's own location.
+pub fn pin_point_of(bundle: &Bundle, trunk: &Trunk, node: usize, output: bool) -> Point {
+    let n = &trunk.nodes[node];
+    if !matches!(n.kind, Kind::Buffer | Kind::Leaf) {
+        return n.location;
+    }
+    let Some(master) = bundle.lef.macro_named(&n.master) else {
+        return n.location;
+    };
+    let pins = bundle.corners[0]
+        .library
+        .cell(&n.master)
+        .ok()
+        .and_then(|c| c.single_arc().map(|(i, o, _)| (i.name.clone(), o.name.clone())));
+    let Some((input, out)) = pins else { return n.location };
+    let name = if output { out } else { input };
+    let Some(shape) = master.pin(&name).and_then(|p| p.shapes.first()) else {
+        return n.location;
+    };
+    let orient = bundle
+        .sites
+        .rows
+        .iter()
+        .find(|r| r.origin.y == n.location.y && r.rect().x1 <= n.location.x && n.location.x < r.rect().x2)
+        .map(|r| r.orient)
+        .unwrap_or(crate::geom::Orient::N);
+    orient.transform_point(shape.1.center(), n.location, master.size)
+}
+
 /// A subtree waiting to be merged, seen from its input point.
 #[derive(Clone, Debug)]
 pub struct Item {
@@ -472,20 +502,42 @@ impl<'a> Builder<'a> {
                 _ => wire.push((layer, step)),
             }
         }
-        let ends = self.router.end_offset_um(from) + self.router.end_offset_um(to);
-        if ends > 0.0 {
+        // the ends count along the first and last moves, and no route is
+        // shorter than the pins' Manhattan distance
+        let um = 1.0 / self.bundle.dbu_per_um() as f64;
+        let direct = from.manhattan(&to) as f64 * um;
+        let steps: f64 = wire.iter().map(|w| w.1).sum();
+        let along = |a: Gcell, b: Gcell, pin: Point, sign: f64| -> f64 {
+            let c = self.router.grid.gcell_center(a.0, a.1);
+            let (ux, uy) = (b.0 as f64 - a.0 as f64, b.1 as f64 - a.1 as f64);
+            sign * ((c.x - pin.x) as f64 * ux + (c.y - pin.y) as f64 * uy) * um
+        };
+        let ends = if cells.len() < 2 {
+            direct
+        } else {
+            let n = cells.len();
+            let total = steps + along(cells[0], cells[1], from, 1.0) + along(cells[n - 1], cells[n - 2], to, 1.0);
+            total.max(direct) - steps
+        };
+        if ends.abs() > 1e-9 {
             match wire.first_mut() {
-                Some((_, length)) => *length += ends,
-                None => wire.push((self.settings.estimate_layer.clone(), ends)),
+                Some((_, length)) => *length = (*length + ends).max(0.0),
+                None => wire.push((self.settings.estimate_layer.clone(), ends.max(0.0))),
             }
         }
         wire
     }
 
-    /// Routes the edge from `parent` to `child` at their locations.
+    /// Point of a node's pin: a placed buffer's input or output pin centre,
+    /// else the node's own location.
+    pub fn pin_point(&self, node: usize, output: bool) -> Point {
+        pin_point_of(self.bundle, &self.trunk, node, output)
+    }
+
+    /// Routes the edge from `parent` to `child` between their pins.
     pub fn route_edge(&mut self, parent: usize, child: usize) -> Result<()> {
-        let from = self.trunk.nodes[parent].location;
-        let to = self.trunk.nodes[child].location;
+        let from = self.pin_point(parent, true);
+        let to = self.pin_point(child, false);
         let cells = self
             .router
             .route(self.router.gcell(from), self.router.gcell(to))

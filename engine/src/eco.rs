@@ -181,7 +181,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
                 &no_wire,
                 &allowed_own,
             )?;
-            build::realize_detours(&mut trunk, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
+            build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
         }
         if !result.misses.is_empty() {
             // the change exceeds what the branches hold, so the targets move
@@ -201,7 +201,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
                     &no_wire,
                     &allowed_all,
                 )?;
-                build::realize_detours(&mut trunk, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
+                build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
             }
         }
     }

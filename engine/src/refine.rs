@@ -67,7 +67,7 @@ pub fn from_tree(bundle: &Bundle, tree: &Tree) -> Result<(Trunk, Vec<String>)> {
         )));
     }
     let mut trunk = Trunk {
-        source_slew_ps: 10.0,
+        source_slew_ps: crate::build::root_slew(bundle),
         ..Trunk::default()
     };
     let mut index: HashMap<&str, usize> = HashMap::new();
@@ -117,6 +117,10 @@ pub fn from_tree(bundle: &Bundle, tree: &Tree) -> Result<(Trunk, Vec<String>)> {
         let (Some(&child), Some(parent)) = (index.get(node.name.as_str()), node.parent.as_deref()) else {
             continue;
         };
+        // a clock-logic cell is reached through its input sinks, not as a child
+        if matches!(trunk.nodes[child].kind, Kind::Logic(_)) {
+            continue;
+        }
         let parent = *index
             .get(parent)
             .ok_or_else(|| Error::input(format!("tree: {} has unknown parent {parent}", node.name)))?;
@@ -124,14 +128,26 @@ pub fn from_tree(bundle: &Bundle, tree: &Tree) -> Result<(Trunk, Vec<String>)> {
     }
     for edge in &tree.edges {
         let Some(&child) = index.get(edge.to.as_str()) else { continue };
-        // connections between clock-logic cells carry no route of their own
-        let kept = edge.path.is_empty()
-            && matches!(trunk.nodes[child].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Logic)
-            && trunk_parent_is_logic(&trunk, child);
         let node = &mut trunk.nodes[child];
         node.path = edge.path.clone();
         node.wire = edge.wire.clone();
-        node.kept = kept;
+    }
+    // connections between clock-logic cells are the design's own nets and
+    // have no edge in the tree, so their wire is estimated as the build does
+    let layer = crate::build::settings(bundle, &crate::build::Options::default())?.estimate_layer;
+    for child in 0..trunk.nodes.len() {
+        let kept = matches!(trunk.nodes[child].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Logic)
+            && trunk_parent_is_logic(&trunk, child);
+        if kept {
+            let parent = trunk.nodes[child].parent.unwrap();
+            let length = trunk.nodes[parent].location.manhattan(&trunk.nodes[child].location) as f64
+                / bundle.dbu_per_um() as f64;
+            let node = &mut trunk.nodes[child];
+            node.kept = true;
+            if node.wire.is_empty() {
+                node.wire = vec![(layer.clone(), length)];
+            }
+        }
     }
     Ok((trunk, missing))
 }
@@ -483,7 +499,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
             &no_wire,
             &allowed,
         )?;
-        build::realize_detours(&mut trunk, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
+        build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
     }
     let timings = build::evaluate_all(&trunk, bundle, &slots)?;
     let corrected: Vec<dme::SlotTiming> = timings

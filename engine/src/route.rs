@@ -5,6 +5,9 @@ use std::cmp::Reverse;
 
 pub type Gcell = (usize, usize);
 
+/// Smallest distance between the two legs of a padding hairpin, um.
+pub const HAIRPIN_GAP_UM: f64 = 3.0;
+
 /// Trunk layers the router may use, split by direction, and the gcells in
 /// which each direction is still open.
 #[derive(Clone, Debug)]
@@ -198,76 +201,95 @@ impl Router {
     }
 
     fn one_hairpin(&self, cells: &mut Vec<Gcell>, extra_um: f64, avoid: &HashSet<Gcell>) -> Option<f64> {
-        // a path too short for a hairpin gets a lead-in gcell first
-        if cells.len() < 3 {
-            return None;
-        }
         let used: HashSet<Gcell> = cells.iter().copied().collect();
         let open = |c: (i64, i64)| -> Option<Gcell> {
             if c.0 < 0 || c.1 < 0 || c.0 as usize >= self.grid.nx || c.1 as usize >= self.grid.ny {
                 return None;
             }
             let g = (c.0 as usize, c.1 as usize);
-            if used.contains(&g) || avoid.contains(&g) {
+            if avoid.contains(&g) {
                 None
             } else {
                 Some(g)
             }
         };
-        for i in 1..cells.len() - 1 {
-            let (a, m, b) = (cells[i - 1], cells[i], cells[i + 1]);
-            let straight = (a.0 == m.0 && m.0 == b.0) || (a.1 == m.1 && m.1 == b.1);
-            if !straight {
-                continue;
-            }
-            let horizontal = a.1 == m.1;
-            // the hairpin goes out perpendicular to the run and returns
-            let across = self.step_um(!horizontal);
-            // a hairpin deeper than asked by half a gcell is refused
-            let depth = (extra_um / (2.0 * across)).round() as i64;
-            if depth < 1 {
-                return None;
-            }
-            for sign in [1i64, -1] {
-                let offset = |c: Gcell, k: i64| -> (i64, i64) {
+        // the legs stand a few um apart, because the detailed router bridges
+        // a gap of a gcell or two between guides and drops the detour
+        let gap = |horizontal: bool| ((HAIRPIN_GAP_UM / self.step_um(horizontal)).ceil() as usize).max(1);
+        for i in 0..cells.len() {
+            for horizontal in [true, false] {
+                let span = gap(horizontal) + 1;
+                if i + span >= cells.len() {
+                    continue;
+                }
+                // a straight run from the leg at i to the leg at i + span
+                let run = &cells[i..=i + span];
+                let straight = run.windows(2).all(|w| {
                     if horizontal {
-                        (c.0 as i64, c.1 as i64 + sign * k)
+                        w[0].1 == w[1].1 && w[1].0 as i64 - w[0].0 as i64 == run[1].0 as i64 - run[0].0 as i64
                     } else {
-                        (c.0 as i64 + sign * k, c.1 as i64)
+                        w[0].0 == w[1].0 && w[1].1 as i64 - w[0].1 as i64 == run[1].1 as i64 - run[0].1 as i64
                     }
-                };
-                let mut up = Vec::new();
-                let mut down = Vec::new();
-                let mut ok = true;
-                for k in 1..=depth {
-                    match (open(offset(a, k)), open(offset(b, k))) {
-                        (Some(p), Some(q)) => {
-                            up.push(p);
-                            down.push(q);
-                        }
-                        _ => {
-                            ok = false;
-                            break;
-                        }
-                    }
-                }
-                let top = open(offset(m, depth));
-                // the gcells beside the hairpin's legs must not join them
-                let inner_free = (1..depth).all(|k| open(offset(m, k)).is_some());
-                if !ok || top.is_none() || !inner_free {
+                });
+                if !straight || run[0] == run[1] {
                     continue;
                 }
-                let mut hairpin = up.clone();
-                hairpin.push(top.unwrap());
-                hairpin.extend(down.iter().rev());
-                let mut all = vec![a];
-                all.extend(&hairpin);
-                all.push(b);
-                if all.windows(2).any(|w| self.layer_between(w[0], w[1]).is_none()) {
-                    continue;
+                let across = self.step_um(!horizontal);
+                // a hairpin deeper than asked by half a gcell is refused
+                let depth = (extra_um / (2.0 * across)).round() as i64;
+                if depth < 1 {
+                    return None;
                 }
-                cells.splice(i..i + 1, hairpin);
-                return Some(2.0 * depth as f64 * across);
+                for sign in [1i64, -1] {
+                    let offset = |c: Gcell, k: i64| -> (i64, i64) {
+                        if horizontal {
+                            (c.0 as i64, c.1 as i64 + sign * k)
+                        } else {
+                            (c.0 as i64 + sign * k, c.1 as i64)
+                        }
+                    };
+                    // every gcell of the loop and inside it is open and unused
+                    let mut loop_cells = Vec::new();
+                    let mut ok = true;
+                    'check: for (j, &c) in run.iter().enumerate() {
+                        for k in 1..=depth {
+                            match open(offset(c, k)) {
+                                Some(g) if !used.contains(&g) => {
+                                    let on_loop = j == 0 || j == span || k == depth;
+                                    if on_loop {
+                                        loop_cells.push((j, k, g));
+                                    }
+                                }
+                                _ => {
+                                    ok = false;
+                                    break 'check;
+                                }
+                            }
+                        }
+                    }
+                    if !ok {
+                        continue;
+                    }
+                    let at = |j: usize, k: i64| loop_cells.iter().find(|x| x.0 == j && x.1 == k).unwrap().2;
+                    let mut hairpin = Vec::new();
+                    for k in 1..=depth {
+                        hairpin.push(at(0, k));
+                    }
+                    for j in 1..span {
+                        hairpin.push(at(j, depth));
+                    }
+                    for k in (1..=depth).rev() {
+                        hairpin.push(at(span, k));
+                    }
+                    let mut all = vec![run[0]];
+                    all.extend(&hairpin);
+                    all.push(run[span]);
+                    if all.windows(2).any(|w| self.layer_between(w[0], w[1]).is_none()) {
+                        continue;
+                    }
+                    cells.splice(i + 1..i + span, hairpin);
+                    return Some(2.0 * depth as f64 * across);
+                }
             }
         }
         None
@@ -424,5 +446,28 @@ mod tests {
         let covered = |c: Gcell| guides.iter().any(|g| g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)));
         let skipped = (2..10).find(|&x| !path.contains(&(x, 5))).unwrap();
         assert!(!covered((skipped, 5)));
+    }
+
+    #[test]
+    fn hairpin_legs_stand_apart_on_small_gcells() {
+        let spec = GcellSpec {
+            x0: 0,
+            y0: 0,
+            dx: 570,
+            dy: 570,
+            nx: 60,
+            ny: 40,
+        };
+        let mut grid = Grid::empty(&spec);
+        grid.add_layer("M6", false, 80);
+        grid.add_layer("M7", true, 80);
+        let r = Router::new(&grid, &["M6".into(), "M7".into()], 1000, |_| 1.0);
+        let mut path = r.route((5, 20), (50, 20)).unwrap();
+        let added = r.add_detour(&mut path, 11.4, &HashSet::new());
+        assert!((added - 11.4).abs() < 1e-6, "added {added}");
+        // the straight cells the hairpin replaced lie between its legs
+        let skipped: Vec<usize> = (5..=50).filter(|&x| !path.contains(&(x, 20))).collect();
+        let gap = skipped.len() as f64 * 0.57;
+        assert!(gap >= HAIRPIN_GAP_UM - 0.57, "legs {gap} um apart");
     }
 }
