@@ -152,3 +152,23 @@ reset has been sampled and in the first cycle after it, and that an output word
 is held until it is taken. An output word that leaves before its last input
 word was taken is reported as unexpected. The model expects nothing across a
 reset, and after each run every expected word must have left the tile.
+
+Implementation
+--------------
+
+The tile is hardened on ASAP7 at a period of 750 ps, timed at the slow (SS)
+and fast (FF) corners with a 5% derate on cells and nets and 10% on the line
+buffers, whose one timing view serves every corner. Setup uncertainty is 20 ps
+and hold uncertainty 10 ps. Every input and output has half a period, 375 ps,
+outside the tile, counted from the mean clock arrival at the registers, so the
+top can spend the other half on its own wire and register. The constraints
+hold no exception.
+
+The die is square and sized for 65% utilization. The clock pin is on the
+bottom edge at 30% of the width from the left, so a mirrored copy moves it,
+and ``rst_n`` sits 1.5 um to its right. The input bus is on the left edge, the
+output bus on the right and the settings on the top. Signal routing and the
+power grid end at M5, which leaves M6 and M7 to the top. Both line buffers are
+placed upright at a third and at two thirds of the core width, each with a
+channel of logic in front of its pins (all on its left edge) for the hold
+buffers that a 50 ps hold requirement at every corner calls for.

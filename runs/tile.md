@@ -41,8 +41,10 @@ not affected, so full 1 was left running with the default.
 | clock latency at SS, skew, port skew | 193, 29, 15 ps | 148, 26, 13 ps |
 
 Slack and clock figures come from signoff's own extraction and timer, one
-process a corner (`signoff run signoff/tile.toml --only timing`, with
-`-D variant=reduced` for the reduced block, at commit 3d72897). The synthesis
+process a corner (`signoff run signoff/tile.toml --only timing --out
+build/signoff-runs/tile-full1-timing` at commit 3d72897, and with
+`-D variant=reduced --out build/signoff-runs/tile-reduced-timing2` at commit
+e4dbf16, where all eight timing checks passed). The synthesis
 cell count is 1.5 times the 18,000 of the plan, just inside signoff's size
 bar (26,969 of at most 27,000). The nine multipliers of a lane, mapped by abc
 for delay with an empty adder map, are most of it: 7,347 cells at one lane.
