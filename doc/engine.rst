@@ -19,7 +19,8 @@ Command line
 
 ``main.rs`` reads the options of the specification, loads the bundle, and for
 ``check`` prints a summary (design, corners, modes, partitions with placement,
-sink counts, grid size, free row sites and buffers) and exits 0. For ``build``,
+sink counts, grid size, free row sites, buffers, and the share of free, partly
+free and blocked gcells on each trunk layer) and exits 0. For ``build``,
 ``refine`` and ``eco`` it refuses an output folder that is not empty before any
 work, runs the algorithm, checks the change list against the bundle, sets the
 report's run time and writes the four files at once.

@@ -1,5 +1,6 @@
 use calamansi::build::{self, Options};
 use calamansi::bundle::Bundle;
+use calamansi::grid::GcellState;
 use calamansi::json::SinkKind;
 use calamansi::report;
 use calamansi::tree::Tree;
@@ -162,6 +163,31 @@ fn check(bundle: &Bundle) -> String {
         free,
         bundle.manifest.buffers.join(" ")
     );
+
+    // trunk layers
+    let grid = &bundle.grid;
+    for name in &bundle.manifest.layers.trunk {
+        let Some(layer) = grid.layer_index(name) else {
+            continue;
+        };
+        let (mut free, mut partial, mut blocked) = (0, 0, 0);
+        for iy in 0..grid.ny {
+            for ix in 0..grid.nx {
+                match grid.state(layer, ix, iy) {
+                    GcellState::Free => free += 1,
+                    GcellState::Partial(_) => partial += 1,
+                    GcellState::Blocked => blocked += 1,
+                }
+            }
+        }
+        let total = (grid.nx * grid.ny).max(1) as f64;
+        text += &format!(
+            "{name}: {:.1}% of gcells free, {:.1}% partly free, {:.1}% blocked\n",
+            100.0 * free as f64 / total,
+            100.0 * partial as f64 / total,
+            100.0 * blocked as f64 / total
+        );
+    }
     text
 }
 
