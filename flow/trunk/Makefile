@@ -56,3 +56,27 @@ measure-base measure-trunk: measure-%:
 	  $(OPENROAD) $(TRUNK)/measure.tcl >$(BUILD)/$(if $(filter base,$*),$(BASE),$(RUN))/measure.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(if $(filter base,$*),$(BASE),$(RUN))/measure.log; exit 1; }
 	cat $(BUILD)/$(if $(filter base,$*),$(BASE),$(RUN))/measure/measure.txt
+
+# one refinement round: export the repaired database again, refine against the
+# measured arrivals, replay the delta through the same post-placement flow
+ROUND ?= 1
+PREVIOUS := $(if $(filter 1,$(ROUND)),$(OUT),$(OUT)-r$(shell expr $(ROUND) - 1))
+NEXT := $(OUT)-r$(ROUND)
+PREVIOUS_TREE := $(if $(filter 1,$(ROUND)),$(OUT)/engine/tree.json,$(PREVIOUS)/refine/tree.json)
+refine: engine
+	rm -rf $(NEXT) && mkdir -p $(NEXT)
+	$(TRUNK_ENV) TRUNK_DB=$(PREVIOUS)/4_2_repair.odb TRUNK_BUNDLE=$(NEXT)/bundle \
+	  $(OPENROAD) $(TRUNK)/export.tcl >$(NEXT)/bundle.log 2>&1 || { tail -30 $(NEXT)/bundle.log; exit 1; }
+	$(ENGINE) refine --bundle $(NEXT)/bundle --tree $(PREVIOUS_TREE) \
+	  --measured $(PREVIOUS)/measure/measure.json --out $(NEXT)/refine >$(NEXT)/refine.log 2>&1; \
+	  status=$$?; cat $(NEXT)/refine/report.txt 2>/dev/null || tail -30 $(NEXT)/refine.log; \
+	  test $$status -le 1
+	cd $(NEXT) && $(TRUNK_ENV) CHIP_ARR=$(ARR) CHIP_CTS=calamansi CHIP_OUT=$(NEXT) \
+	  CHIP_PLACED=$(PREVIOUS)/4_2_repair.odb CHIP_VIEWS="$(VIEWS)" CHIP_FLOW=$(CHIP) \
+	  CHIP_CTS_HOOK=$(TRUNK)/cts_hook.tcl CHIP_GUIDE_HOOK=$(TRUNK)/guide_hook.tcl \
+	  TRUNK_CHANGES=$(NEXT)/refine/changes.txt TRUNK_TREE=$(NEXT)/refine/tree.json \
+	  $(OPENROAD) $(CHIP)/finish.tcl >$(NEXT)/finish.log 2>&1 || { tail -30 $(NEXT)/finish.log; exit 1; }
+	$(TRUNK_ENV) TRUNK_ROUTED=$(NEXT)/6_final.odb TRUNK_TREE=$(NEXT)/refine/tree.json \
+	  TRUNK_BUNDLE=$(NEXT)/bundle TRUNK_REPORT=$(NEXT)/guides.txt \
+	  $(OPENROAD) $(TRUNK)/check.tcl >$(NEXT)/check.log 2>&1 || { tail -30 $(NEXT)/check.log; exit 1; }
+	$(MAKE) measure-trunk RUN=$(RUN)-r$(ROUND)
