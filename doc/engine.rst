@@ -158,7 +158,9 @@ item                                            use
                                                 DEF, ``capacity`` what is left (fields name,
                                                 horizontal, pitch, full, tracks, capacity)
 ``Grid::layer_index(name)``                     plane of a layer
-``Grid::gcell_at(p)``, ``gcell_clamped(p)``     gcell of a point
+``Grid::gcell_at(p)``, ``gcell_clamped(p)``     gcell of a point; the last row and column also
+                                                take the strip the router's grid leaves at the
+                                                die edge
 ``Grid::gcell_rect``, ``gcell_center``          extent of a gcell
 ``Grid::capacity(layer, ix, iy)``               free tracks of a gcell
 ``Grid::state(layer, ix, iy)``                  ``Free``, ``Partial(tracks)`` or ``Blocked``
@@ -171,6 +173,9 @@ item                                            use
                                                 corner and ``orient`` the row's (fields row, first,
                                                 sites, location, orient)
 =============================================== ================================================
+
+The grid must start at or before the die's lower-left corner and end less
+than a gcell short of its upper-right corner.
 
 A shape on a layer removes, in each gcell it crosses, the tracks it covers
 across the layer's direction plus one for spacing, so a shape as wide as the

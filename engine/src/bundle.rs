@@ -737,6 +737,20 @@ pub fn build_grid(
     partitions: &[Partition],
 ) -> Result<Grid> {
     let mut grid = Grid::empty(&manifest.gcell);
+    let (x_end, y_end) = (
+        grid.x0 + grid.nx as i64 * grid.dx,
+        grid.y0 + grid.ny as i64 * grid.dy,
+    );
+    if grid.x0 > def.die.x1
+        || grid.y0 > def.die.y1
+        || x_end + grid.dx <= def.die.x2
+        || y_end + grid.dy <= def.die.y2
+    {
+        return Err(Error::input(format!(
+            "manifest.json: the gcell grid ({} {} to {x_end} {y_end}) does not cover the die ({} {} to {} {})",
+            grid.x0, grid.y0, def.die.x1, def.die.y1, def.die.x2, def.die.y2
+        )));
+    }
     let mut index = HashMap::new();
     for layer in lef.routing_layers() {
         let horizontal = if manifest.layers.horizontal.contains(&layer.name) {
@@ -1376,6 +1390,19 @@ mod tests {
         })
         .unwrap_err();
         assert!(err.to_string().contains("u_reg1/CLK"), "{err}");
+    }
+
+    #[test]
+    fn grid_must_cover_the_die() {
+        let err = load_edited("short-grid", |name, t| {
+            if name == "manifest.json" {
+                t.replace("\"nx\": 47", "\"nx\": 40")
+            } else {
+                t
+            }
+        })
+        .unwrap_err();
+        assert!(err.to_string().contains("does not cover the die"), "{err}");
     }
 
     #[test]

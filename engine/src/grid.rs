@@ -110,19 +110,20 @@ impl Grid {
         iy * self.nx + ix
     }
 
-    /// Gcell holding a point; points on the die edge map to the last gcell.
+    /// Gcell holding a point. The last row and column also take the strip
+    /// of less than a gcell that the router's grid leaves at the die edge.
     pub fn gcell_at(&self, p: Point) -> Option<(usize, usize)> {
         if p.x < self.x0 || p.y < self.y0 {
             return None;
         }
         let ix = ((p.x - self.x0) / self.dx) as usize;
         let iy = ((p.y - self.y0) / self.dy) as usize;
-        let ix = if ix == self.nx && (p.x - self.x0) % self.dx == 0 {
+        let ix = if ix == self.nx && p.x <= self.x0 + self.nx as i64 * self.dx + self.dx {
             ix - 1
         } else {
             ix
         };
-        let iy = if iy == self.ny && (p.y - self.y0) % self.dy == 0 {
+        let iy = if iy == self.ny && p.y <= self.y0 + self.ny as i64 * self.dy + self.dy {
             iy - 1
         } else {
             iy
@@ -411,7 +412,8 @@ mod tests {
         let g = grid();
         assert_eq!(g.gcell_at(Point::new(0, 0)), Some((0, 0)));
         assert_eq!(g.gcell_at(Point::new(4000, 3000)), Some((3, 2)));
-        assert_eq!(g.gcell_at(Point::new(4001, 0)), None);
+        assert_eq!(g.gcell_at(Point::new(4001, 0)), Some((3, 0)));
+        assert_eq!(g.gcell_at(Point::new(5001, 0)), None);
         assert_eq!(g.gcell_clamped(Point::new(-5, 9000)), (0, 2));
         assert_eq!(g.gcell_rect(1, 2), Rect::new(1000, 2000, 2000, 3000));
         assert_eq!(
