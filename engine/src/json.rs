@@ -858,3 +858,62 @@ pub fn rc(value: &Value, file: &str) -> Result<RcData> {
     })?;
     Ok(out)
 }
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use crate::bundle::sample;
+
+    #[test]
+    fn errors_name_the_key_path() {
+        let edited = sample::MANIFEST.replace("\"role\": \"fast\", ", "");
+        let value = parse_text(&edited, "manifest.json").unwrap();
+        let err = manifest(&value, "manifest.json").unwrap_err().to_string();
+        assert!(
+            err.contains("manifest.json: corners[1]: has no key role"),
+            "{err}"
+        );
+
+        let value = parse_text(
+            &sample::RC.replace("\"r_ohm\": 8.2", "\"r_ohm\": \"low\""),
+            "rc.json",
+        )
+        .unwrap();
+        let err = rc(&value, "rc.json").unwrap_err().to_string();
+        assert!(
+            err.contains("corners.") && err.contains(".vias.V6.r_ohm: must be a number"),
+            "{err}"
+        );
+
+        let err = parse_text("{\"format\": \n\"calamansi-rc 1\",,}", "rc.json")
+            .unwrap_err()
+            .to_string();
+        assert!(err.contains("rc.json:2"), "{err}");
+    }
+
+    #[test]
+    fn sample_files_read_back() {
+        let m = manifest(
+            &parse_text(sample::MANIFEST, "manifest.json").unwrap(),
+            "manifest.json",
+        )
+        .unwrap();
+        assert_eq!(
+            (m.design.as_str(), m.dbu_per_um, m.modes.len()),
+            ("chip", 1000, 1)
+        );
+        assert_eq!(m.gcell.nx, 47);
+        let n = clock_network(&parse_text(sample::NETWORK, "n.json").unwrap(), "n.json").unwrap();
+        assert_eq!(n.sinks[2].kind, SinkKind::Register);
+        assert_eq!(n.nets[0].driver, ("PIN".to_string(), "clk_in".to_string()));
+        let l = latencies(
+            &parse_text(&sample::latency(true, 160.0), "l.json").unwrap(),
+            "l.json",
+        )
+        .unwrap();
+        assert_eq!(l["tile"]["clk"]["fast"].late.mean[0], 60.0);
+        let r = rc(&parse_text(sample::RC, "rc.json").unwrap(), "rc.json").unwrap();
+        assert_eq!(r["slow"].wire("M6", 0.064).unwrap().r_ohm_per_um, 6.0);
+        assert!(r["slow"].wire("M6", 0.05).is_err());
+    }
+}
