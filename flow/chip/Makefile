@@ -15,17 +15,19 @@ PARTITION_VARIANT := reduced
 else
 PARTITION_VARIANT := full
 endif
-VIEWS := $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(PARTITION_VARIANT))
-VIEW_FILES := $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(PARTITION_VARIANT)/$(p).lef \
-  $(ROOT)/build/views/$(p)-$(PARTITION_VARIANT)/$(p)_slow.lib \
-  $(ROOT)/build/views/$(p)-$(PARTITION_VARIANT)/$(p)_fast.lib \
-  $(ROOT)/build/views/$(p)-$(PARTITION_VARIANT)/latency.json)
+VIEWS_DIR ?= $(ROOT)/build/views
+VIEWS := $(foreach p,tile coder dmux,$(VIEWS_DIR)/$(p)-$(PARTITION_VARIANT))
+VIEW_FILES := $(foreach v,$(VIEWS),$(foreach p,$(firstword $(subst -, ,$(notdir $(v)))),\
+  $(v)/$(p).lef $(v)/$(p)_slow.lib $(v)/$(p)_fast.lib $(v)/latency.json))
 MEMORY_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+PLACE_SOURCES := $(addprefix $(CHIP)/,config.mk geometry.tcl names.tcl dont_touch.tcl macros.tcl \
+  pdn.tcl cells.tcl pins.tcl hold_nets.tcl func.sdc)
 
 WORK := $(BUILD)/orfs
 RESULTS := $(WORK)/results/asap7/chip/$(ARR)
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHIP)/config.mk WORK_HOME=$(WORK) \
-  FLOW_VARIANT=$(ARR) ARR=$(ARR) NUM_CORES=$(CORES)
+  FLOW_VARIANT=$(ARR) ARR=$(ARR) VIEWS=$(VIEWS_DIR) NUM_CORES=$(CORES)
 
 .PHONY: place baseline geometry views-present
 place: $(BUILD)/3_place.odb
@@ -35,12 +37,12 @@ views-present:
 
 geometry: views-present
 	@mkdir -p $(BUILD)
-	tclsh $(CHIP)/geometry.tcl $(ARR) $(BUILD) $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(PARTITION_VARIANT)/$(p).lef) $(MEMORY_LEF)
+	tclsh $(CHIP)/geometry.tcl $(ARR) $(BUILD) $(filter %.lef,$(VIEW_FILES)) $(MEMORY_LEF)
 
 # synthesis to placement, redone from scratch when a source, view or setting changes
 $(BUILD)/3_place.odb: geometry FORCE
-	$(REDO) $(BUILD)/place.stamp $(ROOT)/rtl/chip $(ROOT)/rtl/tile $(ROOT)/rtl/coder $(ROOT)/rtl/dmux \
-	  $(ROOT)/rtl/mem $(CHIP) $(VIEW_FILES) ARR=$(ARR) -- \
+	$(REDO) $(BUILD)/place.stamp $(ROOT)/rtl/chip \
+	  $(PLACE_SOURCES) $(VIEW_FILES) ARR=$(ARR) -- \
 	  sh -c 'rm -rf $(WORK) && $(orfs) place && cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BUILD)/'
 
 # post-placement flow with the stock tree builder, one folder a run

@@ -27,10 +27,10 @@ MEMORY_LEF = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 MEMORY_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # synthesis: partitions and memory are black boxes read from their views
+# Their RTL stays out, because the front end would hand each black box the
+# module's local parameters, which its Liberty cell does not have.
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(CHIP_ROOT)/rtl/chip/chip.sv $(CHIP_ROOT)/rtl/chip/chip_stage.sv \
-  $(wildcard $(CHIP_ROOT)/rtl/tile/*.sv) $(wildcard $(CHIP_ROOT)/rtl/coder/*.sv) \
-  $(wildcard $(CHIP_ROOT)/rtl/dmux/*.sv) $(CHIP_ROOT)/rtl/mem/fakeram7_256x32.sv
+export VERILOG_FILES = $(CHIP_ROOT)/rtl/chip/chip.sv $(CHIP_ROOT)/rtl/chip/chip_stage.sv
 export SYNTH_CANONICALIZE_TCL = $(CHIP_DIR)/names.tcl
 export SDC_FILE = $(CHIP_DIR)/func.sdc
 export CHIP_SDC = $(CHIP_DIR)/func.sdc
@@ -52,7 +52,6 @@ include $(CHIP_BUILD)/geometry.mk
 export CHIP_GEOMETRY = $(CHIP_BUILD)/geometry.tcl
 export PRE_FLOORPLAN_TCL = $(CHIP_DIR)/dont_touch.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(CHIP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(CHIP_DIR)/cells.tcl
@@ -62,3 +61,4 @@ export PRE_IO_PLACEMENT_TCL = $(CHIP_DIR)/pins.tcl
 export PLACE_DENSITY = 0.55
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_PLACE_TCL = $(CHIP_DIR)/hold_nets.tcl

@@ -65,6 +65,9 @@ if {$cts eq "stock"} {
 } else {
   error "finish: CHIP_CTS must be stock or calamansi, not $cts"
 }
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc [require CHIP_FLOW]/func.sdc
 set_propagated_clock [all_clocks]
 write_db $out/4_1_cts.odb
 

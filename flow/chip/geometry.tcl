@@ -6,7 +6,7 @@ set lefs [lrange $argv 2 end]
 # channel and edge widths, derived in the floorplan document
 set channel 20.0
 set edge 20.0
-set halo 2.0
+set row_halo 6.0
 
 # macro sizes from the abstracts
 set size [dict create]
@@ -96,16 +96,15 @@ foreach {inst master column row orient} $slots {
   set box($inst) [list $px $py [expr {$px + $w}] [expr {$py + $h}]]
 }
 
-# The statistics memory sits in the channel between the tile columns and
-# the coders, level with the upper row, and a blockage across the rest of
-# the channel cuts it there.
+# The statistics memory sits in the middle of the channel between the tile
+# columns and the coders, level with the upper row. Rows stop 6 um short of
+# every macro, which leaves no row across the channel beside it.
 lassign [dict get $size fakeram7_256x32] ram_w ram_h
 set channel_x0 [expr {[dict get $left 1] + [dict get $widths 1]}]
 set channel_x1 [dict get $left 2]
 set ram_x [snap [expr {$channel_x0 + ($channel - $ram_w) / 2.0}] 0.108]
 set ram_y [snap [expr {$bottom(1) + ([dict get $heights 1] - $ram_h) / 2.0}] 0.27]
 lappend placements [list u_stats fakeram7_256x32 $ram_x $ram_y N]
-set blockages [list [list $channel_x0 [expr {$ram_y - $halo}] $channel_x1 [expr {$ram_y + $ram_h + $halo}]]]
 
 # clock logic and the ends of the held nets
 # The divider, mux and both held-net drivers sit at the crossing of the
@@ -139,14 +138,13 @@ file mkdir $out
 set mk [open $out/geometry.mk w]
 puts $mk "export DIE_AREA = 0 0 $die_w $die_h"
 puts $mk "export CORE_AREA = 0 0 $die_w $die_h"
+puts $mk "export MACRO_ROWS_HALO_X = $row_halo"
 close $mk
 
 set tcl [open $out/geometry.tcl w]
 puts $tcl "set chip_die {0 0 $die_w $die_h}"
 puts $tcl "set chip_placements {$placements}"
-puts $tcl "set chip_blockages {$blockages}"
 puts $tcl "set chip_fixed_cells {$fixed}"
 puts $tcl "set chip_channel $channel"
-puts $tcl "set chip_halo $halo"
 close $tcl
 puts "geometry: $arrangement die $die_w x $die_h"
