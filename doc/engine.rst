@@ -5,9 +5,9 @@ The engine is the Rust crate in ``engine/``. Its package and binary are
 ``calamansi-cts`` and its library is ``calamansi``. The binary reads a bundle
 with ``bundle::Bundle::load``, hands it to one of the algorithm entry points
 (``build::run``, ``refine::run`` or ``eco::run``) and writes the four output
-files through ``report::write_folder``. Everything the algorithm needs is in the loaded
-``Bundle``, so the algorithm modules never open a file of the bundle
-themselves.
+files through ``report::write_folder``. Everything the algorithm needs is in
+the loaded ``Bundle``, so the algorithm modules never open a file of the
+bundle themselves.
 
 The readers, the data model, the timing model and the writers form the base
 of the crate. The algorithm modules are ``pad`` (the padding program),
@@ -134,7 +134,11 @@ a one-input one-output cell in every corner, a mode of the manifest missing
 from ``clock_network.json`` (or the reverse), a sink on an unknown instance or
 pin, a partition clock port with no latency table at a corner, a latency table
 without the 10, 20, 40, 80 and 160 ps points, a partition without a clock sink,
-and a dont-touch net that is not in the DEF.
+and a dont-touch net that is not in the DEF. It also stops when a traced clock
+is not created in its mode's SDC or has another period there or in the
+manifest, when the root is not a DEF port, when a clock-logic cell's master or
+active arc is not in every corner's Liberty, when a traced clock net is
+connected otherwise in the DEF, and when the gcell grid does not cover the die.
 
 A sink's location is the centre of its pin's shapes on the topmost layer,
 after the instance's orientation is applied. A sink's capacitance is its
@@ -185,9 +189,8 @@ nets (at the LEF width when the DEF gives none) and special-net shapes.
 
 A site is taken when it overlaps a placed component of any kind with its DEF
 halo, partitions included, or a placement blockage (soft and partial ones are
-taken too).
-``nearest_free`` measures from the centre of the run and breaks ties towards
-the lower row and lower x.
+taken too). ``nearest_free`` measures from the centre of the run and breaks
+ties towards the lower row and lower x.
 
 Readers (``def``, ``lef``, ``liberty``, ``sdc``)
 ------------------------------------------------
@@ -210,13 +213,15 @@ item                                            use
 ``Macro``                                       a master, shapes relative to its box (fields name,
                                                 class, size, site, pins, obstructions)
 ``Library::parse(text, source)``, ``read``      Liberty cells, pins and NLDM arcs
+``Library::read_cells(path, keep)``             reads only the cells ``keep`` accepts
 ``Library::merge(other)``                       adds the cells of another file of a corner
 ``Library::cell(name)``                         a cell, or an error naming the library
 ``Cell::pin``, ``inputs``, ``outputs``          pins of a cell
 ``Cell::single_arc``                            the one arc of a buffer or inverter
 ``Pin::cap()``                                  largest input capacitance figure
 ``Pin::arc_from(related)``                      the delay arc from a pin (not a check and not a
-                                                clock-tree-path arc)
+                                                clock-tree-path arc), the unconditional one where
+                                                state-dependent arcs are also given
 ``Pin::arc_of_type(related, type)``             an arc by timing type, for example
                                                 ``max_clock_tree_path``
 ``Table::lookup(slew, load)``                   bilinear interpolation, extrapolated linearly past
@@ -227,7 +232,7 @@ item                                            use
                                                 uncertainty, input_transitions, driving_cells)
 ``Sdc::case_value(pin)``                        value held by case analysis
 ``Sdc::port_transition(port)``                  rise and fall slew set on an input port
-``Sdc::driving_cell(port)``                      driving cell set on an input port
+``Sdc::driving_cell(port)``                     driving cell set on an input port
 ``Sdc::clock_max_transition()``                 tightest max transition set in the SDC
 ``sdc::IGNORED``                                commands read and dropped
 =============================================== ================================================
@@ -311,7 +316,8 @@ Cell and wire delays are multiplied by the derate, and slews are not. On a
 BUFx12 at SS driving 50, 200 and 400 um ladders of 11.9 ohm/um and
 0.176 fF/um, the model is within 0.11 ps of OpenSTA 3.1 in gate delay, driver
 slew, wire delay and sink slew (``timing::tests::driver_and_wire_follow_the_timer``
-holds the timer's figures).
+holds the timer's figures, and the run record "Engine stage model against the
+timer" gives the comparison).
 
 Writers (``changes``, ``tree``, ``report``)
 -------------------------------------------
