@@ -66,10 +66,24 @@ gives 7.676 ps of wire delay and 44.334 ps of slew in the timer, and the same
 from `timing::ideal_stage` (ln 2 times the Elmore delay, and 20 ps plus ln 9
 times it).
 
+The divider's kind of stage was checked as well: a DFFHQNx1 (ASAP7 SEQ RVT SS)
+clocked at 10.1 ps, its QN driving a 100 um ladder into a BUFx4.
+
+| edge | figure | OpenSTA | new model |
+|---|---|---|---|
+| rise | clock to QN | 187.83 | 187.83 |
+| | driver slew | 284.39 | 284.21 |
+| | wire delay | 11.00 | 11.00 |
+| | sink slew | 285.68 | 285.51 |
+| fall | clock to QN | 170.31 | 170.29 |
+| | driver slew | 214.68 | 214.48 |
+| | wire delay | 10.96 | 10.96 |
+| | sink slew | 216.36 | 216.22 |
+
 ## Not checked
 
 Fall arcs were compared on the 200 um ladder and the split net only (within
 0.08 ps). Nets from
 the router's extraction, which have many more nodes and coupling, were not
 compared, nor were nets of more than two sinks, multi-input clock-logic cells
-with conditional arcs, or a root port with a driving cell.
+with conditional arcs (the mux), or a root port with a driving cell.
