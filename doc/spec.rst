@@ -169,7 +169,8 @@ rc.json
                                             "c_ff_per_um": 0.176}]},
                          "vias": {"V6": {"r_ohm": 8.2}}}}}
 
-Each layer lists the widths the trunk may use, the default width first. The
+Each layer lists the widths the trunk may use, the default width first. A
+``typical`` corner may be present and is optional. The
 export calibrates the figures against the extractor on sample wires and the
 calibration is recorded in runs/.
 
@@ -190,7 +191,7 @@ command                                                      does
 Every command writes ``changes.txt``, ``tree.json``, ``report.json`` and
 ``report.txt`` into its output folder, and nothing at all when it fails. It
 exits 0 on success, 1 when the trunk was built but a bar of the build is not
-met (the report says which), and 2 on bad input. Options:
+met (the report says which), and 2 on bad input or an internal failure. Options:
 
 ====================== ======= ===============================================
 option                 default meaning
@@ -203,8 +204,8 @@ option                 default meaning
 ====================== ======= ===============================================
 
 Errors name the object and stop the engine before any output is written:
-a partition placed in R90, R180 or another rotation other than N, S, FN and
-FS; a partition clock port with no latency table; a corner or mode missing
+a partition placed in any orientation other than N, S, FN and FS (R90, R270,
+E, W, FE, FW); a partition clock port with no latency table; a corner or mode missing
 from a file; a sink with no legal path; a port slew outside its latency table;
 an unparsed line of any input.
 
