@@ -157,9 +157,10 @@ lib         one library with the block's cell; on every clock port a
             the table's late max divided by 1.05 at ``MODEL_SLEW``, and the
             minimum within the same of the early min divided by 0.95
 corners     every clock-to-output (``rising_edge``) and clock-tree-path arc
-            of the slow view present in the fast view with a smaller first
-            ``cell_rise`` value, which a fast view made with the slow
-            corner's Liberty also loaded fails
+            of the slow view present in the fast view, its first
+            ``cell_rise`` value at most 0.9 times the slow one; the views
+            made so far stay below 0.69, and a fast view made with both
+            corners loaded comes within 1% of the slow values
 lef         no origin offset; an obstruction covering the whole macro on each
             of M1 to M5; no shape of M6, M7, M8 or M9, pin or obstruction
 =========== =================================================================

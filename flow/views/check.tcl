@@ -290,7 +290,8 @@ proc clocked_arcs {path block} {
   return $arcs
 }
 
-# a fast view made with the slow corner loaded as well keeps slow clocked arcs
+# a fast view made with the slow corner loaded as well keeps slow clocked arcs,
+# while a cell at the fast corner is 1.6 to 1.9 times faster
 proc check_corners {slow_path block fast_path} {
   set slow [clocked_arcs $slow_path $block]
   set fast [clocked_arcs $fast_path $block]
@@ -306,7 +307,7 @@ proc check_corners {slow_path block fast_path} {
     }
     foreach slow_value $values fast_value [dict get $fast $arc] {
       incr compared
-      if {$fast_value >= $slow_value} {
+      if {$fast_value > 0.9 * $slow_value} {
         fail "$arc is $fast_value ps in the fast view and $slow_value ps in the slow one"
       }
     }

@@ -26,6 +26,18 @@ proc clock_sinks {clock} {
       }
     }
   }
+  # a memory without timing checks would drop out of the sinks unseen
+  foreach cell [get_cells -hierarchical -filter "is_memory == 1"] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_clock] && [lsearch -exact $sinks $pin] < 0} {
+        foreach found [get_property $pin clocks] {
+          if {[get_full_name $found] eq [get_full_name $clock]} {
+            error "views: memory clock pin [get_full_name $pin] is not a register clock pin"
+          }
+        }
+      }
+    }
+  }
   return $sinks
 }
 

@@ -21,6 +21,7 @@ set source [open $::env(VIEW_SDC)]
 set text [read $source]
 close $source
 set kept {}
+set derates {}
 set dropped 0
 set command ""
 foreach line [split $text "\n"] {
@@ -32,6 +33,9 @@ foreach line [split $text "\n"] {
     incr dropped
   } else {
     append kept $command
+  }
+  if {[regexp {^\s*set_timing_derate\M} $command]} {
+    lappend derates [string trim $command]
   }
   set command ""
 }

@@ -55,10 +55,15 @@ probe() {
   return 0
 }
 
+finished() {
+  [[ -f build/flow/$1-$2.stamp ]] || { echo "the flow run of $1-$2 has not finished"; return 1; }
+}
+
 # rebuilt by content, not by date: a touched input keeps every view, a changed SDC remakes the four timer views only
 rebuilds() {
   local block=$1 variant=$2 guard=$3 guarded=$4 copy=$work/redo-$1-$2 output
   shift 4
+  finished "$block" "$variant" || return 1
   rm -rf "$copy"
   mkdir -p "$copy/results"
   cp build/flow/$block-$variant/results/asap7/$block/$variant/6_final.{odb,sdc,spef} "$copy/results/" || return 1
@@ -87,6 +92,7 @@ two_corners() {
   local block=$1 variant=$2 out=$work/two-corners-$1-$2
   local results=build/flow/$block-$variant/results/asap7/$block/$variant
   local views=(make -s -C flow/views BLOCK=$block VARIANT=$variant)
+  finished "$block" "$variant" || return 1
   mkdir -p "$out"
   VIEW_LIBS_SLOW=$("${views[@]}" print-libs_slow) VIEW_LIBS_FAST=$("${views[@]}" print-libs_fast) \
     VIEW_ODB=$results/6_final.odb VIEW_SPEF=$results/6_final.spef VIEW_BLOCK=$block \
@@ -94,6 +100,26 @@ two_corners() {
     openroad -exit -no_init -threads 1 tests/views/two_corners.tcl >"$out/two_corners.log" 2>&1 ||
     { echo "two_corners.tcl failed, log in $out/two_corners.log"; return 1; }
   tclsh flow/views/check.tcl corners build/views/$block-$variant/${block}_slow.lib $block $out/${block}_fast.lib
+}
+
+# the slow latency table with each memory view stripped of its timing, so no memory is a register
+bare_memories() {
+  local block=$1 variant=$2 out=$work/bare-memories-$1-$2 lib libs=()
+  local results=build/flow/$block-$variant/results/asap7/$block/$variant
+  finished "$block" "$variant" || return 1
+  mkdir -p "$out"
+  for lib in $(make -s -C flow/views BLOCK=$block VARIANT=$variant print-libs_slow); do
+    if [[ $(basename "$lib") == fakeram* ]]; then
+      tclsh tests/views/strip_timing.tcl "$lib" "$out/$(basename "$lib")" || return 1
+      lib=$out/$(basename "$lib")
+    fi
+    libs+=("$lib")
+  done
+  VIEW_LIBS="${libs[*]}" VIEW_ODB=$results/6_final.odb VIEW_SDC=$results/6_final.sdc \
+    VIEW_SPEF=$results/6_final.spef VIEW_WORK=$out VIEW_CORNER=slow VIEW_SLEWS="20 80" \
+    VIEW_OUT=$out/latency_slow.tcl openroad -exit -no_init -threads 1 flow/views/latency.tcl 2>&1 |
+    grep "views:\|rror"
+  return "${PIPESTATUS[0]}"
 }
 
 check="tclsh flow/views/check.tcl"
@@ -140,6 +166,7 @@ for view in "${views[@]:0:1}"; do
   expect "$view rebuilt by content" ok rebuilds "${view%-*}" "${view##*-}" flow/redo.sh 6
   expect "$view with a guard that always runs" "touched inputs remade a view" \
     rebuilds "${view%-*}" "${view##*-}" $cases/redo_always.sh 1 lef
+  expect "$view memories without timing" "is not a register clock pin" bare_memories "${view%-*}" "${view##*-}"
   expect "$view fast view with both corners loaded" "in the fast view" two_corners "${view%-*}" "${view##*-}"
 done
 
