@@ -46,9 +46,10 @@ The filtered copy is kept beside the views. Clocks are propagated and their
 source latency is set to zero, so a latency is the delay from the port alone.
 
 A session stops with an error when a clock is defined on no input port, when a
-port carries more than one clock, when a register clock pin has no clock, and
-when an arrival at a sink is not from the rising edge at the port (a tree that
-inverts).
+port carries more than one clock, when a register clock pin has no clock, when
+the clock pin of a memory is not a register clock pin (a memory view without
+timing would otherwise drop out of the sinks), and when an arrival at a sink is
+not from the rising edge at the port (a tree that inverts).
 
 Abstract
 --------
@@ -64,10 +65,15 @@ in the abstract and stay free for the top's grid and the clock trunk.
 Timing model
 ------------
 
-The model is written by ``write_timing_model`` without derates, because the
-top applies its own derate to the model's arcs. The clock port is driven by an
-ideal ramp of ``MODEL_SLEW`` (40 ps), and every scalar arc of the model holds
-at that slew. The latency table carries the dependence on port slew.
+The model is written by ``write_timing_model`` without the design's derate,
+because the top applies its own derate to the model's arcs. A derate that the
+SDC puts on a library cell or an instance is kept, divided by the design's
+derate of the same direction and kind, so that it still counts once the top's
+derate is applied. The tile's line buffers, which have one timing view for
+every corner and take a 10% derate, keep 1.10 / 1.05 late and 0.90 / 0.95
+early inside the tile's view. The clock port is driven by an ideal ramp of
+``MODEL_SLEW`` (40 ps), and every scalar arc of the model holds at that slew.
+The latency table carries the dependence on port slew.
 
 With a propagated clock, ``write_timing_model`` writes the internal clock
 latency itself, as positive-unate ``min_clock_tree_path`` and
@@ -136,7 +142,8 @@ from a copy of its results: with every input touched no view may be remade,
 and with a comment added to the SDC exactly the four timer views must be. A
 guard that ignores its stamp (``redo_always.sh``) must fail that test. A
 fast view written with both corners loaded (``two_corners.tcl``) must fail the
-corners check. Last,
+corners check, and a latency session with the memory views stripped of their
+timing (``strip_timing.tcl``) must stop. Last,
 it places two copies of each slow view at a small top (``cts_probe.tcl``) and
 requires the tree builder's trace to show an insertion delay at both, which a
 view without clock-tree-path arcs must fail.
