@@ -18,6 +18,7 @@ Late and early means in ps, each derated once, at port slews of 20 and 80 ps.
 | coder-reduced | e829beeff858 | 561 (2) | 7.537 / 8.451 | 129.90 / 140.93 | 109.07 / 119.28 | 83.92 / 89.53 | 71.02 / 76.24 |
 | tile-full | 1c326d6af643 | 1775 (2) | 9.785 / 10.699 | 186.67 / 197.06 | 158.29 / 167.94 | 124.43 / 129.66 | 105.77 / 110.67 |
 | coder-full | 553f642f953c | 928 (2) | 8.334 / 9.248 | 139.80 / 150.60 | 116.82 / 126.83 | 90.52 / 96.00 | 76.29 / 81.40 |
+| dmux-full | 08f55a022acc | 1637 (2) | 7.899 / 8.742 | 189.53 / 207.96 | 157.96 / 174.88 | 116.49 / 125.85 | 97.28 / 105.90 |
 
 The memories are the partitions' two fakeram macros, which the timer counts as
 registers by their checks. The pin capacitance is the port net's wire and pin
@@ -28,14 +29,16 @@ the fast one by 5.2 to 9.6 ps. Against a bound of about 22.5 ps this confirms
 that one latency figure per partition is not enough. The spread inside a block
 (late max minus min at 20 ps, slow corner) is 12.2 ps for the reduced coder,
 20.5 ps for the full coder, 26.9 ps for the reduced dmux, 28.4 ps for the
-reduced tile and 35.1 ps for the full tile.
+reduced tile, 35.1 ps for the full tile and 39.1 ps for the full dmux.
 
 The views of dmux-reduced were made from the first routed run of `flow/dmux`
 (commit 2eb268e), with the view scripts at commit 40cc659. That layout has
 since been rebuilt by its flow and its hash was not kept. The others were made
 by `tests/views/run.sh coder-reduced tile-full tile-reduced` at commit 9a9e866,
 19 passed and 0 failed, and coder-full by `tests/views/run.sh coder-full` at
-commit 1b40db3, 18 passed and 0 failed.
+commit 1b40db3, 18 passed and 0 failed. dmux-full was made, and the coder views
+checked again, by `tests/views/run.sh coder-reduced dmux-full coder-full` at
+commit 936b1d3, 23 passed and 0 failed.
 
 ## Timing models
 
@@ -51,10 +54,11 @@ and every minimum arc equal to its early min over 0.95, within 0.5 ps plus 1%.
 | coder-reduced | 114.39 | 133.50 | 71.09 | 87.73 |
 | tile-full | 157.30 | 197.64 | 101.72 | 136.11 |
 | coder-full | 120.15 | 145.12 | 76.22 | 96.30 |
+| dmux-full | 162.15 | 211.64 | 95.12 | 138.10 |
 
 Each session log shows the SDC's `set_driving_cell` commands dropped before
 the model was written (147 for dmux-reduced, 90 for tile-reduced, 17 for
-coder-reduced, 114 for tile-full, 41 for coder-full). `write_timing_model`
+coder-reduced, 114 for tile-full, 41 for coder-full, 147 for dmux-full). `write_timing_model`
 leaves the semicolon off the cell's `area` line, which OpenSTA reads without a
 message.
 
@@ -75,6 +79,24 @@ A top timed with that view would see the tile's outputs about 105 ps late at
 the fast corner, which hides hold misses. The same test on coder-full (commit
 1b40db3) rejected its two-corner view as well, with `m_valid` at 238.59 ps
 against 237.72 ps in the slow view.
+
+The first form of the corners check only asked for each fast arc to be below
+the slow one. In a run of `tests/views/run.sh coder-reduced dmux-full
+coder-full` with the check of commit 437c31e, the two-corner view of
+coder-reduced passed it,
+because its output buffers were timed fast while the clock-to-output inside
+was slow:
+
+| `m_valid` rising_edge, first point | ps | fast / slow |
+|---|---|---|
+| slow view | 225.05 | |
+| fast view, own session | 128.12 | 0.57 |
+| fast view, both corners loaded | 223.26 | 0.99 |
+
+The check now asks for every fast arc to be at most 0.9 times the slow one.
+Over the views of the table above the largest ratio is 0.689 (tile-full) and
+the smallest 0.526 (dmux-full), and the three two-corner views made so far
+(tile-reduced, coder-reduced, coder-full) all fail it.
 
 ## Tree builder at a small top
 
@@ -98,6 +120,7 @@ and delayed the register tree:
 | coder-reduced | 18.36 | 3 | 123, 132 | 243 |
 | tile-full | 27.21 | 5 | 209, 210 | 352 |
 | coder-full | 19.85 | 4 | 133, 150 | 275 |
+| dmux-full | 29.09 | 6 | 175, 192 | 361 |
 
 The builder balances to the mean of the rise and fall maximum arcs (the largest
 sink of the partition) but lands short of it: for tile-full, port arrival plus
@@ -107,6 +130,6 @@ reads no insertion delay and the test fails as intended.
 
 ## Not run
 
-The full dmux was still in its flow, and the fast views were not
-placed at the probe top. No view has yet been read at the real top, so the
-abstracts' pins inside the M4 and M5 obstructions have not been routed to.
+The fast views were not placed at the probe top. No view has yet been read at
+the real top, so the abstracts' pins inside the M4 and M5 obstructions have
+not been routed to.
