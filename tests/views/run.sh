@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
-# usage: tests/views/run.sh [BLOCK-VARIANT...]
-# runs the view checks on the hand-written cases, builds and checks the views
-# of every partition whose flow has finished (or of those named), remakes the
-# first from a copy of its inputs to see that only content counts, and has the
-# stock tree builder read each slow view at a small top
+# usage: tests/views/run.sh [BLOCK-VARIANT...], by default every partition whose flow has finished
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
