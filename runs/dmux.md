@@ -73,11 +73,46 @@ The first reduced run (`make -C flow dmux VARIANT=reduced CORES=4`, RTL of commi
 2eb268e) debugged the flow. The macro placer refused the first floorplan (MPL-0006, 62 um of memory and halo in a core
 of 47 um), so the core was made taller (aspect 1.2) and the halo 2 um, as in the power grid's memory grid. It then
 routed in 751 s with 12.96 ps of setup slack at the slow corner (on the `m_ready` input path) and 9.84 ps of hold slack
-at the fast corner, at 5,083 cells after synthesis. RESULTS_PENDING_REDUCED
+at the fast corner, at 5,083 cells after synthesis.
+
+The second reduced run (`make -C flow dmux VARIANT=reduced CORES=1`, commit 2930646, before the SDC gained the memory
+derate) is the one handed over. It took 2,004 s on one core while run 2 used three.
+
+| figure | reduced, run 2 |
+|---|---|
+| cells after synthesis (macros included) | 5,204 |
+| standard cells after routing (taps included) | 6,626 |
+| hold buffers inserted after the tree | 601 |
+| standard cell area, um2 | 855 |
+| core area, um2 (die) | 2,228 (2,438) |
+| utilization, cells and macros over core | 69.9% |
+| setup worst slack, slow corner (flow) | +15.4 ps |
+| hold worst slack, fast corner (flow) | +7.6 ps |
+| setup and hold worst slack (signoff, with the memory derate) | +10.5 ps, +12.8 ps |
+
+Most of the reduced block is the fixed part (frame buffers, output queue, write stage), since only the staging
+shrinks with LANES.
 
 ## Signoff
 
-RESULTS_PENDING_SIGNOFF
+Each group was run on its own output folder from commit da03676 (`signoff run signoff/dmux.toml --only GROUPS --out
+build/signoff-runs/dmux-...`), on run 2 and its synthesized netlist.
+
+| groups | folder | result |
+|---|---|---|
+| timing, layout (SDC without the memory derate) | dmux-full-timing-layout | sdc failed on the memory derate, all else passed |
+| timing (committed SDC) | dmux-full-timing-derate | all 8 passed |
+| function, logic | dmux-full-function-logic | all 10 passed, frozen not applicable |
+| decks | dmux-full-decks | drc and lvs passed |
+| timing, layout on the reduced run (`-D variant=reduced`) | dmux-reduced-timing-layout | all 14 passed |
+
+Notes that signoff printed and that stay open: the frame buffers' paths and power are estimates from a typical view,
+the DRC deck ran on 36 of 42 windows with 11,157 markers in ten rules that stock blocks also break, LVS traced metal to
+pins only (ASAP7 has no LVS deck), and antenna is not applicable on ASAP7. Four mutants survived within the bar: the
+round-robin pointer (frame order across inputs is not checked by the bench), `committed` stuck at 1 on input 1 (no
+flush of a granted input before its frame end is staged), and two stuck terms of `s_ready` at a reset during traffic.
+Not run: lock, rebuilt, levels, goals, faults and record, which belong to the chip or need a recorded
+`runs/signoff.csv`, and function and logic on the reduced run, whose RTL differs from the design description in LANES.
 
 ## Bench
 
