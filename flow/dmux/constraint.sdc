@@ -24,7 +24,7 @@ set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# the port budgets count from the mean register clock arrival, which signoff's helper finds
+# port budgets count from the mean register clock arrival, found by the sdc.tcl that ships with signoff
 set signoff_bin [lindex [auto_execok signoff] 0]
 while {[file type $signoff_bin] eq "link"} {
   set signoff_bin [file join [file dirname $signoff_bin] [file readlink $signoff_bin]]

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# builds the dmux bench at LANES=4 and LANES=1 and runs every test of each
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
