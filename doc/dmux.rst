@@ -185,7 +185,8 @@ Verification
 ``tb/dmux/run.sh`` builds the testbench at ``LANES=4`` and ``LANES=1`` and
 runs six tests on each. The bench keeps its own model of every input (framing,
 cut, flush and reset), checks every output word, its tags and its frame
-length against it, and checks that every stored frame comes out. It checks
+length against it, and checks that every stored frame comes out and that every
+input delivers frames. It checks
 that ``s_ready`` and ``m_valid`` are low in reset, and offers words in the
 first cycle after release.
 
@@ -194,7 +195,7 @@ test       traffic
 ========== ===================================================================
 smoke      frames of 1 to 12 words, no stalls
 stalls     senders idle 60% and the receiver 70% of cycles, stray words
-reset      up to four resets of 1 to 6 cycles during traffic
+reset      up to eight resets of 1 to 6 cycles during traffic
 flush      flushes of 1 to 3 cycles, stray words
 long       frames of 253 to 296 words among short ones
 workload   all of the above at lower rates

@@ -44,12 +44,14 @@ module dmux_tb;
         orphan_percent = 5;
       end
       "reset": begin
-        resets = 4;
-        frames_per_input = 20;
+        resets = 8;
+        frames_per_input = 30;
+        max_length = 6;
       end
       "flush": begin
-        flush_percent = 2;
-        frames_per_input = 20;
+        flush_percent = 3;
+        frames_per_input = 30;
+        max_length = 24;
         orphan_percent = 5;
       end
       "long": begin
@@ -100,6 +102,7 @@ module dmux_tb;
   logic [1:0]  out_id;
 
   int errors, words_out, frames_out, cut_frames, dropped_flushes, checks;
+  int frames_from [4];
 
   task automatic fail(string message);
     errors++;
@@ -221,6 +224,7 @@ module dmux_tb;
       void'(lengths[m_id].pop_front());
       out_position = 0;
       frames_out++;
+      frames_from[m_id]++;
     end
   endtask
 
@@ -323,6 +327,11 @@ module dmux_tb;
         break;
     end
 
+    if (cycle >= 200000)
+      fail("the senders never finished their frames");
+    for (int i = 0; i < 4; i++)
+      if (frames_from[i] == 0)
+        fail($sformatf("no frame came out of input %0d", i));
     for (int i = 0; i < 4; i++)
       if (expected[i].size() != 0 || lengths[i].size() != 0)
         fail($sformatf("input %0d: %0d frames never came out", i, lengths[i].size()));

@@ -108,9 +108,12 @@ build/signoff-runs/dmux-...`), on run 2 and its synthesized netlist.
 
 Notes that signoff printed and that stay open: the frame buffers' paths and power are estimates from a typical view,
 the DRC deck ran on 36 of 42 windows with 11,157 markers in ten rules that stock blocks also break, LVS traced metal to
-pins only (ASAP7 has no LVS deck), and antenna is not applicable on ASAP7. Four mutants survived within the bar: the
-round-robin pointer (frame order across inputs is not checked by the bench), `committed` stuck at 1 on input 1 (no
-flush of a granted input before its frame end is staged), and two stuck terms of `s_ready` at a reset during traffic.
+pins only (ASAP7 has no LVS deck), and antenna is not applicable on ASAP7. Four mutants survived within the bar in that run: the round-robin pointer, `committed` stuck at 1 on input 1, and two
+stuck terms of one input's `s_ready`. The last three starved or never abandoned one input, which the bench did not
+notice because it checked only the frames it had seen accepted. The bench now also fails when an input delivers no
+frame or the senders never finish, and its flush and reset tests run longer. A second run of bench, coverage and
+mutants (`build/signoff-runs/dmux-mutants-3`, the bench of the commit that follows da03676) passed with only the
+round-robin survivor left, since the bench checks frame order within each input but not across inputs.
 Not run: lock, rebuilt, levels, goals, faults and record, which belong to the chip or need a recorded
 `runs/signoff.csv`, and function and logic on the reduced run, whose RTL differs from the design description in LANES.
 
