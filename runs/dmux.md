@@ -113,7 +113,7 @@ stuck terms of one input's `s_ready`. The last three starved or never abandoned 
 notice because it checked only the frames it had seen accepted. The bench now also fails when an input delivers no
 frame or the senders never finish, and its flush and reset tests run longer. A second run of bench, coverage and
 mutants (`build/signoff-runs/dmux-mutants-3`, the bench of the commit that follows da03676) passed with only the
-round-robin survivor left, since the bench checks frame order within each input but not across inputs.
+round-robin survivor left, and gatesim passed again with that bench (`build/signoff-runs/dmux-gatesim-2`), since the bench checks frame order within each input but not across inputs.
 Not run: lock, rebuilt, levels, goals, faults and record, which belong to the chip or need a recorded
 `runs/signoff.csv`, and function and logic on the reduced run, whose RTL differs from the design description in LANES.
 
