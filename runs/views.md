@@ -19,6 +19,8 @@ Late and early means in ps, each derated once, at port slews of 20 and 80 ps.
 | tile-full | 1c326d6af643 | 1775 (2) | 9.785 / 10.699 | 186.67 / 197.06 | 158.29 / 167.94 | 124.43 / 129.66 | 105.77 / 110.67 |
 | coder-full | 553f642f953c | 928 (2) | 8.334 / 9.248 | 139.80 / 150.60 | 116.82 / 126.83 | 90.52 / 96.00 | 76.29 / 81.40 |
 | dmux-full | 08f55a022acc | 1637 (2) | 7.899 / 8.742 | 189.53 / 207.96 | 157.96 / 174.88 | 116.49 / 125.85 | 97.28 / 105.90 |
+| dmux-reduced | 5752bc2509c6 | 1093 (2) | 6.772 / 7.615 | 182.63 / 201.43 | 150.80 / 167.98 | 108.47 / 118.14 | 90.32 / 99.20 |
+| tile-reduced | b3a9026703b7 | 637 (2) | 9.491 / 10.405 | 138.04 / 149.09 | 116.13 / 126.31 | 91.37 / 97.01 | 77.41 / 82.63 |
 
 The memories are the partitions' two fakeram macros, which the timer counts as
 registers by their checks. The pin capacitance is the port net's wire and pin
@@ -38,7 +40,12 @@ by `tests/views/run.sh coder-reduced tile-full tile-reduced` at commit 9a9e866,
 19 passed and 0 failed, and coder-full by `tests/views/run.sh coder-full` at
 commit 1b40db3, 18 passed and 0 failed. dmux-full was made, and the coder views
 checked again, by `tests/views/run.sh coder-reduced dmux-full coder-full` at
-commit 936b1d3, 23 passed and 0 failed.
+commit 936b1d3, 23 passed and 0 failed. The last two rows are the reduced dmux
+and tile rebuilt by their flows (the tile with its line buffers derated by
+10%), made by `tests/views/run.sh dmux-reduced tile-reduced` at commit
+5143b09, 21 passed and 0 failed. Between the two reduced tile layouts the
+means moved by less than 1 ps, and between the two reduced dmux layouts by
+about 3 ps.
 
 ## Timing models
 
@@ -55,10 +62,14 @@ and every minimum arc equal to its early min over 0.95, within 0.5 ps plus 1%.
 | tile-full | 157.30 | 197.64 | 101.72 | 136.11 |
 | coder-full | 120.15 | 145.12 | 76.22 | 96.30 |
 | dmux-full | 162.15 | 211.64 | 95.12 | 138.10 |
+| dmux-reduced, 5752bc2509c6 | 156.13 | 193.55 | 88.92 | 121.82 |
+| tile-reduced, b3a9026703b7 | 114.75 | 142.76 | 70.77 | 96.54 |
 
 Each session log shows the SDC's `set_driving_cell` commands dropped before
 the model was written (147 for dmux-reduced, 90 for tile-reduced, 17 for
-coder-reduced, 114 for tile-full, 41 for coder-full, 147 for dmux-full). `write_timing_model`
+coder-reduced, 114 for tile-full, 41 for coder-full, 147 for dmux-full). The
+rebuilt reduced tile's model session also shows the line buffers' derate kept
+relative to the design's, as 1.0476 late and 0.9474 early. `write_timing_model`
 leaves the semicolon off the cell's `area` line, which OpenSTA reads without a
 message.
 
@@ -121,6 +132,8 @@ and delayed the register tree:
 | tile-full | 27.21 | 5 | 209, 210 | 352 |
 | coder-full | 19.85 | 4 | 133, 150 | 275 |
 | dmux-full | 29.09 | 6 | 175, 192 | 361 |
+| dmux-reduced, 5752bc2509c6 | 26.55 | 5 | 164, 177 | 326 |
+| tile-reduced, b3a9026703b7 | 19.65 | 4 | 136, 153 | 275 |
 
 The builder balances to the mean of the rise and fall maximum arcs (the largest
 sink of the partition) but lands short of it: for tile-full, port arrival plus
