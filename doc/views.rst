@@ -79,7 +79,7 @@ With a propagated clock, ``write_timing_model`` writes the internal clock
 latency itself, as positive-unate ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pin, rise and fall, scalar at the
 model slew. The maximum arc is the latest register or memory clock pin and the
-minimum arc the earliest, both underated. No generator is needed to add them.
+minimum arc the earliest, neither derated. No generator is needed to add them.
 The stock tree builder takes the mean of the rise and fall maximum arcs as the
 macro's insertion delay and turns it into an equivalent wire length (with
 ``set_debug_level CTS clustering 1`` its log prints ``sink INST/clk has
@@ -98,9 +98,9 @@ mean, smallest and largest clock arrival over the block's sinks, late and
 early. The sinks are the clock pins of every register and memory that the timer
 counts as a register and that the port's clock reaches. The arrival is that of
 the rising edge at the port. Late figures are derated by 1.05 and early figures
-by 0.95, both once, in the corner's own session, on every cell and net
-delay. The port is driven by an ideal ramp (``set_input_transition``)
-at each slew in turn.
+by 0.95, both once, in the corner's own session, on every cell and net delay.
+The port is driven by an ideal ramp (``set_input_transition``) at each slew in
+turn.
 
 ============== ===================== =========================================
 key            default               meaning
@@ -140,13 +140,13 @@ bad inputs in ``tests/cases/views/``, and builds and checks the views of every
 partition whose flow has finished. It makes the first partition's views again
 from a copy of its results: with every input touched no view may be remade,
 and with a comment added to the SDC exactly the four timer views must be. A
-guard that ignores its stamp (``redo_always.sh``) must fail that test. A
-fast view written with both corners loaded (``two_corners.tcl``) must fail the
+guard that ignores its stamp (``redo_always.sh``) must fail that test. A fast
+view written with both corners loaded (``two_corners.tcl``) must fail the
 corners check, and a latency session with the memory views stripped of their
-timing (``strip_timing.tcl``) must stop. Last,
-it places two copies of each slow view at a small top (``cts_probe.tcl``) and
-requires the tree builder's trace to show an insertion delay at both, which a
-view without clock-tree-path arcs must fail.
+timing (``strip_timing.tcl``) must stop. Last, it places two copies of each
+slow view at a small top (``cts_probe.tcl``) and requires the tree builder's
+trace to show an insertion delay at both, which a view without
+clock-tree-path arcs must fail.
 
 =========== =================================================================
 view        rule
@@ -165,9 +165,9 @@ lib         one library with the block's cell; on every clock port a
             minimum within the same of the early min divided by 0.95
 corners     every clock-to-output (``rising_edge``) and clock-tree-path arc
             of the slow view present in the fast view, its first
-            ``cell_rise`` value at most 0.9 times the slow one; the views
-            made so far stay below 0.69, and a fast view made with both
-            corners loaded comes within 1% of the slow values
+            ``cell_rise`` value at most 0.9 times the slow one, because a
+            cell at the fast corner is 1.6 to 1.9 times faster while a fast
+            view made with both corners loaded keeps about the slow values
 lef         no origin offset; an obstruction covering the whole macro on each
             of M1 to M5; no shape of M6, M7, M8 or M9, pin or obstruction
 =========== =================================================================
