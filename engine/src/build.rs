@@ -256,6 +256,8 @@ pub struct Built {
     pub trunk: Trunk,
     pub sites: Sites,
     pub stages: u32,
+    /// clock-logic inputs given buffers of their own
+    pub private_legs: usize,
     pub overloaded: Vec<String>,
     pub counter: usize,
 }
@@ -268,6 +270,16 @@ struct Grower<'a, 'b> {
 }
 
 impl Grower<'_, '_> {
+    /// The point `um` from `p` towards the clock root, along x first.
+    fn toward_root(&self, p: Point, um: f64) -> Point {
+        let root = self.builder.trunk.nodes[self.builder.trunk.root].location;
+        let mut left = (um * self.builder.bundle.dbu_per_um() as f64) as i64;
+        let dx = (root.x - p.x).clamp(-left, left);
+        left -= dx.abs();
+        let dy = (root.y - p.y).clamp(-left, left);
+        Point::new(p.x + dx, p.y + dy)
+    }
+
     /// Builds the levels between `items` and the net of `owner`, at least
     /// `top` stages deep, until one buffer under the owner drives them all.
     /// Returns the depth reached.
@@ -290,6 +302,8 @@ impl Grower<'_, '_> {
                 level += 1;
                 continue;
             }
+            // mode-private legs take buffers of their own
+            let (private, at): (Vec<Item>, Vec<Item>) = at.into_iter().partition(|i| i.private_until > level);
             let nets = if level == 0 {
                 // every partition port ends in its own last stage
                 at
@@ -304,18 +318,24 @@ impl Grower<'_, '_> {
                 }
                 nets
             };
-            let last = level + 1 >= top && !higher && nets.len() == 1;
-            for net in nets {
-                let place = if last { beside_owner } else { None };
-                match self.builder.promote_at(&net, self.sites, place)? {
-                    Some(item) => pending.push(item),
-                    None => {
-                        let name = self.builder.trunk.nodes[net.node].name.clone();
-                        self.overloaded.push(name);
-                        let node = self.builder.trunk.nodes[net.node].parent.unwrap();
-                        pending.push(self.builder.item_of(node, net.flexible)?);
-                    }
+            let last = level + 1 >= top && !higher && nets.len() == 1 && private.is_empty();
+            let private: Vec<(Item, bool)> = private.into_iter().map(|i| (i, true)).collect();
+            for (net, own) in nets.into_iter().map(|i| (i, false)).chain(private) {
+                let place = if last {
+                    beside_owner
+                } else if own {
+                    // a private leg's buffer stands back from its input, so
+                    // the edge between them can take padding wire
+                    Some(self.toward_root(net.location, 2.5 * crate::route::HAIRPIN_GAP_UM))
+                } else {
+                    None
+                };
+                let (item, fits) = self.builder.promote_at(&net, self.sites, place)?;
+                if !fits {
+                    let name = self.builder.trunk.nodes[item.node].name.clone();
+                    self.overloaded.push(name);
                 }
+                pending.push(item);
             }
             level += 1;
             if last {
@@ -329,6 +349,7 @@ impl Grower<'_, '_> {
             self.builder.trunk.connect(owner, item.node);
             self.builder.route_edge(owner, item.node)?;
         }
+        self.builder.steinerize(owner)?;
         Ok(level)
     }
 }
@@ -362,6 +383,51 @@ pub fn logic_tops(bundle: &Bundle, router: &Router, owners: &[Owner], reach_um: 
     Ok(tops)
 }
 
+/// Levels up to which each root-level clock-logic input takes buffers of
+/// its own: the inputs that reach one cell through different modes' arcs
+/// (the bypass and divider legs of a clock mux) join only where the deepest
+/// of them starts, so each leg can absorb the difference between modes.
+fn private_legs(bundle: &Bundle, owners: &[Owner], levels: &HashMap<usize, u32>) -> HashMap<usize, u32> {
+    let cells = &bundle.clock_network.cells;
+    // cells reached from each cell through the design's own nets
+    let downstream = |start: usize| -> HashSet<usize> {
+        let mut seen = HashSet::from([start]);
+        let mut open = vec![start];
+        while let Some(c) = open.pop() {
+            for (t, sink) in bundle.sinks.iter().enumerate() {
+                if owners[t] == Owner::Logic(c) && sink.kind == SinkKind::Logic {
+                    if let Some(d) = dme::logic_cell_of(bundle, t) {
+                        if seen.insert(d) {
+                            open.push(d);
+                        }
+                    }
+                }
+            }
+        }
+        seen
+    };
+    let roots: Vec<(usize, u32, HashSet<usize>)> = (0..bundle.sinks.len())
+        .filter(|&s| owners[s] == Owner::Root && bundle.sinks[s].kind == SinkKind::Logic)
+        .filter_map(|s| {
+            let c = dme::logic_cell_of(bundle, s)?;
+            Some((s, *levels.get(&c)?, downstream(c)))
+        })
+        .collect();
+    let mut out = HashMap::new();
+    for (s, level, reach) in &roots {
+        let until = roots
+            .iter()
+            .filter(|(_, _, other)| !other.is_disjoint(reach))
+            .map(|(_, l, _)| *l)
+            .max()
+            .unwrap_or(*level);
+        if until > *level && cells.len() > 1 {
+            out.insert(*s, until);
+        }
+    }
+    out
+}
+
 /// Stage levels of clock-logic inputs: the cell itself plus what is below it.
 fn logic_levels(
     bundle: &Bundle,
@@ -392,7 +458,7 @@ fn logic_levels(
     level
 }
 
-pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u32) -> Result<Built> {
+pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u32, private: bool) -> Result<Built> {
     let owners = owners(bundle)?;
     let mut sites = bundle.sites.clone();
     let mut trunk = Trunk::default();
@@ -527,6 +593,7 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
         .max()
         .unwrap_or(0);
     let stages = stages.max(deepest + 1);
+    let private_until = if private { private_legs(bundle, &owners, &levels) } else { HashMap::new() };
     let mut items = Vec::new();
     for s in 0..bundle.sinks.len() {
         if owners[s] != Owner::Root {
@@ -542,6 +609,7 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
                 })?;
                 let mut item = grower.builder.item_of_sink(sink_node[s])?;
                 item.level = level;
+                item.private_until = private_until.get(&s).copied().unwrap_or(0);
                 grower.builder.trunk.nodes[sink_node[s]].level = level;
                 items.push(item);
             }
@@ -560,6 +628,7 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
         trunk: grower.builder.trunk,
         sites,
         stages,
+        private_legs: private_until.len(),
         overloaded,
         counter,
     })
@@ -623,6 +692,7 @@ fn leaf_net(builder: &mut Builder, cluster: &[usize], sink_node: &[usize], sites
         builder.route_edge(st, sink_node[r])?;
         joined.push(st);
     }
+    builder.steinerize(leaf)?;
 
     // leaf size by the register slew at the typical corner
     let typical = &bundle.typical;
@@ -672,6 +742,7 @@ impl Builder<'_> {
             window,
             cap_ff,
             flexible: false,
+            private_until: 0,
         })
     }
 }
@@ -869,7 +940,9 @@ pub fn balance_round(
     // may go before a slew in the tree reaches its limit
     let mut knobs = knobs;
     let mut effect: Vec<Vec<Vec<f64>>> = Vec::with_capacity(knobs.len());
-    for k in knobs.iter_mut() {
+    // rise of each net's worst slew per unit, by (knob, net driver, slot)
+    let mut slew_rate: HashMap<(usize, usize), Vec<(usize, f64)>> = HashMap::new();
+    for (j, k) in knobs.iter_mut().enumerate() {
         let mut moved = trunk.clone();
         let step = if k.integral { 1.0 } else { probe_um };
         apply_knob(&mut moved, &k.knob, step);
@@ -935,6 +1008,15 @@ pub fn balance_round(
             })
             .collect();
         effect.push(e);
+        for (slot, (after, now)) in t.iter().zip(&base).enumerate() {
+            for net in &after.nets {
+                let Some(before) = now.nets.iter().find(|x| x.driver == net.driver) else { continue };
+                let rate = (net.max_slew_ps - before.max_slew_ps) / step;
+                if rate > 1e-3 {
+                    slew_rate.entry((net.driver, slot)).or_default().push((j, rate));
+                }
+            }
+        }
     }
 
     let mut groups: Vec<(usize, View)> = Vec::new();
@@ -963,6 +1045,20 @@ pub fn balance_round(
     }
     for g in 0..ng {
         lp.cost[nk + g] = 0.001;
+    }
+    // the elements on one net share its slew room
+    for (&(driver, slot), list) in &slew_rate {
+        let Some(net) = base[slot].nets.iter().find(|x| x.driver == driver) else { continue };
+        let room = (settings.max_slew_ps[slots[slot].corner] - net.max_slew_ps).max(0.0);
+        let reach: f64 = list.iter().map(|&(j, rate)| rate * knobs[j].max_units).sum();
+        if reach <= room {
+            continue;
+        }
+        let mut coef = vec![0.0; n];
+        for &(j, rate) in list {
+            coef[j] = rate;
+        }
+        lp.add(coef, Sense::Le, room, format!("{} slew", trunk.nodes[driver].net));
     }
     // the padding wire of one net shares that net's capacitance room
     let mut by_net: HashMap<usize, Vec<usize>> = HashMap::new();
@@ -1022,21 +1118,29 @@ pub fn balance_round(
         }
     };
     let mut x = solve(&lp)?;
-    // whole size steps, then the wire again around them
-    let mut fixed_lp = lp.clone();
-    let mut any = false;
-    for (j, k) in knobs.iter().enumerate() {
-        if k.integral {
-            let v = if x[j] > 0.5 { 1.0 } else { 0.0 };
-            let mut coef = vec![0.0; n];
-            coef[j] = 1.0;
-            fixed_lp.add(coef, Sense::Eq, v, "whole step");
-            any = true;
+    // whole size steps, then the wire again around them; a step rounded up
+    // may break a slew or capacitance room, so rounding down is the fallback
+    if knobs.iter().any(|k| k.integral) {
+        let mut settled = None;
+        for cut in [0.5, 1.0 - 1e-6] {
+            let mut fixed_lp = lp.clone();
+            for (j, k) in knobs.iter().enumerate() {
+                if k.integral {
+                    let v = if x[j] > cut { 1.0 } else { 0.0 };
+                    let mut coef = vec![0.0; n];
+                    coef[j] = 1.0;
+                    fixed_lp.add(coef, Sense::Eq, v, "whole step");
+                }
+            }
+            if let Ok(found) = solve(&fixed_lp) {
+                settled = Some(found);
+                break;
+            }
         }
-    }
-    // one buffer takes at most one step
-    if any {
-        x = solve(&fixed_lp)?;
+        x = match settled {
+            Some(found) => found,
+            None => x.iter().zip(&knobs).map(|(&v, k)| if k.integral { 0.0 } else { v }).chain(x[nk..].iter().copied()).take(n).collect(),
+        };
     }
     let mut resized: HashSet<usize> = HashSet::new();
     let mut moved = 0;
@@ -1078,12 +1182,27 @@ pub fn realize_detours(trunk: &mut Trunk, bundle: &Bundle, router: &Router, no_w
         }
         let Some(parent) = trunk.nodes[n].parent else { continue };
         let driver = trunk.driver_of(n).unwrap_or(parent);
-        let avoid: HashSet<_> = trunk
+        // a hairpin keeps half its leg gap from the net's other edges, or
+        // the router would join them
+        let others: HashSet<_> = trunk
             .net_nodes(driver)
             .iter()
             .filter(|&&m| m != n)
             .flat_map(|&m| trunk.nodes[m].path.iter().copied())
             .collect();
+        let margin = (0.5 * crate::route::HAIRPIN_GAP_UM / router.step_um(true).min(router.step_um(false))).ceil() as i64;
+        let own: HashSet<_> = trunk.nodes[n].path.iter().copied().collect();
+        let mut avoid = HashSet::new();
+        for &(x, y) in &others {
+            for dx in -margin..=margin {
+                for dy in -margin..=margin {
+                    let (a, b) = (x as i64 + dx, y as i64 + dy);
+                    if a >= 0 && b >= 0 && !own.contains(&(a as usize, b as usize)) {
+                        avoid.insert((a as usize, b as usize));
+                    }
+                }
+            }
+        }
         let mut path = trunk.nodes[n].path.clone();
         let added = router.add_detour(&mut path, extra, &avoid);
         if added <= 0.0 {
@@ -1129,16 +1248,19 @@ pub fn slow_down_fast_ports(trunk: &mut Trunk, bundle: &Bundle, settings: &Setti
             if *step > 80.0 {
                 continue;
             }
-            // a site the given distance from the port, towards the parent
+            // a free site the given distance from the port, towards the
+            // parent first, else along either axis
             let port = trunk.nodes[n].location;
             let toward = trunk.nodes[parent].location;
-            let dbu = bundle.dbu_per_um() as f64;
-            let span = port.manhattan(&toward).max(1) as f64;
-            let reach = (*step * dbu).min(span);
-            let at = Point::new(
-                port.x + ((toward.x - port.x) as f64 * reach / span) as i64,
-                port.y + ((toward.y - port.y) as f64 * reach / span) as i64,
-            );
+            let length = (*step * bundle.dbu_per_um() as f64) as i64;
+            let span = port.manhattan(&toward).max(1);
+            let mut targets = vec![Point::new(
+                port.x + (toward.x - port.x) * length / span,
+                port.y + (toward.y - port.y) * length / span,
+            )];
+            for (dx, dy) in [(1, 0), (-1, 0), (0, 1), (0, -1)] {
+                targets.push(Point::new(port.x + dx * length, port.y + dy * length));
+            }
             let width = settings
                 .buffers
                 .iter()
@@ -1147,7 +1269,11 @@ pub fn slow_down_fast_ports(trunk: &mut Trunk, bundle: &Bundle, settings: &Setti
                 .unwrap_or(0);
             let count = ((width + sites.site_width - 1) / sites.site_width.max(1)).max(1) as usize;
             let old = trunk.nodes[driver].location;
-            let Some(place) = sites.nearest_free(at, count) else { continue };
+            let found = targets
+                .iter()
+                .filter_map(|&at| sites.nearest_free(at, count))
+                .find(|place| place.location.manhattan(&port) * 10 >= length * 6);
+            let Some(place) = found else { continue };
             sites.occupy(&place);
             if let Some(r) = sites.rows.iter().position(|r| r.origin.y == old.y && r.rect().x1 <= old.x && old.x < r.rect().x2) {
                 let first = ((old.x - sites.rows[r].origin.x) / sites.rows[r].step) as usize;
@@ -1161,7 +1287,11 @@ pub fn slow_down_fast_ports(trunk: &mut Trunk, bundle: &Bundle, settings: &Setti
                 counter: 0,
             };
             builder.trunk.nodes[driver].location = place.location;
-            let routed = builder.route_edge(parent, driver).and_then(|_| builder.route_edge(driver, n));
+            let above = builder.trunk.driver_of(driver).unwrap_or(parent);
+            let routed = builder
+                .route_edge(parent, driver)
+                .and_then(|_| builder.route_edge(driver, n))
+                .and_then(|_| builder.steinerize(above));
             *trunk = builder.trunk;
             routed?;
             moved = true;
@@ -1292,49 +1422,67 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
     let by_reach = (longest / (0.8 * reach)).ceil() as u32 + 1;
     let first = by_reach.max(deepest_logic + 1).max(2);
 
+    // each stage count is tried with the mux legs private and shared, as
+    // either can give the mode-private branches the better corner ratio
     let mut attempts = Vec::new();
-    let mut best: Option<Finished> = None;
-    for extra in 0..=options.max_extra_levels {
-        let stages = first + extra;
-        let built = match topology(bundle, &settings, &router, stages) {
-            Ok(b) => b,
-            Err(Error::Internal(m)) => {
-                attempts.push(report::Attempt {
-                    stages,
-                    result: format!("failed: {m}"),
-                    skew_ps: None,
-                });
+    let mut best: Option<(Finished, (usize, usize, f64))> = None;
+    let mut any_legs = false;
+    'counts: for extra in 0..=options.max_extra_levels {
+        for private in [true, false] {
+            let stages = first + extra;
+            let built = match topology(bundle, &settings, &router, stages, private) {
+                Ok(b) => b,
+                Err(Error::Internal(m)) => {
+                    attempts.push(report::Attempt {
+                        stages,
+                        result: format!("failed: {m}"),
+                        skew_ps: None,
+                    });
+                    continue;
+                }
+                Err(e) => return Err(e),
+            };
+            if private {
+                any_legs = built.private_legs > 0;
+            } else if !any_legs {
                 continue;
             }
-            Err(e) => return Err(e),
-        };
-        let finished = settle(bundle, &settings, &router, built)?;
-        let worst = spreads(&finished.timings, &partition_ports(&finished.trunk, bundle))
-            .into_iter()
-            .fold(0.0, f64::max);
-        let ok = finished.misses.is_empty() && finished.overloaded.is_empty();
-        attempts.push(report::Attempt {
-            stages,
-            result: if ok {
+            let legs = if any_legs { 1 } else { 0 };
+            let stages = built.stages;
+            let finished = settle(bundle, &settings, &router, built)?;
+            let worst = spreads(&finished.timings, &partition_ports(&finished.trunk, bundle))
+                .into_iter()
+                .fold(0.0, f64::max);
+            let ok = finished.misses.is_empty() && finished.overloaded.is_empty();
+            let mut result = if ok {
                 "met".to_string()
             } else if !finished.overloaded.is_empty() {
                 format!("nets over the slew limit: {}", finished.overloaded.join(" "))
             } else {
                 format!("{} port scenarios outside the window", finished.misses.len())
-            },
-            skew_ps: Some(worst),
-        });
-        let better = match &best {
-            None => true,
-            Some(b) => (finished.misses.len(), finished.overloaded.len()) < (b.misses.len(), b.overloaded.len()),
-        };
-        if better {
-            best = Some(finished);
-        }
-        if ok {
-            break;
+            };
+            if legs > 0 {
+                result += if private { ", mux legs private" } else { ", mux legs shared" };
+            }
+            attempts.push(report::Attempt {
+                stages,
+                result,
+                skew_ps: Some(worst),
+            });
+            let score = (finished.misses.len(), finished.overloaded.len(), worst);
+            let better = match &best {
+                None => true,
+                Some((_, b)) => (score.0, score.1) < (b.0, b.1) || ((score.0, score.1) == (b.0, b.1) && score.2 < b.2),
+            };
+            if better {
+                best = Some((finished, score));
+            }
+            if ok {
+                break 'counts;
+            }
         }
     }
+    let best = best.map(|(f, _)| f);
     let mut best = best.ok_or_else(|| Error::input("no stage count gave a trunk"))?;
     best.attempts = attempts;
     Ok(best)
@@ -1357,7 +1505,7 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
         counter: 0,
     };
     let mut last = Balance::default();
-    for round in 0..4 {
+    for round in 0..6 {
         let margin = if round == 0 { 0.8 } else { 0.9 };
         last = balance_round(
             &mut trunk,
@@ -1427,10 +1575,21 @@ pub fn net_guides(trunk: &Trunk, bundle: &Bundle, router: &Router) -> (HashMap<S
             continue;
         }
         let paths: Vec<Vec<crate::route::Gcell>> = members.iter().map(|&m| trunk.nodes[m].path.clone()).collect();
-        let mut ends = vec![(node.location, end_layer(trunk, bundle, router, d, true))];
+        // each pin gets its stack both where its edge was routed to and
+        // where it sits now, since a resize after routing moves the pin
+        let centre = |c: &crate::route::Gcell| bundle.grid.gcell_center(c.0, c.1);
+        let driver_layer = end_layer(trunk, bundle, router, d, true);
+        let mut ends = vec![(dme::pin_point_of(bundle, trunk, d, true), driver_layer)];
+        if let Some(first) = paths.iter().find_map(|p| p.first()) {
+            ends.push((centre(first), driver_layer));
+        }
         for &m in &members {
             if trunk.nodes[m].kind != Kind::Steiner {
-                ends.push((trunk.nodes[m].location, end_layer(trunk, bundle, router, m, false)));
+                let layer = end_layer(trunk, bundle, router, m, false);
+                ends.push((dme::pin_point_of(bundle, trunk, m, false), layer));
+                if let Some(last) = trunk.nodes[m].path.last() {
+                    ends.push((centre(last), layer));
+                }
             }
         }
         for p in &paths {
@@ -1921,11 +2080,23 @@ fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: us
     let trunk = &f.trunk;
     let slots = &settings.slots;
     let names: Vec<String> = slots.iter().map(|s| dme::slot_name(bundle, *s)).collect();
+    // up to the root, through every input of a clock-logic cell
     let mut on_path = HashSet::new();
-    let mut p = Some(port);
-    while let Some(q) = p {
-        on_path.insert(q);
-        p = trunk.nodes[q].parent;
+    let mut open = vec![port];
+    while let Some(q) = open.pop() {
+        if !on_path.insert(q) {
+            continue;
+        }
+        if let Some(p) = trunk.nodes[q].parent {
+            open.push(p);
+        }
+        if let Kind::Logic(c) = trunk.nodes[q].kind {
+            for (n, node) in trunk.nodes.iter().enumerate() {
+                if matches!(node.kind, Kind::Sink(s) if dme::logic_cell_of(bundle, s) == Some(c)) {
+                    open.push(n);
+                }
+            }
+        }
     }
     let base = &f.timings;
     let mut elements = Vec::new();
@@ -1971,8 +2142,27 @@ fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: us
         }],
         delay_weight: 0.0,
     };
+    // element bounds are named by what they limit
+    let describe = |j: usize| -> String {
+        let e = &program.sides[0].elements[j];
+        match &e.knob {
+            Knob::Wire { node, .. } => format!(
+                "wire on the edge to {} at most {:.1} um (slew, capacitance or reach)",
+                trunk.nodes[*node].name, e.max_units
+            ),
+            Knob::Resize { node, from, to } => format!("{} from {from} to {to} at most once", trunk.nodes[*node].name),
+            Knob::Load { node } => format!("load at {} at most {:.1} fF", trunk.nodes[*node].name, e.max_units),
+        }
+    };
     Ok(match program.solve() {
-        pad::Outcome::Infeasible(c) => serde_json::to_value(&c).unwrap_or_default(),
+        pad::Outcome::Infeasible(mut c) => {
+            for m in &mut c.multipliers {
+                if let Some(j) = m.row.strip_prefix("upper x").and_then(|j| j.parse::<usize>().ok()) {
+                    m.row = describe(j);
+                }
+            }
+            serde_json::to_value(&c).unwrap_or_default()
+        }
         pad::Outcome::Solved(p) => serde_json::json!({
             "feasible_alone": true,
             "note": "the path alone can reach the window; the miss comes from elements shared with other ports",

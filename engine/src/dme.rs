@@ -435,6 +435,8 @@ pub struct Item {
     pub cap_ff: Vec<f64>,
     /// a register branch, which may join any level
     pub flexible: bool,
+    /// a mode-private leg, which takes buffers of its own below this level
+    pub private_until: u32,
 }
 
 /// Settings of one topology attempt.
@@ -489,11 +491,9 @@ impl<'a> Builder<'a> {
     /// Wire of a gcell path by the layers the router gives each move.
     pub fn path_wire(&self, cells: &[Gcell], from: Point, to: Point) -> Vec<(String, f64)> {
         let mut wire: Vec<(String, f64)> = Vec::new();
-        for w in cells.windows(2) {
+        for (w, l) in cells.windows(2).zip(self.router.path_layers(cells)) {
             let horizontal = w[0].1 == w[1].1;
-            let layer = self
-                .router
-                .layer_between(w[0], w[1])
+            let layer = l
                 .map(|l| self.router.grid.layers[l].name.clone())
                 .unwrap_or_else(|| self.settings.estimate_layer.clone());
             let step = self.router.step_um(horizontal);
@@ -552,6 +552,152 @@ impl<'a> Builder<'a> {
         node.path = cells;
         node.wire = wire;
         Ok(())
+    }
+
+    /// Routes the net of `driver` again as one tree on the gcell grid, each
+    /// end joining the nearest gcell already on the net, with Steiner
+    /// points where the tree branches. The router joins the guides of one
+    /// net wherever they cross, so a net whose edges cross would be routed
+    /// shorter than modelled.
+    pub fn steinerize(&mut self, driver: usize) -> Result<()> {
+        let members = self.trunk.net_nodes(driver);
+        let ends: Vec<usize> = members
+            .iter()
+            .copied()
+            .filter(|&m| self.trunk.nodes[m].kind != Kind::Steiner)
+            .collect();
+        if ends.is_empty() || ends.iter().any(|&e| self.trunk.nodes[e].kept) {
+            return Ok(());
+        }
+        for &m in &members {
+            if let Some(p) = self.trunk.nodes[m].parent {
+                self.trunk.nodes[p].children.retain(|&c| c != m);
+            }
+            let node = &mut self.trunk.nodes[m];
+            node.parent = None;
+            node.path.clear();
+            node.wire.clear();
+            if node.kind == Kind::Steiner {
+                node.children.clear();
+            }
+        }
+
+        // grow the tree from the driver, nearest end first
+        let start = self.router.gcell(self.pin_point(driver, true));
+        let mut toward_root: HashMap<Gcell, Gcell> = HashMap::new();
+        let mut on_tree: Vec<Gcell> = vec![start];
+        let mut ends_at: HashMap<Gcell, Vec<usize>> = HashMap::new();
+        let mut left: Vec<(usize, Gcell)> = ends
+            .iter()
+            .map(|&e| (e, self.router.gcell(self.pin_point(e, false))))
+            .collect();
+        while !left.is_empty() {
+            let (dist, trace) = self.router.tree_distances(&on_tree);
+            let (k, _) = left
+                .iter()
+                .enumerate()
+                .map(|(k, (_, c))| (k, dist[self.router.grid.index(c.0, c.1)]))
+                .min_by(|a, b| a.1.partial_cmp(&b.1).unwrap())
+                .unwrap();
+            let (end, cell) = left.remove(k);
+            if !dist[self.router.grid.index(cell.0, cell.1)].is_finite() {
+                return Err(Error::input(format!(
+                    "no legal trunk route from {} to {}",
+                    self.trunk.nodes[driver].name, self.trunk.nodes[end].name
+                )));
+            }
+            let path = trace(cell);
+            for w in path.windows(2) {
+                if on_tree.contains(&w[0]) {
+                    break;
+                }
+                toward_root.insert(w[0], w[1]);
+                on_tree.push(w[0]);
+            }
+            ends_at.entry(cell).or_default().push(end);
+        }
+
+        // Steiner points where the tree branches or an end sits mid-way
+        let mut below: HashMap<Gcell, Vec<Gcell>> = HashMap::new();
+        for (&c, &b) in &toward_root {
+            below.entry(b).or_default().push(c);
+        }
+        for list in below.values_mut() {
+            list.sort();
+        }
+        let mut stack: Vec<(Gcell, usize, Vec<Gcell>)> = vec![(start, driver, vec![start])];
+        let mut touched = Vec::new();
+        while let Some((cell, above, path)) = stack.pop() {
+            let kids = below.get(&cell).cloned().unwrap_or_default();
+            let here = ends_at.get(&cell).cloned().unwrap_or_default();
+            if kids.is_empty() && here.len() == 1 {
+                self.trunk.connect(above, here[0]);
+                self.trunk.nodes[here[0]].path = path;
+                touched.push(here[0]);
+                continue;
+            }
+            if kids.len() == 1 && here.is_empty() {
+                let mut longer = path;
+                longer.push(kids[0]);
+                stack.push((kids[0], above, longer));
+                continue;
+            }
+            let branch = if path.len() == 1 {
+                above
+            } else {
+                let name = self.name("st");
+                let location = self.router.grid.gcell_center(cell.0, cell.1);
+                let st = self.trunk.add(Node::new(Kind::Steiner, &name, "", location));
+                self.trunk.connect(above, st);
+                self.trunk.nodes[st].path = path;
+                touched.push(st);
+                st
+            };
+            for e in here {
+                self.trunk.connect(branch, e);
+                self.trunk.nodes[e].path = vec![cell];
+                touched.push(e);
+            }
+            for k in kids {
+                stack.push((k, branch, vec![cell, k]));
+            }
+        }
+        for n in touched {
+            self.rewire(n);
+        }
+        self.set_steiner_levels(driver);
+        Ok(())
+    }
+
+    fn set_steiner_levels(&mut self, driver: usize) {
+        let mut order = vec![driver];
+        let mut i = 0;
+        while i < order.len() {
+            let n = order[i];
+            i += 1;
+            for &c in &self.trunk.nodes[n].children {
+                if self.trunk.nodes[c].kind == Kind::Steiner {
+                    order.push(c);
+                }
+            }
+        }
+        for &n in order.iter().skip(1).rev() {
+            let level = self.trunk.nodes[n]
+                .children
+                .iter()
+                .map(|&c| self.trunk.nodes[c].level)
+                .max()
+                .unwrap_or(0);
+            self.trunk.nodes[n].level = level;
+        }
+    }
+
+    fn rewire(&mut self, node: usize) {
+        let Some(parent) = self.trunk.nodes[node].parent else { return };
+        let from = self.pin_point(parent, true);
+        let to = self.pin_point(node, false);
+        let wire = self.path_wire(&self.trunk.nodes[node].path, from, to);
+        self.trunk.nodes[node].wire = wire;
     }
 
     /// Merges two items of one net at a point of their shortest routed
@@ -636,6 +782,7 @@ impl<'a> Builder<'a> {
             window,
             cap_ff,
             flexible: a.flexible && b.flexible,
+            private_until: 0,
         })
     }
 
@@ -710,7 +857,8 @@ impl<'a> Builder<'a> {
                 let stage = timing::stage(cell, &input, Edge::Rise, self.settings.input_slew_ps, &tree, 1.0, library)?;
                 let fall = timing::stage(cell, &input, Edge::Fall, self.settings.input_slew_ps, &tree, 1.0, library)?;
                 let slew = stage.max_slew().max(fall.max_slew());
-                if slew > self.settings.max_slew_ps[corner] || tree.total_cap() > self.settings.max_cap_ff[corner] {
+                // a little room for the real input slew and later padding
+                if slew > 0.95 * self.settings.max_slew_ps[corner] || tree.total_cap() > self.settings.max_cap_ff[corner] {
                     ok = false;
                     break;
                 }
@@ -726,15 +874,10 @@ impl<'a> Builder<'a> {
         }
     }
 
-    /// Puts a buffer in front of an item at the nearest free site and
-    /// returns the buffer as a new item one level up. None when no buffer
-    /// size can drive the net inside the limits.
-    pub fn promote(&mut self, item: &Item, sites: &mut crate::grid::Sites) -> Result<Option<Item>> {
-        self.promote_at(item, sites, None)
-    }
-
-    /// `promote` with the buffer at the free site nearest to `at` when given.
-    pub fn promote_at(&mut self, item: &Item, sites: &mut crate::grid::Sites, at: Option<Point>) -> Result<Option<Item>> {
+    /// Puts a buffer in front of an item at the free site nearest to `at`,
+    /// or to the item, and returns the buffer as a new item one level up,
+    /// with false when no buffer size drives the net inside the limits.
+    pub fn promote_at(&mut self, item: &Item, sites: &mut crate::grid::Sites, at: Option<Point>) -> Result<(Item, bool)> {
         let name = self.name("buf");
         let net = self.name("net");
         let mut node = Node::new(Kind::Buffer, &name, &self.settings.buffers[0], item.location);
@@ -764,12 +907,12 @@ impl<'a> Builder<'a> {
         sites.occupy(&place);
         self.trunk.nodes[b].location = place.location;
         self.route_edge(b, item.node)?;
+        self.steinerize(b)?;
         let (master, fits_after) = self.size_driver(b)?;
         self.trunk.nodes[b].master = master;
-        if !(fits || fits_after) {
-            return Ok(None);
-        }
-        Ok(Some(self.item_of(b, item.flexible)?))
+        let mut up = self.item_of(b, item.flexible)?;
+        up.private_until = item.private_until;
+        Ok((up, fits || fits_after))
     }
 
     /// Item of a driver from the stage timing of its own net.
@@ -792,6 +935,7 @@ impl<'a> Builder<'a> {
             window,
             cap_ff,
             flexible,
+            private_until: 0,
         })
     }
 

@@ -231,9 +231,13 @@ impl Tableau {
 
     // returns false when unbounded
     fn optimize(&mut self, cost: &[f64], allowed: usize) -> bool {
+        // reduced costs carry rounding noise in proportion to the costs, so
+        // a column enters only when it gains clearly more than that noise
+        let scale = cost.iter().fold(1.0f64, |m, c| m.max(c.abs()));
+        let enter = 1e-9 * scale;
         for _ in 0..10_000 {
             let (d, _) = self.reduced(cost);
-            let entering = (0..allowed).find(|&j| d[j] < -EPS && !self.basis.contains(&j));
+            let entering = (0..allowed).find(|&j| d[j] < -enter && !self.basis.contains(&j));
             let Some(column) = entering else {
                 return true;
             };

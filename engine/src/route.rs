@@ -119,6 +119,80 @@ impl Router {
         dist
     }
 
+    /// Whether a route may turn in a gcell: some open layer of each
+    /// direction with every layer between them open for the via stack.
+    pub fn can_turn(&self, c: Gcell) -> bool {
+        let open = |l: usize| self.grid.capacity(l, c.0, c.1) > 0;
+        self.horizontal.iter().any(|&h| {
+            self.vertical
+                .iter()
+                .any(|&v| (h.min(v)..=h.max(v)).all(open))
+        })
+    }
+
+    /// Routes from the nearest of `sources` to every gcell, turning only
+    /// where a via stack is legal and branching off the sources only there.
+    /// Returns the distance of every gcell and a path back to a source.
+    pub fn tree_distances(&self, sources: &[Gcell]) -> (Vec<f64>, impl Fn(Gcell) -> Vec<Gcell>) {
+        let n = self.grid.nx * self.grid.ny;
+        let nx = self.grid.nx;
+        let index = move |c: Gcell| c.1 * nx + c.0;
+        // states: gcell and arrival direction (0 none, 1 horizontal, 2 vertical)
+        let mut dist = vec![f64::INFINITY; 3 * n];
+        let mut back: Vec<usize> = vec![usize::MAX; 3 * n];
+        let mut heap = BinaryHeap::new();
+        let key = |d: f64| Reverse((d * 1000.0) as i64);
+        for (k, &s) in sources.iter().enumerate() {
+            if k > 0 && !self.can_turn(s) {
+                continue;
+            }
+            dist[3 * index(s)] = 0.0;
+            heap.push((key(0.0), 3 * index(s)));
+        }
+        let mut turn: HashMap<usize, bool> = HashMap::new();
+        while let Some((Reverse(k), state)) = heap.pop() {
+            let d = dist[state];
+            if (k as f64) > d * 1000.0 + 0.5 {
+                continue;
+            }
+            let (cell, dir) = (state / 3, state % 3);
+            let c = (cell % nx, cell / nx);
+            for m in self.neighbours(c) {
+                let horizontal = m.1 == c.1;
+                let ndir = if horizontal { 1 } else { 2 };
+                if dir != 0 && dir != ndir && !*turn.entry(cell).or_insert_with(|| self.can_turn(c)) {
+                    continue;
+                }
+                let next = 3 * index(m) + ndir;
+                let nd = d + self.step_um(horizontal);
+                if nd < dist[next] - 1e-9 {
+                    dist[next] = nd;
+                    back[next] = state;
+                    heap.push((key(nd), next));
+                }
+            }
+        }
+        let cells: Vec<f64> = (0..n).map(|i| dist[3 * i].min(dist[3 * i + 1]).min(dist[3 * i + 2])).collect();
+        let trace = move |to: Gcell| -> Vec<Gcell> {
+            let i = index(to);
+            let mut state = (0..3)
+                .map(|d| 3 * i + d)
+                .min_by(|a, b| dist[*a].partial_cmp(&dist[*b]).unwrap())
+                .unwrap();
+            let mut out = Vec::new();
+            loop {
+                let cell = state / 3;
+                out.push((cell % nx, cell / nx));
+                if back[state] == usize::MAX {
+                    break;
+                }
+                state = back[state];
+            }
+            out
+        };
+        (cells, trace)
+    }
+
     /// Shortest routed path with a small penalty on bends.
     pub fn route(&self, from: Gcell, to: Gcell) -> Option<Vec<Gcell>> {
         if from == to {
@@ -149,6 +223,9 @@ impl Router {
                 let ndir = if horizontal { 1 } else { 2 };
                 let mut step = self.step_um(horizontal);
                 if dir != 0 && dir != ndir {
+                    if !self.can_turn(c) {
+                        continue;
+                    }
                     step += bend;
                 }
                 let nd = d + step;
@@ -287,6 +364,10 @@ impl Router {
                     if all.windows(2).any(|w| self.layer_between(w[0], w[1]).is_none()) {
                         continue;
                     }
+                    let corners = [run[0], at(0, depth), at(span, depth), run[span]];
+                    if !corners.iter().all(|&c| self.can_turn(c)) {
+                        continue;
+                    }
                     cells.splice(i + 1..i + span, hairpin);
                     return Some(2.0 * depth as f64 * across);
                 }
@@ -295,39 +376,90 @@ impl Router {
         None
     }
 
+    /// Layer of every move of a path: the cheapest open layer of the move's
+    /// direction that a via stack can reach from the layer before it, so
+    /// that no bend needs a via through a blocked layer.
+    pub fn path_layers(&self, cells: &[Gcell]) -> Vec<Option<usize>> {
+        let open_stack = |c: Gcell, a: usize, b: usize| (a.min(b)..=a.max(b)).all(|l| self.grid.capacity(l, c.0, c.1) > 0);
+        let mut out: Vec<Option<usize>> = Vec::with_capacity(cells.len().saturating_sub(1));
+        let mut previous: Option<usize> = None;
+        for w in cells.windows(2) {
+            let list = if w[0].1 == w[1].1 { &self.horizontal } else { &self.vertical };
+            let open: Vec<usize> = list
+                .iter()
+                .copied()
+                .filter(|&l| self.grid.capacity(l, w[0].0, w[0].1) > 0 && self.grid.capacity(l, w[1].0, w[1].1) > 0)
+                .collect();
+            let chosen = match previous {
+                Some(p) => open.iter().copied().find(|&l| open_stack(w[0], p, l)).or(open.first().copied()),
+                None => open.first().copied(),
+            };
+            if chosen.is_some() {
+                previous = chosen;
+            }
+            out.push(chosen);
+        }
+        out
+    }
+
     /// Guide rectangles of a set of paths of one net, on gcell boundaries.
     /// `ends` are (point, pin layer index) of the pins the net connects.
     pub fn guides(&self, paths: &[Vec<Gcell>], ends: &[(Point, usize)]) -> Vec<GuideRect> {
         let mut per_layer: HashMap<usize, HashSet<Gcell>> = HashMap::new();
-        let mut top_at: HashMap<Gcell, usize> = HashMap::new();
+        let mut used_at: HashMap<Gcell, (usize, usize)> = HashMap::new();
         for cells in paths {
-            for w in cells.windows(2) {
-                if let Some(l) = self.layer_between(w[0], w[1]) {
-                    per_layer.entry(l).or_default().insert(w[0]);
-                    per_layer.entry(l).or_default().insert(w[1]);
-                    for c in [w[0], w[1]] {
-                        let t = top_at.entry(c).or_insert(l);
-                        *t = (*t).max(l);
-                    }
+            for (w, l) in cells.windows(2).zip(self.path_layers(cells)) {
+                let Some(l) = l else { continue };
+                for c in [w[0], w[1]] {
+                    per_layer.entry(l).or_default().insert(c);
+                    let range = used_at.entry(c).or_insert((l, l));
+                    *range = (range.0.min(l), range.1.max(l));
                 }
             }
         }
-        // vias at bends join the two directions in one gcell
-        let cells_on: Vec<(usize, Gcell)> = per_layer
+        // vias at bends join the layers used in one gcell
+        for (&c, &(low, high)) in &used_at {
+            for l in low..=high {
+                per_layer.entry(l).or_default().insert(c);
+            }
+        }
+        let top_at: HashMap<Gcell, usize> = used_at.iter().map(|(c, r)| (*c, r.1)).collect();
+        // each run may jog on the trunk layers next to its own, as the
+        // detailed router does around blockages and at bends
+        let trunk: HashSet<usize> = self.horizontal.iter().chain(&self.vertical).copied().collect();
+        let runs: Vec<(usize, Gcell)> = per_layer
             .iter()
             .flat_map(|(l, set)| set.iter().map(move |c| (*l, *c)))
             .collect();
-        for (l, c) in cells_on {
-            let top = top_at[&c];
-            for between in l.min(top)..=l.max(top) {
-                per_layer.entry(between).or_default().insert(c);
+        for (l, c) in runs {
+            for next in [l.wrapping_sub(1), l + 1] {
+                if trunk.contains(&next) && self.grid.capacity(next, c.0, c.1) > 0 {
+                    per_layer.entry(next).or_default().insert(c);
+                }
             }
         }
+        // pins are reached through the gcells around them on the layers
+        // below the trunk
+        let lowest = trunk.iter().copied().min().unwrap_or(0);
         for &(p, pin_layer) in ends {
             let c = self.gcell(p);
             let top = top_at.get(&c).copied().unwrap_or(pin_layer);
             for l in pin_layer.min(top)..=pin_layer.max(top) {
                 per_layer.entry(l).or_default().insert(c);
+                if l >= lowest {
+                    continue;
+                }
+                for (dx, dy) in [(-1i64, -1i64), (-1, 0), (-1, 1), (0, -1), (0, 1), (1, -1), (1, 0), (1, 1)] {
+                    let (x, y) = (c.0 as i64 + dx, c.1 as i64 + dy);
+                    if x >= 0
+                        && y >= 0
+                        && (x as usize) < self.grid.nx
+                        && (y as usize) < self.grid.ny
+                        && self.grid.capacity(l, x as usize, y as usize) > 0
+                    {
+                        per_layer.entry(l).or_default().insert((x as usize, y as usize));
+                    }
+                }
             }
         }
         let mut rects = Vec::new();
@@ -374,8 +506,8 @@ impl Router {
 
     /// Takes one track on the layer of every move of a path.
     pub fn occupy(&mut self, cells: &[Gcell]) -> Result<(), Gcell> {
-        for w in cells.windows(2) {
-            let Some(l) = self.layer_between(w[0], w[1]) else {
+        for (w, l) in cells.windows(2).zip(self.path_layers(cells)) {
+            let Some(l) = l else {
                 return Err(w[1]);
             };
             for c in [w[0], w[1]] {
