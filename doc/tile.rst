@@ -69,8 +69,8 @@ cfg_shift      in    4            arithmetic right shift of the sum
 
 A word moves on a rising edge where ``valid`` and ``ready`` are both high.
 Every output port is driven straight from a flop. Every input port is captured
-by a flop, through at most the load enable of a queue entry (``m_ready``) or
-the gate that qualifies a transfer (``s_valid``). There is no combinational
+by a flop, through at most the gate that qualifies a transfer (``s_valid``) or
+the pop logic of the output queue (``m_ready``). There is no combinational
 path from an input port to an output port.
 
 The settings ``cfg_coef`` and ``cfg_shift`` are tied at the top and must not
@@ -84,7 +84,7 @@ Registers and latency
 stage              cycle     content
 ================== ========= ============================================================
 port registers     1         ``in_valid``, ``in_word``, ``coef``, ``shift``, ``rst_q``
-input queue        2         three words, ``s_ready`` computed from its level
+input queue        2         a head register and two words behind it, ``s_ready`` from its level
 stage a            3         framing counters, the recent line buffer is read and written
 stage b            4         the older line buffer is read and written with the recent word
 stage c            5         the three rows of one column word, with rows outside the frame zeroed
@@ -92,7 +92,7 @@ window, stage d    6         the held column word, its left pixel, the snapshot 
 lane products      7         nine 16-bit products a lane
 lane row sums      8         three 18-bit sums a lane
 lane result        9         20-bit total, shift and clamp to 8 bits
-output queue       10        nine words, entry 0 drives ``m_*``
+output queue       10        a head register that drives ``m_*``, and eight words behind it
 ================== ========= ============================================================
 
 With no stall, ``m_valid`` rises with an output word eight cycles after the
