@@ -18,7 +18,7 @@ The first full build is kept at `build/flow/tile-full1/` for comparison.
 | full 2 | 20b2041 | `make -C flow tile VARIANT=full CORES=3` | 3 | 34 min (2032 s) | routed, 0 router DRC markers, delivered |
 | reduced 3 | 20b2041 | `make -C flow tile VARIANT=reduced CORES=2` | 2 | 18 min (1095 s) | routed, 0 router DRC markers, delivered |
 
-Each full run shared the machine with a reduced run and other workers' builds
+Each full run shared the machine with a reduced run and other builds
 (load about 13 on 15 cores), so the wall times are long for the size. Detailed
 routing was about two thirds of each full run (1425 s and 1325 s).
 
