@@ -151,7 +151,7 @@ proc calamansi::check_changes {block commands prefix} {
             set box [dict get $state insts $name box]
             set orient R0
           } else {
-            set inst [$block findInst $name]
+            set inst [calamansi::find_inst $block $name]
             set bbox [$inst getBBox]
             set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
             set orient [$inst getOrient]
@@ -253,6 +253,15 @@ proc calamansi::check_changes {block commands prefix} {
   }
 }
 
+# the timer's names carry no escapes, the database's escape brackets
+proc calamansi::find_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+  }
+  return $inst
+}
+
 proc calamansi::expect {fields count} {
   if {[llength $fields] != $count} {
     error "expected $count fields, found [llength $fields]"
@@ -299,7 +308,7 @@ proc calamansi::inst_state {block state name} {
   if {[dict exists $state insts $name]} {
     return [expr {[dict get $state insts $name] eq "removed" ? "none" : "new"}]
   }
-  return [expr {[$block findInst $name] eq "NULL" ? "none" : "db"}]
+  return [expr {[calamansi::find_inst $block $name] eq "NULL" ? "none" : "db"}]
 }
 
 proc calamansi::net_state {block state name} {
@@ -323,7 +332,7 @@ proc calamansi::terminal {db block state inst pin} {
   if {$status eq "new"} {
     set master [$db findMaster [dict get $state insts $inst master]]
   } else {
-    set master [[$block findInst $inst] getMaster]
+    set master [[calamansi::find_inst $block $inst] getMaster]
   }
   if {[$master findMTerm $pin] eq "NULL"} {
     error "[$master getName] has no pin $pin"
@@ -340,7 +349,7 @@ proc calamansi::connected {block state inst pin} {
   } elseif {[dict exists $state insts $inst]} {
     return {}
   } else {
-    set net [[[$block findInst $inst] findITerm $pin] getNet]
+    set net [[[calamansi::find_inst $block $inst] findITerm $pin] getNet]
   }
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
@@ -467,13 +476,13 @@ proc calamansi::apply_line {block words} {
     }
     resize {
       lassign $fields name master
-      set inst [$block findInst $name]
+      set inst [calamansi::find_inst $block $name]
       if {![$inst swapMaster [$db findMaster $master]]} {
         error "cannot swap $name to $master"
       }
     }
     remove {
-      odb::dbInst_destroy [$block findInst [lindex $fields 0]]
+      odb::dbInst_destroy [calamansi::find_inst $block [lindex $fields 0]]
     }
     net {
       set net [odb::dbNet_create $block [lindex $fields 0]]
@@ -488,7 +497,7 @@ proc calamansi::apply_line {block words} {
       if {$inst eq "PIN"} {
         [$block findBTerm $pin] connect $net
       } else {
-        [[$block findInst $inst] findITerm $pin] connect $net
+        [[calamansi::find_inst $block $inst] findITerm $pin] connect $net
       }
     }
     detach {
@@ -496,7 +505,7 @@ proc calamansi::apply_line {block words} {
       if {$inst eq "PIN"} {
         [$block findBTerm $pin] disconnect
       } else {
-        [[$block findInst $inst] findITerm $pin] disconnect
+        [[calamansi::find_inst $block $inst] findITerm $pin] disconnect
       }
     }
     rule {

@@ -93,7 +93,12 @@ proc calamansi::export {args} {
   set lib_files {}
   set limits {}
   foreach corner {slow fast typical} {
-    lassign [copy_liberty $corner [dict get $liberty $corner] $needed $buffers \
+    # typical serves only the register clock-slew check, so partitions need no view there
+    set corner_needed $needed
+    if {$corner eq "typical"} {
+      set corner_needed [lmap cell $needed {expr {[dict exists $partitions $cell] ? [continue] : $cell}}]
+    }
+    lassign [copy_liberty $corner [dict get $liberty $corner] $corner_needed $buffers \
       [file join $partial lib $corner]] files corner_limits
     dict set lib_files $corner $files
     dict set limits $corner $corner_limits

@@ -318,6 +318,23 @@ impl Tokens {
     }
 }
 
+/// DEF escapes characters of a name with a backslash (`a\\[0\\]`); the timer's
+/// names, which the rest of the bundle uses, carry none.
+pub fn unescape(name: &str) -> String {
+    let mut out = String::with_capacity(name.len());
+    let mut chars = name.chars();
+    while let Some(c) = chars.next() {
+        if c == '\\' {
+            if let Some(next) = chars.next() {
+                out.push(next);
+            }
+        } else {
+            out.push(c);
+        }
+    }
+    out
+}
+
 /// Applies a DEF orientation of a pin or via, all eight allowed, to an
 /// offset from its placement point.
 fn orient_offset(orient: &str, x: i64, y: i64) -> Option<(i64, i64)> {
@@ -571,7 +588,7 @@ impl Parser {
                     ))
                 }
             }
-            let name = self.t.next()?;
+            let name = unescape(&self.t.next()?);
             let master = self.t.next()?;
             let mut component = Component {
                 name,
@@ -844,7 +861,7 @@ impl Parser {
                     ))
                 }
             }
-            let name = self.t.next()?;
+            let name = unescape(&self.t.next()?);
             let mut net = Net {
                 name,
                 usage: String::new(),
@@ -854,7 +871,7 @@ impl Parser {
             };
             while self.t.peek() == Some("(") {
                 self.t.next()?;
-                let inst = self.t.next()?;
+                let inst = unescape(&self.t.next()?);
                 let pin = self.t.next()?;
                 while self.t.peek() == Some("+") {
                     self.t.next()?;
@@ -1146,6 +1163,12 @@ END DESIGN
             }
         );
         assert!(matches!(&shapes[1], Shape::Segment { layer, width: 18, .. } if layer == "M2"));
+    }
+
+    #[test]
+    fn escaped_names_are_read_plain() {
+        assert_eq!(unescape(r"u_s.d\[9\]$_DFFE_PP_"), "u_s.d[9]$_DFFE_PP_");
+        assert_eq!(unescape("clk_in"), "clk_in");
     }
 
     #[test]
