@@ -25,3 +25,8 @@ $(PARTITIONS):
 # one stage of a partition, for work on its flow
 stage-%:
 	$(call orfs,$(BLOCK)) $*
+
+.PHONY: views
+views: $(addprefix views-,$(PARTITIONS))
+views-%:
+	$(MAKE) -C views BLOCK=$* VARIANT=$(VARIANT)
