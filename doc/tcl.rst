@@ -78,6 +78,9 @@ option                default    meaning
 ``-derate``           0.05       derate of each corner, written as 0.95 and 1.05
 ``-trunk_layers``     M4 to M7   layers the trunk may use
 ``-wide_widths``      1          width-table entries offered above the default
+``-rc_neighbours``    none       ``none`` calibrates RC on lone sample wires,
+                                 ``spacing`` with a neighbour each side at
+                                 the width's spacing
 ``-prefix``           ``ctr_``   name prefix of trunk objects
 ``-dont_touch``       flagged    held nets; default the nets marked dont-touch
 ``-register_slew_ps`` 60         limit of the register clock-slew check

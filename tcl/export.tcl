@@ -6,6 +6,7 @@ proc calamansi::export {args} {
     {-lefs REQUIRED} {-rc_rules REQUIRED} {-buffers REQUIRED}
     {-root {}} {-derate 0.05} {-trunk_layers {M4 M5 M6 M7}} {-wide_widths 1}
     {-prefix ctr_} {-dont_touch {}} {-register_slew_ps 60} {-bound_fraction 0.03}
+    {-rc_neighbours none}
   } $args]
   set block [block export]
   set out [file normalize [dict get $o -out]]
@@ -142,8 +143,11 @@ proc calamansi::export {args} {
   # rc from the extractor
   set widths [trunk_widths [lindex $lefs 0] [dict get $o -trunk_layers] [dict get $o -wide_widths]]
   set rc_job [dict create tech_lef [lindex $lefs 0] rules [file normalize [dict get $o -rc_rules]] \
-    layers [dict get $o -trunk_layers] widths $widths \
+    layers [dict get $o -trunk_layers] widths $widths neighbours [dict get $o -rc_neighbours] \
     spef [file join $scratch calibration.spef]]
+  if {[dict get $o -rc_neighbours] ni {none spacing}} {
+    fail export "-rc_neighbours must be none or spacing"
+  }
   set rc [run_worker export rc $rc_job $scratch]
   write_text [file join $partial rc.json] [rc_json $rc]
   write_text [file join $partial rc_calibration.txt] [dict get $rc note]
@@ -703,7 +707,10 @@ proc calamansi::rc_session {job} {
       $layer_rule setWidth $width
       $layer_rule setSpacing $spacing
       set offset [expr {(10 + 12 * $group) * $dbu}]
-      foreach side {-1 0 1} {
+      # a trunk net mostly runs without neighbours at minimum spacing, so by
+      # default the sample has none; the extractor then agrees with routed trunks
+      set sides [expr {[dict get $job neighbours] eq "none" ? {0} : {-1 0 1}}]
+      foreach side $sides {
         set name s${group}_$side
         set net [odb::dbNet_create $block $name]
         $net setNonDefaultRule $rule
@@ -782,8 +789,8 @@ proc calamansi::rc_session {job} {
       set c_per_um [expr {$capacitance / 100.0}]
       dict lappend wires $layer_name [list $width $r_per_um $c_per_um]
       dict set single $layer_name,$multiple $r_per_um
-      lappend note [format "%-4s width %.3f um: %.3f ohm/um, %.4f fF/um (100 um, neighbours at %.3f um)" \
-        $layer_name $width $r_per_um $c_per_um $spacing]
+      lappend note [format "%-4s width %.3f um: %.3f ohm/um, %.4f fF/um (100 um, neighbours %s at %.3f um)" \
+        $layer_name $width $r_per_um $c_per_um [dict get $job neighbours] $spacing]
     }
   }
   foreach sample $samples {

@@ -64,3 +64,22 @@ rule's spacing, so the capacitance is that of a wire between two parallel
 neighbours in an otherwise empty stack. It is higher than the platform's
 correlated figures by 30 to 80%. Calibration against a routed chip's own trunk
 nets has not been run.
+
+## Lone sample wires
+
+On the mini top's routed trunk every net extracted at 0.067 to 0.079 fF/um on
+M4 and M5, a third of the figures above, because a trunk wire rarely runs
+beside neighbours at minimum spacing. The engine's arrivals were 130 ps late
+at SS with them. The export now draws each sample alone by default
+(`-rc_neighbours none`) and keeps the old samples as `-rc_neighbours spacing`.
+From the reduced chip's export (`make -C flow/trunk bundle ARR=reduced`):
+
+| layer | width um | R ohm/um | C fF/um |
+|---|---|---|---|
+| M4 | 0.024 | 18.04 | 0.0669 |
+| M5 | 0.024 | 19.00 | 0.0671 |
+| M6 | 0.032 | 11.88 | 0.0953 |
+| M7 | 0.032 | 12.51 | 0.0835 |
+
+A lone wide wire extracts with the same capacitance as a default one, so on
+ASAP7's rules width buys nothing for the trunk.
