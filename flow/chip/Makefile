@@ -29,7 +29,7 @@ RESULTS := $(WORK)/results/asap7/chip/$(ARR)
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHIP)/config.mk WORK_HOME=$(WORK) \
   FLOW_VARIANT=$(ARR) ARR=$(ARR) VIEWS=$(VIEWS_DIR) NUM_CORES=$(CORES)
 
-.PHONY: place baseline geometry views-present
+.PHONY: place baseline geometry views-present picture
 place: $(BUILD)/3_place.odb
 
 views-present:
@@ -54,5 +54,16 @@ baseline: place
 	    CHIP_PLACED=$(BUILD)/3_place.odb CHIP_VIEWS="$(VIEWS)" CHIP_FLOW=$(CHIP) \
 	    openroad -exit -no_init -threads $(CORES) $(CHIP)/finish.tcl >$(BUILD)/$(RUN)/finish.log 2>&1 \
 	    || { tail -30 $(BUILD)/$(RUN)/finish.log; exit 1; }'
+	for corner in slow fast; do \
+	  CHIP_OUT=$(BUILD)/$(RUN) CHIP_CORNER=$$corner CHIP_VIEWS="$(VIEWS)" CHIP_FLOW=$(CHIP) \
+	    openroad -exit -no_init $(CHIP)/report.tcl >$(BUILD)/$(RUN)/report_$$corner.txt 2>&1 \
+	    || { tail -20 $(BUILD)/$(RUN)/report_$$corner.txt; exit 1; }; \
+	done
 
 FORCE:
+
+# placement picture for the documents
+picture: place
+	CHIP_ODB=$(BUILD)/3_place.odb CHIP_BOXES=$(BUILD)/boxes.txt \
+	  openroad -exit -no_init $(CHIP)/boxes.tcl >$(BUILD)/boxes.log 2>&1
+	$(PYTHON_EXE) $(CHIP)/picture.py $(BUILD)/boxes.txt $(ROOT)/doc/chip-$(ARR)-placement.png

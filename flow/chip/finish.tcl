@@ -50,6 +50,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # clock tree
+# The clock-logic cells are released while the tree is built, because both
+# tree builders reconnect their clock pins, and held again for repair.
+set clock_cells [get_cells {u_div u_div_buf u_clkmux u_clkmux_inv}]
+unset_dont_touch $clock_cells
 set cts [require CHIP_CTS]
 if {$cts eq "stock"} {
   # clock wires are estimated on M5 rather than the platform's average, which
@@ -65,6 +69,8 @@ if {$cts eq "stock"} {
 } else {
   error "finish: CHIP_CTS must be stock or calamansi, not $cts"
 }
+set_dont_touch $clock_cells
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc [require CHIP_FLOW]/func.sdc
@@ -94,7 +100,7 @@ if {[info exists ::env(CHIP_GUIDE_HOOK)] && $::env(CHIP_GUIDE_HOOK) ne ""} {
 write_db $out/5_1_grt.odb
 
 # detailed route
-detailed_route -output_drc $out/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $out/5_2_route_drc.rpt \
   -verbose 1
 write_db $out/5_2_route.odb
 
@@ -107,14 +113,3 @@ write_spef $out/slow.spef
 file copy -force $out/slow.spef $out/fast.spef
 write_db $out/6_final.odb
 write_verilog $out/6_final.v
-
-# reports
-read_spef -corner slow $out/slow.spef
-read_spef -corner fast $out/fast.spef
-foreach corner {slow fast} {
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-  report_tns -corner $corner -digits 1
-}
-report_clock_skew
-report_check_types -max_slew -max_capacitance -violators
