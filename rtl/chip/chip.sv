@@ -98,22 +98,33 @@ module chip #(
     coder_held <= !coder_run[0];
 
   // settings
+  // A write is registered at the pins first, so it has a whole cycle to
+  // reach the settings registers beside the partitions.
+  logic        write_valid;
+  logic [6:0]  write_address;
+  logic [7:0]  write_data;
   logic [71:0] coef  [TILES];
   logic [3:0]  shift [TILES];
   logic [2:0]  k     [CODERS];
 
+  always_ff @(posedge clk_in) begin
+    write_valid   <= cfg_we;
+    write_address <= cfg_addr;
+    write_data    <= cfg_wdata;
+  end
+
   always_ff @(posedge clk_in)
-    if (cfg_we) begin
+    if (write_valid) begin
       for (int t = 0; t < TILES; t++) begin
         for (int b = 0; b < 9; b++)
-          if (cfg_addr == 7'(16 * t + b))
-            coef[t][8*b +: 8] <= cfg_wdata;
-        if (cfg_addr == 7'(16 * t + 9))
-          shift[t] <= cfg_wdata[3:0];
+          if (write_address == 7'(16 * t + b))
+            coef[t][8*b +: 8] <= write_data;
+        if (write_address == 7'(16 * t + 9))
+          shift[t] <= write_data[3:0];
       end
       for (int j = 0; j < CODERS; j++)
-        if (cfg_addr == 7'(64 + j))
-          k[j] <= cfg_wdata[2:0];
+        if (write_address == 7'(64 + j))
+          k[j] <= write_data[2:0];
     end
 
   // tile chains

@@ -36,7 +36,12 @@ module chip_tb;
   logic [31:0]              stat_rdata;
   logic [7:0]               stat_count;
 
-  chip #(.TILES(TILES), .CODERS(CODERS), .LANES(LANES)) dut (.*);
+  // the small arrangements of the project's own runs come from run.sh
+`ifdef CHIP_ARRANGEMENT
+  `include "arrangement.svh"
+`else
+  chip dut (.*);
+`endif
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));

@@ -29,6 +29,7 @@ for arrangement in "${@:-reduced fork}"; do
     mkdir -p "$dir"
     # shellcheck disable=SC2086
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 $params +define+CHIP_INTERNAL_CHECKS \
+        +define+CHIP_ARRANGEMENT -I"$root/tb/chip" \
         --top-module chip_tb --Mdir "$dir/obj" -o chip_tb \
         "$root/tb/chip/cells.sv" "$root/rtl/mem/fakeram7_256x32.sv" \
         "$root"/rtl/tile/*.sv "$root"/rtl/coder/*.sv "$root"/rtl/dmux/*.sv \

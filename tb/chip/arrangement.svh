@@ -1,0 +1,1 @@
+chip #(.TILES(TILES), .CODERS(CODERS), .LANES(LANES)) dut (.*);
