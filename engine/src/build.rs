@@ -322,7 +322,7 @@ impl Grower<'_, '_> {
             let private: Vec<(Item, bool)> = private.into_iter().map(|i| (i, true)).collect();
             for (net, own) in nets.into_iter().map(|i| (i, false)).chain(private) {
                 let place = if last {
-                    beside_owner
+                    None
                 } else if own {
                     // a private leg's buffer stands back from its input, so
                     // the edge between them can take padding wire
@@ -345,10 +345,43 @@ impl Grower<'_, '_> {
                 return Err(Error::internal(format!("the trunk did not close within {level} levels")));
             }
         }
-        for item in pending {
-            self.builder.trunk.connect(owner, item.node);
-            self.builder.route_edge(owner, item.node)?;
+        // repeaters while the owner is farther than one reach, then one
+        // buffer beside a clock-logic owner
+        let from = self.builder.trunk.nodes[owner].location;
+        let mut top_item = pending.pop().ok_or_else(|| Error::internal("a trunk level was left empty"))?;
+        for _ in 0..64 {
+            let cells = self
+                .builder
+                .router
+                .route(self.builder.router.gcell(top_item.location), self.builder.router.gcell(from))
+                .ok_or_else(|| Error::input(format!("no legal trunk route to {}", self.builder.trunk.nodes[owner].name)))?;
+            let length = self.builder.router.length_um(&cells);
+            let place = if length > 0.6 * self.reach_um {
+                let mut walked = 0.0;
+                let mut at = cells[cells.len() - 1];
+                for w in cells.windows(2) {
+                    walked += self.builder.router.step_um(w[0].1 == w[1].1);
+                    if walked >= 0.5 * self.reach_um {
+                        at = w[1];
+                        break;
+                    }
+                }
+                self.builder.router.grid.gcell_center(at.0, at.1)
+            } else if beside_owner.is_some() && length > 2.0 * crate::route::HAIRPIN_GAP_UM {
+                beside_owner.unwrap()
+            } else {
+                break;
+            };
+            let (item, fits) = self.builder.promote_at(&top_item, self.sites, Some(place))?;
+            if !fits {
+                let name = self.builder.trunk.nodes[item.node].name.clone();
+                self.overloaded.push(name);
+            }
+            top_item = item;
+            level += 1;
         }
+        self.builder.trunk.connect(owner, top_item.node);
+        self.builder.route_edge(owner, top_item.node)?;
         self.builder.steinerize(owner)?;
         Ok(level)
     }
@@ -752,6 +785,11 @@ pub fn evaluate_all(trunk: &Trunk, bundle: &Bundle, slots: &[Slot]) -> Result<Ve
     slots.iter().map(|s| trunk.evaluate(bundle, *s)).collect()
 }
 
+/// Timing of every slot up to the leaf buffers' inputs.
+pub fn evaluate_trunk(trunk: &Trunk, bundle: &Bundle, slots: &[Slot]) -> Result<Vec<dme::SlotTiming>> {
+    slots.iter().map(|s| trunk.evaluate_with(bundle, *s, false)).collect()
+}
+
 fn partition_ports(trunk: &Trunk, bundle: &Bundle) -> Vec<usize> {
     let reachable = reachable(trunk, bundle);
     (0..trunk.nodes.len())
@@ -919,7 +957,7 @@ pub fn balance_round(
 ) -> Result<Balance> {
     let slots = &settings.slots;
     let ports = partition_ports(trunk, bundle);
-    let base = evaluate_all(trunk, bundle, slots)?;
+    let base = evaluate_trunk(trunk, bundle, slots)?;
     let knobs: Vec<Knob2> = knobs(trunk, bundle, settings, resize_only, no_wire)
         .into_iter()
         .filter(|k| allowed(trunk, &k.knob))
@@ -946,7 +984,7 @@ pub fn balance_round(
         let mut moved = trunk.clone();
         let step = if k.integral { 1.0 } else { probe_um };
         apply_knob(&mut moved, &k.knob, step);
-        let t = evaluate_all(&moved, bundle, slots)?;
+        let t = evaluate_trunk(&moved, bundle, slots)?;
         let mut room = f64::INFINITY;
         for (s, slot) in slots.iter().enumerate() {
             let limit = settings.max_slew_ps[slot.corner];
@@ -1224,7 +1262,7 @@ pub fn realize_detours(trunk: &mut Trunk, bundle: &Bundle, router: &Router, no_w
 pub fn slow_down_fast_ports(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings, router: &Router, sites: &mut Sites) -> Result<()> {
     let mut distance: HashMap<usize, f64> = HashMap::new();
     for _ in 0..settings.buffers.len() + 6 {
-        let timings = evaluate_all(trunk, bundle, &settings.slots)?;
+        let timings = evaluate_trunk(trunk, bundle, &settings.slots)?;
         let mut moved = false;
         for n in 0..trunk.nodes.len() {
             let Kind::Sink(s) = trunk.nodes[n].kind else { continue };
@@ -1308,7 +1346,7 @@ pub fn slow_down_fast_ports(trunk: &mut Trunk, bundle: &Bundle, settings: &Setti
 pub fn place_reserve(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) -> Result<Vec<(usize, BTreeMap<String, f64>)>> {
     let slots = &settings.slots;
     let ports = partition_ports(trunk, bundle);
-    let base = evaluate_all(trunk, bundle, slots)?;
+    let base = evaluate_trunk(trunk, bundle, slots)?;
     let mut setters: Vec<usize> = Vec::new();
     for (s, slot) in slots.iter().enumerate() {
         if slot.view != View::Late {
@@ -1337,7 +1375,7 @@ pub fn place_reserve(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) ->
         }
         let mut trial = trunk.clone();
         trial.nodes[stage].master = settings.buffers[k - 1].clone();
-        let after = evaluate_all(&trial, bundle, slots)?;
+        let after = evaluate_trunk(&trial, bundle, slots)?;
         let slew_ok = after.iter().enumerate().all(|(s, t)| {
             t.slew[p] <= settings.max_slew_ps[slots[s].corner] && t.off_table.is_empty()
         });
@@ -1519,7 +1557,7 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
             &|_, _| true,
         )?;
         realize_detours(&mut trunk, bundle, router, &mut no_wire, |cells, from, to| builder.path_wire(cells, from, to));
-        let t = evaluate_all(&trunk, bundle, &settings.slots)?;
+        let t = evaluate_trunk(&trunk, bundle, &settings.slots)?;
         let worst = spreads(&t, &partition_ports(&trunk, bundle)).into_iter().fold(0.0, f64::max);
         if worst <= settings.bound_ps && round > 0 {
             break;
@@ -2110,7 +2148,7 @@ fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: us
         let mut moved = trunk.clone();
         let step = if k.integral { 1.0 } else { 10.0 };
         apply_knob(&mut moved, &k.knob, step);
-        let t = evaluate_all(&moved, bundle, slots)?;
+        let t = evaluate_trunk(&moved, bundle, slots)?;
         let effect = (0..slots.len())
             .map(|s| match (t[s].port[port], base[s].port[port]) {
                 (Some(a), Some(b)) => (a - b) / step,

@@ -207,6 +207,13 @@ impl Trunk {
     }
 
     pub fn evaluate(&self, bundle: &Bundle, slot: Slot) -> Result<SlotTiming> {
+        self.evaluate_with(bundle, slot, true)
+    }
+
+    /// `evaluate`, with the register leaf nets left out when `leaves` is
+    /// false: their buffers still load the trunk, but the registers behind
+    /// them set no port arrival, so padding needs only the trunk.
+    pub fn evaluate_with(&self, bundle: &Bundle, slot: Slot, leaves: bool) -> Result<SlotTiming> {
         let n = self.nodes.len();
         let corner = &bundle.corners[slot.corner];
         let library = &corner.library;
@@ -274,7 +281,8 @@ impl Trunk {
                 t.stages[end] = stage_here;
                 net.max_slew_ps = net.max_slew_ps.max(s.slew_ps);
                 match self.nodes[end].kind {
-                    Kind::Buffer | Kind::Leaf => queue.push(end),
+                    Kind::Buffer => queue.push(end),
+                    Kind::Leaf if leaves => queue.push(end),
                     Kind::Sink(k) => {
                         let sink = &bundle.sinks[k];
                         match sink.kind {
@@ -591,8 +599,23 @@ impl<'a> Builder<'a> {
             .iter()
             .map(|&e| (e, self.router.gcell(self.pin_point(e, false))))
             .collect();
+        // the search stays near the net unless an end cannot be reached there
+        let cells: Vec<Gcell> = left.iter().map(|e| e.1).chain(std::iter::once(start)).collect();
+        let (x1, x2) = (cells.iter().map(|c| c.0).min().unwrap(), cells.iter().map(|c| c.0).max().unwrap());
+        let (y1, y2) = (cells.iter().map(|c| c.1).min().unwrap(), cells.iter().map(|c| c.1).max().unwrap());
+        let margin = 20.max((x2 - x1).max(y2 - y1) / 2);
+        let mut window = Some((
+            x1.saturating_sub(margin),
+            y1.saturating_sub(margin),
+            x2 + margin,
+            y2 + margin,
+        ));
         while !left.is_empty() {
-            let (dist, trace) = self.router.tree_distances(&on_tree);
+            let (dist, trace) = self.router.tree_distances(&on_tree, window);
+            if window.is_some() && left.iter().any(|e| !dist[self.router.grid.index(e.1 .0, e.1 .1)].is_finite()) {
+                window = None;
+                continue;
+            }
             let (k, _) = left
                 .iter()
                 .enumerate()
@@ -954,7 +977,7 @@ impl<'a> Builder<'a> {
         sub.nodes[driver].detour_um = 0.0;
         sub.root = root;
         sub.source_slew_ps = self.settings.input_slew_ps;
-        let t = sub.evaluate(self.bundle, slot)?;
+        let t = sub.evaluate_with(self.bundle, slot, false)?;
         let below = sub.sinks_below(driver, self.bundle);
         let mut window: Option<(f64, f64)> = None;
         for n in below {
@@ -980,19 +1003,28 @@ impl<'a> Builder<'a> {
         let mut items = items;
         // pairs whose merged net grew past the reach, by node
         let mut refused: Vec<(usize, usize)> = Vec::new();
+        // routed distances by node pair, kept while both items wait
+        let mut known: HashMap<(usize, usize), f64> = HashMap::new();
         loop {
             if items.len() < 2 {
                 return Ok(items);
             }
             let mut best: Option<(f64, usize, usize)> = None;
             for i in 0..items.len() {
-                let dist = self.router.distances(self.router.gcell(items[i].location));
+                let key = |a: usize, b: usize| (a.min(b), a.max(b));
+                if (i + 1..items.len()).any(|j| !known.contains_key(&key(items[i].node, items[j].node))) {
+                    let limit = if single { f64::INFINITY } else { 2.0 * reach_um };
+                    let dist = self.router.distances_within(self.router.gcell(items[i].location), limit);
+                    for j in i + 1..items.len() {
+                        let (jx, jy) = self.router.gcell(items[j].location);
+                        known.insert(key(items[i].node, items[j].node), dist[self.router.grid.index(jx, jy)]);
+                    }
+                }
                 for j in i + 1..items.len() {
                     if refused.contains(&(items[i].node, items[j].node)) {
                         continue;
                     }
-                    let (jx, jy) = self.router.gcell(items[j].location);
-                    let d = dist[self.router.grid.index(jx, jy)];
+                    let d = known[&key(items[i].node, items[j].node)];
                     if !d.is_finite() {
                         continue;
                     }

@@ -96,6 +96,12 @@ impl Router {
 
     /// Routed distance in um from one gcell to every reachable gcell.
     pub fn distances(&self, from: Gcell) -> Vec<f64> {
+        self.distances_within(from, f64::INFINITY)
+    }
+
+    /// `distances`, searched only out to `limit_um`; farther gcells read
+    /// as unreachable.
+    pub fn distances_within(&self, from: Gcell, limit_um: f64) -> Vec<f64> {
         let n = self.grid.nx * self.grid.ny;
         let mut dist = vec![f64::INFINITY; n];
         let mut heap = BinaryHeap::new();
@@ -106,6 +112,9 @@ impl Router {
             let d = dist[self.grid.index(c.0, c.1)];
             if (k as f64) > d * 1000.0 + 0.5 {
                 continue;
+            }
+            if d > limit_um {
+                break;
             }
             for m in self.neighbours(c) {
                 let step = self.step_um(m.1 == c.1);
@@ -133,7 +142,8 @@ impl Router {
     /// Routes from the nearest of `sources` to every gcell, turning only
     /// where a via stack is legal and branching off the sources only there.
     /// Returns the distance of every gcell and a path back to a source.
-    pub fn tree_distances(&self, sources: &[Gcell]) -> (Vec<f64>, impl Fn(Gcell) -> Vec<Gcell>) {
+    pub fn tree_distances(&self, sources: &[Gcell], window: Option<(usize, usize, usize, usize)>) -> (Vec<f64>, impl Fn(Gcell) -> Vec<Gcell>) {
+        let inside = |c: Gcell| window.is_none_or(|(x1, y1, x2, y2)| c.0 >= x1 && c.0 <= x2 && c.1 >= y1 && c.1 <= y2);
         let n = self.grid.nx * self.grid.ny;
         let nx = self.grid.nx;
         let index = move |c: Gcell| c.1 * nx + c.0;
@@ -158,6 +168,9 @@ impl Router {
             let (cell, dir) = (state / 3, state % 3);
             let c = (cell % nx, cell / nx);
             for m in self.neighbours(c) {
+                if !inside(m) {
+                    continue;
+                }
                 let horizontal = m.1 == c.1;
                 let ndir = if horizontal { 1 } else { 2 };
                 if dir != 0 && dir != ndir && !*turn.entry(cell).or_insert_with(|| self.can_turn(c)) {
@@ -193,54 +206,67 @@ impl Router {
         (cells, trace)
     }
 
-    /// Shortest routed path with a small penalty on bends.
+    /// Shortest routed path with a small penalty on bends, searched towards
+    /// the target first.
     pub fn route(&self, from: Gcell, to: Gcell) -> Option<Vec<Gcell>> {
         if from == to {
             return Some(vec![from]);
         }
         let bend = 0.25 * self.step_um(true).min(self.step_um(false));
         let n = self.grid.nx * self.grid.ny;
+        let nx = self.grid.nx;
+        let index = |c: Gcell| c.1 * nx + c.0;
+        let (hx, hy) = (self.step_um(true), self.step_um(false));
+        // Manhattan distance in gcell steps never overstates the rest
+        let guess = |c: Gcell| (c.0 as f64 - to.0 as f64).abs() * hx + (c.1 as f64 - to.1 as f64).abs() * hy;
         // state: gcell and arrival direction (0 none, 1 horizontal, 2 vertical)
-        let mut dist = vec![[f64::INFINITY; 3]; n];
-        let mut back: HashMap<(Gcell, usize), (Gcell, usize)> = HashMap::new();
+        let mut dist = vec![f64::INFINITY; 3 * n];
+        let mut back: Vec<u32> = vec![u32::MAX; 3 * n];
         let mut heap = BinaryHeap::new();
-        let index = |c: Gcell| c.1 * self.grid.nx + c.0;
-        dist[index(from)][0] = 0.0;
-        heap.push((Reverse(0i64), from, 0usize));
+        let key = |d: f64| Reverse((d * 1000.0) as i64);
+        dist[3 * index(from)] = 0.0;
+        heap.push((key(guess(from)), 3 * index(from)));
         let mut done: Option<usize> = None;
-        while let Some((Reverse(k), c, dir)) = heap.pop() {
-            let d = dist[index(c)][dir];
-            if (k as f64) > d * 1000.0 + 0.5 {
+        let mut turn: HashMap<usize, bool> = HashMap::new();
+        while let Some((Reverse(k), state)) = heap.pop() {
+            let d = dist[state];
+            let (cell, dir) = (state / 3, state % 3);
+            let c = (cell % nx, cell / nx);
+            if (k as f64) > (d + guess(c)) * 1000.0 + 0.5 {
                 continue;
             }
             if c == to {
-                done = Some(dir);
+                done = Some(state);
                 break;
             }
-            // a little goal direction keeps the search small
             for m in self.neighbours(c) {
                 let horizontal = m.1 == c.1;
                 let ndir = if horizontal { 1 } else { 2 };
                 let mut step = self.step_um(horizontal);
                 if dir != 0 && dir != ndir {
-                    if !self.can_turn(c) {
+                    if !*turn.entry(cell).or_insert_with(|| self.can_turn(c)) {
                         continue;
                     }
                     step += bend;
                 }
+                let next = 3 * index(m) + ndir;
                 let nd = d + step;
-                if nd < dist[index(m)][ndir] - 1e-9 {
-                    dist[index(m)][ndir] = nd;
-                    back.insert((m, ndir), (c, dir));
-                    heap.push((Reverse((nd * 1000.0) as i64), m, ndir));
+                if nd < dist[next] - 1e-9 {
+                    dist[next] = nd;
+                    back[next] = state as u32;
+                    heap.push((key(nd + guess(m)), next));
                 }
             }
         }
-        let mut state = (to, done?);
-        let mut cells = vec![to];
-        while state.0 != from || state.1 != 0 {
-            state = *back.get(&state)?;
-            cells.push(state.0);
+        let mut state = done?;
+        let mut cells = Vec::new();
+        loop {
+            let cell = state / 3;
+            cells.push((cell % nx, cell / nx));
+            if back[state] == u32::MAX {
+                break;
+            }
+            state = back[state] as usize;
         }
         cells.reverse();
         Some(cells)
