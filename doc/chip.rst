@@ -152,6 +152,17 @@ clock's phase. The divider drives a phase enable, high in ``func`` and high in
 that face a coder complete a transfer only on enabled master edges, so every
 coder word is taken exactly once.
 
+Chip period
+~~~~~~~~~~~
+
+Each partition was hardened at 750 ps with its clock near its limit, and the
+chip period is the slowest partition's. At the slow corner after routing the
+dmux met 750 ps with 0.5 ps of setup slack (its flow's minimum period was
+749.5 ps), the coder with 5.4 ps and the tile with 21 ps (runs/dmux.md,
+runs/coder.md and runs/tile.md). The chip period is therefore 750 ps in both
+modes, and the skew bound is B = 0.03 x 750 ps = 22.5 ps. Both were fixed
+before the tool was tuned.
+
 Resets
 ~~~~~~
 

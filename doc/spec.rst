@@ -401,7 +401,7 @@ Skew budget
 A skew is a difference of two arrivals, so a per-arrival error counts twice.
 
 ================================ ========= ==================================
-consumer                         share     example, 750 ps period
+consumer                         share     at the chip's 750 ps period
 ================================ ========= ==================================
 engine build skew                0.40 B    9.0 ps
 model error after refinement     2 x       2 x 3.94 ps
