@@ -13,6 +13,15 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # mode_half is a static pin and selects the coders' clock
 set_case_analysis $mode_half [get_ports mode_half]
 
+# The select's constant leaves the mux output live, so the timer keeps both
+# inputs' arcs and clk would reach the coders in half too. Each mode disables
+# the leg it does not use.
+if {$mode_half} {
+  set_disable_timing -from A1 -to Y [get_cells u_clkmux]
+} else {
+  set_disable_timing -from B1 -to Y [get_cells u_clkmux]
+}
+
 if {$mode_half} {
   # the divided clock is defined after the flop's buffer, where the tree builder accepts it
   create_generated_clock -name clk_half -source [get_ports clk_in] -divide_by 2 [get_pins u_div_buf/Y]
