@@ -1510,7 +1510,9 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
             let score = (finished.misses.len(), finished.overloaded.len(), worst);
             let better = match &best {
                 None => true,
-                Some((_, b)) => (score.0, score.1) < (b.0, b.1) || ((score.0, score.1) == (b.0, b.1) && score.2 < b.2),
+                // overloaded nets first, then the worst spread, which says
+                // more than the count of ports outside the window
+                Some((_, b)) => score.1 < b.1 || (score.1 == b.1 && score.2 < b.2),
             };
             if better {
                 best = Some((finished, score));
