@@ -366,25 +366,27 @@ module chip_tb;
                              dut.gen_coder[j].u_coder.s_sof, dut.gen_coder[j].u_coder.s_eol,
                              dut.gen_coder[j].u_coder.m_ready};
 
+    // An edge that starts a reset is not a transfer on the side being reset.
     always @(posedge clk_in) begin
-      if (dut.gen_coder[j].u_stage_in.m_fire) begin
+      if (dut.gen_coder[j].u_stage_in.m_fire && dut.rst_core_sync_n) begin
         top_in[j]++;
         if (!dut.rst_coder_sync_n)
           fail($sformatf("coder %0d input taken in reset", j));
       end
-      if (dut.gen_coder[j].u_stage_out.s_fire) begin
+      if (dut.gen_coder[j].u_stage_out.s_fire && dut.rst_core_sync_n) begin
         top_out[j]++;
         if (!dut.rst_coder_sync_n)
           fail($sformatf("coder %0d output taken in reset", j));
       end
     end
 
-    always @(posedge dut.clk_coder) begin
-      if (dut.gen_coder[j].u_coder.s_valid && dut.gen_coder[j].u_coder.s_ready)
-        coder_in[j]++;
-      if (dut.gen_coder[j].u_coder.m_valid && dut.gen_coder[j].u_coder.m_ready)
-        coder_out[j]++;
-    end
+    always @(posedge dut.clk_coder)
+      if (dut.rst_coder_sync_n) begin
+        if (dut.gen_coder[j].u_coder.s_valid && dut.gen_coder[j].u_coder.s_ready)
+          coder_in[j]++;
+        if (dut.gen_coder[j].u_coder.m_valid && dut.gen_coder[j].u_coder.m_ready)
+          coder_out[j]++;
+      end
 
     // In half mode the coder's clock rises a few delta cycles after clk_in,
     // so its inputs are sampled here, at the master edge, before the top's
