@@ -1,0 +1,110 @@
+ROOT := $(abspath ../..)
+REDO := $(ROOT)/flow/redo.sh
+ARR ?= reduced
+RUN ?= base
+CORES ?= 3
+CROSS := $(abspath .)
+CHIP := $(ROOT)/build/chip/$(ARR)
+DESIGN := $(CHIP)/$(RUN)
+OUT := $(ROOT)/build/crosscheck/$(ARR)/$(RUN)
+
+# the measurement's own error has only the budget's margin to live in
+TOLERANCE ?= 0.10
+
+ifndef FLOW_HOME
+$(error FLOW_HOME is not set)
+endif
+
+ifeq ($(ARR),reduced)
+VARIANT := reduced
+else
+VARIANT := full
+endif
+
+# routed partitions, each read once per copy
+results = $(ROOT)/build/flow/$(1)-$(VARIANT)/results/asap7/$(1)/$(VARIANT)
+PARTITIONS := $(foreach p,tile coder dmux,$(p) $(call results,$(p))/6_final.v $(call results,$(p))/6_final.spef)
+PARTITION_FILES := $(filter-out tile coder dmux,$(PARTITIONS))
+
+# every threshold flavor, since the partitions use SLVT
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(NLDM)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) $(NLDM)/fakeram7_256x32.lib
+LIBS_slow := $(call libs,SS)
+LIBS_fast := $(call libs,FF)
+
+SDC := $(ROOT)/flow/chip
+MEASURE := $(DESIGN)/measure/measure.json
+LATENCY := $(CHIP)/bundle/latency.json
+SCENARIOS := func-slow func-fast half-slow half-fast
+FLAT := $(foreach s,$(SCENARIOS),$(OUT)/flat/$(s).json)
+
+SIGNOFF_CONFIG := $(ROOT)/signoff/chip.toml
+SIGNOFF_OUT := $(OUT)/signoff
+
+.PHONY: all flat signoff inputs selftest FORCE
+all: $(OUT)/crosscheck.txt
+
+inputs:
+	@for f in $(DESIGN)/6_final.odb $(DESIGN)/6_final.v $(DESIGN)/slow.spef $(DESIGN)/fast.spef \
+	  $(MEASURE) $(LATENCY) $(PARTITION_FILES); do \
+	  test -f $$f || { echo "crosscheck: missing $$f" >&2; exit 1; }; done
+	@test $(MEASURE) -nt $(DESIGN)/6_final.odb || { echo "crosscheck: $(MEASURE) is older than its database," \
+	  "run make -C flow/trunk measure-base ARR=$(ARR) BASE=$(RUN)" >&2; exit 1; }
+
+# flat timing, one mode and one corner a session
+flat: $(FLAT)
+$(OUT)/flat/%.json: inputs FORCE
+	@mkdir -p $(OUT)/flat
+	@test -f $@ || rm -f $(OUT)/flat/$*.stamp
+	@echo "crosscheck: flat timing $* of $(ARR)/$(RUN)"
+	@$(REDO) $(OUT)/flat/$*.stamp $(DESIGN)/6_final.v $(DESIGN)/$(lastword $(subst -, ,$*)).spef \
+	  $(PARTITION_FILES) $(LATENCY) $(SDC)/func.sdc $(SDC)/half.sdc $(CROSS)/flat.tcl \
+	  $(LIBS_$(lastword $(subst -, ,$*))) -- \
+	  sh -c 'CROSS_DESIGN=chip CROSS_LIBS="$(LIBS_$(lastword $(subst -, ,$*)))" \
+	    CROSS_TOP=$(DESIGN)/6_final.v CROSS_TOP_SPEF=$(DESIGN)/$(lastword $(subst -, ,$*)).spef \
+	    CROSS_PARTITIONS="$(PARTITIONS)" CROSS_LATENCY=$(LATENCY) \
+	    CROSS_SDC=$(SDC)/$(firstword $(subst -, ,$*)).sdc CROSS_MODE=$(firstword $(subst -, ,$*)) \
+	    CROSS_CORNER=$(lastword $(subst -, ,$*)) CROSS_OUT=$(OUT)/flat/$*.json \
+	    sta -no_init -no_splash -threads 1 -exit $(CROSS)/flat.tcl >$(OUT)/flat/$*.log 2>&1 \
+	    || { grep -v "^Warning 1212" $(OUT)/flat/$*.log | tail -20; exit 1; }'
+
+# signoff's timing of the same database, read for its clock and slack figures
+# The configuration names the full partitions' views, so the reduced chip
+# gets a copy that names its own. The partitions have no typical view, and
+# only the slow and fast corners are read, so each mode keeps those two and
+# the typical entry that signoff wants of every macro names the slow view.
+signoff: $(SIGNOFF_OUT)/report.json
+$(SIGNOFF_OUT)/report.json: inputs FORCE
+	@mkdir -p $(OUT)
+	@test -f $@ || rm -f $(OUT)/signoff.stamp
+	sed -e 's/-full/-$(VARIANT)/g' -e 's#/full/#/$(VARIANT)/#g' \
+	  -e '/^sdc = /a corners = ["SS", "FF"]' \
+	  -e 's#^lib = { slow = \("[^"]*"\)#lib = { typical = \1, slow = \1#' $(SIGNOFF_CONFIG) >$(OUT)/chip.toml
+	cd $(ROOT) && signoff validate $(OUT)/chip.toml
+	$(REDO) $(OUT)/signoff.stamp $(DESIGN)/6_final.odb $(OUT)/chip.toml $(ROOT)/signoff/chip.limits.toml \
+	  $(SDC)/func.sdc $(SDC)/half.sdc $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(VARIANT)) -- \
+	  sh -c 'cd $(ROOT) && signoff run $(OUT)/chip.toml --only timing --out $(SIGNOFF_OUT) -j $(CORES) \
+	    -D arrangement=$(ARR) -D run=$(RUN) >$(OUT)/signoff.log 2>&1; \
+	    status=$$?; tail -3 $(OUT)/signoff.log; test $$status -le 1 -a -f $(SIGNOFF_OUT)/report.json'
+
+$(OUT)/crosscheck.txt: $(FLAT) $(SIGNOFF_OUT)/report.json
+	tclsh $(CROSS)/compare.tcl $(MEASURE) $(OUT)/flat $(SIGNOFF_OUT)/report.json $(TOLERANCE) $@.partial
+	mv $@.partial $@
+
+# the comparison must fail on one port's measured arrival moved by a fifth of the bound
+selftest: $(FLAT) $(SIGNOFF_OUT)/report.json
+	awk '!done && /"arrival_ps"/ { match($$0, /[-0-9.]+/); value = substr($$0, RSTART, RLENGTH); \
+	  sub(/[-0-9.]+/, value + 0.2 * bound); done = 1 } { print }' \
+	  bound=$$(sed -n 's/.*"bound_ps" *: *\([0-9.]*\).*/\1/p' $(MEASURE)) $(MEASURE) >$(OUT)/shifted.json
+	! cmp -s $(MEASURE) $(OUT)/shifted.json
+	-tclsh $(CROSS)/compare.tcl $(MEASURE) $(OUT)/flat $(SIGNOFF_OUT)/report.json $(TOLERANCE) \
+	  $(OUT)/selftest-start.txt >/dev/null
+	! tclsh $(CROSS)/compare.tcl $(OUT)/shifted.json $(OUT)/flat $(SIGNOFF_OUT)/report.json $(TOLERANCE) \
+	  $(OUT)/selftest.txt >/dev/null
+	sed -n '/^FAIL/,$$p' $(OUT)/selftest-start.txt >$(OUT)/selftest-start.fail
+	sed -n '/^FAIL/,$$p' $(OUT)/selftest.txt | grep -v -x -F -f $(OUT)/selftest-start.fail
+	@echo "crosscheck: the shifted port failed the comparison"
+
+FORCE:
