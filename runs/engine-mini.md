@@ -60,8 +60,9 @@ an attempt with 34 ps of engine skew, which the measurement followed. Commit
 93f6410 keeps the attempt with the smallest worst spread. Its build met at
 8.5 ps in 1.4 s, and every scenario measured inside B. The engine has no
 correction round in this chain, so the 9.9 ps error in half/slow is left
-for `refine`. In that run the guide check failed only on nets leaving their
-guides on M3 next to a pin (below).
+for `refine`. In that run the guide check failed on `ctr_net_76`, a 301 um
+net with padding, which left its guides at 15 sample points on M5 (first at
+47868 89580) and routed 4.3% short.
 
 ## Open
 
@@ -70,8 +71,9 @@ guides on M3 next to a pin (below).
   the choice among attempts rather than by construction.
 * `check_guides` holds every net to 10% of its length. Nets of a few gcells
   (leaf nets of 0.3 um, stacked stage buffers) cannot meet that, so the test
-  judges the guide table with a floor of one gcell per edge. One or two
-  samples per run still leave the guides on M3 next to a pin.
+  judges the guide table with a floor of one gcell per edge. Most runs still
+  have one net leaving its guides, either on M3 next to a pin or, as
+  `ctr_net_76` above, along a long padded edge, whose cause is not yet known.
 * Register branches take no extra stages yet, so registers arrive 190 to
   360 ps before the common target (reduced chip, 87ffb01).
 * The reduced chip (`build/chip/reduced/bundle`, exported before c8af953)
