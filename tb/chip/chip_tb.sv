@@ -4,7 +4,7 @@ module chip_tb;
 
   parameter int TILES  = 4;
   parameter int CODERS = 2;
-  parameter int LANES  = 1;
+  parameter int LANES  = 4;
   localparam int CHAINS = TILES < CODERS ? TILES : CODERS;
   localparam int PIXELS = 8 * LANES;
   real period_ns = 0.75;
