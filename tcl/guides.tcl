@@ -10,9 +10,10 @@ proc calamansi::tree_guides {command path} {
   foreach edge [dict get $tree edges] {
     set net [dict get $edge net]
     if {![dict exists $nets $net]} {
-      dict set nets $net [dict create guides {} length 0]
+      dict set nets $net [dict create guides {} length 0 edges 0]
     }
     dict set nets $net length [expr {[dict get $nets $net length] + [dict get $edge length_dbu]}]
+    dict set nets $net edges [expr {[dict get $nets $net edges] + 1}]
     set guides [dict get $nets $net guides]
     foreach guide [dict get $edge guides] {
       set rect [dict get $guide rect]
@@ -323,7 +324,10 @@ proc calamansi::check_guides {args} {
     set routed [segment_length $segments]
     set expected [dict get $info length]
     set error [expr {$expected > 0 ? ($routed - $expected) / double($expected) : 1.0}]
-    if {abs($error) > $tolerance} {
+    # pin access costs up to a gcell at each edge's end, which a net of a few
+    # gcells cannot hide inside the fraction
+    set allowed [expr {max($tolerance * $expected, [dict get $info edges] * 2 * $step)}]
+    if {abs($routed - $expected) > $allowed} {
       lappend failures [format "trunk net %s is %d DBU long, the engine's %d (%+.1f%%)" \
         $name $routed $expected [expr {100 * $error}]]
     }
