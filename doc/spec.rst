@@ -294,8 +294,9 @@ Guides
 writes the router's guides, replaces the trunk nets' entries with the
 engine's, reads the merged file back and then runs detailed routing. After
 detailed routing every trunk net must lie inside its guides with its routed
-length within 10% of the engine's, and the wires of every dont-touch net must
-equal their start. ``calamansi::check_guides`` fails the run otherwise.
+length within 10% of the engine's or within one gcell for each of its edges,
+whichever is larger, because reaching a pin costs up to a gcell. The wires of
+every dont-touch net must equal their start. ``calamansi::check_guides`` fails the run otherwise.
 
 Measurement
 -----------
