@@ -28,6 +28,11 @@ west edge, so chain 1 of the first arrangement crosses the lower row twice
 through the channels. Its bus stages sit next to each end as in every other
 chain.
 
+The placed arrangements are shown in ``doc/chip-first-placement.png`` and
+``doc/chip-reduced-placement.png``, both drawn by ``make -C flow/chip picture
+ARR=...`` (partitions blue, the memory red, top cells green, fixed cells
+orange).
+
 Channels
 --------
 

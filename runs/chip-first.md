@@ -1,0 +1,52 @@
+# First chip: placement and stock baseline
+
+## Placement
+
+`make -C flow/chip place ARR=first`, chip RTL of commit c216dc6 (settings port
+registered at the pins) and flow files of commit 15b1c6c, with the full
+partition views as they stood at the end of the partitions' runs. The same
+command on the flow of 15b1c6c with the chip RTL before c216dc6 placed a
+370.872 um x 225.720 um die with 7,085 cells, before the views were rebuilt.
+
+| figure | value |
+|---|---|
+| die | 368.712 um x 223.560 um |
+| partitions | 4 tiles (u_tile1 and u_tile3 FN), 2 coders, 1 dmux |
+| top standard cells | 6,997 placed, 1,142 um2, plus 10 fixed clock and held-net cells |
+| tap and end cells | 7,498 |
+| held nets | phase_en 29 special shapes, rst_coder_sync_n 42 |
+
+Both held nets run east along the middle channel from the clock cells and then
+down the channel between the tile columns and the coders, mostly on M7.
+
+| net | M2 | M3 | M4 | M5 | M6 | M7 (um) |
+|---|---|---|---|---|---|---|
+| phase_en | 13.8 | 0.3 | 0.5 | 20.6 | 0.4 | 81.0 |
+| rst_coder_sync_n | 12.2 | 24.9 | 14.9 | 5.5 | 15.2 | 77.1 |
+
+The picture is `doc/chip-first-placement.png`.
+
+## Stock baseline on the earlier placement
+
+`make -C flow/chip baseline ARR=first RUN=base CORES=2` and `RUN=rerun` were
+started on the 370.872 um placement and stopped in detailed routing when the
+placement was rebuilt. Before repair the tree builder made one macro tree for
+the five clk_in partitions and the memory and a register tree of 1,156 sinks.
+After repair the estimate read:
+
+| figure | before repair | after repair |
+|---|---|---|
+| setup WNS (ps) | -187.9 | -118.6 |
+| hold WNS (ps) | not kept | -30.9 after 160 hold buffers, -28.9 after legalizing |
+
+The worst setup paths ran from the `cfg_*` pins, with half the period taken
+outside, to the settings registers beside the tiles. Commit c216dc6 registers
+the settings port at the pins, which leaves those writes a whole cycle. The
+worst hold endpoint was the pixel input stage's `s_ready`, fed from
+`pix_valid` with a minimum input delay of zero.
+
+## Open
+
+The two unedited baselines on the current placement (runs `base` and `base2`)
+were started from this placement by the calamansi flow's owners and had not
+finished when this record was written, so the rerun noise is not yet measured.
