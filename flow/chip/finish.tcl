@@ -78,6 +78,11 @@ set_propagated_clock [all_clocks]
 write_db $out/4_1_cts.odb
 
 # repair
+# Hold repair fails (RSZ-3009) on a net whose only load is a dont-touch
+# driver of a held net, so those input nets are held as well.
+foreach driver {u_phase_buf u_rst_coder_buf} {
+  set_dont_touch [get_nets -of_objects [get_pins $driver/A]]
+}
 estimate_parasitics -placement
 if {!$clock_nets_repaired} {
   repair_clock_nets
