@@ -13,7 +13,7 @@ from operators import OPERATORS, applicable
 
 GROUPS = {
     "engine": ("engine/src/*.rs", "cargo test --manifest-path engine/Cargo.toml --release"),
-    "tcl": ("tcl/calamansi/*.tcl", "tests/tcl/run.sh"),
+    "tcl": ("tcl/*.tcl", "tests/tcl/run.sh"),
     "constraints": ("flow/chip/*.sdc", "tests/constraints/run.sh"),
 }
 

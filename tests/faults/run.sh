@@ -15,7 +15,7 @@ while IFS=$'\t' read -r id group file line op original check; do
   copy=$work/$id
   mkdir -p "$copy"
   git ls-files -z | tar --null -T - -cf - | tar -xf - -C "$copy"
-  ln -s "$root/build" "$copy/build-shared"
+  ln -s "$root/build" "$copy/build"
   if ! python3 tests/faults/plant.py "$copy" "$file" "$line" "$op" "$original"; then
     echo "$id: could not plant ($file:$line)"
     failed=$((failed + 1))
