@@ -45,8 +45,31 @@ the settings port at the pins, which leaves those writes a whole cycle. The
 worst hold endpoint was the pixel input stage's `s_ready`, fed from
 `pix_valid` with a minimum input delay of zero.
 
+## Stock baseline on the current placement
+
+`make -C flow/chip baseline ARR=first RUN=base CORES=2` and `RUN=rerun`, flow
+of commit b352bd5 (held-net driver inputs kept out of hold repair).
+Up to detailed routing the two runs are identical:
+
+| figure | before repair | after repair and legalizing |
+|---|---|---|
+| setup WNS, estimate (ps) | -116.9 (`u_tile1/rst_n`) | -11.6 |
+| hold WNS, estimate (ps) | -120.1 (pixel input stage) | -37.4 |
+
+Setup repair added 68 buffers. Hold repair added 3 buffers and stopped
+(RSZ-0064) with 1,303 ps of hold TNS left on the pixel input stages, whose
+`pix_*` pins have a minimum input delay of zero against the registers' mean
+clock arrival.
+
+The first attempt at these runs stopped in hold repair with RSZ-3009
+(`insert_buffer failed on drvr_pin _09220_/Y`): the inverter after the
+coder-domain synchronizer drives only `u_rst_coder_buf`, which is dont-touch.
+The input nets of both held-net drivers are now dont-touch through repair.
+
 ## Open
 
-The two unedited baselines on the current placement (runs `base` and `base2`)
-were started from this placement by the calamansi flow's owners and had not
-finished when this record was written, so the rerun noise is not yet measured.
+Detailed routing takes about 30 minutes an iteration on two threads here, and
+both runs were still in their first iteration when this record was written, so
+routed timing, DRC and the rerun noise are not yet measured. The results will
+be in `build/chip/first/base/` and `build/chip/first/rerun/`, with
+`report_slow.txt` and `report_fast.txt` from one session per corner.
