@@ -758,10 +758,7 @@ pub fn typical_slew(bundle: &Bundle, trunk: &Trunk, leaf: usize, input_slew: f64
 impl Builder<'_> {
     /// Item of a sink pin seen from the pin itself.
     pub fn item_of_sink(&self, node: usize) -> Result<Item> {
-        let mut window = Vec::new();
-        for slot in &self.settings.slots {
-            window.push(self.window_below(node, *slot)?);
-        }
+        let window = self.windows_below(node)?;
         let cap_ff = (0..self.bundle.corners.len())
             .map(|c| match self.trunk.nodes[node].kind {
                 Kind::Sink(s) => self.bundle.sinks[s].pin_cap_ff.get(c).copied().unwrap_or(0.0),
@@ -782,12 +779,25 @@ impl Builder<'_> {
 
 /// Timing of every slot.
 pub fn evaluate_all(trunk: &Trunk, bundle: &Bundle, slots: &[Slot]) -> Result<Vec<dme::SlotTiming>> {
-    slots.iter().map(|s| trunk.evaluate(bundle, *s)).collect()
+    evaluate_slots(trunk, bundle, slots, true)
 }
 
 /// Timing of every slot up to the leaf buffers' inputs.
 pub fn evaluate_trunk(trunk: &Trunk, bundle: &Bundle, slots: &[Slot]) -> Result<Vec<dme::SlotTiming>> {
-    slots.iter().map(|s| trunk.evaluate_with(bundle, *s, false)).collect()
+    evaluate_slots(trunk, bundle, slots, false)
+}
+
+/// Each mode and corner is timed once, the second derate view follows by scaling.
+fn evaluate_slots(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], leaves: bool) -> Result<Vec<dme::SlotTiming>> {
+    let mut out: Vec<Option<dme::SlotTiming>> = vec![None; slots.len()];
+    for s in 0..slots.len() {
+        let twin = (0..s).find(|&k| slots[k].mode == slots[s].mode && slots[k].corner == slots[s].corner);
+        out[s] = Some(match twin {
+            Some(k) => trunk.other_view(bundle, out[k].as_ref().unwrap(), slots[k], slots[s])?,
+            None => trunk.evaluate_with(bundle, slots[s], leaves)?,
+        });
+    }
+    Ok(out.into_iter().map(|t| t.unwrap()).collect())
 }
 
 fn partition_ports(trunk: &Trunk, bundle: &Bundle) -> Vec<usize> {
@@ -817,6 +827,32 @@ pub fn reachable(trunk: &Trunk, bundle: &Bundle) -> Vec<bool> {
         }
     }
     seen
+}
+
+/// Nodes with a partition port below them, through clock-logic cells too.
+pub fn feeds_port(trunk: &Trunk, bundle: &Bundle) -> Vec<bool> {
+    let mut feeds = vec![false; trunk.nodes.len()];
+    let mut open: Vec<usize> = (0..trunk.nodes.len())
+        .filter(|&n| matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Partition))
+        .collect();
+    while let Some(n) = open.pop() {
+        if feeds[n] {
+            continue;
+        }
+        feeds[n] = true;
+        if let Some(p) = trunk.nodes[n].parent {
+            open.push(p);
+        } else if let Kind::Logic(c) = trunk.nodes[n].kind {
+            for (m, node) in trunk.nodes.iter().enumerate() {
+                if let Kind::Sink(s) = node.kind {
+                    if bundle.sinks[s].kind == SinkKind::Logic && dme::logic_cell_of(bundle, s) == Some(c) {
+                        open.push(m);
+                    }
+                }
+            }
+        }
+    }
+    feeds
 }
 
 /// Spread of port arrivals in each slot.
@@ -849,12 +885,13 @@ pub struct Knob2 {
 pub fn knobs(trunk: &Trunk, bundle: &Bundle, settings: &Settings, resize_only: bool, no_wire: &HashSet<usize>) -> Vec<Knob2> {
     let mut list = Vec::new();
     let reach = reachable(trunk, bundle);
+    let feeds = feeds_port(trunk, bundle);
     let slow = bundle.corners.iter().position(|c| c.role == Role::Slow).unwrap_or(0);
     let c_per_um = dme::wire_rc(&bundle.corners[slow].rc, &settings.estimate_layer)
         .map(|w| w.c_ff_per_um)
         .unwrap_or(0.2);
     for (n, node) in trunk.nodes.iter().enumerate() {
-        if !reach[n] || node.parent.is_none() || node.kept {
+        if !reach[n] || !feeds[n] || node.parent.is_none() || node.kept {
             continue;
         }
         let Some(driver) = trunk.driver_of(n) else { continue };
@@ -955,6 +992,26 @@ pub fn balance_round(
     no_wire: &HashSet<usize>,
     allowed: &dyn Fn(&Trunk, &Knob) -> bool,
 ) -> Result<Balance> {
+    balance_program(trunk, bundle, settings, window_ps, fixed_targets, corrections, resize_only, false, no_wire, allowed)
+}
+
+/// `balance_round`; with `replan` the padding wire not yet drawn is an
+/// unknown of the program rather than a fixed start, so every round solves
+/// for the whole plan again, linearized at the last one, and a port that
+/// overshot can give wire back.
+#[allow(clippy::too_many_arguments)]
+pub fn balance_program(
+    trunk: &mut Trunk,
+    bundle: &Bundle,
+    settings: &Settings,
+    window_ps: f64,
+    fixed_targets: Option<&HashMap<(usize, View), f64>>,
+    corrections: &Corrections,
+    resize_only: bool,
+    replan: bool,
+    no_wire: &HashSet<usize>,
+    allowed: &dyn Fn(&Trunk, &Knob) -> bool,
+) -> Result<Balance> {
     let slots = &settings.slots;
     let ports = partition_ports(trunk, bundle);
     let base = evaluate_trunk(trunk, bundle, slots)?;
@@ -1047,6 +1104,10 @@ pub fn balance_round(
             .collect();
         effect.push(e);
         for (slot, (after, now)) in t.iter().zip(&base).enumerate() {
+            // both views share their slews
+            if slots[slot].view == View::Early {
+                continue;
+            }
             for net in &after.nets {
                 let Some(before) = now.nets.iter().find(|x| x.driver == net.driver) else { continue };
                 let rate = (net.max_slew_ps - before.max_slew_ps) / step;
@@ -1065,6 +1126,19 @@ pub fn balance_round(
     }
     let nk = knobs.len();
     let ng = groups.len();
+    // planned wire of each knob now, and the least it may keep this round;
+    // the unknown is the plan above that least, and a round moves no plan by
+    // more than a step because the effects are slopes at today's timing
+    let step_um = 40.0;
+    let planned: Vec<f64> = knobs
+        .iter()
+        .map(|k| match &k.knob {
+            Knob::Wire { node, .. } if replan => trunk.nodes[*node].detour_um,
+            _ => 0.0,
+        })
+        .collect();
+    let least: Vec<f64> = planned.iter().map(|&p| (p - step_um).max(0.0)).collect();
+    let start: Vec<f64> = planned.iter().zip(&least).map(|(p, l)| p - l).collect();
     // variables: elements, targets, then a slack per port and slot
     let mut slack_index: HashMap<(usize, usize), usize> = HashMap::new();
     for (s, _) in slots.iter().enumerate() {
@@ -1079,7 +1153,8 @@ pub fn balance_round(
     let mut lp = Lp::new(n);
     for (j, k) in knobs.iter().enumerate() {
         lp.cost[j] = k.cap_ff.abs().max(0.01);
-        lp.upper[j] = Some(k.max_units);
+        let most = if replan && !k.integral { k.max_units.min(step_um) } else { k.max_units };
+        lp.upper[j] = Some(most + start[j]);
     }
     for g in 0..ng {
         lp.cost[nk + g] = 0.001;
@@ -1093,10 +1168,12 @@ pub fn balance_round(
             continue;
         }
         let mut coef = vec![0.0; n];
+        let mut given = 0.0;
         for &(j, rate) in list {
             coef[j] = rate;
+            given += rate * start[j];
         }
-        lp.add(coef, Sense::Le, room, format!("{} slew", trunk.nodes[driver].net));
+        lp.add(coef, Sense::Le, room + given, format!("{} slew", trunk.nodes[driver].net));
     }
     // the padding wire of one net shares that net's capacitance room
     let mut by_net: HashMap<usize, Vec<usize>> = HashMap::new();
@@ -1106,14 +1183,24 @@ pub fn balance_round(
         }
     }
     for (driver, list) in &by_net {
+        let mut seen = HashSet::new();
         for (s, slot) in slots.iter().enumerate() {
+            if !seen.insert(slot.corner) {
+                continue;
+            }
             let Some(net) = base[s].nets.iter().find(|x| x.driver == *driver) else { continue };
             let left = (settings.max_cap_ff[slot.corner] - net.wire_ff - net.pin_ff).max(0.0);
+            let most: f64 = list.iter().map(|&j| worst_c_per_um * knobs[j].max_units).sum();
+            if most <= 0.8 * left {
+                continue;
+            }
             let mut coef = vec![0.0; n];
+            let mut given = 0.0;
             for &j in list {
                 coef[j] = worst_c_per_um;
+                given += worst_c_per_um * start[j];
             }
-            lp.add(coef, Sense::Le, 0.8 * left, format!("{} capacitance", trunk.nodes[*driver].net));
+            lp.add(coef, Sense::Le, 0.8 * left + given, format!("{} capacitance", trunk.nodes[*driver].net));
         }
     }
     for &v in slack_index.values() {
@@ -1123,11 +1210,12 @@ pub fn balance_round(
         let g = groups.iter().position(|&x| x == (slot.corner, slot.view)).unwrap();
         for (i, &p) in ports.iter().enumerate() {
             let Some(arrival) = base[s].port[p] else { continue };
-            let arrival = arrival + corrections.get(&(p, s)).copied().unwrap_or(0.0);
+            let mut arrival = arrival + corrections.get(&(p, s)).copied().unwrap_or(0.0);
             let slack = slack_index[&(s, i)];
             let mut coef = vec![0.0; n];
             for j in 0..nk {
                 coef[j] = effect[j][s][i];
+                arrival -= effect[j][s][i] * start[j];
             }
             // arrival + shift - target within +-window, slack for what cannot be reached
             let mut upper = coef.clone();
@@ -1151,7 +1239,11 @@ pub fn balance_round(
     }
     let solve = |lp: &Lp| -> Result<Vec<f64>> {
         match lp.solve() {
-            LpOutcome::Optimal { x, .. } => Ok(x),
+            LpOutcome::Optimal { x, .. } if lp.violation(&x) < 1e-6 => Ok(x),
+            LpOutcome::Optimal { x, .. } => Err(Error::internal(format!(
+                "padding program: the solution breaks a row by {:.2e}",
+                lp.violation(&x)
+            ))),
             other => Err(Error::internal(format!("padding program: {other:?}"))),
         }
     };
@@ -1183,6 +1275,15 @@ pub fn balance_round(
     let mut resized: HashSet<usize> = HashSet::new();
     let mut moved = 0;
     for (j, k) in knobs.iter().enumerate() {
+        if replan {
+            if let Knob::Wire { node, .. } = &k.knob {
+                if (x[j] - start[j]).abs() > 1e-6 {
+                    moved += 1;
+                }
+                trunk.nodes[*node].detour_um = (least[j] + x[j]).max(0.0);
+                continue;
+            }
+        }
         if x[j] < 1e-6 {
             continue;
         }
@@ -1193,6 +1294,26 @@ pub fn balance_round(
         }
         apply_knob(trunk, &k.knob, x[j]);
         moved += 1;
+    }
+    if std::env::var_os("CTR_TRACE").is_some() {
+        let after = evaluate_trunk(trunk, bundle, slots)?;
+        let mut worst = (0.0, String::new());
+        for (s, _) in slots.iter().enumerate() {
+            for (i, &p) in ports.iter().enumerate() {
+                let (Some(b), Some(a)) = (base[s].port[p], after[s].port[p]) else { continue };
+                let predicted = b + (0..nk).map(|j| effect[j][s][i] * (x[j] - start[j])).sum::<f64>();
+                if (a - predicted).abs() > worst.0 {
+                    worst = ((a - predicted).abs(), format!("{} slot {s}: base {b:.1} predicted {predicted:.1} actual {a:.1}", trunk.nodes[p].name));
+                }
+            }
+        }
+        let big: Vec<String> = (0..nk)
+            .filter(|&j| (x[j] - start[j]).abs() > 1e-6)
+            .map(|j| format!("{:?}={:.2}", knobs[j].knob, x[j] - start[j]))
+            .take(12)
+            .collect();
+        eprintln!("  prediction error {:.2}: {}", worst.0, worst.1);
+        eprintln!("  moves: {}", big.join(" "));
     }
     let mut result = Balance {
         moved,
@@ -1545,25 +1666,58 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
         counter: 0,
     };
     let mut last = Balance::default();
-    for round in 0..6 {
-        let margin = if round == 0 { 0.8 } else { 0.9 };
+    let worst_of = |trunk: &Trunk| -> Result<f64> {
+        let t = evaluate_trunk(trunk, bundle, &settings.slots)?;
+        Ok(spreads(&t, &partition_ports(trunk, bundle)).into_iter().fold(0.0, f64::max))
+    };
+
+    // plan: sizes once, then the padding wire solved again at each round's
+    // timing until the plan holds, all before any hairpin is drawn
+    for round in 0..8 {
+        let sizes = round == 0;
+        last = balance_program(
+            &mut trunk,
+            bundle,
+            settings,
+            0.8 * window,
+            None,
+            &Corrections::new(),
+            false,
+            true,
+            &no_wire,
+            &|_, k| sizes || !matches!(k, Knob::Resize { .. }),
+        )?;
+        let w = worst_of(&trunk)?;
+        if std::env::var_os("CTR_TRACE").is_some() {
+            eprintln!("plan round {round}: worst {w:.2} misses {} moved {}", last.misses.len(), last.moved);
+        }
+        if round > 0 && w <= 0.85 * settings.bound_ps {
+            break;
+        }
+    }
+
+    // draw the plan, then small corrections on the drawn wire
+    realize_detours(&mut trunk, bundle, router, &mut no_wire, |cells, from, to| builder.path_wire(cells, from, to));
+    for _ in 0..3 {
+        let w = worst_of(&trunk)?;
+        if std::env::var_os("CTR_TRACE").is_some() {
+            eprintln!("drawn: worst {w:.2}");
+        }
+        if w <= settings.bound_ps {
+            break;
+        }
         last = balance_round(
             &mut trunk,
             bundle,
             settings,
-            margin * window,
+            0.9 * window,
             None,
             &Corrections::new(),
             false,
             &no_wire,
-            &|_, _| true,
+            &|_, k| !matches!(k, Knob::Resize { .. }),
         )?;
         realize_detours(&mut trunk, bundle, router, &mut no_wire, |cells, from, to| builder.path_wire(cells, from, to));
-        let t = evaluate_trunk(&trunk, bundle, &settings.slots)?;
-        let worst = spreads(&t, &partition_ports(&trunk, bundle)).into_iter().fold(0.0, f64::max);
-        if worst <= settings.bound_ps && round > 0 {
-            break;
-        }
     }
     let timings = evaluate_all(&trunk, bundle, &settings.slots)?;
     let ports = partition_ports(&trunk, bundle);

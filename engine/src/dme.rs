@@ -328,6 +328,31 @@ impl Trunk {
         Ok(t)
     }
 
+    /// Timing of `slot` from the timing of the same mode and corner in
+    /// another derate view. Every cell and wire delay carries the derate and
+    /// no slew does, so arrivals scale and only the latencies are looked up
+    /// again.
+    pub fn other_view(&self, bundle: &Bundle, from: &SlotTiming, from_slot: Slot, slot: Slot) -> Result<SlotTiming> {
+        let corner = &bundle.corners[slot.corner];
+        let scale = corner.derate(slot.view) / corner.derate(from_slot.view);
+        let mut t = from.clone();
+        for a in t.arrival.iter_mut().flatten() {
+            *a *= scale;
+        }
+        for (n, port) in t.port.iter_mut().enumerate() {
+            if port.is_none() {
+                continue;
+            }
+            let Kind::Sink(k) = self.nodes[n].kind else { continue };
+            let Some(latency) = bundle.sinks[k].latency.as_ref() else { continue };
+            let (low, high) = latency.slew_range(slot.corner);
+            let l = latency.mean(slot.corner, slot.view, t.slew[n].clamp(low, high))?;
+            t.latency[n] = l;
+            *port = Some(t.arrival[n].unwrap_or(0.0) + l);
+        }
+        Ok(t)
+    }
+
     /// RC tree of the net that `driver` drives; `ends[k]` is the trunk node
     /// of RC sink k.
     pub fn net_tree(&self, driver: usize, bundle: &Bundle, corner: usize) -> Result<(RcTree, Vec<usize>)> {
@@ -873,9 +898,8 @@ impl<'a> Builder<'a> {
             for corner in 0..self.bundle.corners.len() {
                 let library = &self.bundle.corners[corner].library;
                 let cell = library.cell(master)?;
-                let mut trunk = self.trunk.clone();
-                trunk.nodes[driver].master = master.clone();
-                let (tree, _) = trunk.net_tree(driver, self.bundle, corner)?;
+                // the net's RC does not depend on its driver's size
+                let (tree, _) = self.trunk.net_tree(driver, self.bundle, corner)?;
                 let input = cell.single_arc().map(|(i, _, _)| i.name.clone()).unwrap_or_default();
                 let stage = timing::stage(cell, &input, Edge::Rise, self.settings.input_slew_ps, &tree, 1.0, library)?;
                 let fall = timing::stage(cell, &input, Edge::Fall, self.settings.input_slew_ps, &tree, 1.0, library)?;
@@ -948,9 +972,7 @@ impl<'a> Builder<'a> {
             let cell = corner.library.cell(&node.master)?;
             cap_ff.push(cell.single_arc().map(|(i, _, _)| i.cap()).unwrap_or(0.0));
         }
-        for slot in slots.iter() {
-            window.push(self.window_below(driver, *slot)?);
-        }
+        window.extend(self.windows_below(driver)?);
         Ok(Item {
             node: driver,
             level: node.level,
@@ -964,7 +986,7 @@ impl<'a> Builder<'a> {
 
     /// Delay interval from the driver's input to the arrivals of the active
     /// sinks below it, by evaluating only its subtree.
-    pub fn window_below(&self, driver: usize, slot: Slot) -> Result<Option<(f64, f64)>> {
+    pub fn windows_below(&self, driver: usize) -> Result<Vec<Option<(f64, f64)>>> {
         let mut sub = self.trunk.clone();
         // cut the subtree loose and time it from an ideal input ramp
         if let Some(p) = sub.nodes[driver].parent {
@@ -977,23 +999,33 @@ impl<'a> Builder<'a> {
         sub.nodes[driver].detour_um = 0.0;
         sub.root = root;
         sub.source_slew_ps = self.settings.input_slew_ps;
-        let t = sub.evaluate_with(self.bundle, slot, false)?;
         let below = sub.sinks_below(driver, self.bundle);
-        let mut window: Option<(f64, f64)> = None;
-        for n in below {
-            let value = match sub.nodes[n].kind {
-                Kind::Sink(s) if self.bundle.sinks[s].kind == SinkKind::Partition => t.port[n],
-                Kind::Sink(_) => None,
-                _ => None,
+        let slots = &self.settings.slots;
+        let mut timings: Vec<SlotTiming> = Vec::with_capacity(slots.len());
+        let mut windows = Vec::with_capacity(slots.len());
+        for (s, slot) in slots.iter().enumerate() {
+            let twin = (0..s).find(|&k| slots[k].mode == slot.mode && slots[k].corner == slot.corner);
+            let t = match twin {
+                Some(k) => sub.other_view(self.bundle, &timings[k], slots[k], *slot)?,
+                None => sub.evaluate_with(self.bundle, *slot, false)?,
             };
-            if let Some(v) = value {
-                window = Some(match window {
-                    None => (v, v),
-                    Some((lo, hi)) => (lo.min(v), hi.max(v)),
-                });
+            let mut window: Option<(f64, f64)> = None;
+            for &n in &below {
+                let value = match sub.nodes[n].kind {
+                    Kind::Sink(s) if self.bundle.sinks[s].kind == SinkKind::Partition => t.port[n],
+                    _ => None,
+                };
+                if let Some(v) = value {
+                    window = Some(match window {
+                        None => (v, v),
+                        Some((lo, hi)) => (lo.min(v), hi.max(v)),
+                    });
+                }
             }
+            windows.push(window);
+            timings.push(t);
         }
-        Ok(window)
+        Ok(windows)
     }
 
     /// Groups the items of one level into nets, nearest first by routed
@@ -1010,16 +1042,23 @@ impl<'a> Builder<'a> {
                 return Ok(items);
             }
             let mut best: Option<(f64, usize, usize)> = None;
-            for i in 0..items.len() {
-                let key = |a: usize, b: usize| (a.min(b), a.max(b));
-                if (i + 1..items.len()).any(|j| !known.contains_key(&key(items[i].node, items[j].node))) {
+            let key = |a: usize, b: usize| (a.min(b), a.max(b));
+            // one search from each item that has unknown pairs, newest
+            // first, so a merge costs one search rather than one per item
+            for i in (0..items.len()).rev() {
+                let unknown = (0..items.len()).any(|j| j != i && !known.contains_key(&key(items[i].node, items[j].node)));
+                if unknown {
                     let limit = if single { f64::INFINITY } else { 2.0 * reach_um };
                     let dist = self.router.distances_within(self.router.gcell(items[i].location), limit);
-                    for j in i + 1..items.len() {
-                        let (jx, jy) = self.router.gcell(items[j].location);
-                        known.insert(key(items[i].node, items[j].node), dist[self.router.grid.index(jx, jy)]);
+                    for j in 0..items.len() {
+                        if j != i {
+                            let (jx, jy) = self.router.gcell(items[j].location);
+                            known.insert(key(items[i].node, items[j].node), dist[self.router.grid.index(jx, jy)]);
+                        }
                     }
                 }
+            }
+            for i in 0..items.len() {
                 for j in i + 1..items.len() {
                     if refused.contains(&(items[i].node, items[j].node)) {
                         continue;

@@ -85,6 +85,28 @@ impl Lp {
     pub fn solve(&self) -> LpOutcome {
         Tableau::new(self).run()
     }
+
+    /// Largest violation of a row or a bound by `x`, relative to the row's size.
+    pub fn violation(&self, x: &[f64]) -> f64 {
+        let mut worst: f64 = 0.0;
+        for (j, &v) in x.iter().enumerate() {
+            worst = worst.max(-v);
+            if let Some(u) = self.upper[j] {
+                worst = worst.max((v - u) / (1.0 + u.abs()));
+            }
+        }
+        for row in &self.rows {
+            let lhs: f64 = row.coef.iter().zip(x).map(|(a, b)| a * b).sum();
+            let size = 1.0 + row.rhs.abs() + row.coef.iter().zip(x).map(|(a, b)| (a * b).abs()).sum::<f64>();
+            let off = match row.sense {
+                Sense::Le => lhs - row.rhs,
+                Sense::Ge => row.rhs - lhs,
+                Sense::Eq => (lhs - row.rhs).abs(),
+            };
+            worst = worst.max(off / size);
+        }
+        worst
+    }
 }
 
 /// Checks a Farkas certificate against the rows it claims to refute.
@@ -205,9 +227,15 @@ impl Tableau {
                     for (v, pv) in self.a[i].iter_mut().zip(&pivot_row) {
                         *v -= f * pv;
                     }
+                    self.a[i][column] = 0.0;
+                    let rhs = &mut self.a[i][self.columns];
+                    if *rhs < 0.0 && *rhs > -1e-9 {
+                        *rhs = 0.0;
+                    }
                 }
             }
         }
+        self.a[row][column] = 1.0;
         self.basis[row] = column;
     }
 
@@ -235,31 +263,64 @@ impl Tableau {
         // a column enters only when it gains clearly more than that noise
         let scale = cost.iter().fold(1.0f64, |m, c| m.max(c.abs()));
         let enter = 1e-9 * scale;
-        for _ in 0..10_000 {
+        // with no negative cost the program cannot be unbounded, so a column
+        // without a positive entry is rounding noise and is passed over
+        let bounded = cost.iter().all(|&c| c >= 0.0);
+        let mut passed: Vec<bool> = vec![false; allowed];
+        let mut in_basis = vec![false; self.columns];
+        for &b in &self.basis {
+            in_basis[b] = true;
+        }
+        // the steepest column enters until progress stalls, then Bland's rule
+        // takes over so that a degenerate vertex cannot cycle
+        let mut stalled = 0;
+        let mut last_objective = f64::INFINITY;
+        for _ in 0..20_000 {
             let (d, _) = self.reduced(cost);
-            let entering = (0..allowed).find(|&j| d[j] < -enter && !self.basis.contains(&j));
+            let candidates = (0..allowed).filter(|&j| d[j] < -enter && !passed[j] && !in_basis[j]);
+            let entering = if stalled < 50 {
+                candidates.min_by(|&a, &b| d[a].partial_cmp(&d[b]).unwrap())
+            } else {
+                candidates.min()
+            };
             let Some(column) = entering else {
                 return true;
             };
-            let mut best: Option<(f64, usize, usize)> = None;
+            // a pivot on a tiny entry ruins the tableau, so entries below a
+            // share of the column's largest are not pivots, and of the rows
+            // that tie on the ratio the largest entry wins
+            let largest = (0..self.m).map(|i| self.a[i][column].abs()).fold(0.0, f64::max);
+            let tiny = (1e-9f64).max(1e-7 * largest);
+            let mut best: Option<(f64, usize, f64)> = None;
             for i in 0..self.m {
                 let aij = self.a[i][column];
-                if aij > EPS {
-                    let ratio = self.a[i][self.columns] / aij;
+                if aij > tiny {
+                    let ratio = self.a[i][self.columns].max(0.0) / aij;
                     let better = match best {
                         None => true,
-                        Some((r, _, b)) => {
-                            ratio < r - EPS || (ratio <= r + EPS && self.basis[i] < b)
-                        }
+                        Some((r, _, size)) => ratio < r - 1e-9 || (ratio <= r + 1e-9 && aij > size),
                     };
                     if better {
-                        best = Some((ratio, i, self.basis[i]));
+                        best = Some((ratio, i, aij));
                     }
                 }
             }
+            let objective: f64 = (0..self.m).map(|i| cost[self.basis[i]] * self.a[i][self.columns]).sum();
+            if objective < last_objective - 1e-9 * scale {
+                stalled = 0;
+                last_objective = objective;
+            } else {
+                stalled += 1;
+            }
             match best {
+                None if bounded => passed[column] = true,
                 None => return false,
-                Some((_, row, _)) => self.pivot(row, column),
+                Some((_, row, _)) => {
+                    in_basis[self.basis[row]] = false;
+                    in_basis[column] = true;
+                    self.pivot(row, column);
+                    passed.iter_mut().for_each(|p| *p = false);
+                }
             }
         }
         true
