@@ -293,6 +293,8 @@ export_missing_corner         an export without typical Liberty fails
 apply, applied                four buffers are FIXED and connected, the rule
                               is assigned, placement is legal, and a DEF dump
                               shows the rule
+resize                        a ``resize`` line swaps a placed trunk buffer's
+                              master and the placement stays legal
 apply_bad_unchanged           a list whose last line clashes is rejected and
                               the DEF dump, rules included, is unchanged
 apply_bad_exit, _output       the same list in its own process exits 1 and
