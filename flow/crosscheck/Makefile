@@ -42,9 +42,10 @@ FLAT := $(foreach s,$(SCENARIOS),$(OUT)/flat/$(s).json)
 
 SIGNOFF_CONFIG := $(ROOT)/signoff/chip.toml
 SIGNOFF_OUT := $(OUT)/signoff
+REPORT ?= $(OUT)/crosscheck.txt
 
 .PHONY: all flat signoff inputs selftest FORCE
-all: $(OUT)/crosscheck.txt
+all: $(REPORT)
 
 inputs:
 	@for f in $(DESIGN)/6_final.odb $(DESIGN)/6_final.v $(DESIGN)/slow.spef $(DESIGN)/fast.spef \
@@ -89,7 +90,7 @@ $(SIGNOFF_OUT)/report.json: inputs FORCE
 	    -D arrangement=$(ARR) -D run=$(RUN) >$(OUT)/signoff.log 2>&1; \
 	    status=$$?; tail -3 $(OUT)/signoff.log; test $$status -le 1 -a -f $(SIGNOFF_OUT)/report.json'
 
-$(OUT)/crosscheck.txt: $(FLAT) $(SIGNOFF_OUT)/report.json
+$(REPORT): $(FLAT) $(SIGNOFF_OUT)/report.json FORCE
 	tclsh $(CROSS)/compare.tcl $(MEASURE) $(OUT)/flat $(SIGNOFF_OUT)/report.json $(TOLERANCE) $@.partial
 	mv $@.partial $@
 
