@@ -91,8 +91,9 @@ $(SIGNOFF_OUT)/report.json: inputs FORCE
 	    status=$$?; tail -3 $(OUT)/signoff.log; test $$status -le 1 -a -f $(SIGNOFF_OUT)/report.json'
 
 $(REPORT): $(FLAT) $(SIGNOFF_OUT)/report.json FORCE
-	tclsh $(CROSS)/compare.tcl $(MEASURE) $(OUT)/flat $(SIGNOFF_OUT)/report.json $(TOLERANCE) $@.partial
-	mv $@.partial $@
+	@rm -f $@ $@.partial
+	tclsh $(CROSS)/compare.tcl $(MEASURE) $(OUT)/flat $(SIGNOFF_OUT)/report.json $(TOLERANCE) $@.partial; \
+	  status=$$?; test -f $@.partial && mv $@.partial $@; test $$status -eq 0
 
 # the comparison must fail on one port's measured arrival moved by a fifth of the bound
 selftest: $(FLAT) $(SIGNOFF_OUT)/report.json
