@@ -117,4 +117,3 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/slow.spef
 file copy -force $out/slow.spef $out/fast.spef
 write_db $out/6_final.odb
-write_verilog $out/6_final.v
