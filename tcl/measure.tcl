@@ -177,8 +177,12 @@ proc calamansi::measure_session {job} {
     read_liberty $path
   }
   read_db [dict get $job odb]
-  read_sdc [dict get $job sdc]
   read_spef [dict get $job spef]
+  # The tree is built, so every clock is propagated. An ideal generated
+  # clock would drop its source latency through the divider.
+  set ::clock_tree_built 1
+  read_sdc [dict get $job sdc]
+  set_propagated_clock [all_clocks]
   set derate [dict get $job derate]
   set_timing_derate -early [expr {1.0 - $derate}]
   set_timing_derate -late [expr {1.0 + $derate}]

@@ -197,7 +197,11 @@ proc calamansi::network::trace {roots partitions} {
       dict set cells $inst arcs [lsort -unique [concat $known $arcs]]
       foreach out_pin $outputs {
         dict set cells $inst output [get_property $out_pin lib_pin_name]
-        lappend queue [get_nets -of_objects $out_pin]
+        # the tree builder's dummy loads have outputs without a net
+        set out_net [get_nets -of_objects $out_pin]
+        if {$out_net ni {"" NULL}} {
+          lappend queue $out_net
+        }
       }
     }
     set driver_ref {}
