@@ -29,7 +29,23 @@ two coders behind the mux and the two coder-domain synchronizer flops.
 | setup WNS, estimate (ps) | -73.9 (`out_valid`) | +9.2 |
 | hold WNS, estimate (ps) | -86.3 (`write_data[5]`) | +2.8 |
 
-Repair resized 32 cells and added one hold buffer.
+Repair resized 32 cells and added one hold buffer. Global routing found no
+overflow (55,535 um of wire). Detailed routing ended with 0 violations
+(`5_2_route_drc.rpt` is empty) after seven iterations, and extraction covered
+5,356 nets. The held nets came out of routing with the wires they went in
+with, layer by layer:
+
+| net | M2 | M3 | M4 | M5 | M6 | M7 (um) |
+|---|---|---|---|---|---|---|
+| phase_en, placed and routed | 13.7 | 0.8 | 0.6 | 10.9 | 0.1 | 64.4 |
+| rst_coder_sync_n, placed and routed | 12.2 | 11.6 | 9.2 | 5.0 | 9.8 | 64.8 |
+
+This run used `finish.tcl` of commit 15b1c6c. It stopped after writing
+`6_final.odb` and both SPEF files, in `write_verilog` (a namespace error),
+which commit 7204fd3 removes, so its stamp was not written and its
+per-corner reports were not made. The held-net driver inputs were not yet
+dont-touch in its repair (commit b352bd5). The next `make -C flow/chip
+baseline ARR=reduced RUN=base` redoes it with the current flow.
 
 ## Causes met on the way, and fixes
 
