@@ -67,6 +67,15 @@ and hold 6.34 ps, half SS -219.79 and -227.93 ps). Signoff's mean arrival at
 the top's registers equals flat timing's to 0.01 ps (clk 406.72 ps at SS,
 `clk_half` 794.67 ps), so both read the same layout and parasitics.
 
+## The committed measurement after the fix
+
+Commit 83b1f48 makes the same two changes in the package. `measure-base` then
+measured the same database, and `make -C flow/crosscheck ARR=reduced
+RUN=base` passes with figures equal to measurement B's
+(`build/crosscheck/reduced/base/crosscheck.txt`): largest port difference
+-4.16 ps (u_tile2/clk, func slow early), largest spread 2.02 ps against the
+2.25 ps tolerance.
+
 ## What is left
 
 The remaining port differences are -1.9 to +0.1 ps in the late view and -4.2
@@ -89,5 +98,7 @@ that signoff times through the coder's view. Signoff also reports that
 `phase_en` and `rst_coder_sync_n` have no parasitics, since the held nets are
 special wires that the extractor skips.
 
-Not run: the committed measurement on any database (it fails as above), the
-typical corner, and the first chip, whose baseline was still routing.
+Not run: the typical corner, the engine's trunk (only the stock baseline
+existed), and the first chip, whose baseline was still in detailed routing.
+`make -C flow/crosscheck selftest` was seen to fail the comparison on one
+port moved by 0.2 B (func slow late spread 4.97 ps).
