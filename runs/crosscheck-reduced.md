@@ -101,4 +101,5 @@ special wires that the extractor skips.
 Not run: the typical corner, the engine's trunk (only the stock baseline
 existed), and the first chip, whose baseline was still in detailed routing.
 `make -C flow/crosscheck selftest` was seen to fail the comparison on one
-port moved by 0.2 B (func slow late spread 4.97 ps).
+port moved by 0.2 B (func slow late spread 5.29 ps, on the committed
+measurement).
