@@ -260,6 +260,8 @@ pub struct Built {
     pub private_legs: usize,
     pub overloaded: Vec<String>,
     pub counter: usize,
+    /// leaf buffers of the root's registers, joined once the targets are known
+    pub registers: Vec<usize>,
 }
 
 struct Grower<'a, 'b> {
@@ -649,11 +651,9 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
             SinkKind::Register => {}
         }
     }
-    for &leaf in leaves.get(&Owner::Root).into_iter().flatten() {
-        items.push(grower.builder.item_of(leaf, true)?);
-    }
     let root = grower.builder.trunk.root;
     let stages = grower.grow(root, items, stages)?;
+    let registers = leaves.get(&Owner::Root).cloned().unwrap_or_default();
 
     let overloaded = grower.overloaded;
     let counter = grower.builder.counter;
@@ -664,6 +664,7 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
         private_legs: private_until.len(),
         overloaded,
         counter,
+        registers,
     })
 }
 
@@ -829,6 +830,23 @@ pub fn reachable(trunk: &Trunk, bundle: &Bundle) -> Vec<bool> {
     seen
 }
 
+/// Whether a knob is padding wire or the size of a last stage that drives
+/// one partition port alone, the elements that move one port without the
+/// others.
+fn private_stage(trunk: &Trunk, bundle: &Bundle, knob: &Knob) -> bool {
+    match knob {
+        Knob::Resize { node, .. } => {
+            let ends: Vec<usize> = trunk
+                .net_nodes(*node)
+                .into_iter()
+                .filter(|&m| trunk.nodes[m].kind != Kind::Steiner)
+                .collect();
+            matches!(ends.as_slice(), [one] if matches!(trunk.nodes[*one].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Partition))
+        }
+        _ => true,
+    }
+}
+
 /// Nodes with a partition port below them, through clock-logic cells too.
 pub fn feeds_port(trunk: &Trunk, bundle: &Bundle) -> Vec<bool> {
     let mut feeds = vec![false; trunk.nodes.len()];
@@ -898,7 +916,9 @@ pub fn knobs(trunk: &Trunk, bundle: &Bundle, settings: &Settings, resize_only: b
         if trunk.nodes[driver].kind == Kind::Leaf {
             continue;
         }
-        if !resize_only && !no_wire.contains(&n) && node.path.len() >= 3 {
+        // planned wire beyond what the hairpins can still take stays planned
+        let drawable = (node.drawable_um - node.detour_um).max(0.0);
+        if !resize_only && !no_wire.contains(&n) && node.path.len() >= 3 && node.drawable_um >= 1.0 {
             list.push(Knob2 {
                 knob: Knob::Wire {
                     node: n,
@@ -906,7 +926,7 @@ pub fn knobs(trunk: &Trunk, bundle: &Bundle, settings: &Settings, resize_only: b
                     width_um: 0.0,
                 },
                 cap_ff: c_per_um,
-                max_units: 400.0,
+                max_units: 400f64.min(drawable),
                 integral: false,
             });
         }
@@ -1139,17 +1159,18 @@ pub fn balance_program(
         .collect();
     let least: Vec<f64> = planned.iter().map(|&p| (p - step_um).max(0.0)).collect();
     let start: Vec<f64> = planned.iter().zip(&least).map(|(p, l)| p - l).collect();
-    // variables: elements, targets, then a slack per port and slot
+    // variables: elements, targets, then one excess per slot that every port
+    // of the slot shares, so that a window out of reach still gives the
+    // smallest spread rather than the fewest ports outside
     let mut slack_index: HashMap<(usize, usize), usize> = HashMap::new();
     for (s, _) in slots.iter().enumerate() {
         for (i, &p) in ports.iter().enumerate() {
             if base[s].port[p].is_some() {
-                let next = nk + ng + slack_index.len();
-                slack_index.insert((s, i), next);
+                slack_index.insert((s, i), nk + ng + s);
             }
         }
     }
-    let n = nk + ng + slack_index.len();
+    let n = nk + ng + slots.len();
     let mut lp = Lp::new(n);
     for (j, k) in knobs.iter().enumerate() {
         lp.cost[j] = k.cap_ff.abs().max(0.01);
@@ -1323,8 +1344,16 @@ pub fn balance_program(
         result.targets.insert(*key, x[nk + g]);
     }
     for (&(s, i), &v) in &slack_index {
-        if x[v] > 1e-6 {
-            result.misses.push((ports[i], s, x[v]));
+        if x[v] <= 1e-6 {
+            continue;
+        }
+        let g = groups.iter().position(|&k| k == (slots[s].corner, slots[s].view)).unwrap();
+        let Some(arrival) = base[s].port[ports[i]] else { continue };
+        let arrival = arrival + corrections.get(&(ports[i], s)).copied().unwrap_or(0.0);
+        let shifted = arrival + (0..nk).map(|j| effect[j][s][i] * (x[j] - start[j])).sum::<f64>();
+        let off = (shifted - x[nk + g]).abs() - window_ps;
+        if off > 1e-6 {
+            result.misses.push((ports[i], s, off));
         }
     }
     result.misses.sort_by_key(|m| (m.0, m.1));
@@ -1334,36 +1363,92 @@ pub fn balance_program(
 /// Draws the planned padding wire as hairpins. Edges whose path cannot
 /// take one keep nothing and are left out of later rounds.
 pub fn realize_detours(trunk: &mut Trunk, bundle: &Bundle, router: &Router, no_wire: &mut HashSet<usize>, builder_wire: impl Fn(&[crate::route::Gcell], Point, Point) -> Vec<(String, f64)>) {
-    for n in 0..trunk.nodes.len() {
-        let extra = trunk.nodes[n].detour_um;
-        if extra <= 0.0 {
-            continue;
-        }
-        let Some(parent) = trunk.nodes[n].parent else { continue };
-        let driver = trunk.driver_of(n).unwrap_or(parent);
-        // a hairpin keeps half its leg gap from the net's other edges, or
-        // the router would join them
-        let others: HashSet<_> = trunk
-            .net_nodes(driver)
-            .iter()
-            .filter(|&&m| m != n)
-            .flat_map(|&m| trunk.nodes[m].path.iter().copied())
-            .collect();
-        let margin = (0.5 * crate::route::HAIRPIN_GAP_UM / router.step_um(true).min(router.step_um(false))).ceil() as i64;
-        let own: HashSet<_> = trunk.nodes[n].path.iter().copied().collect();
-        let mut avoid = HashSet::new();
-        for &(x, y) in &others {
-            for dx in -margin..=margin {
-                for dy in -margin..=margin {
-                    let (a, b) = (x as i64 + dx, y as i64 + dy);
-                    if a >= 0 && b >= 0 && !own.contains(&(a as usize, b as usize)) {
-                        avoid.insert((a as usize, b as usize));
-                    }
+    draw_detours(trunk, bundle, router, no_wire, 1.0, builder_wire)
+}
+
+/// Gcells a hairpin on the edge above `n` must keep clear of: the net's
+/// other edges with half a leg gap around them, or the router would join
+/// them.
+fn detour_avoid(trunk: &Trunk, router: &Router, n: usize) -> HashSet<crate::route::Gcell> {
+    let Some(parent) = trunk.nodes[n].parent else { return HashSet::new() };
+    let driver = trunk.driver_of(n).unwrap_or(parent);
+    let others: HashSet<_> = trunk
+        .net_nodes(driver)
+        .iter()
+        .filter(|&&m| m != n)
+        .flat_map(|&m| trunk.nodes[m].path.iter().copied())
+        .collect();
+    let margin = (0.5 * crate::route::HAIRPIN_GAP_UM / router.step_um(true).min(router.step_um(false))).ceil() as i64;
+    let own: HashSet<_> = trunk.nodes[n].path.iter().copied().collect();
+    let mut avoid = HashSet::new();
+    for &(x, y) in &others {
+        for dx in -margin..=margin {
+            for dy in -margin..=margin {
+                let (a, b) = (x as i64 + dx, y as i64 + dy);
+                if a >= 0 && b >= 0 && !own.contains(&(a as usize, b as usize)) {
+                    avoid.insert((a as usize, b as usize));
                 }
             }
         }
+    }
+    avoid
+}
+
+/// Tries the hairpins of every edge that may take padding and records how
+/// much wire each can still take and on which layer, so that the program
+/// plans only wire that can be drawn and times it on the layer it will use.
+pub fn measure_drawable(trunk: &mut Trunk, bundle: &Bundle, router: &Router, wire_of: impl Fn(&[crate::route::Gcell], Point, Point) -> Vec<(String, f64)>) {
+    let feeds = feeds_port(trunk, bundle);
+    for n in 0..trunk.nodes.len() {
+        let Some(parent) = trunk.nodes[n].parent else { continue };
+        if !feeds[n] || trunk.nodes[n].kept || trunk.nodes[n].path.len() < 3 {
+            continue;
+        }
+        let avoid = detour_avoid(trunk, router, n);
         let mut path = trunk.nodes[n].path.clone();
-        let added = router.add_detour(&mut path, extra, &avoid);
+        let added = router.add_detour(&mut path, 400.0, &avoid);
+        let from = dme::pin_point_of(bundle, trunk, parent, true);
+        let to = dme::pin_point_of(bundle, trunk, n, false);
+        let mut before: BTreeMap<String, f64> = BTreeMap::new();
+        for (l, um) in &trunk.nodes[n].wire {
+            *before.entry(l.clone()).or_default() += um;
+        }
+        let mut gained: BTreeMap<String, f64> = BTreeMap::new();
+        for (l, um) in wire_of(&path, from, to) {
+            *gained.entry(l.clone()).or_default() += um;
+        }
+        let layer = gained
+            .iter()
+            .map(|(l, um)| (l.clone(), um - before.get(l).copied().unwrap_or(0.0)))
+            .max_by(|a, b| a.1.partial_cmp(&b.1).unwrap())
+            .map(|(l, _)| l);
+        if std::env::var_os("CTR_TRACE").is_some() {
+            eprintln!("  drawable {}: {added:.1} path {} layer {layer:?}", trunk.nodes[n].name, trunk.nodes[n].path.len());
+        }
+        let node = &mut trunk.nodes[n];
+        node.drawable_um = added.max(0.0);
+        if layer.is_some() {
+            node.detour_layer = layer;
+        }
+    }
+}
+
+/// Draws `fraction` of each edge's planned padding wire as hairpins and
+/// keeps the rest planned. An edge that takes no hairpin loses its plan and
+/// is left out of later rounds.
+pub fn draw_detours(trunk: &mut Trunk, bundle: &Bundle, router: &Router, no_wire: &mut HashSet<usize>, fraction: f64, builder_wire: impl Fn(&[crate::route::Gcell], Point, Point) -> Vec<(String, f64)>) {
+    for n in 0..trunk.nodes.len() {
+        let planned = trunk.nodes[n].detour_um;
+        if planned <= 0.0 {
+            continue;
+        }
+        let Some(parent) = trunk.nodes[n].parent else { continue };
+        let avoid = detour_avoid(trunk, router, n);
+        let mut path = trunk.nodes[n].path.clone();
+        let added = router.add_detour(&mut path, fraction * planned, &avoid);
+        if std::env::var_os("CTR_TRACE").is_some() {
+            eprintln!("  draw {}: planned {planned:.1} added {added:.1} on {:?}", trunk.nodes[n].name, trunk.nodes[n].detour_layer);
+        }
         if added <= 0.0 {
             no_wire.insert(n);
         }
@@ -1372,7 +1457,7 @@ pub fn realize_detours(trunk: &mut Trunk, bundle: &Bundle, router: &Router, no_w
         let node = &mut trunk.nodes[n];
         node.path = path;
         node.wire = builder_wire(&node.path, from, to);
-        node.detour_um = 0.0;
+        node.detour_um = if fraction < 1.0 && added > 0.0 { (planned - added).max(0.0) } else { 0.0 };
     }
 }
 
@@ -1608,6 +1693,11 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
             }
             let legs = if any_legs { 1 } else { 0 };
             let stages = built.stages;
+            // a deeper clock-logic subtree can set the count, and a count
+            // already tried gives the same tree again
+            if attempts.iter().any(|a: &report::Attempt| a.stages == stages && a.result.ends_with(if private { "private" } else { "shared" })) {
+                continue;
+            }
             let finished = settle(bundle, &settings, &router, built)?;
             let worst = spreads(&finished.timings, &partition_ports(&finished.trunk, bundle))
                 .into_iter()
@@ -1672,8 +1762,18 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
     };
 
     // plan: sizes once, then the padding wire solved again at each round's
-    // timing until the plan holds, all before any hairpin is drawn
-    for round in 0..8 {
+    // timing until the plan holds; the register tree joins the root once
+    // the targets are known, and the plan is solved again for the root net
+    // it changed. The plan is then drawn in parts, each followed by a new
+    // plan at the drawn hairpins' own timing, so that a drawing error is
+    // taken up while the rest of the plan can still move both ways.
+    let mut counter = built.counter;
+    let mut joined = built.registers.is_empty();
+    let fractions = [0.6, 0.85, 1.0];
+    let mut drawn = 0;
+    let wire_of = |cells: &[crate::route::Gcell], from: Point, to: Point| builder.path_wire(cells, from, to);
+    measure_drawable(&mut trunk, bundle, router, wire_of);
+    for round in 0..16 {
         let sizes = round == 0;
         last = balance_program(
             &mut trunk,
@@ -1685,18 +1785,32 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
             false,
             true,
             &no_wire,
-            &|_, k| sizes || !matches!(k, Knob::Resize { .. }),
+            &|t, k| sizes || private_stage(t, bundle, k),
         )?;
         let w = worst_of(&trunk)?;
         if std::env::var_os("CTR_TRACE").is_some() {
             eprintln!("plan round {round}: worst {w:.2} misses {} moved {}", last.misses.len(), last.moved);
         }
-        if round > 0 && w <= 0.85 * settings.bound_ps {
-            break;
+        let settled = round > 0 && w <= 0.85 * settings.bound_ps;
+        if !joined && (settled || round >= 7) {
+            join_registers(&mut trunk, bundle, settings, router, &mut sites, &mut counter, &built.registers, &last.targets)?;
+            joined = true;
+            continue;
+        }
+        if joined && (settled || round >= 9 + 2 * drawn) {
+            if drawn == fractions.len() {
+                break;
+            }
+            draw_detours(&mut trunk, bundle, router, &mut no_wire, fractions[drawn], wire_of);
+            measure_drawable(&mut trunk, bundle, router, wire_of);
+            drawn += 1;
         }
     }
+    if !joined {
+        join_registers(&mut trunk, bundle, settings, router, &mut sites, &mut counter, &built.registers, &last.targets)?;
+    }
 
-    // draw the plan, then small corrections on the drawn wire
+    // what is left of the plan is drawn, then small corrections on the drawn wire
     realize_detours(&mut trunk, bundle, router, &mut no_wire, |cells, from, to| builder.path_wire(cells, from, to));
     for _ in 0..3 {
         let w = worst_of(&trunk)?;
@@ -1706,6 +1820,7 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
         if w <= settings.bound_ps {
             break;
         }
+        measure_drawable(&mut trunk, bundle, router, wire_of);
         last = balance_round(
             &mut trunk,
             bundle,
@@ -1752,6 +1867,128 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
         attempts: Vec::new(),
         overloaded: built.overloaded,
     })
+}
+
+/// Joins the root's register leaves into a tree of their own and hangs it
+/// from the root through as many buffers as bring the registers' mean
+/// arrival nearest the common targets, judged over every late scenario.
+/// Register branches are not held to the ports' stage count, so the extra
+/// stages cost nothing there, and one shared chain is cheaper than one per
+/// leaf.
+#[allow(clippy::too_many_arguments)]
+pub fn join_registers(
+    trunk: &mut Trunk,
+    bundle: &Bundle,
+    settings: &Settings,
+    router: &Router,
+    sites: &mut Sites,
+    counter: &mut usize,
+    leaves: &[usize],
+    targets: &HashMap<(usize, View), f64>,
+) -> Result<()> {
+    if leaves.is_empty() {
+        return Ok(());
+    }
+    let reach = 0.8 * stage_reach_um(bundle, settings)?;
+    let mut builder = Builder {
+        bundle,
+        router,
+        settings,
+        trunk: std::mem::take(trunk),
+        counter: *counter,
+    };
+    let joined = grow_registers(&mut builder, sites, leaves, targets, reach);
+    *counter = builder.counter;
+    *trunk = builder.trunk;
+    joined
+}
+
+fn grow_registers(
+    builder: &mut Builder,
+    sites: &mut Sites,
+    leaves: &[usize],
+    targets: &HashMap<(usize, View), f64>,
+    reach_um: f64,
+) -> Result<()> {
+    let bundle = builder.bundle;
+    let slots = builder.settings.slots.clone();
+    let mut pending: Vec<Item> = leaves.iter().map(|&l| builder.item_of(l, true)).collect::<Result<_>>()?;
+
+    // levels until one buffer drives them all, every branch one buffer a
+    // level so that the registers stay level with each other
+    for _ in 0..32 {
+        if pending.len() == 1 {
+            break;
+        }
+        let count = pending.len();
+        let mut reach = reach_um;
+        let mut nets = builder.cluster(pending, false, reach)?;
+        while nets.len() == count && count > 1 {
+            reach *= 1.5;
+            nets = builder.cluster(nets, false, reach)?;
+        }
+        pending = Vec::new();
+        for net in nets {
+            pending.push(builder.promote_at(&net, sites, None)?.0);
+        }
+    }
+    let [top] = pending.as_slice() else {
+        return Err(Error::internal("the register tree did not close"));
+    };
+    let mut top = top.clone();
+
+    // registers' worst distance from the target over the late scenarios
+    let root = builder.trunk.root;
+    let registers: Vec<usize> = builder
+        .trunk
+        .sinks_below(top.node, bundle)
+        .into_iter()
+        .filter(|&n| matches!(builder.trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register))
+        .collect();
+    let error = |builder: &mut Builder, top: usize| -> Result<f64> {
+        builder.trunk.connect(root, top);
+        builder.steinerize(root)?;
+        let timings = evaluate_all(&builder.trunk, bundle, &slots)?;
+        let mut worst: f64 = 0.0;
+        for (s, slot) in slots.iter().enumerate() {
+            let Some(&target) = targets.get(&(slot.corner, slot.view)) else { continue };
+            if slot.view != View::Late {
+                continue;
+            }
+            let arrivals: Vec<f64> = registers.iter().filter_map(|&n| timings[s].arrival[n]).collect();
+            if arrivals.is_empty() {
+                continue;
+            }
+            let mean = arrivals.iter().sum::<f64>() / arrivals.len() as f64;
+            worst = worst.max((mean - target).abs());
+        }
+        Ok(worst)
+    };
+
+    // the chain grows while a stage brings the registers nearer
+    let mut best = error(builder, top.node)?;
+    for _ in 0..24 {
+        let saved = (builder.trunk.clone(), sites.clone(), builder.counter);
+        if let Some(p) = builder.trunk.nodes[top.node].parent.take() {
+            builder.trunk.nodes[p].children.retain(|&c| c != top.node);
+        }
+        // the chain stands by the root, so that its first buffer rather
+        // than the port drives the long wire to the register tree
+        let item = builder.item_of(top.node, true)?;
+        let (up, _) = builder.promote_at(&item, sites, Some(builder.trunk.nodes[root].location))?;
+        let now = error(builder, up.node)?;
+        if std::env::var_os("CTR_TRACE").is_some() {
+            eprintln!("register chain: {best:.1} -> {now:.1}");
+        }
+        if now < best - 0.5 {
+            best = now;
+            top = up;
+        } else {
+            (builder.trunk, *sites, builder.counter) = saved;
+            break;
+        }
+    }
+    Ok(())
 }
 
 /// Guides of every trunk net and the track use they need.

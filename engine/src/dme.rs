@@ -38,6 +38,10 @@ pub struct Node {
     pub wire: Vec<(String, f64)>,
     /// padding wire planned on the edge above and not yet drawn, um
     pub detour_um: f64,
+    /// most padding wire a hairpin can still add to the edge above, um
+    pub drawable_um: f64,
+    /// layer the padding wire of the edge above will be drawn on
+    pub detour_layer: Option<String>,
     /// dummy load at this node, fF
     pub load_ff: f64,
     /// an existing connection between clock-logic cells, left as it is
@@ -61,6 +65,8 @@ impl Node {
             path: Vec::new(),
             wire: Vec::new(),
             detour_um: 0.0,
+            drawable_um: f64::INFINITY,
+            detour_layer: None,
             load_ff: 0.0,
             kept: false,
             reserve: false,
@@ -369,7 +375,11 @@ impl Trunk {
                 at = tree.add_wire(at, *length, &w);
             }
             if node.detour_um > 0.0 {
-                let layer = node.wire.last().map(|w| w.0.as_str()).unwrap_or("");
+                let layer = node
+                    .detour_layer
+                    .as_deref()
+                    .or_else(|| node.wire.last().map(|w| w.0.as_str()))
+                    .unwrap_or("");
                 let w = wire_rc(rc, layer).or_else(|_| first_rc(rc))?;
                 at = tree.add_wire(at, node.detour_um, &w);
             }
@@ -948,10 +958,30 @@ impl<'a> Builder<'a> {
         } else {
             1
         };
-        let place = sites.nearest_free(at.unwrap_or(item.location), site_count).ok_or_else(|| {
-            Error::input(format!("no free site run of {site_count} sites for buffer {name}"))
-        })?;
-        sites.occupy(&place);
+        // a buffer's pin reaches the trunk through every trunk layer of its
+        // gcell, so a site under a blocked trunk layer is passed over
+        let mut passed = Vec::new();
+        let mut place = None;
+        for _ in 0..64 {
+            let Some(found) = sites.nearest_free(at.unwrap_or(item.location), site_count) else { break };
+            sites.occupy(&found);
+            let (ix, iy) = self.router.gcell(found.location);
+            let open = self
+                .router
+                .horizontal
+                .iter()
+                .chain(&self.router.vertical)
+                .all(|&l| self.router.grid.capacity(l, ix, iy) > 0);
+            if open {
+                place = Some(found);
+                break;
+            }
+            passed.push(found);
+        }
+        for p in &passed {
+            sites.release(p);
+        }
+        let place = place.ok_or_else(|| Error::input(format!("no free site run of {site_count} sites for buffer {name}")))?;
         self.trunk.nodes[b].location = place.location;
         self.route_edge(b, item.node)?;
         self.steinerize(b)?;

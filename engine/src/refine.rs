@@ -622,14 +622,13 @@ mod tests {
 
     #[test]
     fn measured_error_is_padded_out() {
-        // u_tile1 measures 20 ps late at SS and 17 ps at FF
+        // u_tile1 measures 21 ps after u_tile0 at SS and 18 ps at FF,
+        // outside 0.90 B whatever the built tree's own skew
         let (bundle, output) = built("algo-refine-fix");
         let dir = sample::folder("algo-refine-fix-m");
         let s0 = modelled(&output, "u_tile0", "slow");
         let f0 = modelled(&output, "u_tile0", "fast");
-        let s1 = modelled(&output, "u_tile1", "slow");
-        let f1 = modelled(&output, "u_tile1", "fast");
-        let m = measurement(&dir, &[("u_tile0", s0, f0), ("u_tile1", s1 + 20.0, f1 + 17.0)]);
+        let m = measurement(&dir, &[("u_tile0", s0, f0), ("u_tile1", s0 + 21.0, f0 + 18.0)]);
         let result = run(&bundle, &output.tree, &m, &Options::default()).unwrap();
         println!("{}", result.text);
         println!("{}", result.changes.to_text());

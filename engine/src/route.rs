@@ -293,10 +293,14 @@ impl Router {
     pub fn add_detour(&self, cells: &mut Vec<Gcell>, extra_um: f64, avoid: &HashSet<Gcell>) -> f64 {
         let mut added = 0.0;
         let mut guard = 0;
-        while extra_um - added > 0.5 * self.step_um(true).min(self.step_um(false)) && guard < 50 {
+        let least = 2.0 * self.step_um(true).max(self.step_um(false));
+        // a hairpin that does not fit is asked for again at half the length
+        let mut want = extra_um;
+        while extra_um - added > 0.5 * self.step_um(true).min(self.step_um(false)) && guard < 200 {
             guard += 1;
-            match self.one_hairpin(cells, extra_um - added, avoid) {
+            match self.one_hairpin(cells, want.min(extra_um - added), avoid) {
                 Some(length) => added += length,
+                None if want > least => want *= 0.5,
                 None => break,
             }
         }
