@@ -376,6 +376,29 @@ drc                  ``{count, report}`` from the detailed router
 
 ``refine`` reads ``scenarios`` and takes each port's ``arrival_ps``.
 
+Cross-checks
+~~~~~~~~~~~~
+
+``make -C flow/crosscheck ARR=... RUN=...`` checks a measurement against two
+other timers. Flat timing links the top's routed netlist with every
+partition's routed netlist, reads the top's SPEF and each partition copy's
+SPEF with ``read_spef -path``, and times each mode at one corner in its own
+``sta`` process with the tree built. A partition's flat arrival is the mean
+rising arrival at its register and memory clock pins, whose count must equal
+its latency table's. Signoff's timing of the same database gives the mean
+arrival at the top's registers and the setup and hold slack.
+
+The comparison writes ``build/crosscheck/ARR/RUN/crosscheck.txt``. For every
+port it splits the difference (flat minus measured) into a trunk part, the
+flat arrival at the port net's first loads inside the partition minus the
+measured port arrival, and a partition part, the rest. The port net's own wire
+delay (1 to 3 ps) lies in the latency table, so a sound measurement shows it
+as equal and opposite parts. The check fails when, in any mode, corner and
+view, the port differences spread over more than 0.10 B, the budget's margin,
+since a spread that size can move the global skew by as much.
+``make -C flow/crosscheck selftest`` moves one measured arrival by 0.2 B and
+must see the comparison fail.
+
 Bars
 ----
 
