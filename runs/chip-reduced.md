@@ -40,6 +40,21 @@ with, layer by layer:
 | phase_en, placed and routed | 13.7 | 0.8 | 0.6 | 10.9 | 0.1 | 64.4 |
 | rst_coder_sync_n, placed and routed | 12.2 | 11.6 | 9.2 | 5.0 | 9.8 | 64.8 |
 
+The per-corner reports were then made by hand with the flow's own script, one
+session a corner, func mode (`CHIP_OUT=build/chip/reduced/base CHIP_CORNER=...
+openroad flow/chip/report.tcl`, commit 7204fd3):
+
+| corner | setup WNS (ps) | hold WNS (ps) | setup TNS (ps) | register clock skew (ps) |
+|---|---|---|---|---|
+| slow | +18.7 | +6.3 | 0.0 | 269.9 |
+| fast | +175.3 | -6.4 | 0.0 | 179.2 |
+
+No max-slew, max-capacitance or fanout violation was listed at either corner.
+The skew is OpenSTA's register figure, from a settings register at 463.7 ps
+to a partition clock port (214 ps at u_tile3/clk, slow) without the
+partitions' internal latency, so it is not the measured partition skew.
+Half mode was not reported.
+
 This run used `finish.tcl` of commit 15b1c6c. It stopped after writing
 `6_final.odb` and both SPEF files, in `write_verilog` (a namespace error),
 which commit 7204fd3 removes, so its stamp was not written and its
