@@ -178,7 +178,16 @@ Top-level structure
 ~~~~~~~~~~~~~~~~~~~
 
 Every bus between partitions has a pipeline register stage at the top next to
-each end. A top-level ``fakeram7_256x32`` macro (a frame statistics store
-written by the dmux output stage) is placed so that its blockage cuts one
-channel. Two dont-touch nets, the coder-domain reset after its synchronizer and
+each end. A top-level ``fakeram7_256x32`` macro, the statistics store
+(``u_stats``), is placed so that its blockage cuts one channel. It logs every
+frame taken at the output pins at the next of its 256 entries. Bits 8..0 of
+an entry hold the frame's word count, bits 10..9 its input number, bits 31..16
+the xor of the two halves of the xor of its words, and bits 15..11 are zero.
+``stat_count`` gives the entries written since the core reset, modulo 256,
+and the memory itself is not cleared. A read is a transfer on
+``stat_valid``/``stat_ready`` with ``stat_addr``. ``stat_rdata`` follows two
+cycles later with ``stat_rvalid`` high for one cycle, later if a log write
+takes the memory. Settings are written through ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata``: tile t at 16t+0..8 for its coefficients and 16t+9 for its
+shift, coder j at 64+j for its k. Two dont-touch nets, the coder-domain reset after its synchronizer and
 the phase enable, are routed before the trunk through two channels.
