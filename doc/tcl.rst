@@ -311,7 +311,7 @@ measure_missing_corner        a measurement without a fast SPEF fails
 ============================= =============================================
 
 The stand-in change list (``changes_good.txt``) and tree (``tree.json``)
-are written by hand: one BUFx4 in front of each macro, a rule of default
+are hand-written: one BUFx4 in front of each macro, a rule of default
 widths at 0.072 um spacing on one net, and guides on the router's gcell grid.
 The mini top's trunk is not balanced, so its skews (115 to 234 ps in the run
 at commit 608bf4c) say nothing about the engine.

@@ -73,7 +73,7 @@ runs ended their first iteration with 2,687 violations and stood at 1,126 at
 90% of the second, identical so far, when this record was written, so routed
 timing, DRC and the rerun noise are not yet measured. Both runs started before
 commit 7204fd3, so they will stop in `write_verilog` after writing
-`6_final.odb` and the SPEF files, and their reports must be made by hand with
+`6_final.odb` and the SPEF files, and their reports come from a separate run of
 `flow/chip/report.tcl`. The results will
 be in `build/chip/first/base/` and `build/chip/first/rerun/`, with
 `report_slow.txt` and `report_fast.txt` from one session per corner.

@@ -40,7 +40,7 @@ with, layer by layer:
 | phase_en, placed and routed | 13.7 | 0.8 | 0.6 | 10.9 | 0.1 | 64.4 |
 | rst_coder_sync_n, placed and routed | 12.2 | 11.6 | 9.2 | 5.0 | 9.8 | 64.8 |
 
-The per-corner reports were then made by hand with the flow's own script, one
+The per-corner reports then came from a separate run of the flow's own script, one
 session a corner, func mode (`CHIP_OUT=build/chip/reduced/base CHIP_CORNER=...
 openroad flow/chip/report.tcl`, commit 7204fd3):
 

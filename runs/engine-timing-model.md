@@ -58,7 +58,7 @@ waveform through a single pole at its Elmore delay, so the wire delay is below
 the Elmore figure. The new model does the same (see the timing model section
 of the engine library reference).
 
-Two more nets were checked by hand. A BUFx12 driving a 100 um trunk that splits
+Two more nets were checked against the timer on hand-written SPEF. A BUFx12 driving a 100 um trunk that splits
 into 50 um to a BUFx4 and 200 um to a BUFx12 is within 0.11 ps of the timer at
 both sinks (test `timing::tests::branches_follow_the_timer`). A port with no
 driving cell and `set_input_transition 20` into a 100 um ladder to a BUFx2
