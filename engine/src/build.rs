@@ -260,8 +260,10 @@ pub struct Built {
     pub private_legs: usize,
     pub overloaded: Vec<String>,
     pub counter: usize,
-    /// leaf buffers of the root's registers, joined once the targets are known
-    pub registers: Vec<usize>,
+    /// register leaves by the driver they hang from, the root or a
+    /// clock-logic cell that also drives ports, joined once the targets
+    /// are known
+    pub registers: Vec<(usize, Vec<usize>)>,
 }
 
 struct Grower<'a, 'b> {
@@ -323,11 +325,13 @@ impl Grower<'_, '_> {
             let last = level + 1 >= top && !higher && nets.len() == 1 && private.is_empty();
             let private: Vec<(Item, bool)> = private.into_iter().map(|i| (i, true)).collect();
             for (net, own) in nets.into_iter().map(|i| (i, false)).chain(private) {
+                let port = level == 0 && matches!(self.builder.trunk.nodes[net.node].kind, Kind::Sink(_));
                 let place = if last {
                     None
-                } else if own {
-                    // a private leg's buffer stands back from its input, so
-                    // the edge between them can take padding wire
+                } else if own || port {
+                    // a private leg's buffer and a port's last stage stand
+                    // back from their input, so the edge between them can
+                    // take padding wire
                     Some(self.toward_root(net.location, 2.5 * crate::route::HAIRPIN_GAP_UM))
                 } else {
                     None
@@ -572,6 +576,7 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
 
     // subtrees below clock-logic cells that drive ports or registers
     let mut built_top: HashMap<usize, u32> = HashMap::new();
+    let mut register_groups: Vec<(usize, Vec<usize>)> = Vec::new();
     let cells = bundle.clock_network.cells.len();
     for c in 0..cells {
         let owned: Vec<usize> = (0..bundle.sinks.len()).filter(|&s| owners[s] == Owner::Logic(c)).collect();
@@ -591,8 +596,13 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
                 items.push(grower.builder.item_of_sink(sink_node[s])?);
             }
         }
-        for &leaf in leaves.get(&Owner::Logic(c)).into_iter().flatten() {
-            items.push(grower.builder.item_of(leaf, true)?);
+        let own_leaves = leaves.get(&Owner::Logic(c)).cloned().unwrap_or_default();
+        if items.is_empty() {
+            for &leaf in &own_leaves {
+                items.push(grower.builder.item_of(leaf, true)?);
+            }
+        } else if !own_leaves.is_empty() {
+            register_groups.push((logic_node[&c], own_leaves));
         }
         let top = grower.grow(logic_node[&c], items, tops[&c])?;
         built_top.insert(c, top);
@@ -653,7 +663,10 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
     }
     let root = grower.builder.trunk.root;
     let stages = grower.grow(root, items, stages)?;
-    let registers = leaves.get(&Owner::Root).cloned().unwrap_or_default();
+    if let Some(list) = leaves.get(&Owner::Root) {
+        register_groups.insert(0, (root, list.clone()));
+    }
+    let registers = register_groups;
 
     let overloaded = grower.overloaded;
     let counter = grower.builder.counter;
@@ -849,9 +862,14 @@ fn private_stage(trunk: &Trunk, bundle: &Bundle, knob: &Knob) -> bool {
 
 /// Nodes with a partition port below them, through clock-logic cells too.
 pub fn feeds_port(trunk: &Trunk, bundle: &Bundle) -> Vec<bool> {
+    feeding(trunk, bundle, &[SinkKind::Partition])
+}
+
+/// Nodes with a sink of one of `kinds` below them, through clock-logic cells.
+fn feeding(trunk: &Trunk, bundle: &Bundle, kinds: &[SinkKind]) -> Vec<bool> {
     let mut feeds = vec![false; trunk.nodes.len()];
     let mut open: Vec<usize> = (0..trunk.nodes.len())
-        .filter(|&n| matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Partition))
+        .filter(|&n| matches!(trunk.nodes[n].kind, Kind::Sink(s) if kinds.contains(&bundle.sinks[s].kind)))
         .collect();
     while let Some(n) = open.pop() {
         if feeds[n] {
@@ -1334,6 +1352,13 @@ pub fn balance_program(
             .take(12)
             .collect();
         eprintln!("  prediction error {:.2}: {}", worst.0, worst.1);
+        for (i, &p) in ports.iter().enumerate() {
+            let usable: Vec<String> = (0..nk)
+                .filter(|&j| effect[j][0][i].abs() > 0.01 && knobs[j].max_units > 0.0)
+                .map(|j| format!("{}:{:.2}x{:.0}", match &knobs[j].knob { Knob::Wire { node, .. } => trunk.nodes[*node].name.clone(), Knob::Resize { node, .. } => format!("R{}", trunk.nodes[*node].name), _ => String::new() }, effect[j][0][i], knobs[j].max_units))
+                .collect();
+            eprintln!("  knobs of {}: {}", trunk.nodes[p].name, usable.join(" "));
+        }
         eprintln!("  moves: {}", big.join(" "));
     }
     let mut result = Balance {
@@ -1769,6 +1794,12 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
     // taken up while the rest of the plan can still move both ways.
     let mut counter = built.counter;
     let mut joined = built.registers.is_empty();
+    let join_all = |trunk: &mut Trunk, sites: &mut Sites, counter: &mut usize, targets: &HashMap<(usize, View), f64>| -> Result<()> {
+        for (owner, leaves) in &built.registers {
+            join_registers(trunk, bundle, settings, router, sites, counter, *owner, leaves, targets)?;
+        }
+        Ok(())
+    };
     let fractions = [0.6, 0.85, 1.0];
     let mut drawn = 0;
     let wire_of = |cells: &[crate::route::Gcell], from: Point, to: Point| builder.path_wire(cells, from, to);
@@ -1793,7 +1824,7 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
         }
         let settled = round > 0 && w <= 0.85 * settings.bound_ps;
         if !joined && (settled || round >= 7) {
-            join_registers(&mut trunk, bundle, settings, router, &mut sites, &mut counter, &built.registers, &last.targets)?;
+            join_all(&mut trunk, &mut sites, &mut counter, &last.targets)?;
             joined = true;
             continue;
         }
@@ -1807,7 +1838,7 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
         }
     }
     if !joined {
-        join_registers(&mut trunk, bundle, settings, router, &mut sites, &mut counter, &built.registers, &last.targets)?;
+        join_all(&mut trunk, &mut sites, &mut counter, &last.targets)?;
     }
 
     // what is left of the plan is drawn, then small corrections on the drawn wire
@@ -1869,9 +1900,10 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
     })
 }
 
-/// Joins the root's register leaves into a tree of their own and hangs it
-/// from the root through as many buffers as bring the registers' mean
-/// arrival nearest the common targets, judged over every late scenario.
+/// Joins register leaves into a tree of their own and hangs it from their
+/// driver, the root or a clock-logic cell, through as many buffers as bring
+/// the registers' mean arrival nearest the common targets, judged over
+/// every late scenario.
 /// Register branches are not held to the ports' stage count, so the extra
 /// stages cost nothing there, and one shared chain is cheaper than one per
 /// leaf.
@@ -1883,21 +1915,29 @@ pub fn join_registers(
     router: &Router,
     sites: &mut Sites,
     counter: &mut usize,
+    owner: usize,
     leaves: &[usize],
     targets: &HashMap<(usize, View), f64>,
 ) -> Result<()> {
     if leaves.is_empty() {
         return Ok(());
     }
-    let reach = 0.8 * stage_reach_um(bundle, settings)?;
+    // the register tree is held to half the slew limit, so its nets stay
+    // short and its buffers strong: a weak stage on a long net moves with
+    // every wire estimate, and the flow's repair judges it on estimates
+    let mut held = settings.clone();
+    for slew in &mut held.max_slew_ps {
+        *slew *= 0.5;
+    }
+    let reach = 0.8 * stage_reach_um(bundle, &held)?;
     let mut builder = Builder {
         bundle,
         router,
-        settings,
+        settings: &held,
         trunk: std::mem::take(trunk),
         counter: *counter,
     };
-    let joined = grow_registers(&mut builder, sites, leaves, targets, reach);
+    let joined = grow_registers(&mut builder, sites, owner, leaves, targets, reach);
     *counter = builder.counter;
     *trunk = builder.trunk;
     joined
@@ -1906,6 +1946,7 @@ pub fn join_registers(
 fn grow_registers(
     builder: &mut Builder,
     sites: &mut Sites,
+    owner: usize,
     leaves: &[usize],
     targets: &HashMap<(usize, View), f64>,
     reach_um: f64,
@@ -1938,7 +1979,7 @@ fn grow_registers(
     let mut top = top.clone();
 
     // registers' worst distance from the target over the late scenarios
-    let root = builder.trunk.root;
+    let root = owner;
     let registers: Vec<usize> = builder
         .trunk
         .sinks_below(top.node, bundle)
@@ -1972,8 +2013,8 @@ fn grow_registers(
         if let Some(p) = builder.trunk.nodes[top.node].parent.take() {
             builder.trunk.nodes[p].children.retain(|&c| c != top.node);
         }
-        // the chain stands by the root, so that its first buffer rather
-        // than the port drives the long wire to the register tree
+        // the chain stands by its driver, so that its first buffer rather
+        // than the driver drives the long wire to the register tree
         let item = builder.item_of(top.node, true)?;
         let (up, _) = builder.promote_at(&item, sites, Some(builder.trunk.nodes[root].location))?;
         let now = error(builder, up.node)?;
@@ -2360,9 +2401,12 @@ fn build_report(
         let Some(s) = settings.slots.iter().position(|x| x.corner == corner && x.view == View::Late) else {
             continue;
         };
+        // a net is trunk when a partition port or a clock-logic input lies
+        // below it, as the measurement classifies both trees
+        let trunk_net = feeding(trunk, bundle, &[SinkKind::Partition, SinkKind::Logic]);
         let mut cc = report::CornerCapacitance::default();
         for net in &f.timings[s].nets {
-            let target = if net.leaf { &mut cc.leaf } else { &mut cc.trunk };
+            let target = if trunk_net[net.driver] { &mut cc.trunk } else { &mut cc.leaf };
             target.wire_ff += net.wire_ff;
             target.pin_ff += net.pin_ff;
             target.total_ff += net.wire_ff + net.pin_ff;

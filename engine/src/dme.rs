@@ -1030,6 +1030,10 @@ impl<'a> Builder<'a> {
         sub.root = root;
         sub.source_slew_ps = self.settings.input_slew_ps;
         let below = sub.sinks_below(driver, self.bundle);
+        // a subtree of registers alone is balanced on their own arrivals
+        let registers = below
+            .iter()
+            .all(|&n| matches!(sub.nodes[n].kind, Kind::Sink(s) if self.bundle.sinks[s].kind == SinkKind::Register));
         let slots = &self.settings.slots;
         let mut timings: Vec<SlotTiming> = Vec::with_capacity(slots.len());
         let mut windows = Vec::with_capacity(slots.len());
@@ -1037,12 +1041,13 @@ impl<'a> Builder<'a> {
             let twin = (0..s).find(|&k| slots[k].mode == slot.mode && slots[k].corner == slot.corner);
             let t = match twin {
                 Some(k) => sub.other_view(self.bundle, &timings[k], slots[k], *slot)?,
-                None => sub.evaluate_with(self.bundle, *slot, false)?,
+                None => sub.evaluate_with(self.bundle, *slot, registers)?,
             };
             let mut window: Option<(f64, f64)> = None;
             for &n in &below {
                 let value = match sub.nodes[n].kind {
                     Kind::Sink(s) if self.bundle.sinks[s].kind == SinkKind::Partition => t.port[n],
+                    Kind::Sink(s) if registers && self.bundle.sinks[s].active(slot.mode) => t.arrival[n],
                     _ => None,
                 };
                 if let Some(v) = value {
