@@ -27,8 +27,9 @@ First review
        entries, read the merged file back, then detailed route. After
        detailed routing every trunk net must lie inside its guides with its
        routed length within 10% of the engine's.
-     - ``calamansi::check_guides`` in the Tcl tests, seen to fail on a moved
-       guide; first chip: *open*
+     - ``calamansi::check_guides`` in the Tcl tests (``moved_guide`` fails on a
+       guide moved four gcells); run on every trunk run of the reduced and
+       first chips by ``make -C flow/trunk trunk``
    * - R2
      - With both corners in one timer session a divided clock gets the slow
        corner's latency up to its divider at the fast corner too, so the
@@ -37,8 +38,9 @@ First review
      - One fresh timer process for each mode and corner, with only that
        corner's Liberty and SPEF, for measurement and for every arrival
        refinement reads.
-     - ``calamansi::measure``; comparison with flat timing and signoff's clock
-       figures on the first chip: *open*
+     - ``calamansi::measure``; flat timing and signoff on the reduced chip
+       (runs/crosscheck-reduced.md: within 2.02 ps of spread); the first chip:
+       *open*
    * - R3
      - A partition's internal latency taken at one port slew hides about 21 ps
        of skew between a port fed at 20 ps and one fed at 80 ps (BUFx4 at
@@ -47,7 +49,9 @@ First review
      - ``latency.json`` holds a table over port slew from 10 to 160 ps, early
        and late; engine and measurement interpolate at the port's slew, and
        the engine keeps every port slew inside the table.
-     - engine unit test at two slews; flat-timing comparison: *open*
+     - engine test ``latency_is_interpolated_at_the_port_slew...`` and its neighbour in
+       engine/tests/bundle_input.rs; flat-timing comparison on the reduced
+       chip
    * - R4
      - A tile 15 ps later than the dmux at SS and 13 ps earlier at FF cannot be
        fixed by padding one side, because every element adds delay at both
@@ -68,8 +72,8 @@ First review
      - One budget line per consumer summing to B: build 0.40 B, model error
        2 x 0.175 B, rerun noise 0.10 B, derate scaling 0.05 B, margin 0.10 B.
        Refinement stops only inside 0.90 B.
-     - each run record lists engine skew, per-port model error and rerun
-       noise; first chip: *open*
+     - the engine report's skew and the measurement per port; rerun noise from
+       two unedited baselines (``base`` and ``rerun``); first chip: *open*
    * - R6
      - ``latency.json`` held one derated figure, so one of the two skew views
        mixed derate directions (about 6 ps for a 60 ps latency difference).
@@ -98,7 +102,8 @@ First review
        stage one size down); ``eco`` holds the previous targets and
        retargets only when a change exceeds the reserve, naming every
        unchanged branch it touched.
-     - eco case in ``tests/cases``: *open*; second release drop: *open*
+     - engine test ``eco_absorbs_a_raised_latency_and_a_moved_port...``, a
+       listed known miss; second release drop: *open*
    * - R9
      - The database journal does not undo a created non-default rule, so a
        change list that fails after creating one leaves it behind.
@@ -114,8 +119,8 @@ First review
      - Trunk nets are classified by fanout cone (a partition port or a
        clock-logic input) in both trees; leaf nets are reported and must be
        no heavier than stock.
-     - measurement classification test on a small netlist with a shared
-       upper net: *open*
+     - the mini top's ``measure_figures`` counts its trunk nets; a test on a
+       netlist with a shared upper net: *open*
    * - R11
      - The stock block grid puts straps on M6, leaving only M7 free over the
        partitions.
@@ -128,7 +133,8 @@ First review
      - minor
      - Export again from the repaired database before each refinement round
        and each eco.
-     - first chip refinement rounds: *open*
+     - ``make -C flow/trunk refine`` exports the repaired database again; the
+       reduced chip's round in CI; first chip rounds: *open*
    * - R13
      - The router can move held trunk and dont-touch wires.
      - minor
@@ -148,7 +154,8 @@ First review
      - minor
      - The bundle carries the typical Liberty and the engine holds leaf slew
        at typical to 60 ps.
-     - engine unit test at that load
+     - engine test ``bufx2_breaks_the_typical_register_slew_at_20_ff`` in
+       engine/tests/register_leaf.rs
 
 Second review
 -------------
@@ -171,7 +178,8 @@ Second review
      - The equal stage count applies to partition-port paths. Register-only
        branches may take extra stages, and their arrivals are reported
        against the common target.
-     - engine unit test on a register cluster: *open*
+     - the engine report's register errors against the target (first chip:
+       -30 to +42 ps at SS); a unit test: *open*
    * - S2
      - In ``half`` a coder holds ``ready`` for two master cycles, so a
        full-rate sender moves two words while the coder takes one, and a
@@ -189,7 +197,7 @@ Second review
      - When the program is infeasible the engine rebuilds with more common
        levels and later branching, up to ``--max-extra-levels``, and reports
        each attempt; a port is listed only if every attempt fails.
-     - engine unit test: *open*
+     - the engine report's ``attempts``; a unit test: *open*
    * - S4
      - ``eco`` read the change list of the first build, which holds neither
        refinement's padding nor the targets, and the commands could not
@@ -198,4 +206,4 @@ Second review
      - Every engine run reads and writes the complete tree file with targets,
        reserves and measured corrections, and the change list has ``resize``,
        ``remove``, ``detach``/``attach`` and ``clear_guides``.
-     - eco case in ``tests/cases``: *open*
+     - engine test ``eco_absorbs_a_raised_latency...``, a listed known miss
