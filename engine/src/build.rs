@@ -1334,33 +1334,6 @@ pub fn balance_program(
         apply_knob(trunk, &k.knob, x[j]);
         moved += 1;
     }
-    if std::env::var_os("CTR_TRACE").is_some() {
-        let after = evaluate_trunk(trunk, bundle, slots)?;
-        let mut worst = (0.0, String::new());
-        for (s, _) in slots.iter().enumerate() {
-            for (i, &p) in ports.iter().enumerate() {
-                let (Some(b), Some(a)) = (base[s].port[p], after[s].port[p]) else { continue };
-                let predicted = b + (0..nk).map(|j| effect[j][s][i] * (x[j] - start[j])).sum::<f64>();
-                if (a - predicted).abs() > worst.0 {
-                    worst = ((a - predicted).abs(), format!("{} slot {s}: base {b:.1} predicted {predicted:.1} actual {a:.1}", trunk.nodes[p].name));
-                }
-            }
-        }
-        let big: Vec<String> = (0..nk)
-            .filter(|&j| (x[j] - start[j]).abs() > 1e-6)
-            .map(|j| format!("{:?}={:.2}", knobs[j].knob, x[j] - start[j]))
-            .take(12)
-            .collect();
-        eprintln!("  prediction error {:.2}: {}", worst.0, worst.1);
-        for (i, &p) in ports.iter().enumerate() {
-            let usable: Vec<String> = (0..nk)
-                .filter(|&j| effect[j][0][i].abs() > 0.01 && knobs[j].max_units > 0.0)
-                .map(|j| format!("{}:{:.2}x{:.0}", match &knobs[j].knob { Knob::Wire { node, .. } => trunk.nodes[*node].name.clone(), Knob::Resize { node, .. } => format!("R{}", trunk.nodes[*node].name), _ => String::new() }, effect[j][0][i], knobs[j].max_units))
-                .collect();
-            eprintln!("  knobs of {}: {}", trunk.nodes[p].name, usable.join(" "));
-        }
-        eprintln!("  moves: {}", big.join(" "));
-    }
     let mut result = Balance {
         moved,
         ..Balance::default()
@@ -1447,9 +1420,6 @@ pub fn measure_drawable(trunk: &mut Trunk, bundle: &Bundle, router: &Router, wir
             .map(|(l, um)| (l.clone(), um - before.get(l).copied().unwrap_or(0.0)))
             .max_by(|a, b| a.1.partial_cmp(&b.1).unwrap())
             .map(|(l, _)| l);
-        if std::env::var_os("CTR_TRACE").is_some() {
-            eprintln!("  drawable {}: {added:.1} path {} layer {layer:?}", trunk.nodes[n].name, trunk.nodes[n].path.len());
-        }
         let node = &mut trunk.nodes[n];
         node.drawable_um = added.max(0.0);
         if layer.is_some() {
@@ -1471,9 +1441,6 @@ pub fn draw_detours(trunk: &mut Trunk, bundle: &Bundle, router: &Router, no_wire
         let avoid = detour_avoid(trunk, router, n);
         let mut path = trunk.nodes[n].path.clone();
         let added = router.add_detour(&mut path, fraction * planned, &avoid);
-        if std::env::var_os("CTR_TRACE").is_some() {
-            eprintln!("  draw {}: planned {planned:.1} added {added:.1} on {:?}", trunk.nodes[n].name, trunk.nodes[n].detour_layer);
-        }
         if added <= 0.0 {
             no_wire.insert(n);
         }
@@ -1819,9 +1786,6 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
             &|t, k| sizes || private_stage(t, bundle, k),
         )?;
         let w = worst_of(&trunk)?;
-        if std::env::var_os("CTR_TRACE").is_some() {
-            eprintln!("plan round {round}: worst {w:.2} misses {} moved {}", last.misses.len(), last.moved);
-        }
         let settled = round > 0 && w <= 0.85 * settings.bound_ps;
         if !joined && (settled || round >= 7) {
             join_all(&mut trunk, &mut sites, &mut counter, &last.targets)?;
@@ -1845,9 +1809,6 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
     realize_detours(&mut trunk, bundle, router, &mut no_wire, |cells, from, to| builder.path_wire(cells, from, to));
     for _ in 0..3 {
         let w = worst_of(&trunk)?;
-        if std::env::var_os("CTR_TRACE").is_some() {
-            eprintln!("drawn: worst {w:.2}");
-        }
         if w <= settings.bound_ps {
             break;
         }
@@ -2018,9 +1979,6 @@ fn grow_registers(
         let item = builder.item_of(top.node, true)?;
         let (up, _) = builder.promote_at(&item, sites, Some(builder.trunk.nodes[root].location))?;
         let now = error(builder, up.node)?;
-        if std::env::var_os("CTR_TRACE").is_some() {
-            eprintln!("register chain: {best:.1} -> {now:.1}");
-        }
         if now < best - 0.5 {
             best = now;
             top = up;

@@ -411,23 +411,73 @@ impl Router {
     /// that no bend needs a via through a blocked layer.
     pub fn path_layers(&self, cells: &[Gcell]) -> Vec<Option<usize>> {
         let open_stack = |c: Gcell, a: usize, b: usize| (a.min(b)..=a.max(b)).all(|l| self.grid.capacity(l, c.0, c.1) > 0);
-        let mut out: Vec<Option<usize>> = Vec::with_capacity(cells.len().saturating_sub(1));
-        let mut previous: Option<usize> = None;
-        for w in cells.windows(2) {
-            let list = if w[0].1 == w[1].1 { &self.horizontal } else { &self.vertical };
-            let open: Vec<usize> = list
-                .iter()
-                .copied()
-                .filter(|&l| self.grid.capacity(l, w[0].0, w[0].1) > 0 && self.grid.capacity(l, w[1].0, w[1].1) > 0)
-                .collect();
-            let chosen = match previous {
-                Some(p) => open.iter().copied().find(|&l| open_stack(w[0], p, l)).or(open.first().copied()),
-                None => open.first().copied(),
-            };
-            if chosen.is_some() {
-                previous = chosen;
+        let moves: Vec<Vec<usize>> = cells
+            .windows(2)
+            .map(|w| {
+                let list = if w[0].1 == w[1].1 { &self.horizontal } else { &self.vertical };
+                list.iter()
+                    .copied()
+                    .filter(|&l| self.grid.capacity(l, w[0].0, w[0].1) > 0 && self.grid.capacity(l, w[1].0, w[1].1) > 0)
+                    .collect()
+            })
+            .collect();
+        // layers chosen over the whole path, cheapest first, so that a via
+        // stack never crosses a blocked layer where one layer choice ahead
+        // would have avoided it
+        const BLOCKED: f64 = 1e6;
+        let mut cost: Vec<Vec<f64>> = Vec::with_capacity(moves.len());
+        let mut back: Vec<Vec<usize>> = Vec::with_capacity(moves.len());
+        for (k, open) in moves.iter().enumerate() {
+            let mut here = Vec::with_capacity(open.len());
+            let mut from = Vec::with_capacity(open.len());
+            for (r, &l) in open.iter().enumerate() {
+                let own = r as f64;
+                // the last move with open layers, which a change of layer
+                // must stack through
+                let previous = (0..k).rev().find(|&j| !moves[j].is_empty());
+                match previous {
+                    None => {
+                        here.push(own);
+                        from.push(usize::MAX);
+                    }
+                    Some(j) => {
+                        let at = cells[j + 1];
+                        let (best, arg) = moves[j]
+                            .iter()
+                            .enumerate()
+                            .map(|(q, &p)| {
+                                let step = if p == l {
+                                    0.0
+                                } else if open_stack(at, p, l) {
+                                    0.5
+                                } else {
+                                    BLOCKED
+                                };
+                                (cost[j][q] + step, q)
+                            })
+                            .fold((f64::INFINITY, 0), |a, b| if b.0 < a.0 { b } else { a });
+                        here.push(best + own);
+                        from.push(arg);
+                    }
+                }
             }
-            out.push(chosen);
+            cost.push(here);
+            back.push(from);
+        }
+        let mut out: Vec<Option<usize>> = vec![None; moves.len()];
+        let Some(last) = (0..moves.len()).rev().find(|&k| !moves[k].is_empty()) else {
+            return out;
+        };
+        let mut pick = (0..moves[last].len())
+            .min_by(|&a, &b| cost[last][a].partial_cmp(&cost[last][b]).unwrap())
+            .unwrap();
+        let mut k = last;
+        loop {
+            out[k] = Some(moves[k][pick]);
+            let before = back[k][pick];
+            let Some(j) = (0..k).rev().find(|&j| !moves[j].is_empty()) else { break };
+            pick = before;
+            k = j;
         }
         out
     }
