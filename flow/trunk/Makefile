@@ -44,7 +44,7 @@ trunk: engine bundle
 	cd $(OUT) && $(TRUNK_ENV) CHIP_ARR=$(ARR) CHIP_CTS=calamansi CHIP_OUT=$(OUT) \
 	  CHIP_PLACED=$(BUILD)/3_place.odb CHIP_VIEWS="$(VIEWS)" CHIP_FLOW=$(CHIP) \
 	  CHIP_CTS_HOOK=$(TRUNK)/cts_hook.tcl CHIP_GUIDE_HOOK=$(TRUNK)/guide_hook.tcl \
-	  TRUNK_CHANGES=$(OUT)/engine/changes.txt TRUNK_TREE=$(OUT)/engine/tree.json \
+	  TRUNK_CHANGES=$(OUT)/engine/changes.txt TRUNK_TREE=$(OUT)/engine/tree.json TRUNK_BUNDLE=$(BUILD)/bundle \
 	  $(OPENROAD) $(CHIP)/finish.tcl >$(OUT)/finish.log 2>&1 || { tail -30 $(OUT)/finish.log; exit 1; }
 	$(TRUNK_ENV) TRUNK_ROUTED=$(OUT)/6_final.odb TRUNK_TREE=$(OUT)/engine/tree.json \
 	  TRUNK_BUNDLE=$(BUILD)/bundle TRUNK_REPORT=$(OUT)/guides.txt \
@@ -74,7 +74,7 @@ refine: engine
 	cd $(NEXT) && $(TRUNK_ENV) CHIP_ARR=$(ARR) CHIP_CTS=calamansi CHIP_OUT=$(NEXT) \
 	  CHIP_PLACED=$(PREVIOUS)/4_2_repair.odb CHIP_VIEWS="$(VIEWS)" CHIP_FLOW=$(CHIP) \
 	  CHIP_CTS_HOOK=$(TRUNK)/cts_hook.tcl CHIP_GUIDE_HOOK=$(TRUNK)/guide_hook.tcl \
-	  TRUNK_CHANGES=$(NEXT)/refine/changes.txt TRUNK_TREE=$(NEXT)/refine/tree.json \
+	  TRUNK_CHANGES=$(NEXT)/refine/changes.txt TRUNK_TREE=$(NEXT)/refine/tree.json TRUNK_BUNDLE=$(NEXT)/bundle \
 	  $(OPENROAD) $(CHIP)/finish.tcl >$(NEXT)/finish.log 2>&1 || { tail -30 $(NEXT)/finish.log; exit 1; }
 	$(TRUNK_ENV) TRUNK_ROUTED=$(NEXT)/6_final.odb TRUNK_TREE=$(NEXT)/refine/tree.json \
 	  TRUNK_BUNDLE=$(NEXT)/bundle TRUNK_REPORT=$(NEXT)/guides.txt \
