@@ -2473,6 +2473,10 @@ fn site_check(bundle: &Bundle, trunk: &Trunk) -> Vec<String> {
         if !reach[n] || !matches!(node.kind, Kind::Buffer | Kind::Leaf) {
             continue;
         }
+        // a cell an earlier run placed stands on its own sites
+        if bundle.def.component(&node.name).is_some_and(|c| c.location == node.location) {
+            continue;
+        }
         let width = bundle.lef.macro_named(&node.master).map(|m| m.size.0).unwrap_or(0);
         // split rows share a y, so the row must also hold the cell's x
         let row = sites.rows.iter().position(|r| {

@@ -826,12 +826,16 @@ pub fn build_grid(
         }
     }
 
-    // held wires and power straps
-    let held: HashSet<&str> = manifest
+    // held wires and power straps; names are compared without their DEF
+    // escapes, and the trunk's own nets, which the flow holds through
+    // repair, are rebuilt from the tree rather than held
+    let held_names: Vec<String> = manifest
         .dont_touch_nets
         .iter()
-        .map(String::as_str)
+        .map(|n| crate::def::unescape(n))
+        .filter(|n| !n.starts_with(&manifest.prefix))
         .collect();
+    let held: HashSet<&str> = held_names.iter().map(String::as_str).collect();
     for name in &held {
         if def.net(name).is_none() {
             return Err(Error::input(format!(
