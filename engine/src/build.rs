@@ -1397,9 +1397,9 @@ fn detour_avoid(trunk: &Trunk, router: &Router, n: usize) -> HashSet<crate::rout
 /// plans only wire that can be drawn and times it on the layer it will use.
 pub fn measure_drawable(trunk: &mut Trunk, bundle: &Bundle, router: &Router, wire_of: impl Fn(&[crate::route::Gcell], Point, Point) -> Vec<(String, f64)>) {
     let feeds = feeds_port(trunk, bundle);
-    for n in 0..trunk.nodes.len() {
+    for (n, &feeding) in feeds.iter().enumerate() {
         let Some(parent) = trunk.nodes[n].parent else { continue };
-        if !feeds[n] || trunk.nodes[n].kept || trunk.nodes[n].path.len() < 3 {
+        if !feeding || trunk.nodes[n].kept || trunk.nodes[n].path.len() < 3 {
             continue;
         }
         let avoid = detour_avoid(trunk, router, n);
