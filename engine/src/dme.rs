@@ -466,6 +466,46 @@ pub fn pin_point_of(bundle: &Bundle, trunk: &Trunk, node: usize, output: bool) -
     orient.transform_point(shape.1.center(), n.location, master.size)
 }
 
+/// Shapes of a placed buffer's input or output pin on the die.
+fn pin_shapes_of(bundle: &Bundle, trunk: &Trunk, node: usize, output: bool) -> Option<Vec<crate::geom::Rect>> {
+    let n = &trunk.nodes[node];
+    if !matches!(n.kind, Kind::Buffer | Kind::Leaf) {
+        return None;
+    }
+    let master = bundle.lef.macro_named(&n.master)?;
+    let (input, out) = bundle.corners[0]
+        .library
+        .cell(&n.master)
+        .ok()
+        .and_then(|c| c.single_arc().map(|(i, o, _)| (i.name.clone(), o.name.clone())))?;
+    let pin = master.pin(if output { &out } else { &input })?;
+    let orient = bundle
+        .sites
+        .rows
+        .iter()
+        .find(|r| r.origin.y == n.location.y && r.rect().x1 <= n.location.x && n.location.x < r.rect().x2)
+        .map(|r| r.orient)
+        .unwrap_or(crate::geom::Orient::N);
+    Some(pin.shapes.iter().map(|(_, r)| orient.transform_rect(r, n.location, master.size)).collect())
+}
+
+/// Manhattan gap in um between the driving pin of `from` and the input pin
+/// of `to` when both are placed buffers. Neighbouring buffers are joined
+/// shape to shape, far shorter than from pin centre to pin centre.
+pub fn pin_gap_um(bundle: &Bundle, trunk: &Trunk, from: usize, to: usize) -> Option<f64> {
+    let a = pin_shapes_of(bundle, trunk, from, true)?;
+    let b = pin_shapes_of(bundle, trunk, to, false)?;
+    let mut best = i64::MAX;
+    for p in &a {
+        for q in &b {
+            let dx = (p.x1 - q.x2).max(q.x1 - p.x2).max(0);
+            let dy = (p.y1 - q.y2).max(q.y1 - p.y2).max(0);
+            best = best.min(dx + dy);
+        }
+    }
+    (best < i64::MAX).then(|| best as f64 / bundle.dbu_per_um() as f64)
+}
+
 /// A subtree waiting to be merged, seen from its input point.
 #[derive(Clone, Debug)]
 pub struct Item {
@@ -590,11 +630,24 @@ impl<'a> Builder<'a> {
                     self.trunk.nodes[parent].name, self.trunk.nodes[child].name
                 ))
             })?;
-        let wire = self.path_wire(&cells, from, to);
+        let mut wire = self.path_wire(&cells, from, to);
+        self.shape_to_shape(parent, child, &cells, &mut wire);
         let node = &mut self.trunk.nodes[child];
         node.path = cells;
         node.wire = wire;
         Ok(())
+    }
+
+    /// Buffers up to three gcells apart are joined shape to shape, which
+    /// the gcell path overstates by up to a gcell at each end.
+    fn shape_to_shape(&self, parent: usize, child: usize, cells: &[Gcell], wire: &mut Vec<(String, f64)>) {
+        if cells.len() > 4 {
+            return;
+        }
+        if let Some(gap) = pin_gap_um(self.bundle, &self.trunk, parent, child) {
+            let layer = wire.first().map(|w| w.0.clone()).unwrap_or_else(|| self.settings.estimate_layer.clone());
+            *wire = vec![(layer, gap)];
+        }
     }
 
     /// Routes the net of `driver` again as one tree on the gcell grid, each
@@ -754,7 +807,9 @@ impl<'a> Builder<'a> {
         let Some(parent) = self.trunk.nodes[node].parent else { return };
         let from = self.pin_point(parent, true);
         let to = self.pin_point(node, false);
-        let wire = self.path_wire(&self.trunk.nodes[node].path, from, to);
+        let path = self.trunk.nodes[node].path.clone();
+        let mut wire = self.path_wire(&path, from, to);
+        self.shape_to_shape(parent, node, &path, &mut wire);
         self.trunk.nodes[node].wire = wire;
     }
 
