@@ -21,8 +21,11 @@ baseline's measurement is `build/chip/reduced/base/measure/measure.json`.
 | b2e3792 | 12.1 s | 0 | 8.79 / 8.45 ps | -155.9 to +29.0 ps | register trees of their own |
 | 254928e | 27.0 s | 0 | 7.64 / 7.86 ps | -53.8 to +39.2 ps | register trees balanced, half the slew limit |
 | d5fe157 | 24.8 s | 0 | 7.64 / 7.86 ps | -53.8 to +39.2 ps | layers chosen over the whole path |
+| 59c4ed1 | 17.7 s | 0 | 7.38 / 8.24 ps | up to 46.7 ps | neighbouring buffers joined shape to shape |
 
-Two runs of d5fe157 wrote identical change lists.
+Two runs of d5fe157 wrote identical change lists. The skew columns give the
+worse mode. At 59c4ed1 the first attempt met, with a modelled trunk of
+200.1 fF and leaf nets of 825.0 fF at SS.
 
 Most of the 455 s went to the tree-wide program. Every element's effect
 was found by timing the whole tree again in all eight views, the dense
@@ -115,13 +118,40 @@ shorter than modelled. It also reported 113 `ctr_` nets as held nets
 without wires in the bundle, because the hook holds the trunk through
 repair, and 4 of the chip's own held nets the same way.
 
+## Refinement round
+
+`make -C flow/trunk refine ARR=reduced RUN=trunk-dev3 ROUND=1 CORES=5`
+first stopped in the engine on the bundle exported from the repaired
+database (`dont-touch net coder_sync\[1\] is not in the floorplan`): the
+export lists every held net, the trunk's own included, with DEF escapes.
+Since c294e43 the engine compares held names without escapes, leaves held
+nets with the trunk's prefix to the tree, and takes cells an earlier run
+placed as standing on their own sites. Refine then corrected the tree
+(3 cells resized, 42 nets given new guides, corrected model skew 9.50 /
+14.29 ps in func, exit 1), but the replay stopped in `calamansi::apply` on
+its first resize (`ODB-0368 Attempt to change master of dont_touch instance
+ctr_buf_2223`), because the hook holds every `ctr_` cell and the hold is
+kept in the repaired database. No refined trunk was routed or measured.
+
+## Mini top
+
+`tests/engine_e2e/run.sh` at 59c4ed1: 13 passed, 1 failed, 2 min 7 s. The
+measured skew is 2.8, 3.7, 18.4 and 7.9 ps (func and half, SS and FF), the
+largest model error 8.4 ps (half, SS). The guide table fails on
+`ctr_net_54`, the last edge into `u_part2/clk`, routed 8864 DBU against
+10016 modelled (11.5%, over both 10% and one gcell), because the router
+stops at the port's shape rather than its centre. The register chain had
+added three such nets between neighbouring buffers (126 DBU routed against
+837), which 59c4ed1 models shape to shape.
+
 ## Open
 
-* The refinement round (`make -C flow/trunk refine ARR=reduced
-  RUN=trunk-dev3 ROUND=1`) could not read the bundle exported from the
-  repaired database until c294e43 (held trunk nets, escaped names, the
-  trunk's own sites).
+* A refinement round cannot be replayed while the trunk's cells stay held
+  (apply or the hook must release them first).
 * Repair estimates the trunk with the platform's clock wire RC, and rc.json
   reads 1.1 to 1.4 times low on routed nets over 100 um.
-* `engine/tests/two_modes.rs` still fails: the bypass leg carries 35 ps of
+* `engine/tests/two_modes.rs` still fails: the bypass leg carries 45 ps of
   the divider's 80 ps at SS (u_dmux 538.6 ps in func, 573.8 ps in half).
+  The path program's certificate asks for slow-to-fast ratios of 2.62 and
+  1.89 and offers 0.03 to 3.38, so the ratio is in reach and the 38.3 ps gap
+  is one of amount: the leg's wire and one size step cannot carry 80 ps.
