@@ -1947,11 +1947,12 @@ fn grow_registers(
         .into_iter()
         .filter(|&n| matches!(builder.trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register))
         .collect();
-    let error = |builder: &mut Builder, top: usize| -> Result<f64> {
+    let error = |builder: &mut Builder, top: usize| -> Result<(f64, bool)> {
         builder.trunk.connect(root, top);
         builder.steinerize(root)?;
         let timings = evaluate_all(&builder.trunk, bundle, &slots)?;
         let mut worst: f64 = 0.0;
+        let mut early = false;
         for (s, slot) in slots.iter().enumerate() {
             let Some(&target) = targets.get(&(slot.corner, slot.view)) else { continue };
             if slot.view != View::Late {
@@ -1963,14 +1964,21 @@ fn grow_registers(
             }
             let mean = arrivals.iter().sum::<f64>() / arrivals.len() as f64;
             worst = worst.max((mean - target).abs());
+            early |= mean < target;
         }
-        Ok(worst)
+        Ok((worst, early))
     };
 
-    // the chain grows while a stage brings the registers nearer
-    let mut best = error(builder, top.node)?;
+    // The chain grows while the registers are early and the best length is
+    // kept. The first stage can gain nothing, because it also sharpens the
+    // slew that the driver hands to the long wire, so a stage that does not
+    // help does not end the search.
+    let (mut best, mut early) = error(builder, top.node)?;
+    let mut kept = (builder.trunk.clone(), sites.clone(), builder.counter);
     for _ in 0..24 {
-        let saved = (builder.trunk.clone(), sites.clone(), builder.counter);
+        if !early || best < 1.0 {
+            break;
+        }
         if let Some(p) = builder.trunk.nodes[top.node].parent.take() {
             builder.trunk.nodes[p].children.retain(|&c| c != top.node);
         }
@@ -1978,15 +1986,15 @@ fn grow_registers(
         // than the driver drives the long wire to the register tree
         let item = builder.item_of(top.node, true)?;
         let (up, _) = builder.promote_at(&item, sites, Some(builder.trunk.nodes[root].location))?;
-        let now = error(builder, up.node)?;
+        let (now, still_early) = error(builder, up.node)?;
+        top = up;
+        early = still_early;
         if now < best - 0.5 {
             best = now;
-            top = up;
-        } else {
-            (builder.trunk, *sites, builder.counter) = saved;
-            break;
+            kept = (builder.trunk.clone(), sites.clone(), builder.counter);
         }
     }
+    (builder.trunk, *sites, builder.counter) = kept;
     Ok(())
 }
 
