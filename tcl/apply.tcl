@@ -11,10 +11,42 @@ proc calamansi::apply {args} {
   }
   set commands [read_changes [need_file apply [dict get $o -changes]]]
   check_changes $block $commands [dict get $o -prefix]
+
+  # A flow holds the trunk through repair, and the database refuses to resize
+  # or remove a held cell, so the trunk's own objects are released for the
+  # change and held again after it.
+  set prefix [dict get $o -prefix]
+  set held_insts {}
+  foreach inst [$block getInsts] {
+    if {[string match $prefix* [$inst getName]] && [$inst isDoNotTouch]} {
+      lappend held_insts [$inst getName]
+      $inst setDoNotTouch 0
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[string match $prefix* [$net getName]] && [$net isDoNotTouch]} {
+      lappend held_nets [$net getName]
+      $net setDoNotTouch 0
+    }
+  }
+
   foreach entry $commands {
     lassign $entry line words
     if {[catch {apply_line $block $words} message]} {
       fail apply "line $line: $message; the session's database is no longer the input"
+    }
+  }
+  foreach name $held_insts {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach name $held_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
     }
   }
   write_db $out
