@@ -1,0 +1,80 @@
+# First chip: calamansi trunk
+
+The trunk was built on the frozen placement of the first chip
+(`build/chip/first/3_place.odb`, runs/chip-first.md) and taken through the
+same post-placement flow as the stock baseline (`flow/chip/finish.tcl`).
+
+    make -C flow/trunk trunk ARR=first RUN=trunk CORES=6 ENGINE=<engine of 254928e>
+    make -C flow/trunk measure-trunk ARR=first RUN=trunk
+
+The engine binary was built from commit 254928e. The flow and Tcl package
+were those of commit 01a1b92 for export, apply, repair, routing and the
+measurement, and the guide check ran again with `flow/trunk/check.tcl` of
+commit 51c9a89 (below).
+
+## Engine
+
+`calamansi-cts build` read the bundle in 22.4 s and met every check of the
+build. It kept the attempt with 8 stages on every port path in both modes and
+a worst spread of 7.25 ps against its own target of 9.0 ps. Common targets
+were 606.3 ps at SS and 332.0 ps at FF. The 1,750 top-level registers were
+brought to the target within -30.2 to +41.8 ps at SS and -25.5 to +4.4 ps at
+FF. It placed 123 cells and 129 nets (25,533 change-list lines with guides).
+
+## Repair and routing
+
+| step | figure |
+|---|---|
+| setup before repair, estimate | 189 endpoints, WNS -292.1 ps (`u_coder1/m_ready`) |
+| hold before repair, estimate | 411 endpoints, WNS -80.6 ps |
+| repair | 7 buffers and 352 resizes for setup, 583 hold buffers |
+| after repair, estimate | setup WNS -47.8 ps, hold WNS +13.2 ps |
+| detailed route | 14 min on 6 threads, 3 violations left |
+
+The first attempt of this run stopped in hold repair (RSZ-0060 after 2,944
+buffers, 964 endpoints, WNS -178 ps). Its placement estimate timed the trunk's
+clock wires with the platform's average clock figures (51 ohm/um), nearly
+three times the resistance of the M6 and M7 the trunk is routed on, and put the
+registers 94 ps later than the engine at FF. The trunk's repair now estimates
+clock wires with the bundle's own M6 and M7 figures (flow/trunk/cts_hook.tcl),
+as the stock branch sets M5 for its own tree.
+
+## Guide check
+
+`calamansi::check_guides` failed. Of 149 trunk and leaf nets, 32 leave their
+guides at 1 to 5 sample points, mostly on M2 and M3 within reach of a
+register's pin, and 2 short nets (468 and 414 DBU routed against 1,095 and
+1,191 modelled) are outside the length allowance. The held nets `phase_en` and
+`rst_coder_sync_n` equal their start. The first check also flagged the
+trunk's own nets as held nets without a start; it now takes the held nets from
+the bundle's manifest.
+
+## Measurement
+
+From the routed database and a fresh extraction, one OpenROAD process a mode
+and corner (`build/chip/first/trunk/measure/measure.txt`):
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow     18.3   14.3   18.3   99.7  8                0      8.8       0.0     -5.4      -8.0
+    func/fast     12.1   12.1    9.7   56.1  8                0    147.7       0.0     -7.1     -16.1
+    half/slow     22.7   14.2   22.7  104.1  8                0      8.8       0.0   -440.5    -448.6
+    half/fast     15.0   13.8   15.0   61.3  8                0    147.7       0.0   -242.0    -258.1
+
+    capacitance at slow   nets  wire fF   pin fF  total fF
+    trunk                       26     125.0     81.9     207.0
+    leaf                       127     497.3    879.1    1376.4
+
+    router DRC violations: 3
+
+The bound is 22.5 ps. Every scenario but half at SS is inside it, and half at
+SS misses by 0.2 ps in the early view. Every port path has 8 stages in both
+modes, and no trunk net has a slew or capacitance violation.
+
+Measured arrivals (late view) stand 57.6 to 69.6 ps after the engine's at SS
+and 29.4 to 36.0 ps at FF. The common part does not move the skew. The spread
+of the per-port error is 12.0 ps (func) and 13.1 ps (half) at SS and 5.3 and
+6.6 ps at FF, above the budget's 2 x 0.175 B = 7.9 ps at SS.
+
+The half-mode hold figures come from the clock crossing between `clk_half`
+and `clk` at the coder boundary. The comparison with the stock baseline is in
+the README once the baseline is measured.
