@@ -7,7 +7,7 @@ import klayout.lay as lay
 
 boxes, png = sys.argv[1], sys.argv[2]
 colours = {"die": 0x000000, "partition": 0x4070c0, "memory": 0xc04040, "cell": 0x40a040,
-           "fixed": 0xe08000, "tap": 0xc0c0c0}
+           "fixed": 0xe08000, "tap": 0xc0c0c0, "trunk": 0xd000d0, "wire": 0xd000d0}
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -27,6 +27,12 @@ with open(boxes) as listing:
             continue
         if kind == "tap":
             continue
+        if kind == "wire":
+            top.shapes(layer[kind]).insert(db.DPath([db.DPoint(float(x0), float(y0)),
+                                                     db.DPoint(float(x1), float(y1))], 0.8))
+            continue
+        if kind == "trunk":
+            box = box.enlarged(1.0, 1.0)
         top.shapes(layer[kind]).insert(box)
         if kind in ("partition", "memory"):
             top.shapes(labels).insert(db.DText(name, db.DTrans(box.center())))
@@ -41,7 +47,7 @@ for kind, index in layer.items():
     props.source = f"{list(colours).index(kind) + 1}/0"
     props.fill_color = colours[kind]
     props.frame_color = colours[kind]
-    props.dither_pattern = 0 if kind in ("cell", "fixed") else 2
+    props.dither_pattern = 0 if kind in ("cell", "fixed", "trunk", "wire") else 2
     view.insert_layer(view.end_layers(), props)
 props = lay.LayerPropertiesNode()
 props.source = "99/0"

@@ -24,7 +24,7 @@ VIEWS := $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(PARTITION_VARIAN
 TRUNK_ENV := TRUNK_VIEWS="$(VIEWS)" CLOCK_PERIOD_PS=$(or $(CLOCK_PERIOD_PS),750)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(CORES)
 
-.PHONY: engine bundle trunk measure-base measure-trunk refine
+.PHONY: engine bundle trunk measure-base measure-trunk refine picture
 engine:
 	CARGO_TARGET_DIR=$(ENGINE_TARGET) cargo build --release --quiet --manifest-path $(ROOT)/engine/Cargo.toml
 
@@ -80,3 +80,9 @@ refine: engine
 	  TRUNK_BUNDLE=$(NEXT)/bundle TRUNK_REPORT=$(NEXT)/guides.txt \
 	  $(OPENROAD) $(TRUNK)/check.tcl >$(NEXT)/check.log 2>&1 || { tail -30 $(NEXT)/check.log; exit 1; }
 	$(MAKE) measure-trunk RUN=$(RUN)-r$(ROUND)
+
+# placement with the trunk's cells and routed wires, for the documents
+picture:
+	CHIP_ODB=$(OUT)/6_final.odb CHIP_BOXES=$(OUT)/boxes.txt \
+	  $(OPENROAD) $(TRUNK)/boxes.tcl >$(OUT)/boxes.log 2>&1
+	$(PYTHON_EXE) $(CHIP)/picture.py $(OUT)/boxes.txt $(ROOT)/doc/chip-$(ARR)-trunk.png
