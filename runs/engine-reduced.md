@@ -118,6 +118,35 @@ shorter than modelled. It also reported 113 `ctr_` nets as held nets
 without wires in the bundle, because the hook holds the trunk through
 repair, and 4 of the chip's own held nets the same way.
 
+## Capacitance experiment, trunk-c13
+
+To test that cause, the same build ran at 8e6c4f9 on a copy of the bundle
+whose rc.json capacitance was raised 1.3 times on every layer (the middle
+of the ratios above), and that trunk went through the same post-placement
+flow by hand: finish.tcl with the hook of 01a1b92 (which estimates the
+trunk's clock wires from the bundle's rc.json), then `make -C flow/trunk
+measure-trunk ARR=reduced RUN=trunk-c13 CORES=5`. The guide check was not
+run. The bundle copy is not committed, and rc.json itself is unchanged.
+
+| figure | trunk-dev3 | trunk-c13 | stock |
+|---|---|---|---|
+| engine skew, worst | 7.86 ps | 7.36 ps | |
+| measured skew func SS / FF | 43.3 / 35.3 ps | 16.8 / 14.7 ps | 81.1 / 44.5 ps |
+| measured skew half SS / FF | 40.8 / 36.4 ps | 10.5 / 14.7 ps | 459.5 / 244.6 ps |
+| model error func SS | +73.0 to +115.2 ps | +32.6 to +44.4 ps | |
+| model error func FF | +36.5 to +67.4 ps | +12.0 to +19.6 ps | |
+| hold endpoints before repair | 591 | 104 | 114 |
+| trunk capacitance at SS | 208.8 fF | 177.9 fF (33.4% below) | 267.2 fF |
+| leaf capacitance at SS | 957.9 fF | 975.6 fF | 1246.3 fF |
+| setup WNS func SS | -16.3 ps | -6.8 ps | 12.5 ps |
+| hold WNS func SS / FF | -41.5 / -32.3 ps | -3.3 / -38.5 ps | 6.3 / -6.4 ps |
+
+Every scenario measured inside B, with stage counts of [7] in both modes, no
+trunk violation and no DRC. The error left is nearly common to every port
+(a spread of 11.8 ps at SS), which is what one refinement round is for. The
+root net's 22 ps is part of it. Setup and hold at the top stay worse than
+the stock tree's.
+
 ## Refinement round
 
 `make -C flow/trunk refine ARR=reduced RUN=trunk-dev3 ROUND=1 CORES=5`
@@ -148,8 +177,13 @@ added three such nets between neighbouring buffers (126 DBU routed against
 
 * A refinement round cannot be replayed while the trunk's cells stay held
   (apply or the hook must release them first).
-* Repair estimates the trunk with the platform's clock wire RC, and rc.json
-  reads 1.1 to 1.4 times low on routed nets over 100 um.
+* rc.json reads 1.1 to 1.4 times low on routed nets over 100 um, which
+  trunk-c13 confirms. The export's calibration must see the neighbours of a
+  routed chip before the CI case can meet B without the experiment's copy.
+* Top-level setup and hold are worse than the stock tree's in every run
+  (trunk-c13: setup WNS -6.8 ps against 12.5 ps, hold WNS at FF -38.5 ps
+  against -6.4 ps). The registers are built to within about 60 ps of the
+  target, which is not enough for the paths into the partitions.
 * `engine/tests/two_modes.rs` still fails: the bypass leg carries 45 ps of
   the divider's 80 ps at SS (u_dmux 538.6 ps in func, 573.8 ps in half).
   The path program's certificate asks for slow-to-fast ratios of 2.62 and
