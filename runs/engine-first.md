@@ -19,6 +19,7 @@ errors are arrival minus the common target at the slow corner, late view.
 | b2e3792 | 45.6 s | 2 | 3.39 / 5.98 ps | 7.47 / 7.45 ps | -155.8 to +37.8 ps | 383.5 / 992.8 fF | 0 |
 | d5fe157 | 21.5 s | 1 | 5.94 / 7.13 ps | 7.10 / 7.25 ps | -30.2 to +41.8 ps | 173.5 / 1201.8 fF | 0 |
 | 59c4ed1 | 30.2 s | 1 | 6.48 / 7.05 ps | 7.04 / 7.25 ps | up to 41.3 ps | 166.6 / 1201.1 fF | 0 |
+| 8e6c4f9 | 24.4 s | 1 | 6.48 / 7.05 ps | 7.04 / 7.25 ps | up to 41.3 ps | 166.6 / 1201.1 fF | 0 |
 
 At d5fe157 the first attempt (8 stages, mux legs private) met every check,
 with common targets of 606.3 ps at SS and 332.0 ps at FF. The tree adds 147
