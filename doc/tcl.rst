@@ -81,6 +81,8 @@ option                default    meaning
 ``-rc_neighbours``    none       ``none`` calibrates RC on lone sample wires,
                                  ``spacing`` with a neighbour each side at
                                  the width's spacing
+``-rc_cap_scale``     1.0        factor on the sampled capacitance, for the
+                                 coupling of a routed chip's neighbours
 ``-prefix``           ``ctr_``   name prefix of trunk objects
 ``-dont_touch``       flagged    held nets; default the nets marked dont-touch
 ``-register_slew_ps`` 60         limit of the register clock-slew check

@@ -6,7 +6,7 @@ proc calamansi::export {args} {
     {-lefs REQUIRED} {-rc_rules REQUIRED} {-buffers REQUIRED}
     {-root {}} {-derate 0.05} {-trunk_layers {M4 M5 M6 M7}} {-wide_widths 1}
     {-prefix ctr_} {-dont_touch {}} {-register_slew_ps 60} {-bound_fraction 0.03}
-    {-rc_neighbours none}
+    {-rc_neighbours none} {-rc_cap_scale 1.0}
   } $args]
   set block [block export]
   set out [file normalize [dict get $o -out]]
@@ -149,7 +149,11 @@ proc calamansi::export {args} {
     fail export "-rc_neighbours must be none or spacing"
   }
   set rc [run_worker export rc $rc_job $scratch]
-  write_text [file join $partial rc.json] [rc_json $rc]
+  set cap_scale [dict get $o -rc_cap_scale]
+  if {![string is double -strict $cap_scale] || $cap_scale <= 0} {
+    fail export "-rc_cap_scale must be a positive number"
+  }
+  write_text [file join $partial rc.json] [rc_json $rc $cap_scale]
   write_text [file join $partial rc_calibration.txt] [dict get $rc note]
 
   write_text [file join $partial latency.json] [latency_json $latency]
@@ -850,13 +854,14 @@ proc calamansi::read_spef_totals {path} {
   return $totals
 }
 
-proc calamansi::rc_json {rc} {
+proc calamansi::rc_json {rc cap_scale} {
   set layers {}
   dict for {layer_name entries} [dict get $rc layers] {
     set widths {}
     foreach entry $entries {
       lassign $entry width r_per_um c_per_um
-      lappend widths [jo width_um [jn $width] r_ohm_per_um [jn $r_per_um] c_ff_per_um [jn $c_per_um]]
+      lappend widths [jo width_um [jn $width] r_ohm_per_um [jn $r_per_um] \
+        c_ff_per_um [jn [expr {$c_per_um * $cap_scale}]]]
     }
     lappend layers $layer_name [ja {*}$widths]
   }
