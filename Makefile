@@ -17,5 +17,6 @@ full:
 	$(MAKE) -C flow/trunk measure-base ARR=first BASE=rerun
 	$(MAKE) -C flow/trunk trunk ARR=first RUN=trunk CORES=$(CORES)
 	$(MAKE) -C flow/trunk refine ARR=first RUN=trunk ROUND=1 CORES=$(CORES)
-	python3 tests/e2e/compare.py $(FIRST)/base/measure/measure.json \
+	-python3 tests/e2e/compare.py $(FIRST)/base/measure/measure.json \
 	  $(FIRST)/trunk-r1/measure/measure.json --rerun $(FIRST)/rerun/measure/measure.json
+	$(MAKE) -C flow/trunk check-trunk check-refine ARR=first RUN=trunk ROUND=1

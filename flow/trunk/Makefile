@@ -24,7 +24,7 @@ VIEWS := $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(PARTITION_VARIAN
 TRUNK_ENV := TRUNK_VIEWS="$(VIEWS)" CLOCK_PERIOD_PS=$(or $(CLOCK_PERIOD_PS),750)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(CORES)
 
-.PHONY: engine bundle trunk measure-base measure-trunk refine picture
+.PHONY: engine bundle trunk check-trunk measure-base measure-trunk refine check-refine picture
 engine:
 	CARGO_TARGET_DIR=$(ENGINE_TARGET) cargo build --release --quiet --manifest-path $(ROOT)/engine/Cargo.toml
 
@@ -46,10 +46,13 @@ trunk: engine bundle
 	  CHIP_CTS_HOOK=$(TRUNK)/cts_hook.tcl CHIP_GUIDE_HOOK=$(TRUNK)/guide_hook.tcl \
 	  TRUNK_CHANGES=$(OUT)/engine/changes.txt TRUNK_TREE=$(OUT)/engine/tree.json TRUNK_BUNDLE=$(BUILD)/bundle \
 	  $(OPENROAD) $(CHIP)/finish.tcl >$(OUT)/finish.log 2>&1 || { tail -30 $(OUT)/finish.log; exit 1; }
+	$(MAKE) measure-trunk
+
+# the routed trunk inside its guides and the held nets as they started
+check-trunk:
 	$(TRUNK_ENV) TRUNK_ROUTED=$(OUT)/6_final.odb TRUNK_TREE=$(OUT)/engine/tree.json \
 	  TRUNK_BUNDLE=$(BUILD)/bundle TRUNK_REPORT=$(OUT)/guides.txt \
-	  $(OPENROAD) $(TRUNK)/check.tcl >$(OUT)/check.log 2>&1 || { tail -30 $(OUT)/check.log; exit 1; }
-	$(MAKE) measure-trunk
+	  $(OPENROAD) $(TRUNK)/check.tcl >$(OUT)/check.log 2>&1 || { grep -E 'leaves|long|held' $(OUT)/check.log | head -20; exit 1; }
 
 measure-base measure-trunk: measure-%:
 	$(TRUNK_ENV) TRUNK_RUN=$(BUILD)/$(if $(filter base,$*),$(BASE),$(RUN)) TRUNK_BUNDLE=$(BUILD)/bundle \
@@ -76,10 +79,12 @@ refine: engine
 	  CHIP_CTS_HOOK=$(TRUNK)/cts_hook.tcl CHIP_GUIDE_HOOK=$(TRUNK)/guide_hook.tcl \
 	  TRUNK_CHANGES=$(NEXT)/refine/changes.txt TRUNK_TREE=$(NEXT)/refine/tree.json TRUNK_BUNDLE=$(NEXT)/bundle \
 	  $(OPENROAD) $(CHIP)/finish.tcl >$(NEXT)/finish.log 2>&1 || { tail -30 $(NEXT)/finish.log; exit 1; }
+	$(MAKE) measure-trunk RUN=$(RUN)-r$(ROUND)
+
+check-refine:
 	$(TRUNK_ENV) TRUNK_ROUTED=$(NEXT)/6_final.odb TRUNK_TREE=$(NEXT)/refine/tree.json \
 	  TRUNK_BUNDLE=$(NEXT)/bundle TRUNK_REPORT=$(NEXT)/guides.txt \
-	  $(OPENROAD) $(TRUNK)/check.tcl >$(NEXT)/check.log 2>&1 || { tail -30 $(NEXT)/check.log; exit 1; }
-	$(MAKE) measure-trunk RUN=$(RUN)-r$(ROUND)
+	  $(OPENROAD) $(TRUNK)/check.tcl >$(NEXT)/check.log 2>&1 || { grep -E 'leaves|long|held' $(NEXT)/check.log | head -20; exit 1; }
 
 # placement with the trunk's cells and routed wires, for the documents
 picture:

@@ -65,6 +65,13 @@ together \
   "measure-rerun::make -C $root/flow/trunk measure-base ARR=reduced BASE=base2" \
   "refine::make -C $root/flow/trunk refine ARR=reduced RUN=trunk ROUND=1 CORES=$cores"
 
+# guide checks, reported after the figures so that a miss leaves them measured
+for name in check-trunk check-refine; do
+  start=$SECONDS
+  make -C "$root/flow/trunk" $name ARR=reduced RUN=trunk ROUND=1 >"$logs/$name.log" 2>&1
+  report "$name" $? $((SECONDS - start))
+done
+
 # the bars are reported here and judged by their own suite
 python3 "$root/tests/e2e/compare.py" "$build/base/measure/measure.json" \
   "$build/trunk-r1/measure/measure.json" --rerun "$build/base2/measure/measure.json" \
