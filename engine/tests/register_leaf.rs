@@ -64,7 +64,6 @@ fn bufx2_breaks_the_typical_register_slew_at_20_ff() {
 }
 
 #[test]
-#[ignore = "known miss: the 20-flop leaf is given BUFx8 and the engine's own check then reads 63 ps at typical"]
 fn heavy_register_leaf_is_not_given_a_bufx2() {
     let case = with_cluster("leaf");
     let bundle = case.load().unwrap();
