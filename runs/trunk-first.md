@@ -76,5 +76,63 @@ of the per-port error is 12.0 ps (func) and 13.1 ps (half) at SS and 5.3 and
 6.6 ps at FF, above the budget's 2 x 0.175 B = 7.9 ps at SS.
 
 The half-mode hold figures come from the clock crossing between `clk_half`
-and `clk` at the coder boundary. The comparison with the stock baseline is in
-the README once the baseline is measured.
+and `clk` at the coder boundary, which fails with the stock tree as well.
+
+## Second run: capacitance calibrated for a routed chip
+
+The reduced chip's routed trunk showed nets over 100 um extracting at 1.1 to
+1.4 times the lone sample wire's capacitance (runs/engine-reduced.md), which
+makes the engine's long branches fast and is most of the per-port error
+above. The trunk flow's export now scales the sampled capacitance by 1.3
+(commit 5759290), and the run was repeated with the engine of commit 8e6c4f9:
+
+    make -C flow/trunk trunk ARR=first RUN=trunk2 CORES=8 ENGINE=<engine of 8e6c4f9>
+    make -C flow/trunk measure-trunk ARR=first RUN=trunk2
+    make -C flow/trunk check-trunk ARR=first RUN=trunk2
+
+The build took 24 s and exited 1: one net (`ctr_net_3607`) reads 150.2 ps of
+slew against the limit with margin, every other check passed, and the worst
+spread was 7.46 ps. Repair added 12 buffers for setup and 477 for hold
+(setup -33.5 ps and hold +12.4 ps at the estimate), and detailed routing left
+3 violations.
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow     19.6   18.4   19.6  101.2  8                0    -23.0    -485.0    -22.0   -1282.4
+    func/fast      6.1    6.1    5.9   50.0  8                0    157.4       0.0    -44.1   -7552.4
+    half/slow     21.8   21.8   19.1  104.0  8                0    -25.2    -543.2   -452.2    -904.8
+    half/fast      7.6    7.6    5.9   51.5  8                0    157.4       0.0   -258.3   -7683.4
+
+    capacitance at slow   nets  wire fF   pin fF  total fF
+    trunk                       26     114.4     82.9     197.3
+    leaf                       129     518.6    882.8    1401.4
+
+Every scenario is inside the bound. The guide check failed the same way as
+the first run's: 33 of 151 nets leave their guides near pins.
+
+## Against the stock tree
+
+The stock tree's run `rerun` (`make -C flow/chip baseline ARR=first
+RUN=rerun`, flow of commit 7204fd3, measured with `make -C flow/trunk
+measure-base ARR=first BASE=rerun`):
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow    113.8  113.8   99.6  171.1  3,4,5,8           0    -16.6     -65.7     12.9       0.0
+    func/fast     67.8   67.8   63.5  106.3  3,4,5,8           0    149.1       0.0    -27.7    -690.5
+    half/slow    512.2  512.2  425.6  569.2  3,4,5,8,16           0   -319.9  -60870.5   -252.6   -1454.4
+    half/fast    282.8  282.8  234.0  317.7  3,4,5,8,16           0    149.1       0.0   -157.9   -1613.2
+
+    capacitance at slow   nets  wire fF   pin fF  total fF
+    trunk                       31     146.2    182.3     328.5
+    leaf                       137     494.8   1373.9    1868.7
+
+    router DRC violations: 3
+
+`tests/e2e/compare.py` gives, against `rerun`, 22 of 29 bars met for run
+`trunk` and 20 of 29 for run `trunk2`. The trunk capacitance is 37.0% (run
+`trunk`, 207.0 fF) and 39.9% (run `trunk2`, 197.3 fF) below the stock tree's
+328.5 fF, and the leaf nets are lighter too. The misses are top-level hold
+in func at SS (stock +12.9 ps, trunk -5.4 and -22.0 ps), hold in half, setup
+at SS in run `trunk2` (-23.0 against -16.6 ps) and, in run `trunk`, half-mode
+skew at SS by 0.2 ps and FF setup by 1.4 ps. The rerun noise is not measured
+yet, because the first unedited stock run (`base`) was stopped twice by the
+machine's memory limit while several routers ran at once; it was restarted.
