@@ -28,8 +28,9 @@ First review
        detailed routing every trunk net must lie inside its guides with its
        routed length within 10% of the engine's.
      - ``calamansi::check_guides`` in the Tcl tests (``moved_guide`` fails on a
-       guide moved four gcells); run on every trunk run of the reduced and
-       first chips by ``make -C flow/trunk trunk``
+       guide moved four gcells); ``make -C flow/trunk check-trunk`` on the
+       first chip fails on 33 of 151 nets near register pins
+       (runs/trunk-first.md), a listed miss
    * - R2
      - With both corners in one timer session a divided clock gets the slow
        corner's latency up to its divider at the fast corner too, so the
@@ -72,8 +73,10 @@ First review
      - One budget line per consumer summing to B: build 0.40 B, model error
        2 x 0.175 B, rerun noise 0.10 B, derate scaling 0.05 B, margin 0.10 B.
        Refinement stops only inside 0.90 B.
-     - the engine report's skew and the measurement per port; rerun noise from
-       two unedited baselines (``base`` and ``rerun``); first chip: *open*
+     - the engine report's skew and the measurement per port
+       (runs/trunk-first.md: 12 to 13 ps of spread at SS, over the 7.9 ps
+       budget); rerun noise from the unedited baselines ``base`` and ``rerun``:
+       *open*
    * - R6
      - ``latency.json`` held one derated figure, so one of the two skew views
        mixed derate directions (about 6 ps for a 60 ps latency difference).
@@ -179,7 +182,8 @@ Second review
        branches may take extra stages, and their arrivals are reported
        against the common target.
      - the engine report's register errors against the target (first chip:
-       -30 to +42 ps at SS); a unit test: *open*
+       -30 to +42 ps at SS in run ``trunk``, within 26 ps in ``trunk2``); a
+       unit test: *open*
    * - S2
      - In ``half`` a coder holds ``ready`` for two master cycles, so a
        full-rate sender moves two words while the coder takes one, and a
