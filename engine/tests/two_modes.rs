@@ -97,3 +97,27 @@ fn two_modes_share_one_target_per_corner_and_differ_only_in_the_divider_and_bypa
         }
     }
 }
+
+#[test]
+fn two_modes_keep_one_target_per_corner_and_equal_stage_counts() {
+    let case = two_mode_case("two-modes-structure");
+    let bundle = case.load().unwrap();
+    let output = build::run(&bundle, &Options::default()).unwrap();
+    let report = &output.report;
+
+    let mut late: Vec<&String> = output.tree.targets.keys().filter(|k| !k.contains('/')).collect();
+    late.sort();
+    assert_eq!(late, ["fast", "slow"]);
+
+    for s in &report.scenarios {
+        assert!(s.ports.iter().all(|p| p.stages == s.ports[0].stages), "{}/{}", s.mode, s.corner);
+    }
+    assert_eq!(report.stages["func"], report.stages["half"]);
+    assert!(report.checks.iter().any(|c| c.name == "stage count" && c.pass));
+    for s in report.scenarios.iter().filter(|s| s.mode == "func") {
+        let tile = s.ports.iter().find(|p| p.inst == "u_tile0").unwrap();
+        let half = report.scenarios.iter().find(|h| h.mode == "half" && h.corner == s.corner).unwrap();
+        let other = half.ports.iter().find(|p| p.inst == "u_tile0").unwrap();
+        assert!((tile.trunk_ps - other.trunk_ps).abs() < 1e-9, "{}: u_tile0 differs between modes", s.corner);
+    }
+}

@@ -10,8 +10,30 @@ mkdir -p "$work"
 
 passed=0
 failed=0
+
+# each check must pass on a clean copy first, or a failure would prove nothing
+declare -A clean
+clean_copy=$work/clean
+mkdir -p "$clean_copy"
+git ls-files -z | tar --null -T - -cf - | tar -xf - -C "$clean_copy"
+ln -s "$root/build" "$clean_copy/build"
+while IFS=$'\t' read -r id group file line op original check; do
+  [[ $id == id || -n ${clean[$check]:-} ]] && continue
+  if (cd "$clean_copy" && CARGO_TARGET_DIR=$work/target bash -c "$check") >"$work/clean-$group.log" 2>&1; then
+    clean[$check]=pass
+  else
+    clean[$check]=fail
+    echo "clean copy fails '$check', see $work/clean-$group.log"
+  fi
+done <tests/faults/table.tsv
+
 while IFS=$'\t' read -r id group file line op original check; do
   [[ $id == id ]] && continue
+  if [[ ${clean[$check]} != pass ]]; then
+    echo "$id: '$check' fails on a clean copy, so it catches nothing"
+    failed=$((failed + 1))
+    continue
+  fi
   copy=$work/$id
   mkdir -p "$copy"
   git ls-files -z | tar --null -T - -cf - | tar -xf - -C "$copy"
