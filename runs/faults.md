@@ -20,3 +20,23 @@ F01 showed that no Tcl test applied a `resize` line. The test `resize` now
 resizes a placed trunk buffer of the mini top and checks its master and the
 placement. With F01 planted it stops with `can't read "master": no such
 variable`, so the row is caught from that commit on.
+
+## Second run
+
+`tests/faults/run.sh` at commit 8e6c4f9 of the engine, after the `resize`
+test was added.
+
+| row | result |
+|---|---|
+| F01 | caught by the `resize` test |
+| F02 | caught |
+| F03 | not caught |
+
+F03 deletes `grower.builder.trunk.nodes[sink_node[s]].level = level;` in
+engine/src/build.rs. The first run read it as caught only because the
+two-mode test failed on a clean copy as well. The line records the level of a
+clock-logic input's node, which the build's own items carry separately, so
+the deletion changes only the level written to `tree.json`, and no test reads
+the tree file's levels. It is not equivalent, because the tree file differs.
+The runner now checks each row's check on a clean copy first, and F03 stays a
+listed miss until a test of the tree file's levels exists.
