@@ -104,6 +104,8 @@ its reason. Figures name their run.
 | engine test `two_modes_share_one_target_per_corner...` | known miss | the bypass leg carries 45 of the divider's 80 ps at SS, so the dmux differs by 25 ps between modes in that test case; the chips' own mux legs close |
 | engine tests marked `known miss` | heavy register leaf given BUFx8 (63 ps at typical); refine stop just over 0.90 B; eco keeps the unchanged branch; `eco` command files | see the `#[ignore]` reason of each in engine/tests |
 | register unit test, stage-retry unit test, trunk/leaf classification test on a shared upper net | not written | covered only by run figures (doc/design_review.rst) |
+| planted faults | F01 and F02 caught, F03 not caught (runs/faults.md) | F03 only changes the level written to `tree.json`, and no test reads the tree file's levels; the `faults` suite is a listed known miss |
+| cross-check of the first chip against flat timing and signoff | not run | the stock baselines finished late in the session; the reduced chip's cross-check passed (runs/crosscheck-reduced.md) |
 | measurement port model | spread of 2.02 ps against flat timing on the reduced stock tree (runs/crosscheck-reduced.md) | the Liberty view lumps the partition's port net into one capacitance; the first chip's cross-check is not run |
 | held nets | `phase_en` and `rst_coder_sync_n` carry no parasitics in signoff | they are special wires, which the extractor skips |
 | CI time | about 60 to 90 minutes, against the aim of 20 | the reduced chip's partitions, placement and four routed runs are rebuilt in every CI run, because a fresh clone has no build cache; not timed end to end in this session |
