@@ -61,8 +61,10 @@ Two trunk runs on the frozen placement, each measured in a fresh process a
 mode and corner after routing and extraction: `trunk` (engine 254928e, flow
 01a1b92) and `trunk2` (engine 8e6c4f9, flow 5759290, with the export's
 capacitance scaled by 1.3 for a routed chip's neighbours). No refinement
-round was completed on the first chip. The stock tree is run `rerun`
-(`make -C flow/chip baseline ARR=first RUN=rerun`, flow 7204fd3). Details and
+round was completed on the first chip. The stock tree is runs `base` and
+`rerun` (`make -C flow/chip baseline ARR=first RUN=base|rerun`, flow 7204fd3),
+two unedited runs of the same placement whose measurements are identical in
+every figure, so the rerun noise is 0.0 ps and the timing bars allow none. Details and
 report excerpts are in runs/trunk-first.md; the bars are judged by
 `tests/e2e/compare.py`.
 
@@ -93,7 +95,7 @@ its reason. Figures name their run.
 | item | state | reason |
 |---|---|---|
 | global skew on the first chip | met in run `trunk2` (21.8 ps at half SS the largest); run `trunk` missed half SS by 0.2 ps | inside the bound with 0.7 ps to spare, not inside 0.90 B: the engine's arrivals miss the measured ones by a spread of 12 to 13 ps at SS in run `trunk`, against a budget of 7.9 ps, so the margin rests on the capacitance scale of 1.3 taken from the reduced chip |
-| top-level timing on the first chip against the stock tree | missed: func hold at SS -5.4 ps (`trunk`) and -22.0 ps (`trunk2`) against +12.9 ps; half hold worse; `trunk2` setup at SS -23.0 against -16.6 ps | the engine brings the top registers to within about 26 to 42 ps of the common target, where the stock tree holds its register tree tighter, and paths between the top's bus registers and the partitions see that difference; the rerun noise that the bar allows is not yet measured |
+| top-level timing on the first chip against the stock tree | missed: func hold at SS -5.4 ps (`trunk`) and -22.0 ps (`trunk2`) against +12.9 ps; half hold worse; `trunk2` setup at SS -23.0 against -16.6 ps; `trunk` setup at FF 147.7 against 149.1 ps | the engine brings the top registers to within about 26 to 42 ps of the common target, where the stock tree holds its register tree tighter, and paths between the top's bus registers and the partitions see that difference; the measured rerun noise is 0.0 ps, so no difference is allowed |
 | half-mode hold on the first chip | -440.5 ps at SS, -242.0 ps at FF (run `trunk`) | the coder-domain reset path from `clk_half` to `clk` fails with the stock tree too (runs/chip-first.md); the constraint needs `coder_held` updated on enabled edges only |
 | guide check on the first chip | failed: 32 of 149 trunk and leaf nets leave their guides at 1 to 5 sample points, 2 short nets outside the length allowance (run `trunk`) | the router leaves the guides on M2 and M3 to reach register pins more than a gcell away, and two nets of under 1.2 um route shorter than modelled |
 | detailed routing DRC on the first chip | 3 violations in each trunk run and 3 in the stock run `rerun` | equal to the stock tree's, so the bar is met; the violations were not examined |
@@ -105,7 +107,7 @@ its reason. Figures name their run.
 | engine tests marked `known miss` | heavy register leaf given BUFx8 (63 ps at typical); refine stop just over 0.90 B; eco keeps the unchanged branch; `eco` command files | see the `#[ignore]` reason of each in engine/tests |
 | register unit test, stage-retry unit test, trunk/leaf classification test on a shared upper net | not written | covered only by run figures (doc/design_review.rst) |
 | planted faults | F01 and F02 caught, F03 not caught (runs/faults.md) | F03 only changes the level written to `tree.json`, and no test reads the tree file's levels; the `faults` suite is a listed known miss |
-| cross-check of the first chip against flat timing and signoff | not run | the stock baselines finished late in the session; the reduced chip's cross-check passed (runs/crosscheck-reduced.md) |
+| cross-check of the first chip against flat timing and signoff | not run | the stock baselines finished at the end of the session (two were stopped by the machine's memory limit while several routers ran at once); the reduced chip's cross-check passed (runs/crosscheck-reduced.md) |
 | measurement port model | spread of 2.02 ps against flat timing on the reduced stock tree (runs/crosscheck-reduced.md) | the Liberty view lumps the partition's port net into one capacitance; the first chip's cross-check is not run |
 | held nets | `phase_en` and `rst_coder_sync_n` carry no parasitics in signoff | they are special wires, which the extractor skips |
 | CI time | about 60 to 90 minutes, against the aim of 20 | the reduced chip's partitions, placement and four routed runs are rebuilt in every CI run, because a fresh clone has no build cache; not timed end to end in this session |

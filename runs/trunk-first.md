@@ -133,6 +133,11 @@ measure-base ARR=first BASE=rerun`):
 328.5 fF, and the leaf nets are lighter too. The misses are top-level hold
 in func at SS (stock +12.9 ps, trunk -5.4 and -22.0 ps), hold in half, setup
 at SS in run `trunk2` (-23.0 against -16.6 ps) and, in run `trunk`, half-mode
-skew at SS by 0.2 ps and FF setup by 1.4 ps. The rerun noise is not measured
-yet, because the first unedited stock run (`base`) was stopped twice by the
-machine's memory limit while several routers ran at once; it was restarted.
+skew at SS by 0.2 ps and FF setup by 1.4 ps.
+
+The first unedited stock run (`base`) was stopped twice by the machine's
+memory limit while several routers ran at once (about 10 GB each), and its
+third start (6 threads, against 5 for `rerun`) finished at the end of the
+session. Its measurement equals `rerun`'s in every figure of measure.json, so
+the rerun noise is 0.0 ps and the bars against the stock tree allow no
+difference at all.
