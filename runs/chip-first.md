@@ -77,3 +77,25 @@ commit 7204fd3, so they will stop in `write_verilog` after writing
 `flow/chip/report.tcl`. The results will
 be in `build/chip/first/base/` and `build/chip/first/rerun/`, with
 `report_slow.txt` and `report_fast.txt` from one session per corner.
+
+## Stock baseline on the frozen placement
+
+Runs `base` and `rerun` (`make -C flow/chip baseline ARR=first RUN=base` and
+`RUN=rerun`, flow of commit 7204fd3, 6 and 5 threads) finished with 3
+detailed-routing violations each and were measured with
+`make -C flow/trunk measure-base ARR=first BASE=base` (and `BASE=rerun`). The
+two measurements are identical:
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow    113.8  113.8   99.6  171.1  3,4,5,8           0    -16.6     -65.7     12.9       0.0
+    func/fast     67.8   67.8   63.5  106.3  3,4,5,8           0    149.1       0.0    -27.7    -690.5
+    half/slow    512.2  512.2  425.6  569.2  3,4,5,8,16           0   -319.9  -60870.5   -252.6   -1454.4
+    half/fast    282.8  282.8  234.0  317.7  3,4,5,8,16           0    149.1       0.0   -157.9   -1613.2
+
+    capacitance at slow   nets  wire fF   pin fF  total fF
+    trunk                       31     146.2    182.3     328.5
+    leaf                       137     494.8   1373.9    1868.7
+
+Earlier starts of both runs were stopped by the machine's memory limit while
+several routers ran at once. In half the stock tree does not see the
+divider's path, so the coders arrive about 400 ps after the tiles at SS.
