@@ -66,7 +66,7 @@ The first attempt at these runs stopped in hold repair with RSZ-3009
 coder-domain synchronizer drives only `u_rst_coder_buf`, which is dont-touch.
 The input nets of both held-net drivers are now dont-touch through repair.
 
-## Open
+## First starts of the baselines
 
 Detailed routing takes about 30 minutes an iteration on two threads here. Both
 runs ended their first iteration with 2,687 violations and stood at 1,126 at
