@@ -77,6 +77,32 @@ read_sdc [require CHIP_FLOW]/func.sdc
 set_propagated_clock [all_clocks]
 write_db $out/4_1_cts.odb
 
+# mode switching
+# The repair steps time one mode at a time. The half mode is laid over func
+# by lifting func's disabled mux leg and reading half.sdc, and taken off
+# again by undoing what half.sdc adds, so that func reads as it did.
+set coder_pins [get_pins {u_coder*/s_valid u_coder*/s_data* u_coder*/s_sof u_coder*/s_eol u_coder*/m_ready}]
+set coder_outputs [get_pins {u_coder*/s_ready u_coder*/m_valid u_coder*/m_data* u_coder*/m_first u_coder*/m_last}]
+proc enter_half {} {
+  unset_disable_timing -from B1 -to Y [get_cells u_clkmux]
+  read_sdc $::env(CHIP_FLOW)/half.sdc
+  set_propagated_clock [all_clocks]
+}
+proc leave_half {} {
+  unset_path_exceptions -hold -from [get_clocks clk] -to $::coder_pins
+  unset_path_exceptions -setup -from [get_clocks clk_half] -through $::coder_outputs -to [get_clocks clk]
+  unset_path_exceptions -hold -from [get_clocks clk_half] -through $::coder_outputs -to [get_clocks clk]
+  unset_disable_timing -from A1 -to Y [get_cells u_clkmux]
+  delete_generated_clock [get_clocks clk_half]
+  read_sdc $::env(CHIP_FLOW)/func.sdc
+  set_propagated_clock [all_clocks]
+}
+proc slack_figures {} {
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
+    [sta::total_negative_slack_cmd max] [sta::total_negative_slack_cmd min] \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
 # repair
 # Hold repair fails (RSZ-3009) on a net whose only load is a dont-touch
 # driver of a held net, so those input nets are held as well.
@@ -87,6 +113,22 @@ estimate_parasitics -placement
 if {!$clock_nets_repaired} {
   repair_clock_nets
 }
+
+# func must read the same after a trip through half, which takes the port
+# budgets again from the estimated tree, so func takes them from it first
+read_sdc [require CHIP_FLOW]/func.sdc
+set_propagated_clock [all_clocks]
+set before [slack_figures]
+enter_half
+leave_half
+if {[slack_figures] ne $before} {
+  error "finish: func reads [slack_figures] after the half mode, $before before"
+}
+
+# half-mode hold first, then both checks in func
+enter_half
+repair_timing -hold -hold_margin 15
+leave_half
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 15
 detailed_placement
@@ -96,8 +138,30 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_db $out/4_2_repair.odb
 
-# global route, then the trunk's guides where the flow has them
+# global route
 global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
+
+# incremental repair on global-route parasitics, as the stock flow does it
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+enter_half
+repair_timing -hold -hold_margin 15
+leave_half
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# the trunk's guides where the flow has them
 write_guides $out/5_1_route.guide
 if {[info exists ::env(CHIP_GUIDE_HOOK)] && $::env(CHIP_GUIDE_HOOK) ne ""} {
   source $::env(CHIP_GUIDE_HOOK)
