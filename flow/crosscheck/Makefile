@@ -44,15 +44,24 @@ SIGNOFF_CONFIG := $(ROOT)/signoff/chip.toml
 SIGNOFF_OUT := $(OUT)/signoff
 REPORT ?= $(OUT)/crosscheck.txt
 
-.PHONY: all flat signoff inputs selftest FORCE
+.PHONY: all flat signoff inputs netlist selftest FORCE
 all: $(REPORT)
 
-inputs:
+inputs: netlist
 	@for f in $(DESIGN)/6_final.odb $(DESIGN)/6_final.v $(DESIGN)/slow.spef $(DESIGN)/fast.spef \
 	  $(MEASURE) $(LATENCY) $(PARTITION_FILES); do \
 	  test -f $$f || { echo "crosscheck: missing $$f" >&2; exit 1; }; done
 	@test $(MEASURE) -nt $(DESIGN)/6_final.odb || { echo "crosscheck: $(MEASURE) is older than its database," \
 	  "run make -C flow/trunk measure-base ARR=$(ARR) BASE=$(RUN)" >&2; exit 1; }
+
+# the top's netlist, written from the routed database
+netlist: FORCE
+	@mkdir -p $(OUT)
+	@test -f $(DESIGN)/6_final.v || rm -f $(OUT)/netlist.stamp
+	$(REDO) $(OUT)/netlist.stamp $(DESIGN)/6_final.odb $(CROSS)/netlist.tcl -- \
+	  sh -c 'CROSS_ODB=$(DESIGN)/6_final.odb CROSS_NETLIST=$(DESIGN)/6_final.v \
+	    openroad -exit -no_init -no_splash $(CROSS)/netlist.tcl >$(OUT)/netlist.log 2>&1 \
+	    || { tail -20 $(OUT)/netlist.log; rm -f $(DESIGN)/6_final.v; exit 1; }'
 
 # flat timing, one mode and one corner a session
 flat: $(FLAT)

@@ -1,0 +1,2 @@
+read_db $::env(CROSS_ODB)
+write_verilog $::env(CROSS_NETLIST)
