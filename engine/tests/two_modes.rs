@@ -1,45 +1,9 @@
 mod common;
 
 use calamansi::build::{self, Options};
-use common::{cases, small, Case};
+use common::two_mode_case;
 
 const BUILD_BOUND: f64 = 9.0;
-
-/// The small floorplan with the stream mux fed through a clock mux whose
-/// second input comes from a divide-by-two flop, as the coders are fed in
-/// the half mode.
-fn two_mode_case(name: &str) -> Case {
-    let case = small(name);
-    let dir = cases().join("two_modes");
-    let copy = |from: &str, to: &str| case.write(to, &std::fs::read_to_string(dir.join(from)).unwrap());
-    copy("logic.lef", "lef/logic.lef");
-    copy("half.sdc", "sdc/half.sdc");
-    copy("clock_network.json", "clock_network.json");
-    for corner in ["slow", "fast", "typical"] {
-        copy(&format!("{corner}.lib"), &format!("lib/{corner}/logic.lib"));
-    }
-    case.edit_json("manifest.json", |m| {
-        m["modes"].as_array_mut().unwrap().push(serde_json::json!({"name": "half", "sdc": "sdc/half.sdc"}));
-        m["files"]["lefs"].as_array_mut().unwrap().push("lef/logic.lef".into());
-        for corner in ["slow", "fast", "typical"] {
-            m["files"]["liberty"][corner].as_array_mut().unwrap().push(format!("lib/{corner}/logic.lib").into());
-        }
-    });
-    case.replace("floorplan.def", "COMPONENTS 2 ;", "COMPONENTS 4 ;");
-    case.replace(
-        "floorplan.def",
-        "END COMPONENTS",
-        "    - u_mux CKMUX2 + PLACED ( 49680 51300 ) N ;\n    - u_div CKDIV2 + PLACED ( 87480 51300 ) N ;\nEND COMPONENTS",
-    );
-    case.replace("floorplan.def", " ( u_dmux clk )", " ( u_mux A1 ) ( u_div CLK )");
-    case.replace("floorplan.def", "NETS 3 ;", "NETS 5 ;");
-    case.replace(
-        "floorplan.def",
-        "END NETS",
-        "    - clk_div ( u_div QN ) ( u_mux B1 ) + USE CLOCK ;\n    - clk_mux ( u_mux Y ) ( u_dmux clk ) + USE CLOCK ;\nEND NETS",
-    );
-    case
-}
 
 #[test]
 #[ignore = "known miss: the bypass leg carries 45 of the divider's 80 ps at SS, so u_dmux differs by 25 ps between modes; the certificate shows the ratio is reachable and the shortfall is in amount"]

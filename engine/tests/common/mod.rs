@@ -136,6 +136,42 @@ pub fn small(name: &str) -> Case {
     case
 }
 
+/// The small floorplan with the stream mux fed through a clock mux whose
+/// second input comes from a divide-by-two flop, as the coders are fed in
+/// the half mode.
+pub fn two_mode_case(name: &str) -> Case {
+    let case = small(name);
+    let dir = cases().join("two_modes");
+    let copy = |from: &str, to: &str| case.write(to, &std::fs::read_to_string(dir.join(from)).unwrap());
+    copy("logic.lef", "lef/logic.lef");
+    copy("half.sdc", "sdc/half.sdc");
+    copy("clock_network.json", "clock_network.json");
+    for corner in ["slow", "fast", "typical"] {
+        copy(&format!("{corner}.lib"), &format!("lib/{corner}/logic.lib"));
+    }
+    case.edit_json("manifest.json", |m| {
+        m["modes"].as_array_mut().unwrap().push(serde_json::json!({"name": "half", "sdc": "sdc/half.sdc"}));
+        m["files"]["lefs"].as_array_mut().unwrap().push("lef/logic.lef".into());
+        for corner in ["slow", "fast", "typical"] {
+            m["files"]["liberty"][corner].as_array_mut().unwrap().push(format!("lib/{corner}/logic.lib").into());
+        }
+    });
+    case.replace("floorplan.def", "COMPONENTS 2 ;", "COMPONENTS 4 ;");
+    case.replace(
+        "floorplan.def",
+        "END COMPONENTS",
+        "    - u_mux CKMUX2 + PLACED ( 49680 51300 ) N ;\n    - u_div CKDIV2 + PLACED ( 87480 51300 ) N ;\nEND COMPONENTS",
+    );
+    case.replace("floorplan.def", " ( u_dmux clk )", " ( u_mux A1 ) ( u_div CLK )");
+    case.replace("floorplan.def", "NETS 3 ;", "NETS 5 ;");
+    case.replace(
+        "floorplan.def",
+        "END NETS",
+        "    - clk_div ( u_div QN ) ( u_mux B1 ) + USE CLOCK ;\n    - clk_mux ( u_mux Y ) ( u_dmux clk ) + USE CLOCK ;\nEND NETS",
+    );
+    case
+}
+
 pub fn close(a: f64, b: f64, tolerance: f64) -> bool {
     (a - b).abs() <= tolerance
 }
@@ -225,4 +261,22 @@ pub fn apply(case: &Case, changes: &str) {
         }
         network["nets"] = Value::Array(list);
     });
+}
+
+/// Runs `calamansi-cts build` into `out` with any extra options, and reads
+/// back the tree file and the report it wrote. A build whose bars are not
+/// met (exit 1) still writes both.
+pub fn build_files(case: &Case, out: &str, options: &[&str]) -> (calamansi::tree::Tree, calamansi::report::Report) {
+    let mut args = vec!["build", "--bundle", "bundle", "--out", out];
+    args.extend_from_slice(options);
+    let run = case.run(&args);
+    assert!(
+        run.status.code() == Some(0) || run.status.code() == Some(1),
+        "build exited {:?}: {}",
+        run.status.code(),
+        String::from_utf8_lossy(&run.stderr)
+    );
+    let tree = calamansi::tree::Tree::read(&case.path(out).join("tree.json")).unwrap();
+    let text = std::fs::read_to_string(case.path(out).join("report.json")).unwrap();
+    (tree, serde_json::from_str(&text).unwrap())
 }
