@@ -4,44 +4,7 @@ use calamansi::bundle::Bundle;
 use calamansi::json::SinkKind;
 use calamansi::report::Report;
 use calamansi::tree::{Node, NodeKind, Tree};
-use common::{build_files, two_mode_case, Case};
-
-/// Nodes from a partition port up to the root in one mode. At a clock-logic
-/// cell the walk goes on from the input whose arc is active in that mode,
-/// because the tree file hangs a cell from its first input only.
-fn path_up<'a>(tree: &'a Tree, bundle: &Bundle, mode: &str, port: &str) -> Result<Vec<&'a Node>, String> {
-    let mut path = Vec::new();
-    let mut name = port.to_string();
-    loop {
-        let node = tree.node(&name).ok_or_else(|| format!("{mode}: {name} above {port} is not in the tree"))?;
-        path.push(node);
-        if node.kind == NodeKind::Root {
-            return Ok(path);
-        }
-        if path.len() > 256 {
-            return Err(format!("{mode}: the path up from {port} loops"));
-        }
-        name = if node.kind == NodeKind::Logic {
-            let cell = bundle
-                .clock_network
-                .cells
-                .iter()
-                .find(|c| c.inst == node.name)
-                .ok_or_else(|| format!("{} is no clock-logic cell of the bundle", node.name))?;
-            let inputs: Vec<&String> = cell
-                .arcs
-                .get(mode)
-                .map(|arcs| arcs.iter().filter(|(_, output)| *output == cell.output).map(|(input, _)| input).collect())
-                .unwrap_or_default();
-            match inputs.as_slice() {
-                [input] => format!("{}/{input}", node.name),
-                _ => return Err(format!("{mode}: {} passes {} inputs on the way to {port}", node.name, inputs.len())),
-            }
-        } else {
-            node.parent.clone().ok_or_else(|| format!("{mode}: {} above {port} has no parent", node.name))?
-        };
-    }
-}
+use common::{build_files, path_up, two_mode_case, Case};
 
 /// Disagreements between the stage count of every root-to-port path taken
 /// from the tree's structure, the same count taken from the nodes' levels,

@@ -1,6 +1,8 @@
 #![allow(dead_code)]
 
 use calamansi::bundle::Bundle;
+use calamansi::report::Report;
+use calamansi::tree::{Node, NodeKind, Tree};
 use serde_json::Value;
 use std::path::{Path, PathBuf};
 use std::process::{Command, Output};
@@ -266,7 +268,7 @@ pub fn apply(case: &Case, changes: &str) {
 /// Runs `calamansi-cts build` into `out` with any extra options, and reads
 /// back the tree file and the report it wrote. A build whose bars are not
 /// met (exit 1) still writes both.
-pub fn build_files(case: &Case, out: &str, options: &[&str]) -> (calamansi::tree::Tree, calamansi::report::Report) {
+pub fn build_files(case: &Case, out: &str, options: &[&str]) -> (Tree, Report) {
     let mut args = vec!["build", "--bundle", "bundle", "--out", out];
     args.extend_from_slice(options);
     let run = case.run(&args);
@@ -276,7 +278,44 @@ pub fn build_files(case: &Case, out: &str, options: &[&str]) -> (calamansi::tree
         run.status.code(),
         String::from_utf8_lossy(&run.stderr)
     );
-    let tree = calamansi::tree::Tree::read(&case.path(out).join("tree.json")).unwrap();
+    let tree = Tree::read(&case.path(out).join("tree.json")).unwrap();
     let text = std::fs::read_to_string(case.path(out).join("report.json")).unwrap();
     (tree, serde_json::from_str(&text).unwrap())
+}
+
+/// Nodes from a partition port up to the root in one mode. At a clock-logic
+/// cell the walk goes on from the input whose arc is active in that mode,
+/// because the tree file hangs a cell from its first input only.
+pub fn path_up<'a>(tree: &'a Tree, bundle: &Bundle, mode: &str, port: &str) -> Result<Vec<&'a Node>, String> {
+    let mut path = Vec::new();
+    let mut name = port.to_string();
+    loop {
+        let node = tree.node(&name).ok_or_else(|| format!("{mode}: {name} above {port} is not in the tree"))?;
+        path.push(node);
+        if node.kind == NodeKind::Root {
+            return Ok(path);
+        }
+        if path.len() > 256 {
+            return Err(format!("{mode}: the path up from {port} loops"));
+        }
+        name = if node.kind == NodeKind::Logic {
+            let cell = bundle
+                .clock_network
+                .cells
+                .iter()
+                .find(|c| c.inst == node.name)
+                .ok_or_else(|| format!("{} is no clock-logic cell of the bundle", node.name))?;
+            let inputs: Vec<&String> = cell
+                .arcs
+                .get(mode)
+                .map(|arcs| arcs.iter().filter(|(_, output)| *output == cell.output).map(|(input, _)| input).collect())
+                .unwrap_or_default();
+            match inputs.as_slice() {
+                [input] => format!("{}/{input}", node.name),
+                _ => return Err(format!("{mode}: {} passes {} inputs on the way to {port}", node.name, inputs.len())),
+            }
+        } else {
+            node.parent.clone().ok_or_else(|| format!("{mode}: {} above {port} has no parent", node.name))?
+        };
+    }
 }

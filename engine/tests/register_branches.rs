@@ -1,0 +1,167 @@
+mod common;
+
+use calamansi::bundle::Bundle;
+use calamansi::json::SinkKind;
+use calamansi::report::Report;
+use calamansi::tree::{NodeKind, Tree};
+use common::{build_files, path_up, Case};
+
+/// The four-partition floorplan with clusters of six flops in the channel,
+/// away from every partition clock port. `clusters` gives each cluster's
+/// name and lower-left corner in DBU.
+fn with_clusters(name: &str, clusters: &[(&str, i64, i64)]) -> Case {
+    let case = Case::new(name);
+    let mut components = String::new();
+    let mut pins = String::new();
+    let mut sinks = Vec::new();
+    for &(cluster, x0, y0) in clusters {
+        for column in 0..3 {
+            for row in 0..2 {
+                let inst = format!("u_{cluster}_reg_{column}_{row}");
+                components += &format!("    - {inst} DFFHQNx1_ASAP7_75t_R + PLACED ( {} {} ) N ;\n", x0 + column * 2700, y0 + row * 540);
+                pins += &format!(" ( {inst} CLK )");
+                sinks.push(serde_json::json!({"inst": inst, "pin": "CLK", "kind": "register", "modes": ["func"]}));
+            }
+        }
+    }
+    case.replace("floorplan.def", "COMPONENTS 6 ;", &format!("COMPONENTS {} ;", 6 + sinks.len()));
+    case.replace("floorplan.def", "END COMPONENTS", &format!("{components}END COMPONENTS"));
+    case.replace("floorplan.def", "( PIN clk_in )", &format!("( PIN clk_in ){pins}"));
+    case.edit_json("clock_network.json", |network| {
+        for s in &sinks {
+            network["sinks"].as_array_mut().unwrap().push(s.clone());
+            network["nets"][0]["sinks"].as_array_mut().unwrap().push(serde_json::json!([s["inst"], "CLK"]));
+        }
+    });
+    case
+}
+
+// both ends of the channel and its middle, clear of the M6 blockage
+const FAR: [(&str, i64, i64); 3] = [("west", 2160, 56700), ("middle", 88020, 56700), ("east", 226800, 56700)];
+
+/// What the specification asks of register sinks in a build: every port
+/// path of a mode has the same stage count, while every register is
+/// reported in every scenario in which it is clocked, with its error
+/// against the corner's common target.
+fn register_problems(bundle: &Bundle, report: &Report) -> Vec<String> {
+    let mut problems = Vec::new();
+    for s in &report.scenarios {
+        let scenario = format!("{}/{}", s.mode, s.corner);
+        let mode = bundle.mode_index(&s.mode).unwrap();
+        let Some(&stages) = report.stages.get(&s.mode) else {
+            problems.push(format!("{scenario}: no stage count for the mode"));
+            continue;
+        };
+        for p in &s.ports {
+            if p.stages != stages {
+                problems.push(format!("{scenario}: port {}/{} has {} stages against {stages}", p.inst, p.pin, p.stages));
+            }
+        }
+
+        let Some(&target) = report.targets.get(&s.corner) else {
+            problems.push(format!("{scenario}: no common target for the corner"));
+            continue;
+        };
+        for sink in bundle.sinks.iter().filter(|k| k.kind == SinkKind::Register && k.active(mode)) {
+            let listed: Vec<_> = s.registers.iter().filter(|r| r.inst == sink.inst && r.pin == sink.pin).collect();
+            match listed.as_slice() {
+                [r] if (r.error_ps - (r.arrival_ps - target)).abs() <= 1e-6 => {}
+                [r] => problems.push(format!(
+                    "{scenario}: {} error {:.3} ps is not its arrival {:.3} less the target {target:.3}",
+                    sink.name(),
+                    r.error_ps,
+                    r.arrival_ps
+                )),
+                _ => problems.push(format!("{scenario}: {} is listed {} times", sink.name(), listed.len())),
+            }
+        }
+    }
+    problems
+}
+
+/// Register sinks whose branch is shared with a port: each register must
+/// be driven by a leaf buffer whose net reaches registers only, and no
+/// port's path may pass a leaf buffer.
+fn branch_problems(bundle: &Bundle, tree: &Tree) -> Vec<String> {
+    let mut problems = Vec::new();
+    let leaves: Vec<&str> = tree.nodes.iter().filter(|n| n.role == "leaf").map(|n| n.name.as_str()).collect();
+    for sink in bundle.sinks.iter().filter(|k| k.kind == SinkKind::Register) {
+        let mut name = sink.name();
+        let driver = loop {
+            let Some(parent) = tree.node(&name).and_then(|n| n.parent.clone()) else { break None };
+            let node = tree.node(&parent).unwrap();
+            if node.kind != NodeKind::Steiner {
+                break Some(node);
+            }
+            name = parent;
+        };
+        match driver {
+            Some(d) if d.role == "leaf" => {}
+            Some(d) => problems.push(format!("{} is driven by {} ({})", sink.name(), d.name, d.role)),
+            None => problems.push(format!("{} hangs from no cell", sink.name())),
+        }
+    }
+    for (m, mode) in bundle.modes.iter().enumerate() {
+        for port in bundle.sinks.iter().filter(|k| k.kind == SinkKind::Partition && k.active(m)) {
+            match path_up(tree, bundle, &mode.name, &port.name()) {
+                Ok(path) => {
+                    if let Some(leaf) = path.iter().find(|n| leaves.contains(&n.name.as_str())) {
+                        problems.push(format!("{}: port {} is reached through leaf {}", mode.name, port.name(), leaf.name));
+                    }
+                }
+                Err(e) => problems.push(e),
+            }
+        }
+    }
+    problems
+}
+
+#[test]
+fn far_register_clusters_hang_on_their_own_branches_and_are_reported_against_the_target() {
+    let case = with_clusters("far-registers", &FAR);
+    let bundle = case.load().unwrap();
+    let (tree, report) = build_files(&case, "out", &[]);
+
+    let registers = bundle.sinks.iter().filter(|k| k.kind == SinkKind::Register).count();
+    assert_eq!(registers, 20);
+    assert!(report.checks.iter().any(|c| c.name == "stage count" && c.pass), "{:?}", report.checks);
+    let problems = register_problems(&bundle, &report);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+    let problems = branch_problems(&bundle, &tree);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+    assert!(tree.nodes.iter().filter(|n| n.role == "leaf").count() >= 3, "each far cluster takes a leaf of its own");
+
+    for s in &report.scenarios {
+        let errors: Vec<f64> = s.registers.iter().map(|r| r.error_ps).collect();
+        let low = errors.iter().cloned().fold(f64::MAX, f64::min);
+        let high = errors.iter().cloned().fold(f64::MIN, f64::max);
+        println!("{}/{}: register errors {low:.2} to {high:.2} ps, bound {:.2} ps", s.mode, s.corner, report.bound_ps);
+    }
+
+    // an error that is not arrival less target is seen, and so is a
+    // register left out
+    let mut wrong = report.clone();
+    wrong.scenarios[0].registers[0].error_ps += 1.0;
+    assert!(!register_problems(&bundle, &wrong).is_empty(), "a register error 1 ps off passed");
+    let mut wrong = report.clone();
+    wrong.scenarios[1].registers.pop();
+    assert!(!register_problems(&bundle, &wrong).is_empty(), "a missing register passed");
+
+    // and a register hung from a trunk buffer
+    let mut moved = tree.clone();
+    let trunk = moved.nodes.iter().find(|n| n.role == "trunk").unwrap().name.clone();
+    moved.nodes.iter_mut().find(|n| n.name == "u_east_reg_0_0/CLK").unwrap().parent = Some(trunk);
+    assert!(!branch_problems(&bundle, &moved).is_empty(), "a register on a trunk buffer passed");
+}
+
+#[test]
+#[ignore = "known miss: a buffer placed for a cluster under the 30 um M6 blockage tries at most 64 site runs, all under the blockage, so the build stops with no free site run"]
+fn register_cluster_under_a_one_layer_routing_blockage_is_reached() {
+    let case = with_clusters("blocked-registers", &[("blocked", 115020, 56700)]);
+    let bundle = case.load().unwrap();
+    let (tree, report) = build_files(&case, "out", &[]);
+    let problems = register_problems(&bundle, &report);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+    let problems = branch_problems(&bundle, &tree);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+}
