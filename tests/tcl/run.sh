@@ -85,5 +85,10 @@ check measure_figures python3 "$here/check_measure.py" "$work/measure/measure.js
 check_fails measure_missing_corner "no SPEF for corner fast" \
   env DROP_CORNER=fast "${openroad_run[@]}" "$here/measure.tcl"
 
+# trunk and leaf nets of a traced network
+check classify "${openroad_run[@]}" "$here/classify.tcl"
+check_fails classify_planted "ctr_leafnet_0 is leaf, expected trunk" \
+  env PLANT_CLASS=ctr_leafnet_0 "${openroad_run[@]}" "$here/classify.tcl"
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
