@@ -1,6 +1,8 @@
 #![allow(dead_code)]
 
 use calamansi::bundle::Bundle;
+use calamansi::report::Report;
+use calamansi::tree::{Node, NodeKind, Tree};
 use serde_json::Value;
 use std::path::{Path, PathBuf};
 use std::process::{Command, Output};
@@ -136,6 +138,42 @@ pub fn small(name: &str) -> Case {
     case
 }
 
+/// The small floorplan with the stream mux fed through a clock mux whose
+/// second input comes from a divide-by-two flop, as the coders are fed in
+/// the half mode.
+pub fn two_mode_case(name: &str) -> Case {
+    let case = small(name);
+    let dir = cases().join("two_modes");
+    let copy = |from: &str, to: &str| case.write(to, &std::fs::read_to_string(dir.join(from)).unwrap());
+    copy("logic.lef", "lef/logic.lef");
+    copy("half.sdc", "sdc/half.sdc");
+    copy("clock_network.json", "clock_network.json");
+    for corner in ["slow", "fast", "typical"] {
+        copy(&format!("{corner}.lib"), &format!("lib/{corner}/logic.lib"));
+    }
+    case.edit_json("manifest.json", |m| {
+        m["modes"].as_array_mut().unwrap().push(serde_json::json!({"name": "half", "sdc": "sdc/half.sdc"}));
+        m["files"]["lefs"].as_array_mut().unwrap().push("lef/logic.lef".into());
+        for corner in ["slow", "fast", "typical"] {
+            m["files"]["liberty"][corner].as_array_mut().unwrap().push(format!("lib/{corner}/logic.lib").into());
+        }
+    });
+    case.replace("floorplan.def", "COMPONENTS 2 ;", "COMPONENTS 4 ;");
+    case.replace(
+        "floorplan.def",
+        "END COMPONENTS",
+        "    - u_mux CKMUX2 + PLACED ( 49680 51300 ) N ;\n    - u_div CKDIV2 + PLACED ( 87480 51300 ) N ;\nEND COMPONENTS",
+    );
+    case.replace("floorplan.def", " ( u_dmux clk )", " ( u_mux A1 ) ( u_div CLK )");
+    case.replace("floorplan.def", "NETS 3 ;", "NETS 5 ;");
+    case.replace(
+        "floorplan.def",
+        "END NETS",
+        "    - clk_div ( u_div QN ) ( u_mux B1 ) + USE CLOCK ;\n    - clk_mux ( u_mux Y ) ( u_dmux clk ) + USE CLOCK ;\nEND NETS",
+    );
+    case
+}
+
 pub fn close(a: f64, b: f64, tolerance: f64) -> bool {
     (a - b).abs() <= tolerance
 }
@@ -225,4 +263,59 @@ pub fn apply(case: &Case, changes: &str) {
         }
         network["nets"] = Value::Array(list);
     });
+}
+
+/// Runs `calamansi-cts build` into `out` with any extra options, and reads
+/// back the tree file and the report it wrote. A build whose bars are not
+/// met (exit 1) still writes both.
+pub fn build_files(case: &Case, out: &str, options: &[&str]) -> (Tree, Report) {
+    let mut args = vec!["build", "--bundle", "bundle", "--out", out];
+    args.extend_from_slice(options);
+    let run = case.run(&args);
+    assert!(
+        run.status.code() == Some(0) || run.status.code() == Some(1),
+        "build exited {:?}: {}",
+        run.status.code(),
+        String::from_utf8_lossy(&run.stderr)
+    );
+    let tree = Tree::read(&case.path(out).join("tree.json")).unwrap();
+    let text = std::fs::read_to_string(case.path(out).join("report.json")).unwrap();
+    (tree, serde_json::from_str(&text).unwrap())
+}
+
+/// Nodes from a partition port up to the root in one mode. At a clock-logic
+/// cell the walk goes on from the input whose arc is active in that mode,
+/// because the tree file hangs a cell from its first input only.
+pub fn path_up<'a>(tree: &'a Tree, bundle: &Bundle, mode: &str, port: &str) -> Result<Vec<&'a Node>, String> {
+    let mut path = Vec::new();
+    let mut name = port.to_string();
+    loop {
+        let node = tree.node(&name).ok_or_else(|| format!("{mode}: {name} above {port} is not in the tree"))?;
+        path.push(node);
+        if node.kind == NodeKind::Root {
+            return Ok(path);
+        }
+        if path.len() > 256 {
+            return Err(format!("{mode}: the path up from {port} loops"));
+        }
+        name = if node.kind == NodeKind::Logic {
+            let cell = bundle
+                .clock_network
+                .cells
+                .iter()
+                .find(|c| c.inst == node.name)
+                .ok_or_else(|| format!("{} is no clock-logic cell of the bundle", node.name))?;
+            let inputs: Vec<&String> = cell
+                .arcs
+                .get(mode)
+                .map(|arcs| arcs.iter().filter(|(_, output)| *output == cell.output).map(|(input, _)| input).collect())
+                .unwrap_or_default();
+            match inputs.as_slice() {
+                [input] => format!("{}/{input}", node.name),
+                _ => return Err(format!("{mode}: {} passes {} inputs on the way to {port}", node.name, inputs.len())),
+            }
+        } else {
+            node.parent.clone().ok_or_else(|| format!("{mode}: {} above {port} has no parent", node.name))?
+        };
+    }
 }
