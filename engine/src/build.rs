@@ -866,7 +866,7 @@ pub fn feeds_port(trunk: &Trunk, bundle: &Bundle) -> Vec<bool> {
 }
 
 /// Nodes with a sink of one of `kinds` below them, through clock-logic cells.
-fn feeding(trunk: &Trunk, bundle: &Bundle, kinds: &[SinkKind]) -> Vec<bool> {
+pub fn feeding(trunk: &Trunk, bundle: &Bundle, kinds: &[SinkKind]) -> Vec<bool> {
     let mut feeds = vec![false; trunk.nodes.len()];
     let mut open: Vec<usize> = (0..trunk.nodes.len())
         .filter(|&n| matches!(trunk.nodes[n].kind, Kind::Sink(s) if kinds.contains(&bundle.sinks[s].kind)))
@@ -1044,6 +1044,24 @@ pub fn balance_program(
     settings: &Settings,
     window_ps: f64,
     fixed_targets: Option<&HashMap<(usize, View), f64>>,
+    corrections: &Corrections,
+    resize_only: bool,
+    replan: bool,
+    no_wire: &HashSet<usize>,
+    allowed: &dyn Fn(&Trunk, &Knob) -> bool,
+) -> Result<Balance> {
+    let ranges = fixed_targets.map(|fixed| fixed.iter().map(|(k, &t)| (*k, (t, t))).collect());
+    balance_within(trunk, bundle, settings, window_ps, ranges.as_ref(), corrections, resize_only, replan, no_wire, allowed)
+}
+
+/// `balance_program` with each common target kept inside a range.
+#[allow(clippy::too_many_arguments)]
+pub fn balance_within(
+    trunk: &mut Trunk,
+    bundle: &Bundle,
+    settings: &Settings,
+    window_ps: f64,
+    target_ranges: Option<&HashMap<(usize, View), (f64, f64)>>,
     corrections: &Corrections,
     resize_only: bool,
     replan: bool,
@@ -1267,12 +1285,16 @@ pub fn balance_program(
             lp.add(lower, Sense::Ge, -window_ps - arrival, format!("{} early", trunk.nodes[p].name));
         }
     }
-    if let Some(fixed) = fixed_targets {
+    if let Some(ranges) = target_ranges {
         for (g, key) in groups.iter().enumerate() {
-            if let Some(&t) = fixed.get(key) {
-                let mut coef = vec![0.0; n];
-                coef[nk + g] = 1.0;
-                lp.add(coef, Sense::Eq, t, "held target");
+            let Some(&(low, high)) = ranges.get(key) else { continue };
+            let mut coef = vec![0.0; n];
+            coef[nk + g] = 1.0;
+            if high - low < 1e-9 {
+                lp.add(coef, Sense::Eq, low, "held target");
+            } else {
+                lp.add(coef.clone(), Sense::Ge, low, "lowest target");
+                lp.add(coef, Sense::Le, high, "highest target");
             }
         }
     }
@@ -1600,6 +1622,10 @@ pub struct Finished {
     pub trunk: Trunk,
     pub timings: Vec<dme::SlotTiming>,
     pub targets: HashMap<(usize, View), f64>,
+    /// measured minus modelled arrival common to every port, by (corner,
+    /// view); the targets and port timings carry it, the registers and the
+    /// tree file's targets do not
+    pub offsets: HashMap<(usize, View), f64>,
     pub misses: Vec<(usize, usize, f64)>,
     pub reserves: Vec<(usize, BTreeMap<String, f64>)>,
     pub guides: HashMap<String, Vec<crate::route::GuideRect>>,
@@ -1851,6 +1877,7 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
         trunk,
         timings,
         targets: last.targets,
+        offsets: HashMap::new(),
         misses,
         reserves,
         guides,
@@ -2181,6 +2208,7 @@ pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
     // the late view's target carries the corner's plain name
     for ((corner, view), t) in &f.targets {
         let name = &bundle.corners[*corner].name;
+        let t = &(t - f.offsets.get(&(*corner, *view)).copied().unwrap_or(0.0));
         match view {
             View::Late => tree.targets.insert(name.clone(), *t),
             View::Early => tree.targets.insert(format!("{name}/early"), *t),
@@ -2318,7 +2346,10 @@ fn build_report(
                     stages: t.stages[p],
                 });
             }
-            let target = f.targets.get(&(corner, View::Late)).copied().unwrap_or(0.0);
+            // registers are timed by the model alone, so they answer to the
+            // target less the measured offset
+            let target = f.targets.get(&(corner, View::Late)).copied().unwrap_or(0.0)
+                - f.offsets.get(&(corner, View::Late)).copied().unwrap_or(0.0);
             for (n, node) in trunk.nodes.iter().enumerate() {
                 if let Kind::Sink(s) = node.kind {
                     if reach[n] && bundle.sinks[s].kind == SinkKind::Register && bundle.sinks[s].active(mode) {
@@ -2543,7 +2574,9 @@ fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: us
             }
         }
     }
-    let base = &f.timings;
+    // effects against the model, the window at the timings as reported,
+    // which hold the measured corrections after a refine
+    let base = evaluate_trunk(trunk, bundle, slots)?;
     let mut elements = Vec::new();
     for k in knobs(trunk, bundle, settings, false, &HashSet::new()) {
         let node = match &k.knob {
@@ -2582,7 +2615,7 @@ fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: us
         targets: Some(targets),
         sides: vec![Side {
             name: trunk.nodes[port].name.clone(),
-            window: (0..slots.len()).map(|s| base[s].port[port].map(|a| (a, a))).collect(),
+            window: (0..slots.len()).map(|s| f.timings[s].port[port].map(|a| (a, a))).collect(),
             elements,
         }],
         delay_weight: 0.0,

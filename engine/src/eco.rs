@@ -225,6 +225,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         trunk,
         timings,
         targets,
+        offsets: HashMap::new(),
         misses: result.misses.clone(),
         reserves: Vec::new(),
         guides,

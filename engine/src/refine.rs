@@ -373,6 +373,129 @@ pub fn guides_of(bundle: &Bundle, trunk: &Trunk, router: &crate::route::Router) 
     build::net_guides(trunk, bundle, router)
 }
 
+/// Measured minus modelled arrival of every active port in every slot. A
+/// measurement without an early view gives the late view's error to both,
+/// since the model scales one view into the other.
+pub fn corrections_of(bundle: &Bundle, trunk: &Trunk, model: &[dme::SlotTiming], slots: &[Slot], measured: &Measured) -> Result<Corrections> {
+    let mut corrections = Corrections::new();
+    for scenario in &measured.scenarios {
+        let mode = bundle
+            .mode_index(&scenario.mode)
+            .ok_or_else(|| Error::input(format!("measurement: mode {} is not in the bundle", scenario.mode)))?;
+        let corner = bundle
+            .corner_index(&scenario.corner)
+            .ok_or_else(|| Error::input(format!("measurement: corner {} is not in the bundle", scenario.corner)))?;
+        let view = match scenario.view.as_deref() {
+            None | Some("late") => View::Late,
+            Some("early") => View::Early,
+            Some(other) => return Err(Error::input(format!("measurement: unknown view {other}"))),
+        };
+        let early_given = measured.scenarios.iter().any(|s| {
+            s.mode == scenario.mode && s.corner == scenario.corner && s.view.as_deref() == Some("early")
+        });
+        let slot_of = |view: View| {
+            slots
+                .iter()
+                .position(|x| *x == Slot { mode, corner, view })
+                .ok_or_else(|| Error::internal("slot list"))
+        };
+        let measured_slot = slot_of(view)?;
+        let filled = if view == View::Late && !early_given {
+            vec![measured_slot, slot_of(View::Early)?]
+        } else {
+            vec![measured_slot]
+        };
+        for port in &scenario.ports {
+            let node = trunk
+                .nodes
+                .iter()
+                .position(|n| matches!(n.kind, Kind::Sink(s) if bundle.sinks[s].inst == port.inst && bundle.sinks[s].pin == port.pin))
+                .ok_or_else(|| Error::input(format!("measurement: port {}/{} is not in the tree", port.inst, port.pin)))?;
+            let Some(modelled) = model[measured_slot].port[node] else {
+                return Err(Error::input(format!(
+                    "measurement: port {}/{} is not active in {}",
+                    port.inst,
+                    port.pin,
+                    dme::slot_name(bundle, slots[measured_slot])
+                )));
+            };
+            for &s in &filled {
+                corrections.insert((node, s), port.arrival_ps - modelled);
+            }
+        }
+    }
+    for (s, timing) in model.iter().enumerate() {
+        for (node, arrival) in timing.port.iter().enumerate() {
+            if arrival.is_some() && !corrections.contains_key(&(node, s)) {
+                return Err(Error::input(format!(
+                    "measurement: no arrival of {} in {}",
+                    trunk.nodes[node].name,
+                    dme::slot_name(bundle, slots[s])
+                )));
+            }
+        }
+    }
+    Ok(corrections)
+}
+
+/// Midpoint of the measured port arrivals of each corner and view over
+/// every mode, the common arrival that the corrected tree is held to.
+pub fn measured_targets(model: &[dme::SlotTiming], slots: &[Slot], corrections: &Corrections) -> HashMap<(usize, View), f64> {
+    let mut span: HashMap<(usize, View), (f64, f64)> = HashMap::new();
+    for (&(node, s), &delta) in corrections {
+        let Some(a) = model[s].port[node] else { continue };
+        let entry = span.entry((slots[s].corner, slots[s].view)).or_insert((f64::INFINITY, f64::NEG_INFINITY));
+        entry.0 = entry.0.min(a + delta);
+        entry.1 = entry.1.max(a + delta);
+    }
+    span.into_iter().map(|(k, (low, high))| (k, 0.5 * (low + high))).collect()
+}
+
+/// Port timings with the corrections added.
+fn corrected(timings: &[dme::SlotTiming], corrections: &Corrections) -> Vec<dme::SlotTiming> {
+    timings
+        .iter()
+        .enumerate()
+        .map(|(s, t)| {
+            let mut t = t.clone();
+            for (n, v) in t.port.iter_mut().enumerate() {
+                if let Some(a) = v {
+                    *a += corrections.get(&(n, s)).copied().unwrap_or(0.0);
+                }
+            }
+            t
+        })
+        .collect()
+}
+
+/// Drivers whose net the refine left exactly as the tree has it.
+fn untouched_nets(before: &Trunk, after: &Trunk) -> HashSet<usize> {
+    let same = |n: usize| {
+        let (a, b) = (&before.nodes[n], &after.nodes[n]);
+        a.master == b.master && a.path == b.path && a.wire == b.wire && b.detour_um == 0.0
+    };
+    (0..after.nodes.len())
+        .filter(|&d| after.nodes[d].is_driver() && same(d) && after.net_nodes(d).into_iter().all(same))
+        .collect()
+}
+
+/// Route guides of a tree by net.
+fn tree_guides(tree: &Tree) -> HashMap<String, Vec<GuideRect>> {
+    let mut out: HashMap<String, Vec<GuideRect>> = HashMap::new();
+    for edge in &tree.edges {
+        let list = out.entry(edge.net.clone()).or_default();
+        for g in &edge.guides {
+            if !list.iter().any(|r| r.layer == g.layer && r.rect == g.rect) {
+                list.push(GuideRect {
+                    layer: g.layer.clone(),
+                    rect: g.rect,
+                });
+            }
+        }
+    }
+    out
+}
+
 pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options) -> Result<Output> {
     let started = std::time::Instant::now();
     let measured = read_measured(measured_path)?;
@@ -384,58 +507,15 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
     }
     let slots = settings.slots.clone();
     let before = build::evaluate_all(&trunk, bundle, &slots)?;
-
-    // measured minus modelled, per port and slot
-    let mut corrections = Corrections::new();
+    let corrections = corrections_of(bundle, &trunk, &before, &slots, &measured)?;
     let mut measured_skew: f64 = 0.0;
     for scenario in &measured.scenarios {
-        let mode = bundle
-            .mode_index(&scenario.mode)
-            .ok_or_else(|| Error::input(format!("measurement: mode {} is not in the bundle", scenario.mode)))?;
-        let corner = bundle
-            .corner_index(&scenario.corner)
-            .ok_or_else(|| Error::input(format!("measurement: corner {} is not in the bundle", scenario.corner)))?;
-        let views: Vec<View> = match scenario.view.as_deref() {
-            None | Some("late") => {
-                if measured.scenarios.iter().any(|s| {
-                    s.mode == scenario.mode && s.corner == scenario.corner && s.view.as_deref() == Some("early")
-                }) {
-                    vec![View::Late]
-                } else {
-                    vec![View::Late, View::Early]
-                }
-            }
-            Some("early") => vec![View::Early],
-            Some(other) => return Err(Error::input(format!("measurement: unknown view {other}"))),
-        };
         let values: Vec<f64> = scenario.ports.iter().map(|p| p.arrival_ps).collect();
-        if let (Some(hi), Some(lo)) = (
+        if let (Some(high), Some(low)) = (
             values.iter().cloned().reduce(f64::max),
             values.iter().cloned().reduce(f64::min),
         ) {
-            measured_skew = measured_skew.max(hi - lo);
-        }
-        for port in &scenario.ports {
-            let node = trunk
-                .nodes
-                .iter()
-                .position(|n| matches!(n.kind, Kind::Sink(s) if bundle.sinks[s].inst == port.inst && bundle.sinks[s].pin == port.pin))
-                .ok_or_else(|| Error::input(format!("measurement: port {}/{} is not in the tree", port.inst, port.pin)))?;
-            for view in &views {
-                let s = slots
-                    .iter()
-                    .position(|x| *x == Slot { mode, corner, view: *view })
-                    .ok_or_else(|| Error::internal("slot list"))?;
-                let Some(model) = before[s].port[node] else {
-                    return Err(Error::input(format!(
-                        "measurement: port {}/{} is not active in {}",
-                        port.inst,
-                        port.pin,
-                        dme::slot_name(bundle, slots[s])
-                    )));
-                };
-                corrections.insert((node, s), port.arrival_ps - model);
-            }
+            measured_skew = measured_skew.max(high - low);
         }
     }
     let mut finished_tree = tree.clone();
@@ -471,13 +551,65 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
         });
     }
 
+    // the measured common arrival is held, so an error shared by every
+    // port moves neither the targets nor any branch
+    let model_targets = targets_of(bundle, tree);
+    let held = measured_targets(&before, &slots, &corrections);
+    let mut offsets = HashMap::new();
+    for (key, target) in &held {
+        let model = model_targets
+            .get(key)
+            .ok_or_else(|| Error::input(format!("tree: no {} target of corner {}", key.1.name(), bundle.corners[key.0].name)))?;
+        offsets.insert(*key, target - model);
+    }
+
+    // a target may move from the measured common arrival only as far as
+    // the register leaves, which take no measured correction, stay inside
+    // the build's register error
+    let mut errors: HashMap<(usize, View), (f64, f64)> = HashMap::new();
+    for (s, slot) in slots.iter().enumerate() {
+        let key = (slot.corner, slot.view);
+        let Some(&target) = model_targets.get(&key) else { continue };
+        for (n, node) in trunk.nodes.iter().enumerate() {
+            let (Kind::Sink(k), Some(a)) = (&node.kind, before[s].arrival[n]) else { continue };
+            if bundle.sinks[*k].kind == SinkKind::Register {
+                let entry = errors.entry(key).or_insert((f64::INFINITY, f64::NEG_INFINITY));
+                entry.0 = entry.0.min(a - target);
+                entry.1 = entry.1.max(a - target);
+            }
+        }
+    }
+    let window = 0.5 * settings.bound_ps;
+    let ranges: HashMap<(usize, View), (f64, f64)> = held
+        .iter()
+        .map(|(key, &t)| {
+            let (low, high) = match errors.get(key) {
+                Some(&(early, late)) => {
+                    let worst = early.abs().max(late.abs());
+                    (late - worst, early + worst)
+                }
+                None => (-window, window),
+            };
+            (*key, (t + low, t + high))
+        })
+        .collect();
+
     // sizes at existing levels and padding wire, around the measured arrivals
+    // and never on a net that also times registers, since their leaves
+    // take no measured correction and are held to the build's error
+    let registers = build::feeding(&trunk, bundle, &[SinkKind::Register]);
+    let clear_of_registers = |t: &Trunk, node: usize| {
+        !registers[node] && t.driver_of(node).is_some_and(|d| t.net_nodes(d).into_iter().all(|m| !registers[m]))
+    };
     let allowed = |t: &Trunk, k: &Knob| match k {
-        Knob::Resize { node, to, .. } => fits(bundle, t, *node, to),
-        Knob::Wire { .. } => true,
+        Knob::Resize { node, to, .. } => !registers[*node] && fits(bundle, t, *node, to),
+        Knob::Wire { node, .. } => clear_of_registers(t, *node),
         Knob::Load { .. } => false,
     };
-    let window = 0.5 * settings.bound_ps;
+    let ports: Vec<usize> = (0..trunk.nodes.len()).filter(|&n| before.iter().any(|t| t.port[n].is_some())).collect();
+    let worst = |timings: &[dme::SlotTiming]| build::spreads(&corrected(timings, &corrections), &ports).into_iter().fold(0.0, f64::max);
+    let start = trunk.clone();
+    let mut best = (worst(&before), trunk.clone(), held.clone());
     let mut no_wire = HashSet::new();
     let builder = Builder {
         bundle,
@@ -486,41 +618,68 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
         trunk: Trunk::default(),
         counter: 0,
     };
-    let mut last = build::Balance::default();
-    for _ in 0..3 {
-        last = build::balance_round(
-            &mut trunk,
-            bundle,
-            &settings,
-            0.9 * window,
-            None,
-            &corrections,
-            false,
-            &no_wire,
-            &allowed,
-        )?;
-        build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
+    let wire_of = |cells: &[crate::route::Gcell], from: crate::geom::Point, to: crate::geom::Point| builder.path_wire(cells, from, to);
+    let consider = |trunk: &Trunk, targets: &HashMap<(usize, View), f64>, best: &mut (f64, Trunk, HashMap<(usize, View), f64>)| -> Result<()> {
+        let now = worst(&build::evaluate_trunk(trunk, bundle, &slots)?);
+        if now < best.0 - 0.05 {
+            *best = (now, trunk.clone(), targets.clone());
+        }
+        Ok(())
+    };
+
+    // the padding is planned at the measured timing and solved again at
+    // each round's own, then drawn, and what the drawing moved is corrected
+    build::measure_drawable(&mut trunk, bundle, &router, wire_of);
+    let mut targets = held.clone();
+    for _ in 0..6 {
+        let round = build::balance_within(&mut trunk, bundle, &settings, 0.9 * window, Some(&ranges), &corrections, false, true, &no_wire, &allowed)?;
+        targets = round.targets;
+        if round.moved == 0 {
+            break;
+        }
     }
-    let timings = build::evaluate_all(&trunk, bundle, &slots)?;
-    let corrected: Vec<dme::SlotTiming> = timings
-        .iter()
-        .enumerate()
-        .map(|(s, t)| {
-            let mut t = t.clone();
-            for (n, v) in t.port.iter_mut().enumerate() {
-                if let Some(a) = v {
-                    *a += corrections.get(&(n, s)).copied().unwrap_or(0.0);
+    build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, wire_of);
+    consider(&trunk, &targets, &mut best)?;
+    for _ in 0..2 {
+        if best.0 <= settings.bound_ps {
+            break;
+        }
+        build::measure_drawable(&mut trunk, bundle, &router, wire_of);
+        let round = build::balance_within(&mut trunk, bundle, &settings, 0.9 * window, Some(&ranges), &corrections, false, false, &no_wire, &allowed)?;
+        build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, wire_of);
+        consider(&trunk, &round.targets, &mut best)?;
+    }
+    let (_, trunk, targets) = best;
+    let timings = corrected(&build::evaluate_all(&trunk, bundle, &slots)?, &corrections);
+
+    // ports still outside the window around the targets
+    let mut misses = Vec::new();
+    for (s, slot) in slots.iter().enumerate() {
+        let target = targets[&(slot.corner, slot.view)];
+        for &p in &ports {
+            if let Some(a) = timings[s].port[p] {
+                let off = (a - target).abs() - window;
+                if off > 1e-6 {
+                    misses.push((p, s, off));
                 }
             }
-            t
-        })
-        .collect();
-    let (guides, occupancy_errors) = build::net_guides(&trunk, bundle, &router);
+        }
+    }
+
+    // nets the refine left alone keep the tree's guides
+    let (mut guides, occupancy_errors) = build::net_guides(&trunk, bundle, &router);
+    let kept = tree_guides(tree);
+    for d in untouched_nets(&start, &trunk) {
+        if let Some(list) = kept.get(&trunk.nodes[d].net) {
+            guides.insert(trunk.nodes[d].net.clone(), list.clone());
+        }
+    }
     let finished = Finished {
         trunk,
-        timings: corrected,
-        targets: last.targets,
-        misses: last.misses,
+        timings,
+        targets,
+        offsets,
+        misses,
         reserves: Vec::new(),
         guides,
         occupancy_errors,
@@ -536,6 +695,27 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
         "measured skew",
         true,
         format!("{measured_skew:.2} ps measured, over 0.90 B = {stop:.2} ps, so the tree is corrected"),
+    );
+    let mut moves: Vec<String> = held
+        .iter()
+        .filter(|(k, _)| k.1 == View::Late)
+        .map(|(k, t)| {
+            let name = &bundle.corners[k.0].name;
+            format!("{name} {:.1} ps, {:+.1} ps from the model's", t, t - model_targets[k])
+        })
+        .collect();
+    moves.sort();
+    let mut shifted: Vec<String> = finished
+        .targets
+        .iter()
+        .filter(|(k, _)| k.1 == View::Late)
+        .map(|(k, t)| format!("{} {:+.1} ps", bundle.corners[k.0].name, t - held[k] + 0.0))
+        .collect();
+    shifted.sort();
+    output.report.check(
+        "targets",
+        true,
+        format!("measured common arrival {}; targets moved {} from it", moves.join(", "), shifted.join(", ")),
     );
     output.report.runtime_s = started.elapsed().as_secs_f64();
     output.text = build::report_text(&output.report);
@@ -631,9 +811,11 @@ mod tests {
         let m = measurement(&dir, &[("u_tile0", s0, f0), ("u_tile1", s0 + 21.0, f0 + 18.0)]);
         let result = run(&bundle, &output.tree, &m, &Options::default()).unwrap();
         println!("{}", result.text);
-        println!("{}", result.changes.to_text());
+        // u_tile1 cannot be made earlier, so u_tile0 is padded and the
+        // targets move up as far as the register keeps the build's error
         for s in &result.report.scenarios {
-            assert!(s.skew_ps <= 0.4 * 22.5 + 1e-6, "{} {}", s.corner, s.skew_ps);
+            let measured = if s.corner == "slow" { 21.0 } else { 18.0 };
+            assert!(s.skew_ps < 0.5 * measured, "{} {}", s.corner, s.skew_ps);
         }
         assert!(result.changes.changes.len() > 1);
         assert!(result
@@ -641,5 +823,114 @@ mod tests {
             .changes
             .iter()
             .all(|c| matches!(c, Change::Design(_) | Change::Resize { .. } | Change::ClearGuides(_) | Change::Guide { .. })));
+    }
+
+    fn skews(output: &Output) -> Vec<f64> {
+        output.report.scenarios.iter().map(|s| s.skew_ps).collect()
+    }
+
+    fn register_errors(output: &Output) -> Vec<f64> {
+        output
+            .report
+            .scenarios
+            .iter()
+            .map(|s| s.registers.iter().map(|r| r.error_ps.abs()).fold(0.0, f64::max))
+            .collect()
+    }
+
+    #[test]
+    fn a_common_offset_moves_neither_the_targets_nor_any_branch() {
+        let (bundle, output) = built("algo-refine-offset");
+        let dir = sample::folder("algo-refine-offset-m");
+        let s0 = modelled(&output, "u_tile0", "slow");
+        let f0 = modelled(&output, "u_tile0", "fast");
+        let alone = measurement(&dir, &[("u_tile0", s0, f0), ("u_tile1", s0 + 21.0, f0 + 18.0)]);
+        let alone = run(&bundle, &output.tree, &alone, &Options::default()).unwrap();
+        // the same error with 60 ps at SS and 30 ps at FF on every port
+        let shifted = measurement(&dir, &[("u_tile0", s0 + 60.0, f0 + 30.0), ("u_tile1", s0 + 81.0, f0 + 48.0)]);
+        let shifted = run(&bundle, &output.tree, &shifted, &Options::default()).unwrap();
+        assert_eq!(alone.changes.to_text(), shifted.changes.to_text());
+        for (corner, target) in &alone.tree.targets {
+            let moved = shifted.tree.targets[corner];
+            assert!((moved - target).abs() < 1e-6, "{corner}: {moved} against {target}");
+        }
+        let offset = |corner: &str| if corner == "slow" { 60.0 } else { 30.0 };
+        for (corner, target) in &alone.report.targets {
+            assert!((shifted.report.targets[corner] - target - offset(corner)).abs() < 1e-6, "{corner}");
+        }
+        for (a, b) in skews(&alone).iter().zip(skews(&shifted)) {
+            assert!((a - b).abs() < 1e-6, "{a} {b}");
+        }
+    }
+
+    #[test]
+    fn registers_keep_the_build_error_through_a_measured_offset() {
+        let (bundle, output) = built("algo-refine-registers");
+        let dir = sample::folder("algo-refine-registers-m");
+        let s0 = modelled(&output, "u_tile0", "slow");
+        let f0 = modelled(&output, "u_tile0", "fast");
+        let m = measurement(&dir, &[("u_tile0", s0 + 60.0, f0 + 30.0), ("u_tile1", s0 + 81.0, f0 + 48.0)]);
+        let result = run(&bundle, &output.tree, &m, &Options::default()).unwrap();
+        for (after, build) in register_errors(&result).iter().zip(register_errors(&output)) {
+            assert!(*after <= build + 1e-6, "register error {after} against the build's {build}");
+        }
+    }
+
+    #[test]
+    fn a_late_only_measurement_gives_the_early_view_the_late_error() {
+        let (bundle, output) = built("algo-refine-views");
+        let dir = sample::folder("algo-refine-views-m");
+        let s0 = modelled(&output, "u_tile0", "slow");
+        let f0 = modelled(&output, "u_tile0", "fast");
+        let m = measurement(&dir, &[("u_tile0", s0 + 5.0, f0 + 3.0), ("u_tile1", s0 + 26.0, f0 + 21.0)]);
+        let result = run(&bundle, &output.tree, &m, &Options::default()).unwrap();
+        assert_eq!(result.tree.corrections.len(), 8);
+        for c in &result.tree.corrections {
+            let late = result
+                .tree
+                .corrections
+                .iter()
+                .find(|l| l.sink == c.sink && l.scenario == c.scenario.replace("/early", "/late"))
+                .unwrap();
+            assert!((c.delta_ps - late.delta_ps).abs() < 1e-6, "{} {}: {} against {}", c.sink, c.scenario, c.delta_ps, late.delta_ps);
+        }
+    }
+
+    #[test]
+    fn a_net_the_refine_leaves_alone_keeps_the_tree_guides() {
+        let (bundle, output) = built("algo-refine-guides");
+        let dir = sample::folder("algo-refine-guides-m");
+        let s0 = modelled(&output, "u_tile0", "slow");
+        let f0 = modelled(&output, "u_tile0", "fast");
+        // guides drawn by an earlier router on a net that needs no change
+        let mut tree = output.tree.clone();
+        let net = tree.node("ctr_leaf_1").and_then(|n| n.parent.clone()).and_then(|p| tree.node(&p).and_then(|n| n.net.clone())).unwrap();
+        let edge = tree.edges.iter_mut().find(|e| e.net == net && !e.guides.is_empty()).unwrap();
+        edge.guides.pop();
+        let m = measurement(&dir, &[("u_tile0", s0, f0), ("u_tile1", s0 + 21.0, f0 + 18.0)]);
+        let result = run(&bundle, &tree, &m, &Options::default()).unwrap();
+        assert!(result.changes.changes.len() > 1);
+        assert!(
+            !result.changes.changes.iter().any(|c| matches!(c, Change::ClearGuides(n) | Change::Guide { net: n, .. } if *n == net)),
+            "{}",
+            result.changes.to_text()
+        );
+        let guides = |t: &Tree| -> Vec<crate::tree::Guide> {
+            t.edges.iter().filter(|e| e.net == net).flat_map(|e| e.guides.clone()).collect()
+        };
+        assert_eq!(guides(&result.tree), guides(&tree));
+    }
+
+    #[test]
+    fn a_measurement_without_a_corner_is_refused() {
+        let (bundle, output) = built("algo-refine-corner");
+        let dir = sample::folder("algo-refine-corner-m");
+        let m = measurement(&dir, &[("u_tile0", 300.0, 200.0), ("u_tile1", 330.0, 230.0)]);
+        let text = std::fs::read_to_string(&m).unwrap();
+        let mut value: serde_json::Value = serde_json::from_str(&text).unwrap();
+        value["scenarios"].as_array_mut().unwrap().retain(|s| s["corner"] == "slow");
+        std::fs::write(&m, value.to_string()).unwrap();
+        let error = run(&bundle, &output.tree, &m, &Options::default()).unwrap_err();
+        assert!(error.message().contains("no arrival"), "{error}");
     }
 }
