@@ -375,6 +375,24 @@ drc                  ``{count, report}`` from the detailed router
 ==================== ========================================================
 
 ``refine`` reads ``scenarios`` and takes each port's ``arrival_ps``.
+Every port that is active in a mode and corner must have an arrival there,
+or refine stops with an error. A scenario without ``view`` is the late view,
+and when a mode and corner has no early view its late error (measured minus
+modelled) corrects the early view too.
+
+Refine corrects each port by its measured error and solves the build's
+padding program again with sizes at existing levels and padding wire only.
+The common target of each corner and view starts at the measured common
+arrival, the midpoint of the measured port arrivals over every mode, so an
+error shared by every port changes nothing. A target may move from there only
+as far as keeps every register inside the build's register error, because
+registers take no measured correction. Elements on a net that also reaches
+registers are not used. The tree file keeps the model's targets and the
+corrections, the report gives the measured common arrival as the targets and
+the corrected port arrivals, and a net that refine leaves as it was keeps the
+tree's guides. Refine keeps the best of its planning and drawing rounds by
+the corrected skew, and writes no change when none of them improves on the
+measurement.
 
 Cross-checks
 ~~~~~~~~~~~~

@@ -709,7 +709,10 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
         .targets
         .iter()
         .filter(|(k, _)| k.1 == View::Late)
-        .map(|(k, t)| format!("{} {:+.1} ps", bundle.corners[k.0].name, t - held[k] + 0.0))
+        .map(|(k, t)| {
+            let moved = if (t - held[k]).abs() < 0.05 { 0.0 } else { t - held[k] };
+            format!("{} {moved:+.1} ps", bundle.corners[k.0].name)
+        })
         .collect();
     shifted.sort();
     output.report.check(
