@@ -99,3 +99,41 @@ two measurements are identical:
 Earlier starts of both runs were stopped by the machine's memory limit while
 several routers ran at once. In half the stock tree does not see the
 divider's path, so the coders arrive about 400 ps after the tiles at SS.
+
+## Baseline with the stock flow's whole repair
+
+The runs above repair once, in func, from placement estimates. The stock
+flow also repairs on global-route parasitics after global routing, and the
+half mode's hold was never repaired at all, so the phase register
+(`phase_q`, fed by the divider at the root of the tree) missed hold by
+252.6 ps at SS in half. Commit 1157aa3 repairs hold in half ahead of func at
+both repair steps and adds the repair after global routing
+(`repair_design`, then `repair_timing` with incremental global routing and
+legalizing, as the stock flow's global-route step runs it). The placement is
+unchanged. Runs `base3` and `rerun3` (`make -C flow/chip baseline ARR=first
+RUN=base3 CORES=4`, and `RUN=rerun3`), measured with `make -C flow/trunk
+measure-base ARR=first BASE=base3` (and `BASE=rerun3`), are identical in
+every figure, so the rerun noise is again 0.0 ps. These are the baseline from
+here on:
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow    113.8  113.8   99.4  170.9  3,4,5,8           0     -5.1      -9.6     32.9       0.0
+    func/fast     67.8   67.8   63.5  106.2  3,4,5,8           0    153.6       0.0    -27.6    -481.0
+    half/slow    511.4  511.4  424.9  568.4  3,4,5,8,16           0   -408.7  -68010.1   -206.0   -1152.2
+    half/fast    282.1  282.1  233.6  317.0  3,4,5,8,16           0    153.5       0.0   -134.8   -1263.8
+
+    capacitance at slow   nets  wire fF   pin fF  total fF
+    trunk                       31     144.7    182.3     327.0
+    leaf                       137     492.1   1373.9    1866.1
+
+    router DRC violations: 3
+
+Against `rerun`, func setup at SS improves from -16.6 to -5.1 ps and hold
+from +12.9 to +32.9 ps. In half the phase register is repaired, and hold at
+SS improves from -252.6 to -206.0 ps, now bound by the coders'
+configuration inputs (`u_coder0/cfg_k[2]`), which are launched on clk and
+captured inside the coder on clk_half, about 400 ps later with the stock
+tree. Hold repair stops there (RSZ-0064). At FF func hold stays at -27.6 ps
+on the pixel input stage (`gen_tile[0].u_stage_far.skid_data[4]`), whose
+registers are clocked 108 ps after the mean arrival that the `pix_*` input
+budgets count from.

@@ -141,3 +141,85 @@ third start (6 threads, against 5 for `rerun`) finished at the end of the
 session. Its measurement equals `rerun`'s in every figure of measure.json, so
 the rerun noise is 0.0 ps and the bars against the stock tree allow no
 difference at all.
+
+## Third run: the stock flow's whole repair
+
+The baseline now repairs hold in half as well as func, and repairs again on
+global-route parasitics after global routing (commit 1157aa3, runs `base3`
+and `rerun3` in runs/chip-first.md, identical, so the noise is 0.0 ps).
+Run `trunk3` took the trunk through the same flow, with the engine built
+from the same source as run `trunk2`, which gave the same tree:
+
+    make -C flow/trunk trunk ARR=first RUN=trunk3 CORES=5
+    make -C flow/trunk check-trunk ARR=first RUN=trunk3
+
+| step | repair |
+|---|---|
+| placement estimate, half hold | 88 buffers, stopped (RSZ-0064) |
+| placement estimate, func | 5 buffers removed, 147 resizes for setup, 18 hold buffers; setup -44.0 ps, hold +9.3 ps |
+| global route, repair_design | 5 buffers on 3 slew violations |
+| global route, half hold | 371 buffers, stopped (RSZ-0064) |
+| global route, func | 59 buffers removed, 12 added, 139 resizes; 2 hold buffers; setup -87.8 ps, hold -31.4 ps |
+| detailed route | 3 violations left |
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow     15.2   13.5   15.2   96.4  8                0    -23.5    -163.5     -1.3      -1.3
+    func/fast      5.5    5.5    4.2   49.5  8                0    154.5       0.0     -9.4    -119.2
+    half/slow     21.7   21.7   14.6  104.1  8                0    -42.5    -516.6     -1.3      -1.3
+    half/fast      7.6    7.6    4.2   51.6  8                0    154.5       0.0     -9.4    -119.2
+
+    capacitance at slow   nets  wire fF   pin fF  total fF
+    trunk                       41     115.0     90.5     205.5
+    leaf                       143     527.0    889.9    1416.9
+
+    router DRC violations: 3
+
+`tests/e2e/compare.py` against `base3` with `rerun3` as the rerun gives
+25 of 29 bars met. Skew is inside the bound in every scenario, every port
+path has 8 stages in both modes, no trunk net breaks a slew or capacitance
+limit, DRC equals the baseline's, and the trunk capacitance is 37.2% below the
+stock tree's (205.5 against 327.0 fF). Hold is better than the baseline's at
+FF in func (-9.4 against -27.6 ps) and in half at both corners (-1.3 against
+-206.0 ps at SS), and half setup at SS is -42.5 against -408.7 ps. The four
+misses are func at SS:
+
+| figure | trunk3 | base3 |
+|---|---|---|
+| setup WNS / TNS (ps) | -23.5 / -163.5 | -5.1 / -9.6 |
+| hold WNS / TNS (ps) | -1.3 / -1.3 | +32.9 / 0.0 |
+
+The worst setup path runs from the coder-domain reset synchronizer
+(`coder_sync[1]`, clocked at 669.0 ps) through the held reset net and eight
+hold buffers to `gen_coder[0].u_stage_out.skid_data[33]` (clocked at
+621.9 ps). Its hold slack is 52.3 ps at FF and 119.0 ps at SS, so the buffers
+were placed against a hold miss that the estimates showed and routing did
+not. The trunk nets counted rise from 26 to 41 because repair buffers on the
+clock-logic inputs' fan-in now sit in the trunk's cone.
+
+The repair's clock estimate explains most of it. The trunk's repair timed the
+engine's wires with the M6 and M7 figures (12 ohm/um), but the engine routes
+2,875 of its 3,379 um of trunk wire on M4 and most leaf wire on M4 and M5
+(18 ohm/um). Commit e2927f7 weights the bundle's figures by the
+engine's routed length per layer (18.03 ohm/um and 0.0883 fF/um on this
+tree).
+
+The engine's port arrivals against the measurement (late view,
+`flow/trunk/port_errors.py engine/report.json measure/measure.json`):
+
+| scenario | error spread ps | mean error ps |
+|---|---|---|
+| func/slow | 8.6 | +10.0 |
+| func/fast | 5.4 | +6.6 |
+| half/slow | 18.2 | +14.0 |
+| half/fast | 9.2 | +8.4 |
+
+The common part of the error (+6.6 to +14.0 ps) does not move the skew. The
+spread is inside the budget's 2 x 0.175 B = 7.9 ps only at FF in func. In
+half the coders stand 14 ps (SS) and 7 ps (FF) later than in func against
+the model, so the engine times the divider's leg short, and the two tiles
+in the upper row (`u_tile0`, `u_tile2`, placed N) stand 8 ps later than the
+two mirrored ones below them at SS.
+
+The guide check fails as before: 33 nets leave their guides near register
+pins, and `ctr_net_3332` and `ctr_net_3341` route 13.3% and 21.5%
+shorter than the engine's length.
