@@ -1,0 +1,44 @@
+# Cross-check of the measurement on the first chip
+
+The first chip's trunk run `trunk3` (runs/trunk-first.md, flow of commit
+1157aa3) was measured by `calamansi::measure` and compared with flat timing of
+the whole chip (top netlist written from the routed database, the seven
+partitions' routed netlists and SPEF) and with signoff's timing, using the
+cross-check scripts of commit 27034bd:
+
+    make -C flow/trunk measure-trunk ARR=first RUN=trunk3
+    make -C flow/crosscheck ARR=first RUN=trunk3 -j2 CORES=2
+
+Flat timing linked 150,330 leaf cells and took 59 to 67 s a mode and corner.
+The comparison passes (`build/crosscheck/first/trunk3/crosscheck.txt`):
+
+| mode | corner | view | skew measured | skew flat | spread of port differences |
+|---|---|---|---|---|---|
+| func | slow | late | 13.49 | 13.43 | 0.66 |
+| func | slow | early | 15.16 | 15.00 | 1.36 |
+| func | fast | late | 5.54 | 6.03 | 0.78 |
+| func | fast | early | 4.18 | 3.66 | 0.59 |
+| half | slow | late | 21.69 | 22.19 | 0.66 |
+| half | slow | early | 14.57 | 15.00 | 1.36 |
+| half | fast | late | 7.64 | 7.75 | 0.78 |
+| half | fast | early | 4.18 | 3.66 | 0.59 |
+
+The largest port difference is -4.86 ps (`u_dmux/clk`, func slow early), and
+the largest spread 1.36 ps against the tolerance of 0.10 B = 2.25 ps. Flat
+timing puts half at SS 0.5 ps above the measurement, at 22.19 ps, still
+inside the bound of 22.5 ps.
+
+Signoff's top-level setup and hold equal the measurement's in every mode and
+corner (func SS setup -23.52 and hold -1.27 ps, half SS setup -42.51 ps, FF
+hold -9.42 ps), and its mean register arrival equals flat timing's (clk
+654.87 ps at SS). Its own port-register skew is 25.9 ps at SS and 27.1 ps at
+FF against its limit of 37.5 ps. Flat hold is 30 ps worse than signoff's
+(func SS -31.72 against -1.27 ps), on paths that signoff times through the
+partitions' views, as on the reduced chip.
+
+The signoff run was `--only timing` on the cross-check's copy of
+signoff/chip.toml (corners SS and FF). It ended SIGNOFF FAIL, as the
+cross-check expects of a partial configuration: the copy has no typical
+corner for the slew check, and the configuration gives `clk_half` no
+`[[timing.clock]]` entry of its own, so its 1.5 ns period fails the sdc check.
+The chip's full signoff run was not made.
