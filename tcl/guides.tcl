@@ -234,11 +234,12 @@ proc calamansi::def_routes {command path names} {
   set text {}
   foreach line [split [read_text [need_file $command $path]] \n] {
     set line [string trim $line]
-    if {[regexp {^NETS\s+\d+\s*;} $line]} {
+    # held nets may be written as special nets
+    if {[regexp {^(SPECIALNETS|NETS)\s+\d+\s*;} $line]} {
       set section nets
       continue
     }
-    if {$line eq "END NETS"} {
+    if {$line in {"END NETS" "END SPECIALNETS"}} {
       set section {}
       continue
     }
@@ -256,7 +257,11 @@ proc calamansi::def_routes {command path names} {
         if {[regexp {\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\s+(.*);\s*$} $text -> type wires]} {
           set routed [join [regexp -all -inline {\S+} $wires] " "]
         }
-        dict set routes $net $routed
+        if {![dict exists $routes $net]} {
+          dict set routes $net $routed
+        } elseif {$routed ne ""} {
+          dict set routes $net [string trim "[dict get $routes $net] $routed"]
+        }
         set net {}
       }
     } elseif {[string index $line end] eq ";"} {

@@ -81,9 +81,12 @@ refine: engine
 	  $(OPENROAD) $(CHIP)/finish.tcl >$(NEXT)/finish.log 2>&1 || { tail -30 $(NEXT)/finish.log; exit 1; }
 	$(MAKE) measure-trunk RUN=$(RUN)-r$(ROUND)
 
+# The held nets are judged against the frozen placement's bundle, because the
+# bundle exported again from a repaired database holds no routed wires and
+# lists the trunk's own nets as held.
 check-refine:
 	$(TRUNK_ENV) TRUNK_ROUTED=$(NEXT)/6_final.odb TRUNK_TREE=$(NEXT)/refine/tree.json \
-	  TRUNK_BUNDLE=$(NEXT)/bundle TRUNK_REPORT=$(NEXT)/guides.txt \
+	  TRUNK_BUNDLE=$(BUILD)/bundle TRUNK_REPORT=$(NEXT)/guides.txt \
 	  $(OPENROAD) $(TRUNK)/check.tcl >$(NEXT)/check.log 2>&1 || { grep -E 'leaves|long|held' $(NEXT)/check.log | head -20; exit 1; }
 
 # placement with the trunk's cells and routed wires, for the documents

@@ -78,6 +78,11 @@ check route "${openroad_run[@]}" "$here/route.tcl"
 check_fails moved_guide "trunk net ctr_clk_2 leaves its guides" \
   env TREE="$mini/tree_moved_guide.json" "${openroad_run[@]}" "$here/check_routed.tcl"
 
+# held nets written as special nets
+check held_special env DEF="$repo/tests/cases/def/held_special.def" "${openroad_run[@]}" "$here/held_special.tcl"
+check_fails held_special_unread "phase_en has no wires" \
+  env DEF="$repo/tests/cases/def/held_special_unread.def" "${openroad_run[@]}" "$here/held_special.tcl"
+
 # extraction and measurement
 check extract "${openroad_run[@]}" "$here/extract.tcl"
 check measure "${openroad_run[@]}" "$here/measure.tcl"
