@@ -1108,15 +1108,20 @@ pub fn balance_within(
                 let rate = (after - now) / step;
                 room = room.min(((limit - now).max(0.0)) / rate);
             }
-            // no element may push a port slew further out of its table
+            // No element may push a port slew further out of its table. The
+            // low edge keeps the same 5% that the last stages are sized to,
+            // because elements probed one at a time add up, and a sharper
+            // edge from a larger last stage and wire elsewhere on the net
+            // can end below the table together.
             let outside = |timing: &dme::SlotTiming| -> f64 {
-                timing
-                    .off_table
+                ports
                     .iter()
-                    .map(|&(p, slew)| match trunk.nodes[p].kind {
+                    .filter(|&&p| timing.port[p].is_some())
+                    .map(|&p| match trunk.nodes[p].kind {
                         Kind::Sink(k) => bundle.sinks[k].latency.as_ref().map_or(0.0, |l| {
                             let (low, high) = l.slew_range(slot.corner);
-                            (low - slew).max(slew - high).max(0.0)
+                            let slew = timing.slew[p];
+                            (1.05 * low - slew).max(slew - high).max(0.0)
                         }),
                         _ => 0.0,
                     })
@@ -1392,14 +1397,17 @@ pub fn realize_detours(trunk: &mut Trunk, bundle: &Bundle, router: &Router, no_w
 fn detour_avoid(trunk: &Trunk, router: &Router, n: usize) -> HashSet<crate::route::Gcell> {
     let Some(parent) = trunk.nodes[n].parent else { return HashSet::new() };
     let driver = trunk.driver_of(n).unwrap_or(parent);
+    let own: HashSet<_> = trunk.nodes[n].path.iter().copied().collect();
+    // a gcell both edges pass (the driver's own) is where the legs start, so
+    // fencing it would leave the short branch of a merge no hairpin at all
     let others: HashSet<_> = trunk
         .net_nodes(driver)
         .iter()
         .filter(|&&m| m != n)
         .flat_map(|&m| trunk.nodes[m].path.iter().copied())
+        .filter(|c| !own.contains(c))
         .collect();
     let margin = (0.5 * crate::route::HAIRPIN_GAP_UM / router.step_um(true).min(router.step_um(false))).ceil() as i64;
-    let own: HashSet<_> = trunk.nodes[n].path.iter().copied().collect();
     let mut avoid = HashSet::new();
     for &(x, y) in &others {
         for dx in -margin..=margin {
@@ -2941,5 +2949,92 @@ MACRO DIV\n  CLASS CORE ;\n  SIZE 1.08 BY 0.27 ;\n  SITE core ;\n\
         };
         assert!((arrival("func", "slow") - arrival("half", "slow")).abs() < 1e-9);
         assert_eq!(report.targets.len(), 2);
+    }
+}
+
+#[cfg(test)]
+mod two_partitions {
+    use super::*;
+    use std::path::Path;
+
+    fn copy(from: &Path, to: &Path) {
+        std::fs::create_dir_all(to).unwrap();
+        for entry in std::fs::read_dir(from).unwrap() {
+            let entry = entry.unwrap();
+            if entry.file_type().unwrap().is_dir() {
+                copy(&entry.path(), &to.join(entry.file_name()));
+            } else {
+                std::fs::copy(entry.path(), to.join(entry.file_name())).unwrap();
+            }
+        }
+    }
+
+    /// The hand-made chip case cut down to the N tile and the stream mux,
+    /// with the stream mux's latency moved by `slow` and `fast` ps.
+    pub fn tile_and_dmux(name: &str, slow: f64, fast: f64) -> Bundle {
+        let dir = std::env::temp_dir().join(format!("calamansi-build-{}-{name}", std::process::id()));
+        let _ = std::fs::remove_dir_all(&dir);
+        copy(&Path::new(env!("CARGO_MANIFEST_DIR")).join("../tests/cases/engine/chip"), &dir);
+        let dropped = ["u_tile1", "u_tile2", "u_reg0", "u_reg1"];
+
+        let def = std::fs::read_to_string(dir.join("floorplan.def")).unwrap();
+        let mut lines = Vec::new();
+        for line in def.lines() {
+            if dropped.iter().any(|d| line.starts_with(&format!("    - {d} "))) {
+                continue;
+            }
+            let mut kept = line.replace("COMPONENTS 6 ;", "COMPONENTS 2 ;");
+            for d in dropped {
+                for pin in ["clk", "CLK", "rst_n"] {
+                    kept = kept.replace(&format!(" ( {d} {pin} )"), "");
+                }
+            }
+            lines.push(kept);
+        }
+        std::fs::write(dir.join("floorplan.def"), lines.join("\n") + "\n").unwrap();
+
+        let path = dir.join("clock_network.json");
+        let mut network: serde_json::Value = serde_json::from_str(&std::fs::read_to_string(&path).unwrap()).unwrap();
+        let kept = |inst: &serde_json::Value| !dropped.contains(&inst.as_str().unwrap_or(""));
+        network["sinks"].as_array_mut().unwrap().retain(|s| kept(&s["inst"]));
+        for net in network["nets"].as_array_mut().unwrap() {
+            net["sinks"].as_array_mut().unwrap().retain(|s| kept(&s[0]));
+        }
+        std::fs::write(&path, network.to_string()).unwrap();
+
+        let path = dir.join("latency.json");
+        let mut latency: serde_json::Value = serde_json::from_str(&std::fs::read_to_string(&path).unwrap()).unwrap();
+        for (corner, step) in [("slow", slow), ("fast", fast)] {
+            let table = &mut latency["masters"]["dmux"]["clk"][corner];
+            for view in ["late", "early"] {
+                for stat in ["mean", "min", "max"] {
+                    for v in table[view][stat].as_array_mut().unwrap() {
+                        *v = (v.as_f64().unwrap() + step).into();
+                    }
+                }
+            }
+        }
+        std::fs::write(&path, latency.to_string()).unwrap();
+        let bundle = Bundle::load(&dir).unwrap();
+        let _ = std::fs::remove_dir_all(&dir);
+        bundle
+    }
+
+    fn worst_skew(report: &Report) -> f64 {
+        report.scenarios.iter().map(|s| s.skew_ps).fold(0.0, f64::max)
+    }
+
+    #[test]
+    fn the_early_branch_of_a_merge_is_padded_too() {
+        // The stream mux is 16.5 ps earlier than the tile at SS and 7.3 ps at
+        // FF before any shift, and the merge buffer stands beside the tile's
+        // last stage, so only the stream mux's branch can be slowed.
+        for shift in [0.0, -10.0, -20.0] {
+            let bundle = tile_and_dmux(&format!("early-{}", -shift), shift, shift);
+            let output = run(&bundle, &Options::default()).unwrap();
+            let report = &output.report;
+            assert!(worst_skew(report) <= 9.0 + 1e-6, "stream mux {shift} ps: {}", output.text);
+            assert!(report.checks.iter().all(|c| c.pass), "stream mux {shift} ps: {}", output.text);
+        }
     }
 }

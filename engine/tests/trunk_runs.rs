@@ -299,7 +299,6 @@ fn eco_absorbs_a_raised_latency_and_a_moved_port_and_keeps_the_unchanged_branch(
 }
 
 #[test]
-#[ignore = "known miss: the command line's eco is not part of this release"]
 fn eco_command_writes_its_four_files() {
     let case = small("eco-command");
     let run = case.run(&["build", "--bundle", "bundle", "--out", "built"]);
