@@ -608,7 +608,12 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
         built_top.insert(c, top);
     }
 
-    // kept connections between clock-logic cells
+    let levels = logic_levels(bundle, &owners, &built_top);
+    for (&c, &l) in &levels {
+        grower.builder.trunk.nodes[logic_node[&c]].level = l;
+    }
+
+    // kept connections between clock-logic cells, each input at its cell's level
     for c in 0..cells {
         if built_top.contains_key(&c) {
             continue;
@@ -621,14 +626,14 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
                 .location
                 .manhattan(&grower.builder.trunk.nodes[to].location) as f64
                 / bundle.dbu_per_um() as f64;
+            let level = dme::logic_cell_of(bundle, s).and_then(|cell| levels.get(&cell).copied());
             let node = &mut grower.builder.trunk.nodes[to];
             node.wire = vec![(settings.estimate_layer.clone(), length)];
             node.kept = true;
+            if let Some(level) = level {
+                node.level = level;
+            }
         }
-    }
-    let levels = logic_levels(bundle, &owners, &built_top);
-    for (&c, &l) in &levels {
-        grower.builder.trunk.nodes[logic_node[&c]].level = l;
     }
 
     // the root tree, deep enough for the deepest clock-logic input
@@ -2949,6 +2954,22 @@ MACRO DIV\n  CLASS CORE ;\n  SIZE 1.08 BY 0.27 ;\n  SITE core ;\n\
         };
         assert!((arrival("func", "slow") - arrival("half", "slow")).abs() < 1e-9);
         assert_eq!(report.targets.len(), 2);
+    }
+
+    #[test]
+    fn an_input_on_a_kept_net_takes_its_cell_level() {
+        let bundle = two_mode_bundle("algo-kept-input");
+        let output = run(&bundle, &Options::default()).unwrap();
+        let tree = &output.tree;
+        let level = |name: &str| tree.node(name).unwrap_or_else(|| panic!("{name} is not in the tree")).level;
+        // the divider drives the bypass input over the design's own net
+        let bypass = tree.node("u_mux/B1").unwrap();
+        assert!(bypass.parent.as_deref() == Some("u_div"), "{:?}", bypass.parent);
+        assert!(level("u_mux") > 0);
+        for input in ["u_mux/A1", "u_mux/B1"] {
+            assert_eq!(level(input), level("u_mux"), "{input}");
+        }
+        assert_eq!(level("u_div/CLK"), level("u_div"));
     }
 }
 

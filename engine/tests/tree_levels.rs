@@ -134,7 +134,6 @@ fn stage_counts_from_tree_structure_levels_and_report_agree_with_four_partitions
 }
 
 #[test]
-#[ignore = "known miss: u_mux/B1, fed by the divider through a kept net, is written at level 0 while its mux is at level 4"]
 fn every_clock_logic_input_carries_its_cell_level_in_the_tree_file() {
     let case = two_mode_case("levels-kept-input");
     let bundle = case.load().unwrap();
