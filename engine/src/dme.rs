@@ -1036,6 +1036,30 @@ impl<'a> Builder<'a> {
         for p in &passed {
             sites.release(p);
         }
+        // A point under a blocked layer can have more runs around it than
+        // are worth trying one by one, so the search moves to the nearest
+        // open gcells instead.
+        if place.is_none() {
+            let target = at.unwrap_or(item.location);
+            let grid = &self.router.grid;
+            let open = |ix: usize, iy: usize| {
+                self.router.horizontal.iter().chain(&self.router.vertical).all(|&l| grid.capacity(l, ix, iy) > 0)
+            };
+            let mut cells: Vec<(i64, usize, usize)> = (0..grid.nx)
+                .flat_map(|ix| (0..grid.ny).map(move |iy| (ix, iy)))
+                .filter(|&(ix, iy)| open(ix, iy))
+                .map(|(ix, iy)| (grid.gcell_rect(ix, iy).distance(target), ix, iy))
+                .collect();
+            cells.sort();
+            for &(_, ix, iy) in cells.iter().take(64) {
+                let Some(found) = sites.nearest_free(grid.gcell_center(ix, iy), site_count) else { break };
+                if self.router.gcell(found.location) == (ix, iy) {
+                    sites.occupy(&found);
+                    place = Some(found);
+                    break;
+                }
+            }
+        }
         let place = place.ok_or_else(|| Error::input(format!("no free site run of {site_count} sites for buffer {name}")))?;
         self.trunk.nodes[b].location = place.location;
         self.route_edge(b, item.node)?;
@@ -1250,4 +1274,49 @@ pub fn pairs_of(bundle: &Bundle, slots: &[Slot]) -> Vec<(usize, usize)> {
         }
     }
     pairs
+}
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use crate::bundle::sample;
+
+    #[test]
+    fn a_buffer_asked_for_under_a_blocked_layer_goes_to_the_nearest_open_gcell() {
+        // 40 um of M6 blockage over every row, with hundreds of free runs below it
+        let dir = sample::folder("dme-blocked-rows");
+        sample::write_with(&dir, |file, text| match file {
+            "floorplan.def" => text.replace("BLOCKAGES 2 ;", "BLOCKAGES 3 ;\n    - LAYER M6 RECT ( 20000 0 ) ( 60000 8640 ) ;"),
+            _ => text,
+        });
+        let bundle = Bundle::load(&dir).unwrap();
+        let settings = crate::build::settings(&bundle, &crate::build::Options::default()).unwrap();
+        let router = crate::build::router(&bundle).unwrap();
+        let mut sites = bundle.sites.clone();
+        let mut builder = Builder {
+            bundle: &bundle,
+            router: &router,
+            settings: &settings,
+            trunk: Trunk::default(),
+            counter: 0,
+        };
+        let register = bundle.sinks.iter().position(|s| s.inst == "u_reg0").unwrap();
+        let sink = &bundle.sinks[register];
+        let mut node = Node::new(Kind::Sink(register), &sink.inst, &sink.master, sink.location);
+        node.name = sink.name();
+        let node = builder.trunk.add(node);
+        let item = builder.item_of_sink(node).unwrap();
+
+        let asked = Point::new(40000, 1350);
+        let (up, _) = builder.promote_at(&item, &mut sites, Some(asked)).unwrap();
+        let placed = builder.trunk.nodes[up.node].location;
+        let (ix, iy) = router.gcell(placed);
+        for &layer in router.horizontal.iter().chain(&router.vertical) {
+            assert!(router.grid.capacity(layer, ix, iy) > 0, "{placed:?} is under a blocked layer");
+        }
+        // the first open gcell beside the blockage, not one farther out
+        let gcell = router.grid.dx;
+        assert!(placed.x < 20000 && placed.x >= 20000 - 2 * gcell || placed.x >= 60000 && placed.x < 60000 + 2 * gcell, "{placed:?}");
+        let _ = std::fs::remove_dir_all(&dir);
+    }
 }

@@ -155,7 +155,6 @@ fn far_register_clusters_hang_on_their_own_branches_and_are_reported_against_the
 }
 
 #[test]
-#[ignore = "known miss: a buffer placed for a cluster under the 30 um M6 blockage tries at most 64 site runs, all under the blockage, so the build stops with no free site run"]
 fn register_cluster_under_a_one_layer_routing_blockage_is_reached() {
     let case = with_clusters("blocked-registers", &[("blocked", 115020, 56700)]);
     let bundle = case.load().unwrap();
