@@ -497,7 +497,10 @@ fn logic_levels(
     level
 }
 
-pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u32, private: bool) -> Result<Built> {
+/// `later` is the number of levels above every partition port's last stage
+/// that stay private to the port before branches may join, so that a retry
+/// with more stages has more private elements to pad with.
+pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u32, private: bool, later: u32) -> Result<Built> {
     let owners = owners(bundle)?;
     let mut sites = bundle.sites.clone();
     let mut trunk = Trunk::default();
@@ -593,7 +596,9 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
         let mut items = Vec::new();
         for &s in &owned {
             if bundle.sinks[s].kind == SinkKind::Partition {
-                items.push(grower.builder.item_of_sink(sink_node[s])?);
+                let mut item = grower.builder.item_of_sink(sink_node[s])?;
+                item.private_until = 1 + later;
+                items.push(item);
             }
         }
         let own_leaves = leaves.get(&Owner::Logic(c)).cloned().unwrap_or_default();
@@ -604,7 +609,7 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
         } else if !own_leaves.is_empty() {
             register_groups.push((logic_node[&c], own_leaves));
         }
-        let top = grower.grow(logic_node[&c], items, tops[&c])?;
+        let top = grower.grow(logic_node[&c], items, tops[&c] + later)?;
         built_top.insert(c, top);
     }
 
@@ -650,7 +655,11 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
             continue;
         }
         match bundle.sinks[s].kind {
-            SinkKind::Partition => items.push(grower.builder.item_of_sink(sink_node[s])?),
+            SinkKind::Partition => {
+                let mut item = grower.builder.item_of_sink(sink_node[s])?;
+                item.private_until = 1 + later;
+                items.push(item);
+            }
             SinkKind::Logic => {
                 let cell = dme::logic_cell_of(bundle, s)
                     .ok_or_else(|| Error::input(format!("{} is no clock-logic cell", bundle.sinks[s].inst)))?;
@@ -931,6 +940,7 @@ pub fn knobs(trunk: &Trunk, bundle: &Bundle, settings: &Settings, resize_only: b
     let c_per_um = dme::wire_rc(&bundle.corners[slow].rc, &settings.estimate_layer)
         .map(|w| w.c_ff_per_um)
         .unwrap_or(0.2);
+    let ports = partition_ports(trunk, bundle);
     for (n, node) in trunk.nodes.iter().enumerate() {
         if !reach[n] || !feeds[n] || node.parent.is_none() || node.kept {
             continue;
@@ -939,9 +949,16 @@ pub fn knobs(trunk: &Trunk, bundle: &Bundle, settings: &Settings, resize_only: b
         if trunk.nodes[driver].kind == Kind::Leaf {
             continue;
         }
+        // Wire above the first branching delays every port alike, so it is
+        // left out. The program would otherwise buy second-order gains from
+        // the slew it hands down, with wire that breaks the slew limit.
+        let shared = !resize_only && {
+            let below = trunk.sinks_below(n, bundle);
+            ports.iter().all(|p| below.binary_search(p).is_ok())
+        };
         // planned wire beyond what the hairpins can still take stays planned
         let drawable = (node.drawable_um - node.detour_um).max(0.0);
-        if !resize_only && !no_wire.contains(&n) && node.path.len() >= 3 && node.drawable_um >= 1.0 {
+        if !resize_only && !shared && !no_wire.contains(&n) && node.path.len() >= 3 && node.drawable_um >= 1.0 {
             list.push(Knob2 {
                 knob: Knob::Wire {
                     node: n,
@@ -1705,7 +1722,7 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
     'counts: for extra in 0..=options.max_extra_levels {
         for private in [true, false] {
             let stages = first + extra;
-            let built = match topology(bundle, &settings, &router, stages, private) {
+            let built = match topology(bundle, &settings, &router, stages, private, extra) {
                 Ok(b) => b,
                 Err(Error::Internal(m)) => {
                     attempts.push(report::Attempt {
@@ -3056,6 +3073,41 @@ mod two_partitions {
             let report = &output.report;
             assert!(worst_skew(report) <= 9.0 + 1e-6, "stream mux {shift} ps: {}", output.text);
             assert!(report.checks.iter().all(|c| c.pass), "stream mux {shift} ps: {}", output.text);
+        }
+    }
+
+    #[test]
+    fn a_retry_with_one_more_stage_branches_later_and_balances() {
+        // 26 ps more at both corners is beyond the private stages of the
+        // first count
+        let bundle = tile_and_dmux("retry", -26.0, -26.0);
+        let output = run(&bundle, &Options::default()).unwrap();
+        let report = &output.report;
+        let attempts = &report.attempts;
+        assert!(attempts.len() >= 2 && attempts[0].result != "met", "{}", output.text);
+        let first = attempts[0].stages;
+        let kept = attempts.iter().find(|a| a.result == "met").unwrap_or_else(|| panic!("{}", output.text));
+        assert_eq!(kept.stages, first + 1, "{}", output.text);
+        assert!(kept.skew_ps.unwrap() < attempts[0].skew_ps.unwrap() - 1.0, "{}", output.text);
+        assert_eq!(report.stages["func"], kept.stages);
+        assert!(worst_skew(report) <= 9.0 + 1e-6, "{}", output.text);
+        assert!(report.checks.iter().all(|c| c.pass), "{}", output.text);
+        assert!(report.out_of_bound.is_empty());
+
+        // each port keeps its last two stages to itself
+        let tree = &output.tree;
+        for port in ["u_tile0/clk", "u_dmux/clk"] {
+            let mut name = port.to_string();
+            let mut own = 0;
+            loop {
+                let parent = tree.node(&name).and_then(|n| n.parent.clone()).unwrap();
+                if tree.children(&parent).count() > 1 || tree.node(&parent).unwrap().kind != crate::tree::NodeKind::Buffer {
+                    break;
+                }
+                own += 1;
+                name = parent;
+            }
+            assert!(own >= 2, "{port} has {own} stages of its own");
         }
     }
 }
