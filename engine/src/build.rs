@@ -2493,14 +2493,21 @@ fn build_report(
     let over = &f.overloaded;
     report.check("stage reach", over.is_empty(), summary(over, "every net drivable by one buffer"));
 
-    // ports outside the bound, each with its path program's certificate
+    // A port outside the window is listed only when the program over its
+    // whole path has no solution, with that program's certificate. A miss
+    // that its own path could still reach is no proof, and is left to the
+    // engine skew check.
     let mut named = HashSet::new();
+    let mut proofs: HashMap<usize, Option<serde_json::Value>> = HashMap::new();
     for &(p, s, off) in &f.misses {
         if !named.insert((p, s)) {
             continue;
         }
         let Kind::Sink(k) = trunk.nodes[p].kind else { continue };
-        let certificate = path_certificate(bundle, settings, f, p)?;
+        if !proofs.contains_key(&p) {
+            proofs.insert(p, path_certificate(bundle, settings, f, p)?);
+        }
+        let Some(certificate) = proofs[&p].clone() else { continue };
         report.out_of_bound.push(report::OutOfBound {
             inst: bundle.sinks[k].inst.clone(),
             pin: bundle.sinks[k].pin.clone(),
@@ -2582,7 +2589,9 @@ fn site_check(bundle: &Bundle, trunk: &Trunk) -> Vec<String> {
 
 /// The program over one port's whole path with the targets held: elements
 /// on every edge and buffer from the root to the port.
-fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize) -> Result<serde_json::Value> {
+/// Infeasibility certificate of the program over a port's whole path to the
+/// common targets, or none when that program has a solution.
+fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize) -> Result<Option<serde_json::Value>> {
     let trunk = &f.trunk;
     let slots = &settings.slots;
     let names: Vec<String> = slots.iter().map(|s| dme::slot_name(bundle, *s)).collect();
@@ -2669,13 +2678,9 @@ fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: us
                     m.row = describe(j);
                 }
             }
-            serde_json::to_value(&c).unwrap_or_default()
+            Some(serde_json::to_value(&c).unwrap_or_default())
         }
-        pad::Outcome::Solved(p) => serde_json::json!({
-            "feasible_alone": true,
-            "note": "the path alone can reach the window; the miss comes from elements shared with other ports",
-            "added_cap_ff": p.added_cap_ff,
-        }),
+        pad::Outcome::Solved(_) => None,
     })
 }
 
@@ -2910,7 +2915,7 @@ MACRO DIV\n  CLASS CORE ;\n  SIZE 1.08 BY 0.27 ;\n  SITE core ;\n\
            "half": {"clocks": [{"name": "clk", "source": "clk_in", "period_ps": 750}],
                     "generated": [{"name": "clk_half", "master": "clk", "pin": "u_div/QN", "divide_by": 2}]}}}"#;
 
-    fn two_mode_bundle(name: &str) -> Bundle {
+    pub(super) fn two_mode_bundle(name: &str) -> Bundle {
         let dir = sample::folder(name);
         sample::write_with(&dir, |file, text| match file {
             "manifest.json" => text.replace(
@@ -3108,6 +3113,35 @@ mod two_partitions {
                 name = parent;
             }
             assert!(own >= 2, "{port} has {own} stages of its own");
+        }
+    }
+
+    #[test]
+    fn only_a_port_whose_path_program_has_no_solution_is_listed() {
+        // 40 ps apart with no extra level leaves both ports outside the
+        // window, while each path alone could still reach it
+        let bundle = tile_and_dmux("unproved", -40.0, -40.0);
+        let options = Options { max_extra_levels: 0, ..Options::default() };
+        let output = run(&bundle, &options).unwrap();
+        let report = &output.report;
+        assert!(worst_skew(report) > 9.0 && !report.met, "{}", output.text);
+        assert!(report.checks.iter().any(|c| c.name == "engine skew" && !c.pass));
+        for listed in &report.out_of_bound {
+            assert!(listed.certificate.get("feasible_alone").is_none(), "{}/{} is listed without a proof", listed.inst, listed.pin);
+        }
+
+        // the bypass leg of the two-mode sample has only wire, whose corner
+        // ratio cannot follow the divider, so that port is proved out of reach
+        let bundle = super::modes::two_mode_bundle("proved");
+        let output = run(&bundle, &Options::default()).unwrap();
+        let report = &output.report;
+        assert!(!report.out_of_bound.is_empty(), "{}", output.text);
+        for listed in &report.out_of_bound {
+            let certificate = &listed.certificate;
+            let multipliers = certificate["multipliers"].as_array().unwrap();
+            assert!(!multipliers.is_empty());
+            assert!(multipliers.iter().all(|m| m["value"].as_f64().unwrap() >= -1e-9));
+            assert!(certificate["gap_ps"].as_f64().unwrap() > 0.0);
         }
     }
 }
