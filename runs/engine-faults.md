@@ -162,6 +162,6 @@ the window and the slew limit at topology time only.
 The independent tests for two modes and for eco with a raised latency fail
 as before (u_dmux 538.1 against 573.5 ps at SS between the modes, and
 targets moved by eco). The refine test on stored arrivals used to stop at
-its own set-up, because the build it starts from was 14.1 ps apart before
-the planted error. It now reaches refine, which leaves 24.27 ps at SS
-against the 20.25 ps stop. The refine unit test stays a known miss.
+its own set-up: the build it starts from had the stream mux 17.9 ps early,
+so the planted 32 ps error left only 14.1 ps of spread, under the 20.25 ps
+stop. It now reaches refine, which leaves 24.27 ps at SS. The refine unit test stays a known miss.
