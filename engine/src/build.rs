@@ -1130,11 +1130,9 @@ pub fn balance_within(
                 let rate = (after - now) / step;
                 room = room.min(((limit - now).max(0.0)) / rate);
             }
-            // No element may push a port slew further out of its table. The
-            // low edge keeps the same 5% that the last stages are sized to,
-            // because elements probed one at a time add up, and a sharper
-            // edge from a larger last stage and wire elsewhere on the net
-            // can end below the table together.
+            // No element may push a port slew further out of its table or into
+            // the 5% above its low edge that the last stages keep, because
+            // elements probed one at a time can add up to a slew below it.
             let outside = |timing: &dme::SlotTiming| -> f64 {
                 ports
                     .iter()
