@@ -497,7 +497,10 @@ fn logic_levels(
     level
 }
 
-pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u32, private: bool) -> Result<Built> {
+/// `later` is the number of levels above every partition port's last stage
+/// that stay private to the port before branches may join, so that a retry
+/// with more stages has more private elements to pad with.
+pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u32, private: bool, later: u32) -> Result<Built> {
     let owners = owners(bundle)?;
     let mut sites = bundle.sites.clone();
     let mut trunk = Trunk::default();
@@ -593,7 +596,9 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
         let mut items = Vec::new();
         for &s in &owned {
             if bundle.sinks[s].kind == SinkKind::Partition {
-                items.push(grower.builder.item_of_sink(sink_node[s])?);
+                let mut item = grower.builder.item_of_sink(sink_node[s])?;
+                item.private_until = 1 + later;
+                items.push(item);
             }
         }
         let own_leaves = leaves.get(&Owner::Logic(c)).cloned().unwrap_or_default();
@@ -604,11 +609,16 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
         } else if !own_leaves.is_empty() {
             register_groups.push((logic_node[&c], own_leaves));
         }
-        let top = grower.grow(logic_node[&c], items, tops[&c])?;
+        let top = grower.grow(logic_node[&c], items, tops[&c] + later)?;
         built_top.insert(c, top);
     }
 
-    // kept connections between clock-logic cells
+    let levels = logic_levels(bundle, &owners, &built_top);
+    for (&c, &l) in &levels {
+        grower.builder.trunk.nodes[logic_node[&c]].level = l;
+    }
+
+    // kept connections between clock-logic cells, each input at its cell's level
     for c in 0..cells {
         if built_top.contains_key(&c) {
             continue;
@@ -621,14 +631,14 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
                 .location
                 .manhattan(&grower.builder.trunk.nodes[to].location) as f64
                 / bundle.dbu_per_um() as f64;
+            let level = dme::logic_cell_of(bundle, s).and_then(|cell| levels.get(&cell).copied());
             let node = &mut grower.builder.trunk.nodes[to];
             node.wire = vec![(settings.estimate_layer.clone(), length)];
             node.kept = true;
+            if let Some(level) = level {
+                node.level = level;
+            }
         }
-    }
-    let levels = logic_levels(bundle, &owners, &built_top);
-    for (&c, &l) in &levels {
-        grower.builder.trunk.nodes[logic_node[&c]].level = l;
     }
 
     // the root tree, deep enough for the deepest clock-logic input
@@ -645,7 +655,11 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
             continue;
         }
         match bundle.sinks[s].kind {
-            SinkKind::Partition => items.push(grower.builder.item_of_sink(sink_node[s])?),
+            SinkKind::Partition => {
+                let mut item = grower.builder.item_of_sink(sink_node[s])?;
+                item.private_until = 1 + later;
+                items.push(item);
+            }
             SinkKind::Logic => {
                 let cell = dme::logic_cell_of(bundle, s)
                     .ok_or_else(|| Error::input(format!("{} is no clock-logic cell", bundle.sinks[s].inst)))?;
@@ -926,6 +940,7 @@ pub fn knobs(trunk: &Trunk, bundle: &Bundle, settings: &Settings, resize_only: b
     let c_per_um = dme::wire_rc(&bundle.corners[slow].rc, &settings.estimate_layer)
         .map(|w| w.c_ff_per_um)
         .unwrap_or(0.2);
+    let ports = partition_ports(trunk, bundle);
     for (n, node) in trunk.nodes.iter().enumerate() {
         if !reach[n] || !feeds[n] || node.parent.is_none() || node.kept {
             continue;
@@ -934,9 +949,16 @@ pub fn knobs(trunk: &Trunk, bundle: &Bundle, settings: &Settings, resize_only: b
         if trunk.nodes[driver].kind == Kind::Leaf {
             continue;
         }
+        // Wire above the first branching delays every port alike, so it is
+        // left out. The program would otherwise buy second-order gains from
+        // the slew it hands down, with wire that breaks the slew limit.
+        let shared = !resize_only && {
+            let below = trunk.sinks_below(n, bundle);
+            ports.iter().all(|p| below.binary_search(p).is_ok())
+        };
         // planned wire beyond what the hairpins can still take stays planned
         let drawable = (node.drawable_um - node.detour_um).max(0.0);
-        if !resize_only && !no_wire.contains(&n) && node.path.len() >= 3 && node.drawable_um >= 1.0 {
+        if !resize_only && !shared && !no_wire.contains(&n) && node.path.len() >= 3 && node.drawable_um >= 1.0 {
             list.push(Knob2 {
                 knob: Knob::Wire {
                     node: n,
@@ -1108,15 +1130,18 @@ pub fn balance_within(
                 let rate = (after - now) / step;
                 room = room.min(((limit - now).max(0.0)) / rate);
             }
-            // no element may push a port slew further out of its table
+            // No element may push a port slew further out of its table or into
+            // the 5% above its low edge that the last stages keep, because
+            // elements probed one at a time can add up to a slew below it.
             let outside = |timing: &dme::SlotTiming| -> f64 {
-                timing
-                    .off_table
+                ports
                     .iter()
-                    .map(|&(p, slew)| match trunk.nodes[p].kind {
+                    .filter(|&&p| timing.port[p].is_some())
+                    .map(|&p| match trunk.nodes[p].kind {
                         Kind::Sink(k) => bundle.sinks[k].latency.as_ref().map_or(0.0, |l| {
                             let (low, high) = l.slew_range(slot.corner);
-                            (low - slew).max(slew - high).max(0.0)
+                            let slew = timing.slew[p];
+                            (1.05 * low - slew).max(slew - high).max(0.0)
                         }),
                         _ => 0.0,
                     })
@@ -1392,14 +1417,17 @@ pub fn realize_detours(trunk: &mut Trunk, bundle: &Bundle, router: &Router, no_w
 fn detour_avoid(trunk: &Trunk, router: &Router, n: usize) -> HashSet<crate::route::Gcell> {
     let Some(parent) = trunk.nodes[n].parent else { return HashSet::new() };
     let driver = trunk.driver_of(n).unwrap_or(parent);
+    let own: HashSet<_> = trunk.nodes[n].path.iter().copied().collect();
+    // a gcell both edges pass (the driver's own) is where the legs start, so
+    // fencing it would leave the short branch of a merge no hairpin at all
     let others: HashSet<_> = trunk
         .net_nodes(driver)
         .iter()
         .filter(|&&m| m != n)
         .flat_map(|&m| trunk.nodes[m].path.iter().copied())
+        .filter(|c| !own.contains(c))
         .collect();
     let margin = (0.5 * crate::route::HAIRPIN_GAP_UM / router.step_um(true).min(router.step_um(false))).ceil() as i64;
-    let own: HashSet<_> = trunk.nodes[n].path.iter().copied().collect();
     let mut avoid = HashSet::new();
     for &(x, y) in &others {
         for dx in -margin..=margin {
@@ -1692,7 +1720,7 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
     'counts: for extra in 0..=options.max_extra_levels {
         for private in [true, false] {
             let stages = first + extra;
-            let built = match topology(bundle, &settings, &router, stages, private) {
+            let built = match topology(bundle, &settings, &router, stages, private, extra) {
                 Ok(b) => b,
                 Err(Error::Internal(m)) => {
                     attempts.push(report::Attempt {
@@ -2463,14 +2491,21 @@ fn build_report(
     let over = &f.overloaded;
     report.check("stage reach", over.is_empty(), summary(over, "every net drivable by one buffer"));
 
-    // ports outside the bound, each with its path program's certificate
+    // A port outside the window is listed only when the program over its
+    // whole path has no solution, with that program's certificate. A miss
+    // that its own path could still reach is no proof, and is left to the
+    // engine skew check.
     let mut named = HashSet::new();
+    let mut proofs: HashMap<usize, Option<serde_json::Value>> = HashMap::new();
     for &(p, s, off) in &f.misses {
         if !named.insert((p, s)) {
             continue;
         }
         let Kind::Sink(k) = trunk.nodes[p].kind else { continue };
-        let certificate = path_certificate(bundle, settings, f, p)?;
+        if !proofs.contains_key(&p) {
+            proofs.insert(p, path_certificate(bundle, settings, f, p)?);
+        }
+        let Some(certificate) = proofs[&p].clone() else { continue };
         report.out_of_bound.push(report::OutOfBound {
             inst: bundle.sinks[k].inst.clone(),
             pin: bundle.sinks[k].pin.clone(),
@@ -2552,7 +2587,9 @@ fn site_check(bundle: &Bundle, trunk: &Trunk) -> Vec<String> {
 
 /// The program over one port's whole path with the targets held: elements
 /// on every edge and buffer from the root to the port.
-fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize) -> Result<serde_json::Value> {
+/// Infeasibility certificate of the program over a port's whole path to the
+/// common targets, or none when that program has a solution.
+fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize) -> Result<Option<serde_json::Value>> {
     let trunk = &f.trunk;
     let slots = &settings.slots;
     let names: Vec<String> = slots.iter().map(|s| dme::slot_name(bundle, *s)).collect();
@@ -2639,13 +2676,9 @@ fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: us
                     m.row = describe(j);
                 }
             }
-            serde_json::to_value(&c).unwrap_or_default()
+            Some(serde_json::to_value(&c).unwrap_or_default())
         }
-        pad::Outcome::Solved(p) => serde_json::json!({
-            "feasible_alone": true,
-            "note": "the path alone can reach the window; the miss comes from elements shared with other ports",
-            "added_cap_ff": p.added_cap_ff,
-        }),
+        pad::Outcome::Solved(_) => None,
     })
 }
 
@@ -2880,7 +2913,7 @@ MACRO DIV\n  CLASS CORE ;\n  SIZE 1.08 BY 0.27 ;\n  SITE core ;\n\
            "half": {"clocks": [{"name": "clk", "source": "clk_in", "period_ps": 750}],
                     "generated": [{"name": "clk_half", "master": "clk", "pin": "u_div/QN", "divide_by": 2}]}}}"#;
 
-    fn two_mode_bundle(name: &str) -> Bundle {
+    pub(super) fn two_mode_bundle(name: &str) -> Bundle {
         let dir = sample::folder(name);
         sample::write_with(&dir, |file, text| match file {
             "manifest.json" => text.replace(
@@ -2941,5 +2974,172 @@ MACRO DIV\n  CLASS CORE ;\n  SIZE 1.08 BY 0.27 ;\n  SITE core ;\n\
         };
         assert!((arrival("func", "slow") - arrival("half", "slow")).abs() < 1e-9);
         assert_eq!(report.targets.len(), 2);
+    }
+
+    #[test]
+    fn an_input_on_a_kept_net_takes_its_cell_level() {
+        let bundle = two_mode_bundle("algo-kept-input");
+        let output = run(&bundle, &Options::default()).unwrap();
+        let tree = &output.tree;
+        let level = |name: &str| tree.node(name).unwrap_or_else(|| panic!("{name} is not in the tree")).level;
+        // the divider drives the bypass input over the design's own net
+        let bypass = tree.node("u_mux/B1").unwrap();
+        assert!(bypass.parent.as_deref() == Some("u_div"), "{:?}", bypass.parent);
+        assert!(level("u_mux") > 0);
+        for input in ["u_mux/A1", "u_mux/B1"] {
+            assert_eq!(level(input), level("u_mux"), "{input}");
+        }
+        assert_eq!(level("u_div/CLK"), level("u_div"));
+    }
+}
+
+#[cfg(test)]
+mod two_partitions {
+    use super::*;
+    use std::path::Path;
+
+    fn copy(from: &Path, to: &Path) {
+        std::fs::create_dir_all(to).unwrap();
+        for entry in std::fs::read_dir(from).unwrap() {
+            let entry = entry.unwrap();
+            if entry.file_type().unwrap().is_dir() {
+                copy(&entry.path(), &to.join(entry.file_name()));
+            } else {
+                std::fs::copy(entry.path(), to.join(entry.file_name())).unwrap();
+            }
+        }
+    }
+
+    /// The hand-made chip case cut down to the N tile and the stream mux,
+    /// with the stream mux's latency moved by `slow` and `fast` ps.
+    pub fn tile_and_dmux(name: &str, slow: f64, fast: f64) -> Bundle {
+        let dir = std::env::temp_dir().join(format!("calamansi-build-{}-{name}", std::process::id()));
+        let _ = std::fs::remove_dir_all(&dir);
+        copy(&Path::new(env!("CARGO_MANIFEST_DIR")).join("../tests/cases/engine/chip"), &dir);
+        let dropped = ["u_tile1", "u_tile2", "u_reg0", "u_reg1"];
+
+        let def = std::fs::read_to_string(dir.join("floorplan.def")).unwrap();
+        let mut lines = Vec::new();
+        for line in def.lines() {
+            if dropped.iter().any(|d| line.starts_with(&format!("    - {d} "))) {
+                continue;
+            }
+            let mut kept = line.replace("COMPONENTS 6 ;", "COMPONENTS 2 ;");
+            for d in dropped {
+                for pin in ["clk", "CLK", "rst_n"] {
+                    kept = kept.replace(&format!(" ( {d} {pin} )"), "");
+                }
+            }
+            lines.push(kept);
+        }
+        std::fs::write(dir.join("floorplan.def"), lines.join("\n") + "\n").unwrap();
+
+        let path = dir.join("clock_network.json");
+        let mut network: serde_json::Value = serde_json::from_str(&std::fs::read_to_string(&path).unwrap()).unwrap();
+        let kept = |inst: &serde_json::Value| !dropped.contains(&inst.as_str().unwrap_or(""));
+        network["sinks"].as_array_mut().unwrap().retain(|s| kept(&s["inst"]));
+        for net in network["nets"].as_array_mut().unwrap() {
+            net["sinks"].as_array_mut().unwrap().retain(|s| kept(&s[0]));
+        }
+        std::fs::write(&path, network.to_string()).unwrap();
+
+        let path = dir.join("latency.json");
+        let mut latency: serde_json::Value = serde_json::from_str(&std::fs::read_to_string(&path).unwrap()).unwrap();
+        for (corner, step) in [("slow", slow), ("fast", fast)] {
+            let table = &mut latency["masters"]["dmux"]["clk"][corner];
+            for view in ["late", "early"] {
+                for stat in ["mean", "min", "max"] {
+                    for v in table[view][stat].as_array_mut().unwrap() {
+                        *v = (v.as_f64().unwrap() + step).into();
+                    }
+                }
+            }
+        }
+        std::fs::write(&path, latency.to_string()).unwrap();
+        let bundle = Bundle::load(&dir).unwrap();
+        let _ = std::fs::remove_dir_all(&dir);
+        bundle
+    }
+
+    fn worst_skew(report: &Report) -> f64 {
+        report.scenarios.iter().map(|s| s.skew_ps).fold(0.0, f64::max)
+    }
+
+    #[test]
+    fn the_early_branch_of_a_merge_is_padded_too() {
+        // The stream mux is 16.5 ps earlier than the tile at SS and 7.3 ps at
+        // FF before any shift, and the merge buffer stands beside the tile's
+        // last stage, so only the stream mux's branch can be slowed.
+        for shift in [0.0, -10.0, -20.0] {
+            let bundle = tile_and_dmux(&format!("early-{}", -shift), shift, shift);
+            let output = run(&bundle, &Options::default()).unwrap();
+            let report = &output.report;
+            assert!(worst_skew(report) <= 9.0 + 1e-6, "stream mux {shift} ps: {}", output.text);
+            assert!(report.checks.iter().all(|c| c.pass), "stream mux {shift} ps: {}", output.text);
+        }
+    }
+
+    #[test]
+    fn a_retry_with_one_more_stage_branches_later_and_balances() {
+        // 26 ps more at both corners is beyond the private stages of the
+        // first count
+        let bundle = tile_and_dmux("retry", -26.0, -26.0);
+        let output = run(&bundle, &Options::default()).unwrap();
+        let report = &output.report;
+        let attempts = &report.attempts;
+        assert!(attempts.len() >= 2 && attempts[0].result != "met", "{}", output.text);
+        let first = attempts[0].stages;
+        let kept = attempts.iter().find(|a| a.result == "met").unwrap_or_else(|| panic!("{}", output.text));
+        assert_eq!(kept.stages, first + 1, "{}", output.text);
+        assert!(kept.skew_ps.unwrap() < attempts[0].skew_ps.unwrap() - 1.0, "{}", output.text);
+        assert_eq!(report.stages["func"], kept.stages);
+        assert!(worst_skew(report) <= 9.0 + 1e-6, "{}", output.text);
+        assert!(report.checks.iter().all(|c| c.pass), "{}", output.text);
+        assert!(report.out_of_bound.is_empty());
+
+        // each port keeps its last two stages to itself
+        let tree = &output.tree;
+        for port in ["u_tile0/clk", "u_dmux/clk"] {
+            let mut name = port.to_string();
+            let mut own = 0;
+            loop {
+                let parent = tree.node(&name).and_then(|n| n.parent.clone()).unwrap();
+                if tree.children(&parent).count() > 1 || tree.node(&parent).unwrap().kind != crate::tree::NodeKind::Buffer {
+                    break;
+                }
+                own += 1;
+                name = parent;
+            }
+            assert!(own >= 2, "{port} has {own} stages of its own");
+        }
+    }
+
+    #[test]
+    fn only_a_port_whose_path_program_has_no_solution_is_listed() {
+        // 40 ps apart with no extra level leaves both ports outside the
+        // window, while each path alone could still reach it
+        let bundle = tile_and_dmux("unproved", -40.0, -40.0);
+        let options = Options { max_extra_levels: 0, ..Options::default() };
+        let output = run(&bundle, &options).unwrap();
+        let report = &output.report;
+        assert!(worst_skew(report) > 9.0 && !report.met, "{}", output.text);
+        assert!(report.checks.iter().any(|c| c.name == "engine skew" && !c.pass));
+        for listed in &report.out_of_bound {
+            assert!(listed.certificate.get("feasible_alone").is_none(), "{}/{} is listed without a proof", listed.inst, listed.pin);
+        }
+
+        // the bypass leg of the two-mode sample has only wire, whose corner
+        // ratio cannot follow the divider, so that port is proved out of reach
+        let bundle = super::modes::two_mode_bundle("proved");
+        let output = run(&bundle, &Options::default()).unwrap();
+        let report = &output.report;
+        assert!(!report.out_of_bound.is_empty(), "{}", output.text);
+        for listed in &report.out_of_bound {
+            let certificate = &listed.certificate;
+            let multipliers = certificate["multipliers"].as_array().unwrap();
+            assert!(!multipliers.is_empty());
+            assert!(multipliers.iter().all(|m| m["value"].as_f64().unwrap() >= -1e-9));
+            assert!(certificate["gap_ps"].as_f64().unwrap() > 0.0);
+        }
     }
 }
