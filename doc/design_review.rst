@@ -40,8 +40,8 @@ First review
        corner's Liberty and SPEF, for measurement and for every arrival
        refinement reads.
      - ``calamansi::measure``; flat timing and signoff on the reduced chip
-       (runs/crosscheck-reduced.md: within 2.02 ps of spread); the first chip:
-       *open*
+       (runs/crosscheck-reduced.md: within 2.02 ps of spread); the first
+       chip's run ``trunk3`` (runs/crosscheck-first.md: within 1.36 ps)
    * - R3
      - A partition's internal latency taken at one port slew hides about 21 ps
        of skew between a port fed at 20 ps and one fed at 80 ps (BUFx4 at
@@ -74,9 +74,10 @@ First review
        2 x 0.175 B, rerun noise 0.10 B, derate scaling 0.05 B, margin 0.10 B.
        Refinement stops only inside 0.90 B.
      - the engine report's skew and the measurement per port
-       (runs/trunk-first.md: 12 to 13 ps of spread at SS, over the 7.9 ps
-       budget); rerun noise from the unedited baselines ``base`` and ``rerun``:
-       *open*
+       (runs/trunk-first.md: 8.6 and 18.2 ps of spread at SS in run
+       ``trunk3``, over the 7.9 ps budget, and 3.0 to 4.6 ps after its
+       refinement round); rerun noise 0.0 ps from the unedited baselines
+       ``base3`` and ``rerun3``
    * - R6
      - ``latency.json`` held one derated figure, so one of the two skew views
        mixed derate directions (about 6 ps for a 60 ps latency difference).
@@ -122,8 +123,9 @@ First review
      - Trunk nets are classified by fanout cone (a partition port or a
        clock-logic input) in both trees; leaf nets are reported and must be
        no heavier than stock.
-     - the mini top's ``measure_figures`` counts its trunk nets; a test on a
-       netlist with a shared upper net: *open*
+     - the mini top's ``measure_figures`` counts its trunk nets; Tcl test
+       ``classify`` on a traced network with a shared upper net, a clock mux
+       and buffered leaves
    * - R11
      - The stock block grid puts straps on M6, leaving only M7 free over the
        partitions.
@@ -137,7 +139,8 @@ First review
      - Export again from the repaired database before each refinement round
        and each eco.
      - ``make -C flow/trunk refine`` exports the repaired database again; the
-       reduced chip's round in CI; first chip rounds: *open*
+       reduced chip's round in CI; the first chip's round ``trunk3-r1``
+       (runs/trunk-first.md)
    * - R13
      - The router can move held trunk and dont-touch wires.
      - minor
@@ -182,8 +185,9 @@ Second review
        branches may take extra stages, and their arrivals are reported
        against the common target.
      - the engine report's register errors against the target (first chip:
-       -30 to +42 ps at SS in run ``trunk``, within 26 ps in ``trunk2``); a
-       unit test: *open*
+       -30 to +42 ps at SS in run ``trunk``, within 26 ps in ``trunk2``);
+       engine test ``register_branches`` (far clusters on leaf branches,
+       every port path at one stage count, each error against the target)
    * - S2
      - In ``half`` a coder holds ``ready`` for two master cycles, so a
        full-rate sender moves two words while the coder takes one, and a
@@ -201,7 +205,10 @@ Second review
      - When the program is infeasible the engine rebuilds with more common
        levels and later branching, up to ``--max-extra-levels``, and reports
        each attempt; a port is listed only if every attempt fails.
-     - the engine report's ``attempts``; a unit test: *open*
+     - the engine report's ``attempts``; engine unit tests of the retry in
+       ``build::two_partitions``; the independent tests in
+       ``stage_retry.rs`` are listed known misses, because their case now
+       closes at the first stage count
    * - S4
      - ``eco`` read the change list of the first build, which holds neither
        refinement's padding nor the targets, and the commands could not
