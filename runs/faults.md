@@ -40,3 +40,19 @@ the deletion changes only the level written to `tree.json`, and no test reads
 the tree file's levels. It is not equivalent, because the tree file differs.
 The runner now checks each row's check on a clean copy first, and F03 stays a
 listed miss until a test of the tree file's levels exists.
+
+## Third run
+
+`tests/faults/run.sh` at commit 1d4d0ff, after the engine tests gained
+`tree_levels.rs` (stage counts of every port path from the tree file's
+structure, its levels and the report, and the level of every trunk-fed
+clock-logic input):
+
+| row | result |
+|---|---|
+| F01 | caught by `tests/tcl/run.sh` |
+| F02 | caught by `tests/constraints/run.sh` |
+| F03 | caught by the engine tests (planted at build.rs line 672, where the line now stands) |
+
+Each check passed on a clean copy first. The `faults` suite is no longer a
+known miss.
