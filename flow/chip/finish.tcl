@@ -44,6 +44,7 @@ foreach corner {slow fast} {
 read_db [require CHIP_PLACED]
 read_sdc [require CHIP_FLOW]/func.sdc
 source $platform/setRC.tcl
+source [require CHIP_FLOW]/layer_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
