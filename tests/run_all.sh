@@ -1,13 +1,29 @@
 #!/usr/bin/env bash
 # usage: tests/run_all.sh [SUITE...]
-# suites are listed in tests/suites.txt as NAME COMMAND...; a suite named in
-# tests/known_misses.txt is run and reported as a known miss when it fails,
-# and flagged when it passes so that the list can be corrected
+# tests/suites.txt lists NAME CORES AFTER COMMAND. A suite starts once every
+# suite named in AFTER (comma separated, - for none) has finished and its cores
+# fit in TEST_CORES beside the suites already running. CORES is given for a
+# machine of 15 and scaled to TEST_CORES (the machine's count by default).
+# A suite named in tests/known_misses.txt is reported as a known miss when it
+# fails, and flagged when it passes so that the list can be corrected.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 log_dir=build/test-logs
 mkdir -p "$log_dir"
+rm -f "$log_dir"/*.pass
+
+total_cores=${TEST_CORES:-$(nproc)}
+reference_cores=15
+
+# one engine build for every suite that compiles it, the trunk flow's included
+export CARGO_TARGET_DIR=$PWD/build/engine
+
+# a pristine checkout lets the planted-fault runner reuse a suite's pass as its clean-copy check
+commit=
+if [[ -z $(git status --porcelain --ignored 2>/dev/null | grep -v -e '^!! build/\?$' -e '__pycache__/$') ]]; then
+  commit=$(git rev-parse HEAD 2>/dev/null)
+fi
 
 declare -A known
 while read -r name reason; do
@@ -15,42 +31,125 @@ while read -r name reason; do
   known[$name]=$reason
 done <tests/known_misses.txt
 
-passed=0
-failed=0
-missed=0
-failures=()
-while read -r name command; do
+declare -A cores after command outcome pid_of began
+order=()
+while read -r name share needs text; do
   [[ -z $name || $name == \#* ]] && continue
   if [[ $# -gt 0 && ! " $* " == *" $name "* ]]; then
     continue
   fi
-  start=$(date +%s)
-  if bash -c "$command" >"$log_dir/$name.log" 2>&1; then
-    outcome=pass
-  else
-    outcome=fail
+  if [[ -z $text || ! $share =~ ^[0-9]+$ ]]; then
+    echo "run_all: bad line for suite $name in tests/suites.txt" >&2
+    exit 2
   fi
-  seconds=$(( $(date +%s) - start ))
+  share=$(( (share * total_cores + reference_cores - 1) / reference_cores ))
+  cores[$name]=$(( share < 1 ? 1 : share > total_cores ? total_cores : share ))
+  after[$name]=${needs//,/ }
+  [[ $needs == - ]] && after[$name]=
+  command[$name]=$text
+  outcome[$name]=pending
+  order+=("$name")
+done <tests/suites.txt
+
+for name in "${order[@]}"; do
+  for need in ${after[$name]}; do
+    [[ -n ${command[$need]:-} ]] && continue
+    [[ $# -gt 0 ]] && continue
+    echo "run_all: suite $name comes after $need, which tests/suites.txt does not list" >&2
+    exit 2
+  done
+done
+
+passed=0
+failed=0
+missed=0
+failures=()
+used=0
+running=0
+run_start=$SECONDS
+
+# outcome of a finished suite: pass, fail or miss
+finish() {
+  local name=$1 status=$2 seconds=$3 summary
   summary=$(grep -E '^([A-Za-z]+: )?[0-9]+ passed, [0-9]+ failed' "$log_dir/$name.log" | tail -1)
   if [[ -n ${known[$name]:-} ]]; then
-    if [[ $outcome == fail ]]; then
+    if [[ $status -ne 0 ]]; then
       missed=$((missed + 1))
+      outcome[$name]=miss
       echo "known miss  $name (${seconds}s) ${summary:+[$summary] }${known[$name]}"
     else
       passed=$((passed + 1))
+      outcome[$name]=pass
       echo "UNEXPECTED  $name (${seconds}s) passed but is listed in tests/known_misses.txt: take it off the list"
     fi
-  elif [[ $outcome == pass ]]; then
+  elif [[ $status -eq 0 ]]; then
     passed=$((passed + 1))
+    outcome[$name]=pass
     echo "pass        $name (${seconds}s) $summary"
   else
     failed=$((failed + 1))
+    outcome[$name]=fail
     failures+=("$name")
     echo "FAIL        $name (${seconds}s) $summary, log in $log_dir/$name.log"
     tail -20 "$log_dir/$name.log" | sed 's/^/    /'
   fi
-done <tests/suites.txt
+  if [[ ${outcome[$name]} == pass && -n $commit ]]; then
+    printf '%s\t%s\n' "$commit" "${command[$name]}" >"$log_dir/$name.pass"
+  fi
+}
+
+launch() {
+  local name=$1
+  began[$name]=$SECONDS
+  SUITE_CORES=${cores[$name]} bash -c "${command[$name]}" </dev/null >"$log_dir/$name.log" 2>&1 &
+  pid_of[$!]=$name
+  used=$((used + cores[$name]))
+  running=$((running + 1))
+  outcome[$name]=running
+}
+
+pending=("${order[@]}")
+while [[ ${#pending[@]} -gt 0 || $running -gt 0 ]]; do
+  waiting=()
+  for name in "${pending[@]}"; do
+    ready=1
+    blocked=
+    for need in ${after[$name]}; do
+      case ${outcome[$need]:-absent} in
+        absent | pass | miss) ;;
+        fail) blocked=$need ;;
+        *) ready=0 ;;
+      esac
+    done
+    if [[ -n $blocked && $ready -eq 1 ]]; then
+      echo "not run: $name needs $blocked, which failed" >"$log_dir/$name.log"
+      finish "$name" 1 0
+    elif [[ $ready -eq 1 && ( $running -eq 0 || $((used + cores[$name])) -le $total_cores ) ]]; then
+      launch "$name"
+    else
+      waiting+=("$name")
+    fi
+  done
+  if [[ $running -eq 0 && ${#waiting[@]} -eq ${#pending[@]} && ${#pending[@]} -gt 0 ]]; then
+    echo "run_all: the suites ${pending[*]} wait for each other in tests/suites.txt" >&2
+    exit 2
+  fi
+  pending=("${waiting[@]}")
+  [[ $running -eq 0 ]] && continue
+
+  done_pid=
+  wait -n -p done_pid
+  status=$?
+  if [[ -z $done_pid ]]; then
+    echo "run_all: lost track of the running suites" >&2
+    exit 2
+  fi
+  name=${pid_of[$done_pid]}
+  used=$((used - cores[$name]))
+  running=$((running - 1))
+  finish "$name" "$status" $((SECONDS - began[$name]))
+done
 
 echo "known misses: $missed"
-echo "suites: $passed passed, $failed failed"
+echo "suites: $passed passed, $failed failed in $((SECONDS - run_start))s on $total_cores cores"
 [[ $failed -eq 0 ]]

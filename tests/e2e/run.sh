@@ -1,82 +1,132 @@
 #!/usr/bin/env bash
-# the reduced chip end to end: partitions, views, placement, stock baseline and
-# its rerun, trunk, one refinement round, measurement and the bars
+# usage: tests/e2e/run.sh [partitions] [place] [routed], all three by default
+# the reduced chip end to end: partitions and their views, placement and the
+# bundle, then the stock baseline and its rerun beside the trunk and one
+# refinement round, with the measurements, guide checks and bars. E2E_CORES
+# is the whole run's share of the machine, split between the steps that run
+# side by side.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-cores=${E2E_CORES:-5}
+cores=${E2E_CORES:-${SUITE_CORES:-$(nproc)}}
 build=$root/build/chip/reduced
 logs=$root/build/e2e
 mkdir -p "$logs"
 passed=0
 failed=0
 
-report() {
-  local name=$1 status=$2 seconds=$3
-  if [[ $status -eq 0 ]]; then
-    echo "pass  $name ($seconds s)"
-    passed=$((passed + 1))
-  else
-    echo "FAIL  $name ($seconds s), see $logs/$name.log"
-    tail -15 "$logs/$name.log" | sed 's/^/    /'
-    failed=$((failed + 1))
-  fi
-}
-
+# one step of a chain; chains run side by side, each step after the one before it
 step() {
-  local name=$1 start=$SECONDS
+  local name=$1 start=$SECONDS status message
   shift
-  "$@" >"$logs/$name.log" 2>&1
-  report "$name" $? $((SECONDS - start))
-  [[ $failed -eq 0 ]] || { echo "$passed passed, $failed failed"; exit 1; }
+  "$@" </dev/null >"$logs/$name.log" 2>&1
+  status=$?
+  echo "$status $((SECONDS - start))" >"$logs/$name.status"
+  if [[ $status -eq 0 ]]; then
+    message="pass  $name ($((SECONDS - start)) s)"
+  else
+    message="FAIL  $name ($((SECONDS - start)) s), see $logs/$name.log"$'\n'
+    message+=$(tail -15 "$logs/$name.log" | sed 's/^/    /')
+  fi
+  printf '%s\n' "$message"
+  return $status
 }
 
-# steps that run side by side, each given as NAME::COMMAND
-together() {
-  local start=$SECONDS names=() pids=() item
-  for item in "$@"; do
-    names+=("${item%%::*}")
-    bash -c "${item#*::}" >"$logs/${item%%::*}.log" 2>&1 &
-    pids+=($!)
+forget() {
+  local name
+  for name in "$@"; do
+    rm -f "$logs/$name.status"
   done
-  local index
-  for index in "${!pids[@]}"; do
-    wait "${pids[$index]}"
-    report "${names[$index]}" $? $((SECONDS - start))
-  done
-  [[ $failed -eq 0 ]] || { echo "$passed passed, $failed failed"; exit 1; }
 }
 
-together \
-  "partition-tile::make -C $root/flow tile VARIANT=reduced CORES=$cores" \
-  "partition-coder::make -C $root/flow coder VARIANT=reduced CORES=$cores" \
-  "partition-dmux::make -C $root/flow dmux VARIANT=reduced CORES=$cores"
-together \
-  "views-tile::make -C $root/flow/views BLOCK=tile VARIANT=reduced" \
-  "views-coder::make -C $root/flow/views BLOCK=coder VARIANT=reduced" \
-  "views-dmux::make -C $root/flow/views BLOCK=dmux VARIANT=reduced"
-step place make -C "$root/flow/chip" place ARR=reduced CORES=$((3 * cores))
-step bundle make -C "$root/flow/trunk" bundle ARR=reduced
-together \
-  "baseline::make -C $root/flow/chip baseline ARR=reduced RUN=base CORES=$cores" \
-  "baseline-rerun::make -C $root/flow/chip baseline ARR=reduced RUN=base2 CORES=$cores" \
-  "trunk::make -C $root/flow/trunk trunk ARR=reduced RUN=trunk CORES=$cores"
-together \
-  "measure-base::make -C $root/flow/trunk measure-base ARR=reduced BASE=base" \
-  "measure-rerun::make -C $root/flow/trunk measure-base ARR=reduced BASE=base2" \
-  "refine::make -C $root/flow/trunk refine ARR=reduced RUN=trunk ROUND=1 CORES=$cores"
+# a step with no status did not run, because one before it in its chain failed
+tally() {
+  local name status seconds
+  for name in "$@"; do
+    if [[ ! -f $logs/$name.status ]]; then
+      echo "FAIL  $name: not run"
+      failed=$((failed + 1))
+    elif read -r status seconds <"$logs/$name.status" && [[ $status -eq 0 ]]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+  done
+}
 
-# guide checks, reported after the figures so that a miss leaves them measured
-for name in check-trunk check-refine; do
-  start=$SECONDS
-  make -C "$root/flow/trunk" $name ARR=reduced RUN=trunk ROUND=1 >"$logs/$name.log" 2>&1
-  report "$name" $? $((SECONDS - start))
+share() {
+  local part=$(( ($1 + $2 - 1) / $2 ))
+  echo $(( part < 1 ? 1 : part ))
+}
+
+partitions() {
+  local block names=() each
+  each=$(share "$cores" 3)
+  for block in tile coder dmux; do
+    names+=("partition-$block" "views-$block")
+  done
+  forget "${names[@]}"
+
+  for block in tile coder dmux; do
+    { step "partition-$block" make -C "$root/flow" $block VARIANT=reduced CORES="$each" &&
+        step "views-$block" make -j5 -C "$root/flow/views" BLOCK=$block VARIANT=reduced; } &
+  done
+  wait
+  tally "${names[@]}"
+}
+
+place() {
+  forget place bundle
+  step place make -C "$root/flow/chip" place ARR=reduced CORES="$cores" &&
+    step bundle make -C "$root/flow/trunk" bundle ARR=reduced CORES="$cores"
+  tally place bundle
+}
+
+# The two stock runs are off the critical path, which is the trunk and its
+# refinement round, so the trunk gets the larger share.
+routed() {
+  local names=(baseline measure-base baseline-rerun measure-rerun trunk check-trunk refine check-refine)
+  local base_cores trunk_cores
+  base_cores=$(share "$cores" 4)
+  trunk_cores=$(( cores - 2 * base_cores ))
+  (( trunk_cores >= base_cores )) || trunk_cores=$base_cores
+  forget "${names[@]}"
+  rm -f "$build/bars.txt"
+
+  { step baseline make -C "$root/flow/chip" baseline ARR=reduced RUN=base CORES="$base_cores" &&
+      step measure-base make -C "$root/flow/trunk" measure-base ARR=reduced BASE=base; } &
+  { step baseline-rerun make -C "$root/flow/chip" baseline ARR=reduced RUN=base2 CORES="$base_cores" &&
+      step measure-rerun make -C "$root/flow/trunk" measure-base ARR=reduced BASE=base2; } &
+
+  # a guide miss leaves the run measured and refined
+  { step trunk make -C "$root/flow/trunk" trunk ARR=reduced RUN=trunk CORES="$trunk_cores" && {
+      step check-trunk make -C "$root/flow/trunk" check-trunk ARR=reduced RUN=trunk &
+      step refine make -C "$root/flow/trunk" refine ARR=reduced RUN=trunk ROUND=1 CORES="$trunk_cores" &&
+        step check-refine make -C "$root/flow/trunk" check-refine ARR=reduced RUN=trunk ROUND=1
+      wait
+    }; } &
+  wait
+  tally "${names[@]}"
+
+  # the bars are reported here and judged by their own suite
+  python3 "$root/tests/e2e/compare.py" "$build/base/measure/measure.json" \
+    "$build/trunk-r1/measure/measure.json" --rerun "$build/base2/measure/measure.json" \
+    >"$build/bars.txt" 2>&1
+  cat "$build/bars.txt"
+}
+
+stages=("$@")
+[[ ${#stages[@]} -gt 0 ]] || stages=(partitions place routed)
+for stage in "${stages[@]}"; do
+  case $stage in
+    partitions | place | routed) ;;
+    *) echo "e2e: unknown stage $stage"; echo "0 passed, 1 failed"; exit 1 ;;
+  esac
 done
-
-# the bars are reported here and judged by their own suite
-python3 "$root/tests/e2e/compare.py" "$build/base/measure/measure.json" \
-  "$build/trunk-r1/measure/measure.json" --rerun "$build/base2/measure/measure.json" \
-  >"$build/bars.txt" 2>&1
-cat "$build/bars.txt"
+for stage in "${stages[@]}"; do
+  echo "$stage on $cores cores"
+  $stage
+  [[ $failed -eq 0 || $stage == routed ]] || break
+done
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -25,14 +25,21 @@ package doc/tcl.rst.
 
     make test
 
-runs, in order: the engine's unit and integration tests, the four smoke
-benches, the Tcl package's tests on the mini top, the reduced chip end to end
-(partitions, views, placement, stock baseline and its rerun, trunk, one
-refinement round, measurement), the views' checks, the constraint check, the
-reduced chip's bars and the planted faults. It prints one line a suite and
-closes with `suites: N passed, N failed`. Suites listed in
-tests/known_misses.txt are reported as known misses. CI calls `make test`
-through `.ci/run`, which installs what it needs.
+runs the suites of tests/suites.txt: the engine's unit and integration tests,
+the four smoke benches, the Tcl package's tests on the mini top, the reduced
+chip end to end in three stages (partitions and their views, placement and
+bundle, then the stock baseline and its rerun beside the trunk, one
+refinement round, measurement and guide checks), the views' checks, the
+constraint check, the reduced chip's bars and the planted faults. A suite
+starts once the suites it needs have ended, and suites run side by side
+within `TEST_CORES` (every core of the machine by default), the reduced chip
+taking most of them. Each prints one line with its outcome and time when it
+ends, and the run closes with `suites: N passed, N failed`. A suite that
+needs a failed one is reported as failed without running. Suites listed in
+tests/known_misses.txt are reported as known misses. `tests/run_all.sh
+NAME...` runs the named suites only, and `tests/e2e/run.sh` runs the reduced
+chip alone on `E2E_CORES` cores. CI calls `make test` through `.ci/run`,
+which installs what it needs.
 
 `make full` rebuilds every full-size result from committed files: the full
 partitions and their views, the first chip's placement, its stock baseline
