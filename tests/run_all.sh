@@ -42,7 +42,7 @@ while read -r name share needs text; do
     echo "run_all: bad line for suite $name in tests/suites.txt" >&2
     exit 2
   fi
-  share=$(( (share * total_cores + reference_cores - 1) / reference_cores ))
+  share=$(( (2 * share * total_cores + reference_cores) / (2 * reference_cores) ))
   cores[$name]=$(( share < 1 ? 1 : share > total_cores ? total_cores : share ))
   after[$name]=${needs//,/ }
   [[ $needs == - ]] && after[$name]=

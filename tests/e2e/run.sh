@@ -86,7 +86,7 @@ place() {
 routed() {
   local names=(baseline measure-base baseline-rerun measure-rerun trunk check-trunk refine check-refine)
   local base_cores trunk_cores
-  base_cores=$(share "$cores" 4)
+  base_cores=$(share "$cores" 5)
   trunk_cores=$(( cores - 2 * base_cores ))
   (( trunk_cores >= base_cores )) || trunk_cores=$base_cores
   forget "${names[@]}"
