@@ -81,14 +81,16 @@ place() {
   tally place bundle
 }
 
-# The two stock runs are off the critical path, which is the trunk and its
-# refinement round, so the trunk gets the larger share.
+# A stock run's detailed routing takes about 2.3 times a trunk run's, and the
+# trunk is routed twice in a row, so the two chains are balanced with a little
+# more than a third of the cores for the trunk and a little less for each
+# stock run.
 routed() {
   local names=(baseline measure-base baseline-rerun measure-rerun trunk check-trunk refine check-refine)
-  local base_cores trunk_cores
-  base_cores=$(share "$cores" 5)
+  local base_cores=$(( (cores - 1) / 3 )) trunk_cores
+  (( base_cores >= 1 )) || base_cores=1
   trunk_cores=$(( cores - 2 * base_cores ))
-  (( trunk_cores >= base_cores )) || trunk_cores=$base_cores
+  (( trunk_cores >= 1 )) || trunk_cores=1
   forget "${names[@]}"
   rm -f "$build/bars.txt"
 
