@@ -117,7 +117,7 @@ its reason. Figures name their run.
 | cross-check of the first chip against flat timing and signoff | not run | the stock baselines finished at the end of the session (two were stopped by the machine's memory limit while several routers ran at once); the reduced chip's cross-check passed (runs/crosscheck-reduced.md) |
 | measurement port model | spread of 2.02 ps against flat timing on the reduced stock tree (runs/crosscheck-reduced.md) | the Liberty view lumps the partition's port net into one capacitance; the first chip's cross-check is not run |
 | held nets | `phase_en` and `rst_coder_sync_n` carry no parasitics in signoff | they are special wires, which the extractor skips |
-| CI time | about 60 to 90 minutes, against the aim of 20 | the reduced chip's partitions, placement and four routed runs are rebuilt in every CI run, because a fresh clone has no build cache; not timed end to end in this session |
+| CI time | about 31 to 34 minutes estimated on 15 cores at commit ee1be9c, against the aim of 20; 4,230 s measured on 4 cores at 78633d5 (runs/ci-time.md) | the reduced chip's partitions, placement and four routed runs are rebuilt in every CI run, because a fresh clone has no build cache, and the two stock runs' detailed routing and the trunk's two routed runs in a row take about 16 minutes after placement; the 15-core figure was not measured |
 | cell counts | tile 25,815, coder 8,484, dmux 8,079 after synthesis against estimates of 18,000, 12,000 and 10,000; the first chip holds about 139,000 cells against 106,000 | estimates; nothing was padded or cut |
 | partition clock margin | dmux +0.5 ps, coder +5.4 ps setup at SS | the period is at the partitions' limit, as asked |
 | LVS | traced metal to pins only | the kit has no LVS deck; `make lvs` of the flow fails as installed |
