@@ -72,7 +72,8 @@ run_start=$SECONDS
 finish() {
   local name=$1 status=$2 seconds=$3 summary
   summary=$(grep -E '^([A-Za-z]+: )?[0-9]+ passed, [0-9]+ failed' "$log_dir/$name.log" | tail -1)
-  if [[ -n ${known[$name]:-} ]]; then
+  # a suite that could not run is a failure, whatever its listed miss
+  if [[ -n ${known[$name]:-} && ${outcome[$name]} != blocked ]]; then
     if [[ $status -ne 0 ]]; then
       missed=$((missed + 1))
       outcome[$name]=miss
@@ -123,6 +124,7 @@ while [[ ${#pending[@]} -gt 0 || $running -gt 0 ]]; do
     done
     if [[ -n $blocked && $ready -eq 1 ]]; then
       echo "not run: $name needs $blocked, which failed" >"$log_dir/$name.log"
+      outcome[$name]=blocked
       finish "$name" 1 0
     elif [[ $ready -eq 1 && ( $running -eq 0 || $((used + cores[$name])) -le $total_cores ) ]]; then
       launch "$name"
