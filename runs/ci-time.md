@@ -16,9 +16,11 @@ the machine was shared with other work.
 
 The changes after 78633d5 (d42fbf7, ee1be9c) only change the cores that the
 reduced chip's steps get on a large machine. At four cores they give exactly
-the shares of the run above. `tests/run_all.sh reduced-place constraints
-faults reduced-bars engine-misses` was run again at ee1be9c on that run's
-build folder, with the same outcomes.
+the shares of the run above. a84b836 reports a listed suite that could not
+run for a failed suite before it as failed. `tests/run_all.sh reduced-place
+constraints faults reduced-bars engine-misses` was run again at ee1be9c on
+that run's build folder, and four quick suites at a84b836, with the same
+outcomes.
 
 | suite | old runner (s) | new runner (s) | outcome in the new run |
 |---|---|---|---|
