@@ -36,7 +36,8 @@ within `TEST_CORES` (every core of the machine by default), the reduced chip
 taking most of them. Each prints one line with its outcome and time when it
 ends, and the run closes with `suites: N passed, N failed`. A suite that
 needs a failed one is reported as failed without running. Suites listed in
-tests/known_misses.txt are reported as known misses. `tests/run_all.sh
+tests/known_misses.txt are reported as known misses, and a listed suite that
+passes is flagged. `tests/run_all.sh
 NAME...` runs the named suites only, and `tests/e2e/run.sh` runs the reduced
 chip alone on `E2E_CORES` cores. CI calls `make test` through `.ci/run`,
 which installs what it needs.
