@@ -44,7 +44,6 @@ foreach corner {slow fast} {
 read_db [require CHIP_PLACED]
 read_sdc [require CHIP_FLOW]/func.sdc
 source $platform/setRC.tcl
-source [require CHIP_FLOW]/layer_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -71,6 +70,11 @@ if {$cts eq "stock"} {
   error "finish: CHIP_CTS must be stock or calamansi, not $cts"
 }
 set_dont_touch $clock_cells
+
+# The stock tree builder keeps the platform's figures, with which its tree
+# delivered no port slew above 160 ps. Repair and its estimates take the
+# extractor's figures for M4 to M7 from here on.
+source [require CHIP_FLOW]/layer_rc.tcl
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
