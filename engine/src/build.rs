@@ -1,7 +1,7 @@
 use crate::bundle::Bundle;
 use crate::changes::{Change, ChangeList};
 use crate::dme::{self, Builder, Item, Kind, Node, Settings, Slot, Trunk};
-use crate::geom::Point;
+use crate::geom::{Point, Rect};
 use crate::grid::Sites;
 use crate::json::{Role, SinkKind, View};
 use crate::pad::{self, Element, Knob, Lp, LpOutcome, Sense, Side};
@@ -41,7 +41,7 @@ pub struct Output {
 }
 
 /// Who drives a sink today: the root port or a clock-logic cell's output.
-#[derive(Clone, Copy, Debug, PartialEq, Eq, Hash)]
+#[derive(Clone, Copy, Debug, PartialEq, Eq, Hash, PartialOrd, Ord)]
 pub enum Owner {
     Root,
     Logic(usize),
@@ -554,7 +554,7 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
         .collect();
     let span = 40 * bundle.dbu_per_um();
     let mut leaves: HashMap<Owner, Vec<usize>> = HashMap::new();
-    let mut by_owner: HashMap<Owner, Vec<usize>> = HashMap::new();
+    let mut by_owner: BTreeMap<Owner, Vec<usize>> = BTreeMap::new();
     for &r in &registers {
         by_owner.entry(owners[r]).or_default().push(r);
     }
@@ -1074,7 +1074,7 @@ pub fn balance_program(
     let mut knobs = knobs;
     let mut effect: Vec<Vec<Vec<f64>>> = Vec::with_capacity(knobs.len());
     // rise of each net's worst slew per unit, by (knob, net driver, slot)
-    let mut slew_rate: HashMap<(usize, usize), Vec<(usize, f64)>> = HashMap::new();
+    let mut slew_rate: BTreeMap<(usize, usize), Vec<(usize, f64)>> = BTreeMap::new();
     for (j, k) in knobs.iter_mut().enumerate() {
         let mut moved = trunk.clone();
         let step = if k.integral { 1.0 } else { probe_um };
@@ -1215,7 +1215,7 @@ pub fn balance_program(
         lp.add(coef, Sense::Le, room + given, format!("{} slew", trunk.nodes[driver].net));
     }
     // the padding wire of one net shares that net's capacitance room
-    let mut by_net: HashMap<usize, Vec<usize>> = HashMap::new();
+    let mut by_net: BTreeMap<usize, Vec<usize>> = BTreeMap::new();
     for (j, k) in knobs.iter().enumerate() {
         if let Knob::Wire { node, .. } = &k.knob {
             by_net.entry(trunk.driver_of(*node).unwrap_or(trunk.root)).or_default().push(j);
@@ -2025,6 +2025,11 @@ pub fn net_guides(trunk: &Trunk, bundle: &Bundle, router: &Router) -> (HashMap<S
             if trunk.nodes[m].kind != Kind::Steiner {
                 let layer = end_layer(trunk, bundle, router, m, false);
                 ends.push((dme::pin_point_of(bundle, trunk, m, false), layer));
+                if let Kind::Sink(s) = trunk.nodes[m].kind {
+                    if let Some(p) = bundle.sinks[s].flipped {
+                        ends.push((p, layer));
+                    }
+                }
                 if let Some(last) = trunk.nodes[m].path.last() {
                     ends.push((centre(last), layer));
                 }
@@ -2173,6 +2178,47 @@ fn orient_at(bundle: &Bundle, p: Point) -> crate::geom::Orient {
         .unwrap_or(crate::geom::Orient::N)
 }
 
+/// Guides of each edge, by the node the edge feeds. A guide goes to every
+/// edge whose path it overlaps, and one that overlaps none, such as a pin's
+/// access beside the path, to the nearest edge of its net, so that the tree
+/// holds every guide of the change list.
+fn guides_by_edge<'a>(bundle: &Bundle, f: &'a Finished, reach: &[bool]) -> HashMap<usize, Vec<&'a crate::route::GuideRect>> {
+    let trunk = &f.trunk;
+    let mut edges: HashMap<&str, Vec<usize>> = HashMap::new();
+    for (n, node) in trunk.nodes.iter().enumerate() {
+        let Some(parent) = node.parent.filter(|_| reach[n] && !node.kept) else { continue };
+        let driver = trunk.driver_of(n).unwrap_or(parent);
+        edges.entry(trunk.nodes[driver].net.as_str()).or_default().push(n);
+    }
+    let gap = |r: &Rect, c: &crate::route::Gcell| -> i64 {
+        let g = bundle.grid.gcell_rect(c.0, c.1);
+        (r.x1 - g.x2).max(g.x1 - r.x2).max(0) + (r.y1 - g.y2).max(g.y1 - r.y2).max(0)
+    };
+    let mut out: HashMap<usize, Vec<&crate::route::GuideRect>> = HashMap::new();
+    for (net, list) in &edges {
+        let Some(rects) = f.guides.get(*net) else { continue };
+        for rect in rects {
+            let mut owners: Vec<usize> = list
+                .iter()
+                .copied()
+                .filter(|&n| trunk.nodes[n].path.iter().any(|c| rect.rect.overlaps(&bundle.grid.gcell_rect(c.0, c.1))))
+                .collect();
+            if owners.is_empty() {
+                let nearest = list
+                    .iter()
+                    .copied()
+                    .filter_map(|n| trunk.nodes[n].path.iter().map(|c| gap(&rect.rect, c)).min().map(|d| (d, n)))
+                    .min();
+                owners.extend(nearest.map(|(_, n)| n));
+            }
+            for n in owners {
+                out.entry(n).or_default().push(rect);
+            }
+        }
+    }
+    out
+}
+
 pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
     use crate::tree::{Edge as TreeEdge, Guide, Node as TreeNode, NodeKind, Reserve};
     let trunk = &f.trunk;
@@ -2187,6 +2233,7 @@ pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
         };
     }
     let dbu = bundle.dbu_per_um() as f64;
+    let edge_guides = guides_by_edge(bundle, f, &reach);
     for (n, node) in trunk.nodes.iter().enumerate() {
         if !reach[n] {
             continue;
@@ -2238,12 +2285,10 @@ pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
         let Some(parent) = node.parent.filter(|_| !node.kept) else { continue };
         let driver = trunk.driver_of(n).unwrap_or(parent);
         let net = &trunk.nodes[driver].net;
-        let guides = f
-            .guides
-            .get(net)
+        let guides = edge_guides
+            .get(&n)
             .map(|g| {
                 g.iter()
-                    .filter(|r| node.path.iter().any(|c| r.rect.overlaps(&bundle.grid.gcell_rect(c.0, c.1))))
                     .map(|r| Guide {
                         layer: r.layer.clone(),
                         rect: r.rect,
@@ -2771,6 +2816,27 @@ mod tests {
         for s in &output.report.scenarios {
             assert!(s.skew_ps <= 0.4 * 22.5 + 1e-6, "{} {} skew {}", s.mode, s.corner, s.skew_ps);
         }
+    }
+
+    #[test]
+    fn the_tree_holds_every_guide_of_the_change_list() {
+        let bundle = sample_bundle("algo-guides");
+        let output = run(&bundle, &Options::default()).unwrap();
+        let mut listed = std::collections::BTreeSet::new();
+        for change in &output.changes.changes {
+            if let Change::Guide { net, layer, rect } = change {
+                listed.insert((net.clone(), layer.clone(), (rect.x1, rect.y1, rect.x2, rect.y2)));
+            }
+        }
+        let mut held = std::collections::BTreeSet::new();
+        for edge in &output.tree.edges {
+            for g in &edge.guides {
+                held.insert((edge.net.clone(), g.layer.clone(), (g.rect.x1, g.rect.y1, g.rect.x2, g.rect.y2)));
+            }
+        }
+        assert!(!listed.is_empty());
+        let missing: Vec<_> = listed.difference(&held).collect();
+        assert!(missing.is_empty(), "{} guides missing from the tree, first {:?}", missing.len(), missing[0]);
     }
 }
 

@@ -122,6 +122,10 @@ pub struct Sink {
     pub pin: String,
     pub master: String,
     pub location: Point,
+    /// pin centre of a movable cell mirrored about its own vertical axis,
+    /// which the legalizer does when it puts the cell back in its row's
+    /// orientation
+    pub flipped: Option<Point>,
     /// active in mode i
     pub modes: Vec<bool>,
     /// pin capacitance per corner index
@@ -607,6 +611,18 @@ impl Bundle {
             let location = pin_box(&shapes, &lef)
                 .ok_or_else(|| Error::input(format!("sink {name}: pin has no shape")))?
                 .center();
+            let flipped = (component.status == Status::Placed && !m.is_block())
+                .then(|| {
+                    let mirror = match component.orient {
+                        Orient::N => Orient::FN,
+                        Orient::FN => Orient::N,
+                        Orient::S => Orient::FS,
+                        Orient::FS => Orient::S,
+                    };
+                    pin_box(&place_shapes(m, component.location, mirror, &pin.shapes), &lef).map(|b| b.center())
+                })
+                .flatten()
+                .filter(|&p| p != location);
             let mut latency = None;
             let mut pin_cap_ff = Vec::new();
             if spec.kind == SinkKind::Partition {
@@ -690,6 +706,7 @@ impl Bundle {
                 pin: spec.pin.clone(),
                 master: component.master.clone(),
                 location,
+                flipped,
                 modes: active,
                 pin_cap_ff,
                 latency,
@@ -1255,6 +1272,18 @@ mod tests {
         let result = Bundle::load(&dir);
         let _ = std::fs::remove_dir_all(&dir);
         result
+    }
+
+    #[test]
+    fn a_movable_register_carries_its_mirrored_pin() {
+        let b = load_edited("flipped", |_, t| t).unwrap();
+        let register = b.sinks.iter().find(|s| s.inst == "u_reg0").unwrap();
+        let cell = b.def.component("u_reg0").unwrap();
+        let width = b.lef.macro_named(&cell.master).unwrap().size.0;
+        let mirrored = Point::new(2 * cell.location.x + width - register.location.x, register.location.y);
+        assert_ne!(mirrored, register.location);
+        assert_eq!(register.flipped, Some(mirrored));
+        assert!(b.sinks.iter().filter(|s| s.inst != "u_reg0").all(|s| s.flipped.is_none()));
     }
 
     #[test]

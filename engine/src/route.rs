@@ -8,6 +8,10 @@ pub type Gcell = (usize, usize);
 /// Smallest distance between the two legs of a padding hairpin, um.
 pub const HAIRPIN_GAP_UM: f64 = 3.0;
 
+/// Reach of a pin's access on the layers below the trunk, gcells. The
+/// detailed router's wires on those layers end within two gcells of a pin.
+pub const PIN_REACH_GCELLS: usize = 2;
+
 /// Trunk layers the router may use, split by direction, and the gcells in
 /// which each direction is still open.
 #[derive(Clone, Debug)]
@@ -377,6 +381,22 @@ impl Router {
                     if !ok {
                         continue;
                     }
+                    // No other part of the path may lie within the legs' gap
+                    // of the loop, because the detailed router joins the two
+                    // and drops the detour between them. A hairpin folded into
+                    // an earlier one would do exactly that.
+                    let (along, beside) = (gap(horizontal) as i64, gap(!horizontal) as i64);
+                    let (sx, sy) = (run[1].0 as i64 - run[0].0 as i64, run[1].1 as i64 - run[0].1 as i64);
+                    let crowded = (-(along - 1)..=span as i64 + along - 1).any(|j| {
+                        (1..=depth + beside - 1).any(|k| {
+                            let base = (run[0].0 as i64 + j * sx, run[0].1 as i64 + j * sy);
+                            let (x, y) = offset((base.0.max(0) as usize, base.1.max(0) as usize), k);
+                            base.0 >= 0 && base.1 >= 0 && x >= 0 && y >= 0 && used.contains(&(x as usize, y as usize))
+                        })
+                    });
+                    if crowded {
+                        continue;
+                    }
                     let at = |j: usize, k: i64| loop_cells.iter().find(|x| x.0 == j && x.1 == k).unwrap().2;
                     let mut hairpin = Vec::new();
                     for k in 1..=depth {
@@ -482,6 +502,21 @@ impl Router {
         out
     }
 
+    /// The eight gcells around one, inside the grid.
+    fn around(&self, c: Gcell) -> impl Iterator<Item = Gcell> + '_ {
+        self.within(c, 1).filter(move |&n| n != c)
+    }
+
+    /// The gcells up to `reach` steps from one in x and in y, inside the grid.
+    fn within(&self, c: Gcell, reach: usize) -> impl Iterator<Item = Gcell> + '_ {
+        let r = reach as i64;
+        (-r..=r)
+            .flat_map(move |dy| (-r..=r).map(move |dx| (dx, dy)))
+            .map(move |(dx, dy)| (c.0 as i64 + dx, c.1 as i64 + dy))
+            .filter(|&(x, y)| x >= 0 && y >= 0 && (x as usize) < self.grid.nx && (y as usize) < self.grid.ny)
+            .map(|(x, y)| (x as usize, y as usize))
+    }
+
     /// Guide rectangles of a set of paths of one net, on gcell boundaries.
     /// `ends` are (point, pin layer index) of the pins the net connects.
     pub fn guides(&self, paths: &[Vec<Gcell>], ends: &[(Point, usize)]) -> Vec<GuideRect> {
@@ -518,28 +553,27 @@ impl Router {
                 }
             }
         }
-        // pins are reached through the gcells around them on the layers
-        // below the trunk
+        // pins are reached through the gcells around them, on every layer
+        // from the pin's own up to the one the net runs on there; a pin off
+        // the path climbs to the highest layer the path uses next to it, or
+        // to the lowest trunk layer
         let lowest = trunk.iter().copied().min().unwrap_or(0);
         for &(p, pin_layer) in ends {
             let c = self.gcell(p);
-            let top = top_at.get(&c).copied().unwrap_or(pin_layer);
+            let top = top_at.get(&c).copied().or_else(|| {
+                self.around(c)
+                    .filter_map(|n| top_at.get(&n).copied())
+                    .max()
+            });
+            let top = top.unwrap_or(lowest.max(pin_layer));
             for l in pin_layer.min(top)..=pin_layer.max(top) {
                 per_layer.entry(l).or_default().insert(c);
-                if l >= lowest {
-                    continue;
-                }
-                for (dx, dy) in [(-1i64, -1i64), (-1, 0), (-1, 1), (0, -1), (0, 1), (1, -1), (1, 0), (1, 1)] {
-                    let (x, y) = (c.0 as i64 + dx, c.1 as i64 + dy);
-                    if x >= 0
-                        && y >= 0
-                        && (x as usize) < self.grid.nx
-                        && (y as usize) < self.grid.ny
-                        && self.grid.capacity(l, x as usize, y as usize) > 0
-                    {
-                        per_layer.entry(l).or_default().insert((x as usize, y as usize));
-                    }
-                }
+                let reach = if l < lowest { PIN_REACH_GCELLS } else { 1 };
+                let open: Vec<Gcell> = self
+                    .within(c, reach)
+                    .filter(|n| self.grid.capacity(l, n.0, n.1) > 0)
+                    .collect();
+                per_layer.entry(l).or_default().extend(open);
             }
         }
         let mut rects = Vec::new();
@@ -681,5 +715,79 @@ mod tests {
         let skipped: Vec<usize> = (5..=50).filter(|&x| !path.contains(&(x, 20))).collect();
         let gap = skipped.len() as f64 * 0.57;
         assert!(gap >= HAIRPIN_GAP_UM - 0.57, "legs {gap} um apart");
+    }
+
+    fn small_gcells(nx: usize, ny: usize) -> Router {
+        let spec = GcellSpec {
+            x0: 0,
+            y0: 0,
+            dx: 570,
+            dy: 570,
+            nx,
+            ny,
+        };
+        let mut grid = Grid::empty(&spec);
+        grid.add_layer("M6", false, 80);
+        grid.add_layer("M7", true, 80);
+        Router::new(&grid, &["M6".into(), "M7".into()], 1000, |_| 1.0)
+    }
+
+    /// Pairs of path cells close on the die but longer apart along the
+    /// path, which the detailed router joins.
+    fn shortcuts(path: &[Gcell]) -> Vec<(Gcell, Gcell)> {
+        let mut out = Vec::new();
+        for i in 0..path.len() {
+            for j in i + 1..path.len() {
+                let apart = path[i].0.abs_diff(path[j].0) + path[i].1.abs_diff(path[j].1);
+                if apart <= 3 && (j - i) - apart >= 2 {
+                    out.push((path[i], path[j]));
+                }
+            }
+        }
+        out
+    }
+
+    #[test]
+    fn a_second_round_of_detours_keeps_clear_of_the_first() {
+        let r = small_gcells(90, 60);
+        let mut path = r.route((5, 30), (80, 30)).unwrap();
+        let first = r.add_detour(&mut path, 11.4, &HashSet::new());
+        let second = r.add_detour(&mut path, 1.14, &HashSet::new());
+        assert!(first > 0.0 && second > 0.0, "added {first} and {second}");
+        assert!(shortcuts(&path).is_empty(), "the router can cut {:?}", &shortcuts(&path)[..1]);
+    }
+
+    #[test]
+    fn pins_are_reached_on_every_layer_up_to_the_route() {
+        let spec = GcellSpec {
+            x0: 0,
+            y0: 0,
+            dx: 1000,
+            dy: 1000,
+            nx: 20,
+            ny: 12,
+        };
+        let mut grid = Grid::empty(&spec);
+        for (name, horizontal) in [("M1", false), ("M2", true), ("M3", false), ("M4", true), ("M5", false)] {
+            grid.add_layer(name, horizontal, 80);
+        }
+        let r = Router::new(&grid, &["M4".into(), "M5".into()], 1000, |_| 1.0);
+        let path = r.route((2, 5), (12, 5)).unwrap();
+        let pin_on_path = r.grid.gcell_center(12, 5);
+        let pin_beside = r.grid.gcell_center(6, 7);
+        let guides = r.guides(&[path], &[(pin_on_path, 0), (pin_beside, 0)]);
+        let covered = |layer: &str, c: Gcell| {
+            guides
+                .iter()
+                .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
+        };
+        // two gcells out below the trunk, one on the trunk's own layers
+        for layer in ["M1", "M2", "M3"] {
+            assert!(covered(layer, (14, 3)), "{layer} beside the pin on the path");
+            assert!(covered(layer, (4, 9)), "{layer} beside the pin off the path");
+        }
+        assert!(covered("M4", (13, 6)) && covered("M4", (7, 8)));
+        assert!(!covered("M4", (14, 3)) && !covered("M4", (4, 9)));
+        assert!(!covered("M5", (7, 8)));
     }
 }
