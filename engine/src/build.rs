@@ -1939,6 +1939,25 @@ fn grow_registers(
     };
     let mut top = top.clone();
 
+    // repeaters towards the driver
+    // The chain below stands by the driver and its last buffer drives the
+    // wire to the tree's top, so a tree far from its driver takes repeaters
+    // one reach apart first. They are stages of the register tree only.
+    let from = builder.trunk.nodes[owner].location;
+    let um = 1.0 / bundle.dbu_per_um() as f64;
+    for _ in 0..32 {
+        let distance = top.location.manhattan(&from) as f64 * um;
+        if distance <= reach_um {
+            break;
+        }
+        let share = reach_um / distance;
+        let toward = Point::new(
+            top.location.x + ((from.x - top.location.x) as f64 * share).round() as i64,
+            top.location.y + ((from.y - top.location.y) as f64 * share).round() as i64,
+        );
+        top = builder.promote_at(&top, sites, Some(toward))?.0;
+    }
+
     // registers' worst distance from the target over the late scenarios
     let root = owner;
     let registers: Vec<usize> = builder
@@ -2816,6 +2835,26 @@ mod tests {
         for s in &output.report.scenarios {
             assert!(s.skew_ps <= 0.4 * 22.5 + 1e-6, "{} {} skew {}", s.mode, s.corner, s.skew_ps);
         }
+    }
+
+    #[test]
+    fn a_register_far_from_the_root_takes_repeaters() {
+        let dir = sample::folder("algo-far-register");
+        sample::write_with(&dir, |name, text| {
+            if name == "floorplan.def" {
+                text.replace("- u_reg0 DFF + PLACED ( 100008 1080 ) N", "- u_reg0 DFF + PLACED ( 196000 1080 ) N")
+                    .replace("+ PLACED ( 100000 42 ) N", "+ PLACED ( 2000 42 ) N")
+            } else if name == "sdc/func.sdc" {
+                text + "set_max_transition -clock_path 100 [get_clocks {clk}]\n"
+            } else {
+                text
+            }
+        });
+        let bundle = Bundle::load(&dir).unwrap();
+        let output = run(&bundle, &Options::default()).unwrap();
+        let slew = output.report.checks.iter().find(|c| c.name == "net slew").unwrap();
+        assert!(slew.pass, "{}", slew.detail);
+        assert!(output.report.met, "{}", output.text);
     }
 
     #[test]
