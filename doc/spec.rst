@@ -289,14 +289,40 @@ it match the database. Its ``format`` is ``"calamansi-tree 1"``.
 Guides
 ------
 
+The engine gives every trunk and leaf net its guides on the router's gcell
+grid. A net's guides cover:
+
+* every gcell of its routed path on the layer chosen for each move, with
+  the via stack between the layers used in one gcell;
+* the trunk layers next to that layer in the same gcells, where the router
+  jogs around blockages and at bends;
+* at each pin, the layers from the pin's own up to the layer the net runs on
+  there (or the lowest trunk layer when the path passes beside the pin), in
+  the pin's gcell and the gcells around it: one gcell out on the trunk layers
+  and two gcells out on the layers below the trunk, where the detailed
+  router's short runs between nearby pins lie;
+* for a movable cell, its pin both as placed and mirrored about the cell's
+  own vertical axis, because the legalizer puts a mirrored cell back in its
+  row's orientation after repair and moves the pin across the cell.
+
+Every guide of the change list is also in ``tree.json``, held by the edges
+whose path it overlaps or, beside the path, by the nearest edge of its net.
+
+A padding detour is drawn as a hairpin whose legs stand at least 3 um apart,
+and no other part of the same path may come within that gap of the hairpin's
+loop or fall inside it. The detailed router joins two parts of one net that
+lie a gcell or two apart and drops the wire between them, so a hairpin folded
+into an earlier one, or laid beside the path, is routed short.
+
 ``read_guides`` drops the guides of every net missing from its file and
 ``global_route`` starts from scratch, so the flow runs a full global route,
 writes the router's guides, replaces the trunk nets' entries with the
 engine's, reads the merged file back and then runs detailed routing. After
-detailed routing every trunk net must lie inside its guides with its routed
-length within 10% of the engine's or within one gcell for each of its edges,
-whichever is larger, because reaching a pin costs up to a gcell. The wires of
-every dont-touch net must equal their start. ``calamansi::check_guides`` fails the run otherwise.
+detailed routing every trunk net must lie inside its guides, apart from one
+gcell around each pin's shape, with its routed length within 10% of the
+engine's or within one gcell for each of its edges, whichever is larger,
+because reaching a pin costs up to a gcell. The wires of every dont-touch net
+must equal their start. ``calamansi::check_guides`` fails the run otherwise.
 
 Measurement
 -----------

@@ -227,6 +227,8 @@ proc calamansi::gcell_box {grid x1 y1 x2 y2 {margin 0}} {
 }
 
 # routed wires of each dont-touch net in a DEF, by net name
+# A held net that the flow has made special is written under SPECIALNETS, so
+# both sections are read.
 proc calamansi::def_routes {command path names} {
   set routes {}
   set section {}
@@ -234,11 +236,11 @@ proc calamansi::def_routes {command path names} {
   set text {}
   foreach line [split [read_text [need_file $command $path]] \n] {
     set line [string trim $line]
-    if {[regexp {^NETS\s+\d+\s*;} $line]} {
+    if {[regexp {^(SPECIAL)?NETS\s+\d+\s*;} $line]} {
       set section nets
       continue
     }
-    if {$line eq "END NETS"} {
+    if {$line in {"END NETS" "END SPECIALNETS"}} {
       set section {}
       continue
     }
@@ -252,9 +254,9 @@ proc calamansi::def_routes {command path names} {
     if {$net ne "" && $net in $names} {
       append text " $line"
       if {[string index $line end] eq ";"} {
-        set routed {}
+        set routed [expr {[dict exists $routes $net] ? [dict get $routes $net] : ""}]
         if {[regexp {\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\s+(.*);\s*$} $text -> type wires]} {
-          set routed [join [regexp -all -inline {\S+} $wires] " "]
+          set routed [string trim "$routed [join [regexp -all -inline {\S+} $wires] " "]"]
         }
         dict set routes $net $routed
         set net {}
