@@ -20,6 +20,8 @@ pub struct GridLayer {
     pub tracks: Vec<u32>,
     /// tracks left in each gcell
     pub capacity: Vec<u32>,
+    /// track positions across the layer's direction, sorted, when known
+    pub positions: Vec<i64>,
 }
 
 /// Routing resources on the global router's gcell grid, one plane per layer.
@@ -61,6 +63,7 @@ impl Grid {
             full,
             tracks: vec![full; self.nx * self.ny],
             capacity: vec![full; self.nx * self.ny],
+            positions: Vec::new(),
         });
         self.layers.len() - 1
     }
@@ -89,6 +92,8 @@ impl Grid {
         let (nx, ny) = (self.nx, self.ny);
         let l = &mut self.layers[layer];
         l.full = full;
+        l.positions = positions.to_vec();
+        l.positions.sort_unstable();
         for iy in 0..ny {
             for ix in 0..nx {
                 let n = if horizontal {
@@ -211,13 +216,38 @@ impl Grid {
                 if along <= 0 {
                     continue;
                 }
-                // a shape covers the tracks it touches plus one for spacing
-                let taken = (across / pitch + 1) as u32;
+                let taken = self.tracks_taken(layer, &cell, r, across, pitch);
                 let k = self.index(ix, iy);
                 let c = &mut self.layers[layer].capacity[k];
                 *c = c.saturating_sub(taken);
             }
         }
+    }
+
+    /// Tracks of one gcell that a shape takes. A track is taken when a wire
+    /// on it would come within spacing of the shape; with width and spacing
+    /// each half the pitch, that is three quarters of a pitch from the
+    /// shape's edge. Without known track positions, the shape takes the
+    /// tracks it covers plus one.
+    fn tracks_taken(&self, layer: usize, cell: &Rect, r: &Rect, across: i64, pitch: i64) -> u32 {
+        let l = &self.layers[layer];
+        if l.positions.is_empty() {
+            return (across / pitch + 1) as u32;
+        }
+        let (cell_low, cell_high, low, high) = if l.horizontal {
+            (cell.y1, cell.y2, r.y1, r.y2)
+        } else {
+            (cell.x1, cell.x2, r.x1, r.x2)
+        };
+        let halo = 3 * pitch / 4;
+        let from = cell_low.max(low - halo + 1);
+        let to = cell_high.min(high + halo);
+        if from >= to {
+            return 0;
+        }
+        let first = l.positions.partition_point(|&p| p < from);
+        let last = l.positions.partition_point(|&p| p < to);
+        (last - first) as u32
     }
 
     pub fn block_fully(&mut self, layer: usize, r: &Rect) {
@@ -396,10 +426,16 @@ mod tests {
         assert_eq!(g.capacity(0, 2, 1), 10);
         assert_eq!(g.state(0, 2, 1), GcellState::Free);
 
-        // a strap 150 DBU wide over two tracks takes them plus one
+        // a strap 150 DBU wide takes the tracks it covers and the one beside
+        // it within spacing
         g.block(0, &Rect::new(0, 1400, 4000, 1550));
-        assert_eq!(g.state(0, 3, 1), GcellState::Partial(8));
+        assert_eq!(g.state(0, 3, 1), GcellState::Partial(7));
         assert_eq!(g.state(0, 3, 0), GcellState::Free);
+
+        // no wire fits between two straps a pitch apart
+        g.block(0, &Rect::new(0, 300, 1000, 450));
+        g.block(0, &Rect::new(0, 550, 1000, 700));
+        assert_eq!(g.state(0, 0, 0), GcellState::Partial(4));
 
         // a shape filling a gcell across the tracks blocks it
         g.block(0, &Rect::new(1000, 2000, 2000, 3000));
