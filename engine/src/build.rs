@@ -1891,6 +1891,7 @@ pub fn join_registers(
         *slew *= 0.5;
     }
     let reach = 0.8 * stage_reach_um(bundle, &held)?;
+    let feed = 0.8 * stage_reach_um(bundle, settings)?;
     let mut builder = Builder {
         bundle,
         router,
@@ -1898,7 +1899,7 @@ pub fn join_registers(
         trunk: std::mem::take(trunk),
         counter: *counter,
     };
-    let joined = grow_registers(&mut builder, sites, owner, leaves, targets, reach);
+    let joined = grow_registers(&mut builder, sites, owner, leaves, targets, reach, feed);
     *counter = builder.counter;
     *trunk = builder.trunk;
     joined
@@ -1911,6 +1912,7 @@ fn grow_registers(
     leaves: &[usize],
     targets: &HashMap<(usize, View), f64>,
     reach_um: f64,
+    feed_um: f64,
 ) -> Result<()> {
     let bundle = builder.bundle;
     let slots = builder.settings.slots.clone();
@@ -1941,16 +1943,17 @@ fn grow_registers(
 
     // repeaters towards the driver
     // The chain below stands by the driver and its last buffer drives the
-    // wire to the tree's top, so a tree far from its driver takes repeaters
-    // one reach apart first. They are stages of the register tree only.
+    // wire to the tree's top, so a tree beyond one trunk stage's reach from
+    // its driver takes repeaters that far apart first. They are stages of
+    // the register tree only.
     let from = builder.trunk.nodes[owner].location;
     let um = 1.0 / bundle.dbu_per_um() as f64;
     for _ in 0..32 {
         let distance = top.location.manhattan(&from) as f64 * um;
-        if distance <= reach_um {
+        if distance <= feed_um {
             break;
         }
-        let share = reach_um / distance;
+        let share = feed_um / distance;
         let toward = Point::new(
             top.location.x + ((from.x - top.location.x) as f64 * share).round() as i64,
             top.location.y + ((from.y - top.location.y) as f64 * share).round() as i64,
