@@ -1,0 +1,182 @@
+# Engine guides near register pins, and the register tree's slew
+
+The first chip's run `trunk2` (runs/trunk-first.md) failed its guide check
+and its engine build exited 1 on one net's slew. This record covers the cause
+of both and the engine changes of commits 938db37 (guides), cfe93b1 and
+bb84cc9 (register tree repeaters), 2d7366a (guide check and specification)
+and f31d296 (tracks taken by power straps).
+
+## Where the routed wires left the guides
+
+The guide check was run again on the routed `trunk2` database with
+`flow/trunk/check.tcl` (commit 1157aa3, as `make check-trunk` does, on a copy
+of the first chip's bundle). The engine of 1157aa3 rebuilds the `trunk2` tree
+exactly, change list included.
+
+    trunk net ctr_leafnet_2954 leaves its guides at 4 sample points, first on M2 at (356961 89055)
+    trunk net ctr_net_3332 leaves its guides at 1 sample points, first on M7 at (305616 83496)
+    trunk net ctr_net_3341 is 102695 DBU long, the engine's 130464 (-21.3%)
+    dont-touch net phase_en has no wires in .../floorplan.def
+
+33 of 151 nets left their guides, 3 were outside the length allowance, and
+both held nets read as unrouted. Reading the routed wires with odb and
+sampling them as the check does gave five causes.
+
+1. 429 of the 1,763 sink pins stood two gcells away from where the engine
+   put them. The placement leaves 429 registers mirrored (203 FN, 226 S), and
+   the legalizer after hold repair puts every one back in its row's
+   orientation (N or FS), so the clock pin moves across the cell.
+2. `tree.json` kept only the guides that overlap an edge's own path. The
+   gcells around a pin beside the path were in the change list but not in
+   the tree, and the flow merges the tree's guides, so the router never had
+   them.
+3. Pin access stopped at the layers below the trunk and one gcell around
+   the pin. The detailed router's M2 and M3 wires of these nets end up to
+   two gcells from a pin (segment ends at 0, 1, 2 and 3 gcells: M2 2324,
+   1208, 58 and 2, M3 2992, 1419, 90 and 3), and it reaches a pin on M5 from
+   the neighbouring gcells on that layer.
+4. Padding hairpins were folded into earlier ones. On `ctr_net_3341` a
+   second hairpin ran back beside the first, so its legs stood 0 and 3 gcells
+   apart. The router ran straight along M4 and across on M6 at row 33, and
+   the net was routed 27.8 um short. On `ctr_net_3332` a hairpin one gcell
+   deep inside an earlier one left a two-gcell jog on M7 that the router
+   went straight through.
+5. The held nets are now written under SPECIALNETS, and the check read
+   NETS only.
+
+The global router's own guides for these nets (`5_1_route.guide`) cover
+its M2 and M3 runs between neighbouring registers, which is what the engine's
+pin access now does in the same gcells.
+
+## Changes
+
+Pin access covers every layer from the pin's own up to the layer the net
+runs on there, one gcell out on the trunk layers and two gcells out below
+the trunk. A movable cell's pin is covered both as placed and mirrored
+(`Sink::flipped`). Every guide of the change list is in the tree, beside the
+path held by the nearest edge of its net. A hairpin is refused when any other
+gcell of its path lies inside its loop or within the legs' gap of it. The
+guide check reads a held net's wires from both sections of the DEF. The
+rules are in the specification's Guides section.
+
+The engine was not repeatable: the register clusters of the root and of the
+coders' clock-logic cell were built in hash-map order, so leaf names and
+buffer sites changed between runs (3 of 9 builds of one bundle differed).
+The owners, and the padding program's slew and capacitance rows, are now
+taken in a fixed order, and 6 builds in a row were identical to `trunk2`.
+
+## Offline check against the routed trunk2
+
+Each engine was built on the same bundle and checked against the routed
+`trunk2` database with the check of 2d7366a. The routes follow the old
+guides, so this shows that the new guides cover them, not that a new route
+stays inside.
+
+| engine | cells, nets, paths | guide rectangles in the tree | nets outside | length misses | held nets |
+|---|---|---|---|---|---|
+| 1157aa3 | as `trunk2` | 39,025 | 33 of 151 | 3332, 3317, 3341 | unread (check of 1157aa3) |
+| 938db37 without the hairpin rule | as `trunk2` | 44,387 | 3 of 151 | 3332, 3317, 3341 | held |
+| 938db37 | 7 padded edges moved | 44,416 | 6 of 151 | 3332, 3317, 3341 | held |
+
+The three nets left with the guide rules alone are the two folded hairpins
+and `ctr_net_3315`, whose route reaches the coder's clock pin on M5 from the
+gcell below it, where the engine came in on M6 and M7 because its grid blocks
+M5 in the pin's own gcell (the pin straddles the partition's edge). With the
+hairpin rule the padded edges take new paths, which the old routes do not
+follow. No path of 938db37 has two gcells within three gcells of each other
+and six or more apart along the path, where `trunk2` had two such edges.
+
+`ctr_net_3317` is routed 10.3% short. Its path steps down one gcell row and
+up again, which the gcell model counts as 1,140 DBU and the router draws as
+96 DBU along the row boundary. Short nets are inside the allowance: the two
+of run `trunk` (468 and 414 DBU against 1,095 and 1,191) came from an engine
+before commit 59c4ed1, which joins neighbouring buffers shape to shape, and
+in `trunk2` the largest excess of a net under five gcells is 270 DBU against
+the 570 DBU of one gcell. The check's floor stands.
+
+## Register tree slew
+
+`ctr_net_3607` is the register tree's feed. The chain that brings the
+registers to the common target stands by the root, and its last buffer
+(BUFx16f) drove 253.6 um of M4 and M5 to the register tree's top, 150.2 ps
+at SS against a limit of 144 ps (160 ps, the top of the partitions' latency
+tables, less the 10% margin). A register tree farther from its driver than
+one trunk stage's reach now takes repeaters that far apart before the chain
+is grown. They are stages of the register tree, so no partition port path
+changes (the port rows of the two reports below are identical, 8 stages in
+both modes). Commit cfe93b1 spaced them by the register tree's own reach,
+which also changed the reduced chip's tree, and bb84cc9 keeps them to trees
+beyond a trunk stage's reach.
+
+    calamansi-cts build --bundle <first chip bundle> --out OUT
+
+| engine | exit | cells | nets | register error SS / FF |
+|---|---|---|---|---|
+| 938db37 | 1, net slew | 149 | 155 | 26.7 / 27.5 ps |
+| cfe93b1 | 0 | 150 | 156 | 25.3 / 23.0 ps |
+| bb84cc9 (with f31d296) | 0 | 149 | 155 | 29.5 / 23.0 ps |
+
+## Power straps on the trunk layers
+
+On the reduced chip's first end-to-end run (below) `ctr_net_2234` left its
+guides at 21 points on M6. Its hairpin's top ran on gcell row 106, between a
+VDD and a VSS strap of 288 DBU at y = 60400 and 60784, and the router put the
+wire on the last free track of row 105. The engine's grid gave that row two
+free tracks, because a shape took the tracks it covers plus one. A shape now
+takes every track whose wire would come within spacing of it, three quarters
+of a pitch from its edge, counted from the DEF's track positions, which
+leaves no track in that row (commit f31d296). The first chip's build met
+every check with it, with a worst engine spread of 7.22 ps.
+
+## Reduced chip end to end
+
+    E2E_CORES=2 tests/e2e/run.sh        (worktree build folder, engine of 938db37)
+
+The partitions were rebuilt: the build folder's stamps hash their inputs
+with their absolute paths, so copies of another checkout's partition runs
+are never current. Every stage passed, and both guide checks failed:
+
+| run | engine | nets outside | length misses | held nets |
+|---|---|---|---|---|
+| main checkout's `trunk-dev3` | before this work | 23 of 111 | 2 | |
+| `trunk` | 938db37 | 12 of 114 | 0 | held |
+| `trunk-r1` (refined) | 938db37 | 13 of 114 | 0 | held |
+
+The misses left were M3 runs 1.3 to 2.3 um from a register pin (4 leaf
+nets, 3 of them at a mirrored register), M3 and M4 runs 1.2 to 1.6 um from a
+trunk buffer's pin (4 nets), single points on M4 and M5 along two trunk
+routes, and two M6 runs, one of them on the strap row described above. The bars
+against the stock runs were 23 of 29 met; the misses are top-level setup and
+hold, as in the first chip's runs.
+
+The trunk steps were then repeated with later engines. With cfe93b1 and with
+f31d296, OpenROAD crashed (signal 11 in `grt::GlobalRouter::getPinGridPositions`
+under `repair_timing -setup`, `UnbufferMove`) in the flow's repair on
+global-route parasitics, three times at the same point, where 938db37's tree
+passed.
+
+RESULT_BB84
+
+## Unit tests
+
+| test | fails before |
+|---|---|
+| `route::tests::pins_are_reached_on_every_layer_up_to_the_route` | on 1157aa3 |
+| `route::tests::a_second_round_of_detours_keeps_clear_of_the_first` | on 1157aa3 |
+| `build::tests::the_tree_holds_every_guide_of_the_change_list` | with the new pin access and the old tree filter |
+| `build::tests::a_register_far_from_the_root_takes_repeaters` | without the repeaters (net slew) |
+| `grid::tests::tracks_and_blocking` (two straps a pitch apart) | on 1157aa3 (6 tracks left, not 4) |
+| `bundle::tests::a_movable_register_carries_its_mirrored_pin` | new field, did not compile before |
+
+The fixed order of the register owners has no unit test, because the old
+order failed only at random. The held-net reading was seen to fail once on a
+copy of the bundle with one `phase_en` point moved ("dont-touch net phase_en
+differs from its start").
+
+## Open
+
+The first chip was not routed again with the new guides. The grid change
+moves some trunk routes on both chips, so the offline figures above are for
+the engines without it. `ctr_net_3315`
+(the route into a partition pin that straddles the partition's edge) and the
+one-row jog of `ctr_net_3317` are not fixed.
