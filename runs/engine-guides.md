@@ -155,7 +155,25 @@ under `repair_timing -setup`, `UnbufferMove`) in the flow's repair on
 global-route parasitics, three times at the same point, where 938db37's tree
 passed.
 
-RESULT_BB84
+With bb84cc9 (repeaters only where a trunk stage cannot reach, and the
+strap rule of f31d296) the trunk steps of `tests/e2e/run.sh` (trunk, one
+refinement round, both guide checks and the bars) ran to the end on the
+same partitions, placement, bundle and stock runs:
+
+| run | engine | nets outside | length misses | held nets |
+|---|---|---|---|---|
+| `trunk` | bb84cc9 | 12 of 114 | 0 | held |
+| `trunk-r1` (refined) | bb84cc9 | 13 of 114 | 0 | held |
+
+Both guide checks still fail. The two strap-row nets are inside now. Of the
+points left, 26 in all, 20 lie within 1.3 to 2.5 um of a trunk buffer's or a
+register's pin on M2 to M4 (8 nets, 4 of them at a mirrored register), and
+the rest are along two trunk routes. One of those is an M7 wire on the track
+at x = 174416, 4 DBU outside the guide's column, which its 32 DBU width
+overlaps. The bars were 24 of 29 met: skew at most 16.7 ps against 22.5 ps,
+7 stages on every port path, no trunk violation, trunk capacitance 27.0%
+below the stock tree's, and setup at both corners and FF hold in func
+missed against the stock runs (refined run, `build/chip/reduced/bars.txt`).
 
 ## Unit tests
 
