@@ -166,14 +166,14 @@ same partitions, placement, bundle and stock runs:
 | `trunk-r1` (refined) | bb84cc9 | 13 of 114 | 0 | held |
 
 Both guide checks still fail. The two strap-row nets are inside now. Of the
-points left, 26 in all, 20 lie within 1.3 to 2.5 um of a trunk buffer's or a
-register's pin on M2 to M4 (8 nets, 4 of them at a mirrored register), and
-the rest are along two trunk routes. One of those is an M7 wire on the track
+27 points left in `trunk`, 17 lie 1.3 to 2.5 um from a trunk buffer's or a
+register's pin on M2 to M4 (10 nets, 3 of them at a mirrored register), and
+the other 10 lie along three trunk routes, 4 to 15 um from any pin. One of those is an M7 wire on the track
 at x = 174416, 4 DBU outside the guide's column, which its 32 DBU width
 overlaps. The bars were 24 of 29 met: skew at most 16.7 ps against 22.5 ps,
 7 stages on every port path, no trunk violation, trunk capacitance 27.0%
 below the stock tree's, and setup at both corners and FF hold in func
-missed against the stock runs (refined run, `build/chip/reduced/bars.txt`).
+missed against the stock runs (refined run, `build/e2e-rerun/bars.txt`).
 
 ## Unit tests
 
