@@ -223,3 +223,65 @@ two mirrored ones below them at SS.
 The guide check fails as before: 33 nets leave their guides near register
 pins, and `ctr_net_3332` and `ctr_net_3341` route 13.3% and 21.5%
 shorter than the engine's length.
+
+## Refinement round on the third run
+
+With the refine of commit 98fe6ac (targets held at the measured common
+arrival) and the clock estimate of commit e2927f7, one round ran on
+`trunk3`:
+
+    make -C flow/trunk refine ARR=first RUN=trunk3 ROUND=1 CORES=5
+    make -C flow/trunk check-refine ARR=first RUN=trunk3 ROUND=1
+
+Refine took 3.1 s. It held the targets at the measured common arrival
+(669.1 ps at SS, 358.2 ps at FF, moved by -1.4 and +1.1 ps), changed 7 nets
+and no cell, and modelled 12.7/6.1/18.9/6.4 ps (func SS/FF, half SS/FF)
+against the measured 15.2/5.5/21.7/7.6 ps. After the same repair and routing
+(run `trunk3-r1`):
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow     13.4    9.3   13.4   94.7  8                0     -5.0     -25.7     -2.0      -5.7
+    func/fast      6.7    6.7    5.2   50.9  8                0    170.2       0.0     -1.6      -4.2
+    half/slow     17.8   17.8    9.0  100.7  8                0    -24.8    -302.5     -2.0      -5.7
+    half/fast      6.7    6.7    5.2   50.9  8                0    169.0       0.0     -0.5      -0.5
+
+    capacitance at slow   nets  wire fF   pin fF  total fF
+    trunk                       48     120.6     94.0     214.6
+    leaf                       136     527.1    886.4    1413.4
+
+Refine's own model against this measurement:
+
+| scenario | error spread ps | mean error ps |
+|---|---|---|
+| func/slow | 4.6 | +1.0 |
+| func/fast | 3.0 | +0.4 |
+| half/slow | 4.0 | +1.2 |
+| half/fast | 3.0 | +0.5 |
+
+so the corrected model is inside the 7.9 ps budget everywhere. Against
+`base3` 26 of 29 bars are met (trunk capacitance 34.4% below the stock
+tree's). The misses are func at SS: setup TNS -25.7 against -9.6 ps (WNS
+-5.0 against -5.1 is met), and hold -2.0 / -5.7 ps against +32.9 / 0.0 ps.
+
+## Fourth run: the trunk's clock estimate alone
+
+Run `trunk4` built the tree again (the same ports and stages as
+`trunk2`) and repaired with the length-weighted clock figures of commit
+e2927f7. Skew 15.7/4.3/21.6/6.4 ps, trunk 206.0 fF, but func setup at SS
+fell to -51.8 ps (TNS -832.7 ps), on the same path class as `trunk3`'s:
+`coder_sync[1]` through the held reset net and seven hold buffers to
+`gen_coder[0].u_stage_out.skid_data[30]`. 25 of 29 bars.
+
+The hold buffers come from the repair after global routing. Timed on a fresh
+global route of `trunk4`'s repaired database, the 1,750 registers' clock
+arrivals at SS stand 116 to 234 ps (median 209 ps) after the routed and
+extracted ones, and the stock tree's (`base3`) 58 to 148 ps (median
+89 ps). The platform's layer figures give M4 and M5 about twice the
+extractor's capacitance. With the bundle's M4 to M7 figures the same
+estimate stands -16 to +62 ps (median +0.3 ps, p10 to p90 -11.7 to +11.9 ps)
+from extraction for the trunk and -10 to +35 ps (median +7.4 ps) for the
+stock tree. Commit 1590d57 puts those figures into the shared flow
+(`flow/chip/layer_rc.tcl`). Run `base5` took them from the start, and
+the stock tree builder then delivered 160.2 ps to `u_tile1/clk` at SS,
+outside the partition's latency table, so its measurement stops there; since
+commit 66396fb the figures take effect after the tree, for repair only.
