@@ -137,3 +137,30 @@ tree. Hold repair stops there (RSZ-0064). At FF func hold stays at -27.6 ps
 on the pixel input stage (`gen_tile[0].u_stage_far.skid_data[4]`), whose
 registers are clocked 108 ps after the mean arrival that the `pix_*` input
 budgets count from.
+
+## Baseline with the extractor's figures in repair
+
+Commits 1590d57 and 66396fb give the flow's estimates after the tree the
+extractor's figures for M4 to M7 (`flow/chip/layer_rc.tcl`), while the stock
+tree builder keeps the platform's (runs/trunk-first.md gives the reason).
+Runs `base6` and `rerun6` (`make -C flow/chip baseline ARR=first RUN=base6
+CORES=4`, and `RUN=rerun6`, flow of commit 66396fb) are identical in every
+figure of measure.json, so the rerun noise is 0.0 ps. They are the baseline
+of the final trunk runs:
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow    113.9  113.9   99.7  171.2  3,4,5,8           0      0.3       0.0     15.4       0.0
+    func/fast     67.9   67.9   63.6  106.4  3,4,5,8           0    147.6       0.0    -30.5    -749.5
+    half/slow    510.6  510.6  424.2  567.7  3,4,5,8,16           0   -333.0  -60500.4   -124.2    -691.3
+    half/fast    281.8  281.8  233.3  316.7  3,4,5,8,16           0    147.6       0.0    -98.6   -1324.9
+
+    capacitance at slow   nets  wire fF   pin fF  total fF
+    trunk                       31     145.1    182.3     327.4
+    leaf                       137     497.8   1373.9    1871.7
+
+    router DRC violations: 3
+
+Against `base3` the stock tree is the same, func setup at SS rises from -5.1
+to +0.3 ps, func hold at SS falls from +32.9 to +15.4 ps and at FF from
+-27.6 to -30.5 ps (the pixel input stage again), and half hold at SS rises
+from -206.0 to -124.2 ps (the coders' `cfg_k` inputs again).
