@@ -100,7 +100,7 @@ fn scenario_targets(tree: &Tree, report: &Report) -> Vec<(String, f64)> {
 }
 
 #[test]
-#[ignore = "known miss: every attempt adds common levels only and keeps the same private branches, so 2, 3 and 4 stages give the same 18.07 ps spread"]
+#[ignore = "known miss: the case now closes at the first stage count (7.3 ps at 2 stages), so no retry is made and the test needs a larger offset"]
 fn stage_retry_keeps_the_attempt_with_one_more_level_when_the_first_count_is_infeasible() {
     let case = late_dmux("retry");
     let (_, report) = build_files(&case, "out", &[]);
@@ -122,7 +122,7 @@ fn stage_retry_keeps_the_attempt_with_one_more_level_when_the_first_count_is_inf
 }
 
 #[test]
-#[ignore = "known miss: the ports are listed with a note that their whole-path program solves, not with multipliers, so no port outside the window is proved unreachable"]
+#[ignore = "known miss: the case now meets its bars with no extra level, so no port is listed and the test needs a larger offset"]
 fn with_no_extra_level_the_port_is_listed_out_of_bound_with_a_certificate_that_checks() {
     let case = late_dmux("retry-none");
     let (tree, report) = build_files(&case, "out", &["--max-extra-levels", "0"]);

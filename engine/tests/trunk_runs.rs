@@ -93,7 +93,7 @@ fn change_list_has_its_header_its_count_and_prefixed_names_and_a_cut_file_is_ref
 }
 
 #[test]
-#[ignore = "known miss: a measured skew just over 0.90 B gives an empty delta, and a late-only measurement corrects the early view by late minus early"]
+#[ignore = "known miss: refine leaves 24.3 ps at SS on the planted dmux error, above the stop at 0.90 B = 20.25 ps"]
 fn refine_on_stored_arrivals_corrects_the_model_and_stops_inside_the_noise_allowance() {
     let case = small("refine");
     let run = case.run(&["build", "--bundle", "bundle", "--out", "built"]);
@@ -216,7 +216,7 @@ fn own_branch(tree: &Tree, port: &str) -> Vec<String> {
 }
 
 #[test]
-#[ignore = "known miss: the build keeps no reserve in the tree, so a rise of 8 ps at SS moves the targets, and eco flags its kept cells as off free sites"]
+#[ignore = "known miss: the build keeps no reserve in the tree, so the raised latency moves the targets and eco reroutes u_tile1/clk and resizes ctr_buf_24"]
 fn eco_absorbs_a_raised_latency_and_a_moved_port_and_keeps_the_unchanged_branch() {
     let case = eco_case("eco-base");
     let bundle = case.load().unwrap();
