@@ -285,3 +285,53 @@ stock tree. Commit 1590d57 puts those figures into the shared flow
 the stock tree builder then delivered 160.2 ps to `u_tile1/clk` at SS,
 outside the partition's latency table, so its measurement stops there; since
 commit 66396fb the figures take effect after the tree, for repair only.
+
+## Sixth run: the final engine
+
+Run `trunk6` built the tree with the engine of commit 86bb6b2 (two-sided
+padding at every merge, input levels on kept nets, later branching on a
+retry, out-of-bound ports only with a certificate, pin-access guides on every
+layer up to the route, repeaters on a register tree beyond one stage's
+reach) and took it through the flow of commit 66396fb, whose estimates after
+the tree use the extractor's figures:
+
+    make -C flow/trunk trunk ARR=first RUN=trunk6 CORES=5
+    make -C flow/trunk check-trunk ARR=first RUN=trunk6
+
+The build took 12.2 s and met every check, the net slew of `ctr_net_3607`
+included, with 7.15/7.22 ps of skew in its own model, 8 stages and 149
+cells. Routed and measured:
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow     16.4   16.4   16.3   99.8  8                0    -32.1    -818.9     16.4       0.0
+    func/fast     11.6   11.6    8.6   55.7  8                0    162.0       0.0     -4.3     -70.7
+    half/slow     27.6   27.6   18.0  111.0  8                0    -32.1    -818.9     16.4       0.0
+    half/fast     12.5   12.5    7.8   56.6  8                0    162.0       0.0    -25.1     -95.8
+
+    capacitance at slow   nets  wire fF   pin fF  total fF
+    trunk                       39     126.5     89.4     216.0
+    leaf                       136     530.9    886.4    1417.3
+
+    router DRC violations: 3
+
+Against `base6` 26 of 29 bars are met. Hold is met everywhere (func SS
++16.4 against +15.4 ps, FF -4.3 against -30.5 ps, half -25.1 against
+-124.2 ps at worst), and the trunk capacitance is 34.0% below the stock
+tree's. The misses are half-mode skew at SS (27.6 ps) and func setup at SS
+(-32.1 / -818.9 ps against +0.3 / 0.0 ps). The worst setup path runs from
+the input `out_ready`, whose budget counts from the mean register arrival
+(697.3 ps), to `log_entry[22]`, clocked at 621.9 ps, 75 ps before that
+mean, through one 75.8 ps hold buffer.
+
+The model error grew against run `trunk3`:
+
+| scenario | error spread ps | mean error ps |
+|---|---|---|
+| func/slow | 17.3 | +29.8 |
+| func/fast | 12.4 | +15.0 |
+| half/slow | 24.5 | +33.2 |
+| half/fast | 17.0 | +16.3 |
+
+The guide check passes the held nets and every length and fails on 16 nets
+(12 on M3, 4 on M4) that leave their guides at 1 to 5 sample points, against
+33 in run `trunk3`.
