@@ -335,3 +335,61 @@ The model error grew against run `trunk3`:
 The guide check passes the held nets and every length and fails on 16 nets
 (12 on M3, 4 on M4) that leave their guides at 1 to 5 sample points, against
 33 in run `trunk3`.
+
+## Refinement round on the sixth run
+
+    make -C flow/trunk refine ARR=first RUN=trunk6 ROUND=1 CORES=6
+    make -C flow/trunk check-refine ARR=first RUN=trunk6 ROUND=1
+
+Refine took 2.8 s. It held the targets at the measured common arrival
+(684.3 ps at SS, 366.7 ps at FF, +31.4 and +14.6 ps from the model's),
+changed 3 cells and 4 nets, and modelled 11.0/7.3/15.1/8.3 ps against the
+measured 16.4/11.6/27.6/12.5 ps. Run `trunk6-r1`:
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow     12.6    9.0   12.6   95.3  8                0    -37.7    -478.8     15.1       0.0
+    func/fast      7.5    7.5    5.9   52.5  8                0    161.7       0.0     -5.6     -37.8
+    half/slow     16.3   16.3    8.4   99.0  8                0    -37.7    -478.8     15.1       0.0
+    half/fast      8.4    8.4    5.9   53.5  8                0    161.7       0.0    -13.9     -51.7
+
+    capacitance at slow   nets  wire fF   pin fF  total fF
+    trunk                       39     128.1     92.7     220.8
+    leaf                       136     527.9    886.4    1414.3
+
+    router DRC violations: 3
+
+Refine's model against this measurement:
+
+| scenario | error spread ps | mean error ps |
+|---|---|---|
+| func/slow | 3.7 | +0.2 |
+| func/fast | 1.4 | +0.3 |
+| half/slow | 3.7 | +0.2 |
+| half/fast | 1.4 | +0.3 |
+
+Against `base6` 26 of 29 bars are met: skew inside the bound in every
+scenario (16.3 ps at half SS the largest, so inside 0.90 B and no further
+round is due), 8 stages everywhere, no trunk violation, DRC 3 against 3,
+trunk capacitance 32.5% below the stock tree's (220.8 against 327.4 fF), and
+hold better than the baseline's at FF and in half. The misses are func at
+SS: setup -37.7 / -478.8 ps against +0.3 / 0.0 ps, and hold +15.1 against
++15.4 ps. The guide check fails on 14 nets outside their guides near pins
+(10 on M3, 4 on M4), with no length miss and both held nets held.
+
+## Runs against the stock tree
+
+| run | baseline | skew func SS/FF, half SS/FF (ps) | setup func SS (ps) | hold func SS / FF (ps) | hold half SS (ps) | trunk C (fF) | bars |
+|---|---|---|---|---|---|---|---|
+| `trunk` | `rerun` | 18.3/12.1/22.7/15.0 | +8.8 | -5.4 / -7.1 | -440.5 | 207.0 | 22 of 29 |
+| `trunk2` | `rerun` | 19.6/6.1/21.8/7.6 | -23.0 | -22.0 / -44.1 | -452.2 | 197.3 | 20 of 29 |
+| `trunk3` | `base3` | 15.2/5.5/21.7/7.6 | -23.5 | -1.3 / -9.4 | -1.3 | 205.5 | 25 of 29 |
+| `trunk3-r1` | `base3` | 13.4/6.7/17.8/6.7 | -5.0 | -2.0 / -1.6 | -2.0 | 214.6 | 26 of 29 |
+| `trunk4` | `base3` | 15.7/4.3/21.6/6.4 | -51.8 | -1.0 / -12.8 | -1.0 | 206.0 | 25 of 29 |
+| `trunk6` | `base6` | 16.4/11.6/27.6/12.5 | -32.1 | +16.4 / -4.3 | +16.4 | 216.0 | 26 of 29 |
+| `trunk6-r1` | `base6` | 12.6/7.5/16.3/8.4 | -37.7 | +15.1 / -5.6 | +15.1 | 220.8 | 26 of 29 |
+
+| baseline | setup func SS (ps) | hold func SS / FF (ps) | hold half SS (ps) | trunk C (fF) |
+|---|---|---|---|---|
+| `rerun` (one repair, func only) | -16.6 | +12.9 / -27.7 | -252.6 | 328.5 |
+| `base3` (half hold, repair after global routing) | -5.1 | +32.9 / -27.6 | -206.0 | 327.0 |
+| `base6` (and the extractor's figures in repair) | +0.3 | +15.4 / -30.5 | -124.2 | 327.4 |
