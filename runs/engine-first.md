@@ -3,9 +3,9 @@
 The first chip's bundle is the export of its frozen placement
 (`make -C flow/trunk bundle ARR=first`, folder `build/chip/first/bundle`):
 seven partition ports, the clock mux and the divider, and 1750 top-level
-registers on a die of 368.7 by 223.6 um. Only the engine's build was run. The
-post-placement flow with the trunk, its routing and its measurement were not
-run on this chip.
+registers on a die of 368.7 by 223.6 um. This record holds the engine's own
+build figures. The routed and measured trunks, with the engine's error
+against the timer per port, are in runs/trunk-first.md.
 
     calamansi-cts build --bundle build/chip/first/bundle --out OUT
 
@@ -20,6 +20,7 @@ errors are arrival minus the common target at the slow corner, late view.
 | d5fe157 | 21.5 s | 1 | 5.94 / 7.13 ps | 7.10 / 7.25 ps | -30.2 to +41.8 ps | 173.5 / 1201.8 fF | 0 |
 | 59c4ed1 | 30.2 s | 1 | 6.48 / 7.05 ps | 7.04 / 7.25 ps | up to 41.3 ps | 166.6 / 1201.1 fF | 0 |
 | 8e6c4f9 | 24.4 s | 1 | 6.48 / 7.05 ps | 7.04 / 7.25 ps | up to 41.3 ps | 166.6 / 1201.1 fF | 0 |
+| 86bb6b2 | 12.2 s | 1 | 7.15 / 7.22 ps | 7.15 / 7.22 ps | up to 29.5 ps | 206.1 / 1318.4 fF | 0 |
 
 At d5fe157 the first attempt (8 stages, mux legs private) met every check,
 with common targets of 606.3 ps at SS and 332.0 ps at FF. The tree adds 147
@@ -33,8 +34,6 @@ longer does. The bar of 10 minutes holds with a wide margin.
     pass stage count                  func: [8] half: [8]
     pass engine skew                  every scenario within 9.00 ps
 
-## Open
-
-The trunk has not been applied, routed or measured on this chip, so the
-model error, the capacitance against the stock tree and the timing bars are
-unknown here.
+At 86bb6b2 (run `trunk6`) the build meets every check, the net slew of the
+register tree's feed included, which at 8e6c4f9 read 150.2 ps against the
+limit with margin and made the build exit 1.
