@@ -60,7 +60,7 @@ same tree) against the stock runs `base6` and `rerun6` (flow of commit
 | partition views | abstract, Liberty per corner with clock-tree-path arcs, latency tables 10 to 160 ps | runs/views.md; `tests/views/run.sh` 23 passed in the CI rehearsal |
 | chip period and bound | 750 ps, B = 22.5 ps, fixed before tuning | doc/chip.rst |
 | first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), 6,997 top cells; trunk built, repaired, routed, extracted, measured and refined once | runs/chip-first.md, runs/trunk-first.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
-| reduced chip | run end to end in CI: stock baseline and rerun, trunk, one refinement round, measurement, guide checks | runs/engine-guides.md (skew 16.7 ps at most, 24 of 29 bars, guide checks failed) |
+| reduced chip | run end to end in CI: stock baseline and rerun, trunk, one refinement round, measurement, guide checks | CI rehearsal at commit 7587d59 (runs/ci-time.md): skew 18.0 ps at most, trunk capacitance 32.3% below the stock tree's, 22 of 29 bars, guide checks failed |
 | second chip | not placed | runs/chip-second.md |
 | engine | builds the first chip's trunk in 12.2 s with every build check met and 7.22 ps worst spread against its 9 ps target; refines it in 2.8 s | runs/trunk-first.md |
 | Tcl package | export, apply, guide merge and check, measurement | `tests/tcl/run.sh` 20 passed |
@@ -109,7 +109,7 @@ its reason. Figures name their run.
 | top-level hold on the first chip | func SS +15.1 ps (`trunk6-r1`) against +15.4 ps, missed by 0.3 ps; better than the stock tree at FF and in half | as above; the measured rerun noise is 0.0 ps, so no difference is allowed |
 | skew before refinement | half SS 27.6 ps in `trunk6`, inside the bound after the round | the engine's port arrivals miss the measured ones by a spread of 17.3 ps (func SS) to 24.5 ps (half SS) in `trunk6`, against a budget of 2 x 0.175 B = 7.9 ps; the whole tree is timed about 30 ps early at SS (mean error +29.8 ps, against +10.0 ps in `trunk3` before the guide changes), and the coders' divider leg another 12 ps early in half. After the round the spread is 1.4 to 3.7 ps |
 | guide check on the first chip | failed: 14 nets leave their guides near pins (10 on M3, 4 on M4) in `trunk6-r1`, no length miss, held nets held | the detailed router reaches some register and buffer pins from outside the two gcells of pin access the engine guides; down from 33 nets in `trunk3` (runs/engine-guides.md) |
-| reduced chip in CI | its guide checks and bars are listed known misses (`reduced-chip`, `reduced-bars`) | 12 and 13 of 114 nets leave their guides beside pins and along three trunk routes, and the trunk misses setup at both corners and func hold at FF (runs/engine-guides.md) |
+| reduced chip in CI | its guide checks and bars are listed known misses (`reduced-chip`, `reduced-bars`) | in the CI rehearsal at commit 7587d59, 11 nets of the trunk and 11 of its refinement round leave their guides beside pins on M2 and M3, and the trunk misses setup WNS at SS and FF (4.9 against 13.3 ps at SS) and func hold at both corners (-16.2 against +6.6 ps at FF) |
 | engine tests marked `known miss` | two modes (u_dmux 9.4 ps apart between modes at SS), refine stop (24.3 ps against 20.25), eco (no reserve kept in the tree), two stage-retry cases (their case now closes at the first stage count), the padded refine unit case (9.7 ps against 9.0) | see the `#[ignore]` reason of each; the stage-retry cases need a larger offset to test the retry |
 | second chip | not placed | the held-net route stalled in DRT-0179 for over 16 minutes (runs/chip-second.md); second release |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
@@ -119,7 +119,7 @@ its reason. Figures name their run.
 | mirrored registers | 429 registers are placed mirrored and the legalizer after hold repair flips them back, moving their clock pins | the engine guides both pin positions (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session (`flow/chip/finish.tcl`), checked by a round trip that must leave func's figures unchanged | the installed OpenROAD's multi-mode scenes gave ideal launch clocks in func when tried, so one mode is timed at a time |
 | layer figures | `flow/chip/layer_rc.tcl` holds the first chip's rc.json figures for M4 to M7 | a lone extracted wire scaled by 1.3; they were not derived again for another chip |
-| CI time | about 31 to 34 minutes estimated on 15 cores at commit ee1be9c, against the aim of 20; 4,230 s measured on 4 cores at 78633d5 (runs/ci-time.md) | a fresh clone has no build cache, so the reduced chip's partitions, placement and routed runs are rebuilt in every run; `flow/redo.sh` stamps hold absolute paths, so a checkout at another path redoes every stage |
+| CI time | 1,488 s on 15 cores in the clean-clone rehearsal at commit 7587d59, against the aim of about 20 minutes, with a full-chip run beside it (runs/ci-time.md) | a fresh clone has no build cache, so the reduced chip's partitions, placement and routed runs are rebuilt in every run; `flow/redo.sh` stamps hold absolute paths, so a checkout at another path redoes every stage |
 | cell counts | tile 25,815, coder 8,484, dmux 8,079 after synthesis against estimates of 18,000, 12,000 and 10,000; the first chip holds about 150,000 leaf cells against 106,000 | estimates; nothing was padded or cut |
 | partition clock margin | dmux +0.5 ps, coder +5.4 ps setup at SS | the period is at the partitions' limit, as asked |
 | LVS | traced metal to pins only | the kit has no LVS deck; `make lvs` of the flow fails as installed |

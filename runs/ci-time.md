@@ -101,3 +101,25 @@ between runs, as the fix of R14 in the design review intends for the
 partition views. flow/redo.sh puts each input's absolute path in its stamp,
 so a fresh clone at another path would redo every stage even with the builds
 restored.
+
+## Rehearsal before landing
+
+A clean clone of commit 7587d59 ran `.ci/run` with an empty HOME and an
+empty environment apart from PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE, on
+all 15 cores, while one full-chip trunk run (6 threads) shared the machine:
+
+    suites: 11 passed, 0 failed in 1488s on 15 cores
+
+| suite | time (s) | outcome |
+|---|---|---|
+| engine-unit | 46 | pass |
+| engine-misses | 1 | known miss |
+| tb-tile, tb-coder, tb-dmux, tb-chip | 8, 11, 9, 38 | pass |
+| tcl | 49 | pass, 20 tests |
+| reduced-partitions | 536 | pass |
+| views | 78 | pass, 23 checks |
+| reduced-place | 154 | pass |
+| constraints | 7 | pass |
+| faults | 33 | pass, F01, F02 and F03 caught |
+| reduced-chip | 798 | known miss, 6 steps passed, both guide checks failed (11 nets each) |
+| reduced-bars | 0 | known miss, 22 of 29 bars |
