@@ -64,7 +64,7 @@ same tree) against the stock runs `base6` and `rerun6` (flow of commit
 | second chip | not placed | runs/chip-second.md |
 | engine | builds the first chip's trunk in 12.2 s with every build check met and 7.22 ps worst spread against its 9 ps target; refines it in 2.8 s | runs/trunk-first.md |
 | Tcl package | export, apply, guide merge and check, measurement | `tests/tcl/run.sh` 20 passed |
-| measurement | agrees with flat timing within 1.36 ps of spread on the first chip's trunk (`trunk3`) and 2.02 ps on the reduced chip's stock tree, and with signoff's slack | runs/crosscheck-first.md, runs/crosscheck-reduced.md |
+| measurement | agrees with flat timing within 1.52 ps of spread on the first chip's final trunk (`trunk6-r1`, 1.36 ps on `trunk3`) and 2.02 ps on the reduced chip's stock tree, and with signoff's slack | runs/crosscheck-first.md, runs/crosscheck-reduced.md |
 | planted faults | F01, F02 and F03 caught | runs/faults.md |
 
 ### First chip, calamansi trunk against the stock tree

@@ -42,3 +42,27 @@ cross-check expects of a partial configuration: the copy has no typical
 corner for the slew check, and the configuration gives `clk_half` no
 `[[timing.clock]]` entry of its own, so its 1.5 ns period fails the sdc check.
 The chip's full signoff run was not made.
+
+## The refined final run
+
+The same cross-check on run `trunk6-r1` (`make -C flow/crosscheck ARR=first
+RUN=trunk6-r1 -j2 CORES=2`, scripts of commit 86bb6b2) passes
+(`build/crosscheck/first/trunk6-r1/crosscheck.txt`):
+
+| mode | corner | view | skew measured | skew flat | spread of port differences |
+|---|---|---|---|---|---|
+| func | slow | late | 8.96 | 8.41 | 0.66 |
+| func | slow | early | 12.60 | 12.09 | 1.52 |
+| func | fast | late | 7.49 | 7.53 | 0.79 |
+| func | fast | early | 5.89 | 5.36 | 0.60 |
+| half | slow | late | 16.25 | 16.89 | 0.66 |
+| half | slow | early | 8.41 | 7.50 | 1.52 |
+| half | fast | late | 8.43 | 8.42 | 0.79 |
+| half | fast | early | 5.89 | 5.36 | 0.60 |
+
+Flat timing linked 148,329 leaf cells in 57 to 59 s a scenario. The largest
+port difference is -4.94 ps (`u_dmux/clk`, func slow early) and the largest
+spread 1.52 ps. Signoff's top-level slack equals the measurement's in every
+mode and corner (func SS setup -37.71 and hold +15.11 ps, FF hold -5.65 ps,
+half FF hold -13.94 ps), and its port-register skew is 27.79 ps against its
+limit of 37.5 ps.
