@@ -105,7 +105,7 @@ its reason. Figures name their run.
 
 | item | state | reason |
 |---|---|---|
-| top-level setup on the first chip | missed: func SS -37.7 / -478.8 ps (`trunk6-r1`) against +0.3 / 0.0 ps (`base6`); best -5.0 ps WNS against -5.1 ps (`trunk3-r1` against `base3`), TNS missed | the engine brings the top registers only to within about 30 ps of the common target, and repair then pays for paths whose registers stand early, such as the `out_ready` input, budgeted from the mean register arrival, into `log_entry[22]` 75 ps before that mean, and hold buffers sit on some of those paths. Four attempts were made and are recorded in runs/trunk-first.md: repair in both modes and after global routing, the trunk's own clock figures in the estimate, the extractor's layer figures in the estimate, and the refine round |
+| top-level setup on the first chip | missed: func SS -37.7 / -478.8 ps (`trunk6-r1`) against +0.3 / 0.0 ps (`base6`); best -5.0 ps WNS against -5.1 ps (`trunk3-r1` against `base3`), TNS missed | every failing endpoint is a statistics-store register fed from the `out_ready` input or the resets. Input budgets count from the mean register arrival, and the derate takes that reference in one view and the capture in the other, so the trunk's deeper registers (697 ps mean at SS against 473 ps for the stock tree) need more hold delay at FF on those inputs, and the hold buffers placed for it (103 ps on `out_ready` to `log_entry[30]`, +25.9 ps of hold left at FF) cost setup at SS (runs/trunk-first.md). Four attempts are recorded: repair in both modes and after global routing, the trunk's own clock figures in the estimate, the extractor's layer figures in the estimate, and the refine round. A shallower common target was not tried |
 | top-level hold on the first chip | func SS +15.1 ps (`trunk6-r1`) against +15.4 ps, missed by 0.3 ps; better than the stock tree at FF and in half | as above; the measured rerun noise is 0.0 ps, so no difference is allowed |
 | skew before refinement | half SS 27.6 ps in `trunk6`, inside the bound after the round | the engine's port arrivals miss the measured ones by a spread of 17.3 ps (func SS) to 24.5 ps (half SS) in `trunk6`, against a budget of 2 x 0.175 B = 7.9 ps; the whole tree is timed about 30 ps early at SS (mean error +29.8 ps, against +10.0 ps in `trunk3` before the guide changes), and the coders' divider leg another 12 ps early in half. After the round the spread is 1.4 to 3.7 ps |
 | guide check on the first chip | failed: 14 nets leave their guides near pins (10 on M3, 4 on M4) in `trunk6-r1`, no length miss, held nets held | the detailed router reaches some register and buffer pins from outside the two gcells of pin access the engine guides; down from 33 nets in `trunk3` (runs/engine-guides.md) |

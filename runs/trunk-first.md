@@ -393,3 +393,30 @@ SS: setup -37.7 / -478.8 ps against +0.3 / 0.0 ps, and hold +15.1 against
 | `rerun` (one repair, func only) | -16.6 | +12.9 / -27.7 | -252.6 | 328.5 |
 | `base3` (half hold, repair after global routing) | -5.1 | +32.9 / -27.6 | -206.0 | 327.0 |
 | `base6` (and the extractor's figures in repair) | +0.3 | +15.4 / -30.5 | -124.2 | 327.4 |
+
+## Why func setup at SS stays missed
+
+All 26 failing endpoints of `trunk6-r1` at func SS are the statistics
+store's registers (`log_entry`, `frame_words`, `log_address`), fed from the
+input `out_ready` or the resets. The input budgets count from the mean
+register arrival, and with the 5% derate the check takes that reference in
+one view and the capture in the other. On `out_ready` to `log_entry[30]`:
+
+| figure | `base6` | `trunk6-r1` |
+|---|---|---|
+| reference (mean late arrival at SS, ps) | 473.4 | 697.2 |
+| capture clock, early view at SS (ps) | 396.1 | 613.6 |
+| data path at SS (ps) | 210.8 | 299.1 |
+| setup slack at SS (ps) | +54.1 | -37.7 |
+
+The trunk's path carries three hold buffers (103 ps at SS), which the hold
+check of the same input at FF needs: there the reference is taken early
+(343.3 ps) and the capture late (418.1 ps), and the path keeps +25.9 ps of
+hold slack against the flow's 15 ps margin. The trunk puts every register at
+the common target, 653 ps at SS, where the stock tree leaves the top's
+registers about 200 ps shallower, so the derate's split between the views,
+about 0.1 of the insertion delay, is larger on every input path into a top
+register, and the hold it costs at FF is paid again in setup at SS. A
+shallower common target (faster trunk layers for the tile branches, at more
+capacitance) or registers clocked ahead of the target would trade against
+the partition-to-register paths and the capacitance bar; neither was tried.
