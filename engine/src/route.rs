@@ -639,12 +639,12 @@ mod tests {
     use super::*;
     use crate::json::GcellSpec;
 
-    fn router(nx: usize, ny: usize) -> Router {
+    fn router_at(nx: usize, ny: usize, pitch: i64) -> Router {
         let spec = GcellSpec {
             x0: 0,
             y0: 0,
-            dx: 10_000,
-            dy: 10_000,
+            dx: pitch,
+            dy: pitch,
             nx,
             ny,
         };
@@ -652,6 +652,10 @@ mod tests {
         grid.add_layer("M6", false, 80);
         grid.add_layer("M7", true, 80);
         Router::new(&grid, &["M6".into(), "M7".into()], 1000, |_| 1.0)
+    }
+
+    fn router(nx: usize, ny: usize) -> Router {
+        router_at(nx, ny, 10_000)
     }
 
     #[test]
@@ -718,18 +722,7 @@ mod tests {
     }
 
     fn small_gcells(nx: usize, ny: usize) -> Router {
-        let spec = GcellSpec {
-            x0: 0,
-            y0: 0,
-            dx: 570,
-            dy: 570,
-            nx,
-            ny,
-        };
-        let mut grid = Grid::empty(&spec);
-        grid.add_layer("M6", false, 80);
-        grid.add_layer("M7", true, 80);
-        Router::new(&grid, &["M6".into(), "M7".into()], 1000, |_| 1.0)
+        router_at(nx, ny, 570)
     }
 
     /// Pairs of path cells close on the die but longer apart along the

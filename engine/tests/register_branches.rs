@@ -11,28 +11,15 @@ use common::{build_files, path_up, Case};
 /// name and lower-left corner in DBU.
 fn with_clusters(name: &str, clusters: &[(&str, i64, i64)]) -> Case {
     let case = Case::new(name);
-    let mut components = String::new();
-    let mut pins = String::new();
-    let mut sinks = Vec::new();
+    let mut registers = Vec::new();
     for &(cluster, x0, y0) in clusters {
         for column in 0..3 {
             for row in 0..2 {
-                let inst = format!("u_{cluster}_reg_{column}_{row}");
-                components += &format!("    - {inst} DFFHQNx1_ASAP7_75t_R + PLACED ( {} {} ) N ;\n", x0 + column * 2700, y0 + row * 540);
-                pins += &format!(" ( {inst} CLK )");
-                sinks.push(serde_json::json!({"inst": inst, "pin": "CLK", "kind": "register", "modes": ["func"]}));
+                registers.push((format!("u_{cluster}_reg_{column}_{row}"), x0 + column * 2700, y0 + row * 540));
             }
         }
     }
-    case.replace("floorplan.def", "COMPONENTS 6 ;", &format!("COMPONENTS {} ;", 6 + sinks.len()));
-    case.replace("floorplan.def", "END COMPONENTS", &format!("{components}END COMPONENTS"));
-    case.replace("floorplan.def", "( PIN clk_in )", &format!("( PIN clk_in ){pins}"));
-    case.edit_json("clock_network.json", |network| {
-        for s in &sinks {
-            network["sinks"].as_array_mut().unwrap().push(s.clone());
-            network["nets"][0]["sinks"].as_array_mut().unwrap().push(serde_json::json!([s["inst"], "CLK"]));
-        }
-    });
+    case.add_registers(&registers);
     case
 }
 

@@ -10,26 +10,13 @@ const BUFX2: &str = "BUFx2_ASAP7_75t_R";
 /// of the channel.
 fn with_cluster(name: &str) -> Case {
     let case = Case::new(name);
-    let mut components = String::new();
-    let mut pins = String::new();
-    let mut sinks = Vec::new();
+    let mut registers = Vec::new();
     for column in 0..5 {
         for row in 0..4 {
-            let inst = format!("u_line_reg_{column}_{row}");
-            components += &format!("    - {inst} DFFHQNx1_ASAP7_75t_R + PLACED ( {} {} ) N ;\n", 41040 + column * 5400, 51300 + row * 540);
-            pins += &format!(" ( {inst} CLK )");
-            sinks.push(serde_json::json!({"inst": inst, "pin": "CLK", "kind": "register", "modes": ["func"]}));
+            registers.push((format!("u_line_reg_{column}_{row}"), 41040 + column * 5400, 51300 + row * 540));
         }
     }
-    case.replace("floorplan.def", "COMPONENTS 6 ;", "COMPONENTS 26 ;");
-    case.replace("floorplan.def", "END COMPONENTS", &format!("{components}END COMPONENTS"));
-    case.replace("floorplan.def", "( PIN clk_in )", &format!("( PIN clk_in ){pins}"));
-    case.edit_json("clock_network.json", |network| {
-        for s in &sinks {
-            network["sinks"].as_array_mut().unwrap().push(s.clone());
-            network["nets"][0]["sinks"].as_array_mut().unwrap().push(serde_json::json!([s["inst"], "CLK"]));
-        }
-    });
+    case.add_registers(&registers);
     case
 }
 

@@ -69,6 +69,28 @@ impl Case {
         self.write(file, &serde_json::to_string_pretty(&value).unwrap());
     }
 
+    /// Places DFFHQNx1 registers (name, x, y) on the root net `clk_in` of a
+    /// case that holds six components.
+    pub fn add_registers(&self, registers: &[(String, i64, i64)]) {
+        let mut components = String::new();
+        let mut pins = String::new();
+        let mut sinks = Vec::new();
+        for (inst, x, y) in registers {
+            components += &format!("    - {inst} DFFHQNx1_ASAP7_75t_R + PLACED ( {x} {y} ) N ;\n");
+            pins += &format!(" ( {inst} CLK )");
+            sinks.push(serde_json::json!({"inst": inst, "pin": "CLK", "kind": "register", "modes": ["func"]}));
+        }
+        self.replace("floorplan.def", "COMPONENTS 6 ;", &format!("COMPONENTS {} ;", 6 + sinks.len()));
+        self.replace("floorplan.def", "END COMPONENTS", &format!("{components}END COMPONENTS"));
+        self.replace("floorplan.def", "( PIN clk_in )", &format!("( PIN clk_in ){pins}"));
+        self.edit_json("clock_network.json", |network| {
+            for s in &sinks {
+                network["sinks"].as_array_mut().unwrap().push(s.clone());
+                network["nets"][0]["sinks"].as_array_mut().unwrap().push(serde_json::json!([s["inst"], "CLK"]));
+            }
+        });
+    }
+
     /// Takes instances out of the floorplan and the clock network.
     pub fn drop_instances(&self, names: &[&str]) {
         let mut lines = Vec::new();
