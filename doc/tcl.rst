@@ -213,7 +213,11 @@ guide rectangle on its own layer, except within one gcell of one of the net's
 pins, where the router may leave the guides to reach the pin. The net's
 routed length (the sum of its segments) must be within the tolerance of the
 sum of its edges' ``length_dbu``. The routed wires of each held net, as a DEF
-dump of the session shows them, must equal those in the start DEF. Any
+dump of the session shows them, must equal those in the start DEF, read from
+its ``NETS`` and ``SPECIALNETS`` sections alike, because a held net that the
+flow has made special is written under ``SPECIALNETS``. A refinement round is
+checked against the frozen placement's DEF, since a bundle exported from a
+repaired database holds no routed wires. Any
 failure raises an error that lists each failing net with its first point
 outside the guides.
 
