@@ -39,7 +39,10 @@ eco          ``calamansi-cts eco``        new bundle, tree           change list
 
 The baseline takes the same placed database through the stock
 ``clock_tree_synthesis`` with the partitions' insertion delay and its clock-net
-repair on, then the same repair, route, extraction and measurement.
+repair on, then the same repair, route, extraction and measurement. Repair is
+the stock flow's: hold in each mode and setup and hold in func from placement
+estimates, then again on global-route parasitics after global routing, with
+the extractor's figures for the trunk layers in the estimates.
 
 Every run of the engine reads the complete tree of the previous run
 (``tree.json``) where there is one, and writes the complete new tree beside a
