@@ -119,7 +119,7 @@ its reason. Figures name their run.
 | mirrored registers | 429 registers are placed mirrored and the legalizer after hold repair flips them back, moving their clock pins | the engine guides both pin positions (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session (`flow/chip/finish.tcl`), checked by a round trip that must leave func's figures unchanged | the installed OpenROAD's multi-mode scenes gave ideal launch clocks in func when tried, so one mode is timed at a time |
 | layer figures | `flow/chip/layer_rc.tcl` holds the first chip's rc.json figures for M4 to M7 | a lone extracted wire scaled by 1.3; they were not derived again for another chip |
-| CI time | 1,488 s on 15 cores in the clean-clone rehearsal at commit 7587d59, against the aim of about 20 minutes, with a full-chip run beside it (runs/ci-time.md) | a fresh clone has no build cache, so the reduced chip's partitions, placement and routed runs are rebuilt in every run; `flow/redo.sh` stamps hold absolute paths, so a checkout at another path redoes every stage |
+| CI time | 1,416 s on 15 cores in the clean-clone rehearsal at commit 11f0129 (1,488 s at 7587d59 with a full-chip run beside it), against the aim of about 20 minutes (runs/ci-time.md) | a fresh clone has no build cache, so the reduced chip's partitions, placement and routed runs are rebuilt in every run; `flow/redo.sh` stamps hold absolute paths, so a checkout at another path redoes every stage |
 | cell counts | tile 25,815, coder 8,484, dmux 8,079 after synthesis against estimates of 18,000, 12,000 and 10,000; the first chip holds about 150,000 leaf cells against 106,000 | estimates; nothing was padded or cut |
 | partition clock margin | dmux +0.5 ps, coder +5.4 ps setup at SS | the period is at the partitions' limit, as asked |
 | LVS | traced metal to pins only | the kit has no LVS deck; `make lvs` of the flow fails as installed |

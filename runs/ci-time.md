@@ -123,3 +123,8 @@ all 15 cores, while one full-chip trunk run (6 threads) shared the machine:
 | faults | 33 | pass, F01, F02 and F03 caught |
 | reduced-chip | 798 | known miss, 6 steps passed, both guide checks failed (11 nets each) |
 | reduced-bars | 0 | known miss, 22 of 29 bars |
+
+A second clean clone, of commit 11f0129 with the machine otherwise idle,
+passed the same way in 1,416 s (`suites: 11 passed, 0 failed in 1416s on 15
+cores`), with the reduced chip again at 22 of 29 bars and 11 nets outside
+their guides in each check.
