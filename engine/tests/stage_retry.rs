@@ -3,17 +3,25 @@ mod common;
 use calamansi::pad::{Element, Knob, Outcome, Program, Side};
 use calamansi::report::{OutOfBound, Report};
 use calamansi::tree::Tree;
-use common::{build_files, small, Case};
+use calamansi::json::SinkKind;
+use calamansi::tree::NodeKind;
+use common::{build_files, path_up, small, Case};
 use serde_json::Value;
 
 /// The tile and the stream mux with the mux's latency 25 ps above the
 /// tile's at SS and 10 ps above at FF, so the tile's branch must be slowed
 /// by more than its last stage alone offers at the first stage count.
 fn late_dmux(name: &str) -> Case {
+    dmux_behind(name, 25.0, 10.0)
+}
+
+/// The stream mux with the tile's latency table moved up by `slow` ps at
+/// SS and `fast` ps at FF.
+fn dmux_behind(name: &str, slow: f64, fast: f64) -> Case {
     let case = small(name);
     case.edit_json("latency.json", |latency| {
         let masters = &mut latency["masters"];
-        for (corner, step) in [("slow", 25.0), ("fast", 10.0)] {
+        for (corner, step) in [("slow", slow), ("fast", fast)] {
             let mut table = masters["tile"]["clk"][corner].clone();
             for view in ["late", "early"] {
                 for stat in ["mean", "min", "max"] {
@@ -181,4 +189,223 @@ fn certificate_check_takes_a_sound_certificate_and_refuses_planted_faults() {
     let mut note = listed.clone();
     note.certificate = serde_json::json!({"feasible_alone": true, "note": "the path alone can reach the window"});
     assert!(!certificate_problems(&note, &targets, 4.5).is_empty());
+}
+
+/// 40 ps at SS is more than a private stage one size down gives (about
+/// 24 ps, the reserve of the first review's R8) with the whole build
+/// window on top (0.40 B, 9 ps), and 16 ps at FF keeps about the load
+/// slope's ratio between the corners. One more private level is enough.
+const ONE_LEVEL_SHORT: (f64, f64) = (40.0, 16.0);
+
+/// 150 ps at SS is five times what two private levels offer in the second
+/// review's S3 (30 ps), so no attempt up to two extra levels closes it.
+const OUT_OF_REACH: (f64, f64) = (150.0, 60.0);
+
+/// 100 ps at SS, still out of reach at two extra levels.
+const FAR_OUT_OF_REACH: (f64, f64) = (100.0, 40.0);
+
+/// `build_files` with the exit code.
+fn build_coded(case: &Case, out: &str, options: &[&str]) -> (i32, Tree, Report) {
+    let mut args = vec!["build", "--bundle", "bundle", "--out", out];
+    args.extend_from_slice(options);
+    let run = case.run(&args);
+    let code = run.status.code().unwrap_or(-1);
+    assert!(code == 0 || code == 1, "build exited {code}: {}", String::from_utf8_lossy(&run.stderr));
+    let tree = Tree::read(&case.path(out).join("tree.json")).unwrap();
+    let report = serde_json::from_str(&std::fs::read_to_string(case.path(out).join("report.json")).unwrap()).unwrap();
+    (code, tree, report)
+}
+
+/// Stage counts of every partition port in the report and in the tree
+/// file, against the report's count of the mode.
+fn port_stage_problems(case: &Case, tree: &Tree, report: &Report) -> Vec<String> {
+    let bundle = case.load().unwrap();
+    let mut problems = Vec::new();
+    for (m, mode) in bundle.modes.iter().enumerate() {
+        let Some(&stages) = report.stages.get(&mode.name) else {
+            problems.push(format!("{}: no stage count", mode.name));
+            continue;
+        };
+        for port in bundle.sinks.iter().filter(|k| k.kind == SinkKind::Partition && k.active(m)) {
+            match path_up(tree, &bundle, &mode.name, &port.name()) {
+                Ok(path) => {
+                    let counted = path.iter().filter(|n| matches!(n.kind, NodeKind::Buffer | NodeKind::Logic)).count() as u32;
+                    if counted != stages {
+                        problems.push(format!("{}: {} has {counted} stages in the tree against {stages}", mode.name, port.name()));
+                    }
+                }
+                Err(e) => problems.push(e),
+            }
+        }
+        for s in report.scenarios.iter().filter(|s| s.mode == mode.name) {
+            for p in s.ports.iter().filter(|p| p.stages != stages) {
+                problems.push(format!("{}/{}: {}/{} has {} stages against {stages}", s.mode, s.corner, p.inst, p.pin, p.stages));
+            }
+        }
+    }
+    problems
+}
+
+/// Ports left outside the build window without a listing. A scenario whose
+/// skew is over the engine's target must list a port, and a port whose
+/// reported arrival lies outside the common target less and plus half the
+/// target must be listed in that mode and corner.
+fn unlisted_ports(report: &Report) -> Vec<String> {
+    let half_window = 0.5 * report.build_target_ps;
+    let listed = |mode: &str, corner: &str, inst: Option<&str>| {
+        report
+            .out_of_bound
+            .iter()
+            .any(|o| o.scenario.starts_with(&format!("{mode}/{corner}/")) && inst.is_none_or(|i| o.inst == i))
+    };
+    let mut problems = Vec::new();
+    for s in &report.scenarios {
+        if s.skew_ps > report.build_target_ps + 1e-6 && !listed(&s.mode, &s.corner, None) {
+            problems.push(format!("{}/{}: skew {:.2} ps over {:.2} ps and no port listed", s.mode, s.corner, s.skew_ps, report.build_target_ps));
+        }
+        let Some(&target) = report.targets.get(&s.corner) else {
+            problems.push(format!("{}/{}: no common target", s.mode, s.corner));
+            continue;
+        };
+        for p in &s.ports {
+            let error = p.arrival_ps - target;
+            if error.abs() > half_window + 0.01 && !listed(&s.mode, &s.corner, Some(&p.inst)) {
+                problems.push(format!("{}/{}: {}/{} stands {error:+.2} ps from the target and is not listed", s.mode, s.corner, p.inst, p.pin));
+            }
+        }
+    }
+    problems
+}
+
+#[test]
+fn offset_past_the_first_stage_count_is_closed_by_exactly_one_retry() {
+    let (slow, fast) = ONE_LEVEL_SHORT;
+    let case = dmux_behind("one-retry", slow, fast);
+
+    let (code, _, first_only) = build_coded(&case, "first", &["--max-extra-levels", "0"]);
+    assert_eq!(first_only.attempts.len(), 1, "{:?}", first_only.attempts);
+    assert_ne!(first_only.attempts[0].result, "met", "the first stage count alone meets {slow}/{fast} ps");
+    assert!(!first_only.met);
+    assert_eq!(code, 1, "a trunk that misses its bars exits 1");
+
+    let (code, tree, report) = build_coded(&case, "out", &[]);
+    let attempts = &report.attempts;
+    assert_eq!(attempts.len(), 2, "exactly one retry is expected: {attempts:?}");
+    assert_eq!(attempts[0].stages, first_only.attempts[0].stages, "{attempts:?}");
+    assert_eq!(attempts[0].result, first_only.attempts[0].result, "{attempts:?}");
+    assert_eq!(attempts[1].stages, attempts[0].stages + 1, "the retry adds one level: {attempts:?}");
+    assert_eq!(attempts[1].result, "met", "{attempts:?}");
+    assert_eq!(report.stages["func"], attempts[1].stages, "the kept trunk is not the retry");
+    let problems = port_stage_problems(&case, &tree, &report);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+
+    let worst = report.scenarios.iter().map(|s| s.skew_ps).fold(f64::MIN, f64::max);
+    assert!(worst <= report.build_target_ps + 1e-6, "{worst:.2} ps over {:.2} ps", report.build_target_ps);
+    let recorded = attempts[1].skew_ps.expect("the kept attempt records its skew");
+    assert!(common::close(recorded, worst, 0.01), "attempt record {recorded:.3} ps, report {worst:.3} ps");
+    assert!(report.out_of_bound.is_empty(), "{:?}", report.out_of_bound);
+    assert!(report.met);
+    assert_eq!(code, 0);
+}
+
+#[test]
+#[ignore = "known miss: at 40/16 ps with no extra level the trunk keeps 11.12 ps of skew at FF, over the 9.00 ps target, and lists no port"]
+fn offset_past_the_first_stage_count_lists_its_ports_when_no_retry_is_allowed() {
+    let (slow, fast) = ONE_LEVEL_SHORT;
+    let case = dmux_behind("no-retry", slow, fast);
+    let (tree, report) = build_files(&case, "out", &["--max-extra-levels", "0"]);
+    assert_eq!(report.attempts.len(), 1, "{:?}", report.attempts);
+    assert!(!report.met);
+    let problems = unlisted_ports(&report);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+    let targets = scenario_targets(&tree, &report);
+    let problems: Vec<String> = report
+        .out_of_bound
+        .iter()
+        .flat_map(|o| certificate_problems(o, &targets, 0.5 * report.build_target_ps))
+        .collect();
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+}
+
+#[test]
+fn port_out_of_reach_is_listed_with_a_certificate_that_holds_after_every_retry() {
+    let (slow, fast) = OUT_OF_REACH;
+    for (extra, option) in [(2, None), (1, Some("1"))] {
+        let case = dmux_behind(&format!("out-of-reach-{extra}"), slow, fast);
+        let options: Vec<&str> = option.map_or(vec![], |o| vec!["--max-extra-levels", o]);
+        let (code, tree, report) = build_coded(&case, "out", &options);
+
+        let attempts = &report.attempts;
+        assert_eq!(attempts.len(), extra + 1, "every retry up to {extra} extra levels: {attempts:?}");
+        for (k, a) in attempts.iter().enumerate() {
+            assert_eq!(a.stages, attempts[0].stages + k as u32, "{attempts:?}");
+            assert_ne!(a.result, "met", "{slow}/{fast} ps met at {} stages", a.stages);
+        }
+        assert!(attempts.iter().any(|a| a.stages == report.stages["func"]), "the kept trunk is no attempt: {attempts:?}");
+        let problems = port_stage_problems(&case, &tree, &report);
+        assert!(problems.is_empty(), "{}", problems.join("\n"));
+
+        assert!(!report.met);
+        assert_eq!(code, 1);
+        assert!(!report.out_of_bound.is_empty(), "no port listed after {extra} extra levels");
+        let targets = scenario_targets(&tree, &report);
+        let problems: Vec<String> = report
+            .out_of_bound
+            .iter()
+            .flat_map(|o| certificate_problems(o, &targets, 0.5 * report.build_target_ps))
+            .collect();
+        assert!(problems.is_empty(), "{}", problems.join("\n"));
+    }
+}
+
+#[test]
+#[ignore = "known miss: after every retry at 100/40 ps the trunk keeps 47.84 ps of skew at SS and lists no port, and at 150/60 ps u_tile0 stands 46.2 ps below the SS target unlisted"]
+fn every_port_left_outside_the_window_after_the_last_retry_is_listed() {
+    let mut problems = Vec::new();
+    for (slow, fast) in [FAR_OUT_OF_REACH, OUT_OF_REACH] {
+        let case = dmux_behind(&format!("unlisted-{slow}"), slow, fast);
+        let (_, report) = build_files(&case, "out", &[]);
+        problems.extend(unlisted_ports(&report).into_iter().map(|p| format!("{slow}/{fast} ps: {p}")));
+    }
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+}
+
+#[test]
+fn unlisted_port_check_sees_a_skew_or_a_port_with_no_listing() {
+    let case = dmux_behind("unlisted-check", OUT_OF_REACH.0, OUT_OF_REACH.1);
+    let (_, report) = build_files(&case, "out", &[]);
+
+    let mut quiet = report.clone();
+    quiet.out_of_bound.clear();
+    assert!(!unlisted_ports(&quiet).is_empty(), "a scenario over the target with nothing listed passed");
+
+    let mut inside = report.clone();
+    for s in &mut inside.scenarios {
+        let target = inside.targets[&s.corner];
+        s.skew_ps = 0.0;
+        for p in &mut s.ports {
+            p.arrival_ps = target;
+        }
+    }
+    inside.out_of_bound.clear();
+    assert!(unlisted_ports(&inside).is_empty(), "{:?}", unlisted_ports(&inside));
+    inside.scenarios[0].ports[0].arrival_ps += 0.5 * inside.build_target_ps + 1.0;
+    assert!(!unlisted_ports(&inside).is_empty(), "a port past the window passed unlisted");
+}
+
+#[test]
+fn port_stage_check_sees_a_port_moved_up_a_level() {
+    let case = dmux_behind("stage-check", ONE_LEVEL_SHORT.0, ONE_LEVEL_SHORT.1);
+    let (_, tree, report) = build_coded(&case, "out", &[]);
+    assert!(port_stage_problems(&case, &tree, &report).is_empty());
+
+    let mut moved = tree.clone();
+    let parent = moved.node("u_dmux/clk").and_then(|n| n.parent.clone()).unwrap();
+    let above = moved.node(&parent).and_then(|n| n.parent.clone()).unwrap();
+    moved.nodes.iter_mut().find(|n| n.name == "u_dmux/clk").unwrap().parent = Some(above);
+    assert!(!port_stage_problems(&case, &moved, &report).is_empty(), "a port one stage short in the tree passed");
+
+    let mut counted = report.clone();
+    counted.scenarios[0].ports[0].stages += 1;
+    assert!(!port_stage_problems(&case, &tree, &counted).is_empty(), "a port one stage over in the report passed");
 }

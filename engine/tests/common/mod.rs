@@ -69,8 +69,7 @@ impl Case {
         self.write(file, &serde_json::to_string_pretty(&value).unwrap());
     }
 
-    /// Places DFFHQNx1 registers (name, x, y) on the root net `clk_in` of a
-    /// case that holds six components.
+    /// Places DFFHQNx1 registers (name, x, y) on the root net `clk_in`.
     pub fn add_registers(&self, registers: &[(String, i64, i64)]) {
         let mut components = String::new();
         let mut pins = String::new();
@@ -80,7 +79,13 @@ impl Case {
             pins += &format!(" ( {inst} CLK )");
             sinks.push(serde_json::json!({"inst": inst, "pin": "CLK", "kind": "register", "modes": ["func"]}));
         }
-        self.replace("floorplan.def", "COMPONENTS 6 ;", &format!("COMPONENTS {} ;", 6 + sinks.len()));
+        let count: usize = self
+            .read("floorplan.def")
+            .lines()
+            .find_map(|l| l.strip_prefix("COMPONENTS "))
+            .and_then(|rest| rest.trim_end_matches(" ;").parse().ok())
+            .expect("floorplan.def has no COMPONENTS count");
+        self.replace("floorplan.def", &format!("COMPONENTS {count} ;"), &format!("COMPONENTS {} ;", count + sinks.len()));
         self.replace("floorplan.def", "END COMPONENTS", &format!("{components}END COMPONENTS"));
         self.replace("floorplan.def", "( PIN clk_in )", &format!("( PIN clk_in ){pins}"));
         self.edit_json("clock_network.json", |network| {
