@@ -4,7 +4,7 @@ use calamansi::bundle::Bundle;
 use calamansi::json::SinkKind;
 use calamansi::report::Report;
 use calamansi::tree::{NodeKind, Tree};
-use common::{build_files, path_up, Case};
+use common::{build_files, path_up, small, Case};
 
 /// The four-partition floorplan with clusters of six flops in the channel,
 /// away from every partition clock port. `clusters` gives each cluster's
@@ -150,4 +150,104 @@ fn register_cluster_under_a_one_layer_routing_blockage_is_reached() {
     assert!(problems.is_empty(), "{}", problems.join("\n"));
     let problems = branch_problems(&bundle, &tree);
     assert!(problems.is_empty(), "{}", problems.join("\n"));
+}
+
+/// Stages on the path from the root down to a sink, from the tree file's
+/// structure.
+fn stages_above(tree: &Tree, sink: &str) -> Result<u32, String> {
+    let mut count = 0;
+    let mut name = sink.to_string();
+    for _ in 0..256 {
+        let node = tree.node(&name).ok_or_else(|| format!("{name} above {sink} is not in the tree"))?;
+        if node.kind == NodeKind::Root {
+            return Ok(count);
+        }
+        if matches!(node.kind, NodeKind::Buffer | NodeKind::Logic) {
+            count += 1;
+        }
+        name = node.parent.clone().ok_or_else(|| format!("{name} above {sink} has no parent"))?;
+    }
+    Err(format!("the path up from {sink} loops"))
+}
+
+/// Registers whose modelled arrival lies outside the window that the
+/// ports are built to, the common target less and plus half the engine's
+/// skew target, so that no register and port are further apart than the
+/// build's share of the bound (0.40 B).
+fn registers_off_target(report: &Report) -> Vec<String> {
+    let half_window = 0.5 * report.build_target_ps;
+    let mut problems = Vec::new();
+    for s in &report.scenarios {
+        for r in s.registers.iter().filter(|r| r.error_ps.abs() > half_window + 1e-6) {
+            problems.push(format!("{}/{}: {}/{} stands {:+.2} ps from the target, outside {half_window:.2} ps", s.mode, s.corner, r.inst, r.pin, r.error_ps));
+        }
+    }
+    problems
+}
+
+/// A cluster of six flops at the east end of the channel, about 180 um
+/// from both partition clock ports of the small floorplan and under none
+/// of their branches.
+fn lone_cluster(name: &str) -> (Case, Vec<String>) {
+    let case = small(name);
+    let mut registers = Vec::new();
+    for column in 0..3 {
+        for row in 0..2 {
+            registers.push((format!("u_east_reg_{column}_{row}"), 226800 + column * 2700, 56700 + row * 540));
+        }
+    }
+    case.add_registers(&registers);
+    let pins = registers.iter().map(|(inst, _, _)| format!("{inst}/CLK")).collect();
+    (case, pins)
+}
+
+// A register has about 10 ps below it against the partition's 218 to
+// 241 ps at SS here, so its branch must carry some 200 ps more than a port
+// path does, which padding at the ports' stage count does not give.
+#[test]
+#[ignore = "known miss: the lone cluster stands +14.20 ps from the common target at FF (-3.56 ps at SS), outside the 4.50 ps half window"]
+fn lone_register_cluster_far_from_the_partitions_is_brought_to_the_common_target() {
+    let (case, pins) = lone_cluster("lone-cluster");
+    let bundle = case.load().unwrap();
+    let (tree, report) = build_files(&case, "out", &[]);
+
+    let problems = register_problems(&bundle, &report);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+    let problems = branch_problems(&bundle, &tree);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+    for s in &report.scenarios {
+        assert_eq!(s.registers.len(), pins.len(), "{}/{}", s.mode, s.corner);
+        assert!(s.skew_ps <= report.build_target_ps + 1e-6, "{}/{}: port skew {:.2} ps", s.mode, s.corner, s.skew_ps);
+    }
+
+    let ports = report.stages["func"];
+    for pin in &pins {
+        let stages = stages_above(&tree, pin).unwrap();
+        assert!(stages > ports, "{pin} has {stages} stages, the port paths {ports}");
+    }
+
+    let problems = registers_off_target(&report);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+}
+
+#[test]
+fn register_target_checks_see_an_early_register_and_a_short_branch() {
+    let (case, pins) = lone_cluster("lone-cluster-check");
+    let (tree, report) = build_files(&case, "out", &[]);
+
+    let mut inside = report.clone();
+    for s in &mut inside.scenarios {
+        for r in &mut s.registers {
+            r.error_ps = 0.0;
+        }
+    }
+    assert!(registers_off_target(&inside).is_empty());
+    inside.scenarios[1].registers[2].error_ps = -(0.5 * report.build_target_ps + 0.5);
+    assert!(!registers_off_target(&inside).is_empty(), "a register past the window passed");
+
+    // hung straight from the root, a register has no stage above it
+    let mut short = tree.clone();
+    short.nodes.iter_mut().find(|n| n.name == pins[0]).unwrap().parent = Some(tree.root.clone());
+    assert_eq!(stages_above(&short, &pins[0]), Ok(0));
+    assert!(stages_above(&tree, &pins[0]).unwrap() > 0);
 }
