@@ -454,6 +454,38 @@ pub struct Certificate {
     pub achievable_ratio: Option<(f64, f64)>,
     /// shortfall of the first phase, ps
     pub gap_ps: f64,
+    /// every other choice of whole size steps, each refuted on its own
+    #[serde(default, skip_serializing_if = "Vec::is_empty")]
+    pub cases: Vec<StepCase>,
+}
+
+/// One choice of whole size steps and the multipliers that refute the
+/// program with those steps taken and the continuous elements free.
+#[derive(Clone, Debug, Serialize, Deserialize)]
+pub struct StepCase {
+    pub steps: Vec<String>,
+    pub multipliers: Vec<Multiplier>,
+    pub gap_ps: f64,
+}
+
+impl Certificate {
+    /// Names the bound rows (`upper x3`) and the steps (`x3`) of element j.
+    pub fn rename(&mut self, bound_of: impl Fn(usize) -> String, step_of: impl Fn(usize) -> String) {
+        let bound = |row: &mut String| {
+            if let Some(j) = row.strip_prefix("upper x").and_then(|j| j.parse::<usize>().ok()) {
+                *row = bound_of(j);
+            }
+        };
+        self.multipliers.iter_mut().for_each(|m| bound(&mut m.row));
+        for case in &mut self.cases {
+            case.multipliers.iter_mut().for_each(|m| bound(&mut m.row));
+            for step in &mut case.steps {
+                if let Some(j) = step.strip_prefix('x').and_then(|j| j.parse::<usize>().ok()) {
+                    *step = step_of(j);
+                }
+            }
+        }
+    }
 }
 
 #[derive(Clone, Debug)]
@@ -648,7 +680,19 @@ impl Program {
                 value: *v,
             })
             .collect();
+        let (required_ratio, achievable_ratio) = self.ratios();
+        Certificate {
+            multipliers,
+            required_ratio,
+            achievable_ratio,
+            gap_ps: gap,
+            cases: Vec::new(),
+        }
+    }
 
+    /// Slow over fast shift asked for in each mode, and the range the
+    /// elements offer.
+    fn ratios(&self) -> (Vec<Option<f64>>, Option<(f64, f64)>) {
         let centre = |w: Option<(f64, f64)>| w.map(|(a, b)| 0.5 * (a + b));
         let required_ratio = self
             .pairs
@@ -686,12 +730,123 @@ impl Program {
                 }
             }
         }
-        Certificate {
-            multipliers,
-            required_ratio,
-            achievable_ratio: if low.is_finite() { Some((low, high)) } else { None },
-            gap_ps: gap,
+        (required_ratio, if low.is_finite() { Some((low, high)) } else { None })
+    }
+
+    /// Solves with every integral element either left out or taken at one
+    /// whole step, and at most one step on any node, because a buffer has one
+    /// master. The plain program would split a size between two masters and
+    /// call that a solution. With the steps taken, the continuous elements are
+    /// solved as before. There is no solution only when every choice has none:
+    /// the certificate is then the choice without steps, and every other
+    /// choice follows in `cases` with its own multipliers. More than `most`
+    /// choices are not tried, and their count is returned instead.
+    pub fn solve_steps(&self, most: usize) -> Result<Outcome, usize> {
+        // steps as (side, element), grouped by the node they resize
+        type Group = (Option<usize>, Vec<(usize, usize)>);
+        let mut groups: Vec<Group> = Vec::new();
+        for (p, side) in self.sides.iter().enumerate() {
+            for (k, e) in side.elements.iter().enumerate() {
+                if !e.integral || e.max_units < 1.0 {
+                    continue;
+                }
+                let node = match &e.knob {
+                    Knob::Resize { node, .. } => Some(*node),
+                    _ => None,
+                };
+                match groups.iter_mut().find(|g| g.0.is_some() && g.0 == node) {
+                    Some(g) => g.1.push((p, k)),
+                    None => groups.push((node, vec![(p, k)])),
+                }
+            }
         }
+        let mut count: usize = 1;
+        for g in &groups {
+            count = count.saturating_mul(g.1.len() + 1);
+        }
+        if count > most {
+            return Err(count);
+        }
+
+        let offsets = self.offsets();
+        let mut refuted: Vec<(Vec<(usize, usize)>, Certificate)> = Vec::new();
+        for index in 0..count {
+            // one digit per group, 0 for no step
+            let mut taken = Vec::new();
+            let mut rest = index;
+            for g in &groups {
+                let digit = rest % (g.1.len() + 1);
+                rest /= g.1.len() + 1;
+                if digit > 0 {
+                    taken.push(g.1[digit - 1]);
+                }
+            }
+            let mut fixed = self.clone();
+            let mut kept: Vec<usize> = Vec::new();
+            for (p, side) in fixed.sides.iter_mut().enumerate() {
+                for &(q, k) in taken.iter().filter(|(q, _)| *q == p) {
+                    let effect = &self.sides[q].elements[k].effect;
+                    for (w, e) in side.window.iter_mut().zip(effect) {
+                        if let Some((low, high)) = w {
+                            *low += e;
+                            *high += e;
+                        }
+                    }
+                }
+                let mut elements = Vec::new();
+                for (k, e) in self.sides[p].elements.iter().enumerate() {
+                    if !e.integral {
+                        kept.push(offsets[p] + k);
+                        elements.push(e.clone());
+                    }
+                }
+                side.elements = elements;
+            }
+            match fixed.solve() {
+                Outcome::Solved(found) => {
+                    let mut units: Vec<Vec<f64>> = self.sides.iter().map(|s| vec![0.0; s.elements.len()]).collect();
+                    let mut j = 0;
+                    for (p, side) in self.sides.iter().enumerate() {
+                        for (k, e) in side.elements.iter().enumerate() {
+                            if !e.integral {
+                                units[p][k] = found.units[p][j];
+                                j += 1;
+                            } else if taken.contains(&(p, k)) {
+                                units[p][k] = 1.0;
+                            }
+                        }
+                        j = 0;
+                    }
+                    let x: Vec<f64> = units.concat();
+                    return Ok(Outcome::Solved(self.padding(&x)));
+                }
+                Outcome::Infeasible(mut c) => {
+                    for m in &mut c.multipliers {
+                        if let Some(j) = m.row.strip_prefix("upper x").and_then(|j| j.parse::<usize>().ok()) {
+                            m.row = format!("upper x{}", kept[j]);
+                        }
+                    }
+                    refuted.push((taken, c));
+                }
+            }
+        }
+
+        let mut cases = refuted.into_iter();
+        let (_, first) = cases.next().expect("the choice without steps is always tried");
+        let (required_ratio, achievable_ratio) = self.ratios();
+        Ok(Outcome::Infeasible(Certificate {
+            multipliers: first.multipliers,
+            required_ratio,
+            achievable_ratio,
+            gap_ps: first.gap_ps,
+            cases: cases
+                .map(|(taken, c)| StepCase {
+                    steps: taken.iter().map(|&(p, k)| format!("x{}", offsets[p] + k)).collect(),
+                    multipliers: c.multipliers,
+                    gap_ps: c.gap_ps,
+                })
+                .collect(),
+        }))
     }
 }
 
@@ -877,6 +1032,85 @@ mod tests {
             panic!("aligned children");
         };
         assert!(padding.added_cap_ff.abs() < 1e-9);
+    }
+
+    // one buffer with a step either way and a little wire: both steps at
+    // once would give +0/+4 ps, which no single master gives
+    fn split_size(slow_target: f64, fast_target: f64) -> Program {
+        let resize = |to: &str, slow: f64, fast: f64| Element {
+            knob: Knob::Resize {
+                node: 1,
+                from: "BUFx4_ASAP7_75t_R".into(),
+                to: to.into(),
+            },
+            effect: vec![slow, fast],
+            cap_ff: 0.3,
+            max_units: 1.0,
+            integral: true,
+        };
+        let wire = Element {
+            knob: Knob::Wire {
+                node: 1,
+                layer: "M6".into(),
+                width_um: 0.032,
+            },
+            effect: vec![0.135, 0.1],
+            cap_ff: 0.2,
+            max_units: 10.0,
+            integral: false,
+        };
+        let mut program = merge(
+            side("port", 200.0, 90.0, vec![wire, resize("BUFx2_ASAP7_75t_R", 20.0, 10.0), resize("BUFx8_ASAP7_75t_R", -20.0, -6.0)]),
+            Side::default(),
+            2.0,
+        );
+        program.sides.pop();
+        program.targets = Some(vec![Some((slow_target - 1.0, slow_target + 1.0)), Some((fast_target - 1.0, fast_target + 1.0))]);
+        program
+    }
+
+    fn farkas_of(lp: &Lp, multipliers: &[Multiplier]) -> Vec<f64> {
+        lp.all_rows()
+            .iter()
+            .map(|r| multipliers.iter().find(|m| m.row == r.label).map_or(0.0, |m| m.value))
+            .collect()
+    }
+
+    #[test]
+    fn a_size_split_between_two_masters_is_no_solution() {
+        let program = split_size(200.0, 95.0);
+        assert!(matches!(program.solve(), Outcome::Solved(_)), "the relaxation takes both steps");
+        let Ok(Outcome::Infeasible(certificate)) = program.solve_steps(100) else {
+            panic!("no whole step reaches +0/+5 ps");
+        };
+        assert_eq!(certificate.cases.len(), 2);
+
+        // each choice of steps is refuted by its own multipliers
+        let wire_only = |shift: (f64, f64)| {
+            let mut fixed = program.clone();
+            let side = &mut fixed.sides[0];
+            side.window = vec![Some((200.0 + shift.0, 200.0 + shift.0)), Some((90.0 + shift.1, 90.0 + shift.1))];
+            side.elements.truncate(1);
+            fixed.lp()
+        };
+        let none = wire_only((0.0, 0.0));
+        assert!(certificate_holds(&none.all_rows(), &farkas_of(&none, &certificate.multipliers), 1));
+        for case in &certificate.cases {
+            let shift = match case.steps.as_slice() {
+                [step] if step == "x1" => (20.0, 10.0),
+                [step] if step == "x2" => (-20.0, -6.0),
+                other => panic!("unexpected steps {other:?}"),
+            };
+            let lp = wire_only(shift);
+            assert!(certificate_holds(&lp.all_rows(), &farkas_of(&lp, &case.multipliers), 1), "{:?}", case.steps);
+        }
+
+        // a target one whole step away is reached with that step alone
+        let Ok(Outcome::Solved(padding)) = split_size(220.0, 100.0).solve_steps(100) else {
+            panic!("the step down reaches +20/+10 ps");
+        };
+        assert_eq!(padding.units[0][1..], [1.0, 0.0]);
+        assert_eq!(split_size(220.0, 100.0).solve_steps(2).err(), Some(3));
     }
 
     #[test]
