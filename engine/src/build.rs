@@ -2558,29 +2558,67 @@ fn build_report(
     let over = &f.overloaded;
     report.check("stage reach", over.is_empty(), summary(over, "every net drivable by one buffer"));
 
-    // A port outside the window is listed only when the program over its
-    // whole path has no solution, with that program's certificate. A miss
-    // that its own path could still reach is no proof, and is left to the
-    // engine skew check.
-    let mut named = HashSet::new();
-    let mut proofs: HashMap<usize, Option<serde_json::Value>> = HashMap::new();
-    for &(p, s, off) in &f.misses {
-        if !named.insert((p, s)) {
+    // Every port scenario outside the window around its common target is
+    // listed. A port whose whole-path program has no solution carries that
+    // program's certificate. Any other is a build miss, which fails the
+    // build, because the trunk could still have brought it inside.
+    let window = 0.5 * settings.bound_ps;
+    let mut proofs: HashMap<usize, PathProof> = HashMap::new();
+    let mut build_misses = Vec::new();
+    for (s, slot) in settings.slots.iter().enumerate() {
+        let scenario = dme::slot_name(bundle, *slot);
+        let Some(&target) = f.targets.get(&(slot.corner, slot.view)) else {
+            build_misses.push(format!("{scenario} has no common target"));
             continue;
+        };
+        for &p in &ports {
+            let (Some(arrival), Kind::Sink(k)) = (f.timings[s].port[p], &trunk.nodes[p].kind) else { continue };
+            let off = (arrival - target).abs() - window;
+            if off <= 1e-6 {
+                continue;
+            }
+            if let std::collections::hash_map::Entry::Vacant(entry) = proofs.entry(p) {
+                entry.insert(path_proof(bundle, settings, f, p)?);
+            }
+            let side = if arrival > target { "late" } else { "early" };
+            let place = format!("{off:.2} ps {side} of the window around the common target {target:.2} ps");
+            let stages = f.timings[s].stages[p];
+            let (reason, certificate) = match &proofs[&p] {
+                PathProof::Unreachable(certificate) => (
+                    format!("unreachable: {place}, and no padding over its whole path at {stages} stages reaches the window"),
+                    certificate.clone(),
+                ),
+                PathProof::OwnBranch(certificate) => (
+                    format!(
+                        "unreachable: {place}, and no padding on its own branch at {stages} stages reaches the window \
+                         while the trunk above the branch, which moves other ports too, is held"
+                    ),
+                    certificate.clone(),
+                ),
+                open => {
+                    let why = match open {
+                        PathProof::Undecided(choices) => format!("the proof over its path was not run ({choices} choices of size steps)"),
+                        _ => "the program over its path has a solution".to_string(),
+                    };
+                    let merge = missed_merge(bundle, trunk, &f.timings[s], p, settings.bound_ps);
+                    build_misses.push(format!("{} {scenario}", trunk.nodes[p].name));
+                    (format!("build miss: {place} at {stages} stages; {merge}; {why}"), serde_json::Value::Null)
+                }
+            };
+            report.out_of_bound.push(report::OutOfBound {
+                inst: bundle.sinks[*k].inst.clone(),
+                pin: bundle.sinks[*k].pin.clone(),
+                scenario: scenario.clone(),
+                reason,
+                certificate,
+            });
         }
-        let Kind::Sink(k) = trunk.nodes[p].kind else { continue };
-        if !proofs.contains_key(&p) {
-            proofs.insert(p, path_certificate(bundle, settings, f, p)?);
-        }
-        let Some(certificate) = proofs[&p].clone() else { continue };
-        report.out_of_bound.push(report::OutOfBound {
-            inst: bundle.sinks[k].inst.clone(),
-            pin: bundle.sinks[k].pin.clone(),
-            scenario: dme::slot_name(bundle, settings.slots[s]),
-            reason: format!("{off:.2} ps outside the window around the common target"),
-            certificate,
-        });
     }
+    report.check(
+        "ports outside the window",
+        build_misses.is_empty(),
+        summary(&build_misses, "every port inside the window or proved out of reach"),
+    );
 
     report.counts = counts(tree, previous);
     let _ = options;
@@ -2652,11 +2690,26 @@ fn site_check(bundle: &Bundle, trunk: &Trunk) -> Vec<String> {
     errors
 }
 
-/// The program over one port's whole path with the targets held: elements
-/// on every edge and buffer from the root to the port.
-/// Infeasibility certificate of the program over a port's whole path to the
-/// common targets, or none when that program has a solution.
-fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize) -> Result<Option<serde_json::Value>> {
+/// What the padding program says of a port outside the window, with the
+/// common targets held.
+enum PathProof {
+    /// no padding over its whole path, root to port, reaches the window
+    Unreachable(serde_json::Value),
+    /// none on its own branch does, with the trunk above that branch held
+    /// because it moves other ports too
+    OwnBranch(serde_json::Value),
+    Reachable,
+    /// too many choices of size steps to try
+    Undecided(usize),
+}
+
+/// Most choices of whole size steps the proof tries for one port.
+const MOST_STEP_CHOICES: usize = 20_000;
+
+/// The program over one port's path to the common targets, first with every
+/// element from the root to the port, then with only the elements that move
+/// no other port. Size steps are whole in both.
+fn path_proof(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize) -> Result<PathProof> {
     let trunk = &f.trunk;
     let slots = &settings.slots;
     let names: Vec<String> = slots.iter().map(|s| dme::slot_name(bundle, *s)).collect();
@@ -2678,10 +2731,12 @@ fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: us
             }
         }
     }
+    let ports = partition_ports(trunk, bundle);
     // effects against the model, the window at the timings as reported,
     // which hold the measured corrections after a refine
     let base = evaluate_trunk(trunk, bundle, slots)?;
     let mut elements = Vec::new();
+    let mut shared = Vec::new();
     for k in knobs(trunk, bundle, settings, false, &HashSet::new()) {
         let node = match &k.knob {
             Knob::Wire { node, .. } | Knob::Resize { node, .. } | Knob::Load { node } => *node,
@@ -2706,47 +2761,109 @@ fn path_certificate(bundle: &Bundle, settings: &Settings, f: &Finished, port: us
             max_units: k.max_units,
             integral: k.integral,
         });
+        shared.push(trunk.sinks_below(node, bundle).iter().any(|q| *q != port && ports.contains(q)));
     }
     let window = 0.5 * settings.bound_ps;
-    let targets = slots
+    let targets: Vec<Option<(f64, f64)>> = slots
         .iter()
         .map(|s| f.targets.get(&(s.corner, s.view)).map(|t| (t - window, t + window)))
         .collect();
-    let program = pad::Program {
-        scenarios: names,
-        pairs: dme::pairs_of(bundle, slots),
-        bound: vec![settings.bound_ps; slots.len()],
-        targets: Some(targets),
-        sides: vec![Side {
-            name: trunk.nodes[port].name.clone(),
-            window: (0..slots.len()).map(|s| f.timings[s].port[port].map(|a| (a, a))).collect(),
-            elements,
-        }],
-        delay_weight: 0.0,
-    };
-    // element bounds are named by what they limit
-    let describe = |j: usize| -> String {
-        let e = &program.sides[0].elements[j];
-        match &e.knob {
-            Knob::Wire { node, .. } => format!(
-                "wire on the edge to {} at most {:.1} um (slew, capacitance or reach)",
-                trunk.nodes[*node].name, e.max_units
-            ),
-            Knob::Resize { node, from, to } => format!("{} from {from} to {to} at most once", trunk.nodes[*node].name),
-            Knob::Load { node } => format!("load at {} at most {:.1} fF", trunk.nodes[*node].name, e.max_units),
-        }
-    };
-    Ok(match program.solve() {
-        pad::Outcome::Infeasible(mut c) => {
-            for m in &mut c.multipliers {
-                if let Some(j) = m.row.strip_prefix("upper x").and_then(|j| j.parse::<usize>().ok()) {
-                    m.row = describe(j);
+
+    let prove = |own: bool| -> Result<PathProof> {
+        let elements: Vec<Element> = elements
+            .iter()
+            .zip(&shared)
+            .filter(|(_, &moves_others)| !(own && moves_others))
+            .map(|(e, _)| e.clone())
+            .collect();
+        let program = pad::Program {
+            scenarios: names.clone(),
+            pairs: dme::pairs_of(bundle, slots),
+            bound: vec![settings.bound_ps; slots.len()],
+            targets: Some(targets.clone()),
+            sides: vec![Side {
+                name: trunk.nodes[port].name.clone(),
+                window: (0..slots.len()).map(|s| f.timings[s].port[port].map(|a| (a, a))).collect(),
+                elements,
+            }],
+            delay_weight: 0.0,
+        };
+        // element bounds are named by what they limit
+        let describe = |j: usize| -> String {
+            let e = &program.sides[0].elements[j];
+            match &e.knob {
+                Knob::Wire { node, .. } => format!(
+                    "wire on the edge to {} at most {:.1} um (slew, capacitance or reach)",
+                    trunk.nodes[*node].name, e.max_units
+                ),
+                Knob::Resize { node, from, to } => format!("{} from {from} to {to} at most once", trunk.nodes[*node].name),
+                Knob::Load { node } => format!("load at {} at most {:.1} fF", trunk.nodes[*node].name, e.max_units),
+            }
+        };
+        let step = |j: usize| match &program.sides[0].elements[j].knob {
+            Knob::Resize { node, from, to } => format!("{} from {from} to {to}", trunk.nodes[*node].name),
+            _ => describe(j),
+        };
+        Ok(match program.solve_steps(MOST_STEP_CHOICES) {
+            Ok(pad::Outcome::Infeasible(mut c)) => {
+                c.rename(describe, step);
+                let certificate = serde_json::to_value(&c).map_err(|e| Error::internal(format!("certificate: {e}")))?;
+                if own {
+                    PathProof::OwnBranch(certificate)
+                } else {
+                    PathProof::Unreachable(certificate)
                 }
             }
-            Some(serde_json::to_value(&c).unwrap_or_default())
+            Ok(pad::Outcome::Solved(_)) => PathProof::Reachable,
+            Err(choices) => PathProof::Undecided(choices),
+        })
+    };
+    match prove(false)? {
+        PathProof::Reachable => prove(true),
+        proof => Ok(proof),
+    }
+}
+
+/// Where a port's branch missed in one slot: the lowest stage on its path
+/// whose ports spread over the engine's target, or else the common target
+/// itself.
+fn missed_merge(bundle: &Bundle, trunk: &Trunk, timing: &dme::SlotTiming, port: usize, bound_ps: f64) -> String {
+    let mut node = port;
+    loop {
+        let up = match trunk.nodes[node].parent {
+            Some(p) => Some(p),
+            // a clock-logic cell hangs from its input that is live in this slot
+            None => match trunk.nodes[node].kind {
+                Kind::Logic(c) => (0..trunk.nodes.len()).find(|&n| {
+                    matches!(trunk.nodes[n].kind, Kind::Sink(s) if dme::logic_cell_of(bundle, s) == Some(c)) && timing.arrival[n].is_some()
+                }),
+                _ => None,
+            },
+        };
+        let Some(up) = up else { break };
+        node = up;
+        if !trunk.nodes[node].is_driver() {
+            continue;
         }
-        pad::Outcome::Solved(_) => None,
-    })
+        let arrivals: Vec<f64> = trunk
+            .sinks_below(node, bundle)
+            .into_iter()
+            .filter_map(|q| timing.port[q])
+            .collect();
+        if arrivals.len() < 2 {
+            continue;
+        }
+        let spread = arrivals.iter().cloned().fold(f64::MIN, f64::max) - arrivals.iter().cloned().fold(f64::MAX, f64::min);
+        if spread > bound_ps + 1e-6 {
+            return format!(
+                "the {} ports below {} (level {}) spread over {spread:.2} ps against {bound_ps:.2} ps",
+                arrivals.len(),
+                trunk.nodes[node].name,
+                trunk.nodes[node].level
+            );
+        }
+    }
+    format!("every merge on its path is within {bound_ps:.2} ps, so the common target missed it")
 }
 
 pub fn counts(tree: &Tree, previous: Option<&Tree>) -> report::Counts {
