@@ -3340,6 +3340,49 @@ mod two_partitions {
     }
 
     #[test]
+    fn a_port_its_own_branch_could_still_reach_is_a_build_miss() {
+        let bundle = tile_and_dmux("build-miss", 0.0, 0.0);
+        let options = Options::default();
+        let mut finished = construct(&bundle, &options).unwrap();
+        let output = write_outputs(&bundle, &options, &finished, "build", None).unwrap();
+        assert!(output.report.met && output.report.out_of_bound.is_empty(), "{}", report_text(&output.report));
+
+        // targets moved 8 ps later leave the ports early of a window that
+        // the stream mux's own branch still reaches at SS
+        for target in finished.targets.values_mut() {
+            *target += 8.0;
+        }
+        let output = write_outputs(&bundle, &options, &finished, "build", None).unwrap();
+        let report = &output.report;
+        let text = report_text(report);
+        assert!(!report.met, "{text}");
+        assert!(report.checks.iter().any(|c| c.name == "ports outside the window" && !c.pass), "{text}");
+        let ports = partition_ports(&finished.trunk, &bundle);
+        let mut outside = 0;
+        for (s, slot) in dme::slots(&bundle).iter().enumerate() {
+            let target = finished.targets[&(slot.corner, slot.view)];
+            outside += ports
+                .iter()
+                .filter_map(|&p| finished.timings[s].port[p])
+                .filter(|a| (a - target).abs() > 4.5 + 1e-6)
+                .count();
+        }
+        assert_eq!(report.out_of_bound.len(), outside, "{text}");
+        let mut misses = 0;
+        for listed in &report.out_of_bound {
+            assert!(listed.reason.contains(" early of the window"), "{}", listed.reason);
+            if listed.reason.starts_with("build miss: ") {
+                assert!(listed.certificate.is_null());
+                misses += 1;
+            } else {
+                assert!(listed.reason.starts_with("unreachable: "), "{}", listed.reason);
+                assert!(!listed.certificate["multipliers"].as_array().unwrap().is_empty());
+            }
+        }
+        assert!(misses > 0, "{text}");
+    }
+
+    #[test]
     fn only_a_port_whose_path_program_has_no_solution_is_listed() {
         // 40 ps apart with no extra level leaves both ports outside the
         // window, while each path alone could still reach it

@@ -309,7 +309,6 @@ fn offset_past_the_first_stage_count_is_closed_by_exactly_one_retry() {
 }
 
 #[test]
-#[ignore = "known miss: at 40/16 ps with no extra level the trunk keeps 11.12 ps of skew at FF, over the 9.00 ps target, and lists no port"]
 fn offset_past_the_first_stage_count_lists_its_ports_when_no_retry_is_allowed() {
     let (slow, fast) = ONE_LEVEL_SHORT;
     let case = dmux_behind("no-retry", slow, fast);
@@ -359,7 +358,6 @@ fn port_out_of_reach_is_listed_with_a_certificate_that_holds_after_every_retry()
 }
 
 #[test]
-#[ignore = "known miss: after every retry at 100/40 ps the trunk keeps 47.84 ps of skew at SS and lists no port, and at 150/60 ps u_tile0 stands 46.2 ps below the SS target unlisted"]
 fn every_port_left_outside_the_window_after_the_last_retry_is_listed() {
     let mut problems = Vec::new();
     for (slow, fast) in [FAR_OUT_OF_REACH, OUT_OF_REACH] {
