@@ -233,15 +233,49 @@ stages               stage count of each mode
 capacitance          per corner ``{wire_ff, pin_ff, total_ff}`` of trunk
                      nets, and the same for leaf nets
 counts               kept, changed, added and removed cells and nets
-out_of_bound         list of ``{inst, pin, scenario, reason, certificate}``;
-                     the certificate holds the required and achievable delay
-                     ratios and the program's dual multipliers
+out_of_bound         every port scenario outside the window, as ``{inst,
+                     pin, scenario, reason, certificate}``
 attempts             each stage-count attempt with its result
 checks               list of ``{name, pass, detail}``
 met                  true when every bar of the build is met
 ==================== ========================================================
 
 ``report.txt`` says the same in a short table for people.
+
+Ports outside the window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window of a port in a mode, corner and view is the common target plus and
+minus half of ``build_target_ps``. After the last attempt every port scenario
+outside its window is listed once, and its entry says whether the padding
+program over the port's path could have brought it inside. That program holds
+the common targets, takes every size step whole and gives a buffer at most
+one new master, because a size split between two masters is no solution.
+
+============ ============================================== ====================
+case         meaning                                        reason, certificate
+============ ============================================== ====================
+whole path   no padding from the root to the port reaches   ``unreachable:``,
+             the window                                     Farkas multipliers
+own branch   only elements that also move other ports       ``unreachable:``,
+             reach the window, and with those held the      Farkas multipliers
+             port's own branch cannot
+build miss   the program has a solution, so the build left  ``build miss:``,
+             the port outside                               ``null``
+============ ============================================== ====================
+
+A certificate holds ``multipliers`` (each row of the program with its
+non-zero multiplier), ``required_ratio`` (the slow over fast shift the port
+needs in each mode), ``achievable_ratio`` (the range its elements offer) and
+``gap_ps``. The multipliers refute the program with no size step taken. Every
+other choice of steps follows in ``cases`` with its ``steps`` and its own
+multipliers. A build miss gives its shortfall, its stage count and the lowest
+stage whose ports spread over ``build_target_ps``, or says that the common
+target missed the port. It fails the check ``ports outside the window``, so
+the command exits 1. A proved port leaves that check passing, although the
+engine skew check still fails when the spread is over the target. A port whose
+path has more than 20,000 choices of size steps is not tried and is listed as
+a build miss with that reason.
 
 Change list
 -----------
