@@ -2559,9 +2559,9 @@ fn build_report(
     report.check("stage reach", over.is_empty(), summary(over, "every net drivable by one buffer"));
 
     // Every port scenario outside the window around its common target is
-    // listed. A port whose whole-path program has no solution carries that
-    // program's certificate. Any other is a build miss, which fails the
-    // build, because the trunk could still have brought it inside.
+    // listed. A port that the padding program proves out of reach carries
+    // the certificate. Any other is a build miss and fails the build,
+    // because the trunk could still have brought it inside.
     let window = 0.5 * settings.bound_ps;
     let mut proofs: HashMap<usize, PathProof> = HashMap::new();
     let mut build_misses = Vec::new();
