@@ -220,6 +220,18 @@ impl Trunk {
     /// false: their buffers still load the trunk, but the registers behind
     /// them set no port arrival, so padding needs only the trunk.
     pub fn evaluate_with(&self, bundle: &Bundle, slot: Slot, leaves: bool) -> Result<SlotTiming> {
+        self.evaluate_on(bundle, slot, leaves, &|d| self.net_tree(d, bundle, slot.corner))
+    }
+
+    /// `evaluate_with` on the RC trees that `net_of` gives for each driver,
+    /// such as extracted parasitics in place of the engine's own wire.
+    pub fn evaluate_on(
+        &self,
+        bundle: &Bundle,
+        slot: Slot,
+        leaves: bool,
+        net_of: &dyn Fn(usize) -> Result<(RcTree, Vec<usize>)>,
+    ) -> Result<SlotTiming> {
         let n = self.nodes.len();
         let corner = &bundle.corners[slot.corner];
         let library = &corner.library;
@@ -243,10 +255,25 @@ impl Trunk {
             let d = queue[head];
             head += 1;
             let arrival = t.arrival[d].unwrap_or(0.0);
-            let (tree, ends) = self.net_tree(d, bundle, slot.corner)?;
+            let (tree, ends) = net_of(d)?;
             let node = &self.nodes[d];
             let sinks = match node.kind {
-                Kind::Root => timing::ideal_stage(t.slew[d], &tree, derate, library),
+                Kind::Root => match root_drive(bundle, slot, &node.name) {
+                    Some((cell, input, slew)) => {
+                        let rise = timing::stage(cell, &input, Edge::Rise, slew, &tree, derate, library)?;
+                        let fall = timing::stage(cell, &input, Edge::Fall, slew, &tree, derate, library)?;
+                        // the timer counts only what the load adds to the cell's delay
+                        let mut unloaded = RcTree::new();
+                        unloaded.set_sink(0, 0, 0.0);
+                        let intrinsic = timing::stage(cell, &input, Edge::Rise, slew, &unloaded, derate, library)?.cell_delay_ps;
+                        let mut sinks = worse_slew(rise, &fall);
+                        for s in &mut sinks {
+                            s.delay_ps -= intrinsic;
+                        }
+                        sinks
+                    }
+                    None => timing::ideal_stage(t.slew[d], &tree, derate, library),
+                },
                 Kind::Buffer | Kind::Leaf | Kind::Logic(_) => {
                     let cell = library.cell(&node.master)?;
                     let input = match node.kind {
@@ -258,17 +285,7 @@ impl Trunk {
                     };
                     let rise = timing::stage(cell, &input, Edge::Rise, t.slew[d], &tree, derate, library)?;
                     let fall = timing::stage(cell, &input, Edge::Fall, t.slew[d], &tree, derate, library)?;
-                    // rise sets the arrival, the worse edge sets the slew
-                    rise.sinks
-                        .iter()
-                        .map(|s| {
-                            let mut s = s.clone();
-                            if let Some(f) = fall.sink(s.sink) {
-                                s.slew_ps = s.slew_ps.max(f.slew_ps);
-                            }
-                            s
-                        })
-                        .collect()
+                    worse_slew(rise, &fall)
                 }
                 _ => Vec::new(),
             };
@@ -400,10 +417,36 @@ impl Trunk {
             tree.set_sink(at, ends.len(), cap);
             ends.push(n);
         }
+        tree.nodes[0].pin_cap_ff += self.side_loads(driver, bundle, corner)?.iter().map(|(_, c)| c).sum::<f64>();
         Ok((tree, ends))
     }
 
-    fn pin_cap(&self, n: usize, bundle: &Bundle, corner: usize, library: &crate::liberty::Library) -> Result<f64> {
+    /// Pins on the design's own net of a clock-logic cell that the trunk
+    /// does not time, such as the divider's data input, with their
+    /// capacitance. They load the cell as much as its clock sinks do.
+    pub fn side_loads(&self, driver: usize, bundle: &Bundle, corner: usize) -> Result<Vec<(String, f64)>> {
+        let node = &self.nodes[driver];
+        let Kind::Logic(cell) = node.kind else { return Ok(Vec::new()) };
+        let logic = &bundle.clock_network.cells[cell];
+        let Some(net) = bundle.def.net(&node.net) else { return Ok(Vec::new()) };
+        let library = &bundle.corners[corner].library;
+        let mut out = Vec::new();
+        for (inst, pin) in &net.connections {
+            let own_output = *inst == logic.inst && *pin == logic.output;
+            let clock_sink = bundle.sinks.iter().any(|s| s.inst == *inst && s.pin == *pin);
+            if own_output || clock_sink || inst == "PIN" {
+                continue;
+            }
+            let Some(component) = bundle.def.component(inst) else { continue };
+            let Ok(cell) = library.cell(&component.master) else { continue };
+            if let Some(p) = cell.pin(pin) {
+                out.push((format!("{inst}/{pin}"), p.cap()));
+            }
+        }
+        Ok(out)
+    }
+
+    pub fn pin_cap(&self, n: usize, bundle: &Bundle, corner: usize, library: &crate::liberty::Library) -> Result<f64> {
         let node = &self.nodes[n];
         Ok(match node.kind {
             Kind::Buffer | Kind::Leaf => {
@@ -414,6 +457,36 @@ impl Trunk {
             _ => 0.0,
         })
     }
+}
+
+/// Rise sets the arrival, the worse edge sets the slew.
+fn worse_slew(rise: timing::StageTiming, fall: &timing::StageTiming) -> Vec<timing::SinkTiming> {
+    rise.sinks
+        .into_iter()
+        .map(|mut s| {
+            if let Some(f) = fall.sink(s.sink) {
+                s.slew_ps = s.slew_ps.max(f.slew_ps);
+            }
+            s
+        })
+        .collect()
+}
+
+/// Driving cell that a mode's SDC sets on the clock root, with the input
+/// pin of its arc and its input slew. The timer adds its delay into the
+/// root net's load to the clock arrival, so the root net is timed as the
+/// cell's stage.
+pub fn root_drive<'a>(bundle: &'a Bundle, slot: Slot, root: &str) -> Option<(&'a crate::liberty::Cell, String, f64)> {
+    if root != bundle.manifest.root {
+        return None;
+    }
+    let drive = bundle.modes[slot.mode].sdc.driving_cell(root)?;
+    let cell = bundle.corners[slot.corner].library.cell(&drive.lib_cell).ok()?;
+    let input = match &drive.from_pin {
+        Some(pin) => pin.clone(),
+        None => cell.single_arc().map(|(i, _, _)| i.name.clone())?,
+    };
+    Some((cell, input, drive.input_transition_ps.0.max(drive.input_transition_ps.1)))
 }
 
 pub fn wire_rc(rc: &crate::json::RcCorner, layer: &str) -> Result<WireRc> {
