@@ -1220,18 +1220,23 @@ pub fn balance_within(
         .collect();
     let least: Vec<f64> = planned.iter().map(|&p| (p - step_um).max(0.0)).collect();
     let start: Vec<f64> = planned.iter().zip(&least).map(|(p, l)| p - l).collect();
-    // variables: elements, targets, then one excess per slot that every port
-    // of the slot shares, so that a window out of reach still gives the
-    // smallest spread rather than the fewest ports outside
+    // variables: elements, targets, then a late and an early excess per
+    // slot that every port of the slot shares, so that a window out of
+    // reach still gives the smallest spread rather than the fewest ports
+    // outside. The two sides are apart because a port held late by an
+    // excess must not let the early ones fall by as much.
     let mut slack_index: HashMap<(usize, usize), usize> = HashMap::new();
     for (s, _) in slots.iter().enumerate() {
         for (i, &p) in ports.iter().enumerate() {
             if base[s].port[p].is_some() {
-                slack_index.insert((s, i), nk + ng + s);
+                slack_index.insert((s, i), nk + ng + 2 * s);
             }
         }
     }
-    let n = nk + ng + slots.len();
+    // and per slot the latest and earliest port with the excess of their
+    // spread over the window's width, which is what the skew bound sees
+    let spread_index = nk + ng + 2 * slots.len();
+    let n = spread_index + 3 * slots.len();
     let mut lp = Lp::new(n);
     for (j, k) in knobs.iter().enumerate() {
         lp.cost[j] = k.cap_ff.abs().max(0.01);
@@ -1286,7 +1291,17 @@ pub fn balance_within(
         }
     }
     for &v in slack_index.values() {
-        lp.cost[v] = 1000.0;
+        lp.cost[v] = 100.0;
+        lp.cost[v + 1] = 100.0;
+    }
+    for (s, _) in slots.iter().enumerate() {
+        let (latest, earliest, excess) = (spread_index + 3 * s, spread_index + 3 * s + 1, spread_index + 3 * s + 2);
+        lp.cost[excess] = 1000.0;
+        let mut coef = vec![0.0; n];
+        coef[latest] = 1.0;
+        coef[earliest] = -1.0;
+        coef[excess] = -1.0;
+        lp.add(coef, Sense::Le, 2.0 * window_ps, format!("{} spread", dme::slot_name(bundle, slots[s])));
     }
     for (s, slot) in slots.iter().enumerate() {
         let g = groups.iter().position(|&x| x == (slot.corner, slot.view)).unwrap();
@@ -1304,10 +1319,16 @@ pub fn balance_within(
             upper[nk + g] = -1.0;
             upper[slack] = -1.0;
             lp.add(upper, Sense::Le, window_ps - arrival, format!("{} late", trunk.nodes[p].name));
-            let mut lower = coef;
+            let mut lower = coef.clone();
             lower[nk + g] = -1.0;
-            lower[slack] = 1.0;
+            lower[slack + 1] = 1.0;
             lp.add(lower, Sense::Ge, -window_ps - arrival, format!("{} early", trunk.nodes[p].name));
+            let mut latest = coef.clone();
+            latest[spread_index + 3 * s] = -1.0;
+            lp.add(latest, Sense::Le, -arrival, format!("{} latest", trunk.nodes[p].name));
+            let mut earliest = coef;
+            earliest[spread_index + 3 * s + 1] = -1.0;
+            lp.add(earliest, Sense::Ge, -arrival, format!("{} earliest", trunk.nodes[p].name));
         }
     }
     if let Some(ranges) = target_ranges {
@@ -1389,7 +1410,7 @@ pub fn balance_within(
         result.targets.insert(*key, x[nk + g]);
     }
     for (&(s, i), &v) in &slack_index {
-        if x[v] <= 1e-6 {
+        if x[v] <= 1e-6 && x[v + 1] <= 1e-6 {
             continue;
         }
         let g = groups.iter().position(|&k| k == (slots[s].corner, slots[s].view)).unwrap();

@@ -804,7 +804,6 @@ mod tests {
     }
 
     #[test]
-    #[ignore = "known miss: with the targets held at the measured common arrival the padded case keeps 9.7 ps at SS, above the engine target of 0.4 B"]
     fn measured_error_is_padded_out() {
         // u_tile1 measures 21 ps after u_tile0 at SS and 18 ps at FF,
         // outside 0.90 B whatever the built tree's own skew
