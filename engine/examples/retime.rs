@@ -7,8 +7,8 @@ use calamansi::tree::Tree;
 use std::path::Path;
 
 // usage: retime BUNDLE TREE [SPEF]
-// The engine's timing of a stored tree, in the late view of every mode and
-// corner, as JSON lines: one per trunk pin and one per partition port. With
+// The engine's timing of a stored tree, in every mode, corner and derate
+// view, as JSON lines: one per trunk pin and one per partition port. With
 // a SPEF of one corner, the trunk nets are timed on its parasitics at that
 // corner instead of the engine's own wire, coupling taken to ground.
 fn main() {
@@ -30,15 +30,16 @@ fn main() {
             None => None,
         };
         for slot in &settings.slots {
-            if slot.view != View::Late {
-                continue;
-            }
             let timing = match &spef {
                 None => trunk.evaluate(&bundle, *slot)?,
                 Some(nets) => trunk.evaluate_on(&bundle, *slot, true, &|d| spef::net_tree(&trunk, &bundle, slot.corner, nets, d))?,
             };
             let timing = &timing;
             let scenario = format!("{}/{}", bundle.modes[slot.mode].name, bundle.corners[slot.corner].name);
+            let scenario = match slot.view {
+                View::Late => scenario,
+                View::Early => format!("{scenario}/early"),
+            };
             for (n, node) in trunk.nodes.iter().enumerate() {
                 let Some(arrival) = timing.arrival[n] else { continue };
                 let pin = match node.kind {

@@ -93,7 +93,7 @@ fn change_list_has_its_header_its_count_and_prefixed_names_and_a_cut_file_is_ref
 }
 
 #[test]
-#[ignore = "known miss: refine leaves 24.3 ps at SS on the planted dmux error, above the stop at 0.90 B = 20.25 ps"]
+#[ignore = "known miss: refine leaves 21.5 ps at SS on the planted dmux error, above the stop at 0.90 B = 20.25 ps, because the tile branch buffer sits one gcell from its driver and neither of its edges can take a hairpin"]
 fn refine_on_stored_arrivals_corrects_the_model_and_stops_inside_the_noise_allowance() {
     let case = small("refine");
     let run = case.run(&["build", "--bundle", "bundle", "--out", "built"]);
