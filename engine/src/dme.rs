@@ -1355,6 +1355,32 @@ mod tests {
     use crate::bundle::sample;
 
     #[test]
+    fn the_root_net_is_timed_through_the_sdc_driving_cell() {
+        let timed = |name: &str, sdc: &str| {
+            let dir = sample::folder(name);
+            let extra = sdc.to_string();
+            sample::write_with(&dir, move |file, text| match file {
+                "sdc/func.sdc" => text + &extra,
+                _ => text,
+            });
+            let bundle = Bundle::load(&dir).unwrap();
+            let output = crate::build::run(&bundle, &crate::build::Options::default()).unwrap();
+            let (trunk, _) = crate::refine::from_tree(&bundle, &output.tree).unwrap();
+            let slot = Slot { mode: 0, corner: 0, view: View::Late };
+            let t = trunk.evaluate(&bundle, slot).unwrap();
+            let first = trunk.nodes[trunk.root].children[0];
+            let _ = std::fs::remove_dir_all(&dir);
+            (t.arrival[first].unwrap(), t.slew[first])
+        };
+        let (ideal, ideal_slew) = timed("dme-root-ideal", "");
+        let (driven, driven_slew) = timed("dme-root-driven", "set_driving_cell -lib_cell BUF -pin Y [all_inputs]\n");
+        // only what the load adds to the cell's delay counts, so the root
+        // stays within the cell's load slope of the ideal port
+        assert!(driven > ideal && driven < ideal + 10.0, "{driven} against {ideal}");
+        assert!(driven_slew > ideal_slew + 5.0, "{driven_slew} against {ideal_slew}");
+    }
+
+    #[test]
     fn a_buffer_asked_for_under_a_blocked_layer_goes_to_the_nearest_open_gcell() {
         // 40 um of M6 blockage over every row, with hundreds of free runs below it
         let dir = sample::folder("dme-blocked-rows");
