@@ -311,6 +311,19 @@ the library.
 A net driven by a port with no driving cell (the clock root) treats the Elmore
 delay as the time constant of an exponential. Its wire delay is ln 2 times the
 Elmore delay, and its slew is the port slew plus ln 9 times the Elmore delay.
+When the mode's SDC sets a driving cell on the root (``set_driving_cell``), the
+root net is timed as that cell's stage at its input transition, less the
+cell's delay into no load, which is what the timer adds to the clock arrival
+at the port. On the first chip this puts the first buffer's input at 18.3 ps
+and 39.1 ps of slew at SS, as the timer does, against 3.6 ps and 10.8 ps from
+an ideal port.
+
+The net of a clock-logic cell is the design's own, and pins on it that carry
+no clock, such as the divider flop's data input and the logic that reads its
+phase, load the cell as much as its clock sinks. ``Trunk::side_loads`` takes
+them from the floorplan's net and lumps their pin capacitance at the driver.
+Without them the divider's clock-to-output arc was timed 4.7 ps short at SS
+and the coders' half-mode leg 7 ps short in all.
 
 Cell and wire delays are multiplied by the derate, and slews are not. On a
 BUFx12 at SS driving 50, 200 and 400 um ladders of 11.9 ohm/um and

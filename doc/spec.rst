@@ -416,7 +416,10 @@ arrival, the midpoint of the measured port arrivals over every mode, so an
 error shared by every port changes nothing. A target may move from there only
 as far as keeps every register inside the build's register error, because
 registers take no measured correction. Elements on a net that also reaches
-registers are not used. The tree file keeps the model's targets and the
+registers are not used. When a target cannot move far enough to hold every
+port inside the window around it, the program keeps the spread of the ports
+to the window's width before it keeps each port inside the window, because the
+spread is what the skew bound sees. The tree file keeps the model's targets and the
 corrections, the report gives the measured common arrival as the targets and
 the corrected port arrivals, and a net that refine leaves as it was keeps the
 tree's guides. Refine keeps the best of its planning and drawing rounds by
