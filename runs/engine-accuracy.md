@@ -1,0 +1,168 @@
+# Engine accuracy before refinement
+
+The first chip's run `trunk6` measured 27.6 ps of skew at half SS against a
+bound of 22.5 ps, and the engine's port arrivals stood 17.3 to 24.5 ps apart
+from the measured ones (error spread) with a mean of up to +33.2 ps
+(runs/trunk-first.md). The budget for the spread is 2 x 0.175 B = 7.9 ps.
+This record finds what moved the error by timing the stored, routed trees
+again, and gives the error before and after each fix of the engine's model.
+No tree was built, routed or measured again.
+
+## What was run
+
+Every figure below comes from the stored products of main's runs `trunk6` and
+`trunk3` (`build/chip/first/RUN/engine/tree.json`, `measure/measure.json`,
+`slow.spef`, `fast.spef`, `6_final.odb`) and the first chip's placement
+bundle (`build/chip/first/bundle`).
+
+    cargo build --release --example retime --manifest-path engine/Cargo.toml
+    retime build/chip/first/bundle build/chip/first/trunk6/engine/tree.json
+    retime build/chip/first/bundle build/chip/first/trunk6/engine/tree.json build/chip/first/trunk6/slow.spef
+
+`engine/examples/retime.rs` rebuilds the trunk from its tree file as refine
+does and times it in every mode, corner and derate view, on the engine's own
+wire or, given a SPEF of one corner, on the extracted parasitics of every
+trunk net at that corner (coupling capacitance taken to ground, as the timer
+does by default). The error of a port is the measured arrival in
+`measure.json` less the modelled one, internal latency included.
+
+For the stage-by-stage comparison, a scratch Tcl script (not committed) read
+`6_final.odb` and the SPEF of one corner into OpenROAD with that corner's
+Liberty only, the mode's SDC and the 5% derate, as `calamansi::measure` does,
+and printed `arrival_max_rise`, `arrival_min_rise` and `slew_max_rise` of
+every pin on the 68 trunk and clock-logic nets. Routed lengths per layer were
+read from the same database with the OpenROAD Python wire decoder, and per-net
+capacitance from the SPEF, by scratch scripts as well.
+
+The model versions are the engine of commit c3c317d (old), that engine with
+the root's driving cell, and with the clock-logic nets' other loads as well
+(the current engine). The intermediate version was built from a copy of the
+current source with the other loads switched off.
+
+## Causes
+
+**Root port.** The SDC sets `set_driving_cell -lib_cell BUFx4_ASAP7_75t_R
+-pin Y [all_inputs]`, which covers `clk_in`. The engine timed the root net
+from an ideal port and read 3.6 ps and 10.8 ps of slew at the first buffer's
+input (func SS, late), where the timer reads 18.3 ps and 39.1 ps. The slower
+slew costs the first stage another 11.4 ps, so about 26 ps of the common error
+at SS came from the root. The timer adds the driving cell's delay into the
+root net's load less its delay into no load. The engine now does the same and
+matches the first pin to 0.1 ps.
+
+**Divider leg.** The net of the divider flop's QN (`div_qn`) also reaches its
+own D pin and the inverter `_05101_`, which carry no clock. The engine gave
+the flop only the buffer `u_div_buf` as load, so the clock-to-output arc was
+4.7 ps fast and `u_div_buf` 2.4 ps fast at SS. The coders stood 7 ps later in
+half than in func against the model on both trees. The engine now lumps the
+capacitance of such pins at the driver of every clock-logic net. On the
+extracted parasitics the divider leg then matches the timer to 0.1 ps
+(`u_div_buf/A` 341.2 ps in both, slew 46.6 against 46.5 ps).
+
+**Wire parasitics.** On the extracted parasitics the engine's model is within
+0.6 ps of the timer on every stage of trunk6 at func SS but the one after the
+coders' mux (2.9 ps, below), so the rest of the spread is the engine's own
+wire. Its per-net wire capacitance stands 0.82 to 1.77 times
+below the extracted one on trunk6's trunk nets (341.4 fF extracted against
+325.5 fF modelled in all). A quarter of the extracted capacitance is coupling
+(63.6 fF on the trunk nets, 20.3 fF of it between the engine's own nets). One
+net shows it plainly: `ctr_net_3363` (128 um, mostly M6) is modelled at
+14.37 fF and extracted at 19.24 fF, 9.30 fF of which couples to the repair
+net `net1015` and 2.62 fF to `_02852_`. Its sinks then see 97.5 and 114.3 ps
+of slew against the model's 75.3 and 82.4 ps, and the coder and tile branches
+below it come 8.1 ps later than modelled. The branch of `ctr_net_3341`, which
+runs beside `ctr_net_3606` with 3.67 fF between them, is 8.2 ps late on
+`u_tile3` and 6.4 ps on `u_tile1`. The two mirrored tiles' 8 ps is this
+wire, not their orientation: on the extracted parasitics all four tiles
+stand at -0.6 ps.
+
+The routed length is not the cause. The routed trunk nets hold 3,165 um on M4
+to M7 and 199 um on M1 to M3 against the engine's 3,376 um, and
+`ctr_net_3363` routes 20.7, 9.5, 76.6 and 18.8 um on M4 to M7 against the
+engine's 22, 10, 76 and 20 um. A least-squares fit of the extracted
+capacitance of all 155 trunk and leaf nets on their routed length per layer
+gives 0.102, 0.092, 0.102 and 0.089 fF/um on M4 to M7 (the bundle has 0.087,
+0.087, 0.124 and 0.109 fF/um, the sampled figures times 1.3) and 0.141 fF/um
+on M1 to M3, with 15% to 20% of scatter per net left. Timed with those
+figures, the old model's spread on trunk6 at func SS fell only from 17.3 to
+13.6 ps, and trunk3's common error goes the other way from trunk6's, so the
+figures were not changed on the strength of one run.
+
+## Figures
+
+Error spread / mean error in ps, measured minus modelled, per mode, corner
+and derate view. The last column times the same tree with the current engine
+on the extracted parasitics of its own run and corner.
+
+Run `trunk6`:
+
+| scenario | view | old model | with root drive | with clock-logic loads | on extracted parasitics |
+|---|---|---|---|---|---|
+| func/slow | late | 17.3 / +29.8 | 17.3 / +2.5 | 17.3 / +2.5 | 4.6 / +0.2 |
+| func/slow | early | 14.4 / +18.6 | 14.4 / -6.1 | 14.4 / -6.1 | 3.1 / -8.2 |
+| func/fast | late | 12.4 / +15.0 | 12.4 / +4.8 | 12.4 / +4.8 | 1.6 / +0.3 |
+| func/fast | early | 9.0 / +9.6 | 9.0 / +0.4 | 9.0 / +0.4 | 1.9 / -3.6 |
+| half/slow | late | 24.5 / +33.2 | 24.5 / +5.8 | 17.3 / +3.8 | 4.6 / +0.2 |
+| half/slow | early | 14.4 / +20.3 | 14.4 / -4.4 | 14.4 / -6.3 | 7.5 / -9.5 |
+| half/fast | late | 17.0 / +16.3 | 17.0 / +6.1 | 13.3 / +5.0 | 1.7 / +0.3 |
+| half/fast | early | 10.6 / +10.4 | 10.6 / +1.1 | 9.0 / +0.2 | 3.5 / -4.1 |
+
+Run `trunk3`:
+
+| scenario | view | old model | with root drive | with clock-logic loads | on extracted parasitics |
+|---|---|---|---|---|---|
+| func/slow | late | 8.6 / +10.0 | 8.6 / -17.4 | 8.6 / -17.4 | 4.6 / +0.4 |
+| func/slow | early | 10.1 / +0.5 | 10.1 / -24.3 | 10.1 / -24.3 | 3.0 / -8.1 |
+| func/fast | late | 5.4 / +6.6 | 5.4 / -3.6 | 5.4 / -3.6 | 1.6 / +0.3 |
+| func/fast | early | 5.6 / +2.0 | 5.6 / -7.2 | 5.6 / -7.2 | 1.9 / -3.6 |
+| half/slow | late | 18.2 / +14.0 | 18.2 / -13.5 | 10.9 / -15.5 | 4.6 / +0.4 |
+| half/slow | early | 8.2 / +2.9 | 8.2 / -22.0 | 8.5 / -23.9 | 7.5 / -9.4 |
+| half/fast | late | 9.2 / +8.4 | 9.2 / -1.9 | 5.5 / -2.9 | 1.6 / +0.3 |
+| half/fast | early | 4.9 / +3.2 | 4.9 / -6.0 | 4.9 / -7.0 | 3.4 / -4.1 |
+
+The old model's late figures of the first column are those of
+`flow/trunk/port_errors.py` in runs/trunk-first.md. The two fixes remove the
+mode difference of the late view (half equals func on trunk6 at SS) and most
+of the common error at SS. The spread left with the engine's own wire is
+17.3 ps on trunk6 and 8.6 to 10.9 ps on trunk3, above the 7.9 ps budget at
+SS on both, and it is the wire's alone.
+
+## Still open
+
+- Wire capacitance per net. Coupling to nets routed after the trunk is not
+  known when the engine builds, and it moved single branches by 6 to 8 ps
+  here. A spacing rule on the long trunk nets would make it small and
+  predictable. It was not tried, because the rules and layers of the trunk are
+  chosen elsewhere and a trial needs a routed chip. Refinement corrects it per
+  port, since it is measured.
+- The coders' mux (`AO22x2`). The engine takes the arc from `A1` without a
+  `when` condition, and the timer the worst of those the case analysis leaves
+  open. The mux output's slew is 23.0 ps modelled against 31.4 ps, and the
+  coders stand 2.8 ps late at SS on the extracted parasitics.
+- The early view. The timer's early arrivals stand 0.889 of the late ones on
+  every stage (0.872 at the root), against the 0.905 that the derates give,
+  so the early mean is 8 ps lower than the late one at SS. It is common to
+  every port apart from 1 to 2 ps, and 3 to 4 ps more on the coders in half,
+  where the divider's early arc is involved. The cause was not found.
+- Whether the first build now measures inside the bound was not checked,
+  since no tree was built and routed with the new model.
+
+## Refinement's known misses
+
+The padding program kept every port inside a window around the common target
+with one excess per slot that all ports shared, so when a target could not
+move far enough the early port fell as far as the late one stood out. The
+program now pays first for the spread of each slot's ports beyond the
+window's width and only then for ports outside the window, with a late and an
+early excess apart. `cargo test --release` in `engine/`:
+
+| test | before | after |
+|---|---|---|
+| `refine::tests::measured_error_is_padded_out` | 9.74 / 7.08 ps at SS / FF, listed miss | 6.54 / 3.82 ps, passes |
+| `refine_on_stored_arrivals_corrects_the_model_and_stops_inside_the_noise_allowance` | 24.3 ps at SS, listed miss | 21.47 / 21.11 ps at SS / FF, listed miss |
+
+The second case is left as a known miss. Its tile branch buffer sits one
+gcell from its driver and the port edge below it has no room for a hairpin,
+so refine can slow the tile only by sizes, and the planted 32 ps on the dmux
+cannot be met by speeding that branch, whose port slew is at the low edge of
+its latency table.
