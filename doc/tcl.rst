@@ -82,7 +82,9 @@ option                default    meaning
                                  ``spacing`` with a neighbour each side at
                                  the width's spacing
 ``-rc_cap_scale``     1.0        factor on the sampled capacitance, for the
-                                 coupling of a routed chip's neighbours
+                                 coupling of a routed chip's neighbours; one
+                                 number, or layer and factor pairs that cover
+                                 every trunk layer
 ``-prefix``           ``ctr_``   name prefix of trunk objects
 ``-dont_touch``       flagged    held nets; default the nets marked dont-touch
 ``-register_slew_ps`` 60         limit of the register clock-slew check

@@ -140,6 +140,28 @@ proc calamansi::export {args} {
     }
   }
 
+  # one factor for every layer, or layer and factor pairs covering each trunk layer
+  set cap_scale [dict get $o -rc_cap_scale]
+  if {[llength $cap_scale] == 1} {
+    set factors {}
+    foreach layer_name [dict get $o -trunk_layers] {
+      dict set factors $layer_name $cap_scale
+    }
+    set cap_scale $factors
+  } elseif {[llength $cap_scale] % 2} {
+    fail export "-rc_cap_scale takes a number or pairs of layer and number"
+  }
+  foreach layer_name [dict get $o -trunk_layers] {
+    if {![dict exists $cap_scale $layer_name]} {
+      fail export "-rc_cap_scale gives no factor for layer $layer_name"
+    }
+  }
+  dict for {layer_name factor} $cap_scale {
+    if {![string is double -strict $factor] || $factor <= 0} {
+      fail export "-rc_cap_scale of $layer_name must be a positive number"
+    }
+  }
+
   # rc from the extractor
   set widths [trunk_widths [lindex $lefs 0] [dict get $o -trunk_layers] [dict get $o -wide_widths]]
   set rc_job [dict create tech_lef [lindex $lefs 0] rules [file normalize [dict get $o -rc_rules]] \
@@ -149,10 +171,6 @@ proc calamansi::export {args} {
     fail export "-rc_neighbours must be none or spacing"
   }
   set rc [run_worker export rc $rc_job $scratch]
-  set cap_scale [dict get $o -rc_cap_scale]
-  if {![string is double -strict $cap_scale] || $cap_scale <= 0} {
-    fail export "-rc_cap_scale must be a positive number"
-  }
   write_text [file join $partial rc.json] [rc_json $rc $cap_scale]
   write_text [file join $partial rc_calibration.txt] [dict get $rc note]
 
@@ -861,7 +879,7 @@ proc calamansi::rc_json {rc cap_scale} {
     foreach entry $entries {
       lassign $entry width r_per_um c_per_um
       lappend widths [jo width_um [jn $width] r_ohm_per_um [jn $r_per_um] \
-        c_ff_per_um [jn [expr {$c_per_um * $cap_scale}]]]
+        c_ff_per_um [jn [expr {$c_per_um * [dict get $cap_scale $layer_name]}]]]
     }
     lappend layers $layer_name [ja {*}$widths]
   }

@@ -2,8 +2,10 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $::env(TRUNK_DB)
 file delete -force $::env(TRUNK_BUNDLE)
-# On the reduced chip's routed trunk the extracted capacitance of nets over
-# 100 um ran 1.1 to 1.4 times the lone sample wire's, from the signal wires
-# beside them (runs/engine-reduced.md), so the sample is scaled by 1.3.
+# Routed wires run beside signal wires that the lone sample wire lacks, and
+# far more of them on M4 and M5 than on M6 and M7. A fit of the extracted
+# capacitance of the first chip's routed clock nets on their length per layer
+# gave these factors on the sample (runs/engine-accuracy.md).
 calamansi::export -out $::env(TRUNK_BUNDLE) -modes $modes -liberty $liberty -latency $latency \
-  -lefs $lefs -rc_rules $platform/rcx_patterns.rules -buffers $buffers -rc_cap_scale 1.3
+  -lefs $lefs -rc_rules $platform/rcx_patterns.rules -buffers $buffers \
+  -rc_cap_scale {M4 1.52 M5 1.31 M6 1.03 M7 1.08}

@@ -5,8 +5,13 @@ if {[info exists ::env(DROP_CORNER)]} {
   dict unset liberty $::env(DROP_CORNER)
   set out $work/bundle_without_$::env(DROP_CORNER)
 }
+set cap_scale {M4 1.52 M5 1.31 M6 1.03 M7 1.08}
+if {[info exists ::env(CAP_SCALE)]} {
+  set cap_scale $::env(CAP_SCALE)
+  set out $work/bundle_scaled
+}
 read_db $work/placed.odb
 file delete -force $out
 calamansi::export -out $out -modes $modes -liberty $liberty \
   -latency [list $mini/latency_made_up.json] -lefs $lefs \
-  -rc_rules $platform/rcx_patterns.rules -buffers $buffers
+  -rc_rules $platform/rcx_patterns.rules -buffers $buffers -rc_cap_scale $cap_scale

@@ -59,6 +59,8 @@ check export "${openroad_run[@]}" "$here/export.tcl"
 check bundle python3 "$here/check_bundle.py" "$work/bundle"
 check_fails export_missing_corner "has no corner typical" \
   env DROP_CORNER=typical "${openroad_run[@]}" "$here/export.tcl"
+check_fails export_scale_without_a_layer "gives no factor for layer M7" \
+  env CAP_SCALE="M4 1.5 M5 1.3 M6 1.0" "${openroad_run[@]}" "$here/export.tcl"
 
 # change lists
 check apply "${openroad_run[@]}" "$here/apply.tcl"
