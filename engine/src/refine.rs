@@ -627,6 +627,40 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
         Ok(())
     };
 
+    // Padding drawn by the build on a branch that measures late is taken out
+    // first, edge by edge while the corrected spread falls, because the
+    // program can only add wire and a short branch may have no room for it.
+    loop {
+        let now = worst(&build::evaluate_trunk(&trunk, bundle, &slots)?);
+        let mut found: Option<(f64, Trunk)> = None;
+        for n in 0..trunk.nodes.len() {
+            let Some(parent) = trunk.nodes[n].parent else { continue };
+            let node = &trunk.nodes[n];
+            if node.kept || node.path.len() < 2 || !clear_of_registers(&trunk, n) {
+                continue;
+            }
+            let (Some(&first), Some(&last)) = (node.path.first(), node.path.last()) else { continue };
+            let Some(direct) = router.route(first, last) else { continue };
+            if direct.len() >= node.path.len() {
+                continue;
+            }
+            let from = dme::pin_point_of(bundle, &trunk, parent, true);
+            let to = dme::pin_point_of(bundle, &trunk, n, false);
+            let mut candidate = trunk.clone();
+            candidate.nodes[n].wire = wire_of(&direct, from, to);
+            candidate.nodes[n].path = direct;
+            let spread = worst(&build::evaluate_trunk(&candidate, bundle, &slots)?);
+            if spread < now - 0.05 && found.as_ref().is_none_or(|(best, _)| spread < *best) {
+                found = Some((spread, candidate));
+            }
+        }
+        match found {
+            Some((_, straightened)) => trunk = straightened,
+            None => break,
+        }
+    }
+    consider(&trunk, &held, &mut best)?;
+
     // the padding is planned at the measured timing and solved again at
     // each round's own, then drawn, and what the drawing moved is corrected
     build::measure_drawable(&mut trunk, bundle, &router, wire_of);

@@ -93,7 +93,7 @@ fn change_list_has_its_header_its_count_and_prefixed_names_and_a_cut_file_is_ref
 }
 
 #[test]
-#[ignore = "known miss: refine leaves 21.5 ps at SS on the planted dmux error, above the stop at 0.90 B = 20.25 ps, because the tile branch buffer sits one gcell from its driver and neither of its edges can take a hairpin"]
+#[ignore = "known miss: refine now brings the planted dmux error inside the stop (12.96 and 14.45 ps at SS and FF), but on the refined tree a measurement just outside the stop finds no element left, because the tile branch has no room for a hairpin and the dmux port slew sits at the low edge of its table, so no change is written"]
 fn refine_on_stored_arrivals_corrects_the_model_and_stops_inside_the_noise_allowance() {
     let case = small("refine");
     let run = case.run(&["build", "--bundle", "bundle", "--out", "built"]);
