@@ -411,6 +411,10 @@ modelled) corrects the early view too.
 
 Refine corrects each port by its measured error and solves the build's
 padding program again with sizes at existing levels and padding wire only.
+Before it adds anything, it takes out padding that the build drew on an edge,
+routing the edge again on its shortest path, edge by edge while the corrected
+spread falls, because a branch that measures late may be the one that was
+padded, and a short branch may have no room for a hairpin.
 The common target of each corner and view starts at the measured common
 arrival, the midpoint of the measured port arrivals over every mode, so an
 error shared by every port changes nothing. A target may move from there only
