@@ -36,8 +36,10 @@ capacitance from the SPEF, by scratch scripts as well.
 
 The model versions are the engine of commit c3c317d (old), that engine with
 the root's driving cell, and with the clock-logic nets' other loads as well
-(the current engine). The intermediate version was built from a copy of the
-current source with the other loads switched off.
+(the current engine, commit 09a6b37 on). The intermediate version was built
+from a copy of the current source with the other loads switched off. The
+layer factors were tried on a copy of the bundle with only `rc.json`
+rewritten.
 
 ## Causes
 
@@ -83,10 +85,15 @@ engine's 22, 10, 76 and 20 um. A least-squares fit of the extracted
 capacitance of all 155 trunk and leaf nets on their routed length per layer
 gives 0.102, 0.092, 0.102 and 0.089 fF/um on M4 to M7 (the bundle has 0.087,
 0.087, 0.124 and 0.109 fF/um, the sampled figures times 1.3) and 0.141 fF/um
-on M1 to M3, with 15% to 20% of scatter per net left. Timed with those
-figures, the old model's spread on trunk6 at func SS fell only from 17.3 to
-13.6 ps, and trunk3's common error goes the other way from trunk6's, so the
-figures were not changed on the strength of one run.
+on M1 to M3, with 17.5% of scatter per net left. The same fit on trunk3's
+routed nets gives 0.101, 0.083, 0.093 and 0.092 fF/um (16.9% scatter), so the
+layer figures hold from one run to the other while the coupling of single
+nets does not. Each fit, applied to the other run, lowers the spread there
+(trunk6 at func SS 17.3 to 12.3 ps with trunk3's figures, trunk3 8.6 to
+5.3 ps with trunk6's). The trunk flow's export now scales the sampled
+capacitance by 1.52, 1.31, 1.03 and 1.08 on M4 to M7, the mean of the two
+fits, in place of 1.3 on every layer. The trunk runs more of its length on M6
+and M7 than the signal wiring does, which the single factor missed.
 
 ## Figures
 
@@ -120,6 +127,35 @@ Run `trunk3`:
 | half/fast | late | 9.2 / +8.4 | 9.2 / -1.9 | 5.5 / -2.9 | 1.6 / +0.3 |
 | half/fast | early | 4.9 / +3.2 | 4.9 / -6.0 | 4.9 / -7.0 | 3.4 / -4.1 |
 
+With the layer factors (the bundle's capacitance divided by 1.3 and scaled
+by 1.52, 1.31, 1.03 and 1.08), against the current engine on the bundle as it
+was:
+
+| run | scenario | view | current engine | with layer factors |
+|---|---|---|---|---|
+| `trunk6` | func/slow | late | 17.3 / +2.5 | 13.1 / +17.3 |
+| `trunk6` | func/slow | early | 14.4 / -6.1 | 10.6 / +7.2 |
+| `trunk6` | func/fast | late | 12.4 / +4.8 | 11.6 / +10.6 |
+| `trunk6` | func/fast | early | 9.0 / +0.4 | 7.2 / +5.7 |
+| `trunk6` | half/slow | late | 17.3 / +3.8 | 13.1 / +18.1 |
+| `trunk6` | half/slow | early | 14.4 / -6.3 | 10.6 / +6.7 |
+| `trunk6` | half/fast | late | 13.3 / +5.0 | 11.4 / +10.6 |
+| `trunk6` | half/fast | early | 9.0 / +0.2 | 6.7 / +5.2 |
+| `trunk3` | func/slow | late | 8.6 / -17.4 | 5.0 / -2.9 |
+| `trunk3` | func/slow | early | 10.1 / -24.3 | 6.5 / -11.2 |
+| `trunk3` | func/fast | late | 5.4 / -3.6 | 3.1 / +2.1 |
+| `trunk3` | func/fast | early | 5.6 / -7.2 | 2.8 / -2.0 |
+| `trunk3` | half/slow | late | 10.9 / -15.5 | 10.2 / -1.4 |
+| `trunk3` | half/slow | early | 8.5 / -23.9 | 6.3 / -11.1 |
+| `trunk3` | half/fast | late | 5.5 / -2.9 | 4.7 / +2.6 |
+| `trunk3` | half/fast | early | 4.9 / -7.0 | 2.9 / -2.0 |
+
+The common part moves by up to 15 ps with the factors, in opposite
+directions on the two runs, and does not move the skew. The spread falls in
+every scenario. What is left on trunk6 is mostly the two nets with coupling
+to later signal wires above, and on trunk3 in half at SS the coders' 5 ps
+from the divider flop's clock branch of `ctr_net_3363`.
+
 The old model's late figures of the first column are those of
 `flow/trunk/port_errors.py` in runs/trunk-first.md. The two fixes remove the
 mode difference of the late view (half equals func on trunk6 at SS) and most
@@ -135,10 +171,14 @@ SS on both, and it is the wire's alone.
   predictable. It was not tried, because the rules and layers of the trunk are
   chosen elsewhere and a trial needs a routed chip. Refinement corrects it per
   port, since it is measured.
-- The coders' mux (`AO22x2`). The engine takes the arc from `A1` without a
-  `when` condition, and the timer the worst of those the case analysis leaves
-  open. The mux output's slew is 23.0 ps modelled against 31.4 ps, and the
-  coders stand 2.8 ps late at SS on the extracted parasitics.
+- The coders' mux (`AO22x2`). On the extracted parasitics the coders stand
+  2.8 to 3.1 ps late at SS and 1.4 ps at FF. The mux delay matches the timer
+  to 0.3 ps, but the timer reads 31.4 ps of slew at its output where its own
+  `report_dcalc` from `A1` gives 22.2 ps and the engine 23.0 ps, and the next
+  buffer is 2.9 ps slower for it. The arcs from `A2` and `B2` are disabled by
+  the constants and the arc from `B1` by the mode's `set_disable_timing`. The
+  worst of `A1`'s conditional arcs was tried in the engine and changed
+  nothing, so it was not kept. Where the timer's slew comes from is not known.
 - The early view. The timer's early arrivals stand 0.889 of the late ones on
   every stage (0.872 at the root), against the 0.905 that the derates give,
   so the early mean is 8 ps lower than the late one at SS. It is common to
@@ -149,20 +189,32 @@ SS on both, and it is the wire's alone.
 
 ## Refinement's known misses
 
-The padding program kept every port inside a window around the common target
+Two changes were made. The padding program kept every port inside a window
+around the common target
 with one excess per slot that all ports shared, so when a target could not
 move far enough the early port fell as far as the late one stood out. The
 program now pays first for the spread of each slot's ports beyond the
 window's width and only then for ports outside the window, with a late and an
-early excess apart. `cargo test --release` in `engine/`:
+early excess apart. And the program can only add wire, while the branch that
+measures late may be the one the build padded. Refine now takes such padding
+out first, routing an edge again on its shortest path while the corrected
+spread falls. `cargo test --release` in `engine/`:
 
 | test | before | after |
 |---|---|---|
 | `refine::tests::measured_error_is_padded_out` | 9.74 / 7.08 ps at SS / FF, listed miss | 6.54 / 3.82 ps, passes |
-| `refine_on_stored_arrivals_corrects_the_model_and_stops_inside_the_noise_allowance` | 24.3 ps at SS, listed miss | 21.47 / 21.11 ps at SS / FF, listed miss |
+| `refine_on_stored_arrivals_corrects_the_model_and_stops_inside_the_noise_allowance` | 24.3 ps at SS, listed miss | 12.96 / 14.45 ps at SS / FF, listed miss |
 
-The second case is left as a known miss. Its tile branch buffer sits one
-gcell from its driver and the port edge below it has no room for a hairpin,
-so refine can slow the tile only by sizes, and the planted 32 ps on the dmux
-cannot be met by speeding that branch, whose port slew is at the low edge of
-its latency table.
+The second case now closes its planted 32 ps on the dmux inside the stop of
+0.90 B = 20.25 ps, by taking out the build's hairpin on the dmux branch and
+two resizes. It stays a known miss for its boundary step: on the refined tree
+a measurement 0.25 ps outside the stop finds no element left, because the
+tile branch buffer sits one gcell from its driver with no room for a hairpin
+below it and the dmux port slew is at the low edge of its latency table, so
+refine writes no change where the test expects one.
+
+On trunk6's stored arrivals (the bundle exported again for `trunk6-r1`, the
+tree and measurement of `trunk6`), refine now models 12.28, 7.22, 8.65 and
+8.12 ps (func SS and FF, half SS and FF), against 11.00, 7.32, 15.08 and
+8.28 ps from main's refine in runs/trunk-first.md, with 3 cells and 9 nets
+changed. That change list was not routed or measured.
