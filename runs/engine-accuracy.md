@@ -156,6 +156,31 @@ every scenario. What is left on trunk6 is mostly the two nets with coupling
 to later signal wires above, and on trunk3 in half at SS the coders' 5 ps
 from the divider flop's clock branch of `ctr_net_3363`.
 
+The reduced chip gives a third case with another floorplan. Its stored run
+`trunk-c13` (`build/chip/reduced`, bundle exported before the 1.3 factor,
+so at the sample's figures) measured 16.8/14.7/10.5/14.7 ps of skew. A fit of
+its 55 trunk nets gives factors of 1.55, 1.52, 0.95 and 0.87 on M4 to M7
+(22.7% scatter), the same pattern as the first chip's, with M5 heavier.
+Timed again at func SS (late view), spread / mean in ps:
+
+| model | `trunk-c13` func/slow | half/slow | func/fast | half/fast |
+|---|---|---|---|---|
+| old, sample figures | 3.7 / +68.2 | 4.0 / +68.1 | 6.9 / +29.3 | 6.9 / +28.8 |
+| current, sample figures | 3.8 / +35.1 | 11.4 / +32.9 | 6.9 / +18.0 | 7.9 / +16.5 |
+| current, 1.3 on every layer | 11.9 / -2.5 | 8.4 / -1.4 | 7.6 / +1.3 | 7.6 / +1.5 |
+| current, layer factors | 9.3 / -4.9 | 9.3 / -3.6 | 7.1 / +1.2 | 7.1 / +1.3 |
+| current, extracted parasitics | 4.3 / +0.1 | 4.2 / +0.1 | 1.4 / +0.3 | 1.4 / +0.3 |
+
+This tree was balanced by the engine on the sample's figures, so its spread
+is smallest there, where every net is about equally short of its extracted
+capacitance and the error is a common +35 ps. Against the 1.3 factor that the
+flow used until now, the layer factors lower the spread on all three trees.
+The divider's other loads raise the half-mode spread on this tree at the
+sample's figures, because they uncover a shortfall of the engine's wire on
+the func leg to `u_clkmux/A1` (22.1 ps) that was larger than on the divider's
+clock branch (15.2 ps). On the extracted parasitics both modes agree to
+0.1 ps.
+
 The old model's late figures of the first column are those of
 `flow/trunk/port_errors.py` in runs/trunk-first.md. The two fixes remove the
 mode difference of the late view (half equals func on trunk6 at SS) and most
