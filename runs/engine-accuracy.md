@@ -188,6 +188,40 @@ of the common error at SS. The spread left with the engine's own wire is
 17.3 ps on trunk6 and 8.6 to 10.9 ps on trunk3, above the 7.9 ps budget at
 SS on both, and it is the wire's alone.
 
+## Reduced chip end to end
+
+One reduced-chip trunk was built and routed with the current engine and the
+layer factors (engine and flow of commit a8db4e2, placement and bundle stamp
+copied from main's reduced chip, the bundle exported again because the
+export changed):
+
+    make -C flow/trunk trunk ARR=reduced RUN=trunk CORES=4
+
+The build took 7.1 s and met every check with 7.23/7.12/5.74/6.78 ps of skew
+in its own model (func SS and FF, half SS and FF) and 7 stages. Detailed
+routing took 8 min 44 s on 4 threads and left no violation. Measured:
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow      4.2    4.2    1.0   70.2  7                0     19.8       0.0     14.5       0.0
+    func/fast      9.1    9.1    8.2   45.3  7                0    175.5       0.0     13.5       0.0
+    half/slow      7.2    7.2    2.8   75.1  7                0     19.8       0.0     14.5       0.0
+    half/fast      7.3    6.0    7.3   42.2  7                0    175.5       0.0     13.5       0.0
+
+| scenario | late view | early view |
+|---|---|---|
+| func/slow | 7.3 / +8.2 | 0.7 / -1.0 |
+| func/fast | 4.5 / +6.1 | 1.1 / +1.8 |
+| half/slow | 5.0 / +7.6 | 6.3 / -3.0 |
+| half/fast | 2.1 / +5.4 | 3.2 / +0.7 |
+
+(error spread / mean error in ps). The first build is inside the bound in
+every scenario, and the error spread is inside the 7.9 ps budget in every
+scenario and view, against main's last measured reduced trunk (`trunk-c13`,
+16.8/14.7/10.5/14.7 ps). The trunk's capacitance at SS is 172.4 fF. No stock
+baseline was run beside it, so no bar against the stock tree was judged, and
+the guide check and a refinement round were not run. The first chip was not
+built or routed again.
+
 ## Still open
 
 - Wire capacitance per net. Coupling to nets routed after the trunk is not
@@ -209,8 +243,11 @@ SS on both, and it is the wire's alone.
   so the early mean is 8 ps lower than the late one at SS. It is common to
   every port apart from 1 to 2 ps, and 3 to 4 ps more on the coders in half,
   where the divider's early arc is involved. The cause was not found.
-- Whether the first build now measures inside the bound was not checked,
-  since no tree was built and routed with the new model.
+- Whether the first chip's first build now measures inside the bound was
+  not checked. Only the reduced chip was built and routed with the new
+  model (above). The layer factors were fitted on the first chip, and the
+  reduced chip's own fit puts M5 at 1.52 rather than 1.31, so the factors
+  are the chip's, not the process's.
 
 ## Refinement's known misses
 
