@@ -10,7 +10,7 @@ No tree was built, routed or measured again.
 
 ## What was run
 
-Every figure below comes from the stored products of main's runs `trunk6` and
+Every figure below comes from the stored products of the runs `trunk6` and
 `trunk3` (`build/chip/first/RUN/engine/tree.json`, `measure/measure.json`,
 `slow.spef`, `fast.spef`, `6_final.odb`) and the first chip's placement
 bundle (`build/chip/first/bundle`).
@@ -192,7 +192,7 @@ SS on both, and it is the wire's alone.
 
 One reduced-chip trunk was built and routed with the current engine and the
 layer factors (engine and flow of commit a8db4e2, placement and bundle stamp
-copied from main's reduced chip, the bundle exported again because the
+copied from the stored reduced chip, the bundle exported again because the
 export changed):
 
     make -C flow/trunk trunk ARR=reduced RUN=trunk CORES=4
@@ -216,7 +216,7 @@ routing took 8 min 44 s on 4 threads and left no violation. Measured:
 
 (error spread / mean error in ps). The first build is inside the bound in
 every scenario, and the error spread is inside the 7.9 ps budget in every
-scenario and view, against main's last measured reduced trunk (`trunk-c13`,
+scenario and view, against the last measured reduced trunk (`trunk-c13`,
 16.8/14.7/10.5/14.7 ps). The trunk's capacitance at SS is 172.4 fF. No stock
 baseline was run beside it, so no bar against the stock tree was judged, and
 the guide check and a refinement round were not run. The first chip was not
@@ -278,5 +278,5 @@ refine writes no change where the test expects one.
 On trunk6's stored arrivals (the bundle exported again for `trunk6-r1`, the
 tree and measurement of `trunk6`), refine now models 12.28, 7.22, 8.65 and
 8.12 ps (func SS and FF, half SS and FF), against 11.00, 7.32, 15.08 and
-8.28 ps from main's refine in runs/trunk-first.md, with 3 cells and 9 nets
+8.28 ps from the refine of runs/trunk-first.md, with 3 cells and 9 nets
 changed. That change list was not routed or measured.
