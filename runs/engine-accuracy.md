@@ -6,7 +6,8 @@ from the measured ones (error spread) with a mean of up to +33.2 ps
 (runs/trunk-first.md). The budget for the spread is 2 x 0.175 B = 7.9 ps.
 This record finds what moved the error by timing the stored, routed trees
 again, and gives the error before and after each fix of the engine's model.
-No tree was built, routed or measured again.
+No first-chip tree was built or routed again. One reduced-chip trunk was
+built, routed and measured with the fixed model (last section but one).
 
 ## What was run
 
