@@ -106,27 +106,55 @@ proc calamansi::openroad_exe {} {
 
 # child sessions: each job is a dict in a file, its result a dict in another
 proc calamansi::run_worker {command task job folder} {
+  return [lindex [run_workers $command [list $task $job] $folder] 0]
+}
+
+# sessions side by side, given as task and job pairs, results in their order
+proc calamansi::run_workers {command tasks folder} {
   variable home
   variable threads
   file mkdir $folder
-  set job_file [file join $folder $task.job]
-  set result_file [file join $folder $task.result]
-  set log_file [file join $folder $task.log]
-  file delete $result_file
-  dict set job task $task
-  dict set job result $result_file
-  write_text $job_file $job
-  set ::env(CALAMANSI_JOB) $job_file
-  set status [catch {
-    exec [openroad_exe] -no_init -no_splash -threads $threads -exit \
-      [file join $home worker.tcl] >$log_file 2>@1
-  } message]
-  unset ::env(CALAMANSI_JOB)
-  if {$status || ![file isfile $result_file]} {
-    set tail [lrange [split [read_text $log_file] \n] end-15 end]
-    fail $command "$task session failed (log $log_file):\n[join $tail \n]"
+  set sessions {}
+  set failures {}
+  foreach {task job} $tasks {
+    set job_file [file join $folder $task.job]
+    set result_file [file join $folder $task.result]
+    set log_file [file join $folder $task.log]
+    file delete $result_file
+    dict set job task $task
+    dict set job result $result_file
+    write_text $job_file $job
+    set ::env(CALAMANSI_JOB) $job_file
+    # Tcl opens no pipe for reading whose output goes to a file, so the
+    # session's pipe is opened for writing and left empty.
+    if {[catch {
+      open |[list [openroad_exe] -no_init -no_splash -threads $threads -exit \
+        [file join $home worker.tcl] >$log_file 2>@1] w
+    } channel]} {
+      lappend failures "$task session did not start: $channel"
+      set channel {}
+    }
+    lappend sessions $task $channel $result_file $log_file
   }
-  return [read_text $result_file]
+  unset ::env(CALAMANSI_JOB)
+
+  # every session is waited for before any failure is reported
+  set results {}
+  foreach {task channel result_file log_file} $sessions {
+    if {$channel eq ""} {
+      continue
+    }
+    if {[catch {close $channel}] || ![file isfile $result_file]} {
+      set tail [lrange [split [read_text $log_file] \n] end-15 end]
+      lappend failures "$task session failed (log $log_file):\n[join $tail \n]"
+      continue
+    }
+    lappend results [read_text $result_file]
+  }
+  if {[llength $failures]} {
+    fail $command [join $failures \n]
+  }
+  return $results
 }
 
 proc calamansi::block {command} {

@@ -47,14 +47,21 @@ proc calamansi::measure {args} {
   file mkdir $out
   set work [file join $out sessions]
 
-  # one fresh session for each mode and corner
-  set scenarios {}
+  # one fresh session for each mode and corner, all side by side
+  set tasks {}
   foreach {mode sdc} $modes {
     foreach corner $corners {
       set job [dict create odb $odb liberty [dict get $liberty $corner] sdc [file normalize $sdc] \
         spef [file normalize [dict get $spef $corner]] corner $corner mode $mode \
         derate [dict get $o -derate] latency [dict get $latency masters] work $work]
-      set result [run_worker measure measure-$mode-$corner $job $work]
+      lappend tasks measure-$mode-$corner $job
+    }
+  }
+  set results [run_workers measure $tasks $work]
+  set scenarios {}
+  foreach {mode sdc} $modes {
+    foreach corner $corners {
+      set results [lassign $results result]
       dict set scenarios $mode/$corner [scenario_figures $mode $corner $result]
     }
   }

@@ -89,6 +89,8 @@ check measure "${openroad_run[@]}" "$here/measure.tcl"
 check measure_figures python3 "$here/check_measure.py" "$work/measure/measure.json"
 check_fails measure_missing_corner "no SPEF for corner fast" \
   env DROP_CORNER=fast "${openroad_run[@]}" "$here/measure.tcl"
+check_fails measure_broken_session "measure-func-fast session failed" \
+  env BROKEN_CORNER=fast "${openroad_run[@]}" "$here/measure.tcl"
 
 # trunk and leaf nets of a traced network
 check classify "${openroad_run[@]}" "$here/classify.tcl"
