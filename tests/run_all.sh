@@ -15,6 +15,7 @@ rm -f "$log_dir"/*.pass
 
 total_cores=${TEST_CORES:-$(nproc)}
 reference_cores=15
+export TEST_CORES=$total_cores
 
 # one engine build for every suite that compiles it, the trunk flow's included
 export CARGO_TARGET_DIR=$PWD/build/engine

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # usage: tests/e2e/run.sh [partitions] [place] [routed], all three by default
-# the reduced chip end to end: partitions and their views, placement and the
-# bundle, then the stock baseline and its rerun beside the trunk and one
-# refinement round, with the measurements, guide checks and bars. E2E_CORES
-# is the whole run's share of the machine, split between the steps that run
-# side by side.
+# the reduced chip end to end: partitions and their views, placement, then the
+# stock baseline and its rerun beside the bundle, the trunk and one refinement
+# round, with the measurements, guide checks and bars. E2E_CORES is the whole
+# run's share of the machine, split between the steps that run side by side.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cores=${E2E_CORES:-${SUITE_CORES:-$(nproc)}}
+machine=${E2E_CORES:-${TEST_CORES:-$(nproc)}}
 build=$root/build/chip/reduced
 logs=$root/build/e2e
 mkdir -p "$logs"
@@ -20,7 +20,8 @@ step() {
   shift
   "$@" </dev/null >"$logs/$name.log" 2>&1
   status=$?
-  echo "$status $((SECONDS - start))" >"$logs/$name.status"
+  echo "$status $((SECONDS - start))" >"$logs/$name.status.part"
+  mv "$logs/$name.status.part" "$logs/$name.status"
   if [[ $status -eq 0 ]]; then
     message="pass  $name ($((SECONDS - start)) s)"
   else
@@ -36,6 +37,15 @@ forget() {
   for name in "$@"; do
     rm -f "$logs/$name.status"
   done
+}
+
+# a step of another chain, once it has ended
+await() {
+  local status seconds
+  while [[ ! -f $logs/$1.status ]]; do
+    sleep 1
+  done
+  read -r status seconds <"$logs/$1.status" && [[ $status -eq 0 ]]
 }
 
 # a step with no status did not run, because one before it in its chain failed
@@ -75,34 +85,34 @@ partitions() {
 }
 
 place() {
-  forget place bundle
-  step place make -C "$root/flow/chip" place ARR=reduced CORES="$cores" &&
-    step bundle make -C "$root/flow/trunk" bundle ARR=reduced CORES="$cores"
-  tally place bundle
+  forget place
+  step place make -C "$root/flow/chip" place ARR=reduced CORES="$cores"
+  tally place
 }
 
-# A stock run's detailed routing takes about 2.3 times a trunk run's, and the
-# trunk is routed twice in a row, so the two chains are balanced with a little
-# more than a third of the cores for the trunk and a little less for each
-# stock run.
+# The stock runs need no bundle, so they start straight after placement and
+# only their measurements wait for it. Each chain spends its first minute on
+# one thread (tree, repair, global route), and the constraint check and the
+# planted faults end beside it, so detailed routing is given the whole
+# machine. A stock run's detailed routing is about 2.4 times the trunk's, and
+# the trunk is routed twice in a row, so the three chains get a third each.
 routed() {
-  local names=(baseline measure-base baseline-rerun measure-rerun trunk check-trunk refine check-refine)
-  local base_cores=$(( (cores - 1) / 3 )) trunk_cores
-  (( base_cores >= 1 )) || base_cores=1
-  trunk_cores=$(( cores - 2 * base_cores ))
-  (( trunk_cores >= 1 )) || trunk_cores=1
+  local names=(bundle baseline measure-base baseline-rerun measure-rerun trunk check-trunk refine check-refine)
+  local each
+  each=$(share "$machine" 3)
   forget "${names[@]}"
   rm -f "$build/bars.txt"
 
-  { step baseline make -C "$root/flow/chip" baseline ARR=reduced RUN=base CORES="$base_cores" &&
-      step measure-base make -C "$root/flow/trunk" measure-base ARR=reduced BASE=base; } &
-  { step baseline-rerun make -C "$root/flow/chip" baseline ARR=reduced RUN=base2 CORES="$base_cores" &&
-      step measure-rerun make -C "$root/flow/trunk" measure-base ARR=reduced BASE=base2; } &
+  { step baseline make -C "$root/flow/chip" baseline ARR=reduced RUN=base CORES="$each" &&
+      await bundle && step measure-base make -C "$root/flow/trunk" measure-base ARR=reduced BASE=base; } &
+  { step baseline-rerun make -C "$root/flow/chip" baseline ARR=reduced RUN=base2 CORES="$each" &&
+      await bundle && step measure-rerun make -C "$root/flow/trunk" measure-base ARR=reduced BASE=base2; } &
 
   # a guide miss leaves the run measured and refined
-  { step trunk make -C "$root/flow/trunk" trunk ARR=reduced RUN=trunk CORES="$trunk_cores" && {
+  { step bundle make -C "$root/flow/trunk" bundle ARR=reduced CORES="$each" &&
+      step trunk make -C "$root/flow/trunk" trunk ARR=reduced RUN=trunk CORES="$each" && {
       step check-trunk make -C "$root/flow/trunk" check-trunk ARR=reduced RUN=trunk &
-      step refine make -C "$root/flow/trunk" refine ARR=reduced RUN=trunk ROUND=1 CORES="$trunk_cores" &&
+      step refine make -C "$root/flow/trunk" refine ARR=reduced RUN=trunk ROUND=1 CORES="$each" &&
         step check-refine make -C "$root/flow/trunk" check-refine ARR=reduced RUN=trunk ROUND=1
       wait
     }; } &
@@ -125,7 +135,11 @@ for stage in "${stages[@]}"; do
   esac
 done
 for stage in "${stages[@]}"; do
-  echo "$stage on $cores cores"
+  if [[ $stage == routed ]]; then
+    echo "$stage on $machine cores"
+  else
+    echo "$stage on $cores cores"
+  fi
   $stage
   [[ $failed -eq 0 || $stage == routed ]] || break
 done
