@@ -244,7 +244,9 @@ option              default    meaning
 
 Each mode at each corner is measured in a fresh session that reads only that
 corner's Liberty and SPEF, that mode's SDC and the database, with
-``set_timing_derate -early 0.95`` and ``-late 1.05``. In it, every partition
+``set_timing_derate -early 0.95`` and ``-late 1.05``. The sessions run side
+by side, and every one is waited for before a failed one is reported. In each
+session, every partition
 clock port must be on the clock network traced as for the export. A port's
 clock arrival and slew are the timer's rising arrival and slew at the pin, the
 latest for the late view and the earliest for the early one. Its latency is
