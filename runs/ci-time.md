@@ -1,116 +1,27 @@
 # CI time
 
-The last CI run took 2,794 s on 15 cores, against an aim of about 20 minutes.
-Its runner took the suites one at a time, and inside the reduced chip's run
-each group of steps waited for the slowest step of the group before it. Both
-runs below were made from a fresh clone with an empty environment and HOME,
-`env -i HOME= PATH=... FLOW_HOME=... .ci/run`, pinned to four cores because
-the machine was shared with other work.
+CI runs `.ci/run`, which calls `make test`, on a clean checkout with an empty
+HOME and no build folder, so every stage of the reduced chip is built in every
+run. The aim is about 20 minutes on 15 cores. The reduced chip is the critical
+path: its three partitions side by side and their views, the chip placement,
+then the stock baseline and its rerun beside the bundle, the trunk and its
+refinement round. Every other suite fits beside it.
 
-## Runs
+## Rehearsals
 
 | run | commit | cores | wall time | outcome |
 |---|---|---|---|---|
-| old runner | 1157aa3 | 4 (`E2E_CORES=4`) | 1,280 s, cut short | the three partition runs were ended by a SIGTERM from outside the run, 909 s in, during detailed routing |
-| new runner | 78633d5 | 4 (`TEST_CORES=4`) | 4,230 s | `suites: 10 passed, 0 failed`, four known misses as listed |
+| old runner | 1157aa3 | 4 (`E2E_CORES=4`) | 1,280 s, cut short | the partition runs were ended by a SIGTERM from outside the run, 909 s in |
+| new runner | 78633d5 | 4 (`TEST_CORES=4`) | 4,230 s | `suites: 10 passed, 0 failed` |
+| clean clone | 7587d59 | 15, one full-chip trunk run (6 threads) beside it | 1,488 s | `suites: 11 passed, 0 failed in 1488s on 15 cores` |
+| clean clone | 11f0129 | 15, machine otherwise idle | 1,416 s | `suites: 11 passed, 0 failed in 1416s on 15 cores` |
 
-The changes after 78633d5 (d42fbf7, ee1be9c) only change the cores that the
-reduced chip's steps get on a large machine. At four cores they give exactly
-the shares of the run above. a84b836 reports a listed suite that could not
-run for a failed suite before it as failed. `tests/run_all.sh reduced-place
-constraints faults reduced-bars engine-misses` was run again at ee1be9c on
-that run's build folder, and four quick suites at a84b836, with the same
-outcomes.
+Each was made from a fresh clone with an empty environment apart from PATH,
+FLOW_HOME, PDK_ROOT and PYTHON_EXE. The runs at 7587d59 and 11f0129 both ended
+with the reduced chip at 22 of 29 bars and 11 nets outside their guides in
+each guide check, the known misses of tests/known_misses.txt.
 
-| suite | old runner (s) | new runner (s) | outcome in the new run |
-|---|---|---|---|
-| engine-unit | 60 | 114 | pass |
-| engine-misses | 0 | 1 | known miss |
-| tb-tile, tb-coder, tb-dmux | 8, 11, 9 | 14, 23, 14 | pass |
-| tb-chip | 35 | 47 | pass |
-| tcl | 47 | 69 | pass |
-| reduced-partitions | (inside reduced-chip) | 1,443 | pass, 6 steps |
-| views | 10, failed for want of a routed partition | 77 | pass, 23 checks |
-| reduced-place | (inside reduced-chip) | 192 | pass, 2 steps |
-| constraints | 0, failed for want of a placement | 9 | pass |
-| reduced-chip | 909, stopped | 2,595 | known miss, 6 steps passed, both guide checks failed |
-| reduced-bars | 0 | 0 | known miss, 24 bars met, 5 missed |
-| faults | 191, F02 not planted | 100 | known miss, F01 and F02 caught, F03 not |
-
-In the new run the suites ran side by side, so a suite's time includes
-waiting for cores. The reduced chip had three of the four cores, one thread
-for each of its side-by-side steps.
-
-| step (one thread) | time (s) | of it detailed routing, CPU (s) |
-|---|---|---|
-| partition tile, coder, dmux | 1,434, 1,106, 1,409 | 882, 633, 919 |
-| views of each partition | 9 to 12 | |
-| place, bundle | 177, 15 | |
-| trunk, refine | 1,281, 1,242 | 1,024, 1,026 |
-| stock baseline, rerun | 2,574, 2,573 | 2,354, 2,354 |
-| measurement of each stock run, guide checks | 21, 5 | |
-
-## Changes
-
-Suites now start as soon as the suites they need have ended and their cores
-fit, and the reduced chip is split into three suites (partitions and views,
-placement and bundle, routed runs) so that the views' checks, the constraint
-check and the planted faults start as soon as their inputs exist. Inside the
-reduced chip each partition's views are built as soon as that partition is
-routed, the stock runs start straight after placement, each measurement
-follows its own run, and the trunk's guide check runs beside the refinement
-round.
-
-The engine is built once, into the build folder that the trunk flow uses, so
-the trunk's and refinement's `cargo build` find it current. The planted
-faults still build their own copies. Each copy has its own build folder with
-the partitions, views and chip linked from the checkout's, so that the rows
-run side by side. A row's clean-copy check is skipped only when a suite of the
-same run passed with the same command on the same commit in a checkout with
-nothing changed, which is the same check on the same files.
-
-## Estimate on 15 cores
-
-The 15-core figure was not measured. It is estimated from the one-thread
-times above, with detailed routing at 0.85 of a core for each thread, global
-routing of a partition at 0.6 of its one-thread time, and every other step at
-its one-thread time.
-
-| phase | old runner (s) | new runner (s) |
-|---|---|---|
-| other suites before the reduced chip | 170 | beside the partitions |
-| partitions and views, 5 threads each | 720 | 690 |
-| placement and bundle | 175 | 175 |
-| stock runs and trunk | 774 (5 threads each) | 965 (4 threads each, trunk and refine 5) |
-| refinement round beside the measurements | 457 | in the row above |
-| guide checks, views, constraints, bars, faults | 290 | beside the routed runs |
-| total | 2,590 | 1,830 |
-
-The same model gives 2,590 s for the old runner where 2,794 s was measured
-before the extra repair step of the post-placement flow, so it reads low by a
-tenth or more. Scaled by that, the new runner needs about 2,000 s, 31 to 34
-minutes.
-
-## What is left
-
-The stock runs' detailed routing (2,354 s of CPU each) and the trunk's two
-routed runs in a row set a floor of about 16 minutes after placement, and the
-partitions about 11 minutes before it, because most of their steps are single
-threaded. Twenty minutes needs the stamped builds of earlier CI runs kept
-between runs, as the fix of R14 in the design review intends for the
-partition views. flow/redo.sh puts each input's absolute path in its stamp,
-so a fresh clone at another path would redo every stage even with the builds
-restored.
-
-## Rehearsal before landing
-
-A clean clone of commit 7587d59 ran `.ci/run` with an empty HOME and an
-empty environment apart from PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE, on
-all 15 cores, while one full-chip trunk run (6 threads) shared the machine:
-
-    suites: 11 passed, 0 failed in 1488s on 15 cores
-
-| suite | time (s) | outcome |
+| suite | 7587d59 (s) | outcome |
 |---|---|---|
 | engine-unit | 46 | pass |
 | engine-misses | 1 | known miss |
@@ -121,10 +32,108 @@ all 15 cores, while one full-chip trunk run (6 threads) shared the machine:
 | reduced-place | 154 | pass |
 | constraints | 7 | pass |
 | faults | 33 | pass, F01, F02 and F03 caught |
-| reduced-chip | 798 | known miss, 6 steps passed, both guide checks failed (11 nets each) |
+| reduced-chip | 798 | known miss, 6 steps passed, both guide checks failed |
 | reduced-bars | 0 | known miss, 22 of 29 bars |
 
-A second clean clone, of commit 11f0129 with the machine otherwise idle,
-passed the same way in 1,416 s (`suites: 11 passed, 0 failed in 1416s on 15
-cores`), with the reduced chip again at 22 of 29 bars and 11 nets outside
-their guides in each check.
+## Where the time goes
+
+The build folder of the 7587d59 rehearsal was kept, so its steps can be timed
+from the end-to-end status files, the output files' times, the partitions'
+flow logs and the detailed router's reports. Times are in seconds from the
+start of the run.
+
+| step | start | wall | threads | CPU | note |
+|---|---|---|---|---|---|
+| partition tile | 0 | 527 | 5 | 1,302 | 298 s in global and detailed routing, 209 s in 17 other flow steps |
+| partition coder, dmux | 0 | 496, 491 | 5 | 1,001, 1,294 | |
+| views of the tile | 527 | 9 | 1 per view | | the tile's views end last |
+| chip placement | 536 | 137 | 13 | | global and detailed placement on up to 7 cores |
+| bundle | 673 | 16 | 1 | | |
+| stock baseline, rerun | 689 | 778 each | 4 | 2,745 of routing each | tree, repair and global route 46 s, detailed routing 721 s, reports 10 s |
+| measurement of each stock run | 1,467 | 20 | 1 | | four sessions one after another |
+| trunk | 689 | 342 | 5 | 1,194 of routing | detailed routing 265 s, measurement 22 s |
+| refinement round | 1,031 | 355 | 5 | 1,255 of routing | detailed routing 278 s, measurement 22 s |
+| guide checks | 1,031, 1,386 | 7, 6 | 1 | | beside the refinement round, after it |
+
+The critical path is the tile partition, its views, the placement, the bundle,
+a stock run and its measurement: 527 + 9 + 137 + 16 + 778 + 20 = 1,487 s, the
+whole run. There was no waiting between suites: each started within a second
+of the last suite it needs, and the engine was built once, by engine-unit, for
+the trunk flow as well.
+
+The partitions' flow steps other than routing each run in a process of their
+own and spend about 8 s reading the 31 Liberty files of both corners, on one
+thread. For the first three minutes the three flows and the quick suites keep
+about five cores busy. The partitions' detailed routing keeps 3.0 to 3.6 cores
+busy on 5 threads, and the same dmux flow on 4 threads (an earlier build of
+the same sources, with identical results) kept 3.54, so more threads would not
+shorten it. These steps and their settings are the partitions' frozen flow and
+were left as they are.
+
+In the routed stage the reduced chip had 13 of the 15 cores, 4 threads for
+each stock run and 5 for the trunk. A stock run's detailed routing took 2,637
+s of CPU (3.82 cores on 4 threads), its first two iterations 1,145 and 1,327
+s, against 1,085 s for the trunk (4.52 cores on 5 threads), and pin access
+took about 108 s of CPU more in each run. The trunk and its refinement round
+ended 95 s before the stock runs, so their 5 cores stood idle at the end, and
+the bundle lay on the stock runs' path although only their measurement reads
+it.
+
+## Changes
+
+- The stock runs start straight after placement. The bundle heads the trunk's
+  chain, and each stock run's measurement waits for it.
+- Detailed routing in the routed stage is given the whole machine, a third to
+  each chain (5, 5 and 5 threads on 15 cores). Each chain spends its first
+  minute on one thread, in which the constraint check (7 s) and the planted
+  faults (33 s) that start beside it end.
+- The measurement runs its four sessions side by side.
+
+A change of thread count leaves the results as they were:
+
+| change | evidence |
+|---|---|
+| threads of the partitions' flow | earlier builds with the same synthesized netlists, on 1 (coder), 2 (tile) and 4 (dmux) threads, gave the same 6_final.def, 6_final.v and 6_final.spef (date line aside) as the 7587d59 rehearsal on 5 |
+| threads of the post-placement flow | the stock baseline of the 7587d59 placement run again on 3 threads in a separate build folder (1,308 s on a loaded machine, detailed routing 2,709 s of CPU): every database from 4_1_cts.odb to 6_final.odb and the DRC report byte for byte as the rehearsal's on 4 threads, and the SPEF the same apart from its date line |
+| measurement side by side | the 7587d59 stock run measured again: measure.json and measure.txt identical apart from the run's path, 15 s against 31 to 37 s one after another on the same loaded machine |
+
+The mode traces of the export were run side by side as well, but the bundle
+took 17.4 s either way, so the export was left as it was.
+
+## Estimate
+
+The new critical path was not measured. It is estimated from the step times of
+the 7587d59 rehearsal, with a stock run's detailed routing at 0.90 of a core
+for each thread (the trunk's figure on 5 threads) and a measurement at 9 s
+(0.45 of its time one after another, as measured above).
+
+| phase | 7587d59 (s) | estimate (s) |
+|---|---|---|
+| partitions and views | 536 | 536 |
+| placement | 137 | 137 |
+| bundle | 16 | beside the stock runs |
+| stock run on 5 threads, then its measurement | 798 | 677 |
+| bundle, trunk and refinement round on 5 threads | 719 | 693 |
+| total | 1,488 | 1,366 |
+
+The trunk's chain becomes the longer one, by about 20 s. The 11f0129
+rehearsal, on an otherwise idle machine, took 0.95 of the 7587d59 time, which
+puts the estimate at about 1,300 s, or 22 minutes. The routing figure is the
+least certain part: if 15 threads on 15 cores hold only 0.80 of a core each,
+the stock run's chain takes about 750 s and the total about 1,350 s on an idle
+machine, and if they hold the 0.95 of the 4-thread runs, the trunk's chain
+sets the total at about 1,300 s. The estimate is therefore about 22 minutes,
+between 21 and 23.
+
+## What is left
+
+With the work of a clean checkout, the routed stage cannot go much below its
+CPU time: about 8,300 s of CPU in the four routed runs and their measurements,
+550 s on 15 cores, which with the 673 s of partitions, views and placement
+gives a floor of about 1,225 s. Twenty minutes needs the partitions' flow runs
+and views kept between CI runs, as the fix of R14 in the design review
+intends. The stamps of flow/redo.sh hold content only, so a checkout at
+another path that is given the build folder of an earlier run with the same
+partition sources finds the partitions and their views current, which removes
+about 536 s, and the placement's 137 s as well when its own sources are
+unchanged.
