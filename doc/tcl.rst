@@ -316,6 +316,8 @@ extract, measure,             measure.json has 8 scenarios of 4 ports, stage
 measure_figures               counts 1 and 2 in func and 1 and 4 in half, 8
                               trunk nets and no DRC
 measure_missing_corner        a measurement without a fast SPEF fails
+measure_broken_session        a fast SPEF that does not parse fails both fast
+                              sessions, and the error names them
 ============================= =============================================
 
 The stand-in change list (``changes_good.txt``) and tree (``tree.json``)
