@@ -246,7 +246,9 @@ option              default    meaning
 
 Each mode at each corner is measured in a fresh session that reads only that
 corner's Liberty and SPEF, that mode's SDC and the database, with
-``set_timing_derate -early 0.95`` and ``-late 1.05``. In it, every partition
+``set_timing_derate -early 0.95`` and ``-late 1.05``. The sessions run side
+by side, and every one is waited for before a failed one is reported. In each
+session, every partition
 clock port must be on the clock network traced as for the export. A port's
 clock arrival and slew are the timer's rising arrival and slew at the pin, the
 latest for the late view and the earliest for the early one. Its latency is
@@ -316,6 +318,8 @@ extract, measure,             measure.json has 8 scenarios of 4 ports, stage
 measure_figures               counts 1 and 2 in func and 1 and 4 in half, 8
                               trunk nets and no DRC
 measure_missing_corner        a measurement without a fast SPEF fails
+measure_broken_session        a fast SPEF that does not parse fails both fast
+                              sessions, and the error names them
 ============================= =============================================
 
 The stand-in change list (``changes_good.txt``) and tree (``tree.json``)
