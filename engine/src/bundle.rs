@@ -576,6 +576,20 @@ impl Bundle {
             });
         }
 
+        // The trunk runs in the channels and its buffers stand on row sites
+        // between partitions, so partitions that touch leave no channel.
+        for (i, a) in partitions.iter().enumerate() {
+            for b in &partitions[i + 1..] {
+                let (p, q) = (&a.outline, &b.outline);
+                if p.x1 <= q.x2 && q.x1 <= p.x2 && p.y1 <= q.y2 && q.y1 <= p.y2 {
+                    return Err(Error::input(format!(
+                        "partitions {} and {} abut or overlap; the trunk needs a channel between partitions",
+                        a.inst, b.inst
+                    )));
+                }
+            }
+        }
+
         // sinks
         let mut sinks = Vec::new();
         let mut seen = HashSet::new();
@@ -1296,6 +1310,19 @@ mod tests {
         assert!((latency.mean(0, View::Late, 30.0).unwrap() - 103.5).abs() < 1e-9);
         assert!(latency.mean(0, View::Late, 200.0).is_err());
         assert_eq!(b.sinks[2].pin_cap_ff, vec![0.5, 0.5]);
+    }
+
+    #[test]
+    fn abutted_partitions_are_refused() {
+        let err = load_edited("abut", |name, t| {
+            if name == "floorplan.def" {
+                t.replace("( 110000 20000 ) FN", "( 90000 20000 ) FN")
+            } else {
+                t
+            }
+        })
+        .unwrap_err();
+        assert!(err.to_string().contains("u_tile0 and u_tile1 abut"), "{err}");
     }
 
     #[test]
