@@ -296,6 +296,8 @@ export, bundle                every bundle file and manifest key is present,
                               Liberty is uncompressed, the mux arcs are A1
                               in func and B1 in half, clk_half divides by 2
 export_missing_corner         an export without typical Liberty fails
+export_two_clocks             an export whose func SDC adds a second master
+                              clock on ``din[0]`` fails, naming the command
 apply, applied                four buffers are FIXED and connected, the rule
                               is assigned, placement is legal, and a DEF dump
                               shows the rule

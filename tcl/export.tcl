@@ -78,7 +78,9 @@ proc calamansi::export {args} {
     file mkdir [file join $partial sdc]
     dict set traces $mode [run_worker export trace-$mode $job $scratch]
   }
-  set network [merge_network $traces $partitions]
+  if {[catch {merge_network $traces $partitions} network]} {
+    fail export $network
+  }
   set root [dict get $network root]
   set period [dict get $network period]
 

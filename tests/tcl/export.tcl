@@ -5,6 +5,13 @@ if {[info exists ::env(DROP_CORNER)]} {
   dict unset liberty $::env(DROP_CORNER)
   set out $work/bundle_without_$::env(DROP_CORNER)
 }
+# a second master clock on a data input, which the export must refuse
+if {[info exists ::env(SECOND_CLOCK)]} {
+  set sdc $work/func_two_clocks.sdc
+  calamansi::write_text $sdc "[calamansi::read_text $mini/func.sdc]create_clock -name clk2 -period 750 \[get_ports {din\[0\]}\]\n"
+  dict set modes func $sdc
+  set out $work/bundle_two_clocks
+}
 read_db $work/placed.odb
 file delete -force $out
 calamansi::export -out $out -modes $modes -liberty $liberty \

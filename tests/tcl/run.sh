@@ -59,6 +59,8 @@ check export "${openroad_run[@]}" "$here/export.tcl"
 check bundle python3 "$here/check_bundle.py" "$work/bundle"
 check_fails export_missing_corner "has no corner typical" \
   env DROP_CORNER=typical "${openroad_run[@]}" "$here/export.tcl"
+check_fails export_two_clocks "calamansi::export: mode func has 2 master clocks" \
+  env SECOND_CLOCK=1 "${openroad_run[@]}" "$here/export.tcl"
 
 # change lists
 check apply "${openroad_run[@]}" "$here/apply.tcl"
