@@ -128,7 +128,8 @@ item                                            use
 
 ``Bundle::load`` stops with an error naming the object on any of these: a
 missing file, a design name or DBU that differs between manifest and DEF, a
-component whose master is in no LEF, a rotated component, a corner missing from
+component whose master is in no LEF, a rotated component, two partitions that
+abut or overlap, a corner missing from
 ``rc.json`` or the Liberty list, a trunk layer without RC, a buffer that is not
 a one-input one-output cell in every corner, a mode of the manifest missing
 from ``clock_network.json`` (or the reverse), a sink on an unknown instance or

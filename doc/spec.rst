@@ -208,7 +208,8 @@ option                 default meaning
 
 Errors name the object and stop the engine before any output is written:
 a partition placed in any orientation other than N, S, FN and FS (R90, R270,
-E, W, FE, FW); a partition clock port with no latency table; a corner or mode missing
+E, W, FE, FW); two partitions that abut or overlap, since the trunk needs a
+channel between them; a partition clock port with no latency table; a corner or mode missing
 from a file; a sink with no legal path; a port slew outside its latency table;
 an unparsed line of any input.
 
