@@ -139,6 +139,7 @@ its measurement            ``make -C flow/trunk measure-base ARR=reduced        
 bars                       ``python3 tests/e2e/compare.py``                      verdict on the terminal
                            ``build/chip/reduced/base/measure/measure.json``
                            ``build/chip/reduced/trunk-r1/measure/measure.json``
+                           ``--noise-ps 0``
 ========================== ===================================================== ============================================
 
 The wall time of each step in a clean clone is given in the run record. The
@@ -147,6 +148,7 @@ thread in the CI time record (runs/ci-time.md). Every stage is redone only when 
 and its stamp holds content only, so the partitions, views and placement of
 another checkout can be copied into ``build/`` and are found current::
 
+    mkdir -p build/flow build/views
     cp -a OTHER/build/flow/BLOCK-reduced OTHER/build/flow/BLOCK-reduced.stamp build/flow/
     cp -a OTHER/build/views/BLOCK-reduced build/views/
 
@@ -321,11 +323,14 @@ Compare with the stock tree
 ``make -C flow/chip baseline RUN=base`` takes the same frozen placement
 through the stock ``clock_tree_synthesis`` and the same ``finish.tcl``, and
 ``make -C flow/trunk measure-base BASE=base`` measures it in the same way.
-``tests/e2e/compare.py BASE TRUNK [--rerun BASE2]`` judges the trunk's
+``tests/e2e/compare.py BASE TRUNK --rerun BASE2`` judges the trunk's
 ``measure.json`` against the bars and the baseline's, one line per bar, and
 exits 0 when every bar is met, 1 when one is missed and 2 on unreadable
-input. ``--rerun`` takes the measurement of a second, unedited baseline run,
-whose difference from the first is the noise that the timing bars allow.
+input. ``--rerun`` takes the measurement of a second, unedited baseline run
+(``make -C flow/chip baseline RUN=base2`` and its ``measure-base``), whose
+difference from the first is the noise that the timing bars allow. Without a
+rerun, ``--noise-ps N`` gives the noise, and one of the two must be given.
+``--noise-ps 0`` allows no difference at all.
 
 Netlist drop
 ~~~~~~~~~~~~
@@ -949,6 +954,10 @@ Flow scripts and make
      - ``finish.tcl`` was started without its environment. Use the make targets.
    * - ``finish: func reads ... after the half mode, ... before``
      - The mode switch of the repair changed func's figures. The half SDC adds a constraint that ``leave_half`` does not take off.
+   * - ``compare.py: give --rerun or --noise-ps``
+     - Give the second baseline's ``measure.json`` or a noise figure.
+   * - ``compare.py: cannot read PATH``, ``PATH is not a calamansi-measure 1 report``, ``PATH has no KEY``
+     - Give the ``measure.json`` that ``calamansi::measure`` wrote.
    * - ``cts_hook: the tree file has no routed length``
      - The tree holds no edge. Build again.
 
