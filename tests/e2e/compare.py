@@ -9,17 +9,23 @@ import json
 import sys
 
 
+# sys.exit with a message gives status 1, the same as a missed bar
+def fail(message):
+    print(f"compare.py: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
 def load(path):
     try:
         with open(path) as handle:
             report = json.load(handle)
     except (OSError, ValueError) as error:
-        sys.exit(f"compare.py: cannot read {path}: {error}")
+        fail(f"cannot read {path}: {error}")
     if report.get("format") != "calamansi-measure 1":
-        sys.exit(f"compare.py: {path} is not a calamansi-measure 1 report")
+        fail(f"{path} is not a calamansi-measure 1 report")
     for key in ("bound_ps", "skew", "stage_counts", "trunk_violations", "capacitance", "timing", "drc"):
         if key not in report or report[key] is None:
-            sys.exit(f"compare.py: {path} has no {key}")
+            fail(f"{path} has no {key}")
     return report
 
 
@@ -49,7 +55,7 @@ def main():
     if args.rerun:
         noise = rerun_noise(base, load(args.rerun))
     if noise is None:
-        sys.exit("compare.py: give --rerun or --noise-ps")
+        fail("give --rerun or --noise-ps")
 
     rows = []
 
