@@ -312,8 +312,9 @@ It then replays the change list through the same post-placement flow, from
 the measured skew is already within 0.90 B, and a round that does not improve
 on the measurement writes no change. The make target replays even an empty
 change list through repair and routing, so a round that changes nothing
-still takes as long as the first run, and its figures show the noise of a
-second repair and route. ``check-refine`` checks the round's
+still takes as long as the first run (599 s against 431 s in
+runs/user-guide.md), and its figures show the noise of a second repair and
+route. ``check-refine`` checks the round's
 guides, with the held nets judged against the frozen placement's bundle,
 because a bundle exported from a repaired database holds no routed wires.
 
