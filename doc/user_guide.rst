@@ -88,9 +88,10 @@ Every command below runs from the checkout's root with ``FLOW_HOME`` set. The
 flow needs no file in HOME. Where HOME is empty and the Rust toolchain comes
 from rustup, ``RUSTUP_HOME`` must name the toolchain's folder, and
 ``CARGO_HOME`` a writable folder (``build/cargo-home`` will do), because cargo
-fetches ``serde`` and ``serde_json`` on the first build. Set ``TMPDIR=/tmp``
-and ``TERM`` (``xterm``), because Yosys's ABC hangs when TERM is unset or dumb
-and TMPDIR is long.
+fetches ``serde`` and ``serde_json`` on the first build. Set ``TMPDIR`` to
+the system's own short temporary folder and ``TERM`` (``xterm``), as
+``.ci/run`` does, because Yosys's ABC hangs when TERM is unset or dumb and
+TMPDIR is long.
 
 The engine is built into ``build/engine`` by::
 
@@ -801,6 +802,23 @@ truncated``, ``end N but M commands were read``, ``text after the end line``,
 integer``. A truncated or edited change list is never applied, so the list
 must be written again by the engine.
 
+Tcl package, every command
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - message
+     - action
+   * - ``options come in pairs: ...``, ``unknown option NAME, expected one of ...``, ``option NAME is required``
+     - Give the options of doc/tcl.rst as name and value pairs.
+   * - ``missing file PATH``, ``cannot parse PATH: ...``
+     - A file named by an option does not exist or is not valid JSON.
+   * - ``no design is loaded``
+     - ``read_db`` the database first (export, apply, guide commands).
+   * - ``TASK session failed (log PATH)``
+     - A child session stopped. The last lines of its log follow the message.
+
 Export
 ~~~~~~
 
@@ -809,14 +827,10 @@ Export
 
    * - message
      - action
-   * - ``no design is loaded``
-     - ``read_db`` the placed database first.
    * - ``DIR exists, remove it first``
-     - The export never writes over a bundle.
+     - Remove the folder or name another. The export never writes over a bundle.
    * - ``-modes takes pairs of mode name and SDC file``, ``-liberty has no corner C``, ``-liberty corner C is not slow, fast or typical``, ``-rc_neighbours must be none or spacing``, ``-rc_cap_scale must be a positive number``
      - Give the options as doc/tcl.rst shows.
-   * - ``missing file PATH``
-     - A file of an option does not exist.
    * - ``trunk layer L is not a routing layer``, ``technology LEF has no layer L``
      - Name routing layers of the technology.
    * - ``buffer B has no LEF master``

@@ -5,7 +5,7 @@ of commit c3c317d into a scratch folder outside the work tree, one step at a
 time, as a new user would. Every step ran under an empty environment:
 
     env -i HOME=EMPTY PATH=SYSTEM_FOLDERS:RUSTUP_PROXIES RUSTUP_HOME=... \
-      CARGO_HOME=build/cargo-home FLOW_HOME=$FLOW_HOME TERM=xterm TMPDIR=/tmp
+      CARGO_HOME=build/cargo-home FLOW_HOME=$FLOW_HOME TERM=xterm TMPDIR=SYSTEM_TEMP
 
 with HOME an empty folder. Debian's cargo 1.85.1 came first in PATH and built
 the engine. The rustup proxy, tried alone with the same empty HOME, stopped
@@ -89,7 +89,7 @@ of the long miss on `ctr_net_2221` was not looked into here.
 | the export's checks of master clocks, periods and roots raised their message without the command's name, which doc/tcl.rst promises | 5dba91c: they fail as `calamansi::export: ...`; `tests/tcl/run.sh` adds a second master clock to the mini top's func SDC and sees the export refuse it (21 passed) |
 | `--threads` is read and checked but not used | the guide says so; not changed |
 | a refinement round that changes nothing is still replayed through repair and routing (599 s here) | the guide says so; not changed |
-| a rustup toolchain under an empty HOME needs RUSTUP_HOME (seen), and `.ci/run` sets TERM and `TMPDIR=/tmp` for Yosys's ABC (not tried without) | the guide says so |
+| a rustup toolchain under an empty HOME needs RUSTUP_HOME (seen), and `.ci/run` sets TERM and a short TMPDIR for Yosys's ABC (not tried without) | the guide says so |
 | `compare.py BASE TRUNK`, as the guide first gave it, stopped with `compare.py: give --rerun or --noise-ps` | the guide gives `--rerun` with the second baseline's make targets, or `--noise-ps`, and lists the message |
 | `compare.py` exited 1 on a file it could not read, the same as a missed bar, where its usage says 2 | 90c80b1: it exits 2 (checked on a missing file, a file of another format and a missing noise figure) |
 | the guide's copy of another checkout's partitions lacked `mkdir -p build/flow build/views`, without which `cp` stops in a fresh clone (`cannot create regular file 'build/flow/'`, checked apart); this run had made the folders first | the guide makes them |
