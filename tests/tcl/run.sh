@@ -61,6 +61,8 @@ check_fails export_missing_corner "has no corner typical" \
   env DROP_CORNER=typical "${openroad_run[@]}" "$here/export.tcl"
 check_fails export_scale_without_a_layer "gives no factor for layer M7" \
   env CAP_SCALE="M4 1.5 M5 1.3 M6 1.0" "${openroad_run[@]}" "$here/export.tcl"
+check_fails export_two_clocks "calamansi::export: mode func has 2 master clocks" \
+  env SECOND_CLOCK=1 "${openroad_run[@]}" "$here/export.tcl"
 
 # change lists
 check apply "${openroad_run[@]}" "$here/apply.tcl"
