@@ -21,8 +21,9 @@ ODB ?= $(RESULTS)/6_final.odb
 SDC ?= $(RESULTS)/6_final.sdc
 SPEF ?= $(RESULTS)/6_final.spef
 
-SLEWS ?= 10 20 30 40 60 80 120 160
+SLEWS ?= 5 10 20 30 40 60 80 120 160 240 320
 MODEL_SLEW ?= 40
+MODEL_SLEWS ?= 5 10 20 40 80 160 320
 BLOCKED_LAYERS ?= M1 M2 M3 M4 M5
 FREE_LAYERS ?= M6 M7 M8 M9
 
@@ -55,9 +56,10 @@ lib-slow lib-fast: lib-%: finished
 	@mkdir -p $(OUT)/logs $(OUT)/stamps
 	@test -f $(OUT)/$(BLOCK)_$*.lib || rm -f $(OUT)/stamps/lib-$*
 	@test -n "$(libs_$*)" || { echo "views: $(CONFIG) gives no $* Liberty" >&2; exit 1; }
-	$(REDO) $(OUT)/stamps/lib-$* $(ODB) $(SDC) $(SPEF) $(libs_$*) $(VIEWS)/load.tcl $(VIEWS)/model.tcl \
-	  BLOCK=$(BLOCK) MODEL_SLEW=$(MODEL_SLEW) -- \
+	$(REDO) $(OUT)/stamps/lib-$* $(ODB) $(SDC) $(SPEF) $(libs_$*) $(VIEWS)/load.tcl $(VIEWS)/liberty.tcl $(VIEWS)/model.tcl \
+	  BLOCK=$(BLOCK) MODEL_SLEW=$(MODEL_SLEW) "MODEL_SLEWS=$(MODEL_SLEWS)" -- \
 	  sh -c '$(session) VIEW_CORNER=$* VIEW_LIBS="$(libs_$*)" VIEW_MODEL_SLEW=$(MODEL_SLEW) \
+	    VIEW_SLEWS="$(MODEL_SLEWS)" \
 	    VIEW_OUT=$(OUT)/$(BLOCK)_$*.lib \
 	    $(openroad) $(VIEWS)/model.tcl >$(OUT)/logs/lib-$*.log 2>&1 || { tail -20 $(OUT)/logs/lib-$*.log; exit 1; }'
 

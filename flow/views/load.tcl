@@ -15,8 +15,9 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_ODB)
 
-# the block's constraints without driving cells, which write_timing_model
-# would otherwise count into every arc
+# The block's constraints without driving cells, which write_timing_model
+# would otherwise count into every arc, and without input delays, which the
+# model session sets at the clock edge itself.
 set source [open $::env(VIEW_SDC)]
 set text [read $source]
 close $source
@@ -29,7 +30,7 @@ foreach line [split $text "\n"] {
   if {[string index $line end] eq "\\" || ![info complete $command]} {
     continue
   }
-  if {[regexp {^\s*set_driving_cell\M} $command]} {
+  if {[regexp {^\s*set_(driving_cell|input_delay)\M} $command]} {
     incr dropped
   } else {
     append kept $command
@@ -43,7 +44,7 @@ set view_sdc [file join $::env(VIEW_WORK) [file rootname [file tail $::env(VIEW_
 set sink [open $view_sdc w]
 puts -nonewline $sink $kept
 close $sink
-puts "views: dropped $dropped set_driving_cell commands into $view_sdc"
+puts "views: dropped $dropped set_driving_cell and set_input_delay commands into $view_sdc"
 read_sdc $view_sdc
 
 read_spef $::env(VIEW_SPEF)
