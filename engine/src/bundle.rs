@@ -1155,6 +1155,28 @@ END LIBRARY
         text
     }
 
+    /// A table over every port slew within the Liberty's 320 ps, from 5 ps.
+    pub fn latency_wide() -> String {
+        let table = |base: f64| {
+            let values = [0.0, 1.0, 2.0, 5.0, 13.0, 30.0, 60.0]
+                .iter()
+                .map(|v| format!("{}", base + v))
+                .collect::<Vec<_>>()
+                .join(", ");
+            format!(
+                "{{\"slew_ps\": [5, 10, 20, 40, 80, 160, 320], \"pin_cap_ff\": 1.9, \
+                 \"late\": {{\"mean\": [{values}], \"min\": [{values}], \"max\": [{values}]}}, \
+                 \"early\": {{\"mean\": [{values}], \"min\": [{values}], \"max\": [{values}]}}, \
+                 \"sinks\": 120}}"
+            )
+        };
+        format!(
+            "{{\"format\": \"calamansi-latency 1\", \"masters\": {{\"tile\": {{\"clk\": {{\"slow\": {}, \"fast\": {}}}}}}}}}",
+            table(100.0),
+            table(60.0)
+        )
+    }
+
     pub fn latency(with_fast: bool, top_slew: f64) -> String {
         let table = |base: f64| {
             format!(
@@ -1371,6 +1393,26 @@ mod tests {
         .unwrap_err();
         assert!(err.to_string().contains("u_tile0/clk"), "{err}");
         assert!(err.to_string().contains("fast"), "{err}");
+    }
+
+    #[test]
+    fn wide_latency_table_reaches_the_liberty_limit() {
+        let b = load_edited("wide", |name, t| {
+            if name == "latency.json" {
+                sample::latency_wide()
+            } else {
+                t
+            }
+        })
+        .unwrap();
+        let latency = b.sinks[0].latency.as_ref().unwrap();
+        assert_eq!(latency.slew_range(0), (5.0, 320.0));
+        assert!((latency.mean(0, View::Late, 200.0).unwrap() - 137.5).abs() < 1e-9);
+        assert!((latency.mean(1, View::Late, 5.0).unwrap() - 60.0).abs() < 1e-9);
+        for slew in [4.0, 330.0] {
+            let err = latency.mean(0, View::Late, slew).unwrap_err();
+            assert!(err.to_string().contains("outside its latency table (5..320 ps)"), "{err}");
+        }
     }
 
     #[test]

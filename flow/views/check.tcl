@@ -65,7 +65,7 @@ proc check_table {where table} {
       return
     }
   }
-  foreach slew {10 20 40 80 160} {
+  foreach slew {5 10 20 40 80 160 320} {
     set found 0
     foreach value $slews {
       if {$value == $slew} {
@@ -252,6 +252,66 @@ proc check_lib {path block latency corner slew} {
       fail "pin $port min_clock_tree_path $min_rise ps differs from the table's early min / 0.95 = [format %.2f $early] ps"
     }
   }
+
+  # every clock-to-output arc has an earliest twin, nowhere above it
+  foreach {header body} [cell_pins [lindex $cells 0]] {
+    regexp {\(\s*"?([^")]+)"?\s*\)} $header -> name
+    set latest {}
+    set earliest {}
+    foreach timing [groups $body {^timing\s*\(}] {
+      if {![regexp {timing_type\s*:\s*"?(\w+)"?\s*;} $timing -> type] || $type ne "rising_edge"} {
+        continue
+      }
+      if {[regexp {sdf_cond\s*:\s*"early"\s*;} $timing]} {
+        lappend earliest $timing
+      } else {
+        lappend latest $timing
+      }
+    }
+    if {![llength $latest] && ![llength $earliest]} {
+      continue
+    }
+    if {[llength $latest] != 1 || [llength $earliest] != 1} {
+      fail "pin $name has [llength $latest] latest and [llength $earliest] earliest clock-to-output arcs, one of each is needed"
+      continue
+    }
+    foreach table {cell_rise cell_fall} {
+      set high [table_values [lindex $latest 0] $table]
+      set low [table_values [lindex $earliest 0] $table]
+      if {![llength $high] || [llength $high] != [llength $low]} {
+        fail "pin $name has $table tables of [llength $high] and [llength $low] values"
+        continue
+      }
+      foreach early $low late $high {
+        if {$early > $late + 1e-6} {
+          fail "pin $name earliest $table $early ps is above the latest $late ps"
+          break
+        }
+      }
+    }
+  }
+}
+
+# every number of a timing group's table
+proc table_values {timing table} {
+  set tables [groups $timing "^${table}\\s*\\("]
+  if {[llength $tables] != 1 || ![regexp {values\s*\(([^;]*)\)\s*;} [lindex $tables 0] -> text]} {
+    return {}
+  }
+  return [regexp -all -inline {[-+0-9.eE]+} [string map {\" " " \\ " "} $text]]
+}
+
+# header and body of every pin of a cell, bus members included
+proc cell_pins {cell} {
+  set pins {}
+  foreach {header body} [group_pairs $cell {^(pin|bus)\s*\(}] {
+    if {[string match bus* $header]} {
+      lappend pins {*}[group_pairs $body {^pin\s*\(}]
+    } else {
+      lappend pins $header $body
+    }
+  }
+  return $pins
 }
 
 # first value of every clock-to-output and clock-tree-path table, by pin
@@ -262,15 +322,7 @@ proc clocked_arcs {path block} {
     error "no cell $block in $path"
   }
   set arcs [dict create]
-  set pins {}
-  foreach {header body} [group_pairs [lindex $cells 0] {^(pin|bus)\s*\(}] {
-    if {[string match bus* $header]} {
-      lappend pins {*}[group_pairs $body {^pin\s*\(}]
-    } else {
-      lappend pins $header $body
-    }
-  }
-  foreach {header body} $pins {
+  foreach {header body} [cell_pins [lindex $cells 0]] {
     regexp {\(\s*"?([^")]+)"?\s*\)} $header -> name
     foreach timing [groups $body {^timing\s*\(}] {
       if {![regexp {timing_type\s*:\s*"?(\w+)"?\s*;} $timing -> type]} {
@@ -283,6 +335,9 @@ proc clocked_arcs {path block} {
       if {[llength $tables] == 0 ||
           ![regexp {values\s*\(\s*"\s*([-0-9.eE+]+)} [lindex $tables 0] -> value]} {
         error "no cell_rise value on $name $type in $path"
+      }
+      if {[regexp {sdf_cond\s*:\s*"early"\s*;} $timing]} {
+        append type " early"
       }
       dict lappend arcs "$name $type" $value
     }

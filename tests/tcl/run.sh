@@ -89,6 +89,9 @@ check measure "${openroad_run[@]}" "$here/measure.tcl"
 check measure_figures python3 "$here/check_measure.py" "$work/measure/measure.json"
 check_fails measure_missing_corner "no SPEF for corner fast" \
   env DROP_CORNER=fast "${openroad_run[@]}" "$here/measure.tcl"
+check interpolate_wide env SLEW=160.2 tclsh "$here/interpolate.tcl"
+check_fails interpolate_outside "port slew 330 ps is outside the latency table (5 to 320 ps)" \
+  env SLEW=330 tclsh "$here/interpolate.tcl"
 
 # trunk and leaf nets of a traced network
 check classify "${openroad_run[@]}" "$here/classify.tcl"

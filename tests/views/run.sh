@@ -51,6 +51,13 @@ probe() {
   return 0
 }
 
+# the earliest clock-to-output arc for hold, the latest for setup
+arcs() {
+  mkdir -p "$work/arcs"
+  ARCS_LIB=$1 ARCS_WORK=$work/arcs sta -no_init -no_splash -exit tests/views/arcs.tcl 2>&1 | grep "arcs:\|rror"
+  return "${PIPESTATUS[0]}"
+}
+
 finished() {
   [[ -f build/flow/$1-$2.stamp ]] || { echo "the flow run of $1-$2 has not finished"; return 1; }
 }
@@ -124,11 +131,17 @@ layers=("M1 M2 M3 M4 M5" "M6 M7 M8 M9")
 # hand-written cases
 expect "latency good" ok $check latency $cases/latency_good.json probe_block
 expect "latency falling" "falls from" $check latency $cases/latency_falling.json probe_block
-expect "latency short" "misses 160 ps" $check latency $cases/latency_short.json probe_block
+expect "latency short" "misses 320 ps" $check latency $cases/latency_short.json probe_block
 expect "lib good" ok $check lib $cases/lib_good.lib probe_block $cases/latency_good.json slow 40
 expect "lib without tree paths" "no positive-unate max_clock_tree_path" \
   $check lib $cases/lib_no_tree_path.lib probe_block $cases/latency_good.json slow 40
 expect "lib stale" "differs from the table" $check lib $cases/lib_stale.lib probe_block $cases/latency_good.json slow 40
+expect "lib without an earliest arc" "0 earliest clock-to-output arcs" \
+  $check lib $cases/lib_no_earliest.lib probe_block $cases/latency_good.json slow 40
+expect "lib with the earliest arc above the latest" "is above the latest" \
+  $check lib $cases/lib_earliest_above.lib probe_block $cases/latency_good.json slow 40
+expect "timer takes both arcs" ok arcs $cases/lib_good.lib
+expect "timer with the latest arc alone" "does not take the earliest arc" arcs $cases/lib_no_earliest.lib
 expect "corners good" ok $check corners $cases/lib_good.lib probe_block $cases/lib_fast.lib
 expect "corners with a slow fast view" "in the fast view" \
   $check corners $cases/lib_good.lib probe_block $cases/lib_good.lib

@@ -18,6 +18,13 @@ library (probe_block_fast) {
   nom_temperature : 25.0;
   nom_voltage : 0.77;
 
+  lu_table_template (delay_clock_load) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1 ("5, 40, 320");
+    index_2 ("1, 10, 100");
+  }
+
   cell ("probe_block") {
     area : 4900;
     is_macro_cell : true;
@@ -43,6 +50,75 @@ library (probe_block_fast) {
         }
         cell_fall (scalar) {
           values ("80.0");
+        }
+      }
+    }
+    pin ("q") {
+      direction : output;
+      capacitance : 0.3;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("150.0, 157.0, 220.0", \
+                 "153.0, 160.0, 223.0", \
+                 "174.0, 181.0, 244.0");
+        }
+        rise_transition (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0");
+        }
+        cell_fall (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("150.0, 157.0, 220.0", \
+                 "153.0, 160.0, 223.0", \
+                 "174.0, 181.0, 244.0");
+        }
+        fall_transition (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        sdf_cond : "early";
+        cell_rise (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("141.0, 148.0, 211.0", \
+                 "144.0, 151.0, 214.0", \
+                 "165.0, 172.0, 235.0");
+        }
+        rise_transition (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0");
+        }
+        cell_fall (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("141.0, 148.0, 211.0", \
+                 "144.0, 151.0, 214.0", \
+                 "165.0, 172.0, 235.0");
+        }
+        fall_transition (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0");
         }
       }
     }

@@ -18,6 +18,13 @@ library (probe_block_slow) {
   nom_temperature : 100.0;
   nom_voltage : 0.63;
 
+  lu_table_template (delay_clock_load) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1 ("5, 40, 320");
+    index_2 ("1, 10, 100");
+  }
+
   cell ("probe_block") {
     area : 4900;
     is_macro_cell : true;
@@ -43,6 +50,75 @@ library (probe_block_slow) {
         }
         cell_fall (scalar) {
           values ("137.0");
+        }
+      }
+    }
+    pin ("q") {
+      direction : output;
+      capacitance : 0.3;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("250.0, 262.0, 370.0", \
+                 "255.0, 267.0, 375.0", \
+                 "290.0, 302.0, 410.0");
+        }
+        rise_transition (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0");
+        }
+        cell_fall (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("250.0, 262.0, 370.0", \
+                 "255.0, 267.0, 375.0", \
+                 "290.0, 302.0, 410.0");
+        }
+        fall_transition (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        sdf_cond : "early";
+        cell_rise (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("235.0, 247.0, 355.0", \
+                 "240.0, 252.0, 360.0", \
+                 "275.0, 287.0, 395.0");
+        }
+        rise_transition (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0");
+        }
+        cell_fall (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("235.0, 247.0, 355.0", \
+                 "240.0, 252.0, 360.0", \
+                 "275.0, 287.0, 395.0");
+        }
+        fall_transition (delay_clock_load) {
+          index_1 ("5, 40, 320");
+          index_2 ("1, 10, 100");
+          values ("8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0", \
+                 "8.0, 30.0, 250.0");
         }
       }
     }
