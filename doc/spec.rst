@@ -446,6 +446,14 @@ since a spread that size can move the global skew by as much.
 ``make -C flow/crosscheck selftest`` moves one measured arrival by 0.2 B and
 must see the comparison fail.
 
+``make -C flow/crosscheck boundary ARR=... RUN=...`` times the same database
+flat and with the partitions' views, one mode and corner an ``sta`` process,
+and writes ``build/crosscheck/ARR/RUN/boundary.txt``: for every mode and corner
+the worst setup and hold slack over the paths through the partitions' data
+inputs and through their outputs, flat, through the views, and the largest
+difference of one partition. It is a report and has no bar. ``VIEWS_DIR`` and
+``BOUNDARY_OUT`` name another set of views and another output.
+
 Bars
 ----
 

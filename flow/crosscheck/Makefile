@@ -44,7 +44,7 @@ SIGNOFF_CONFIG := $(ROOT)/signoff/chip.toml
 SIGNOFF_OUT := $(OUT)/signoff
 REPORT ?= $(OUT)/crosscheck.txt
 
-.PHONY: all flat signoff inputs netlist selftest FORCE
+.PHONY: all flat signoff inputs netlist selftest boundary FORCE
 all: $(REPORT)
 
 inputs: netlist
@@ -117,5 +117,30 @@ selftest: $(FLAT) $(SIGNOFF_OUT)/report.json
 	sed -n '/^FAIL/,$$p' $(OUT)/selftest-start.txt >$(OUT)/selftest-start.fail
 	sed -n '/^FAIL/,$$p' $(OUT)/selftest.txt | grep -v -x -F -f $(OUT)/selftest-start.fail
 	@echo "crosscheck: the shifted port failed the comparison"
+
+# worst setup and hold through each partition's data pins, flat and through the views
+VIEWS_DIR ?= $(ROOT)/build/views
+BOUNDARY_OUT ?= $(OUT)/boundary
+VIEW_LIBS = $(foreach p,tile coder dmux,$(VIEWS_DIR)/$(p)-$(VARIANT)/$(p)_$(1).lib)
+BOUNDARY := $(foreach s,$(SCENARIOS),$(BOUNDARY_OUT)/flat-$(s).txt $(BOUNDARY_OUT)/views-$(s).txt)
+boundary: $(BOUNDARY_OUT).txt
+$(BOUNDARY_OUT).txt: $(BOUNDARY)
+	tclsh $(CROSS)/boundary_table.tcl $(BOUNDARY_OUT) $@
+$(BOUNDARY_OUT)/%.txt: netlist FORCE
+	@for f in $(DESIGN)/6_final.v $(DESIGN)/slow.spef $(DESIGN)/fast.spef $(LATENCY) $(PARTITION_FILES) \
+	  $(call VIEW_LIBS,slow) $(call VIEW_LIBS,fast); do \
+	  test -f $$f || { echo "crosscheck: missing $$f" >&2; exit 1; }; done
+	@mkdir -p $(BOUNDARY_OUT)
+	@echo "crosscheck: boundary paths $* of $(ARR)/$(RUN)"
+	@kind=$(firstword $(subst -, ,$*)); scenario=$(subst $(firstword $(subst -, ,$*))-,,$*); \
+	  mode=$${scenario%-*}; corner=$${scenario#*-}; \
+	  libs="$(LIBS_slow)"; views="$(call VIEW_LIBS,slow)"; \
+	  if [ $$corner = fast ]; then libs="$(LIBS_fast)"; views="$(call VIEW_LIBS,fast)"; fi; \
+	  if [ $$kind = flat ]; then partitions="$(PARTITIONS)"; views=; else partitions=; fi; \
+	  CROSS_DESIGN=chip CROSS_LIBS="$$libs" CROSS_TOP=$(DESIGN)/6_final.v CROSS_TOP_SPEF=$(DESIGN)/$$corner.spef \
+	    CROSS_PARTITIONS="$$partitions" CROSS_VIEWS="$$views" CROSS_LATENCY=$(LATENCY) \
+	    CROSS_SDC=$(SDC)/$$mode.sdc CROSS_MODE=$$mode CROSS_OUT=$@ \
+	    sta -no_init -no_splash -threads 1 -exit $(CROSS)/boundary.tcl >$(BOUNDARY_OUT)/$*.log 2>&1 \
+	    || { grep -v "^Warning" $(BOUNDARY_OUT)/$*.log | tail -20; rm -f $@; exit 1; }
 
 FORCE:
