@@ -39,11 +39,13 @@ corner's clock-to-output, which hides hold at the top. The Liberty files are
 the lists ``SLOW_LIB_FILES`` and ``FAST_LIB_FILES`` of the partition's own flow
 configuration, memory views included, as ORFS expands them.
 
-Each session reads ``6_final.sdc`` with every ``set_driving_cell`` command
-removed, because ``write_timing_model`` counts the clock port's driving cell
-into every arc of the model, and a latency table must start from an ideal ramp.
-The filtered copy is kept beside the views. Clocks are propagated and their
-source latency is set to zero, so a latency is the delay from the port alone.
+Each session reads ``6_final.sdc`` with every ``set_driving_cell`` and
+``set_input_delay`` command removed. ``write_timing_model`` counts the clock
+port's driving cell into every arc of the model, and a latency table must start
+from an ideal ramp. The input delays are replaced in the model session by
+delays at the clock edge. The filtered copy is kept beside the views. Clocks
+are propagated and their source latency is set to zero, so a latency is the
+delay from the port alone.
 
 A session stops with an error when a clock is defined on no input port, when a
 port carries more than one clock, when a register clock pin has no clock, when
@@ -65,30 +67,95 @@ in the abstract and stay free for the top's grid and the clock trunk.
 Timing model
 ------------
 
-The model is written by ``write_timing_model`` without the design's derate,
-because the top applies its own derate to the model's arcs. A derate that the
-SDC puts on a library cell or an instance is kept, divided by the design's
-derate of the same direction and kind, so that it still counts once the top's
-derate is applied. The tile's line buffers, which have one timing view for
-every corner and take a 10% derate, keep 1.10 / 1.05 late and 0.90 / 0.95
-early inside the tile's view. The clock port is driven by an ideal ramp of
-``MODEL_SLEW`` (40 ps), and every scalar arc of the model holds at that slew.
-The latency table carries the dependence on port slew.
+The Liberty view of a corner holds three kinds of arcs on the block's pins:
 
-With a propagated clock, ``write_timing_model`` writes the internal clock
-latency itself, as positive-unate ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on the clock pin, rise and fall, scalar at the
-model slew. The maximum arc is the latest register or memory clock pin and the
-minimum arc the earliest, neither derated. No generator is needed to add them.
-The stock tree builder takes the mean of the rise and fall maximum arcs as the
-macro's insertion delay and turns it into an equivalent wire length (with
-``set_debug_level CTS clustering 1`` its log prints ``sink INST/clk has
+================ ==============================================================
+arcs             content
+================ ==============================================================
+clock tree path  ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
+                 clock port, the earliest and the latest register or memory
+                 clock pin, positive unate, scalar at ``MODEL_SLEW`` (40 ps),
+                 without derate
+clock-to-output  two ``rising_edge`` arcs on each output, the latest and the
+                 earliest delay and slew, without derate, over clock slew and
+                 load
+setup and hold   ``setup_rising`` and ``hold_rising`` on each data input, with
+                 the block's own derate, over data slew and clock slew
+================ ==============================================================
+
+The clock-tree-path arcs are written by ``write_timing_model`` at the model
+slew. The stock tree builder takes the mean of the rise and fall maximum arcs
+as the macro's insertion delay and turns it into an equivalent wire length
+(with ``set_debug_level CTS clustering 1`` its log prints ``sink INST/clk has
 insDelay`` in wire segment units). The minimum arcs are not used by it.
 OpenSTA reports the maximum arc as internal clock latency under
 ``report_clock_latency -include_internal_latency``.
 
+The other arcs are measured by the session itself, because
+``write_timing_model`` gives a partition at the top an optimistic hold in two
+ways. It writes a single clock-to-output arc from the latest path, so a hold
+check launched from the partition took the latest register and the slowest
+path to the output. It also ignores ``set_timing_derate``, while the top
+applies its derate to delay arcs only, so the setup and hold arcs went without
+any derate on the clock and data paths inside. Its scalar arcs also held the
+clock at the model slew and the data at an ideal step. The model is still
+written first, for the clock-tree-path arcs and as the list of arcs to
+replace. Its pins, clocks and the other kinds of arc must be the ones
+described here (an arc of another kind stops the session).
+
+Each output gets a latest and an earliest ``rising_edge`` arc. Both are tables
+of the arrival and slew at the port over the clock slews of ``MODEL_SLEWS``
+(5 to 320 ps, the cell library's points) and the model's own load index, taken
+from ``find_timing_paths`` with the load set on every output. The earliest arc
+is never above the latest. OpenSTA keeps only the first of two arcs alike in
+pins, type and condition, so the earliest carries ``sdf_cond : "early"``. With
+both in place the timer takes the smaller arc for hold and the larger for
+setup. Neither carries the design's derate, because the top derates delay
+arcs. A derate that the SDC puts on a library cell or an instance beyond the
+design's is applied divided by the design's derate of the same direction and
+kind, so that it still counts once the top's derate is applied (the tile's line
+buffers, which have one timing view for every corner and take a 10% derate,
+keep 1.10 / 1.05 late and 0.90 / 0.95 early).
+
+Each data input with a check is given an input delay of zero at its clock's
+edge. A check arc is then a fixed offset less the input's slack, the offset
+being the clock's period and uncertainty. The session finds the offset from the
+model's own arcs at the model slew without derate, and stops when the arcs of
+one kind (setup or hold, for one clock) stand more than 0.5 ps apart from it.
+With the SDC's derates applied in full, it reads the slacks at every data slew
+and clock slew of ``MODEL_SLEWS`` and writes each check as a table with the
+data slew as ``constrained_pin_transition`` and the clock slew as
+``related_pin_transition``. The top derates no check arc, so the block's derate
+stays inside it.
+
 Note that ``write_timing_model`` leaves the semicolon off the cell's ``area``
 attribute. OpenSTA and OpenROAD read the file as it is.
+
+What the views leave out
+------------------------
+
+The views were compared with flat timing on the first chip's run
+``trunk6-r1`` (``make -C flow/crosscheck boundary``, runs/views.md). Through
+them, the worst hold over the paths through a partition's outputs reads up to
+4.6 ps better than flat at SS and 2.2 ps at FF, and the worst setup through
+its inputs up to 4.8 ps better at SS and 2.6 ps at FF. A partition's clock
+arrives 2.6 to 4.6 ps earlier flat than its latency table gives at the same
+port slew, because the view lumps the port's capacitance at the pin, and its
+clock-to-output arcs share that error. An output with a heavy load at the top
+reads up to 7.0 ps better for setup (the dmux's ``s_ready[1]`` at 16.8 fF),
+since its table stands for the output buffer and the wire inside. Hold through
+inputs reads 0.7 to 1.6 ps worse than flat.
+
+A path that leaves a partition and enters the same one again gets no credit
+for the clock path that the two registers share inside it, so it is timed
+pessimistically. Paths inside a partition are not seen at all.
+
+In ``half``, hold from a register on ``clk`` into a coder input is paired
+through the view with the ``clk_half`` edge 750 ps before the launch, where
+flat timing pairs it with the launch edge. On ``trunk6-r1`` at SS the worst
+such path reads 867.18 ps through the view and 118.10 ps flat. The same path
+in ``func`` agrees within 1 ps. The cause is not known, so hold from ``clk``
+into the coders in ``half`` must be judged flat.
 
 Latency table
 -------------
@@ -105,8 +172,8 @@ turn.
 ============== ===================== =========================================
 key            default               meaning
 ============== ===================== =========================================
-``slew_ps``    10 20 30 40 60 80     port slews, ps
-               120 160
+``slew_ps``    5 10 20 30 40 60 80   port slews, ps, up to the cell
+               120 160 240 320       library's maximum transition
 ``pin_cap_ff`` from SPEF             the port net's wire and pin capacitance,
                                      the larger of rise and fall, fF
 ``sinks``      from the netlist      register and memory clock pins reached
@@ -123,7 +190,8 @@ view                        inputs
 =========================== ==================================================
 abstract                    database, ``abstract.tcl``, ``BLOCKED_LAYERS``
 timing model of a corner    database, SDC, SPEF, the corner's Liberty files,
-                            ``load.tcl``, ``model.tcl``, ``MODEL_SLEW``
+                            ``load.tcl``, ``liberty.tcl``, ``model.tcl``,
+                            ``MODEL_SLEW``, ``MODEL_SLEWS``
 latency of a corner         database, SDC, SPEF, the corner's Liberty files,
                             ``load.tcl``, ``latency.tcl``, ``SLEWS``
 ``latency.json``            both corners' tables, ``latency_json.tcl``
@@ -146,25 +214,32 @@ corners check, and a latency session with the memory views stripped of their
 timing (``strip_timing.tcl``) must stop. Last, it places two copies of each
 slow view at a small top (``cts_probe.tcl``) and requires the tree builder's
 trace to show an insertion delay at both, which a view without
-clock-tree-path arcs must fail.
+clock-tree-path arcs must fail. ``arcs.tcl`` times a hand-written view's
+output into a register and requires the late arrival to stand 15 ps above the
+early one, as its two arcs do, which a view with the latest arc alone must
+fail.
 
 =========== =================================================================
 view        rule
 =========== =================================================================
 latency     format ``calamansi-latency 1``, the block as master, both corners
-            for every port; slews in rising order and holding 10, 20, 40, 80
-            and 160 ps; every series as long as the slews, positive and never
-            falling as the slew rises; min, mean and max in order; early mean
-            below late mean; slow late mean above fast; positive pin
-            capacitance and sink count
+            for every port; slews in rising order and holding 5, 10, 20, 40,
+            80, 160 and 320 ps; every series as long as the slews, positive
+            and never falling as the slew rises; min, mean and max in order;
+            early mean below late mean; slow late mean above fast; positive
+            pin capacitance and sink count
 lib         one library with the block's cell; on every clock port a
             positive-unate ``min_clock_tree_path`` and
             ``max_clock_tree_path`` arc with positive rise and fall values,
             min not above max; the maximum rise arc within 0.5 ps plus 1% of
             the table's late max divided by 1.05 at ``MODEL_SLEW``, and the
-            minimum within the same of the early min divided by 0.95
-corners     every clock-to-output (``rising_edge``) and clock-tree-path arc
-            of the slow view present in the fast view, its first
+            minimum within the same of the early min divided by 0.95; on
+            every output with a ``rising_edge`` arc exactly one latest and
+            one earliest arc, the earliest ``cell_rise`` and ``cell_fall``
+            nowhere above the latest
+corners     every clock-to-output (``rising_edge``, latest and earliest
+            apart) and clock-tree-path arc of the slow view present in the
+            fast view, its first
             ``cell_rise`` value at most 0.9 times the slow one, because a
             cell at the fast corner is 1.6 to 1.9 times faster while a fast
             view made with both corners loaded keeps about the slow values

@@ -34,7 +34,12 @@ hold -9.42 ps), and its mean register arrival equals flat timing's (clk
 654.87 ps at SS). Its own port-register skew is 25.9 ps at SS and 27.1 ps at
 FF against its limit of 37.5 ps. Flat hold is 30 ps worse than signoff's
 (func SS -31.72 against -1.27 ps), on paths that signoff times through the
-partitions' views, as on the reduced chip.
+partitions' views, as on the reduced chip. A later look at the same paths
+(runs/views.md) found that the -31.72 ps path runs from the chip input
+`pix_valid[1]` to a top register, and that the 30 ps come from its input
+delay, which counts from the register nearest the mean clock arrival. Flat
+timing takes that mean over the partitions' registers as well. The views were
+optimistic too, by 13.5 to 15.8 ps for hold through the partitions' outputs.
 
 The signoff run was `--only timing` on the cross-check's copy of
 signoff/chip.toml (corners SS and FF). It ended SIGNOFF FAIL, as the

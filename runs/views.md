@@ -142,6 +142,130 @@ plus that mean (204 ps) come to about 423 ps, while the top's registers sit at
 351 ps. With the arcs removed (`tests/cases/views/lib_no_tree_path.lib`) the
 same probe reads no insertion delay and the test fails as intended.
 
+## Hold and setup through the views
+
+The first chip's refined run `trunk6-r1` was timed flat and through the views
+on the same routed database with `make -C flow/crosscheck ARR=first
+RUN=trunk6-r1 boundary` (commit 9b9655a), once with the views of commit
+c3c317d (`VIEWS_DIR` at those views, `BOUNDARY_OUT=.../boundary-before`) and
+once with the views of commit 68366f3. The report gives the worst slack over
+the paths through the partitions' data pins. Before the fix, a partition's
+outputs read 13.5 to 15.8 ps better for hold through the views than flat, and
+its inputs up to 56 ps better for setup.
+
+### Cause
+
+Paths timed arc by arc, flat and through the views, showed three faults, all
+in what `write_timing_model` writes.
+
+* It writes one clock-to-output arc per output, from the latest path. Hold
+  launched from a partition took the latest register and the slowest path to
+  the port. At FF the dmux's `m_valid` arc read 184.31 ps (derated) where flat
+  timing had 168.6 ps from the port to the output buffer. Alone, the block's
+  earliest and latest arrival at `m_valid` are 181.5 and 192.9 ps at 1.44 fF.
+* It ignores `set_timing_derate`. A model written with derates of 0.5 and 1.5
+  came out byte for byte equal to one without. The top derates delay arcs but
+  not check arcs, so the setup and hold arcs carried no derate at all on the
+  clock and data paths inside. With the block's 5% they rise by about 10 ps at
+  FF (dmux `m_ready` hold 48.18 to 58.34 ps). The relative derate that
+  `model.tcl` applied to the memories never reached the view either.
+* Its check arcs are scalar, with an ideal step on the data pin and the clock
+  at the model slew. The reset inputs, driven by one synchronizer across the
+  chip, arrive with slow slews at SS, and setup from `core_sync[1]` to
+  `u_tile1/rst_n` read 101.63 ps through the view against 45.48 ps flat.
+
+The 30 ps between flat hold and the views' in runs/crosscheck-first.md do not
+come from the partitions. On `trunk3` the worst flat hold (func SS, -31.72 ps)
+is from the chip input `pix_valid[1]` to a top register. Its input delay counts
+from the register nearest the mean clock arrival, and flat timing takes that
+mean over the partitions' registers as well (582.16 ps against 611.88 ps
+through the views). On `trunk6-r1` the same holds for `stat_valid` at FF
+(321.73 against 342.09 ps), which gives the flat -27.26 ps.
+
+### Fix
+
+`model.tcl` (commit 0b26dc7) still writes the model, now only for its
+clock-tree-path arcs and as the list of arcs, and replaces the rest with
+tables that it measures itself:
+
+* a latest and an earliest `rising_edge` arc on every output, over clock slew
+  (5 to 320 ps) and the model's loads, without the design's derate, the
+  earliest marked with `sdf_cond : "early"` so that OpenSTA keeps both;
+* setup and hold arcs over data slew and clock slew, with the block's full
+  derate, each the slack of an input launched at the clock edge against an
+  offset that the model's own arcs fix to within 0.5 ps.
+
+`check.tcl` requires one earliest arc beside every latest one and nowhere
+above it, and `tests/views/arcs.tcl` shows the timer taking the earliest arc
+for hold and the latest for setup (15.09 ps apart, 0.09 ps with the latest arc
+alone). The model session took 15 s for the full dmux at FF.
+
+### Flat against the views
+
+Worst slack in ps over the paths through the partitions' data pins, func mode
+(`build/crosscheck/first/trunk6-r1/boundary.txt` and `boundary-before.txt`):
+
+| corner | pins | check | flat | views before | views after |
+|---|---|---|---|---|---|
+| SS | outputs | hold | 8.51 | 24.27 | 12.45 |
+| SS | inputs | hold | 96.94 | 103.85 | 95.37 |
+| SS | outputs | setup | 98.45 | 109.12 | 105.45 |
+| SS | inputs | setup | -8.50 | 19.38 | -4.63 |
+| FF | outputs | hold | -14.52 | -1.02 | -12.29 |
+| FF | inputs | hold | 47.75 | 51.01 | 46.42 |
+| FF | outputs | setup | 429.09 | 425.57 | 427.94 |
+| FF | inputs | setup | 329.35 | 348.12 | 331.76 |
+
+Half mode gives the same figures for outputs and the same differences for
+inputs, apart from the coders' inputs (below). The
+largest difference of one partition fell from +18.58 to +4.59 ps for hold
+through outputs (dmux, SS) and from +56.15 to +4.79 ps for setup through
+inputs. Hold through inputs is now 0.7 to 1.6 ps pessimistic.
+
+`make -C flow/trunk measure-trunk ARR=first RUN=trunk6-r1` with the new views
+and a bundle whose `latency.json` holds the new tables gives hold WNS of
+12.5 ps at SS and -12.3 ps at FF in func (15.1 and -5.6 ps with the old views),
+with TNS at FF of -679.2 ps against -37.8 ps. Skew and port arrivals are
+unchanged, since the tables are equal at every slew they had before.
+
+### What is still left out
+
+* Hold through outputs stays 3.9 ps (SS) and 2.2 ps (FF) optimistic. A
+  partition's clock arrives 2.6 to 4.6 ps earlier flat than its table gives at
+  the same port slew (the `part` column of the cross-check), because the view
+  lumps the port's capacitance at the pin.
+* Setup through a heavily loaded output is up to 7.0 ps optimistic at SS
+  (dmux `s_ready[1]`, 16.8 fF and 136 ps at the port), where the view's table
+  stands for the output buffer and the wire inside.
+* In half mode, hold from a `clk` register into a coder input (`clk_half`
+  inside) is paired through the view with the `clk_half` edge 750 ps before
+  the launch, flat with the launch edge itself: `u_stage_in.m_data[8]` into
+  `u_coder1/s_data[8]` reads 867.18 ps through the view and 118.10 ps flat at
+  SS, before the fix as after. In func the same path reads 133.92 and 134.85
+  ps. The cause was not found.
+
+### Latency tables
+
+The tables now run over 5, 10, 20, 30, 40, 60, 80, 120, 160, 240 and 320 ps,
+the cell library's smallest point to its maximum transition, and are equal to
+the old ones at the old points. From 160 to 320 ps the slow late mean grows by
+11.5 ps for the tiles and coders and by 23.2 to 23.3 ps for the dmux. `check.tcl` requires 5 and 320 ps.
+The engine and `calamansi::measure` read the wider tables and still stop on a
+slew outside them (engine test `wide_latency_table_reaches_the_liberty_limit`,
+`tests/tcl` cases `interpolate_wide` and `interpolate_outside`). The engine
+caps every net's slew at the lowest of the Liberty limit, the SDC and the top
+of the latency tables, so its cap rises from 160 to 320 ps less margin. On
+the first chip's bundle with the new tables, the engine built 7 stages instead
+of 8, with a trunk of 192.8 fF instead of 206.1 fF at SS (engine of commit
+c3c317d, `calamansi-cts build`, 13 s each).
+
+### Runs
+
+`tests/views/run.sh` at commit 68366f3 passed 33 of 33 in 2 min 49 s, on all
+six partitions. `tests/tcl/run.sh` passed 22 of 22, and the engine's unit
+tests passed. The chip's placement, baseline and trunk were not rerun with
+the new views, nor was signoff.
+
 ## Not run
 
 The fast views were not placed at the probe top. No view has yet been read at
