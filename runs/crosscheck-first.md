@@ -39,7 +39,8 @@ partitions' views, as on the reduced chip. A later look at the same paths
 `pix_valid[1]` to a top register, and that the 30 ps come from its input
 delay, which counts from the register nearest the mean clock arrival. Flat
 timing takes that mean over the partitions' registers as well. The views were
-optimistic too, by 13.5 to 15.8 ps for hold through the partitions' outputs.
+optimistic too, on `trunk6-r1` by 13.5 to 15.8 ps for hold through the
+partitions' outputs.
 
 The signoff run was `--only timing` on the cross-check's copy of
 signoff/chip.toml (corners SS and FF). It ended SIGNOFF FAIL, as the
