@@ -263,8 +263,12 @@ c3c317d, `calamansi-cts build`, 13 s each).
 
 `tests/views/run.sh` at commit 68366f3 passed 33 of 33 in 2 min 49 s, on all
 six partitions. `tests/tcl/run.sh` passed 22 of 22, and the engine's unit
-tests passed. The chip's placement, baseline and trunk were not rerun with
-the new views, nor was signoff.
+tests passed. Signoff read the new views in the cross-check's timing run
+(`make -C flow/crosscheck ARR=first RUN=trunk6-r1 signoff`, 52 s) and gave the
+measurement's slack (func hold 12.454 ps at SS and -12.285 ps at FF). It ended
+SIGNOFF FAIL on the same six check groups as with the old views, as that
+partial configuration does. The chip's placement, baseline and trunk were not
+rerun with the new views, and neither was the reduced chip's end-to-end test.
 
 ## Not run
 
