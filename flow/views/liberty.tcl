@@ -178,17 +178,12 @@ proc liberty::timing {related type extra tables} {
   return $text
 }
 
-# The model with every clock-to-output and check arc replaced by tables that
-# the caller measured, each under the model's own pins and clock:
-#   outputs: pin -> {latest|earliest -> {rise fall rise_slew fall_slew -> rows}}
-#   checks:  "pin type related" -> {rise fall -> rows}
-# Clock-to-output rows run over clock slew, columns over load. Check rows run
-# over data slew, columns over clock slew.
-#
-# The earliest arc follows the latest one. OpenSTA keeps only the first of
-# two arcs alike in pins, type and condition, so the second carries an
-# sdf_cond of its own, and the timer then takes the smaller arc for hold and
-# the larger for setup.
+# Every clock-to-output and check arc of the model is replaced by measured
+# tables. Clock-to-output rows run over clock slew and columns over load,
+# check rows over data slew and columns over clock slew. OpenSTA keeps only
+# the first of two arcs alike in pins, type and condition, so the earliest arc
+# carries an sdf_cond of its own. The timer then takes the smaller arc for hold
+# and the larger for setup.
 proc liberty::rewrite {text block slews outputs checks} {
   set edits {}
   lassign [cell $text $block] cell_open cell_close cell_start
