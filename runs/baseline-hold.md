@@ -18,9 +18,9 @@ replayed experiments below start from the same state.
 
 ## func: the pixel input stage
 
-At FF in func, all 96 hold violations lie on the pixel input stage of the
-first tile (`gen_tile[0].u_stage_far`) and its `pix_*` pins. Each of them has
-little setup slack at SS:
+At FF in func, every endpoint with negative hold slack (62 registers) lies on
+the pixel input stage of the first tile (`gen_tile[0].u_stage_far`), fed from
+the `pix_*` pins. Each of them has little setup slack at SS:
 
 | endpoint (extracted, one corner a session) | hold at FF (ps) | setup at SS (ps) |
 |---|---|---|
@@ -38,11 +38,13 @@ The `pix_*` input budgets count from the mean register clock arrival, whose
 path is mostly cells. Against that reference the stage is clocked 108 ps late
 at FF and 22 ps early at SS (late and early views as hold and setup use them).
 
+The hold path at FF, with the budget's reference register first:
+
     Startpoint: pix_valid[0] (input port clocked by clk)
     Endpoint: gen_tile[0].u_stage_far.skid_data[10]$_DFFE_PP_
-      12.5    0.9  237.6 ^ u_stage_mux.m_data[9]$_DFFE_PP_/CLK      (budget reference, FF)
-      15.0   18.2  130.1  343.4 ^ clkbuf_leaf_16_clk_in_regs/Y
-                      -30.5   slack (VIOLATED)
+             12.5    0.9  237.6 ^ u_stage_mux.m_data[9]$_DFFE_PP_/CLK (DFFHQx4_ASAP7_75t_R)
+      15.0   18.2  130.1  343.4 ^ clkbuf_leaf_16_clk_in_regs/Y (BUFx16f_ASAP7_75t_R)
+                             -30.5   slack (VIOLATED)
 
 A hold buffer (BUFx2) adds about 11.5 ps at FF and 28 ps at SS. Closing
 30.5 ps plus the 15 ps margin at FF would cost about 110 ps at SS against
@@ -180,7 +182,12 @@ two SPEF files differ only in their date line:
   stopped: the router took up every net again (51,013 violations at 20% of its
   first pass, 10.8 GB), a full route for each corner.
 - Both modes in one session with `define_scene -mode` and `read_sdc -mode`
-  stopped with signal 6 at the first timing report.
+  stopped with signal 6 (a vector index out of range) in the first commands
+  after the scenes were defined, so that route to a correct two-corner view
+  was left.
+- The first session now waits, holding its database, while the corner and
+  routing sessions run, so a run's memory rises by that session's size (about
+  3 GB on the first chip, not measured).
 - The func hold of the pixel input stage (-30.6 ps at FF) is still open in the
   baseline, for the reason above.
 - The calamansi trunk has not been run at full size with this flow, only on
