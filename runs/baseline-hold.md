@@ -186,8 +186,8 @@ two SPEF files differ only in their date line:
   after the scenes were defined, so that route to a correct two-corner view
   was left.
 - The first session now waits, holding its database, while the corner and
-  routing sessions run, so a run's memory rises by that session's size (about
-  3 GB on the first chip, not measured).
+  routing sessions run, so a run's memory rises by that session's size (0.7
+  GB on the reduced chip while it routed, not measured on the first chip).
 - The func hold of the pixel input stage (-30.6 ps at FF) is still open in the
   baseline, for the reason above.
 - The calamansi trunk has not been run at full size with this flow, only on
