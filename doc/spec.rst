@@ -42,7 +42,11 @@ The baseline takes the same placed database through the stock
 repair on, then the same repair, route, extraction and measurement. Repair is
 the stock flow's: hold in each mode and setup and hold in func from placement
 estimates, then again on global-route parasitics after global routing, with
-the extractor's figures for the trunk layers in the estimates.
+the extractor's figures for the trunk layers in the estimates. Between the two,
+hold on the half mode's paths to and from the divided clock is repaired again
+in one session for each corner, SS first, because with both corners loaded the
+timer reads those paths hundreds of ps off and the repair leaves them
+(runs/baseline-hold.md).
 
 Every run of the engine reads the complete tree of the previous run
 (``tree.json``) where there is one, and writes the complete new tree beside a
