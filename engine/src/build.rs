@@ -252,6 +252,7 @@ pub fn stage_reach_um(bundle: &Bundle, settings: &Settings) -> Result<f64> {
 }
 
 /// Result of one topology attempt.
+#[derive(Clone)]
 pub struct Built {
     pub trunk: Trunk,
     pub sites: Sites,
@@ -327,7 +328,8 @@ impl Grower<'_, '_> {
             for (net, own) in nets.into_iter().map(|i| (i, false)).chain(private) {
                 let port = level == 0 && matches!(self.builder.trunk.nodes[net.node].kind, Kind::Sink(_));
                 let place = if last {
-                    None
+                    // the top buffer under a clock-logic cell stands beside it
+                    beside_owner
                 } else if own || port {
                     // a private leg's buffer and a port's last stage stand
                     // back from their input, so the edge between them can
@@ -362,7 +364,10 @@ impl Grower<'_, '_> {
                 .route(self.builder.router.gcell(top_item.location), self.builder.router.gcell(from))
                 .ok_or_else(|| Error::input(format!("no legal trunk route to {}", self.builder.trunk.nodes[owner].name)))?;
             let length = self.builder.router.length_um(&cells);
-            let place = if length > 0.6 * self.reach_um {
+            // the root port is driven as an ideal ramp, so its wire needs a
+            // repeater only beyond a whole reach
+            let most = if beside_owner.is_some() { 0.6 * self.reach_um } else { self.reach_um };
+            let place = if length > most {
                 let mut walked = 0.0;
                 let mut at = cells[cells.len() - 1];
                 for w in cells.windows(2) {
@@ -1589,6 +1594,378 @@ pub fn slow_down_fast_ports(trunk: &mut Trunk, bundle: &Bundle, settings: &Setti
     Ok(())
 }
 
+/// Nodes on the way from the root to `start`, through every input of a
+/// clock-logic cell.
+fn ancestors(trunk: &Trunk, bundle: &Bundle, start: usize) -> HashSet<usize> {
+    let mut seen = HashSet::new();
+    let mut open = vec![start];
+    while let Some(n) = open.pop() {
+        if !seen.insert(n) {
+            continue;
+        }
+        if let Some(p) = trunk.nodes[n].parent {
+            open.push(p);
+        } else if let Kind::Logic(c) = trunk.nodes[n].kind {
+            for (m, node) in trunk.nodes.iter().enumerate() {
+                if let Kind::Sink(s) = node.kind {
+                    if bundle.sinks[s].kind == SinkKind::Logic && dme::logic_cell_of(bundle, s) == Some(c) {
+                        open.push(m);
+                    }
+                }
+            }
+        }
+    }
+    seen
+}
+
+/// Latest port arrival of each corner over every mode, late view.
+pub fn latest_arrivals(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: &[dme::SlotTiming]) -> Vec<(f64, Option<usize>)> {
+    let ports = partition_ports(trunk, bundle);
+    let mut latest = vec![(f64::NEG_INFINITY, None); bundle.corners.len()];
+    for (s, slot) in slots.iter().enumerate() {
+        if slot.view != View::Late {
+            continue;
+        }
+        for &p in &ports {
+            if let Some(a) = timings[s].port[p] {
+                if a > latest[slot.corner].0 {
+                    latest[slot.corner] = (a, Some(p));
+                }
+            }
+        }
+    }
+    latest
+}
+
+/// Moves the buffer that the clock root drives to the point that brings
+/// the latest ports earliest: beside the root, at the middle of its loads or
+/// beside one of them. The root port is driven as an ideal ramp, so the
+/// wire above that buffer costs only its own RC, while every load of the
+/// buffer's net pays for the wire below it. A branch with fixed delay
+/// below it, such as a divider leg, wants the buffer close.
+pub fn place_top(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings, router: &Router, sites: &mut Sites) -> Result<()> {
+    let root = trunk.root;
+    let tops: Vec<usize> = (0..trunk.nodes.len())
+        .filter(|&n| trunk.nodes[n].kind == Kind::Buffer && trunk.driver_of(n) == Some(root))
+        .collect();
+    let [top] = tops[..] else { return Ok(()) };
+    let slots = &settings.slots;
+    let score = |t: &Trunk| -> Result<Option<f64>> {
+        let timings = evaluate_trunk(t, bundle, slots)?;
+        let legal = timings.iter().enumerate().all(|(s, timing)| {
+            timing.off_table.is_empty()
+                && timing.nets.iter().all(|n| n.max_slew_ps <= settings.max_slew_ps[slots[s].corner])
+        });
+        Ok(legal.then(|| latest_arrivals(t, bundle, slots, &timings).iter().map(|x| x.0).sum()))
+    };
+    let loads: Vec<Point> = trunk
+        .net_nodes(top)
+        .into_iter()
+        .filter(|&m| trunk.nodes[m].kind != Kind::Steiner)
+        .map(|m| trunk.nodes[m].location)
+        .collect();
+    if loads.is_empty() {
+        return Ok(());
+    }
+    let count = loads.len() as i64;
+    let middle = Point::new(
+        loads.iter().map(|p| p.x).sum::<i64>() / count,
+        loads.iter().map(|p| p.y).sum::<i64>() / count,
+    );
+    let mut points = vec![trunk.nodes[root].location, middle];
+    points.extend(loads);
+    let width = settings
+        .buffers
+        .iter()
+        .filter_map(|m| bundle.lef.macro_named(m).map(|m| m.size.0))
+        .max()
+        .unwrap_or(0);
+    let span = ((width + sites.site_width - 1) / sites.site_width.max(1)).max(1) as usize;
+    let old = trunk.nodes[top].location;
+    let moved = |trunk: &Trunk, at: Point| -> Result<Trunk> {
+        let mut builder = Builder {
+            bundle,
+            router,
+            settings,
+            trunk: trunk.clone(),
+            counter: 0,
+        };
+        builder.trunk.nodes[top].location = at;
+        let parent = builder.trunk.nodes[top].parent.unwrap_or(root);
+        builder.route_edge(parent, top)?;
+        builder.steinerize(top)?;
+        builder.steinerize(root)?;
+        Ok(builder.trunk)
+    };
+    let now = score(trunk)?.unwrap_or(f64::INFINITY);
+    let mut chosen: Option<(f64, crate::grid::SitePlace, Trunk)> = None;
+    for at in points {
+        let Some(place) = sites.nearest_free(at, span) else { continue };
+        let (ix, iy) = router.gcell(place.location);
+        let open = router.horizontal.iter().chain(&router.vertical).all(|&l| router.grid.capacity(l, ix, iy) > 0);
+        if !open {
+            continue;
+        }
+        let Ok(trial) = moved(trunk, place.location) else { continue };
+        if let Some(value) = score(&trial)? {
+            if value < now - 0.5 && chosen.as_ref().is_none_or(|c| value < c.0) {
+                chosen = Some((value, place, trial));
+            }
+        }
+    }
+    if let Some((_, place, trial)) = chosen {
+        sites.occupy(&place);
+        if let Some(r) = sites.rows.iter().position(|r| r.origin.y == old.y && r.rect().x1 <= old.x && old.x < r.rect().x2) {
+            let first = ((old.x - sites.rows[r].origin.x) / sites.rows[r].step) as usize;
+            sites.release(&crate::grid::SitePlace { row: r, first, sites: span, location: old, orient: sites.rows[r].orient });
+        }
+        *trunk = trial;
+    }
+    Ok(())
+}
+
+/// Sizes up the buffers that hold back the latest port of each corner, one
+/// step at a time, best gain per added input capacitance first, while the
+/// sum of the corners' latest arrivals falls. The common target can come no
+/// lower than the latest port, and the early branches are padded to it.
+pub fn speed_up_latest(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) -> Result<usize> {
+    let slots = &settings.slots;
+    let slow = bundle.corners.iter().position(|c| c.role == Role::Slow).unwrap_or(0);
+    let input_cap = |m: &str| {
+        bundle.corners[slow]
+            .library
+            .cell(m)
+            .ok()
+            .and_then(|c| c.single_arc().map(|(i, _, _)| i.cap()))
+            .unwrap_or(0.0)
+    };
+    let legal = |t: &[dme::SlotTiming]| {
+        t.iter().enumerate().all(|(s, timing)| {
+            let corner = slots[s].corner;
+            timing.off_table.is_empty()
+                && timing.nets.iter().filter(|n| !n.leaf).all(|n| {
+                    n.max_slew_ps <= settings.max_slew_ps[corner] && n.wire_ff + n.pin_ff <= settings.max_cap_ff[corner]
+                })
+        })
+    };
+    let ports = partition_ports(trunk, bundle);
+    let mut steps = 0;
+    for _ in 0..64 {
+        let base = evaluate_trunk(trunk, bundle, slots)?;
+        let latest = latest_arrivals(trunk, bundle, slots, &base);
+        let score = |l: &[(f64, Option<usize>)]| l.iter().map(|x| x.0).sum::<f64>();
+        let now = score(&latest);
+        let mut candidates: HashSet<usize> = HashSet::new();
+        // every port within a picosecond of its corner's latest holds the target too
+        for (s, slot) in slots.iter().enumerate() {
+            if slot.view != View::Late {
+                continue;
+            }
+            for &q in &ports {
+                if base[s].port[q].is_some_and(|a| a >= latest[slot.corner].0 - 1.0) {
+                    candidates.extend(ancestors(trunk, bundle, q));
+                }
+            }
+        }
+        let mut best: Option<(f64, usize, String)> = None;
+        let mut list: Vec<usize> = candidates.into_iter().collect();
+        list.sort();
+        for n in list {
+            let node = &trunk.nodes[n];
+            if node.kind != Kind::Buffer || node.reserve {
+                continue;
+            }
+            let Some(k) = settings.buffers.iter().position(|b| *b == node.master) else { continue };
+            // the list is by drive, and a larger size need not be faster than the next
+            for up in &settings.buffers[k + 1..] {
+                let mut trial = trunk.clone();
+                trial.nodes[n].master = up.clone();
+                let after = evaluate_trunk(&trial, bundle, slots)?;
+                if !legal(&after) {
+                    continue;
+                }
+                let gain = now - score(&latest_arrivals(&trial, bundle, slots, &after));
+                if gain < 0.5 {
+                    continue;
+                }
+                let per_ff = gain / (input_cap(up) - input_cap(&node.master)).max(0.1);
+                if best.as_ref().is_none_or(|b| per_ff > b.0) {
+                    best = Some((per_ff, n, up.clone()));
+                }
+            }
+        }
+        let Some((_, n, up)) = best else { break };
+        trunk.nodes[n].master = up;
+        steps += 1;
+    }
+    Ok(steps)
+}
+
+/// Path from the root to `port` through the clock-logic inputs that are
+/// active in `mode`, root first, or None when no clock reaches the port.
+fn mode_path(trunk: &Trunk, bundle: &Bundle, port: usize, mode: usize) -> Option<Vec<usize>> {
+    let mode_name = &bundle.modes[mode].name;
+    let mut path = vec![port];
+    let mut n = port;
+    while n != trunk.root {
+        let up = if let Kind::Logic(c) = trunk.nodes[n].kind {
+            let cell = &bundle.clock_network.cells[c];
+            let pin = &cell.arcs.get(mode_name)?.first()?.0;
+            trunk.nodes.iter().position(|m| {
+                matches!(m.kind, Kind::Sink(s) if bundle.sinks[s].inst == cell.inst && bundle.sinks[s].pin == *pin)
+            })?
+        } else {
+            trunk.nodes[n].parent?
+        };
+        path.push(up);
+        n = up;
+        if path.len() > trunk.nodes.len() {
+            return None;
+        }
+    }
+    path.reverse();
+    Some(path)
+}
+
+/// Delay and slew of one driver into one load over `length_um` of the
+/// estimate layer, late view, the worse edge giving the slew.
+fn drive(
+    bundle: &Bundle,
+    settings: &Settings,
+    corner: usize,
+    driver: Option<(&str, &str)>,
+    slew_ps: f64,
+    length_um: f64,
+    load_ff: f64,
+) -> Result<(f64, f64)> {
+    let c = &bundle.corners[corner];
+    let wire = dme::wire_rc(&c.rc, &settings.estimate_layer)?;
+    let mut tree = timing::RcTree::new();
+    let end = tree.add_wire(0, length_um, &wire);
+    let end = if end == 0 { tree.add(0, 0.0, 0.0) } else { end };
+    tree.set_sink(end, 0, load_ff);
+    let derate = c.derate(View::Late);
+    match driver {
+        None => {
+            let sinks = timing::ideal_stage(slew_ps, &tree, derate, &c.library);
+            let s = sinks.first().ok_or_else(|| Error::internal("floor: an ideal stage gave no sink"))?;
+            Ok((s.delay_ps, s.slew_ps))
+        }
+        Some((master, input)) => {
+            let cell = c.library.cell(master)?;
+            let rise = timing::stage(cell, input, Edge::Rise, slew_ps, &tree, derate, &c.library)?;
+            let fall = timing::stage(cell, input, Edge::Fall, slew_ps, &tree, derate, &c.library)?;
+            let r = rise.sink(0).ok_or_else(|| Error::internal("floor: a stage gave no sink"))?;
+            let f = fall.sink(0).map_or(0.0, |f| f.slew_ps);
+            Ok((r.delay_ps, r.slew_ps.max(f)))
+        }
+    }
+}
+
+/// Shortest reachable arrival of every partition port at every corner, late
+/// view, over the modes in which the port is active. Each run of buffers
+/// between two fixed points of the port's path (the root, a clock-logic
+/// cell, the port) keeps its count, and is laid evenly along the shortest
+/// route between them, every buffer of the one size that is fastest there
+/// within the slew limit. Kept nets between clock-logic cells keep their
+/// wire. The common target of a corner can come no lower than the latest of
+/// these, less the engine's window.
+pub fn port_floors(trunk: &Trunk, bundle: &Bundle, settings: &Settings, router: &Router) -> Result<Vec<BTreeMap<usize, f64>>> {
+    let ports = partition_ports(trunk, bundle);
+    let mut floors = vec![BTreeMap::new(); bundle.corners.len()];
+    let mut distance: HashMap<(usize, usize), Vec<f64>> = HashMap::new();
+    for corner in 0..bundle.corners.len() {
+        let input_cap = |m: &str| -> Result<f64> {
+            let cell = bundle.corners[corner].library.cell(m)?;
+            Ok(cell.single_arc().map(|(i, _, _)| i.cap()).unwrap_or(0.0))
+        };
+        let buffer_input = |m: &str| -> Result<String> {
+            let cell = bundle.corners[corner].library.cell(m)?;
+            Ok(cell.single_arc().map(|(i, _, _)| i.name.clone()).unwrap_or_default())
+        };
+        for &p in &ports {
+            let Kind::Sink(ps) = trunk.nodes[p].kind else { continue };
+            let Some(latency) = bundle.sinks[ps].latency.as_ref() else { continue };
+            let mut worst: Option<f64> = None;
+            for mode in 0..bundle.modes.len() {
+                if !bundle.sinks[ps].active(mode) {
+                    continue;
+                }
+                let Some(path) = mode_path(trunk, bundle, p, mode) else { continue };
+                let mut arrival = 0.0;
+                let mut slew = trunk.source_slew_ps;
+                // the driver that starts the current run and its input pin
+                let mut from = path[0];
+                let mut input = String::new();
+                let mut buffers = 0usize;
+                for &n in &path[1..] {
+                    match trunk.nodes[n].kind {
+                        Kind::Buffer => buffers += 1,
+                        Kind::Sink(s) => {
+                            let load = bundle.sinks[s].pin_cap_ff.get(corner).copied().unwrap_or(0.0);
+                            let driver_master = trunk.nodes[from].master.clone();
+                            let driver = if from == trunk.root { None } else { Some((driver_master.as_str(), input.as_str())) };
+                            if buffers == 0 && trunk.nodes[n].kept {
+                                let length: f64 = trunk.nodes[n].wire.iter().map(|w| w.1).sum();
+                                let (d, sl) = drive(bundle, settings, corner, driver, slew, length, load)?;
+                                arrival += d;
+                                slew = sl;
+                            } else {
+                                let start = router.gcell(trunk.nodes[from].location);
+                                let dist = distance.entry(start).or_insert_with(|| router.distances(start));
+                                let (ix, iy) = router.gcell(trunk.nodes[n].location);
+                                let span = dist[router.grid.index(ix, iy)];
+                                if !span.is_finite() {
+                                    return Err(Error::input(format!("{}: no legal route for its floor", trunk.nodes[n].name)));
+                                }
+                                let piece = span / (buffers + 1) as f64;
+                                let mut best: Option<(f64, f64)> = None;
+                                let sizes: Vec<&String> = if buffers == 0 { vec![&settings.buffers[0]] } else { settings.buffers.iter().collect() };
+                                for size in sizes {
+                                    let mut a = 0.0;
+                                    let mut sl = slew;
+                                    let mut legal = true;
+                                    let mut current = driver;
+                                    let pin = buffer_input(size)?;
+                                    for step in 0..=buffers {
+                                        let next = if step == buffers { load } else { input_cap(size)? };
+                                        let (d, out) = drive(bundle, settings, corner, current, sl, piece, next)?;
+                                        a += d;
+                                        sl = out;
+                                        legal &= sl <= settings.max_slew_ps[corner];
+                                        current = Some((size.as_str(), pin.as_str()));
+                                    }
+                                    if (legal || buffers == 0) && best.is_none_or(|b| a < b.0) {
+                                        best = Some((a, sl));
+                                    }
+                                }
+                                let (d, sl) = best.ok_or_else(|| {
+                                    Error::input(format!("{}: no buffer size meets the slew limit on its floor", trunk.nodes[n].name))
+                                })?;
+                                arrival += d;
+                                slew = sl;
+                            }
+                            buffers = 0;
+                            if let Some(c) = dme::logic_cell_of(bundle, s).filter(|_| bundle.sinks[s].kind == SinkKind::Logic) {
+                                from = trunk.logic_node(c).ok_or_else(|| Error::internal("floor: a clock-logic cell has no node"))?;
+                                input = bundle.sinks[s].pin.clone();
+                            }
+                        }
+                        _ => {}
+                    }
+                }
+                let (low, high) = latency.slew_range(corner);
+                let total = arrival + latency.mean(corner, View::Late, slew.clamp(low, high))?;
+                worst = Some(worst.map_or(total, |w: f64| w.max(total)));
+            }
+            if let Some(w) = worst {
+                floors[corner].insert(p, w);
+            }
+        }
+    }
+    Ok(floors)
+}
+
 /// Gives the target-setting branches their reserve: the private last
 /// stage of the latest port at each slow and fast corner goes one size down.
 pub fn place_reserve(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) -> Result<Vec<(usize, BTreeMap<String, f64>)>> {
@@ -1788,11 +2165,35 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
 /// Reserve, the tree-wide program in rounds with the wire drawn between
 /// them, then guides and track use.
 pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Built) -> Result<Finished> {
+    let kept = settle_with(bundle, settings, router, built.clone(), false)?;
+    let moved = settle_with(bundle, settings, router, built, true)?;
+    let judge = |f: &Finished| -> (bool, f64, f64) {
+        let worst = spreads(&f.timings, &partition_ports(&f.trunk, bundle)).into_iter().fold(0.0, f64::max);
+        let targets: f64 = f.targets.iter().filter(|(k, _)| k.1 == View::Late).map(|(_, t)| t).sum();
+        (f.misses.is_empty() && f.overloaded.is_empty(), worst, targets)
+    };
+    let (a, b) = (judge(&kept), judge(&moved));
+    // the lower targets win among trunks that meet the build, else the smaller spread
+    let take_moved = match (a.0, b.0) {
+        (true, true) => b.2 < a.2,
+        (false, true) => true,
+        (true, false) => false,
+        (false, false) => b.1 < a.1,
+    };
+    Ok(if take_moved { moved } else { kept })
+}
+
+/// `settle`, with or without the top buffer moved first.
+fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Built, move_top: bool) -> Result<Finished> {
     let mut trunk = built.trunk;
     let mut sites = built.sites;
     let window = 0.5 * settings.bound_ps;
     let mut no_wire = HashSet::new();
     slow_down_fast_ports(&mut trunk, bundle, settings, router, &mut sites)?;
+    if move_top {
+        place_top(&mut trunk, bundle, settings, router, &mut sites)?;
+    }
+    speed_up_latest(&mut trunk, bundle, settings)?;
     let reserves = place_reserve(&mut trunk, bundle, settings)?;
     let builder = Builder {
         bundle,
@@ -2415,6 +2816,25 @@ fn build_report(
     let ports = partition_ports(trunk, bundle);
     let reach = reachable(trunk, bundle);
 
+    // floors of the common targets
+    let floors = port_floors(trunk, bundle, settings, &router(bundle)?)?;
+    for (corner, list) in floors.iter().enumerate() {
+        let mut floor = report::Floor::default();
+        floor.floor_ps = f64::NEG_INFINITY;
+        for (&p, &a) in list {
+            floor.ports.insert(trunk.nodes[p].name.clone(), a);
+            if a > floor.floor_ps {
+                floor.floor_ps = a;
+                floor.port = trunk.nodes[p].name.clone();
+            }
+        }
+        if floor.ports.is_empty() {
+            continue;
+        }
+        floor.lowest_target_ps = floor.floor_ps - 0.5 * settings.bound_ps;
+        report.floors.insert(bundle.corners[corner].name.clone(), floor);
+    }
+
     // scenarios: the larger of the two views counts, the late view is listed
     for mode in 0..bundle.modes.len() {
         for corner in 0..bundle.corners.len() {
@@ -2818,6 +3238,14 @@ pub fn report_text(report: &Report) -> String {
     );
     let targets: Vec<String> = report.targets.iter().map(|(c, t)| format!("{c} {t:.1} ps")).collect();
     let _ = writeln!(text, "common targets: {}", targets.join(", "));
+    let floors: Vec<String> = report
+        .floors
+        .iter()
+        .map(|(c, f)| format!("{c} {:.1} ps ({}, floor {:.1} ps)", f.lowest_target_ps, f.port, f.floor_ps))
+        .collect();
+    if !floors.is_empty() {
+        let _ = writeln!(text, "lowest targets: {}", floors.join(", "));
+    }
     let _ = writeln!(text);
     let _ = writeln!(text, "{:<8} {:<8} {:>9} {:>6}", "mode", "corner", "skew ps", "ports");
     for s in &report.scenarios {

@@ -85,6 +85,16 @@ pub struct Check {
     pub detail: String,
 }
 
+/// Shortest reachable arrival of a corner's ports, and the port whose floor
+/// holds the common target up.
+#[derive(Clone, Debug, Default, PartialEq, Serialize, Deserialize)]
+pub struct Floor {
+    pub floor_ps: f64,
+    pub port: String,
+    pub lowest_target_ps: f64,
+    pub ports: BTreeMap<String, f64>,
+}
+
 #[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
 pub struct Report {
     pub format: String,
@@ -95,6 +105,9 @@ pub struct Report {
     pub build_target_ps: f64,
     /// corner -> common target, ps
     pub targets: BTreeMap<String, f64>,
+    /// corner -> floor of the common target
+    #[serde(default)]
+    pub floors: BTreeMap<String, Floor>,
     pub scenarios: Vec<ScenarioResult>,
     /// mode -> stage count
     pub stages: BTreeMap<String, u32>,
@@ -117,6 +130,7 @@ impl Report {
             bound_ps,
             build_target_ps,
             targets: BTreeMap::new(),
+            floors: BTreeMap::new(),
             scenarios: Vec::new(),
             stages: BTreeMap::new(),
             capacitance: BTreeMap::new(),
