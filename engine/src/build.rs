@@ -19,6 +19,9 @@ pub struct Options {
     pub margin: f64,
     pub max_extra_levels: u32,
     pub threads: usize,
+    /// window of the top's register arrivals around their mean, as a
+    /// fraction of the period
+    pub register_window: f64,
 }
 
 impl Default for Options {
@@ -28,6 +31,7 @@ impl Default for Options {
             margin: 0.10,
             max_extra_levels: 2,
             threads: 1,
+            register_window: 0.03,
         }
     }
 }
@@ -181,6 +185,7 @@ pub fn settings(bundle: &Bundle, options: &Options) -> Result<Settings> {
         prefix: bundle.manifest.prefix.clone(),
         input_slew_ps: 30.0,
         weight_ps: 20.0,
+        register_window_ps: options.register_window * bundle.manifest.period_ps,
     })
 }
 
@@ -2165,8 +2170,14 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
 /// Reserve, the tree-wide program in rounds with the wire drawn between
 /// them, then guides and track use.
 pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Built) -> Result<Finished> {
-    let kept = settle_with(bundle, settings, router, built.clone(), false)?;
-    let moved = settle_with(bundle, settings, router, built, true)?;
+    // the two variants are independent, so they settle side by side
+    let copy = built.clone();
+    let (kept, moved) = std::thread::scope(|scope| {
+        let other = scope.spawn(|| settle_with(bundle, settings, router, copy, false));
+        let moved = settle_with(bundle, settings, router, built, true);
+        (other.join().unwrap_or_else(|_| Err(Error::internal("a settling thread panicked"))), moved)
+    });
+    let (kept, moved) = (kept?, moved?);
     let judge = |f: &Finished| -> (bool, f64, f64) {
         let worst = spreads(&f.timings, &partition_ports(&f.trunk, bundle)).into_iter().fold(0.0, f64::max);
         let targets: f64 = f.targets.iter().filter(|(k, _)| k.1 == View::Late).map(|(_, t)| t).sum();
@@ -2220,6 +2231,8 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
         for (owner, leaves) in &built.registers {
             join_registers(trunk, bundle, settings, router, sites, counter, *owner, leaves, targets)?;
         }
+        // aimed inside the window, since the trunk still moves after the join
+        balance_registers(trunk, bundle, settings, router, sites, counter, targets, 0.8 * settings.register_window_ps)?;
         Ok(())
     };
     let fractions = [0.6, 0.85, 1.0];
@@ -2315,6 +2328,192 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
         attempts: Vec::new(),
         overloaded: built.overloaded,
     })
+}
+
+/// Register clock pins that a clock reaches, and for each late slot the
+/// largest distance of one of them from their mean, ps.
+pub fn register_window(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: &[dme::SlotTiming]) -> Vec<(usize, f64, f64, f64)> {
+    let reach = reachable(trunk, bundle);
+    let registers: Vec<usize> = (0..trunk.nodes.len())
+        .filter(|&n| reach[n] && matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register))
+        .collect();
+    let mut out = Vec::new();
+    for (s, _) in slots.iter().enumerate() {
+        let arrivals: Vec<f64> = registers.iter().filter_map(|&n| timings[s].arrival[n]).collect();
+        if arrivals.is_empty() {
+            continue;
+        }
+        let mean = arrivals.iter().sum::<f64>() / arrivals.len() as f64;
+        let low = arrivals.iter().copied().fold(f64::INFINITY, f64::min);
+        let high = arrivals.iter().copied().fold(f64::NEG_INFINITY, f64::max);
+        out.push((s, low, mean, high));
+    }
+    out
+}
+
+/// Resizes the buffers of the register trees, one step at a time, until
+/// every register of every late slot stands within `window_ps` of the
+/// registers' mean arrival or no step narrows the window further. The
+/// registers farthest out on either side pick the buffers tried: a late
+/// one's own buffers go up a size and an early one's down.
+#[allow(clippy::too_many_arguments)]
+pub fn balance_registers(
+    trunk: &mut Trunk,
+    bundle: &Bundle,
+    settings: &Settings,
+    router: &Router,
+    sites: &mut Sites,
+    counter: &mut usize,
+    targets: &HashMap<(usize, View), f64>,
+    window_ps: f64,
+) -> Result<usize> {
+    let late: Vec<Slot> = settings.slots.iter().copied().filter(|s| s.view == View::Late).collect();
+    let feeds = feeds_port(trunk, bundle);
+    let reach = reachable(trunk, bundle);
+    let registers: Vec<usize> = (0..trunk.nodes.len())
+        .filter(|&n| reach[n] && matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register))
+        .collect();
+    if registers.is_empty() {
+        return Ok(0);
+    }
+    let held: Vec<f64> = settings.max_slew_ps.iter().map(|s| 0.5 * s).collect();
+    // sum over the late slots of how far the window reaches past its limit,
+    // and its mean past the same distance from the common target
+    let excess = |trunk: &Trunk, t: &[dme::SlotTiming]| -> f64 {
+        register_window(trunk, bundle, &late, t)
+            .iter()
+            .map(|&(s, low, mean, high)| {
+                let target = targets.get(&(late[s].corner, View::Late)).copied().unwrap_or(mean);
+                (high - mean - window_ps).max(0.0)
+                    + (mean - low - window_ps).max(0.0)
+                    + ((mean - target).abs() - window_ps).max(0.0)
+            })
+            .sum()
+    };
+    // no register net may pass half the slew limit, or its own slew where
+    // it already stands above that
+    let legal = |t: &Trunk, before: &[dme::SlotTiming], timings: &[dme::SlotTiming], changed: usize| -> Result<bool> {
+        let slews_ok = timings.iter().zip(before).enumerate().all(|(s, (timing, now))| {
+            timing.nets.iter().all(|n| {
+                let was = now.nets.iter().find(|m| m.driver == n.driver).map_or(0.0, |m| m.max_slew_ps);
+                feeds.get(n.driver).copied().unwrap_or(false) || n.max_slew_ps <= held[late[s].corner].max(was + 1e-6)
+            })
+        });
+        if !slews_ok {
+            return Ok(false);
+        }
+        if t.nodes[changed].kind == Kind::Leaf {
+            let slew = typical_slew(bundle, t, changed, settings.input_slew_ps)?;
+            return Ok(slew <= 0.9 * bundle.typical.max_register_slew_ps);
+        }
+        Ok(true)
+    };
+    let mut steps = 0;
+    let mut added = 0;
+    for _ in 0..64 {
+        let timings = evaluate_all(trunk, bundle, &late)?;
+        let now = excess(trunk, &timings);
+        if now < 0.05 {
+            break;
+        }
+        // the registers farthest from the mean on each side, and which way
+        // their own buffers should move
+        let mut ends: Vec<(usize, bool)> = Vec::new();
+        for &(s, low, mean, high) in &register_window(trunk, bundle, &late, &timings) {
+            let target = targets.get(&(late[s].corner, View::Late)).copied().unwrap_or(mean);
+            for &r in &registers {
+                let Some(a) = timings[s].arrival[r] else { continue };
+                // a mean off the target moves the buffers above the latest
+                // or earliest registers, which include the shared ones
+                let off = (mean - target).abs() > window_ps;
+                if (high - mean > window_ps || (off && mean > target)) && a >= high - 0.25 * (high - mean - window_ps).max(1.0) {
+                    ends.push((r, true));
+                }
+                if (mean - low > window_ps || (off && mean < target)) && a <= low + 0.25 * (mean - low - window_ps).max(1.0) {
+                    ends.push((r, false));
+                }
+            }
+        }
+        let mut tried: HashSet<(usize, bool)> = HashSet::new();
+        let mut best: Option<(f64, usize, String)> = None;
+        for &(r, faster) in &ends {
+            let mut n = r;
+            while let Some(p) = trunk.nodes[n].parent {
+                n = p;
+                if feeds.get(n).copied().unwrap_or(false) {
+                    break;
+                }
+                if !matches!(trunk.nodes[n].kind, Kind::Buffer | Kind::Leaf) || !tried.insert((n, faster)) {
+                    continue;
+                }
+                let Some(k) = settings.buffers.iter().position(|b| *b == trunk.nodes[n].master) else { continue };
+                let sizes: Vec<&String> = if faster {
+                    settings.buffers[k + 1..].iter().collect()
+                } else {
+                    settings.buffers[..k].iter().rev().collect()
+                };
+                for size in sizes {
+                    let mut trial = trunk.clone();
+                    trial.nodes[n].master = size.clone();
+                    let after = evaluate_all(&trial, bundle, &late)?;
+                    if !legal(&trial, &timings, &after, n)? {
+                        continue;
+                    }
+                    let value = excess(&trial, &after);
+                    if value < now - 0.1 && best.as_ref().is_none_or(|b| value < b.0) {
+                        best = Some((value, n, size.clone()));
+                    }
+                }
+            }
+        }
+        if let Some((_, n, size)) = best {
+            trunk.nodes[n].master = size;
+            steps += 1;
+            continue;
+        }
+
+        // An early group whose buffers are all of the smallest size can only
+        // be slowed by one more stage, so a buffer goes in above the top of
+        // its own branch and the sizes are tried again around it.
+        let Some(&(early, _)) = ends.iter().find(|e| !e.1) else { break };
+        if added >= 2 {
+            break;
+        }
+        let Some(mut top) = trunk.driver_of(early) else { break };
+        while let Some(d) = trunk.driver_of(top) {
+            if feeds.get(d).copied().unwrap_or(false) || !matches!(trunk.nodes[d].kind, Kind::Buffer | Kind::Leaf) {
+                break;
+            }
+            top = d;
+        }
+        let Some(driver) = trunk.driver_of(top) else { break };
+        if !matches!(trunk.nodes[top].kind, Kind::Buffer | Kind::Leaf) {
+            break;
+        }
+        let mut builder = Builder {
+            bundle,
+            router,
+            settings,
+            trunk: std::mem::take(trunk),
+            counter: *counter,
+        };
+        if let Some(p) = builder.trunk.nodes[top].parent.take() {
+            builder.trunk.nodes[p].children.retain(|&c| c != top);
+        }
+        let grown = builder.item_of(top, true).and_then(|item| {
+            let at = builder.trunk.nodes[top].location;
+            let (up, _) = builder.promote_at(&item, sites, Some(at))?;
+            builder.trunk.nodes[up.node].master = settings.buffers[0].clone();
+            builder.trunk.connect(driver, up.node);
+            builder.steinerize(driver)
+        });
+        *counter = builder.counter;
+        *trunk = builder.trunk;
+        grown?;
+        added += 1;
+        steps += 1;
+    }
+    Ok(steps)
 }
 
 /// Joins register leaves into a tree of their own and hangs it from their
@@ -2968,6 +3167,28 @@ fn build_report(
         summary(&leaf_bad, &format!("every leaf within {} ps", bundle.typical.max_register_slew_ps)),
     );
     report.check("stage count", stage_ok, stage_detail.trim().to_string());
+
+    // register window around the registers' mean
+    let window = settings.register_window_ps;
+    let mut window_bad = Vec::new();
+    for (s, low, mean, high) in register_window(trunk, bundle, &settings.slots, &f.timings) {
+        let slot = settings.slots[s];
+        if mean - low > window + 1e-6 || high - mean > window + 1e-6 {
+            window_bad.push(format!(
+                "{}/{}/{} {:.1} to {:+.1} ps around the mean",
+                bundle.modes[slot.mode].name,
+                bundle.corners[slot.corner].name,
+                slot.view.name(),
+                low - mean,
+                high - mean
+            ));
+        }
+    }
+    report.check(
+        "register window",
+        window_bad.is_empty(),
+        summary(&window_bad, &format!("every register within {window:.1} ps of the registers' mean")),
+    );
     let site_errors = site_check(bundle, trunk);
     report.check("buffers on free sites", site_errors.is_empty(), summary(&site_errors, "every buffer on free row sites"));
     report.check(
@@ -3278,12 +3499,19 @@ pub fn report_text(report: &Report) -> String {
     }
     for s in &report.scenarios {
         if let Some(worst) = s.registers.iter().map(|r| r.error_ps.abs()).reduce(f64::max) {
+            let arrivals = s.registers.iter().map(|r| r.arrival_ps);
+            let low = arrivals.clone().fold(f64::INFINITY, f64::min);
+            let high = arrivals.clone().fold(f64::NEG_INFINITY, f64::max);
+            let mean = arrivals.sum::<f64>() / s.registers.len() as f64;
             let _ = writeln!(
                 text,
-                "registers {}/{}: {} pins, largest error against the target {:.1} ps",
+                "registers {}/{}: {} pins from {:.1} to {:.1} ps, mean {:.1} ps, largest error against the target {:.1} ps",
                 s.mode,
                 s.corner,
                 s.registers.len(),
+                low,
+                high,
+                mean,
                 worst
             );
         }

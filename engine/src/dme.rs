@@ -538,6 +538,8 @@ pub struct Settings {
     /// assumed input slew of a stage while its driver is not yet known
     pub input_slew_ps: f64,
     pub weight_ps: f64,
+    /// window of the top's register arrivals around their mean, ps
+    pub register_window_ps: f64,
 }
 
 /// Bottom-up construction: merging and promotion with names handed out in order.

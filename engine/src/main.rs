@@ -19,6 +19,7 @@ options:
   --build-fraction F   engine skew target as a fraction of the bound (0.40)
   --margin F           slew and capacitance margin (0.10)
   --max-extra-levels N extra stage levels tried before a port is out of bound (2)
+  --register-window F  top registers' window around their mean as a fraction of the period (0.03)
   --threads N          worker threads (1)";
 
 #[derive(Debug, Default)]
@@ -77,6 +78,7 @@ fn parse_arguments(args: &[String]) -> Result<Arguments> {
             "--measured" => parsed.measured = Some(PathBuf::from(value)),
             "--build-fraction" => parsed.options.build_fraction = number(0.01, 1.0)?,
             "--margin" => parsed.options.margin = number(0.0, 0.5)?,
+            "--register-window" => parsed.options.register_window = number(0.0, 0.5)?,
             "--max-extra-levels" => parsed.options.max_extra_levels = count(0)?,
             "--threads" => parsed.options.threads = count(1)? as usize,
             _ => return Err(Error::input(format!("unknown option {flag}\n{USAGE}"))),

@@ -151,3 +151,18 @@ fn register_cluster_under_a_one_layer_routing_blockage_is_reached() {
     let problems = branch_problems(&bundle, &tree);
     assert!(problems.is_empty(), "{}", problems.join("\n"));
 }
+
+#[test]
+fn registers_outside_their_window_fail_the_build() {
+    let case = with_clusters("register-window", &FAR);
+    let window = |report: &Report| report.checks.iter().find(|c| c.name == "register window").cloned();
+    let (_, report) = build_files(&case, "out", &[]);
+    let check = window(&report).expect("the build reports its register window");
+    assert!(check.pass, "{}", check.detail);
+
+    // a window of a fraction of a picosecond holds no clusters this far apart
+    let (_, report) = build_files(&case, "tight", &["--register-window", "0.0005"]);
+    let check = window(&report).expect("the build reports its register window");
+    assert!(!check.pass, "a register window of 0.4 ps passed: {}", check.detail);
+    assert!(!report.met);
+}
