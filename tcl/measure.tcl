@@ -4,7 +4,7 @@ proc calamansi::measure {args} {
   set o [options measure {
     {-odb REQUIRED} {-spef REQUIRED} {-modes REQUIRED} {-latency REQUIRED}
     {-liberty REQUIRED} {-out REQUIRED} {-drc {}} {-derate 0.05} {-corners {slow fast}}
-    {-bound_fraction 0.03}
+    {-bound_fraction 0.03} {-clock_network {}}
   } $args]
   set odb [need_file measure [dict get $o -odb]]
   set spef [dict get $o -spef]
@@ -43,6 +43,14 @@ proc calamansi::measure {args} {
   if {[dict get $o -drc] ne ""} {
     set drc [drc_count [need_file measure [dict get $o -drc]]]
   }
+  # clock-logic cells, a divider flop among them, are no registers of the window
+  set clock_cells {}
+  if {[dict get $o -clock_network] ne ""} {
+    set network [read_json measure [need_file measure [dict get $o -clock_network]]]
+    foreach cell [dict get $network cells] {
+      lappend clock_cells [dict get $cell inst]
+    }
+  }
   set out [file normalize [dict get $o -out]]
   file mkdir $out
   set work [file join $out sessions]
@@ -53,7 +61,8 @@ proc calamansi::measure {args} {
     foreach corner $corners {
       set job [dict create odb $odb liberty [dict get $liberty $corner] sdc [file normalize $sdc] \
         spef [file normalize [dict get $spef $corner]] corner $corner mode $mode \
-        derate [dict get $o -derate] latency [dict get $latency masters] work $work]
+        derate [dict get $o -derate] latency [dict get $latency masters] work $work \
+        clock_cells $clock_cells]
       set result [run_worker measure measure-$mode-$corner $job $work]
       dict set scenarios $mode/$corner [scenario_figures $mode $corner $result]
     }
@@ -147,7 +156,7 @@ proc calamansi::scenario_figures {mode corner result} {
     skew_ps [expr {max($skew_late, $skew_early)}] \
     mixed_skew_ps [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}] \
     stages $stages same_stages [expr {[llength $stages] == 1}] \
-    nets [dict get $result nets] violations [dict get $result violations] \
+    registers [dict get $result registers] nets [dict get $result nets] violations [dict get $result violations] \
     setup [dict get $result setup] hold [dict get $result hold] \
     period [dict get $result period] design [dict get $result design]]
 }
@@ -246,6 +255,32 @@ proc calamansi::measure_session {job} {
     }
   }
 
+  # window of the top's register clock arrivals
+  set arrivals {late {} early {}}
+  dict for {ref sink} $sinks {
+    if {[dict get $sink kind] ne "register" || [lindex $ref 0] eq "PIN"
+        || [lindex $ref 0] in [dict get $job clock_cells]} {
+      continue
+    }
+    set object [get_pins [join $ref /]]
+    if {![llength [get_property $object clocks]]} {
+      continue
+    }
+    dict lappend arrivals late [get_property $object arrival_max_rise]
+    dict lappend arrivals early [get_property $object arrival_min_rise]
+  }
+  set registers {}
+  foreach view {late early} {
+    set values [dict get $arrivals $view]
+    if {[llength $values]} {
+      dict set registers $view [dict create count [llength $values] \
+        min_ps [tcl::mathfunc::min {*}$values] max_ps [tcl::mathfunc::max {*}$values] \
+        mean_ps [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]]
+    } else {
+      dict set registers $view [dict create count 0]
+    }
+  }
+
   # trunk and leaf nets by what their fanout cone holds
   set drives {}
   dict for {net_name net} $nets {
@@ -290,7 +325,7 @@ proc calamansi::measure_session {job} {
     tns_ps [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
   set hold [dict create wns_ps [expr {1e12 * [sta::worst_slack_cmd min]}] \
     tns_ps [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
-  return [dict create ports $ports nets $net_figures violations $violations \
+  return [dict create ports $ports registers $registers nets $net_figures violations $violations \
     setup $setup hold $hold period [lindex $periods 0] design [$block getName]]
 }
 
@@ -417,9 +452,16 @@ proc calamansi::measure_json {report} {
           arrival_ps [jn [dict get $entry arrival_${view}_ps]] \
           stages [jn [dict get $entry stages]]]
       }
+      set window [dict get $scenario registers $view]
+      if {[dict get $window count]} {
+        set registers [jo count [jn [dict get $window count]] min_ps [jn [dict get $window min_ps]] \
+          mean_ps [jn [dict get $window mean_ps]] max_ps [jn [dict get $window max_ps]]]
+      } else {
+        set registers [jo count [jn 0] min_ps null mean_ps null max_ps null]
+      }
       lappend views [jo mode [js $mode] corner [js $corner] view [js $view] \
         skew_ps [jn [dict get $scenario skew_${view}_ps]] ports [ja {*}$ports] \
-        stages [jna [lsort -integer -unique $counts]]]
+        stages [jna [lsort -integer -unique $counts]] registers $registers]
     }
     lappend mixed [jo mode [js $mode] corner [js $corner] skew_ps [jn [dict get $scenario mixed_skew_ps]]]
     set larger [expr {[dict get $scenario skew_late_ps] >= [dict get $scenario skew_early_ps] ? "late" : "early"}]
@@ -499,6 +541,18 @@ proc calamansi::measure_text {report} {
         [dict get $entry clock_late_ps] [dict get $entry slew_late_ps] \
         [dict get $entry latency_late_ps] [dict get $entry arrival_late_ps] \
         [dict get $entry arrival_early_ps] [dict get $entry stages]]
+    }
+  }
+  append text "\nregisters           mode/corner   view   count      min     mean      max\n"
+  dict for {name scenario} [dict get $report scenarios] {
+    foreach view {late early} {
+      set window [dict get $scenario registers $view]
+      if {![dict get $window count]} {
+        append text [format "%-19s %-12s  %-5s  %5d\n" top $name $view 0]
+        continue
+      }
+      append text [format "%-19s %-12s  %-5s  %5d  %7.1f  %7.1f  %7.1f\n" top $name $view \
+        [dict get $window count] [dict get $window min_ps] [dict get $window mean_ps] [dict get $window max_ps]]
     }
   }
   append text "\ncapacitance at [dict get $report capacitance_corner]   nets  wire fF   pin fF  total fF\n"
