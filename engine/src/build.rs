@@ -915,6 +915,33 @@ pub fn feeding(trunk: &Trunk, bundle: &Bundle, kinds: &[SinkKind]) -> Vec<bool> 
     feeds
 }
 
+/// Spread of port arrivals at each corner and view over every mode, since
+/// the modes share one common target per corner: a port that sits at one
+/// end of the window in one mode and at the other end in another is as
+/// far from its partners as any two ports of one mode.
+pub fn corner_spreads(timings: &[dme::SlotTiming], slots: &[Slot], ports: &[usize]) -> Vec<((usize, View), f64)> {
+    let mut groups: Vec<((usize, View), f64, f64)> = Vec::new();
+    for (t, slot) in timings.iter().zip(slots) {
+        let key = (slot.corner, slot.view);
+        let at = match groups.iter().position(|g| g.0 == key) {
+            Some(i) => i,
+            None => {
+                groups.push((key, f64::INFINITY, f64::NEG_INFINITY));
+                groups.len() - 1
+            }
+        };
+        for a in ports.iter().filter_map(|&p| t.port[p]) {
+            groups[at].1 = groups[at].1.min(a);
+            groups[at].2 = groups[at].2.max(a);
+        }
+    }
+    groups
+        .into_iter()
+        .filter(|g| g.1.is_finite())
+        .map(|(key, low, high)| (key, high - low))
+        .collect()
+}
+
 /// Spread of port arrivals in each slot.
 pub fn spreads(timings: &[dme::SlotTiming], ports: &[usize]) -> Vec<f64> {
     timings
@@ -2127,9 +2154,9 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
                 continue;
             }
             let finished = settle(bundle, &settings, &router, built)?;
-            let worst = spreads(&finished.timings, &partition_ports(&finished.trunk, bundle))
+            let worst = corner_spreads(&finished.timings, &settings.slots, &partition_ports(&finished.trunk, bundle))
                 .into_iter()
-                .fold(0.0, f64::max);
+                .fold(0.0, |w: f64, (_, s)| w.max(s));
             let ok = finished.misses.is_empty() && finished.overloaded.is_empty();
             let mut result = if ok {
                 "met".to_string()
@@ -2309,7 +2336,7 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
             }
         }
     }
-    let spread_ok = spreads(&timings, &ports).iter().all(|&w| w <= settings.bound_ps + 1e-6);
+    let spread_ok = corner_spreads(&timings, &settings.slots, &ports).iter().all(|&(_, w)| w <= settings.bound_ps + 1e-6);
     if spread_ok {
         misses.clear();
     }
@@ -3225,11 +3252,18 @@ fn build_report(
 
     report.counts = counts(tree, previous);
     let _ = options;
-    let skew_ok = report.scenarios.iter().all(|s| s.skew_ps <= settings.bound_ps + 1e-6);
+    let mut skew_ok = report.scenarios.iter().all(|s| s.skew_ps <= settings.bound_ps + 1e-6);
+    let mut across = Vec::new();
+    for ((corner, view), spread) in corner_spreads(&f.timings, &settings.slots, &ports) {
+        if spread > settings.bound_ps + 1e-6 {
+            skew_ok = false;
+            across.push(format!("{}/{} {spread:.2} ps over both modes", bundle.corners[corner].name, view.name()));
+        }
+    }
     report.check(
         "engine skew",
         skew_ok,
-        format!("every scenario within {:.2} ps", settings.bound_ps),
+        summary(&across, &format!("every scenario within {:.2} ps, every corner over all modes too", settings.bound_ps)),
     );
     report.met = report.checks.iter().all(|c| c.pass);
     Ok(report)

@@ -6,7 +6,6 @@ use common::two_mode_case;
 const BUILD_BOUND: f64 = 9.0;
 
 #[test]
-#[ignore = "known miss: u_dmux stands 9.4 ps later in half than in func at SS (598.3 against 607.7 ps), so the modes differ beyond the divider and bypass legs"]
 fn two_modes_share_one_target_per_corner_and_differ_only_in_the_divider_and_bypass_legs() {
     let case = two_mode_case("two-modes");
     let bundle = case.load().unwrap();
