@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: compare.py BASE.json TRUNK.json [--rerun BASE2.json] [--noise-ps N]
+"""usage: compare.py BASE.json TRUNK.json [--rerun BASE2.json] [--noise-ps N] [--engine REPORT.json]
 
 Judges a trunk's measurement against the bars and the stock baseline's.
 Exit 0 when every bar is met, 1 when one is missed, 2 on unreadable input.
@@ -7,6 +7,7 @@ Exit 0 when every bar is met, 1 when one is missed, 2 on unreadable input.
 import argparse
 import json
 import sys
+from pathlib import Path
 
 
 def load(path):
@@ -20,7 +21,34 @@ def load(path):
     for key in ("bound_ps", "skew", "stage_counts", "trunk_violations", "capacitance", "timing", "drc"):
         if key not in report or report[key] is None:
             sys.exit(f"compare.py: {path} has no {key}")
+    for scenario in report.get("scenarios", []):
+        if "registers" not in scenario or "ports" not in scenario:
+            sys.exit(f"compare.py: {path} scenario {scenario.get('mode')}/{scenario.get('corner')} "
+                     "has no register window or ports")
+    if not report.get("scenarios"):
+        sys.exit(f"compare.py: {path} has no scenarios")
     return report
+
+
+def engine_targets(path):
+    """common target of each corner from an engine report"""
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        sys.exit(f"compare.py: cannot read {path}: {error}")
+    if report.get("format") != "calamansi-report 1" or "targets" not in report:
+        sys.exit(f"compare.py: {path} is not a calamansi-report 1 report with targets")
+    return report["targets"]
+
+
+def arrivals(report, mode, corner):
+    """latest and mean port arrival, and the register window, late view"""
+    for scenario in report["scenarios"]:
+        if (scenario["mode"], scenario["corner"], scenario.get("view", "late")) == (mode, corner, "late"):
+            values = [port["arrival_ps"] for port in scenario["ports"]]
+            return max(values), sum(values) / len(values), scenario["registers"]
+    sys.exit(f"compare.py: no late view of {mode}/{corner}")
 
 
 def timing_table(report):
@@ -43,6 +71,7 @@ def main():
     parser.add_argument("trunk")
     parser.add_argument("--rerun")
     parser.add_argument("--noise-ps", type=float, default=None)
+    parser.add_argument("--engine", help="engine report of the trunk, by default beside its measurement")
     args = parser.parse_args()
     base, trunk = load(args.base), load(args.trunk)
     noise = args.noise_ps
@@ -86,6 +115,34 @@ def main():
     width = max(len(row[0]) for row in rows)
     for name, verdict, figure in rows:
         print(f"{name:<{width}}  {verdict:<6}  {figure}")
+
+    # the stock tree's port arrivals beside the trunk's common target, and
+    # both trees' register windows; figures only, no bar
+    engine = args.engine
+    if engine is None:
+        run = Path(args.trunk).resolve().parent.parent
+        found = [run / step / "report.json" for step in ("refine", "engine") if (run / step / "report.json").exists()]
+        engine = found[0] if found else None
+    targets = engine_targets(engine) if engine else {}
+    print("\narrivals, late view (ps)   stock latest  stock mean  trunk target  trunk latest  trunk mean")
+    for entry in trunk["skew"]:
+        mode, corner = entry["mode"], entry["corner"]
+        stock_latest, stock_mean, _ = arrivals(base, mode, corner)
+        trunk_latest, trunk_mean, _ = arrivals(trunk, mode, corner)
+        target = f"{targets[corner]:12.1f}" if corner in targets else f"{'not given':>12}"
+        print(f"{mode + ' ' + corner:<26} {stock_latest:12.1f}  {stock_mean:10.1f}  {target}  "
+              f"{trunk_latest:12.1f}  {trunk_mean:10.1f}")
+    print("\nregisters, late view (ps)  stock min  stock mean  stock max  trunk min  trunk mean  trunk max")
+    for entry in trunk["skew"]:
+        mode, corner = entry["mode"], entry["corner"]
+        windows = [arrivals(report, mode, corner)[2] for report in (base, trunk)]
+        cells = []
+        for window in windows:
+            if window["count"]:
+                cells.append(f"{window['min_ps']:9.1f}  {window['mean_ps']:10.1f}  {window['max_ps']:9.1f}")
+            else:
+                cells.append(f"{'none':>9}  {'':>10}  {'':>9}")
+        print(f"{mode + ' ' + corner:<26} {cells[0]}  {cells[1]}")
     missed = sum(1 for row in rows if row[1] != "met")
     print(f"bars: {len(rows) - missed} passed, {missed} failed")
     sys.exit(1 if missed else 0)
