@@ -204,6 +204,8 @@ option                 default meaning
 ``--max-extra-levels`` 2       extra stage levels tried before a port is
                                reported out of bound
 ``--threads``          1       worker threads
+``--register-window``  0.03    window of the top's registers around their
+                               mean, as a fraction of the period
 ====================== ======= ===============================================
 
 Errors name the object and stop the engine before any output is written:
@@ -225,6 +227,10 @@ design               top module name
 runtime_s            wall time of the command
 bound_ps             B, and ``build_target_ps``, the engine's own skew target
 targets              common target of each corner
+floors               per corner ``{floor_ps, port, lowest_target_ps,
+                     ports}``: every port's shortest reachable arrival
+                     (late view), the latest of them, its port, and the
+                     lowest common target it allows
 scenarios            list of ``{mode, corner, skew_ps, ports}``, each port
                      ``{inst, pin, arrival_ps, trunk_ps, slew_ps,
                      latency_ps, stages}``; registers are listed under
@@ -369,6 +375,9 @@ trunk capacitance            at the slow corner, extracted wire capacitance
 trunk violations             max-transition and max-capacitance violations
                              on trunk nets at each corner
 top timing                   setup and hold WNS and TNS per mode and corner
+register window              earliest, mean and latest clock arrival at the
+                             top's register clock pins per mode, corner and
+                             view; reported, not a bar
 DRC                          violations reported by the detailed router
 ============================ ===============================================
 
@@ -387,10 +396,14 @@ design, odb          top module and the database measured
 bound_ps             B
 scenarios            one entry per mode, corner and view (``late`` or
                      ``early``): ``{mode, corner, view, skew_ps, ports,
-                     stages}``, each port ``{inst, pin, master,
+                     stages, registers}``, each port ``{inst, pin, master,
                      clock_arrival_ps, slew_ps, latency_ps, arrival_ps,
                      stages}``, where ``arrival_ps`` is the clock arrival
-                     plus the interpolated latency
+                     plus the interpolated latency; ``registers`` is
+                     ``{count, min_ps, mean_ps, max_ps}`` of the clock
+                     arrivals at the top's register clock pins, the
+                     clock-logic cells of the bundle's clock network left
+                     out
 mixed                per mode and corner, the mixed skew
 skew                 per mode and corner, the larger of the two views
 stage_counts         per mode, the set of stage counts over all ports
@@ -486,3 +499,113 @@ total                            1.00 B    22.5 ps
 Refinement stops once the measured skew is within 0.90 B (the bound less the
 noise allowance), after at most three rounds. The final figures always come
 from a fresh extraction and fresh timer processes.
+
+Common target
+-------------
+
+Every partition port answers to one common target per corner, shared by all
+modes, and the top's registers answer to it too. Padding can only add delay,
+so the target of a corner can come no lower than the latest port's shortest
+reachable arrival, its floor, less the engine's window of half the engine
+bound (4.5 ps). The build reports every port's floor and the lowest target it
+allows under ``floors`` in ``report.json``.
+
+A port's floor keeps the number of buffers on each part of its path between
+fixed points (the root, a clock-logic cell, the port), lays them evenly along
+the shortest legal route between those points and gives them the one size
+that is fastest there within the slew limit. Kept nets between clock-logic
+cells keep their wire, and side loads are left out, so no tree that branches
+reaches its floor.
+
+Stage count
+~~~~~~~~~~~
+
+The stage count is the smallest that every mode and the slew limit allow. In
+``half`` a coder is reached through one buffer above the divider flop, the
+flop, its buffer, the clock mux, one buffer beside the mux (a weak driver)
+and the port's own last stage, so every path takes six stages. One stage
+reaches 271 um at SS within the slew limit with margin (a BUFx16f into a
+BUFx16f on M7), against at most 262 um of routed distance from the root to a
+port of the first chip, so the slew limit alone asks for three. The root
+port is driven as an ideal ramp and takes a repeater only beyond a whole
+stage reach.
+
+What held the first trunk up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``trunk6`` set 652.9 ps at SS and 352.0 ps at FF (684.3 and 366.7 ps
+measured). The figures below time its tree in the engine's model on the
+first chip's bundle, late view, with the latest port of all modes as the
+measure.
+
+=================================================== ============================
+cause on ``trunk6``                                 latest port at SS
+=================================================== ============================
+as built                                            656.5 ps (``u_tile2``)
+every trunk buffer at BUFx16f, from BUFx4 and       537.4 ps
+BUFx6f chosen as the smallest sizes within the
+slew limit
+every edge on its shortest route, 154 um of         648.1 ps
+padding and detours removed
+the 697 um of trunk wire on M4 and M5 moved to M6   678.9 ps
+and M7
+=================================================== ============================
+
+The count of eight stages came from three buffers below the mux where two
+suffice and a repeater above the top buffer, which stood 155 um from the
+root. On the tiles' branches four of the eight stood at one point. With
+eight stages the floors at SS were 362.7 ps (``u_tile3``) to 454.4 ps
+(``u_coder1``), 217.5 to 252.6 ps at FF.
+
+The upper layers are no faster on ASAP7 as extracted. M6 and M7 carry 0.124
+and 0.109 fF/um against 0.087 fF/um on M4 and M5, with 11.9 and 12.5 against
+18.0 and 19.0 ohm/um. Their RC product is 6 to 13% lower while a driver sees
+25 to 42% more load, and the trunk's runs are short enough for the load to
+count more. The build keeps the router's cheapest layers and speeds the
+latest branches up with buffer size instead.
+
+Lowest target of the first chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build places the buffer that the root drives beside the root, at the
+middle of its loads or beside one of them, settles the trunk with and
+without the move and keeps the lower targets. It then sizes up the buffers
+on the latest ports' paths one step at a time, best gain per added input
+capacitance first, and the padding program pads the earlier branches to the
+target. With six stages (engine of run ``tgt1`` on the same bundle):
+
+========= ============= ============ ================= ===============
+corner    latest floor  lowest       common target     register mean
+                        target       built
+========= ============= ============ ================= ===============
+SS        417.0 ps      412.5 ps     484.6 ps          485.2 ps
+FF        233.6 ps      229.1 ps     283.4 ps          279.5 ps
+========= ============= ============ ================= ===============
+
+Both floors are set by ``u_coder1`` through the divider leg in ``half``; the
+tiles' floors are 320.3 to 362.5 ps at SS. The built target stands 72 ps
+(SS) and 54 ps (FF) above the floor because the top buffer drives every
+branch of the top net, the divider among them, and the buffer beside the
+mux drives 144 um to both coders' last stages.
+
+Register window
+---------------
+
+The SDC's input and output delays count from the mean clock arrival of the
+top's registers. A register earlier than the mean loses setup slack on the
+inputs that reach it by its distance from the mean, and by the derate's split
+between the late reference and its early capture, about 0.1 of the insertion
+delay at 5%. A later register loses hold slack on those inputs and setup
+slack on the outputs it launches. Signoff holds every register on a port path
+within the smaller of 5% of the period and 30 ps of the mean at every corner
+on ASAP7, which is 30 ps at a period of 750 ps.
+
+The engine holds every top register within W = 0.03 of the period (22.5 ps,
+``--register-window``) of the registers' mean in every mode, corner and view,
+and a register outside it fails the build. The remaining 7.5 ps of
+signoff's limit is left for the model's error on register arrivals, which
+refinement does not correct. After the register trees are joined their
+buffers are resized one step at a time, and an early group whose buffers are
+all of the smallest size takes one more stage, until the registers stand
+within 0.8 W of their mean and the mean within 0.8 W of the common target.
+The measurement reports the window of both trees.
