@@ -240,6 +240,9 @@ option              default    meaning
 ``-derate``         0.05       derate of each view
 ``-corners``        slow fast  corners measured
 ``-bound_fraction`` 0.03       skew bound as a fraction of the period
+``-clock_network``  none       the bundle's ``clock_network.json``, whose
+                               clock-logic cells are left out of the register
+                               window
 =================== ========== =================================================
 
 Each mode at each corner is measured in a fresh session that reads only that
@@ -261,7 +264,11 @@ modes' networks, a net counting as trunk when it is trunk in any mode: the
 extracted wire capacitance and the load pin capacitance. Max-transition and
 max-capacitance violations come from ``report_check_types -violators`` and
 count when the pin is on a trunk net. Setup and hold WNS and TNS are the
-timer's worst and total slack. The router's DRC count is the number of
+timer's worst and total slack. The register window is the earliest, mean and
+latest of the timer's rising arrivals (latest for the late view, earliest for
+the early one) at every register clock pin of the top that a clock reaches in
+the mode, the clock-logic cells named by ``-clock_network`` left out, because
+a divider flop is clocked in ``func`` too but feeds no port. The router's DRC count is the number of
 ``violation type`` entries in its report, and any other line that is not a
 source, box or comment line stops the measurement.
 
