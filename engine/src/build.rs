@@ -2357,8 +2357,8 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
     })
 }
 
-/// Register clock pins that a clock reaches, and for each late slot the
-/// largest distance of one of them from their mean, ps.
+/// Earliest, mean and latest arrival at the register clock pins that a
+/// clock reaches, for each slot that has any, as (slot, min, mean, max).
 pub fn register_window(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: &[dme::SlotTiming]) -> Vec<(usize, f64, f64, f64)> {
     let reach = reachable(trunk, bundle);
     let registers: Vec<usize> = (0..trunk.nodes.len())
@@ -2380,9 +2380,10 @@ pub fn register_window(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: 
 
 /// Resizes the buffers of the register trees, one step at a time, until
 /// every register of every late slot stands within `window_ps` of the
-/// registers' mean arrival or no step narrows the window further. The
-/// registers farthest out on either side pick the buffers tried: a late
-/// one's own buffers go up a size and an early one's down.
+/// registers' mean arrival, and the mean as near the common target, or no
+/// step narrows the window further. The registers farthest out on either
+/// side pick the buffers tried: a late one's own buffers go up a size and an
+/// early one's down.
 #[allow(clippy::too_many_arguments)]
 pub fn balance_registers(
     trunk: &mut Trunk,
