@@ -584,9 +584,10 @@ FF        233.6 ps      229.1 ps     283.4 ps          279.5 ps
 
 Both floors are set by ``u_coder1`` through the divider leg in ``half``; the
 tiles' floors are 320.3 to 362.5 ps at SS. The built target stands 72 ps
-(SS) and 54 ps (FF) above the floor because the top buffer drives every
-branch of the top net, the divider among them, and the buffer beside the
-mux drives 144 um to both coders' last stages.
+(SS) and 54 ps (FF) above the floor. The floor leaves out what the tree
+itself adds on that path: the top buffer drives every branch of the top net
+with the divider among them, and the buffer beside the mux drives 144 um to
+both coders' last stages.
 
 Register window
 ---------------

@@ -1,0 +1,159 @@
+# First chip: the trunk at its lowest common target
+
+The first chip's trunk of run `trunk6-r1` met every bar but top-level timing
+at SS, where its registers stood about 220 ps deeper than the stock tree's
+(697 ps mean at SS against 473 ps) and some of them 33 ps before that mean.
+Timed in the engine's model, `trunk6`'s own tree shows where its 652.9 ps
+common target at SS came from: the smallest buffer sizes within the slew
+limit (all trunk buffers at BUFx16f bring the latest port from 656.5 to
+537.4 ps), eight stages where the modes need six (its floors reach
+454.4 ps at SS, against 417.0 ps on the six-stage tree below), and padding
+and detours (8.4 ps).
+The upper layers would not help, because M6 and M7 load a driver more than
+their lower resistance gains on these runs (678.9 ps with the M4 and M5
+wire moved up). The derivation is in the specification, section "Common
+target".
+
+The engine now builds six stages, places the buffer that the root drives
+by the latest ports, sizes up the buffers that hold the latest ports back,
+and holds the top's registers within 22.5 ps of their mean (section
+"Register window" of the specification). Both trees' register windows are
+measured by the same code.
+
+## Run `tgt1`
+
+    make -C flow/trunk trunk ARR=first RUN=tgt1 CORES=4
+    make -C flow/trunk check-trunk ARR=first RUN=tgt1
+    python3 tests/e2e/compare.py build/chip/first/base6/measure/measure.json \
+      build/chip/first/tgt1/measure/measure.json --noise-ps 0
+
+The engine, flow and Tcl package were those of commit b9b22a4. The engine of
+commit acca7a4 writes the same change list from the same bundle. The
+baseline `base6` was measured again with the same measurement code, which
+leaves every figure of its earlier measure.json as it was and adds the
+register windows. Its unedited rerun `rerun6` equals it, so the noise is
+0.0 ps.
+
+The build took 54.6 s and met every check: 6 stages in both modes, 142
+cells, 7.39 ps of spread at most, 215.9 fF of modelled trunk capacitance at
+SS. Common targets and their floors:
+
+| corner | `trunk6` target | `tgt1` target | lowest target (`tgt1`) | port that sets it |
+|---|---|---|---|---|
+| SS | 652.9 ps | 484.6 ps | 412.5 ps | `u_coder1`, divider leg in half |
+| FF | 352.0 ps | 283.4 ps | 229.1 ps | `u_coder1`, divider leg in half |
+
+Repair took 66 and 109 hold buffers in half and 30 and 41 in func (placement
+estimate and global route), with setup at the estimate -26.3 and -51.5 ps
+(`trunk6`: 89 and 7 in half, -33.2 and -55.2 ps). Detailed routing took
+13 min on 4 threads and left 3 violations.
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow     24.5   20.7   24.5   95.5  6                0     -1.9      -1.9     23.4       0.0
+    func/fast     20.4   20.1   20.4   62.0  6                0    168.6       0.0      0.0       0.0
+    half/slow     12.4   10.8   12.4   83.4  6                0     -0.7      -0.7     23.4       0.0
+    half/fast     19.4   17.5   19.4   61.1  6                0    169.1       0.0      0.0       0.0
+
+    capacitance at slow   nets  wire fF   pin fF  total fF
+    trunk                       37     132.8     99.1     232.0
+    leaf                       132     529.2    893.1    1422.3
+
+Against `base6`, 26 of 29 bars are met. Func setup at SS is -1.9 / -1.9 ps
+against the stock tree's +0.3 / 0.0 ps (`trunk6-r1`: -37.7 / -478.8 ps),
+and hold is met everywhere and better than the stock tree's (func SS +23.4
+against +15.4 ps, FF 0.0 against -30.5 ps). The misses are that setup
+figure and func skew at SS, 24.5 ps in the early view against the bound of
+22.5 ps, with the model's error spread at 20.8 ps there. Trunk capacitance
+is 29.1% below the stock tree's (232.0 against 327.4 fF).
+
+The ports and registers stand far closer to the stock tree's:
+
+| func SS, late view | `base6` | `trunk6` | `tgt1` |
+|---|---|---|---|
+| latest port arrival | 521.3 ps | 686.9 ps | 549.7 ps |
+| mean port arrival | 441.1 ps | 682.1 ps | 541.0 ps |
+| registers, earliest | 430.1 ps | 664.4 ps | 526.8 ps |
+| registers, mean | 473.1 ps | 697.4 ps | 549.7 ps |
+| registers, latest | 562.8 ps | 718.6 ps | 564.7 ps |
+
+The registers stand within 22.9 ps before and 15.0 ps after their mean at
+SS. At FF they reach 33.0 ps before and 28.7 ps after it, 3.0 ps beyond
+signoff's 30 ps on the early side, where the engine had 17.6 and 20.2 ps.
+The measured ports stand 59.2 ps (SS) and 27.3 ps (FF) after the engine's
+arrivals on average in func (`flow/trunk/port_errors.py`), against 29.8 and
+15.0 ps on `trunk6`, and the coders 18 ps later in half than in func at SS.
+
+The guide check fails as on the earlier runs: 19 nets leave their guides at
+1 to 17 sample points (15 on M3, 3 on M4, 1 on M6), and two port nets route
+shorter than the engine's length: `ctr_net_3315` by 10.0% and `ctr_net_3317`,
+whose padding hairpin the router cut, by 17.0%. Both held nets are held.
+
+## Refinement round on `tgt1`
+
+    make -C flow/trunk refine ARR=first RUN=tgt1 ROUND=1 CORES=4
+
+Refine took 3.3 s, held the targets at the measured common arrival (539.4 ps
+at SS, +54.8 ps from the model's, and 311.0 ps at FF, +27.6 ps) and changed
+5 cells and 9 nets. It exited 1: its own model leaves the coders 18 ps later
+in half than in func at SS (17.76 ps of half skew, 18.48 ps over both
+modes), and its resizes put registers 25.5 ps after their mean in half at
+SS, so both the engine skew and the register window checks failed. Repair
+took 14 and 87 hold buffers in half and 20 in func, and detailed routing
+left 3 violations. Run `tgt1-r1`:
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow      9.4    6.6    9.4   82.5  6                0    -20.4    -145.4     23.5       0.0
+    func/fast      5.9    3.7    5.9   47.8  6                0    169.7       0.0      1.7       0.0
+    half/slow     21.2   21.2    8.5   92.2  6                0    -20.4    -145.4     23.5       0.0
+    half/fast      4.5    1.1    4.5   46.3  6                0    169.6       0.0      1.7       0.0
+
+    capacitance at slow   nets  wire fF   pin fF  total fF
+    trunk                       37     157.3    102.6     260.0
+    leaf                       132     526.4    893.1    1419.5
+
+Against `base6`, 27 of 29 bars are met: skew inside the bound everywhere
+(21.2 ps in half at SS, above 0.90 B, so a second round would be due),
+hold met and better than the stock tree's at both corners, trunk
+capacitance 20.6% below the stock tree's. The misses are func setup at SS,
+-20.4 / -145.4 ps. Refine's model against this measurement has an error
+spread of 1.0 to 4.0 ps and a mean error of +0.5 to +0.8 ps. The registers
+stand 23.3 ps before and 22.3 ps after their mean at SS and 28.4 and
+29.0 ps at FF, inside signoff's 30 ps.
+
+## Why func setup at SS is still short
+
+All 11 failing endpoints of `tgt1-r1` are `log_entry` registers fed from
+`out_ready`, the same class as before. On `out_ready` to `log_entry[22]`
+the input's reference is the mean register arrival in the late view
+(548.2 ps), the capture clock arrives at 486.8 ps in the early view, and the
+data path carries a 74.2 ps hold buffer; in `tgt1` the same path kept a
+55.7 ps hold buffer and missed by 1.9 ps. The split between the views is
+now about 51 ps against about 70 ps on `trunk6`, because the registers'
+mean at SS is 548 ps against 697 ps, and the window keeps every register
+within 23 ps of that mean. The measured mean still stands 64 ps after the
+engine's (485.2 ps), most of it the model's error common to the whole tree
+(+59.2 ps on the ports), and 75 ps after the stock tree's. A lower target
+needs the top net's load off the divider leg (the built target stands 72 ps
+above the floor at SS); registers clocked ahead of the target were not
+tried.
+
+## Runs against the stock tree
+
+| run | skew func SS/FF, half SS/FF (ps) | setup func SS (ps) | hold func SS / FF (ps) | trunk C (fF) | register mean func SS (ps) | bars |
+|---|---|---|---|---|---|---|
+| `trunk6` | 16.4/11.6/27.6/12.5 | -32.1 / -818.9 | +16.4 / -4.3 | 216.0 | 697.4 | 26 of 29 |
+| `trunk6-r1` | 12.6/7.5/16.3/8.4 | -37.7 / -478.8 | +15.1 / -5.6 | 220.8 | 697.1 | 26 of 29 |
+| `tgt1` | 24.5/20.4/12.4/19.4 | -1.9 / -1.9 | +23.4 / 0.0 | 232.0 | 549.7 | 26 of 29 |
+| `tgt1-r1` | 9.4/5.9/21.2/4.5 | -20.4 / -145.4 | +23.5 / +1.7 | 260.0 | 548.2 | 27 of 29 |
+| `base6` (stock) | 113.9/67.9/510.6/281.8 | +0.3 / 0.0 | +15.4 / -30.5 | 327.4 | 473.1 | |
+
+The register means of `trunk6` and `trunk6-r1` come from measuring their
+stored databases again with the current measurement.
+
+The guide check of the round (`make -C flow/trunk check-refine ARR=first
+RUN=tgt1 ROUND=1`) fails as the build's does: 17 nets leave their guides
+(13 on M3, 2 on M4, 2 on M6), `ctr_net_3317` routes 17.0% short, and both
+held nets are held.
+
+Not run: signoff, the flat-timing cross-check and a rerun of either trunk
+run.
