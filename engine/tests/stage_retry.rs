@@ -278,7 +278,7 @@ fn unlisted_ports(report: &Report) -> Vec<String> {
 }
 
 #[test]
-#[ignore = "known miss: the retry closes the spread, but u_tile0 sits 0.02 ps late of its window in func/fast/late, which settle accepts as met and the listing fails as a build miss"]
+#[ignore = "known miss: no attempt closes the case: 2 stages 11.98 ps, 3 stages 9.15 ps, 4 stages 9.83 ps against 9.00 ps, each with ports outside the window"]
 fn offset_past_the_first_stage_count_is_closed_by_exactly_one_retry() {
     let (slow, fast) = ONE_LEVEL_SHORT;
     let case = dmux_behind("one-retry", slow, fast);
