@@ -9,8 +9,12 @@ pub type Gcell = (usize, usize);
 pub const HAIRPIN_GAP_UM: f64 = 3.0;
 
 /// Reach of a pin's access on the layers below the trunk, gcells. The
-/// detailed router's wires on those layers end within two gcells of a pin.
-pub const PIN_REACH_GCELLS: usize = 2;
+/// detailed router joins pins up to six gcells apart with one strap on
+/// those layers, and drops to them up to three gcells before a pin.
+pub const PIN_REACH_GCELLS: usize = 3;
+
+/// Reach of a pin's access on the trunk layers, gcells.
+pub const TRUNK_PIN_REACH_GCELLS: usize = 2;
 
 /// Trunk layers the router may use, split by direction, and the gcells in
 /// which each direction is still open.
@@ -532,6 +536,40 @@ impl Router {
                 }
             }
         }
+        // a via at the end of a run lands on the first track past the gcell
+        // edge, so each run reaches one gcell beyond both of its ends, except
+        // where that gcell stands near a later part of the path, which would
+        // open a shortcut across a padding hairpin
+        for cells in paths {
+            let layers = self.path_layers(cells);
+            let near_later = |beyond: Gcell, at: usize| {
+                cells.iter().enumerate().any(|(i, c)| {
+                    i.abs_diff(at) > 4 && c.0.abs_diff(beyond.0) <= 2 && c.1.abs_diff(beyond.1) <= 2
+                })
+            };
+            let mut k = 0;
+            while k < layers.len() {
+                let Some(l) = layers[k] else {
+                    k += 1;
+                    continue;
+                };
+                let mut end = k;
+                while end + 1 < layers.len() && layers[end + 1] == Some(l) {
+                    end += 1;
+                }
+                for (from, to, at) in [(cells[k + 1], cells[k], k), (cells[end], cells[end + 1], end + 1)] {
+                    let x = 2 * to.0 as i64 - from.0 as i64;
+                    let y = 2 * to.1 as i64 - from.1 as i64;
+                    if x >= 0 && y >= 0 && (x as usize) < self.grid.nx && (y as usize) < self.grid.ny {
+                        let beyond = (x as usize, y as usize);
+                        if self.grid.capacity(l, beyond.0, beyond.1) > 0 && !near_later(beyond, at) {
+                            per_layer.entry(l).or_default().insert(beyond);
+                        }
+                    }
+                }
+                k = end + 1;
+            }
+        }
         // vias at bends join the layers used in one gcell
         for (&c, &(low, high)) in &used_at {
             for l in low..=high {
@@ -568,7 +606,7 @@ impl Router {
             let top = top.unwrap_or(lowest.max(pin_layer));
             for l in pin_layer.min(top)..=pin_layer.max(top) {
                 per_layer.entry(l).or_default().insert(c);
-                let reach = if l < lowest { PIN_REACH_GCELLS } else { 1 };
+                let reach = if l < lowest { PIN_REACH_GCELLS } else { TRUNK_PIN_REACH_GCELLS };
                 let open: Vec<Gcell> = self
                     .within(c, reach)
                     .filter(|n| self.grid.capacity(l, n.0, n.1) > 0)
@@ -774,13 +812,28 @@ mod tests {
                 .iter()
                 .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
         };
-        // two gcells out below the trunk, one on the trunk's own layers
+        // three gcells out below the trunk, two on the trunk's own layers
         for layer in ["M1", "M2", "M3"] {
-            assert!(covered(layer, (14, 3)), "{layer} beside the pin on the path");
-            assert!(covered(layer, (4, 9)), "{layer} beside the pin off the path");
+            assert!(covered(layer, (15, 2)), "{layer} beside the pin on the path");
+            assert!(covered(layer, (3, 10)), "{layer} beside the pin off the path");
         }
-        assert!(covered("M4", (13, 6)) && covered("M4", (7, 8)));
-        assert!(!covered("M4", (14, 3)) && !covered("M4", (4, 9)));
+        assert!(covered("M4", (14, 3)) && covered("M4", (4, 9)));
+        assert!(!covered("M4", (15, 2)) && !covered("M4", (3, 10)));
         assert!(!covered("M5", (7, 8)));
+    }
+
+    #[test]
+    fn runs_reach_one_gcell_past_their_ends() {
+        let r = small_gcells(40, 40);
+        let path: Vec<Gcell> = (5..=20).map(|x| (x, 10)).chain((11..=25).map(|y| (20, y))).collect();
+        let guides = r.guides(&[path], &[]);
+        let covered = |layer: &str, c: Gcell| {
+            guides
+                .iter()
+                .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
+        };
+        assert!(covered("M7", (4, 10)) && covered("M7", (21, 10)));
+        assert!(covered("M6", (20, 9)) && covered("M6", (20, 26)));
+        assert!(!covered("M7", (3, 10)) && !covered("M6", (20, 27)));
     }
 }
