@@ -16,6 +16,9 @@ pub const PIN_REACH_GCELLS: usize = 3;
 /// Reach of a pin's access on the trunk layers, gcells.
 pub const TRUNK_PIN_REACH_GCELLS: usize = 2;
 
+/// Length of a path's approach to a pin that may stand one gcell aside, gcells.
+pub const APPROACH_GCELLS: usize = 4;
+
 /// Trunk layers the router may use, split by direction, and the gcells in
 /// which each direction is still open.
 #[derive(Clone, Debug)]
@@ -612,6 +615,15 @@ impl Router {
                     .filter(|n| self.grid.capacity(l, n.0, n.1) > 0)
                     .collect();
                 per_layer.entry(l).or_default().extend(open);
+            }
+            // the router lines its last run up with the pin, so the path's
+            // approach may stand one gcell to either side
+            for a in self.within(c, APPROACH_GCELLS) {
+                let Some(&(low, high)) = used_at.get(&a) else { continue };
+                for l in low..=high {
+                    let open: Vec<Gcell> = self.around(a).filter(|n| self.grid.capacity(l, n.0, n.1) > 0).collect();
+                    per_layer.entry(l).or_default().extend(open);
+                }
             }
         }
         let mut rects = Vec::new();
