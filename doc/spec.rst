@@ -297,13 +297,20 @@ grid. A net's guides cover:
 
 * every gcell of its routed path on the layer chosen for each move, with
   the via stack between the layers used in one gcell;
+* one gcell past both ends of every run on one layer, because a via at the
+  end of a run lands on the first track past the gcell edge, unless that
+  gcell lies within two gcells of a part of the path more than four gcells
+  further along it, as at the foot of a hairpin;
 * the trunk layers next to that layer in the same gcells, where the router
   jogs around blockages and at bends;
 * at each pin, the layers from the pin's own up to the layer the net runs on
   there (or the lowest trunk layer when the path passes beside the pin), in
-  the pin's gcell and the gcells around it: one gcell out on the trunk layers
-  and two gcells out on the layers below the trunk, where the detailed
-  router's short runs between nearby pins lie;
+  the pin's gcell and the gcells around it: two gcells out on the trunk
+  layers and three gcells out on the layers below the trunk, where the
+  detailed router joins pins up to six gcells apart with one strap;
+* the gcells on either side of the path's last four gcells before a pin, on
+  the layers the path uses there, because the router lines its last run up
+  with the pin;
 * for a movable cell, its pin both as placed and mirrored about the cell's
   own vertical axis, because the legalizer puts a mirrored cell back in its
   row's orientation after repair and moves the pin across the cell.

@@ -835,6 +835,17 @@ mod tests {
     }
 
     #[test]
+    fn the_approach_to_a_pin_may_stand_aside() {
+        let r = small_gcells(20, 20);
+        let path: Vec<Gcell> = (2..=12).map(|y| (5, y)).collect();
+        let pin = r.grid.gcell_center(5, 12);
+        let guides = r.guides(&[path], &[(pin, 1)]);
+        let covered = |c: Gcell| guides.iter().any(|g| g.layer == "M6" && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)));
+        assert!(covered((6, 9)) && covered((4, 8)) && covered((4, 7)));
+        assert!(!covered((6, 6)) && !covered((4, 5)));
+    }
+
+    #[test]
     fn runs_reach_one_gcell_past_their_ends() {
         let r = small_gcells(40, 40);
         let path: Vec<Gcell> = (5..=20).map(|x| (x, 10)).chain((11..=25).map(|y| (20, y))).collect();
