@@ -19,6 +19,10 @@ pub const TRUNK_PIN_REACH_GCELLS: usize = 2;
 /// Length of a path's approach to a pin that may stand one gcell aside, gcells.
 pub const APPROACH_GCELLS: usize = 4;
 
+/// Length of each run beside a one-gcell step that the router may move the
+/// step along, gcells.
+pub const JOG_GCELLS: usize = 3;
+
 /// Trunk layers the router may use, split by direction, and the gcells in
 /// which each direction is still open.
 #[derive(Clone, Debug)]
@@ -617,12 +621,48 @@ impl Router {
                 per_layer.entry(l).or_default().extend(open);
             }
             // the router lines its last run up with the pin, so the path's
-            // approach may stand one gcell to either side
+            // approach may stand one gcell to either side, jogs included
             for a in self.within(c, APPROACH_GCELLS) {
                 let Some(&(low, high)) = used_at.get(&a) else { continue };
-                for l in low..=high {
+                for l in low.saturating_sub(1)..=high + 1 {
+                    if !(low..=high).contains(&l) && !trunk.contains(&l) {
+                        continue;
+                    }
                     let open: Vec<Gcell> = self.around(a).filter(|n| self.grid.capacity(l, n.0, n.1) > 0).collect();
                     per_layer.entry(l).or_default().extend(open);
+                }
+            }
+        }
+        // The router takes a one-gcell step between two parallel runs on the
+        // track next to the gcell edge, so each run may continue in the other
+        // run's gcells for the last gcells before the step.
+        for cells in paths {
+            for i in 1..cells.len().saturating_sub(2) {
+                let before = (cells[i].0 as i64 - cells[i - 1].0 as i64, cells[i].1 as i64 - cells[i - 1].1 as i64);
+                let step = (cells[i + 1].0 as i64 - cells[i].0 as i64, cells[i + 1].1 as i64 - cells[i].1 as i64);
+                let after = (cells[i + 2].0 as i64 - cells[i + 1].0 as i64, cells[i + 2].1 as i64 - cells[i + 1].1 as i64);
+                if before != after || before == step {
+                    continue;
+                }
+                for (from, toward, back) in [(i, step, -1i64), (i + 1, (-step.0, -step.1), 1)] {
+                    for k in 0..JOG_GCELLS as i64 {
+                        let j = from as i64 + back * k;
+                        if j < 0 || j as usize >= cells.len() {
+                            break;
+                        }
+                        let own = cells[j as usize];
+                        let x = own.0 as i64 + toward.0;
+                        let y = own.1 as i64 + toward.1;
+                        if x < 0 || y < 0 || x as usize >= self.grid.nx || y as usize >= self.grid.ny {
+                            continue;
+                        }
+                        let Some(&(low, high)) = used_at.get(&own) else { continue };
+                        for l in low..=high {
+                            if self.grid.capacity(l, x as usize, y as usize) > 0 {
+                                per_layer.entry(l).or_default().insert((x as usize, y as usize));
+                            }
+                        }
+                    }
                 }
             }
         }
@@ -843,6 +883,16 @@ mod tests {
         let covered = |c: Gcell| guides.iter().any(|g| g.layer == "M6" && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)));
         assert!(covered((6, 9)) && covered((4, 8)) && covered((4, 7)));
         assert!(!covered((6, 6)) && !covered((4, 5)));
+    }
+
+    #[test]
+    fn a_one_gcell_step_may_move_along_its_runs() {
+        let r = small_gcells(20, 30);
+        let path: Vec<Gcell> = (0..=10).map(|y| (5, y)).chain((10..=20).map(|y| (6, y))).collect();
+        let guides = r.guides(&[path], &[]);
+        let covered = |c: Gcell| guides.iter().any(|g| g.layer == "M6" && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)));
+        assert!(covered((6, 8)) && covered((5, 12)));
+        assert!(!covered((6, 7)) && !covered((5, 13)));
     }
 
     #[test]
