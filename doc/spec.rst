@@ -309,8 +309,12 @@ grid. A net's guides cover:
   layers and three gcells out on the layers below the trunk, where the
   detailed router joins pins up to six gcells apart with one strap;
 * the gcells on either side of the path's last four gcells before a pin, on
-  the layers the path uses there, because the router lines its last run up
-  with the pin;
+  the layers the path uses there and the trunk layers next to them, because
+  the router lines its last run up with the pin;
+* at a one-gcell step between two parallel runs, the other run's gcells
+  beside the last three gcells of each run before the step, on the layers
+  used there, because the router moves the step along its runs to stay on
+  the track next to the gcell edge;
 * for a movable cell, its pin both as placed and mirrored about the cell's
   own vertical axis, because the legalizer puts a mirrored cell back in its
   row's orientation after repair and moves the pin across the cell.
