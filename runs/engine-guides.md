@@ -198,3 +198,101 @@ moves some trunk routes on both chips, so the offline figures above are for
 the engines without it. `ctr_net_3315`
 (the route into a partition pin that straddles the partition's edge) and the
 one-row jog of `ctr_net_3317` are not fixed.
+
+## Pin access where the router takes it (trunk6-r1)
+
+The guide check of the first chip's refined run `trunk6-r1` failed on 14
+nets, with no length miss and both held nets held. The routed wires of
+`6_final.odb` were sampled as the check does and set against the refined
+tree's guides, the router's own guides (`5_1_route.guide`) and the pins'
+preferred access points.
+
+    trunk net ctr_leafnet_2265 leaves its guides at 2 sample points, first on M3 at (278433 128857)
+    trunk net ctr_net_3347 leaves its guides at 3 sample points, first on M4 at (116253 84972)
+    trunk net ctr_net_3315 leaves its guides at 7 sample points, first on M4 at (239484 31212)
+
+Every access point the router chose lies on its pin, in the pin's own gcell
+(the registers' CLK and the buffers' A and Y on M1), so the guides lacked
+none of them. What the guides lacked was the wire between an access point
+and the net's route. All 33 points outside lie within 372 DBU of a guide on
+their own layer, and 9 of them within 30 DBU. The router's own guides held
+8 of the 33 points, in 4 of the 14 nets, so taking them over would not have
+been enough.
+
+| nets | where the router left the guides | what the guides lacked |
+|---|---|---|
+| 7 leaf nets (`ctr_leafnet_135`, 808, 1207, 1252, 1729, 1770, 2265) | one M3 strap straight down a column between two register pins (or a leaf buffer's Y and a register) 5 to 6 gcells apart | the middle gcell, 3 gcells from both pins, beyond the 2 gcells of pin access |
+| `ctr_leafnet_1389`, `ctr_net_3359`, `ctr_net_3339` (at `ctr_buf_3325/A`) | the drop from the trunk layers to M2 and M3 made 3 gcells before the pin | M2 and M3 along the path's last gcells |
+| `ctr_net_3506` | an M2 and M3 L between two leaf buffer inputs 5 by 3 gcells apart | the corner gcell, 3 gcells from one pin |
+| `ctr_net_3542`, `ctr_net_3339` (at `ctr_buf_3338/Y`), `ctr_net_3347` | the via at the end of an M4 run, 3 to 84 DBU past the gcell edge, and the turn to M5 on the first track past a bend | one gcell past the end of the run |
+| `ctr_net_3315` | M5 straight up the column of `u_coder1/clk`, where the path climbs one column aside because its grid blocks M5 in the pin's gcell | the column beside the path's approach |
+
+## Changes
+
+Only `Router::guides` in `engine/src/route.rs` changed (commits fc4811d,
+6be8c68 and 525d8ff, with the constants `PIN_REACH_GCELLS`,
+`TRUNK_PIN_REACH_GCELLS`, `APPROACH_GCELLS` and `JOG_GCELLS`). Pin access
+reaches 3 gcells out below the trunk and 2 on the trunk layers. Every run on
+one layer reaches one gcell past both ends, except into a gcell within two
+gcells of a part of the path more than four gcells further along it, so
+that no hairpin's foot is bridged. The gcells on both sides of the path
+within four gcells of a pin are covered on the layers the path uses there
+and the trunk layers next to them. At a one-gcell step between two parallel
+runs, each run may continue in the other's gcells for three gcells before
+the step. The check (`calamansi::check_guides`, its rule, its one-gcell pin
+allowance and its 10% tolerance) and the Tcl merge are unchanged, and the
+tree's nodes, edges and change list are identical apart from guides.
+
+The tree of `trunk6-r1` holds 166,162 gcells of guide per layer against
+105,525 before: 90,719 against 62,111 below the trunk and 76,453 against
+43,414 on the trunk layers. The build report still passes "guides on free
+resources".
+
+| test | fails without |
+|---|---|
+| `route::tests::pins_are_reached_on_every_layer_up_to_the_route` | the reach of 3 and 2 gcells |
+| `route::tests::runs_reach_one_gcell_past_their_ends` | the run ends |
+| `route::tests::the_approach_to_a_pin_may_stand_aside` | the approach (`APPROACH_GCELLS` = 0) |
+| `route::tests::a_one_gcell_step_may_move_along_its_runs` | the step (`JOG_GCELLS` = 0) |
+| `route::tests::hairpin_adds_length_and_guides_stay_on_boundaries` | unchanged, passes with the run ends |
+
+## First chip, detailed routing again
+
+The engine of each commit rebuilt `trunk6`'s tree from the first chip's
+bundle and refined it with `trunk6`'s measurement, as `make refine` does.
+The engine of c3c317d reproduces `trunk6` and `trunk6-r1` byte for byte, and
+the new engines give the same nodes, edges and change list apart from the
+guides. A script in the checkout's build folder then read `trunk6-r1`'s
+`5_1_grt.odb`, set `set_routing_layers -signal M2-M7 -clock M4-M7`, merged
+that run's `5_1_route.guide` with the new tree (`calamansi::merge_guides`),
+read the merged file, ran `detailed_route -verbose 1` on 4 threads as
+`flow/chip/finish.tcl` does and wrote `5_2_route.odb`, which
+`flow/trunk/check.tcl` then checked as `make check-refine` does (held nets
+against the frozen placement's bundle).
+
+| route | guides | nets outside | length misses | held nets | DRC violations | wire length | route time, peak memory |
+|---|---|---|---|---|---|---|---|
+| `trunk6-r1` | c3c317d | 14 of 151 | 0 | held | 3 | 78,723 um | |
+| reroute 1 | 6be8c68 | 3 of 151 (3322, 3341, 3466) | 0 | held | 3 | 78,691 um | 18 min 50 s, 5.4 GB |
+| reroute 2 | 525d8ff | 2 of 151 (3317, 3521) | 1 (3317) | held | 3 | 78,719 um | 14 min 12 s, 5.3 GB |
+
+    trunk net ctr_net_3317 leaves its guides at 2 sample points, first on M4 at (236064 133884)
+    trunk net ctr_net_3317 is 11002 DBU long, the engine's 12648 (-13.0%)
+    trunk net ctr_net_3521 leaves its guides at 4 sample points, first on M5 at (208092 205788)
+
+Each engine's guides were also checked against the routes already made. The
+guides of 6be8c68 hold every net of `trunk6-r1`'s route, and those of
+525d8ff hold every net of both `trunk6-r1`'s route and reroute 1, so the
+three nets of reroute 1 (runs past a jog's step and a pin's approach on the
+neighbouring trunk layer) are covered by 525d8ff. A version that widened
+only the last four gcells of each path into a pin left 9 nets of reroute 1
+and 11 of reroute 2 outside, so it was dropped.
+
+The check still fails on the first chip. `ctr_net_3317` carries padding as
+a dip two rows deep, four gcells from the coder's clock pin, and the router
+ran one row higher along the widened approach, 13.0% short (it was 8.6%
+short in `trunk6-r1`). `ctr_net_3521` turns one gcell early at a bend 5
+gcells from any pin and runs four gcells of M5 in the column beside the
+path. Neither is a pin's access. The first is a padding shape near a pin,
+which the engine should not draw as a shallow dip, and the second a bend
+whose corner the router cuts.
