@@ -296,3 +296,49 @@ gcells from any pin and runs four gcells of M5 in the column beside the
 path. Neither is a pin's access. The first is a padding shape near a pin,
 which the engine should not draw as a shallow dip, and the second a bend
 whose corner the router cuts.
+
+## Reduced chip end to end
+
+    E2E_CORES=4 tests/e2e/run.sh partitions place routed      (engine of 525d8ff)
+
+The partitions and views were current from copies of the main checkout's
+build, the placement and bundle were made again, and the trunk and its
+refinement round ran to the end (739 s and 750 s). Both guide checks fail,
+on 4 of 113 nets each, where the CI rehearsal of the main checkout had 11.
+
+| run | nets outside | length misses | held nets |
+|---|---|---|---|
+| `trunk` | 4 of 113 (2221, 2228, 2234, 2263) | 1 (2234, -13.9%) | held |
+| `trunk-r1` (refined) | 4 of 113, the same | 1 (2234, -13.9%) | held |
+
+    trunk net ctr_net_2221 leaves its guides at 35 sample points, first on M7 at (174416 52905)
+    trunk net ctr_net_2228 leaves its guides at 2 sample points, first on M3 at (113841 93468)
+    trunk net ctr_net_2234 is 15039 DBU long, the engine's 17466 (-13.9%)
+    trunk net ctr_net_2263 leaves its guides at 2 sample points, first on M4 at (141124 85740)
+
+No point is left at a pin: every one lies 3,300 DBU or more from the nearest
+pin of its net. `ctr_net_2221` runs M7 on the track 4 DBU outside its
+column, as in the earlier runs. `ctr_net_2228` hops between two M4 tracks
+across a row edge through a 96 DBU piece of M3, a layer that its route does
+not use there, and `ctr_net_2263` overruns an M4 guide by up to 236 DBU.
+`ctr_net_2234` carries padding as a hairpin that starts at its driver, and
+the widened pin access let the router move the hairpin's first leg one
+column toward the driver's pin and its last run one row toward the dmux's
+clock pin, 2,427 DBU short. It was inside in the earlier runs.
+
+## Open
+
+The guide checks still fail on both chips, on 2 of 151 nets of the first
+chip's reroute and 4 of 113 of the reduced chip, and none of the points left
+is at a pin. Two of the nets are routed more than 10% short because the
+wider access around a pin lets the router shorten padding that starts or
+ends within four gcells of it (`ctr_net_3317` on the first chip,
+`ctr_net_2234` on the reduced chip). Keeping the approach narrow on a path
+that doubles back was written and unit-tested but not routed, so it is not
+in the engine. The rest are tracks on a gcell edge, a jump through a lower
+layer and a bend whose corner the router cuts, far from any pin.
+
+The first chip was rerouted from `trunk6-r1`'s global route only, with its
+extraction, measurement and bars not run again, so the new guides' effect on
+skew and capacitance there is not measured. The reroute's DRC count (3) and
+wire length are those of `trunk6-r1`.
