@@ -324,7 +324,7 @@ not use there, and `ctr_net_2263` overruns an M4 guide by up to 236 DBU.
 `ctr_net_2234` carries padding as a hairpin that starts at its driver, and
 the widened pin access let the router move the hairpin's first leg one
 column toward the driver's pin and its last run one row toward the dmux's
-clock pin, 2,427 DBU short. It was inside in the earlier runs.
+clock pin, 2,427 DBU short. It was inside in the runs of bb84cc9 above.
 
 ## Open
 
