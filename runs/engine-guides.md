@@ -191,6 +191,9 @@ order failed only at random. The held-net reading was seen to fail once on a
 copy of the bundle with one `phase_en` point moved ("dont-touch net phase_en
 differs from its start").
 
+`tests/tcl/run.sh` passes (20 of 20), its `moved_guide` case among them,
+so the unchanged check still fails on a guide moved away from its route.
+
 ## Open
 
 The first chip was not routed again with the new guides. The grid change
@@ -306,6 +309,10 @@ build, the placement and bundle were made again, and the trunk and its
 refinement round ran to the end (739 s and 750 s). Both guide checks fail,
 on 4 of 113 nets each, where the CI rehearsal of the main checkout had 11.
 
+The stock baseline of the same run was killed by the system out of memory
+in detailed routing (the machine was shared), so its rerun was stopped and
+the bars were not computed.
+
 | run | nets outside | length misses | held nets |
 |---|---|---|---|
 | `trunk` | 4 of 113 (2221, 2228, 2234, 2263) | 1 (2234, -13.9%) | held |
@@ -325,6 +332,9 @@ not use there, and `ctr_net_2263` overruns an M4 guide by up to 236 DBU.
 the widened pin access let the router move the hairpin's first leg one
 column toward the driver's pin and its last run one row toward the dmux's
 clock pin, 2,427 DBU short. It was inside in the runs of bb84cc9 above.
+
+`tests/tcl/run.sh` passes (20 of 20), its `moved_guide` case among them,
+so the unchanged check still fails on a guide moved away from its route.
 
 ## Open
 
