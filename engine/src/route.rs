@@ -9,8 +9,19 @@ pub type Gcell = (usize, usize);
 pub const HAIRPIN_GAP_UM: f64 = 3.0;
 
 /// Reach of a pin's access on the layers below the trunk, gcells. The
-/// detailed router's wires on those layers end within two gcells of a pin.
-pub const PIN_REACH_GCELLS: usize = 2;
+/// detailed router joins pins up to six gcells apart with one strap on
+/// those layers, and drops to them up to three gcells before a pin.
+pub const PIN_REACH_GCELLS: usize = 3;
+
+/// Reach of a pin's access on the trunk layers, gcells.
+pub const TRUNK_PIN_REACH_GCELLS: usize = 2;
+
+/// Length of a path's approach to a pin that may stand one gcell aside, gcells.
+pub const APPROACH_GCELLS: usize = 4;
+
+/// Length of each run beside a one-gcell step that the router may move the
+/// step along, gcells.
+pub const JOG_GCELLS: usize = 3;
 
 /// Trunk layers the router may use, split by direction, and the gcells in
 /// which each direction is still open.
@@ -532,6 +543,40 @@ impl Router {
                 }
             }
         }
+        // a via at the end of a run lands on the first track past the gcell
+        // edge, so each run reaches one gcell beyond both of its ends, except
+        // where that gcell stands near a later part of the path, which would
+        // open a shortcut across a padding hairpin
+        for cells in paths {
+            let layers = self.path_layers(cells);
+            let near_later = |beyond: Gcell, at: usize| {
+                cells.iter().enumerate().any(|(i, c)| {
+                    i.abs_diff(at) > 4 && c.0.abs_diff(beyond.0) <= 2 && c.1.abs_diff(beyond.1) <= 2
+                })
+            };
+            let mut k = 0;
+            while k < layers.len() {
+                let Some(l) = layers[k] else {
+                    k += 1;
+                    continue;
+                };
+                let mut end = k;
+                while end + 1 < layers.len() && layers[end + 1] == Some(l) {
+                    end += 1;
+                }
+                for (from, to, at) in [(cells[k + 1], cells[k], k), (cells[end], cells[end + 1], end + 1)] {
+                    let x = 2 * to.0 as i64 - from.0 as i64;
+                    let y = 2 * to.1 as i64 - from.1 as i64;
+                    if x >= 0 && y >= 0 && (x as usize) < self.grid.nx && (y as usize) < self.grid.ny {
+                        let beyond = (x as usize, y as usize);
+                        if self.grid.capacity(l, beyond.0, beyond.1) > 0 && !near_later(beyond, at) {
+                            per_layer.entry(l).or_default().insert(beyond);
+                        }
+                    }
+                }
+                k = end + 1;
+            }
+        }
         // vias at bends join the layers used in one gcell
         for (&c, &(low, high)) in &used_at {
             for l in low..=high {
@@ -568,12 +613,57 @@ impl Router {
             let top = top.unwrap_or(lowest.max(pin_layer));
             for l in pin_layer.min(top)..=pin_layer.max(top) {
                 per_layer.entry(l).or_default().insert(c);
-                let reach = if l < lowest { PIN_REACH_GCELLS } else { 1 };
+                let reach = if l < lowest { PIN_REACH_GCELLS } else { TRUNK_PIN_REACH_GCELLS };
                 let open: Vec<Gcell> = self
                     .within(c, reach)
                     .filter(|n| self.grid.capacity(l, n.0, n.1) > 0)
                     .collect();
                 per_layer.entry(l).or_default().extend(open);
+            }
+            // the router lines its last run up with the pin, so the path's
+            // approach may stand one gcell to either side, jogs included
+            for a in self.within(c, APPROACH_GCELLS) {
+                let Some(&(low, high)) = used_at.get(&a) else { continue };
+                for l in low.saturating_sub(1)..=high + 1 {
+                    if !(low..=high).contains(&l) && !trunk.contains(&l) {
+                        continue;
+                    }
+                    let open: Vec<Gcell> = self.around(a).filter(|n| self.grid.capacity(l, n.0, n.1) > 0).collect();
+                    per_layer.entry(l).or_default().extend(open);
+                }
+            }
+        }
+        // The router takes a one-gcell step between two parallel runs on the
+        // track next to the gcell edge, so each run may continue in the other
+        // run's gcells for the last gcells before the step.
+        for cells in paths {
+            for i in 1..cells.len().saturating_sub(2) {
+                let before = (cells[i].0 as i64 - cells[i - 1].0 as i64, cells[i].1 as i64 - cells[i - 1].1 as i64);
+                let step = (cells[i + 1].0 as i64 - cells[i].0 as i64, cells[i + 1].1 as i64 - cells[i].1 as i64);
+                let after = (cells[i + 2].0 as i64 - cells[i + 1].0 as i64, cells[i + 2].1 as i64 - cells[i + 1].1 as i64);
+                if before != after || before == step {
+                    continue;
+                }
+                for (from, toward, back) in [(i, step, -1i64), (i + 1, (-step.0, -step.1), 1)] {
+                    for k in 0..JOG_GCELLS as i64 {
+                        let j = from as i64 + back * k;
+                        if j < 0 || j as usize >= cells.len() {
+                            break;
+                        }
+                        let own = cells[j as usize];
+                        let x = own.0 as i64 + toward.0;
+                        let y = own.1 as i64 + toward.1;
+                        if x < 0 || y < 0 || x as usize >= self.grid.nx || y as usize >= self.grid.ny {
+                            continue;
+                        }
+                        let Some(&(low, high)) = used_at.get(&own) else { continue };
+                        for l in low..=high {
+                            if self.grid.capacity(l, x as usize, y as usize) > 0 {
+                                per_layer.entry(l).or_default().insert((x as usize, y as usize));
+                            }
+                        }
+                    }
+                }
             }
         }
         let mut rects = Vec::new();
@@ -774,13 +864,49 @@ mod tests {
                 .iter()
                 .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
         };
-        // two gcells out below the trunk, one on the trunk's own layers
+        // three gcells out below the trunk, two on the trunk's own layers
         for layer in ["M1", "M2", "M3"] {
-            assert!(covered(layer, (14, 3)), "{layer} beside the pin on the path");
-            assert!(covered(layer, (4, 9)), "{layer} beside the pin off the path");
+            assert!(covered(layer, (15, 2)), "{layer} beside the pin on the path");
+            assert!(covered(layer, (3, 10)), "{layer} beside the pin off the path");
         }
-        assert!(covered("M4", (13, 6)) && covered("M4", (7, 8)));
-        assert!(!covered("M4", (14, 3)) && !covered("M4", (4, 9)));
+        assert!(covered("M4", (14, 3)) && covered("M4", (4, 9)));
+        assert!(!covered("M4", (15, 2)) && !covered("M4", (3, 10)));
         assert!(!covered("M5", (7, 8)));
+    }
+
+    #[test]
+    fn the_approach_to_a_pin_may_stand_aside() {
+        let r = small_gcells(20, 20);
+        let path: Vec<Gcell> = (2..=12).map(|y| (5, y)).collect();
+        let pin = r.grid.gcell_center(5, 12);
+        let guides = r.guides(&[path], &[(pin, 1)]);
+        let covered = |c: Gcell| guides.iter().any(|g| g.layer == "M6" && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)));
+        assert!(covered((6, 9)) && covered((4, 8)) && covered((4, 7)));
+        assert!(!covered((6, 6)) && !covered((4, 5)));
+    }
+
+    #[test]
+    fn a_one_gcell_step_may_move_along_its_runs() {
+        let r = small_gcells(20, 30);
+        let path: Vec<Gcell> = (0..=10).map(|y| (5, y)).chain((10..=20).map(|y| (6, y))).collect();
+        let guides = r.guides(&[path], &[]);
+        let covered = |c: Gcell| guides.iter().any(|g| g.layer == "M6" && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)));
+        assert!(covered((6, 8)) && covered((5, 12)));
+        assert!(!covered((6, 7)) && !covered((5, 13)));
+    }
+
+    #[test]
+    fn runs_reach_one_gcell_past_their_ends() {
+        let r = small_gcells(40, 40);
+        let path: Vec<Gcell> = (5..=20).map(|x| (x, 10)).chain((11..=25).map(|y| (20, y))).collect();
+        let guides = r.guides(&[path], &[]);
+        let covered = |layer: &str, c: Gcell| {
+            guides
+                .iter()
+                .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
+        };
+        assert!(covered("M7", (4, 10)) && covered("M7", (21, 10)));
+        assert!(covered("M6", (20, 9)) && covered("M6", (20, 26)));
+        assert!(!covered("M7", (3, 10)) && !covered("M6", (20, 27)));
     }
 }
