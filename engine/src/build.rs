@@ -793,6 +793,116 @@ pub fn typical_slew(bundle: &Bundle, trunk: &Trunk, leaf: usize, input_slew: f64
     Ok(rise.max_slew().max(fall.max_slew()))
 }
 
+/// Whether a sink is the clock pin of a register: a top-level register, or
+/// a flop among the clock-logic cells such as the divider.
+pub fn is_register_pin(bundle: &Bundle, sink: usize) -> bool {
+    let sink = &bundle.sinks[sink];
+    match sink.kind {
+        SinkKind::Register => true,
+        SinkKind::Logic => bundle
+            .typical
+            .library
+            .cell(&sink.master)
+            .ok()
+            .and_then(|c| c.pin(&sink.pin))
+            .is_some_and(|p| p.clock),
+        SinkKind::Partition => false,
+    }
+}
+
+/// Register clock pins on a trunk net rather than a leaf net, with their
+/// slew at the typical corner, as (pin node, slew). The driver's input
+/// slew is its own at the slow corner, which bounds the typical one. A pin
+/// that the root port drives has no cell to time and is returned without
+/// a slew.
+pub fn trunk_register_slews(bundle: &Bundle, trunk: &Trunk, timings: &[dme::SlotTiming], slots: &[Slot]) -> Result<Vec<(usize, Option<f64>)>> {
+    let reach = reachable(trunk, bundle);
+    let slow = bundle.corners.iter().position(|c| c.role == Role::Slow).unwrap_or(0);
+    let mut out = Vec::new();
+    let mut drivers: Vec<usize> = Vec::new();
+    for (n, node) in trunk.nodes.iter().enumerate() {
+        let Kind::Sink(s) = node.kind else { continue };
+        if !reach[n] || bundle.sinks[s].kind != SinkKind::Logic || !is_register_pin(bundle, s) {
+            continue;
+        }
+        match trunk.driver_of(n) {
+            Some(d) if trunk.nodes[d].kind != Kind::Root => {
+                if !drivers.contains(&d) {
+                    drivers.push(d);
+                }
+            }
+            _ => out.push((n, None)),
+        }
+    }
+    let library = &bundle.typical.library;
+    for driver in drivers {
+        let input_slew = slots
+            .iter()
+            .zip(timings)
+            .filter(|(slot, _)| slot.corner == slow)
+            .map(|(_, t)| t.slew[driver])
+            .fold(0.0, f64::max);
+        let (tree, ends) = trunk.net_tree(driver, bundle, slow)?;
+        let node = &trunk.nodes[driver];
+        let cell = match node.kind {
+            Kind::Logic(c) => library.cell(&bundle.clock_network.cells[c].master)?,
+            _ => library.cell(&node.master)?,
+        };
+        // a clock-logic driver is timed through each of its active arcs
+        let inputs: Vec<String> = match node.kind {
+            Kind::Logic(c) => bundle.clock_network.cells[c].arcs.values().flatten().map(|(i, _)| i.clone()).collect(),
+            _ => cell.single_arc().map(|(i, _, _)| i.name.clone()).into_iter().collect(),
+        };
+        let mut worst = vec![0.0f64; ends.len()];
+        for input in &inputs {
+            for edge in [Edge::Rise, Edge::Fall] {
+                let stage = timing::stage(cell, input, edge, input_slew, &tree, 1.0, library)?;
+                for (k, w) in worst.iter_mut().enumerate() {
+                    if let Some(x) = stage.sink(k) {
+                        *w = w.max(x.slew_ps);
+                    }
+                }
+            }
+        }
+        for (k, &end) in ends.iter().enumerate() {
+            let Kind::Sink(s) = trunk.nodes[end].kind else { continue };
+            if bundle.sinks[s].kind == SinkKind::Logic && is_register_pin(bundle, s) {
+                out.push((end, Some(worst[k])));
+            }
+        }
+    }
+    Ok(out)
+}
+
+/// Sizes up the buffer that drives a register clock pin on a trunk net
+/// until the pin's slew at the typical corner is within 0.9 of sign-off's
+/// limit, the margin the leaf nets are sized to. The padding program then
+/// balances the ports around the new size.
+pub fn hold_trunk_register_slew(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) -> Result<usize> {
+    let limit = 0.9 * bundle.typical.max_register_slew_ps;
+    let mut steps = 0;
+    for _ in 0..settings.buffers.len() {
+        let timings = evaluate_trunk(trunk, bundle, &settings.slots)?;
+        let mut grown = false;
+        for (n, slew) in trunk_register_slews(bundle, trunk, &timings, &settings.slots)? {
+            if slew.is_none_or(|s| s <= limit) {
+                continue;
+            }
+            let Some(driver) = trunk.driver_of(n) else { continue };
+            let Some(k) = settings.buffers.iter().position(|b| *b == trunk.nodes[driver].master) else { continue };
+            if k + 1 < settings.buffers.len() {
+                trunk.nodes[driver].master = settings.buffers[k + 1].clone();
+                grown = true;
+                steps += 1;
+            }
+        }
+        if !grown {
+            break;
+        }
+    }
+    Ok(steps)
+}
+
 impl Builder<'_> {
     /// Item of a sink pin seen from the pin itself.
     pub fn item_of_sink(&self, node: usize) -> Result<Item> {
@@ -1540,9 +1650,30 @@ pub fn measure_drawable(trunk: &mut Trunk, bundle: &Bundle, router: &Router, wir
 /// keeps the rest planned. An edge that takes no hairpin loses its plan and
 /// is left out of later rounds.
 pub fn draw_detours(trunk: &mut Trunk, bundle: &Bundle, router: &Router, no_wire: &mut HashSet<usize>, fraction: f64, builder_wire: impl Fn(&[crate::route::Gcell], Point, Point) -> Vec<(String, f64)>) {
+    let every = vec![true; trunk.nodes.len()];
+    draw_detours_of(trunk, bundle, router, no_wire, fraction, &every, builder_wire)
+}
+
+/// Draws the padding that the register trees' own merges planned, or drops
+/// it where no hairpin fits. The trunk's program never plans these edges
+/// again, so the registers must be balanced on the wire that is built.
+pub fn draw_register_detours(trunk: &mut Trunk, bundle: &Bundle, router: &Router, no_wire: &mut HashSet<usize>, builder_wire: impl Fn(&[crate::route::Gcell], Point, Point) -> Vec<(String, f64)>) {
+    let registers: Vec<bool> = feeds_port(trunk, bundle).iter().map(|f| !f).collect();
+    draw_detours_of(trunk, bundle, router, no_wire, 1.0, &registers, builder_wire)
+}
+
+fn draw_detours_of(
+    trunk: &mut Trunk,
+    bundle: &Bundle,
+    router: &Router,
+    no_wire: &mut HashSet<usize>,
+    fraction: f64,
+    chosen: &[bool],
+    builder_wire: impl Fn(&[crate::route::Gcell], Point, Point) -> Vec<(String, f64)>,
+) {
     for n in 0..trunk.nodes.len() {
         let planned = trunk.nodes[n].detour_um;
-        if planned <= 0.0 {
+        if planned <= 0.0 || !chosen.get(n).copied().unwrap_or(false) {
             continue;
         }
         let Some(parent) = trunk.nodes[n].parent else { continue };
@@ -2229,7 +2360,11 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
     let judge = |f: &Finished| -> (bool, f64, f64) {
         let worst = spreads(&f.timings, &partition_ports(&f.trunk, bundle)).into_iter().fold(0.0, f64::max);
         let targets: f64 = f.targets.iter().filter(|(k, _)| k.1 == View::Late).map(|(_, t)| t).sum();
-        (f.misses.is_empty() && f.overloaded.is_empty(), worst, targets)
+        let window = settings.register_window_ps + 1e-6;
+        let registers_in = register_window(&f.trunk, bundle, &settings.slots, &f.timings)
+            .iter()
+            .all(|&(_, low, mean, high)| mean - low <= window && high - mean <= window);
+        (f.misses.is_empty() && f.overloaded.is_empty() && registers_in, worst, targets)
     };
     let (a, b) = (judge(&kept), judge(&moved));
     // the lower targets win among trunks that meet the build, else the smaller spread
@@ -2284,6 +2419,7 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
         place_top(&mut trunk, bundle, settings, router, &mut sites)?;
     }
     speed_up_latest(&mut trunk, bundle, settings)?;
+    hold_trunk_register_slew(&mut trunk, bundle, settings)?;
     let reserves = place_reserve(&mut trunk, bundle, settings)?;
     let builder = Builder {
         bundle,
@@ -2306,17 +2442,18 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
     // taken up while the rest of the plan can still move both ways.
     let mut counter = built.counter;
     let mut joined = built.registers.is_empty();
-    let join_all = |trunk: &mut Trunk, sites: &mut Sites, counter: &mut usize, targets: &HashMap<(usize, View), f64>| -> Result<()> {
+    let wire_of = |cells: &[crate::route::Gcell], from: Point, to: Point| builder.path_wire(cells, from, to);
+    let join_all = |trunk: &mut Trunk, sites: &mut Sites, counter: &mut usize, no_wire: &mut HashSet<usize>, targets: &HashMap<(usize, View), f64>| -> Result<()> {
         for (owner, leaves) in &built.registers {
             join_registers(trunk, bundle, settings, router, sites, counter, *owner, leaves, targets)?;
         }
+        draw_register_detours(trunk, bundle, router, no_wire, wire_of);
         // aimed inside the window, since the trunk still moves after the join
         balance_registers(trunk, bundle, settings, router, sites, counter, targets, 0.8 * settings.register_window_ps)?;
         Ok(())
     };
     let fractions = [0.6, 0.85, 1.0];
     let mut drawn = 0;
-    let wire_of = |cells: &[crate::route::Gcell], from: Point, to: Point| builder.path_wire(cells, from, to);
     measure_drawable(&mut trunk, bundle, router, wire_of);
     for round in 0..16 {
         let sizes = round == 0;
@@ -2335,7 +2472,7 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
         let w = worst_of(&trunk)?;
         let settled = round > 0 && w <= 0.85 * settings.bound_ps;
         if !joined && (settled || round >= 7) {
-            join_all(&mut trunk, &mut sites, &mut counter, &last.targets)?;
+            join_all(&mut trunk, &mut sites, &mut counter, &mut no_wire, &last.targets)?;
             joined = true;
             continue;
         }
@@ -2349,7 +2486,7 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
         }
     }
     if !joined {
-        join_all(&mut trunk, &mut sites, &mut counter, &last.targets)?;
+        join_all(&mut trunk, &mut sites, &mut counter, &mut no_wire, &last.targets)?;
     }
 
     // what is left of the plan is drawn, then small corrections on the drawn wire
@@ -2435,9 +2572,11 @@ pub fn register_window(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: 
 /// Resizes the buffers of the register trees, one step at a time, until
 /// every register of every late slot stands within `window_ps` of the
 /// registers' mean arrival, and the mean as near the common target, or no
-/// step narrows the window further. The registers farthest out on either
-/// side pick the buffers tried: a late one's own buffers go up a size and an
-/// early one's down.
+/// step narrows the window further. The registers outside the window, and
+/// those farthest out while the mean is off the target, pick the buffers
+/// tried: a late one's own buffers go up a size and an early one's down.
+/// When no size helps, one buffer is cut in above an early branch, at most
+/// 16 in all.
 #[allow(clippy::too_many_arguments)]
 pub fn balance_registers(
     trunk: &mut Trunk,
@@ -2460,18 +2599,29 @@ pub fn balance_registers(
     }
     let held: Vec<f64> = settings.max_slew_ps.iter().map(|s| 0.5 * s).collect();
     // sum over the late slots of how far the window reaches past its limit,
-    // and its mean past the same distance from the common target
+    // and its mean past the same distance from the common target, plus ten
+    // times the mean distance by which a register stands outside the window.
+    // Two branches level at one end of the window can only move one at a
+    // time, and a large group brought in shifts the mean against the ends,
+    // so the widest register alone would stall the search.
+    let count = registers.len() as f64;
     let excess = |trunk: &Trunk, t: &[dme::SlotTiming]| -> f64 {
-        register_window(trunk, bundle, &late, t)
-            .iter()
-            .map(|&(s, low, mean, high)| {
-                let target = targets.get(&(late[s].corner, View::Late)).copied().unwrap_or(mean);
-                (high - mean - window_ps).max(0.0)
-                    + (mean - low - window_ps).max(0.0)
-                    + ((mean - target).abs() - window_ps).max(0.0)
-            })
-            .sum()
+        let mut sum = 0.0;
+        for (s, low, mean, high) in register_window(trunk, bundle, &late, t) {
+            let target = targets.get(&(late[s].corner, View::Late)).copied().unwrap_or(mean);
+            let outside: f64 = registers
+                .iter()
+                .filter_map(|&r| t[s].arrival[r])
+                .map(|a| ((a - mean).abs() - window_ps).max(0.0))
+                .sum();
+            sum += (high - mean - window_ps).max(0.0)
+                + (mean - low - window_ps).max(0.0)
+                + ((mean - target).abs() - window_ps).max(0.0)
+                + 10.0 * outside / count;
+        }
+        sum
     };
+    let better = |value: f64, than: f64| value < than - 0.1;
     // no register net may pass half the slew limit, or its own slew where
     // it already stands above that
     let legal = |t: &Trunk, before: &[dme::SlotTiming], timings: &[dme::SlotTiming], changed: usize| -> Result<bool> {
@@ -2492,14 +2642,14 @@ pub fn balance_registers(
     };
     let mut steps = 0;
     let mut added = 0;
-    for _ in 0..64 {
+    for _ in 0..160 {
         let timings = evaluate_all(trunk, bundle, &late)?;
         let now = excess(trunk, &timings);
         if now < 0.05 {
             break;
         }
-        // the registers farthest from the mean on each side, and which way
-        // their own buffers should move
+        // the registers outside the window or farthest from the mean on
+        // each side, and which way their own buffers should move
         let mut ends: Vec<(usize, bool)> = Vec::new();
         for &(s, low, mean, high) in &register_window(trunk, bundle, &late, &timings) {
             let target = targets.get(&(late[s].corner, View::Late)).copied().unwrap_or(mean);
@@ -2508,14 +2658,18 @@ pub fn balance_registers(
                 // a mean off the target moves the buffers above the latest
                 // or earliest registers, which include the shared ones
                 let off = (mean - target).abs() > window_ps;
-                if (high - mean > window_ps || (off && mean > target)) && a >= high - 0.25 * (high - mean - window_ps).max(1.0) {
+                let late_end = a >= high - 0.25 * (high - mean - window_ps).max(1.0);
+                let early_end = a <= low + 0.25 * (mean - low - window_ps).max(1.0);
+                if a > mean + window_ps || (off && mean > target && late_end) {
                     ends.push((r, true));
                 }
-                if (mean - low > window_ps || (off && mean < target)) && a <= low + 0.25 * (mean - low - window_ps).max(1.0) {
+                if a < mean - window_ps || (off && mean < target && early_end) {
                     ends.push((r, false));
                 }
             }
         }
+        ends.sort_unstable();
+        ends.dedup();
         let mut tried: HashSet<(usize, bool)> = HashSet::new();
         let mut best: Option<(f64, usize, String)> = None;
         for &(r, faster) in &ends {
@@ -2542,7 +2696,7 @@ pub fn balance_registers(
                         continue;
                     }
                     let value = excess(&trial, &after);
-                    if value < now - 0.1 && best.as_ref().is_none_or(|b| value < b.0) {
+                    if better(value, now) && best.as_ref().is_none_or(|b| better(value, b.0)) {
                         best = Some((value, n, size.clone()));
                     }
                 }
@@ -2554,44 +2708,61 @@ pub fn balance_registers(
             continue;
         }
 
-        // An early group whose buffers are all of the smallest size can only
-        // be slowed by one more stage, so a buffer goes in above the top of
-        // its own branch and the sizes are tried again around it.
-        let Some(&(early, _)) = ends.iter().find(|e| !e.1) else { break };
-        if added >= 2 {
+        // An early branch whose buffers can go no smaller takes one more
+        // stage. Every buffer above an early register, up to the top of the
+        // register tree, is tried as the point to cut in at with each size,
+        // and the one that narrows the window most is kept.
+        if added >= 16 {
             break;
         }
-        let Some(mut top) = trunk.driver_of(early) else { break };
-        while let Some(d) = trunk.driver_of(top) {
-            if feeds.get(d).copied().unwrap_or(false) || !matches!(trunk.nodes[d].kind, Kind::Buffer | Kind::Leaf) {
-                break;
+        let mut tops: Vec<usize> = Vec::new();
+        for &(r, _) in ends.iter().filter(|e| !e.1) {
+            let mut n = r;
+            while let Some(d) = trunk.driver_of(n) {
+                if feeds.get(d).copied().unwrap_or(false) || !matches!(trunk.nodes[d].kind, Kind::Buffer | Kind::Leaf) {
+                    break;
+                }
+                if !tops.contains(&d) {
+                    tops.push(d);
+                }
+                n = d;
             }
-            top = d;
         }
-        let Some(driver) = trunk.driver_of(top) else { break };
-        if !matches!(trunk.nodes[top].kind, Kind::Buffer | Kind::Leaf) {
-            break;
-        }
-        let mut builder = Builder {
-            bundle,
-            router,
-            settings,
-            trunk: std::mem::take(trunk),
-            counter: *counter,
-        };
-        if let Some(p) = builder.trunk.nodes[top].parent.take() {
-            builder.trunk.nodes[p].children.retain(|&c| c != top);
-        }
-        let grown = builder.item_of(top, true).and_then(|item| {
+        let mut grown: Option<(f64, Trunk, Sites, usize)> = None;
+        for &top in &tops {
+            let Some(driver) = trunk.driver_of(top) else { continue };
+            let mut builder = Builder {
+                bundle,
+                router,
+                settings,
+                trunk: trunk.clone(),
+                counter: *counter,
+            };
+            let mut trial_sites = sites.clone();
+            if let Some(p) = builder.trunk.nodes[top].parent.take() {
+                builder.trunk.nodes[p].children.retain(|&c| c != top);
+            }
+            let item = builder.item_of(top, true)?;
             let at = builder.trunk.nodes[top].location;
-            let (up, _) = builder.promote_at(&item, sites, Some(at))?;
-            builder.trunk.nodes[up.node].master = settings.buffers[0].clone();
+            let (up, _) = builder.promote_at(&item, &mut trial_sites, Some(at))?;
             builder.trunk.connect(driver, up.node);
-            builder.steinerize(driver)
-        });
-        *counter = builder.counter;
-        *trunk = builder.trunk;
-        grown?;
+            builder.steinerize(driver)?;
+            for size in &settings.buffers {
+                builder.trunk.nodes[up.node].master = size.clone();
+                let after = evaluate_all(&builder.trunk, bundle, &late)?;
+                if !legal(&builder.trunk, &timings, &after, up.node)? {
+                    continue;
+                }
+                let value = excess(&builder.trunk, &after);
+                if better(value, now) && grown.as_ref().is_none_or(|g| better(value, g.0)) {
+                    grown = Some((value, builder.trunk.clone(), trial_sites.clone(), builder.counter));
+                }
+            }
+        }
+        let Some((_, grown_trunk, grown_sites, grown_counter)) = grown else { break };
+        *trunk = grown_trunk;
+        *sites = grown_sites;
+        *counter = grown_counter;
         added += 1;
         steps += 1;
     }
@@ -3243,10 +3414,19 @@ fn build_report(
             }
         }
     }
+    let mut on_trunk = Vec::new();
+    for (n, slew) in trunk_register_slews(bundle, trunk, &f.timings, &settings.slots)? {
+        match slew {
+            Some(slew) if slew <= bundle.typical.max_register_slew_ps => on_trunk.push(format!("{} {:.1} ps", trunk.nodes[n].name, slew)),
+            Some(slew) => leaf_bad.push(format!("{} {:.1} ps", trunk.nodes[n].name, slew)),
+            None => leaf_bad.push(format!("{} on the root net, not timed", trunk.nodes[n].name)),
+        }
+    }
+    let trunk_pins = if on_trunk.is_empty() { String::new() } else { format!(", on trunk nets {}", on_trunk.join(", ")) };
     report.check(
         "register slew at typical",
         leaf_bad.is_empty(),
-        summary(&leaf_bad, &format!("every leaf within {} ps", bundle.typical.max_register_slew_ps)),
+        summary(&leaf_bad, &format!("every register clock pin within {} ps{}", bundle.typical.max_register_slew_ps, trunk_pins)),
     );
     report.check("stage count", stage_ok, stage_detail.trim().to_string());
 
@@ -3908,6 +4088,38 @@ MACRO DIV\n  CLASS CORE ;\n  SIZE 1.08 BY 0.27 ;\n  SITE core ;\n\
         });
         std::fs::write(dir.join("sdc/half.sdc"), sample::SDC).unwrap();
         Bundle::load(&dir).unwrap()
+    }
+
+    #[test]
+    fn the_divider_clock_pin_is_held_at_typical() {
+        let mut bundle = two_mode_bundle("algo-divider-slew");
+        let output = run(&bundle, &Options::default()).unwrap();
+        let check = output
+            .report
+            .checks
+            .iter()
+            .find(|c| c.name == "register slew at typical")
+            .unwrap();
+        assert!(
+            check.pass && check.detail.contains("u_div/CLK"),
+            "{}",
+            check.detail
+        );
+
+        // a limit below what the divider's driver can reach fails the build
+        bundle.typical.max_register_slew_ps = 5.0;
+        let output = run(&bundle, &Options::default()).unwrap();
+        let check = output
+            .report
+            .checks
+            .iter()
+            .find(|c| c.name == "register slew at typical")
+            .unwrap();
+        assert!(
+            !check.pass && check.detail.contains("u_div/CLK"),
+            "{}",
+            check.detail
+        );
     }
 
     #[test]
