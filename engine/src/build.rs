@@ -874,13 +874,20 @@ pub fn trunk_register_slews(bundle: &Bundle, trunk: &Trunk, timings: &[dme::Slot
     Ok(out)
 }
 
+/// Share of sign-off's typical slew limit that a register clock pin on a
+/// trunk net is held to in the engine's model. On run trunk6-r1 the
+/// divider's clock pin measured 86.1 ps at signoff where the model gave
+/// 58.7 ps, 1.47 times as much, because its routed net carried a third more
+/// wire capacitance than the estimate, so 0.65 keeps such a pin under the
+/// limit as routed.
+pub const TRUNK_REGISTER_SLEW_SHARE: f64 = 0.65;
+
 /// Sizes up the buffer that drives a register clock pin on a trunk net
-/// until the pin's slew at the typical corner is within 0.9 of sign-off's
-/// limit, the margin the leaf nets are sized to. The padding program then
-/// balances the ports around the new size.
-pub fn hold_trunk_register_slew(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) -> Result<usize> {
-    let limit = 0.9 * bundle.typical.max_register_slew_ps;
-    let mut steps = 0;
+/// until the pin's slew at the typical corner is within its share of
+/// sign-off's limit, and returns those drivers. The padding program then
+/// balances the ports around the new sizes and must not size them down.
+pub fn hold_trunk_register_slew(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) -> Result<HashSet<usize>> {
+    let limit = TRUNK_REGISTER_SLEW_SHARE * bundle.typical.max_register_slew_ps;
     for _ in 0..settings.buffers.len() {
         let timings = evaluate_trunk(trunk, bundle, &settings.slots)?;
         let mut grown = false;
@@ -893,14 +900,14 @@ pub fn hold_trunk_register_slew(trunk: &mut Trunk, bundle: &Bundle, settings: &S
             if k + 1 < settings.buffers.len() {
                 trunk.nodes[driver].master = settings.buffers[k + 1].clone();
                 grown = true;
-                steps += 1;
             }
         }
         if !grown {
             break;
         }
     }
-    Ok(steps)
+    let timings = evaluate_trunk(trunk, bundle, &settings.slots)?;
+    Ok(trunk_register_slews(bundle, trunk, &timings, &settings.slots)?.iter().filter_map(|&(n, _)| trunk.driver_of(n)).collect())
 }
 
 impl Builder<'_> {
@@ -2419,7 +2426,14 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
         place_top(&mut trunk, bundle, settings, router, &mut sites)?;
     }
     speed_up_latest(&mut trunk, bundle, settings)?;
-    hold_trunk_register_slew(&mut trunk, bundle, settings)?;
+    let held = hold_trunk_register_slew(&mut trunk, bundle, settings)?;
+    let keeps_size = |t: &Trunk, k: &Knob| match k {
+        Knob::Resize { node, from, to } if held.contains(node) => {
+            let rank = |m: &str| settings.buffers.iter().position(|b| b == m);
+            t.nodes[*node].master == *from && rank(to) > rank(from)
+        }
+        _ => true,
+    };
     let reserves = place_reserve(&mut trunk, bundle, settings)?;
     let builder = Builder {
         bundle,
@@ -2467,7 +2481,7 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
             false,
             true,
             &no_wire,
-            &|t, k| sizes || private_stage(t, bundle, k),
+            &|t, k| keeps_size(t, k) && (sizes || private_stage(t, bundle, k)),
         )?;
         let w = worst_of(&trunk)?;
         let settled = round > 0 && w <= 0.85 * settings.bound_ps;
@@ -3415,14 +3429,15 @@ fn build_report(
         }
     }
     let mut on_trunk = Vec::new();
+    let trunk_limit = TRUNK_REGISTER_SLEW_SHARE * bundle.typical.max_register_slew_ps;
     for (n, slew) in trunk_register_slews(bundle, trunk, &f.timings, &settings.slots)? {
         match slew {
-            Some(slew) if slew <= bundle.typical.max_register_slew_ps => on_trunk.push(format!("{} {:.1} ps", trunk.nodes[n].name, slew)),
-            Some(slew) => leaf_bad.push(format!("{} {:.1} ps", trunk.nodes[n].name, slew)),
+            Some(slew) if slew <= trunk_limit => on_trunk.push(format!("{} {:.1} ps", trunk.nodes[n].name, slew)),
+            Some(slew) => leaf_bad.push(format!("{} {:.1} ps on a trunk net, over {:.1} ps", trunk.nodes[n].name, slew, trunk_limit)),
             None => leaf_bad.push(format!("{} on the root net, not timed", trunk.nodes[n].name)),
         }
     }
-    let trunk_pins = if on_trunk.is_empty() { String::new() } else { format!(", on trunk nets {}", on_trunk.join(", ")) };
+    let trunk_pins = if on_trunk.is_empty() { String::new() } else { format!(", on trunk nets within {trunk_limit:.1} ps: {}", on_trunk.join(", ")) };
     report.check(
         "register slew at typical",
         leaf_bad.is_empty(),
