@@ -159,9 +159,11 @@ First review
        typical, over the 60 ps sign-off holds on ASAP7.
      - minor
      - The bundle carries the typical Liberty and the engine holds leaf slew
-       at typical to 60 ps.
-     - engine test ``bufx2_breaks_the_typical_register_slew_at_20_ff`` in
-       engine/tests/register_leaf.rs
+       at typical to 60 ps, and a register clock pin on a trunk net (the
+       divider's) to 0.65 of it.
+     - engine tests ``bufx2_breaks_the_typical_register_slew_at_20_ff`` in
+       engine/tests/register_leaf.rs and
+       ``the_divider_clock_pin_is_held_at_typical`` in engine/src/build.rs
 
 Second review
 -------------

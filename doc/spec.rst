@@ -659,8 +659,37 @@ The engine holds every top register within W = 0.03 of the period (22.5 ps,
 ``--register-window``) of the registers' mean in every mode, corner and view,
 and a register outside it fails the build. The remaining 7.5 ps of
 signoff's limit is left for the model's error on register arrivals, which
-refinement does not correct. After the register trees are joined their
-buffers are resized one step at a time, and an early group whose buffers are
-all of the smallest size takes one more stage, until the registers stand
-within 0.8 W of their mean and the mean within 0.8 W of the common target.
-The measurement reports the window of both trees.
+refinement does not correct.
+
+The register trees are clustered and merged like the trunk, and their merges
+plan padding wire where two subtrees differ. That padding is drawn as soon as
+the trees are joined, or dropped where an edge has no room for a hairpin, so
+that the trees are balanced on the wire that will be built. Their buffers
+are then resized one step at a time. When no size helps, one buffer is cut
+in above an early branch, at whichever buffer over the early registers
+narrows the window most, up to 16 in all. A register-only branch may take
+these extra stages, because registers are not held to the stage count. Each
+step must lower the sum of how far the window and the mean stand outside
+0.8 W, plus ten times the mean distance by which a register stands outside
+0.8 W of the mean. The second term lets two branches at one end of the
+window move one at a time. The build settles the trunk with and without the
+top buffer moved, and a variant that keeps the register window wins over
+one that does not. Refinement never changes a net that times registers, so
+it keeps the build's window. The measurement reports the window of both
+trees.
+
+Register clock slew at typical
+------------------------------
+
+Sign-off holds the clock slew of every register at the typical corner to
+60 ps on ASAP7. Leaf nets are sized to 0.9 of that limit at an input ramp
+of 30 ps. A register clock pin that a trunk net drives, such as the clock
+input of the divider flop, is held to 0.65 of the limit (39 ps) in the
+engine's model, timed at its driver's input slew at the slow corner. On run
+``trunk6-r1`` the divider's clock pin read 86.1 ps at sign-off against
+58.7 ps in the model on the engine's own wire, and 86.5 ps in the same model
+on the run's extracted net, whose wire capacitance was 19.2 fF against the
+estimate's 14.4 fF. The build sizes up the buffer that drives such a pin
+until it holds, and the padding program never sizes that buffer down. A pin
+over its share, or one that the root port drives with no cell to time it,
+fails the build.

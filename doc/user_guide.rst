@@ -548,7 +548,7 @@ that run had no port out of bound.
    * - ``port slew in latency table``
      - a port slew lies outside its latency table
    * - ``register slew at typical``
-     - a leaf net gives a register more than the typical corner's limit (60 ps)
+     - a leaf net gives a register more than the typical corner's limit (60 ps), or a trunk net gives a register clock pin such as the divider's more than 0.65 of it
    * - ``stage count``
      - two ports of one mode have different stage counts (the detail lists the counts of each mode)
    * - ``buffers on free sites``
