@@ -157,3 +157,51 @@ held nets are held.
 
 Not run: signoff, the flat-timing cross-check and a rerun of either trunk
 run.
+
+## Register window and the divider's clock slew on the new placement
+
+With the partition views rebuilt and the delay-model fixes in, the build of
+commit c85622d failed its register window on the first chip's bundle:
+
+    FAIL register window  func/slow/late -50.4 to +25.6 ps around the mean, ...
+    registers func/slow: 1750 pins from 482.9 to 558.9 ps, mean 533.3 ps
+
+The early registers were two groups under one BUFx4 of the register tree:
+a leaf of 22 registers (BUFx12f, sized for the typical slew) and a leaf of
+3. The register trees' own merges had planned 181 um of padding above the
+larger one. That padding is drawn with the trunk's, and its edge of 3 um
+has no room for a hairpin, so it was dropped after the registers had been
+balanced on it, and the 22 registers arrived about 45 ps earlier than
+balanced. The extra stage that the balancing may add went above the top of
+the whole register tree, which delays every register alike. Its search
+followed only the few registers at each end of the window, so two branches
+level at one end stalled it.
+
+The build now draws or drops the register trees' padding right after the
+join, cuts a buffer in above whichever buffer over the early registers
+narrows the window most (up to 16), counts every register outside the
+window in its objective, and prefers the settled variant that keeps the
+window. A register clock pin on a trunk net, the divider's, is held to
+0.65 of the 60 ps limit at typical in the model. On `trunk6-r1` that pin
+read 86.1 ps at signoff, and the engine's stage model gives 58.7 ps on its
+own wire and 86.5 ps on the run's `slow.spef` (19.2 fF of wire against
+14.4 fF estimated).
+
+    calamansi-cts build --bundle build/chip/first/bundle --out DIR
+
+| bundle, engine | register window SS late (ps) | FF late (ps) | targets SS / FF (ps) | trunk C SS (fF) | u_div/CLK at TT (ps) | build |
+|---|---|---|---|---|---|---|
+| new placement, c85622d | -50.4 / +25.6 | -33.5 / +14.0 | 588.5 / 331.6 | 212.8 | 42.0 (BUFx8), unchecked | fails, 45 s |
+| new placement, this change | -16.6 / +16.3 | -15.0 / +10.9 | 559.9 / 316.6 | 223.9 | 34.9 (BUFx12f) | meets, 81 s |
+| old placement, c85622d | -15.3 / +29.9 (half) | -16.4 / +18.4 | 539.0 / 302.8 | 208.1 | 37.5 (BUFx8), unchecked | fails, 42 s |
+| old placement, this change | -11.5 / +17.3 | -16.0 / +18.9 | 532.4 / 306.7 | 210.6 | 38.3 (BUFx16f) | meets, 66 s |
+
+Every other check of both builds passes, with the engine skew at most
+7.28 ps (new placement) and 7.30 ps (old). The registers' mean stands
+60.3 ps before the common target at SS on the new placement (499.6 against
+559.9 ps), which the window does not bound. The build time doubled on the
+new placement because every register outside the window is now tried.
+The slews in the table are the engine's model at TT on each build's own
+tree. `calamansi-cts refine` keeps the window because it never changes a net that
+times registers, and its report carries the same check. No refinement
+round was run on these trees.
