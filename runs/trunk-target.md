@@ -203,5 +203,8 @@ Every other check of both builds passes, with the engine skew at most
 new placement because every register outside the window is now tried.
 The slews in the table are the engine's model at TT on each build's own
 tree. `calamansi-cts refine` keeps the window because it never changes a net that
-times registers, and its report carries the same check. No refinement
-round was run on these trees.
+times registers, and its report carries the same check.
+
+Not run: routing, measurement, signoff and refinement of these trees. A
+routed run of the new tree (`rw1`) stopped on a termination signal from
+outside the flow during the hold repair, before routing.
