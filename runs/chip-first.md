@@ -164,3 +164,37 @@ Against `base3` the stock tree is the same, func setup at SS rises from -5.1
 to +0.3 ps, func hold at SS falls from +32.9 to +15.4 ps and at FF from
 -27.6 to -30.5 ps (the pixel input stage again), and half hold at SS rises
 from -206.0 to -124.2 ps (the coders' `cfg_k` inputs again).
+
+## Placement and baseline with the rebuilt views
+
+The partitions' Liberty views were rebuilt (earliest and latest
+clock-to-output arcs, derated check tables, latency tables from 5 to 320 ps;
+runs/views.md), so the placement, whose stamp hashes the views, was run again:
+`make -C flow/chip place ARR=first CORES=4` at commit 88fe7a7. It placed the
+same 6,997 top cells on the same 368.712 um x 223.560 um die (14,513
+instances, 7,398 nets, as before).
+
+The shared post-placement flow gained a hold repair on the divided clock with
+one corner loaded a session (`flow/chip/corner_hold.tcl`, runs/baseline-hold.md),
+and routing now runs in a session of its own. Runs `base7` and `rerun7`
+(`make -C flow/chip baseline ARR=first RUN=base7 CORES=4`, and `RUN=rerun7`,
+flow of commit 1d2e61b), measured with `make -C flow/trunk measure-base
+ARR=first BASE=base7` (and `BASE=rerun7`), wrote byte-identical `6_final.odb`
+files and identical measurements, so the rerun noise is again 0.0 ps. These are
+the baseline from here on.
+
+    scenario      skew   late  early  mixed  stages  trunk viol  setup wns/tns      hold wns/tns
+    func/slow    126.4  126.4  121.0  195.3  4,5,6,9           0    -16.1     -48.6      5.2       0.0
+    func/fast     80.2   80.2   74.6  118.8  4,5,6,9           0    132.4       0.0    -20.3    -359.8
+    half/slow    532.3  532.3  441.4  592.8  4,5,6,9,17           0   -394.5  -72253.0    -39.5    -194.1
+    half/fast    307.1  307.1  255.7  345.5  4,5,6,9,17           0    132.5       0.0    -59.5    -670.5
+
+Repair placed 1,020 hold buffers in half and 162 in func before global
+routing, and the one-corner sessions 87 (SS) and 30 (FF). Both runs end with 3
+router DRC violations (a short on `clknet_1_0_0_clk_coder`, M5). Against
+`base6` the views' new arcs move func setup at SS from +0.3 to -16.1 ps and
+func hold at FF from -30.5 to -20.3 ps.
+
+The first start of `base7` was killed by the machine's memory limit during
+detailed routing, while two other routers ran beside it. It was started
+again unchanged.
