@@ -29,7 +29,7 @@ RESULTS := $(WORK)/results/asap7/chip/$(ARR)
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHIP)/config.mk WORK_HOME=$(WORK) \
   FLOW_VARIANT=$(ARR) ARR=$(ARR) VIEWS=$(VIEWS_DIR) NUM_CORES=$(CORES)
 
-.PHONY: place baseline geometry views-present picture
+.PHONY: place baseline close geometry views-present picture
 place: $(BUILD)/3_place.odb
 
 views-present:
@@ -59,6 +59,33 @@ baseline: place
 	    openroad -exit -no_init $(CHIP)/report.tcl >$(BUILD)/$(RUN)/report_$$corner.txt 2>&1 \
 	    || { tail -20 $(BUILD)/$(RUN)/report_$$corner.txt; exit 1; }; \
 	done
+	$(MAKE) close
+
+# filler cells, final netlist and GDS of a finished run, for every baseline,
+# trunk and refinement run
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_GDS := $(foreach p,tile coder dmux,\
+  $(ROOT)/build/flow/$(p)-$(PARTITION_VARIANT)/results/asap7/$(p)/$(PARTITION_VARIANT)/6_final.gds)
+STREAM_LEFS := $(CELL_LEFS) $(filter %.lef,$(VIEW_FILES)) $(MEMORY_LEF)
+FINAL := $(BUILD)/$(RUN)
+
+# The memory has no layout in the platform and stays an empty cell, as in
+# the stock flow. The technology file's LEF paths count from the DEF's
+# folder, so it is written there.
+close:
+	@test -f $(FINAL)/5_2_route.odb || { echo "chip: no routed database in $(FINAL)" >&2; exit 1; }
+	$(REDO) $(FINAL)/close.stamp $(FINAL)/5_2_route.odb $(CHIP)/close.tcl $(STREAM_LEFS) $(CELL_GDS) $(PARTITION_GDS) -- \
+	  sh -c 'CHIP_OUT=$(FINAL) openroad -exit -no_init -no_splash $(CHIP)/close.tcl >$(FINAL)/close.log 2>&1 \
+	    || { tail -20 $(FINAL)/close.log; exit 1; }; \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FINAL)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FINAL) \
+	  && GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=chip -rd in_def=$(FINAL)/6_final.def \
+	    -rd in_files="$(CELL_GDS) $(PARTITION_GDS)" -rd seal_file= -rd out_file=$(FINAL)/6_final.gds \
+	    -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	    >$(FINAL)/stream.log 2>&1 || { rm -f $(FINAL)/6_final.gds; tail -20 $(FINAL)/stream.log; exit 1; }'
 
 FORCE:
 

@@ -54,14 +54,10 @@ inputs: netlist
 	@test $(MEASURE) -nt $(DESIGN)/6_final.odb || { echo "crosscheck: $(MEASURE) is older than its database," \
 	  "run make -C flow/trunk measure-base ARR=$(ARR) BASE=$(RUN)" >&2; exit 1; }
 
-# the top's netlist, written from the routed database
+# the top's netlist and filled database, from the chip flow's closing step
 netlist: FORCE
 	@mkdir -p $(OUT)
-	@test -f $(DESIGN)/6_final.v || rm -f $(OUT)/netlist.stamp
-	$(REDO) $(OUT)/netlist.stamp $(DESIGN)/6_final.odb $(CROSS)/netlist.tcl -- \
-	  sh -c 'CROSS_ODB=$(DESIGN)/6_final.odb CROSS_NETLIST=$(DESIGN)/6_final.v \
-	    openroad -exit -no_init -no_splash $(CROSS)/netlist.tcl >$(OUT)/netlist.log 2>&1 \
-	    || { tail -20 $(OUT)/netlist.log; rm -f $(DESIGN)/6_final.v; exit 1; }'
+	$(MAKE) -C $(ROOT)/flow/chip close ARR=$(ARR) RUN=$(RUN)
 
 # flat timing, one mode and one corner a session
 flat: $(FLAT)
@@ -82,18 +78,16 @@ $(OUT)/flat/%.json: inputs FORCE
 
 # signoff's timing of the same database, read for its clock and slack figures
 # The configuration names the full partitions' views, so the reduced chip
-# gets a copy that names its own. The partitions have no typical view, and
-# only the slow and fast corners are read, so each mode keeps those two and
-# the typical entry that signoff wants of every macro names the slow view.
+# gets a copy that names its own. Only the slow and fast corners are read,
+# so each mode keeps those two.
 signoff: $(SIGNOFF_OUT)/report.json
 $(SIGNOFF_OUT)/report.json: inputs FORCE
 	@mkdir -p $(OUT)
 	@test -f $@ || rm -f $(OUT)/signoff.stamp
 	sed -e 's/-full/-$(VARIANT)/g' -e 's#/full/#/$(VARIANT)/#g' \
-	  -e '/^sdc = /a corners = ["SS", "FF"]' \
-	  -e 's#^lib = { slow = \("[^"]*"\)#lib = { typical = \1, slow = \1#' $(SIGNOFF_CONFIG) >$(OUT)/chip.toml
+	  -e '/^sdc = /a corners = ["SS", "FF"]' $(SIGNOFF_CONFIG) >$(OUT)/chip.toml
 	cd $(ROOT) && signoff validate $(OUT)/chip.toml
-	$(REDO) $(OUT)/signoff.stamp $(DESIGN)/6_final.odb $(OUT)/chip.toml $(ROOT)/signoff/chip.limits.toml \
+	$(REDO) $(OUT)/signoff.stamp $(DESIGN)/5_3_fillcell.odb $(OUT)/chip.toml $(ROOT)/signoff/chip.limits.toml \
 	  $(SDC)/func.sdc $(SDC)/half.sdc $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(VARIANT)) -- \
 	  sh -c 'cd $(ROOT) && signoff run $(OUT)/chip.toml --only timing --out $(SIGNOFF_OUT) -j $(CORES) \
 	    -D arrangement=$(ARR) -D run=$(RUN) >$(OUT)/signoff.log 2>&1; \

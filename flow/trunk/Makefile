@@ -46,6 +46,7 @@ trunk: engine bundle
 	  CHIP_CTS_HOOK=$(TRUNK)/cts_hook.tcl CHIP_GUIDE_HOOK=$(TRUNK)/guide_hook.tcl \
 	  TRUNK_CHANGES=$(OUT)/engine/changes.txt TRUNK_TREE=$(OUT)/engine/tree.json TRUNK_BUNDLE=$(BUILD)/bundle \
 	  $(OPENROAD) $(CHIP)/finish.tcl >$(OUT)/finish.log 2>&1 || { tail -30 $(OUT)/finish.log; exit 1; }
+	$(MAKE) -C $(CHIP) close ARR=$(ARR) RUN=$(RUN)
 	$(MAKE) measure-trunk
 
 # the routed trunk inside its guides and the held nets as they started
@@ -79,6 +80,7 @@ refine: engine
 	  CHIP_CTS_HOOK=$(TRUNK)/cts_hook.tcl CHIP_GUIDE_HOOK=$(TRUNK)/guide_hook.tcl \
 	  TRUNK_CHANGES=$(NEXT)/refine/changes.txt TRUNK_TREE=$(NEXT)/refine/tree.json TRUNK_BUNDLE=$(NEXT)/bundle \
 	  $(OPENROAD) $(CHIP)/finish.tcl >$(NEXT)/finish.log 2>&1 || { tail -30 $(NEXT)/finish.log; exit 1; }
+	$(MAKE) -C $(CHIP) close ARR=$(ARR) RUN=$(RUN)-r$(ROUND)
 	$(MAKE) measure-trunk RUN=$(RUN)-r$(ROUND)
 
 # The held nets are judged against the frozen placement's bundle, because the
