@@ -10,6 +10,13 @@ name = "*"
 period_ns = 0.75
 uncertainty_ns = [0.01, 0.02]
 
+# the coders' divided clock in the half mode
+[[timing.clock]]
+name = "clk_half"
+modes = ["half"]
+period_ns = 1.5
+uncertainty_ns = [0.01, 0.02]
+
 # every chip pin is registered at the top, so the outside and the top get half a period each
 [[timing.port]]
 name = "*"
@@ -19,6 +26,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["rst_core_n", "rst_coder_n"]
-reason = "asynchronous reset pins, each synchronized in its own domain"
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["core_sync"]
+reason = "asynchronous reset pin, asserted at once and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_coder_n"]
+to = ["coder_sync"]
+reason = "asynchronous reset pin of the coders, asserted at once and released through its own two-stage synchronizer"
