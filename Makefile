@@ -24,4 +24,6 @@ full:
 	  $(FIRST)/trunk6-r1/measure/measure.json --rerun $(FIRST)/rerun6/measure/measure.json
 	-$(MAKE) -C flow/trunk check-trunk check-refine ARR=first RUN=trunk6 ROUND=1
 	$(MAKE) -C flow/crosscheck ARR=first RUN=trunk6-r1 CORES=$(CORES)
+	-$(MAKE) -C flow/chip signoff ARR=first RUN=base6 CORES=$(CORES)
+	-$(MAKE) -C flow/chip signoff ARR=first RUN=trunk6-r1 CORES=$(CORES)
 	$(MAKE) -C flow/trunk picture ARR=first RUN=trunk6-r1

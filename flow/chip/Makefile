@@ -29,7 +29,7 @@ RESULTS := $(WORK)/results/asap7/chip/$(ARR)
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHIP)/config.mk WORK_HOME=$(WORK) \
   FLOW_VARIANT=$(ARR) ARR=$(ARR) VIEWS=$(VIEWS_DIR) NUM_CORES=$(CORES)
 
-.PHONY: place baseline close geometry views-present picture
+.PHONY: place baseline close signoff exceptions geometry views-present picture
 place: $(BUILD)/3_place.odb
 
 views-present:
@@ -86,6 +86,28 @@ close:
 	    -rd in_files="$(CELL_GDS) $(PARTITION_GDS)" -rd seal_file= -rd out_file=$(FINAL)/6_final.gds \
 	    -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	    >$(FINAL)/stream.log 2>&1 || { rm -f $(FINAL)/6_final.gds; tail -20 $(FINAL)/stream.log; exit 1; }'
+
+# The multicycle paths from clk_half through the coders' outputs must match
+# paths in the half mode. Signoff reports them as matching none, so this
+# stands in for its check.
+exceptions:
+	CHIP_OUT=$(BUILD)/$(RUN) CHIP_SDC=$(CHIP)/$(or $(SDC),half.sdc) CHIP_VIEWS="$(VIEWS)" \
+	  openroad -exit -no_init -no_splash $(CHIP)/exceptions.tcl >$(BUILD)/$(RUN)/exceptions.log 2>&1 \
+	  || { grep -E '^(exceptions|Error)' $(BUILD)/$(RUN)/exceptions.log; exit 1; }
+	@grep '^exceptions:' $(BUILD)/$(RUN)/exceptions.log
+
+# signoff of a finished run, from the project's root, in its own folder
+# under build/signoff; ONLY=drc (groups or checks) makes a partial run
+# beside it
+ONLY ?=
+comma := ,
+SIGNOFF_OUT := $(ROOT)/build/signoff/chip-$(ARR)-$(RUN)$(if $(ONLY),-$(subst $(comma),-,$(ONLY)))
+signoff: close
+	@test "$(ARR)" != reduced || { echo "chip: signoff/chip.toml names the full partitions' views" >&2; exit 1; }
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	cd $(ROOT) && signoff run signoff/chip.toml -D arrangement=$(ARR) -D run=$(RUN) -j $(CORES) \
+	  --out $(SIGNOFF_OUT) $(if $(ONLY),--only $(ONLY)) >$(SIGNOFF_OUT).log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|ERROR|OPEN)' $(SIGNOFF_OUT).log; tail -1 $(SIGNOFF_OUT).log; test $$status -eq 0
 
 FORCE:
 
