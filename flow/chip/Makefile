@@ -29,7 +29,7 @@ RESULTS := $(WORK)/results/asap7/chip/$(ARR)
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHIP)/config.mk WORK_HOME=$(WORK) \
   FLOW_VARIANT=$(ARR) ARR=$(ARR) VIEWS=$(VIEWS_DIR) NUM_CORES=$(CORES)
 
-.PHONY: place baseline close signoff exceptions geometry views-present picture
+.PHONY: place baseline close signoff exceptions wells geometry views-present picture
 place: $(BUILD)/3_place.odb
 
 views-present:
@@ -95,6 +95,12 @@ exceptions:
 	  openroad -exit -no_init -no_splash $(CHIP)/exceptions.tcl >$(BUILD)/$(RUN)/exceptions.log 2>&1 \
 	  || { grep -E '^(exceptions|Error)' $(BUILD)/$(RUN)/exceptions.log; exit 1; }
 	@grep '^exceptions:' $(BUILD)/$(RUN)/exceptions.log
+
+# Every n-well of the final GDS must reach a tap. Signoff counts only the
+# taps of the top's own flavour and so finds the partitions' wells untied,
+# so this stands in for its check.
+wells:
+	python3 $(CHIP)/wells.py $(FINAL)/6_final.gds chip
 
 # signoff of a finished run, from the project's root, in its own folder
 # under build/signoff; ONLY=drc (groups or checks) makes a partial run
