@@ -88,7 +88,7 @@ close:
 	    >$(FINAL)/stream.log 2>&1 || { rm -f $(FINAL)/6_final.gds; tail -20 $(FINAL)/stream.log; exit 1; }'
 
 # The multicycle paths from clk_half through the coders' outputs must match
-# paths in the half mode. Signoff reports them as matching none, so this
+# paths in the half mode. Signoff reports them as matching none, and this
 # stands in for its check.
 exceptions:
 	CHIP_OUT=$(BUILD)/$(RUN) CHIP_SDC=$(CHIP)/$(or $(SDC),half.sdc) CHIP_VIEWS="$(VIEWS)" \
@@ -97,8 +97,8 @@ exceptions:
 	@grep '^exceptions:' $(BUILD)/$(RUN)/exceptions.log
 
 # Every n-well of the final GDS must reach a tap. Signoff counts only the
-# taps of the top's own flavour and so finds the partitions' wells untied,
-# so this stands in for its check.
+# taps of the top's own flavour and takes the partitions' wells for untied,
+# and this stands in for its check.
 wells:
 	python3 $(CHIP)/wells.py $(FINAL)/6_final.gds chip
 

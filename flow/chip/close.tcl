@@ -1,6 +1,5 @@
-# Filler cells, final netlist and DEF of a finished run, in a session of its
-# own. The routed database is read rather than 6_final.odb, because that one
-# is written after extraction, which drops the detailed router's patches.
+# The routed database is read rather than 6_final.odb, which is written
+# after extraction, and extraction drops the detailed router's patches.
 set out $::env(CHIP_OUT)
 read_db $out/5_2_route.odb
 

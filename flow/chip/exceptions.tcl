@@ -1,5 +1,3 @@
-# path ends under each of half.sdc's multicycle paths through the coders'
-# outputs, in one session at the slow corner; none is an error
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(CHIP_OUT)
 set sdc $::env(CHIP_SDC)
@@ -21,6 +19,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 read_spef $out/slow.spef
 
+# path ends under half.sdc's multicycle paths through the coders' outputs
 set coder_outputs [get_pins {u_coder*/s_ready u_coder*/m_valid u_coder*/m_data* u_coder*/m_first u_coder*/m_last}]
 set ends [sta::find_timing_paths -path_delay min_max -group_path_count 10000000 \
   -from [get_clocks clk_half] -through $coder_outputs -to [get_clocks clk]]
