@@ -52,8 +52,16 @@ piece.
 | record | error | error | the split runs record nothing, and runs/signoff.csv has no chip row |
 | lock, rebuilt, goals, faults, frozen | n/a | n/a | nothing configured |
 
-Both databases are therefore SIGNOFF FAIL on these parts, and every failing
-item has a row in signoff/pending, which would make a whole run SIGNOFF OPEN.
+Each part ended SIGNOFF FAIL on both databases. Every failing item then got
+a row in signoff/pending, and everything but drc was run again with it on
+both (`--only function,logic,timing,layout,lvs,project`, `--out
+build/signoff/RUN-open`):
+
+    SIGNOFF PARTIAL chip-first-trunk6-r1 (not signed off): 15 passed; open: mutants, grid, routing, ir, lvs, parasitics, slack, clocks, sdc, exceptions, levels, record; not applicable: lock, frozen, antenna, rebuilt, goals, faults; not run: drc
+    SIGNOFF PARTIAL chip-first-base6 (not signed off): 15 passed; open: mutants, grid, routing, ir, lvs, parasitics, slack, clocks, sdc, exceptions, levels, record; not applicable: lock, frozen, antenna, rebuilt, goals, faults; not run: drc
+
+The two drc rules that fail are listed as well, so a whole run should end
+SIGNOFF OPEN on both. That was not run in one piece.
 
 ## Timing
 
