@@ -60,8 +60,13 @@ build/signoff/RUN-open`):
     SIGNOFF PARTIAL chip-first-trunk6-r1 (not signed off): 15 passed; open: mutants, grid, routing, ir, lvs, parasitics, slack, clocks, sdc, exceptions, levels, record; not applicable: lock, frozen, antenna, rebuilt, goals, faults; not run: drc
     SIGNOFF PARTIAL chip-first-base6 (not signed off): 15 passed; open: mutants, grid, routing, ir, lvs, parasitics, slack, clocks, sdc, exceptions, levels, record; not applicable: lock, frozen, antenna, rebuilt, goals, faults; not run: drc
 
-The two drc rules that fail are listed as well, so a whole run should end
-SIGNOFF OPEN on both. That was not run in one piece.
+The whole run was then made in one piece on each database by the new make
+target (`make -C flow/chip signoff ARR=first RUN=RUN CORES=4`, about 57
+minutes, 55 of them in drc), and both end open with the same four drc
+markers as before:
+
+    SIGNOFF OPEN chip-first-trunk6-r1 (not signed off): 15 passed; open: mutants, grid, routing, ir, drc, lvs, parasitics, slack, clocks, sdc, exceptions, levels, record; not applicable: lock, frozen, antenna, rebuilt, goals, faults
+    SIGNOFF OPEN chip-first-base6 (not signed off): 15 passed; open: mutants, grid, routing, ir, drc, lvs, parasitics, slack, clocks, sdc, exceptions, levels, record; not applicable: lock, frozen, antenna, rebuilt, goals, faults
 
 ## Timing
 
@@ -142,8 +147,8 @@ on each run's own draw of 171 of the die's 851 windows, in 66 minutes
 
 ## Not run or not judged
 
-The whole run was not made in one process. Neither database has a
+Neither database has a
 runs/signoff.csv row, since a recording run was left until the failing
-checks are mended. The partitions' levels check needs a whole signoff run of
+checks are mended. The drc deck saw 171 of 851 windows in each run. The partitions' levels check needs a whole signoff run of
 each partition that passes. The mutants check did not run on the chip RTL. No
 [[fault]] is configured for the chip, and there is no lock.
