@@ -61,8 +61,8 @@ build/signoff/RUN-open`):
     SIGNOFF PARTIAL chip-first-base6 (not signed off): 15 passed; open: mutants, grid, routing, ir, lvs, parasitics, slack, clocks, sdc, exceptions, levels, record; not applicable: lock, frozen, antenna, rebuilt, goals, faults; not run: drc
 
 The whole run was then made in one piece on each database by the new make
-target (`make -C flow/chip signoff ARR=first RUN=RUN CORES=4`, about 57
-minutes, 55 of them in drc), and both end open with the same four drc
+target (`make -C flow/chip signoff ARR=first RUN=RUN CORES=4`, about an hour
+each, 55 and 56 minutes of it in drc), and both end open with the same four drc
 markers as before:
 
     SIGNOFF OPEN chip-first-trunk6-r1 (not signed off): 15 passed; open: mutants, grid, routing, ir, drc, lvs, parasitics, slack, clocks, sdc, exceptions, levels, record; not applicable: lock, frozen, antenna, rebuilt, goals, faults
