@@ -420,3 +420,68 @@ register, and the hold it costs at FF is paid again in setup at SS. A
 shallower common target (faster trunk layers for the tile branches, at more
 capacitance) or registers clocked ahead of the target would trade against
 the partition-to-register paths and the capacitance bar; neither was tried.
+
+## Runs on the rebuilt views: `trunk7` and `trunk8`
+
+Both runs start from the placement rebuilt with the new partition views and
+are judged against `base7` and `rerun7` (runs/chip-first.md), through the
+shared flow of commit 1d2e61b (one-corner hold sessions on the divided clock,
+routing in a session of its own). The engine changed in four ways since
+`trunk6`: the delay model times the root through the SDC's driving cell, gives
+the divider's clock leg its loads and scales capacitance per layer
+(runs/engine-accuracy.md); the build aims at the lowest common target, with 6
+stages in place of 8, the top buffer placed by the latest ports and the latest
+ports' paths sized up (runs/trunk-target.md); every port outside its window is
+listed with a reason; and, in `trunk8` only, the register trees are balanced
+into a window of 22.5 ps around their mean and every register clock pin on a
+trunk net, the divider's included, is held under the typical slew limit.
+
+`trunk7`: `make -C flow/trunk trunk ARR=first RUN=trunk7 CORES=4`, engine of
+commit c85622d. The build exited 1 on its register window check (-50.4 to
++25.6 ps around the mean at SS) and the flow went on, as it does for a failed
+bar. `trunk8`: the same command with `RUN=trunk8`, engine of commit febe3d9,
+every build check met in 88.7 s.
+
+| figure | `base7` | `trunk7` | `trunk8` |
+|---|---|---|---|
+| skew func SS / FF (ps) | 126.4 / 80.2 | 12.9 / 3.7 | 9.5 / 9.9 |
+| skew half SS / FF (ps) | 532.3 / 307.1 | 13.1 / 9.1 | 10.9 / 16.4 |
+| stages | 4 to 17 | 6 | 6 |
+| setup func SS WNS / TNS (ps) | -16.1 / -48.6 | -5.0 / -28.2 | +3.8 / 0.0 |
+| hold func SS / FF (ps) | +5.2 / -20.3 | +29.2 / +11.0 | +25.6 / +12.8 |
+| setup half SS (ps) | -394.5 | -5.5 | +3.7 |
+| hold half SS / FF (ps) | -39.5 / -59.5 | +29.2 / -19.7 | +25.5 / +12.8 |
+| router DRC | 3 | 3 | 3 |
+| trunk capacitance at SS (fF) | 333.2 | 230.5 (30.8% less) | 246.6 (26.0% less) |
+| leaf capacitance at SS (fF) | 1824.7 | 1445.6 | 1439.1 |
+| common target SS / FF, model (ps) | | 588.5 / 331.6 | 559.9 / 316.6 |
+| register clock arrival at SS, min / mean / max (ps) | 437.1 / 498.6 / 554.2 | 520.7 / 576.4 / 610.9 | 513.7 / 551.2 / 579.5 |
+| bars (`tests/e2e/compare.py`, rerun `rerun7`) | | 29 of 29 | 29 of 29 |
+
+No refinement round was run on either: the measured skew is inside 0.90 B
+(20.25 ps) in every scenario, where refinement stops.
+
+The engine's port arrivals before any refinement now miss the measured ones
+by a spread of 4.1 to 7.7 ps in `trunk8` (8.0 ps at most in `trunk7`),
+against 17.3 to 24.5 ps in `trunk6` and the budget of 7.9 ps; the whole tree
+is still timed early, by +32.4 ps at SS and +25.9 ps at FF on average
+(`python3 flow/trunk/port_errors.py ENGINE_REPORT MEASURE`).
+
+| scenario | spread `trunk8` (ps) | mean `trunk8` (ps) | spread `trunk7` (ps) | mean `trunk7` (ps) |
+|---|---|---|---|---|
+| func/slow | 4.1 | +32.4 | 8.0 | +17.5 |
+| func/fast | 5.8 | +25.9 | 5.4 | +13.4 |
+| half/slow | 4.5 | +32.3 | 7.8 | +17.5 |
+| half/fast | 7.7 | +25.4 | 5.4 | +13.1 |
+
+The setup miss of the earlier runs is closed at its cause: the common target
+came down from 653 ps (`trunk6`, model) to 560 ps, and the top's registers
+from a mean of 697 ps at SS to 551 ps, about 50 ps behind the stock tree's
+498.6 ps, against 224 ps before. The statistics store's input paths, which set
+every earlier miss, now pass at SS. The measured register window of `trunk8`
+is -37.5 / +28.3 ps around its mean at SS and -28.0 / +20.8 ps at FF, wider
+than the build's 22.5 ps, because the engine's error on register arrivals is
+not uniform and no refinement corrects registers.
+
+The guide check fails on `trunk7` (42 nets) and on `trunk8` (32 nets, two of
+them more than 10% short), see runs/engine-guides.md. Both held nets are held.
