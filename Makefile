@@ -12,18 +12,15 @@ full:
 	$(MAKE) -C flow -j3 partitions VARIANT=full CORES=$(CORES)
 	$(MAKE) -C flow -j3 views VARIANT=full
 	$(MAKE) -C flow/chip place ARR=first CORES=$(CORES)
-	$(MAKE) -C flow/chip baseline ARR=first RUN=base6 CORES=$(CORES)
-	$(MAKE) -C flow/chip baseline ARR=first RUN=rerun6 CORES=$(CORES)
-	$(MAKE) -C flow/trunk bundle measure-base ARR=first BASE=base6
-	$(MAKE) -C flow/trunk measure-base ARR=first BASE=rerun6
-	$(MAKE) -C flow/trunk trunk ARR=first RUN=trunk6 CORES=$(CORES)
-	$(MAKE) -C flow/trunk refine ARR=first RUN=trunk6 ROUND=1 CORES=$(CORES)
-	-python3 tests/e2e/compare.py $(FIRST)/base6/measure/measure.json \
-	  $(FIRST)/trunk6/measure/measure.json --rerun $(FIRST)/rerun6/measure/measure.json
-	-python3 tests/e2e/compare.py $(FIRST)/base6/measure/measure.json \
-	  $(FIRST)/trunk6-r1/measure/measure.json --rerun $(FIRST)/rerun6/measure/measure.json
-	-$(MAKE) -C flow/trunk check-trunk check-refine ARR=first RUN=trunk6 ROUND=1
-	$(MAKE) -C flow/crosscheck ARR=first RUN=trunk6-r1 CORES=$(CORES)
-	-$(MAKE) -C flow/chip signoff ARR=first RUN=base6 CORES=$(CORES)
-	-$(MAKE) -C flow/chip signoff ARR=first RUN=trunk6-r1 CORES=$(CORES)
-	$(MAKE) -C flow/trunk picture ARR=first RUN=trunk6-r1
+	$(MAKE) -C flow/chip baseline ARR=first RUN=base7 CORES=$(CORES)
+	$(MAKE) -C flow/chip baseline ARR=first RUN=rerun7 CORES=$(CORES)
+	$(MAKE) -C flow/trunk bundle measure-base ARR=first BASE=base7
+	$(MAKE) -C flow/trunk measure-base ARR=first BASE=rerun7
+	$(MAKE) -C flow/trunk trunk ARR=first RUN=trunk8 CORES=$(CORES)
+	-python3 tests/e2e/compare.py $(FIRST)/base7/measure/measure.json \
+	  $(FIRST)/trunk8/measure/measure.json --rerun $(FIRST)/rerun7/measure/measure.json
+	-$(MAKE) -C flow/trunk check-trunk ARR=first RUN=trunk8
+	-$(MAKE) -C flow/crosscheck ARR=first RUN=trunk8 CORES=$(CORES)
+	-$(MAKE) -C flow/chip signoff ARR=first RUN=base7 CORES=$(CORES)
+	-$(MAKE) -C flow/chip signoff ARR=first RUN=trunk8 CORES=$(CORES)
+	$(MAKE) -C flow/trunk picture ARR=first RUN=trunk8

@@ -6,8 +6,8 @@ bundle, the Rust engine `calamansi-cts` builds a bounded-skew trunk from it at
 the slow and fast corners in every clock mode, and the Tcl package replays the
 engine's change list into the database before top-level routing. The
 specification is doc/spec.rst, the test chip doc/chip.rst, the design review
-doc/design_review.rst, the engine's library doc/engine.rst and the Tcl
-package doc/tcl.rst.
+doc/design_review.rst, the engine's library doc/engine.rst, the Tcl
+package doc/tcl.rst and the user guide doc/user_guide.rst.
 
 ## Layout
 
@@ -27,13 +27,13 @@ package doc/tcl.rst.
 
 runs the suites of tests/suites.txt: the engine's unit and integration tests,
 the four smoke benches, the Tcl package's tests on the mini top, the reduced
-chip end to end in three stages (partitions and their views, placement and
-bundle, then the stock baseline and its rerun beside the trunk, one
-refinement round, measurement and guide checks), the views' checks, the
+chip end to end in three stages (partitions and their views, placement,
+then the stock baseline and its rerun beside the bundle, the trunk and one
+refinement round, with measurements and guide checks), the views' checks, the
 constraint check, the reduced chip's bars and the planted faults. A suite
 starts once the suites it needs have ended, and suites run side by side
 within `TEST_CORES` (every core of the machine by default), the reduced chip
-taking most of them. Each prints one line with its outcome and time when it
+taking most of them and its detailed routing the whole machine. Each prints one line with its outcome and time when it
 ends, and the run closes with `suites: N passed, N failed`. A suite that
 needs a failed one is reported as failed without running. Suites listed in
 tests/known_misses.txt are reported as known misses, and a listed suite that
@@ -43,8 +43,9 @@ which installs what it needs.
 
 `make full` rebuilds every full-size result from committed files under the
 run names quoted below: the full partitions and their views, the first chip's
-placement, its stock baseline twice, the trunk and its refinement round, the
-bars, the guide checks, the cross-check and the picture.
+placement, its stock baseline twice, the trunk (and a refinement round where
+the measured skew asks for one), the bars, the guide checks, the cross-check,
+the full signoff of the baseline and the trunk, and the picture.
 
 ## Status
 
