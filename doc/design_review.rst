@@ -220,3 +220,146 @@ Second review
        reserves and measured corrections, and the change list has ``resize``,
        ``remove``, ``detach``/``attach`` and ``clear_guides``.
      - engine test ``eco_absorbs_a_raised_latency...``, a listed known miss
+
+Third review
+------------
+
+The build now aims at the lowest common target and balances the top's
+registers into a window around their own mean. This review worked that change
+through the first chip's figures. Its fixes are not yet in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - T1
+     - Nothing bounds how far the registers' mean stands from the common
+       target, while the sections on the common target and the bars still
+       say that registers answer to it. On ``trunk8`` the model put the mean
+       60.3 ps before the 559.9 ps target at SS and the routed chip 41 ps
+       before the ports, and its earliest register stood 37.5 ps before the
+       mean, so 79 ps before the partitions. Every ps of it comes off the
+       375 ps that a partition's output budget leaves the top for
+       partition-to-register setup, and adds to register-to-partition hold
+       at FF, where the partitions' minimum input delay is 0. A drop that
+       raises the latest partition's latency by 50 ps (the top of R8's range)
+       with no reserve left (T7) moves the target 50 ps and, as refine does,
+       leaves the register nets, so the offset reaches 110 ps, the case of S1.
+     - serious
+     - Registers answer to their own mean, and its offset from the target is
+       reported per corner and held within W. Stages cut in above the whole
+       register tree close the offset, because they delay every register
+       alike and keep the window. Eco moves the offset back with the target
+       the same way.
+     - *open*
+   * - T2
+     - The 7.5 ps left for the model's error on register arrivals is less
+       than measured. The ``trunk8`` build placed its registers from -16.6 to
+       +16.3 ps of the mean at SS and -15.0 to +10.9 ps at FF, and the routed
+       chip measured -37.5 to +28.3 and -28.0 to +20.8 ps, an error of
+       9.9 to 20.9 ps per edge (``tgt1``: 15.4 ps at FF). ``trunk8`` itself
+       stands 7.5 ps over the 30 ps that the specification states, and a
+       register that the build accepts at -22.5 ps would measure about
+       -43 ps, over signoff's 37.5 ps too. Refinement never touches register
+       nets, and ``tests/e2e/compare.py`` reports the window with no bar.
+     - serious
+     - Refinement corrects register arrivals by their measured errors on
+       nets that reach only registers. Until that holds, W is the limit less
+       the measured error (16.5 ps). Signoff's timing is run on every release
+       trunk run, since its clock check is the judge of the window.
+     - *open*; signoff was not run on ``trunk8``
+   * - T3
+     - The engine's mean is not the one that signoff checks. The engine takes
+       every top register (1750 clock pins on the first chip), while signoff
+       holds the registers on port paths (346) to their mean. With 300 of
+       them at -22 ps and 46 at +22 ps of the engine's mean, every register
+       is inside W, their own mean is -16.2 ps, and the latest stand 38.2 ps
+       from it, over signoff's 37.5 ps. Signoff's mean register arrival, from
+       which the port budgets count, also read 653.8 ps at SS on
+       ``trunk6-r1`` against 697.1 ps for the top's registers in the
+       measurement (``base6``: 436.8 against 473.1 ps), so the budgets do not
+       count from the mean that the window is centred on.
+     - serious
+     - The bundle marks the registers on port paths, and the engine centres
+       and checks its window on them, per mode and corner, in the view and
+       with the reference that signoff uses. The specification states that
+       reference once.
+     - *open*
+   * - T4
+     - The specification reads signoff's limit as the smaller of 5% of the
+       period and 30 ps, but signoff on the first chip reported a limit of
+       37.5 ps at 750 ps. ``--register-window`` takes any fraction, so 0.05
+       gives a window of 37.5 ps that the engine passes and that leaves
+       nothing for the error of T2.
+     - minor
+     - State the limit that signoff applies (37.5 ps at 750 ps) and carry it
+       in the bundle. The engine rejects with exit 2 a window above the limit
+       less the stated allowance for model error.
+     - *open*
+   * - T5
+     - Eco has no rule for the register window. When a drop raises the
+       latest partition by 50 ps beyond its reserve (R8), eco retargets and
+       pads every other branch by about 50 ps. Padding drawn on a trunk edge
+       above a register subtree moves those registers 50 ps while the rest
+       stay, so they leave the 22.5 ps window on a branch that the drop did
+       not change. The reference is also a mean of the new netlist, so any
+       added or removed register moves every kept register's distance.
+     - serious
+     - Eco, like refine, pads no edge on a net that reaches registers, apart
+       from the stages above the whole register tree that T1 uses. The tree
+       file keeps the build's register mean per mode, corner and view as a
+       held reference, new leaves are balanced to it, and eco names every
+       register branch it had to touch.
+     - *open*; engine test ``eco_absorbs_a_raised_latency...``, a listed
+       known miss, has no registers
+   * - T6
+     - The own-branch certificate refutes a program with the shared elements
+       held, so it proves no unreachability. Port A needs +10 ps at SS and
+       +2 ps at FF (a ratio of 5) and its branch offers ratios of 1.6 to 2.0,
+       so the certificate says unreachable. Sizing up the buffer above A and
+       its neighbour B (the weak driver beside the mux) speeds both by 24 and
+       15 ps, B is padded back by 24 and 15 ps, and A by 34 and 17 ps, which
+       puts A at +10 and +2 ps. The whole-path case holds the common targets,
+       and raising both by 24 and 15 ps with every other port padded along
+       at 1.6 reaches A the same way. After refine recentres the targets at
+       the measured common arrival (+54.8 ps at SS on ``tgt1-r1``) the
+       targets that a build certificate held no longer stand.
+     - serious
+     - A port is listed unreachable only when the program over the subtree
+       below its highest shared element, with every port of that subtree in
+       its window and the targets free above their floors, is infeasible.
+       Otherwise it is a build miss. Refine and eco prove again against
+       their own targets.
+     - *open*; the engine unit test of one infeasible case covers the
+       whole-path case at held targets only
+   * - T7
+     - Sizing up the latest ports' paths leaves no exception for the reserve
+       of R8, a last private stage one size down on each target-setting
+       branch. ``u_coder1`` sets both floors (417.0 and 233.6 ps), so once
+       its last stage is sized up, a drop that raises its latency by 15 ps at
+       SS moves the target and every other branch, the case of R8.
+     - serious
+     - The size-up step leaves each target-setting branch's last private
+       stage one size below the size it would choose, and the report gives
+       every reserve in ps.
+     - *open*; R8's engine test ``eco_absorbs_a_raised_latency...`` is a
+       listed known miss
+   * - T8
+     - Refine lets a target move from the measured common arrival only as
+       far as keeps every register inside the build's register error, which
+       no longer exists against the target. Read against the target, the
+       rule rejects its own starting point. On ``trunk8`` the registers
+       stood 44.0 to 76.9 ps before the target at SS in the model, and
+       recentring on the ports' measured mean error (+32.4 ps) would put them
+       76.4 to 109.3 ps before it. Read against the mean, the rule never
+       binds, and the target may rise as far as the ports need while the
+       offset of T1 grows.
+     - minor
+     - Drop the register clause from refine, whose register nets stay as
+       built, and bound the target's move by the offset limit of T1.
+     - *open*
