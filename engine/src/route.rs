@@ -23,6 +23,10 @@ pub const APPROACH_GCELLS: usize = 4;
 /// step along, gcells.
 pub const JOG_GCELLS: usize = 3;
 
+/// Widest gap between two guides of a net that the detailed router
+/// crosses, gcells.
+pub const BRIDGE_GCELLS: usize = 2;
+
 /// Length of each run beside a bend over which the router may cut the
 /// corner, gcells.
 pub const CORNER_GCELLS: usize = 4;
@@ -563,11 +567,12 @@ impl Router {
         out
     }
 
-    /// Gcells inside the folds of a path: between the two legs of every
-    /// U turn, from its bottom run up to the end of the shorter leg.
-    pub fn fold_insides(&self, cells: &[Gcell]) -> HashSet<Gcell> {
+    /// Folds of a path, each U turn's inside as rows of gcells from its
+    /// bottom run back to the end of its shorter leg, each row in order
+    /// between the legs.
+    pub fn folds(&self, cells: &[Gcell]) -> Vec<Vec<Vec<Gcell>>> {
         let moves: Vec<(i64, i64)> = cells.windows(2).map(|w| offset(w[0], w[1])).collect();
-        let mut out = HashSet::new();
+        let mut out = Vec::new();
         for k in 0..moves.len().saturating_sub(2) {
             let (leg, bottom) = (moves[k], moves[k + 1]);
             if leg == bottom || leg == (-bottom.0, -bottom.1) {
@@ -584,13 +589,10 @@ impl Router {
             let back_leg = (q..moves.len()).take_while(|&j| moves[j] == moves[q]).count();
             let depth = out_leg.min(back_leg) as i64;
             // cells[k + 1] and cells[q] stand at the feet of the legs
-            for &c in &cells[k + 2..q] {
-                for t in 1..=depth {
-                    if let Some(n) = self.shifted(c, (-leg.0 * t, -leg.1 * t)) {
-                        out.insert(n);
-                    }
-                }
-            }
+            let rows: Vec<Vec<Gcell>> = (1..=depth)
+                .map(|t| cells[k + 2..q].iter().filter_map(|&c| self.shifted(c, (-leg.0 * t, -leg.1 * t))).collect())
+                .collect();
+            out.push(rows);
         }
         out
     }
@@ -610,6 +612,7 @@ impl Router {
                 }
             }
         }
+        let mut run_ends: Vec<(usize, Gcell)> = Vec::new();
         // a via at the end of a run lands on the first track past the gcell
         // edge, so each run reaches one gcell beyond both of its ends, except
         // where that gcell stands near a later part of the path, which would
@@ -638,6 +641,7 @@ impl Router {
                         let beyond = (x as usize, y as usize);
                         if self.grid.capacity(l, beyond.0, beyond.1) > 0 && !near_later(beyond, at) {
                             per_layer.entry(l).or_default().insert(beyond);
+                            run_ends.push((l, beyond));
                         }
                     }
                 }
@@ -688,10 +692,11 @@ impl Router {
                 per_layer.entry(l).or_default().extend(open);
             }
             // the router lines its last run up with the pin, so the path's
-            // approach may stand one gcell to either side, jogs included
+            // approach may stand one gcell to either side, jogs and the lower
+            // trunk layers included
             for a in self.within(c, APPROACH_GCELLS) {
                 let Some(&(low, high)) = used_at.get(&a) else { continue };
-                for l in low.saturating_sub(1)..=high + 1 {
+                for l in lowest.min(low.saturating_sub(1))..=high + 1 {
                     if !(low..=high).contains(&l) && !trunk.contains(&l) {
                         continue;
                     }
@@ -784,32 +789,45 @@ impl Router {
                 }
             }
         }
-        // A track within half a pitch outside a gcell's edge is taken by the
-        // router as the gcell's own, so a run beside such an edge also covers
-        // the gcell across it.
+        // A fold whose inside the guides nearly cross, with no gap wider than
+        // the router bridges, keeps nothing but the path inside, because the
+        // router would cut the padding short there.
+        let own: HashSet<Gcell> = paths.iter().flatten().copied().collect();
+        let mut inside: HashSet<Gcell> = HashSet::new();
         for cells in paths {
-            for (w, l) in cells.windows(2).zip(self.path_layers(cells)) {
-                let Some(l) = l else { continue };
-                for c in [w[0], w[1]] {
-                    for beside in self.edge_tracks(l, c) {
-                        if self.grid.capacity(l, beside.0, beside.1) > 0 {
-                            per_layer.entry(l).or_default().insert(beside);
-                        }
-                    }
+            for rows in self.folds(cells) {
+                let crossed = rows.iter().any(|row| {
+                    let mut gap = 0;
+                    row.iter().all(|c| {
+                        gap = if per_layer.values().any(|set| set.contains(c)) { 0 } else { gap + 1 };
+                        gap <= BRIDGE_GCELLS
+                    })
+                });
+                if crossed {
+                    inside.extend(rows.iter().flatten().filter(|c| !own.contains(c)));
                 }
             }
         }
-        // Nothing but the path itself may lie inside a fold of the path,
-        // between the legs of a padding hairpin or a detour, because the
-        // router would cut the fold short there.
-        let own: HashSet<Gcell> = paths.iter().flatten().copied().collect();
-        let inside: HashSet<Gcell> = paths
-            .iter()
-            .flat_map(|cells| self.fold_insides(cells))
-            .filter(|c| !own.contains(c))
-            .collect();
         for set in per_layer.values_mut() {
             set.retain(|c| !inside.contains(c));
+        }
+        // A track within half a pitch outside a gcell's edge is taken by the
+        // router as the gcell's own, even inside a fold or where the grid
+        // counts the tracks as taken by a strap, so a run beside such an edge
+        // also covers the gcell across it, up to the gcell past its end.
+        let mut runs: Vec<(usize, Gcell)> = run_ends
+            .into_iter()
+            .filter(|(l, c)| per_layer.get(l).is_some_and(|set| set.contains(c)))
+            .collect();
+        for cells in paths {
+            for (w, l) in cells.windows(2).zip(self.path_layers(cells)) {
+                if let Some(l) = l {
+                    runs.extend([(l, w[0]), (l, w[1])]);
+                }
+            }
+        }
+        for (l, c) in runs {
+            per_layer.entry(l).or_default().extend(self.edge_tracks(l, c));
         }
         let mut rects = Vec::new();
         let mut layers: Vec<usize> = per_layer.keys().copied().collect();
@@ -1167,7 +1185,66 @@ mod tests {
         let path: Vec<Gcell> = (2..=12).map(|y| (8, y)).collect();
         let guides = r.guides(&[path], &[]);
         let covered = |c: Gcell| guides.iter().any(|g| g.layer == "M6" && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)));
-        assert!((2..=12).all(|y| covered((7, y))), "the track left of the column");
+        assert!((1..=13).all(|y| covered((7, y))), "the track left of the column, up to the gcells past the run");
         assert!(!(2..=12).any(|y| covered((9, y))), "a track more than half a pitch right of the column");
+    }
+
+    #[test]
+    fn a_long_shallow_fold_keeps_its_jogs() {
+        let r = small_gcells(20, 40);
+        let path: Vec<Gcell> = (0..=5).map(|y| (2, y)).chain((5..=30).map(|y| (3, y))).chain((30..=35).map(|y| (2, y))).collect();
+        let guides = r.guides(&[path], &[]);
+        let covered = |c: Gcell| guides.iter().any(|g| g.layer == "M6" && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)));
+        assert!(covered((2, 6)) && covered((2, 7)) && covered((2, 29)));
+        assert!(!covered((2, 15)));
+    }
+
+    #[test]
+    fn the_approach_carries_the_trunk_layers_below_its_own() {
+        let spec = GcellSpec {
+            x0: 0,
+            y0: 0,
+            dx: 570,
+            dy: 570,
+            nx: 30,
+            ny: 30,
+        };
+        let mut grid = Grid::empty(&spec);
+        for (name, horizontal) in [("M1", false), ("M2", true), ("M3", false), ("M4", true), ("M5", false), ("M6", true), ("M7", false)] {
+            grid.add_layer(name, horizontal, 48);
+        }
+        let r = Router::new(&grid, &["M4".into(), "M5".into(), "M6".into(), "M7".into()], 1000, |name| if name == "M7" || name == "M6" { 0.0 } else { 1.0 });
+        let path: Vec<Gcell> = (5..=20).rev().map(|y| (10, y)).collect();
+        let pin = r.grid.gcell_center(10, 5);
+        let guides = r.guides(&[path], &[(pin, 0)]);
+        let covered = |layer: &str, c: Gcell| {
+            guides
+                .iter()
+                .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
+        };
+        assert!(covered("M5", (10, 10)) && covered("M4", (10, 10)));
+        assert!(covered("M5", (11, 8)) && covered("M4", (9, 8)));
+        assert!(!covered("M5", (10, 12)) && !covered("M4", (10, 12)));
+    }
+
+    #[test]
+    fn a_track_past_the_edge_is_kept_inside_a_fold() {
+        let mut r = small_gcells(30, 30);
+        let mut positions: Vec<i64> = (0..30 * 570 / 80).map(|k: i64| 40 + 80 * k).filter(|&p| (p - 16 * 570).abs() > 40).collect();
+        positions.push(16 * 570 - 4);
+        r.grid.set_tracks(0, &positions);
+        // a hairpin whose bottom runs down column 16 with its inside to the left
+        let mut path: Vec<Gcell> = (10..=16).map(|x| (x, 20)).collect();
+        path.extend((10..=19).rev().map(|y| (16, y)));
+        path.extend((10..=15).rev().map(|x| (x, 10)));
+        let pin = r.grid.gcell_center(16, 20);
+        let guides = r.guides(&[path], &[(pin, 1)]);
+        let covered = |layer: &str, c: Gcell| {
+            guides
+                .iter()
+                .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
+        };
+        assert!((11..=19).all(|y| covered("M6", (15, y))), "the track left of column 16");
+        assert!(!covered("M6", (14, 15)) && !covered("M7", (14, 17)));
     }
 }
