@@ -705,6 +705,18 @@ impl Router {
                 }
             }
         }
+        // the router may drop to a lower trunk layer anywhere near a pin, so
+        // the path there carries every trunk layer below its own
+        for &(p, _) in ends {
+            for a in self.within(self.gcell(p), APPROACH_GCELLS + 1) {
+                let Some(&(_, high)) = used_at.get(&a) else { continue };
+                for l in lowest..high {
+                    if trunk.contains(&l) && self.grid.capacity(l, a.0, a.1) > 0 {
+                        per_layer.entry(l).or_default().insert(a);
+                    }
+                }
+            }
+        }
         // The router takes a one-gcell step between two parallel runs on the
         // track next to the gcell edge, so each run may continue in the other
         // run's gcells for the last gcells before the step.
@@ -827,7 +839,14 @@ impl Router {
             }
         }
         for (l, c) in runs {
-            per_layer.entry(l).or_default().extend(self.edge_tracks(l, c));
+            for beside in self.edge_tracks(l, c) {
+                // the hop onto that track goes through the trunk layers next to it
+                for near in [l.wrapping_sub(1), l, l + 1] {
+                    if near == l || trunk.contains(&near) {
+                        per_layer.entry(near).or_default().insert(beside);
+                    }
+                }
+            }
         }
         let mut rects = Vec::new();
         let mut layers: Vec<usize> = per_layer.keys().copied().collect();
@@ -1186,6 +1205,7 @@ mod tests {
         let guides = r.guides(&[path], &[]);
         let covered = |c: Gcell| guides.iter().any(|g| g.layer == "M6" && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)));
         assert!((1..=13).all(|y| covered((7, y))), "the track left of the column, up to the gcells past the run");
+        assert!(guides.iter().any(|g| g.layer == "M7" && g.rect.overlaps(&r.grid.gcell_rect(7, 5))), "the hop onto the track");
         assert!(!(2..=12).any(|y| covered((9, y))), "a track more than half a pitch right of the column");
     }
 
@@ -1246,5 +1266,32 @@ mod tests {
         };
         assert!((11..=19).all(|y| covered("M6", (15, y))), "the track left of column 16");
         assert!(!covered("M6", (14, 15)) && !covered("M7", (14, 17)));
+    }
+
+    #[test]
+    fn a_path_near_a_pin_carries_the_trunk_layers_below_its_own() {
+        let spec = GcellSpec {
+            x0: 0,
+            y0: 0,
+            dx: 570,
+            dy: 570,
+            nx: 30,
+            ny: 30,
+        };
+        let mut grid = Grid::empty(&spec);
+        for (name, horizontal) in [("M1", false), ("M2", true), ("M3", false), ("M4", true), ("M5", false), ("M6", true), ("M7", false)] {
+            grid.add_layer(name, horizontal, 48);
+        }
+        let r = Router::new(&grid, &["M4".into(), "M5".into(), "M6".into(), "M7".into()], 1000, |name| if name == "M7" || name == "M6" { 0.0 } else { 1.0 });
+        let path: Vec<Gcell> = (0..=20).map(|x| (x, 10)).collect();
+        let pin = r.grid.gcell_center(10, 5);
+        let guides = r.guides(&[path], &[(pin, 0)]);
+        let covered = |layer: &str, c: Gcell| {
+            guides
+                .iter()
+                .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
+        };
+        assert!(covered("M4", (6, 10)) && covered("M4", (14, 10)));
+        assert!(!covered("M4", (3, 10)) && !covered("M4", (17, 10)));
     }
 }
