@@ -824,9 +824,9 @@ impl Router {
             set.retain(|c| !inside.contains(c));
         }
         // A track within half a pitch outside a gcell's edge is taken by the
-        // router as the gcell's own, even inside a fold or where the grid
-        // counts the tracks as taken by a strap, so a run beside such an edge
-        // also covers the gcell across it, up to the gcell past its end.
+        // router as the gcell's own, even inside a fold, so a run beside such
+        // an edge also covers the open gcell across it, up to the gcell past
+        // its end.
         let mut runs: Vec<(usize, Gcell)> = run_ends
             .into_iter()
             .filter(|(l, c)| per_layer.get(l).is_some_and(|set| set.contains(c)))
@@ -842,7 +842,7 @@ impl Router {
             for beside in self.edge_tracks(l, c) {
                 // the hop onto that track goes through the trunk layers next to it
                 for near in [l.wrapping_sub(1), l, l + 1] {
-                    if near == l || trunk.contains(&near) {
+                    if (near == l || trunk.contains(&near)) && self.grid.capacity(near, beside.0, beside.1) > 0 {
                         per_layer.entry(near).or_default().insert(beside);
                     }
                 }
