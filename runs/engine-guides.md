@@ -352,3 +352,128 @@ The first chip was rerouted from `trunk6-r1`'s global route only, with its
 extraction, measurement and bars not run again, so the new guides' effect on
 skew and capacitance there is not measured. The reroute's DRC count (3) and
 wire length are those of `trunk6-r1`.
+
+## Folds, bends and edge tracks (trunk7)
+
+The reroute of `trunk6-r1` left `ctr_net_3317` 13.0% short and
+`ctr_net_3521` outside at a bend, and the reduced chip left four nets
+outside. Their routes, set against the tree's paths gcell by gcell, gave
+five causes.
+
+1. A padding detour near a pin was widened by the pin's approach. On
+   `ctr_net_3317` the path dips two rows and comes back four gcells from
+   `u_coder0/clk`, the approach covered the row between, and the router ran
+   along it. The same happened to `ctr_net_2263` (a hairpin at its driver's
+   pin, run one row short) and `ctr_net_2234` (pin access inside a hairpin
+   at the driver).
+2. The router cuts a bend's corner. `ctr_net_3521` turns one column early and
+   runs four gcells of M5 beside the path.
+3. A track less than half a pitch outside a gcell edge is taken as the
+   gcell's own. `ctr_net_2221` runs M7 on x = 174416, 4 DBU outside the
+   column at 174420, and on the first chip the routes of `trunk7` ran M6 and
+   M7 runs on such tracks up to the via past the run's end.
+4. At a bend on the lowest trunk layer the router changes tracks through
+   M3 (`ctr_net_2228`, 96 DBU of M3 across a row edge).
+5. Near a pin the router drops from M6 or M7 to M4 or M5 a few gcells
+   before the pin, beside the path (`ctr_net_3495`, `ctr_net_3484` and the
+   coder pin of `ctr_net_3287`).
+
+The patch that kept the approach narrow on any path that doubles back
+applied, but it was not taken. It turns off the approach along the whole of
+such a path, far from the fold too, and leaves the pin access and the other
+widenings inside the fold, which is how `ctr_net_2234` was cut.
+
+## Changes
+
+Only `engine/src/route.rs` changed: `Router::guides`, the new
+`Router::folds`, `Router::edge_tracks` and `Router::shifted`, the function
+`offset`, and the constants `CORNER_GCELLS` (4) and `BRIDGE_GCELLS` (2).
+The check and the Tcl merge are unchanged.
+
+* A fold is the inside of a U turn of a path, between its legs, from the
+  bottom run back to the end of the shorter leg. Where the guides would
+  cross one row of a fold with no gap wider than two gcells, every gcell
+  inside it is taken out of the guides, apart from the path itself. A long
+  fold that the guides do not cross (a path that steps aside one gcell and
+  back along 90 gcells) keeps its jogs.
+* At a bend between runs of two gcells or more, the inside of the corner
+  beside the last four gcells of each run is covered.
+* At a bend, the layer below the lowest one used there covers the bend's
+  gcell and the gcells before and after it.
+* Beside every run, and the gcell past each end, the open gcell across an
+  edge with a track of the run's layer less than half a pitch outside it is
+  covered on that layer and the trunk layers next to it, inside folds too.
+* The approach to a pin stands aside on the lower trunk layers as well, and
+  the path within five gcells of a pin carries every trunk layer below its
+  own.
+
+Every rebuilt tree has the same nodes, edges and change list as its run
+apart from the guides, and its build report passes "guides on free
+resources". The guides of `trunk7`'s tree grow from 199,512 gcells (all
+layers, engine of the main checkout) to 214,613, against 126,166 in the tree
+that `trunk7` was routed with.
+
+| test | fails without |
+|---|---|
+| `route::tests::nothing_but_the_path_lies_inside_a_fold` | the fold rule |
+| `route::tests::pin_access_keeps_out_of_a_hairpin_at_the_driver` | the fold rule |
+| `route::tests::a_long_shallow_fold_keeps_its_jogs` | the crossing test (every fold cleared) |
+| `route::tests::a_bend_may_turn_early` | the corner (`CORNER_GCELLS` = 0) |
+| `route::tests::a_bend_keeps_the_layer_below_for_its_via` | the layer below a bend |
+| `route::tests::a_run_covers_a_track_just_past_its_edge` | the edge tracks, their ends, or the layers next to them |
+| `route::tests::a_track_past_the_edge_is_kept_inside_a_fold` | edge tracks taken out by the fold rule |
+| `route::tests::the_approach_carries_the_trunk_layers_below_its_own` | the lower trunk layers in the approach |
+| `route::tests::a_path_near_a_pin_carries_the_trunk_layers_below_its_own` | the lower trunk layers within five gcells |
+| `route::tests::hairpin_adds_length_and_guides_stay_on_boundaries` | also fails without the fold rule, because the corner rule reaches into the hairpin |
+
+Each was seen to fail with its rule turned off in the source and to pass
+with it. The whole engine suite passes, `routing_grid`'s
+`trunk_guides_stay_off_blocked_gcells` among them, which failed once on an
+edge-track rule that ignored blocked gcells, so the rule covers open gcells
+only.
+
+## First chip, detailed routing of trunk7 again
+
+`trunk7` was built by the engine of the main checkout before the wider pin
+access (c85622d), so its own route is the reference for guides without any
+of the rules above. The engine of each commit below rebuilt its tree from
+the first chip's bundle, with the same nodes, edges and change list apart
+from the guides. A script in the checkout's build folder read `trunk7`'s
+`5_1_grt.odb`, set `set_routing_layers -signal M2-M7 -clock M4-M7`, merged
+`trunk7`'s `5_1_route.guide` with the rebuilt tree
+(`calamansi::merge_guides`), read the merged file and ran
+`detailed_route -verbose 1` on 4 threads, as `flow/chip/route.tcl` does.
+`flow/trunk/check.tcl` then checked each route as `make check-trunk` does.
+
+| route | guides | nets outside (of 131) | length misses | held nets | DRC violations | wire length | route time, peak memory |
+|---|---|---|---|---|---|---|---|
+| `trunk7` | c85622d | 21 | 2236 | held | 3 | 78,611 um | 12 min 54 s, 6.0 GB |
+| reroute 1 | bda9713 | 17 | 2236, 3320 (+10.1%), 3555 (+11.6%) | held | 3 | 78,667 um | 14 min 51 s, 5.6 GB |
+| reroute 2 | 336336c with the five-gcell rule of d594e2d | 9 | 2236, 3555 (+11.4%) | held | 3 | 78,673 um | 13 min 31 s, 5.5 GB |
+| reroute 3 | a350dd5 | 8 | 2236 | held | 3 | 78,608 um | 12 min 55 s, 5.6 GB |
+
+    trunk net ctr_net_3328 leaves its guides at 19 sample points, first on M5 at (197676 104272)
+    trunk net ctr_leafnet_265 leaves its guides at 14 sample points, first on M4 at (15996 104556)
+    trunk net ctr_net_3559 leaves its guides at 7 sample points, first on M4 at (164748 206988)
+    trunk net ctr_leafnet_2236 is 1872 DBU long, the engine's 3703 (-49.4%)
+
+Between the reroutes each new rule was first checked against the routes
+already made, sampled as the check does: the guides of reroute 3 hold 13 of
+the 17 nets that left reroute 1 and 3 of the 9 that left reroute 2. No net of reroute 3 is routed short or long by a fold,
+and no point left outside lies beside the path: every one is in a gcell
+that the guides cover on another layer. Four nets (`ctr_leafnet_265` at
+x = 16 um, and `ctr_leafnet_667`, `ctr_net_3464` and 3559 along the top
+channel) run M4 under their M6 guides, `ctr_net_3328` runs 3.5 um of M5 under its M7 guide, and
+`ctr_leafnet_1922`, 2730 and 3066 have one point of M3 or M5 under their
+M4 to M7 guides, 2,000 DBU or more from a pin. The router moves a net to the
+other trunk layer of the same direction where its own is full, which the
+guides do not allow, because the engine's delays assume the layer it chose.
+
+`ctr_leafnet_2236` joins a leaf buffer and two registers within three
+gcells, 1,872 DBU of M2 and M3, where the engine counts 3,703 DBU of gcell
+steps; the allowance for its three edges is 1,710 DBU. It misses in every
+route above, `trunk7` included, and no guide rule changes it.
+`ctr_net_3555` went 11% long in reroutes 1 and 2 with detours of two rows
+every 4 um along the top channel, and was inside in `trunk7` and reroute 3,
+where `ctr_net_3559` beside it took M4 instead. The two nets compete for the
+channel's M6 tracks.
