@@ -477,3 +477,50 @@ route above, `trunk7` included, and no guide rule changes it.
 every 4 um along the top channel, and was inside in `trunk7` and reroute 3,
 where `ctr_net_3559` beside it took M4 instead. The two nets compete for the
 channel's M6 tracks.
+
+## Reduced chip, detailed routing again
+
+The reduced chip's `trunk` and `trunk-r1` of the run above (engine of
+525d8ff) were routed again the same way, from their own `5_1_grt.odb` and
+router guides, with guides from 525d8ff's engine carrying the `route.rs` of
+a350dd5. Its build and refinement give the same nodes, edges and change
+lists apart from the guides. Each route was checked as `make check-trunk`
+and `make check-refine` do.
+
+| route | guides | nets outside (of 113) | length misses | held nets | DRC violations | wire length | route time, peak memory |
+|---|---|---|---|---|---|---|---|
+| `trunk` | 525d8ff | 4 (2221, 2228, 2234, 2263) | 2234 (-13.9%) | held | 0 | 48,160 um | |
+| reroute | a350dd5 | 2 (2221, 2435) | 0 | held | 0 | 48,131 um | 5 min 47 s, 4.7 GB |
+| `trunk-r1` (refined) | 525d8ff | 4, the same | 2234 (-13.9%) | held | 0 | 48,168 um | |
+| reroute | a350dd5 | 2, the same as `trunk` | 0 | held | 0 | 48,168 um | 5 min 41 s, 4.7 GB |
+
+    trunk net ctr_net_2221 leaves its guides at 12 sample points, first on M7 at (174352 58225)
+    trunk net ctr_net_2435 leaves its guides at 1 sample points, first on M3 at (216441 81420)
+
+`ctr_net_2234` and `ctr_net_2263`, whose padding the wider approach let the
+router cut, are inside, 9.4% and 2.3% short, and `ctr_net_2228` keeps its M3
+hop inside. `ctr_net_2221` carries a hairpin eight gcells deep whose bottom
+runs up column 307 on M7. The router ran that bottom two columns inside the
+fold, at x = 174352, across six rows that no guide covers, so this is the
+router leaving its guides rather than a guide it was given. The net is 6.5%
+short. `ctr_net_2435` has one point of M3 90 DBU outside, 6 um from any pin.
+
+## Open
+
+The guide checks still fail, on 8 of 131 nets of `trunk7`'s reroute and 2
+of 113 in both reduced-chip steps. None of the points left is beside its
+path or inside a fold the guides were given. On the first chip every one
+lies on the other trunk layer of the same direction, or on M3 under an M4
+guide, where the router moved a net off a full layer. A rule allowing that
+layer would hold them, but the router would then pick the layer and the
+engine's delays would no longer match it, so it was not added. On the
+reduced chip one hairpin bottom was routed outside its guides altogether.
+`ctr_leafnet_2236` misses its length on the first chip with every set of
+guides, because the engine counts gcell steps for a net that the router
+joins within three gcells.
+
+The reroutes start from the global routes of `trunk7` and of the reduced
+chip's run. Extraction, measurement and the bars were not run again, and
+`trunk7`'s refinement round was not routed. The two gcells that the router
+bridges and the four gcells of a corner come from the routes above and were
+not varied.
