@@ -29,8 +29,9 @@ First review
        routed length within 10% of the engine's.
      - ``calamansi::check_guides`` in the Tcl tests (``moved_guide`` fails on a
        guide moved four gcells); ``make -C flow/trunk check-trunk`` on the
-       first chip fails on 33 of 151 nets near register pins
-       (runs/trunk-first.md), a listed miss
+       first chip fails on 32 nets of ``trunk8`` (runs/trunk-first.md), and
+       on 8 of 131 nets when ``trunk7`` is routed again with the latest
+       guides (runs/engine-guides.md), a listed miss
    * - R2
      - With both corners in one timer session a divided clock gets the slow
        corner's latency up to its divider at the fast corner too, so the
@@ -76,8 +77,9 @@ First review
      - the engine report's skew and the measurement per port
        (runs/trunk-first.md: 8.6 and 18.2 ps of spread at SS in run
        ``trunk3``, over the 7.9 ps budget, and 3.0 to 4.6 ps after its
-       refinement round); rerun noise 0.0 ps from the unedited baselines
-       ``base3`` and ``rerun3``
+       refinement round; 4.1 to 7.7 ps before any round in ``trunk8``);
+       rerun noise 0.0 ps from the unedited baselines ``base3`` and
+       ``rerun3``, and ``base7`` and ``rerun7``
    * - R6
      - ``latency.json`` held one derated figure, so one of the two skew views
        mixed derate directions (about 6 ps for a 60 ps latency difference).
@@ -95,8 +97,8 @@ First review
      - serious
      - One common target per corner shared by all modes; only the divider and
        bypass legs absorb the mode difference.
-     - engine unit test with a divider clock-to-output of 80 ps at SS and
-       40 ps at FF
+     - engine test ``two_modes_share_one_target_per_corner...`` with a
+       divider clock-to-output of 80 ps at SS and 40 ps at FF, passing
    * - R8
      - With the latest partition's branch at its minimum delay, a netlist drop
        that raises that latency by 15 to 50 ps forces every other branch to
@@ -186,10 +188,14 @@ Second review
      - The equal stage count applies to partition-port paths. Register-only
        branches may take extra stages, and their arrivals are reported
        against the common target.
-     - the engine report's register errors against the target (first chip:
-       -30 to +42 ps at SS in run ``trunk``, within 26 ps in ``trunk2``);
-       engine test ``register_branches`` (far clusters on leaf branches,
-       every port path at one stage count, each error against the target)
+     - the engine report's register window and its check (engine test
+       ``registers_outside_their_window_fail_the_build``); engine test
+       ``register_branches`` (far clusters on leaf branches, every port path
+       at one stage count); the directed test
+       ``lone_register_cluster_far_from_the_partitions_is_brought_to_the_common_target``,
+       a listed known miss (+14.20 ps at FF); the routed window of
+       ``trunk8`` (-37.5 / +28.3 ps at SS, runs/trunk-first.md), which the
+       third review takes up
    * - S2
      - In ``half`` a coder holds ``ready`` for two master cycles, so a
        full-rate sender moves two words while the coder takes one, and a
@@ -208,9 +214,10 @@ Second review
        levels and later branching, up to ``--max-extra-levels``, and reports
        each attempt; a port is listed only if every attempt fails.
      - the engine report's ``attempts``; engine unit tests of the retry in
-       ``build::two_partitions``; the independent tests in
-       ``stage_retry.rs`` are listed known misses, because their case now
-       closes at the first stage count
+       ``build::two_partitions``; in ``stage_retry.rs`` the case out of reach
+       of every retry, listed with certificates that hold, passes, and the
+       two old cases (closed at the first stage count) and the one-retry case
+       (no attempt closes it) are listed known misses
    * - S4
      - ``eco`` read the change list of the first build, which holds neither
        refinement's padding nor the targets, and the commands could not
