@@ -137,3 +137,33 @@ another path that is given the build folder of an earlier run with the same
 partition sources finds the partitions and their views current, which removes
 about 536 s, and the placement's 137 s as well when its own sources are
 unchanged.
+
+## Rehearsal at 92a262d
+
+A clean clone of commit 92a262d ran `.ci/run` with an empty HOME and an
+environment of PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE only, on 15 cores,
+while the first chip's two full signoff runs (3 threads each) and its
+cross-check shared the machine:
+
+    suites: 12 passed, 0 failed in 2127s on 15 cores
+
+| suite | time (s) | outcome |
+|---|---|---|
+| engine-unit | 79 | pass |
+| engine-misses | 2 | known miss |
+| tb-tile, tb-coder, tb-dmux, tb-chip | 14, 17, 11, 57 | pass |
+| tcl | 90 | pass, 25 tests |
+| redo | 0 | pass |
+| reduced-partitions | 740 | pass |
+| views | 100 | pass, 27 checks |
+| reduced-place | 197 | pass |
+| constraints, faults | 7, 48 | pass; F01, F02 and F03 caught |
+| reduced-chip | 1,190 | known miss, 7 steps passed, both guide checks failed |
+| reduced-bars | 0 | known miss, 23 of 29 bars |
+
+Inside the reduced chip the trunk took 740 s and its refinement round 427 s,
+against 342 and 355 s in the idle rehearsal, and the stock runs 913 and 895 s.
+The engine's build alone took 208 s of the trunk's time (7 stages after two
+failed attempts at 6), where it took 7 s at c3c317d. The partitions took 740 s
+against 536 s. With the machine shared, this run does not measure the
+routed stage's new split; the estimate above stands unmeasured.
