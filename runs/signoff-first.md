@@ -152,3 +152,40 @@ runs/signoff.csv row, since a recording run was left until the failing
 checks are mended. The drc deck saw 171 of 851 windows in each run. The partitions' levels check needs a whole signoff run of
 each partition that passes. The mutants check did not run on the chip RTL. No
 [[fault]] is configured for the chip, and there is no lock.
+
+## Final runs `trunk8` and `base7`
+
+The trunk run `trunk8` and the baseline `base7` (runs/trunk-first.md,
+runs/chip-first.md) were closed and signed off whole with
+`make -C flow/chip signoff ARR=first RUN=trunk8 CORES=3` (and `RUN=base7`),
+side by side, at commit 85ae675, in 57 and 59 minutes, drc taking most of
+each:
+
+    SIGNOFF FAIL chip-first-trunk8 (not signed off): 15 passed; failed: clocks, electrical; open: mutants, grid, routing, ir, drc, lvs, parasitics, sdc, exceptions, levels, record
+    SIGNOFF FAIL chip-first-base7 (not signed off): 14 passed; failed: slack, clocks, electrical; open: mutants, grid, routing, ir, drc, lvs, parasitics, sdc, exceptions, levels, record
+
+| check | base7 | trunk8 | deciding line |
+|---|---|---|---|
+| equiv, rtl, placement, crossings, bench, gatesim, coverage, macros, power, constrained, corners | pass | pass | as for the earlier runs |
+| slack | fail | pass | base7: func setup at SS -16.1 ps (`core_sync[1]` to `u_coder1/m_ready`), func hold at FF -20.3 ps (`pix_valid[0]` to the pixel input stage), half setup at SS -394.5 ps; trunk8: 42 of 42 items |
+| clocks | fail | fail | port-register skew 48.7 ps in base7 (71 of 346 over 37.5 ps) and 31.4 ps in trunk8; clock-pin slew at TT 42.0 and 57.0 ps, both inside 60 ps, so the pending row for TT slew matched nothing and failed the check in both |
+| electrical | fail | fail | slew at SS: `_09139_/A` 325.3 and 335.4 ps, `_07053_/A` 321.1 and 332.1 ps, and in trunk8 `_06971_/B2` 329.8 ps, against 320 ps |
+| routing, lvs, drc, grid, ir | open | open | the same markers at the same places in both: 3 Rect_Only at `u_coder1`'s clock pin, the `cfg_addr[5]` short to VSS and its two M5.AUX.3 markers, two V1.M2.EN.2 at the held nets' tap cells, the bottom row's VSS rail; no trunk buffer sits in that row in trunk8 |
+| parasitics, sdc, exceptions, mutants, levels, record | open | open | as for the earlier runs |
+
+| figure | base7 | trunk8 |
+|---|---|---|
+| setup func SS / half SS (ps) | -16.1 / -394.5 | +3.8 / +3.7 |
+| hold func FF / half FF (ps) | -20.3 / -59.5 | +12.8 / +12.8 |
+| hold func TT (ps) | -0.8 | +19.2 |
+| port-register skew at SS (ps, limit 37.5) | 48.7 | 31.4 |
+| mean register clock arrival, func SS (ps) | 460.8 | 516.6 |
+| clock-pin slew at TT (ps, limit 60) | 42.0 | 57.0 |
+| clock power at TT (mW) | 3.11 | 1.49 |
+| signal wire length (um) | 80,358 | 79,932 |
+| router markers | 3 | 3 |
+
+The trunk is no worse than the baseline in any check and better in slack and
+port-register skew. The pending list was then mended: the TT slew row went,
+since both runs now pass, and rows were added for the extracted slew at SS
+and for `base7`'s timing.
