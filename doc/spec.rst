@@ -354,25 +354,12 @@ grid. A net's guides cover:
   layers and three gcells out on the layers below the trunk, where the
   detailed router joins pins up to six gcells apart with one strap;
 * the gcells on either side of the path's last four gcells before a pin, on
-  the layers the path uses there, the trunk layers next to them and every
-  lower trunk layer, because the router lines its last run up with the pin
-  and may drop to a lower layer on the way;
-* every trunk layer below the path's own in the path's gcells within five
-  gcells of a pin;
+  the layers the path uses there and the trunk layers next to them, because
+  the router lines its last run up with the pin;
 * at a one-gcell step between two parallel runs, the other run's gcells
   beside the last three gcells of each run before the step, on the layers
   used there, because the router moves the step along its runs to stay on
   the track next to the gcell edge;
-* at a bend between two runs of two gcells or more, the gcells inside the
-  corner beside the last four gcells of each run, on the layers used there,
-  because the router may turn early;
-* at a bend, the layer below the lowest one used there, in the bend's gcell
-  and the gcells before and after it, where the router changes tracks
-  through a short piece of that layer;
-* beside every run and the gcell past each of its ends, the open gcell
-  across an edge that has a track of the run's layer less than half a pitch
-  outside it, on that layer and the trunk layers next to it, because the
-  router takes that track as the gcell's own;
 * for a movable cell, its pin both as placed and mirrored about the cell's
   own vertical axis, because the legalizer puts a mirrored cell back in its
   row's orientation after repair and moves the pin across the cell.
@@ -385,15 +372,6 @@ and no other part of the same path may come within that gap of the hairpin's
 loop or fall inside it. The detailed router joins two parts of one net that
 lie a gcell or two apart and drops the wire between them, so a hairpin folded
 into an earlier one, or laid beside the path, is routed short.
-
-The same holds inside every fold of a path, the gcells between the two legs
-of a U turn from its bottom run back to the end of the shorter leg. Where the
-guides above would cover one row of a fold across its whole width, with no
-gap of more than two gcells, nothing but the path is left inside that fold,
-apart from the tracks past a gcell edge. A padding detour therefore keeps
-its corridor one gcell wide right up to a pin. A long fold that the guides
-do not cross, such as a path that steps one gcell aside and back along a
-long run, keeps them.
 
 ``read_guides`` drops the guides of every net missing from its file and
 ``global_route`` starts from scratch, so the flow runs a full global route,

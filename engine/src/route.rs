@@ -23,14 +23,6 @@ pub const APPROACH_GCELLS: usize = 4;
 /// step along, gcells.
 pub const JOG_GCELLS: usize = 3;
 
-/// Widest gap between two guides of a net that the detailed router
-/// crosses, gcells.
-pub const BRIDGE_GCELLS: usize = 2;
-
-/// Length of each run beside a bend over which the router may cut the
-/// corner, gcells.
-pub const CORNER_GCELLS: usize = 4;
-
 /// Trunk layers the router may use, split by direction, and the gcells in
 /// which each direction is still open.
 #[derive(Clone, Debug)]
@@ -536,67 +528,6 @@ impl Router {
             .map(|(x, y)| (x as usize, y as usize))
     }
 
-    /// The gcell one move from another, inside the grid.
-    fn shifted(&self, c: Gcell, toward: (i64, i64)) -> Option<Gcell> {
-        let (x, y) = (c.0 as i64 + toward.0, c.1 as i64 + toward.1);
-        (x >= 0 && y >= 0 && (x as usize) < self.grid.nx && (y as usize) < self.grid.ny).then_some((x as usize, y as usize))
-    }
-
-    /// Neighbours of a gcell across a layer's direction whose edge with it
-    /// has a track of the layer less than half a pitch outside it.
-    fn edge_tracks(&self, layer: usize, c: Gcell) -> Vec<Gcell> {
-        let l = &self.grid.layers[layer];
-        let reach = l.pitch / 2;
-        let (low, size, toward) = if l.horizontal {
-            (self.grid.y0 + c.1 as i64 * self.grid.dy, self.grid.dy, (0, 1))
-        } else {
-            (self.grid.x0 + c.0 as i64 * self.grid.dx, self.grid.dx, (1, 0))
-        };
-        let high = low + size;
-        let near = |from: i64, to: i64| {
-            let at = l.positions.partition_point(|&p| p < from);
-            at < l.positions.len() && l.positions[at] <= to
-        };
-        let mut out = Vec::new();
-        if reach > 0 && near(low - reach, low - 1) {
-            out.extend(self.shifted(c, (-toward.0, -toward.1)));
-        }
-        if reach > 0 && near(high + 1, high + reach) {
-            out.extend(self.shifted(c, toward));
-        }
-        out
-    }
-
-    /// Folds of a path, each U turn's inside as rows of gcells from its
-    /// bottom run back to the end of its shorter leg, each row in order
-    /// between the legs.
-    pub fn folds(&self, cells: &[Gcell]) -> Vec<Vec<Vec<Gcell>>> {
-        let moves: Vec<(i64, i64)> = cells.windows(2).map(|w| offset(w[0], w[1])).collect();
-        let mut out = Vec::new();
-        for k in 0..moves.len().saturating_sub(2) {
-            let (leg, bottom) = (moves[k], moves[k + 1]);
-            if leg == bottom || leg == (-bottom.0, -bottom.1) {
-                continue;
-            }
-            let mut q = k + 1;
-            while q < moves.len() && moves[q] == bottom {
-                q += 1;
-            }
-            if q >= moves.len() || moves[q] != (-leg.0, -leg.1) {
-                continue;
-            }
-            let out_leg = (0..=k).rev().take_while(|&j| moves[j] == leg).count();
-            let back_leg = (q..moves.len()).take_while(|&j| moves[j] == moves[q]).count();
-            let depth = out_leg.min(back_leg) as i64;
-            // cells[k + 1] and cells[q] stand at the feet of the legs
-            let rows: Vec<Vec<Gcell>> = (1..=depth)
-                .map(|t| cells[k + 2..q].iter().filter_map(|&c| self.shifted(c, (-leg.0 * t, -leg.1 * t))).collect())
-                .collect();
-            out.push(rows);
-        }
-        out
-    }
-
     /// Guide rectangles of a set of paths of one net, on gcell boundaries.
     /// `ends` are (point, pin layer index) of the pins the net connects.
     pub fn guides(&self, paths: &[Vec<Gcell>], ends: &[(Point, usize)]) -> Vec<GuideRect> {
@@ -612,7 +543,6 @@ impl Router {
                 }
             }
         }
-        let mut run_ends: Vec<(usize, Gcell)> = Vec::new();
         // a via at the end of a run lands on the first track past the gcell
         // edge, so each run reaches one gcell beyond both of its ends, except
         // where that gcell stands near a later part of the path, which would
@@ -641,7 +571,6 @@ impl Router {
                         let beyond = (x as usize, y as usize);
                         if self.grid.capacity(l, beyond.0, beyond.1) > 0 && !near_later(beyond, at) {
                             per_layer.entry(l).or_default().insert(beyond);
-                            run_ends.push((l, beyond));
                         }
                     }
                 }
@@ -692,28 +621,15 @@ impl Router {
                 per_layer.entry(l).or_default().extend(open);
             }
             // the router lines its last run up with the pin, so the path's
-            // approach may stand one gcell to either side, jogs and the lower
-            // trunk layers included
+            // approach may stand one gcell to either side, jogs included
             for a in self.within(c, APPROACH_GCELLS) {
                 let Some(&(low, high)) = used_at.get(&a) else { continue };
-                for l in lowest.min(low.saturating_sub(1))..=high + 1 {
+                for l in low.saturating_sub(1)..=high + 1 {
                     if !(low..=high).contains(&l) && !trunk.contains(&l) {
                         continue;
                     }
                     let open: Vec<Gcell> = self.around(a).filter(|n| self.grid.capacity(l, n.0, n.1) > 0).collect();
                     per_layer.entry(l).or_default().extend(open);
-                }
-            }
-        }
-        // the router may drop to a lower trunk layer anywhere near a pin, so
-        // the path there carries every trunk layer below its own
-        for &(p, _) in ends {
-            for a in self.within(self.gcell(p), APPROACH_GCELLS + 1) {
-                let Some(&(_, high)) = used_at.get(&a) else { continue };
-                for l in lowest..high {
-                    if trunk.contains(&l) && self.grid.capacity(l, a.0, a.1) > 0 {
-                        per_layer.entry(l).or_default().insert(a);
-                    }
                 }
             }
         }
@@ -746,104 +662,6 @@ impl Router {
                                 per_layer.entry(l).or_default().insert((x as usize, y as usize));
                             }
                         }
-                    }
-                }
-            }
-        }
-        // the router cuts a bend's corner by turning up to a few gcells
-        // early, on the layers it runs on there
-        for cells in paths {
-            let moves: Vec<(i64, i64)> = cells.windows(2).map(|w| offset(w[0], w[1])).collect();
-            for k in 1..moves.len().saturating_sub(1) {
-                let (before, after) = (moves[k - 1], moves[k]);
-                if before == after || before == (-after.0, -after.1) {
-                    continue;
-                }
-                // a one-gcell step is left to the jog rule above
-                let long_before = k >= 2 && moves[k - 2] == before;
-                let long_after = moves[k + 1] == after;
-                if !long_before || !long_after {
-                    continue;
-                }
-                for k_off in 1..=CORNER_GCELLS {
-                    let sides = [
-                        (k.checked_sub(k_off).filter(|&j| moves[j] == before), after),
-                        (Some(k + k_off).filter(|&j| j <= moves.len() && moves[j - 1] == after), (-before.0, -before.1)),
-                    ];
-                    for (j, toward) in sides {
-                        let Some(j) = j else { continue };
-                        let own = cells[j];
-                        let Some(beside) = self.shifted(own, toward) else { continue };
-                        let Some(&(low, high)) = used_at.get(&own) else { continue };
-                        for l in low..=high {
-                            if self.grid.capacity(l, beside.0, beside.1) > 0 {
-                                per_layer.entry(l).or_default().insert(beside);
-                            }
-                        }
-                    }
-                }
-            }
-        }
-        // The router may change tracks at a bend through the layer below the
-        // lowest one used there, so that layer covers the bend and the gcells
-        // before and after it.
-        for cells in paths {
-            for i in 1..cells.len().saturating_sub(1) {
-                if offset(cells[i - 1], cells[i]) == offset(cells[i], cells[i + 1]) {
-                    continue;
-                }
-                let Some(&(low, _)) = used_at.get(&cells[i]) else { continue };
-                let Some(below) = low.checked_sub(1) else { continue };
-                for c in [cells[i - 1], cells[i], cells[i + 1]] {
-                    if self.grid.capacity(below, c.0, c.1) > 0 {
-                        per_layer.entry(below).or_default().insert(c);
-                    }
-                }
-            }
-        }
-        // A fold whose inside the guides nearly cross, with no gap wider than
-        // the router bridges, keeps nothing but the path inside, because the
-        // router would cut the padding short there.
-        let own: HashSet<Gcell> = paths.iter().flatten().copied().collect();
-        let mut inside: HashSet<Gcell> = HashSet::new();
-        for cells in paths {
-            for rows in self.folds(cells) {
-                let crossed = rows.iter().any(|row| {
-                    let mut gap = 0;
-                    row.iter().all(|c| {
-                        gap = if per_layer.values().any(|set| set.contains(c)) { 0 } else { gap + 1 };
-                        gap <= BRIDGE_GCELLS
-                    })
-                });
-                if crossed {
-                    inside.extend(rows.iter().flatten().filter(|c| !own.contains(c)));
-                }
-            }
-        }
-        for set in per_layer.values_mut() {
-            set.retain(|c| !inside.contains(c));
-        }
-        // A track within half a pitch outside a gcell's edge is taken by the
-        // router as the gcell's own, even inside a fold, so a run beside such
-        // an edge also covers the open gcell across it, up to the gcell past
-        // its end.
-        let mut runs: Vec<(usize, Gcell)> = run_ends
-            .into_iter()
-            .filter(|(l, c)| per_layer.get(l).is_some_and(|set| set.contains(c)))
-            .collect();
-        for cells in paths {
-            for (w, l) in cells.windows(2).zip(self.path_layers(cells)) {
-                if let Some(l) = l {
-                    runs.extend([(l, w[0]), (l, w[1])]);
-                }
-            }
-        }
-        for (l, c) in runs {
-            for beside in self.edge_tracks(l, c) {
-                // the hop onto that track goes through the trunk layers next to it
-                for near in [l.wrapping_sub(1), l, l + 1] {
-                    if (near == l || trunk.contains(&near)) && self.grid.capacity(near, beside.0, beside.1) > 0 {
-                        per_layer.entry(near).or_default().insert(beside);
                     }
                 }
             }
@@ -904,10 +722,6 @@ impl Router {
         }
         Ok(())
     }
-}
-
-fn offset(a: Gcell, b: Gcell) -> (i64, i64) {
-    (b.0 as i64 - a.0 as i64, b.1 as i64 - a.1 as i64)
 }
 
 #[cfg(test)]
@@ -1094,204 +908,5 @@ mod tests {
         assert!(covered("M7", (4, 10)) && covered("M7", (21, 10)));
         assert!(covered("M6", (20, 9)) && covered("M6", (20, 26)));
         assert!(!covered("M7", (3, 10)) && !covered("M6", (20, 27)));
-    }
-
-    #[test]
-    fn nothing_but_the_path_lies_inside_a_fold() {
-        let r = small_gcells(30, 30);
-        // a dip two rows deep four gcells from the pin
-        let mut path: Vec<Gcell> = (2..=12).map(|x| (x, 14)).collect();
-        path.extend([(12, 13), (12, 12)]);
-        path.extend((13..=18).map(|x| (x, 12)));
-        path.extend([(18, 13), (18, 14), (19, 14), (20, 14)]);
-        let pin = r.grid.gcell_center(20, 14);
-        let guides = r.guides(&[path], &[(pin, 1)]);
-        let covered = |c: Gcell| guides.iter().any(|g| g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)));
-        for x in 13..=17 {
-            assert!(!covered((x, 13)) && !covered((x, 14)), "gcell ({x}, 13) or ({x}, 14) inside the dip");
-        }
-        // outside the fold the approach still stands aside
-        assert!(covered((15, 11)) && covered((19, 15)));
-    }
-
-    #[test]
-    fn pin_access_keeps_out_of_a_hairpin_at_the_driver() {
-        let spec = GcellSpec {
-            x0: 0,
-            y0: 0,
-            dx: 570,
-            dy: 570,
-            nx: 40,
-            ny: 30,
-        };
-        let mut grid = Grid::empty(&spec);
-        for (name, horizontal) in [("M1", false), ("M2", true), ("M3", false), ("M4", true), ("M5", false)] {
-            grid.add_layer(name, horizontal, 36);
-        }
-        let r = Router::new(&grid, &["M4".into(), "M5".into()], 1000, |_| 1.0);
-        let mut path: Vec<Gcell> = (10..=13).map(|y| (10, y)).collect();
-        path.extend((11..=17).map(|x| (x, 13)));
-        path.extend((10..=12).rev().map(|y| (17, y)));
-        path.extend((18..=25).map(|x| (x, 10)));
-        let driver = r.grid.gcell_center(10, 10);
-        let guides = r.guides(&[path], &[(driver, 0)]);
-        let covered = |layer: &str, c: Gcell| {
-            guides
-                .iter()
-                .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
-        };
-        for layer in ["M1", "M2", "M3", "M4", "M5"] {
-            assert!(!covered(layer, (11, 10)) && !covered(layer, (12, 11)), "{layer} inside the hairpin");
-        }
-        assert!(covered("M2", (7, 10)) && covered("M2", (10, 7)));
-    }
-
-    #[test]
-    fn a_bend_may_turn_early() {
-        let r = small_gcells(40, 40);
-        let path: Vec<Gcell> = (5..=20).map(|x| (x, 30)).chain((10..=29).rev().map(|y| (20, y))).collect();
-        let guides = r.guides(&[path], &[]);
-        let covered = |layer: &str, c: Gcell| {
-            guides
-                .iter()
-                .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
-        };
-        for y in 26..=29 {
-            assert!(covered("M6", (19, y)), "M6 at (19, {y})");
-        }
-        for x in 16..=19 {
-            assert!(covered("M7", (x, 29)), "M7 at ({x}, 29)");
-        }
-        assert!(!covered("M6", (19, 24)) && !covered("M7", (14, 29)));
-        // the outside of the bend stays narrow
-        assert!(!covered("M6", (21, 28)) && !covered("M7", (17, 31)));
-    }
-
-    #[test]
-    fn a_bend_keeps_the_layer_below_for_its_via() {
-        let spec = GcellSpec {
-            x0: 0,
-            y0: 0,
-            dx: 570,
-            dy: 570,
-            nx: 30,
-            ny: 30,
-        };
-        let mut grid = Grid::empty(&spec);
-        for (name, horizontal) in [("M2", true), ("M3", false), ("M4", true), ("M5", false)] {
-            grid.add_layer(name, horizontal, 36);
-        }
-        let r = Router::new(&grid, &["M4".into(), "M5".into()], 1000, |_| 1.0);
-        let path: Vec<Gcell> = (10..=20).rev().map(|y| (5, y)).chain((6..=15).map(|x| (x, 10))).collect();
-        let guides = r.guides(&[path], &[]);
-        let covered = |layer: &str, c: Gcell| {
-            guides
-                .iter()
-                .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
-        };
-        assert!(covered("M3", (5, 11)) && covered("M3", (5, 10)) && covered("M3", (6, 10)));
-        assert!(!covered("M3", (5, 12)) && !covered("M3", (7, 10)) && !covered("M2", (5, 10)));
-    }
-
-    #[test]
-    fn a_run_covers_a_track_just_past_its_edge() {
-        let mut r = small_gcells(20, 20);
-        // M6 is vertical with a pitch of 80: one track 4 DBU left of column 8, one 50 DBU right of it
-        let positions: Vec<i64> = (0..20 * 570 / 80).map(|k| 40 + 80 * k).collect();
-        let mut positions: Vec<i64> = positions.into_iter().filter(|&p| (p - 8 * 570).abs() > 40 && (p - 9 * 570).abs() > 70).collect();
-        positions.extend([8 * 570 - 4, 9 * 570 + 50]);
-        r.grid.set_tracks(0, &positions);
-        let path: Vec<Gcell> = (2..=12).map(|y| (8, y)).collect();
-        let guides = r.guides(&[path], &[]);
-        let covered = |c: Gcell| guides.iter().any(|g| g.layer == "M6" && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)));
-        assert!((1..=13).all(|y| covered((7, y))), "the track left of the column, up to the gcells past the run");
-        assert!(guides.iter().any(|g| g.layer == "M7" && g.rect.overlaps(&r.grid.gcell_rect(7, 5))), "the hop onto the track");
-        assert!(!(2..=12).any(|y| covered((9, y))), "a track more than half a pitch right of the column");
-    }
-
-    #[test]
-    fn a_long_shallow_fold_keeps_its_jogs() {
-        let r = small_gcells(20, 40);
-        let path: Vec<Gcell> = (0..=5).map(|y| (2, y)).chain((5..=30).map(|y| (3, y))).chain((30..=35).map(|y| (2, y))).collect();
-        let guides = r.guides(&[path], &[]);
-        let covered = |c: Gcell| guides.iter().any(|g| g.layer == "M6" && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)));
-        assert!(covered((2, 6)) && covered((2, 7)) && covered((2, 29)));
-        assert!(!covered((2, 15)));
-    }
-
-    #[test]
-    fn the_approach_carries_the_trunk_layers_below_its_own() {
-        let spec = GcellSpec {
-            x0: 0,
-            y0: 0,
-            dx: 570,
-            dy: 570,
-            nx: 30,
-            ny: 30,
-        };
-        let mut grid = Grid::empty(&spec);
-        for (name, horizontal) in [("M1", false), ("M2", true), ("M3", false), ("M4", true), ("M5", false), ("M6", true), ("M7", false)] {
-            grid.add_layer(name, horizontal, 48);
-        }
-        let r = Router::new(&grid, &["M4".into(), "M5".into(), "M6".into(), "M7".into()], 1000, |name| if name == "M7" || name == "M6" { 0.0 } else { 1.0 });
-        let path: Vec<Gcell> = (5..=20).rev().map(|y| (10, y)).collect();
-        let pin = r.grid.gcell_center(10, 5);
-        let guides = r.guides(&[path], &[(pin, 0)]);
-        let covered = |layer: &str, c: Gcell| {
-            guides
-                .iter()
-                .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
-        };
-        assert!(covered("M5", (10, 10)) && covered("M4", (10, 10)));
-        assert!(covered("M5", (11, 8)) && covered("M4", (9, 8)));
-        assert!(!covered("M5", (10, 12)) && !covered("M4", (10, 12)));
-    }
-
-    #[test]
-    fn a_track_past_the_edge_is_kept_inside_a_fold() {
-        let mut r = small_gcells(30, 30);
-        let mut positions: Vec<i64> = (0..30 * 570 / 80).map(|k: i64| 40 + 80 * k).filter(|&p| (p - 16 * 570).abs() > 40).collect();
-        positions.push(16 * 570 - 4);
-        r.grid.set_tracks(0, &positions);
-        // a hairpin whose bottom runs down column 16 with its inside to the left
-        let mut path: Vec<Gcell> = (10..=16).map(|x| (x, 20)).collect();
-        path.extend((10..=19).rev().map(|y| (16, y)));
-        path.extend((10..=15).rev().map(|x| (x, 10)));
-        let pin = r.grid.gcell_center(16, 20);
-        let guides = r.guides(&[path], &[(pin, 1)]);
-        let covered = |layer: &str, c: Gcell| {
-            guides
-                .iter()
-                .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
-        };
-        assert!((11..=19).all(|y| covered("M6", (15, y))), "the track left of column 16");
-        assert!(!covered("M6", (14, 15)) && !covered("M7", (14, 17)));
-    }
-
-    #[test]
-    fn a_path_near_a_pin_carries_the_trunk_layers_below_its_own() {
-        let spec = GcellSpec {
-            x0: 0,
-            y0: 0,
-            dx: 570,
-            dy: 570,
-            nx: 30,
-            ny: 30,
-        };
-        let mut grid = Grid::empty(&spec);
-        for (name, horizontal) in [("M1", false), ("M2", true), ("M3", false), ("M4", true), ("M5", false), ("M6", true), ("M7", false)] {
-            grid.add_layer(name, horizontal, 48);
-        }
-        let r = Router::new(&grid, &["M4".into(), "M5".into(), "M6".into(), "M7".into()], 1000, |name| if name == "M7" || name == "M6" { 0.0 } else { 1.0 });
-        let path: Vec<Gcell> = (0..=20).map(|x| (x, 10)).collect();
-        let pin = r.grid.gcell_center(10, 5);
-        let guides = r.guides(&[path], &[(pin, 0)]);
-        let covered = |layer: &str, c: Gcell| {
-            guides
-                .iter()
-                .any(|g| g.layer == layer && g.rect.overlaps(&r.grid.gcell_rect(c.0, c.1)))
-        };
-        assert!(covered("M4", (6, 10)) && covered("M4", (14, 10)));
-        assert!(!covered("M4", (3, 10)) && !covered("M4", (17, 10)));
     }
 }

@@ -524,3 +524,26 @@ chip's run. Extraction, measurement and the bars were not run again, and
 `trunk7`'s refinement round was not routed. The two gcells that the router
 bridges and the four gcells of a corner come from the routes above and were
 not varied.
+
+## The fold, bend and edge-track rules on the first chip: `trunk9`, withdrawn
+
+The rules above were judged by routing stored trees again. A whole run with
+them, `trunk9` (`make -C flow/trunk trunk ARR=first RUN=trunk9 CORES=6`,
+engine of commit 927d891, the same tree and targets as `trunk8` apart from its
+guides), lost the bars that `trunk8` met:
+
+| figure | `trunk8` | `trunk9` |
+|---|---|---|
+| skew func SS / FF (ps) | 9.5 / 9.9 | 39.3 / 31.5 |
+| skew half SS / FF (ps) | 10.9 / 16.4 | 39.3 / 35.9 |
+| latest port, func SS (ps) | 593.9 | 634.0 |
+| trunk max-transition violations at SS | 0 | 1 |
+| trunk capacitance at SS (fF) | 246.6 | 259.4 |
+| nets outside their guides | 32 | 22 |
+| nets more than 10% short | 2 | 4 (`ctr_net_3289` -12.9%, `ctr_net_3297` -10.2%, `ctr_net_3303` -19.3%, `ctr_leafnet_2236` -49.4%) |
+| bars against `base7` | 29 of 29 | 24 of 29 |
+
+The wider guides let the router shorten padding detours and take other
+layers, which moved single branches by up to 40 ps, so the rules were taken
+out again (commit after 927d891) and `trunk8`'s guides stand. A guide that
+holds the router closer, not a wider one, is what the remaining misses need.
