@@ -51,53 +51,63 @@ the full signoff of the baseline and the trunk, and the picture.
 
 Figures name the run that made them, and the run records in runs/ give the
 commands and commits. The first chip's final figures come from the trunk run
-`trunk6-r1` (engine and flow of commit 86bb6b2 with the refine round of the
-same tree) against the stock runs `base6` and `rerun6` (flow of commit
-66396fb), all on the placement frozen in runs/chip-first.md.
+`trunk8` (engine and flow of commit febe3d9) against the stock runs `base7`
+and `rerun7` (flow of commit 1d2e61b), on the placement of commit 88fe7a7,
+which was rebuilt with the partitions' new views (runs/chip-first.md). No
+refinement round was due on `trunk8`, because its measured skew is inside
+0.90 B in every scenario.
 
 | part | state | figures (run) |
 |---|---|---|
 | partitions | tile, coder and dmux hardened at full and reduced size at 750 ps, both corners, 65% utilization, routing and grid to M5 | full tile 25,815 cells, +21 ps setup at SS; coder 8,484 cells, +5.4 ps; dmux 8,079 cells, +0.5 ps (runs/tile.md, runs/coder.md, runs/dmux.md) |
-| partition views | abstract, Liberty per corner with clock-tree-path arcs, latency tables 10 to 160 ps | runs/views.md; `tests/views/run.sh` 23 passed in the CI rehearsal |
+| partition views | abstract; Liberty per corner with clock-tree-path arcs, earliest and latest clock-to-output arcs and derated check tables; latency tables 5 to 320 ps | runs/views.md; `tests/views/run.sh` 33 passed |
 | chip period and bound | 750 ps, B = 22.5 ps, fixed before tuning | doc/chip.rst |
-| first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), 6,997 top cells; trunk built, repaired, routed, extracted, measured and refined once | runs/chip-first.md, runs/trunk-first.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
-| reduced chip | run end to end in CI: stock baseline and rerun, trunk, one refinement round, measurement, guide checks | CI rehearsal at commit 7587d59 (runs/ci-time.md): skew 18.0 ps at most, trunk capacitance 32.3% below the stock tree's, 22 of 29 bars, guide checks failed |
+| first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), 6,997 top cells; trunk built, repaired, routed, extracted, measured, cross-checked and signed off beside the baseline | runs/chip-first.md, runs/trunk-first.md, runs/signoff-first.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
+| reduced chip | run end to end in CI: stock baseline and rerun, trunk, one refinement round, measurement, guide checks | CI rehearsal at commit 92a262d (runs/ci-time.md): skew 17.3 ps at most, 7 stages, 23 of 29 bars, guide checks failed |
 | second chip | not placed | runs/chip-second.md |
-| engine | builds the first chip's trunk in 12.2 s with every build check met and 7.22 ps worst spread against its 9 ps target; refines it in 2.8 s | runs/trunk-first.md |
-| Tcl package | export, apply, guide merge and check, measurement | `tests/tcl/run.sh` 20 passed |
-| measurement | agrees with flat timing within 1.52 ps of spread on the first chip's final trunk (`trunk6-r1`, 1.36 ps on `trunk3`) and 2.02 ps on the reduced chip's stock tree, and with signoff's slack | runs/crosscheck-first.md, runs/crosscheck-reduced.md |
-| planted faults | F01, F02 and F03 caught | runs/faults.md |
+| engine | builds the first chip's trunk in 88.7 s with every build check met: 6 stages, common targets 559.9 ps (SS) and 316.6 ps (FF) in its model, register window 22.5 ps around the registers' mean; port model error before refinement 4.1 to 7.7 ps of spread | runs/trunk-first.md, runs/trunk-target.md, runs/engine-accuracy.md |
+| Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
+| measurement | agrees with flat timing within 2.69 ps of spread on `trunk8` (tolerance 2.25 ps, missed) and 1.52 ps on `trunk6-r1`; its slack equals signoff's | runs/crosscheck-first.md |
+| full signoff | whole runs on `trunk8` and `base7` (`make -C flow/chip signoff`): trunk 15 checks passed, base 14; the trunk passes slack (42 of 42) and port-register skew (31.4 ps against 37.5) where the baseline fails them, and both fail electrical (extracted slew at SS on three pins) and show the same routing, DRC and LVS markers; every other item is open in signoff/pending | runs/signoff-first.md, signoff/pending |
+| planted faults | F01, F02 and F03 caught in the CI rehearsal at commit 92a262d | runs/faults.md |
+| user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
 
 ### First chip, calamansi trunk against the stock tree
 
 Both trees were taken through the same post-placement flow
 (`flow/chip/finish.tcl`: hold repair in half, setup and hold repair in func,
-again on global-route parasitics, detailed routing, extraction) and measured
-in a fresh process a mode and corner. `base6` and `rerun6` are identical in
-every figure, so the rerun noise is 0.0 ps and the timing bars allow no
-difference. The bars are judged by `tests/e2e/compare.py`, 26 of 29 met.
+hold on the divided clock again with one corner a session
+(`flow/chip/corner_hold.tcl`), the repair again on global-route parasitics,
+then detailed routing and extraction in a session of their own
+(`flow/chip/route.tcl`)) and measured in a fresh process a mode and corner.
+`base7` and `rerun7` wrote byte-identical databases, so the rerun noise is
+0.0 ps and the timing bars allow no difference. The bars are judged by
+`tests/e2e/compare.py`: 29 of 29 met.
 
-| bar | trunk `trunk6-r1` | stock `base6` | verdict |
+| bar | trunk `trunk8` | stock `base7` | verdict |
 |---|---|---|---|
-| global skew, func SS / FF (ps) | 12.6 / 7.5 | 113.9 / 67.9 | met (bound 22.5) |
-| global skew, half SS / FF (ps) | 16.3 / 8.4 | 510.6 / 281.8 | met |
-| stage counts, func and half | 8 and 8 | 3 to 8, and 3 to 16 | met |
+| global skew, func SS / FF (ps) | 9.5 / 9.9 | 126.4 / 80.2 | met (bound 22.5) |
+| global skew, half SS / FF (ps) | 10.9 / 16.4 | 532.3 / 307.1 | met |
+| stage counts, func and half | 6 and 6 | 4 to 9, and 4 to 17 | met |
 | trunk max-transition and max-capacitance violations | 0 | 0 | met |
-| trunk capacitance at SS (fF) | 220.8, 32.5% less | 327.4 | met |
-| leaf capacitance at SS (fF) | 1414.3 | 1871.8 | met |
-| setup WNS / TNS func SS (ps) | -37.7 / -478.8 | +0.3 / 0.0 | missed |
-| hold WNS func SS (ps) | +15.1 | +15.4 | missed by 0.3 ps |
-| hold WNS / TNS func FF (ps) | -5.6 / -37.8 | -30.5 / -749.5 | met |
-| setup WNS half SS (ps) | -37.7 | -333.0 | met |
-| hold WNS half SS / FF (ps) | +15.1 / -13.9 | -124.2 / -98.6 | met |
+| trunk capacitance at SS (fF) | 246.6, 26.0% less | 333.2 | met |
+| leaf capacitance at SS (fF) | 1439.1 | 1824.7 | met |
+| setup WNS / TNS func SS (ps) | +3.8 / 0.0 | -16.1 / -48.6 | met |
+| hold WNS func SS / FF (ps) | +25.6 / +12.8 | +5.2 / -20.3 | met |
+| setup WNS half SS (ps) | +3.7 | -394.5 | met |
+| hold WNS half SS / FF (ps) | +25.5 / +12.8 | -39.5 / -59.5 | met |
 | router DRC violations | 3 | 3 | met |
-| engine run time | 12.2 s build, 2.8 s refine | | met (10 minutes) |
+| engine run time | 88.7 s | | met (10 minutes) |
 
-Before the refine round (`trunk6`) the half-mode skew at SS was 27.6 ps. On
-the earlier baseline `base3`, run `trunk3-r1` met setup WNS at SS (-5.0
-against -5.1 ps) and missed its TNS and hold. Every run is tabled in
-runs/trunk-first.md. The picture of the first chip with its refined, routed
-trunk is doc/chip-first-trunk.png.
+A later run with wider guides, `trunk9`, lost five of these bars and its
+guide rules were withdrawn (runs/engine-guides.md). The top's registers are
+clocked at a mean of 551.2 ps at SS (stock 498.6 ps),
+and the trunk's ports at 590.2 ps. On the earlier placement and views the
+trunk put them at 697 ps, and the run `trunk6-r1` missed setup at SS by
+37.7 ps; the common target came down with 6 stages in place of 8 and a top
+buffer placed by the latest ports (runs/trunk-target.md). Every run is tabled
+in runs/trunk-first.md. The picture of the first chip with its routed trunk
+is doc/chip-first-trunk.png.
 
 ## Known issues
 
@@ -106,24 +116,34 @@ its reason. Figures name their run.
 
 | item | state | reason |
 |---|---|---|
-| top-level setup on the first chip | missed: func SS -37.7 / -478.8 ps (`trunk6-r1`) against +0.3 / 0.0 ps (`base6`); best -5.0 ps WNS against -5.1 ps (`trunk3-r1` against `base3`), TNS missed | every failing endpoint is a statistics-store register fed from the `out_ready` input or the resets. Input budgets count from the mean register arrival, and the derate takes that reference in one view and the capture in the other, so the trunk's deeper registers (697 ps mean at SS against 473 ps for the stock tree) need more hold delay at FF on those inputs, and the hold buffers placed for it (103 ps on `out_ready` to `log_entry[30]`, +25.9 ps of hold left at FF) cost setup at SS (runs/trunk-first.md). Four attempts are recorded: repair in both modes and after global routing, the trunk's own clock figures in the estimate, the extractor's layer figures in the estimate, and the refine round. A shallower common target was not tried |
-| top-level hold on the first chip | func SS +15.1 ps (`trunk6-r1`) against +15.4 ps, missed by 0.3 ps; better than the stock tree at FF and in half | as above; the measured rerun noise is 0.0 ps, so no difference is allowed |
-| skew before refinement | half SS 27.6 ps in `trunk6`, inside the bound after the round | the engine's port arrivals miss the measured ones by a spread of 17.3 ps (func SS) to 24.5 ps (half SS) in `trunk6`, against a budget of 2 x 0.175 B = 7.9 ps; the whole tree is timed about 30 ps early at SS (mean error +29.8 ps, against +10.0 ps in `trunk3` before the guide changes), and the coders' divider leg another 12 ps early in half. After the round the spread is 1.4 to 3.7 ps |
-| guide check on the first chip | failed: 14 nets leave their guides near pins (10 on M3, 4 on M4) in `trunk6-r1`, no length miss, held nets held | the detailed router reaches some register and buffer pins from outside the two gcells of pin access the engine guides; down from 33 nets in `trunk3` (runs/engine-guides.md) |
-| reduced chip in CI | its guide checks and bars are listed known misses (`reduced-chip`, `reduced-bars`) | in the CI rehearsal at commit 7587d59, 11 nets of the trunk and 11 of its refinement round leave their guides beside pins on M2 and M3, and the trunk misses setup WNS at SS and FF (4.9 against 13.3 ps at SS) and func hold at both corners (-16.2 against +6.6 ps at FF) |
-| engine tests marked `known miss` | two modes (u_dmux 9.4 ps apart between modes at SS), refine stop (24.3 ps against 20.25), eco (no reserve kept in the tree), two stage-retry cases (their case now closes at the first stage count), the padded refine unit case (9.7 ps against 9.0) | see the `#[ignore]` reason of each; the stage-retry cases need a larger offset to test the retry |
+| guide check on the first chip | failed: 32 nets of `trunk8` leave their guides, two of them more than 10% short (`ctr_net_3303` -19.3%, `ctr_leafnet_2236` -49.4%); both held nets held | the router takes the other trunk layer of the same direction or a short M3 piece for some runs, and `ctr_leafnet_2236` is a leaf net that the router joins within three gcells where the engine counts gcell steps. Wider guides near pins and at folds, bends and gcell edges held more nets when stored trees were routed again, but the whole run `trunk9` with them lost 5 bars (skew 39.3 ps, padding detours shortened), so they were withdrawn (runs/engine-guides.md) |
+| guide checks on the reduced chip | failed on 28 nets in both the trunk and its refinement round in the CI rehearsal at 92a262d | as above |
+| reduced chip bars | 23 of 29 in the CI rehearsal at 92a262d: trunk capacitance 297.5 fF against the stock tree's 268.3 fF (10.9% more), func setup at SS -0.2 / -0.2 ps against +13.2 / 0.0 ps, setup WNS at FF in both modes (169.4 against 178.8 ps) and func hold at FF (+1.6 against +7.3 ps) | the reduced chip's trunk doubled its wire (198.8 against about 100 fF earlier) with the lowest-target build and the register balancing, and its build failed two of its own checks (`u_div/CLK` 42.6 ps against the 39.0 ps held at typical, and one guide without a free track); the top's registers stand at a mean of 583.3 ps at SS against the stock tree's 466.5 ps, which costs the input paths setup as on the first chip before |
+| measured register window | -37.5 / +28.3 ps around the mean at SS and -28.0 / +20.8 ps at FF on `trunk8`, against the 22.5 ps the engine builds | the engine's error on register arrivals is not uniform (9.9 to 20.9 ps an edge) and refinement corrects ports only; design review T2 |
+| third design review | eight faults (T1 to T8 in doc/design_review.rst), every fix open | the registers' mean has no limit against the common target (60.3 ps before it in the model on `trunk8`, 41 ps measured before the ports), the engine centres its window on every register where signoff checks the port-path registers against its own reference, eco has no register-window rule, own-branch and held-target certificates do not prove unreachability, and sizing up the latest paths can use the eco reserve |
+| cross-check against flat timing | spread of port differences 2.69 ps against the tolerance of 2.25 ps (func and half, SS, early view, `trunk8`) | the partitions' latency tables read 3 to 4.6 ps above flat timing in the early view, unevenly between masters, and the views' clock pin loads give the trunk a smaller port slew (51.8 against 57.7 ps at `u_tile0/clk`); flat setup at func SS reads -31.4 ps against +3.8 ps, as input budgets in flat timing count from a mean that includes the partitions' registers (runs/views.md) |
+| partition views against flat timing | hold through partition outputs up to 4.6 ps optimistic at SS and 2.2 ps at FF; setup through a heavily loaded output up to 7.0 ps (`trunk6-r1`) | what write_timing_model's arcs leave out (runs/views.md, doc/views.rst); in half, hold from `clk` registers into the coders is paired 750 ps earlier through the views than flat, cause not found |
+| engine model error | ports timed early by +32.4 ps at SS and +25.9 ps at FF on average in `trunk8` (spread 4.1 to 7.7 ps, inside the 7.9 ps budget) | coupling to nets routed after the trunk, up to 9 fF on one net; the per-layer capacitance factors (1.52, 1.31, 1.03, 1.08 on M4 to M7) are fitted on the first chip's routed clock nets; the coders' mux output slew reads 31.4 ps in the timer against 23.0 ps in the engine (runs/engine-accuracy.md) |
+| divider clock-pin slew | the engine holds register clock pins on trunk nets to 0.65 of the 60 ps typical limit; signoff reads 57.0 ps at worst on `trunk8`'s registers at TT | its wire estimate of that net read 25% light on `trunk6-r1` (86.1 ps measured at TT against 58.7 ps modelled); the margin rests on one net |
+| engine tests marked `known miss` | refine stop, eco (no reserve kept), the two old stage-retry cases (their case closes at the first stage count), the one-retry case (no attempt closes it: 11.98, 9.15 and 9.83 ps against 9.00), the lone far register cluster (+14.20 ps from the target at FF) | see the `#[ignore]` reason of each |
+| engine threads | `--threads` is read and checked, not used | the engine runs on one thread apart from two settling variants |
+| refinement with nothing to change | `make refine` replays an empty change list through repair and routing | the target does not look at the change list first |
+| stock baseline's func hold at FF | -20.3 ps on `base7` (-30.6 ps on the earlier views) on the pixel input stage | the stock tree clocks that stage over a 130 um leaf wire 108 ps late at FF, so its hold at FF and setup at SS conflict; no stock repair closes it without giving up setup (runs/baseline-hold.md) |
+| half repair after global routing | the two-corner half repair still misreads `clk_half` paths at FF | with both corners loaded the divided clock takes the slow corner's delay up to the divider; one-corner sessions repair hold before global routing only (runs/baseline-hold.md) |
 | second chip | not placed | the held-net route stalled in DRT-0179 for over 16 minutes (runs/chip-second.md); second release |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
-| full signoff of the first chip | not run; `--only timing` ran for the cross-check | the cross-check's copy of the configuration has no typical corner for the slew check, and signoff/chip.toml gives `clk_half` no `[[timing.clock]]` entry of its own, so its sdc check fails on the 1.5 ns period |
-| stock tree with the extractor's figures | not used | with them the stock tree builder delivered 160.2 ps to `u_tile1/clk` at SS, outside the latency table (`base5`), so the tree builder keeps the platform's figures and repair takes the extractor's (runs/trunk-first.md) |
-| repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two engine versions | seen on trees with repeaters near the root (runs/engine-guides.md); the final engine passes, the cause in OpenROAD is not known |
+| bottom-row ground | the VSS rail at y = 0 reaches no via in either tree; `trunk6-r1` put a clock buffer (`ctr_buf_3608`) in that row, `trunk8` none | the core is the whole die; the engine does not yet keep that row out of its buffer sites |
+| signoff of the first chip | SIGNOFF FAIL on both `trunk8` and `base7` in the whole runs (runs/signoff-first.md); a rerun without drc with the mended pending list was started and is recorded there if it ended | the electrical check fails on both: three input pins (`_09139_/A`, `_07053_/A`, `_06971_/B2`) reach 330 to 335 ps at SS once extracted against Liberty's 320 ps, as the flow repairs slew on global-route parasitics only; the pending list's TT slew row matched nothing once both trees passed it and failed the clocks check, and has gone |
+| signoff's own faults | held-net parasitics, the half.sdc:18-19 path match and the partitions' L taps are `tool:` rows in signoff/pending | stand-ins: `make -C flow/trunk check-trunk`, `make -C flow/chip exceptions`, `make -C flow/chip wells` |
+| typical corner | signoff reads the partitions' slow views at TT, so its sdc check asks them and `u_stats` for the 10% derate of typical-only views | the partitions have no TT views, and flow/chip/func.sdc gives the statistics memory no 10% derate; changing it reruns every chip run |
+| chip mutants | not run | Yosys cannot read the `$error` in the memory model, an input of every partition's stamp |
+| repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engine versions | seen on trees with repeaters near the root (runs/engine-guides.md); the cause in OpenROAD is not known |
 | mirrored registers | 429 registers are placed mirrored and the legalizer after hold repair flips them back, moving their clock pins | the engine guides both pin positions (runs/engine-guides.md) |
-| half-mode repair | the half mode is laid over func in one session (`flow/chip/finish.tcl`), checked by a round trip that must leave func's figures unchanged | the installed OpenROAD's multi-mode scenes gave ideal launch clocks in func when tried, so one mode is timed at a time |
+| half-mode repair | the half mode is laid over func in one session (`flow/chip/finish.tcl`), checked by a round trip that must leave func's figures unchanged | the installed OpenROAD's multi-mode scenes gave ideal launch clocks in func when tried, and crashed with signal 6 in a later try |
 | layer figures | `flow/chip/layer_rc.tcl` holds the first chip's rc.json figures for M4 to M7 | a lone extracted wire scaled by 1.3; they were not derived again for another chip |
-| CI time | 1,416 s on 15 cores in the clean-clone rehearsal at commit 11f0129 (1,488 s at 7587d59 with a full-chip run beside it), against the aim of about 20 minutes (runs/ci-time.md) | a fresh clone has no build cache, so the reduced chip's partitions, placement and routed runs are rebuilt in every run; `flow/redo.sh` stamps hold absolute paths, so a checkout at another path redoes every stage |
-| cell counts | tile 25,815, coder 8,484, dmux 8,079 after synthesis against estimates of 18,000, 12,000 and 10,000; the first chip holds about 150,000 leaf cells against 106,000 | estimates; nothing was padded or cut |
+| CI time | 2,127 s on 15 cores in the clean-clone rehearsal at commit 92a262d, with the first chip's signoff runs sharing the machine; 1,416 s at 11f0129 on an idle machine; the routed stage's new split is estimated at about 1,300 s and not yet measured idle (runs/ci-time.md) | a clean checkout rebuilds the partitions and their views (536 s) and the placement (137 s) before the routed runs, whose CPU alone needs about 550 s of 15 cores; twenty minutes needs the partitions' builds kept between CI runs (runs/ci-time.md) |
+| cell counts | tile 25,815, coder 8,484, dmux 8,079 after synthesis against estimates of 18,000, 12,000 and 10,000; the first chip holds about 141,000 leaf cells in flat timing against 106,000 | estimates; nothing was padded or cut |
 | partition clock margin | dmux +0.5 ps, coder +5.4 ps setup at SS | the period is at the partitions' limit, as asked |
-| LVS | traced metal to pins only | the kit has no LVS deck; `make lvs` of the flow fails as installed |
-| chip netlist | `flow/chip/finish.tcl` writes none; the cross-check writes it from the routed database (`flow/crosscheck/netlist.tcl`) | `write_verilog` stopped with a namespace error after extraction in the same session |
+| LVS | signoff's lvs compares the GDS with the database (wires, cells, opens, shorts, wells) | the kit has no LVS deck; `make lvs` of the flow fails as installed |
 | held nets | `phase_en` and `rst_coder_sync_n` carry no parasitics in signoff | they are special wires, which the extractor skips |
 | RC calibration | lone sample wires; wide wires extract with the default width's resistance | ASAP7's extraction rules hold one resistance entry a layer |

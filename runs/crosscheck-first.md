@@ -72,3 +72,33 @@ spread 1.52 ps. Signoff's top-level slack equals the measurement's in every
 mode and corner (func SS setup -37.71 and hold +15.11 ps, FF hold -5.65 ps,
 half FF hold -13.94 ps), and its port-register skew is 27.79 ps against its
 limit of 37.5 ps.
+
+## `trunk8` on the rebuilt views
+
+`make -C flow/crosscheck ARR=first RUN=trunk8 CORES=4` (commit 85ae675, the
+netlist from the closing step) fails its tolerance:
+
+| mode | corner | view | skew measured | skew flat | spread of port differences |
+|---|---|---|---|---|---|
+| func | slow | late | 5.89 | 5.61 | 1.41 |
+| func | slow | early | 9.51 | 7.47 | 2.69 |
+| func | fast | late | 8.91 | 8.91 | 1.83 |
+| func | fast | early | 9.93 | 9.30 | 1.44 |
+| half | slow | late | 5.16 | 5.61 | 1.41 |
+| half | slow | early | 10.87 | 8.83 | 2.69 |
+| half | fast | late | 14.29 | 14.28 | 1.83 |
+| half | fast | early | 16.40 | 15.77 | 1.44 |
+
+Flat timing linked 141,005 leaf cells in 56 to 74 s a scenario. The largest
+port difference is -4.76 ps (`u_dmux/clk`, func slow early) and the largest
+spread 2.69 ps against the tolerance of 0.10 B = 2.25 ps. In the slow early
+view the partitions' latency tables read 3.2 to 4.6 ps above flat timing,
+3.2 to 4.0 ps on the coders and the dmux and 4.2 to 4.4 ps on the tiles, and
+the trunk part of the difference spreads over 2.2 ps (-1.07 to +1.15 ps),
+where flat timing sees a larger port slew than the views' pin loads give
+(57.7 against 51.9 ps at `u_tile0/clk` in the late view). The spread was
+1.52 ps on `trunk6-r1` with the earlier views. Signoff's slack equals the
+measurement's in every mode and corner (func SS setup +3.79 and hold +25.56
+ps, FF hold +12.85 ps). Flat setup at func SS reads -31.35 ps, which was not
+traced to its path here; flat input budgets count from a mean that includes
+the partitions' registers (see above).
