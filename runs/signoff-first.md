@@ -189,3 +189,14 @@ The trunk is no worse than the baseline in any check and better in slack and
 port-register skew. The pending list was then mended: the TT slew row went,
 since both runs now pass, and rows were added for the extracted slew at SS
 and for `base7`'s timing.
+
+Everything but drc was then run again on both with the mended list
+(`make -C flow/chip signoff ARR=first RUN=... ONLY=function,logic,timing,layout,lvs,project`):
+
+    SIGNOFF PARTIAL chip-first-trunk8 (not signed off): 16 passed; open: mutants, grid, routing, ir, lvs, parasitics, electrical, sdc, exceptions, levels, record; not run: drc
+    SIGNOFF FAIL chip-first-base7 (not signed off): 14 passed; failed: slack; open: mutants, grid, routing, ir, lvs, parasitics, clocks, electrical, sdc, exceptions, levels, record; not run: drc
+
+The baseline's slack still failed on half setup at TT (-53.5 ps, the
+divided clock's branch as at SS), which had no row; the row was added after
+this run and not run again. With drc open from the whole runs, no check of
+`trunk8` fails.
