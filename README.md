@@ -68,9 +68,10 @@ refinement round was due on `trunk8`, because its measured skew is inside
 | engine | builds the first chip's trunk in 88.7 s with every build check met: 6 stages, common targets 559.9 ps (SS) and 316.6 ps (FF) in its model, register window 22.5 ps around the registers' mean; port model error before refinement 4.1 to 7.7 ps of spread | runs/trunk-first.md, runs/trunk-target.md, runs/engine-accuracy.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 2.69 ps of spread on `trunk8` (tolerance 2.25 ps, missed) and 1.52 ps on `trunk6-r1`; its slack equals signoff's | runs/crosscheck-first.md |
-| full signoff | whole runs on `trunk8` and `base7` (`make -C flow/chip signoff`), then all but drc again with the mended pending list: trunk PARTIAL with 16 passed and none failed, base FAIL on slack; the trunk passes slack (42 of 42) and port-register skew (31.4 ps against 37.5) where the baseline fails them, and both fail electrical (extracted slew at SS on three pins) and show the same routing, DRC and LVS markers; every other item is open in signoff/pending | runs/signoff-first.md, signoff/pending |
+| full signoff | whole runs on `trunk8` and `base7` (`make -C flow/chip signoff`), then all but drc again with the mended pending list: trunk PARTIAL with 16 passed and none failed, base FAIL on slack; the trunk passes slack (42 of 42) and port-register skew (31.4 ps against 37.5) where the baseline fails them, and both read the extracted slew at SS over Liberty's limit on two or three pins and show the same routing, DRC and LVS markers; those and every other open item are listed in signoff/pending | runs/signoff-first.md, signoff/pending |
 | planted faults | F01, F02 and F03 caught in the CI rehearsal at commit 92a262d | runs/faults.md |
 | user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
+| release 1.0 | not made: the release run of `make full` from a clean checkout has not been run, and no release commit is named | |
 
 ### First chip, calamansi trunk against the stock tree
 
