@@ -208,3 +208,73 @@ times registers, and its report carries the same check.
 Not run: routing, measurement, signoff and refinement of these trees. A
 routed run of the new tree (`rw1`) stopped on a termination signal from
 outside the flow during the hold repair, before routing.
+
+## Why the reduced chip's trunk grew
+
+The clean-clone rehearsal at 92a262d measured 297.5 fF of trunk capacitance
+at SS on the reduced chip against the stock tree's 268.3 fF. The engine's
+own figure on that bundle is 278.2 fF (wire 189.6 fF). Each engine below
+was built at its commit and run on the rehearsal's reduced bundle with
+`calamansi-cts build --bundle BUNDLE --out DIR`. The trunk length sums the
+drawn wire of every net whose fanout holds a partition port or a
+clock-logic input, from each run's `tree.json`.
+
+| engine | stages | targets SS / FF (ps) | trunk C SS (fF) | trunk wire (fF) | trunk length (um) | failed checks |
+|---|---|---|---|---|---|---|
+| c3c317d | 7 | 509.9 / 284.3 | 191.5 | 116.0 | 1233 | none |
+| 1dd7db7, delay-model fixes | 7 | 583.8 / 313.8 | 201.5 | 125.1 | | none |
+| acca7a4, lowest target | 6 | 466.3 / 269.6 | 199.4 | 122.3 | 1298 | register window |
+| 3cf39ef, both merged | 7 | 524.4 / 289.4 | 221.8 | 135.8 | | register window, guides |
+| 91b87de, register balancing | 7 | 524.3 / 289.3 | 221.8 | 135.8 | 1445 | none |
+| 875fd9e (same tree as main) | 7 | 534.4 / 304.7 | 278.2 | 189.6 | 2025 | divider slew, guides |
+
+Two steps account for the growth. Merging the lowest target with the
+delay-model fixes made the 6-stage attempts miss the window, so the tree
+went back to 7 stages and about 22 fF heavier. The larger step, 56 fF, is
+875fd9e, which holds the divider's clock pin to 0.65 of the typical slew
+limit and keeps its driver from being sized down. On the reduced chip that
+driver is the top buffer (`ctr_buf_2283`, whose net carries `u_div/CLK` and
+both halves of the trunk). The hold sizes it from BUFx8 to BUFx12f before
+the padding program runs. With the share put back at 0.9 but the size
+still held, the tree is identical to main's, and with the share at 0.65
+but the size free, it is identical to 91b87de's, so the held size alone
+causes the growth. Moving the hold ahead of the target search changed
+nothing. All the extra length is padding wire on nets whose size did not
+change:
+
+| net | drives | 91b87de (um) | main (um) |
+|---|---|---|---|
+| ctr_net_2227 | u_coder1/clk | 11.3 | 115.1 |
+| ctr_net_2229 | u_coder0/clk | 10.1 | 119.6 |
+| ctr_net_2243 | u_tile1/clk | 9.4 | 69.9 |
+| ctr_net_2249 | tile3 branch, level 2 | 7.4 | 132.3 |
+| ctr_net_2265 | tile branches, level 3 | 257.1 | 305.1 |
+| ctr_net_2271 | level 4 | 261.4 | 320.6 |
+| ctr_net_2236 | coder branches, level 3 | 81.1 | 105.1 |
+| every other trunk net | | 807 | 863 |
+
+The padding on the coder port nets raises their port slew from 17 to 55 ps
+at SS. That puts 8 ps more on the coders' latency, and every other branch
+is padded by about 10 ps to follow, so the common target rises by 10 ps
+at SS and 15 ps at FF. The held size does not even meet its own limit on this chip.
+`u_div/CLK` ends at 42.6 ps against 39.0 ps because the register tree joins
+the root net after the hold, so the top buffer sees a slower input slew.
+A retime of the 91b87de tree with only the top buffer changed to BUFx12f
+moves every port 17.5 to 18.9 ps earlier at SS, so the size itself
+shifts the port spread by less than 1.5 ps. The wire comes from how the
+settle rounds respond, not from the size. The guide check's
+failure on `ctr_net_2451` is a net of the register tree and appears with
+3cf39ef, independent of the slew hold.
+
+No fix was found that keeps both chips. On the first chip's bundle, main
+gives 223.9 fF with `u_div/CLK` at 34.9 ps. Freeing the size gives 213.3 fF,
+but the pin reads 42.1 ps and the slew check fails. Freeing the size and holding the slew
+once after the register join, with no resize left to the
+corrections, gives 230.3 fF on the reduced chip with `u_div/CLK` at
+50.6 ps and a register-window miss. On the first chip the same change gives
+231.3 fF, which passes and is heavier than main. None of these changes is committed.
+
+Not run: routing and measurement of any of these trees. The settle rounds'
+spread after each round was logged only for the held-size build (round 0
+leaves 31 to 40 ps, which the wire rounds then close). Why they close it
+with about 600 um more wire was not traced further.
