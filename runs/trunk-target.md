@@ -222,9 +222,9 @@ clock-logic input, from each run's `tree.json`.
 | engine | stages | targets SS / FF (ps) | trunk C SS (fF) | trunk wire (fF) | trunk length (um) | failed checks |
 |---|---|---|---|---|---|---|
 | c3c317d | 7 | 509.9 / 284.3 | 191.5 | 116.0 | 1233 | none |
-| 1dd7db7, delay-model fixes | 7 | 583.8 / 313.8 | 201.5 | 125.1 | | none |
+| 1dd7db7, delay-model fixes | 7 | 583.8 / 313.8 | 201.5 | 125.1 | 1330 | none |
 | acca7a4, lowest target | 6 | 466.3 / 269.6 | 199.4 | 122.3 | 1298 | register window |
-| 3cf39ef, both merged | 7 | 524.4 / 289.4 | 221.8 | 135.8 | | register window, guides |
+| 3cf39ef, both merged | 7 | 524.4 / 289.4 | 221.8 | 135.8 | 1445 | register window, guides |
 | 91b87de, register balancing | 7 | 524.3 / 289.3 | 221.8 | 135.8 | 1445 | none |
 | 875fd9e (same tree as main) | 7 | 534.4 / 304.7 | 278.2 | 189.6 | 2025 | divider slew, guides |
 
@@ -251,7 +251,7 @@ change:
 | ctr_net_2265 | tile branches, level 3 | 257.1 | 305.1 |
 | ctr_net_2271 | level 4 | 261.4 | 320.6 |
 | ctr_net_2236 | coder branches, level 3 | 81.1 | 105.1 |
-| every other trunk net | | 807 | 863 |
+| every other trunk net | | 807.0 | 856.9 |
 
 The padding on the coder port nets raises their port slew from 17 to 55 ps
 at SS. That puts 8 ps more on the coders' latency, and every other branch
