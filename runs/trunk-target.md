@@ -256,25 +256,42 @@ change:
 The padding on the coder port nets raises their port slew from 17 to 55 ps
 at SS. That puts 8 ps more on the coders' latency, and every other branch
 is padded by about 10 ps to follow, so the common target rises by 10 ps
-at SS and 15 ps at FF. The held size does not even meet its own limit on this chip.
-`u_div/CLK` ends at 42.6 ps against 39.0 ps because the register tree joins
-the root net after the hold, so the top buffer sees a slower input slew.
-A retime of the 91b87de tree with only the top buffer changed to BUFx12f
-moves every port 17.5 to 18.9 ps earlier at SS, so the size itself
-shifts the port spread by less than 1.5 ps. The wire comes from how the
-settle rounds respond, not from the size. The guide check's
-failure on `ctr_net_2451` is a net of the register tree and appears with
-3cf39ef, independent of the slew hold.
+at SS and 15 ps at FF. A retime of the 91b87de tree with only the top
+buffer changed to BUFx12f moves every port 17.5 to 18.9 ps earlier at SS,
+so the size itself shifts the port spread by less than 1.5 ps. The wire
+comes from the settle rounds, not from the size. With the size held, the
+sizing round leaves a spread of 31 to 40 ps on the 7-stage attempt, and
+the wire-only rounds that follow close it with about 580 um more padding.
 
-No fix was found that keeps both chips. On the first chip's bundle, main
-gives 223.9 fF with `u_div/CLK` at 34.9 ps. Freeing the size gives 213.3 fF,
-but the pin reads 42.1 ps and the slew check fails. Freeing the size and holding the slew
-once after the register join, with no resize left to the
-corrections, gives 230.3 fF on the reduced chip with `u_div/CLK` at
-50.6 ps and a register-window miss. On the first chip the same change gives
-231.3 fF, which passes and is heavier than main. None of these changes is committed.
+The held size does not meet its own limit on this chip either.
+`u_div/CLK` sits 13 um from the top buffer, but that buffer's net carries
+196 um of wire to the two trunk halves, and its input slew comes from the
+root net. The hold runs before the register tree joins the root net, and
+`u_div/CLK` ends at 42.6 ps against 39.0 ps. Holding the slew again after
+the padding is drawn takes the driver to BUFx16f, and the pin then reads
+48.3 ps, more than at BUFx12f. So on the reduced chip,
+sizing that driver cannot hold the pin at 0.65 of the limit. The guide
+check's failure on `ctr_net_2451` has a different cause. That net belongs
+to the register tree (a BUFx4 at level 5 with 146 um of wire and no port
+below it). It already fails at 3cf39ef, before the slew hold existed, and
+passes at 91b87de.
 
-Not run: routing and measurement of any of these trees. The settle rounds'
-spread after each round was logged only for the held-size build (round 0
-leaves 31 to 40 ps, which the wire rounds then close). Why they close it
-with about 600 um more wire was not traced further.
+Every variant below was built on both bundles. The first chip's
+build at main gives 223.9 fF with `u_div/CLK` at 34.9 ps.
+
+| variant of main | reduced C SS (fF) | reduced u_div/CLK (ps) | first C SS (fF) | first u_div/CLK (ps) | other failed checks |
+|---|---|---|---|---|---|
+| main | 278.2 | 42.6 | 223.9 | 34.9 | reduced: guides |
+| size free after the hold (as 91b87de) | 221.8 | 52.3 | 213.3 | 42.1 | none |
+| hold after the sizing round, again after drawing | 230.3 | 50.6 | 231.3 | 37.1 | reduced: register window |
+| hold only after drawing, size free before | 230.3 | 50.6 | 231.3 | 37.0 | reduced: register window |
+| main, hold again after drawing | 234.1 | 48.3 | 223.9 | 34.9 | reduced: guides |
+| main, hold timed with the leaf nets | 278.2 | 42.6 | 223.9 | 34.9 | reduced: guides |
+
+None of them keeps every check on both chips without making the first chip
+heavier, so none is committed. The divider's pin needs a shorter net or a
+driver of its own rather than a larger top buffer, and that topology change
+has not been built.
+
+Not run: routing and measurement of any of these trees, and the typical
+slew of `u_div/CLK` against the top buffer's size on one fixed tree.
