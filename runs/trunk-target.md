@@ -288,10 +288,30 @@ build at main gives 223.9 fF with `u_div/CLK` at 34.9 ps.
 | main, hold again after drawing | 234.1 | 48.3 | 223.9 | 34.9 | reduced: guides |
 | main, hold timed with the leaf nets | 278.2 | 42.6 | 223.9 | 34.9 | reduced: guides |
 
-None of them keeps every check on both chips without making the first chip
-heavier, so none is committed. The divider's pin needs a shorter net or a
-driver of its own rather than a larger top buffer, and that topology change
-has not been built.
+None of these variants passes every check on both chips without making the
+first chip heavier. The build now settles the trunk four ways, with and
+without the top buffer moved and with and without the held sizes. A trunk
+whose register pins keep their share wins, and otherwise the lower targets
+win among trunks that meet the build, as before. On the first chip only
+the held variants keep the divider's pin, so its build is unchanged. On the
+reduced chip no variant keeps it, and the free variant wins on its lower
+targets.
+
+| bundle, engine | trunk C SS (fF) | wire (fF) | targets SS / FF (ps) | u_div/CLK (ps) | failed checks | run time |
+|---|---|---|---|---|---|---|
+| reduced, main | 278.2 | 189.6 | 534.4 / 304.7 | 42.6 (BUFx12f) | divider slew, guides | 167 s |
+| reduced, this change | 221.8 | 135.8 | 524.3 / 289.3 | 52.3 (BUFx8) | divider slew | 159 s |
+| first, main | 223.9 | 138.5 | 559.9 / 316.6 | 34.9 (BUFx12f) | none | 76 s |
+| first, this change | 223.9 | 138.5 | 559.9 / 316.6 | 34.9 (BUFx12f) | none | 86 s |
+
+On the reduced chip the engine's trunk is now 17.3% below the stock tree's
+268.3 fF as measured in the rehearsal. The rehearsal's measured trunk stood
+7% above the engine's own figure (297.5 against 278.2 fF), so the measured
+margin may fall short of 15%. The divider's pin still fails its share
+there (52.3 ps against 39.0 ps, inside the 60 ps limit). It needs a shorter
+net or a driver of its own rather than a larger top buffer, and that
+topology change has not been built.
 
 Not run: routing and measurement of any of these trees, and the typical
-slew of `u_div/CLK` against the top buffer's size on one fixed tree.
+slew of `u_div/CLK` against the top buffer's size on one fixed tree. The
+run times were taken with other builds running beside them.
