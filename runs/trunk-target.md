@@ -208,3 +208,110 @@ times registers, and its report carries the same check.
 Not run: routing, measurement, signoff and refinement of these trees. A
 routed run of the new tree (`rw1`) stopped on a termination signal from
 outside the flow during the hold repair, before routing.
+
+## Why the reduced chip's trunk grew
+
+The clean-clone rehearsal at 92a262d measured 297.5 fF of trunk capacitance
+at SS on the reduced chip against the stock tree's 268.3 fF. The engine's
+own figure on that bundle is 278.2 fF (wire 189.6 fF). Each engine below
+was built at its commit and run on the rehearsal's reduced bundle with
+`calamansi-cts build --bundle BUNDLE --out DIR`. The trunk length sums the
+drawn wire of every net whose fanout holds a partition port or a
+clock-logic input, from each run's `tree.json`.
+
+| engine | stages | targets SS / FF (ps) | trunk C SS (fF) | trunk wire (fF) | trunk length (um) | failed checks |
+|---|---|---|---|---|---|---|
+| c3c317d | 7 | 509.9 / 284.3 | 191.5 | 116.0 | 1233 | none |
+| 1dd7db7, delay-model fixes | 7 | 583.8 / 313.8 | 201.5 | 125.1 | 1330 | none |
+| acca7a4, lowest target | 6 | 466.3 / 269.6 | 199.4 | 122.3 | 1298 | register window |
+| 3cf39ef, both merged | 7 | 524.4 / 289.4 | 221.8 | 135.8 | 1445 | register window, guides |
+| 91b87de, register balancing | 7 | 524.3 / 289.3 | 221.8 | 135.8 | 1445 | none |
+| 875fd9e (same tree as main) | 7 | 534.4 / 304.7 | 278.2 | 189.6 | 2025 | divider slew, guides |
+
+Two steps account for the growth. Merging the lowest target with the
+delay-model fixes made the 6-stage attempts miss the window, so the tree
+went back to 7 stages and about 22 fF heavier. The larger step, 56 fF, is
+875fd9e, which holds the divider's clock pin to 0.65 of the typical slew
+limit and keeps its driver from being sized down. On the reduced chip that
+driver is the top buffer (`ctr_buf_2283`, whose net carries `u_div/CLK` and
+both halves of the trunk). The hold sizes it from BUFx8 to BUFx12f before
+the padding program runs. With the share put back at 0.9 but the size
+still held, the tree is identical to main's, and with the share at 0.65
+but the size free, it is identical to 91b87de's, so the held size alone
+causes the growth. Moving the hold ahead of the target search changed
+nothing. All the extra length is padding wire on nets whose size did not
+change:
+
+| net | drives | 91b87de (um) | main (um) |
+|---|---|---|---|
+| ctr_net_2227 | u_coder1/clk | 11.3 | 115.1 |
+| ctr_net_2229 | u_coder0/clk | 10.1 | 119.6 |
+| ctr_net_2243 | u_tile1/clk | 9.4 | 69.9 |
+| ctr_net_2249 | tile3 branch, level 2 | 7.4 | 132.3 |
+| ctr_net_2265 | tile branches, level 3 | 257.1 | 305.1 |
+| ctr_net_2271 | level 4 | 261.4 | 320.6 |
+| ctr_net_2236 | coder branches, level 3 | 81.1 | 105.1 |
+| every other trunk net | | 807.0 | 856.9 |
+
+The padding on the coder port nets raises their port slew from 17 to 55 ps
+at SS. That puts 8 ps more on the coders' latency, and every other branch
+is padded by about 10 ps to follow, so the common target rises by 10 ps
+at SS and 15 ps at FF. A retime of the 91b87de tree with only the top
+buffer changed to BUFx12f moves every port 17.5 to 18.9 ps earlier at SS,
+so the size itself shifts the port spread by less than 1.5 ps. The wire
+comes from the settle rounds, not from the size. With the size held, the
+sizing round leaves a spread of 31 to 40 ps on the 7-stage attempt, and
+the wire-only rounds that follow close it with about 580 um more padding.
+
+The held size does not meet its own limit on this chip either.
+`u_div/CLK` sits 13 um from the top buffer, but that buffer's net carries
+196 um of wire to the two trunk halves, and its input slew comes from the
+root net. The hold runs before the register tree joins the root net, and
+`u_div/CLK` ends at 42.6 ps against 39.0 ps. Holding the slew again after
+the padding is drawn takes the driver to BUFx16f, and the pin then reads
+48.3 ps, more than at BUFx12f. So on the reduced chip,
+sizing that driver cannot hold the pin at 0.65 of the limit. The guide
+check's failure on `ctr_net_2451` has a different cause. That net belongs
+to the register tree (a BUFx4 at level 5 with 146 um of wire and no port
+below it). It already fails at 3cf39ef, before the slew hold existed, and
+passes at 91b87de.
+
+Every variant below was built on both bundles. The first chip's
+build at main gives 223.9 fF with `u_div/CLK` at 34.9 ps.
+
+| variant of main | reduced C SS (fF) | reduced u_div/CLK (ps) | first C SS (fF) | first u_div/CLK (ps) | other failed checks |
+|---|---|---|---|---|---|
+| main | 278.2 | 42.6 | 223.9 | 34.9 | reduced: guides |
+| size free after the hold (as 91b87de) | 221.8 | 52.3 | 213.3 | 42.1 | none |
+| hold after the sizing round, again after drawing | 230.3 | 50.6 | 231.3 | 37.1 | reduced: register window |
+| hold only after drawing, size free before | 230.3 | 50.6 | 231.3 | 37.0 | reduced: register window |
+| main, hold again after drawing | 234.1 | 48.3 | 223.9 | 34.9 | reduced: guides |
+| main, hold timed with the leaf nets | 278.2 | 42.6 | 223.9 | 34.9 | reduced: guides |
+
+None of these variants passes every check on both chips without making the
+first chip heavier. The build now settles the trunk four ways, with and
+without the top buffer moved and with and without the held sizes. A trunk
+whose register pins keep their share wins, and otherwise the lower targets
+win among trunks that meet the build, as before. On the first chip only
+the held variants keep the divider's pin, so its build is unchanged. On the
+reduced chip no variant keeps it, and the free variant wins on its lower
+targets.
+
+| bundle, engine | trunk C SS (fF) | wire (fF) | targets SS / FF (ps) | u_div/CLK (ps) | failed checks | run time |
+|---|---|---|---|---|---|---|
+| reduced, main | 278.2 | 189.6 | 534.4 / 304.7 | 42.6 (BUFx12f) | divider slew, guides | 167 s |
+| reduced, this change | 221.8 | 135.8 | 524.3 / 289.3 | 52.3 (BUFx8) | divider slew | 159 s |
+| first, main | 223.9 | 138.5 | 559.9 / 316.6 | 34.9 (BUFx12f) | none | 76 s |
+| first, this change | 223.9 | 138.5 | 559.9 / 316.6 | 34.9 (BUFx12f) | none | 86 s |
+
+On the reduced chip the engine's trunk is now 17.3% below the stock tree's
+268.3 fF as measured in the rehearsal. The rehearsal's measured trunk stood
+7% above the engine's own figure (297.5 against 278.2 fF), so the measured
+margin may fall short of 15%. The divider's pin still fails its share
+there (52.3 ps against 39.0 ps, inside the 60 ps limit). It needs a shorter
+net or a driver of its own rather than a larger top buffer, and that
+topology change has not been built.
+
+Not run: routing and measurement of any of these trees, and the typical
+slew of `u_div/CLK` against the top buffer's size on one fixed tree. The
+run times were taken with other builds running beside them.
