@@ -167,3 +167,17 @@ The engine's build alone took 208 s of the trunk's time (7 stages after two
 failed attempts at 6), where it took 7 s at c3c317d. The partitions took 740 s
 against 536 s. With the machine shared, this run does not measure the
 routed stage's new split; the estimate above stands unmeasured.
+
+## Rehearsal at 214fc1c
+
+The same clean-clone rehearsal at commit 214fc1c (engine as at 92a262d), with
+PATH holding only the system folders, so that `.ci/run` found the account's
+Rust toolchain itself, and the machine shared for its first third with the
+first chip's signoff runs:
+
+    suites: 12 passed, 0 failed in 1816s on 15 cores
+
+The reduced partitions took 663 to 697 s, the placement 173 s, the stock runs
+682 and 683 s and the trunk 544 s (its build 208 s of it) with its
+refinement round 361 s. The reduced chip's outcome is that of 92a262d: 7
+steps passed, both guide checks failed, 23 of 29 bars.
