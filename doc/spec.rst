@@ -701,10 +701,6 @@ engine's model, timed at its driver's input slew at the slow corner. On run
 58.7 ps in the model on the engine's own wire, and 86.5 ps in the same model
 on the run's extracted net, whose wire capacitance was 19.2 fF against the
 estimate's 14.4 fF. The build sizes up the buffer that drives such a pin
-until it holds. The trunk is settled twice more with that buffer free to
-shrink, because a held size can miss the share once the register tree joins
-the root net and the padding is drawn, and its padding can then cost more
-than the size gains. A trunk whose register pins keep their share wins over
-one that does not, and among the rest the lower targets win as before. A
-pin over its share, or one that the root port drives with no cell to time
-it, fails the build.
+until it holds, and the padding program never sizes that buffer down. A pin
+over its share, or one that the root port drives with no cell to time it,
+fails the build.

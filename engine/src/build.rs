@@ -885,8 +885,7 @@ pub const TRUNK_REGISTER_SLEW_SHARE: f64 = 0.65;
 /// Sizes up the buffer that drives a register clock pin on a trunk net
 /// until the pin's slew at the typical corner is within its share of
 /// sign-off's limit, and returns those drivers. The padding program then
-/// balances the ports around the new sizes, and in the held variants of
-/// `settle` must not size them down.
+/// balances the ports around the new sizes and must not size them down.
 pub fn hold_trunk_register_slew(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) -> Result<HashSet<usize>> {
     let limit = TRUNK_REGISTER_SLEW_SHARE * bundle.typical.max_register_slew_ps;
     for _ in 0..settings.buffers.len() {
@@ -2357,53 +2356,32 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
 /// Reserve, the tree-wide program in rounds with the wire drawn between
 /// them, then guides and track use.
 pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Built) -> Result<Finished> {
-    // the variants are independent, so they settle side by side
-    let variants = [(false, true), (true, true), (false, false), (true, false)];
-    let results: Vec<Result<Finished>> = std::thread::scope(|scope| {
-        let handles: Vec<_> = variants
-            .iter()
-            .map(|&(move_top, hold_size)| {
-                let copy = built.clone();
-                scope.spawn(move || settle_with(bundle, settings, router, copy, move_top, hold_size))
-            })
-            .collect();
-        handles.into_iter().map(|h| h.join().unwrap_or_else(|_| Err(Error::internal("a settling thread panicked")))).collect()
+    // the two variants are independent, so they settle side by side
+    let copy = built.clone();
+    let (kept, moved) = std::thread::scope(|scope| {
+        let other = scope.spawn(|| settle_with(bundle, settings, router, copy, false));
+        let moved = settle_with(bundle, settings, router, built, true);
+        (other.join().unwrap_or_else(|_| Err(Error::internal("a settling thread panicked"))), moved)
     });
-    let finished = results.into_iter().collect::<Result<Vec<Finished>>>()?;
-    let slew_limit = TRUNK_REGISTER_SLEW_SHARE * bundle.typical.max_register_slew_ps;
-    let judge = |f: &Finished| -> Result<(bool, bool, f64, f64)> {
+    let (kept, moved) = (kept?, moved?);
+    let judge = |f: &Finished| -> (bool, f64, f64) {
         let worst = spreads(&f.timings, &partition_ports(&f.trunk, bundle)).into_iter().fold(0.0, f64::max);
         let targets: f64 = f.targets.iter().filter(|(k, _)| k.1 == View::Late).map(|(_, t)| t).sum();
         let window = settings.register_window_ps + 1e-6;
         let registers_in = register_window(&f.trunk, bundle, &settings.slots, &f.timings)
             .iter()
             .all(|&(_, low, mean, high)| mean - low <= window && high - mean <= window);
-        let slews_in = trunk_register_slews(bundle, &f.trunk, &f.timings, &settings.slots)?
-            .iter()
-            .all(|&(_, slew)| slew.is_some_and(|s| s <= slew_limit));
-        Ok((f.misses.is_empty() && f.overloaded.is_empty() && registers_in, slews_in, worst, targets))
+        (f.misses.is_empty() && f.overloaded.is_empty() && registers_in, worst, targets)
     };
-    let scores = finished.iter().map(judge).collect::<Result<Vec<_>>>()?;
-    // trunks that meet the build first, then those whose register pins keep
-    // their slew, then the lower targets among met trunks, else the smaller
-    // spread; a held driver size that still misses its slew buys nothing,
-    // so the trunk that sized it freely competes on targets
-    let better = |a: &(bool, bool, f64, f64), b: &(bool, bool, f64, f64)| {
-        if a.0 != b.0 {
-            return a.0;
-        }
-        if a.1 != b.1 {
-            return a.1;
-        }
-        if a.0 { a.3 < b.3 } else { a.2 < b.2 }
+    let (a, b) = (judge(&kept), judge(&moved));
+    // the lower targets win among trunks that meet the build, else the smaller spread
+    let take_moved = match (a.0, b.0) {
+        (true, true) => b.2 < a.2,
+        (false, true) => true,
+        (true, false) => false,
+        (false, false) => b.1 < a.1,
     };
-    let mut best = 0;
-    for k in 1..scores.len() {
-        if better(&scores[k], &scores[best]) {
-            best = k;
-        }
-    }
-    Ok(finished.into_iter().nth(best).unwrap())
+    Ok(if take_moved { moved } else { kept })
 }
 
 /// Where every corner's ports fit the window but not around its common
@@ -2437,9 +2415,8 @@ fn recenter_targets(
     }
 }
 
-/// `settle`, with or without the top buffer moved first, and with or
-/// without the sizes that hold the register slews kept from shrinking.
-fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Built, move_top: bool, hold_size: bool) -> Result<Finished> {
+/// `settle`, with or without the top buffer moved first.
+fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Built, move_top: bool) -> Result<Finished> {
     let mut trunk = built.trunk;
     let mut sites = built.sites;
     let window = 0.5 * settings.bound_ps;
@@ -2451,7 +2428,7 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
     speed_up_latest(&mut trunk, bundle, settings)?;
     let held = hold_trunk_register_slew(&mut trunk, bundle, settings)?;
     let keeps_size = |t: &Trunk, k: &Knob| match k {
-        Knob::Resize { node, from, to } if hold_size && held.contains(node) => {
+        Knob::Resize { node, from, to } if held.contains(node) => {
             let rank = |m: &str| settings.buffers.iter().position(|b| b == m);
             t.nodes[*node].master == *from && rank(to) > rank(from)
         }

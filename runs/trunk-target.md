@@ -315,3 +315,15 @@ topology change has not been built.
 Not run: routing and measurement of any of these trees, and the typical
 slew of `u_div/CLK` against the top buffer's size on one fixed tree. The
 run times were taken with other builds running beside them.
+
+### The four-way settle on the routed reduced chip, withdrawn
+
+The four-way settle was routed once on the reduced chip
+(`tests/e2e/run.sh routed` in a clean clone at commit 7e58ee3, 15 cores). The
+measured trunk came out heavier, not lighter: 314.2 fF at SS (wire 212.4 fF,
+40 nets) against 297.5 fF with the engine before it and the stock tree's
+268.3 fF, where the engine's own figure was 221.8 fF. Skew stayed inside the
+bound (19.0 ps at most), but func hold at FF fell to -13.9 ps (TNS -585.2 ps)
+and 21 of 29 bars were met, against 23 before. The engine's capacitance
+figure on the reduced chip's padded nets misses the routed one by 40%, so the
+change was taken out again; the engine is back at the first chip's `trunk8`.
