@@ -7,20 +7,29 @@ test:
 	tests/run_all.sh
 
 # every full-size result from committed files, under the run names that the
-# README and runs/ quote
+# README and runs/ quote; the baseline and its rerun route side by side, and
+# the baseline's signoff runs beside the trunk
 full:
 	$(MAKE) -C flow -j3 partitions VARIANT=full CORES=$(CORES)
 	$(MAKE) -C flow -j3 views VARIANT=full
 	$(MAKE) -C flow/chip place ARR=first CORES=$(CORES)
-	$(MAKE) -C flow/chip baseline ARR=first RUN=base7 CORES=$(CORES)
-	$(MAKE) -C flow/chip baseline ARR=first RUN=rerun7 CORES=$(CORES)
+	$(MAKE) -j2 full-base-base7 full-base-rerun7
 	$(MAKE) -C flow/trunk bundle measure-base ARR=first BASE=base7
 	$(MAKE) -C flow/trunk measure-base ARR=first BASE=rerun7
+	$(MAKE) -j2 full-trunk full-signoff-base7
+	$(MAKE) -C flow/trunk picture ARR=first RUN=trunk8
+
+.PHONY: full-trunk full-signoff-base7
+full-base-%:
+	$(MAKE) -C flow/chip baseline ARR=first RUN=$* CORES=$(CORES)
+
+full-trunk:
 	$(MAKE) -C flow/trunk trunk ARR=first RUN=trunk8 CORES=$(CORES)
 	-python3 tests/e2e/compare.py $(FIRST)/base7/measure/measure.json \
 	  $(FIRST)/trunk8/measure/measure.json --rerun $(FIRST)/rerun7/measure/measure.json
 	-$(MAKE) -C flow/trunk check-trunk ARR=first RUN=trunk8
 	-$(MAKE) -C flow/crosscheck ARR=first RUN=trunk8 CORES=$(CORES)
-	-$(MAKE) -C flow/chip signoff ARR=first RUN=base7 CORES=$(CORES)
 	-$(MAKE) -C flow/chip signoff ARR=first RUN=trunk8 CORES=$(CORES)
-	$(MAKE) -C flow/trunk picture ARR=first RUN=trunk8
+
+full-signoff-base7:
+	-$(MAKE) -C flow/chip signoff ARR=first RUN=base7 CORES=$(CORES)

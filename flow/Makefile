@@ -26,7 +26,10 @@ $(PARTITIONS):
 stage-%:
 	$(call orfs,$(BLOCK)) $*
 
-.PHONY: views
+.PHONY: views views-typical
 views: $(addprefix views-,$(PARTITIONS))
+views-typical: $(addprefix views-typical-,$(PARTITIONS))
+views-typical-%:
+	$(MAKE) -C views BLOCK=$* VARIANT=$(VARIANT) typical
 views-%:
 	$(MAKE) -C views BLOCK=$* VARIANT=$(VARIANT)

@@ -19,26 +19,26 @@ gds = "build/chip/$arrangement/$run/6_final.gds"
 name = "fakeram7_256x32"
 model = ["rtl/mem/fakeram7_256x32.sv"]
 
-# The partitions have slow and fast views only. The typical corner reads
-# the slow view, so its slack and port figures through the partitions are
-# those of the slow view.
+# The partitions' flows ran at slow and fast; their typical views are written
+# from the same routed databases with the kit's typical Liberty, in a session
+# of their own (make -C flow views-typical), for signoff's typical corner.
 [[macro]]
 name = "tile"
 lef = "build/views/tile-full/tile.lef"
 gds = "build/flow/tile-full/results/asap7/tile/full/6_final.gds"
-lib = { slow = "build/views/tile-full/tile_slow.lib", typical = "build/views/tile-full/tile_slow.lib", fast = "build/views/tile-full/tile_fast.lib" }
+lib = { slow = "build/views/tile-full/tile_slow.lib", typical = "build/views/tile-full/tile_typical.lib", fast = "build/views/tile-full/tile_fast.lib" }
 
 [[macro]]
 name = "coder"
 lef = "build/views/coder-full/coder.lef"
 gds = "build/flow/coder-full/results/asap7/coder/full/6_final.gds"
-lib = { slow = "build/views/coder-full/coder_slow.lib", typical = "build/views/coder-full/coder_slow.lib", fast = "build/views/coder-full/coder_fast.lib" }
+lib = { slow = "build/views/coder-full/coder_slow.lib", typical = "build/views/coder-full/coder_typical.lib", fast = "build/views/coder-full/coder_fast.lib" }
 
 [[macro]]
 name = "dmux"
 lef = "build/views/dmux-full/dmux.lef"
 gds = "build/flow/dmux-full/results/asap7/dmux/full/6_final.gds"
-lib = { slow = "build/views/dmux-full/dmux_slow.lib", typical = "build/views/dmux-full/dmux_slow.lib", fast = "build/views/dmux-full/dmux_fast.lib" }
+lib = { slow = "build/views/dmux-full/dmux_slow.lib", typical = "build/views/dmux-full/dmux_typical.lib", fast = "build/views/dmux-full/dmux_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -112,6 +112,7 @@ SIGNOFF_OUT := $(ROOT)/build/signoff/chip-$(ARR)-$(RUN)$(if $(ONLY),-$(subst $(c
 signoff: close
 	@test "$(ARR)" != reduced || { echo "chip: signoff/chip.toml names the full partitions' views" >&2; exit 1; }
 	@mkdir -p $(dir $(SIGNOFF_OUT))
+	$(MAKE) -C $(ROOT)/flow -j3 views-typical VARIANT=$(PARTITION_VARIANT)
 	cd $(ROOT) && signoff run signoff/chip.toml -D arrangement=$(ARR) -D run=$(RUN) -j $(CORES) \
 	  --out $(SIGNOFF_OUT) $(if $(ONLY),--only $(ONLY)) >$(SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|ERROR|OPEN)' $(SIGNOFF_OUT).log; tail -1 $(SIGNOFF_OUT).log; test $$status -eq 0

@@ -32,11 +32,15 @@ orfs_value = $(shell env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory 
   DESIGN_CONFIG=$(CONFIG) FLOW_VARIANT=$(VARIANT) VARIANT=$(VARIANT) print-$(1) | sed 's/^$(1)[ :=]*//')
 libs_slow := $(call orfs_value,SLOW_LIB_FILES)
 libs_fast := $(call orfs_value,FAST_LIB_FILES)
+# the typical view, for signoff's typical corner only: the block's own flow
+# ran at slow and fast, so its typical Liberty is the kit's TT set with the
+# memory's one view
+libs_typical := $(call orfs_value,TC_NLDM_LIB_FILES) $(filter %/fakeram7_256x32.lib,$(libs_slow))
 
 session = VIEW_ODB=$(ODB) VIEW_SDC=$(SDC) VIEW_SPEF=$(SPEF) VIEW_WORK=$(OUT) VIEW_BLOCK=$(BLOCK)
 openroad = openroad -exit -no_init -threads 1
 
-.PHONY: all finished lef lib lib-slow lib-fast latency latency-slow latency-fast check
+.PHONY: all finished lef lib lib-slow lib-fast lib-typical latency latency-slow latency-fast check typical
 all: check
 
 finished:
@@ -52,7 +56,7 @@ lef: finished
 
 lib: lib-slow lib-fast
 
-lib-slow lib-fast: lib-%: finished
+lib-slow lib-fast lib-typical: lib-%: finished
 	@mkdir -p $(OUT)/logs $(OUT)/stamps
 	@test -f $(OUT)/$(BLOCK)_$*.lib || rm -f $(OUT)/stamps/lib-$*
 	@test -n "$(libs_$*)" || { echo "views: $(CONFIG) gives no $* Liberty" >&2; exit 1; }
@@ -85,6 +89,12 @@ check: lef lib latency
 	tclsh $(VIEWS)/check.tcl lib $(OUT)/$(BLOCK)_fast.lib $(BLOCK) $(OUT)/latency.json fast $(MODEL_SLEW)
 	tclsh $(VIEWS)/check.tcl corners $(OUT)/$(BLOCK)_slow.lib $(BLOCK) $(OUT)/$(BLOCK)_fast.lib
 	tclsh $(VIEWS)/check.tcl lef $(OUT)/$(BLOCK).lef $(BLOCK) "$(BLOCKED_LAYERS)" "$(FREE_LAYERS)"
+
+# a typical view, written in a session of its own like the others, and
+# ordered between the slow and fast ones
+typical: lef lib-typical
+	tclsh $(VIEWS)/check.tcl corners $(OUT)/$(BLOCK)_slow.lib $(BLOCK) $(OUT)/$(BLOCK)_typical.lib
+	tclsh $(VIEWS)/check.tcl corners $(OUT)/$(BLOCK)_typical.lib $(BLOCK) $(OUT)/$(BLOCK)_fast.lib
 
 print-%:
 	@echo $($*)

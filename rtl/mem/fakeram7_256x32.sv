@@ -19,8 +19,9 @@ module fakeram7_256x32 (
   end
 
   // an unknown control input in an enabled cycle corrupts the macro, so flag it
+  // (a plain message, which every synthesis front end reads; the benches fail on it)
   always @(posedge clk)
     if (ce_in === 1'bx || (ce_in && (^we_in === 1'bx || ^addr_in === 1'bx)))
-      $error("fakeram7_256x32 %m: unknown control at an enabled edge");
+      $display("ERROR: fakeram7_256x32 %m: unknown control at an enabled edge");
 
 endmodule
