@@ -9,7 +9,9 @@ $(error FLOW_HOME is not set)
 endif
 
 work = $(BUILD)/$(1)-$(VARIANT)
-orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+# the stock flow is not safe under a parent's -j: it names results that
+# only another step writes, so it always runs one step at a time
+orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(call work,$(1)) FLOW_VARIANT=$(VARIANT) VARIANT=$(VARIANT) NUM_CORES=$(CORES)
 
 .PHONY: all partitions $(PARTITIONS)

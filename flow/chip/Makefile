@@ -26,7 +26,9 @@ PLACE_SOURCES := $(addprefix $(CHIP)/,config.mk geometry.tcl names.tcl dont_touc
 
 WORK := $(BUILD)/orfs
 RESULTS := $(WORK)/results/asap7/chip/$(ARR)
-orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHIP)/config.mk WORK_HOME=$(WORK) \
+# the stock flow is not safe under a parent's -j: it names results that
+# only another step writes, so it always runs one step at a time
+orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHIP)/config.mk WORK_HOME=$(WORK) \
   FLOW_VARIANT=$(ARR) ARR=$(ARR) VIEWS=$(VIEWS_DIR) NUM_CORES=$(CORES)
 
 .PHONY: place baseline close signoff exceptions wells geometry views-present picture
