@@ -13,13 +13,13 @@ full:
 	$(MAKE) -C flow -j3 partitions VARIANT=full CORES=$(CORES)
 	$(MAKE) -C flow -j3 views VARIANT=full
 	$(MAKE) -C flow/chip place ARR=first CORES=$(CORES)
-	$(MAKE) -j2 full-base-base7 full-base-rerun7
+	$(MAKE) -j3 full-base-base7 full-base-rerun7 full-signoff-partitions
 	$(MAKE) -C flow/trunk bundle measure-base ARR=first BASE=base7
 	$(MAKE) -C flow/trunk measure-base ARR=first BASE=rerun7
 	$(MAKE) -j2 full-trunk full-signoff-base7
 	$(MAKE) -C flow/trunk picture ARR=first RUN=trunk8
 
-.PHONY: full-trunk full-signoff-base7
+.PHONY: full-trunk full-signoff-base7 full-signoff-partitions
 full-base-%:
 	$(MAKE) -C flow/chip baseline ARR=first RUN=$* CORES=$(CORES)
 
@@ -29,7 +29,17 @@ full-trunk:
 	  $(FIRST)/trunk8/measure/measure.json --rerun $(FIRST)/rerun7/measure/measure.json
 	-$(MAKE) -C flow/trunk check-trunk ARR=first RUN=trunk8
 	-$(MAKE) -C flow/crosscheck ARR=first RUN=trunk8 CORES=$(CORES)
-	-$(MAKE) -C flow/chip signoff ARR=first RUN=trunk8 CORES=$(CORES)
+	-$(MAKE) -C flow/chip signoff ARR=first RUN=trunk8 CORES=$(CORES) RECORD=1
 
 full-signoff-base7:
-	-$(MAKE) -C flow/chip signoff ARR=first RUN=base7 CORES=$(CORES)
+	-$(MAKE) -C flow/chip signoff ARR=first RUN=base7 CORES=$(CORES) RECORD=1
+
+# each partition's whole signoff, which the top's check of levels reads; one
+# at a time, as each records its figures in the same file
+full-signoff-partitions:
+	@mkdir -p build/signoff
+	-for block in tile coder dmux; do \
+	  signoff run signoff/$$block.toml -j 4 --record --out build/signoff/$$block-full \
+	    >build/signoff/$$block-full.log 2>&1; \
+	  grep -E '^(FAIL|ERROR|OPEN)' build/signoff/$$block-full.log; tail -1 build/signoff/$$block-full.log; \
+	done

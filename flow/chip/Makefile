@@ -107,7 +107,7 @@ wells:
 
 # signoff of a finished run, from the project's root, in its own folder
 # under build/signoff; ONLY=drc (groups or checks) makes a partial run
-# beside it
+# beside it, and RECORD=1 writes its figures to runs/signoff.csv
 ONLY ?=
 comma := ,
 SIGNOFF_OUT := $(ROOT)/build/signoff/chip-$(ARR)-$(RUN)$(if $(ONLY),-$(subst $(comma),-,$(ONLY)))
@@ -116,7 +116,7 @@ signoff: close
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	$(MAKE) -C $(ROOT)/flow -j3 views-typical VARIANT=$(PARTITION_VARIANT)
 	cd $(ROOT) && signoff run signoff/chip.toml -D arrangement=$(ARR) -D run=$(RUN) -j $(CORES) \
-	  --out $(SIGNOFF_OUT) $(if $(ONLY),--only $(ONLY)) >$(SIGNOFF_OUT).log 2>&1; \
+	  --out $(SIGNOFF_OUT) $(if $(ONLY),--only $(ONLY)) $(if $(RECORD),--record) >$(SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|ERROR|OPEN)' $(SIGNOFF_OUT).log; tail -1 $(SIGNOFF_OUT).log; test $$status -eq 0
 
 FORCE:

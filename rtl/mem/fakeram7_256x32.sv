@@ -18,10 +18,9 @@ module fakeram7_256x32 (
     end
   end
 
-  // an unknown control input in an enabled cycle corrupts the macro, so flag it
-  // (a plain message, which every synthesis front end reads; the benches fail on it)
+  // an unknown control input in an enabled cycle corrupts the macro; the
+  // assertion has no action block, which Yosys's Verilog front end cannot read
   always @(posedge clk)
-    if (ce_in === 1'bx || (ce_in && (^we_in === 1'bx || ^addr_in === 1'bx)))
-      $display("ERROR: fakeram7_256x32 %m: unknown control at an enabled edge");
+    assert (!(ce_in === 1'bx || (ce_in && (^we_in === 1'bx || ^addr_in === 1'bx))));
 
 endmodule
