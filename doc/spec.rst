@@ -244,6 +244,7 @@ stages               stage count of each mode
 capacitance          per corner ``{wire_ff, pin_ff, total_ff}`` of trunk
                      nets, and the same for leaf nets
 counts               kept, changed, added and removed cells and nets
+reserves             one entry for each target-setting port, see Reserve
 out_of_bound         every port scenario outside the window, as ``{inst,
                      pin, scenario, reason, certificate}``
 attempts             each stage-count attempt with its result
@@ -257,36 +258,70 @@ Ports outside the window
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The window of a port in a mode, corner and view is the common target plus and
-minus half of ``build_target_ps``. After the last attempt every port scenario
-outside its window is listed once, and its entry says whether the padding
-program over the port's path could have brought it inside. That program holds
-the common targets, takes every size step whole and gives a buffer at most
-one new master, because a size split between two masters is no solution.
+minus half of ``build_target_ps`` (w below). After the last attempt every port
+scenario outside its window is listed once in ``out_of_bound``, either as
+proved out of reach or as a build miss.
+
+The proof is a padding program over the port's subtree. An element is one move
+of the program: a size step of a buffer, padding wire on the edge above a
+node, or load at a node's input. An element is shared when a partition port
+other than the listed one lies below its node, counting through the inputs of
+clock-logic cells. The port's highest shared element is the shared element on
+its path from the root (through every input of a clock-logic cell on it) whose
+node is nearest the root. The subtree is that node with everything below it,
+and its ports are every partition port below that node. When no element on the
+path is shared, the subtree is the port's own path and the port is its only
+port. The program has:
+
+* every element at a node of the subtree, the node of the highest shared
+  element included, with its effect on every port of the subtree in every
+  scenario taken from the model;
+* one target for each corner and view, free above its floor, where the late
+  view's floor is ``lowest_target_ps`` of that corner in the report's
+  ``floors`` and the early view's target has no floor;
+* for every port of the subtree and every scenario in which it is active, the
+  rows ``PORT.early >= target - w`` and ``PORT.late <= target + w``.
+
+Size steps are first taken as amounts from 0 to 1, with at most one step in
+all on one buffer. When that program has no solution, its Farkas multipliers
+refute every choice of whole steps at once and the port is proved out of
+reach. Otherwise every choice of whole steps is tried, each buffer at most one
+new master, because a size split between two masters is no solution. When
+every choice fails the port is proved out of reach, and when one succeeds it
+is a build miss. A subtree with more than 20,000 choices of size steps is not
+tried and each of its ports is a build miss with that reason. Refine and eco
+prove again against their own targets: the program is set up from that
+command's own timing, measured corrections included, with each late floor
+moved by the same common offset as that command's targets, and no listing or
+certificate is carried over from the tree file or an earlier report.
 
 ============ ============================================== ====================
 case         meaning                                        reason, certificate
 ============ ============================================== ====================
-whole path   no padding from the root to the port reaches   ``unreachable:``,
-             the window                                     Farkas multipliers
-own branch   only elements that also move other ports       ``unreachable:``,
-             reach the window, and with those held the      Farkas multipliers
-             port's own branch cannot
-build miss   the program has a solution, so the build left  ``build miss:``,
-             the port outside                               ``null``
+proved       the subtree's program has no solution          ``unreachable:``,
+                                                            Farkas multipliers
+build miss   the program has a solution or was not tried,   ``build miss:``,
+             so the build left the port outside             ``null``
 ============ ============================================== ====================
 
-A certificate holds ``multipliers`` (each row of the program with its
-non-zero multiplier), ``required_ratio`` (the slow over fast shift the port
-needs in each mode), ``achievable_ratio`` (the range its elements offer) and
-``gap_ps``. The multipliers refute the program with no size step taken. Every
-other choice of steps follows in ``cases`` with its ``steps`` and its own
+A certificate holds ``subtree`` (the node of the highest shared element, or the
+port when there is none), ``ports`` (the subtree's ports as ``inst/pin``),
+``floors`` (the floor of each target as ``corner/view``), ``multipliers``
+(each row of the program with its non-zero multiplier), ``required_ratio``
+(the slow over fast shift that brings the port to its present common target in
+each mode), ``achievable_ratio`` (the range its elements offer) and
+``gap_ps``. A row is named ``SCENARIO: PORT.early >= target - W`` or
+``SCENARIO: PORT.late <= target + W`` with SCENARIO as ``mode/corner/view``,
+``CORNER/VIEW target >= FLOOR`` for a floor, ``NODE takes at most one size
+step`` for a buffer, and by the element it limits for an element's bound
+(``... at most ...``). Every multiplier is non-negative. When the program with
+steps taken as amounts is infeasible ``cases`` is empty, and otherwise every
+choice of whole steps follows in ``cases`` with its ``steps`` and its own
 multipliers. A build miss gives its shortfall, its stage count and the lowest
 stage whose ports spread over ``build_target_ps``, or says that the common
 target missed the port. It fails the check ``ports outside the window``, so
 the command exits 1. A proved port leaves that check passing, although the
-engine skew check still fails when the spread is over the target. A port whose
-path has more than 20,000 choices of size steps is not tried and is listed as
-a build miss with that reason.
+engine skew check still fails when the spread is over the target.
 
 Change list
 -----------
@@ -331,8 +366,10 @@ Tree file
 ``tree.json`` is the complete trunk: every node (root, buffer, clock-logic
 cell, sink) with its master, location and parent, every edge with its layer,
 width and guide rectangles, the common target of each corner, each branch's
-reserve, and the measured correction of each sink in each scenario. Names in
-it match the database. Its ``format`` is ``"calamansi-tree 1"``.
+reserve, the build's register reference, and the measured correction of each
+sink in each scenario. Names in it match the database. Its ``format`` is
+``"calamansi-tree 1"``. The reserves and the register reference are described
+under Reserve and Netlist drop.
 
 Guides
 ------
@@ -654,6 +691,39 @@ itself adds on that path: the top buffer drives every branch of the top net
 with the divider among them, and the buffer beside the mux drives 144 um to
 both coders' last stages.
 
+Reserve
+~~~~~~~
+
+A netlist drop that raises the latest partition's latency would move the
+common target and every other branch, so the ports that set the target keep a
+removable delay reserve at both corners. A target-setting port is the latest
+port of a corner in the late view over all modes after the size-up step, or
+any port within 1 ps of it. Its last private stage is the buffer that drives
+it and leads to no other partition port.
+
+The size-up step chooses its sizes as above. Each target-setting port's last
+private stage is then set one size below the size that the step chose for it,
+the next smaller master of the manifest's ``buffers``, which is its release
+master. The padding program and refine never resize a reserve stage, and only
+eco may take it up to its release master. The reserve of a corner is the
+port's arrival with the stage at its reserve size less its arrival at the
+release master, late view, the smallest over the modes in which the port is
+active.
+
+The tree file's ``reserves`` holds each reserve as ``{node, port, master,
+release_master, delay_ps: {CORNER: ps}}``. Every report has the key
+``reserves`` with one entry for each target-setting port in the same form, and
+``report.txt`` one line for each::
+
+   reserve u_coder1/clk at ctr_buf_12 BUFx6f (release BUFx8): slow 24.1 ps, fast 10.3 ps
+
+A target-setting port whose last stage is not private, is already the
+smallest master, or would break the slew limit at its reserve size gets no
+reserve. Its entry has ``node`` null and a ``reason``, its line reads
+``reserve PORT: none (REASON)``, and the build's check ``reserve`` fails, so
+the build exits 1. The check passes when every target-setting port holds a
+reserve of more than 0 ps at every corner.
+
 Register window
 ---------------
 
@@ -688,6 +758,42 @@ top buffer moved, and a variant that keeps the register window wins over
 one that does not. Refinement never changes a net that times registers, so
 it keeps the build's window. The measurement reports the window of both
 trees.
+
+Netlist drop
+------------
+
+``calamansi-cts eco`` reads the tree file of the last run and a bundle
+exported again from the database that holds the trunk. It keeps the tree's
+common targets, register reference and reserves, and changes as little as it
+can. A moved port is reached from its last private stage, which moves with it
+under a new name. A port outside its window at the held targets is a changed
+port, and its own branch (the nodes that lead to it and to no other partition
+port) absorbs the change with padding wire, sizes and its reserve. Only when
+the own branches cannot do so do the targets move, and the check ``targets
+held`` then fails and names every unchanged branch that was touched. A new
+partition port or clock-logic input needs a build, and eco stops on it with
+exit 2.
+
+Eco pads no edge and resizes no buffer on a register branch, a node with a
+register clock pin below it, counting through clock-logic cells. The one
+exception is the top stage of a register tree, a buffer whose fanout reaches
+registers only and whose driver's net reaches a partition port or a
+clock-logic input, because its size and the wire above it delay every
+register of that tree alike.
+
+The tree file keeps the build's mean register arrival in the model for each
+mode, corner and view as ``register_reference``, a list of ``{mode, corner,
+view, mean_ps, count}``. Refine and eco copy it unchanged, because a mean
+taken again after a drop would move with every added or removed register. Eco
+checks its register window against this held reference and not against the
+new registers' own mean: every register must lie within W of the reference in
+every mode, corner and view, or the check ``register window`` fails and eco
+exits 1. A register clock pin that is new in the bundle joins the leaf net,
+among the eight nearest, that brings it closest to the reference within the
+slew and capacitance limits. Every register branch that eco changed is named
+in the check ``register branches touched`` as ``NODE (why)``, where why is
+resized, rerouted, padded or new register PIN, and its detail is ``none``
+when eco touched none. That check is a listing and always passes.
 
 Register clock slew at typical
 ------------------------------
