@@ -702,27 +702,30 @@ any port within 1 ps of it. Its last private stage is the buffer that drives
 it and leads to no other partition port.
 
 The size-up step chooses its sizes as above. Each target-setting port's last
-private stage is then set one size below the size that the step chose for it,
-the next smaller master of the manifest's ``buffers``, which is its release
-master. The padding program and refine never resize a reserve stage, and only
-eco may take it up to its release master. The reserve of a corner is the
-port's arrival with the stage at its reserve size less its arrival at the
-release master, late view, the smallest over the modes in which the port is
-active.
+private stage is then set below the size that the step chose for it, which is
+its release master, to the largest smaller master of the manifest's
+``buffers`` that makes the port later at every corner and keeps the slew
+limit, because a smaller master at a light load need not be slower. The
+padding program and refine never resize a reserve stage, and only eco may
+take it back up to its release master. The reserve of a corner is the port's
+arrival with the stage at its reserve size less its arrival at the release
+master on the finished trunk, late view, the smallest over the modes in which
+the port is active.
 
 The tree file's ``reserves`` holds each reserve as ``{node, port, master,
 release_master, delay_ps: {CORNER: ps}}``. Every report has the key
 ``reserves`` with one entry for each target-setting port in the same form, and
 ``report.txt`` one line for each::
 
-   reserve u_coder1/clk at ctr_buf_12 BUFx6f (release BUFx8): slow 24.1 ps, fast 10.3 ps
+   reserve u_coder1/clk at ctr_buf_12 BUFx6f_ASAP7_75t_R (release BUFx8_ASAP7_75t_R): fast 10.3 ps, slow 24.1 ps
 
-A target-setting port whose last stage is not private, is already the
-smallest master, or would break the slew limit at its reserve size gets no
-reserve. Its entry has ``node`` null and a ``reason``, its line reads
-``reserve PORT: none (REASON)``, and the build's check ``reserve`` fails, so
-the build exits 1. The check passes when every target-setting port holds a
-reserve of more than 0 ps at every corner.
+Every reserve in ``report.json`` is above 0 ps at every corner. A
+target-setting port whose last stage is not private, is already the smallest
+master, or has no smaller master that is slower at every corner within the
+slew limit gets no reserve. Its entry has ``node`` null and a ``reason``, and
+its line reads ``reserve PORT: none (REASON)``. The build still passes, since
+the reserve serves a later netlist drop and no bar of this one. Refine and
+eco report the reserves that the tree file holds and that their trunk keeps.
 
 Register window
 ---------------

@@ -1124,7 +1124,8 @@ pub fn knobs(trunk: &Trunk, bundle: &Bundle, settings: &Settings, resize_only: b
                 integral: false,
             });
         }
-        if node.kind == Kind::Buffer {
+        // a reserve stage keeps its size until eco releases it
+        if node.kind == Kind::Buffer && !node.reserve {
             let k = settings.buffers.iter().position(|b| *b == node.master);
             if let Some(k) = k {
                 let input_cap = |m: &str| {
@@ -2157,60 +2158,139 @@ pub fn port_floors(trunk: &Trunk, bundle: &Bundle, settings: &Settings, router: 
     Ok(floors)
 }
 
-/// Gives the target-setting branches their reserve: the private last
-/// stage of the latest port at each slow and fast corner goes one size down.
-pub fn place_reserve(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) -> Result<Vec<(usize, BTreeMap<String, f64>)>> {
-    let slots = &settings.slots;
+/// Removable delay kept on a target-setting port's last private stage.
+#[derive(Clone, Debug, Default)]
+pub struct ReserveEntry {
+    pub port: usize,
+    /// the stage at its reserve size, none when the port holds no reserve
+    pub node: Option<usize>,
+    pub master: String,
+    pub release: String,
+    /// per corner name, late view, the smallest over the port's modes
+    pub delay_ps: BTreeMap<String, f64>,
+    pub reason: String,
+}
+
+/// Ports within a picosecond of the latest of a corner, late view, over
+/// every mode.
+pub fn target_setters(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: &[dme::SlotTiming]) -> Vec<usize> {
     let ports = partition_ports(trunk, bundle);
-    let base = evaluate_trunk(trunk, bundle, slots)?;
+    let latest = latest_arrivals(trunk, bundle, slots, timings);
     let mut setters: Vec<usize> = Vec::new();
     for (s, slot) in slots.iter().enumerate() {
         if slot.view != View::Late {
             continue;
         }
-        let latest = ports
-            .iter()
-            .filter_map(|&p| base[s].port[p].map(|a| (p, a)))
-            .max_by(|a, b| a.1.partial_cmp(&b.1).unwrap());
-        if let Some((p, _)) = latest {
-            if !setters.contains(&p) {
+        for &p in &ports {
+            if timings[s].port[p].is_some_and(|a| a >= latest[slot.corner].0 - 1.0) && !setters.contains(&p) {
                 setters.push(p);
             }
         }
     }
+    setters.sort();
+    setters
+}
+
+/// The port's arrival with its stage at `master` less its arrival now, per
+/// corner, late view, the smallest over the modes in which it is active.
+fn stage_delay(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], port: usize, stage: usize, master: &str, now: &[dme::SlotTiming]) -> Result<(BTreeMap<String, f64>, Vec<dme::SlotTiming>)> {
+    let mut trial = trunk.clone();
+    trial.nodes[stage].master = master.to_string();
+    let after = evaluate_trunk(&trial, bundle, slots)?;
+    let mut delay: BTreeMap<String, f64> = BTreeMap::new();
+    for (s, slot) in slots.iter().enumerate() {
+        if slot.view != View::Late {
+            continue;
+        }
+        if let (Some(a), Some(b)) = (after[s].port[port], now[s].port[port]) {
+            let name = bundle.corners[slot.corner].name.clone();
+            let d = delay.entry(name).or_insert(f64::INFINITY);
+            *d = d.min(a - b);
+        }
+    }
+    Ok((delay, after))
+}
+
+/// Gives the target-setting branches their reserve: the last private stage
+/// of every port that sets a corner's target goes one size below the size
+/// that the size-up step chose, and is marked so that no later step sizes
+/// it. A port that cannot take one is listed with the reason.
+pub fn place_reserve(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) -> Result<Vec<ReserveEntry>> {
+    let slots = &settings.slots;
+    let ports = partition_ports(trunk, bundle);
+    let base = evaluate_trunk(trunk, bundle, slots)?;
     let mut out = Vec::new();
-    for p in setters {
-        let Some(stage) = trunk.nodes[p].parent.filter(|&b| trunk.nodes[b].kind == Kind::Buffer) else {
+    for p in target_setters(trunk, bundle, slots, &base) {
+        let mut entry = ReserveEntry { port: p, ..ReserveEntry::default() };
+        let stage = trunk.nodes[p].parent.filter(|&b| trunk.nodes[b].kind == Kind::Buffer);
+        let private = stage.filter(|&b| trunk.sinks_below(b, bundle).iter().all(|q| *q == p || !ports.contains(q)));
+        let Some(stage) = private else {
+            entry.reason = "its last stage is not private".to_string();
+            out.push(entry);
             continue;
         };
+        entry.release = trunk.nodes[stage].master.clone();
+        if trunk.nodes[stage].reserve {
+            continue;
+        }
         let Some(k) = settings.buffers.iter().position(|b| *b == trunk.nodes[stage].master) else {
+            entry.reason = format!("{} is no buffer of the manifest", entry.release);
+            out.push(entry);
             continue;
         };
-        if k == 0 || trunk.nodes[stage].reserve {
+        if k == 0 {
+            entry.reason = format!("{} is already the smallest master", entry.release);
+            out.push(entry);
             continue;
         }
-        let mut trial = trunk.clone();
-        trial.nodes[stage].master = settings.buffers[k - 1].clone();
-        let after = evaluate_trunk(&trial, bundle, slots)?;
-        let slew_ok = after.iter().enumerate().all(|(s, t)| {
-            t.slew[p] <= settings.max_slew_ps[slots[s].corner] && t.off_table.is_empty()
-        });
-        if !slew_ok {
-            continue;
-        }
-        let mut delay = BTreeMap::new();
-        for (s, slot) in slots.iter().enumerate() {
-            if slot.view == View::Late && slot.mode == 0 {
-                if let (Some(a), Some(b)) = (after[s].port[p], base[s].port[p]) {
-                    delay.insert(bundle.corners[slot.corner].name.clone(), a - b);
-                }
+        // the list is by drive, and a smaller master need not be slower
+        let now = evaluate_trunk(trunk, bundle, slots)?;
+        let mut found = None;
+        let mut why = String::new();
+        for down in settings.buffers[..k].iter().rev() {
+            let (delay, after) = stage_delay(trunk, bundle, slots, p, stage, down, &now)?;
+            let slew_ok = after.iter().enumerate().all(|(s, t)| {
+                let corner = slots[s].corner;
+                t.off_table.is_empty()
+                    && t.slew[p] <= settings.max_slew_ps[corner]
+                    && t.nets.iter().filter(|n| n.driver == stage).all(|n| n.max_slew_ps <= settings.max_slew_ps[corner])
+            });
+            if !slew_ok {
+                why = format!("{down} and every smaller master break the slew limit");
+                break;
             }
+            if delay.len() == bundle.corners.len() && delay.values().all(|d| *d > 0.0) {
+                found = Some((down.clone(), delay));
+                break;
+            }
+            why = format!("no smaller master than {} is slower at every corner", entry.release);
         }
-        *trunk = trial;
+        let Some((down, delay)) = found else {
+            entry.reason = why;
+            out.push(entry);
+            continue;
+        };
+        trunk.nodes[stage].master = down.clone();
         trunk.nodes[stage].reserve = true;
-        out.push((stage, delay));
+        entry.node = Some(stage);
+        entry.master = down;
+        entry.delay_ps = delay;
+        out.push(entry);
     }
     Ok(out)
+}
+
+/// Reserves as the finished trunk gives them: each reserve stage timed at
+/// its release master against its reserve size.
+pub fn time_reserves(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], entries: &mut [ReserveEntry]) -> Result<()> {
+    for entry in entries.iter_mut() {
+        let Some(stage) = entry.node else { continue };
+        let mut released = trunk.clone();
+        released.nodes[stage].master = entry.release.clone();
+        let now = evaluate_trunk(&released, bundle, slots)?;
+        entry.delay_ps = stage_delay(&released, bundle, slots, entry.port, stage, &entry.master, &now)?.0;
+    }
+    Ok(())
 }
 
 /// Everything a build writes, before the files.
@@ -2223,7 +2303,7 @@ pub struct Finished {
     /// tree file's targets do not
     pub offsets: HashMap<(usize, View), f64>,
     pub misses: Vec<(usize, usize, f64)>,
-    pub reserves: Vec<(usize, BTreeMap<String, f64>)>,
+    pub reserves: Vec<ReserveEntry>,
     pub guides: HashMap<String, Vec<crate::route::GuideRect>>,
     pub occupancy_errors: Vec<String>,
     pub stages: u32,
@@ -2434,7 +2514,7 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
         }
         _ => true,
     };
-    let reserves = place_reserve(&mut trunk, bundle, settings)?;
+    let mut reserves = place_reserve(&mut trunk, bundle, settings)?;
     let builder = Builder {
         bundle,
         router,
@@ -2546,6 +2626,7 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
         recenter_targets(&mut targets, &timings, &settings.slots, &ports, settings.bound_ps);
     }
 
+    time_reserves(&trunk, bundle, &settings.slots, &mut reserves)?;
     let (guides, occupancy_errors) = net_guides(&trunk, bundle, router);
     Ok(Finished {
         trunk,
@@ -3254,10 +3335,14 @@ pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
             wire: node.wire.clone(),
         });
     }
-    for (stage, delay) in &f.reserves {
+    for entry in &f.reserves {
+        let Some(stage) = entry.node else { continue };
         tree.reserves.push(Reserve {
-            node: trunk.nodes[*stage].name.clone(),
-            delay_ps: delay.clone(),
+            node: trunk.nodes[stage].name.clone(),
+            port: trunk.nodes[entry.port].name.clone(),
+            master: entry.master.clone(),
+            release_master: entry.release.clone(),
+            delay_ps: entry.delay_ps.clone(),
         });
     }
     Ok(tree)
@@ -3539,6 +3624,18 @@ fn build_report(
     );
 
     report.counts = counts(tree, previous);
+
+    // reserves of the target-setting ports
+    for entry in &f.reserves {
+        report.reserves.push(report::ReserveResult {
+            port: trunk.nodes[entry.port].name.clone(),
+            node: entry.node.map(|n| trunk.nodes[n].name.clone()),
+            master: entry.master.clone(),
+            release_master: entry.release.clone(),
+            delay_ps: entry.delay_ps.clone(),
+            reason: entry.reason.clone(),
+        });
+    }
     let _ = options;
     let mut skew_ok = report.scenarios.iter().all(|s| s.skew_ps <= settings.bound_ps + 1e-6);
     let mut across = Vec::new();
@@ -3867,6 +3964,17 @@ pub fn report_text(report: &Report) -> String {
         .collect();
     if !floors.is_empty() {
         let _ = writeln!(text, "lowest targets: {}", floors.join(", "));
+    }
+    for r in &report.reserves {
+        match &r.node {
+            Some(node) => {
+                let delays: Vec<String> = r.delay_ps.iter().map(|(c, d)| format!("{c} {d:.1} ps")).collect();
+                let _ = writeln!(text, "reserve {} at {node} {} (release {}): {}", r.port, r.master, r.release_master, delays.join(", "));
+            }
+            None => {
+                let _ = writeln!(text, "reserve {}: none ({})", r.port, r.reason);
+            }
+        }
     }
     let _ = writeln!(text);
     let _ = writeln!(text, "{:<8} {:<8} {:>9} {:>6}", "mode", "corner", "skew ps", "ports");

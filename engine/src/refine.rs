@@ -159,6 +159,31 @@ fn trunk_parent_is_logic(trunk: &Trunk, child: usize) -> bool {
 }
 
 /// Targets of a tree by (corner, view).
+/// The tree's reserves on the rebuilt trunk; a reserve whose stage or port
+/// is gone, or whose stage no longer has its reserve size, is left out.
+pub fn reserves_of(trunk: &Trunk, tree: &Tree) -> Vec<build::ReserveEntry> {
+    let find = |name: &str| trunk.nodes.iter().position(|n| n.name == name);
+    tree.reserves
+        .iter()
+        .filter_map(|r| {
+            let stage = find(&r.node)?;
+            let port = if r.port.is_empty() { *trunk.nodes[stage].children.first()? } else { find(&r.port)? };
+            let master = if r.master.is_empty() { trunk.nodes[stage].master.clone() } else { r.master.clone() };
+            if trunk.nodes[stage].master != master || trunk.nodes[stage].parent.is_none() {
+                return None;
+            }
+            Some(build::ReserveEntry {
+                port,
+                node: Some(stage),
+                master,
+                release: r.release_master.clone(),
+                delay_ps: r.delay_ps.clone(),
+                reason: String::new(),
+            })
+        })
+        .collect()
+}
+
 pub fn targets_of(bundle: &Bundle, tree: &Tree) -> HashMap<(usize, View), f64> {
     let mut out = HashMap::new();
     for (c, corner) in bundle.corners.iter().enumerate() {
@@ -708,13 +733,14 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
             guides.insert(trunk.nodes[d].net.clone(), list.clone());
         }
     }
+    let reserves = reserves_of(&trunk, tree);
     let finished = Finished {
         trunk,
         timings,
         targets,
         offsets,
         misses,
-        reserves: Vec::new(),
+        reserves,
         guides,
         occupancy_errors,
         stages: 0,
@@ -723,7 +749,6 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
     };
     let mut output = build::write_outputs(bundle, options, &finished, "refine", Some(tree))?;
     output.tree.corrections = finished_tree.corrections.clone();
-    output.tree.reserves = tree.reserves.clone();
     output.changes = delta(bundle, tree, &output.tree);
     output.report.check(
         "measured skew",

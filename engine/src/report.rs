@@ -95,6 +95,19 @@ pub struct Floor {
     pub ports: BTreeMap<String, f64>,
 }
 
+/// Removable delay of a target-setting port, or the reason it has none.
+#[derive(Clone, Debug, Default, PartialEq, Serialize, Deserialize)]
+pub struct ReserveResult {
+    pub port: String,
+    pub node: Option<String>,
+    pub master: String,
+    pub release_master: String,
+    /// corner -> reserve, ps
+    pub delay_ps: BTreeMap<String, f64>,
+    #[serde(default, skip_serializing_if = "String::is_empty")]
+    pub reason: String,
+}
+
 #[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
 pub struct Report {
     pub format: String,
@@ -114,6 +127,8 @@ pub struct Report {
     /// corner -> trunk and leaf capacitance
     pub capacitance: BTreeMap<String, CornerCapacitance>,
     pub counts: Counts,
+    #[serde(default)]
+    pub reserves: Vec<ReserveResult>,
     pub out_of_bound: Vec<OutOfBound>,
     pub attempts: Vec<Attempt>,
     pub checks: Vec<Check>,
@@ -135,6 +150,7 @@ impl Report {
             stages: BTreeMap::new(),
             capacitance: BTreeMap::new(),
             counts: Counts::default(),
+            reserves: Vec::new(),
             out_of_bound: Vec::new(),
             attempts: Vec::new(),
             checks: Vec::new(),

@@ -77,8 +77,16 @@ pub struct Ndr {
 
 #[derive(Clone, Debug, Default, PartialEq, Serialize, Deserialize)]
 pub struct Reserve {
-    /// node whose last private stage holds the reserve
+    /// the last private stage that holds the reserve
     pub node: String,
+    /// the target-setting port it serves
+    #[serde(default)]
+    pub port: String,
+    /// reserve size and the size eco may take the stage up to
+    #[serde(default)]
+    pub master: String,
+    #[serde(default)]
+    pub release_master: String,
     /// removable delay per corner, ps
     pub delay_ps: BTreeMap<String, f64>,
 }
