@@ -2263,7 +2263,8 @@ pub fn place_reserve(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) ->
                 found = Some((down.clone(), delay));
                 break;
             }
-            why = format!("no smaller master than {} is slower at every corner", entry.release);
+            let shifts: Vec<String> = delay.iter().map(|(c, d)| format!("{c} {d:+.2} ps")).collect();
+            why = format!("no smaller master than {} is slower at every corner, {down} gives {}", entry.release, shifts.join(", "));
         }
         let Some((down, delay)) = found else {
             entry.reason = why;
@@ -3335,6 +3336,24 @@ pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
             wire: node.wire.clone(),
         });
     }
+    // register mean per mode, corner and view, which refine and eco hold
+    let slots = dme::slots(bundle);
+    let reach_all = reachable(trunk, bundle);
+    let registers = (0..trunk.nodes.len())
+        .filter(|&n| reach_all[n] && matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register))
+        .count();
+    if f.timings.len() == slots.len() {
+        for (s, _, mean, _) in register_window(trunk, bundle, &slots, &f.timings) {
+            let slot = slots[s];
+            tree.register_reference.push(crate::tree::RegisterReference {
+                mode: bundle.modes[slot.mode].name.clone(),
+                corner: bundle.corners[slot.corner].name.clone(),
+                view: slot.view.name().to_string(),
+                mean_ps: mean,
+                count: registers,
+            });
+        }
+    }
     for entry in &f.reserves {
         let Some(stage) = entry.node else { continue };
         tree.reserves.push(Reserve {
@@ -3530,26 +3549,40 @@ fn build_report(
     );
     report.check("stage count", stage_ok, stage_detail.trim().to_string());
 
-    // register window around the registers' mean
+    // register window around the registers' mean, or in eco around the
+    // mean that the build left, since a new mean moves with every register
+    // the drop adds or removes
     let window = settings.register_window_ps;
+    let held = (command == "eco").then(|| previous.map(|t| t.register_reference.clone()).unwrap_or_default());
     let mut window_bad = Vec::new();
     for (s, low, mean, high) in register_window(trunk, bundle, &settings.slots, &f.timings) {
         let slot = settings.slots[s];
-        if mean - low > window + 1e-6 || high - mean > window + 1e-6 {
+        let scenario = format!("{}/{}/{}", bundle.modes[slot.mode].name, bundle.corners[slot.corner].name, slot.view.name());
+        let centre = match &held {
+            None => mean,
+            Some(list) => {
+                let found = list.iter().find(|r| format!("{}/{}/{}", r.mode, r.corner, r.view) == scenario);
+                let Some(reference) = found else {
+                    window_bad.push(format!("{scenario} has no held register reference in the tree file"));
+                    continue;
+                };
+                reference.mean_ps
+            }
+        };
+        if centre - low > window + 1e-6 || high - centre > window + 1e-6 {
             window_bad.push(format!(
-                "{}/{}/{} {:.1} to {:+.1} ps around the mean",
-                bundle.modes[slot.mode].name,
-                bundle.corners[slot.corner].name,
-                slot.view.name(),
-                low - mean,
-                high - mean
+                "{scenario} {:.1} to {:+.1} ps around the {}",
+                low - centre,
+                high - centre,
+                if held.is_some() { "held reference" } else { "mean" }
             ));
         }
     }
+    let against = if held.is_some() { "the held register reference" } else { "the registers' mean" };
     report.check(
         "register window",
         window_bad.is_empty(),
-        summary(&window_bad, &format!("every register within {window:.1} ps of the registers' mean")),
+        summary(&window_bad, &format!("every register within {window:.1} ps of {against}")),
     );
     let site_errors = site_check(bundle, trunk);
     report.check("buffers on free sites", site_errors.is_empty(), summary(&site_errors, "every buffer on free row sites"));

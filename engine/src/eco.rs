@@ -50,11 +50,61 @@ fn release(sites: &mut crate::grid::Sites, bundle: &Bundle, node: &Node) {
     }
 }
 
+/// Joins a register that is new in the bundle to the leaf net, of the eight
+/// nearest, that brings it closest to the held register reference within
+/// the slew and capacitance limits, and returns that leaf's node.
+fn add_register(builder: &mut Builder, settings: &crate::dme::Settings, sink: usize, reference: &HashMap<usize, f64>) -> Result<usize> {
+    let bundle = builder.bundle;
+    let location = bundle.sinks[sink].location;
+    let reach = build::reachable(&builder.trunk, bundle);
+    let mut leaves: Vec<usize> = (0..builder.trunk.nodes.len())
+        .filter(|&n| reach[n] && builder.trunk.nodes[n].kind == Kind::Leaf)
+        .collect();
+    leaves.sort_by_key(|&n| (builder.trunk.nodes[n].location.manhattan(&location), n));
+    let start = builder.trunk.clone();
+    let mut best: Option<(f64, usize, Trunk)> = None;
+    for &leaf in leaves.iter().take(8) {
+        builder.trunk = start.clone();
+        let mut node = Node::new(Kind::Sink(sink), &bundle.sinks[sink].inst, &bundle.sinks[sink].master, location);
+        node.name = bundle.sinks[sink].name();
+        let n = builder.trunk.add(node);
+        builder.trunk.connect(leaf, n);
+        if builder.route_edge(leaf, n).is_err() {
+            continue;
+        }
+        let timings = build::evaluate_all(&builder.trunk, bundle, &settings.slots)?;
+        let legal = timings.iter().enumerate().all(|(s, t)| {
+            let corner = settings.slots[s].corner;
+            t.nets.iter().filter(|net| net.driver == leaf).all(|net| {
+                net.max_slew_ps <= settings.max_slew_ps[corner] && net.wire_ff + net.pin_ff <= settings.max_cap_ff[corner]
+            })
+        });
+        if !legal {
+            continue;
+        }
+        let off = timings
+            .iter()
+            .enumerate()
+            .filter_map(|(s, t)| Some((t.arrival[n]? - reference.get(&s)?).abs()))
+            .fold(0.0, f64::max);
+        if best.as_ref().is_none_or(|b| off < b.0) {
+            best = Some((off, leaf, builder.trunk.clone()));
+        }
+    }
+    builder.trunk = start;
+    let (_, leaf, trunk) = best.ok_or_else(|| {
+        Error::input(format!("new register {}: no leaf net of the eight nearest takes it within the limits", bundle.sinks[sink].name()))
+    })?;
+    builder.trunk = trunk;
+    Ok(leaf)
+}
+
 pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
     let started = std::time::Instant::now();
     let settings = build::settings(bundle, options)?;
     let router = build::router(bundle)?;
     let (mut trunk, removed) = from_tree(bundle, tree)?;
+    let start = trunk.clone();
     let held = targets_of(bundle, tree);
     if held.is_empty() {
         return Err(Error::input("tree: no common targets to hold"));
@@ -133,13 +183,40 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
             trunk = std::mem::take(&mut builder.trunk);
         }
     }
+    let reference: HashMap<usize, f64> = settings
+        .slots
+        .iter()
+        .enumerate()
+        .filter_map(|(s, slot)| {
+            let name = (&bundle.modes[slot.mode].name, &bundle.corners[slot.corner].name, slot.view.name());
+            tree.register_reference
+                .iter()
+                .find(|r| (&r.mode, &r.corner, r.view.as_str()) == name)
+                .map(|r| (s, r.mean_ps))
+        })
+        .collect();
+    let mut new_registers = Vec::new();
     for s in 0..bundle.sinks.len() {
-        if !trunk.nodes.iter().any(|n| n.kind == Kind::Sink(s) && n.parent.is_some()) {
+        if trunk.nodes.iter().any(|n| n.kind == Kind::Sink(s) && n.parent.is_some()) {
+            continue;
+        }
+        if bundle.sinks[s].kind != SinkKind::Register {
             return Err(Error::input(format!(
-                "sink {} is new; eco absorbs changed and moved sinks, and a new sink needs a build",
+                "sink {} is new; eco absorbs changed and moved sinks and new registers, and a new port or clock-logic input needs a build",
                 bundle.sinks[s].name()
             )));
         }
+        if reference.is_empty() {
+            return Err(Error::input(format!(
+                "register {} is new and the tree file holds no register reference to balance it to",
+                bundle.sinks[s].name()
+            )));
+        }
+        builder.trunk = trunk;
+        let leaf = add_register(&mut builder, &settings, s, &reference);
+        trunk = std::mem::take(&mut builder.trunk);
+        let leaf = leaf?;
+        new_registers.push(format!("{} (new register {})", trunk.nodes[leaf].name, bundle.sinks[s].name()));
     }
 
     // ports out of their window at the held targets are the changed ones
@@ -160,11 +237,44 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         own.extend(own_branch(&trunk, bundle, p));
     }
 
+    // A changed branch may take its reserve stage back up to its release
+    // master. No element on a register branch is used, apart from the top
+    // stage of a register tree, which moves every register of it alike.
+    let reserves = refine::reserves_of(&trunk, tree);
+    let mut release: HashMap<usize, usize> = HashMap::new();
+    let rank = |m: &str| settings.buffers.iter().position(|b| b == m);
+    for entry in &reserves {
+        let Some(stage) = entry.node else { continue };
+        if own.contains(&stage) {
+            if let Some(r) = rank(&entry.release) {
+                release.insert(stage, r);
+                trunk.nodes[stage].reserve = false;
+            }
+        }
+    }
+    let registers = build::feeding(&trunk, bundle, &[SinkKind::Register]);
+    let ported = build::feeding(&trunk, bundle, &[SinkKind::Partition, SinkKind::Logic]);
+    let open: Vec<bool> = (0..trunk.nodes.len())
+        .map(|n| !registers[n] || (!ported[n] && trunk.nodes[n].parent.is_some_and(|p| ported[p])))
+        .collect();
+    let free_of_registers = |n: usize| n >= open.len() || open[n];
+    let within_release = |t: &Trunk, k: &Knob| match k {
+        Knob::Resize { node, from, to } => match (release.get(node), t.nodes[*node].reserve) {
+            (_, true) => false,
+            (Some(&r), _) => rank(from) < rank(to) && rank(to).is_some_and(|k| k <= r),
+            (None, _) => true,
+        },
+        _ => true,
+    };
+
     // absorb inside the changed branches with the targets held
     let before = trunk.clone();
     let mut no_wire = HashSet::new();
     let allowed_own = |t: &Trunk, k: &Knob| {
-        own.contains(&knob_node(k)) && !matches!(k, Knob::Resize { node, to, .. } if !fits(bundle, t, *node, to))
+        own.contains(&knob_node(k))
+            && free_of_registers(knob_node(k))
+            && within_release(t, k)
+            && !matches!(k, Knob::Resize { node, to, .. } if !fits(bundle, t, *node, to))
     };
     let mut result = build::Balance::default();
     let mut retargeted = false;
@@ -188,7 +298,11 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
             retargeted = true;
             trunk = before.clone();
             no_wire.clear();
-            let allowed_all = |t: &Trunk, k: &Knob| !matches!(k, Knob::Resize { node, to, .. } if !fits(bundle, t, *node, to));
+            let allowed_all = |t: &Trunk, k: &Knob| {
+                free_of_registers(knob_node(k))
+                    && within_release(t, k)
+                    && !matches!(k, Knob::Resize { node, to, .. } if !fits(bundle, t, *node, to))
+            };
             for _ in 0..3 {
                 result = build::balance_round(
                     &mut trunk,
@@ -219,6 +333,38 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         }
     }
 
+    // register branches that eco changed
+    let mut register_touched = new_registers;
+    let registers_now = build::feeding(&trunk, bundle, &[SinkKind::Register]);
+    for (n, node) in trunk.nodes.iter().enumerate() {
+        if n >= start.nodes.len() || !registers_now[n] || !matches!(node.kind, Kind::Buffer | Kind::Leaf | Kind::Sink(_) | Kind::Steiner) {
+            continue;
+        }
+        let old = &start.nodes[n];
+        let why = if node.master != old.master {
+            "resized"
+        } else if node.detour_um != old.detour_um || node.wire != old.wire && node.path == old.path {
+            "padded"
+        } else if node.path != old.path || node.location != old.location {
+            "rerouted"
+        } else {
+            continue;
+        };
+        register_touched.push(format!("{} ({why})", node.name));
+    }
+
+    // a reserve stage that eco left at its size keeps its reserve
+    let mut released = Vec::new();
+    for entry in &reserves {
+        let Some(stage) = entry.node else { continue };
+        if trunk.nodes[stage].master == entry.master {
+            trunk.nodes[stage].reserve = true;
+        } else {
+            released.push(format!("{} at {} taken up to {}", trunk.nodes[entry.port].name, trunk.nodes[stage].name, trunk.nodes[stage].master));
+        }
+    }
+    let reserves = refine::reserves_of(&trunk, tree);
+
     let timings = build::evaluate_all(&trunk, bundle, &settings.slots)?;
     let (guides, occupancy_errors) = build::net_guides(&trunk, bundle, &router);
     let finished = Finished {
@@ -227,7 +373,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         targets,
         offsets: HashMap::new(),
         misses: result.misses.clone(),
-        reserves: Vec::new(),
+        reserves,
         guides,
         occupancy_errors,
         stages: 0,
@@ -235,8 +381,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         overloaded: Vec::new(),
     };
     let mut output = build::write_outputs(bundle, options, &finished, "eco", Some(tree))?;
-    let names: HashSet<String> = output.tree.nodes.iter().map(|n| n.name.clone()).collect();
-    output.tree.reserves = tree.reserves.iter().filter(|r| names.contains(&r.node)).cloned().collect();
+    output.tree.register_reference = tree.register_reference.clone();
     output.changes = delta(bundle, tree, &output.tree);
     let late_targets: HashMap<String, f64> = output.report.targets.clone().into_iter().collect();
     let held_detail = if retargeted {
@@ -247,7 +392,10 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
     } else {
         "previous common targets held; every change absorbed in its own branch".to_string()
     };
+    let held_detail = if released.is_empty() { held_detail } else { format!("{held_detail}; reserve released: {}", released.join(", ")) };
     output.report.check("targets held", !retargeted, held_detail);
+    let touched_detail = if register_touched.is_empty() { "none".to_string() } else { register_touched.join(", ") };
+    output.report.check("register branches touched", true, touched_detail);
     for note in notes {
         output.report.check("moved port", true, note);
     }

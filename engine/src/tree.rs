@@ -91,6 +91,17 @@ pub struct Reserve {
     pub delay_ps: BTreeMap<String, f64>,
 }
 
+/// The build's mean register arrival in one mode, corner and view, held
+/// by refine and eco.
+#[derive(Clone, Debug, Default, PartialEq, Serialize, Deserialize)]
+pub struct RegisterReference {
+    pub mode: String,
+    pub corner: String,
+    pub view: String,
+    pub mean_ps: f64,
+    pub count: usize,
+}
+
 #[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
 pub struct Correction {
     /// sink as inst/pin
@@ -118,6 +129,8 @@ pub struct Tree {
     #[serde(default)]
     pub reserves: Vec<Reserve>,
     #[serde(default)]
+    pub register_reference: Vec<RegisterReference>,
+    #[serde(default)]
     pub corrections: Vec<Correction>,
 }
 
@@ -133,6 +146,7 @@ impl Tree {
             edges: Vec::new(),
             ndrs: Vec::new(),
             reserves: Vec::new(),
+            register_reference: Vec::new(),
             corrections: Vec::new(),
         }
     }
