@@ -315,9 +315,11 @@ each mode), ``achievable_ratio`` (the range its elements offer) and
 ``CORNER/VIEW target >= FLOOR`` for a floor, ``NODE takes at most one size
 step`` for a buffer, and by the element it limits for an element's bound
 (``... at most ...``). Every multiplier is non-negative. When the program with
-steps taken as amounts is infeasible ``cases`` is empty, and otherwise every
-choice of whole steps follows in ``cases`` with its ``steps`` and its own
-multipliers. A build miss gives its shortfall, its stage count and the lowest
+steps taken as amounts is infeasible, ``multipliers`` refute it and ``cases``
+is empty. Otherwise ``multipliers`` refute the choice with no step taken, and
+every other choice of whole steps follows in ``cases`` with its ``steps``, its
+own ``multipliers`` and ``gap_ps``. The reason of a proved port reads
+``unreachable: ... no padding below NODE ...`` with NODE the subtree's node. A build miss gives its shortfall, its stage count and the lowest
 stage whose ports spread over ``build_target_ps``, or says that the common
 target missed the port. It fails the check ``ports outside the window``, so
 the command exits 1. A proved port leaves that check passing, although the

@@ -4,7 +4,7 @@ use crate::dme::{self, Builder, Item, Kind, Node, Settings, Slot, Trunk};
 use crate::geom::{Point, Rect};
 use crate::grid::Sites;
 use crate::json::{Role, SinkKind, View};
-use crate::pad::{self, Element, Knob, Lp, LpOutcome, Sense, Side};
+use crate::pad::{self, Knob, Lp, LpOutcome, Sense};
 use crate::report::{self, Report};
 use crate::route::Router;
 use crate::timing::{self, Edge};
@@ -3601,6 +3601,16 @@ fn build_report(
     let window = 0.5 * settings.bound_ps;
     let mut proofs: HashMap<usize, PathProof> = HashMap::new();
     let mut build_misses = Vec::new();
+    // late floors move with the measured offset that refine's targets carry
+    let target_floors: HashMap<(usize, View), f64> = report
+        .floors
+        .iter()
+        .filter_map(|(name, floor)| {
+            let corner = bundle.corners.iter().position(|c| &c.name == name)?;
+            let offset = f.offsets.get(&(corner, View::Late)).copied().unwrap_or(0.0);
+            Some(((corner, View::Late), floor.lowest_target_ps + offset))
+        })
+        .collect();
     for (s, slot) in settings.slots.iter().enumerate() {
         let scenario = dme::slot_name(bundle, *slot);
         let Some(&target) = f.targets.get(&(slot.corner, slot.view)) else {
@@ -3614,27 +3624,23 @@ fn build_report(
                 continue;
             }
             if let std::collections::hash_map::Entry::Vacant(entry) = proofs.entry(p) {
-                entry.insert(path_proof(bundle, settings, f, p)?);
+                entry.insert(path_proof(bundle, settings, f, p, &target_floors)?);
             }
             let side = if arrival > target { "late" } else { "early" };
             let place = format!("{off:.2} ps {side} of the window around the common target {target:.2} ps");
             let stages = f.timings[s].stages[p];
             let (reason, certificate) = match &proofs[&p] {
                 PathProof::Unreachable(certificate) => (
-                    format!("unreachable: {place}, and no padding over its whole path at {stages} stages reaches the window"),
-                    certificate.clone(),
-                ),
-                PathProof::OwnBranch(certificate) => (
                     format!(
-                        "unreachable: {place}, and no padding on its own branch at {stages} stages reaches the window \
-                         while the trunk above the branch, which moves other ports too, is held"
+                        "unreachable: {place}, and no padding below {} at {stages} stages brings its ports into their windows at any targets above the floors",
+                        certificate["subtree"].as_str().unwrap_or("its path")
                     ),
                     certificate.clone(),
                 ),
                 open => {
                     let why = match open {
-                        PathProof::Undecided(choices) => format!("the proof over its path was not run ({choices} choices of size steps)"),
-                        _ => "the program over its path has a solution".to_string(),
+                        PathProof::Undecided(choices) => format!("the proof over its subtree was not run ({choices} choices of size steps)"),
+                        _ => "the program over its subtree has a solution".to_string(),
                     };
                     let merge = missed_merge(bundle, trunk, &f.timings[s], p, settings.bound_ps);
                     build_misses.push(format!("{} {scenario}", trunk.nodes[p].name));
@@ -3745,32 +3751,21 @@ fn site_check(bundle: &Bundle, trunk: &Trunk) -> Vec<String> {
     errors
 }
 
-/// What the padding program says of a port outside the window, with the
-/// common targets held.
+/// What the padding program over a port's subtree says of a port outside
+/// the window.
 enum PathProof {
-    /// no padding over its whole path, root to port, reaches the window
+    /// the program, targets free above their floors, has no solution
     Unreachable(serde_json::Value),
-    /// none on its own branch does, with the trunk above that branch held
-    /// because it moves other ports too
-    OwnBranch(serde_json::Value),
     Reachable,
     /// too many choices of size steps to try
     Undecided(usize),
 }
 
-/// Most choices of whole size steps the proof tries for one port.
-const MOST_STEP_CHOICES: usize = 20_000;
-
-/// The program over one port's path to the common targets, first with every
-/// element from the root to the port, then with only the elements that move
-/// no other port. Size steps are whole in both.
-fn path_proof(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize) -> Result<PathProof> {
-    let trunk = &f.trunk;
-    let slots = &settings.slots;
-    let names: Vec<String> = slots.iter().map(|s| dme::slot_name(bundle, *s)).collect();
-    // up to the root, through every input of a clock-logic cell
+/// Nodes from a node up to the root, through every input of a clock-logic
+/// cell on the way.
+fn nodes_above(trunk: &Trunk, bundle: &Bundle, start: usize) -> HashSet<usize> {
     let mut on_path = HashSet::new();
-    let mut open = vec![port];
+    let mut open = vec![start];
     while let Some(q) = open.pop() {
         if !on_path.insert(q) {
             continue;
@@ -3786,97 +3781,251 @@ fn path_proof(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize) -
             }
         }
     }
+    on_path
+}
+
+/// Most choices of whole size steps the proof tries for one subtree.
+const MOST_STEP_CHOICES: usize = 20_000;
+
+/// The padding program over the subtree below a port's highest shared
+/// element: every port of it inside its window, one target per corner and
+/// view free above its floor, every element of the subtree with its effect
+/// on each of those ports. Size steps are taken first as amounts, which
+/// refutes every choice of whole steps at once, and then one choice at a
+/// time.
+fn path_proof(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize, floors: &HashMap<(usize, View), f64>) -> Result<PathProof> {
+    // a reserve stage is a real element here, although the build holds it
+    let mut trunk = f.trunk.clone();
+    trunk.nodes.iter_mut().for_each(|n| n.reserve = false);
+    let trunk = &trunk;
+    let slots = &settings.slots;
+    let names: Vec<String> = slots.iter().map(|s| dme::slot_name(bundle, *s)).collect();
     let ports = partition_ports(trunk, bundle);
-    // effects against the model, the window at the timings as reported,
-    // which hold the measured corrections after a refine
+    let above: HashMap<usize, HashSet<usize>> = ports.iter().map(|&q| (q, nodes_above(trunk, bundle, q))).collect();
+    let covers = |n: usize| ports.iter().filter(|q| above[q].contains(&n)).count();
+
+    // the highest shared element is the one that covers most ports
+    let all = knobs(trunk, bundle, settings, false, &HashSet::new());
+    let node_of = |k: &Knob| match k {
+        Knob::Wire { node, .. } | Knob::Resize { node, .. } | Knob::Load { node } => *node,
+    };
+    let highest = all
+        .iter()
+        .map(|k| node_of(&k.knob))
+        .filter(|&n| above[&port].contains(&n) && covers(n) > 1)
+        .max_by_key(|&n| (covers(n), std::cmp::Reverse(n)));
+    let (subtree, members): (usize, Vec<usize>) = match highest {
+        Some(h) => (h, ports.iter().copied().filter(|q| above[q].contains(&h)).collect()),
+        None => (port, vec![port]),
+    };
+    let over: HashSet<usize> = match highest {
+        Some(h) => nodes_above(trunk, bundle, h).into_iter().filter(|&n| n != h).collect(),
+        None => HashSet::new(),
+    };
+    let inside: HashSet<usize> = members.iter().flat_map(|q| above[q].iter().copied()).filter(|n| !over.contains(n)).collect();
+
+    // effects on every port of the subtree
     let base = evaluate_trunk(trunk, bundle, slots)?;
-    let mut elements = Vec::new();
-    let mut shared = Vec::new();
-    for k in knobs(trunk, bundle, settings, false, &HashSet::new()) {
-        let node = match &k.knob {
-            Knob::Wire { node, .. } | Knob::Resize { node, .. } | Knob::Load { node } => *node,
-        };
-        if !on_path.contains(&node) {
-            continue;
-        }
+    let mut elements: Vec<(Knob2, Vec<Vec<f64>>)> = Vec::new();
+    for k in all.into_iter().filter(|k| inside.contains(&node_of(&k.knob))) {
         let mut moved = trunk.clone();
         let step = if k.integral { 1.0 } else { 10.0 };
         apply_knob(&mut moved, &k.knob, step);
         let t = evaluate_trunk(&moved, bundle, slots)?;
-        let effect = (0..slots.len())
-            .map(|s| match (t[s].port[port], base[s].port[port]) {
-                (Some(a), Some(b)) => (a - b) / step,
-                _ => 0.0,
+        let effect = members
+            .iter()
+            .map(|&q| {
+                (0..slots.len())
+                    .map(|s| match (t[s].port[q], base[s].port[q]) {
+                        (Some(a), Some(b)) => (a - b) / step,
+                        _ => 0.0,
+                    })
+                    .collect()
             })
             .collect();
-        elements.push(Element {
-            knob: k.knob.clone(),
-            effect,
-            cap_ff: k.cap_ff,
-            max_units: k.max_units,
-            integral: k.integral,
-        });
-        shared.push(trunk.sinks_below(node, bundle).iter().any(|q| *q != port && ports.contains(q)));
+        elements.push((k, effect));
     }
-    let window = 0.5 * settings.bound_ps;
-    let targets: Vec<Option<(f64, f64)>> = slots
-        .iter()
-        .map(|s| f.targets.get(&(s.corner, s.view)).map(|t| (t - window, t + window)))
-        .collect();
 
-    let prove = |own: bool| -> Result<PathProof> {
-        let elements: Vec<Element> = elements
-            .iter()
-            .zip(&shared)
-            .filter(|(_, &moves_others)| !(own && moves_others))
-            .map(|(e, _)| e.clone())
-            .collect();
-        let program = pad::Program {
-            scenarios: names.clone(),
-            pairs: dme::pairs_of(bundle, slots),
-            bound: vec![settings.bound_ps; slots.len()],
-            targets: Some(targets.clone()),
-            sides: vec![Side {
-                name: trunk.nodes[port].name.clone(),
-                window: (0..slots.len()).map(|s| f.timings[s].port[port].map(|a| (a, a))).collect(),
-                elements,
-            }],
-            delay_weight: 0.0,
-        };
-        // element bounds are named by what they limit
-        let describe = |j: usize| -> String {
-            let e = &program.sides[0].elements[j];
-            match &e.knob {
-                Knob::Wire { node, .. } => format!(
-                    "wire on the edge to {} at most {:.1} um (slew, capacitance or reach)",
-                    trunk.nodes[*node].name, e.max_units
-                ),
-                Knob::Resize { node, from, to } => format!("{} from {from} to {to} at most once", trunk.nodes[*node].name),
-                Knob::Load { node } => format!("load at {} at most {:.1} fF", trunk.nodes[*node].name, e.max_units),
+    // one target per corner and view, each free above its floor
+    let mut keys: Vec<(usize, View)> = slots.iter().map(|s| (s.corner, s.view)).collect();
+    keys.sort_by_key(|k| (k.0, k.1 == View::Early));
+    keys.dedup();
+    let key_name = |k: &(usize, View)| format!("{}/{}", bundle.corners[k.0].name, k.1.name());
+    let window = 0.5 * settings.bound_ps;
+    let n_elements = elements.len();
+    let columns = n_elements + keys.len();
+    let mut lp = Lp::new(columns);
+    for (j, (k, _)) in elements.iter().enumerate() {
+        lp.cost[j] = k.cap_ff.abs().max(0.01);
+        lp.upper[j] = Some(k.max_units);
+    }
+    for (i, key) in keys.iter().enumerate() {
+        let mut coef = vec![0.0; columns];
+        coef[n_elements + i] = 1.0;
+        let floor = floors.get(key).copied().unwrap_or(0.0);
+        lp.add(coef, Sense::Ge, 0.0, format!("{} target >= {floor:.2}", key_name(key)));
+    }
+    for (m, &q) in members.iter().enumerate() {
+        for (s, slot) in slots.iter().enumerate() {
+            let Some(arrival) = f.timings[s].port[q] else { continue };
+            let key = keys.iter().position(|k| *k == (slot.corner, slot.view)).expect("every slot has its key");
+            let floor = floors.get(&keys[key]).copied().unwrap_or(0.0);
+            let mut coef = vec![0.0; columns];
+            for (j, (_, effect)) in elements.iter().enumerate() {
+                coef[j] = effect[m][s];
             }
-        };
-        let step = |j: usize| match &program.sides[0].elements[j].knob {
-            Knob::Resize { node, from, to } => format!("{} from {from} to {to}", trunk.nodes[*node].name),
-            _ => describe(j),
-        };
-        Ok(match program.solve_steps(MOST_STEP_CHOICES) {
-            Ok(pad::Outcome::Infeasible(mut c)) => {
-                c.rename(describe, step);
-                let certificate = serde_json::to_value(&c).map_err(|e| Error::internal(format!("certificate: {e}")))?;
-                if own {
-                    PathProof::OwnBranch(certificate)
-                } else {
-                    PathProof::Unreachable(certificate)
+            coef[n_elements + key] = -1.0;
+            let name = &trunk.nodes[q].name;
+            lp.add(coef.clone(), Sense::Ge, floor - window - arrival, format!("{}: {name}.early >= target - {window:.2}", names[s]));
+            lp.add(coef, Sense::Le, floor + window - arrival, format!("{}: {name}.late <= target + {window:.2}", names[s]));
+        }
+    }
+
+    // a buffer has one master
+    let mut groups: Vec<(usize, Vec<usize>)> = Vec::new();
+    for (j, (k, _)) in elements.iter().enumerate() {
+        if let Knob::Resize { node, .. } = k.knob {
+            match groups.iter_mut().find(|g| g.0 == node) {
+                Some(g) => g.1.push(j),
+                None => groups.push((node, vec![j])),
+            }
+        }
+    }
+    for (node, list) in groups.iter().filter(|g| g.1.len() > 1) {
+        let mut coef = vec![0.0; columns];
+        list.iter().for_each(|&j| coef[j] = 1.0);
+        lp.add(coef, Sense::Le, 1.0, format!("{} takes at most one size step", trunk.nodes[*node].name));
+    }
+
+    // rows as the certificate names them
+    let describe = |j: usize| -> String {
+        let (k, _) = &elements[j];
+        match &k.knob {
+            Knob::Wire { node, .. } => {
+                format!("wire on the edge to {} at most {:.1} um (slew, capacitance or reach)", trunk.nodes[*node].name, k.max_units)
+            }
+            Knob::Resize { node, from, to } => format!("{} from {from} to {to} at most once", trunk.nodes[*node].name),
+            Knob::Load { node } => format!("load at {} at most {:.1} fF", trunk.nodes[*node].name, k.max_units),
+        }
+    };
+    let label = |row: &pad::Row| -> String {
+        match row.label.strip_prefix("upper x").and_then(|j| j.parse::<usize>().ok()) {
+            Some(j) if j < n_elements => describe(j),
+            _ => row.label.clone(),
+        }
+    };
+    let refute = |program: &Lp| -> Option<(Vec<pad::Multiplier>, f64)> {
+        match program.solve() {
+            LpOutcome::Infeasible { farkas, gap } => Some((
+                program
+                    .all_rows()
+                    .iter()
+                    .zip(&farkas)
+                    .filter(|(_, v)| v.abs() > 1e-9)
+                    .map(|(r, v)| pad::Multiplier { row: label(r), value: *v })
+                    .collect(),
+                gap,
+            )),
+            _ => None,
+        }
+    };
+    let with_steps = |taken: &[usize]| -> Lp {
+        let mut fixed = lp.clone();
+        for (_, list) in &groups {
+            for &j in list {
+                let units = if taken.contains(&j) { 1.0 } else { 0.0 };
+                fixed.upper[j] = Some(units);
+                if units > 0.0 {
+                    let mut coef = vec![0.0; columns];
+                    coef[j] = 1.0;
+                    fixed.add(coef, Sense::Ge, 1.0, format!("{} taken", describe(j)));
                 }
             }
-            Ok(pad::Outcome::Solved(_)) => PathProof::Reachable,
-            Err(choices) => PathProof::Undecided(choices),
-        })
+        }
+        fixed
     };
-    match prove(false)? {
-        PathProof::Reachable => prove(true),
-        proof => Ok(proof),
+
+    let (multipliers, gap, cases) = match refute(&lp) {
+        Some((multipliers, gap)) => (multipliers, gap, Vec::new()),
+        None => {
+            let mut count: usize = 1;
+            for g in &groups {
+                count = count.saturating_mul(g.1.len() + 1);
+            }
+            if count > MOST_STEP_CHOICES {
+                return Ok(PathProof::Undecided(count));
+            }
+            let mut refuted = Vec::new();
+            for index in 0..count {
+                let mut taken = Vec::new();
+                let mut rest = index;
+                for (_, list) in &groups {
+                    let digit = rest % (list.len() + 1);
+                    rest /= list.len() + 1;
+                    if digit > 0 {
+                        taken.push(list[digit - 1]);
+                    }
+                }
+                match refute(&with_steps(&taken)) {
+                    Some(found) => refuted.push((taken, found)),
+                    None => return Ok(PathProof::Reachable),
+                }
+            }
+            let mut refuted = refuted.into_iter();
+            let (_, (multipliers, gap)) = refuted.next().expect("the choice without steps is always tried");
+            let cases: Vec<serde_json::Value> = refuted
+                .map(|(taken, (m, g))| {
+                    let steps: Vec<String> = taken
+                        .iter()
+                        .map(|&j| match &elements[j].0.knob {
+                            Knob::Resize { node, from, to } => format!("{} from {from} to {to}", trunk.nodes[*node].name),
+                            _ => describe(j),
+                        })
+                        .collect();
+                    serde_json::json!({"steps": steps, "multipliers": m, "gap_ps": g})
+                })
+                .collect();
+            (multipliers, gap, cases)
+        }
+    };
+
+    // ratios of the listed port: the shift to its present target and what
+    // its elements offer
+    let listed = members.iter().position(|&q| q == port).expect("the port is in its own subtree");
+    let required: Vec<Option<f64>> = dme::pairs_of(bundle, slots)
+        .into_iter()
+        .map(|(slow, fast)| {
+            let need = |s: usize| -> Option<f64> {
+                let target = f.targets.get(&(slots[s].corner, slots[s].view))?;
+                Some(target - f.timings[s].port[port]?)
+            };
+            let (a, b) = (need(slow)?, need(fast)?);
+            (b.abs() > 1e-9).then(|| a / b)
+        })
+        .collect();
+    let mut low = f64::INFINITY;
+    let mut high = f64::NEG_INFINITY;
+    for (k, effect) in &elements {
+        for (slow, fast) in dme::pairs_of(bundle, slots) {
+            let (a, b) = (effect[listed][slow], effect[listed][fast]);
+            if b.abs() > 1e-9 && k.max_units > 0.0 {
+                low = low.min(a / b);
+                high = high.max(a / b);
+            }
+        }
     }
+    let floor_list: serde_json::Map<String, serde_json::Value> =
+        keys.iter().filter_map(|k| floors.get(k).map(|v| (key_name(k), serde_json::json!(v)))).collect();
+    Ok(PathProof::Unreachable(serde_json::json!({
+        "subtree": trunk.nodes[subtree].name,
+        "ports": members.iter().map(|&q| trunk.nodes[q].name.clone()).collect::<Vec<_>>(),
+        "floors": floor_list,
+        "multipliers": multipliers,
+        "required_ratio": required,
+        "achievable_ratio": if low.is_finite() { Some((low, high)) } else { None },
+        "gap_ps": gap,
+        "cases": cases,
+    })))
 }
 
 /// Where a port's branch missed in one slot: the lowest stage on its path

@@ -41,10 +41,12 @@ fn dmux_behind(name: &str, slow: f64, fast: f64) -> Case {
 /// report and tree files alone. The files do not carry the program's
 /// coefficients, so the multipliers' sum is checked in the library's own
 /// padding tests; here the certificate must hold multipliers, every one
-/// non-negative because every row is an inequality, each on a row of the
-/// port's own program or a named element bound, the target rows at the
-/// tree's common targets less and plus half the engine's skew target, and
-/// the required and achievable ratios with a positive shortfall.
+/// non-negative because every row is an inequality, each on a row of a port
+/// of the certificate's subtree (the port alone when it lists none), a
+/// target's floor as the certificate gives it, or a named element bound.
+/// Target rows stand at half the engine's skew target from the target, a
+/// held one at the tree's common target, and the required and achievable
+/// ratios come with a positive shortfall.
 fn certificate_problems(listed: &OutOfBound, targets: &[(String, f64)], half_window: f64) -> Vec<String> {
     let port = format!("{}/{}", listed.inst, listed.pin);
     let mut problems = Vec::new();
@@ -61,8 +63,13 @@ fn certificate_problems(listed: &OutOfBound, targets: &[(String, f64)], half_win
             problems.push(format!("{port}: multiplier {value} on {row}"));
         }
         let Some((scenario, rest)) = row.split_once(": ") else {
-            // element bounds are described by the element they limit
-            if !(row.contains(" at most ") || row.starts_with("upper x")) {
+            // a target's floor, or an element bound described by what it limits
+            if let Some((key, floor)) = row.split_once(" target >= ") {
+                let given = certificate["floors"].get(key).and_then(Value::as_f64).unwrap_or(0.0);
+                if floor.trim().parse::<f64>().map_or(true, |f| (f - given).abs() > 0.006) {
+                    problems.push(format!("{port}: row {row:?} against a floor of {given:.2}"));
+                }
+            } else if !(row.contains(" at most ") || row.starts_with("upper x")) {
                 problems.push(format!("{port}: row {row:?} is neither a scenario row nor an element bound"));
             }
             continue;
@@ -71,16 +78,25 @@ fn certificate_problems(listed: &OutOfBound, targets: &[(String, f64)], half_win
             problems.push(format!("{port}: row {row:?} names an unknown scenario"));
             continue;
         };
-        if !rest.starts_with(&format!("{port}.")) && !rest.starts_with("spread of ") {
-            problems.push(format!("{port}: row {row:?} is not on the port's path"));
+        let members: Vec<String> = match certificate.get("ports").and_then(Value::as_array) {
+            Some(list) => list.iter().filter_map(|p| p.as_str().map(str::to_string)).collect(),
+            None => vec![port.clone()],
+        };
+        if !members.contains(&port) {
+            problems.push(format!("{port}: the certificate's ports leave the port out"));
         }
-        let quoted = |sign: &str| rest.split_once(sign).and_then(|(_, v)| v.trim().parse::<f64>().ok());
-        if let Some(low) = quoted(".early >= ") {
-            if (low - (target - half_window)).abs() > 0.006 {
-                problems.push(format!("{port}: row {row:?} against a target of {target:.2}"));
-            }
-        } else if let Some(high) = quoted(".late <= ") {
-            if (high - (target + half_window)).abs() > 0.006 {
+        if !members.iter().any(|m| rest.starts_with(&format!("{m}."))) && !rest.starts_with("spread of ") {
+            problems.push(format!("{port}: row {row:?} is not on a port of its subtree"));
+        }
+        let quoted = |sign: &str| rest.split_once(sign).map(|(_, v)| v.trim());
+        for (sign, side) in [(".early >= ", -1.0), (".late <= ", 1.0)] {
+            let Some(value) = quoted(sign) else { continue };
+            let free = if side < 0.0 { "target - " } else { "target + " };
+            let ok = match value.strip_prefix(free) {
+                Some(w) => w.parse::<f64>().is_ok_and(|w| (w - half_window).abs() <= 0.006),
+                None => value.parse::<f64>().is_ok_and(|v| (v - (target + side * half_window)).abs() <= 0.006),
+            };
+            if !ok {
                 problems.push(format!("{port}: row {row:?} against a target of {target:.2}"));
             }
         }
