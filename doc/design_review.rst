@@ -233,7 +233,8 @@ Third review
 
 The build now aims at the lowest common target and balances the top's
 registers into a window around their own mean. This review worked that change
-through the first chip's figures. Its fixes are not yet in the specification.
+through the first chip's figures. The fixes of T5, T6 and T7 are in the
+specification, the others not yet.
 
 .. list-table::
    :header-rows: 1
@@ -322,8 +323,9 @@ through the first chip's figures. Its fixes are not yet in the specification.
        file keeps the build's register mean per mode, corner and view as a
        held reference, new leaves are balanced to it, and eco names every
        register branch it had to touch.
-     - *open*; engine test ``eco_absorbs_a_raised_latency...``, a listed
-       known miss, has no registers
+     - specification, Netlist drop (held ``register_reference``, check
+       ``register branches touched``); tests pending. Engine test
+       ``eco_absorbs_a_raised_latency...`` stays a listed known miss
    * - T6
      - The own-branch certificate refutes a program with the shared elements
        held, so it proves no unreachability. Port A needs +10 ps at SS and
@@ -342,8 +344,8 @@ through the first chip's figures. Its fixes are not yet in the specification.
        its window and the targets free above their floors, is infeasible.
        Otherwise it is a build miss. Refine and eco prove again against
        their own targets.
-     - *open*; the engine unit test of one infeasible case covers the
-       whole-path case at held targets only
+     - specification, Ports outside the window (the subtree program and its
+       certificate); tests pending
    * - T7
      - Sizing up the latest ports' paths leaves no exception for the reserve
        of R8, a last private stage one size down on each target-setting
@@ -354,8 +356,9 @@ through the first chip's figures. Its fixes are not yet in the specification.
      - The size-up step leaves each target-setting branch's last private
        stage one size below the size it would choose, and the report gives
        every reserve in ps.
-     - *open*; R8's engine test ``eco_absorbs_a_raised_latency...`` is a
-       listed known miss
+     - specification, Reserve (the ``reserves`` report key and line); tests
+       pending. R8's engine test ``eco_absorbs_a_raised_latency...`` stays a
+       listed known miss, because its tile holds no reserve
    * - T8
      - Refine lets a target move from the measured common arrival only as
        far as keeps every register inside the build's register error, which
