@@ -726,8 +726,18 @@ target-setting port whose last stage is not private, is already the smallest
 master, or has no smaller master that is slower at every corner within the
 slew limit gets no reserve. Its entry has ``node`` null and a ``reason``, and
 its line reads ``reserve PORT: none (REASON)``. The build still passes, since
-the reserve serves a later netlist drop and no bar of this one. Refine and
-eco report the reserves that the tree file holds and that their trunk keeps.
+the reserve serves a later netlist drop and no bar of this one.
+
+A reserve slows its branch more at SS, relative to FF, than padding wire can
+follow on the other branches. The engine's build of the reduced chip's bundle
+placed three reserves whose SS delay was 2.3 to 3.1 times their FF delay,
+against about 1.35 for wire, so reserves can leave ports outside their
+windows at a stage count that meets them without reserves. A stage count whose trunk leaves a port
+outside its window or a net beyond one stage's reach with its reserves is
+therefore settled again without them, and that trunk is kept when it meets
+both. Every target-setting port's entry then has ``node`` null and the reason
+``the trunk at N stages meets the window only without it``. Refine and eco
+report the reserves that the tree file holds and that their trunk keeps.
 
 Register window
 ---------------

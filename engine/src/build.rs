@@ -2393,7 +2393,19 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
             if attempts.iter().any(|a: &report::Attempt| a.stages == stages && a.result.ends_with(if private { "private" } else { "shared" })) {
                 continue;
             }
-            let finished = settle(bundle, &settings, &router, built)?;
+            // a trunk that misses the window with its reserves is settled
+            // again without them, and kept when that one meets it
+            let reserved = settle_reserved(bundle, &settings, &router, built.clone(), true)?;
+            let finished = if reserved.misses.is_empty() && reserved.overloaded.is_empty() {
+                reserved
+            } else {
+                let bare = settle_reserved(bundle, &settings, &router, built, false)?;
+                if bare.misses.is_empty() && bare.overloaded.is_empty() {
+                    bare
+                } else {
+                    reserved
+                }
+            };
             let worst = corner_spreads(&finished.timings, &settings.slots, &partition_ports(&finished.trunk, bundle))
                 .into_iter()
                 .fold(0.0, |w: f64, (_, s)| w.max(s));
@@ -2437,11 +2449,16 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
 /// Reserve, the tree-wide program in rounds with the wire drawn between
 /// them, then guides and track use.
 pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Built) -> Result<Finished> {
+    settle_reserved(bundle, settings, router, built, true)
+}
+
+/// `settle`, with or without the reserves of the target-setting ports.
+pub fn settle_reserved(bundle: &Bundle, settings: &Settings, router: &Router, built: Built, reserve: bool) -> Result<Finished> {
     // the two variants are independent, so they settle side by side
     let copy = built.clone();
     let (kept, moved) = std::thread::scope(|scope| {
-        let other = scope.spawn(|| settle_with(bundle, settings, router, copy, false));
-        let moved = settle_with(bundle, settings, router, built, true);
+        let other = scope.spawn(|| settle_with(bundle, settings, router, copy, false, reserve));
+        let moved = settle_with(bundle, settings, router, built, true, reserve);
         (other.join().unwrap_or_else(|_| Err(Error::internal("a settling thread panicked"))), moved)
     });
     let (kept, moved) = (kept?, moved?);
@@ -2497,7 +2514,7 @@ fn recenter_targets(
 }
 
 /// `settle`, with or without the top buffer moved first.
-fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Built, move_top: bool) -> Result<Finished> {
+fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Built, move_top: bool, reserve: bool) -> Result<Finished> {
     let mut trunk = built.trunk;
     let mut sites = built.sites;
     let window = 0.5 * settings.bound_ps;
@@ -2515,7 +2532,19 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
         }
         _ => true,
     };
-    let mut reserves = place_reserve(&mut trunk, bundle, settings)?;
+    let mut reserves = if reserve {
+        place_reserve(&mut trunk, bundle, settings)?
+    } else {
+        let timings = evaluate_trunk(&trunk, bundle, &settings.slots)?;
+        target_setters(&trunk, bundle, &settings.slots, &timings)
+            .into_iter()
+            .map(|port| ReserveEntry {
+                port,
+                reason: format!("the trunk at {} stages meets the window only without it", built.stages),
+                ..ReserveEntry::default()
+            })
+            .collect()
+    };
     let builder = Builder {
         bundle,
         router,
