@@ -783,9 +783,15 @@ common targets, register reference and reserves, and changes as little as it
 can. A moved port is reached from its last private stage, which moves with it
 under a new name. A port outside its window at the held targets is a changed
 port, and its own branch (the nodes that lead to it and to no other partition
-port) absorbs the change with padding wire, sizes and its reserve. Only when
-the own branches cannot do so do the targets move, and the check ``targets
-held`` then fails and names every unchanged branch that was touched. A new
+port) absorbs the change with padding wire, sizes and its reserve. The held
+targets stand when every port ends inside its window around them, and the
+detail of the check ``targets held`` then names each reserve released as
+``reserve released: PORT at NODE taken up to MASTER``. The release is one whole
+size step, so a rise close to the reserve at both corners is absorbed by it
+alone, while a smaller rise has to be padded back inside the branch at the
+corner ratio of wire. Only when the own branches cannot absorb the change do
+the targets move, and the check ``targets held`` then fails and names every
+unchanged branch that was touched. A new
 partition port or clock-logic input needs a build, and eco stops on it with
 exit 2.
 

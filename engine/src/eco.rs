@@ -293,7 +293,14 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
             )?;
             build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
         }
-        if !result.misses.is_empty() {
+        // the program aims inside 0.9 of the window, and the held targets
+        // stand when every port is inside the window itself
+        let after = build::evaluate_all(&trunk, bundle, &settings.slots)?;
+        let outside = settings.slots.iter().enumerate().any(|(s, slot)| {
+            let Some(&target) = held.get(&(slot.corner, slot.view)) else { return false };
+            after[s].port.iter().flatten().any(|a| (a - target).abs() > window + 1e-6)
+        });
+        if outside {
             // the change exceeds what the branches hold, so the targets move
             retargeted = true;
             trunk = before.clone();
@@ -372,7 +379,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         timings,
         targets,
         offsets: HashMap::new(),
-        misses: result.misses.clone(),
+        misses: if retargeted { result.misses.clone() } else { Vec::new() },
         reserves,
         guides,
         occupancy_errors,
