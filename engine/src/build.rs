@@ -2212,9 +2212,10 @@ fn stage_delay(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], port: usize, stag
 }
 
 /// Gives the target-setting branches their reserve: the last private stage
-/// of every port that sets a corner's target goes one size below the size
-/// that the size-up step chose, and is marked so that no later step sizes
-/// it. A port that cannot take one is listed with the reason.
+/// of every port that sets a corner's target goes from the size that the
+/// size-up step chose to the largest smaller master that is slower at every
+/// corner, and is marked so that no later step sizes it. A port that cannot
+/// take one is listed with the reason.
 pub fn place_reserve(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) -> Result<Vec<ReserveEntry>> {
     let slots = &settings.slots;
     let ports = partition_ports(trunk, bundle);
@@ -2290,6 +2291,10 @@ pub fn time_reserves(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], entries: &m
         released.nodes[stage].master = entry.release.clone();
         let now = evaluate_trunk(&released, bundle, slots)?;
         entry.delay_ps = stage_delay(&released, bundle, slots, entry.port, stage, &entry.master, &now)?.0;
+        if entry.delay_ps.values().any(|d| *d <= 0.0) {
+            entry.node = None;
+            entry.reason = format!("{} is no slower than {} on the finished trunk", entry.master, entry.release);
+        }
     }
     Ok(())
 }
@@ -3303,7 +3308,7 @@ pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
         };
         let role = match node.kind {
             Kind::Root => "root",
-            Kind::Buffer if node.reserve => "reserve",
+            Kind::Buffer if node.reserve && f.reserves.iter().any(|e| e.node == Some(n)) => "reserve",
             Kind::Buffer => "trunk",
             Kind::Leaf => "leaf",
             Kind::Logic(_) => "logic",
