@@ -791,9 +791,8 @@ size step, so a rise close to the reserve at both corners is absorbed by it
 alone, while a smaller rise has to be padded back inside the branch at the
 corner ratio of wire. Only when the own branches cannot absorb the change do
 the targets move, and the check ``targets held`` then fails and names every
-unchanged branch that was touched. A new
-partition port or clock-logic input needs a build, and eco stops on it with
-exit 2.
+unchanged branch that was touched. A new partition port or clock-logic input
+needs a build, and eco stops on it with exit 2.
 
 Eco pads no edge and resizes no buffer on a register branch, a node with a
 register clock pin below it, counting through clock-logic cells. The one
@@ -811,10 +810,13 @@ new registers' own mean: every register must lie within W of the reference in
 every mode, corner and view, or the check ``register window`` fails and eco
 exits 1. A register clock pin that is new in the bundle joins the leaf net,
 among the eight nearest, that brings it closest to the reference within the
-slew and capacitance limits. Every register branch that eco changed is named
-in the check ``register branches touched`` as ``NODE (why)``, where why is
-resized, rerouted, padded or new register PIN, and its detail is ``none``
-when eco touched none. That check is a listing and always passes.
+slew and capacitance limits. A tree file without a register reference stops
+eco with exit 2 when a register is new, and otherwise fails the check
+``register window`` for every mode, corner and view it lacks. Every register
+branch that eco changed is named in the check ``register branches touched``
+as ``NODE (why)``, where why is ``resized``, ``rerouted``, ``padded`` or ``new
+register INST/PIN``, and its detail is ``none`` when eco touched none. That
+check is a listing and always passes.
 
 Register clock slew at typical
 ------------------------------
