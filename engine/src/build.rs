@@ -4,7 +4,7 @@ use crate::dme::{self, Builder, Item, Kind, Node, Settings, Slot, Trunk};
 use crate::geom::{Point, Rect};
 use crate::grid::Sites;
 use crate::json::{Role, SinkKind, View};
-use crate::pad::{self, Element, Knob, Lp, LpOutcome, Sense, Side};
+use crate::pad::{self, Knob, Lp, LpOutcome, Sense};
 use crate::report::{self, Report};
 use crate::route::Router;
 use crate::timing::{self, Edge};
@@ -1124,7 +1124,8 @@ pub fn knobs(trunk: &Trunk, bundle: &Bundle, settings: &Settings, resize_only: b
                 integral: false,
             });
         }
-        if node.kind == Kind::Buffer {
+        // a reserve stage keeps its size until eco releases it
+        if node.kind == Kind::Buffer && !node.reserve {
             let k = settings.buffers.iter().position(|b| *b == node.master);
             if let Some(k) = k {
                 let input_cap = |m: &str| {
@@ -2157,60 +2158,145 @@ pub fn port_floors(trunk: &Trunk, bundle: &Bundle, settings: &Settings, router: 
     Ok(floors)
 }
 
-/// Gives the target-setting branches their reserve: the private last
-/// stage of the latest port at each slow and fast corner goes one size down.
-pub fn place_reserve(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) -> Result<Vec<(usize, BTreeMap<String, f64>)>> {
-    let slots = &settings.slots;
+/// Removable delay kept on a target-setting port's last private stage.
+#[derive(Clone, Debug, Default)]
+pub struct ReserveEntry {
+    pub port: usize,
+    /// the stage at its reserve size, none when the port holds no reserve
+    pub node: Option<usize>,
+    pub master: String,
+    pub release: String,
+    /// per corner name, late view, the smallest over the port's modes
+    pub delay_ps: BTreeMap<String, f64>,
+    pub reason: String,
+}
+
+/// Ports within a picosecond of the latest of a corner, late view, over
+/// every mode.
+pub fn target_setters(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: &[dme::SlotTiming]) -> Vec<usize> {
     let ports = partition_ports(trunk, bundle);
-    let base = evaluate_trunk(trunk, bundle, slots)?;
+    let latest = latest_arrivals(trunk, bundle, slots, timings);
     let mut setters: Vec<usize> = Vec::new();
     for (s, slot) in slots.iter().enumerate() {
         if slot.view != View::Late {
             continue;
         }
-        let latest = ports
-            .iter()
-            .filter_map(|&p| base[s].port[p].map(|a| (p, a)))
-            .max_by(|a, b| a.1.partial_cmp(&b.1).unwrap());
-        if let Some((p, _)) = latest {
-            if !setters.contains(&p) {
+        for &p in &ports {
+            if timings[s].port[p].is_some_and(|a| a >= latest[slot.corner].0 - 1.0) && !setters.contains(&p) {
                 setters.push(p);
             }
         }
     }
+    setters.sort();
+    setters
+}
+
+/// The port's arrival with its stage at `master` less its arrival now, per
+/// corner, late view, the smallest over the modes in which it is active.
+fn stage_delay(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], port: usize, stage: usize, master: &str, now: &[dme::SlotTiming]) -> Result<(BTreeMap<String, f64>, Vec<dme::SlotTiming>)> {
+    let mut trial = trunk.clone();
+    trial.nodes[stage].master = master.to_string();
+    let after = evaluate_trunk(&trial, bundle, slots)?;
+    let mut delay: BTreeMap<String, f64> = BTreeMap::new();
+    for (s, slot) in slots.iter().enumerate() {
+        if slot.view != View::Late {
+            continue;
+        }
+        if let (Some(a), Some(b)) = (after[s].port[port], now[s].port[port]) {
+            let name = bundle.corners[slot.corner].name.clone();
+            let d = delay.entry(name).or_insert(f64::INFINITY);
+            *d = d.min(a - b);
+        }
+    }
+    Ok((delay, after))
+}
+
+/// Gives the target-setting branches their reserve: the last private stage
+/// of every port that sets a corner's target goes from the size that the
+/// size-up step chose to the largest smaller master that is slower at every
+/// corner, and is marked so that no later step sizes it. A port that cannot
+/// take one is listed with the reason.
+pub fn place_reserve(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) -> Result<Vec<ReserveEntry>> {
+    let slots = &settings.slots;
+    let ports = partition_ports(trunk, bundle);
+    let base = evaluate_trunk(trunk, bundle, slots)?;
     let mut out = Vec::new();
-    for p in setters {
-        let Some(stage) = trunk.nodes[p].parent.filter(|&b| trunk.nodes[b].kind == Kind::Buffer) else {
+    for p in target_setters(trunk, bundle, slots, &base) {
+        let mut entry = ReserveEntry { port: p, ..ReserveEntry::default() };
+        let stage = trunk.nodes[p].parent.filter(|&b| trunk.nodes[b].kind == Kind::Buffer);
+        let private = stage.filter(|&b| trunk.sinks_below(b, bundle).iter().all(|q| *q == p || !ports.contains(q)));
+        let Some(stage) = private else {
+            entry.reason = "its last stage is not private".to_string();
+            out.push(entry);
             continue;
         };
+        entry.release = trunk.nodes[stage].master.clone();
+        if trunk.nodes[stage].reserve {
+            continue;
+        }
         let Some(k) = settings.buffers.iter().position(|b| *b == trunk.nodes[stage].master) else {
+            entry.reason = format!("{} is no buffer of the manifest", entry.release);
+            out.push(entry);
             continue;
         };
-        if k == 0 || trunk.nodes[stage].reserve {
+        if k == 0 {
+            entry.reason = format!("{} is already the smallest master", entry.release);
+            out.push(entry);
             continue;
         }
-        let mut trial = trunk.clone();
-        trial.nodes[stage].master = settings.buffers[k - 1].clone();
-        let after = evaluate_trunk(&trial, bundle, slots)?;
-        let slew_ok = after.iter().enumerate().all(|(s, t)| {
-            t.slew[p] <= settings.max_slew_ps[slots[s].corner] && t.off_table.is_empty()
-        });
-        if !slew_ok {
-            continue;
-        }
-        let mut delay = BTreeMap::new();
-        for (s, slot) in slots.iter().enumerate() {
-            if slot.view == View::Late && slot.mode == 0 {
-                if let (Some(a), Some(b)) = (after[s].port[p], base[s].port[p]) {
-                    delay.insert(bundle.corners[slot.corner].name.clone(), a - b);
-                }
+        // the list is by drive, and a smaller master need not be slower
+        let now = evaluate_trunk(trunk, bundle, slots)?;
+        let mut found = None;
+        let mut why = String::new();
+        for down in settings.buffers[..k].iter().rev() {
+            let (delay, after) = stage_delay(trunk, bundle, slots, p, stage, down, &now)?;
+            let slew_ok = after.iter().enumerate().all(|(s, t)| {
+                let corner = slots[s].corner;
+                t.off_table.is_empty()
+                    && t.slew[p] <= settings.max_slew_ps[corner]
+                    && t.nets.iter().filter(|n| n.driver == stage).all(|n| n.max_slew_ps <= settings.max_slew_ps[corner])
+            });
+            if !slew_ok {
+                why = format!("{down} and every smaller master break the slew limit");
+                break;
             }
+            if delay.len() == bundle.corners.len() && delay.values().all(|d| *d > 0.0) {
+                found = Some((down.clone(), delay));
+                break;
+            }
+            let shifts: Vec<String> = delay.iter().map(|(c, d)| format!("{c} {d:+.2} ps")).collect();
+            why = format!("no smaller master than {} is slower at every corner, {down} gives {}", entry.release, shifts.join(", "));
         }
-        *trunk = trial;
+        let Some((down, delay)) = found else {
+            entry.reason = why;
+            out.push(entry);
+            continue;
+        };
+        trunk.nodes[stage].master = down.clone();
         trunk.nodes[stage].reserve = true;
-        out.push((stage, delay));
+        entry.node = Some(stage);
+        entry.master = down;
+        entry.delay_ps = delay;
+        out.push(entry);
     }
     Ok(out)
+}
+
+/// Reserves as the finished trunk gives them: each reserve stage timed at
+/// its release master against its reserve size.
+pub fn time_reserves(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], entries: &mut [ReserveEntry]) -> Result<()> {
+    for entry in entries.iter_mut() {
+        let Some(stage) = entry.node else { continue };
+        let mut released = trunk.clone();
+        released.nodes[stage].master = entry.release.clone();
+        let now = evaluate_trunk(&released, bundle, slots)?;
+        entry.delay_ps = stage_delay(&released, bundle, slots, entry.port, stage, &entry.master, &now)?.0;
+        if entry.delay_ps.values().any(|d| *d <= 0.0) {
+            entry.node = None;
+            entry.reason = format!("{} is no slower than {} on the finished trunk", entry.master, entry.release);
+        }
+    }
+    Ok(())
 }
 
 /// Everything a build writes, before the files.
@@ -2223,7 +2309,7 @@ pub struct Finished {
     /// tree file's targets do not
     pub offsets: HashMap<(usize, View), f64>,
     pub misses: Vec<(usize, usize, f64)>,
-    pub reserves: Vec<(usize, BTreeMap<String, f64>)>,
+    pub reserves: Vec<ReserveEntry>,
     pub guides: HashMap<String, Vec<crate::route::GuideRect>>,
     pub occupancy_errors: Vec<String>,
     pub stages: u32,
@@ -2312,7 +2398,19 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
             if attempts.iter().any(|a: &report::Attempt| a.stages == stages && a.result.ends_with(if private { "private" } else { "shared" })) {
                 continue;
             }
-            let finished = settle(bundle, &settings, &router, built)?;
+            // a trunk that misses the window with its reserves is settled
+            // again without them, and kept when that one meets it
+            let reserved = settle_reserved(bundle, &settings, &router, built.clone(), true)?;
+            let finished = if reserved.misses.is_empty() && reserved.overloaded.is_empty() {
+                reserved
+            } else {
+                let bare = settle_reserved(bundle, &settings, &router, built, false)?;
+                if bare.misses.is_empty() && bare.overloaded.is_empty() {
+                    bare
+                } else {
+                    reserved
+                }
+            };
             let worst = corner_spreads(&finished.timings, &settings.slots, &partition_ports(&finished.trunk, bundle))
                 .into_iter()
                 .fold(0.0, |w: f64, (_, s)| w.max(s));
@@ -2356,11 +2454,16 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
 /// Reserve, the tree-wide program in rounds with the wire drawn between
 /// them, then guides and track use.
 pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Built) -> Result<Finished> {
+    settle_reserved(bundle, settings, router, built, true)
+}
+
+/// `settle`, with or without the reserves of the target-setting ports.
+pub fn settle_reserved(bundle: &Bundle, settings: &Settings, router: &Router, built: Built, reserve: bool) -> Result<Finished> {
     // the two variants are independent, so they settle side by side
     let copy = built.clone();
     let (kept, moved) = std::thread::scope(|scope| {
-        let other = scope.spawn(|| settle_with(bundle, settings, router, copy, false));
-        let moved = settle_with(bundle, settings, router, built, true);
+        let other = scope.spawn(|| settle_with(bundle, settings, router, copy, false, reserve));
+        let moved = settle_with(bundle, settings, router, built, true, reserve);
         (other.join().unwrap_or_else(|_| Err(Error::internal("a settling thread panicked"))), moved)
     });
     let (kept, moved) = (kept?, moved?);
@@ -2416,7 +2519,7 @@ fn recenter_targets(
 }
 
 /// `settle`, with or without the top buffer moved first.
-fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Built, move_top: bool) -> Result<Finished> {
+fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Built, move_top: bool, reserve: bool) -> Result<Finished> {
     let mut trunk = built.trunk;
     let mut sites = built.sites;
     let window = 0.5 * settings.bound_ps;
@@ -2434,7 +2537,19 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
         }
         _ => true,
     };
-    let reserves = place_reserve(&mut trunk, bundle, settings)?;
+    let mut reserves = if reserve {
+        place_reserve(&mut trunk, bundle, settings)?
+    } else {
+        let timings = evaluate_trunk(&trunk, bundle, &settings.slots)?;
+        target_setters(&trunk, bundle, &settings.slots, &timings)
+            .into_iter()
+            .map(|port| ReserveEntry {
+                port,
+                reason: format!("the trunk at {} stages meets the window only without it", built.stages),
+                ..ReserveEntry::default()
+            })
+            .collect()
+    };
     let builder = Builder {
         bundle,
         router,
@@ -2546,6 +2661,7 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
         recenter_targets(&mut targets, &timings, &settings.slots, &ports, settings.bound_ps);
     }
 
+    time_reserves(&trunk, bundle, &settings.slots, &mut reserves)?;
     let (guides, occupancy_errors) = net_guides(&trunk, bundle, router);
     Ok(Finished {
         trunk,
@@ -3192,7 +3308,7 @@ pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
         };
         let role = match node.kind {
             Kind::Root => "root",
-            Kind::Buffer if node.reserve => "reserve",
+            Kind::Buffer if node.reserve && f.reserves.iter().any(|e| e.node == Some(n)) => "reserve",
             Kind::Buffer => "trunk",
             Kind::Leaf => "leaf",
             Kind::Logic(_) => "logic",
@@ -3254,10 +3370,32 @@ pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
             wire: node.wire.clone(),
         });
     }
-    for (stage, delay) in &f.reserves {
+    // register mean per mode, corner and view, which refine and eco hold
+    let slots = dme::slots(bundle);
+    let reach_all = reachable(trunk, bundle);
+    let registers = (0..trunk.nodes.len())
+        .filter(|&n| reach_all[n] && matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register))
+        .count();
+    if f.timings.len() == slots.len() {
+        for (s, _, mean, _) in register_window(trunk, bundle, &slots, &f.timings) {
+            let slot = slots[s];
+            tree.register_reference.push(crate::tree::RegisterReference {
+                mode: bundle.modes[slot.mode].name.clone(),
+                corner: bundle.corners[slot.corner].name.clone(),
+                view: slot.view.name().to_string(),
+                mean_ps: mean,
+                count: registers,
+            });
+        }
+    }
+    for entry in &f.reserves {
+        let Some(stage) = entry.node else { continue };
         tree.reserves.push(Reserve {
-            node: trunk.nodes[*stage].name.clone(),
-            delay_ps: delay.clone(),
+            node: trunk.nodes[stage].name.clone(),
+            port: trunk.nodes[entry.port].name.clone(),
+            master: entry.master.clone(),
+            release_master: entry.release.clone(),
+            delay_ps: entry.delay_ps.clone(),
         });
     }
     Ok(tree)
@@ -3445,26 +3583,40 @@ fn build_report(
     );
     report.check("stage count", stage_ok, stage_detail.trim().to_string());
 
-    // register window around the registers' mean
+    // register window around the registers' mean, or in eco around the
+    // mean that the build left, since a new mean moves with every register
+    // the drop adds or removes
     let window = settings.register_window_ps;
+    let held = (command == "eco").then(|| previous.map(|t| t.register_reference.clone()).unwrap_or_default());
     let mut window_bad = Vec::new();
     for (s, low, mean, high) in register_window(trunk, bundle, &settings.slots, &f.timings) {
         let slot = settings.slots[s];
-        if mean - low > window + 1e-6 || high - mean > window + 1e-6 {
+        let scenario = format!("{}/{}/{}", bundle.modes[slot.mode].name, bundle.corners[slot.corner].name, slot.view.name());
+        let centre = match &held {
+            None => mean,
+            Some(list) => {
+                let found = list.iter().find(|r| format!("{}/{}/{}", r.mode, r.corner, r.view) == scenario);
+                let Some(reference) = found else {
+                    window_bad.push(format!("{scenario} has no held register reference in the tree file"));
+                    continue;
+                };
+                reference.mean_ps
+            }
+        };
+        if centre - low > window + 1e-6 || high - centre > window + 1e-6 {
             window_bad.push(format!(
-                "{}/{}/{} {:.1} to {:+.1} ps around the mean",
-                bundle.modes[slot.mode].name,
-                bundle.corners[slot.corner].name,
-                slot.view.name(),
-                low - mean,
-                high - mean
+                "{scenario} {:.1} to {:+.1} ps around the {}",
+                low - centre,
+                high - centre,
+                if held.is_some() { "held reference" } else { "mean" }
             ));
         }
     }
+    let against = if held.is_some() { "the held register reference" } else { "the registers' mean" };
     report.check(
         "register window",
         window_bad.is_empty(),
-        summary(&window_bad, &format!("every register within {window:.1} ps of the registers' mean")),
+        summary(&window_bad, &format!("every register within {window:.1} ps of {against}")),
     );
     let site_errors = site_check(bundle, trunk);
     report.check("buffers on free sites", site_errors.is_empty(), summary(&site_errors, "every buffer on free row sites"));
@@ -3483,6 +3635,16 @@ fn build_report(
     let window = 0.5 * settings.bound_ps;
     let mut proofs: HashMap<usize, PathProof> = HashMap::new();
     let mut build_misses = Vec::new();
+    // late floors move with the measured offset that refine's targets carry
+    let target_floors: HashMap<(usize, View), f64> = report
+        .floors
+        .iter()
+        .filter_map(|(name, floor)| {
+            let corner = bundle.corners.iter().position(|c| &c.name == name)?;
+            let offset = f.offsets.get(&(corner, View::Late)).copied().unwrap_or(0.0);
+            Some(((corner, View::Late), floor.lowest_target_ps + offset))
+        })
+        .collect();
     for (s, slot) in settings.slots.iter().enumerate() {
         let scenario = dme::slot_name(bundle, *slot);
         let Some(&target) = f.targets.get(&(slot.corner, slot.view)) else {
@@ -3496,27 +3658,23 @@ fn build_report(
                 continue;
             }
             if let std::collections::hash_map::Entry::Vacant(entry) = proofs.entry(p) {
-                entry.insert(path_proof(bundle, settings, f, p)?);
+                entry.insert(path_proof(bundle, settings, f, p, &target_floors)?);
             }
             let side = if arrival > target { "late" } else { "early" };
             let place = format!("{off:.2} ps {side} of the window around the common target {target:.2} ps");
             let stages = f.timings[s].stages[p];
             let (reason, certificate) = match &proofs[&p] {
                 PathProof::Unreachable(certificate) => (
-                    format!("unreachable: {place}, and no padding over its whole path at {stages} stages reaches the window"),
-                    certificate.clone(),
-                ),
-                PathProof::OwnBranch(certificate) => (
                     format!(
-                        "unreachable: {place}, and no padding on its own branch at {stages} stages reaches the window \
-                         while the trunk above the branch, which moves other ports too, is held"
+                        "unreachable: {place}, and no padding below {} at {stages} stages brings its ports into their windows at any targets above the floors",
+                        certificate["subtree"].as_str().unwrap_or("its path")
                     ),
                     certificate.clone(),
                 ),
                 open => {
                     let why = match open {
-                        PathProof::Undecided(choices) => format!("the proof over its path was not run ({choices} choices of size steps)"),
-                        _ => "the program over its path has a solution".to_string(),
+                        PathProof::Undecided(choices) => format!("the proof over its subtree was not run ({choices} choices of size steps)"),
+                        _ => "the program over its subtree has a solution".to_string(),
                     };
                     let merge = missed_merge(bundle, trunk, &f.timings[s], p, settings.bound_ps);
                     build_misses.push(format!("{} {scenario}", trunk.nodes[p].name));
@@ -3539,6 +3697,18 @@ fn build_report(
     );
 
     report.counts = counts(tree, previous);
+
+    // reserves of the target-setting ports
+    for entry in &f.reserves {
+        report.reserves.push(report::ReserveResult {
+            port: trunk.nodes[entry.port].name.clone(),
+            node: entry.node.map(|n| trunk.nodes[n].name.clone()),
+            master: entry.master.clone(),
+            release_master: entry.release.clone(),
+            delay_ps: entry.delay_ps.clone(),
+            reason: entry.reason.clone(),
+        });
+    }
     let _ = options;
     let mut skew_ok = report.scenarios.iter().all(|s| s.skew_ps <= settings.bound_ps + 1e-6);
     let mut across = Vec::new();
@@ -3615,32 +3785,21 @@ fn site_check(bundle: &Bundle, trunk: &Trunk) -> Vec<String> {
     errors
 }
 
-/// What the padding program says of a port outside the window, with the
-/// common targets held.
+/// What the padding program over a port's subtree says of a port outside
+/// the window.
 enum PathProof {
-    /// no padding over its whole path, root to port, reaches the window
+    /// the program, targets free above their floors, has no solution
     Unreachable(serde_json::Value),
-    /// none on its own branch does, with the trunk above that branch held
-    /// because it moves other ports too
-    OwnBranch(serde_json::Value),
     Reachable,
     /// too many choices of size steps to try
     Undecided(usize),
 }
 
-/// Most choices of whole size steps the proof tries for one port.
-const MOST_STEP_CHOICES: usize = 20_000;
-
-/// The program over one port's path to the common targets, first with every
-/// element from the root to the port, then with only the elements that move
-/// no other port. Size steps are whole in both.
-fn path_proof(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize) -> Result<PathProof> {
-    let trunk = &f.trunk;
-    let slots = &settings.slots;
-    let names: Vec<String> = slots.iter().map(|s| dme::slot_name(bundle, *s)).collect();
-    // up to the root, through every input of a clock-logic cell
+/// Nodes from a node up to the root, through every input of a clock-logic
+/// cell on the way.
+fn nodes_above(trunk: &Trunk, bundle: &Bundle, start: usize) -> HashSet<usize> {
     let mut on_path = HashSet::new();
-    let mut open = vec![port];
+    let mut open = vec![start];
     while let Some(q) = open.pop() {
         if !on_path.insert(q) {
             continue;
@@ -3656,97 +3815,251 @@ fn path_proof(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize) -
             }
         }
     }
+    on_path
+}
+
+/// Most choices of whole size steps the proof tries for one subtree.
+const MOST_STEP_CHOICES: usize = 20_000;
+
+/// The padding program over the subtree below a port's highest shared
+/// element: every port of it inside its window, one target per corner and
+/// view free above its floor, every element of the subtree with its effect
+/// on each of those ports. Size steps are taken first as amounts, which
+/// refutes every choice of whole steps at once, and then one choice at a
+/// time.
+fn path_proof(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize, floors: &HashMap<(usize, View), f64>) -> Result<PathProof> {
+    // a reserve stage is a real element here, although the build holds it
+    let mut trunk = f.trunk.clone();
+    trunk.nodes.iter_mut().for_each(|n| n.reserve = false);
+    let trunk = &trunk;
+    let slots = &settings.slots;
+    let names: Vec<String> = slots.iter().map(|s| dme::slot_name(bundle, *s)).collect();
     let ports = partition_ports(trunk, bundle);
-    // effects against the model, the window at the timings as reported,
-    // which hold the measured corrections after a refine
+    let above: HashMap<usize, HashSet<usize>> = ports.iter().map(|&q| (q, nodes_above(trunk, bundle, q))).collect();
+    let covers = |n: usize| ports.iter().filter(|q| above[q].contains(&n)).count();
+
+    // the highest shared element is the one that covers most ports
+    let all = knobs(trunk, bundle, settings, false, &HashSet::new());
+    let node_of = |k: &Knob| match k {
+        Knob::Wire { node, .. } | Knob::Resize { node, .. } | Knob::Load { node } => *node,
+    };
+    let highest = all
+        .iter()
+        .map(|k| node_of(&k.knob))
+        .filter(|&n| above[&port].contains(&n) && covers(n) > 1)
+        .max_by_key(|&n| (covers(n), std::cmp::Reverse(n)));
+    let (subtree, members): (usize, Vec<usize>) = match highest {
+        Some(h) => (h, ports.iter().copied().filter(|q| above[q].contains(&h)).collect()),
+        None => (port, vec![port]),
+    };
+    let over: HashSet<usize> = match highest {
+        Some(h) => nodes_above(trunk, bundle, h).into_iter().filter(|&n| n != h).collect(),
+        None => HashSet::new(),
+    };
+    let inside: HashSet<usize> = members.iter().flat_map(|q| above[q].iter().copied()).filter(|n| !over.contains(n)).collect();
+
+    // effects on every port of the subtree
     let base = evaluate_trunk(trunk, bundle, slots)?;
-    let mut elements = Vec::new();
-    let mut shared = Vec::new();
-    for k in knobs(trunk, bundle, settings, false, &HashSet::new()) {
-        let node = match &k.knob {
-            Knob::Wire { node, .. } | Knob::Resize { node, .. } | Knob::Load { node } => *node,
-        };
-        if !on_path.contains(&node) {
-            continue;
-        }
+    let mut elements: Vec<(Knob2, Vec<Vec<f64>>)> = Vec::new();
+    for k in all.into_iter().filter(|k| inside.contains(&node_of(&k.knob))) {
         let mut moved = trunk.clone();
         let step = if k.integral { 1.0 } else { 10.0 };
         apply_knob(&mut moved, &k.knob, step);
         let t = evaluate_trunk(&moved, bundle, slots)?;
-        let effect = (0..slots.len())
-            .map(|s| match (t[s].port[port], base[s].port[port]) {
-                (Some(a), Some(b)) => (a - b) / step,
-                _ => 0.0,
+        let effect = members
+            .iter()
+            .map(|&q| {
+                (0..slots.len())
+                    .map(|s| match (t[s].port[q], base[s].port[q]) {
+                        (Some(a), Some(b)) => (a - b) / step,
+                        _ => 0.0,
+                    })
+                    .collect()
             })
             .collect();
-        elements.push(Element {
-            knob: k.knob.clone(),
-            effect,
-            cap_ff: k.cap_ff,
-            max_units: k.max_units,
-            integral: k.integral,
-        });
-        shared.push(trunk.sinks_below(node, bundle).iter().any(|q| *q != port && ports.contains(q)));
+        elements.push((k, effect));
     }
-    let window = 0.5 * settings.bound_ps;
-    let targets: Vec<Option<(f64, f64)>> = slots
-        .iter()
-        .map(|s| f.targets.get(&(s.corner, s.view)).map(|t| (t - window, t + window)))
-        .collect();
 
-    let prove = |own: bool| -> Result<PathProof> {
-        let elements: Vec<Element> = elements
-            .iter()
-            .zip(&shared)
-            .filter(|(_, &moves_others)| !(own && moves_others))
-            .map(|(e, _)| e.clone())
-            .collect();
-        let program = pad::Program {
-            scenarios: names.clone(),
-            pairs: dme::pairs_of(bundle, slots),
-            bound: vec![settings.bound_ps; slots.len()],
-            targets: Some(targets.clone()),
-            sides: vec![Side {
-                name: trunk.nodes[port].name.clone(),
-                window: (0..slots.len()).map(|s| f.timings[s].port[port].map(|a| (a, a))).collect(),
-                elements,
-            }],
-            delay_weight: 0.0,
-        };
-        // element bounds are named by what they limit
-        let describe = |j: usize| -> String {
-            let e = &program.sides[0].elements[j];
-            match &e.knob {
-                Knob::Wire { node, .. } => format!(
-                    "wire on the edge to {} at most {:.1} um (slew, capacitance or reach)",
-                    trunk.nodes[*node].name, e.max_units
-                ),
-                Knob::Resize { node, from, to } => format!("{} from {from} to {to} at most once", trunk.nodes[*node].name),
-                Knob::Load { node } => format!("load at {} at most {:.1} fF", trunk.nodes[*node].name, e.max_units),
+    // one target per corner and view, each free above its floor
+    let mut keys: Vec<(usize, View)> = slots.iter().map(|s| (s.corner, s.view)).collect();
+    keys.sort_by_key(|k| (k.0, k.1 == View::Early));
+    keys.dedup();
+    let key_name = |k: &(usize, View)| format!("{}/{}", bundle.corners[k.0].name, k.1.name());
+    let window = 0.5 * settings.bound_ps;
+    let n_elements = elements.len();
+    let columns = n_elements + keys.len();
+    let mut lp = Lp::new(columns);
+    for (j, (k, _)) in elements.iter().enumerate() {
+        lp.cost[j] = k.cap_ff.abs().max(0.01);
+        lp.upper[j] = Some(k.max_units);
+    }
+    for (i, key) in keys.iter().enumerate() {
+        let mut coef = vec![0.0; columns];
+        coef[n_elements + i] = 1.0;
+        let floor = floors.get(key).copied().unwrap_or(0.0);
+        lp.add(coef, Sense::Ge, 0.0, format!("{} target >= {floor:.2}", key_name(key)));
+    }
+    for (m, &q) in members.iter().enumerate() {
+        for (s, slot) in slots.iter().enumerate() {
+            let Some(arrival) = f.timings[s].port[q] else { continue };
+            let key = keys.iter().position(|k| *k == (slot.corner, slot.view)).expect("every slot has its key");
+            let floor = floors.get(&keys[key]).copied().unwrap_or(0.0);
+            let mut coef = vec![0.0; columns];
+            for (j, (_, effect)) in elements.iter().enumerate() {
+                coef[j] = effect[m][s];
             }
-        };
-        let step = |j: usize| match &program.sides[0].elements[j].knob {
-            Knob::Resize { node, from, to } => format!("{} from {from} to {to}", trunk.nodes[*node].name),
-            _ => describe(j),
-        };
-        Ok(match program.solve_steps(MOST_STEP_CHOICES) {
-            Ok(pad::Outcome::Infeasible(mut c)) => {
-                c.rename(describe, step);
-                let certificate = serde_json::to_value(&c).map_err(|e| Error::internal(format!("certificate: {e}")))?;
-                if own {
-                    PathProof::OwnBranch(certificate)
-                } else {
-                    PathProof::Unreachable(certificate)
+            coef[n_elements + key] = -1.0;
+            let name = &trunk.nodes[q].name;
+            lp.add(coef.clone(), Sense::Ge, floor - window - arrival, format!("{}: {name}.early >= target - {window:.2}", names[s]));
+            lp.add(coef, Sense::Le, floor + window - arrival, format!("{}: {name}.late <= target + {window:.2}", names[s]));
+        }
+    }
+
+    // a buffer has one master
+    let mut groups: Vec<(usize, Vec<usize>)> = Vec::new();
+    for (j, (k, _)) in elements.iter().enumerate() {
+        if let Knob::Resize { node, .. } = k.knob {
+            match groups.iter_mut().find(|g| g.0 == node) {
+                Some(g) => g.1.push(j),
+                None => groups.push((node, vec![j])),
+            }
+        }
+    }
+    for (node, list) in groups.iter().filter(|g| g.1.len() > 1) {
+        let mut coef = vec![0.0; columns];
+        list.iter().for_each(|&j| coef[j] = 1.0);
+        lp.add(coef, Sense::Le, 1.0, format!("{} takes at most one size step", trunk.nodes[*node].name));
+    }
+
+    // rows as the certificate names them
+    let describe = |j: usize| -> String {
+        let (k, _) = &elements[j];
+        match &k.knob {
+            Knob::Wire { node, .. } => {
+                format!("wire on the edge to {} at most {:.1} um (slew, capacitance or reach)", trunk.nodes[*node].name, k.max_units)
+            }
+            Knob::Resize { node, from, to } => format!("{} from {from} to {to} at most once", trunk.nodes[*node].name),
+            Knob::Load { node } => format!("load at {} at most {:.1} fF", trunk.nodes[*node].name, k.max_units),
+        }
+    };
+    let label = |row: &pad::Row| -> String {
+        match row.label.strip_prefix("upper x").and_then(|j| j.parse::<usize>().ok()) {
+            Some(j) if j < n_elements => describe(j),
+            _ => row.label.clone(),
+        }
+    };
+    let refute = |program: &Lp| -> Option<(Vec<pad::Multiplier>, f64)> {
+        match program.solve() {
+            LpOutcome::Infeasible { farkas, gap } => Some((
+                program
+                    .all_rows()
+                    .iter()
+                    .zip(&farkas)
+                    .filter(|(_, v)| v.abs() > 1e-9)
+                    .map(|(r, v)| pad::Multiplier { row: label(r), value: *v })
+                    .collect(),
+                gap,
+            )),
+            _ => None,
+        }
+    };
+    let with_steps = |taken: &[usize]| -> Lp {
+        let mut fixed = lp.clone();
+        for (_, list) in &groups {
+            for &j in list {
+                let units = if taken.contains(&j) { 1.0 } else { 0.0 };
+                fixed.upper[j] = Some(units);
+                if units > 0.0 {
+                    let mut coef = vec![0.0; columns];
+                    coef[j] = 1.0;
+                    fixed.add(coef, Sense::Ge, 1.0, format!("{} taken", describe(j)));
                 }
             }
-            Ok(pad::Outcome::Solved(_)) => PathProof::Reachable,
-            Err(choices) => PathProof::Undecided(choices),
-        })
+        }
+        fixed
     };
-    match prove(false)? {
-        PathProof::Reachable => prove(true),
-        proof => Ok(proof),
+
+    let (multipliers, gap, cases) = match refute(&lp) {
+        Some((multipliers, gap)) => (multipliers, gap, Vec::new()),
+        None => {
+            let mut count: usize = 1;
+            for g in &groups {
+                count = count.saturating_mul(g.1.len() + 1);
+            }
+            if count > MOST_STEP_CHOICES {
+                return Ok(PathProof::Undecided(count));
+            }
+            let mut refuted = Vec::new();
+            for index in 0..count {
+                let mut taken = Vec::new();
+                let mut rest = index;
+                for (_, list) in &groups {
+                    let digit = rest % (list.len() + 1);
+                    rest /= list.len() + 1;
+                    if digit > 0 {
+                        taken.push(list[digit - 1]);
+                    }
+                }
+                match refute(&with_steps(&taken)) {
+                    Some(found) => refuted.push((taken, found)),
+                    None => return Ok(PathProof::Reachable),
+                }
+            }
+            let mut refuted = refuted.into_iter();
+            let (_, (multipliers, gap)) = refuted.next().expect("the choice without steps is always tried");
+            let cases: Vec<serde_json::Value> = refuted
+                .map(|(taken, (m, g))| {
+                    let steps: Vec<String> = taken
+                        .iter()
+                        .map(|&j| match &elements[j].0.knob {
+                            Knob::Resize { node, from, to } => format!("{} from {from} to {to}", trunk.nodes[*node].name),
+                            _ => describe(j),
+                        })
+                        .collect();
+                    serde_json::json!({"steps": steps, "multipliers": m, "gap_ps": g})
+                })
+                .collect();
+            (multipliers, gap, cases)
+        }
+    };
+
+    // ratios of the listed port: the shift to its present target and what
+    // its elements offer
+    let listed = members.iter().position(|&q| q == port).expect("the port is in its own subtree");
+    let required: Vec<Option<f64>> = dme::pairs_of(bundle, slots)
+        .into_iter()
+        .map(|(slow, fast)| {
+            let need = |s: usize| -> Option<f64> {
+                let target = f.targets.get(&(slots[s].corner, slots[s].view))?;
+                Some(target - f.timings[s].port[port]?)
+            };
+            let (a, b) = (need(slow)?, need(fast)?);
+            (b.abs() > 1e-9).then(|| a / b)
+        })
+        .collect();
+    let mut low = f64::INFINITY;
+    let mut high = f64::NEG_INFINITY;
+    for (k, effect) in &elements {
+        for (slow, fast) in dme::pairs_of(bundle, slots) {
+            let (a, b) = (effect[listed][slow], effect[listed][fast]);
+            if b.abs() > 1e-9 && k.max_units > 0.0 {
+                low = low.min(a / b);
+                high = high.max(a / b);
+            }
+        }
     }
+    let floor_list: serde_json::Map<String, serde_json::Value> =
+        keys.iter().filter_map(|k| floors.get(k).map(|v| (key_name(k), serde_json::json!(v)))).collect();
+    Ok(PathProof::Unreachable(serde_json::json!({
+        "subtree": trunk.nodes[subtree].name,
+        "ports": members.iter().map(|&q| trunk.nodes[q].name.clone()).collect::<Vec<_>>(),
+        "floors": floor_list,
+        "multipliers": multipliers,
+        "required_ratio": required,
+        "achievable_ratio": if low.is_finite() { Some((low, high)) } else { None },
+        "gap_ps": gap,
+        "cases": cases,
+    })))
 }
 
 /// Where a port's branch missed in one slot: the lowest stage on its path
@@ -3867,6 +4180,17 @@ pub fn report_text(report: &Report) -> String {
         .collect();
     if !floors.is_empty() {
         let _ = writeln!(text, "lowest targets: {}", floors.join(", "));
+    }
+    for r in &report.reserves {
+        match &r.node {
+            Some(node) => {
+                let delays: Vec<String> = r.delay_ps.iter().map(|(c, d)| format!("{c} {d:.1} ps")).collect();
+                let _ = writeln!(text, "reserve {} at {node} {} (release {}): {}", r.port, r.master, r.release_master, delays.join(", "));
+            }
+            None => {
+                let _ = writeln!(text, "reserve {}: none ({})", r.port, r.reason);
+            }
+        }
     }
     let _ = writeln!(text);
     let _ = writeln!(text, "{:<8} {:<8} {:>9} {:>6}", "mode", "corner", "skew ps", "ports");

@@ -77,10 +77,29 @@ pub struct Ndr {
 
 #[derive(Clone, Debug, Default, PartialEq, Serialize, Deserialize)]
 pub struct Reserve {
-    /// node whose last private stage holds the reserve
+    /// the last private stage that holds the reserve
     pub node: String,
+    /// the target-setting port it serves
+    #[serde(default)]
+    pub port: String,
+    /// reserve size and the size eco may take the stage up to
+    #[serde(default)]
+    pub master: String,
+    #[serde(default)]
+    pub release_master: String,
     /// removable delay per corner, ps
     pub delay_ps: BTreeMap<String, f64>,
+}
+
+/// The build's mean register arrival in one mode, corner and view, held
+/// by refine and eco.
+#[derive(Clone, Debug, Default, PartialEq, Serialize, Deserialize)]
+pub struct RegisterReference {
+    pub mode: String,
+    pub corner: String,
+    pub view: String,
+    pub mean_ps: f64,
+    pub count: usize,
 }
 
 #[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
@@ -110,6 +129,8 @@ pub struct Tree {
     #[serde(default)]
     pub reserves: Vec<Reserve>,
     #[serde(default)]
+    pub register_reference: Vec<RegisterReference>,
+    #[serde(default)]
     pub corrections: Vec<Correction>,
 }
 
@@ -125,6 +146,7 @@ impl Tree {
             edges: Vec::new(),
             ndrs: Vec::new(),
             reserves: Vec::new(),
+            register_reference: Vec::new(),
             corrections: Vec::new(),
         }
     }
