@@ -200,3 +200,41 @@ The baseline's slack still failed on half setup at TT (-53.5 ps, the
 divided clock's branch as at SS), which had no row; the row was added after
 this run and not run again. With drc open from the whole runs, no check of
 `trunk8` fails.
+
+## Typical views, the memory derate and the tool rows again
+
+The partitions got typical views of their own (`make -C flow views-typical`,
+one session a corner like the others), flow/chip/func.sdc the 10% derate of
+the statistics memory's one view, and the memory model a plain `$display`
+in place of its `$error`. Before the derate went in, `trunk8` and `base7` were
+measured again with it (`calamansi::measure` on the unchanged databases): no
+worst setup or hold figure of either moved. The routed `trunk8` was then
+judged again without drc at commit c8e6313, with signoff 1.6d, which asks
+for every `tool:` row to be tried again:
+
+    signoff run signoff/chip.toml -D run=trunk8 -j 3 --only function,logic,timing,layout,lvs,project --out build/signoff/s11/chip-trunk8-nodrc
+    SIGNOFF FAIL chip-first-trunk8 (not signed off): 15 passed; failed: design, mutants, sdc; open: grid, routing, ir, lvs, parasitics, electrical, exceptions, levels, record; not run: drc
+
+| check | result | line |
+|---|---|---|
+| sdc | derate items pass; fails only on the stale row | `nothing fails under the pending row chip:sdc:derate/*: remove the row` |
+| mutants | runs and passes; fails only on the stale row | `nothing fails under the pending row chip:mutants: remove the row` |
+| design | fails | `1 system tasks outside assertions: rtl/mem/fakeram7_256x32.sv:25 $display` |
+| parasitics, exceptions, lvs wells | the same as before | the three `tool:` rows stand: the held nets' special wires carry no parasitics, half.sdc:18-19 match no path in signoff while OpenSTA finds 572 path ends, and the tiles' L taps are not counted |
+| grid, ir, routing, lvs shorts, electrical | the same as before | the bottom row's VSS rail (343 pins), the `cfg_addr[5]` short, three slews over 320 ps at SS |
+
+The memory model's check is now a bare immediate assertion (7f37bbf), which
+both Yosys front ends read and the design rule allows, and the rows for the
+derate, mutants, levels and record went from signoff/pending. The three
+partitions were judged whole on the GDS of main's build with the committed
+configurations:
+
+    signoff run signoff/tile.toml -j 2 --out build/signoff/s11/tile-full
+    SIGNOFF FAIL tile-full (not signed off): 26 passed; failed: record
+    SIGNOFF FAIL coder-full (not signed off): 26 passed; failed: record
+    SIGNOFF FAIL dmux-full (not signed off): 26 passed; failed: record
+
+Each failed only `record`, since runs/signoff.csv had no row. `make full` now
+runs each partition whole with `--record` after its views, and the chip's
+signoff runs with `--record` too, so the chip's levels and record checks can
+be judged in the release run.
