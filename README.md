@@ -71,7 +71,7 @@ refinement round was due on `trunk8`, because its measured skew is inside
 | full signoff | whole runs on `trunk8` and `base7` (`make -C flow/chip signoff`), then all but drc again with the mended pending list: trunk PARTIAL with 16 passed and none failed, base FAIL on slack; the trunk passes slack (42 of 42) and port-register skew (31.4 ps against 37.5) where the baseline fails them, and both read the extracted slew at SS over Liberty's limit on two or three pins and show the same routing, DRC and LVS markers; those and every other open item are listed in signoff/pending | runs/signoff-first.md, signoff/pending |
 | planted faults | F01, F02 and F03 caught in the CI rehearsals at commits 92a262d and 214fc1c | runs/faults.md |
 | user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
-| release 1.0 | not made: the release run of `make full` from a clean checkout has not been run, and no release commit is named | |
+| release 1.0 | made at commit 7f37bbf: `make full` from a clean checkout in 1:50:27 reproduced every README bar figure (29 of 29 met); it does not meet chip signoff (both databases fail static IR drop on VDD, 23.3% against 5% at the same point inside `u_tile2`, a new miss of unknown cause), the guide check, the cross-check spread or the reduced chip's bars; main after 7f37bbf adds the engine reserves, not yet run on the first chip | runs/release-1.0.md |
 
 ### First chip, calamansi trunk against the stock tree
 
@@ -142,6 +142,8 @@ its reason. Figures name their run.
 | mirrored registers | 429 registers are placed mirrored and the legalizer after hold repair flips them back, moving their clock pins | the engine guides both pin positions (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session (`flow/chip/finish.tcl`), checked by a round trip that must leave func's figures unchanged | the installed OpenROAD's multi-mode scenes gave ideal launch clocks in func when tried, and crashed with signal 6 in a later try |
 | layer figures | `flow/chip/layer_rc.tcl` holds the first chip's rc.json figures for M4 to M7 | a lone extracted wire scaled by 1.3; they were not derived again for another chip |
+| chip IR drop | both `trunk8` and `base7` fail static VDD drop in the release run (23.26% and 23.59% against 5%) | the earlier records read 3.4 to 3.7%; not yet separated between the rebuilt partitions and signoff 1.6d (runs/release-1.0.md) |
+| CI on main after 7f37bbf | the clean-clone rehearsal of the commit that merged the engine reserves ended with exit status 2 | not yet read (runs/release-1.0.md) |
 | CI time | 1,816 s on 15 cores in the clean-clone rehearsal at commit 214fc1c (2,127 s at 92a262d, both with other runs sharing the machine for part of the time; 1,416 s at 11f0129 on an idle machine); the reduced trunk's engine build alone takes 208 s; the routed stage's new split is estimated at about 1,300 s and not yet measured idle (runs/ci-time.md) | a clean checkout rebuilds the partitions and their views (536 s) and the placement (137 s) before the routed runs, whose CPU alone needs about 550 s of 15 cores; twenty minutes needs the partitions' builds kept between CI runs (runs/ci-time.md) |
 | cell counts | tile 25,815, coder 8,484, dmux 8,079 after synthesis against estimates of 18,000, 12,000 and 10,000; the first chip holds about 141,000 leaf cells in flat timing against 106,000 | estimates; nothing was padded or cut |
 | partition clock margin | dmux +0.5 ps, coder +5.4 ps setup at SS | the period is at the partitions' limit, as asked |
