@@ -143,8 +143,7 @@ its reason. Figures name their run.
 | half-mode repair | the half mode is laid over func in one session (`flow/chip/finish.tcl`), checked by a round trip that must leave func's figures unchanged | the installed OpenROAD's multi-mode scenes gave ideal launch clocks in func when tried, and crashed with signal 6 in a later try |
 | layer figures | `flow/chip/layer_rc.tcl` holds the first chip's rc.json figures for M4 to M7 | a lone extracted wire scaled by 1.3; they were not derived again for another chip |
 | chip IR drop | both `trunk8` and `base7` fail static VDD drop in the release run (23.26% and 23.59% against 5%) | the earlier records read 3.4 to 3.7%; not yet separated between the rebuilt partitions and signoff 1.6d (runs/release-1.0.md) |
-| CI on main after 7f37bbf | the clean-clone rehearsal at 4272c90 ended `suites: 10 passed, 2 failed in 1687s on 15 cores`: the constraints suite still held the func and half reference sets without the memory derate, and the faults suite needs it; the references were written again by `tests/constraints/run.sh --update` and that suite passes (4 of 4), as does the faults suite (F01, F02 and F03 caught) run alone on the same build; the whole CI was not run again after that | the derate of the statistics memory changed both constraint sets |
-| CI time | 1,816 s on 15 cores in the clean-clone rehearsal at commit 214fc1c (2,127 s at 92a262d, both with other runs sharing the machine for part of the time; 1,416 s at 11f0129 on an idle machine); the reduced trunk's engine build alone takes 208 s; the routed stage's new split is estimated at about 1,300 s and not yet measured idle (runs/ci-time.md) | a clean checkout rebuilds the partitions and their views (536 s) and the placement (137 s) before the routed runs, whose CPU alone needs about 550 s of 15 cores; twenty minutes needs the partitions' builds kept between CI runs (runs/ci-time.md) |
+| CI time | 1,839 s for the CI run of main at commit d0d8423, which passed (runs/ci-time.md); 1,816 s on 15 cores in the clean-clone rehearsal at commit 214fc1c (2,127 s at 92a262d, both with other runs sharing the machine for part of the time; 1,416 s at 11f0129 on an idle machine); the reduced trunk's engine build alone takes 208 s; the routed stage's new split is estimated at about 1,300 s and not yet measured idle (runs/ci-time.md) | a clean checkout rebuilds the partitions and their views (536 s) and the placement (137 s) before the routed runs, whose CPU alone needs about 550 s of 15 cores; twenty minutes needs the partitions' builds kept between CI runs (runs/ci-time.md) |
 | cell counts | tile 25,815, coder 8,484, dmux 8,079 after synthesis against estimates of 18,000, 12,000 and 10,000; the first chip holds about 141,000 leaf cells in flat timing against 106,000 | estimates; nothing was padded or cut |
 | partition clock margin | dmux +0.5 ps, coder +5.4 ps setup at SS | the period is at the partitions' limit, as asked |
 | LVS | signoff's lvs compares the GDS with the database (wires, cells, opens, shorts, wells) | the kit has no LVS deck; `make lvs` of the flow fails as installed |

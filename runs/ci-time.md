@@ -181,3 +181,11 @@ The reduced partitions took 663 to 697 s, the placement 173 s, the stock runs
 682 and 683 s and the trunk 544 s (its build 208 s of it) with its
 refinement round 361 s. The reduced chip's outcome is that of 92a262d: 7
 steps passed, both guide checks failed, 23 of 29 bars.
+
+## CI of main at d0d8423
+
+The CI run of main at commit d0d8423 (the constraint references written
+again with the memory derate) passed in 1,839 s on this machine kind (15
+cores), as the CI system reported it. Its per-suite times were not kept.
+That closes the two failures of the rehearsal at 4272c90; the time is still
+over the twenty-minute aim.
