@@ -346,3 +346,288 @@ pub fn path_up<'a>(tree: &'a Tree, bundle: &Bundle, mode: &str, port: &str) -> R
         };
     }
 }
+
+/// Moves every latency of a partition master up by `slow` and `fast` ps in
+/// the late view, and by the same rise scaled to the early derate in the
+/// early view, as a netlist drop that slows the partition's own tree does.
+pub fn raise_latency(case: &Case, master: &str, slow: f64, fast: f64) {
+    case.edit_json("latency.json", |latency| {
+        for (corner, step) in [("slow", slow), ("fast", fast)] {
+            let table = &mut latency["masters"][master]["clk"][corner];
+            for (view, scale) in [("late", 1.0), ("early", 0.95 / 1.05)] {
+                for stat in ["mean", "min", "max"] {
+                    for v in table[view][stat].as_array_mut().unwrap() {
+                        *v = (v.as_f64().unwrap() + step * scale).into();
+                    }
+                }
+            }
+        }
+    });
+}
+
+/// Partition ports below each node of the tree, found by walking every
+/// port's path up in each mode in which it is active, so that a port below
+/// a clock-logic cell counts through the cell's active input.
+pub fn ports_below(tree: &Tree, bundle: &Bundle, kinds: &[calamansi::json::SinkKind]) -> Result<std::collections::BTreeMap<String, std::collections::BTreeSet<String>>, String> {
+    let mut below: std::collections::BTreeMap<String, std::collections::BTreeSet<String>> = Default::default();
+    for (m, mode) in bundle.modes.iter().enumerate() {
+        for sink in bundle.sinks.iter().filter(|k| kinds.contains(&k.kind) && k.active(m)) {
+            for node in path_up(tree, bundle, &mode.name, &sink.name())? {
+                below.entry(node.name.clone()).or_default().insert(sink.name());
+            }
+        }
+    }
+    Ok(below)
+}
+
+/// Partition port arrivals of a trunk in the engine's own model, keyed by
+/// port (`inst/pin`) and scenario (`mode/corner/view`), with every limit
+/// that the trunk breaks: a net over 0.9 of the corner's transition or
+/// capacitance limit (the default margin) or a port slew outside its
+/// latency table.
+pub struct Timed {
+    pub arrivals: std::collections::BTreeMap<(String, String), f64>,
+    pub registers: std::collections::BTreeMap<(String, String), f64>,
+    pub limits: Vec<String>,
+}
+
+pub fn time_trunk(bundle: &Bundle, trunk: &calamansi::dme::Trunk) -> Result<Timed, String> {
+    use calamansi::dme::{self, Kind};
+    use calamansi::json::SinkKind;
+    let slots = dme::slots(bundle);
+    let timing = calamansi::build::evaluate_all(trunk, bundle, &slots).map_err(|e| e.to_string())?;
+    let mut timed = Timed { arrivals: Default::default(), registers: Default::default(), limits: Vec::new() };
+    for (slot, t) in slots.iter().zip(&timing) {
+        let scenario = dme::slot_name(bundle, *slot);
+        for (i, node) in trunk.nodes.iter().enumerate() {
+            let Kind::Sink(k) = node.kind else { continue };
+            let sink = &bundle.sinks[k];
+            if !sink.active(slot.mode) {
+                continue;
+            }
+            match sink.kind {
+                SinkKind::Partition => {
+                    let arrival = t.port[i].ok_or_else(|| format!("{scenario}: {} has no arrival", sink.name()))?;
+                    timed.arrivals.insert((sink.name(), scenario.clone()), arrival);
+                }
+                SinkKind::Register => {
+                    let arrival = t.arrival[i].ok_or_else(|| format!("{scenario}: {} has no arrival", sink.name()))?;
+                    timed.registers.insert((sink.name(), scenario.clone()), arrival);
+                }
+                _ => {}
+            }
+        }
+        let corner = &bundle.corners[slot.corner];
+        for net in &t.nets {
+            let driver = &trunk.nodes[net.driver].name;
+            if net.max_slew_ps > 0.9 * corner.max_transition_ps {
+                timed.limits.push(format!("{scenario}: net of {driver} at {:.1} ps of slew", net.max_slew_ps));
+            }
+            if net.wire_ff + net.pin_ff > 0.9 * corner.max_capacitance_ff {
+                timed.limits.push(format!("{scenario}: net of {driver} at {:.1} fF", net.wire_ff + net.pin_ff));
+            }
+        }
+        for (node, slew) in &t.off_table {
+            timed.limits.push(format!("{scenario}: {} slew {slew:.1} ps outside its latency table", trunk.nodes[*node].name));
+        }
+    }
+    Ok(timed)
+}
+
+/// How far the ports of a subtree stand from fitting their windows: for
+/// each corner and view one target, shared by the modes and free above the
+/// late view's floor, must have every port within half the engine's skew
+/// target of it. A result at or below zero means they fit.
+pub fn window_excess(timed: &Timed, ports: &[String], report: &Report) -> f64 {
+    let half = 0.5 * report.build_target_ps;
+    let mut worst = f64::MIN;
+    for (corner, floor) in &report.floors {
+        for view in ["late", "early"] {
+            let arrivals: Vec<f64> = timed
+                .arrivals
+                .iter()
+                .filter(|((port, scenario), _)| ports.contains(port) && scenario.ends_with(&format!("/{corner}/{view}")))
+                .map(|(_, a)| *a)
+                .collect();
+            if arrivals.is_empty() {
+                continue;
+            }
+            let low = arrivals.iter().cloned().fold(f64::MAX, f64::min);
+            let high = arrivals.iter().cloned().fold(f64::MIN, f64::max);
+            let least = if view == "late" { (high - half).max(floor.lowest_target_ps) } else { high - half };
+            worst = worst.max(least - (low + half));
+        }
+    }
+    worst
+}
+
+/// Looks for padding that brings every port of a two-port subtree into its
+/// window within every limit, in the engine's own model: wire on the edge
+/// above one port (up to 40 um, a hairpin of 20 um legs) and load at its
+/// input (up to 4 fF), with dummy load at the other port's input (up to
+/// 15 fF). The least wire that leaves at least 0.25 ps to spare is
+/// returned with that margin.
+pub fn padding_into_windows(bundle: &Bundle, tree: &Tree, report: &Report, ports: &[String]) -> Result<Option<(String, f64)>, String> {
+    let (trunk, missing) = calamansi::refine::from_tree(bundle, tree).map_err(|e| e.to_string())?;
+    if !missing.is_empty() {
+        return Err(format!("the tree file lacks {missing:?}"));
+    }
+    let index = |name: &str| trunk.nodes.iter().position(|n| n.name == name).ok_or_else(|| format!("{name} is not in the trunk"));
+    for wire in (0..=20).map(|k| 2.0 * k as f64) {
+        for (a, b) in [(0, 1), (1, 0)] {
+            let (loaded, wired) = (index(&ports[a])?, index(&ports[b])?);
+            let layer = trunk.nodes[wired].wire.last().map_or("M6".to_string(), |w| w.0.clone());
+            for load in (0..=30).map(|k| 0.5 * k as f64) {
+                for side_load in [0.0, 1.0, 2.0, 4.0] {
+                    let mut padded = trunk.clone();
+                    padded.nodes[loaded].load_ff += load;
+                    padded.nodes[wired].wire.push((layer.clone(), wire));
+                    padded.nodes[wired].load_ff += side_load;
+                    let timed = time_trunk(bundle, &padded)?;
+                    if !timed.limits.is_empty() {
+                        continue;
+                    }
+                    let margin = -window_excess(&timed, ports, report);
+                    if margin >= 0.25 {
+                        return Ok(Some((format!("{load} fF at {}, {wire} um of wire and {side_load} fF at {}", ports[a], ports[b]), margin)));
+                    }
+                }
+            }
+        }
+    }
+    Ok(None)
+}
+
+/// What the specification asks of every listing in `out_of_bound`: each
+/// port scenario once, a build miss without a certificate, and a proof
+/// whose certificate is set over the subtree below the port's highest
+/// shared element (the node nearest the root on its path with another
+/// partition port below it), lists that subtree's ports, gives each late
+/// view's floor as the report's lowest target and no early floor, and
+/// holds non-negative multipliers on rows of those ports, floors and
+/// element bounds only.
+pub fn listing_problems(bundle: &Bundle, tree: &Tree, report: &Report) -> Vec<String> {
+    use calamansi::json::SinkKind;
+    use std::collections::BTreeSet;
+    let below = match ports_below(tree, bundle, &[SinkKind::Partition]) {
+        Ok(b) => b,
+        Err(e) => return vec![e],
+    };
+    let half = 0.5 * report.build_target_ps;
+    let mut problems = Vec::new();
+    let mut seen = BTreeSet::new();
+    for listed in &report.out_of_bound {
+        let port = format!("{}/{}", listed.inst, listed.pin);
+        let label = format!("{port} {}", listed.scenario);
+        if !seen.insert(label.clone()) {
+            problems.push(format!("{label} is listed twice"));
+        }
+        if listed.reason.starts_with("build miss: ") {
+            if !listed.certificate.is_null() {
+                problems.push(format!("{label}: a build miss carries a certificate"));
+            }
+            continue;
+        }
+        if !listed.reason.starts_with("unreachable: ") {
+            problems.push(format!("{label}: {:?} is neither a proof nor a build miss", listed.reason));
+            continue;
+        }
+
+        // highest shared element over the port's paths in every mode
+        let Some(sink) = bundle.sinks.iter().find(|k| k.name() == port) else {
+            problems.push(format!("{label}: no such partition port"));
+            continue;
+        };
+        let mut highest: Option<(usize, String)> = None;
+        for (_, mode) in bundle.modes.iter().enumerate().filter(|(m, _)| sink.active(*m)) {
+            let path = match path_up(tree, bundle, &mode.name, &port) {
+                Ok(p) => p,
+                Err(e) => {
+                    problems.push(e);
+                    continue;
+                }
+            };
+            for (i, node) in path.iter().enumerate() {
+                let shared = node.kind != NodeKind::Root && below.get(&node.name).is_some_and(|p| p.len() > 1);
+                let depth = path.len() - 1 - i;
+                if shared && highest.as_ref().is_none_or(|(d, _)| depth < *d) {
+                    highest = Some((depth, node.name.clone()));
+                }
+            }
+        }
+        let (subtree, members): (String, BTreeSet<String>) = match highest {
+            Some((_, node)) => (node.clone(), below[&node].clone()),
+            None => (port.clone(), [port.clone()].into()),
+        };
+
+        let certificate = &listed.certificate;
+        if certificate["subtree"].as_str() != Some(subtree.as_str()) {
+            problems.push(format!("{label}: certificate over {} where the highest shared element is at {subtree}", certificate["subtree"]));
+        }
+        let given: BTreeSet<String> = certificate["ports"].as_array().map_or(BTreeSet::new(), |a| a.iter().filter_map(|p| p.as_str().map(str::to_string)).collect());
+        if given != members {
+            problems.push(format!("{label}: certificate ports {given:?} against {members:?} below {subtree}"));
+        }
+        if !listed.reason.contains(&format!("no padding below {subtree}")) {
+            problems.push(format!("{label}: the reason does not name {subtree}: {}", listed.reason));
+        }
+
+        // floors: every late view at the report's lowest target, no early one
+        let floors = certificate["floors"].as_object().cloned().unwrap_or_default();
+        let expected: BTreeSet<String> = report.floors.keys().map(|c| format!("{c}/late")).collect();
+        if floors.keys().cloned().collect::<BTreeSet<_>>() != expected {
+            problems.push(format!("{label}: floors {:?} against {expected:?}", floors.keys().collect::<Vec<_>>()));
+        }
+        for (corner, floor) in &report.floors {
+            let value = floors.get(&format!("{corner}/late")).and_then(|v| v.as_f64());
+            if value.is_none_or(|v| (v - floor.lowest_target_ps).abs() > 0.006) {
+                problems.push(format!("{label}: floor {corner}/late {value:?} against the report's {:.3}", floor.lowest_target_ps));
+            }
+        }
+
+        // multipliers of the proof and of every other choice of steps
+        let mut sets = vec![("", certificate["multipliers"].clone(), certificate["gap_ps"].clone())];
+        for case in certificate["cases"].as_array().cloned().unwrap_or_default() {
+            if case["steps"].as_array().is_none() {
+                problems.push(format!("{label}: a case without its steps"));
+            }
+            sets.push((" (a case)", case["multipliers"].clone(), case["gap_ps"].clone()));
+        }
+        for (which, multipliers, gap) in sets {
+            if gap.as_f64().is_none_or(|g| g <= 0.0) {
+                problems.push(format!("{label}{which}: no shortfall"));
+            }
+            let Some(rows) = multipliers.as_array().filter(|r| !r.is_empty()) else {
+                problems.push(format!("{label}{which}: no multipliers"));
+                continue;
+            };
+            for row in rows {
+                let (Some(name), Some(value)) = (row["row"].as_str(), row["value"].as_f64()) else {
+                    problems.push(format!("{label}{which}: unreadable multiplier {row}"));
+                    continue;
+                };
+                if value < -1e-9 {
+                    problems.push(format!("{label}{which}: multiplier {value} on {name}"));
+                }
+                if let Some((_, rest)) = name.split_once(": ") {
+                    let on_member = members.iter().any(|m| rest.starts_with(&format!("{m}.")));
+                    let window = [" >= target - ", " <= target + "].iter().find_map(|s| rest.split_once(s)).and_then(|(_, w)| w.trim().parse::<f64>().ok());
+                    if !on_member || window.is_none_or(|w| (w - half).abs() > 0.006) {
+                        problems.push(format!("{label}{which}: row {name:?} is no window row of a port below {subtree}"));
+                    }
+                } else if let Some((key, floor)) = name.split_once(" target >= ") {
+                    let given = floors.get(key).and_then(|v| v.as_f64());
+                    if floor.trim().parse::<f64>().ok().zip(given).is_none_or(|(f, g)| (f - g).abs() > 0.006) {
+                        problems.push(format!("{label}{which}: row {name:?} against the floors {floors:?}"));
+                    }
+                } else if !name.contains(" at most ") {
+                    problems.push(format!("{label}{which}: row {name:?} is neither a window, a floor nor an element bound"));
+                }
+            }
+        }
+        if certificate["required_ratio"].as_array().is_none_or(|r| r.is_empty()) || certificate["achievable_ratio"].as_array().is_none_or(|r| r.len() != 2) {
+            problems.push(format!("{label}: the certificate gives no ratios"));
+        }
+    }
+    problems
+}
