@@ -266,3 +266,29 @@ fn registers_outside_their_window_fail_the_build() {
     assert!(!check.pass, "a register window of 0.4 ps passed: {}", check.detail);
     assert!(!report.met);
 }
+
+// The S1 case: registers in the channel nearest the root have about 10 ps
+// below them where the partitions have over 200 ps, so their branch must
+// carry the difference in stages of its own.
+#[test]
+#[ignore = "known miss: the branch takes its extra stages (15 against the ports' 3) and lands inside the window at SS, but at FF the six flops stand +6.13 to +6.73 ps and u_reg0 and u_reg1 +6.16 and +6.89 ps from the common target, outside the 4.50 ps half window"]
+fn register_cluster_nearest_the_root_takes_extra_stages_and_reaches_the_common_target() {
+    let case = with_clusters("root-registers", &[("root", 97200, 56700)]);
+    let bundle = case.load().unwrap();
+    let (tree, report) = build_files(&case, "out", &[]);
+
+    let problems: Vec<String> = register_problems(&bundle, &report).into_iter().chain(branch_problems(&bundle, &tree)).collect();
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+    assert!(report.checks.iter().any(|c| c.name == "stage count" && c.pass), "{:?}", report.checks);
+    let ports = report.stages["func"];
+    for column in 0..3 {
+        for row in 0..2 {
+            let pin = format!("u_root_reg_{column}_{row}/CLK");
+            let stages = stages_above(&tree, &pin).unwrap();
+            assert!(stages > ports, "{pin} has {stages} stages, the port paths {ports}");
+        }
+    }
+
+    let problems = registers_off_target(&report);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+}

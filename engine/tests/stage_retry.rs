@@ -5,7 +5,7 @@ use calamansi::report::{OutOfBound, Report};
 use calamansi::tree::Tree;
 use calamansi::json::SinkKind;
 use calamansi::tree::NodeKind;
-use common::{build_files, path_up, small, Case};
+use common::{build_files, listing_problems, padding_into_windows, path_up, small, Case};
 use serde_json::Value;
 
 /// The tile and the stream mux with the mux's latency 25 ps above the
@@ -423,4 +423,66 @@ fn port_stage_check_sees_a_port_moved_up_a_level() {
     let mut counted = report.clone();
     counted.scenarios[0].ports[0].stages += 1;
     assert!(!port_stage_problems(&case, &tree, &counted).is_empty(), "a port one stage over in the report passed");
+}
+
+/// 35 ps at SS and 14 ps at FF: the first stage count of the small
+/// floorplan leaves the stream mux outside its window, and one more
+/// private level meets it.
+const RETRY_ONLY: (f64, f64) = (35.0, 14.0);
+
+#[test]
+fn offset_the_first_stage_count_misses_is_met_by_the_retry_with_one_more_level() {
+    let (slow, fast) = RETRY_ONLY;
+    let case = dmux_behind("retry-only", slow, fast);
+    let bundle = case.load().unwrap();
+
+    let (code, tree, first_only) = build_coded(&case, "first", &["--max-extra-levels", "0"]);
+    assert_eq!(first_only.attempts.len(), 1, "{:?}", first_only.attempts);
+    assert_ne!(first_only.attempts[0].result, "met", "the first stage count alone meets {slow}/{fast} ps");
+    assert!(!first_only.met);
+    assert_eq!(code, 1);
+    let problems: Vec<String> = unlisted_ports(&first_only).into_iter().chain(listing_problems(&bundle, &tree, &first_only)).collect();
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+
+    let (code, tree, report) = build_coded(&case, "out", &[]);
+    let attempts = &report.attempts;
+    assert_eq!(attempts.len(), 2, "one retry, and none after the count that meets: {attempts:?}");
+    assert_eq!((attempts[0].stages, &attempts[0].result), (first_only.attempts[0].stages, &first_only.attempts[0].result));
+    assert_eq!(attempts[1].stages, attempts[0].stages + 1, "{attempts:?}");
+    assert_eq!(attempts[1].result, "met", "{attempts:?}");
+    assert_eq!(report.stages["func"], attempts[1].stages, "the kept trunk is not the retry");
+    let problems = port_stage_problems(&case, &tree, &report);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+    let worst = report.scenarios.iter().map(|s| s.skew_ps).fold(f64::MIN, f64::max);
+    assert!(worst <= report.build_target_ps + 1e-6, "{worst:.2} ps over {:.2} ps", report.build_target_ps);
+    assert!(report.out_of_bound.is_empty(), "{:?}", report.out_of_bound);
+    assert!(report.met);
+    assert_eq!(code, 0);
+}
+
+#[test]
+fn port_out_of_reach_after_every_retry_is_proved_over_its_subtree_and_no_padding_refutes_it() {
+    let (slow, fast) = OUT_OF_REACH;
+    let case = dmux_behind("out-of-reach-subtree", slow, fast);
+    let bundle = case.load().unwrap();
+    let (code, tree, report) = build_coded(&case, "out", &[]);
+    let attempts = &report.attempts;
+    assert_eq!(attempts.len(), 3, "every retry up to two extra levels: {attempts:?}");
+    assert!(attempts.iter().all(|a| a.result != "met"), "{attempts:?}");
+    assert_eq!(code, 1);
+
+    let problems = listing_problems(&bundle, &tree, &report);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+    let mut subtrees: Vec<Vec<String>> = report
+        .out_of_bound
+        .iter()
+        .filter(|o| o.reason.starts_with("unreachable: "))
+        .map(|o| o.certificate["ports"].as_array().unwrap().iter().map(|p| p.as_str().unwrap().to_string()).collect())
+        .collect();
+    subtrees.dedup();
+    assert!(!subtrees.is_empty(), "no port proved out of reach: {:?}", report.out_of_bound);
+    for ports in subtrees.iter().filter(|p| p.len() == 2) {
+        let found = padding_into_windows(&bundle, &tree, &report, ports).unwrap();
+        assert!(found.is_none(), "{ports:?}: {found:?}");
+    }
 }
