@@ -193,7 +193,9 @@ Second review
        ``register_branches`` (far clusters on leaf branches, every port path
        at one stage count); the directed test
        ``lone_register_cluster_far_from_the_partitions_is_brought_to_the_common_target``,
-       a listed known miss (+14.20 ps at FF); the routed window of
+       a listed known miss (+14.20 ps at FF), and its neighbour for the
+       cluster nearest the root, a listed known miss (+6.13 to +6.89 ps at
+       FF on 15 stages against the ports' 3); the routed window of
        ``trunk8`` (-37.5 / +28.3 ps at SS, runs/trunk-first.md), which the
        third review takes up
    * - S2
@@ -217,7 +219,9 @@ Second review
        ``build::two_partitions``; in ``stage_retry.rs`` the case out of reach
        of every retry, listed with certificates that hold, passes, and the
        two old cases (closed at the first stage count) and the one-retry case
-       (no attempt closes it) are listed known misses
+       (no attempt closes it) are listed known misses; an offset of 35 ps at
+       SS that one more level meets, and the case out of reach of every retry
+       proved over its subtree with no padding refuting it, both passing
    * - S4
      - ``eco`` read the change list of the first build, which holds neither
        refinement's padding nor the targets, and the commands could not
@@ -324,7 +328,12 @@ specification, the others not yet.
        held reference, new leaves are balanced to it, and eco names every
        register branch it had to touch.
      - specification, Netlist drop (held ``register_reference``, check
-       ``register branches touched``); tests pending. Engine test
+       ``register branches touched``); engine tests in
+       engine/tests/eco_registers.rs: the reference per mode, corner and
+       view, the window judged against it, a tree file without it, a new
+       register on a leaf net, and no register branch padded or resized
+       when eco moves the targets, passing; registers taken out of the
+       bundle, a listed known miss (eco exits 2). Engine test
        ``eco_absorbs_a_raised_latency...`` stays a listed known miss
    * - T6
      - The own-branch certificate refutes a program with the shared elements
@@ -345,7 +354,12 @@ specification, the others not yet.
        Otherwise it is a build miss. Refine and eco prove again against
        their own targets.
      - specification, Ports outside the window (the subtree program and its
-       certificate); tests pending
+       certificate); engine tests in engine/tests/out_of_reach.rs check each
+       proof's subtree, ports and floors against the tree file and report,
+       and search the engine's own model for padding that refutes it. The
+       review's case (a port 10 ps short at SS and at most 2 ps at FF) is a
+       listed known miss: it is proved unreachable, and 4 fF at one port with
+       10 um of wire and 4 fF at the other reach it
    * - T7
      - Sizing up the latest ports' paths leaves no exception for the reserve
        of R8, a last private stage one size down on each target-setting
@@ -356,9 +370,14 @@ specification, the others not yet.
      - The size-up step leaves each target-setting branch's last private
        stage one size below the size it would choose, and the report gives
        every reserve in ps.
-     - specification, Reserve (the ``reserves`` report key and line); tests
-       pending. R8's engine test ``eco_absorbs_a_raised_latency...`` stays a
-       listed known miss, because its tile holds no reserve
+     - specification, Reserve (the ``reserves`` report key and line); engine
+       tests in engine/tests/reserve.rs: the reserve one size below its
+       release master, every reserve in ps against the model and every
+       ``none`` against its reason, eco releasing it for a rise equal to it,
+       passing; a smaller rise absorbed in its own branch and refine's report
+       inside the stop, listed known misses. R8's engine test
+       ``eco_absorbs_a_raised_latency...`` stays a listed known miss, because
+       its tile holds no reserve
    * - T8
      - Refine lets a target move from the measured common arrival only as
        far as keeps every register inside the build's register error, which
