@@ -193,7 +193,7 @@ Second review
        ``register_branches`` (far clusters on leaf branches, every port path
        at one stage count); the directed test
        ``lone_register_cluster_far_from_the_partitions_is_brought_to_the_common_target``,
-       a listed known miss (+14.20 ps at FF), and its neighbour for the
+       a listed known miss (-10.10 to -10.23 ps at SS), and its neighbour for the
        cluster nearest the root, a listed known miss (+6.13 to +6.89 ps at
        FF on 15 stages against the ports' 3); the routed window of
        ``trunk8`` (-37.5 / +28.3 ps at SS, runs/trunk-first.md), which the

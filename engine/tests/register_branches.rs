@@ -205,7 +205,7 @@ fn lone_cluster(name: &str) -> (Case, Vec<String>) {
 // 241 ps at SS here, so its branch must carry some 200 ps more than a port
 // path does, which padding at the ports' stage count does not give.
 #[test]
-#[ignore = "known miss: the lone cluster stands +14.20 ps from the common target at FF (-3.56 ps at SS), outside the 4.50 ps half window"]
+#[ignore = "known miss: the lone cluster stands -10.10 to -10.23 ps from the common target at SS, outside the 4.50 ps half window (it read +14.20 ps at FF with the engine before the reserves)"]
 fn lone_register_cluster_far_from_the_partitions_is_brought_to_the_common_target() {
     let (case, pins) = lone_cluster("lone-cluster");
     let bundle = case.load().unwrap();
