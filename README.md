@@ -126,7 +126,7 @@ its reason. Figures name their run.
 | partition views against flat timing | hold through partition outputs up to 4.6 ps optimistic at SS and 2.2 ps at FF; setup through a heavily loaded output up to 7.0 ps (`trunk6-r1`) | what write_timing_model's arcs leave out (runs/views.md, doc/views.rst); in half, hold from `clk` registers into the coders is paired 750 ps earlier through the views than flat, cause not found |
 | engine model error | ports timed early by +32.4 ps at SS and +25.9 ps at FF on average in `trunk8` (spread 4.1 to 7.7 ps, inside the 7.9 ps budget) | coupling to nets routed after the trunk, up to 9 fF on one net; the per-layer capacitance factors (1.52, 1.31, 1.03, 1.08 on M4 to M7) are fitted on the first chip's routed clock nets; the coders' mux output slew reads 31.4 ps in the timer against 23.0 ps in the engine (runs/engine-accuracy.md) |
 | divider clock-pin slew | the engine holds register clock pins on trunk nets to 0.65 of the 60 ps typical limit; signoff reads 57.0 ps at worst on `trunk8`'s registers at TT | its wire estimate of that net read 25% light on `trunk6-r1` (86.1 ps measured at TT against 58.7 ps modelled); the margin rests on one net |
-| engine tests marked `known miss` | refine stop, eco (no reserve kept), the two old stage-retry cases (their case closes at the first stage count), the one-retry case (no attempt closes it: 11.98, 9.15 and 9.83 ps against 9.00), the lone far register cluster (+14.20 ps from the target at FF), the register cluster nearest the root (+6.13 to +6.89 ps at FF), the review's port proved unreachable although padding reaches it (T6), an eco rise smaller than the reserve, refine's report inside the stop without its reserve, and eco with registers taken out (exit 2) | see the `#[ignore]` reason of each |
+| engine tests marked `known miss` | refine stop, eco (no reserve kept), the two old stage-retry cases (their case closes at the first stage count), the one-retry case (no attempt closes it: 11.98, 9.15 and 9.83 ps against 9.00), the lone far register cluster (-10.10 ps from the target at SS), the register cluster nearest the root (+6.13 to +6.89 ps at FF), the review's port proved unreachable although padding reaches it (T6), an eco rise smaller than the reserve, refine's report inside the stop without its reserve, and eco with registers taken out (exit 2) | see the `#[ignore]` reason of each |
 | engine threads | `--threads` is read and checked, not used | the engine runs on one thread apart from two settling variants |
 | refinement with nothing to change | `make refine` replays an empty change list through repair and routing | the target does not look at the change list first |
 | stock baseline's func hold at FF | -20.3 ps on `base7` (-30.6 ps on the earlier views) on the pixel input stage | the stock tree clocks that stage over a 130 um leaf wire 108 ps late at FF, so its hold at FF and setup at SS conflict; no stock repair closes it without giving up setup (runs/baseline-hold.md) |
