@@ -1,4 +1,5 @@
-include = "signoff/chip.limits.toml"
+# the bump sites of the placed chip, for the static drop
+include = ["signoff/chip.limits.toml", "build/chip/$arrangement/bumps.toml"]
 name = "chip-$arrangement-$run"
 design = "designs/chip.json"
 patience = 3

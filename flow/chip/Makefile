@@ -46,6 +46,8 @@ $(BUILD)/3_place.odb: geometry FORCE
 	$(REDO) $(BUILD)/place.stamp $(ROOT)/rtl/chip \
 	  $(PLACE_SOURCES) $(VIEW_FILES) ARR=$(ARR) -- \
 	  sh -c 'rm -rf $(WORK) && $(orfs) place && cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BUILD)/'
+	CHIP_ODB=$(BUILD)/3_place.odb CHIP_BUMPS=$(BUILD)/bumps.toml openroad -exit -no_init -no_splash $(CHIP)/bumps.tcl >$(BUILD)/bumps.log 2>&1 \
+	  || { tail -5 $(BUILD)/bumps.log; exit 1; }
 
 # post-placement flow with the stock tree builder, one folder a run
 baseline: place

@@ -58,6 +58,8 @@ export POST_PDN_TCL = $(CHIP_DIR)/cells.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(CHIP_DIR)/pins.tcl
+# the top grid has M5 straps up to the top edge, so pins there go on M3
+export IO_PLACER_V = M3
 export PLACE_DENSITY = 0.55
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1

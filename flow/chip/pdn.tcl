@@ -28,6 +28,15 @@ add_pdn_connect -grid {top} -layers {M5 M6}
 # the default via array between M6 and M7 breaks the deck's V6 spacing
 add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# bump mesh
+# The chip is fed from area bumps on M9, one a rail every 50 um, over an M8
+# and M9 mesh at half that pitch. Fed from the edge pins over M6 alone, the
+# partitions' current dropped VDD by 23% in the middle of the die.
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {2.0} -pitch {25.0} -offset {4.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {2.0} -pitch {25.0} -offset {4.0}
+add_pdn_connect -grid {top} -layers {M7 M8}
+add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
+
 # partitions bring their grid up on M5 pins
 define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {tile coder dmux} \
   -halo {2.0 2.0 2.0 2.0}

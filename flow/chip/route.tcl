@@ -16,7 +16,9 @@ global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
 
 # incremental repair on global-route parasitics, as the stock flow does it
 estimate_parasitics -global_routing
-repair_design
+# Extraction read input slews at SS up to 4.8% over the limit where the
+# global-route estimate held them, so the repair keeps a margin.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
