@@ -8,7 +8,8 @@ test:
 
 # every full-size result from committed files, under the run names that the
 # README and runs/ quote; the baseline and its rerun route side by side, and
-# the baseline's signoff runs beside the trunk
+# the baseline's signoff runs beside the trunk; the trunk gets one refinement
+# round where its measured skew is over 0.9 B, as the engine's refine stop
 full:
 	$(MAKE) -C flow -j3 partitions VARIANT=full CORES=$(CORES)
 	$(MAKE) -C flow -j3 views VARIANT=full
@@ -17,7 +18,7 @@ full:
 	$(MAKE) -C flow/trunk bundle measure-base ARR=first BASE=base8
 	$(MAKE) -C flow/trunk measure-base ARR=first BASE=rerun8
 	$(MAKE) -j2 full-trunk full-signoff-base8
-	$(MAKE) -C flow/trunk picture ARR=first RUN=trunk10
+	$(MAKE) -C flow/trunk picture ARR=first RUN=$$(cat $(FIRST)/final-run)
 
 .PHONY: full-trunk full-signoff-base8 full-signoff-partitions
 full-base-%:
@@ -25,11 +26,16 @@ full-base-%:
 
 full-trunk:
 	$(MAKE) -C flow/trunk trunk ARR=first RUN=trunk10 CORES=$(CORES)
-	-python3 tests/e2e/compare.py $(FIRST)/base8/measure/measure.json \
-	  $(FIRST)/trunk10/measure/measure.json --rerun $(FIRST)/rerun8/measure/measure.json
-	-$(MAKE) -C flow/trunk check-trunk ARR=first RUN=trunk10
-	-$(MAKE) -C flow/crosscheck ARR=first RUN=trunk10 CORES=$(CORES)
-	-$(MAKE) -C flow/chip signoff ARR=first RUN=trunk10 CORES=$(CORES) RECORD=1
+	if python3 -c 'import json, sys; m = json.load(open("$(FIRST)/trunk10/measure/measure.json")); \
+	  sys.exit(0 if max(s["skew_ps"] for s in m["skew"]) > 0.9 * m["bound_ps"] else 1)'; then \
+	  $(MAKE) -C flow/trunk refine ARR=first RUN=trunk10 ROUND=1 CORES=$(CORES) && echo trunk10-r1 >$(FIRST)/final-run; \
+	else echo trunk10 >$(FIRST)/final-run; fi
+	-final=$$(cat $(FIRST)/final-run); python3 tests/e2e/compare.py $(FIRST)/base8/measure/measure.json \
+	  $(FIRST)/$$final/measure/measure.json --rerun $(FIRST)/rerun8/measure/measure.json
+	-if [ "$$(cat $(FIRST)/final-run)" = trunk10 ]; then $(MAKE) -C flow/trunk check-trunk ARR=first RUN=trunk10; \
+	else $(MAKE) -C flow/trunk check-refine ARR=first RUN=trunk10 ROUND=1; fi
+	-$(MAKE) -C flow/crosscheck ARR=first RUN=$$(cat $(FIRST)/final-run) CORES=$(CORES)
+	-$(MAKE) -C flow/chip signoff ARR=first RUN=$$(cat $(FIRST)/final-run) CORES=$(CORES) RECORD=1
 
 full-signoff-base8:
 	-$(MAKE) -C flow/chip signoff ARR=first RUN=base8 CORES=$(CORES) RECORD=1

@@ -191,3 +191,37 @@ takes the memory. Settings are written through ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata``: tile t at 16t+0..8 for its coefficients and 16t+9 for its
 shift, coder j at 64+j for its k. Two dont-touch nets, the coder-domain reset after its synchronizer and
 the phase enable, are routed before the trunk through two channels.
+
+Power grid
+~~~~~~~~~~
+
+The chip is fed from area bumps, one a rail every 50 um in both directions,
+with the VDD and VSS sites interleaved. The bumps land on an M9 and M8 mesh,
+which reaches the partitions through the M7 and M6 straps of the top grid and
+the partitions' own M5 pins.
+
+===== ================ ========== ====== ================================
+layer  direction        width um   pitch  role
+===== ================ ========== ====== ================================
+M1-M2  rails            0.018      0.54   standard-cell rows
+M5     vertical         0.12       5.4    channels between partitions
+M6     horizontal       0.288      5.4    over everything, to partition pins
+M7     vertical         0.544      10.8   over everything
+M8     horizontal       1.6        25     bump mesh
+M9     vertical         1.6        25     bump mesh, bump sites
+===== ================ ========== ====== ================================
+
+The partitions draw most of the current. Their own signoff runs give 15.4 mW
+for a tile, 11.7 mW for a coder and 13.3 mW for the dmux at the typical
+corner, about 98 mW for the first chip's seven, against about 8 mW for the
+top's own cells. Fed only from the die's left and right edges over the M6
+straps (0.38 ohm a square, 1.32 ohm/um at 0.288 um), each of the 42 VDD straps
+carries about 3.6 mA spread along 369 um, and I R / 8 gives about 0.2 V at
+its middle. Signoff read 0.16 V, 23% of 0.7 V, on the release run's
+databases with that grid, where the channels' M5 straps share the current. The bump mesh shortens the longest
+path to 35 um on M8 and M9 and leaves the drop to the via stacks and the
+straps between bump sites.
+
+The row at the bottom edge of the die is removed before taps are placed,
+because its VSS rail would lie half outside the die and reach no via. Pins on
+the top edge are placed on M3, since the channels' M5 straps run up to it.
