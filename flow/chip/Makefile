@@ -53,7 +53,7 @@ $(BUILD)/3_place.odb: geometry FORCE
 baseline: place
 	@mkdir -p $(BUILD)/$(RUN)
 	$(REDO) $(BUILD)/$(RUN)/finish.stamp $(BUILD)/3_place.odb $(CHIP)/finish.tcl $(CHIP)/session.tcl $(CHIP)/corner_hold.tcl \
-	  $(CHIP)/route.tcl $(CHIP)/layer_rc.tcl $(CHIP)/func.sdc $(CHIP)/half.sdc \
+	  $(CHIP)/route.tcl $(CHIP)/eco_hold.tcl $(CHIP)/layer_rc.tcl $(CHIP)/func.sdc $(CHIP)/half.sdc \
 	  $(VIEW_FILES) ARR=$(ARR) CTS=stock -- \
 	  sh -c 'cd $(BUILD)/$(RUN) && CHIP_ARR=$(ARR) CHIP_CTS=stock CHIP_OUT=$(BUILD)/$(RUN) \
 	    CHIP_PLACED=$(BUILD)/3_place.odb CHIP_VIEWS="$(VIEWS)" CHIP_FLOW=$(CHIP) \
