@@ -46,12 +46,14 @@ $(BUILD)/3_place.odb: geometry FORCE
 	$(REDO) $(BUILD)/place.stamp $(ROOT)/rtl/chip \
 	  $(PLACE_SOURCES) $(VIEW_FILES) ARR=$(ARR) -- \
 	  sh -c 'rm -rf $(WORK) && $(orfs) place && cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BUILD)/'
+	CHIP_ODB=$(BUILD)/3_place.odb CHIP_BUMPS=$(BUILD)/bumps.toml openroad -exit -no_init -no_splash $(CHIP)/bumps.tcl >$(BUILD)/bumps.log 2>&1 \
+	  || { tail -5 $(BUILD)/bumps.log; exit 1; }
 
 # post-placement flow with the stock tree builder, one folder a run
 baseline: place
 	@mkdir -p $(BUILD)/$(RUN)
 	$(REDO) $(BUILD)/$(RUN)/finish.stamp $(BUILD)/3_place.odb $(CHIP)/finish.tcl $(CHIP)/session.tcl $(CHIP)/corner_hold.tcl \
-	  $(CHIP)/route.tcl $(CHIP)/layer_rc.tcl $(CHIP)/func.sdc $(CHIP)/half.sdc \
+	  $(CHIP)/route.tcl $(CHIP)/eco_hold.tcl $(CHIP)/layer_rc.tcl $(CHIP)/func.sdc $(CHIP)/half.sdc \
 	  $(VIEW_FILES) ARR=$(ARR) CTS=stock -- \
 	  sh -c 'cd $(BUILD)/$(RUN) && CHIP_ARR=$(ARR) CHIP_CTS=stock CHIP_OUT=$(BUILD)/$(RUN) \
 	    CHIP_PLACED=$(BUILD)/3_place.odb CHIP_VIEWS="$(VIEWS)" CHIP_FLOW=$(CHIP) \
