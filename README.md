@@ -51,23 +51,24 @@ the full signoff of the baseline and the trunk, and the picture.
 
 Figures name the run that made them, and the run records in runs/ give the
 commands and commits. The first chip's final figures come from the trunk run
-`trunk8` (engine and flow of commit febe3d9) against the stock runs `base7`
-and `rerun7` (flow of commit 1d2e61b), on the placement of commit 88fe7a7,
-which was rebuilt with the partitions' new views (runs/chip-first.md). No
-refinement round was due on `trunk8`, because its measured skew is inside
-0.90 B in every scenario.
+`trunk10-r1` (the trunk `trunk10` and its refinement round, engine of commit
+d0d8423) against the stock runs `base8` and `rerun8`, on the placement with
+the bump-fed grid, all with the flow of commit 0719d6b, whose last step (hold
+repair on extracted parasitics) was run by hand on the routed databases as
+`route.tcl` now runs it (runs/chip-first-grid.md). The earlier figures of
+`trunk8` against `base7` are kept in runs/release-1.0.md.
 
 | part | state | figures (run) |
 |---|---|---|
 | partitions | tile, coder and dmux hardened at full and reduced size at 750 ps, both corners, 65% utilization, routing and grid to M5 | full tile 25,815 cells, +21 ps setup at SS; coder 8,484 cells, +5.4 ps; dmux 8,079 cells, +0.5 ps (runs/tile.md, runs/coder.md, runs/dmux.md) |
 | partition views | abstract; Liberty per corner with clock-tree-path arcs, earliest and latest clock-to-output arcs and derated check tables; latency tables 5 to 320 ps | runs/views.md; `tests/views/run.sh` 33 passed |
 | chip period and bound | 750 ps, B = 22.5 ps, fixed before tuning | doc/chip.rst |
-| first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), 6,997 top cells; trunk built, repaired, routed, extracted, measured, cross-checked and signed off beside the baseline | runs/chip-first.md, runs/trunk-first.md, runs/signoff-first.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
+| first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), fed from area bumps over an M8 and M9 mesh (doc/chip.rst); trunk built, refined once, repaired, routed, repaired again on extracted parasitics, measured and signed off beside the baseline | runs/chip-first-grid.md, runs/chip-first.md, runs/trunk-first.md, runs/signoff-first.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
 | reduced chip | run end to end in CI: stock baseline and rerun, trunk, one refinement round, measurement, guide checks | CI rehearsal at commit 92a262d (runs/ci-time.md): skew 17.3 ps at most, 7 stages, 23 of 29 bars, guide checks failed |
 | second chip | not placed | runs/chip-second.md |
-| engine | builds the first chip's trunk in 88.7 s with every build check met: 6 stages, common targets 559.9 ps (SS) and 316.6 ps (FF) in its model, register window 22.5 ps around the registers' mean; port model error before refinement 4.1 to 7.7 ps of spread | runs/trunk-first.md, runs/trunk-target.md, runs/engine-accuracy.md |
+| engine | builds the first chip's trunk (`trunk10`) in 172.6 s on a shared machine with every build check met: 6 stages, common targets 547.4 ps (SS) and 308.9 ps (FF) in its model, register window 22.5 ps around the registers' mean; its refinement round took 11.5 s | runs/chip-first-grid.md, runs/trunk-first.md, runs/trunk-target.md, runs/engine-accuracy.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
-| measurement | agrees with flat timing within 2.69 ps of spread on `trunk8` (tolerance 2.25 ps, missed) and 1.52 ps on `trunk6-r1`; its slack equals signoff's | runs/crosscheck-first.md |
+| measurement | agrees with flat timing within 2.69 ps of spread on `trunk8` (tolerance 2.25 ps, missed) and 1.52 ps on `trunk6-r1`; its slack equals signoff's; not run on `trunk10-r1` | runs/crosscheck-first.md |
 | full signoff | whole runs on `trunk8` and `base7` (`make -C flow/chip signoff`), then all but drc again with the mended pending list: trunk PARTIAL with 16 passed and none failed, base FAIL on slack; the trunk passes slack (42 of 42) and port-register skew (31.4 ps against 37.5) where the baseline fails them, and both read the extracted slew at SS over Liberty's limit on two or three pins and show the same routing, DRC and LVS markers; those and every other open item are listed in signoff/pending | runs/signoff-first.md, signoff/pending |
 | planted faults | F01, F02 and F03 caught in the CI rehearsals at commits 92a262d and 214fc1c | runs/faults.md |
 | user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
@@ -79,31 +80,39 @@ Both trees were taken through the same post-placement flow
 (`flow/chip/finish.tcl`: hold repair in half, setup and hold repair in func,
 hold on the divided clock again with one corner a session
 (`flow/chip/corner_hold.tcl`), the repair again on global-route parasitics,
-then detailed routing and extraction in a session of their own
-(`flow/chip/route.tcl`)) and measured in a fresh process a mode and corner.
-`base7` and `rerun7` wrote byte-identical databases, so the rerun noise is
-0.0 ps and the timing bars allow no difference. The bars are judged by
-`tests/e2e/compare.py`: 29 of 29 met.
+detailed routing and extraction in a session of their own
+(`flow/chip/route.tcl`), then hold repair on the extracted parasitics with
+incremental routing (`flow/chip/eco_hold.tcl`)) and measured in a fresh
+process a mode and corner. `base8` and `rerun8` wrote byte-identical routed
+databases, so the rerun noise is 0.0 ps and the timing bars allow no
+difference. The last hold step of `base8` was killed for lack of memory, so
+the stock figures below are `rerun8`'s after it. The bars are judged by
+`tests/e2e/compare.py`: 29 of 29 met against `rerun8`, and 29 of 29 against
+`base8` before its last step.
 
-| bar | trunk `trunk8` | stock `base7` | verdict |
+| bar | trunk `trunk10-r1` | stock `rerun8` | verdict |
 |---|---|---|---|
-| global skew, func SS / FF (ps) | 9.5 / 9.9 | 126.4 / 80.2 | met (bound 22.5) |
-| global skew, half SS / FF (ps) | 10.9 / 16.4 | 532.3 / 307.1 | met |
-| stage counts, func and half | 6 and 6 | 4 to 9, and 4 to 17 | met |
+| global skew, func SS / FF (ps) | 17.9 / 8.5 | 113.8 / 63.2 | met (bound 22.5) |
+| global skew, half SS / FF (ps) | 11.4 / 14.9 | 527.5 / 291.9 | met |
+| stage counts, func and half | 6 and 6 | 3 to 8, and 3 to 16 | met |
 | trunk max-transition and max-capacitance violations | 0 | 0 | met |
-| trunk capacitance at SS (fF) | 246.6, 26.0% less | 333.2 | met |
-| leaf capacitance at SS (fF) | 1439.1 | 1824.7 | met |
-| setup WNS / TNS func SS (ps) | +3.8 / 0.0 | -16.1 / -48.6 | met |
-| hold WNS func SS / FF (ps) | +25.6 / +12.8 | +5.2 / -20.3 | met |
-| setup WNS half SS (ps) | +3.7 | -394.5 | met |
-| hold WNS half SS / FF (ps) | +25.5 / +12.8 | -39.5 / -59.5 | met |
+| trunk capacitance at SS (fF) | 290.3, 16.4% less | 347.1 | met |
+| leaf capacitance at SS (fF) | 1407.9 | 1842.8 | met |
+| setup WNS / TNS func SS (ps) | +9.0 / 0.0 | +6.1 / 0.0 | met |
+| hold WNS func SS / FF (ps) | +10.1 / +9.9 | +7.4 / +7.2 | met |
+| setup WNS half SS (ps) | +9.0 | -339.2 | met |
+| hold WNS half SS / FF (ps) | +10.1 / +9.9 | -23.0 / -41.6 | met |
 | router DRC violations | 3 | 3 | met |
-| engine run time | 88.7 s | | met (10 minutes) |
+| engine run time | 172.6 s build, 11.5 s refinement, on a shared machine | | met (10 minutes) |
 
-A later run with wider guides, `trunk9`, lost five of these bars and its
-guide rules were withdrawn (runs/engine-guides.md). The top's registers are
-clocked at a mean of 551.2 ps at SS (stock 498.6 ps),
-and the trunk's ports at 590.2 ps. On the earlier placement and views the
+`trunk10` measured 24.4 ps of skew at half SS, the coders' divided branch
+early, so one refinement round was made; it costs 45 fF of padding (`trunk10`
+had 243.4 fF, 29.6% less than the stock tree). Before the post-route hold
+step `trunk10-r1` missed hold at half SS (-28.4 against -18.8 ps, the path
+from the divider flop to `phase_q`) and at func SS by 0.1 ps. A later run
+with wider guides, `trunk9`, lost five bars and its guide rules were
+withdrawn (runs/engine-guides.md). The top's registers are clocked at a mean
+of 571.6 ps at SS (stock 473.8 ps), and the trunk's ports at 573.7 ps. On the earlier placement and views the
 trunk put them at 697 ps, and the run `trunk6-r1` missed setup at SS by
 37.7 ps; the common target came down with 6 stages in place of 8 and a top
 buffer placed by the latest ports (runs/trunk-target.md). Every run is tabled
@@ -117,11 +126,11 @@ its reason. Figures name their run.
 
 | item | state | reason |
 |---|---|---|
-| guide check on the first chip | failed: 32 nets of `trunk8` leave their guides, two of them more than 10% short (`ctr_net_3303` -19.3%, `ctr_leafnet_2236` -49.4%); both held nets held | the router takes the other trunk layer of the same direction or a short M3 piece for some runs, and `ctr_leafnet_2236` is a leaf net that the router joins within three gcells where the engine counts gcell steps. Wider guides near pins and at folds, bends and gcell edges held more nets when stored trees were routed again, but the whole run `trunk9` with them lost 5 bars (skew 39.3 ps, padding detours shortened), so they were withdrawn (runs/engine-guides.md) |
+| guide check on the first chip | failed: 24 nets of `trunk10-r1` leave their guides and `ctr_net_3331` is 41.4% short (32 nets on `trunk8`, `ctr_net_3303` -19.3%, `ctr_leafnet_2236` -49.4%); both held nets held | the router takes the other trunk layer of the same direction or a short M3 piece for some runs, and `ctr_leafnet_2236` is a leaf net that the router joins within three gcells where the engine counts gcell steps. Wider guides near pins and at folds, bends and gcell edges held more nets when stored trees were routed again, but the whole run `trunk9` with them lost 5 bars (skew 39.3 ps, padding detours shortened), so they were withdrawn (runs/engine-guides.md) |
 | guide checks on the reduced chip | failed on 28 nets in both the trunk and its refinement round in the CI rehearsal at 92a262d | as above |
 | reduced chip bars | 23 of 29 in the CI rehearsal at 92a262d: trunk capacitance 297.5 fF against the stock tree's 268.3 fF (10.9% more), func setup at SS -0.2 / -0.2 ps against +13.2 / 0.0 ps, setup WNS at FF in both modes (169.4 against 178.8 ps) and func hold at FF (+1.6 against +7.3 ps) | the reduced chip's trunk doubled its wire (198.8 against about 100 fF earlier) with the lowest-target build and the register balancing, and its build failed two of its own checks (`u_div/CLK` 42.6 ps against the 39.0 ps held at typical, and one guide without a free track); the top's registers stand at a mean of 583.3 ps at SS against the stock tree's 466.5 ps, which costs the input paths setup as on the first chip before. An engine change that chose among four settled trunks modelled 221.8 fF but measured 314.2 fF when routed (21 of 29 bars) and was withdrawn: the engine's capacitance on the reduced chip's padded nets misses the routed figure by up to 40% (runs/trunk-target.md) |
-| measured register window | -37.5 / +28.3 ps around the mean at SS and -28.0 / +20.8 ps at FF on `trunk8`, against the 22.5 ps the engine builds | the engine's error on register arrivals is not uniform (9.9 to 20.9 ps an edge) and refinement corrects ports only; design review T2 |
-| third design review | eight faults (T1 to T8 in doc/design_review.rst), every fix open | the registers' mean has no limit against the common target (60.3 ps before it in the model on `trunk8`, 41 ps measured before the ports), the engine centres its window on every register where signoff checks the port-path registers against its own reference, eco has no register-window rule, own-branch and held-target certificates do not prove unreachability, and sizing up the latest paths can use the eco reserve |
+| measured register window | -30.8 / +15.9 ps around the mean at SS and -19.3 / +23.6 ps at FF on `trunk10-r1` (late view; `trunk8`: -37.5 / +28.3 and -28.0 / +20.8 ps), against the 22.5 ps the engine builds | the engine's error on register arrivals is not uniform and refinement corrects ports only; design review T2 |
+| third design review | eight faults (T1 to T8 in doc/design_review.rst), every fix open in the engine; a branch that fixes T1, T3, T4 and T8 in the specification and the engine was run on the first chip as `trunk11` and measured 23 of 29 bars (setup at func SS -25.9 ps, hold at func FF -17.7 ps, trunk capacitance only 2.7% less than the stock tree; the registers' mean rose to 606.5 ps at SS, and its own offset check failed at FF by -38.8 ps against 16.5 ps), so it was not merged (runs/chip-first-grid.md) | the registers' mean has no limit against the common target (60.3 ps before it in the model on `trunk8`, 41 ps measured before the ports), the engine centres its window on every register where signoff checks the port-path registers against its own reference, eco has no register-window rule, own-branch and held-target certificates do not prove unreachability, and sizing up the latest paths can use the eco reserve |
 | cross-check against flat timing | spread of port differences 2.69 ps against the tolerance of 2.25 ps (func and half, SS, early view, `trunk8`) | the partitions' latency tables read 3 to 4.6 ps above flat timing in the early view, unevenly between masters, and the views' clock pin loads give the trunk a smaller port slew (51.8 against 57.7 ps at `u_tile0/clk`); flat setup at func SS reads -31.4 ps against +3.8 ps, as input budgets in flat timing count from a mean that includes the partitions' registers (runs/views.md) |
 | partition views against flat timing | hold through partition outputs up to 4.6 ps optimistic at SS and 2.2 ps at FF; setup through a heavily loaded output up to 7.0 ps (`trunk6-r1`) | what write_timing_model's arcs leave out (runs/views.md, doc/views.rst); in half, hold from `clk` registers into the coders is paired 750 ps earlier through the views than flat, cause not found |
 | engine model error | ports timed early by +32.4 ps at SS and +25.9 ps at FF on average in `trunk8` (spread 4.1 to 7.7 ps, inside the 7.9 ps budget) | coupling to nets routed after the trunk, up to 9 fF on one net; the per-layer capacitance factors (1.52, 1.31, 1.03, 1.08 on M4 to M7) are fitted on the first chip's routed clock nets; the coders' mux output slew reads 31.4 ps in the timer against 23.0 ps in the engine (runs/engine-accuracy.md) |
@@ -129,11 +138,12 @@ its reason. Figures name their run.
 | engine tests marked `known miss` | refine stop, eco (no reserve kept), the two old stage-retry cases (their case closes at the first stage count), the one-retry case (no attempt closes it: 11.98, 9.15 and 9.83 ps against 9.00), the lone far register cluster (-10.10 ps from the target at SS), the register cluster nearest the root (+6.13 to +6.89 ps at FF), the review's port proved unreachable although padding reaches it (T6), an eco rise smaller than the reserve, refine's report inside the stop without its reserve, and eco with registers taken out (exit 2) | see the `#[ignore]` reason of each |
 | engine threads | `--threads` is read and checked, not used | the engine runs on one thread apart from two settling variants |
 | refinement with nothing to change | `make refine` replays an empty change list through repair and routing | the target does not look at the change list first |
-| stock baseline's func hold at FF | -20.3 ps on `base7` (-30.6 ps on the earlier views) on the pixel input stage | the stock tree clocks that stage over a 130 um leaf wire 108 ps late at FF, so its hold at FF and setup at SS conflict; no stock repair closes it without giving up setup (runs/baseline-hold.md) |
-| half repair after global routing | the two-corner half repair still misreads `clk_half` paths at FF | with both corners loaded the divided clock takes the slow corner's delay up to the divider; one-corner sessions repair hold before global routing only (runs/baseline-hold.md) |
+| stock baseline's func hold at FF | met on the bump-fed placement: +1.2 ps on `base8`, +7.2 ps on `rerun8` after the post-route hold step (-20.3 ps on `base7`) | the pixel input stage that the stock tree clocked 108 ps late at FF on `base7` (runs/baseline-hold.md) |
+| half repair after global routing | the two-corner half repair still misreads `clk_half` paths at FF; the post-route hold step repairs both modes in one two-corner session too, so at FF it may add buffers on `clk_half` paths that need none | with both corners loaded the divided clock takes the slow corner's delay up to the divider; the divider's hold path that the global-route estimate read 84 ps too well (`trunk10-r1`, u_div to phase_q) is closed only by the post-route step (runs/baseline-hold.md, runs/chip-first-grid.md) |
+| stock post-route hold step | the ECO of `base8` was killed by the kernel for lack of memory (12 GB, with the second chip's baseline, two signoff runs and the other ECO on the machine) | its stock figures after that step come from `rerun8`, byte-identical before it; `make full` runs the step inside each run |
+| clock-pin slew at TT | 62.8 ps on 3 of 1,750 register clock pins in `trunk10-r1` before the post-route hold step (coder input stage, `gen_coder[0].u_stage_in.skid_data[18]`), against 60 ps | a leaf net the engine sized to the 0.65 margin of the typical limit on its own wire estimate (runs/chip-first-grid.md) |
 | second chip | not placed | the held-net route stalled in DRT-0179 for over 16 minutes (runs/chip-second.md); second release |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
-| bottom-row ground | the VSS rail at y = 0 reaches no via in either tree; `trunk6-r1` put a clock buffer (`ctr_buf_3608`) in that row, `trunk8` none | the core is the whole die; the engine does not yet keep that row out of its buffer sites |
 | signoff of the first chip | not signed off: `trunk8` ends PARTIAL with no failed check (16 passed, drc open from its whole run), `base7` fails slack (runs/signoff-first.md) | every open item has its reason in signoff/pending; among them the electrical check of both trees: three input pins (`_09139_/A`, `_07053_/A`, `_06971_/B2`) reach 330 to 335 ps at SS once extracted against Liberty's 320 ps, as the flow repairs slew on global-route parasitics only |
 | signoff's own faults | held-net parasitics, the half.sdc:18-19 path match and the partitions' L taps are `tool:` rows in signoff/pending | stand-ins: `make -C flow/trunk check-trunk`, `make -C flow/chip exceptions`, `make -C flow/chip wells` |
 | typical corner | signoff reads the partitions' slow views at TT, so its sdc check asks them and `u_stats` for the 10% derate of typical-only views | the partitions have no TT views, and flow/chip/func.sdc gives the statistics memory no 10% derate; changing it reruns every chip run |
@@ -142,7 +152,6 @@ its reason. Figures name their run.
 | mirrored registers | 429 registers are placed mirrored and the legalizer after hold repair flips them back, moving their clock pins | the engine guides both pin positions (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session (`flow/chip/finish.tcl`), checked by a round trip that must leave func's figures unchanged | the installed OpenROAD's multi-mode scenes gave ideal launch clocks in func when tried, and crashed with signal 6 in a later try |
 | layer figures | `flow/chip/layer_rc.tcl` holds the first chip's rc.json figures for M4 to M7 | a lone extracted wire scaled by 1.3; they were not derived again for another chip |
-| chip IR drop | both `trunk8` and `base7` fail static VDD drop in the release run (23.26% and 23.59% against 5%) | the earlier records read 3.4 to 3.7%; not yet separated between the rebuilt partitions and signoff 1.6d (runs/release-1.0.md) |
 | CI time | 1,839 s for the CI run of main at commit d0d8423, which passed (runs/ci-time.md); 1,816 s on 15 cores in the clean-clone rehearsal at commit 214fc1c (2,127 s at 92a262d, both with other runs sharing the machine for part of the time; 1,416 s at 11f0129 on an idle machine); the reduced trunk's engine build alone takes 208 s; the routed stage's new split is estimated at about 1,300 s and not yet measured idle (runs/ci-time.md) | a clean checkout rebuilds the partitions and their views (536 s) and the placement (137 s) before the routed runs, whose CPU alone needs about 550 s of 15 cores; twenty minutes needs the partitions' builds kept between CI runs (runs/ci-time.md) |
 | cell counts | tile 25,815, coder 8,484, dmux 8,079 after synthesis against estimates of 18,000, 12,000 and 10,000; the first chip holds about 141,000 leaf cells in flat timing against 106,000 | estimates; nothing was padded or cut |
 | partition clock margin | dmux +0.5 ps, coder +5.4 ps setup at SS | the period is at the partitions' limit, as asked |
