@@ -268,7 +268,7 @@ specification, the others not yet.
        register tree close the offset, because they delay every register
        alike and keep the window. Eco moves the offset back with the target
        the same way.
-     - *open*
+     - *open*; a fix in the engine, run on the first chip as ``trunk11``, lost 6 of 29 bars and was not merged (runs/chip-first-grid.md)
    * - T2
      - The 7.5 ps left for the model's error on register arrivals is less
        than measured. The ``trunk8`` build placed its registers from -16.6 to
@@ -301,7 +301,7 @@ specification, the others not yet.
        and checks its window on them, per mode and corner, in the view and
        with the reference that signoff uses. The specification states that
        reference once.
-     - *open*
+     - *open*; a fix in the engine, run on the first chip as ``trunk11``, lost 6 of 29 bars and was not merged (runs/chip-first-grid.md)
    * - T4
      - The specification reads signoff's limit as the smaller of 5% of the
        period and 30 ps, but signoff on the first chip reported a limit of
@@ -312,7 +312,7 @@ specification, the others not yet.
      - State the limit that signoff applies (37.5 ps at 750 ps) and carry it
        in the bundle. The engine rejects with exit 2 a window above the limit
        less the stated allowance for model error.
-     - *open*
+     - *open*; a fix in the engine, run on the first chip as ``trunk11``, lost 6 of 29 bars and was not merged (runs/chip-first-grid.md)
    * - T5
      - Eco has no rule for the register window. When a drop raises the
        latest partition by 50 ps beyond its reserve (R8), eco retargets and
@@ -391,4 +391,4 @@ specification, the others not yet.
      - minor
      - Drop the register clause from refine, whose register nets stay as
        built, and bound the target's move by the offset limit of T1.
-     - *open*
+     - *open*; a fix in the engine, run on the first chip as ``trunk11``, lost 6 of 29 bars and was not merged (runs/chip-first-grid.md)
