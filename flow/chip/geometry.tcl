@@ -39,6 +39,7 @@ switch $arrangement {
       u_coder0 coder 2 1 N  u_coder1 coder 2 0 N
       u_dmux dmux 3 mid N
     }
+    set raised {}
   }
   second {
     set slots {
@@ -47,6 +48,12 @@ switch $arrangement {
       u_coder0 coder 2 1 N  u_coder1 coder 2 0 N
       u_coder2 coder 3 1 N  u_dmux dmux 3 0 N
     }
+
+    # The lower coders sit at the top of their slots. Centred, their clock
+    # and reset pins on the bottom edge lay under a VSS and VDD pair of the
+    # top grid's M6 straps, where the detailed router found no legal access
+    # and never converged on the held nets.
+    set raised {u_coder3 u_coder1}
   }
   default {
     puts stderr "geometry: unknown arrangement $arrangement"
@@ -82,13 +89,15 @@ set bottom(0) $edge
 set bottom(1) [expr {$edge + [dict get $heights 0] + $channel}]
 set die_h [snap [expr {$bottom(1) + [dict get $heights 1] + $edge}] 0.54]
 
-# partitions, centred in their slots
+# partitions, centred in their slots unless raised
 set placements {}
 foreach {inst master column row orient} $slots {
   lassign [dict get $size $master] w h
   set px [expr {[dict get $left $column] + ([dict get $widths $column] - $w) / 2.0}]
   if {$row eq "mid"} {
     set py [expr {($die_h - $h) / 2.0}]
+  } elseif {$inst in $raised} {
+    set py [expr {$bottom($row) + [dict get $heights $row] - $h}]
   } else {
     set py [expr {$bottom($row) + ([dict get $heights $row] - $h) / 2.0}]
   }
