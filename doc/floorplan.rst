@@ -12,7 +12,15 @@ Placement
 ---------
 
 Each column is as wide as its widest partition and each row as tall as its
-tallest. A partition is centred in its slot.
+tallest. A partition is centred in its slot, except that the lower coders of
+the second arrangement (``u_coder3`` and ``u_coder1``) sit at the top of
+theirs. A coder's clock and reset pins are on M5 at its bottom edge, and
+centred in the lower row they fell under a VSS and VDD pair of the top grid's
+M6 straps. The pair leaves no M6 track above the pins, and the detailed router
+did not clear its shorts at them. At the top of the slot the pins lie 2.5 um
+above one pair and 1.9 um below the next. The first arrangement's
+``u_coder1`` stands at the same centred site and was left there, so the first
+chip's placement is unchanged.
 
 =========== ============================ ============================ ===========
 column      first and reduced, upper     first and reduced, lower     second
@@ -28,10 +36,10 @@ west edge, so chain 1 of the first arrangement crosses the lower row twice
 through the channels. Its bus stages sit next to each end as in every other
 chain.
 
-The placed arrangements are shown in ``doc/chip-first-placement.png`` and
-``doc/chip-reduced-placement.png``, both drawn by ``make -C flow/chip picture
-ARR=...`` (partitions blue, the memory red, top cells green, fixed cells
-orange).
+The placed arrangements are shown in ``doc/chip-first-placement.png``,
+``doc/chip-second-placement.png`` and ``doc/chip-reduced-placement.png``, all
+drawn by ``make -C flow/chip picture ARR=...`` (partitions blue, the memory
+red, top cells green, fixed cells orange).
 
 Channels
 --------
