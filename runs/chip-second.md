@@ -1,16 +1,137 @@
-# Second chip: placement attempt
+# Second chip: placement and stock baseline
 
-`make -C flow/chip place ARR=second CORES=2`, chip RTL of commit c216dc6, flow
-files of commit 15b1c6c, full partition views.
+The second arrangement places three tiles, four coders and the dmux, none of
+them mirrored. It was placed with `make -C flow/chip place ARR=second CORES=3`
+and taken through the stock baseline with `make -C flow/chip baseline
+ARR=second RUN=base1 CORES=3`, both on the flow of commit a81b4ec, the chip
+RTL of commit c216dc6 and the full partition views as they stand. No partition
+or view was rebuilt, as their stamps were current.
 
-Synthesis, floorplan (372.384 um x 223.560 um, three tiles, four coders with
-u_coder3 in the lower slot of the second column, the dmux in the lower right
-slot), the grid, global placement (3.7% of the core's free area in cells) and
-detailed placement ran. The held-net step then stopped making progress: its
-detailed route of the two held nets alone, on a guide file of 77 lines, sat in
-`Init gr pin query` (DRT-0179) for more than 16 minutes, where the same step
-takes under two minutes on the first chip. The run was stopped there, so the
-second chip has no placed database and no picture yet.
+## Placement
 
-Not checked: whether one of the four taps or coder reset pins of the second
-floorplan has no access point, which would explain the stall.
+| figure | value |
+|---|---|
+| die | 372.384 um x 223.560 um |
+| partitions | 3 tiles, 4 coders, 1 dmux, all N |
+| lower coders | `u_coder3` and `u_coder1` at y = 47.280 um, the top of their slots |
+| top standard cells | 8,138 placed, 1,326.9 um2, plus 14 fixed clock and held-net cells |
+| tap and end cells | 7,604 |
+| instances, nets | 15,765 and 8,614 |
+| utilization | movable cells 3.7% of the core's free area at global placement, cells and macros 36,889 um2 or 44.3% of the die |
+| held nets | phase_en 47 special shapes, rst_coder_sync_n 86, router DRC report empty |
+
+Both held nets leave the clock cells at the crossing of the middle channel
+and the channel before the coders. From there they run down that channel and
+west below `u_coder3` to the lower coders' pins and taps, and up and east
+below the upper coders to theirs.
+
+| net | M2 | M3 | M4 | M5 | M6 | M7 (um) |
+|---|---|---|---|---|---|---|
+| phase_en | 102.1 | 0.8 | 74.5 | 0.2 | 0.4 | 87.5 |
+| rst_coder_sync_n | 53.8 | 98.0 | 75.6 | 5.2 | 76.2 | 1.4 |
+
+The picture is `doc/chip-second-placement.png`.
+
+## Held-net stall
+
+On the flow of commit 665ad61, with the lower coders centred in their slots,
+the placement reached the held-net step (`flow/chip/hold_nets.tcl`) and its
+log stopped at `Init gr pin query` (DRT-0179), as in the attempt before. The
+run was stopped after ten minutes without output. DRT-0179 is not where the
+router stood. At `-verbose 0` it prints nothing after that line, through track
+assignment and every search-and-repair iteration, and a stack of the process
+showed it in search and repair. The same step on the same detailed placement,
+run alone with `-verbose 1` and `-droute_end_iter 3`, ended its four
+iterations with 4, 9, 4 and 3 violations. The three left at the end were
+all shorts with VSS:
+
+    violation type: Short  srcs: net:rst_coder_sync_n net:VSS
+      bbox = (241.1410, 33.5360) - (241.2350, 33.5440) on Layer M6
+    violation type: Short  srcs: net:rst_coder_sync_n net:VSS
+      bbox = (153.2050, 33.5360) - (153.5150, 33.5440) on Layer M6
+    violation type: Short  srcs: net:rst_coder_sync_n net:VSS
+      bbox = (153.4710, 33.1410) - (153.4730, 33.5790) on Layer M7
+
+They lie at the reset pins of `u_coder1` and `u_coder3`. A coder's `rst_n`
+and `clk` are M5 pins of 0.072 um x 0.288 um on its bottom edge, and its
+abstract obstructs M1 to M5 over the whole macro, so a pin is reached either
+by M5 from the south or by a via up to M6. Centred in the lower row, both
+coders stood at y = 33.504 um, and their pins spanned 33.504 to 33.792 um,
+under the top grid's M6 VSS strap (33.256 to 33.544 um) and VDD strap (33.640
+to 33.928 um). The 0.096 um gap between the two holds no M6 wire. The router
+still landed its access via there, detoured over M6 and M7 (at `u_coder3`
+beside the M7 VSS strap at x = 152.928 to 153.472 um) and did not clear the
+shorts, so it went on iterating.
+
+In the second arrangement the two lower coders now sit at the top of their
+slots (`flow/chip/geometry.tcl`, commit a81b4ec). Their pins then lie 2.55 um
+above the VDD strap of one pair and 1.89 um below the VSS strap of the next,
+and the `cfg_k` pins on their top edge are clear of the straps as well. The
+die and the other partitions keep their places, and each coder's taps move
+with it.
+
+| | coders centred (665ad61) | coders at the top of their slots (a81b4ec) |
+|---|---|---|
+| lower edge of `u_coder3` and `u_coder1` | 33.504 um | 47.280 um |
+| pins against the M6 pair | under both straps | 2.55 um and 1.89 um clear |
+| held-net step | not finished, stopped after 10 minutes without output | 267 s |
+| violations left by the router | 3 shorts with VSS after four iterations | none |
+
+The first and reduced arrangements take their own branch of the geometry
+script, in which no partition is raised. The script's output (`geometry.tcl`
+and `geometry.mk`) for both was written before and after the change and is
+byte-identical, so the first chip's placement is unchanged. Its `u_coder1`
+stands at the same centred site with its pins under the same pair, and its
+held-net route there was not examined in this run.
+
+## Stock baseline
+
+The stock tree builder made a macro tree of six sinks on `clk_in`, a register
+tree of 2,038 sinks with 156 buffers and a depth of 6 to 7, and a macro tree
+for the four coders on `clk_coder`, and added 34 delay buffers to balance
+their latencies. Repair then ran as on the first chip.
+
+| repair step | hold buffers | setup WNS, estimate (ps) | hold WNS, estimate (ps) |
+|---|---|---|---|
+| half hold, then func setup and hold, after placement | 1,263 (half), none (func) | -75.1 | -16.6 |
+| half hold on the divided clock's paths, one corner a session | 197 (SS), 72 (FF) | | +16.1 on those paths at both corners |
+| after global routing, half hold, then func setup and hold | 114 and 140 | -83.2 | -2.0 |
+
+The worst setup endpoint at both repair steps was `u_tile1/rst_n`, and hold
+repair stopped (RSZ-0064) on the coders' `cfg_k` inputs in half and on the
+pixel input stages in func. Detailed routing converged in five iterations
+(3,334, 595, 490, 75 and 0 violations) in 63 minutes on three threads, with
+95,261 um of wire and 90,850 vias, and its DRC report is empty.
+
+Routed and extracted, in the func mode (`report_slow.txt` and
+`report_fast.txt` in `build/chip/second/base1/`):
+
+| corner | setup WNS (ps) | setup TNS (ps) | hold WNS (ps) | setup skew (ps) | max-slew violators |
+|---|---|---|---|---|---|
+| SS | -28.7 | -119.0 | +4.2 | 332.8 | 16 |
+| FF | +108.6 | 0.0 | -37.9 | 222.2 | 14 |
+
+    worst slack max -28.7
+    worst slack min 4.2
+    tns max -119.0
+
+The setup skew is reported between the register
+`gen_tile[0].u_stage_near.m_data[19]` (572.2 ps of latency at SS) and
+`u_tile0/clk` (259.4 ps), with 20 ps of uncertainty. Every max-slew violator
+is a load of `mode_half`, the static mode pin, which reaches its 16 loads
+across the die without a buffer (638.2 ps against 320 ps at SS at worst).
+There are no max-capacitance or fanout violators.
+
+The first start of `base1` was killed by the machine's memory limit in the
+second iteration of detailed routing, with its router at 12.3 GB while other
+full-size runs shared the machine. It was started again unchanged, and its
+figures up to routing matched the first start's.
+
+## Not run
+
+- The half mode and hold TNS, which `flow/chip/report.tcl` does not report,
+  and `make -C flow/trunk measure-base ARR=second BASE=base1` (skew, stage
+  counts and slack a mode and corner, capacitance), which needs the bundle.
+- A rerun of the baseline, so the rerun noise of the second chip is not known.
+- Signoff, the trunk and the routed picture.
+- The first chip's held-net route at `u_coder1/rst_n`.
