@@ -1,0 +1,37 @@
+name,figure,value
+coder-full,cell_area_um2,1133.04
+coder-full,core_area_um2,2746.49
+coder-full,die_area_um2,2969.49
+coder-full,excepted_endpoints,0
+coder-full,exceptions,0
+coder-full,hold_slack_ns,0.019134
+coder-full,period_ns,0.75
+coder-full,power_mw,11.7308
+coder-full,setup_slack_ns,0.005428
+coder-full,synth_cells,8482
+coder-full,timed_endpoints,1046
+coder-full,wire_length_um,32638.6
+dmux-full,cell_area_um2,1256.65
+dmux-full,core_area_um2,2863.29
+dmux-full,die_area_um2,3088.61
+dmux-full,excepted_endpoints,0
+dmux-full,exceptions,0
+dmux-full,hold_slack_ns,0.010333
+dmux-full,period_ns,0.75
+dmux-full,power_mw,13.2586
+dmux-full,setup_slack_ns,0.000523
+dmux-full,synth_cells,8077
+dmux-full,timed_endpoints,1760
+dmux-full,wire_length_um,38984.7
+tile-full,cell_area_um2,3301.04
+tile-full,core_area_um2,6013.07
+tile-full,die_area_um2,6673.75
+tile-full,excepted_endpoints,0
+tile-full,exceptions,0
+tile-full,hold_slack_ns,0.014898
+tile-full,period_ns,0.75
+tile-full,power_mw,15.3654
+tile-full,setup_slack_ns,0.021025
+tile-full,synth_cells,25815
+tile-full,timed_endpoints,1901
+tile-full,wire_length_um,81857.2

@@ -65,11 +65,11 @@ repair on extracted parasitics) was run by hand on the routed databases as
 | chip period and bound | 750 ps, B = 22.5 ps, fixed before tuning | doc/chip.rst |
 | first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), fed from area bumps over an M8 and M9 mesh (doc/chip.rst); trunk built, refined once, repaired, routed, repaired again on extracted parasitics, measured and signed off beside the baseline | runs/chip-first-grid.md, runs/chip-first.md, runs/trunk-first.md, runs/signoff-first.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
 | reduced chip | run end to end in CI: stock baseline and rerun, trunk, one refinement round, measurement, guide checks | CI rehearsal at commit 92a262d (runs/ci-time.md): skew 17.3 ps at most, 7 stages, 23 of 29 bars, guide checks failed |
-| second chip | not placed | runs/chip-second.md |
+| second chip | placed: 372.4 x 223.6 um, 8 partitions (none mirrored, lower coders raised in their slots), 8,138 top cells; stock baseline `base1` routed with 0 DRC violations, func setup -28.7 / -119.0 ps at SS, hold +4.2 ps at SS and -37.9 ps at FF (flow before the post-route hold step) | runs/chip-second.md, doc/chip-second-placement.png |
 | engine | builds the first chip's trunk (`trunk10`) in 172.6 s on a shared machine with every build check met: 6 stages, common targets 547.4 ps (SS) and 308.9 ps (FF) in its model, register window 22.5 ps around the registers' mean; its refinement round took 11.5 s | runs/chip-first-grid.md, runs/trunk-first.md, runs/trunk-target.md, runs/engine-accuracy.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 2.69 ps of spread on `trunk8` (tolerance 2.25 ps, missed) and 1.52 ps on `trunk6-r1`; its slack equals signoff's; not run on `trunk10-r1` | runs/crosscheck-first.md |
-| full signoff | whole runs on `trunk8` and `base7` (`make -C flow/chip signoff`), then all but drc again with the mended pending list: trunk PARTIAL with 16 passed and none failed, base FAIL on slack; the trunk passes slack (42 of 42) and port-register skew (31.4 ps against 37.5) where the baseline fails them, and both read the extracted slew at SS over Liberty's limit on two or three pins and show the same routing, DRC and LVS markers; those and every other open item are listed in signoff/pending | runs/signoff-first.md, signoff/pending |
+| full signoff | `base8` whole (before the post-route hold step): FAIL only on the stock tree's half-mode slack (now pending) and on pending rows that nothing failed any more (the bottom-row VSS, the top-edge short and the SS slew are gone); `trunk10-r1` after that step, every check the step can change: slack 42 of 42, electrical, grid and IR drop (2.5% VDD, 2.7% VSS from the bumps) pass, clocks fails on 3 register clock pins at 62.8 ps against 60 ps at TT (pending), routing, LVS, parasitics and exceptions open with their signoff/pending rows; its drc run had not ended at this commit | runs/chip-first-grid.md, runs/signoff-first.md, signoff/pending |
 | planted faults | F01, F02 and F03 caught in the CI rehearsals at commits 92a262d and 214fc1c | runs/faults.md |
 | user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
 | release 1.0 | made at commit 7f37bbf: `make full` from a clean checkout in 1:50:27 reproduced every README bar figure (29 of 29 met); it does not meet chip signoff (both databases fail static IR drop on VDD, 23.3% against 5% at the same point inside `u_tile2`, a new miss of unknown cause), the guide check, the cross-check spread or the reduced chip's bars; main after 7f37bbf adds the engine reserves, not yet run on the first chip | runs/release-1.0.md |
@@ -142,9 +142,9 @@ its reason. Figures name their run.
 | half repair after global routing | the two-corner half repair still misreads `clk_half` paths at FF; the post-route hold step repairs both modes in one two-corner session too, so at FF it may add buffers on `clk_half` paths that need none | with both corners loaded the divided clock takes the slow corner's delay up to the divider; the divider's hold path that the global-route estimate read 84 ps too well (`trunk10-r1`, u_div to phase_q) is closed only by the post-route step (runs/baseline-hold.md, runs/chip-first-grid.md) |
 | stock post-route hold step | the ECO of `base8` was killed by the kernel for lack of memory (12 GB, with the second chip's baseline, two signoff runs and the other ECO on the machine) | its stock figures after that step come from `rerun8`, byte-identical before it; `make full` runs the step inside each run |
 | clock-pin slew at TT | 62.8 ps on 3 of 1,750 register clock pins in `trunk10-r1` before the post-route hold step (coder input stage, `gen_coder[0].u_stage_in.skid_data[18]`), against 60 ps | a leaf net the engine sized to the 0.65 margin of the typical limit on its own wire estimate (runs/chip-first-grid.md) |
-| second chip | not placed | the held-net route stalled in DRT-0179 for over 16 minutes (runs/chip-second.md); second release |
+| second chip | placed and its stock baseline routed; no trunk, measurement, rerun or signoff yet, and the half mode not reported; 16 loads of the static `mode_half` pin over the slew limit at SS (638 ps against 320 ps) | `mode_half` reaches its 16 loads unbuffered in `base1`; the held-net route had stalled because the lower coders' reset pins sat under an M6 strap pair, and raising those coders cleared it (runs/chip-second.md) |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
-| signoff of the first chip | not signed off: `trunk8` ends PARTIAL with no failed check (16 passed, drc open from its whole run), `base7` fails slack (runs/signoff-first.md) | every open item has its reason in signoff/pending; among them the electrical check of both trees: three input pins (`_09139_/A`, `_07053_/A`, `_06971_/B2`) reach 330 to 335 ps at SS once extracted against Liberty's 320 ps, as the flow repairs slew on global-route parasitics only |
+| signoff of the first chip | not signed off: `trunk10-r1` fails clocks (register clock-pin slew at TT, 62.8 ps on 3 pins against 60 ps) and has routing, LVS, parasitics and exceptions open; `base8` fails slack in the half mode (runs/chip-first-grid.md) | every open item has its reason in signoff/pending; the mutants, bench and RTL checks were not run again after the post-route hold step |
 | signoff's own faults | held-net parasitics, the half.sdc:18-19 path match and the partitions' L taps are `tool:` rows in signoff/pending | stand-ins: `make -C flow/trunk check-trunk`, `make -C flow/chip exceptions`, `make -C flow/chip wells` |
 | typical corner | signoff reads the partitions' slow views at TT, so its sdc check asks them and `u_stats` for the 10% derate of typical-only views | the partitions have no TT views, and flow/chip/func.sdc gives the statistics memory no 10% derate; changing it reruns every chip run |
 | chip mutants | not run | Yosys cannot read the `$error` in the memory model, an input of every partition's stamp |

@@ -112,7 +112,51 @@ held. The cross-check against flat timing was not run on these databases.
 
 ## Signoff
 
-SIGNOFF
+`grid` and `ir` on `trunk10` before refinement (`make -C flow/chip signoff
+ARR=first RUN=trunk10 ONLY=grid,ir`) passed with the bumps as sources:
+
+    drop/VDD 2.521 % (at most 5), 17.6 mV at u_dmux (322.973, 111.927)
+    drop/VSS 2.6733 % (at most 5), 18.7 mV at u_dmux (322.802, 111.927)
+    connected/VSS 0 pins and shapes are cut off
+
+`base8`, before the post-route hold step, had a whole run (`make -C
+flow/chip signoff ARR=first RUN=base8 CORES=4`):
+
+    SIGNOFF FAIL chip-first-base8 (not signed off): 18 passed; failed: grid, routing, ir, drc, lvs, slack, electrical, record; open: parasitics, exceptions
+
+Its grid, routing, ir, drc, lvs and electrical failures were only pending
+rows under which nothing failed any more: the bottom row's VSS, the
+`cfg_addr[5]` short and its two M5.AUX.3 markers, and the slew at SS are
+gone. Those rows were removed. Its slack fails on the stock tree's half mode
+(setup -338.7 ps at SS, hold -18.8 ps at SS and -37.9 ps at FF), now listed
+for `base8`, and record has no row for the chip (listed). The drc deck left
+only the two V1.M2.EN.2 markers at the held nets' tap cells, which were
+pending before.
+
+`trunk10-r1` after the post-route hold step was judged with every check that
+the step can change, and drc in a run of its own:
+
+    make -C flow/chip signoff ARR=first RUN=trunk10-r1 ONLY=equiv,gatesim,placement,grid,routing,power,ir,lvs,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,macros CORES=4
+    SIGNOFF FAIL chip-first-trunk10-r1 (not signed off): 12 passed; failed: clocks; open: routing, lvs, parasitics, exceptions
+
+| check | trunk10-r1 | line |
+|---|---|---|
+| slack | pass, 42 of 42 | every mode and corner, setup and hold |
+| electrical | pass | no pin over slew or capacitance at any corner |
+| grid, ir | pass | VDD and VSS within 5% from the bumps |
+| equiv, placement, power, gatesim, macros, corners, sdc, constrained | pass | |
+| clocks | fail | `slew/func/TT` and `slew/half/TT`: 62.8 ps against 60 ps on 3 of 1,750 register clock pins (`gen_coder[0].u_stage_in.skid_data[18]`), now a pending row |
+| routing, lvs, parasitics, exceptions | open | the three Rect_Only markers at `u_coder1`'s clock pin, the tiles' L taps, the held nets' special wires and half.sdc:18-19, as before |
+
+The drc run on `trunk10-r1` after the step (`ONLY=drc`) had not ended when this record was written; the router reported 3 violations after the ECO, as before it.
+
+Not run on `trunk10-r1` after the step: mutants, bench, coverage, design,
+crossings and rtl, which judge the RTL and its benches and which the ECO
+does not touch (mutants passed in the run before the step, in 3,664 s), and
+the cross-check against flat timing.
+Neither run used --record. runs/signoff.csv holds the records of the three
+partitions' whole runs of this session's rebuild, written by `signoff run
+--record`.
 
 ## The register-window engine on this placement
 
