@@ -72,7 +72,7 @@ repair on extracted parasitics) was run by hand on the routed databases as
 | full signoff | `base8` whole (before the post-route hold step): FAIL only on the stock tree's half-mode slack (now pending) and on pending rows that nothing failed any more (the bottom-row VSS, the top-edge short and the SS slew are gone); `trunk10-r1` after that step, every check the step can change: slack 42 of 42, electrical, grid and IR drop (2.5% VDD, 2.7% VSS from the bumps) pass, clocks fails on 3 register clock pins at 62.8 ps against 60 ps at TT (pending), routing, LVS, parasitics and exceptions open with their signoff/pending rows; its drc run had not ended at this commit | runs/chip-first-grid.md, runs/signoff-first.md, signoff/pending |
 | planted faults | F01, F02 and F03 caught in the CI rehearsals at commits 92a262d and 214fc1c | runs/faults.md |
 | user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
-| release 1.0 | made at commit 7f37bbf: `make full` from a clean checkout in 1:50:27 reproduced every README bar figure (29 of 29 met); it does not meet chip signoff (both databases fail static IR drop on VDD, 23.3% against 5% at the same point inside `u_tile2`, a new miss of unknown cause), the guide check, the cross-check spread or the reduced chip's bars; main after 7f37bbf adds the engine reserves, not yet run on the first chip | runs/release-1.0.md |
+| release 1.0 | made at commit 7f37bbf: `make full` from a clean checkout in 1:50:27 reproduced every README bar figure (29 of 29 met); it does not meet chip signoff (both databases fail static IR drop on VDD, 23.3% against 5% at the same point inside `u_tile2`), the guide check, the cross-check spread or the reduced chip's bars. Main after 7f37bbf feeds the chip from area bumps (the drop came from the partitions' power on an edge-fed grid), adds the post-route hold step and the engine reserves, and its first-chip figures above come from runs made step by step, not from a whole `make full` | runs/release-1.0.md |
 
 ### First chip, calamansi trunk against the stock tree
 
