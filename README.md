@@ -128,6 +128,7 @@ its reason. Figures name their run.
 |---|---|---|
 | guide check on the first chip | failed: 24 nets of `trunk10-r1` leave their guides and `ctr_net_3331` is 41.4% short (32 nets on `trunk8`, `ctr_net_3303` -19.3%, `ctr_leafnet_2236` -49.4%); both held nets held | the router takes the other trunk layer of the same direction or a short M3 piece for some runs, and `ctr_leafnet_2236` is a leaf net that the router joins within three gcells where the engine counts gcell steps. Wider guides near pins and at folds, bends and gcell edges held more nets when stored trees were routed again, but the whole run `trunk9` with them lost 5 bars (skew 39.3 ps, padding detours shortened), so they were withdrawn (runs/engine-guides.md) |
 | guide checks on the reduced chip | failed on 28 nets in both the trunk and its refinement round in the CI rehearsal at 92a262d | as above |
+| reduced chip's known-miss label | the suite is reported as its known miss whenever any step fails, so a new failing step (the stock rerun killed for lack of memory at 772bb81) is not told apart from the guide checks it names | tests/run_all.sh matches suites, not steps |
 | reduced chip bars | 23 of 29 in the CI rehearsal at 92a262d: trunk capacitance 297.5 fF against the stock tree's 268.3 fF (10.9% more), func setup at SS -0.2 / -0.2 ps against +13.2 / 0.0 ps, setup WNS at FF in both modes (169.4 against 178.8 ps) and func hold at FF (+1.6 against +7.3 ps) | the reduced chip's trunk doubled its wire (198.8 against about 100 fF earlier) with the lowest-target build and the register balancing, and its build failed two of its own checks (`u_div/CLK` 42.6 ps against the 39.0 ps held at typical, and one guide without a free track); the top's registers stand at a mean of 583.3 ps at SS against the stock tree's 466.5 ps, which costs the input paths setup as on the first chip before. An engine change that chose among four settled trunks modelled 221.8 fF but measured 314.2 fF when routed (21 of 29 bars) and was withdrawn: the engine's capacitance on the reduced chip's padded nets misses the routed figure by up to 40% (runs/trunk-target.md) |
 | measured register window | -30.8 / +15.9 ps around the mean at SS and -19.3 / +23.6 ps at FF on `trunk10-r1` (late view; `trunk8`: -37.5 / +28.3 and -28.0 / +20.8 ps), against the 22.5 ps the engine builds | the engine's error on register arrivals is not uniform and refinement corrects ports only; design review T2 |
 | third design review | eight faults (T1 to T8 in doc/design_review.rst), every fix open in the engine; a branch that fixes T1, T3, T4 and T8 in the specification and the engine was run on the first chip as `trunk11` and measured 23 of 29 bars (setup at func SS -25.9 ps, hold at func FF -17.7 ps, trunk capacitance only 2.7% less than the stock tree; the registers' mean rose to 606.5 ps at SS, and its own offset check failed at FF by -38.8 ps against 16.5 ps), so it was not merged (runs/chip-first-grid.md) | the registers' mean has no limit against the common target (60.3 ps before it in the model on `trunk8`, 41 ps measured before the ports), the engine centres its window on every register where signoff checks the port-path registers against its own reference, eco has no register-window rule, own-branch and held-target certificates do not prove unreachability, and sizing up the latest paths can use the eco reserve |
@@ -152,7 +153,7 @@ its reason. Figures name their run.
 | mirrored registers | 429 registers are placed mirrored and the legalizer after hold repair flips them back, moving their clock pins | the engine guides both pin positions (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session (`flow/chip/finish.tcl`), checked by a round trip that must leave func's figures unchanged | the installed OpenROAD's multi-mode scenes gave ideal launch clocks in func when tried, and crashed with signal 6 in a later try |
 | layer figures | `flow/chip/layer_rc.tcl` holds the first chip's rc.json figures for M4 to M7 | a lone extracted wire scaled by 1.3; they were not derived again for another chip |
-| CI time | 1,839 s for the CI run of main at commit d0d8423, which passed (runs/ci-time.md); 1,816 s on 15 cores in the clean-clone rehearsal at commit 214fc1c (2,127 s at 92a262d, both with other runs sharing the machine for part of the time; 1,416 s at 11f0129 on an idle machine); the reduced trunk's engine build alone takes 208 s; the routed stage's new split is estimated at about 1,300 s and not yet measured idle (runs/ci-time.md) | a clean checkout rebuilds the partitions and their views (536 s) and the placement (137 s) before the routed runs, whose CPU alone needs about 550 s of 15 cores; twenty minutes needs the partitions' builds kept between CI runs (runs/ci-time.md) |
+| CI time | 1,839 s for the CI run of main at commit d0d8423, which passed; 6,014 s for a clean-clone rehearsal at 772bb81 on a machine shared with chip runs, which passed, but its stock rerun of the reduced chip was killed for lack of memory inside the reduced chip's known miss (runs/ci-time.md); 1,816 s on 15 cores in the clean-clone rehearsal at commit 214fc1c (2,127 s at 92a262d, both with other runs sharing the machine for part of the time; 1,416 s at 11f0129 on an idle machine); the reduced trunk's engine build alone takes 208 s; the routed stage's new split is estimated at about 1,300 s and not yet measured idle (runs/ci-time.md) | a clean checkout rebuilds the partitions and their views (536 s) and the placement (137 s) before the routed runs, whose CPU alone needs about 550 s of 15 cores; twenty minutes needs the partitions' builds kept between CI runs (runs/ci-time.md) |
 | cell counts | tile 25,815, coder 8,484, dmux 8,079 after synthesis against estimates of 18,000, 12,000 and 10,000; the first chip holds about 141,000 leaf cells in flat timing against 106,000 | estimates; nothing was padded or cut |
 | partition clock margin | dmux +0.5 ps, coder +5.4 ps setup at SS | the period is at the partitions' limit, as asked |
 | LVS | signoff's lvs compares the GDS with the database (wires, cells, opens, shorts, wells) | the kit has no LVS deck; `make lvs` of the flow fails as installed |

@@ -189,3 +189,23 @@ again with the memory derate) passed in 1,839 s on this machine kind (15
 cores), as the CI system reported it. Its per-suite times were not kept.
 That closes the two failures of the rehearsal at 4272c90; the time is still
 over the twenty-minute aim.
+
+## Rehearsal at 772bb81
+
+A clean clone of commit 772bb81 (the bump-fed grid and the post-route hold
+step), `.ci/run` with an empty HOME, on a machine that also ran two chip
+signoff runs, the second chip's stock baseline and two first-chip hold ECOs
+for most of the time:
+
+    suites: 12 passed, 0 failed in 6014s on 15 cores
+
+The reduced chip took 3,680 s. Its steps: partitions 1,747 to 1,850 s,
+placement 431 s, baseline 3,618 s, trunk 1,861 s, refinement 1,777 s. The
+stock rerun was killed by the kernel for lack of memory in its post-route
+hold step (about 10 GB, as the stock tree's first detailed route), and the
+two guide checks failed as before, so the suite ended as its listed known
+miss with 5 steps passed and 4 failed; the bars suite, which needs the
+rerun, had nothing to judge. The known-miss label of that suite does not
+tell a new failing step from the guide checks it names, which is listed in
+the README. This run says nothing of the idle time; the post-route hold
+step adds one incremental detailed route to each of the four routed runs.
