@@ -69,7 +69,7 @@ repair on extracted parasitics) was run by hand on the routed databases as
 | engine | builds the first chip's trunk (`trunk10`) in 172.6 s on a shared machine with every build check met: 6 stages, common targets 547.4 ps (SS) and 308.9 ps (FF) in its model, register window 22.5 ps around the registers' mean; its refinement round took 11.5 s | runs/chip-first-grid.md, runs/trunk-first.md, runs/trunk-target.md, runs/engine-accuracy.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 2.69 ps of spread on `trunk8` (tolerance 2.25 ps, missed) and 1.52 ps on `trunk6-r1`; its slack equals signoff's; not run on `trunk10-r1` | runs/crosscheck-first.md |
-| full signoff | `base8` whole (before the post-route hold step): FAIL only on the stock tree's half-mode slack (now pending) and on pending rows that nothing failed any more (the bottom-row VSS, the top-edge short and the SS slew are gone); `trunk10-r1` after that step, every check the step can change: slack 42 of 42, electrical, grid and IR drop (2.5% VDD, 2.7% VSS from the bumps) pass, clocks fails on 3 register clock pins at 62.8 ps against 60 ps at TT (pending), routing, LVS, parasitics and exceptions open with their signoff/pending rows; its drc run had not ended at this commit | runs/chip-first-grid.md, runs/signoff-first.md, signoff/pending |
+| full signoff | `base8` whole (before the post-route hold step): FAIL only on the stock tree's half-mode slack (now pending) and on pending rows that nothing failed any more (the bottom-row VSS, the top-edge short and the SS slew are gone); `trunk10-r1` after that step, every check the step can change: slack 42 of 42, electrical, grid and IR drop (2.5% VDD, 2.7% VSS from the bumps) pass, clocks fails on 3 register clock pins at 62.8 ps against 60 ps at TT (pending), routing, LVS, parasitics and exceptions open with their signoff/pending rows; the drc deck leaves only the two pending V1.M2.EN.2 markers at the held nets' tap cells, as on `base8` (171 of 851 windows) | runs/chip-first-grid.md, runs/signoff-first.md, signoff/pending |
 | planted faults | F01, F02 and F03 caught in the CI rehearsals at commits 92a262d and 214fc1c | runs/faults.md |
 | user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
 | release 1.0 | made at commit 7f37bbf: `make full` from a clean checkout in 1:50:27 reproduced every README bar figure (29 of 29 met); it does not meet chip signoff (both databases fail static IR drop on VDD, 23.3% against 5% at the same point inside `u_tile2`), the guide check, the cross-check spread or the reduced chip's bars. Main after 7f37bbf feeds the chip from area bumps (the drop came from the partitions' power on an edge-fed grid), adds the post-route hold step and the engine reserves, and its first-chip figures above come from runs made step by step, not from a whole `make full` | runs/release-1.0.md |

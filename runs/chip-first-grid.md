@@ -148,7 +148,12 @@ the step can change, and drc in a run of its own:
 | clocks | fail | `slew/func/TT` and `slew/half/TT`: 62.8 ps against 60 ps on 3 of 1,750 register clock pins (`gen_coder[0].u_stage_in.skid_data[18]`), now a pending row |
 | routing, lvs, parasitics, exceptions | open | the three Rect_Only markers at `u_coder1`'s clock pin, the tiles' L taps, the held nets' special wires and half.sdc:18-19, as before |
 
-The drc run on `trunk10-r1` after the step (`ONLY=drc`) had not ended when this record was written; the router reported 3 violations after the ECO, as before it.
+The drc run on `trunk10-r1` after the step (`ONLY=drc`, 6,509 s on the
+shared machine) is open on the same two V1.M2.EN.2 markers at the held nets'
+tap cells as `base8`, which are pending, and nothing else:
+
+    OPEN  drc          3 of 4 items passed, 6509 s
+        note: the deck ran on 171 of the die's 851 windows; --seed draws others
 
 Not run on `trunk10-r1` after the step: mutants, bench, coverage, design,
 crossings and rtl, which judge the RTL and its benches and which the ECO
