@@ -14,31 +14,31 @@ full:
 	$(MAKE) -C flow -j3 partitions VARIANT=full CORES=$(CORES)
 	$(MAKE) -C flow -j3 views VARIANT=full
 	$(MAKE) -C flow/chip place ARR=first CORES=$(CORES)
-	$(MAKE) -j3 full-base-base8 full-base-rerun8 full-signoff-partitions
-	$(MAKE) -C flow/trunk bundle measure-base ARR=first BASE=base8
-	$(MAKE) -C flow/trunk measure-base ARR=first BASE=rerun8
-	$(MAKE) -j2 full-trunk full-signoff-base8
+	$(MAKE) -j3 full-base-base9 full-base-rerun9 full-signoff-partitions
+	$(MAKE) -C flow/trunk bundle measure-base ARR=first BASE=base9
+	$(MAKE) -C flow/trunk measure-base ARR=first BASE=rerun9
+	$(MAKE) -j2 full-trunk full-signoff-base9
 	$(MAKE) -C flow/trunk picture ARR=first RUN=$$(cat $(FIRST)/final-run)
 
-.PHONY: full-trunk full-signoff-base8 full-signoff-partitions
+.PHONY: full-trunk full-signoff-base9 full-signoff-partitions
 full-base-%:
 	$(MAKE) -C flow/chip baseline ARR=first RUN=$* CORES=$(CORES)
 
 full-trunk:
-	$(MAKE) -C flow/trunk trunk ARR=first RUN=trunk10 CORES=$(CORES)
-	if python3 -c 'import json, sys; m = json.load(open("$(FIRST)/trunk10/measure/measure.json")); \
+	$(MAKE) -C flow/trunk trunk ARR=first RUN=trunk12 CORES=$(CORES)
+	if python3 -c 'import json, sys; m = json.load(open("$(FIRST)/trunk12/measure/measure.json")); \
 	  sys.exit(0 if max(s["skew_ps"] for s in m["skew"]) > 0.9 * m["bound_ps"] else 1)'; then \
-	  $(MAKE) -C flow/trunk refine ARR=first RUN=trunk10 ROUND=1 CORES=$(CORES) && echo trunk10-r1 >$(FIRST)/final-run; \
-	else echo trunk10 >$(FIRST)/final-run; fi
-	-final=$$(cat $(FIRST)/final-run); python3 tests/e2e/compare.py $(FIRST)/base8/measure/measure.json \
-	  $(FIRST)/$$final/measure/measure.json --rerun $(FIRST)/rerun8/measure/measure.json
-	-if [ "$$(cat $(FIRST)/final-run)" = trunk10 ]; then $(MAKE) -C flow/trunk check-trunk ARR=first RUN=trunk10; \
-	else $(MAKE) -C flow/trunk check-refine ARR=first RUN=trunk10 ROUND=1; fi
+	  $(MAKE) -C flow/trunk refine ARR=first RUN=trunk12 ROUND=1 CORES=$(CORES) && echo trunk12-r1 >$(FIRST)/final-run; \
+	else echo trunk12 >$(FIRST)/final-run; fi
+	-final=$$(cat $(FIRST)/final-run); python3 tests/e2e/compare.py $(FIRST)/base9/measure/measure.json \
+	  $(FIRST)/$$final/measure/measure.json --rerun $(FIRST)/rerun9/measure/measure.json
+	-if [ "$$(cat $(FIRST)/final-run)" = trunk12 ]; then $(MAKE) -C flow/trunk check-trunk ARR=first RUN=trunk12; \
+	else $(MAKE) -C flow/trunk check-refine ARR=first RUN=trunk12 ROUND=1; fi
 	-$(MAKE) -C flow/crosscheck ARR=first RUN=$$(cat $(FIRST)/final-run) CORES=$(CORES)
 	-$(MAKE) -C flow/chip signoff ARR=first RUN=$$(cat $(FIRST)/final-run) CORES=$(CORES) RECORD=1
 
-full-signoff-base8:
-	-$(MAKE) -C flow/chip signoff ARR=first RUN=base8 CORES=$(CORES) RECORD=1
+full-signoff-base9:
+	-$(MAKE) -C flow/chip signoff ARR=first RUN=base9 CORES=$(CORES) RECORD=1
 
 # each partition's whole signoff, which the top's check of levels reads; one
 # at a time, as each records its figures in the same file

@@ -61,6 +61,16 @@ if {!$clock_nets_repaired} {
   repair_clock_nets
 }
 
+# mode_half is a static pin, so the timer holds it constant and no repair
+# looks at its net, which reached 16 loads across the second chip at 638 ps.
+# It is repaired once with the constant lifted and the clock mux's select
+# pins released, and the next read of func.sdc puts the constant back.
+set select_cells [get_cells {u_clkmux u_clkmux_inv}]
+unset_dont_touch $select_cells
+unset_case_analysis [get_ports mode_half]
+repair_design -slew_margin 10 -cap_margin 10
+set_dont_touch $select_cells
+
 # func must read the same after a trip through half, which takes the port
 # budgets again from the estimated tree, so func takes them from it first
 read_sdc [require CHIP_FLOW]/func.sdc
