@@ -1,44 +1,54 @@
 .PHONY: test full
 CORES ?= 5
-FIRST := build/chip/first
 
 # unit tests, smoke benches, the reduced chip end to end and the planted faults
 test:
 	tests/run_all.sh
 
 # every full-size result from committed files, under the run names that the
-# README and runs/ quote; the baseline and its rerun route side by side, and
-# the baseline's signoff runs beside the trunk; the trunk gets one refinement
-# round where its measured skew is over 0.9 B, as the engine's refine stop
+# README and runs/ quote: the first chip, then the second, since their routed
+# runs would not fit in memory side by side. On each chip the baseline and its
+# rerun route side by side, the baseline's signoff runs beside the trunk, and
+# the trunk gets one refinement round where its measured skew is over 0.9 B,
+# as the engine's refine stop
 full:
 	$(MAKE) -C flow -j3 partitions VARIANT=full CORES=$(CORES)
 	$(MAKE) -C flow -j3 views VARIANT=full
-	$(MAKE) -C flow/chip place ARR=first CORES=$(CORES)
-	$(MAKE) -j3 full-base-base9 full-base-rerun9 full-signoff-partitions
-	$(MAKE) -C flow/trunk bundle measure-base ARR=first BASE=base9
-	$(MAKE) -C flow/trunk measure-base ARR=first BASE=rerun9
-	$(MAKE) -j2 full-trunk full-signoff-base9
-	$(MAKE) -C flow/trunk picture ARR=first RUN=$$(cat $(FIRST)/final-run)
+	$(MAKE) -j2 full-signoff-partitions full-first
+	$(MAKE) full-chip ARR=second BASE=base2 RERUN=rerun2 TRUNK=trunk1
 
-.PHONY: full-trunk full-signoff-base9 full-signoff-partitions
+full-first:
+	$(MAKE) full-chip ARR=first BASE=base9 RERUN=rerun9 TRUNK=trunk12
+
+ARR ?= first
+CHIP_BUILD = build/chip/$(ARR)
+.PHONY: full-first full-chip full-trunk full-signoff-base full-signoff-partitions
+full-chip:
+	$(MAKE) -C flow/chip place ARR=$(ARR) CORES=$(CORES)
+	$(MAKE) -j2 full-base-$(BASE) full-base-$(RERUN)
+	$(MAKE) -C flow/trunk bundle measure-base ARR=$(ARR) BASE=$(BASE)
+	$(MAKE) -C flow/trunk measure-base ARR=$(ARR) BASE=$(RERUN)
+	$(MAKE) -j2 full-trunk full-signoff-base
+	$(MAKE) -C flow/trunk picture ARR=$(ARR) RUN=$$(cat $(CHIP_BUILD)/final-run)
+
 full-base-%:
-	$(MAKE) -C flow/chip baseline ARR=first RUN=$* CORES=$(CORES)
+	$(MAKE) -C flow/chip baseline ARR=$(ARR) RUN=$* CORES=$(CORES)
 
 full-trunk:
-	$(MAKE) -C flow/trunk trunk ARR=first RUN=trunk12 CORES=$(CORES)
-	if python3 -c 'import json, sys; m = json.load(open("$(FIRST)/trunk12/measure/measure.json")); \
+	$(MAKE) -C flow/trunk trunk ARR=$(ARR) RUN=$(TRUNK) CORES=$(CORES)
+	if python3 -c 'import json, sys; m = json.load(open("$(CHIP_BUILD)/$(TRUNK)/measure/measure.json")); \
 	  sys.exit(0 if max(s["skew_ps"] for s in m["skew"]) > 0.9 * m["bound_ps"] else 1)'; then \
-	  $(MAKE) -C flow/trunk refine ARR=first RUN=trunk12 ROUND=1 CORES=$(CORES) && echo trunk12-r1 >$(FIRST)/final-run; \
-	else echo trunk12 >$(FIRST)/final-run; fi
-	-final=$$(cat $(FIRST)/final-run); python3 tests/e2e/compare.py $(FIRST)/base9/measure/measure.json \
-	  $(FIRST)/$$final/measure/measure.json --rerun $(FIRST)/rerun9/measure/measure.json
-	-if [ "$$(cat $(FIRST)/final-run)" = trunk12 ]; then $(MAKE) -C flow/trunk check-trunk ARR=first RUN=trunk12; \
-	else $(MAKE) -C flow/trunk check-refine ARR=first RUN=trunk12 ROUND=1; fi
-	-$(MAKE) -C flow/crosscheck ARR=first RUN=$$(cat $(FIRST)/final-run) CORES=$(CORES)
-	-$(MAKE) -C flow/chip signoff ARR=first RUN=$$(cat $(FIRST)/final-run) CORES=$(CORES) RECORD=1
+	  $(MAKE) -C flow/trunk refine ARR=$(ARR) RUN=$(TRUNK) ROUND=1 CORES=$(CORES) && echo $(TRUNK)-r1 >$(CHIP_BUILD)/final-run; \
+	else echo $(TRUNK) >$(CHIP_BUILD)/final-run; fi
+	-final=$$(cat $(CHIP_BUILD)/final-run); python3 tests/e2e/compare.py $(CHIP_BUILD)/$(BASE)/measure/measure.json \
+	  $(CHIP_BUILD)/$$final/measure/measure.json --rerun $(CHIP_BUILD)/$(RERUN)/measure/measure.json
+	-if [ "$$(cat $(CHIP_BUILD)/final-run)" = $(TRUNK) ]; then $(MAKE) -C flow/trunk check-trunk ARR=$(ARR) RUN=$(TRUNK); \
+	else $(MAKE) -C flow/trunk check-refine ARR=$(ARR) RUN=$(TRUNK) ROUND=1; fi
+	-$(MAKE) -C flow/crosscheck ARR=$(ARR) RUN=$$(cat $(CHIP_BUILD)/final-run) CORES=$(CORES)
+	-$(MAKE) -C flow/chip signoff ARR=$(ARR) RUN=$$(cat $(CHIP_BUILD)/final-run) CORES=$(CORES) RECORD=1
 
-full-signoff-base9:
-	-$(MAKE) -C flow/chip signoff ARR=first RUN=base9 CORES=$(CORES) RECORD=1
+full-signoff-base:
+	-$(MAKE) -C flow/chip signoff ARR=$(ARR) RUN=$(BASE) CORES=$(CORES) RECORD=1
 
 # each partition's whole signoff, which the top's check of levels reads; one
 # at a time, as each records its figures in the same file
