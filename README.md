@@ -142,7 +142,7 @@ its reason. Figures name their run.
 | stock baseline's func hold at FF | met on the bump-fed placement: +1.2 ps on `base8`, +7.2 ps on `rerun8` after the post-route hold step (-20.3 ps on `base7`) | the pixel input stage that the stock tree clocked 108 ps late at FF on `base7` (runs/baseline-hold.md) |
 | half repair after global routing | the two-corner half repair still misreads `clk_half` paths at FF; the post-route hold step repairs both modes in one two-corner session too, so at FF it may add buffers on `clk_half` paths that need none | with both corners loaded the divided clock takes the slow corner's delay up to the divider; the divider's hold path that the global-route estimate read 84 ps too well (`trunk10-r1`, u_div to phase_q) is closed only by the post-route step (runs/baseline-hold.md, runs/chip-first-grid.md) |
 | stock post-route hold step | the ECO of `base8` was killed by the kernel for lack of memory (12 GB, with the second chip's baseline, two signoff runs and the other ECO on the machine) | its stock figures after that step come from `rerun8`, byte-identical before it; `make full` runs the step inside each run |
-| clock-pin slew at TT | 62.8 ps on 3 of 1,750 register clock pins in `trunk10-r1` before the post-route hold step (coder input stage, `gen_coder[0].u_stage_in.skid_data[18]`), against 60 ps | a leaf net the engine sized to the 0.65 margin of the typical limit on its own wire estimate (runs/chip-first-grid.md) |
+| clock-pin slew at TT | 62.8 ps on 3 of 1,750 register clock pins in `trunk10-r1` after the post-route hold step (flops beside the statistics memory on leaf net `ctr_leafnet_2037`, worst `gen_coder[0].u_stage_in.skid_data[18]`), against 60 ps; two engine changes were tried and not taken (runs/engine-leaf-slew.md) | the memory's 25 fF clock pin shares a leaf with 21 flops and its current runs through their part of the spanning tree (1,862 ohm of wire), which the engine models at 42.0 ps. A leaf of its own for the memory raised the common target by 26.0 ps at SS, since the register tree's last merge moved and lengthened the root net from 193 to 308 um; sizing that one leaf up failed the build's own divider-pin check (85.9 ps). The engine's settled targets move by 20 ps or more with one leaf, which is listed as its own weakness |
 | second chip | placed and its stock baseline routed; no trunk, measurement, rerun or signoff yet, and the half mode not reported; 16 loads of the static `mode_half` pin over the slew limit at SS (638 ps against 320 ps) | `mode_half` reaches its 16 loads unbuffered in `base1`; the held-net route had stalled because the lower coders' reset pins sat under an M6 strap pair, and raising those coders cleared it (runs/chip-second.md) |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
 | signoff of the first chip | not signed off: `trunk10-r1` fails clocks (register clock-pin slew at TT, 62.8 ps on 3 pins against 60 ps) and has routing, LVS, parasitics and exceptions open; `base8` fails slack in the half mode (runs/chip-first-grid.md) | every open item has its reason in signoff/pending; the mutants, bench and RTL checks were not run again after the post-route hold step |
