@@ -114,3 +114,9 @@ foreach corner {slow fast} {
 # routing in a session of its own, as the stock flow runs its stages
 exec openroad -exit -no_init -threads [ord::thread_count] [require CHIP_FLOW]/route.tcl \
   >@ stdout 2>@ stderr
+
+# Hold on extracted parasitics follows in a session of its own, started from
+# here so that the routing session has ended and given back its memory (it
+# held 11 GB while the hold step loaded 12 GB beside it).
+exec openroad -exit -no_init -threads [ord::thread_count] [require CHIP_FLOW]/eco_hold.tcl \
+  >@ stdout 2>@ stderr

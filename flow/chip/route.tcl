@@ -56,7 +56,3 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/slow.spef
 file copy -force $out/slow.spef $out/fast.spef
 write_db $out/6_final.odb
-
-# hold on extracted parasitics, in a session of its own
-exec openroad -exit -no_init -threads [ord::thread_count] [require CHIP_FLOW]/eco_hold.tcl \
-  >@ stdout 2>@ stderr
