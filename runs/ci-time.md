@@ -209,3 +209,21 @@ rerun, had nothing to judge. The known-miss label of that suite does not
 tell a new failing step from the guide checks it names, which is listed in
 the README. This run says nothing of the idle time; the post-route hold
 step adds one incremental detailed route to each of the four routed runs.
+
+## CI of main at 3e20219, and the hold step's memory
+
+The CI run of main at commit 3e20219 passed in 4,066 s, as the CI system
+reported it, more than twice the 1,839 s at d0d8423. Its per-suite times
+were not kept, so the share of the post-route hold step is not known.
+
+That step was started from inside the routing session, which kept its
+database (11 to 12 GB on the full chips) while the hold step loaded its own
+beside it, so each routed run peaked at about 23 GB. On the first chip's
+release run two such runs and a third chip flow on the machine led the
+kernel to kill the stock rerun's router (`rerun9`), and a second-chip hold
+step left orphaned by a stopped run was killed the same way later. From
+commit f913ad1 the post-placement session starts the hold step after the
+routing session has ended, with the same inputs, so a run peaks at the
+larger of the two (about 12 GB on the full chips, 10.6 GB on the reduced
+chip's stock runs). No CI rehearsal was made after the change, so its effect
+on the CI time is not measured.
