@@ -693,6 +693,19 @@ itself adds on that path: the top buffer drives every branch of the top net
 with the divider among them, and the buffer beside the mux drives 144 um to
 both coders' last stages.
 
+On the placements of the bump-fed grid, the registers of the root hang below
+the top buffer (see Register window). The engine's build gives these
+figures at SS, late view, against a build with the register tree on the
+root net:
+
+======= ============== ================= =============== ===============
+chip    lowest target  target, register  common target   register mean
+                       tree on root net  built           built
+======= ============== ================= =============== ===============
+first   403.8 ps       547.4 ps          523.6 ps        534.5 ps
+second  411.1 ps       651.7 ps          577.8 ps        589.2 ps
+======= ============== ================= =============== ===============
+
 Reserve
 ~~~~~~~
 
@@ -757,6 +770,15 @@ and a register outside it fails the build. The remaining 7.5 ps of
 signoff's limit is left for the model's error on register arrivals, which
 refinement does not correct.
 
+The registers that the clock root drives today hang below the buffer that
+the root drives, the trunk's top buffer, through one buffer of their own
+beside it. The root net is timed through the SDC's driving cell, a BUFx4 on both chips,
+so it carries only the top buffer's input. Joined onto the root net, the
+register tree's feed wire delayed every port of the first chip by about
+25 ps and of the second by about 75 ps at SS. The tree goes back onto the root net where hanging it
+below the top buffer would take a register clock pin on a trunk net further
+over its slew share (see Register clock slew at typical).
+
 The register trees are clustered and merged like the trunk, and their merges
 plan padding wire where two subtrees differ. That padding is drawn as soon as
 the trees are joined, or dropped where an edge has no room for a hairpin, so
@@ -769,9 +791,11 @@ step must lower the sum of how far the window and the mean stand outside
 0.8 W, plus ten times the mean distance by which a register stands outside
 0.8 W of the mean. The second term lets two branches at one end of the
 window move one at a time. The build settles the trunk with and without the
-top buffer moved, and a variant that keeps the register window wins over
-one that does not. Refinement never changes a net that times registers, so
-it keeps the build's window. The measurement reports the window of both
+top buffer moved, and a variant that keeps the register window and the
+slew share of every register clock pin on a trunk net wins over one that
+does not. Refinement never changes a net that times registers, and a
+buffer's size changes the net that drives it as well as its own, so it keeps
+the build's window. The measurement reports the window of both
 trees.
 
 Netlist drop
@@ -799,7 +823,10 @@ register clock pin below it, counting through clock-logic cells. The one
 exception is the top stage of a register tree, a buffer whose fanout reaches
 registers only and whose driver's net reaches a partition port or a
 clock-logic input, because its size and the wire above it delay every
-register of that tree alike.
+register of that tree alike. Because padding or a size step also loads the
+net above its node, eco uses no element whose driver's net times registers
+through another of its nodes, such as a trunk branch beside the register
+tree below the top buffer.
 
 The tree file keeps the build's mean register arrival in the model for each
 mode, corner and view as ``register_reference``, a list of ``{mode, corner,

@@ -882,6 +882,27 @@ pub fn trunk_register_slews(bundle: &Bundle, trunk: &Trunk, timings: &[dme::Slot
 /// limit as routed.
 pub const TRUNK_REGISTER_SLEW_SHARE: f64 = 0.65;
 
+/// The one buffer that the clock root drives, when its net has no other load.
+pub fn top_buffer(trunk: &Trunk) -> Option<usize> {
+    let loads: Vec<usize> = trunk.net_nodes(trunk.root).into_iter().filter(|&m| trunk.nodes[m].kind != Kind::Steiner).collect();
+    match loads[..] {
+        [top] if trunk.nodes[top].kind == Kind::Buffer => Some(top),
+        _ => None,
+    }
+}
+
+/// How far the worst register clock pin on a trunk net stands over its
+/// share of the typical slew limit, ps, or 0 when every pin keeps it. A pin
+/// that the root port drives counts as infinitely far.
+pub fn register_share_excess(trunk: &Trunk, bundle: &Bundle, settings: &Settings) -> Result<f64> {
+    let limit = TRUNK_REGISTER_SLEW_SHARE * bundle.typical.max_register_slew_ps;
+    let timings = evaluate_trunk(trunk, bundle, &settings.slots)?;
+    Ok(trunk_register_slews(bundle, trunk, &timings, &settings.slots)?
+        .iter()
+        .map(|(_, slew)| slew.map_or(f64::INFINITY, |s| (s - limit).max(0.0)))
+        .fold(0.0, f64::max))
+}
+
 /// Sizes up the buffer that drives a register clock pin on a trunk net
 /// until the pin's slew at the typical corner is within its share of
 /// sign-off's limit, and returns those drivers. The padding program then
@@ -2474,7 +2495,8 @@ pub fn settle_reserved(bundle: &Bundle, settings: &Settings, router: &Router, bu
         let registers_in = register_window(&f.trunk, bundle, &settings.slots, &f.timings)
             .iter()
             .all(|&(_, low, mean, high)| mean - low <= window && high - mean <= window);
-        (f.misses.is_empty() && f.overloaded.is_empty() && registers_in, worst, targets)
+        let share = register_share_excess(&f.trunk, bundle, settings).is_ok_and(|e| e <= 0.0);
+        (f.misses.is_empty() && f.overloaded.is_empty() && registers_in && share, worst, targets)
     };
     let (a, b) = (judge(&kept), judge(&moved));
     // the lower targets win among trunks that meet the build, else the smaller spread
@@ -2574,6 +2596,20 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
     let wire_of = |cells: &[crate::route::Gcell], from: Point, to: Point| builder.path_wire(cells, from, to);
     let join_all = |trunk: &mut Trunk, sites: &mut Sites, counter: &mut usize, no_wire: &mut HashSet<usize>, targets: &HashMap<(usize, View), f64>| -> Result<()> {
         for (owner, leaves) in &built.registers {
+            // The root port's driving cell is weak, so the registers of the
+            // root hang below the buffer it drives and leave the root net
+            // short. They go back on the root net where that would take a
+            // trunk register pin further over its slew share.
+            let top = top_buffer(trunk).filter(|_| *owner == trunk.root);
+            if let Some(top) = top {
+                let before = (trunk.clone(), sites.clone(), *counter);
+                let excess = register_share_excess(trunk, bundle, settings)?;
+                join_registers(trunk, bundle, settings, router, sites, counter, top, leaves, targets)?;
+                if register_share_excess(trunk, bundle, settings)? <= excess + 1e-6 {
+                    continue;
+                }
+                (*trunk, *sites, *counter) = before;
+            }
             join_registers(trunk, bundle, settings, router, sites, counter, *owner, leaves, targets)?;
         }
         draw_register_detours(trunk, bundle, router, no_wire, wire_of);
@@ -2997,6 +3033,11 @@ fn grow_registers(
             top.location.y + ((from.y - top.location.y) as f64 * share).round() as i64,
         );
         top = builder.promote_at(&top, sites, Some(toward))?.0;
+    }
+    // under a trunk buffer the tree hangs from one buffer beside it, so the
+    // trunk net carries a stub and one input rather than the feed wire
+    if builder.trunk.nodes[owner].kind == Kind::Buffer {
+        top = builder.promote_at(&top, sites, Some(from))?.0;
     }
 
     // registers' worst distance from the target over the late scenarios

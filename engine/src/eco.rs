@@ -257,7 +257,12 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
     let open: Vec<bool> = (0..trunk.nodes.len())
         .map(|n| !registers[n] || (!ported[n] && trunk.nodes[n].parent.is_some_and(|p| ported[p])))
         .collect();
-    let free_of_registers = |n: usize| n >= open.len() || open[n];
+    // an element also changes the net that drives its node, so that net may
+    // time no register other than through the node itself
+    let free: Vec<bool> = (0..trunk.nodes.len())
+        .map(|n| open[n] && trunk.driver_of(n).is_none_or(|d| trunk.net_nodes(d).into_iter().all(|m| m == n || !registers[m])))
+        .collect();
+    let free_of_registers = |n: usize| n >= free.len() || free[n];
     let within_release = |t: &Trunk, k: &Knob| match k {
         Knob::Resize { node, from, to } => match (release.get(node), t.nodes[*node].reserve) {
             (_, true) => false,

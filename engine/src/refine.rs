@@ -621,13 +621,14 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
 
     // sizes at existing levels and padding wire, around the measured arrivals
     // and never on a net that also times registers, since their leaves
-    // take no measured correction and are held to the build's error
+    // take no measured correction and are held to the build's error. A
+    // size changes the load on its driver's net too.
     let registers = build::feeding(&trunk, bundle, &[SinkKind::Register]);
     let clear_of_registers = |t: &Trunk, node: usize| {
         !registers[node] && t.driver_of(node).is_some_and(|d| t.net_nodes(d).into_iter().all(|m| !registers[m]))
     };
     let allowed = |t: &Trunk, k: &Knob| match k {
-        Knob::Resize { node, to, .. } => !registers[*node] && fits(bundle, t, *node, to),
+        Knob::Resize { node, to, .. } => clear_of_registers(t, *node) && fits(bundle, t, *node, to),
         Knob::Wire { node, .. } => clear_of_registers(t, *node),
         Knob::Load { .. } => false,
     };
