@@ -18,7 +18,7 @@ full:
 	$(MAKE) full-chip ARR=second BASE=base2 RERUN=rerun2 TRUNK=trunk1
 
 full-first:
-	$(MAKE) full-chip ARR=first BASE=base9 RERUN=rerun9 TRUNK=trunk12
+	$(MAKE) full-chip ARR=first BASE=base9 RERUN=rerun9 TRUNK=trunk13
 
 ARR ?= first
 CHIP_BUILD = build/chip/$(ARR)
