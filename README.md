@@ -55,8 +55,19 @@ commands and commits. The first chip's final figures come from the trunk run
 d0d8423) against the stock runs `base8` and `rerun8`, on the placement with
 the bump-fed grid, all with the flow of commit 0719d6b, whose last step (hold
 repair on extracted parasitics) was run by hand on the routed databases as
-`route.tcl` now runs it (runs/chip-first-grid.md). The earlier figures of
+`route.tcl` then ran it (runs/chip-first-grid.md). The earlier figures of
 `trunk8` against `base7` are kept in runs/release-1.0.md.
+
+The release run of commit f9aefdf, made from a clean checkout, reproduced the
+placement, the bundle and `trunk10`'s engine build byte for byte, but its
+trunk `trunk12` and refinement round `trunk12-r1` met 26 of 29 bars against
+`base9` and `rerun9`: the round made the skew at func SS and in half worse
+(runs/release-1.1.md). The engine of main after that commit hangs the clock
+root's registers below the trunk's top buffer (runs/engine-lowtarget.md),
+which lowered the common targets of both chips in the engine's model. It was
+run routed on the second chip only (`trunk1`, runs/chip-second.md). The
+first chip has not been routed with it, so `make full` at main, which builds
+`trunk13` with it, has not been run.
 
 | part | state | figures (run) |
 |---|---|---|
@@ -66,13 +77,14 @@ repair on extracted parasitics) was run by hand on the routed databases as
 | first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), fed from area bumps over an M8 and M9 mesh (doc/chip.rst); trunk built, refined once, repaired, routed, repaired again on extracted parasitics, measured and signed off beside the baseline | runs/chip-first-grid.md, runs/chip-first.md, runs/trunk-first.md, runs/signoff-first.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
 | reduced chip | run end to end in CI: stock baseline and rerun, trunk, one refinement round, measurement, guide checks | CI rehearsal at commit 92a262d (runs/ci-time.md): skew 17.3 ps at most, 7 stages, 23 of 29 bars, guide checks failed |
 | second chip | placed: 372.4 x 223.6 um, 8 partitions (none mirrored, lower coders raised in their slots), 8,138 top cells; stock baseline `base1` routed with 0 DRC violations, func setup -28.7 / -119.0 ps at SS, hold +4.2 ps at SS and -37.9 ps at FF (flow before the post-route hold step) | runs/chip-second.md, doc/chip-second-placement.png |
-| engine | builds the first chip's trunk (`trunk10`) in 172.6 s on a shared machine with every build check met: 6 stages, common targets 547.4 ps (SS) and 308.9 ps (FF) in its model, register window 22.5 ps around the registers' mean; its refinement round took 11.5 s | runs/chip-first-grid.md, runs/trunk-first.md, runs/trunk-target.md, runs/engine-accuracy.md |
+| engine | main's engine (root's registers below the top buffer) builds the first chip's trunk in its model at 523.6 / 292.2 ps and the second's at 577.8 / 326.4 ps with every build check met (runs/engine-lowtarget.md); the engine before it built `trunk10` in 172.6 s on a shared machine with every build check met: 6 stages, common targets 547.4 ps (SS) and 308.9 ps (FF) in its model, register window 22.5 ps around the registers' mean; its refinement round took 11.5 s | runs/chip-first-grid.md, runs/trunk-first.md, runs/trunk-target.md, runs/engine-accuracy.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
-| measurement | agrees with flat timing within 2.69 ps of spread on `trunk8` (tolerance 2.25 ps, missed) and 1.52 ps on `trunk6-r1`; its slack equals signoff's; not run on `trunk10-r1` | runs/crosscheck-first.md |
+| measurement | agrees with flat timing within 1.48 ps of spread on `trunk12-r1` (tolerance 2.25 ps, met in every mode, corner and view; largest port difference -3.86 ps), and its slack equals flat timing's; 2.69 ps on `trunk8` (missed); not run on `trunk10-r1` | runs/release-1.1.md, runs/crosscheck-first.md |
 | full signoff | `base8` whole (before the post-route hold step): FAIL only on the stock tree's half-mode slack (now pending) and on pending rows that nothing failed any more (the bottom-row VSS, the top-edge short and the SS slew are gone); `trunk10-r1` after that step, every check the step can change: slack 42 of 42, electrical, grid and IR drop (2.5% VDD, 2.7% VSS from the bumps) pass, clocks fails on 3 register clock pins at 62.8 ps against 60 ps at TT (pending), routing, LVS, parasitics and exceptions open with their signoff/pending rows; the drc deck leaves only the two pending V1.M2.EN.2 markers at the held nets' tap cells, as on `base8` (171 of 851 windows) | runs/chip-first-grid.md, runs/signoff-first.md, signoff/pending |
 | planted faults | F01, F02 and F03 caught in the CI rehearsals at commits 92a262d and 214fc1c | runs/faults.md |
 | user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
 | release 1.0 | made at commit 7f37bbf: `make full` from a clean checkout in 1:50:27 reproduced every README bar figure (29 of 29 met); it does not meet chip signoff (both databases fail static IR drop on VDD, 23.3% against 5% at the same point inside `u_tile2`), the guide check, the cross-check spread or the reduced chip's bars. Main after 7f37bbf feeds the chip from area bumps (the drop came from the partitions' power on an edge-fed grid), adds the post-route hold step and the engine reserves, and its first-chip figures above come from runs made step by step, not from a whole `make full` | runs/release-1.0.md |
+| release run at f9aefdf | from a clean checkout: partitions, views, placement, bundle and `trunk10`'s engine build reproduced byte for byte, `base9` and `rerun9` byte-identical; `rerun9`'s router was killed for lack of memory and the steps left were run with `make full`'s own targets; `trunk12-r1` met 26 of 29 bars (skew 23.3 ps at func SS, 30.2 and 27.9 ps in half, trunk capacitance 284.9 fF, 17.9% less than 346.9 fF), its cross-check passed (1.48 ps spread) | runs/release-1.1.md |
 
 ### First chip, calamansi trunk against the stock tree
 

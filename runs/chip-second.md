@@ -127,11 +127,55 @@ second iteration of detailed routing, with its router at 12.3 GB while other
 full-size runs shared the machine. It was started again unchanged, and its
 figures up to routing matched the first start's.
 
+## Stock baseline and trunk on the flow of f913ad1
+
+`base2` is the stock baseline on the flow of commit f913ad1: the same
+post-placement flow as `base1` plus the `mode_half` repair after the tree and
+the post-route hold step on extracted parasitics. Its post-route hold step was
+stopped once to free memory for the first chip's release run and was then
+run by hand on the unchanged routed database (`eco_hold.tcl`, the two
+reports and `make -C flow/chip close`), so its stamp was not written and a
+later `make full` builds it again. The `mode_half` repair put 9 buffers on 4
+nets and `report.tcl` lists no slew, capacitance or fanout violator (16 on
+`base1`). No rerun of the second chip was made, so its rerun noise is not
+known and the bars below are judged with `--noise-ps 0`.
+
+`trunk1` is the trunk built by the engine that hangs the clock root's
+registers below the top buffer (runs/engine-lowtarget.md, commit 7f68fd6 on
+the flow of f913ad1):
+
+    make -C flow/trunk trunk ARR=second RUN=trunk1 CORES=3
+    make -C flow/trunk measure-base ARR=second BASE=base2
+    python3 tests/e2e/compare.py build/chip/second/base2/measure/measure.json \
+      build/chip/second/trunk1/measure/measure.json --noise-ps 0
+
+The build took 419.7 s on a shared machine and met every check: 6 stages,
+common targets 577.8 ps at SS and 326.4 ps at FF against floors of 411.1
+and 228.7 ps, 260.6 fF of modelled trunk capacitance, the registers' mean at
+589.2 ps at SS.
+
+| bar | `trunk1` | stock `base2` |
+|---|---|---|
+| skew func SS / FF (ps) | 27.2 / 23.5 | 76.5 / 52.2 |
+| skew half SS / FF (ps) | 25.5 / 10.6 | 541.5 / 297.8 |
+| stages func and half | 6 and 6 | 4 to 9, 4 to 18 |
+| setup WNS / TNS func SS (ps) | -19.4 / -370.3 | -26.7 / -238.0 |
+| setup WNS func FF (ps) | +123.1 | +126.3 |
+| hold WNS func SS / FF (ps) | +8.7 / +5.8 | +4.1 / -17.1 |
+| setup WNS half SS (ps) | -19.5 | -371.1 |
+| hold WNS half SS / FF (ps) | +8.7 / +5.8 | -33.4 / -73.8 |
+| router DRC violations | 0 | 0 |
+| trunk capacitance at SS (fF) | 307.4, 10.0% less | 341.6 |
+| leaf capacitance at SS (fF) | 1737.4 | 2259.1 |
+| bars met | 22 of 29 | |
+
+The trunk's top registers stand at a mean of 658.2 ps at SS (late view),
+the stock tree's at 504.4 ps. The misses are the skew in three scenarios
+(the build's aim was 9.0 ps), setup TNS at func SS, setup WNS at FF by 3 ps
+in both modes, and the capacitance bar (10.0% against 15%).
+
 ## Not run
 
-- The half mode and hold TNS, which `flow/chip/report.tcl` does not report,
-  and `make -C flow/trunk measure-base ARR=second BASE=base1` (skew, stage
-  counts and slack a mode and corner, capacitance), which needs the bundle.
 - A rerun of the baseline, so the rerun noise of the second chip is not known.
-- Signoff, the trunk and the routed picture.
+- Signoff of either tree, the guide check and the cross-check.
 - The first chip's held-net route at `u_coder1/rst_n`.
