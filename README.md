@@ -76,7 +76,7 @@ first chip has not been routed with it, so `make full` at main, which builds
 | chip period and bound | 750 ps, B = 22.5 ps, fixed before tuning | doc/chip.rst |
 | first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), fed from area bumps over an M8 and M9 mesh (doc/chip.rst); trunk built, refined once, repaired, routed, repaired again on extracted parasitics, measured and signed off beside the baseline | runs/chip-first-grid.md, runs/chip-first.md, runs/trunk-first.md, runs/signoff-first.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
 | reduced chip | run end to end in CI: stock baseline and rerun, trunk, one refinement round, measurement, guide checks | CI rehearsal at commit 92a262d (runs/ci-time.md): skew 17.3 ps at most, 7 stages, 23 of 29 bars, guide checks failed |
-| second chip | placed: 372.4 x 223.6 um, 8 partitions (none mirrored, lower coders raised in their slots), 8,138 top cells; stock baseline `base1` routed with 0 DRC violations, func setup -28.7 / -119.0 ps at SS, hold +4.2 ps at SS and -37.9 ps at FF (flow before the post-route hold step) | runs/chip-second.md, doc/chip-second-placement.png |
+| second chip | `trunk1` (engine of main) met 22 of 29 bars against `base2`: skew 27.2 / 23.5 ps at func SS / FF and 25.5 ps at half SS against 22.5, setup TNS at func SS -370.3 against -238.0 ps, setup WNS at FF 123.1 against 126.3 ps in both modes, trunk capacitance 10.0% less (307.4 against 341.6 fF); refinement round, rerun, signoff, guide check and cross-check not in (runs/chip-second.md) | the engine's model misses the routed arrivals by more than its 9.0 ps aim on this floorplan, and its tops' registers stand 154 ps later than the stock tree's (658.2 against 504.4 ps mean at SS), which costs the paths from the top's registers into the partitions setup; the trunk carries 209.4 fF of wire against the stock tree's 160.7 fF |
 | engine | main's engine (root's registers below the top buffer) builds the first chip's trunk in its model at 523.6 / 292.2 ps and the second's at 577.8 / 326.4 ps with every build check met (runs/engine-lowtarget.md); the engine before it built `trunk10` in 172.6 s on a shared machine with every build check met: 6 stages, common targets 547.4 ps (SS) and 308.9 ps (FF) in its model, register window 22.5 ps around the registers' mean; its refinement round took 11.5 s | runs/chip-first-grid.md, runs/trunk-first.md, runs/trunk-target.md, runs/engine-accuracy.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 1.48 ps of spread on `trunk12-r1` (tolerance 2.25 ps, met in every mode, corner and view; largest port difference -3.86 ps), and its slack equals flat timing's; 2.69 ps on `trunk8` (missed); not run on `trunk10-r1` | runs/release-1.1.md, runs/crosscheck-first.md |
@@ -153,7 +153,9 @@ its reason. Figures name their run.
 | refinement with nothing to change | `make refine` replays an empty change list through repair and routing | the target does not look at the change list first |
 | stock baseline's func hold at FF | met on the bump-fed placement: +1.2 ps on `base8`, +7.2 ps on `rerun8` after the post-route hold step (-20.3 ps on `base7`) | the pixel input stage that the stock tree clocked 108 ps late at FF on `base7` (runs/baseline-hold.md) |
 | half repair after global routing | the two-corner half repair still misreads `clk_half` paths at FF; the post-route hold step repairs both modes in one two-corner session too, so at FF it may add buffers on `clk_half` paths that need none | with both corners loaded the divided clock takes the slow corner's delay up to the divider; the divider's hold path that the global-route estimate read 84 ps too well (`trunk10-r1`, u_div to phase_q) is closed only by the post-route step (runs/baseline-hold.md, runs/chip-first-grid.md) |
-| stock post-route hold step | the ECO of `base8` was killed by the kernel for lack of memory (12 GB, with the second chip's baseline, two signoff runs and the other ECO on the machine) | its stock figures after that step come from `rerun8`, byte-identical before it; `make full` runs the step inside each run |
+| stock post-route hold step | met on `base9` and `rerun9` (byte-identical after it); `base8`'s was killed by the kernel for lack of memory | the routing session used to stay open beside the hold step (about 23 GB a run); it now ends first (runs/ci-time.md) |
+| release run's refinement round | `trunk12-r1` at f9aefdf measured 23.3 ps at func SS and 30.2 / 27.9 ps in half, against 10.5 and 26.1 / 20.6 ps before the round; 26 of 29 bars | the round modelled 10.3 ps at func SS; the same engine's round on the same build (`trunk10-r1`) closed every scenario. The cause was not examined (runs/release-1.1.md) |
+| first chip with the engine of main | not routed: the engine that hangs the root's registers below the top buffer was run through the chip flow on the second chip only; `make full` at main builds the first chip's `trunk13` with it and was not run | the change came at the end of this work; its model figures on the first chip are 523.6 / 292.2 ps targets with every build check met (runs/engine-lowtarget.md) |
 | clock-pin slew at TT | 62.8 ps on 3 of 1,750 register clock pins in `trunk10-r1` after the post-route hold step (flops beside the statistics memory on leaf net `ctr_leafnet_2037`, worst `gen_coder[0].u_stage_in.skid_data[18]`), against 60 ps; two engine changes were tried and not taken (runs/engine-leaf-slew.md) | the memory's 25 fF clock pin shares a leaf with 21 flops and its current runs through their part of the spanning tree (1,862 ohm of wire), which the engine models at 42.0 ps. A leaf of its own for the memory raised the common target by 26.0 ps at SS, since the register tree's last merge moved and lengthened the root net from 193 to 308 um; sizing that one leaf up failed the build's own divider-pin check (85.9 ps). The engine's settled targets move by 20 ps or more with one leaf, which is listed as its own weakness |
 | second chip | placed and its stock baseline routed; no trunk, measurement, rerun or signoff yet, and the half mode not reported; 16 loads of the static `mode_half` pin over the slew limit at SS (638 ps against 320 ps) | `mode_half` reaches its 16 loads unbuffered in `base1`; the held-net route had stalled because the lower coders' reset pins sat under an M6 strap pair, and raising those coders cleared it (runs/chip-second.md) |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
@@ -165,7 +167,7 @@ its reason. Figures name their run.
 | mirrored registers | 429 registers are placed mirrored and the legalizer after hold repair flips them back, moving their clock pins | the engine guides both pin positions (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session (`flow/chip/finish.tcl`), checked by a round trip that must leave func's figures unchanged | the installed OpenROAD's multi-mode scenes gave ideal launch clocks in func when tried, and crashed with signal 6 in a later try |
 | layer figures | `flow/chip/layer_rc.tcl` holds the first chip's rc.json figures for M4 to M7 | a lone extracted wire scaled by 1.3; they were not derived again for another chip |
-| CI time | 1,839 s for the CI run of main at commit d0d8423, which passed; 6,014 s for a clean-clone rehearsal at 772bb81 on a machine shared with chip runs, which passed, but its stock rerun of the reduced chip was killed for lack of memory inside the reduced chip's known miss (runs/ci-time.md); 1,816 s on 15 cores in the clean-clone rehearsal at commit 214fc1c (2,127 s at 92a262d, both with other runs sharing the machine for part of the time; 1,416 s at 11f0129 on an idle machine); the reduced trunk's engine build alone takes 208 s; the routed stage's new split is estimated at about 1,300 s and not yet measured idle (runs/ci-time.md) | a clean checkout rebuilds the partitions and their views (536 s) and the placement (137 s) before the routed runs, whose CPU alone needs about 550 s of 15 cores; twenty minutes needs the partitions' builds kept between CI runs (runs/ci-time.md) |
+| CI time | 4,066 s for the CI run of main at commit 3e20219, which passed (1,839 s at d0d8423, before the post-route hold step); per-suite times were not kept. The hold step now starts after the routing session has ended, which halves each routed run's peak memory; no rehearsal was made after it (runs/ci-time.md) | a clean checkout rebuilds the partitions and their views (536 s idle) and the placement (137 s) before the routed runs, and each of the reduced chip's four routed runs now adds an incremental detailed route; twenty minutes needs the partitions' builds kept between CI runs |
 | cell counts | tile 25,815, coder 8,484, dmux 8,079 after synthesis against estimates of 18,000, 12,000 and 10,000; the first chip holds about 141,000 leaf cells in flat timing against 106,000 | estimates; nothing was padded or cut |
 | partition clock margin | dmux +0.5 ps, coder +5.4 ps setup at SS | the period is at the partitions' limit, as asked |
 | LVS | signoff's lvs compares the GDS with the database (wires, cells, opens, shorts, wells) | the kit has no LVS deck; `make lvs` of the flow fails as installed |
