@@ -76,7 +76,7 @@ first chip has not been routed with it, so `make full` at main, which builds
 | chip period and bound | 750 ps, B = 22.5 ps, fixed before tuning | doc/chip.rst |
 | first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), fed from area bumps over an M8 and M9 mesh (doc/chip.rst); trunk built, refined once, repaired, routed, repaired again on extracted parasitics, measured and signed off beside the baseline | runs/chip-first-grid.md, runs/chip-first.md, runs/trunk-first.md, runs/signoff-first.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
 | reduced chip | run end to end in CI: stock baseline and rerun, trunk, one refinement round, measurement, guide checks | CI rehearsal at commit 92a262d (runs/ci-time.md): skew 17.3 ps at most, 7 stages, 23 of 29 bars, guide checks failed |
-| second chip | `trunk1` (engine of main) met 22 of 29 bars against `base2`: skew 27.2 / 23.5 ps at func SS / FF and 25.5 ps at half SS against 22.5, setup TNS at func SS -370.3 against -238.0 ps, setup WNS at FF 123.1 against 126.3 ps in both modes, trunk capacitance 10.0% less (307.4 against 341.6 fF); refinement round, rerun, signoff, guide check and cross-check not in (runs/chip-second.md) | the engine's model misses the routed arrivals by more than its 9.0 ps aim on this floorplan, and its tops' registers stand 154 ps later than the stock tree's (658.2 against 504.4 ps mean at SS), which costs the paths from the top's registers into the partitions setup; the trunk carries 209.4 fF of wire against the stock tree's 160.7 fF |
+| second chip | placed: 372.4 x 223.6 um, 8 partitions (none mirrored, lower coders raised in their slots), 8,138 top cells; stock baseline `base2` and trunk `trunk1` routed with 0 DRC violations and measured side by side: 22 of 29 bars (see the known issues) | runs/chip-second.md, doc/chip-second-placement.png |
 | engine | main's engine (root's registers below the top buffer) builds the first chip's trunk in its model at 523.6 / 292.2 ps and the second's at 577.8 / 326.4 ps with every build check met (runs/engine-lowtarget.md); the engine before it built `trunk10` in 172.6 s on a shared machine with every build check met: 6 stages, common targets 547.4 ps (SS) and 308.9 ps (FF) in its model, register window 22.5 ps around the registers' mean; its refinement round took 11.5 s | runs/chip-first-grid.md, runs/trunk-first.md, runs/trunk-target.md, runs/engine-accuracy.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 1.48 ps of spread on `trunk12-r1` (tolerance 2.25 ps, met in every mode, corner and view; largest port difference -3.86 ps), and its slack equals flat timing's; 2.69 ps on `trunk8` (missed); not run on `trunk10-r1` | runs/release-1.1.md, runs/crosscheck-first.md |
@@ -157,7 +157,7 @@ its reason. Figures name their run.
 | release run's refinement round | `trunk12-r1` at f9aefdf measured 23.3 ps at func SS and 30.2 / 27.9 ps in half, against 10.5 and 26.1 / 20.6 ps before the round; 26 of 29 bars | the round modelled 10.3 ps at func SS; the same engine's round on the same build (`trunk10-r1`) closed every scenario. The cause was not examined (runs/release-1.1.md) |
 | first chip with the engine of main | not routed: the engine that hangs the root's registers below the top buffer was run through the chip flow on the second chip only; `make full` at main builds the first chip's `trunk13` with it and was not run | the change came at the end of this work; its model figures on the first chip are 523.6 / 292.2 ps targets with every build check met (runs/engine-lowtarget.md) |
 | clock-pin slew at TT | 62.8 ps on 3 of 1,750 register clock pins in `trunk10-r1` after the post-route hold step (flops beside the statistics memory on leaf net `ctr_leafnet_2037`, worst `gen_coder[0].u_stage_in.skid_data[18]`), against 60 ps; two engine changes were tried and not taken (runs/engine-leaf-slew.md) | the memory's 25 fF clock pin shares a leaf with 21 flops and its current runs through their part of the spanning tree (1,862 ohm of wire), which the engine models at 42.0 ps. A leaf of its own for the memory raised the common target by 26.0 ps at SS, since the register tree's last merge moved and lengthened the root net from 193 to 308 um; sizing that one leaf up failed the build's own divider-pin check (85.9 ps). The engine's settled targets move by 20 ps or more with one leaf, which is listed as its own weakness |
-| second chip | placed and its stock baseline routed; no trunk, measurement, rerun or signoff yet, and the half mode not reported; 16 loads of the static `mode_half` pin over the slew limit at SS (638 ps against 320 ps) | `mode_half` reaches its 16 loads unbuffered in `base1`; the held-net route had stalled because the lower coders' reset pins sat under an M6 strap pair, and raising those coders cleared it (runs/chip-second.md) |
+| second chip | `trunk1` (engine of main) met 22 of 29 bars against `base2`: skew 27.2 / 23.5 ps at func SS / FF and 25.5 ps at half SS against 22.5, setup TNS at func SS -370.3 against -238.0 ps, setup WNS at FF 123.1 against 126.3 ps in both modes, trunk capacitance 10.0% less (307.4 against 341.6 fF); refinement round, rerun, signoff, guide check and cross-check not in (runs/chip-second.md) | the engine's model misses the routed arrivals by more than its 9.0 ps aim on this floorplan, and its tops' registers stand 154 ps later than the stock tree's (658.2 against 504.4 ps mean at SS), which costs the paths from the top's registers into the partitions setup; the trunk carries 209.4 fF of wire against the stock tree's 160.7 fF |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
 | signoff of the first chip | not signed off: `trunk10-r1` fails clocks (register clock-pin slew at TT, 62.8 ps on 3 pins against 60 ps) and has routing, LVS, parasitics and exceptions open; `base8` fails slack in the half mode (runs/chip-first-grid.md) | every open item has its reason in signoff/pending; the mutants, bench and RTL checks were not run again after the post-route hold step |
 | signoff's own faults | held-net parasitics, the half.sdc:18-19 path match and the partitions' L taps are `tool:` rows in signoff/pending | stand-ins: `make -C flow/trunk check-trunk`, `make -C flow/chip exceptions`, `make -C flow/chip wells` |
