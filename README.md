@@ -80,7 +80,7 @@ first chip has not been routed with it, so `make full` at main, which builds
 | engine | main's engine (root's registers below the top buffer) builds the first chip's trunk in its model at 523.6 / 292.2 ps and the second's at 577.8 / 326.4 ps with every build check met (runs/engine-lowtarget.md); the engine before it built `trunk10` in 172.6 s on a shared machine with every build check met: 6 stages, common targets 547.4 ps (SS) and 308.9 ps (FF) in its model, register window 22.5 ps around the registers' mean; its refinement round took 11.5 s | runs/chip-first-grid.md, runs/trunk-first.md, runs/trunk-target.md, runs/engine-accuracy.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 1.48 ps of spread on `trunk12-r1` (tolerance 2.25 ps, met in every mode, corner and view; largest port difference -3.86 ps), and its slack equals flat timing's; 2.69 ps on `trunk8` (missed); not run on `trunk10-r1` | runs/release-1.1.md, runs/crosscheck-first.md |
-| full signoff | `base8` whole (before the post-route hold step): FAIL only on the stock tree's half-mode slack (now pending) and on pending rows that nothing failed any more (the bottom-row VSS, the top-edge short and the SS slew are gone); `trunk10-r1` after that step, every check the step can change: slack 42 of 42, electrical, grid and IR drop (2.5% VDD, 2.7% VSS from the bumps) pass, clocks fails on 3 register clock pins at 62.8 ps against 60 ps at TT (pending), routing, LVS, parasitics and exceptions open with their signoff/pending rows; the drc deck leaves only the two pending V1.M2.EN.2 markers at the held nets' tap cells, as on `base8` (171 of 851 windows) | runs/chip-first-grid.md, runs/signoff-first.md, signoff/pending |
+| full signoff | release run (runs/release-1.1.md): `base9` and `trunk12-r1` whole, each in its own folder; at the time of writing `trunk12-r1` passed equiv, placement, grid, electrical, slack 42 of 42, corners, crossings, rtl, constrained, sdc, power, coverage, bench, macros and IR drop, failed clocks on the same 3 register clock pins at TT (62.8 ps against 60 ps), with parasitics, exceptions, routing and LVS open on their pending rows; `base9` failed slack (the stock tree's half mode, 37 of 42) with the same open checks and passed mutants; the drc deck of both was still running. Earlier: `trunk10-r1` after the post-route hold step left only the two pending V1.M2.EN.2 markers in the drc deck | runs/release-1.1.md, runs/chip-first-grid.md, runs/signoff-first.md, signoff/pending |
 | planted faults | F01, F02 and F03 caught in the CI rehearsals at commits 92a262d and 214fc1c | runs/faults.md |
 | user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
 | release 1.0 | made at commit 7f37bbf: `make full` from a clean checkout in 1:50:27 reproduced every README bar figure (29 of 29 met); it does not meet chip signoff (both databases fail static IR drop on VDD, 23.3% against 5% at the same point inside `u_tile2`), the guide check, the cross-check spread or the reduced chip's bars. Main after 7f37bbf feeds the chip from area bumps (the drop came from the partitions' power on an edge-fed grid), adds the post-route hold step and the engine reserves, and its first-chip figures above come from runs made step by step, not from a whole `make full` | runs/release-1.0.md |
@@ -138,7 +138,7 @@ its reason. Figures name their run.
 
 | item | state | reason |
 |---|---|---|
-| guide check on the first chip | failed: 24 nets of `trunk10-r1` leave their guides and `ctr_net_3331` is 41.4% short (32 nets on `trunk8`, `ctr_net_3303` -19.3%, `ctr_leafnet_2236` -49.4%); both held nets held | the router takes the other trunk layer of the same direction or a short M3 piece for some runs, and `ctr_leafnet_2236` is a leaf net that the router joins within three gcells where the engine counts gcell steps. Wider guides near pins and at folds, bends and gcell edges held more nets when stored trees were routed again, but the whole run `trunk9` with them lost 5 bars (skew 39.3 ps, padding detours shortened), so they were withdrawn (runs/engine-guides.md) |
+| guide check on the first chip | failed: 11 nets of `trunk12-r1` and 24 of `trunk10-r1` leave their guides and `ctr_net_3331` is 41.4% short (32 nets on `trunk8`, `ctr_net_3303` -19.3%, `ctr_leafnet_2236` -49.4%); both held nets held | the router takes the other trunk layer of the same direction or a short M3 piece for some runs, and `ctr_leafnet_2236` is a leaf net that the router joins within three gcells where the engine counts gcell steps. Wider guides near pins and at folds, bends and gcell edges held more nets when stored trees were routed again, but the whole run `trunk9` with them lost 5 bars (skew 39.3 ps, padding detours shortened), so they were withdrawn (runs/engine-guides.md) |
 | guide checks on the reduced chip | failed on 28 nets in both the trunk and its refinement round in the CI rehearsal at 92a262d | as above |
 | reduced chip's known-miss label | the suite is reported as its known miss whenever any step fails, so a new failing step (the stock rerun killed for lack of memory at 772bb81) is not told apart from the guide checks it names | tests/run_all.sh matches suites, not steps |
 | reduced chip bars | 23 of 29 in the CI rehearsal at 92a262d: trunk capacitance 297.5 fF against the stock tree's 268.3 fF (10.9% more), func setup at SS -0.2 / -0.2 ps against +13.2 / 0.0 ps, setup WNS at FF in both modes (169.4 against 178.8 ps) and func hold at FF (+1.6 against +7.3 ps) | the reduced chip's trunk doubled its wire (198.8 against about 100 fF earlier) with the lowest-target build and the register balancing, and its build failed two of its own checks (`u_div/CLK` 42.6 ps against the 39.0 ps held at typical, and one guide without a free track); the top's registers stand at a mean of 583.3 ps at SS against the stock tree's 466.5 ps, which costs the input paths setup as on the first chip before. An engine change that chose among four settled trunks modelled 221.8 fF but measured 314.2 fF when routed (21 of 29 bars) and was withdrawn: the engine's capacitance on the reduced chip's padded nets misses the routed figure by up to 40% (runs/trunk-target.md) |
@@ -159,7 +159,7 @@ its reason. Figures name their run.
 | clock-pin slew at TT | 62.8 ps on 3 of 1,750 register clock pins in `trunk10-r1` after the post-route hold step (flops beside the statistics memory on leaf net `ctr_leafnet_2037`, worst `gen_coder[0].u_stage_in.skid_data[18]`), against 60 ps; two engine changes were tried and not taken (runs/engine-leaf-slew.md) | the memory's 25 fF clock pin shares a leaf with 21 flops and its current runs through their part of the spanning tree (1,862 ohm of wire), which the engine models at 42.0 ps. A leaf of its own for the memory raised the common target by 26.0 ps at SS, since the register tree's last merge moved and lengthened the root net from 193 to 308 um; sizing that one leaf up failed the build's own divider-pin check (85.9 ps). The engine's settled targets move by 20 ps or more with one leaf, which is listed as its own weakness |
 | second chip | `trunk1` (engine of main) met 22 of 29 bars against `base2`: skew 27.2 / 23.5 ps at func SS / FF and 25.5 ps at half SS against 22.5, setup TNS at func SS -370.3 against -238.0 ps, setup WNS at FF 123.1 against 126.3 ps in both modes, trunk capacitance 10.0% less (307.4 against 341.6 fF); refinement round, rerun, signoff, guide check and cross-check not in (runs/chip-second.md) | the engine's model misses the routed arrivals by more than its 9.0 ps aim on this floorplan, and its tops' registers stand 154 ps later than the stock tree's (658.2 against 504.4 ps mean at SS), which costs the paths from the top's registers into the partitions setup; the trunk carries 209.4 fF of wire against the stock tree's 160.7 fF |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
-| signoff of the first chip | not signed off: `trunk10-r1` fails clocks (register clock-pin slew at TT, 62.8 ps on 3 pins against 60 ps) and has routing, LVS, parasitics and exceptions open; `base8` fails slack in the half mode (runs/chip-first-grid.md) | every open item has its reason in signoff/pending; the mutants, bench and RTL checks were not run again after the post-route hold step |
+| signoff of the first chip | not signed off: `trunk12-r1` and `trunk10-r1` fail clocks (register clock-pin slew at TT, 62.8 ps on 3 pins against 60 ps) and have routing, LVS, parasitics and exceptions open; `base9` fails slack in the half mode (runs/release-1.1.md) | every open item has its reason in signoff/pending |
 | signoff's own faults | held-net parasitics, the half.sdc:18-19 path match and the partitions' L taps are `tool:` rows in signoff/pending | stand-ins: `make -C flow/trunk check-trunk`, `make -C flow/chip exceptions`, `make -C flow/chip wells` |
 | typical corner | signoff reads the partitions' slow views at TT, so its sdc check asks them and `u_stats` for the 10% derate of typical-only views | the partitions have no TT views, and flow/chip/func.sdc gives the statistics memory no 10% derate; changing it reruns every chip run |
 | chip mutants | not run | Yosys cannot read the `$error` in the memory model, an input of every partition's stamp |
