@@ -71,3 +71,40 @@ session. The register window of `trunk12-r1` at func SS, late view, is
 
 The guide check of `trunk12-r1` fails as before: 11 nets leave their
 guides, `ctr_net_3331` is 41.4% short, both held nets held.
+
+## Cross-check against flat timing
+
+`make -C flow/crosscheck ARR=first RUN=trunk12-r1` timed the whole chip flat
+(140,613 leaf cells, 7 partitions, 140 to 200 s a mode and corner) and
+compared it with the measurement:
+
+| mode | corner | view | measured skew (ps) | flat (ps) | spread of port differences (ps) |
+|---|---|---|---|---|---|
+| func | FF | late | 21.21 | 20.86 | 0.77 |
+| func | FF | early | 18.05 | 17.70 | 0.47 |
+| func | SS | late | 23.33 | 23.07 | 1.48 |
+| func | SS | early | 18.28 | 17.15 | 1.13 |
+| half | FF | late | 27.87 | 27.77 | 0.77 |
+| half | FF | early | 26.24 | 26.05 | 0.47 |
+| half | SS | late | 28.93 | 29.28 | 1.48 |
+| half | SS | early | 30.21 | 29.16 | 1.13 |
+
+Every spread is inside the 2.25 ps tolerance, and the flat run's setup and
+hold slack equal the measurement's (setup +7.39 ps, hold +9.38 ps). The
+largest single port difference is -3.86 ps (`u_dmux/clk`, func SS early).
+
+## Signoff
+
+Both databases were signed off whole, each in its own folder. At the time of
+this record:
+
+| check | `base9` | `trunk12-r1` |
+|---|---|---|
+| equiv, placement, grid, electrical, corners, crossings, rtl, constrained, sdc, power, coverage, bench, macros, ir | pass | pass |
+| slack | FAIL, 37 of 42 (the stock tree's half mode) | pass, 42 of 42 |
+| clocks | | FAIL: `slew/func/TT` and `slew/half/TT` 62.804 ps against 60 ps on 3 of 1,750 pins (runs/engine-leaf-slew.md) |
+| parasitics, exceptions, routing, lvs | open, as their pending rows say | open, as their pending rows say |
+| mutants | pass (4,322 s) | running |
+| drc | running | running |
+
+The partitions' whole signoff passed (26 checks each).
