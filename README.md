@@ -42,10 +42,12 @@ chip alone on `E2E_CORES` cores. CI calls `make test` through `.ci/run`,
 which installs what it needs.
 
 `make full` rebuilds every full-size result from committed files under the
-run names quoted below: the full partitions and their views, the first chip's
-placement, its stock baseline twice, the trunk (and a refinement round where
-the measured skew asks for one), the bars, the guide checks, the cross-check,
-the full signoff of the baseline and the trunk, and the picture.
+run names quoted below: the full partitions, their views and their signoff,
+then for the first chip and after it the second, the placement, the stock
+baseline twice, the trunk (and a refinement round where the measured skew
+asks for one), the bars, the guide checks, the cross-check, the full signoff
+of the baseline and the trunk, and the picture. `make full-chip ARR=...
+BASE=... RERUN=... TRUNK=...` runs one chip.
 
 ## Status
 
