@@ -156,10 +156,10 @@ its reason. Figures name their run.
 | stock baseline's func hold at FF | met on the bump-fed placement: +1.2 ps on `base8`, +7.2 ps on `rerun8` after the post-route hold step (-20.3 ps on `base7`) | the pixel input stage that the stock tree clocked 108 ps late at FF on `base7` (runs/baseline-hold.md) |
 | half repair after global routing | the two-corner half repair still misreads `clk_half` paths at FF; the post-route hold step repairs both modes in one two-corner session too, so at FF it may add buffers on `clk_half` paths that need none | with both corners loaded the divided clock takes the slow corner's delay up to the divider; the divider's hold path that the global-route estimate read 84 ps too well (`trunk10-r1`, u_div to phase_q) is closed only by the post-route step (runs/baseline-hold.md, runs/chip-first-grid.md) |
 | stock post-route hold step | met on `base9` and `rerun9` (byte-identical after it); `base8`'s was killed by the kernel for lack of memory | the routing session used to stay open beside the hold step (about 23 GB a run); it now ends first (runs/ci-time.md) |
-| release run's refinement round | `trunk12-r1` at f9aefdf measured 23.3 ps at func SS and 30.2 / 27.9 ps in half, against 10.5 and 26.1 / 20.6 ps before the round; 26 of 29 bars | the round modelled 10.3 ps at func SS; the same engine's round on the same build (`trunk10-r1`) closed every scenario. The cause was not examined (runs/release-1.1.md) |
+| refinement rounds | `trunk1-r1` on the second chip widened half-mode skew to 41.7 ps and lost setup; `trunk12-r1` at f9aefdf measured 23.3 ps at func SS and 30.2 / 27.9 ps in half, against 10.5 and 26.1 / 20.6 ps before the round; 26 of 29 bars | the round modelled 10.3 ps at func SS; the same engine's round on the same build (`trunk10-r1`) closed every scenario. The cause was not examined (runs/release-1.1.md) |
 | first chip with the engine of main | not routed: the engine that hangs the root's registers below the top buffer was run through the chip flow on the second chip only; `make full` at main builds the first chip's `trunk13` with it and was not run | the change came at the end of this work; its model figures on the first chip are 523.6 / 292.2 ps targets with every build check met (runs/engine-lowtarget.md) |
 | clock-pin slew at TT | 62.8 ps on 3 of 1,750 register clock pins in `trunk10-r1` after the post-route hold step (flops beside the statistics memory on leaf net `ctr_leafnet_2037`, worst `gen_coder[0].u_stage_in.skid_data[18]`), against 60 ps; two engine changes were tried and not taken (runs/engine-leaf-slew.md) | the memory's 25 fF clock pin shares a leaf with 21 flops and its current runs through their part of the spanning tree (1,862 ohm of wire), which the engine models at 42.0 ps. A leaf of its own for the memory raised the common target by 26.0 ps at SS, since the register tree's last merge moved and lengthened the root net from 193 to 308 um; sizing that one leaf up failed the build's own divider-pin check (85.9 ps). The engine's settled targets move by 20 ps or more with one leaf, which is listed as its own weakness |
-| second chip | `trunk1` (engine of main) met 22 of 29 bars against `base2`: skew 27.2 / 23.5 ps at func SS / FF and 25.5 ps at half SS against 22.5, setup TNS at func SS -370.3 against -238.0 ps, setup WNS at FF 123.1 against 126.3 ps in both modes, trunk capacitance 10.0% less (307.4 against 341.6 fF); refinement round, rerun, signoff, guide check and cross-check not in (runs/chip-second.md) | the engine's model misses the routed arrivals by more than its 9.0 ps aim on this floorplan, and its tops' registers stand 154 ps later than the stock tree's (658.2 against 504.4 ps mean at SS), which costs the paths from the top's registers into the partitions setup; the trunk carries 209.4 fF of wire against the stock tree's 160.7 fF |
+| second chip | `trunk1` (engine of main) met 22 of 29 bars against `base2`: skew 27.2 / 23.5 ps at func SS / FF and 25.5 ps at half SS against 22.5, setup TNS at func SS -370.3 against -238.0 ps, setup WNS at FF 123.1 against 126.3 ps in both modes, trunk capacitance 10.0% less (307.4 against 341.6 fF); its refinement round `trunk1-r1` made it worse (21 of 29: skew 41.7 ps at half SS, setup -44.6 / -848.9 ps at func SS, trunk capacitance 9.0% more than the stock tree's); rerun, signoff, guide check and cross-check not run (runs/chip-second.md) | the engine's model misses the routed arrivals by more than its 9.0 ps aim on this floorplan, and its tops' registers stand 154 ps later than the stock tree's (658.2 against 504.4 ps mean at SS), which costs the paths from the top's registers into the partitions setup; the trunk carries 209.4 fF of wire against the stock tree's 160.7 fF |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
 | signoff of the first chip | not signed off: `trunk12-r1` and `trunk10-r1` fail clocks (register clock-pin slew at TT, 62.8 ps on 3 pins against 60 ps) and have routing, LVS, parasitics and exceptions open; `base9` fails slack in the half mode (runs/release-1.1.md) | every open item has its reason in signoff/pending |
 | signoff's own faults | held-net parasitics, the half.sdc:18-19 path match and the partitions' L taps are `tool:` rows in signoff/pending | stand-ins: `make -C flow/trunk check-trunk`, `make -C flow/chip exceptions`, `make -C flow/chip wells` |

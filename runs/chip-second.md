@@ -174,6 +174,26 @@ the stock tree's at 504.4 ps. The misses are the skew in three scenarios
 (the build's aim was 9.0 ps), setup TNS at func SS, setup WNS at FF by 3 ps
 in both modes, and the capacitance bar (10.0% against 15%).
 
+Its measured skew was over 0.9 B, so one refinement round was made
+(`make -C flow/trunk refine ARR=second RUN=trunk1 ROUND=1`, 15.7 s in the
+engine). The round raised the common targets to 624.0 ps at SS and 357.9 ps
+at FF and modelled 13.3 ps of skew at most, and the routed chip came out
+worse on every bar it touched:
+
+| bar | `trunk1` | `trunk1-r1` | stock `base2` |
+|---|---|---|---|
+| skew func SS / FF (ps) | 27.2 / 23.5 | 24.5 / 20.5 | 76.5 / 52.2 |
+| skew half SS / FF (ps) | 25.5 / 10.6 | 41.7 / 33.4 | 541.5 / 297.8 |
+| setup WNS / TNS func SS (ps) | -19.4 / -370.3 | -44.6 / -848.9 | -26.7 / -238.0 |
+| setup WNS func FF (ps) | +123.1 | +113.6 | +126.3 |
+| hold WNS func SS / FF (ps) | +8.7 / +5.8 | +8.8 / +9.9 | +4.1 / -17.1 |
+| trunk capacitance at SS (fF) | 307.4, 10.0% less | 372.4, 9.0% more | 341.6 |
+| bars met | 22 of 29 | 21 of 29 | |
+
+As on the first chip's release run, the round's model and the routed chip
+disagree by more than the round corrects, and its padding costs wire. The
+cause was not examined.
+
 ## Not run
 
 - A rerun of the baseline, so the rerun noise of the second chip is not known.
