@@ -82,7 +82,7 @@ first chip has not been routed with it, so `make full` at main, which builds
 | engine | main's engine (root's registers below the top buffer) builds the first chip's trunk in its model at 523.6 / 292.2 ps and the second's at 577.8 / 326.4 ps with every build check met (runs/engine-lowtarget.md); the engine before it built `trunk10` in 172.6 s on a shared machine with every build check met: 6 stages, common targets 547.4 ps (SS) and 308.9 ps (FF) in its model, register window 22.5 ps around the registers' mean; its refinement round took 11.5 s | runs/chip-first-grid.md, runs/trunk-first.md, runs/trunk-target.md, runs/engine-accuracy.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 1.48 ps of spread on `trunk12-r1` (tolerance 2.25 ps, met in every mode, corner and view; largest port difference -3.86 ps), and its slack equals flat timing's; 2.69 ps on `trunk8` (missed); not run on `trunk10-r1` | runs/release-1.1.md, runs/crosscheck-first.md |
-| full signoff | release run (runs/release-1.1.md): `base9` and `trunk12-r1` whole, each in its own folder; at the time of writing `trunk12-r1` passed equiv, placement, grid, electrical, slack 42 of 42, corners, crossings, rtl, constrained, sdc, power, coverage, bench, macros and IR drop, failed clocks on the same 3 register clock pins at TT (62.8 ps against 60 ps), with parasitics, exceptions, routing and LVS open on their pending rows; `base9` failed slack (the stock tree's half mode, 37 of 42) with the same open checks and passed mutants; the drc deck of both was still running. Earlier: `trunk10-r1` after the post-route hold step left only the two pending V1.M2.EN.2 markers in the drc deck | runs/release-1.1.md, runs/chip-first-grid.md, runs/signoff-first.md, signoff/pending |
+| full signoff | release run (runs/release-1.1.md): `base9` and `trunk12-r1` whole, each in its own folder; at the time of writing `trunk12-r1` passed equiv, placement, grid, electrical, slack 42 of 42, corners, crossings, rtl, constrained, sdc, power, coverage, bench, macros and IR drop, failed clocks on the same 3 register clock pins at TT (62.8 ps against 60 ps), with parasitics, exceptions, routing and LVS open on their pending rows; `base9` ended FAIL on slack (the stock tree's half mode, 37 of 42) and on record (its pending row `chip:record` has nothing under it on this database), 21 passed, drc open at 3 of 4 with routing, LVS, parasitics and exceptions; the drc deck and mutants of `trunk12-r1` were still running. Earlier: `trunk10-r1` after the post-route hold step left only the two pending V1.M2.EN.2 markers in the drc deck | runs/release-1.1.md, runs/chip-first-grid.md, runs/signoff-first.md, signoff/pending |
 | planted faults | F01, F02 and F03 caught in the CI rehearsals at commits 92a262d and 214fc1c | runs/faults.md |
 | user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
 | release 1.0 | made at commit 7f37bbf: `make full` from a clean checkout in 1:50:27 reproduced every README bar figure (29 of 29 met); it does not meet chip signoff (both databases fail static IR drop on VDD, 23.3% against 5% at the same point inside `u_tile2`), the guide check, the cross-check spread or the reduced chip's bars. Main after 7f37bbf feeds the chip from area bumps (the drop came from the partitions' power on an edge-fed grid), adds the post-route hold step and the engine reserves, and its first-chip figures above come from runs made step by step, not from a whole `make full` | runs/release-1.0.md |

@@ -105,6 +105,9 @@ this record:
 | clocks | | FAIL: `slew/func/TT` and `slew/half/TT` 62.804 ps against 60 ps on 3 of 1,750 pins (runs/engine-leaf-slew.md) |
 | parasitics, exceptions, routing, lvs | open, as their pending rows say | open, as their pending rows say |
 | mutants | pass (4,322 s) | running |
-| drc | running | running |
+| drc | open, 3 of 4 items (6,554 s) | running |
+| record | FAIL: the pending row `chip:record` has nothing under it on this database | not finished |
+
+`base9` ended `SIGNOFF FAIL chip-first-base9 (not signed off): 21 passed; failed: slack, record; open: routing, drc, lvs, parasitics, exceptions`.
 
 The partitions' whole signoff passed (26 checks each).
