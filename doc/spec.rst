@@ -516,13 +516,27 @@ padding program again with sizes at existing levels and padding wire only.
 Before it adds anything, it takes out padding that the build drew on an edge,
 routing the edge again on its shortest path, edge by edge while the corrected
 spread falls, because a branch that measures late may be the one that was
-padded, and a short branch may have no room for a hairpin.
+padded, and a short branch may have no room for a hairpin. The padding still
+drawn after that becomes planned wire again on the edge's shortest route, on
+the layer that holds most of it, so that the program may give part of it
+back as well as add to it: a clock mux leg that measures late in its own mode
+gives back what that mode needs, where taking its whole hairpin out would
+make it early. An edge whose planned wire ends within 2 um of what was drawn
+keeps its drawn route, and with it the wire that the measurement saw; the
+others are drawn again.
 The common target of each corner and view starts at the measured common
 arrival, the midpoint of the measured port arrivals over every mode, so an
 error shared by every port changes nothing. A target may move from there only
 as far as keeps every register inside the build's register error, because
-registers take no measured correction. Elements on a net that also reaches
-registers are not used. When a target cannot move far enough to hold every
+registers take no measured correction. Elements with a register of the
+root's own tree below them, or on a net whose other loads have one, are not
+used. A register behind a clock-logic cell, such as the coders' reset
+synchronizer behind the clock mux, is not of the root's own tree: it follows
+the mux leg of each mode with the ports beside it, and moves with them, so it
+is judged by signoff's timing and port-skew checks and not by the window. The
+report's ``register window`` check of a refine leaves those registers out in
+the same way, and the tree file keeps the build's register reference
+unchanged. When a target cannot move far enough to hold every
 port inside the window around it, the program keeps the spread of the ports
 to the window's width before it keeps each port inside the window, because the
 spread is what the skew bound sees. The tree file keeps the model's targets and the
@@ -793,10 +807,10 @@ step must lower the sum of how far the window and the mean stand outside
 window move one at a time. The build settles the trunk with and without the
 top buffer moved, and a variant that keeps the register window and the
 slew share of every register clock pin on a trunk net wins over one that
-does not. Refinement never changes a net that times registers, and a
-buffer's size changes the net that drives it as well as its own, so it keeps
-the build's window. The measurement reports the window of both
-trees.
+does not. Refinement never changes a net that times registers of the root's
+own tree, and a buffer's size changes the net that drives it as well as its
+own, so it keeps the build's window for them (see Refine above for those
+behind a clock mux). The measurement reports the window of both trees.
 
 Netlist drop
 ------------

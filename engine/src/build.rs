@@ -2717,9 +2717,23 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
 /// Earliest, mean and latest arrival at the register clock pins that a
 /// clock reaches, for each slot that has any, as (slot, min, mean, max).
 pub fn register_window(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: &[dme::SlotTiming]) -> Vec<(usize, f64, f64, f64)> {
+    register_window_of(trunk, bundle, slots, timings, false)
+}
+
+/// `register_window`; with `root_tree_only` the registers behind a
+/// clock-logic cell, such as a clock mux, are left out.
+pub fn register_window_of(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: &[dme::SlotTiming], root_tree_only: bool) -> Vec<(usize, f64, f64, f64)> {
     let reach = reachable(trunk, bundle);
+    let under_root = |n: usize| {
+        let mut top = n;
+        while let Some(p) = trunk.nodes[top].parent {
+            top = p;
+        }
+        top == trunk.root
+    };
     let registers: Vec<usize> = (0..trunk.nodes.len())
         .filter(|&n| reach[n] && matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register))
+        .filter(|&n| !root_tree_only || under_root(n))
         .collect();
     let mut out = Vec::new();
     for (s, _) in slots.iter().enumerate() {
@@ -3630,7 +3644,8 @@ fn build_report(
     let window = settings.register_window_ps;
     let held = (command == "eco").then(|| previous.map(|t| t.register_reference.clone()).unwrap_or_default());
     let mut window_bad = Vec::new();
-    for (s, low, mean, high) in register_window(trunk, bundle, &settings.slots, &f.timings) {
+    // refinement lets a register behind a clock mux follow its leg
+    for (s, low, mean, high) in register_window_of(trunk, bundle, &settings.slots, &f.timings, command == "refine") {
         let slot = settings.slots[s];
         let scenario = format!("{}/{}/{}", bundle.modes[slot.mode].name, bundle.corners[slot.corner].name, slot.view.name());
         let centre = match &held {
@@ -3653,7 +3668,11 @@ fn build_report(
             ));
         }
     }
-    let against = if held.is_some() { "the held register reference" } else { "the registers' mean" };
+    let against = match (held.is_some(), command == "refine") {
+        (true, _) => "the held register reference",
+        (false, true) => "the mean of the registers below the root's own tree",
+        (false, false) => "the registers' mean",
+    };
     report.check(
         "register window",
         window_bad.is_empty(),

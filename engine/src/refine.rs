@@ -521,6 +521,82 @@ fn tree_guides(tree: &Tree) -> HashMap<String, Vec<GuideRect>> {
     out
 }
 
+/// Register clock pins of the root's own tree below each node. A register
+/// behind a clock-logic cell, such as a clock mux, is not counted, since its
+/// parent chain ends at that cell.
+fn root_registers_below(trunk: &Trunk, bundle: &Bundle) -> Vec<usize> {
+    let mut count = vec![0usize; trunk.nodes.len()];
+    for (r, node) in trunk.nodes.iter().enumerate() {
+        if !matches!(node.kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register) {
+            continue;
+        }
+        let mut chain = vec![r];
+        let mut at = node.parent;
+        while let Some(n) = at {
+            chain.push(n);
+            at = trunk.nodes[n].parent;
+        }
+        if chain.last() == Some(&trunk.root) {
+            for n in chain {
+                count[n] += 1;
+            }
+        }
+    }
+    count
+}
+
+/// A replanned hairpin whose plan ends this close to what was drawn is
+/// left as drawn, um.
+const KEEP_DRAWN_UM: f64 = 2.0;
+
+/// Turns the drawn padding of every edge that the refine may change back
+/// into planned wire on its direct route, and returns each such edge's drawn
+/// route, wire and padding length. Edges whose direct route is too short to
+/// take a hairpin keep theirs.
+fn replan_drawn(
+    trunk: &mut Trunk,
+    bundle: &Bundle,
+    router: &crate::route::Router,
+    may_change: &dyn Fn(&Trunk, usize) -> bool,
+    wire_of: impl Fn(&[crate::route::Gcell], crate::geom::Point, crate::geom::Point) -> Vec<(String, f64)>,
+) -> BTreeMap<usize, (Vec<crate::route::Gcell>, Vec<(String, f64)>, f64)> {
+    let mut drawn = BTreeMap::new();
+    for n in 0..trunk.nodes.len() {
+        let Some(parent) = trunk.nodes[n].parent else { continue };
+        let node = &trunk.nodes[n];
+        if node.kept || node.detour_um > 0.0 || node.path.len() < 3 || !may_change(trunk, n) {
+            continue;
+        }
+        let (Some(&first), Some(&last)) = (node.path.first(), node.path.last()) else { continue };
+        let Some(direct) = router.route(first, last) else { continue };
+        if direct.len() < 3 || direct.len() >= node.path.len() {
+            continue;
+        }
+        let from = dme::pin_point_of(bundle, trunk, parent, true);
+        let to = dme::pin_point_of(bundle, trunk, n, false);
+        let wire = wire_of(&direct, from, to);
+        let mut gained: BTreeMap<String, f64> = BTreeMap::new();
+        for (l, um) in &node.wire {
+            *gained.entry(l.clone()).or_default() += um;
+        }
+        for (l, um) in &wire {
+            *gained.entry(l.clone()).or_default() -= um;
+        }
+        let extra: f64 = gained.values().sum();
+        let Some(layer) = gained.iter().max_by(|a, b| a.1.total_cmp(b.1)).map(|(l, _)| l.clone()) else { continue };
+        if extra < 1.0 {
+            continue;
+        }
+        drawn.insert(n, (node.path.clone(), node.wire.clone(), extra));
+        let node = &mut trunk.nodes[n];
+        node.path = direct;
+        node.wire = wire;
+        node.detour_um = extra;
+        node.detour_layer = Some(layer);
+    }
+    drawn
+}
+
 pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options) -> Result<Output> {
     let started = std::time::Instant::now();
     let measured = read_measured(measured_path)?;
@@ -620,12 +696,15 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
         .collect();
 
     // sizes at existing levels and padding wire, around the measured arrivals
-    // and never on a net that also times registers, since their leaves
-    // take no measured correction and are held to the build's error. A
-    // size changes the load on its driver's net too.
-    let registers = build::feeding(&trunk, bundle, &[SinkKind::Register]);
+    // and never on a net that also times registers of the root's own tree,
+    // since their leaves take no measured correction and are held to the
+    // build's error. A size changes the load on its driver's net too. A
+    // register behind a clock mux follows the mux leg of each mode with the
+    // ports beside it, and may move with them.
+    let registers = root_registers_below(&trunk, bundle);
+    let clear = |n: usize| registers[n] == 0;
     let clear_of_registers = |t: &Trunk, node: usize| {
-        !registers[node] && t.driver_of(node).is_some_and(|d| t.net_nodes(d).into_iter().all(|m| !registers[m]))
+        clear(node) && t.driver_of(node).is_some_and(|d| t.net_nodes(d).into_iter().all(clear))
     };
     let allowed = |t: &Trunk, k: &Knob| match k {
         Knob::Resize { node, to, .. } => clear_of_registers(t, *node) && fits(bundle, t, *node, to),
@@ -687,6 +766,13 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
     }
     consider(&trunk, &held, &mut best)?;
 
+    // Padding that stays drawn becomes planned wire again, on the layer that
+    // holds most of it, so that the program can give part of it back as well
+    // as add to it: a branch or a clock mux leg that measures late in one
+    // mode then gives back what that mode needs, where taking the whole
+    // hairpin out would make it early.
+    let drawn = replan_drawn(&mut trunk, bundle, &router, &clear_of_registers, wire_of);
+
     // the padding is planned at the measured timing and solved again at
     // each round's own, then drawn, and what the drawing moved is corrected
     build::measure_drawable(&mut trunk, bundle, &router, wire_of);
@@ -696,6 +782,16 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
         targets = round.targets;
         if round.moved == 0 {
             break;
+        }
+    }
+    // an edge whose plan came back to what was drawn keeps the drawn route,
+    // and with it the routed wire that the measurement saw
+    for (n, (path, wire, extra)) in drawn {
+        if (trunk.nodes[n].detour_um - extra).abs() <= KEEP_DRAWN_UM {
+            let node = &mut trunk.nodes[n];
+            node.path = path;
+            node.wire = wire;
+            node.detour_um = 0.0;
         }
     }
     build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, wire_of);
@@ -750,6 +846,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
     };
     let mut output = build::write_outputs(bundle, options, &finished, "refine", Some(tree))?;
     output.tree.corrections = finished_tree.corrections.clone();
+    output.tree.register_reference = tree.register_reference.clone();
     output.changes = delta(bundle, tree, &output.tree);
     output.report.check(
         "measured skew",
