@@ -6,7 +6,7 @@ proc calamansi::export {args} {
     {-lefs REQUIRED} {-rc_rules REQUIRED} {-buffers REQUIRED}
     {-root {}} {-derate 0.05} {-trunk_layers {M4 M5 M6 M7}} {-wide_widths 1}
     {-prefix ctr_} {-dont_touch {}} {-register_slew_ps 60} {-bound_fraction 0.03}
-    {-rc_neighbours none} {-rc_cap_scale 1.0}
+    {-rc_neighbours none} {-rc_cap_scale 1.0} {-leaf_rc_scale {}}
   } $args]
   set block [block export]
   set out [file normalize [dict get $o -out]]
@@ -163,6 +163,16 @@ proc calamansi::export {args} {
       fail export "-rc_cap_scale of $layer_name must be a positive number"
     }
   }
+  # resistance and capacitance factors on the register leaf nets' wire
+  set leaf_scale [dict get $o -leaf_rc_scale]
+  if {[llength $leaf_scale] ni {0 2}} {
+    fail export "-leaf_rc_scale takes a resistance and a capacitance factor"
+  }
+  foreach factor $leaf_scale {
+    if {![string is double -strict $factor] || $factor <= 0} {
+      fail export "-leaf_rc_scale factors must be positive numbers"
+    }
+  }
 
   # rc from the extractor
   set widths [trunk_widths [lindex $lefs 0] [dict get $o -trunk_layers] [dict get $o -wide_widths]]
@@ -173,7 +183,7 @@ proc calamansi::export {args} {
     fail export "-rc_neighbours must be none or spacing"
   }
   set rc [run_worker export rc $rc_job $scratch]
-  write_text [file join $partial rc.json] [rc_json $rc $cap_scale]
+  write_text [file join $partial rc.json] [rc_json $rc $cap_scale $leaf_scale]
   write_text [file join $partial rc_calibration.txt] [dict get $rc note]
 
   write_text [file join $partial latency.json] [latency_json $latency]
@@ -874,7 +884,7 @@ proc calamansi::read_spef_totals {path} {
   return $totals
 }
 
-proc calamansi::rc_json {rc cap_scale} {
+proc calamansi::rc_json {rc cap_scale {leaf_scale {}}} {
   set layers {}
   dict for {layer_name entries} [dict get $rc layers] {
     set widths {}
@@ -890,6 +900,10 @@ proc calamansi::rc_json {rc cap_scale} {
     lappend vias $cut [jo r_ohm [jn $value]]
   }
   # one rule set on ASAP7, so both corners carry the same figures
-  set corner [jo layers [jo {*}$layers] vias [jo {*}$vias]]
+  set corner [list layers [jo {*}$layers] vias [jo {*}$vias]]
+  if {[llength $leaf_scale] == 2} {
+    lappend corner leaf [jo r_scale [jn [lindex $leaf_scale 0]] c_scale [jn [lindex $leaf_scale 1]]]
+  }
+  set corner [jo {*}$corner]
   return [jo format [js "calamansi-rc 1"] corners [jo slow $corner fast $corner]]
 }

@@ -572,9 +572,22 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
         by_owner.entry(owners[r]).or_default().push(r);
     }
     for (owner, list) in by_owner {
-        for cluster in register_clusters(bundle, &list, span, 24) {
-            let leaf = leaf_net(&mut builder, &cluster, &sink_node, &mut sites)?;
-            leaves.entry(owner).or_default().push(leaf);
+        // a cluster whose leaf net misses the typical register slew with the
+        // largest buffer, such as one that holds a memory's clock pin, is
+        // split in two along its longer side until each half meets it
+        let mut open = register_clusters(bundle, &list, span, 24);
+        open.reverse();
+        while let Some(cluster) = open.pop() {
+            let saved = (builder.trunk.clone(), builder.counter, sites.clone());
+            let (leaf, fits) = leaf_net(&mut builder, &cluster, &sink_node, &mut sites)?;
+            if fits || cluster.len() < 2 {
+                leaves.entry(owner).or_default().push(leaf);
+                continue;
+            }
+            (builder.trunk, builder.counter, sites) = saved;
+            let (a, b) = split_cluster(bundle, &cluster);
+            open.push(b);
+            open.push(a);
         }
     }
 
@@ -708,7 +721,7 @@ pub fn topology(bundle: &Bundle, settings: &Settings, router: &Router, stages: u
 /// A leaf buffer at the centre of a register cluster, driving a spanning
 /// tree that joins each register to the nearest point already on the net.
 /// Its edges are routed like the trunk's, so they get guides too.
-fn leaf_net(builder: &mut Builder, cluster: &[usize], sink_node: &[usize], sites: &mut Sites) -> Result<usize> {
+fn leaf_net(builder: &mut Builder, cluster: &[usize], sink_node: &[usize], sites: &mut Sites) -> Result<(usize, bool)> {
     let bundle = builder.bundle;
     let n = cluster.len() as i64;
     let cx = cluster.iter().map(|&r| bundle.sinks[r].location.x).sum::<i64>() / n;
@@ -778,7 +791,24 @@ fn leaf_net(builder: &mut Builder, cluster: &[usize], sink_node: &[usize], sites
         }
     }
     builder.trunk.nodes[leaf].master = chosen;
-    Ok(leaf)
+    let fits = typical_slew(builder.bundle, &builder.trunk, leaf, builder.settings.input_slew_ps)? <= limit;
+    Ok((leaf, fits))
+}
+
+/// Halves of a register cluster, cut across its longer side at the median.
+fn split_cluster(bundle: &Bundle, cluster: &[usize]) -> (Vec<usize>, Vec<usize>) {
+    let span = |f: fn(&crate::geom::Point) -> i64| {
+        let v: Vec<i64> = cluster.iter().map(|&r| f(&bundle.sinks[r].location)).collect();
+        v.iter().max().unwrap_or(&0) - v.iter().min().unwrap_or(&0)
+    };
+    let by_x = span(|p| p.x) >= span(|p| p.y);
+    let mut sorted = cluster.to_vec();
+    sorted.sort_by_key(|&r| {
+        let p = bundle.sinks[r].location;
+        if by_x { (p.x, p.y, r) } else { (p.y, p.x, r) }
+    });
+    let b = sorted.split_off(sorted.len() / 2);
+    (sorted, b)
 }
 
 /// Worst register slew of a leaf net at the typical corner.

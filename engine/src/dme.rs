@@ -381,6 +381,15 @@ impl Trunk {
     pub fn net_tree(&self, driver: usize, bundle: &Bundle, corner: usize) -> Result<(RcTree, Vec<usize>)> {
         let rc = &bundle.corners[corner].rc;
         let library = &bundle.corners[corner].library;
+        // a register leaf net's wire is timed with the bundle's leaf factors
+        let scale = |w: WireRc| match (self.nodes[driver].kind == Kind::Leaf, rc.leaf) {
+            (true, Some(leaf)) => WireRc {
+                r_ohm_per_um: w.r_ohm_per_um * leaf.r_scale,
+                c_ff_per_um: w.c_ff_per_um * leaf.c_scale,
+                ..w
+            },
+            _ => w,
+        };
         let mut tree = RcTree::new();
         let mut ends = Vec::new();
         let mut stack: Vec<(usize, usize)> = self.nodes[driver].children.iter().map(|&c| (c, 0)).collect();
@@ -388,7 +397,7 @@ impl Trunk {
             let node = &self.nodes[n];
             let mut at = parent;
             for (layer, length) in &node.wire {
-                let w = wire_rc(rc, layer)?;
+                let w = scale(wire_rc(rc, layer)?);
                 at = tree.add_wire(at, *length, &w);
             }
             if node.detour_um > 0.0 {
@@ -397,7 +406,7 @@ impl Trunk {
                     .as_deref()
                     .or_else(|| node.wire.last().map(|w| w.0.as_str()))
                     .unwrap_or("");
-                let w = wire_rc(rc, layer).or_else(|_| first_rc(rc))?;
+                let w = scale(wire_rc(rc, layer).or_else(|_| first_rc(rc))?);
                 at = tree.add_wire(at, node.detour_um, &w);
             }
             if node.kind == Kind::Steiner {

@@ -211,6 +211,16 @@ pub struct RcCorner {
     pub layers: HashMap<String, Vec<WireRc>>,
     /// via layer -> resistance in ohm
     pub vias: HashMap<String, f64>,
+    /// factors on the wire of register leaf nets, which the router takes
+    /// down to the lower layers and through the registers' pin access
+    pub leaf: Option<LeafScale>,
+}
+
+/// Resistance and capacitance factors on a leaf net's wire.
+#[derive(Clone, Copy, Debug, PartialEq)]
+pub struct LeafScale {
+    pub r_scale: f64,
+    pub c_scale: f64,
 }
 
 impl RcCorner {
@@ -852,6 +862,19 @@ pub fn rc(value: &Value, file: &str) -> Result<RcData> {
                 }
                 Ok(())
             })?;
+            if c.value.get("leaf").is_some() {
+                with(&c, "leaf", |leaf| {
+                    let scale = LeafScale {
+                        r_scale: field!(leaf, "r_scale", f64)?,
+                        c_scale: field!(leaf, "c_scale", f64)?,
+                    };
+                    if scale.r_scale <= 0.0 || scale.c_scale <= 0.0 {
+                        return Err(leaf.error("leaf factors must be positive"));
+                    }
+                    data.leaf = Some(scale);
+                    Ok(())
+                })?;
+            }
             out.insert(corner.clone(), data);
         }
         Ok(())
