@@ -181,6 +181,15 @@ Each layer lists the widths the trunk may use, the default width first. A
 export calibrates the figures against the extractor on sample wires and the
 calibration is recorded in runs/.
 
+A corner may also carry ``"leaf": {"r_scale": R, "c_scale": C}``, both
+positive: the engine then times the wire of every register leaf net (a net
+that a leaf buffer drives) with its layers' resistance times R and
+capacitance times C, because the detailed router takes those short nets down
+to M2 and M3 and through the registers' pin access, where the engine draws
+them on the trunk layers. Without it, leaf wire is timed like trunk wire.
+``calamansi::export -leaf_rc_scale {R C}`` writes it; the trunk flow's
+factors and the routed runs they come from are in runs/.
+
 Engine commands
 ---------------
 
@@ -864,7 +873,10 @@ Register clock slew at typical
 
 Sign-off holds the clock slew of every register at the typical corner to
 60 ps on ASAP7. Leaf nets are sized to 0.9 of that limit at an input ramp
-of 30 ps. A register clock pin that a trunk net drives, such as the clock
+of 30 ps. A register cluster (up to 24 registers within 40 um) whose leaf
+net misses 0.9 of the limit even with the largest buffer, such as one that
+holds a memory's 25 fF clock pin, is split in two at the median across its
+longer side, and each half again until it meets it or holds one register. A register clock pin that a trunk net drives, such as the clock
 input of the divider flop, is held to 0.65 of the limit (39 ps) in the
 engine's model, timed at its driver's input slew at the slow corner. On run
 ``trunk6-r1`` the divider's clock pin read 86.1 ps at sign-off against
