@@ -73,7 +73,7 @@ fn heavy_register_leaf_is_not_given_a_bufx2() {
 }
 
 #[test]
-fn heavy_register_leaf_with_only_bufx2_on_offer_is_rejected() {
+fn heavy_register_cluster_with_only_bufx2_on_offer_is_split() {
     let case = with_cluster("leaf-bufx2");
     case.replace(
         "manifest.json",
@@ -81,14 +81,18 @@ fn heavy_register_leaf_with_only_bufx2_on_offer_is_rejected() {
         r#""buffers": ["BUFx2_ASAP7_75t_R"]"#,
     );
     let run = case.run(&["build", "--bundle", "bundle", "--out", "out"]);
-    match run.status.code() {
-        Some(1) => {
-            let report: serde_json::Value = serde_json::from_str(&std::fs::read_to_string(case.path("out/report.json")).unwrap()).unwrap();
-            assert_eq!(report["met"], false);
-            let check = report["checks"].as_array().unwrap().iter().find(|c| c["name"] == "register slew at typical").unwrap();
-            assert_eq!(check["pass"], false, "{check}");
-        }
-        Some(2) => assert!(!case.path("out").exists()),
-        other => panic!("a BUFx2 leaf at 20 fF passed: exit {other:?}"),
+    assert!(matches!(run.status.code(), Some(0) | Some(1)), "{}", String::from_utf8_lossy(&run.stderr));
+    let report: serde_json::Value = serde_json::from_str(&std::fs::read_to_string(case.path("out/report.json")).unwrap()).unwrap();
+    let check = report["checks"].as_array().unwrap().iter().find(|c| c["name"] == "register slew at typical").unwrap();
+    assert_eq!(check["pass"], true, "{check}");
+
+    // each BUFx2 leaf drives less than the 20 flops of the cluster
+    let tree = Tree::read(&case.path("out/tree.json")).unwrap();
+    let leaves: Vec<_> = tree.nodes.iter().filter(|n| n.role == "leaf").collect();
+    assert!(leaves.len() >= 2, "one leaf for the whole cluster");
+    for leaf in leaves {
+        assert_eq!(leaf.master, BUFX2);
+        let load = leaf_load(&tree, &leaf.name, 0.4747, 0.176);
+        assert!(load < 20.0, "{} drives {load:.1} fF", leaf.name);
     }
 }
