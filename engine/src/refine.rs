@@ -521,13 +521,14 @@ fn tree_guides(tree: &Tree) -> HashMap<String, Vec<GuideRect>> {
     out
 }
 
-/// Register clock pins of the root's own tree below each node. A register
-/// behind a clock-logic cell, such as a clock mux, is not counted, since its
-/// parent chain ends at that cell.
+/// Register clock pins of the root's own tree below each node, the clock
+/// pins of clock-logic flops such as the divider included. A register behind
+/// a clock-logic cell, such as a clock mux, is not counted, since its parent
+/// chain ends at that cell.
 fn root_registers_below(trunk: &Trunk, bundle: &Bundle) -> Vec<usize> {
     let mut count = vec![0usize; trunk.nodes.len()];
     for (r, node) in trunk.nodes.iter().enumerate() {
-        if !matches!(node.kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register) {
+        if !matches!(node.kind, Kind::Sink(s) if build::is_register_pin(bundle, s)) {
             continue;
         }
         let mut chain = vec![r];
