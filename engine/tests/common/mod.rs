@@ -214,13 +214,17 @@ pub fn apply(case: &Case, changes: &str) {
     let mut cells: Vec<(String, String, i64, i64, String)> = Vec::new();
     let mut nets: Vec<(String, Vec<(String, String)>)> = Vec::new();
     let mut detached: Vec<(String, String)> = Vec::new();
+    let mut removed_nets: Vec<String> = Vec::new();
     for change in &list.changes {
         match change {
             Change::Cell { name, master, x, y, orient } => cells.push((name.clone(), master.clone(), *x, *y, orient.name().to_string())),
             Change::Resize { name, master } => cells.iter_mut().filter(|c| &c.0 == name).for_each(|c| c.1 = master.clone()),
             Change::Remove(name) => cells.retain(|c| &c.0 != name),
             Change::Net(name) => nets.push((name.clone(), Vec::new())),
-            Change::RemoveNet(name) => nets.retain(|n| &n.0 != name),
+            Change::RemoveNet(name) => {
+                nets.retain(|n| &n.0 != name);
+                removed_nets.push(name.clone());
+            }
             Change::Attach { net, inst, pin } => {
                 if let Some(n) = nets.iter_mut().find(|n| &n.0 == net) {
                     n.1.push((inst.clone(), pin.clone()));
@@ -258,32 +262,53 @@ pub fn apply(case: &Case, changes: &str) {
     for (inst, pin) in &detached {
         def = def.replace(&format!(" ( {inst} {pin} )"), "");
     }
-    let mut root_pins = String::new();
+    // pins join a net already in the floorplan, such as the root net or the
+    // output net of a clock-logic cell, after its first pin
+    let nets_at = def.find("\nNETS ").unwrap();
     let mut trunk = String::new();
+    let mut added = 0;
     for (name, pins) in &nets {
         let listed: String = pins.iter().map(|(i, p)| if i == "PIN" { format!(" ( PIN {p} )") } else { format!(" ( {i} {p} )") }).collect();
-        if name == "clk_in" {
-            root_pins += &listed;
+        let head = format!("\n    - {name} ");
+        if let Some(at) = def[nets_at..].find(&head).map(|at| at + nets_at) {
+            let cut = at + def[at..].find(')').unwrap() + 1;
+            def.insert_str(cut, &listed);
         } else {
             trunk += &format!("    - {name}{listed} + USE CLOCK ;\n");
+            added += 1;
         }
     }
-    if !root_pins.is_empty() {
-        def = def.replace("( PIN clk_in )", &format!("( PIN clk_in ){root_pins}"));
-    }
     let count: usize = def.lines().find(|l| l.starts_with("NETS")).unwrap().split_whitespace().nth(1).unwrap().parse().unwrap();
-    let added = nets.iter().filter(|n| n.0 != "clk_in").count();
     def = def.replace(&format!("NETS {count} ;"), &format!("NETS {} ;", count + added));
     def = def.replace("END NETS", &format!("{trunk}END NETS"));
     case.write("floorplan.def", &def);
 
-    if nets.is_empty() {
+    if nets.is_empty() && detached.is_empty() && removed_nets.is_empty() {
         return;
     }
     case.edit_json("clock_network.json", |network| {
-        let mut list = Vec::new();
+        let outputs: Vec<(String, String)> = network["cells"]
+            .as_array()
+            .map(|cells| cells.iter().filter_map(|c| Some((c["inst"].as_str()?.to_string(), c["output"].as_str()?.to_string()))).collect())
+            .unwrap_or_default();
+        let mut list: Vec<Value> = network["nets"].as_array().cloned().unwrap_or_default();
+        list.retain(|n| !removed_nets.iter().any(|r| n["name"] == r.as_str()));
+        for net in list.iter_mut() {
+            net["sinks"].as_array_mut().unwrap().retain(|s| !detached.iter().any(|(i, p)| s[0] == i.as_str() && s[1] == p.as_str()));
+        }
         for (name, pins) in &nets {
-            let driver = pins.iter().find(|(i, p)| i == "PIN" || (p == "Y" && i.starts_with("ctr_"))).cloned();
+            if let Some(net) = list.iter_mut().find(|n| n["name"] == name.as_str()) {
+                let driver = net["driver"].clone();
+                let sinks = net["sinks"].as_array_mut().unwrap();
+                for (i, p) in pins {
+                    let pin = serde_json::json!([i, p]);
+                    if pin != driver && !sinks.contains(&pin) {
+                        sinks.push(pin);
+                    }
+                }
+                continue;
+            }
+            let driver = pins.iter().find(|(i, p)| i == "PIN" || (p == "Y" && i.starts_with("ctr_")) || outputs.contains(&(i.clone(), p.clone()))).cloned();
             let driver = if name == "clk_in" { ("PIN".to_string(), "clk_in".to_string()) } else { driver.unwrap_or_default() };
             let sinks: Vec<Value> = pins.iter().filter(|p| **p != driver).map(|(i, p)| serde_json::json!([i, p])).collect();
             list.push(serde_json::json!({"name": name, "driver": [driver.0, driver.1], "sinks": sinks}));
