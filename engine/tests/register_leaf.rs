@@ -73,22 +73,51 @@ fn heavy_register_leaf_is_not_given_a_bufx2() {
 }
 
 #[test]
-fn heavy_register_leaf_with_only_bufx2_on_offer_is_rejected() {
+fn heavy_register_leaf_with_only_bufx2_on_offer_is_split_until_each_leaf_meets_the_typical_slew() {
     let case = with_cluster("leaf-bufx2");
     case.replace(
         "manifest.json",
         r#""buffers": ["BUFx2_ASAP7_75t_R", "BUFx4_ASAP7_75t_R", "BUFx8_ASAP7_75t_R"]"#,
         r#""buffers": ["BUFx2_ASAP7_75t_R"]"#,
     );
+    let bundle = case.load().unwrap();
     let run = case.run(&["build", "--bundle", "bundle", "--out", "out"]);
-    match run.status.code() {
-        Some(1) => {
-            let report: serde_json::Value = serde_json::from_str(&std::fs::read_to_string(case.path("out/report.json")).unwrap()).unwrap();
-            assert_eq!(report["met"], false);
-            let check = report["checks"].as_array().unwrap().iter().find(|c| c["name"] == "register slew at typical").unwrap();
-            assert_eq!(check["pass"], false, "{check}");
+    assert!(matches!(run.status.code(), Some(0) | Some(1)), "build exited {:?}: {}", run.status.code(), String::from_utf8_lossy(&run.stderr));
+    let report: serde_json::Value = serde_json::from_str(&std::fs::read_to_string(case.path("out/report.json")).unwrap()).unwrap();
+    let check = report["checks"].as_array().unwrap().iter().find(|c| c["name"] == "register slew at typical").unwrap();
+    assert_eq!(check["pass"], true, "{check}");
+
+    // the twenty flops hang from more than one BUFx2, none loaded past
+    // what it drives at typical
+    let tree = Tree::read(&case.path("out/tree.json")).unwrap();
+    let (_, _, arc) = bundle.typical.library.cell(BUFX2).unwrap().single_arc().unwrap();
+    let table = arc.rise_transition.as_ref().unwrap();
+    let mut line_leaves = 0;
+    for leaf in tree.nodes.iter().filter(|n| n.role == "leaf") {
+        assert_eq!(leaf.master, BUFX2);
+        let load = leaf_load(&tree, &leaf.name, 0.4747, 0.176);
+        assert!(table.lookup(30.0, load) <= 60.0, "{} drives {load:.1} fF", leaf.name);
+        let below = tree.nodes.iter().filter(|n| n.name.starts_with("u_line_reg_") && below_leaf(&tree, &n.name) == Some(leaf.name.clone())).count();
+        if below > 0 {
+            line_leaves += 1;
+            assert!(below < 20, "{} still drives the whole cluster", leaf.name);
         }
-        Some(2) => assert!(!case.path("out").exists()),
-        other => panic!("a BUFx2 leaf at 20 fF passed: exit {other:?}"),
     }
+    assert!(line_leaves >= 2, "the cluster hangs from {line_leaves} leaves");
+}
+
+/// The leaf buffer a register hangs from, through Steiner points.
+fn below_leaf(tree: &Tree, name: &str) -> Option<String> {
+    let mut at = tree.node(name)?.parent.clone();
+    while let Some(parent) = at {
+        let node = tree.node(&parent)?;
+        if node.role == "leaf" {
+            return Some(parent);
+        }
+        if node.kind != NodeKind::Steiner {
+            return None;
+        }
+        at = node.parent.clone();
+    }
+    None
 }
