@@ -18,8 +18,14 @@ if {[info exists ::env(SECOND_CLOCK)]} {
   dict set modes func $sdc
   set out $work/bundle_two_clocks
 }
+# resistance and capacitance factors on the register leaf nets
+set leaf_scale {}
+if {[info exists ::env(LEAF_SCALE)]} {
+  set leaf_scale [list -leaf_rc_scale $::env(LEAF_SCALE)]
+  set out $work/bundle_leaf_[join $::env(LEAF_SCALE) _]
+}
 read_db $work/placed.odb
 file delete -force $out
 calamansi::export -out $out -modes $modes -liberty $liberty \
   -latency [list $mini/latency_made_up.json] -lefs $lefs \
-  -rc_rules $platform/rcx_patterns.rules -buffers $buffers -rc_cap_scale $cap_scale
+  -rc_rules $platform/rcx_patterns.rules -buffers $buffers -rc_cap_scale $cap_scale {*}$leaf_scale

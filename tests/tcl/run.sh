@@ -64,6 +64,23 @@ check_fails export_scale_without_a_layer "gives no factor for layer M7" \
 check_fails export_two_clocks "calamansi::export: mode func has 2 master clocks" \
   env SECOND_CLOCK=1 "${openroad_run[@]}" "$here/export.tcl"
 
+# leaf factors
+check leaf_rc_absent python3 "$here/check_leaf_rc.py" "$work/bundle"
+check export_leaf_scale env LEAF_SCALE="3.0 1.11" "${openroad_run[@]}" "$here/export.tcl"
+check leaf_rc python3 "$here/check_leaf_rc.py" "$work/bundle_leaf_3.0_1.11" 3.0 1.11
+check_fails leaf_rc_planted "rc.json corner slow has no leaf factors" \
+  python3 "$here/check_leaf_rc.py" "$work/bundle" 3.0 1.11
+check_fails export_leaf_scale_one_factor "calamansi::export: -leaf_rc_scale takes a resistance and a capacitance factor" \
+  env LEAF_SCALE="3.0" "${openroad_run[@]}" "$here/export.tcl"
+check_fails export_leaf_scale_three_factors "calamansi::export: -leaf_rc_scale takes a resistance and a capacitance factor" \
+  env LEAF_SCALE="3.0 1.11 1.0" "${openroad_run[@]}" "$here/export.tcl"
+check_fails export_leaf_scale_zero "calamansi::export: -leaf_rc_scale factors must be positive numbers" \
+  env LEAF_SCALE="0 1.11" "${openroad_run[@]}" "$here/export.tcl"
+check_fails export_leaf_scale_negative "calamansi::export: -leaf_rc_scale factors must be positive numbers" \
+  env LEAF_SCALE="3.0 -1.11" "${openroad_run[@]}" "$here/export.tcl"
+check_fails export_leaf_scale_word "calamansi::export: -leaf_rc_scale factors must be positive numbers" \
+  env LEAF_SCALE="3.0 wide" "${openroad_run[@]}" "$here/export.tcl"
+
 # change lists
 check apply "${openroad_run[@]}" "$here/apply.tcl"
 check applied "${openroad_run[@]}" "$here/check_applied.tcl"
