@@ -15,10 +15,12 @@ full:
 	$(MAKE) -C flow -j3 partitions VARIANT=full CORES=$(CORES)
 	$(MAKE) -C flow -j3 views VARIANT=full
 	$(MAKE) -j2 full-signoff-partitions full-first
-	$(MAKE) full-chip ARR=second BASE=base2 RERUN=rerun2 TRUNK=trunk1
+	$(MAKE) full-chip ARR=second BASE=base2 RERUN=rerun2 TRUNK=trunk2 CORES=3
 
+# The second chip's stock runs were made on 3 threads; on 5 the detailed
+# router crashed twice at its end on the same inputs (runs/chip-second.md).
 full-first:
-	$(MAKE) full-chip ARR=first BASE=base9 RERUN=rerun9 TRUNK=trunk13
+	$(MAKE) full-chip ARR=first BASE=base9 RERUN=rerun9 TRUNK=trunk14
 
 ARR ?= first
 CHIP_BUILD = build/chip/$(ARR)
@@ -38,7 +40,9 @@ full-trunk:
 	$(MAKE) -C flow/trunk trunk ARR=$(ARR) RUN=$(TRUNK) CORES=$(CORES)
 	if python3 -c 'import json, sys; m = json.load(open("$(CHIP_BUILD)/$(TRUNK)/measure/measure.json")); \
 	  sys.exit(0 if max(s["skew_ps"] for s in m["skew"]) > 0.9 * m["bound_ps"] else 1)'; then \
-	  $(MAKE) -C flow/trunk refine ARR=$(ARR) RUN=$(TRUNK) ROUND=1 CORES=$(CORES) && echo $(TRUNK)-r1 >$(CHIP_BUILD)/final-run; \
+	  $(MAKE) -C flow/trunk refine ARR=$(ARR) RUN=$(TRUNK) ROUND=1 CORES=$(CORES) && \
+	  python3 tests/e2e/better.py $(CHIP_BUILD)/$(BASE)/measure/measure.json $(CHIP_BUILD)/$(RERUN)/measure/measure.json \
+	    $(CHIP_BUILD)/$(TRUNK) $(CHIP_BUILD)/$(TRUNK)-r1 >$(CHIP_BUILD)/final-run; \
 	else echo $(TRUNK) >$(CHIP_BUILD)/final-run; fi
 	-final=$$(cat $(CHIP_BUILD)/final-run); python3 tests/e2e/compare.py $(CHIP_BUILD)/$(BASE)/measure/measure.json \
 	  $(CHIP_BUILD)/$$final/measure/measure.json --rerun $(CHIP_BUILD)/$(RERUN)/measure/measure.json
