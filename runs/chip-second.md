@@ -194,8 +194,51 @@ As on the first chip's release run, the round's model and the routed chip
 disagree by more than the round corrects, and its padding costs wire. The
 cause was not examined.
 
+## Rerun and the calibrated trunk
+
+`rerun2` is the stock flow run again on the same placement, with the same
+inputs as `base2`. On 5 threads (`CORES=5`) the detailed router crashed
+twice at the end of routing, in its write-back of pin access points
+(`odb::dbITerm::setAccessPoint` under `drt::io::Writer::updateDbAccessPoints`,
+signal 11), with a byte-identical `4_3_hold.odb` and `5_1_grt.odb` as its
+input. On 3 threads, as `base2` was run, it routed, and its final database
+is byte-identical to `base2`'s, so the second chip's rerun noise is 0.0 ps.
+`make full` now runs the second chip on 3 threads.
+
+`trunk2` is the trunk of the engine that times register leaf nets with the
+bundle's leaf factors and splits a cluster that misses the typical register
+slew, on the bundle with the calibrated capacitance (runs/engine-calibration.md):
+
+    make -C flow/trunk trunk ARR=second RUN=trunk2 CORES=4
+    make -C flow/trunk measure-base ARR=second BASE=rerun2
+    python3 tests/e2e/compare.py build/chip/second/base2/measure/measure.json \
+      build/chip/second/trunk2/measure/measure.json --rerun build/chip/second/rerun2/measure/measure.json
+
+The build took 741.3 s on a shared machine, with common targets of 597.1 ps
+at SS and 341.4 ps at FF in its model. It failed one check: the divider's
+clock pin `u_div/CLK` on a trunk net at 50.2 ps in the model against its
+39.0 ps share (signoff's limit is 60 ps). Its measured skew was within
+0.9 B, so no refinement round was made.
+
+| bar | `trunk2` | `trunk1` | stock `base2` |
+|---|---|---|---|
+| skew func SS / FF (ps) | 17.2 / 8.2 | 27.2 / 23.5 | 76.5 / 52.2 |
+| skew half SS / FF (ps) | 18.1 / 14.0 | 25.5 / 10.6 | 541.5 / 297.8 |
+| setup WNS / TNS func SS (ps) | -23.8 / -110.1 | -19.4 / -370.3 | -26.7 / -238.0 |
+| setup WNS func FF (ps) | +103.3 | +123.1 | +126.3 |
+| hold WNS func SS / FF (ps) | +13.8 / +10.3 | +8.7 / +5.8 | +4.1 / -17.1 |
+| setup WNS half SS (ps) | -23.9 | -19.5 | -371.1 |
+| hold WNS half SS / FF (ps) | +13.8 / +7.0 | +8.7 / +5.8 | -33.4 / -73.8 |
+| router DRC violations | 0 | 0 | 0 |
+| trunk capacitance at SS (fF) | 282.8, 17.2% less | 307.4, 10.0% less | 341.6 |
+| leaf capacitance at SS (fF) | 1764.5 | 1737.4 | 2259.1 |
+| bars met | 27 of 29 | 22 of 29 | |
+
+The two bars missed are setup WNS at FF in func and half (+103.3 ps against
+the stock tree's +126.3 ps). Setup at FF has over 100 ps to spare, but the
+bar asks for no loss against the stock tree.
+
 ## Not run
 
-- A rerun of the baseline, so the rerun noise of the second chip is not known.
-- Signoff of either tree, the guide check and the cross-check.
+- The guide check and the cross-check of `trunk2`; signoff of `base2`.
 - The first chip's held-net route at `u_coder1/rst_n`.
