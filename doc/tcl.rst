@@ -85,6 +85,9 @@ option                default    meaning
                                  coupling of a routed chip's neighbours; one
                                  number, or layer and factor pairs that cover
                                  every trunk layer
+``-leaf_rc_scale``    none       resistance and capacitance factors on the
+                                 wire of register leaf nets, written into
+                                 ``rc.json`` as each corner's ``leaf``
 ``-prefix``           ``ctr_``   name prefix of trunk objects
 ``-dont_touch``       flagged    held nets; default the nets marked dont-touch
 ``-register_slew_ps`` 60         limit of the register clock-slew check

@@ -309,7 +309,9 @@ channel sites since the first export, and runs::
 
 It then replays the change list through the same post-placement flow, from
 ``4_2_repair.odb``, into ``trunk-r1`` and measures it. ``ROUND=2`` and
-``ROUND=3`` continue from the round before. Refinement changes nothing when
+``ROUND=3`` continue from the round before. ``make full`` keeps a round only
+when it meets more bars against the stock tree than the trunk it refines
+(``tests/e2e/better.py``). Refinement changes nothing when
 the measured skew is already within 0.90 B, and a round that does not improve
 on the measurement writes no change. The make target replays even an empty
 change list through repair and routing, so a round that changes nothing
@@ -390,7 +392,7 @@ default of every option are in doc/tcl.rst.
      - optional
    * - ``calamansi::export``
      - ``-out -modes -liberty -latency -lefs -rc_rules -buffers``
-     - ``-root -derate -trunk_layers -wide_widths -rc_neighbours -rc_cap_scale -prefix -dont_touch -register_slew_ps -bound_fraction``
+     - ``-root -derate -trunk_layers -wide_widths -rc_neighbours -rc_cap_scale -leaf_rc_scale -prefix -dont_touch -register_slew_ps -bound_fraction``
    * - ``calamansi::apply``
      - ``-changes -out``
      - ``-prefix``
@@ -829,7 +831,7 @@ Export
      - action
    * - ``DIR exists, remove it first``
      - Remove the folder or name another. The export never writes over a bundle.
-   * - ``-modes takes pairs of mode name and SDC file``, ``-liberty has no corner C``, ``-liberty corner C is not slow, fast or typical``, ``-rc_neighbours must be none or spacing``, ``-rc_cap_scale must be a positive number``
+   * - ``-modes takes pairs of mode name and SDC file``, ``-liberty has no corner C``, ``-liberty corner C is not slow, fast or typical``, ``-rc_neighbours must be none or spacing``, ``-rc_cap_scale must be a positive number``, ``-leaf_rc_scale takes a resistance and a capacitance factor``, ``-leaf_rc_scale factors must be positive numbers``
      - Give the options as doc/tcl.rst shows.
    * - ``trunk layer L is not a routing layer``, ``technology LEF has no layer L``
      - Name routing layers of the technology.
