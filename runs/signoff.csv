@@ -1,4 +1,31 @@
 name,figure,value
+chip-first-trunk14,cell_area_um2,1250.34
+chip-first-trunk14,core_area_um2,82429.3
+chip-first-trunk14,die_area_um2,82429.3
+chip-first-trunk14,excepted_endpoints,88
+chip-first-trunk14,exceptions,8
+chip-first-trunk14,hold_slack_ns,0.00261
+chip-first-trunk14,max_delays_ns,0.75
+chip-first-trunk14,multicycles,3
+chip-first-trunk14,period_ns,0.75
+chip-first-trunk14,power_mw,106.234
+chip-first-trunk14,setup_slack_ns,0.004718
+chip-first-trunk14,synth_cells,6837
+chip-first-trunk14,timed_endpoints,4917
+chip-first-trunk14,wire_length_um,78957.4
+chip-second-trunk2,cell_area_um2,1495.09
+chip-second-trunk2,core_area_um2,83250.2
+chip-second-trunk2,die_area_um2,83250.2
+chip-second-trunk2,excepted_endpoints,160
+chip-second-trunk2,exceptions,8
+chip-second-trunk2,hold_slack_ns,0.006959
+chip-second-trunk2,max_delays_ns,0.75
+chip-second-trunk2,multicycles,3
+chip-second-trunk2,period_ns,0.75
+chip-second-trunk2,setup_slack_ns,-0.023862
+chip-second-trunk2,synth_cells,8141
+chip-second-trunk2,timed_endpoints,5569
+chip-second-trunk2,wire_length_um,95210.5
 coder-full,cell_area_um2,1133.04
 coder-full,core_area_um2,2746.49
 coder-full,die_area_um2,2969.49

@@ -60,9 +60,15 @@ configuration, with signoff 1.6d:
     PASS  size, structure, design, crossings, equiv, grid, placement,
           electrical, corners, constrained, sdc, bench, power, rtl,
           coverage, macros, gatesim, ir
-    OPEN  parasitics, exceptions, routing, lvs (each on its pending row)
+          mutants (4,987 s), levels
+    OPEN  parasitics, exceptions, routing, lvs, drc (each on its pending row)
+    FAIL  record: nothing fails under the pending row chip:record
+    SIGNOFF FAIL chip-first-trunk14 (not signed off): 22 passed
 
-Mutants and the drc deck were still running when this record was written.
+The run used the pending list of its branch, which still held the
+`chip:record` row that main has since removed, so on main's list the same
+database ends OPEN. The drc deck (6,763 s) found only the two V1.M2.EN.2
+markers at the held nets' tap cells that its pending row names.
 
 The register clock-pin slew at TT, which `trunk10-r1`, `trunk12-r1` and
 `trunk13` failed (62.8 to 65.2 ps on three pins beside the statistics
