@@ -238,7 +238,21 @@ The two bars missed are setup WNS at FF in func and half (+103.3 ps against
 the stock tree's +126.3 ps). Setup at FF has over 100 ps to spare, but the
 bar asks for no loss against the stock tree.
 
+## Signoff of `trunk2`
+
+`make -C flow/chip signoff ARR=second RUN=trunk2 RECORD=1` with signoff 1.6d:
+17 checks passed (size, structure, design, equiv, grid, placement,
+electrical, crossings, corners, constrained, clocks, sdc, bench, coverage,
+macros, mutants, levels), and the drc deck found nothing but listed its
+first-chip pending row as stale. Slack failed at SS (-23.8 ps, `out_ready` to
+`log_address[6]`, 21 endpoints), the path on which the stock tree measures
+-26.7 ps. Rtl, gatesim, power, IR drop and routing's activity run failed
+because signoff/chip.toml names designs/chip.json, whose RTL and bench are
+the first arrangement's: the second chip's netlist has 36 more `pix_data`
+bits, 712 registers whose next state differs, and two more coders.
+
 ## Not run
 
 - The guide check and the cross-check of `trunk2`; signoff of `base2`.
+- A design file and bench for the second arrangement, which its signoff needs.
 - The first chip's held-net route at `u_coder1/rst_n`.
