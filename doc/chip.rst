@@ -131,6 +131,26 @@ second   3      4       1      4        no mirrored copy
 reduced  4      2       1      1        the first floorplan, small
 ======== ====== ======= ====== ======== ==============================
 
+The arrangement is set by the parameters ``TILES``, ``CODERS`` and ``LANES``
+of ``chip``. Their defaults are the macros ``CHIP_TILES``, ``CHIP_CODERS`` and
+``CHIP_LANES``, which stand at the first arrangement when they are not
+defined, and the bench ``chip_tb`` takes its own defaults from the same
+macros. The stock flow sets the parameters from ``VERILOG_TOP_PARAMS`` in
+flow/chip/config.mk and tb/chip/run.sh passes them to Verilator with ``-G``.
+Signoff reads the macros from the arrangement's design file, which
+signoff/chip.toml picks by its ``arrangement`` entry.
+
+=========== ========================== ===========================================
+arrangement design file                defines, for the RTL and the bench
+=========== ========================== ===========================================
+first       designs/chip-first.json    none, the macros' defaults
+second      designs/chip-second.json   ``CHIP_TILES=3 CHIP_CODERS=4 CHIP_LANES=4``
+reduced     designs/chip-reduced.json  ``CHIP_TILES=4 CHIP_CODERS=2 CHIP_LANES=1``
+=========== ========================== ===========================================
+
+The reduced chip's design file serves the cross-check's timing run, which
+judges a copy of the configuration that names the reduced partitions' views.
+
 The tiles form ``C = min(tiles, coders)`` chains, tile ``t`` in chain
 ``t mod C`` in order of ``t``. Chain ``c`` has its own pixel input at the chip
 pins. Coder ``j`` is fed by chain ``j mod C``. Where one chain feeds two

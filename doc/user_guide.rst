@@ -434,6 +434,11 @@ target                                        does
 ``make -C flow/chip geometry``                die and partition sites from the abstracts
 ``make -C flow/chip baseline RUN=R``          the stock tree and ``finish.tcl`` into ``build/chip/ARR/R``
                                               (``base``), with a timing report per corner
+``make -C flow/chip signoff RUN=R``           signoff/chip.toml on a closed run of ``first`` or ``second`` into
+                                              ``build/signoff/chip-ARR-R``, with ``ONLY`` for some groups and
+                                              ``RECORD=1`` for runs/signoff.csv
+``make -C flow/chip sources``                 signoff's design and bench checks of the arrangement's design file,
+                                              which need no placed chip
 ``make -C flow/chip picture``                 the placement picture in doc/
 ``make -C flow/trunk engine``                 builds the engine
 ``make -C flow/trunk bundle``                 exports the frozen placement's bundle

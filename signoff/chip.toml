@@ -1,7 +1,7 @@
 # the bump sites of the placed chip, for the static drop
 include = ["signoff/chip.limits.toml", "build/chip/$arrangement/bumps.toml"]
 name = "chip-$arrangement-$run"
-design = "designs/chip.json"
+design = "designs/chip-$arrangement.json"
 patience = 3
 
 [vars]

@@ -31,7 +31,7 @@ RESULTS := $(WORK)/results/asap7/chip/$(ARR)
 orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHIP)/config.mk WORK_HOME=$(WORK) \
   FLOW_VARIANT=$(ARR) ARR=$(ARR) VIEWS=$(VIEWS_DIR) NUM_CORES=$(CORES)
 
-.PHONY: place baseline close signoff exceptions wells geometry views-present picture
+.PHONY: place baseline close signoff sources exceptions wells geometry views-present picture
 place: $(BUILD)/3_place.odb
 
 views-present:
@@ -113,6 +113,7 @@ wells:
 ONLY ?=
 comma := ,
 SIGNOFF_OUT := $(ROOT)/build/signoff/chip-$(ARR)-$(RUN)$(if $(ONLY),-$(subst $(comma),-,$(ONLY)))
+SOURCES_OUT ?= $(ROOT)/build/signoff/chip-$(ARR)-sources
 signoff: close
 	@test "$(ARR)" != reduced || { echo "chip: signoff/chip.toml names the full partitions' views" >&2; exit 1; }
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -120,6 +121,16 @@ signoff: close
 	cd $(ROOT) && signoff run signoff/chip.toml -D arrangement=$(ARR) -D run=$(RUN) -j $(CORES) \
 	  --out $(SIGNOFF_OUT) $(if $(ONLY),--only $(ONLY)) $(if $(RECORD),--record) >$(SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|ERROR|OPEN)' $(SIGNOFF_OUT).log; tail -1 $(SIGNOFF_OUT).log; test $$status -eq 0
+
+# the arrangement's design file and bench alone, before anything is placed
+# The bump sites come from the placed database and are included at load, so
+# a copy of the configuration without them is run.
+sources:
+	@mkdir -p $(ROOT)/build/signoff
+	sed 's#, "build/chip/$$arrangement/bumps.toml"##' $(ROOT)/signoff/chip.toml >$(ROOT)/build/signoff/chip-sources.toml
+	cd $(ROOT) && signoff run build/signoff/chip-sources.toml -D arrangement=$(ARR) --only design,bench -j $(CORES) \
+	  --out $(SOURCES_OUT) >$(SOURCES_OUT).log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|ERROR)' $(SOURCES_OUT).log; tail -1 $(SOURCES_OUT).log; test $$status -eq 0
 
 FORCE:
 

@@ -1,7 +1,18 @@
+// arrangement, the first chip's unless the design file defines another
+`ifndef CHIP_TILES
+  `define CHIP_TILES 4
+`endif
+`ifndef CHIP_CODERS
+  `define CHIP_CODERS 2
+`endif
+`ifndef CHIP_LANES
+  `define CHIP_LANES 4
+`endif
+
 module chip #(
-  parameter int TILES  = 4,
-  parameter int CODERS = 2,
-  parameter int LANES  = 4,
+  parameter int TILES  = `CHIP_TILES,
+  parameter int CODERS = `CHIP_CODERS,
+  parameter int LANES  = `CHIP_LANES,
   localparam int CHAINS = TILES < CODERS ? TILES : CODERS,
   localparam int PIXELS = 8 * LANES
 ) (

@@ -1,10 +1,21 @@
 `timescale 1ns/1ps
 
+// arrangement, as in chip.sv
+`ifndef CHIP_TILES
+  `define CHIP_TILES 4
+`endif
+`ifndef CHIP_CODERS
+  `define CHIP_CODERS 2
+`endif
+`ifndef CHIP_LANES
+  `define CHIP_LANES 4
+`endif
+
 module chip_tb;
 
-  parameter int TILES  = 4;
-  parameter int CODERS = 2;
-  parameter int LANES  = 4;
+  parameter int TILES  = `CHIP_TILES;
+  parameter int CODERS = `CHIP_CODERS;
+  parameter int LANES  = `CHIP_LANES;
   localparam int CHAINS = TILES < CODERS ? TILES : CODERS;
   localparam int PIXELS = 8 * LANES;
   real period_ns = 0.75;

@@ -17,7 +17,7 @@ package doc/tcl.rst and the user guide doc/user_guide.rst.
 | tcl/ | the `calamansi` Tcl package: export, apply, guides, measure |
 | rtl/, tb/ | the test chip (tile, coder, dmux, chip top) and its benches |
 | flow/ | partition flows, views, chip placement and baseline, trunk flow |
-| signoff/, designs/ | signoff configurations of the partitions |
+| signoff/, designs/ | signoff configurations and design files of the partitions and the chip, one chip design file per arrangement |
 | tests/ | test driver, cases, constraint check, planted faults, end to end runs |
 | runs/ | figures and records of the runs that decided something |
 
@@ -76,7 +76,7 @@ checkout.
 | engine | main's engine builds the first chip's `trunk14` in 120.8 s and the second chip's `trunk2` in 741.3 s on a shared machine, 6 stages, common targets 552.5 / 306.0 ps and 597.1 / 341.4 ps in its calibrated model; every build check met on the first chip, the divider-pin check missed on the second; 158 engine tests pass and 13 are listed misses (`cargo test --release`) | runs/engine-calibration.md, runs/engine-refine-replan.md, runs/chip-second.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 1.48 ps of spread on `trunk12-r1` (tolerance 2.25 ps, met in every mode, corner and view; largest port difference -3.86 ps), and its slack equals flat timing's; 2.69 ps on `trunk8` (missed); not run on `trunk10-r1` | runs/release-1.1.md, runs/crosscheck-first.md |
-| full signoff | first chip `trunk14`, whole configuration: 22 passed (slack 42 of 42, clocks with the TT clock slew, mutants, gatesim, equiv, IR drop, electrical and the rest), drc, routing, LVS, parasitics and exceptions open on their pending rows, and record failed only on the stale `chip:record` row, since removed, so on main's pending list it is OPEN; second chip `trunk2`: 17 passed (mutants, equiv, clocks, electrical among them), its drc deck clean, slack failed at SS (-23.8 ps, the stock tree -26.7 ps), rtl, gatesim, power, IR drop and routing failed or stopped because the configuration's RTL and bench are the first arrangement's; release run's `base9`: slack failed in half mode | runs/chip-first-calibrated.md, runs/chip-second.md, signoff/pending, runs/signoff.csv |
+| full signoff | first chip `trunk14`, whole configuration: 22 passed (slack 42 of 42, clocks with the TT clock slew, mutants, gatesim, equiv, IR drop, electrical and the rest), drc, routing, LVS, parasitics and exceptions open on their pending rows, and record failed only on the stale `chip:record` row, since removed, so on main's pending list it is OPEN; second chip `trunk2`: 17 passed (mutants, equiv, clocks, electrical among them), its drc deck clean, slack failed at SS (-23.8 ps, the stock tree -26.7 ps), rtl, gatesim, power, IR drop and routing failed or stopped because the configuration's RTL and bench were the first arrangement's (it now takes designs/chip-second.json, not yet rerun on `trunk2`); release run's `base9`: slack failed in half mode | runs/chip-first-calibrated.md, runs/chip-second.md, signoff/pending, runs/signoff.csv |
 | planted faults | F01, F02 and F03 caught in the CI rehearsals at commits 92a262d and 214fc1c | runs/faults.md |
 | user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
 | release 1.0 | made at commit 7f37bbf: `make full` from a clean checkout in 1:50:27 reproduced every README bar figure (29 of 29 met); it does not meet chip signoff (both databases fail static IR drop on VDD, 23.3% against 5% at the same point inside `u_tile2`), the guide check, the cross-check spread or the reduced chip's bars. Main after 7f37bbf feeds the chip from area bumps (the drop came from the partitions' power on an edge-fed grid), adds the post-route hold step and the engine reserves, and its first-chip figures above come from runs made step by step, not from a whole `make full` | runs/release-1.0.md |
@@ -146,7 +146,7 @@ its reason. Figures name their run.
 | first chip bars | `trunk14` (engine of main, what `make full` keeps) misses 4 of 29: skew 26.0 ps at half SS and 23.3 ps at half FF, setup WNS at func SS +4.7 against +7.3 ps, hold WNS at FF +2.6 against +8.2 ps; its round `trunk14-r1` met 24. The best run on this placement, `trunk12x-r1`, met 29 of 29, and `trunk13` (engine before the calibration) 28 of 29 but failed signoff's clock slew at TT | the dmux's branch is one 338 um net from a BUFx8 that reaches its last buffer at 176.7 ps of slew against the model's 130.9 ps; each refinement round rerouted it or its neighbour and moved the dmux by 24 to 38 ps against a model of 14 (runs/chip-first-calibrated.md). The engine lets a trunk stage drive a net whose slew is far from what its model has been checked on, and refine has no figure for a net's capacitance once it is rerouted |
 | clock-pin slew at TT | passes on `trunk14` (signoff's clocks check, every register clock pin within 60 ps); failed on `trunk10-r1`, `trunk12-r1` and `trunk13` (62.8 to 65.2 ps on 3 pins beside the statistics memory) | the engine had timed leaf nets on the trunk layers; with the leaf factors its model read that leaf at 64.3 ps and the build split the cluster (runs/engine-calibration.md, runs/engine-leaf-slew.md) |
 | second chip | `trunk2` (calibrated engine) met 27 of 29 bars against `base2` with `rerun2` byte-identical to it: skew 17.2 / 8.2 ps func and 18.1 / 14.0 ps half, setup -23.8 / -110.1 ps at func SS against the stock -26.7 / -238.0 ps, trunk capacitance 17.2% less; it misses setup WNS at FF in both modes (+103.3 against +126.3 ps). Its build failed its own divider-pin check (`u_div/CLK` 50.2 ps modelled against the 39.0 ps share) | the top's own setup at SS is negative with either tree (out_ready to log_address[6]); the engine's registers stand later than the stock tree's, which costs setup at FF against the stock tree's; the divider's driver net is loaded beyond what its size steps reach (runs/chip-second.md) |
-| signoff of the second chip | `trunk2` fails rtl, gatesim, power, IR drop (their workload) and routing's activity run: signoff/chip.toml names designs/chip.json, whose RTL and bench are the first arrangement's (`chip` at its default TILES 4, CODERS 2), so the second chip's netlist (TILES 3, CODERS 4) differs from it; slack fails at SS (-23.8 ps, the stock tree's own path at -26.7 ps); the `chip:` pending rows for the first chip's drc and M5 markers have nothing under them on this chip | a design file and bench for the second arrangement are not written; placement, equiv, electrical, clocks, corners, grid, mutants and the drc deck pass (runs/chip-second.md) |
+| signoff of the second chip | `trunk2` failed rtl, gatesim, power, IR drop (their workload) and routing's activity run, since signoff/chip.toml then named one design file whose RTL and bench were the first arrangement's (`chip` at its default TILES 4, CODERS 2), so the second chip's netlist (TILES 3, CODERS 4) differed from it; slack fails at SS (-23.8 ps, the stock tree's own path at -26.7 ps); the `chip:` pending rows for the first chip's drc and M5 markers have nothing under them on this chip | the configuration now takes designs/chip-second.json, whose design and bench checks pass (runs/chip-design-files.md), but `trunk2`'s signoff has not been rerun with it; placement, equiv, electrical, clocks, corners, grid, mutants and the drc deck passed (runs/chip-second.md) |
 | detailed router crash | on the second chip the stock flow's detailed routing crashed at its end on 5 threads, twice with the same inputs (signal 11 in `updateDbAccessPoints`); on 3 threads it routed and matched `base2` byte for byte | an OpenROAD fault; `make full` runs the second chip on 3 threads |
 | engine tests added as known misses | the refine of a clock mux leg late in func leaves 12.6 ps at func FF against the 9 ps target once refine may not size the divider's driver down; a non-positive leaf factor is refused without naming its key | see the `#[ignore]` reasons |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
