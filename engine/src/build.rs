@@ -283,11 +283,39 @@ impl Grower<'_, '_> {
     /// The point `um` from `p` towards the clock root, along x first.
     fn toward_root(&self, p: Point, um: f64) -> Point {
         let root = self.builder.trunk.nodes[self.builder.trunk.root].location;
+        self.toward(p, root, um)
+    }
+
+    /// The point `um` from `p` towards `target`, along x first.
+    fn toward(&self, p: Point, target: Point, um: f64) -> Point {
         let mut left = (um * self.builder.bundle.dbu_per_um() as f64) as i64;
-        let dx = (root.x - p.x).clamp(-left, left);
+        let dx = (target.x - p.x).clamp(-left, left);
         left -= dx.abs();
-        let dy = (root.y - p.y).clamp(-left, left);
+        let dy = (target.y - p.y).clamp(-left, left);
         Point::new(p.x + dx, p.y + dy)
+    }
+
+    /// Places for the buffers of items that a level left unjoined: a third
+    /// of the way to the nearest other item, at most half a reach, so that
+    /// the next level joins them over a shorter net.
+    fn approach(&self, nets: &[Item], unjoined: &HashSet<usize>) -> HashMap<usize, Point> {
+        let dbu = self.builder.bundle.dbu_per_um() as f64;
+        let mut places = HashMap::new();
+        for item in nets.iter().filter(|i| unjoined.contains(&i.node)) {
+            let nearest = nets
+                .iter()
+                .filter(|other| other.node != item.node)
+                .map(|other| (item.location.manhattan(&other.location), other.location))
+                .min_by_key(|(d, _)| *d);
+            let Some((gap, target)) = nearest else { continue };
+            let gap_um = gap as f64 / dbu;
+            if gap_um <= 4.0 * crate::route::HAIRPIN_GAP_UM {
+                continue;
+            }
+            let step = (gap_um / 3.0).min(0.5 * self.reach_um);
+            places.insert(item.node, self.toward(item.location, target, step));
+        }
+        places
     }
 
     /// Builds the levels between `items` and the net of `owner`, at least
@@ -314,17 +342,29 @@ impl Grower<'_, '_> {
             }
             // mode-private legs take buffers of their own
             let (private, at): (Vec<Item>, Vec<Item>) = at.into_iter().partition(|i| i.private_until > level);
+            let mut approach = HashMap::new();
             let nets = if level == 0 {
                 // every partition port ends in its own last stage
                 at
             } else {
                 let count = at.len();
+                let unjoined: HashSet<usize> = at.iter().map(|i| i.node).collect();
                 let mut reach = self.reach_um;
-                let mut nets = self.builder.cluster(at, false, reach)?;
-                // items farther apart than one reach join at a wider one
-                while nets.len() == count && count > 1 {
-                    reach *= 1.5;
-                    nets = self.builder.cluster(nets, false, reach)?;
+                // With levels to spare below the top, nets join within half
+                // a reach and items left apart take repeaters towards each
+                // other, because a long net carries the model's largest
+                // wire error and the spare levels would stack otherwise.
+                let joins = (count as f64).log2().ceil() as u32;
+                let spare = top > level + 1 + joins;
+                let mut nets = self.builder.cluster(at, false, if spare { 0.5 * reach } else { reach })?;
+                if spare && nets.len() > 1 {
+                    approach = self.approach(&nets, &unjoined);
+                } else {
+                    // items farther apart than one reach join at a wider one
+                    while nets.len() == count && count > 1 {
+                        reach *= 1.5;
+                        nets = self.builder.cluster(nets, false, reach)?;
+                    }
                 }
                 nets
             };
@@ -341,7 +381,7 @@ impl Grower<'_, '_> {
                     // take padding wire
                     Some(self.toward_root(net.location, 2.5 * crate::route::HAIRPIN_GAP_UM))
                 } else {
-                    None
+                    approach.get(&net.node).copied()
                 };
                 let (item, fits) = self.builder.promote_at(&net, self.sites, place)?;
                 if !fits {
