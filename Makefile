@@ -20,7 +20,7 @@ full:
 # The second chip's stock runs were made on 3 threads; on 5 the detailed
 # router crashed twice at its end on the same inputs (runs/chip-second.md).
 full-first:
-	$(MAKE) full-chip ARR=first BASE=base9 RERUN=rerun9 TRUNK=trunk14
+	$(MAKE) full-chip ARR=first BASE=base9 RERUN=rerun9 TRUNK=trunk15
 
 ARR ?= first
 CHIP_BUILD = build/chip/$(ARR)

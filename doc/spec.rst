@@ -657,6 +657,22 @@ port of the first chip, so the slew limit alone asks for three. The root
 port is driven as an ideal ramp and takes a repeater only beyond a whole
 stage reach.
 
+Spare levels
+~~~~~~~~~~~~
+
+A branch that needs fewer levels than the stage count spends the rest as
+repeaters along its longest nets, not stacked at its top, because the
+model's wire error grows with a net's length. While the items of a level can
+still be joined within the levels left below the top (one level for each
+halving of their number, and one more), they join only within half a stage
+reach, and an item left unjoined takes its next buffer a third of the way
+towards its nearest neighbour, at most half a reach from where it stands.
+Items join at a wider reach, in steps of 1.5, only when no level is to
+spare. On the first chip this shortened the net that fed the dmux and two
+tiles from 338 um (a BUFx8) to 165 um, and lowered the common targets at SS
+and FF from 552.5 and 306.0 ps to 512.3 and 286.4 ps in the engine's model
+(runs/engine-spread.md).
+
 What held the first trunk up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
