@@ -15,13 +15,15 @@ full:
 	$(MAKE) -C flow -j3 partitions VARIANT=full CORES=$(CORES)
 	$(MAKE) -C flow -j3 views VARIANT=full
 	$(MAKE) -j2 full-signoff-partitions full-first
-	$(MAKE) full-chip ARR=second BASE=base2 RERUN=rerun2 TRUNK=trunk2 CORES=3
+	$(MAKE) full-chip ARR=second BASE=base2 RERUN=rerun2 TRUNK_NAME=trunk2 CORES=3
 
 # The second chip's stock runs were made on 3 threads; on 5 the detailed
 # router crashed twice at its end on the same inputs (runs/chip-second.md).
 full-first:
-	$(MAKE) full-chip ARR=first BASE=base9 RERUN=rerun9 TRUNK=trunk15
+	$(MAKE) full-chip ARR=first BASE=base9 RERUN=rerun9 TRUNK_NAME=trunk15
 
+# TRUNK_NAME, not TRUNK: a command-line variable reaches every sub-make and
+# would override flow/trunk's own TRUNK
 ARR ?= first
 CHIP_BUILD = build/chip/$(ARR)
 .PHONY: full-first full-chip full-trunk full-signoff-base full-signoff-partitions
@@ -37,17 +39,17 @@ full-base-%:
 	$(MAKE) -C flow/chip baseline ARR=$(ARR) RUN=$* CORES=$(CORES)
 
 full-trunk:
-	$(MAKE) -C flow/trunk trunk ARR=$(ARR) RUN=$(TRUNK) CORES=$(CORES)
-	if python3 -c 'import json, sys; m = json.load(open("$(CHIP_BUILD)/$(TRUNK)/measure/measure.json")); \
+	$(MAKE) -C flow/trunk trunk ARR=$(ARR) RUN=$(TRUNK_NAME) CORES=$(CORES)
+	if python3 -c 'import json, sys; m = json.load(open("$(CHIP_BUILD)/$(TRUNK_NAME)/measure/measure.json")); \
 	  sys.exit(0 if max(s["skew_ps"] for s in m["skew"]) > 0.9 * m["bound_ps"] else 1)'; then \
-	  $(MAKE) -C flow/trunk refine ARR=$(ARR) RUN=$(TRUNK) ROUND=1 CORES=$(CORES) && \
+	  $(MAKE) -C flow/trunk refine ARR=$(ARR) RUN=$(TRUNK_NAME) ROUND=1 CORES=$(CORES) && \
 	  python3 tests/e2e/better.py $(CHIP_BUILD)/$(BASE)/measure/measure.json $(CHIP_BUILD)/$(RERUN)/measure/measure.json \
-	    $(CHIP_BUILD)/$(TRUNK) $(CHIP_BUILD)/$(TRUNK)-r1 >$(CHIP_BUILD)/final-run; \
-	else echo $(TRUNK) >$(CHIP_BUILD)/final-run; fi
+	    $(CHIP_BUILD)/$(TRUNK_NAME) $(CHIP_BUILD)/$(TRUNK_NAME)-r1 >$(CHIP_BUILD)/final-run; \
+	else echo $(TRUNK_NAME) >$(CHIP_BUILD)/final-run; fi
 	-final=$$(cat $(CHIP_BUILD)/final-run); python3 tests/e2e/compare.py $(CHIP_BUILD)/$(BASE)/measure/measure.json \
 	  $(CHIP_BUILD)/$$final/measure/measure.json --rerun $(CHIP_BUILD)/$(RERUN)/measure/measure.json
-	-if [ "$$(cat $(CHIP_BUILD)/final-run)" = $(TRUNK) ]; then $(MAKE) -C flow/trunk check-trunk ARR=$(ARR) RUN=$(TRUNK); \
-	else $(MAKE) -C flow/trunk check-refine ARR=$(ARR) RUN=$(TRUNK) ROUND=1; fi
+	-if [ "$$(cat $(CHIP_BUILD)/final-run)" = $(TRUNK_NAME) ]; then $(MAKE) -C flow/trunk check-trunk ARR=$(ARR) RUN=$(TRUNK_NAME); \
+	else $(MAKE) -C flow/trunk check-refine ARR=$(ARR) RUN=$(TRUNK_NAME) ROUND=1; fi
 	-$(MAKE) -C flow/crosscheck ARR=$(ARR) RUN=$$(cat $(CHIP_BUILD)/final-run) CORES=$(CORES)
 	-$(MAKE) -C flow/chip signoff ARR=$(ARR) RUN=$$(cat $(CHIP_BUILD)/final-run) CORES=$(CORES) RECORD=1
 

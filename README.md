@@ -47,7 +47,7 @@ then for the first chip and after it the second, the placement, the stock
 baseline twice, the trunk (and a refinement round where the measured skew
 asks for one), the bars, the guide checks, the cross-check, the full signoff
 of the baseline and the trunk, and the picture. `make full-chip ARR=...
-BASE=... RERUN=... TRUNK=...` runs one chip.
+BASE=... RERUN=... TRUNK_NAME=...` runs one chip.
 
 ## Status
 
