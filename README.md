@@ -52,28 +52,27 @@ BASE=... RERUN=... TRUNK_NAME=...` runs one chip.
 ## Status
 
 Figures name the run that made them, and the run records in runs/ give the
-commands and commits. The engine of main (merged at b007938) times register
-leaf nets with the bundle's leaf factors, splits a register cluster whose
-leaf misses the typical clock slew, and reads a bundle whose capacitance is
-calibrated on four routed trunks (runs/engine-calibration.md); its refine
-gives padding back on a clock mux leg (runs/engine-refine-replan.md), and
-`make full` keeps a refinement round only when it meets more bars than its
-trunk. Both chips were run with it from the release run's placements and
-stock runs: the first chip's `trunk14` against `base9` and `rerun9`
-(byte-identical), the second chip's `trunk2` against `base2` and `rerun2`
-(byte-identical). These runs were made target by target in working
-checkouts of the merged branches, not by one `make full` from a clean
-checkout.
+commands and commits. The engine of main (merged at 5cedbd8) spends the
+levels that a branch does not need as repeaters along its longest nets
+rather than stacking them at the branch's top (runs/engine-spread.md). It
+also times register leaf nets with the bundle's leaf factors, splits a
+register cluster whose leaf misses the typical clock slew, and reads a
+bundle whose capacitance is calibrated on four routed trunks
+(runs/engine-calibration.md). `make full` keeps a refinement round only when
+it meets more bars than its trunk. The first chip's `trunk15` was built with
+it from the placement and stock runs `base9` and `rerun9` of a clean
+checkout made in this release run (runs/release-1.2.md). The second chip's
+`trunk2` was built with the engine before spare levels (merged at b007938).
 
 | part | state | figures (run) |
 |---|---|---|
 | partitions | tile, coder and dmux hardened at full and reduced size at 750 ps, both corners, 65% utilization, routing and grid to M5 | full tile 25,815 cells, +21 ps setup at SS; coder 8,484 cells, +5.4 ps; dmux 8,079 cells, +0.5 ps (runs/tile.md, runs/coder.md, runs/dmux.md) |
 | partition views | abstract; Liberty per corner with clock-tree-path arcs, earliest and latest clock-to-output arcs and derated check tables; latency tables 5 to 320 ps | runs/views.md; `tests/views/run.sh` 33 passed |
 | chip period and bound | 750 ps, B = 22.5 ps, fixed before tuning | doc/chip.rst |
-| first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), fed from area bumps over an M8 and M9 mesh (doc/chip.rst); trunk `trunk14` built, repaired, routed, repaired again on extracted parasitics, measured and signed off beside the baseline: 25 of 29 bars; `trunk12x-r1` 29 of 29 | runs/chip-first-calibrated.md, runs/chip-first-grid.md, runs/release-1.1.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
+| first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), fed from area bumps over an M8 and M9 mesh (doc/chip.rst); trunk `trunk15` built, repaired, routed, repaired again on extracted parasitics and measured beside the baseline: 27 of 29 bars, skew 13.7 ps at most; `trunk14` (engine before spare levels) 25 of 29, signed off; `trunk12x-r1` 29 of 29 | runs/engine-spread.md, runs/chip-first-calibrated.md, runs/chip-first-grid.md, runs/release-1.1.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
 | reduced chip | run end to end in CI: stock baseline and rerun, trunk, one refinement round, measurement, guide checks | CI rehearsal at commit 92a262d (runs/ci-time.md): skew 17.3 ps at most, 7 stages, 23 of 29 bars, guide checks failed |
 | second chip | placed: 372.4 x 223.6 um, 8 partitions (none mirrored, lower coders raised in their slots), 8,138 top cells; stock `base2` and its rerun `rerun2` byte-identical, trunk `trunk2` routed with 0 DRC violations: 27 of 29 bars, skew 17.2 / 8.2 ps func and 18.1 / 14.0 ps half, trunk capacitance 17.2% less than the stock tree's | runs/chip-second.md, doc/chip-second-placement.png, doc/chip-second-trunk.png (`make -C flow/trunk picture ARR=second RUN=trunk2`) |
-| engine | main's engine builds the first chip's `trunk14` in 120.8 s and the second chip's `trunk2` in 741.3 s on a shared machine, 6 stages, common targets 552.5 / 306.0 ps and 597.1 / 341.4 ps in its calibrated model; every build check met on the first chip, the divider-pin check missed on the second; 158 engine tests pass and 13 are listed misses (`cargo test --release`) | runs/engine-calibration.md, runs/engine-refine-replan.md, runs/chip-second.md |
+| engine | main's engine builds the first chip's `trunk15` in 103 to 108 s on a shared machine, 6 stages, common targets 512.3 / 286.4 ps at SS / FF in its calibrated model, every build check met; on the reduced chip's bundle every check is met where the engine before spare levels failed two; the engine of b007938 built the second chip's `trunk2` in 741.3 s (divider-pin check missed); 163 engine tests pass and 14 are listed misses (`cargo test --release`) | runs/engine-spread.md, runs/engine-calibration.md, runs/engine-refine-replan.md, runs/chip-second.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 1.48 ps of spread on `trunk12-r1` (tolerance 2.25 ps, met in every mode, corner and view; largest port difference -3.86 ps), and its slack equals flat timing's; 2.69 ps on `trunk8` (missed); not run on `trunk10-r1` | runs/release-1.1.md, runs/crosscheck-first.md |
 | full signoff | first chip `trunk14`, whole configuration: 22 passed (slack 42 of 42, clocks with the TT clock slew, mutants, gatesim, equiv, IR drop, electrical and the rest), drc, routing, LVS, parasitics and exceptions open on their pending rows, and record failed only on the stale `chip:record` row, since removed, so on main's pending list it is OPEN; second chip `trunk2`: 17 passed (mutants, equiv, clocks, electrical among them), its drc deck clean, slack failed at SS (-23.8 ps, the stock tree -26.7 ps), rtl, gatesim, power, IR drop and routing failed or stopped because the configuration's RTL and bench were the first arrangement's (it now takes designs/chip-second.json, not yet rerun on `trunk2`); release run's `base9`: slack failed in half mode | runs/chip-first-calibrated.md, runs/chip-second.md, signoff/pending, runs/signoff.csv |
@@ -92,32 +91,36 @@ their own (`flow/chip/route.tcl`), then hold repair on the extracted
 parasitics with incremental routing (`flow/chip/eco_hold.tcl`)) and were
 measured in a fresh process a mode and corner. `base9` and `rerun9` wrote
 byte-identical databases, so the rerun noise is 0.0 ps. Bars by
-`tests/e2e/compare.py` (runs/chip-first-calibrated.md):
+`tests/e2e/compare.py` (runs/engine-spread.md, runs/chip-first-calibrated.md):
 
-| bar | `trunk14` (engine of main) | best run: `trunk12x-r1` | stock `base9` |
-|---|---|---|---|
-| global skew, func SS / FF (ps) | 20.9 / 15.2 | 21.0 / 21.1 | 113.8 / 63.7 |
-| global skew, half SS / FF (ps) | 26.0 / 23.3 | 18.7 / 21.1 | 525.9 / 291.2 |
-| stage counts, func and half | 6 and 6 | 6 and 6 | 3 to 8, and 3 to 16 |
-| trunk max-transition and max-capacitance violations | 0 | 0 | 0 |
-| trunk capacitance at SS (fF) | 245.7, 29.2% less | 249.7, 28.0% less | 346.9 |
-| setup WNS / TNS func SS (ps) | +4.7 / 0.0 | +7.7 / 0.0 | +7.3 / 0.0 |
-| hold WNS func SS / FF (ps) | +26.3 / +2.6 | +10.5 / +9.7 | +7.5 / +8.2 |
-| setup WNS half SS (ps) | +4.7 | +7.0 | -337.9 |
-| hold WNS half SS / FF (ps) | +26.3 / +2.6 | +10.5 / +9.2 | -21.9 / -41.2 |
-| router DRC violations | 3 | 3 | 3 |
-| bars met | 25 of 29 | 29 of 29 | |
+| bar | `trunk15` (engine of main) | `trunk14` | `trunk12x-r1` | stock `base9` |
+|---|---|---|---|---|
+| global skew, func SS / FF (ps) | 5.6 / 5.1 | 20.9 / 15.2 | 21.0 / 21.1 | 113.8 / 63.7 |
+| global skew, half SS / FF (ps) | 6.7 / 13.7 | 26.0 / 23.3 | 18.7 / 21.1 | 525.9 / 291.2 |
+| stage counts, func and half | 6 and 6 | 6 and 6 | 6 and 6 | 3 to 8, and 3 to 16 |
+| trunk max-transition and max-capacitance violations | 0 | 0 | 0 | 0 |
+| trunk capacitance at SS (fF) | 249.3, 28.1% less | 245.7, 29.2% less | 249.7, 28.0% less | 346.9 |
+| setup WNS / TNS func SS (ps) | +3.6 / 0.0 | +4.7 / 0.0 | +7.7 / 0.0 | +7.3 / 0.0 |
+| hold WNS func SS / FF (ps) | +9.8 / +7.8 | +26.3 / +2.6 | +10.5 / +9.7 | +7.5 / +8.2 |
+| setup WNS half SS (ps) | +3.0 | +4.7 | +7.0 | -337.9 |
+| hold WNS half SS / FF (ps) | +9.8 / +7.8 | +26.3 / +2.6 | +10.5 / +9.2 | -21.9 / -41.2 |
+| router DRC violations | 3 | 3 | 3 | 3 |
+| bars met | 27 of 29 | 25 of 29 | 29 of 29 | |
 
-`trunk14` is what `make full` builds at main: its measured skew asked for a
-round, and the round `trunk14-r1` met 24 of 29 bars (31.5 ps at func SS), so
-`make full` keeps `trunk14`. It misses the skew in half (the dmux 19.3 ps
-late of the model, the coders 4 to 5 ps early), setup at func SS by 2.6 ps
-and hold at FF by 5.6 ps against the stock tree. It passes signoff's slack
-(42 of 42) and clocks checks, the clock slew at TT included, which every
-earlier trunk failed. `trunk12x-r1` is the new refinement round on the
-release run's `trunk12` (engine of f9aefdf): the only run that met every bar
-on this placement, but not one that `make full` at main reproduces. The
-picture of the first chip with `trunk14` is doc/chip-first-trunk.png.
+`trunk15` is what `make full` builds at main. Its skew is inside 0.9 B, so
+no refinement round is due, and every port came 7 to 19 ps late of the
+model with a spread of 4.5 to 7.6 ps a scenario, inside the 7.9 ps that the
+skew budget leaves for model error. It misses two bars by small margins in
+the top's own register paths: setup WNS at func SS (+3.6 against +7.3 ps)
+and hold WNS at FF (+7.8 against +8.2 ps). Its registers stand at a mean of
+551.4 ps at func SS, 27 ps after its ports (runs/engine-spread.md).
+`trunk14` (the engine before spare levels) missed the half-mode skew, as
+one 338 um net to the dmux reached its far end at 176.7 ps of slew against
+a modelled 130.9 ps; it passed signoff's slack and clocks checks.
+`trunk12x-r1` is a refinement round on the release run's `trunk12` (engine
+of f9aefdf), the only run that met every bar on this placement, which
+`make full` at main does not reproduce. The picture of the first chip with
+`trunk15` is doc/chip-first-trunk.png.
 
 ## Known issues
 
@@ -134,7 +137,7 @@ its reason. Figures name their run.
 | third design review | eight faults (T1 to T8 in doc/design_review.rst), every fix open in the engine; a branch that fixes T1, T3, T4 and T8 in the specification and the engine was run on the first chip as `trunk11` and measured 23 of 29 bars (setup at func SS -25.9 ps, hold at func FF -17.7 ps, trunk capacitance only 2.7% less than the stock tree; the registers' mean rose to 606.5 ps at SS, and its own offset check failed at FF by -38.8 ps against 16.5 ps), so it was not merged (runs/chip-first-grid.md) | the registers' mean has no limit against the common target (60.3 ps before it in the model on `trunk8`, 41 ps measured before the ports), the engine centres its window on every register where signoff checks the port-path registers against its own reference, eco has no register-window rule, own-branch and held-target certificates do not prove unreachability, and sizing up the latest paths can use the eco reserve |
 | cross-check against flat timing | spread of port differences 2.69 ps against the tolerance of 2.25 ps (func and half, SS, early view, `trunk8`) | the partitions' latency tables read 3 to 4.6 ps above flat timing in the early view, unevenly between masters, and the views' clock pin loads give the trunk a smaller port slew (51.8 against 57.7 ps at `u_tile0/clk`); flat setup at func SS reads -31.4 ps against +3.8 ps, as input budgets in flat timing count from a mean that includes the partitions' registers (runs/views.md) |
 | partition views against flat timing | hold through partition outputs up to 4.6 ps optimistic at SS and 2.2 ps at FF; setup through a heavily loaded output up to 7.0 ps (`trunk6-r1`) | what write_timing_model's arcs leave out (runs/views.md, doc/views.rst); in half, hold from `clk` registers into the coders is paired 750 ps earlier through the views than flat, cause not found |
-| engine model error | after the calibration, ports +1 to +10 ps late of the model at SS and FF on `trunk14` except the dmux, 19.3 ps late (its 338 um net reached its last buffer at 176.7 ps of slew against 130.9 ps modelled); before it, ports +25 to +33 ps late on `trunk13` | a routed net's capacitance scatters from 1.05 to 1.47 times the calibrated figure with the nets routed beside it, trunk nets included; the factors are medians of four routed runs (runs/engine-calibration.md) |
+| engine model error | on `trunk15` the ports came +7.1 to +19.1 ps late of the model, a spread of 4.5 to 7.6 ps a scenario against the 7.9 ps budget; on `trunk14` the dmux came 19.3 ps late (one 338 um net at 176.7 ps of slew against 130.9 ps modelled), which the spare-level rule removed | a routed net's capacitance scatters from 1.05 to 1.47 times the calibrated figure with the nets routed beside it; the factors are medians of four routed runs (runs/engine-calibration.md, runs/engine-spread.md) |
 | divider clock-pin slew | the engine holds register clock pins on trunk nets to 0.65 of the 60 ps typical limit; signoff reads 57.0 ps at worst on `trunk8`'s registers at TT | its wire estimate of that net read 25% light on `trunk6-r1` (86.1 ps measured at TT against 58.7 ps modelled); the margin rests on one net |
 | engine tests marked `known miss` | refine stop, eco (no reserve kept), the two old stage-retry cases (their case closes at the first stage count), the one-retry case (no attempt closes it: 11.98, 9.15 and 9.83 ps against 9.00), the lone far register cluster (-10.10 ps from the target at SS), the register cluster nearest the root (+6.13 to +6.89 ps at FF), the review's port proved unreachable although padding reaches it (T6), an eco rise smaller than the reserve, refine's report inside the stop without its reserve, and eco with registers taken out (exit 2) | see the `#[ignore]` reason of each |
 | engine threads | `--threads` is read and checked, not used | the engine runs on one thread apart from two settling variants |
@@ -143,12 +146,12 @@ its reason. Figures name their run.
 | half repair after global routing | the two-corner half repair still misreads `clk_half` paths at FF; the post-route hold step repairs both modes in one two-corner session too, so at FF it may add buffers on `clk_half` paths that need none | with both corners loaded the divided clock takes the slow corner's delay up to the divider; the divider's hold path that the global-route estimate read 84 ps too well (`trunk10-r1`, u_div to phase_q) is closed only by the post-route step (runs/baseline-hold.md, runs/chip-first-grid.md) |
 | stock post-route hold step | met on `base9` and `rerun9` (byte-identical after it); `base8`'s was killed by the kernel for lack of memory | the routing session used to stay open beside the hold step (about 23 GB a run); it now ends first (runs/ci-time.md) |
 | refinement rounds | the round now gives padding back on a clock mux leg and lets the coders' reset synchronizer follow its leg: on `trunk12` it measured 29 of 29 bars (`trunk12x-r1`, skew 21.0 ps at most) where the old round measured 26; on `trunk13` it brought the coders within 2 ps of the model but left 25 of 29 bars (the dmux 24.5 ps late); `make full` keeps a round only when it meets more bars than its trunk | every round that rerouted the dmux's 196 um branch measured 28.3 fF on it against 23.6 fF, as it then ran beside the tiles' long net; a measured correction holds only while a net keeps its route (runs/engine-refine-replan.md, runs/chip-first-calibrated.md) |
-| first chip bars | `trunk14` (engine of main, what `make full` keeps) misses 4 of 29: skew 26.0 ps at half SS and 23.3 ps at half FF, setup WNS at func SS +4.7 against +7.3 ps, hold WNS at FF +2.6 against +8.2 ps; its round `trunk14-r1` met 24. The best run on this placement, `trunk12x-r1`, met 29 of 29, and `trunk13` (engine before the calibration) 28 of 29 but failed signoff's clock slew at TT | the dmux's branch is one 338 um net from a BUFx8 that reaches its last buffer at 176.7 ps of slew against the model's 130.9 ps; each refinement round rerouted it or its neighbour and moved the dmux by 24 to 38 ps against a model of 14 (runs/chip-first-calibrated.md). The engine lets a trunk stage drive a net whose slew is far from what its model has been checked on, and refine has no figure for a net's capacitance once it is rerouted |
+| first chip bars | `trunk15` (engine of main, what `make full` keeps) misses 2 of 29: setup WNS at func SS +3.6 against +7.3 ps and hold WNS at FF +7.8 against +8.2 ps; `trunk14` missed 4 (half skew 26.0 and 23.3 ps, setup +4.7, hold +2.6 ps). The best run on this placement, `trunk12x-r1`, met 29 of 29 | the top's registers stand at a mean of 551.4 ps at func SS, 27 ps after the ports (16 ps of it in the engine's own model, where the register tree answers to its own mean and not to the common target, review row T1), so register-to-partition paths start later than with a balanced tree; both figures are the post-route repair's end points, positive with either tree (runs/engine-spread.md) |
 | clock-pin slew at TT | passes on `trunk14` (signoff's clocks check, every register clock pin within 60 ps); failed on `trunk10-r1`, `trunk12-r1` and `trunk13` (62.8 to 65.2 ps on 3 pins beside the statistics memory) | the engine had timed leaf nets on the trunk layers; with the leaf factors its model read that leaf at 64.3 ps and the build split the cluster (runs/engine-calibration.md, runs/engine-leaf-slew.md) |
 | second chip | `trunk2` (calibrated engine) met 27 of 29 bars against `base2` with `rerun2` byte-identical to it: skew 17.2 / 8.2 ps func and 18.1 / 14.0 ps half, setup -23.8 / -110.1 ps at func SS against the stock -26.7 / -238.0 ps, trunk capacitance 17.2% less; it misses setup WNS at FF in both modes (+103.3 against +126.3 ps). Its build failed its own divider-pin check (`u_div/CLK` 50.2 ps modelled against the 39.0 ps share) | the top's own setup at SS is negative with either tree (out_ready to log_address[6]); the engine's registers stand later than the stock tree's, which costs setup at FF against the stock tree's; the divider's driver net is loaded beyond what its size steps reach (runs/chip-second.md) |
 | signoff of the second chip | `trunk2` failed rtl, gatesim, power, IR drop (their workload) and routing's activity run, since signoff/chip.toml then named one design file whose RTL and bench were the first arrangement's (`chip` at its default TILES 4, CODERS 2), so the second chip's netlist (TILES 3, CODERS 4) differed from it; slack fails at SS (-23.8 ps, the stock tree's own path at -26.7 ps); the `chip:` pending rows for the first chip's drc and M5 markers have nothing under them on this chip | the configuration now takes designs/chip-second.json, whose design and bench checks pass (runs/chip-design-files.md), but `trunk2`'s signoff has not been rerun with it; placement, equiv, electrical, clocks, corners, grid, mutants and the drc deck passed (runs/chip-second.md) |
 | detailed router crash | on the second chip the stock flow's detailed routing crashed at its end on 5 threads, twice with the same inputs (signal 11 in `updateDbAccessPoints`); on 3 threads it routed and matched `base2` byte for byte | an OpenROAD fault; `make full` runs the second chip on 3 threads |
-| engine tests added as known misses | the refine of a clock mux leg late in func leaves 12.6 ps at func FF against the 9 ps target once refine may not size the divider's driver down; a non-positive leaf factor is refused without naming its key | see the `#[ignore]` reasons |
+| engine tests added as known misses | the refine of a clock mux leg late in func leaves 12.6 ps at func FF against the 9 ps target once refine may not size the divider's driver down; a non-positive leaf factor is refused without naming its key; the spare-level case under a six-stage divider leg measures 9.31 ps of SS spread over both modes against the 9.00 ps target (the engine before spare levels built the same case at 7 stages and 11.18 ps) | see the `#[ignore]` reasons |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
 | signoff of the first chip | not signed off: `trunk14` ends OPEN on main's pending list, with drc (two V1.M2.EN.2 markers at the held nets' tap cells), routing (Rect_Only on M5 at `u_coder1`'s clock pin), LVS (wells), parasitics and exceptions open; `trunk12-r1`, `trunk13` and `trunk10-r1` failed clocks at TT; `base9` fails slack in half mode (37 of 42) | every open item has its reason in signoff/pending; the last three are signoff's own faults |
 | signoff's own faults | held-net parasitics, the half.sdc:18-19 path match and the partitions' L taps are `tool:` rows in signoff/pending | stand-ins: `make -C flow/trunk check-trunk`, `make -C flow/chip exceptions`, `make -C flow/chip wells` |
