@@ -161,7 +161,7 @@ its reason. Figures name their run.
 | mirrored registers | 429 registers are placed mirrored and the legalizer after hold repair flips them back, moving their clock pins | the engine guides both pin positions (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session (`flow/chip/finish.tcl`), checked by a round trip that must leave func's figures unchanged | the installed OpenROAD's multi-mode scenes gave ideal launch clocks in func when tried, and crashed with signal 6 in a later try |
 | layer figures | `flow/chip/layer_rc.tcl` holds the first chip's rc.json figures for M4 to M7 | a lone extracted wire scaled by 1.3; they were not derived again for another chip |
-| CI time | 4,066 s for the CI run of main at commit 3e20219, which passed (1,839 s at d0d8423, before the post-route hold step); per-suite times were not kept. The hold step now starts after the routing session has ended, which halves each routed run's peak memory; no rehearsal was made after it (runs/ci-time.md) | a clean checkout rebuilds the partitions and their views (536 s idle) and the placement (137 s) before the routed runs, and each of the reduced chip's four routed runs now adds an incremental detailed route; twenty minutes needs the partitions' builds kept between CI runs |
+| CI time | 4,066 s at 3e20219 and 4,426 s at 149f2e1 (passed), against 1,839 s before the post-route hold step; a rehearsal at c4aaf36 on a loaded machine found the reduced chip's stock routing at 2,854 s of CPU in its first iteration alone, over the 2,637 to 2,745 s of a whole stock route at 7587d59, and about 10 GB a router (runs/ci-time.md) | the reduced chip's four routed runs set the time; why its routing grew was not found, and the bump-fed grid and the incremental route of the post-route hold step are the changes since; twenty minutes also needs the partitions' builds kept between CI runs |
 | cell counts | tile 25,815, coder 8,484, dmux 8,079 after synthesis against estimates of 18,000, 12,000 and 10,000; the first chip holds about 141,000 leaf cells in flat timing against 106,000 | estimates; nothing was padded or cut |
 | partition clock margin | dmux +0.5 ps, coder +5.4 ps setup at SS | the period is at the partitions' limit, as asked |
 | LVS | signoff's lvs compares the GDS with the database (wires, cells, opens, shorts, wells) | the kit has no LVS deck; `make lvs` of the flow fails as installed |

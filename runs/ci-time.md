@@ -227,3 +227,35 @@ routing session has ended, with the same inputs, so a run peaks at the
 larger of the two (about 12 GB on the full chips, 10.6 GB on the reduced
 chip's stock runs). No CI rehearsal was made after the change, so its effect
 on the CI time is not measured.
+
+## CI after the post-route hold step
+
+CI of the landings at 3e20219 and 149f2e1 passed in 4,066 s and 4,426 s,
+against 1,839 s at d0d8423, before the post-route hold step and the
+bump-fed grid. CI keeps no output of a run that passes, so the suites'
+times of those runs are not known.
+
+A clean-clone rehearsal of c4aaf36 (empty HOME, `nice -n 5`) ran beside the
+first chip's release run, which took most of the machine, and was stopped
+after 82 minutes when the kernel killed that run's stock router for lack of
+memory. Its times are those of a loaded machine:
+
+| suite or step | time (s) | note |
+|---|---|---|
+| engine-unit | 305 | |
+| tb-chip, tcl | 293, 456 | |
+| reduced partitions | 2,155 to 2,283 | three flows on 5 threads each, beside the release run's three |
+| views | 49 to 62 | |
+| reduced placement | 537 | |
+| bundle | 31 | |
+| engine build of the trunk | 70 | |
+| trunk's detailed routing | about 1,560 | 3 threads |
+| stock run's detailed routing | over 2,400, not finished | iteration 0 took 1,555 s and 2,854 s of CPU, 1,705 violations after it; peak 10.3 GB |
+
+The stock run's first routing iteration alone took 2,854 s of CPU, where
+the whole detailed routing of a stock run took 2,637 to 2,745 s of CPU at
+7587d59, and each stock router held about 10 GB, so two stock routers beside
+the release run's two did not fit in memory. Why the reduced chip's routing
+grew this much was not looked into; the bump-fed M8 and M9 mesh and the
+post-route hold step's incremental routing are the changes to the top since
+7587d59. CI was therefore not brought back to twenty minutes.
