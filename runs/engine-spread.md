@@ -74,8 +74,25 @@ engine of c4aaf36 failed two of its own checks (`u_div/CLK` at 86.0 ps
 against the 39.0 ps share, and the register window at func FF, -11.7 to
 +39.1 ps). With spare levels every check is met, the modelled trunk
 capacitance falls from 278.0 to 187.5 fF and the common targets from 543.0
-and 314.9 ps to 468.0 and 256.3 ps. The reduced chip was not routed with it
-here; CI's end-to-end run does that.
+and 314.9 ps to 468.0 and 256.3 ps.
+
+Its trunk was then taken through the shared flow on that placement
+(`make -C flow/trunk trunk ARR=reduced RUN=trunk CORES=3` at 600a6a6, with
+the rehearsal's reduced partitions and views). No stock run of that
+placement finished, so the bars were not compared; the trunk's own figures:
+
+| figure | trunk, spare levels | CI rehearsal at 92a262d (older engine) |
+|---|---|---|
+| skew func SS / FF (ps) | 13.7 / 7.7 | up to 17.3 |
+| skew half SS / FF (ps) | 16.0 / 11.0 | |
+| stages | 6 in every mode | 7 |
+| trunk capacitance at SS (fF) | 189.1 | 297.5 (stock tree 268.3) |
+| setup WNS / hold WNS func SS (ps) | +15.5 / +19.1 | |
+| hold WNS func FF (ps) | +4.7 | +1.6 (stock +7.3) |
+| router DRC violations | 0 | |
+| nets outside their guides (`check-trunk`) | 18 | 28 |
+
+The guide check still fails, as listed in the known issues.
 
 ## Not run
 
