@@ -81,7 +81,7 @@ Its trunk was then taken through the shared flow on that placement
 the rehearsal's reduced partitions and views). No stock run of that
 placement finished, so the bars were not compared; the trunk's own figures:
 
-| figure | trunk, spare levels | CI rehearsal at 92a262d (older engine) |
+| figure | trunk, spare levels | refinement round of the CI rehearsal at 92a262d (older engine) |
 |---|---|---|
 | skew func SS / FF (ps) | 13.7 / 7.7 | up to 17.3 |
 | skew half SS / FF (ps) | 16.0 / 11.0 | |
