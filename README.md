@@ -80,6 +80,7 @@ checkout made in this release run (runs/release-1.2.md). The second chip's
 | user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
 | release 1.0 | made at commit 7f37bbf: `make full` from a clean checkout in 1:50:27 reproduced every README bar figure (29 of 29 met); it does not meet chip signoff (both databases fail static IR drop on VDD, 23.3% against 5% at the same point inside `u_tile2`), the guide check, the cross-check spread or the reduced chip's bars. Main after 7f37bbf feeds the chip from area bumps (the drop came from the partitions' power on an edge-fed grid), adds the post-route hold step and the engine reserves, and its first-chip figures above come from runs made step by step, not from a whole `make full` | runs/release-1.0.md |
 | release run at f9aefdf | from a clean checkout: partitions, views, placement, bundle and `trunk10`'s engine build reproduced byte for byte, `base9` and `rerun9` byte-identical; `rerun9`'s router was killed for lack of memory and the steps left were run with `make full`'s own targets; `trunk12-r1` met 26 of 29 bars (skew 23.3 ps at func SS, 30.2 and 27.9 ps in half, trunk capacitance 284.9 fF, 17.9% less than 346.9 fF), its cross-check passed (1.48 ps spread) | runs/release-1.1.md |
+| release run at c4aaf36 and 5cedbd8 | from a clean checkout: partitions and their signoff (PASS, 26 each), placement, `base9` and `rerun9` byte-identical and measured as before; `make full` at c4aaf36 stopped before the trunk (its `TRUNK` variable overrode flow/trunk's, fixed at 8b78585), and at 5cedbd8 it placed the chip again byte for byte and built `trunk15`, byte-identical to the run of runs/engine-spread.md: 27 of 29 bars | runs/release-1.2.md |
 
 ### First chip, calamansi trunk against the stock tree
 
@@ -129,7 +130,7 @@ its reason. Figures name their run.
 
 | item | state | reason |
 |---|---|---|
-| guide check on the first chip | failed: 11 nets of `trunk12-r1` and 24 of `trunk10-r1` leave their guides and `ctr_net_3331` is 41.4% short (32 nets on `trunk8`, `ctr_net_3303` -19.3%, `ctr_leafnet_2236` -49.4%); both held nets held | the router takes the other trunk layer of the same direction or a short M3 piece for some runs, and `ctr_leafnet_2236` is a leaf net that the router joins within three gcells where the engine counts gcell steps. Wider guides near pins and at folds, bends and gcell edges held more nets when stored trees were routed again, but the whole run `trunk9` with them lost 5 bars (skew 39.3 ps, padding detours shortened), so they were withdrawn (runs/engine-guides.md) |
+| guide check on the first chip | failed: 15 nets of `trunk15` leave their guides and `ctr_net_3299` (-14.1%) and `ctr_net_3326` (-10.2%) run short of the engine's route (runs/release-1.2.md); 11 nets of `trunk12-r1` and 24 of `trunk10-r1` (`ctr_net_3331` 41.4% short), 32 on `trunk8`; both held nets held | the router takes the other trunk layer of the same direction or a short M3 piece for some runs, and `ctr_leafnet_2236` is a leaf net that the router joins within three gcells where the engine counts gcell steps. Wider guides near pins and at folds, bends and gcell edges held more nets when stored trees were routed again, but the whole run `trunk9` with them lost 5 bars (skew 39.3 ps, padding detours shortened), so they were withdrawn (runs/engine-guides.md) |
 | guide checks on the reduced chip | failed on 28 nets in both the trunk and its refinement round in the CI rehearsal at 92a262d | as above |
 | reduced chip's known-miss label | the suite is reported as its known miss whenever any step fails, so a new failing step (the stock rerun killed for lack of memory at 772bb81) is not told apart from the guide checks it names | tests/run_all.sh matches suites, not steps |
 | reduced chip bars | 23 of 29 in the CI rehearsal at 92a262d: trunk capacitance 297.5 fF against the stock tree's 268.3 fF (10.9% more), func setup at SS -0.2 / -0.2 ps against +13.2 / 0.0 ps, setup WNS at FF in both modes (169.4 against 178.8 ps) and func hold at FF (+1.6 against +7.3 ps) | the reduced chip's trunk doubled its wire (198.8 against about 100 fF earlier) with the lowest-target build and the register balancing, and its build failed two of its own checks (`u_div/CLK` 42.6 ps against the 39.0 ps held at typical, and one guide without a free track); the top's registers stand at a mean of 583.3 ps at SS against the stock tree's 466.5 ps, which costs the input paths setup as on the first chip before. An engine change that chose among four settled trunks modelled 221.8 fF but measured 314.2 fF when routed (21 of 29 bars) and was withdrawn: the engine's capacitance on the reduced chip's padded nets misses the routed figure by up to 40% (runs/trunk-target.md) |
