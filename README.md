@@ -148,7 +148,7 @@ its reason. Figures name their run.
 | stock post-route hold step | met on `base9` and `rerun9` (byte-identical after it); `base8`'s was killed by the kernel for lack of memory | the routing session used to stay open beside the hold step (about 23 GB a run); it now ends first (runs/ci-time.md) |
 | refinement rounds | the round now gives padding back on a clock mux leg and lets the coders' reset synchronizer follow its leg: on `trunk12` it measured 29 of 29 bars (`trunk12x-r1`, skew 21.0 ps at most) where the old round measured 26; on `trunk13` it brought the coders within 2 ps of the model but left 25 of 29 bars (the dmux 24.5 ps late); `make full` keeps a round only when it meets more bars than its trunk | every round that rerouted the dmux's 196 um branch measured 28.3 fF on it against 23.6 fF, as it then ran beside the tiles' long net; a measured correction holds only while a net keeps its route (runs/engine-refine-replan.md, runs/chip-first-calibrated.md) |
 | first chip bars | `trunk15` (engine of main, what `make full` keeps) misses 2 of 29: setup WNS at func SS +3.6 against +7.3 ps and hold WNS at FF +7.8 against +8.2 ps; `trunk14` missed 4 (half skew 26.0 and 23.3 ps, setup +4.7, hold +2.6 ps). The best run on this placement, `trunk12x-r1`, met 29 of 29 | the top's registers stand at a mean of 551.4 ps at func SS, 27 ps after the ports (16 ps of it in the engine's own model, where the register tree answers to its own mean and not to the common target, review row T1), so register-to-partition paths start later than with a balanced tree; both figures are the post-route repair's end points, positive with either tree (runs/engine-spread.md) |
-| clock-pin slew at TT | passes on `trunk14` (signoff's clocks check, every register clock pin within 60 ps); failed on `trunk10-r1`, `trunk12-r1` and `trunk13` (62.8 to 65.2 ps on 3 pins beside the statistics memory) | the engine had timed leaf nets on the trunk layers; with the leaf factors its model read that leaf at 64.3 ps and the build split the cluster (runs/engine-calibration.md, runs/engine-leaf-slew.md) |
+| clock-pin slew at TT | passes on `trunk15` and `trunk14` (signoff's clocks check, every register clock pin within 60 ps); failed on `trunk10-r1`, `trunk12-r1` and `trunk13` (62.8 to 65.2 ps on 3 pins beside the statistics memory) | the engine had timed leaf nets on the trunk layers; with the leaf factors its model read that leaf at 64.3 ps and the build split the cluster (runs/engine-calibration.md, runs/engine-leaf-slew.md) |
 | second chip | `trunk2` (calibrated engine) met 27 of 29 bars against `base2` with `rerun2` byte-identical to it: skew 17.2 / 8.2 ps func and 18.1 / 14.0 ps half, setup -23.8 / -110.1 ps at func SS against the stock -26.7 / -238.0 ps, trunk capacitance 17.2% less; it misses setup WNS at FF in both modes (+103.3 against +126.3 ps). Its build failed its own divider-pin check (`u_div/CLK` 50.2 ps modelled against the 39.0 ps share) | the top's own setup at SS is negative with either tree (out_ready to log_address[6]); the engine's registers stand later than the stock tree's, which costs setup at FF against the stock tree's; the divider's driver net is loaded beyond what its size steps reach (runs/chip-second.md) |
 | signoff of the second chip | `trunk2` failed rtl, gatesim, power, IR drop (their workload) and routing's activity run, since signoff/chip.toml then named one design file whose RTL and bench were the first arrangement's (`chip` at its default TILES 4, CODERS 2), so the second chip's netlist (TILES 3, CODERS 4) differed from it; slack fails at SS (-23.8 ps, the stock tree's own path at -26.7 ps); the `chip:` pending rows for the first chip's drc and M5 markers have nothing under them on this chip | the configuration now takes designs/chip-second.json, whose design and bench checks pass (runs/chip-design-files.md), but `trunk2`'s signoff has not been rerun with it; placement, equiv, electrical, clocks, corners, grid, mutants and the drc deck passed (runs/chip-second.md) |
 | detailed router crash | on the second chip the stock flow's detailed routing crashed at its end on 5 threads, twice with the same inputs (signal 11 in `updateDbAccessPoints`); on 3 threads it routed and matched `base2` byte for byte | an OpenROAD fault; `make full` runs the second chip on 3 threads |
