@@ -83,3 +83,43 @@ chip (140,730 leaf cells) against the measurement through the views:
 The spread is 2.17 ps at most against the 2.25 ps tolerance, met in every
 mode, corner and view. Signoff's setup slack equals the measurement's in
 every scenario (3.55 ps at func SS).
+
+## Signoff
+
+`make -C flow/chip signoff ARR=first RUN=base9 RECORD=1`, the whole
+configuration, ran in the release checkout beside the trunk:
+
+    FAIL  slack        37 of 42 items passed
+    SIGNOFF FAIL chip-first-base9 (not signed off): 21 passed; failed: slack;
+      open: routing, drc, lvs, parasitics, exceptions
+
+as in runs/release-1.1.md (the stock tree fails setup in half mode,
+-337.9 ps).
+
+The release checkout's own signoff of `trunk15` had not finished when this
+record was written. The same database was signed off from the working
+checkout of runs/engine-spread.md (`make -C flow/chip signoff ARR=first
+RUN=trunk15 CORES=4 RECORD=1`, signoff 1.6d). Its `5_3_fillcell.odb`,
+`6_final.odb` and `6_final.v` are byte-identical to the release
+checkout's; the two GDS streams differ in 1,584 bytes, starting in the
+header's date, and were not compared further.
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  mutants      2 of 2 items passed, 4405 s
+    OPEN  drc          3 of 4 items passed, 7200 s
+    OPEN  parasitics, exceptions, routing, lvs (each on its pending row)
+    FAIL  levels       0 of 3 items passed
+            fail tile: no run of its own has judged this GDS
+    SIGNOFF FAIL chip-first-trunk15 (not signed off): 21 passed; failed: levels
+
+`levels` failed there only because the partitions' own signoff runs were
+made in the release checkout and not in the working checkout; in the
+release checkout, whose partition runs passed, `base9` passed it. The
+figures of both runs are in runs/signoff.csv.
+
+## Not run or not finished
+
+The release checkout's signoff of `trunk15` and the placement picture at
+the end of `make full-first`, the second chip (`make full`'s second half),
+and the netlist drop.
