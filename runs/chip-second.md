@@ -256,3 +256,28 @@ bits, 712 registers whose next state differs, and two more coders.
 - The guide check and the cross-check of `trunk2`; signoff of `base2`.
 - A design file and bench for the second arrangement, which its signoff needs.
 - The first chip's held-net route at `u_coder1/rst_n`.
+
+## `trunk3`: spare levels
+
+The second chip was placed again (`make -C flow/chip place ARR=second
+CORES=3`, from the same sources as `base2`'s placement) and its trunk built
+with the spare-level engine of 600a6a6 (`make -C flow/trunk trunk
+ARR=second RUN=trunk3 CORES=3`; engine 835 s on a shared machine, common
+targets 541.9 / 301.4 ps at SS / FF against `trunk2`'s 597.1 / 341.4 ps,
+every build check met, the divider pin at 20.0 ps against the 39.0 ps
+share). `base2` and its database were gone with the machine, so the new
+placement could not be compared with it byte for byte, no stock run was
+made on it, and the figures below are set beside `base2`'s recorded ones,
+not judged by `tests/e2e/compare.py`:
+
+| figure | `trunk3` | `trunk2` | stock `base2` (recorded) |
+|---|---|---|---|
+| skew func SS / FF (ps) | 7.4 / 7.4 | 17.2 / 8.2 | 76.5 / 52.2 |
+| skew half SS / FF (ps) | 9.4 / 10.2 | 18.1 / 14.0 | 541.5 / 297.8 |
+| setup WNS / TNS func SS (ps) | -20.5 / -61.9 | -23.8 / -110.1 | -26.7 / -238.0 |
+| setup WNS func FF (ps) | +111.0 | +103.3 | +126.3 |
+| hold WNS func SS / FF (ps) | +8.8 / +10.6 | +13.8 / +10.3 | +4.1 / -17.1 |
+| trunk capacitance at SS (fF) | 260.3, 23.8% less | 282.8, 17.2% less | 341.6 |
+| router DRC violations | 0 | 0 | |
+
+Setup WNS at FF stays short of the stock tree's, as with `trunk2`.
