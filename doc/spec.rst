@@ -219,6 +219,8 @@ option                 default meaning
 ``--threads``          1       worker threads
 ``--register-window``  0.03    window of the top's registers around their
                                mean, as a fraction of the period
+``--register-offset``  0.005   aim of the registers' mean around the common
+                               target, as a fraction of the period
 ====================== ======= ===============================================
 
 Errors name the object and stop the engine before any output is written:
@@ -808,6 +810,22 @@ The engine holds every top register within W = 0.03 of the period (22.5 ps,
 and a register outside it fails the build. The remaining 7.5 ps of
 signoff's limit is left for the model's error on register arrivals, which
 refinement does not correct.
+
+The partitions' registers stand at the common target, so the top's
+registers that exchange data with them lose slack by their mean's distance
+from it. A mean after the target costs setup on the paths they launch into
+the partitions and hold on the paths they capture from them, and a mean
+before it costs the other two. On run ``trunk15`` the model put the mean
+16.4 ps after the target at func SS, inside the 0.8 W that the build then
+aimed for, and the routed chip measured it 27 ps after the ports; setup at
+func SS and hold at FF came 3.7 and 0.4 ps short of the stock tree's. The
+build therefore aims the mean of the registers on register trees at the
+common target within 0.005 of the period (3.75 ps, ``--register-offset``)
+at every corner in the late view, with the same resizing and cut-in steps
+that hold the window. A register on a trunk net, such as the divider flop,
+is clock logic and is left out of that mean. The check ``register offset``
+lists the offset for each mode and corner, and fails a build whose offset
+exceeds W in any of them.
 
 The registers that the clock root drives today hang below the buffer that
 the root drives, the trunk's top buffer, through one buffer of their own

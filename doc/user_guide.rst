@@ -375,6 +375,11 @@ option                 when to change it
                        attempts' spread falls with each extra level
 ``--threads``          read and checked, but not used at this commit: the
                        engine runs on one thread
+``--register-window``  a chip whose signoff limit on the registers' spread
+                       around their mean is wider or narrower than 30 ps
+``--register-offset``  widen it where the register tree cannot reach the
+                       common target at any size, which the check ``register
+                       offset`` reports
 ====================== =========================================================
 
 Tcl package
@@ -558,6 +563,10 @@ that run had no port out of bound.
      - a leaf net gives a register more than the typical corner's limit (60 ps), or a trunk net gives a register clock pin such as the divider's more than 0.65 of it
    * - ``stage count``
      - two ports of one mode have different stage counts (the detail lists the counts of each mode)
+   * - ``register window``
+     - a top register stands more than W (0.03 of the period) from the registers' mean
+   * - ``register offset``
+     - in a build, the mean of the registers on register trees stands more than W from the common target at a corner (the detail lists each mode and corner)
    * - ``buffers on free sites``
      - a buffer does not stand on free row sites
    * - ``guides on free resources``

@@ -22,6 +22,9 @@ pub struct Options {
     /// window of the top's register arrivals around their mean, as a
     /// fraction of the period
     pub register_window: f64,
+    /// distance of the registers' mean from the common target that the
+    /// register tree aims within, as a fraction of the period
+    pub register_offset: f64,
 }
 
 impl Default for Options {
@@ -32,6 +35,7 @@ impl Default for Options {
             max_extra_levels: 2,
             threads: 1,
             register_window: 0.03,
+            register_offset: 0.005,
         }
     }
 }
@@ -186,6 +190,7 @@ pub fn settings(bundle: &Bundle, options: &Options) -> Result<Settings> {
         input_slew_ps: 30.0,
         weight_ps: 20.0,
         register_window_ps: options.register_window * bundle.manifest.period_ps,
+        register_offset_ps: options.register_offset * bundle.manifest.period_ps,
     })
 }
 
@@ -2684,7 +2689,17 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
         }
         draw_register_detours(trunk, bundle, router, no_wire, wire_of);
         // aimed inside the window, since the trunk still moves after the join
-        balance_registers(trunk, bundle, settings, router, sites, counter, targets, 0.8 * settings.register_window_ps)?;
+        balance_registers(
+            trunk,
+            bundle,
+            settings,
+            router,
+            sites,
+            counter,
+            targets,
+            0.8 * settings.register_window_ps,
+            settings.register_offset_ps,
+        )?;
         Ok(())
     };
     let fractions = [0.6, 0.85, 1.0];
@@ -2819,6 +2834,27 @@ pub fn register_window_of(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timing
     out
 }
 
+/// Mean arrival of the registers on register trees, those whose driver's
+/// net reaches no partition port, for each slot that has any. A register
+/// on a trunk net, such as the divider flop, is clock logic and stands
+/// where its leg puts it.
+pub fn register_tree_means(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: &[dme::SlotTiming]) -> HashMap<usize, f64> {
+    let reach = reachable(trunk, bundle);
+    let feeds = feeds_port(trunk, bundle);
+    let registers: Vec<usize> = (0..trunk.nodes.len())
+        .filter(|&n| reach[n] && matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register))
+        .filter(|&n| trunk.driver_of(n).is_some_and(|d| !feeds[d]))
+        .collect();
+    let mut out = HashMap::new();
+    for s in 0..slots.len() {
+        let arrivals: Vec<f64> = registers.iter().filter_map(|&n| timings[s].arrival[n]).collect();
+        if !arrivals.is_empty() {
+            out.insert(s, arrivals.iter().sum::<f64>() / arrivals.len() as f64);
+        }
+    }
+    out
+}
+
 /// Resizes the buffers of the register trees, one step at a time, until
 /// every register of every late slot stands within `window_ps` of the
 /// registers' mean arrival, and the mean as near the common target, or no
@@ -2837,6 +2873,7 @@ pub fn balance_registers(
     counter: &mut usize,
     targets: &HashMap<(usize, View), f64>,
     window_ps: f64,
+    offset_ps: f64,
 ) -> Result<usize> {
     let late: Vec<Slot> = settings.slots.iter().copied().filter(|s| s.view == View::Late).collect();
     let feeds = feeds_port(trunk, bundle);
@@ -2849,7 +2886,7 @@ pub fn balance_registers(
     }
     let held: Vec<f64> = settings.max_slew_ps.iter().map(|s| 0.5 * s).collect();
     // sum over the late slots of how far the window reaches past its limit,
-    // and its mean past the same distance from the common target, plus ten
+    // and its mean past the offset aim from the common target, plus ten
     // times the mean distance by which a register stands outside the window.
     // Two branches level at one end of the window can only move one at a
     // time, and a large group brought in shifts the mean against the ends,
@@ -2857,8 +2894,13 @@ pub fn balance_registers(
     let count = registers.len() as f64;
     let excess = |trunk: &Trunk, t: &[dme::SlotTiming]| -> f64 {
         let mut sum = 0.0;
+        let tree_means = register_tree_means(trunk, bundle, &late, t);
         for (s, low, mean, high) in register_window(trunk, bundle, &late, t) {
-            let target = targets.get(&(late[s].corner, View::Late)).copied().unwrap_or(mean);
+            let target = targets.get(&(late[s].corner, View::Late)).copied();
+            let offset = match (tree_means.get(&s), target) {
+                (Some(m), Some(t)) => m - t,
+                _ => 0.0,
+            };
             let outside: f64 = registers
                 .iter()
                 .filter_map(|&r| t[s].arrival[r])
@@ -2866,7 +2908,7 @@ pub fn balance_registers(
                 .sum();
             sum += (high - mean - window_ps).max(0.0)
                 + (mean - low - window_ps).max(0.0)
-                + ((mean - target).abs() - window_ps).max(0.0)
+                + (offset.abs() - offset_ps).max(0.0)
                 + 10.0 * outside / count;
         }
         sum
@@ -2901,19 +2943,24 @@ pub fn balance_registers(
         // the registers outside the window or farthest from the mean on
         // each side, and which way their own buffers should move
         let mut ends: Vec<(usize, bool)> = Vec::new();
+        let tree_means = register_tree_means(trunk, bundle, &late, &timings);
         for &(s, low, mean, high) in &register_window(trunk, bundle, &late, &timings) {
-            let target = targets.get(&(late[s].corner, View::Late)).copied().unwrap_or(mean);
+            let target = targets.get(&(late[s].corner, View::Late)).copied();
+            let offset = match (tree_means.get(&s), target) {
+                (Some(m), Some(t)) => m - t,
+                _ => 0.0,
+            };
             for &r in &registers {
                 let Some(a) = timings[s].arrival[r] else { continue };
                 // a mean off the target moves the buffers above the latest
                 // or earliest registers, which include the shared ones
-                let off = (mean - target).abs() > window_ps;
+                let off = offset.abs() > offset_ps;
                 let late_end = a >= high - 0.25 * (high - mean - window_ps).max(1.0);
                 let early_end = a <= low + 0.25 * (mean - low - window_ps).max(1.0);
-                if a > mean + window_ps || (off && mean > target && late_end) {
+                if a > mean + window_ps || (off && offset > 0.0 && late_end) {
                     ends.push((r, true));
                 }
-                if a < mean - window_ps || (off && mean < target && early_end) {
+                if a < mean - window_ps || (off && offset < 0.0 && early_end) {
                     ends.push((r, false));
                 }
             }
@@ -3747,6 +3794,35 @@ fn build_report(
         "register window",
         window_bad.is_empty(),
         summary(&window_bad, &format!("every register within {window:.1} ps of {against}")),
+    );
+    // offset of the registers' mean from the common target, late view
+    let mut offsets = Vec::new();
+    let mut offset_ok = true;
+    let mut tree_means: Vec<(usize, f64)> = register_tree_means(trunk, bundle, &settings.slots, &f.timings).into_iter().collect();
+    tree_means.sort_by_key(|&(s, _)| s);
+    for (s, mean) in tree_means {
+        let slot = settings.slots[s];
+        if slot.view != View::Late {
+            continue;
+        }
+        let Some(&target) = f.targets.get(&(slot.corner, View::Late)) else { continue };
+        let offset = mean - target;
+        offset_ok &= offset.abs() <= window + 1e-6;
+        offsets.push(format!(
+            "{}/{} {:+.1} ps",
+            bundle.modes[slot.mode].name,
+            bundle.corners[slot.corner].name,
+            offset
+        ));
+    }
+    report.check(
+        "register offset",
+        offset_ok || command != "build",
+        if offsets.is_empty() {
+            "no registers on register trees".to_string()
+        } else {
+            format!("registers' mean from the common target: {}", offsets.join(", "))
+        },
     );
     let site_errors = site_check(bundle, trunk);
     report.check("buffers on free sites", site_errors.is_empty(), summary(&site_errors, "every buffer on free row sites"));

@@ -622,6 +622,8 @@ pub struct Settings {
     pub weight_ps: f64,
     /// window of the top's register arrivals around their mean, ps
     pub register_window_ps: f64,
+    /// aim of the registers' mean around the common target, ps
+    pub register_offset_ps: f64,
 }
 
 /// Bottom-up construction: merging and promotion with names handed out in order.

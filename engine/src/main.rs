@@ -20,6 +20,7 @@ options:
   --margin F           slew and capacitance margin (0.10)
   --max-extra-levels N extra stage levels tried before a port is out of bound (2)
   --register-window F  top registers' window around their mean as a fraction of the period (0.03)
+  --register-offset F  aim of the registers' mean around the common target as a fraction of the period (0.005)
   --threads N          worker threads (1)";
 
 #[derive(Debug, Default)]
@@ -79,6 +80,7 @@ fn parse_arguments(args: &[String]) -> Result<Arguments> {
             "--build-fraction" => parsed.options.build_fraction = number(0.01, 1.0)?,
             "--margin" => parsed.options.margin = number(0.0, 0.5)?,
             "--register-window" => parsed.options.register_window = number(0.0, 0.5)?,
+            "--register-offset" => parsed.options.register_offset = number(0.0, 0.5)?,
             "--max-extra-levels" => parsed.options.max_extra_levels = count(0)?,
             "--threads" => parsed.options.threads = count(1)? as usize,
             _ => return Err(Error::input(format!("unknown option {flag}\n{USAGE}"))),
