@@ -4685,7 +4685,16 @@ MACRO DIV\n  CLASS CORE ;\n  SIZE 1.08 BY 0.27 ;\n  SITE core ;\n\
             let listed = report.out_of_bound.iter().any(|o| o.scenario.starts_with(&format!("{}/{}", s.mode, s.corner)));
             assert!(s.skew_ps <= 0.4 * 22.5 + 1e-6 || listed, "{} {} skew {}", s.mode, s.corner, s.skew_ps);
         }
-        assert!(report.checks.iter().filter(|c| c.name != "engine skew").all(|c| c.pass));
+        // the one register beside the root takes buffer delay, which is about
+        // twice as slow at SS, against 1.4 for the ports here, so it stands
+        // 36 ps early at FF and its build fails the register offset
+        assert!(report
+            .checks
+            .iter()
+            .filter(|c| c.name != "engine skew" && c.name != "register offset")
+            .all(|c| c.pass));
+        let offset = report.checks.iter().find(|c| c.name == "register offset").unwrap();
+        assert!(!offset.pass && offset.detail.contains("func/fast"), "{}", offset.detail);
         // the tile outside the mux has one delay in both modes
         let arrival = |mode: &str, corner: &str| {
             report
