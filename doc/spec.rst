@@ -219,7 +219,7 @@ option                 default meaning
 ``--threads``          1       worker threads
 ``--register-window``  0.03    window of the top's registers around their
                                mean, as a fraction of the period
-``--register-offset``  0.005   aim of the registers' mean around the common
+``--register-offset``  0.024   aim of the registers' mean around the common
                                target, as a fraction of the period
 ====================== ======= ===============================================
 
@@ -815,17 +815,26 @@ The partitions' registers stand at the common target, so the top's
 registers that exchange data with them lose slack by their mean's distance
 from it. A mean after the target costs setup on the paths they launch into
 the partitions and hold on the paths they capture from them, and a mean
-before it costs the other two. On run ``trunk15`` the model put the mean
-16.4 ps after the target at func SS, inside the 0.8 W that the build then
-aimed for, and the routed chip measured it 27 ps after the ports; setup at
-func SS and hold at FF came 3.7 and 0.4 ps short of the stock tree's. The
-build therefore aims the mean of the registers on register trees at the
-common target within 0.005 of the period (3.75 ps, ``--register-offset``)
-at every corner in the late view, with the same resizing and cut-in steps
-that hold the window. A register on a trunk net, such as the divider flop,
-is clock logic and is left out of that mean. The check ``register offset``
-lists the offset for each mode and corner, and fails a build whose offset
-exceeds W in any of them.
+before it costs the other two. The build aims the mean of the registers on
+register trees at the common target within 0.024 of the period (18 ps, 0.8 W,
+``--register-offset``) at every corner in the late view, with the same
+resizing and cut-in steps that hold the window. A register on a trunk net,
+such as the divider flop, is clock logic and is left out of that mean. The
+check ``register offset`` lists the offset for each mode and corner, and
+fails a build whose offset exceeds W in any of them.
+
+The mean cannot stand at the target at both corners. A register tree's
+delay is mostly buffer delay, about twice as slow at SS as at FF, while a
+port's arrival includes its partition's own tree and is 1.79 times as slow
+on the first chip. Its build puts the mean 16.4 ps after the target at SS
+and 18.3 ps before it at FF. An aim of 0.005 of the period moved the mean to
++5.2 and -22.4 ps (run ``trunk16``), and the routed chip lost 0.5 ps of
+setup at func SS and 2.9 ps of hold at FF against ``trunk15``, because the
+top's worst paths do not cross into a partition. The setup path runs from a
+chip input to a register ahead of the mean (``stat_valid`` to
+``read_address[5]``) and the hold path from a register into the statistics
+memory (``log_entry[3]`` to ``u_stats/wd_in[3]``), so both follow the
+register window and the model's error on it.
 
 The registers that the clock root drives today hang below the buffer that
 the root drives, the trunk's top buffer, through one buffer of their own

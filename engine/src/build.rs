@@ -35,7 +35,7 @@ impl Default for Options {
             max_extra_levels: 2,
             threads: 1,
             register_window: 0.03,
-            register_offset: 0.005,
+            register_offset: 0.024,
         }
     }
 }

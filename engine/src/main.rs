@@ -20,7 +20,7 @@ options:
   --margin F           slew and capacitance margin (0.10)
   --max-extra-levels N extra stage levels tried before a port is out of bound (2)
   --register-window F  top registers' window around their mean as a fraction of the period (0.03)
-  --register-offset F  aim of the registers' mean around the common target as a fraction of the period (0.005)
+  --register-offset F  aim of the registers' mean around the common target as a fraction of the period (0.024)
   --threads N          worker threads (1)";
 
 #[derive(Debug, Default)]

@@ -8,8 +8,9 @@ use calamansi::tree::Tree;
 use common::{build_files, raise_latency, two_mode_case, Case};
 use std::collections::BTreeMap;
 
-/// The aim of the register trees' mean around the common target, 0.005 of
-/// the period, and the register window W, 0.03 of it.
+/// A tight aim of the register trees' mean around the common target, 0.005
+/// of the period as given by --register-offset, and the register window W,
+/// 0.03 of it.
 fn aim(bundle: &Bundle) -> f64 {
     0.005 * bundle.manifest.period_ps
 }
@@ -115,7 +116,7 @@ fn register_mean_of_far_clusters_stands_within_the_aim_of_the_common_target() {
     let case = with_clusters("offset-far", &FAR);
     let bundle = case.load().unwrap();
     assert!((aim(&bundle) - 3.75).abs() < 1e-9, "the aim at 750 ps is 3.75 ps, here {}", aim(&bundle));
-    let (_, report) = build_files(&case, "out", &[]);
+    let (_, report) = build_files(&case, "out", &["--register-offset", "0.005"]);
     print_offsets("far clusters", &report);
 
     let check = offset_check(&report);
