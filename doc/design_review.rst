@@ -268,7 +268,7 @@ specification, the others not yet.
        register tree close the offset, because they delay every register
        alike and keep the window. Eco moves the offset back with the target
        the same way.
-     - *open*; a fix in the engine, run on the first chip as ``trunk11``, lost 6 of 29 bars and was not merged (runs/chip-first-grid.md)
+     - *open*; a fix in the engine, run on the first chip as ``trunk11``, lost 6 of 29 bars and was not merged (runs/chip-first-grid.md); the offset is now reported by the check ``register offset`` (engine/tests/register_offset.rs), and an aim of 3.75 ps (``trunk16``) cost 0.5 ps of setup and 2.9 ps of hold, since the top's worst paths do not reach a partition (runs/chip-first-offset.md)
    * - T2
      - The 7.5 ps left for the model's error on register arrivals is less
        than measured. The ``trunk8`` build placed its registers from -16.6 to
