@@ -4,6 +4,7 @@ package require json::write
 namespace eval calamansi {
   variable home [file dirname [file normalize [info script]]]
   variable threads 2
+  variable sessions 0
 }
 
 proc calamansi::fail {command message} {
@@ -109,11 +110,29 @@ proc calamansi::run_worker {command task job folder} {
   return [lindex [run_workers $command [list $task $job] $folder] 0]
 }
 
-# sessions side by side, given as task and job pairs, results in their order
+# sessions side by side, given as task and job pairs, results in their order;
+# a positive sessions variable caps how many run at once, since every
+# session loads the whole database
 proc calamansi::run_workers {command tasks folder} {
+  variable sessions
+  file mkdir $folder
+  set size [expr {$sessions > 0 ? 2 * $sessions : [llength $tasks]}]
+  set results {}
+  set failures {}
+  for {set first 0} {$first < [llength $tasks]} {incr first $size} {
+    lassign [run_batch [lrange $tasks $first [expr {$first + $size - 1}]] $folder] done failed
+    lappend results {*}$done
+    lappend failures {*}$failed
+  }
+  if {[llength $failures]} {
+    fail $command [join $failures \n]
+  }
+  return $results
+}
+
+proc calamansi::run_batch {tasks folder} {
   variable home
   variable threads
-  file mkdir $folder
   set sessions {}
   set failures {}
   foreach {task job} $tasks {
@@ -151,10 +170,7 @@ proc calamansi::run_workers {command tasks folder} {
     }
     lappend results [read_text $result_file]
   }
-  if {[llength $failures]} {
-    fail $command [join $failures \n]
-  }
-  return $results
+  return [list $results $failures]
 }
 
 proc calamansi::block {command} {

@@ -163,7 +163,8 @@ proc calamansi::scenario_figures {mode corner result} {
     skew_ps [expr {max($skew_late, $skew_early)}] \
     mixed_skew_ps [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}] \
     stages $stages same_stages [expr {[llength $stages] == 1}] \
-    registers [dict get $result registers] nets [dict get $result nets] violations [dict get $result violations] \
+    registers [dict get $result registers] register_pins [dict get $result register_pins] \
+    nets [dict get $result nets] violations [dict get $result violations] \
     setup [dict get $result setup] hold [dict get $result hold] \
     period [dict get $result period] design [dict get $result design]]
 }
@@ -264,6 +265,7 @@ proc calamansi::measure_session {job} {
 
   # window of the top's register clock arrivals
   set arrivals {late {} early {}}
+  set register_pins {}
   dict for {ref sink} $sinks {
     if {[dict get $sink kind] ne "register" || [lindex $ref 0] eq "PIN"
         || [lindex $ref 0] in [dict get $job clock_cells]} {
@@ -273,8 +275,11 @@ proc calamansi::measure_session {job} {
     if {![llength [get_property $object clocks]]} {
       continue
     }
-    dict lappend arrivals late [get_property $object arrival_max_rise]
-    dict lappend arrivals early [get_property $object arrival_min_rise]
+    set late [get_property $object arrival_max_rise]
+    set early [get_property $object arrival_min_rise]
+    dict lappend arrivals late $late
+    dict lappend arrivals early $early
+    lappend register_pins [list {*}$ref $late $early]
   }
   set registers {}
   foreach view {late early} {
@@ -332,7 +337,8 @@ proc calamansi::measure_session {job} {
     tns_ps [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
   set hold [dict create wns_ps [expr {1e12 * [sta::worst_slack_cmd min]}] \
     tns_ps [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
-  return [dict create ports $ports registers $registers nets $net_figures violations $violations \
+  return [dict create ports $ports registers $registers register_pins $register_pins \
+    nets $net_figures violations $violations \
     setup $setup hold $hold period [lindex $periods 0] design [$block getName]]
 }
 
@@ -440,9 +446,18 @@ proc calamansi::measure_json {report} {
   set timing {}
   set stage_counts {}
   set violations {}
+  set register_arrivals {}
   dict for {name scenario} [dict get $report scenarios] {
     set mode [dict get $scenario mode]
     set corner [dict get $scenario corner]
+    foreach view {late early} {
+      set column [expr {$view eq "late" ? 2 : 3}]
+      set pins {}
+      foreach pin [dict get $scenario register_pins] {
+        lappend pins [jo inst [js [lindex $pin 0]] pin [js [lindex $pin 1]] arrival_ps [jn [lindex $pin $column]]]
+      }
+      lappend register_arrivals [jo mode [js $mode] corner [js $corner] view [js $view] registers [ja {*}$pins]]
+    }
     foreach view {late early} {
       set ports {}
       set counts {}
@@ -523,7 +538,7 @@ proc calamansi::measure_json {report} {
     derate [jn [dict get $report derate]] scenarios [ja {*}$views] mixed [ja {*}$mixed] \
     skew [ja {*}$skew] stage_counts [jo {*}$counts_json] trunk_violations [jo {*}$violations_json] \
     capacitance_corner [js [dict get $report capacitance_corner]] capacitance [jo {*}$capacitance] \
-    timing [ja {*}$timing] drc $drc_json]
+    timing [ja {*}$timing] drc $drc_json register_arrivals [ja {*}$register_arrivals]]
 }
 
 proc calamansi::measure_text {report} {

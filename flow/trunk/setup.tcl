@@ -39,3 +39,6 @@ foreach view $views {
 }
 set buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
   BUFx16f_ASAP7_75t_R}
+if {[info exists ::env(TRUNK_SESSIONS)]} {
+  set calamansi::sessions $::env(TRUNK_SESSIONS)
+}

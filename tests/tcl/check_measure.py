@@ -4,7 +4,7 @@ import sys
 report = json.load(open(sys.argv[1]))
 problems = []
 for key in ["format", "design", "odb", "bound_ps", "scenarios", "mixed", "skew", "stage_counts",
-            "trunk_violations", "capacitance", "timing", "drc"]:
+            "trunk_violations", "capacitance", "timing", "drc", "register_arrivals"]:
     if key not in report:
         problems.append(f"no {key}")
 if len(report["scenarios"]) != 8:
@@ -25,6 +25,19 @@ if report["capacitance"]["trunk"]["nets"] != 8:
     problems.append(f"{report['capacitance']['trunk']['nets']} trunk nets, expected 8")
 if report["drc"]["count"] != 0:
     problems.append(f"DRC {report['drc']}")
+# every register's arrival, matching the window of its scenario
+arrivals = {(r["mode"], r["corner"], r["view"]): r["registers"] for r in report.get("register_arrivals", [])}
+for scenario in report["scenarios"]:
+    key = (scenario["mode"], scenario["corner"], scenario["view"])
+    window = scenario["registers"]
+    pins = [r["arrival_ps"] for r in arrivals.get(key, [])]
+    if len(pins) != window["count"]:
+        problems.append(f"{'/'.join(key)} lists {len(pins)} register arrivals, its window counts {window['count']}")
+    elif pins:
+        mean = sum(pins) / len(pins)
+        for name, value in [("min_ps", min(pins)), ("mean_ps", mean), ("max_ps", max(pins))]:
+            if abs(value - window[name]) > 0.01:
+                problems.append(f"{'/'.join(key)} register {name} {window[name]} against {value:.3f} from the arrivals")
 if problems:
     print("\n".join(problems))
     sys.exit(1)
