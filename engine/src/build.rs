@@ -2819,6 +2819,38 @@ pub fn register_window_of(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timing
     out
 }
 
+/// Whether a step on a register tree at `changed` keeps it legal: no net
+/// that leads to no partition port may pass half the slew limit, or its own
+/// slew where it already stood above that, and a leaf net keeps 0.9 of the
+/// register slew limit at typical.
+#[allow(clippy::too_many_arguments)]
+pub fn register_step_legal(
+    trunk: &Trunk,
+    bundle: &Bundle,
+    settings: &Settings,
+    feeds: &[bool],
+    slots: &[Slot],
+    before: &[dme::SlotTiming],
+    after: &[dme::SlotTiming],
+    changed: usize,
+) -> Result<bool> {
+    let slews_ok = after.iter().zip(before).enumerate().all(|(s, (timing, now))| {
+        let held = 0.5 * settings.max_slew_ps[slots[s].corner];
+        timing.nets.iter().all(|n| {
+            let was = now.nets.iter().find(|m| m.driver == n.driver).map_or(0.0, |m| m.max_slew_ps);
+            feeds.get(n.driver).copied().unwrap_or(false) || n.max_slew_ps <= held.max(was + 1e-6)
+        })
+    });
+    if !slews_ok {
+        return Ok(false);
+    }
+    if trunk.nodes[changed].kind == Kind::Leaf {
+        let slew = typical_slew(bundle, trunk, changed, settings.input_slew_ps)?;
+        return Ok(slew <= 0.9 * bundle.typical.max_register_slew_ps);
+    }
+    Ok(true)
+}
+
 /// Resizes the buffers of the register trees, one step at a time, until
 /// every register of every late slot stands within `window_ps` of the
 /// registers' mean arrival, and the mean as near the common target, or no
@@ -2847,7 +2879,6 @@ pub fn balance_registers(
     if registers.is_empty() {
         return Ok(0);
     }
-    let held: Vec<f64> = settings.max_slew_ps.iter().map(|s| 0.5 * s).collect();
     // sum over the late slots of how far the window reaches past its limit,
     // and its mean past the same distance from the common target, plus ten
     // times the mean distance by which a register stands outside the window.
@@ -2872,23 +2903,8 @@ pub fn balance_registers(
         sum
     };
     let better = |value: f64, than: f64| value < than - 0.1;
-    // no register net may pass half the slew limit, or its own slew where
-    // it already stands above that
     let legal = |t: &Trunk, before: &[dme::SlotTiming], timings: &[dme::SlotTiming], changed: usize| -> Result<bool> {
-        let slews_ok = timings.iter().zip(before).enumerate().all(|(s, (timing, now))| {
-            timing.nets.iter().all(|n| {
-                let was = now.nets.iter().find(|m| m.driver == n.driver).map_or(0.0, |m| m.max_slew_ps);
-                feeds.get(n.driver).copied().unwrap_or(false) || n.max_slew_ps <= held[late[s].corner].max(was + 1e-6)
-            })
-        });
-        if !slews_ok {
-            return Ok(false);
-        }
-        if t.nodes[changed].kind == Kind::Leaf {
-            let slew = typical_slew(bundle, t, changed, settings.input_slew_ps)?;
-            return Ok(slew <= 0.9 * bundle.typical.max_register_slew_ps);
-        }
-        Ok(true)
+        register_step_legal(t, bundle, settings, &feeds, &late, before, timings, changed)
     };
     let mut steps = 0;
     let mut added = 0;
@@ -4384,6 +4400,27 @@ pub fn report_text(report: &Report) -> String {
     }
     for o in &report.out_of_bound {
         let _ = writeln!(text, "out of bound {}/{} {}: {}", o.inst, o.pin, o.scenario, o.reason);
+    }
+    for w in &report.register_windows {
+        let span = |s: &report::RegisterSpan| format!("{:+.1} to {:+.1} ps around {:.1} ps", s.min_ps - s.mean_ps, s.max_ps - s.mean_ps, s.mean_ps);
+        let _ = writeln!(
+            text,
+            "corrected registers {}/{}/{}: {} pins, {} before, {} after",
+            w.mode,
+            w.corner,
+            w.view,
+            w.count,
+            span(&w.before),
+            span(&w.after)
+        );
+    }
+    if let Some(nets) = &report.register_nets {
+        if nets.is_empty() {
+            let _ = writeln!(text, "register nets changed: none");
+        }
+        for n in nets {
+            let _ = writeln!(text, "register net {} changed: {} from {} to {}", n.net, n.driver, n.from, n.to);
+        }
     }
     for check in &report.checks {
         let _ = writeln!(text, "{:<4} {:<28} {}", if check.pass { "pass" } else { "FAIL" }, check.name, check.detail);

@@ -34,11 +34,29 @@ pub struct MeasuredScenario {
 }
 
 #[derive(Clone, Debug, Deserialize)]
+pub struct MeasuredRegister {
+    pub inst: String,
+    pub pin: String,
+    pub arrival_ps: f64,
+}
+
+#[derive(Clone, Debug, Deserialize)]
+pub struct MeasuredRegisters {
+    pub mode: String,
+    pub corner: String,
+    #[serde(default)]
+    pub view: Option<String>,
+    pub registers: Vec<MeasuredRegister>,
+}
+
+#[derive(Clone, Debug, Deserialize)]
 pub struct Measured {
     pub format: String,
     #[serde(default)]
     pub design: Option<String>,
     pub scenarios: Vec<MeasuredScenario>,
+    #[serde(default)]
+    pub register_arrivals: Option<Vec<MeasuredRegisters>>,
 }
 
 pub fn read_measured(path: &Path) -> Result<Measured> {
@@ -493,6 +511,315 @@ fn corrected(timings: &[dme::SlotTiming], corrections: &Corrections) -> Vec<dme:
         .collect()
 }
 
+/// The measured slot of a mode, corner and view, and every slot its error
+/// corrects: a late view whose early twin was not measured corrects both.
+fn measured_slots(bundle: &Bundle, slots: &[Slot], mode: &str, corner: &str, view: Option<&str>, early_given: bool) -> Result<(usize, Vec<usize>)> {
+    let mode = bundle
+        .mode_index(mode)
+        .ok_or_else(|| Error::input(format!("measurement: mode {mode} is not in the bundle")))?;
+    let corner = bundle
+        .corner_index(corner)
+        .ok_or_else(|| Error::input(format!("measurement: corner {corner} is not in the bundle")))?;
+    let view = match view {
+        None | Some("late") => View::Late,
+        Some("early") => View::Early,
+        Some(other) => return Err(Error::input(format!("measurement: unknown view {other}"))),
+    };
+    let slot_of = |view: View| {
+        slots
+            .iter()
+            .position(|x| *x == Slot { mode, corner, view })
+            .ok_or_else(|| Error::internal("slot list"))
+    };
+    let measured = slot_of(view)?;
+    if view == View::Late && !early_given {
+        Ok((measured, vec![measured, slot_of(View::Early)?]))
+    } else {
+        Ok((measured, vec![measured]))
+    }
+}
+
+/// Register clock pins of the root's own tree, those behind a clock-logic
+/// cell left out.
+pub fn root_registers(trunk: &Trunk, bundle: &Bundle) -> Vec<usize> {
+    let reach = build::reachable(trunk, bundle);
+    let under_root = |n: usize| {
+        let mut top = n;
+        while let Some(p) = trunk.nodes[top].parent {
+            top = p;
+        }
+        top == trunk.root
+    };
+    (0..trunk.nodes.len())
+        .filter(|&n| reach[n] && matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register))
+        .filter(|&n| under_root(n))
+        .collect()
+}
+
+/// Measured minus modelled clock arrival of every register in every slot,
+/// or None when the measurement holds no register arrivals. The clock pin
+/// of a clock-logic cell, such as the divider flop, is not measured and
+/// keeps its modelled arrival.
+pub fn register_corrections_of(bundle: &Bundle, trunk: &Trunk, model: &[dme::SlotTiming], slots: &[Slot], measured: &Measured) -> Result<Option<Corrections>> {
+    let Some(lists) = &measured.register_arrivals else {
+        return Ok(None);
+    };
+    let reach = build::reachable(trunk, bundle);
+    let mut pins: BTreeMap<(&str, &str), usize> = BTreeMap::new();
+    for (n, node) in trunk.nodes.iter().enumerate() {
+        if let Kind::Sink(s) = node.kind {
+            if reach[n] && bundle.sinks[s].kind == SinkKind::Register {
+                pins.insert((bundle.sinks[s].inst.as_str(), bundle.sinks[s].pin.as_str()), n);
+            }
+        }
+    }
+    let mut errors = Corrections::new();
+    for list in lists {
+        let early_given = lists
+            .iter()
+            .any(|l| l.mode == list.mode && l.corner == list.corner && l.view.as_deref() == Some("early"));
+        let (measured_slot, filled) = measured_slots(bundle, slots, &list.mode, &list.corner, list.view.as_deref(), early_given)?;
+        for register in &list.registers {
+            let node = *pins
+                .get(&(register.inst.as_str(), register.pin.as_str()))
+                .ok_or_else(|| Error::input(format!("measurement: register {}/{} is not in the tree", register.inst, register.pin)))?;
+            let Some(modelled) = model[measured_slot].arrival[node] else { continue };
+            for &s in &filled {
+                errors.insert((node, s), register.arrival_ps - modelled);
+            }
+        }
+    }
+    let logic: HashSet<&str> = bundle.clock_network.cells.iter().map(|c| c.inst.as_str()).collect();
+    for (s, timing) in model.iter().enumerate() {
+        for (&(inst, pin), &node) in &pins {
+            let Kind::Sink(k) = trunk.nodes[node].kind else { continue };
+            let active = bundle.sinks[k].active(slots[s].mode);
+            if active && timing.arrival[node].is_some() && !errors.contains_key(&(node, s)) && !logic.contains(inst) {
+                return Err(Error::input(format!(
+                    "measurement: no arrival of register {inst}/{pin} in {}",
+                    dme::slot_name(bundle, slots[s])
+                )));
+            }
+        }
+    }
+    Ok(Some(errors))
+}
+
+/// Timings with the measured errors added to the register arrivals.
+fn with_register_errors(timings: &[dme::SlotTiming], errors: &Corrections) -> Vec<dme::SlotTiming> {
+    let mut out = timings.to_vec();
+    for (&(node, s), &delta) in errors {
+        if let Some(a) = out[s].arrival[node].as_mut() {
+            *a += delta;
+        }
+    }
+    out
+}
+
+/// Earliest, mean and latest corrected register arrival of one slot.
+#[derive(Clone, Copy, Debug, PartialEq)]
+pub struct Window {
+    pub count: usize,
+    pub low: f64,
+    pub mean: f64,
+    pub high: f64,
+}
+
+impl Window {
+    pub fn half(&self) -> f64 {
+        (self.mean - self.low).max(self.high - self.mean)
+    }
+}
+
+/// Corrected window of every slot, and what the register refinement
+/// minimizes: over the slots, the larger side of the window, ten times
+/// what it stands outside `window_ps`, and the mean distance by which a
+/// register stands more than half of `window_ps` from the mean. The last
+/// term lets one of two branches at the same end of the window move alone.
+fn register_windows(registers: &[usize], timings: &[dme::SlotTiming], errors: &Corrections, window_ps: f64) -> (Vec<Option<Window>>, f64) {
+    let mut windows = Vec::new();
+    let mut cost = 0.0;
+    for (s, timing) in timings.iter().enumerate() {
+        let arrivals: Vec<f64> = registers
+            .iter()
+            .filter_map(|&r| timing.arrival[r].map(|a| a + errors.get(&(r, s)).copied().unwrap_or(0.0)))
+            .collect();
+        if arrivals.is_empty() {
+            windows.push(None);
+            continue;
+        }
+        let count = arrivals.len();
+        let mean = arrivals.iter().sum::<f64>() / count as f64;
+        let window = Window {
+            count,
+            low: arrivals.iter().copied().fold(f64::INFINITY, f64::min),
+            mean,
+            high: arrivals.iter().copied().fold(f64::NEG_INFINITY, f64::max),
+        };
+        let tail: f64 = arrivals.iter().map(|a| ((a - mean).abs() - 0.5 * window_ps).max(0.0)).sum::<f64>() / count as f64;
+        cost += window.half() + 10.0 * (window.half() - window_ps).max(0.0) + tail;
+        windows.push(Some(window));
+    }
+    (windows, cost)
+}
+
+/// A buffer of a register tree that the refinement resized.
+#[derive(Clone, Debug, PartialEq)]
+pub struct RegisterResize {
+    pub node: usize,
+    pub from: String,
+    pub to: String,
+}
+
+/// Smallest gain in the summed window of one register step, ps.
+const REGISTER_STEP_GAIN_PS: f64 = 0.2;
+
+/// Most register steps of one refinement.
+const MOST_REGISTER_STEPS: usize = 40;
+
+/// Farthest the corrected register mean may move in any slot, as a
+/// fraction of the register window.
+const MEAN_SHIFT_FRACTION: f64 = 0.5;
+
+/// Farthest a register beyond half the window may drift outwards, ps.
+const OUTER_DRIFT_PS: f64 = 1.0;
+
+/// Resizes the buffers of the register trees, best step first, so that the
+/// corrected register arrivals (model plus measured error) stand within the
+/// register window around their corrected mean in every slot and the
+/// window is as narrow as the sizes allow. Only a buffer whose driver's net
+/// reaches no partition port or clock-logic input is resized, so ports,
+/// trunk nets and reserves keep their timing. A resize keeps every route,
+/// and with it the measured error of the registers below. The corrected
+/// mean stays within half the window of where it was measured,
+/// because the top's input and output delays count from it and a stage
+/// above the whole register tree would otherwise buy a little width with a
+/// large shift. No register that stands more than half the window from the
+/// measured mean is taken more than 1 ps farther from it, so that a
+/// register at one end of a timing path is not traded for the width, while
+/// a resize may still load a neighbour's net a little. Steps that no longer
+/// pay for themselves at the end go back.
+pub fn correct_registers(trunk: &mut Trunk, bundle: &Bundle, settings: &dme::Settings, errors: &Corrections, threads: usize) -> Result<Vec<RegisterResize>> {
+    let slots = &settings.slots;
+    let window_ps = settings.register_window_ps;
+    let reach = build::reachable(trunk, bundle);
+    let trunk_nets = build::feeding(trunk, bundle, &[SinkKind::Partition, SinkKind::Logic]);
+    let feeds = build::feeds_port(trunk, bundle);
+    let registers = root_registers(trunk, bundle);
+    let movable: Vec<usize> = (0..trunk.nodes.len())
+        .filter(|&n| reach[n] && matches!(trunk.nodes[n].kind, Kind::Buffer | Kind::Leaf) && !trunk.nodes[n].reserve)
+        .filter(|&n| trunk.driver_of(n).is_some_and(|d| !trunk_nets[d]))
+        .filter(|&n| settings.buffers.contains(&trunk.nodes[n].master))
+        .collect();
+    if registers.is_empty() || movable.is_empty() {
+        return Ok(Vec::new());
+    }
+    let original: Vec<String> = movable.iter().map(|&n| trunk.nodes[n].master.clone()).collect();
+
+    let mut timings = build::evaluate_all(trunk, bundle, slots)?;
+    let (start, mut now) = register_windows(&registers, &timings, errors, window_ps);
+    let corrected_at = |t: &[dme::SlotTiming], s: usize, r: usize| t[s].arrival[r].map(|a| a + errors.get(&(r, s)).copied().unwrap_or(0.0));
+    let reach_of: Vec<Vec<f64>> = (0..slots.len())
+        .map(|s| {
+            let mean = start[s].map_or(0.0, |w| w.mean);
+            registers
+                .iter()
+                .map(|&r| corrected_at(&timings, s, r).map_or(f64::INFINITY, |a| (a - mean).abs().max(0.5 * window_ps)))
+                .collect()
+        })
+        .collect();
+
+    // a trial is legal when the register nets keep their slew limits and
+    // the mean stays where it was measured
+    let trial = |base: &Trunk, before: &[dme::SlotTiming], node: usize, master: &str| -> Result<Option<(f64, Vec<dme::SlotTiming>)>> {
+        let mut candidate = base.clone();
+        candidate.nodes[node].master = master.to_string();
+        let after = build::evaluate_all(&candidate, bundle, slots)?;
+        if !build::register_step_legal(&candidate, bundle, settings, &feeds, slots, before, &after, node)? {
+            return Ok(None);
+        }
+        let (windows, cost) = register_windows(&registers, &after, errors, window_ps);
+        let held = windows.iter().zip(&start).all(|(w, s)| match (w, s) {
+            (Some(w), Some(s)) => (w.mean - s.mean).abs() <= MEAN_SHIFT_FRACTION * window_ps,
+            _ => true,
+        });
+        let kept = (0..slots.len()).all(|s| {
+            let Some(mean) = start[s].map(|w| w.mean) else { return true };
+            registers
+                .iter()
+                .enumerate()
+                .all(|(i, &r)| corrected_at(&after, s, r).is_none_or(|a| (a - mean).abs() <= reach_of[s][i] + OUTER_DRIFT_PS))
+        });
+        Ok((held && kept).then_some((cost, after)))
+    };
+
+    for _ in 0..MOST_REGISTER_STEPS {
+        let choices: Vec<(usize, String)> = movable
+            .iter()
+            .flat_map(|&n| settings.buffers.iter().map(move |b| (n, b.clone())))
+            .filter(|(n, b)| *b != trunk.nodes[*n].master && fits(bundle, trunk, *n, b))
+            .collect();
+        let chunk = choices.len().div_ceil(threads.max(1)).max(1);
+        let base: &Trunk = trunk;
+        let before: &[dme::SlotTiming] = &timings;
+        let results: Vec<Result<Vec<Option<f64>>>> = std::thread::scope(|scope| {
+            let handles: Vec<_> = choices
+                .chunks(chunk)
+                .map(|part| {
+                    let trial = &trial;
+                    scope.spawn(move || {
+                        part.iter()
+                            .map(|(n, b)| Ok(trial(base, before, *n, b)?.map(|(cost, _)| cost)))
+                            .collect::<Result<Vec<Option<f64>>>>()
+                    })
+                })
+                .collect();
+            handles
+                .into_iter()
+                .map(|h| h.join().unwrap_or_else(|_| Err(Error::internal("a register trial thread panicked"))))
+                .collect()
+        });
+        let mut costs = Vec::new();
+        for part in results {
+            costs.extend(part?);
+        }
+        let best = costs
+            .iter()
+            .enumerate()
+            .filter_map(|(i, c)| c.map(|c| (c, i)))
+            .min_by(|a, b| a.0.total_cmp(&b.0));
+        let Some((cost, i)) = best.filter(|(cost, _)| *cost < now - REGISTER_STEP_GAIN_PS) else { break };
+        let (node, master) = &choices[i];
+        trunk.nodes[*node].master = master.clone();
+        timings = build::evaluate_all(trunk, bundle, slots)?;
+        now = cost;
+    }
+
+    // steps that later steps made unnecessary go back
+    for (k, &node) in movable.iter().enumerate() {
+        if trunk.nodes[node].master == original[k] {
+            continue;
+        }
+        if let Some((cost, after)) = trial(trunk, &timings, node, &original[k])? {
+            if cost <= now + 0.05 {
+                trunk.nodes[node].master = original[k].clone();
+                timings = after;
+                now = cost;
+            }
+        }
+    }
+    Ok(movable
+        .iter()
+        .zip(original)
+        .filter(|(&n, from)| trunk.nodes[n].master != *from)
+        .map(|(&n, from)| RegisterResize {
+            node: n,
+            from,
+            to: trunk.nodes[n].master.clone(),
+        })
+        .collect())
+}
+
 /// Drivers whose net the refine left exactly as the tree has it.
 fn untouched_nets(before: &Trunk, after: &Trunk) -> HashSet<usize> {
     let same = |n: usize| {
@@ -610,6 +937,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
     let slots = settings.slots.clone();
     let before = build::evaluate_all(&trunk, bundle, &slots)?;
     let corrections = corrections_of(bundle, &trunk, &before, &slots, &measured)?;
+    let register_errors = register_corrections_of(bundle, &trunk, &before, &slots, &measured)?;
     let mut measured_skew: f64 = 0.0;
     for scenario in &measured.scenarios {
         let values: Vec<f64> = scenario.ports.iter().map(|p| p.arrival_ps).collect();
@@ -623,6 +951,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
     let mut finished_tree = tree.clone();
     finished_tree.corrections = corrections
         .iter()
+        .chain(register_errors.iter().flatten())
         .map(|(&(node, s), &delta)| Correction {
             sink: trunk.nodes[node].name.clone(),
             scenario: dme::slot_name(bundle, slots[s]),
@@ -634,7 +963,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
     let stop = 0.90 * bundle.bound_ps();
     let mut report = crate::report::Report::new("refine", bundle.design(), bundle.bound_ps(), settings.bound_ps);
     report.targets = tree.targets.iter().filter(|(k, _)| !k.contains('/')).map(|(k, v)| (k.clone(), *v)).collect();
-    if measured_skew <= stop {
+    if measured_skew <= stop && register_errors.is_none() {
         let mut changes = ChangeList::default();
         changes.push(Change::Design(bundle.design().to_string()));
         report.check(
@@ -648,6 +977,68 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
         return Ok(Output {
             changes,
             tree: finished_tree,
+            report,
+            text,
+        });
+    }
+
+    // Ports inside the stop leave every trunk net as it is, and only the
+    // register trees are corrected.
+    if measured_skew <= stop {
+        let errors = register_errors.unwrap_or_default();
+        let registers = root_registers(&trunk, bundle);
+        let (windows_before, _) = register_windows(&registers, &before, &errors, settings.register_window_ps);
+        let start = trunk.clone();
+        let resized = correct_registers(&mut trunk, bundle, &settings, &errors, options.threads)?;
+        let timings = with_register_errors(&corrected(&build::evaluate_all(&trunk, bundle, &slots)?, &corrections), &errors);
+        let (windows_after, _) = register_windows(&registers, &timings, &Corrections::new(), settings.register_window_ps);
+        let (mut guides, occupancy_errors) = build::net_guides(&trunk, bundle, &router);
+        let kept = tree_guides(tree);
+        for d in untouched_nets(&start, &trunk) {
+            if let Some(list) = kept.get(&trunk.nodes[d].net) {
+                guides.insert(trunk.nodes[d].net.clone(), list.clone());
+            }
+        }
+        let reserves = reserves_of(&trunk, tree);
+        let finished = Finished {
+            trunk,
+            timings,
+            targets: targets_of(bundle, tree),
+            offsets: HashMap::new(),
+            misses: Vec::new(),
+            reserves,
+            guides,
+            occupancy_errors,
+            stages: 0,
+            attempts: Vec::new(),
+            overloaded: Vec::new(),
+        };
+        let mut new_tree = build::to_tree(bundle, &finished)?;
+        new_tree.corrections = finished_tree.corrections.clone();
+        new_tree.register_reference = tree.register_reference.clone();
+        let changes = if resized.is_empty() {
+            let mut changes = ChangeList::default();
+            changes.push(Change::Design(bundle.design().to_string()));
+            changes
+        } else {
+            delta(bundle, tree, &new_tree)
+        };
+        report.check(
+            "measured skew",
+            true,
+            format!("{measured_skew:.2} ps is within 0.90 B = {stop:.2} ps, so the trunk nets are left as they are"),
+        );
+        register_checks(&mut report, bundle, &finished.trunk, &slots, &windows_before, &windows_after, &resized, settings.register_window_ps);
+        if !finished.occupancy_errors.is_empty() && !resized.is_empty() {
+            report.check("guides on free resources", false, finished.occupancy_errors.join(", "));
+        }
+        report.counts = build::counts(&new_tree, Some(tree));
+        report.met = report.checks.iter().all(|c| c.pass);
+        report.runtime_s = started.elapsed().as_secs_f64();
+        let text = build::report_text(&report);
+        return Ok(Output {
+            changes,
+            tree: if resized.is_empty() { finished_tree } else { new_tree },
             report,
             text,
         });
@@ -806,8 +1197,18 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
         build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, wire_of);
         consider(&trunk, &round.targets, &mut best)?;
     }
-    let (_, trunk, targets) = best;
-    let timings = corrected(&build::evaluate_all(&trunk, bundle, &slots)?, &corrections);
+    let (_, mut trunk, targets) = best;
+
+    // the register trees are corrected last, on the trunk that the ports keep
+    let errors = register_errors.clone().unwrap_or_default();
+    let registers = root_registers(&trunk, bundle);
+    let (windows_before, _) = register_windows(&registers, &before, &errors, settings.register_window_ps);
+    let resized = match &register_errors {
+        Some(errors) => correct_registers(&mut trunk, bundle, &settings, errors, options.threads)?,
+        None => Vec::new(),
+    };
+    let timings = with_register_errors(&corrected(&build::evaluate_all(&trunk, bundle, &slots)?, &corrections), &errors);
+    let (windows_after, _) = register_windows(&registers, &timings, &Corrections::new(), settings.register_window_ps);
 
     // ports still outside the window around the targets
     let mut misses = Vec::new();
@@ -878,9 +1279,72 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
         true,
         format!("measured common arrival {}; targets moved {} from it", moves.join(", "), shifted.join(", ")),
     );
+    if register_errors.is_some() {
+        output.report.checks.retain(|c| c.name != "register window");
+        register_checks(&mut output.report, bundle, &finished.trunk, &slots, &windows_before, &windows_after, &resized, settings.register_window_ps);
+        output.report.met = output.report.checks.iter().all(|c| c.pass);
+    }
     output.report.runtime_s = started.elapsed().as_secs_f64();
     output.text = build::report_text(&output.report);
     Ok(output)
+}
+
+/// The corrected register window before and after, the register nets
+/// changed, and the check of the window after.
+#[allow(clippy::too_many_arguments)]
+fn register_checks(
+    report: &mut crate::report::Report,
+    bundle: &Bundle,
+    trunk: &Trunk,
+    slots: &[Slot],
+    before: &[Option<Window>],
+    after: &[Option<Window>],
+    resized: &[RegisterResize],
+    window_ps: f64,
+) {
+    use crate::report::{RegisterNet, RegisterSpan, RegisterWindow};
+    let span = |w: &Window| RegisterSpan {
+        min_ps: w.low,
+        mean_ps: w.mean,
+        max_ps: w.high,
+    };
+    let mut outside = Vec::new();
+    for (s, slot) in slots.iter().enumerate() {
+        let (Some(Some(b)), Some(Some(a))) = (before.get(s), after.get(s)) else { continue };
+        report.register_windows.push(RegisterWindow {
+            mode: bundle.modes[slot.mode].name.clone(),
+            corner: bundle.corners[slot.corner].name.clone(),
+            view: slot.view.name().to_string(),
+            count: a.count,
+            before: span(b),
+            after: span(a),
+        });
+        if a.half() > window_ps + 1e-6 {
+            outside.push(format!(
+                "{} {:+.1} to {:+.1} ps around the corrected mean",
+                dme::slot_name(bundle, *slot),
+                a.low - a.mean,
+                a.high - a.mean
+            ));
+        }
+    }
+    report.register_nets = Some(
+        resized
+            .iter()
+            .map(|r| RegisterNet {
+                net: trunk.nodes[r.node].net.clone(),
+                driver: trunk.nodes[r.node].name.clone(),
+                from: r.from.clone(),
+                to: r.to.clone(),
+            })
+            .collect(),
+    );
+    let detail = if outside.is_empty() {
+        format!("every register of the root's own tree within {window_ps:.1} ps of the corrected mean, measured errors included")
+    } else {
+        outside.join(", ")
+    };
+    report.check("register window", outside.is_empty(), detail);
 }
 
 #[cfg(test)]

@@ -108,6 +108,31 @@ pub struct ReserveResult {
     pub reason: String,
 }
 
+#[derive(Clone, Copy, Debug, Default, PartialEq, Serialize, Deserialize)]
+pub struct RegisterSpan {
+    pub min_ps: f64,
+    pub mean_ps: f64,
+    pub max_ps: f64,
+}
+
+#[derive(Clone, Debug, Default, PartialEq, Serialize, Deserialize)]
+pub struct RegisterWindow {
+    pub mode: String,
+    pub corner: String,
+    pub view: String,
+    pub count: usize,
+    pub before: RegisterSpan,
+    pub after: RegisterSpan,
+}
+
+#[derive(Clone, Debug, Default, PartialEq, Serialize, Deserialize)]
+pub struct RegisterNet {
+    pub net: String,
+    pub driver: String,
+    pub from: String,
+    pub to: String,
+}
+
 #[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
 pub struct Report {
     pub format: String,
@@ -133,6 +158,10 @@ pub struct Report {
     pub attempts: Vec<Attempt>,
     pub checks: Vec<Check>,
     pub met: bool,
+    #[serde(default, skip_serializing_if = "Vec::is_empty")]
+    pub register_windows: Vec<RegisterWindow>,
+    #[serde(default, skip_serializing_if = "Option::is_none")]
+    pub register_nets: Option<Vec<RegisterNet>>,
 }
 
 impl Report {
@@ -155,6 +184,8 @@ impl Report {
             attempts: Vec::new(),
             checks: Vec::new(),
             met: false,
+            register_windows: Vec::new(),
+            register_nets: None,
         }
     }
 
