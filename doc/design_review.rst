@@ -284,7 +284,11 @@ specification, the others not yet.
        nets that reach only registers. Until that holds, W is the limit less
        the measured error (16.5 ps). Signoff's timing is run on every release
        trunk run, since its clock check is the judge of the window.
-     - *open*; signoff was not run on ``trunk8``
+     - specification, Refine (register trees); engine tests in
+       engine/tests/register_refine.rs, passing. On ``trunk15``'s
+       measurement the sizes that fit leave func FF at +25.0 ps, over W
+       (runs/engine-register-refine.md), so the row stays *open*; not
+       routed or signed off
    * - T3
      - The engine's mean is not the one that signoff checks. The engine takes
        every top register (1750 clock pins on the first chip), while signoff

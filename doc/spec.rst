@@ -259,6 +259,13 @@ out_of_bound         every port scenario outside the window, as ``{inst,
 attempts             each stage-count attempt with its result
 checks               list of ``{name, pass, detail}``
 met                  true when every bar of the build is met
+register_windows     refine only, when the measurement holds register
+                     arrivals: per mode, corner and view ``{mode, corner,
+                     view, count, before, after}``, each of ``before`` and
+                     ``after`` a ``{min_ps, mean_ps, max_ps}`` of the
+                     corrected arrivals of the root's own registers
+register_nets        refine only, as above: every register net whose
+                     driver refine resized, as ``{net, driver, from, to}``
 ==================== ========================================================
 
 ``report.txt`` says the same in a short table for people.
@@ -512,9 +519,16 @@ capacitance          at the slow corner ``{trunk: {wire_ff, pin_ff,
 timing               per mode and corner ``{setup_wns_ps, setup_tns_ps,
                      hold_wns_ps, hold_tns_ps}``
 drc                  ``{count, report}`` from the detailed router
+register_arrivals    one entry per mode, corner and view: ``{mode, corner,
+                     view, registers}``, each register ``{inst, pin,
+                     arrival_ps}``, the registers of the window
 ==================== ========================================================
 
-``refine`` reads ``scenarios`` and takes each port's ``arrival_ps``.
+``refine`` reads ``scenarios`` and takes each port's ``arrival_ps``, and
+reads ``register_arrivals`` when it is present. Every register of the root's
+own tree that is clocked in a mode must then have an arrival there, apart
+from the clock pins of clock-logic cells, which keep their modelled arrival.
+A register that the tree does not hold stops refine with an error.
 Every port that is active in a mode and corner must have an arrival there,
 or refine stops with an error. A scenario without ``view`` is the late view,
 and when a mode and corner has no early view its late error (measured minus
@@ -536,8 +550,8 @@ others are drawn again.
 The common target of each corner and view starts at the measured common
 arrival, the midpoint of the measured port arrivals over every mode, so an
 error shared by every port changes nothing. A target may move from there only
-as far as keeps every register inside the build's register error, because
-registers take no measured correction. Elements with a register of the
+as far as keeps every register inside the build's register error in the
+model. Elements with a register of the
 root's own tree below them, or on a net whose other loads have one, are not
 used. A register behind a clock-logic cell, such as the coders' reset
 synchronizer behind the clock mux, is not of the root's own tree: it follows
@@ -554,6 +568,36 @@ the corrected port arrivals, and a net that refine leaves as it was keeps the
 tree's guides. Refine keeps the best of its planning and drawing rounds by
 the corrected skew, and writes no change when none of them improves on the
 measurement.
+
+When the measurement holds register arrivals, refine corrects the register
+trees too, after the ports and on the trunk that they keep. It does so also
+when the measured port skew is inside the stop, and then changes no trunk
+net. A register's error is its measured arrival less its arrival in refine's
+own model of the tree that was measured, in each mode, corner and view, and
+its corrected arrival is the model's plus that error. Refine resizes only
+buffers whose driver's net reaches no partition port or clock-logic input,
+never a reserve stage, each to any master of the manifest's ``buffers`` that
+fits its sites, one buffer a step and the best step first. It aims to hold
+the corrected arrivals of the root's own registers within W of their
+corrected mean in every mode, corner and view, with the window as narrow as
+the sizes allow. A step is taken when it lowers by at least 0.2 ps the sum
+over the scenarios of the larger side of the window, ten times what that
+side stands over W, and the mean distance by which a register stands more
+than W/2 from the mean. A step may not move the corrected mean more than
+W/2 from the measured mean, nor take a register that stands more than W/2
+from the measured mean more than 1 ps farther from it, because the top's
+input and output delays count from the measured mean and a register at one
+end of a timing path must not be traded for the window's width. Each
+register net keeps half the slew limit, or its own slew where it stood above
+that, and each leaf net 0.9 of the register slew limit at typical. Steps that
+later ones made unnecessary go back at the end. A resize keeps every route,
+so the measured errors still hold after it. Refine cuts in no stage on a
+register branch, because a net whose route changes loses its measured
+correction. The tree file keeps each register's error with the ports'
+corrections, and the report gives the corrected window before and after and
+the register nets changed (``register_windows`` and ``register_nets``, and
+one line each in ``report.txt``). Its ``register window`` check then judges
+the corrected arrivals, and fails when a scenario stays outside W.
 
 Cross-checks
 ~~~~~~~~~~~~
@@ -807,7 +851,8 @@ The engine holds every top register within W = 0.03 of the period (22.5 ps,
 ``--register-window``) of the registers' mean in every mode, corner and view,
 and a register outside it fails the build. The remaining 7.5 ps of
 signoff's limit is left for the model's error on register arrivals, which
-refinement does not correct.
+refinement corrects where the sizes of the register trees allow (see
+Refine).
 
 The registers that the clock root drives today hang below the buffer that
 the root drives, the trunk's top buffer, through one buffer of their own
@@ -832,10 +877,13 @@ step must lower the sum of how far the window and the mean stand outside
 window move one at a time. The build settles the trunk with and without the
 top buffer moved, and a variant that keeps the register window and the
 slew share of every register clock pin on a trunk net wins over one that
-does not. Refinement never changes a net that times registers of the root's
-own tree, and a buffer's size changes the net that drives it as well as its
-own, so it keeps the build's window for them (see Refine above for those
-behind a clock mux). The measurement reports the window of both trees.
+does not. Refinement corrects the ports without changing a net that times
+registers of the root's own tree, since a buffer's size changes the net that
+drives it as well as its own. Given the measured register arrivals, it then
+resizes the buffers of the register trees against their measured errors, as
+described under Refine, and otherwise keeps the build's window (see Refine
+above for the registers behind a clock mux). The measurement reports the
+window of both trees and every register's arrival.
 
 Netlist drop
 ------------

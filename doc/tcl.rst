@@ -280,8 +280,15 @@ a divider flop is clocked in ``func`` too but feeds no port. The router's DRC co
 source, box or comment line stops the measurement.
 
 ``measure.json`` follows the layout of the specification, with
-``within_bound`` added to each skew entry. ``measure.txt`` gives the same
-figures as tables.
+``within_bound`` added to each skew entry. Its key ``register_arrivals`` lists
+the arrival of every register of the window at each mode, corner and view,
+which refinement takes to correct the register trees. ``measure.txt`` gives
+the same figures as tables, the registers' window only.
+
+The sessions of one measurement run side by side unless
+``calamansi::sessions`` is set to a positive count, which caps how many run
+at once. Each session loads the whole database (about 6 GB on the first
+chip), so the flow sets it from ``TRUNK_SESSIONS`` where memory is short.
 
 Tests
 -----
@@ -328,7 +335,9 @@ moved_guide                   check_guides fails on a tree whose guide for
                               ctr_clk_2 is moved four gcells
 extract, measure,             measure.json has 8 scenarios of 4 ports, stage
 measure_figures               counts 1 and 2 in func and 1 and 4 in half, 8
-                              trunk nets and no DRC
+                              trunk nets and no DRC, and each scenario's
+                              register arrivals give its window's count,
+                              earliest, mean and latest
 measure_missing_corner        a measurement without a fast SPEF fails
 measure_broken_session        a fast SPEF that does not parse fails both fast
                               sessions, and the error names them
