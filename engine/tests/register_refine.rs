@@ -5,7 +5,7 @@ use calamansi::changes::{Change, ChangeList};
 use calamansi::json::SinkKind;
 use calamansi::report::{RegisterSpan, Report};
 use calamansi::tree::{NodeKind, Tree};
-use common::{build_files, Case};
+use common::{build_files, time_trunk, Case};
 use std::collections::{BTreeMap, BTreeSet};
 
 /// The four-partition floorplan with three clusters of six flops along the
@@ -207,6 +207,64 @@ fn refine_problems(bundle: &Bundle, built: &Tree, measured: &serde_json::Value, 
     problems
 }
 
+/// Register arrivals of a tree in the engine's model, by register and
+/// scenario, with the tree file's corrections added.
+fn corrected(bundle: &Bundle, tree: &Tree, corrections: &Tree) -> BTreeMap<(String, String), f64> {
+    let (trunk, missing) = calamansi::refine::from_tree(bundle, tree).unwrap();
+    assert!(missing.is_empty());
+    let timed = time_trunk(bundle, &trunk).unwrap();
+    let error: BTreeMap<(String, String), f64> = corrections.corrections.iter().map(|c| ((c.sink.clone(), c.scenario.clone()), c.delta_ps)).collect();
+    timed
+        .registers
+        .into_iter()
+        .map(|(key, a)| {
+            let delta = error.get(&key).copied().unwrap_or_else(|| panic!("no correction of {} in {}", key.0, key.1));
+            (key, a + delta)
+        })
+        .collect()
+}
+
+fn means(arrivals: &BTreeMap<(String, String), f64>) -> BTreeMap<String, f64> {
+    let mut sums: BTreeMap<String, (f64, usize)> = BTreeMap::new();
+    for ((_, scenario), a) in arrivals {
+        let entry = sums.entry(scenario.clone()).or_default();
+        entry.0 += a;
+        entry.1 += 1;
+    }
+    sums.into_iter().map(|(k, (sum, count))| (k, sum / count as f64)).collect()
+}
+
+/// The limits the specification sets on the steps: the corrected mean
+/// within W/2 of the measured mean, and no register that stood more than
+/// W/2 from the measured mean taken more than 1 ps farther from it. The
+/// report's windows after must be the corrected arrivals'.
+fn step_problems(bundle: &Bundle, built: &Tree, refined: &Refined) -> Vec<String> {
+    let w = window(bundle);
+    let measured = corrected(bundle, built, refined.tree());
+    let after = corrected(bundle, refined.tree(), refined.tree());
+    let (start, end) = (means(&measured), means(&after));
+    let mut problems = Vec::new();
+    for (scenario, mean) in &start {
+        if (end[scenario] - mean).abs() > 0.5 * w + 1e-6 {
+            problems.push(format!("{scenario}: the mean moved {:+.2} ps", end[scenario] - mean));
+        }
+    }
+    for ((register, scenario), a) in &measured {
+        let mean = start[scenario];
+        let now = (after[&(register.clone(), scenario.clone())] - mean).abs();
+        if (a - mean).abs() > 0.5 * w && now > (a - mean).abs() + 1.0 + 1e-6 {
+            problems.push(format!("{register} {scenario}: {:.2} ps from the measured mean, {now:.2} ps after", (a - mean).abs()));
+        }
+    }
+    for win in &refined.report().register_windows {
+        let scenario = format!("{}/{}/{}", win.mode, win.corner, win.view);
+        if (win.after.mean_ps - end[&scenario]).abs() > 1e-3 {
+            problems.push(format!("{scenario}: report's mean after {:.3} against {:.3}", win.after.mean_ps, end[&scenario]));
+        }
+    }
+    problems
+}
+
 fn check<'a>(report: &'a Report, name: &str) -> &'a calamansi::report::Check {
     report.checks.iter().find(|c| c.name == name).unwrap_or_else(|| panic!("no check {name}"))
 }
@@ -233,6 +291,35 @@ fn a_register_cluster_measured_early_is_brought_back_inside_the_window_by_resize
     }
     assert!(check(refined.report(), "register window").pass);
     assert!(!refined.report().register_nets.as_ref().unwrap().is_empty());
+    let problems = step_problems(&bundle, &tree, &refined);
+    assert!(problems.is_empty(), "{problems:#?}");
+}
+
+#[test]
+fn no_step_moves_the_mean_past_half_the_window_or_takes_an_outer_register_farther_out() {
+    // the west cluster early at SS and the middle one late at FF, both
+    // beyond half the window, so that a step that narrows one scenario
+    // could trade the other's outer registers
+    let case = register_case("register-refine-limits");
+    let (tree, report) = built(&case);
+    let bundle = Bundle::load(&case.bundle()).unwrap();
+    let error = |corner: &str, inst: &str| match (corner, cluster(inst)) {
+        ("slow", "west") => -40.0,
+        ("fast", "west") => -6.0,
+        ("slow", "middle") => 6.0,
+        ("fast", "middle") => 24.0,
+        _ => 0.0,
+    };
+    let measured = measurement(&report, |_, _| 0.0, error);
+    let refined = refine(&case, &measured, "limits");
+    println!("{}", std::fs::read_to_string(case.path("limits/report.txt")).unwrap_or_default());
+    assert!(matches!(refined.code, 0 | 1), "{}", refined.stderr);
+    let mut problems = refine_problems(&bundle, &tree, &measured, &refined);
+    problems.extend(step_problems(&bundle, &tree, &refined));
+    assert!(problems.is_empty(), "{problems:#?}");
+    for w in &refined.report().register_windows {
+        assert!(half(&w.after) <= half(&w.before) + 1e-6, "{}/{}/{} wider after", w.mode, w.corner, w.view);
+    }
 }
 
 #[test]
