@@ -287,8 +287,8 @@ the same figures as tables, the registers' window only.
 
 The sessions of one measurement run side by side unless
 ``calamansi::sessions`` is set to a positive count, which caps how many run
-at once. Each session loads the whole database (about 6 GB on the first
-chip), so the flow sets it from ``TRUNK_SESSIONS`` where memory is short.
+at once. Each session loads the whole database, so the flow sets it from
+``TRUNK_SESSIONS`` where memory is short.
 
 Tests
 -----
