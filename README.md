@@ -69,10 +69,10 @@ checkout made in this release run (runs/release-1.2.md). The second chip's
 | partitions | tile, coder and dmux hardened at full and reduced size at 750 ps, both corners, 65% utilization, routing and grid to M5 | full tile 25,815 cells, +21 ps setup at SS; coder 8,484 cells, +5.4 ps; dmux 8,079 cells, +0.5 ps (runs/tile.md, runs/coder.md, runs/dmux.md) |
 | partition views | abstract; Liberty per corner with clock-tree-path arcs, earliest and latest clock-to-output arcs and derated check tables; latency tables 5 to 320 ps | runs/views.md; `tests/views/run.sh` 33 passed |
 | chip period and bound | 750 ps, B = 22.5 ps, fixed before tuning | doc/chip.rst |
-| first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), fed from area bumps over an M8 and M9 mesh (doc/chip.rst); trunk `trunk15` built, repaired, routed, repaired again on extracted parasitics and measured beside the baseline: 27 of 29 bars, skew 13.7 ps at most; `trunk14` (engine before spare levels) 25 of 29, signed off; `trunk12x-r1` 29 of 29 | runs/engine-spread.md, runs/chip-first-calibrated.md, runs/chip-first-grid.md, runs/release-1.1.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
+| first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), fed from area bumps over an M8 and M9 mesh (doc/chip.rst); trunk `trunk15` built, repaired, routed, repaired again on extracted parasitics and measured beside the baseline: 27 of 29 bars, skew 13.7 ps at most, rebuilt from a clean checkout at f1b026e with the same figures (runs/chip-first-offset.md); `trunk16` (register mean aimed within 3.75 ps of the common target) 27 of 29, both misses 0.5 and 2.9 ps further off; `trunk14` (engine before spare levels) 25 of 29, signed off; `trunk12x-r1` 29 of 29 | runs/engine-spread.md, runs/chip-first-offset.md, runs/chip-first-calibrated.md, runs/chip-first-grid.md, runs/release-1.1.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
 | reduced chip | run end to end in CI: stock baseline and rerun, trunk, one refinement round, measurement, guide checks; the spare-level engine's trunk routed on a rehearsal's placement: skew 16.0 ps at most, 6 stages, 189.1 fF, 0 DRC violations, 18 nets outside their guides, with no stock run to compare | CI rehearsal at commit 92a262d (runs/ci-time.md): skew 17.3 ps at most, 7 stages, 23 of 29 bars, guide checks failed; runs/engine-spread.md |
 | second chip | placed: 372.4 x 223.6 um, 8 partitions (none mirrored, lower coders raised in their slots), 8,138 top cells; stock `base2` and its rerun `rerun2` byte-identical, trunk `trunk2` routed with 0 DRC violations: 27 of 29 bars, skew 17.2 / 8.2 ps func and 18.1 / 14.0 ps half, trunk capacitance 17.2% less than the stock tree's; placed again with the spare-level engine's `trunk3`: skew 7.4 / 7.4 ps func and 9.4 / 10.2 ps half, trunk capacitance 260.3 fF (23.8% under `base2`'s recorded 341.6 fF), setup WNS at FF +111.0 ps against the stock tree's +126.3 ps, with no stock run on the new placement | runs/chip-second.md, doc/chip-second-placement.png, doc/chip-second-trunk.png (`make -C flow/trunk picture ARR=second RUN=trunk2`) |
-| engine | main's engine builds the first chip's `trunk15` in 103 to 108 s on a shared machine, 6 stages, common targets 512.3 / 286.4 ps at SS / FF in its calibrated model, every build check met; on the reduced chip's bundle every check is met where the engine before spare levels failed two; the engine of b007938 built the second chip's `trunk2` in 741.3 s (divider-pin check missed); 163 engine tests pass and 14 are listed misses (`cargo test --release`) | runs/engine-spread.md, runs/engine-calibration.md, runs/engine-refine-replan.md, runs/chip-second.md |
+| engine | main's engine builds the first chip's `trunk15` in 103 to 108 s on a shared machine, 6 stages, common targets 512.3 / 286.4 ps at SS / FF in its calibrated model, every build check met; on the reduced chip's bundle every check is met where the engine before spare levels failed two; the engine of b007938 built the second chip's `trunk2` in 741.3 s (divider-pin check missed); 175 engine tests pass and 14 are listed misses (`cargo test --release` at ae04a59); the report's check `register offset` gives the registers' mean against the common target (+16.4 / -18.3 ps at SS / FF on the first chip), and refine corrects register-tree buffers by the measured errors of every register (one resize on `trunk15`'s figures, runs/engine-register-refine.md) | runs/engine-spread.md, runs/engine-calibration.md, runs/engine-refine-replan.md, runs/chip-second.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 2.17 ps of spread on `trunk15` (largest port difference -4.74 ps, signoff's setup slack equal to the measurement's; runs/release-1.2.md) and 1.48 ps on `trunk12-r1` (tolerance 2.25 ps, met in every mode, corner and view; largest port difference -3.86 ps), and its slack equals flat timing's; 2.69 ps on `trunk8` (missed); not run on `trunk10-r1` | runs/release-1.1.md, runs/crosscheck-first.md |
 | full signoff | first chip `trunk15`, whole configuration from a working checkout on a database byte-identical to the release run's: 21 passed (slack 42 of 42, clocks, mutants, equiv, gatesim, IR drop and the rest), drc, routing, LVS, parasitics and exceptions open on their pending rows, levels failed only because the partitions' own signoff runs lay in the other checkout (runs/release-1.2.md); `base9` in the release checkout: slack failed in half mode (37 of 42), levels passed; first chip `trunk14`, whole configuration: 22 passed (slack 42 of 42, clocks with the TT clock slew, mutants, gatesim, equiv, IR drop, electrical and the rest), drc, routing, LVS, parasitics and exceptions open on their pending rows, and record failed only on the stale `chip:record` row, since removed, so on main's pending list it is OPEN; second chip `trunk2`: 17 passed (mutants, equiv, clocks, electrical among them), its drc deck clean, slack failed at SS (-23.8 ps, the stock tree -26.7 ps), rtl, gatesim, power, IR drop and routing failed or stopped because the configuration's RTL and bench were the first arrangement's (it now takes designs/chip-second.json, not yet rerun on `trunk2`); release run's `base9`: slack failed in half mode | runs/chip-first-calibrated.md, runs/chip-second.md, signoff/pending, runs/signoff.csv |
@@ -134,7 +134,7 @@ its reason. Figures name their run.
 | guide checks on the reduced chip | failed on 28 nets in both the trunk and its refinement round in the CI rehearsal at 92a262d | as above |
 | reduced chip's known-miss label | the suite is reported as its known miss whenever any step fails, so a new failing step (the stock rerun killed for lack of memory at 772bb81) is not told apart from the guide checks it names | tests/run_all.sh matches suites, not steps |
 | reduced chip bars | 23 of 29 in the CI rehearsal at 92a262d: trunk capacitance 297.5 fF against the stock tree's 268.3 fF (10.9% more), func setup at SS -0.2 / -0.2 ps against +13.2 / 0.0 ps, setup WNS at FF in both modes (169.4 against 178.8 ps) and func hold at FF (+1.6 against +7.3 ps) | the reduced chip's trunk doubled its wire (198.8 against about 100 fF earlier) with the lowest-target build and the register balancing, and its build failed two of its own checks (`u_div/CLK` 42.6 ps against the 39.0 ps held at typical, and one guide without a free track); the top's registers stand at a mean of 583.3 ps at SS against the stock tree's 466.5 ps, which costs the input paths setup as on the first chip before. An engine change that chose among four settled trunks modelled 221.8 fF but measured 314.2 fF when routed (21 of 29 bars) and was withdrawn: the engine's capacitance on the reduced chip's padded nets misses the routed figure by up to 40% (runs/trunk-target.md) |
-| measured register window | -30.8 / +15.9 ps around the mean at SS and -19.3 / +23.6 ps at FF on `trunk10-r1` (late view; `trunk8`: -37.5 / +28.3 and -28.0 / +20.8 ps), against the 22.5 ps the engine builds | the engine's error on register arrivals is not uniform and refinement corrects ports only; design review T2 |
+| measured register window | -21.9 / +19.4 ps around the mean at func SS and -15.1 / +25.0 ps at func FF on `trunk15` (late view), 2.5 ps over the 22.5 ps the engine builds at FF; `trunk10-r1`: -30.8 / +15.9 and -19.3 / +23.6 ps; `trunk8`: -37.5 / +28.3 and -28.0 / +20.8 ps | the engine's error on register arrivals is not uniform (design review T2). Refine now corrects register-tree buffers by each register's measured error, but on `trunk15`'s figures it found one resize: the late end at FF sits below a leaf with no free site for a larger master and BUFx4 stages that move 20 to 40 ps a step, and a cut-in stage or a moved leaf would change the routes the corrections came from (runs/engine-register-refine.md) |
 | third design review | eight faults (T1 to T8 in doc/design_review.rst), every fix open in the engine; a branch that fixes T1, T3, T4 and T8 in the specification and the engine was run on the first chip as `trunk11` and measured 23 of 29 bars (setup at func SS -25.9 ps, hold at func FF -17.7 ps, trunk capacitance only 2.7% less than the stock tree; the registers' mean rose to 606.5 ps at SS, and its own offset check failed at FF by -38.8 ps against 16.5 ps), so it was not merged (runs/chip-first-grid.md) | the registers' mean has no limit against the common target (60.3 ps before it in the model on `trunk8`, 41 ps measured before the ports), the engine centres its window on every register where signoff checks the port-path registers against its own reference, eco has no register-window rule, own-branch and held-target certificates do not prove unreachability, and sizing up the latest paths can use the eco reserve |
 | cross-check against flat timing | met on `trunk15` (2.17 ps against 2.25 ps) and `trunk12-r1` (1.48 ps); missed on `trunk8`: spread of port differences 2.69 ps against the tolerance of 2.25 ps (func and half, SS, early view, `trunk8`) | the partitions' latency tables read 3 to 4.6 ps above flat timing in the early view, unevenly between masters, and the views' clock pin loads give the trunk a smaller port slew (51.8 against 57.7 ps at `u_tile0/clk`); flat setup at func SS reads -31.4 ps against +3.8 ps, as input budgets in flat timing count from a mean that includes the partitions' registers (runs/views.md) |
 | partition views against flat timing | hold through partition outputs up to 4.6 ps optimistic at SS and 2.2 ps at FF; setup through a heavily loaded output up to 7.0 ps (`trunk6-r1`) | what write_timing_model's arcs leave out (runs/views.md, doc/views.rst); in half, hold from `clk` registers into the coders is paired 750 ps earlier through the views than flat, cause not found |
@@ -147,7 +147,7 @@ its reason. Figures name their run.
 | half repair after global routing | the two-corner half repair still misreads `clk_half` paths at FF; the post-route hold step repairs both modes in one two-corner session too, so at FF it may add buffers on `clk_half` paths that need none | with both corners loaded the divided clock takes the slow corner's delay up to the divider; the divider's hold path that the global-route estimate read 84 ps too well (`trunk10-r1`, u_div to phase_q) is closed only by the post-route step (runs/baseline-hold.md, runs/chip-first-grid.md) |
 | stock post-route hold step | met on `base9` and `rerun9` (byte-identical after it); `base8`'s was killed by the kernel for lack of memory | the routing session used to stay open beside the hold step (about 23 GB a run); it now ends first (runs/ci-time.md) |
 | refinement rounds | the round now gives padding back on a clock mux leg and lets the coders' reset synchronizer follow its leg: on `trunk12` it measured 29 of 29 bars (`trunk12x-r1`, skew 21.0 ps at most) where the old round measured 26; on `trunk13` it brought the coders within 2 ps of the model but left 25 of 29 bars (the dmux 24.5 ps late); `make full` keeps a round only when it meets more bars than its trunk | every round that rerouted the dmux's 196 um branch measured 28.3 fF on it against 23.6 fF, as it then ran beside the tiles' long net; a measured correction holds only while a net keeps its route (runs/engine-refine-replan.md, runs/chip-first-calibrated.md) |
-| first chip bars | `trunk15` (engine of main, what `make full` keeps) misses 2 of 29: setup WNS at func SS +3.6 against +7.3 ps and hold WNS at FF +7.8 against +8.2 ps; `trunk14` missed 4 (half skew 26.0 and 23.3 ps, setup +4.7, hold +2.6 ps). The best run on this placement, `trunk12x-r1`, met 29 of 29 | the top's registers stand at a mean of 551.4 ps at func SS, 27 ps after the ports (16 ps of it in the engine's own model, where the register tree answers to its own mean and not to the common target, review row T1), so register-to-partition paths start later than with a balanced tree; both figures are the post-route repair's end points, positive with either tree (runs/engine-spread.md) |
+| first chip bars | `trunk15` (engine of main, what `make full` keeps) misses 2 of 29: setup WNS at func SS +3.6 against +7.3 ps and hold WNS at FF +7.8 against +8.2 ps, reproduced from a clean checkout at f1b026e; `trunk16` +3.1 and +4.9 ps; `trunk14` missed 4 (half skew 26.0 and 23.3 ps, setup +4.7, hold +2.6 ps). The best run on this placement, `trunk12x-r1` (engine of f9aefdf), met 29 of 29 | neither path reaches a partition. The setup path runs from the input `stat_valid` to `read_address[5]`, whose input delay counts from the registers' late mean (550.8 ps) while its capture is the early view of a register 21.1 ps before that mean; the trunk's registers stand 77.8 ps later than the stock tree's, as they are balanced to the partitions, and the 5% derate on each side of that costs input paths about 7.8 ps. The hold path runs from `log_entry[3]` into the statistics memory's `wd_in[3]` (50 ps hold time), the memory clocked 13.6 ps after the register at FF. Three attempts at the register side have missed: the review fix of T1, T3, T4 and T8 (`trunk11`, 23 of 29), the mean aimed at the common target (`trunk16`, runs/chip-first-offset.md), and refinement of register trees by measured errors (one resize, runs/engine-register-refine.md). Both end points are where the post-route hold step and its incremental route leave them, positive with either tree |
 | clock-pin slew at TT | passes on `trunk15` and `trunk14` (signoff's clocks check, every register clock pin within 60 ps); failed on `trunk10-r1`, `trunk12-r1` and `trunk13` (62.8 to 65.2 ps on 3 pins beside the statistics memory) | the engine had timed leaf nets on the trunk layers; with the leaf factors its model read that leaf at 64.3 ps and the build split the cluster (runs/engine-calibration.md, runs/engine-leaf-slew.md) |
 | second chip | `trunk2` (calibrated engine) met 27 of 29 bars against `base2` with `rerun2` byte-identical to it: skew 17.2 / 8.2 ps func and 18.1 / 14.0 ps half, setup -23.8 / -110.1 ps at func SS against the stock -26.7 / -238.0 ps, trunk capacitance 17.2% less; it misses setup WNS at FF in both modes (+103.3 against +126.3 ps). Its build failed its own divider-pin check (`u_div/CLK` 50.2 ps modelled against the 39.0 ps share) | the top's own setup at SS is negative with either tree (out_ready to log_address[6]); the engine's registers stand later than the stock tree's, which costs setup at FF against the stock tree's; the divider's driver net is loaded beyond what its size steps reach (runs/chip-second.md) |
 | signoff of the second chip | `trunk2` failed rtl, gatesim, power, IR drop (their workload) and routing's activity run, since signoff/chip.toml then named one design file whose RTL and bench were the first arrangement's (`chip` at its default TILES 4, CODERS 2), so the second chip's netlist (TILES 3, CODERS 4) differed from it; slack fails at SS (-23.8 ps, the stock tree's own path at -26.7 ps); the `chip:` pending rows for the first chip's drc and M5 markers have nothing under them on this chip | the configuration now takes designs/chip-second.json, whose design and bench checks pass (runs/chip-design-files.md), but `trunk2`'s signoff has not been rerun with it; placement, equiv, electrical, clocks, corners, grid, mutants and the drc deck passed (runs/chip-second.md) |
