@@ -113,8 +113,11 @@ no refinement round is due, and every port came 7 to 19 ps late of the
 model with a spread of 4.5 to 7.6 ps a scenario, inside the 7.9 ps that the
 skew budget leaves for model error. It misses two bars by small margins in
 the top's own register paths: setup WNS at func SS (+3.6 against +7.3 ps)
-and hold WNS at FF (+7.8 against +8.2 ps). Its registers stand at a mean of
-551.4 ps at func SS, 27 ps after its ports (runs/engine-spread.md).
+and hold WNS at FF (+7.8 against +8.2 ps), on an input-to-register path and
+a register-to-memory path (runs/chip-first-offset.md). A clean checkout at
+f1b026e rebuilt `base9`, `rerun9` and `trunk15` with the same figures.
+`trunk16`, built with the registers' mean aimed within 3.75 ps of the
+common target, missed the same two bars by more (+3.1 and +4.9 ps).
 `trunk14` (the engine before spare levels) missed the half-mode skew, as
 one 338 um net to the dmux reached its far end at 176.7 ps of slew against
 a modelled 130.9 ps; it passed signoff's slack and clocks checks.
