@@ -71,7 +71,7 @@ checkout made in this release run (runs/release-1.2.md). The second chip's
 | chip period and bound | 750 ps, B = 22.5 ps, fixed before tuning | doc/chip.rst |
 | first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), fed from area bumps over an M8 and M9 mesh (doc/chip.rst); trunk `trunk15` built, repaired, routed, repaired again on extracted parasitics and measured beside the baseline: 27 of 29 bars, skew 13.7 ps at most, rebuilt from a clean checkout at f1b026e with the same figures (runs/chip-first-offset.md); `trunk16` (register mean aimed within 3.75 ps of the common target) 27 of 29, both misses 0.5 and 2.9 ps further off; `trunk14` (engine before spare levels) 25 of 29, signed off; `trunk12x-r1` 29 of 29 | runs/engine-spread.md, runs/chip-first-offset.md, runs/chip-first-calibrated.md, runs/chip-first-grid.md, runs/release-1.1.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
 | reduced chip | run end to end in CI: stock baseline and rerun, trunk, one refinement round, measurement, guide checks; the spare-level engine's trunk routed on a rehearsal's placement: skew 16.0 ps at most, 6 stages, 189.1 fF, 0 DRC violations, 18 nets outside their guides, with no stock run to compare | CI rehearsal at commit 92a262d (runs/ci-time.md): skew 17.3 ps at most, 7 stages, 23 of 29 bars, guide checks failed; runs/engine-spread.md |
-| second chip | placed: 372.4 x 223.6 um, 8 partitions (none mirrored, lower coders raised in their slots), 8,138 top cells; stock `base2` and its rerun `rerun2` byte-identical, trunk `trunk2` routed with 0 DRC violations: 27 of 29 bars, skew 17.2 / 8.2 ps func and 18.1 / 14.0 ps half, trunk capacitance 17.2% less than the stock tree's; placed again with the spare-level engine's `trunk3`: skew 7.4 / 7.4 ps func and 9.4 / 10.2 ps half, trunk capacitance 260.3 fF (23.8% under `base2`'s recorded 341.6 fF), setup WNS at FF +111.0 ps against the stock tree's +126.3 ps, with no stock run on the new placement | runs/chip-second.md, doc/chip-second-placement.png, doc/chip-second-trunk.png (`make -C flow/trunk picture ARR=second RUN=trunk2`) |
+| second chip | placed: 372.4 x 223.6 um, 8 partitions (none mirrored, lower coders raised in their slots), 8,138 top cells; stock `base3` and its rerun `rerun3` byte-identical and equal in every figure to `base2`'s record; trunk `trunk3` (spare-level engine) routed with 0 DRC violations: 27 of 29 bars, skew 7.4 / 7.4 ps func and 9.4 / 10.2 ps half, trunk capacitance 260.3 fF, 23.8% less than the stock tree's 341.6 fF, setup at func SS -20.5 / -61.9 ps against the stock -26.7 / -238.0 ps; it misses setup WNS at FF in both modes (+111.0 against +126.3 ps); `trunk2` (engine of b007938) 27 of 29 | runs/chip-second.md, doc/chip-second-placement.png, doc/chip-second-trunk.png (`make -C flow/trunk picture ARR=second RUN=trunk3`) |
 | engine | main's engine builds the first chip's `trunk15` in 103 to 108 s on a shared machine, 6 stages, common targets 512.3 / 286.4 ps at SS / FF in its calibrated model, every build check met; on the reduced chip's bundle every check is met where the engine before spare levels failed two; the engine of b007938 built the second chip's `trunk2` in 741.3 s (divider-pin check missed); 175 engine tests pass and 14 are listed misses (`cargo test --release` at ae04a59); the report's check `register offset` gives the registers' mean against the common target (+16.4 / -18.3 ps at SS / FF on the first chip), and refine corrects register-tree buffers by the measured errors of every register (one resize on `trunk15`'s figures, runs/engine-register-refine.md) | runs/engine-spread.md, runs/engine-calibration.md, runs/engine-refine-replan.md, runs/chip-second.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 2.17 ps of spread on `trunk15` (largest port difference -4.74 ps, signoff's setup slack equal to the measurement's; runs/release-1.2.md) and 1.48 ps on `trunk12-r1` (tolerance 2.25 ps, met in every mode, corner and view; largest port difference -3.86 ps), and its slack equals flat timing's; 2.69 ps on `trunk8` (missed); not run on `trunk10-r1` | runs/release-1.1.md, runs/crosscheck-first.md |
@@ -152,7 +152,7 @@ its reason. Figures name their run.
 | refinement rounds | the round now gives padding back on a clock mux leg and lets the coders' reset synchronizer follow its leg: on `trunk12` it measured 29 of 29 bars (`trunk12x-r1`, skew 21.0 ps at most) where the old round measured 26; on `trunk13` it brought the coders within 2 ps of the model but left 25 of 29 bars (the dmux 24.5 ps late); `make full` keeps a round only when it meets more bars than its trunk | every round that rerouted the dmux's 196 um branch measured 28.3 fF on it against 23.6 fF, as it then ran beside the tiles' long net; a measured correction holds only while a net keeps its route (runs/engine-refine-replan.md, runs/chip-first-calibrated.md) |
 | first chip bars | `trunk15` (engine of main, what `make full` keeps) misses 2 of 29: setup WNS at func SS +3.6 against +7.3 ps and hold WNS at FF +7.8 against +8.2 ps, reproduced from a clean checkout at f1b026e; `trunk16` +3.1 and +4.9 ps; `trunk14` missed 4 (half skew 26.0 and 23.3 ps, setup +4.7, hold +2.6 ps). The best run on this placement, `trunk12x-r1` (engine of f9aefdf), met 29 of 29 | neither path reaches a partition. The setup path runs from the input `stat_valid` to `read_address[5]`, whose input delay counts from the registers' late mean (550.8 ps) while its capture is the early view of a register 21.1 ps before that mean; the trunk's registers stand 77.8 ps later than the stock tree's, as they are balanced to the partitions, and the 5% derate on each side of that costs input paths about 7.8 ps. The hold path runs from `log_entry[3]` into the statistics memory's `wd_in[3]` (50 ps hold time), the memory clocked 13.6 ps after the register at FF. Three attempts at the register side have missed: the review fix of T1, T3, T4 and T8 (`trunk11`, 23 of 29), the mean aimed at the common target (`trunk16`, runs/chip-first-offset.md), and refinement of register trees by measured errors (one resize, runs/engine-register-refine.md). Both end points are where the post-route hold step and its incremental route leave them, positive with either tree |
 | clock-pin slew at TT | passes on `trunk15` and `trunk14` (signoff's clocks check, every register clock pin within 60 ps); failed on `trunk10-r1`, `trunk12-r1` and `trunk13` (62.8 to 65.2 ps on 3 pins beside the statistics memory) | the engine had timed leaf nets on the trunk layers; with the leaf factors its model read that leaf at 64.3 ps and the build split the cluster (runs/engine-calibration.md, runs/engine-leaf-slew.md) |
-| second chip | `trunk2` (calibrated engine) met 27 of 29 bars against `base2` with `rerun2` byte-identical to it: skew 17.2 / 8.2 ps func and 18.1 / 14.0 ps half, setup -23.8 / -110.1 ps at func SS against the stock -26.7 / -238.0 ps, trunk capacitance 17.2% less; it misses setup WNS at FF in both modes (+103.3 against +126.3 ps). Its build failed its own divider-pin check (`u_div/CLK` 50.2 ps modelled against the 39.0 ps share) | the top's own setup at SS is negative with either tree (out_ready to log_address[6]); the engine's registers stand later than the stock tree's, which costs setup at FF against the stock tree's; the divider's driver net is loaded beyond what its size steps reach (runs/chip-second.md) |
+| second chip | `trunk3` (spare-level engine) meets 27 of 29 bars against `base3` with `rerun3` byte-identical to it: it misses setup WNS at FF in both modes (+111.0 against +126.3 ps, and +110.9 against +126.2 ps in half); its measured register window is -34.1 / +39.0 ps around the mean at func SS, over signoff's 30 ps; the guide check fails on 11 nets, the root net `clk_in` among them; `trunk2` (calibrated engine) missed the same two bars (+103.3 ps) and its build failed its own divider-pin check | the trunk's registers stand at a late mean of 333.9 ps at func FF against the stock tree's 294.7 ps, since they are balanced to the partitions, and the derate's split of that insertion comes off the input paths; the top's own setup at SS is negative with either tree (out_ready to log_address[6]); the engine's error on single register arrivals is not uniform (design review T2) (runs/chip-second.md) |
 | signoff of the second chip | `trunk2` failed rtl, gatesim, power, IR drop (their workload) and routing's activity run, since signoff/chip.toml then named one design file whose RTL and bench were the first arrangement's (`chip` at its default TILES 4, CODERS 2), so the second chip's netlist (TILES 3, CODERS 4) differed from it; slack fails at SS (-23.8 ps, the stock tree's own path at -26.7 ps); the `chip:` pending rows for the first chip's drc and M5 markers have nothing under them on this chip | the configuration now takes designs/chip-second.json, whose design and bench checks pass (runs/chip-design-files.md), but `trunk2`'s signoff has not been rerun with it; placement, equiv, electrical, clocks, corners, grid, mutants and the drc deck passed (runs/chip-second.md) |
 | detailed router crash | on the second chip the stock flow's detailed routing crashed at its end on 5 threads, twice with the same inputs (signal 11 in `updateDbAccessPoints`); on 3 threads it routed and matched `base2` byte for byte | an OpenROAD fault; `make full` runs the second chip on 3 threads |
 | engine tests added as known misses | the refine of a clock mux leg late in func leaves 12.6 ps at func FF against the 9 ps target once refine may not size the divider's driver down; a non-positive leaf factor is refused without naming its key; the spare-level case under a six-stage divider leg measures 9.31 ps of SS spread over both modes against the 9.00 ps target (the engine before spare levels built the same case at 7 stages and 11.18 ps) | see the `#[ignore]` reasons |

@@ -281,3 +281,43 @@ not judged by `tests/e2e/compare.py`:
 | router DRC violations | 0 | 0 | |
 
 Setup WNS at FF stays short of the stock tree's, as with `trunk2`.
+
+## `base3`, `rerun3` and `trunk3` on the same placement
+
+The machine was replaced again, and the second chip was placed from a clean
+checkout of f1b026e (`3_place.odb` md5 35ffc3f9...). The stock runs were
+made on it with `make full-base-base3 ARR=second CORES=3` and
+`full-base-rerun3`, beside `make -C flow/trunk trunk ARR=second RUN=trunk3
+CORES=3`. `base3` and `rerun3` wrote byte-identical `5_2_route.odb` and
+`6_final.odb`, and `base3` measured every figure that `base2` recorded
+(skew 76.5 / 52.2 ps func, trunk capacitance 341.6 fF, setup -26.7 /
+-238.0 ps at func SS). `trunk3` came out with the figures of the section
+above, so the engine and the flow reproduced it. Bars by
+`tests/e2e/compare.py`:
+
+    skew func slow        met     7.4 ps (bound 22.5, stock 76.5)
+    skew half fast        met     10.2 ps (bound 22.5, stock 297.8)
+    stages func           met     [6] (stock [4, 5, 7, 9])
+    setup_wns func fast   MISSED  111.0 ps (stock 126.3, noise 0.0)
+    setup_wns func slow   met     -20.5 ps (stock -26.7, noise 0.0)
+    hold_wns func fast    met     10.6 ps (stock -17.1, noise 0.0)
+    setup_wns half fast   MISSED  110.9 ps (stock 126.2, noise 0.0)
+    setup_wns half slow   met     -18.9 ps (stock -371.1, noise 0.0)
+    drc                   met     0 (stock 0)
+    trunk capacitance     met     260.3 fF vs stock 341.6 fF, 23.8% less
+    bars: 27 passed, 2 failed
+
+The two misses are setup at FF, where both trees have over 110 ps of slack.
+The trunk's registers stand at a late mean of 333.9 ps at func FF against
+the stock tree's 294.7 ps, and the derate's split of that insertion delay
+comes off the input paths, as on the first chip. Setup at func SS is
+negative with both trees (out_ready to log_address[6], runs above).
+
+The measured register window of `trunk3` is -34.1 / +39.0 ps around the
+mean at func SS and -41.3 / +16.8 ps at func FF (late view), wider than the
+22.5 ps that the build held in its model and than signoff's 30 ps.
+
+The guide check (`make -C flow/trunk check-trunk ARR=second RUN=trunk3`)
+failed with 12 failures: 11 nets leave their guides, among them the root
+net `clk_in` at 449 sample points from the clock pin on M5, and both held
+nets held. The picture doc/chip-second-trunk.png now shows `trunk3`.
