@@ -35,10 +35,11 @@ bundle:
 	  $(VIEWS) -- sh -c '$(TRUNK_ENV) TRUNK_DB=$(BUILD)/3_place.odb TRUNK_BUNDLE=$(BUILD)/bundle \
 	  $(OPENROAD) $(TRUNK)/export.tcl >$(BUILD)/bundle.log 2>&1 || { tail -30 $(BUILD)/bundle.log; exit 1; }'
 
-# engine build, then the shared post-placement flow with the engine's trunk
+# engine build, then the shared post-placement flow with the engine's trunk;
+# ENGINE_OPTIONS passes build options such as --register-window
 trunk: engine bundle
 	rm -rf $(OUT) && mkdir -p $(OUT)
-	$(ENGINE) build --bundle $(BUILD)/bundle --out $(OUT)/engine >$(OUT)/engine.log 2>&1; \
+	$(ENGINE) build --bundle $(BUILD)/bundle --out $(OUT)/engine $(ENGINE_OPTIONS) >$(OUT)/engine.log 2>&1; \
 	  status=$$?; cat $(OUT)/engine/report.txt 2>/dev/null || tail -30 $(OUT)/engine.log; \
 	  test $$status -le 1
 	cd $(OUT) && $(TRUNK_ENV) CHIP_ARR=$(ARR) CHIP_CTS=calamansi CHIP_OUT=$(OUT) \
