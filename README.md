@@ -117,7 +117,8 @@ and hold WNS at FF (+7.8 against +8.2 ps), on an input-to-register path and
 a register-to-memory path (runs/chip-first-offset.md). A clean checkout at
 f1b026e rebuilt `base9`, `rerun9` and `trunk15` with the same figures.
 `trunk16`, built with the registers' mean aimed within 3.75 ps of the
-common target, missed the same two bars by more (+3.1 and +4.9 ps).
+common target, and `trunk17`, built with a register window of 16.5 ps,
+missed the same two bars by more (+3.1 / +4.9 and +3.4 / +0.9 ps).
 `trunk14` (the engine before spare levels) missed the half-mode skew, as
 one 338 um net to the dmux reached its far end at 176.7 ps of slew against
 a modelled 130.9 ps; it passed signoff's slack and clocks checks.
@@ -150,7 +151,7 @@ its reason. Figures name their run.
 | half repair after global routing | the two-corner half repair still misreads `clk_half` paths at FF; the post-route hold step repairs both modes in one two-corner session too, so at FF it may add buffers on `clk_half` paths that need none | with both corners loaded the divided clock takes the slow corner's delay up to the divider; the divider's hold path that the global-route estimate read 84 ps too well (`trunk10-r1`, u_div to phase_q) is closed only by the post-route step (runs/baseline-hold.md, runs/chip-first-grid.md) |
 | stock post-route hold step | met on `base9` and `rerun9` (byte-identical after it); `base8`'s was killed by the kernel for lack of memory | the routing session used to stay open beside the hold step (about 23 GB a run); it now ends first (runs/ci-time.md) |
 | refinement rounds | the round now gives padding back on a clock mux leg and lets the coders' reset synchronizer follow its leg: on `trunk12` it measured 29 of 29 bars (`trunk12x-r1`, skew 21.0 ps at most) where the old round measured 26; on `trunk13` it brought the coders within 2 ps of the model but left 25 of 29 bars (the dmux 24.5 ps late); `make full` keeps a round only when it meets more bars than its trunk | every round that rerouted the dmux's 196 um branch measured 28.3 fF on it against 23.6 fF, as it then ran beside the tiles' long net; a measured correction holds only while a net keeps its route (runs/engine-refine-replan.md, runs/chip-first-calibrated.md) |
-| first chip bars | `trunk15` (engine of main, what `make full` keeps) misses 2 of 29: setup WNS at func SS +3.6 against +7.3 ps and hold WNS at FF +7.8 against +8.2 ps, reproduced from a clean checkout at f1b026e; `trunk16` +3.1 and +4.9 ps; `trunk14` missed 4 (half skew 26.0 and 23.3 ps, setup +4.7, hold +2.6 ps). The best run on this placement, `trunk12x-r1` (engine of f9aefdf), met 29 of 29 | neither path reaches a partition. The setup path runs from the input `stat_valid` to `read_address[5]`, whose input delay counts from the registers' late mean (550.8 ps) while its capture is the early view of a register 21.1 ps before that mean; the trunk's registers stand 77.8 ps later than the stock tree's, as they are balanced to the partitions, and the 5% derate on each side of that costs input paths about 7.8 ps. The hold path runs from `log_entry[3]` into the statistics memory's `wd_in[3]` (50 ps hold time), the memory clocked 13.6 ps after the register at FF. Three attempts at the register side have missed: the review fix of T1, T3, T4 and T8 (`trunk11`, 23 of 29), the mean aimed at the common target (`trunk16`, runs/chip-first-offset.md), and refinement of register trees by measured errors (one resize, runs/engine-register-refine.md). Both end points are where the post-route hold step and its incremental route leave them, positive with either tree |
+| first chip bars | `trunk15` (engine of main, what `make full` keeps) misses 2 of 29: setup WNS at func SS +3.6 against +7.3 ps and hold WNS at FF +7.8 against +8.2 ps, reproduced from a clean checkout at f1b026e; `trunk16` +3.1 and +4.9 ps; `trunk17` (window of 16.5 ps) +3.4 and +0.9 ps; `trunk14` missed 4 (half skew 26.0 and 23.3 ps, setup +4.7, hold +2.6 ps). The best run on this placement, `trunk12x-r1` (engine of f9aefdf), met 29 of 29 | neither path reaches a partition. The setup path runs from the input `stat_valid` to `read_address[5]`, whose input delay counts from the registers' late mean (550.8 ps) while its capture is the early view of a register 21.1 ps before that mean; the trunk's registers stand 77.8 ps later than the stock tree's, as they are balanced to the partitions, and the 5% derate on each side of that costs input paths about 7.8 ps. The hold path runs from `log_entry[3]` into the statistics memory's `wd_in[3]` (50 ps hold time), the memory clocked 13.6 ps after the register at FF. Four attempts at the register side have missed: the review fix of T1, T3, T4 and T8 (`trunk11`, 23 of 29), the mean aimed at the common target (`trunk16`), the window narrowed to 16.5 ps as review row T2 asks (`trunk17`, whose measured window halved while the next input path, `out_ready` to `log_entry[3]`, took over at +3.4 ps; runs/chip-first-offset.md), and refinement of register trees by measured errors (one resize, runs/engine-register-refine.md). While the registers stand at the partitions' latency, input paths lose about 5 ps more of the derate's split than with the stock tree. Both end points are where the post-route hold step and its incremental route leave them, positive with either tree |
 | clock-pin slew at TT | passes on `trunk15` and `trunk14` (signoff's clocks check, every register clock pin within 60 ps); failed on `trunk10-r1`, `trunk12-r1` and `trunk13` (62.8 to 65.2 ps on 3 pins beside the statistics memory) | the engine had timed leaf nets on the trunk layers; with the leaf factors its model read that leaf at 64.3 ps and the build split the cluster (runs/engine-calibration.md, runs/engine-leaf-slew.md) |
 | second chip | `trunk3` (spare-level engine) meets 27 of 29 bars against `base3` with `rerun3` byte-identical to it: it misses setup WNS at FF in both modes (+111.0 against +126.3 ps, and +110.9 against +126.2 ps in half); its measured register window is -34.1 / +39.0 ps around the mean at func SS, over signoff's 30 ps; the guide check fails on 11 nets, the root net `clk_in` among them; `trunk2` (calibrated engine) missed the same two bars (+103.3 ps) and its build failed its own divider-pin check | the trunk's registers stand at a late mean of 333.9 ps at func FF against the stock tree's 294.7 ps, since they are balanced to the partitions, and the derate's split of that insertion comes off the input paths; the top's own setup at SS is negative with either tree (out_ready to log_address[6]); the engine's error on single register arrivals is not uniform (design review T2) (runs/chip-second.md) |
 | signoff of the second chip | `trunk2` failed rtl, gatesim, power, IR drop (their workload) and routing's activity run, since signoff/chip.toml then named one design file whose RTL and bench were the first arrangement's (`chip` at its default TILES 4, CODERS 2), so the second chip's netlist (TILES 3, CODERS 4) differed from it; slack fails at SS (-23.8 ps, the stock tree's own path at -26.7 ps); the `chip:` pending rows for the first chip's drc and M5 markers have nothing under them on this chip | the configuration now takes designs/chip-second.json, whose design and bench checks pass (runs/chip-design-files.md), but `trunk2`'s signoff has not been rerun with it; placement, equiv, electrical, clocks, corners, grid, mutants and the drc deck passed (runs/chip-second.md) |

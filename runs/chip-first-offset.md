@@ -85,10 +85,41 @@ endpoints to its 10 ps margin on the parasitics it read, and the
 incremental route that followed moved them to +7.8 ps. The stock run ends
 the same way at +8.2 ps.
 
+## `trunk17`: the window of the design review's T2 fix
+
+Row T2 of the design review asks for W to be signoff's limit less the
+measured error on register arrivals, 16.5 ps, until refinement corrects
+register arrivals. `trunk17` was built with `--register-window 0.022`
+(`make -C flow/trunk trunk ARR=first RUN=trunk17
+ENGINE_OPTIONS="--register-window 0.022"`). In the model `read_address[5]`
+moved from 15.3 ps before the mean to 3.1 ps before it at SS, and the
+memory from 6.8 to 11.5 ps after `log_entry[3]` at FF. Its own check
+`register offset` failed, since the mean stood 19.9 ps after the target at
+SS against the smaller W.
+
+| figure | `trunk17` | `trunk15` | stock `base9` |
+|---|---|---|---|
+| register window, func SS late (ps) | -13.4 / +15.3 | -27.8 / +19.4 | -42.7 / +47.1 |
+| skew func SS / FF, half SS / FF (ps) | 6.2 / 4.9 / 6.5 / 13.5 | 5.6 / 5.1 / 6.7 / 13.7 | |
+| setup WNS func SS (ps) | +3.4 | +3.6 | +7.3 |
+| hold WNS func FF (ps) | +0.9 | +7.8 | +8.2 |
+| trunk capacitance at SS (fF) | 249.3 | 249.3 | 346.9 |
+| bars | 27 of 29 | 27 of 29 | |
+
+The measured window halved, and the read-address path left the top of the
+list, but the next input path took its place: `out_ready` to
+`log_entry[3]/D` at +3.4 ps, captured at 490.6 ps (early view) against the
+late mean of 555.8 ps. Hold at FF fell to +0.9 ps on `u_stats/wd_in[0]`, as
+the model had moved the memory later. Input paths lose the derate's split
+of whatever insertion delay the registers carry, about 52 ps here against
+47 ps with the stock tree, so while the registers stand at the partitions'
+latency a narrower window moves the miss from one input path to the next.
+
 The main engine keeps the old aim of 0.8 W as the default of
 `--register-offset`, so `make full` still builds `trunk15`; the check and
 the option stay.
 
 ## Not run
 
-Refinement, the cross-check and signoff were not run on `trunk16`.
+Refinement, the cross-check and signoff were not run on `trunk16` or
+`trunk17`.
