@@ -288,7 +288,9 @@ specification, the others not yet.
        engine/tests/register_refine.rs, passing. On ``trunk15``'s
        measurement the sizes that fit leave func FF at +25.0 ps, over W
        (runs/engine-register-refine.md), so the row stays *open*; not
-       routed or signed off
+       routed or signed off. A build with W at 16.5 ps (``trunk17``)
+       halved the measured window at func SS (-13.4 / +15.3 ps) but missed
+       the same two timing bars (runs/chip-first-offset.md)
    * - T3
      - The engine's mean is not the one that signoff checks. The engine takes
        every top register (1750 clock pins on the first chip), while signoff

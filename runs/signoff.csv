@@ -1,4 +1,18 @@
 name,figure,value
+chip-first-base9,cell_area_um2,1307.05
+chip-first-base9,core_area_um2,82429.3
+chip-first-base9,die_area_um2,82429.3
+chip-first-base9,excepted_endpoints,88
+chip-first-base9,exceptions,8
+chip-first-base9,hold_slack_ns,-0.041196
+chip-first-base9,max_delays_ns,0.75
+chip-first-base9,multicycles,3
+chip-first-base9,period_ns,0.75
+chip-first-base9,power_mw,107.933
+chip-first-base9,setup_slack_ns,-0.3379
+chip-first-base9,synth_cells,6837
+chip-first-base9,timed_endpoints,4917
+chip-first-base9,wire_length_um,78312.6
 chip-first-trunk14,cell_area_um2,1250.34
 chip-first-trunk14,core_area_um2,82429.3
 chip-first-trunk14,die_area_um2,82429.3
@@ -13,6 +27,20 @@ chip-first-trunk14,setup_slack_ns,0.004718
 chip-first-trunk14,synth_cells,6837
 chip-first-trunk14,timed_endpoints,4917
 chip-first-trunk14,wire_length_um,78957.4
+chip-first-trunk15,cell_area_um2,1240.92
+chip-first-trunk15,core_area_um2,82429.3
+chip-first-trunk15,die_area_um2,82429.3
+chip-first-trunk15,excepted_endpoints,88
+chip-first-trunk15,exceptions,8
+chip-first-trunk15,hold_slack_ns,0.007766
+chip-first-trunk15,max_delays_ns,0.75
+chip-first-trunk15,multicycles,3
+chip-first-trunk15,period_ns,0.75
+chip-first-trunk15,power_mw,106.243
+chip-first-trunk15,setup_slack_ns,0.002968
+chip-first-trunk15,synth_cells,6837
+chip-first-trunk15,timed_endpoints,4917
+chip-first-trunk15,wire_length_um,78714.7
 chip-second-trunk2,cell_area_um2,1495.09
 chip-second-trunk2,core_area_um2,83250.2
 chip-second-trunk2,die_area_um2,83250.2
@@ -62,31 +90,3 @@ tile-full,setup_slack_ns,0.021025
 tile-full,synth_cells,25815
 tile-full,timed_endpoints,1901
 tile-full,wire_length_um,81857.2
-chip-first-trunk15,cell_area_um2,1240.92
-chip-first-trunk15,core_area_um2,82429.3
-chip-first-trunk15,die_area_um2,82429.3
-chip-first-trunk15,excepted_endpoints,88
-chip-first-trunk15,exceptions,8
-chip-first-trunk15,hold_slack_ns,0.007766
-chip-first-trunk15,max_delays_ns,0.75
-chip-first-trunk15,multicycles,3
-chip-first-trunk15,period_ns,0.75
-chip-first-trunk15,power_mw,8.06132
-chip-first-trunk15,setup_slack_ns,0.002968
-chip-first-trunk15,synth_cells,6837
-chip-first-trunk15,timed_endpoints,4917
-chip-first-trunk15,wire_length_um,78714.7
-chip-first-base9,cell_area_um2,1307.05
-chip-first-base9,core_area_um2,82429.3
-chip-first-base9,die_area_um2,82429.3
-chip-first-base9,excepted_endpoints,88
-chip-first-base9,exceptions,8
-chip-first-base9,hold_slack_ns,-0.041196
-chip-first-base9,max_delays_ns,0.75
-chip-first-base9,multicycles,3
-chip-first-base9,period_ns,0.75
-chip-first-base9,power_mw,107.933
-chip-first-base9,setup_slack_ns,-0.3379
-chip-first-base9,synth_cells,6837
-chip-first-base9,timed_endpoints,4917
-chip-first-base9,wire_length_um,78312.6
