@@ -119,6 +119,26 @@ The main engine keeps the old aim of 0.8 W as the default of
 `--register-offset`, so `make full` still builds `trunk15`; the check and
 the option stay.
 
+## Signoff of `trunk15`
+
+`make -C flow/chip signoff ARR=first RUN=trunk15 CORES=3 RECORD=1`, the
+whole configuration, in the same checkout as the partitions' own signoff
+runs:
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  mutants      2 of 2 items passed, 3734 s
+    PASS  levels       3 of 3 items passed
+    OPEN  drc          3 of 4 items passed, 4294 s (V1.M2.EN.2 at the held nets' taps)
+    OPEN  routing      3 of 4 items passed (Rect_Only on M5, ctr_net_3297)
+    OPEN  lvs, parasitics, exceptions (each on its pending row)
+    SIGNOFF OPEN chip-first-trunk15 (not signed off): 22 passed; open: routing, drc, lvs, parasitics, exceptions
+
+No check failed. The 22 that passed are size, structure, design,
+crossings, placement, electrical, slack, grid, rtl, equiv, corners, power,
+bench, coverage, ir, constrained, clocks, sdc, macros, gatesim, mutants and
+levels. The recorded figures equal those of runs/signoff.csv.
+
 ## Not run
 
 Refinement, the cross-check and signoff were not run on `trunk16` or
