@@ -259,3 +259,45 @@ the release run's two did not fit in memory. Why the reduced chip's routing
 grew this much was not looked into; the bump-fed M8 and M9 mesh and the
 post-route hold step's incremental routing are the changes to the top since
 7587d59. CI was therefore not brought back to twenty minutes.
+
+## Rehearsal at 1285338
+
+A clean clone of commit 1285338 (the register offset check and the
+register refinement merged), `.ci/run` with an empty HOME under `nice -n 5`,
+on a machine that also ran the second chip's whole signoff, the first
+chip's `trunk17` and its timing sessions:
+
+    suites: 12 passed, 0 failed in 3662s on 15 cores
+
+| step | time (s) |
+|---|---|
+| reduced partitions (three flows side by side) | 907 to 955 |
+| views | 23 to 30 |
+| placement | 292 |
+| stock baseline and its rerun, side by side | 2,350 and 2,370 |
+| bundle, trunk | 22, 1,415 |
+| refinement round | 947 |
+| guide checks | 13 and 7 (9 failures each) |
+
+The reduced chip's suite took 2,391 s of the 3,662, and its two stock runs
+set the path. `base` and `base2` measured alike. The refinement round
+resized four register leaf drivers from BUFx4 to BUFx8 by their measured
+errors, and the corrected register window at func SS went from -16.4 /
++17.7 to -16.9 / +11.9 ps around the mean. Against the stock tree the
+round met 27 of 29 bars (`tests/e2e/bars.sh`):
+
+    skew func slow        met     13.5 ps (bound 22.5, stock 81.7)
+    hold_wns func fast    MISSED  7.6 ps (stock 8.2, noise 0.0)
+    setup_wns func slow   MISSED  12.4 ps (stock 12.6, noise 0.0)
+    trunk capacitance     met     189.7 fF vs stock 269.7 fF, 29.7% less
+    bars: 27 passed, 2 failed
+
+against 23 of 29 in the rehearsal at 92a262d. `base` and `base2` wrote
+byte-identical `6_final.odb`. The first iteration of the stock run's
+detailed routing took 10 min 52 s (31 min of CPU, peak 9.4 GB) on the
+reduced chip, a die of 289.7 x 171.7 um with 5,696 nets, against 12 min
+14 s (42 min of CPU, peak 12.3 GB) for the first chip's `base9`, 368.7 x
+223.6 um with 8,787 nets. On both, that iteration is most of the detailed
+routing, and the later ones take seconds, so the iteration count is not
+what sets the time. Why the smaller chip routes nearly as slowly was not
+found.
