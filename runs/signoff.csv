@@ -54,6 +54,20 @@ chip-second-trunk2,setup_slack_ns,-0.023862
 chip-second-trunk2,synth_cells,8141
 chip-second-trunk2,timed_endpoints,5569
 chip-second-trunk2,wire_length_um,95210.5
+chip-second-trunk3,cell_area_um2,1489.8
+chip-second-trunk3,core_area_um2,83250.2
+chip-second-trunk3,die_area_um2,83250.2
+chip-second-trunk3,excepted_endpoints,160
+chip-second-trunk3,exceptions,8
+chip-second-trunk3,hold_slack_ns,0.008777
+chip-second-trunk3,max_delays_ns,0.75
+chip-second-trunk3,multicycles,3
+chip-second-trunk3,period_ns,0.75
+chip-second-trunk3,power_mw,115.195
+chip-second-trunk3,setup_slack_ns,-0.020464
+chip-second-trunk3,synth_cells,8141
+chip-second-trunk3,timed_endpoints,5569
+chip-second-trunk3,wire_length_um,95118.8
 coder-full,cell_area_um2,1133.04
 coder-full,core_area_um2,2746.49
 coder-full,die_area_um2,2969.49

@@ -70,7 +70,7 @@ checkout made in this release run (runs/release-1.2.md). The second chip's
 | partition views | abstract; Liberty per corner with clock-tree-path arcs, earliest and latest clock-to-output arcs and derated check tables; latency tables 5 to 320 ps | runs/views.md; `tests/views/run.sh` 33 passed |
 | chip period and bound | 750 ps, B = 22.5 ps, fixed before tuning | doc/chip.rst |
 | first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), fed from area bumps over an M8 and M9 mesh (doc/chip.rst); trunk `trunk15` built, repaired, routed, repaired again on extracted parasitics and measured beside the baseline: 27 of 29 bars, skew 13.7 ps at most, rebuilt from a clean checkout at f1b026e with the same figures (runs/chip-first-offset.md); `trunk16` (register mean aimed within 3.75 ps of the common target) 27 of 29, both misses 0.5 and 2.9 ps further off; `trunk14` (engine before spare levels) 25 of 29, signed off; `trunk12x-r1` 29 of 29 | runs/engine-spread.md, runs/chip-first-offset.md, runs/chip-first-calibrated.md, runs/chip-first-grid.md, runs/release-1.1.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
-| reduced chip | run end to end in CI: stock baseline and rerun, trunk, one refinement round, measurement, guide checks; the spare-level engine's trunk routed on a rehearsal's placement: skew 16.0 ps at most, 6 stages, 189.1 fF, 0 DRC violations, 18 nets outside their guides, with no stock run to compare | CI rehearsal at commit 92a262d (runs/ci-time.md): skew 17.3 ps at most, 7 stages, 23 of 29 bars, guide checks failed; runs/engine-spread.md |
+| reduced chip | run end to end in CI: stock baseline and rerun (byte-identical), trunk, one refinement round that also corrects register-tree buffers by their measured errors, measurement, guide checks | CI rehearsal at commit 1285338 (runs/ci-time.md): skew 13.5 ps at most, 6 stages, trunk capacitance 189.7 fF against the stock tree's 269.7 fF (29.7% less), 27 of 29 bars; guide checks failed (9 failures each) |
 | second chip | placed: 372.4 x 223.6 um, 8 partitions (none mirrored, lower coders raised in their slots), 8,138 top cells; stock `base3` and its rerun `rerun3` byte-identical and equal in every figure to `base2`'s record; trunk `trunk3` (spare-level engine) routed with 0 DRC violations: 27 of 29 bars, skew 7.4 / 7.4 ps func and 9.4 / 10.2 ps half, trunk capacitance 260.3 fF, 23.8% less than the stock tree's 341.6 fF, setup at func SS -20.5 / -61.9 ps against the stock -26.7 / -238.0 ps; it misses setup WNS at FF in both modes (+111.0 against +126.3 ps); `trunk2` (engine of b007938) 27 of 29 | runs/chip-second.md, doc/chip-second-placement.png, doc/chip-second-trunk.png (`make -C flow/trunk picture ARR=second RUN=trunk3`) |
 | engine | main's engine builds the first chip's `trunk15` in 103 to 108 s on a shared machine, 6 stages, common targets 512.3 / 286.4 ps at SS / FF in its calibrated model, every build check met; on the reduced chip's bundle every check is met where the engine before spare levels failed two; the engine of b007938 built the second chip's `trunk2` in 741.3 s (divider-pin check missed); 175 engine tests pass and 14 are listed misses (`cargo test --release` at ae04a59); the report's check `register offset` gives the registers' mean against the common target (+16.4 / -18.3 ps at SS / FF on the first chip), and refine corrects register-tree buffers by the measured errors of every register (one resize on `trunk15`'s figures, runs/engine-register-refine.md) | runs/engine-spread.md, runs/engine-calibration.md, runs/engine-refine-replan.md, runs/chip-second.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
@@ -135,9 +135,9 @@ its reason. Figures name their run.
 | item | state | reason |
 |---|---|---|
 | guide check on the first chip | failed: 15 nets of `trunk15` leave their guides and `ctr_net_3299` (-14.1%) and `ctr_net_3326` (-10.2%) run short of the engine's route (runs/release-1.2.md); 11 nets of `trunk12-r1` and 24 of `trunk10-r1` (`ctr_net_3331` 41.4% short), 32 on `trunk8`; both held nets held | the router takes the other trunk layer of the same direction or a short M3 piece for some runs, and `ctr_leafnet_2236` is a leaf net that the router joins within three gcells where the engine counts gcell steps. Wider guides near pins and at folds, bends and gcell edges held more nets when stored trees were routed again, but the whole run `trunk9` with them lost 5 bars (skew 39.3 ps, padding detours shortened), so they were withdrawn (runs/engine-guides.md) |
-| guide checks on the reduced chip | failed on 28 nets in both the trunk and its refinement round in the CI rehearsal at 92a262d | as above |
+| guide checks on the reduced chip | failed with 9 failures in both the trunk and its refinement round in the CI rehearsal at 1285338 (28 nets each at 92a262d) | as above |
 | reduced chip's known-miss label | the suite is reported as its known miss whenever any step fails, so a new failing step (the stock rerun killed for lack of memory at 772bb81) is not told apart from the guide checks it names | tests/run_all.sh matches suites, not steps |
-| reduced chip bars | 23 of 29 in the CI rehearsal at 92a262d: trunk capacitance 297.5 fF against the stock tree's 268.3 fF (10.9% more), func setup at SS -0.2 / -0.2 ps against +13.2 / 0.0 ps, setup WNS at FF in both modes (169.4 against 178.8 ps) and func hold at FF (+1.6 against +7.3 ps) | the reduced chip's trunk doubled its wire (198.8 against about 100 fF earlier) with the lowest-target build and the register balancing, and its build failed two of its own checks (`u_div/CLK` 42.6 ps against the 39.0 ps held at typical, and one guide without a free track); the top's registers stand at a mean of 583.3 ps at SS against the stock tree's 466.5 ps, which costs the input paths setup as on the first chip before. An engine change that chose among four settled trunks modelled 221.8 fF but measured 314.2 fF when routed (21 of 29 bars) and was withdrawn: the engine's capacitance on the reduced chip's padded nets misses the routed figure by up to 40% (runs/trunk-target.md) |
+| reduced chip bars | 27 of 29 in the CI rehearsal at 1285338: hold WNS at func FF +7.6 against +8.2 ps and setup WNS at func SS +12.4 against +12.6 ps, both on the refinement round; the trunk before it had +4.7 ps of hold at FF and +15.5 ps of setup at SS | the same register-window paths as on the first chip; 23 of 29 at 92a262d, with the engine before spare levels (runs/ci-time.md) |
 | measured register window | -21.9 / +19.4 ps around the mean at func SS and -15.1 / +25.0 ps at func FF on `trunk15` (late view), 2.5 ps over the 22.5 ps the engine builds at FF; `trunk10-r1`: -30.8 / +15.9 and -19.3 / +23.6 ps; `trunk8`: -37.5 / +28.3 and -28.0 / +20.8 ps | the engine's error on register arrivals is not uniform (design review T2). Refine now corrects register-tree buffers by each register's measured error, but on `trunk15`'s figures it found one resize: the late end at FF sits below a leaf with no free site for a larger master and BUFx4 stages that move 20 to 40 ps a step, and a cut-in stage or a moved leaf would change the routes the corrections came from (runs/engine-register-refine.md) |
 | third design review | eight faults (T1 to T8 in doc/design_review.rst), every fix open in the engine; a branch that fixes T1, T3, T4 and T8 in the specification and the engine was run on the first chip as `trunk11` and measured 23 of 29 bars (setup at func SS -25.9 ps, hold at func FF -17.7 ps, trunk capacitance only 2.7% less than the stock tree; the registers' mean rose to 606.5 ps at SS, and its own offset check failed at FF by -38.8 ps against 16.5 ps), so it was not merged (runs/chip-first-grid.md) | the registers' mean has no limit against the common target (60.3 ps before it in the model on `trunk8`, 41 ps measured before the ports), the engine centres its window on every register where signoff checks the port-path registers against its own reference, eco has no register-window rule, own-branch and held-target certificates do not prove unreachability, and sizing up the latest paths can use the eco reserve |
 | cross-check against flat timing | met on `trunk15` (2.17 ps against 2.25 ps) and `trunk12-r1` (1.48 ps); missed on `trunk8`: spread of port differences 2.69 ps against the tolerance of 2.25 ps (func and half, SS, early view, `trunk8`) | the partitions' latency tables read 3 to 4.6 ps above flat timing in the early view, unevenly between masters, and the views' clock pin loads give the trunk a smaller port slew (51.8 against 57.7 ps at `u_tile0/clk`); flat setup at func SS reads -31.4 ps against +3.8 ps, as input budgets in flat timing count from a mean that includes the partitions' registers (runs/views.md) |
@@ -166,7 +166,7 @@ its reason. Figures name their run.
 | mirrored registers | 429 registers are placed mirrored and the legalizer after hold repair flips them back, moving their clock pins | the engine guides both pin positions (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session (`flow/chip/finish.tcl`), checked by a round trip that must leave func's figures unchanged | the installed OpenROAD's multi-mode scenes gave ideal launch clocks in func when tried, and crashed with signal 6 in a later try |
 | layer figures | `flow/chip/layer_rc.tcl` holds the first chip's rc.json figures for M4 to M7 | a lone extracted wire scaled by 1.3; they were not derived again for another chip |
-| CI time | 4,066 s at 3e20219 and 4,426 s at 149f2e1 (passed), against 1,839 s before the post-route hold step; a rehearsal at c4aaf36 on a loaded machine found the reduced chip's stock routing at 2,854 s of CPU in its first iteration alone, over the 2,637 to 2,745 s of a whole stock route at 7587d59, and about 10 GB a router (runs/ci-time.md) | the reduced chip's four routed runs set the time; why its routing grew was not found, and the bump-fed grid and the incremental route of the post-route hold step are the changes since; twenty minutes also needs the partitions' builds kept between CI runs |
+| CI time | 3,662 s in a clean-clone rehearsal at 1285338 on a shared machine; 4,902 s in CI at f1b026e, 4,066 s at 3e20219 and 4,426 s at 149f2e1 (passed), against 1,839 s before the post-route hold step and an aim of about twenty minutes (runs/ci-time.md) | the reduced chip's stock runs set the path (2,350 s each, of which the first detailed-routing iteration is 11 minutes, 31 minutes of CPU, against 12 minutes for the first chip, a die 1.7 times as large); why the smaller chip routes nearly as slowly was not found, and twenty minutes also needs the partitions' builds (907 to 955 s) kept between CI runs |
 | cell counts | tile 25,815, coder 8,484, dmux 8,079 after synthesis against estimates of 18,000, 12,000 and 10,000; the first chip holds about 141,000 leaf cells in flat timing against 106,000 | estimates; nothing was padded or cut |
 | partition clock margin | dmux +0.5 ps, coder +5.4 ps setup at SS | the period is at the partitions' limit, as asked |
 | LVS | signoff's lvs compares the GDS with the database (wires, cells, opens, shorts, wells) | the kit has no LVS deck; `make lvs` of the flow fails as installed |
