@@ -58,11 +58,15 @@ rather than stacking them at the branch's top (runs/engine-spread.md). It
 also times register leaf nets with the bundle's leaf factors, splits a
 register cluster whose leaf misses the typical clock slew, and reads a
 bundle whose capacitance is calibrated on four routed trunks
-(runs/engine-calibration.md). `make full` keeps a refinement round only when
-it meets more bars than its trunk. The first chip's `trunk15` was built with
-it from the placement and stock runs `base9` and `rerun9` of a clean
-checkout made in this release run (runs/release-1.2.md). The second chip's
-`trunk2` was built with the engine before spare levels (merged at b007938).
+(runs/engine-calibration.md). Its report gives the registers' mean against
+the common target (check `register offset`), and its refinement corrects
+register-tree buffers by each register's measured error as well as the
+ports (merged at ae04a59, builds unchanged). `make full` keeps a refinement
+round only when it meets more bars than its trunk. The first chip's
+`trunk15` and the second chip's `trunk3` were built with this engine and
+rebuilt, with their stock runs `base9` / `rerun9` and `base3` / `rerun3`,
+from a clean checkout of f1b026e on a new machine, figure for figure
+(runs/chip-first-offset.md, runs/chip-second.md).
 
 | part | state | figures (run) |
 |---|---|---|
