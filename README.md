@@ -63,10 +63,11 @@ the common target (check `register offset`), and its refinement corrects
 register-tree buffers by each register's measured error as well as the
 ports (merged at ae04a59, builds unchanged). `make full` keeps a refinement
 round only when it meets more bars than its trunk. The first chip's
-`trunk15` and the second chip's `trunk3` were built with this engine and
-rebuilt, with their stock runs `base9` / `rerun9` and `base3` / `rerun3`,
-from a clean checkout of f1b026e on a new machine, figure for figure
-(runs/chip-first-offset.md, runs/chip-second.md).
+`trunk15` and the second chip's `trunk3` were rebuilt, with their stock
+runs `base9` / `rerun9` and `base3` / `rerun3`, from a clean checkout of
+f1b026e on a new machine, figure for figure (runs/chip-first-offset.md,
+runs/chip-second.md). Main's engine writes `trunk15`'s change list byte
+for byte; it was not run again on the second chip.
 
 | part | state | figures (run) |
 |---|---|---|
