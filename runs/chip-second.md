@@ -321,3 +321,31 @@ The guide check (`make -C flow/trunk check-trunk ARR=second RUN=trunk3`)
 failed with 12 failures: 11 nets leave their guides, among them the root
 net `clk_in` at 449 sample points from the clock pin on M5, and both held
 nets held. The picture doc/chip-second-trunk.png now shows `trunk3`.
+
+## Signoff of `trunk3`
+
+`make -C flow/chip signoff ARR=second RUN=trunk3 CORES=3 RECORD=1`, the
+whole configuration with designs/chip-second.json:
+
+    PASS  rtl, bench, gatesim, power, ir, equiv, clocks, mutants, levels and 12 more (21 in all)
+    FAIL  slack        40 of 42 items passed
+            fail setup/func/SS: -0.020464 ns, out_ready to log_address[6]$_DFFE_PP_/D; 5 of 2696 endpoints miss
+            fail setup/half/SS: -0.018868 ns, out_ready to log_address[6]$_DFFE_PP_/D; 4 of 2701 endpoints miss
+    FAIL  routing      4 of 5 items passed
+            fail pending/rules/Rect_Only/M5: nothing fails under the pending row
+    FAIL  drc          3 of 4 items passed, 4352 s
+            fail pending/rule/V1.M2.EN.2: nothing fails under the pending row
+    OPEN  lvs, parasitics, exceptions (each on its pending row)
+    SIGNOFF FAIL chip-second-trunk3 (not signed off): 21 passed; failed: routing, drc, slack
+
+With the design file of its own arrangement, rtl, gatesim, power and IR
+drop now pass where `trunk2`'s run failed them. The routing and drc
+failures are the first chip's pending rows, which name markers at
+`u_coder1`'s clock pin and at the held nets' tap cells beside `u_coder0`
+that the second chip does not have. Both rows are now narrowed to the
+first chip's runs (`chip-first-*`). `make` of the routing check alone
+(`signoff run signoff/chip.toml -D arrangement=second -D run=trunk3 --only
+routing`) then passed, 4 of 4, and on `trunk15` the narrowed row still
+holds its three markers. The setup miss at SS is the arrangement's own
+input path, missed by the stock tree too (-26.7 ps on `base3`); it is now a
+pending row of the second chip's runs.
