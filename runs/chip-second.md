@@ -343,7 +343,7 @@ drop now pass where `trunk2`'s run failed them. The routing and drc
 failures are the first chip's pending rows, which name markers at
 `u_coder1`'s clock pin and at the held nets' tap cells beside `u_coder0`
 that the second chip does not have. Both rows are now narrowed to the
-first chip's runs (`chip-first-*`). `make` of the routing check alone
+first chip's runs (`chip-first-*`). The routing check alone
 (`signoff run signoff/chip.toml -D arrangement=second -D run=trunk3 --only
 routing`) then passed, 4 of 4, and on `trunk15` the narrowed row still
 holds its three markers. The setup miss at SS is the arrangement's own
