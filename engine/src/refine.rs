@@ -992,13 +992,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
         let resized = correct_registers(&mut trunk, bundle, &settings, &errors, options.threads)?;
         let timings = with_register_errors(&corrected(&build::evaluate_all(&trunk, bundle, &slots)?, &corrections), &errors);
         let (windows_after, _) = register_windows(&registers, &timings, &Corrections::new(), settings.register_window_ps);
-        let (mut guides, occupancy_errors) = build::net_guides(&trunk, bundle, &router);
-        let kept = tree_guides(tree);
-        for d in untouched_nets(&start, &trunk) {
-            if let Some(list) = kept.get(&trunk.nodes[d].net) {
-                guides.insert(trunk.nodes[d].net.clone(), list.clone());
-            }
-        }
+        let (guides, occupancy_errors) = guides_keeping_tree(&start, &trunk, bundle, &router, tree);
         let reserves = reserves_of(&trunk, tree);
         let finished = Finished {
             trunk,
@@ -1225,13 +1219,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
     }
 
     // nets the refine left alone keep the tree's guides
-    let (mut guides, occupancy_errors) = build::net_guides(&trunk, bundle, &router);
-    let kept = tree_guides(tree);
-    for d in untouched_nets(&start, &trunk) {
-        if let Some(list) = kept.get(&trunk.nodes[d].net) {
-            guides.insert(trunk.nodes[d].net.clone(), list.clone());
-        }
-    }
+    let (guides, occupancy_errors) = guides_keeping_tree(&start, &trunk, bundle, &router, tree);
     let reserves = reserves_of(&trunk, tree);
     let finished = Finished {
         trunk,
@@ -1557,4 +1545,23 @@ mod tests {
         let error = run(&bundle, &output.tree, &m, &Options::default()).unwrap_err();
         assert!(error.message().contains("no arrival"), "{error}");
     }
+}
+
+/// Guides of the refined trunk, where every net that the refine left alone
+/// keeps the tree file's own.
+fn guides_keeping_tree(
+    start: &Trunk,
+    trunk: &Trunk,
+    bundle: &Bundle,
+    router: &crate::route::Router,
+    tree: &Tree,
+) -> (HashMap<String, Vec<GuideRect>>, Vec<String>) {
+    let (mut guides, occupancy_errors) = build::net_guides(trunk, bundle, router);
+    let kept = tree_guides(tree);
+    for d in untouched_nets(start, trunk) {
+        if let Some(list) = kept.get(&trunk.nodes[d].net) {
+            guides.insert(trunk.nodes[d].net.clone(), list.clone());
+        }
+    }
+    (guides, occupancy_errors)
 }
