@@ -66,8 +66,8 @@ round only when it meets more bars than its trunk. The first chip's
 `trunk15` and the second chip's `trunk3` were rebuilt, with their stock
 runs `base9` / `rerun9` and `base3` / `rerun3`, from a clean checkout of
 f1b026e on a new machine, figure for figure (runs/chip-first-offset.md,
-runs/chip-second.md). Main's engine writes `trunk15`'s change list byte
-for byte; it was not run again on the second chip.
+runs/chip-second.md). Main's engine writes `trunk15`'s and `trunk3`'s change
+lists byte for byte.
 
 | part | state | figures (run) |
 |---|---|---|
