@@ -349,3 +349,14 @@ routing`) then passed, 4 of 4, and on `trunk15` the narrowed row still
 holds its three markers. The setup miss at SS is the arrangement's own
 input path, missed by the stock tree too (-26.7 ps on `base3`); it is now a
 pending row of the second chip's runs.
+
+With the narrowed rows, `signoff run signoff/chip.toml -D
+arrangement=second -D run=trunk3 --only drc,slack,routing` gave:
+
+    OPEN  slack        40 of 42 items passed (the second chip's pending row)
+    PASS  routing      4 of 4 items passed
+    PASS  drc          3 of 3 items passed, 3321 s
+
+so every check of the whole run has passed or stands on a pending row:
+23 passed, with slack, lvs, parasitics and exceptions open. The whole
+configuration was not run again in one piece.
