@@ -5,7 +5,9 @@
 # fit in TEST_CORES beside the suites already running. CORES is given for a
 # machine of 15 and scaled to TEST_CORES (the machine's count by default).
 # A suite named in tests/known_misses.txt is reported as a known miss when it
-# fails, and flagged when it passes so that the list can be corrected.
+# fails, and flagged when it passes so that the list can be corrected. Written
+# SUITE:STEP,STEP, the miss covers only those steps: the suite must fail, and
+# every step that its log reports as `FAIL  STEP` must be one of them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,11 +28,31 @@ if [[ -z $(git status --porcelain --ignored 2>/dev/null | grep -v -e '^!! build/
   commit=$(git rev-parse HEAD 2>/dev/null)
 fi
 
-declare -A known
+declare -A known known_steps
 while read -r name reason; do
   [[ -z $name || $name == \#* ]] && continue
+  if [[ $name == *:* ]]; then
+    known_steps[${name%%:*}]=${name#*:}
+    name=${name%%:*}
+  fi
   known[$name]=$reason
 done <tests/known_misses.txt
+
+# failing steps of a suite's log that its listed miss does not cover, or the
+# word `none` when the log names no failing step
+unlisted_steps() {
+  local name=$1 steps found=0 extra=()
+  steps=",${known_steps[$name]},"
+  while read -r step; do
+    found=1
+    [[ $steps == *",$step,"* ]] || extra+=("$step")
+  done < <(grep -oE '^FAIL  [A-Za-z0-9_.-]+' "$log_dir/$name.log" | awk '{print $2}' | sort -u)
+  if [[ $found -eq 0 ]]; then
+    echo none
+  else
+    echo "${extra[*]}"
+  fi
+}
 
 declare -A cores after command outcome pid_of began
 order=()
@@ -73,8 +95,24 @@ run_start=$SECONDS
 finish() {
   local name=$1 status=$2 seconds=$3 summary
   summary=$(grep -E '^([A-Za-z]+: )?[0-9]+ passed, [0-9]+ failed' "$log_dir/$name.log" | tail -1)
+  # a miss limited to steps covers no other failing step
+  local extra=
+  if [[ $status -ne 0 && -n ${known_steps[$name]:-} ]]; then
+    extra=$(unlisted_steps "$name")
+  fi
+  if [[ -n $extra ]]; then
+    failed=$((failed + 1))
+    outcome[$name]=fail
+    failures+=("$name")
+    if [[ $extra == none ]]; then
+      extra="its log names no failing step"
+    else
+      extra="failed steps $extra"
+    fi
+    echo "FAIL        $name (${seconds}s) $summary; $extra, beyond its listed miss (${known_steps[$name]}), log in $log_dir/$name.log"
+    tail -20 "$log_dir/$name.log" | sed 's/^/    /'
   # a suite that could not run is a failure, whatever its listed miss
-  if [[ -n ${known[$name]:-} && ${outcome[$name]} != blocked ]]; then
+  elif [[ -n ${known[$name]:-} && ${outcome[$name]} != blocked ]]; then
     if [[ $status -ne 0 ]]; then
       missed=$((missed + 1))
       outcome[$name]=miss
