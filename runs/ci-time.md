@@ -301,3 +301,35 @@ reduced chip, a die of 289.7 x 171.7 um with 5,696 nets, against 12 min
 routing, and the later ones take seconds, so the iteration count is not
 what sets the time. Why the smaller chip routes nearly as slowly was not
 found.
+
+## Where the routed stage's time goes
+
+The routed runs of the rehearsal at 1285338 and the first chip's `base9` and
+`trunk15` (the rebuild at f1b026e) were read again from their `finish.log`,
+OpenROAD's own CPU and wall figures for each detailed-routing iteration.
+Each routed run routes twice: the main detailed route, and after the
+post-route hold step an incremental global route and a second detailed route
+over the whole die.
+
+| run | main route, wall (CPU) | its iterations 0 and 1, wall | peak | second route, wall (CPU) | hold buffers before it |
+|---|---|---|---|---|---|
+| reduced `base` (stock) | 21:43 (1:14:56) | 10:52, 9:29 | 9.9 GB | 12:53 (52:11) | 5 |
+| reduced `trunk` | 10:51 (30:18) | 4:59, 4:41 | 5.3 GB | 6:56 (25:15) | 42 |
+| first chip `base9` (stock) | 29:49 (1:44:50) | 12:14, 11:46 | 12.3 GB | 19:56 (1:32:46) | 8 |
+| first chip `trunk15` | 14:50 (45:22) | 6:17, 5:03 | 6.5 GB | 9:40 (36:16) | 29 |
+
+Two findings follow, neither of them a fix:
+
+- On the same placement the stock tree's main route takes 2.3 to 2.5 times
+  the CPU and 1.9 times the memory of the trunk's, on both chips. The
+  reduced chip's stock runs therefore set CI's critical path.
+- Iterations 0 and 1 of each route visit every routing window of the die,
+  and the second route repeats them although only a few nets changed (5 hold
+  buffers on the reduced `base`): 12:53 of that run's 34:36 of routing. A
+  route's time follows the die area and the stock tree more than the net
+  count, which is why the reduced chip (0.60 of the first chip's area, 0.65
+  of its nets) took 0.74 of the first chip's CPU in its first iteration.
+
+Both steps are part of the frozen post-placement flow that the baseline and
+the trunk share, so they were left as they are, and CI stays over the
+twenty-minute aim (listed in the README).
