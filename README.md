@@ -30,15 +30,18 @@ the four smoke benches, the Tcl package's tests on the mini top, the reduced
 chip end to end in three stages (partitions and their views, placement,
 then the stock baseline and its rerun beside the bundle, the trunk and one
 refinement round, with measurements and guide checks), the views' checks, the
-constraint check, the reduced chip's bars and the planted faults. A suite
+constraint check, the reduced chip's bars, the stamps of flow/redo.sh, the
+test runner's own known-miss rule and the planted faults. A suite
 starts once the suites it needs have ended, and suites run side by side
 within `TEST_CORES` (every core of the machine by default), the reduced chip
 taking most of them and its detailed routing the whole machine. Each prints one line with its outcome and time when it
 ends, and the run closes with `suites: N passed, N failed`. A suite that
 needs a failed one is reported as failed without running. Suites listed in
 tests/known_misses.txt are reported as known misses, and a listed suite that
-passes is flagged. `tests/run_all.sh NAME...` runs the named suites only, and `tests/e2e/run.sh` runs the reduced
-chip alone on `E2E_CORES` cores. CI calls `make test` through `.ci/run`,
+passes is flagged. A line `SUITE:STEP,STEP` covers only those steps: the
+suite fails if its log names any other failing step, or none.
+`tests/run_all.sh NAME...` runs the named suites only, and `tests/e2e/run.sh`
+runs the reduced chip alone on `E2E_CORES` cores. CI calls `make test` through `.ci/run`,
 which installs what it needs.
 
 `make full` rebuilds every full-size result from committed files under the
@@ -141,7 +144,6 @@ its reason. Figures name their run.
 |---|---|---|
 | guide check on the first chip | failed: 15 nets of `trunk15` leave their guides and `ctr_net_3299` (-14.1%) and `ctr_net_3326` (-10.2%) run short of the engine's route (runs/release-1.2.md); 11 nets of `trunk12-r1` and 24 of `trunk10-r1` (`ctr_net_3331` 41.4% short), 32 on `trunk8`; both held nets held | the router takes the other trunk layer of the same direction or a short M3 piece for some runs, and `ctr_leafnet_2236` is a leaf net that the router joins within three gcells where the engine counts gcell steps. Wider guides near pins and at folds, bends and gcell edges held more nets when stored trees were routed again, but the whole run `trunk9` with them lost 5 bars (skew 39.3 ps, padding detours shortened), so they were withdrawn (runs/engine-guides.md) |
 | guide checks on the reduced chip | failed with 9 failures in both the trunk and its refinement round in the CI rehearsal at 1285338 (28 nets each at 92a262d) | as above |
-| reduced chip's known-miss label | the suite is reported as its known miss whenever any step fails, so a new failing step (the stock rerun killed for lack of memory at 772bb81) is not told apart from the guide checks it names | tests/run_all.sh matches suites, not steps |
 | reduced chip bars | 27 of 29 in the CI rehearsal at 1285338: hold WNS at func FF +7.6 against +8.2 ps and setup WNS at func SS +12.4 against +12.6 ps, both on the refinement round; the trunk before it had +4.7 ps of hold at FF and +15.5 ps of setup at SS | the same register-window paths as on the first chip; 23 of 29 at 92a262d, with the engine before spare levels (runs/ci-time.md) |
 | measured register window | -21.9 / +19.4 ps around the mean at func SS and -15.1 / +25.0 ps at func FF on `trunk15` (late view), 2.5 ps over the 22.5 ps the engine builds at FF; `trunk10-r1`: -30.8 / +15.9 and -19.3 / +23.6 ps; `trunk8`: -37.5 / +28.3 and -28.0 / +20.8 ps | the engine's error on register arrivals is not uniform (design review T2). Refine now corrects register-tree buffers by each register's measured error, but on `trunk15`'s figures it found one resize: the late end at FF sits below a leaf with no free site for a larger master and BUFx4 stages that move 20 to 40 ps a step, and a cut-in stage or a moved leaf would change the routes the corrections came from (runs/engine-register-refine.md) |
 | third design review | eight faults (T1 to T8 in doc/design_review.rst), every fix open in the engine; a branch that fixes T1, T3, T4 and T8 in the specification and the engine was run on the first chip as `trunk11` and measured 23 of 29 bars (setup at func SS -25.9 ps, hold at func FF -17.7 ps, trunk capacitance only 2.7% less than the stock tree; the registers' mean rose to 606.5 ps at SS, and its own offset check failed at FF by -38.8 ps against 16.5 ps), so it was not merged (runs/chip-first-grid.md) | the registers' mean has no limit against the common target (60.3 ps before it in the model on `trunk8`, 41 ps measured before the ports), the engine centres its window on every register where signoff checks the port-path registers against its own reference, eco has no register-window rule, own-branch and held-target certificates do not prove unreachability, and sizing up the latest paths can use the eco reserve |
