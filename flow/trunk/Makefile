@@ -56,6 +56,10 @@ check-trunk:
 	  TRUNK_BUNDLE=$(BUILD)/bundle TRUNK_REPORT=$(OUT)/guides.txt \
 	  $(OPENROAD) $(TRUNK)/check.tcl >$(OUT)/check.log 2>&1 || { grep -E 'leaves|long|held' $(OUT)/check.log | head -20; exit 1; }
 
+# the stock run's measurement reads the bundle: under make -j the two must not
+# run side by side (make full stopped there at cd69a41)
+measure-base: bundle
+
 measure-base measure-trunk: measure-%:
 	$(TRUNK_ENV) TRUNK_RUN=$(BUILD)/$(if $(filter base,$*),$(BASE),$(RUN)) TRUNK_BUNDLE=$(BUILD)/bundle \
 	  $(OPENROAD) $(TRUNK)/measure.tcl >$(BUILD)/$(if $(filter base,$*),$(BASE),$(RUN))/measure.log 2>&1 \
