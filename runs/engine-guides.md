@@ -547,3 +547,53 @@ The wider guides let the router shorten padding detours and take other
 layers, which moved single branches by up to 40 ps, so the rules were taken
 out again (commit after 927d891) and `trunk8`'s guides stand. A guide that
 holds the router closer, not a wider one, is what the remaining misses need.
+
+## Wide-metal spacing of the power straps: measured, not merged
+
+The guide checks of `trunk15` (17 failures) and of the reduced chip's
+rehearsal trunk at 1285338 (9) were read net by net, the routed wires
+against their guides (OpenROAD's `dbWireDecoder`, the check's own
+sampling). The largest miss of the reduced chip, `ctr_net_2249` at 130
+sample points, runs the return leg of a padding hairpin down gcell column
+x 142500-143070 on M7. That column lies between a VDD and a VSS strap of
+544 DBU (centres 142400 and 143072), 128 DBU apart, and its one track
+between them (x 142736) was counted free. ASAP7's M7 has a spacing table
+that asks 72 DBU from any shape wider than 33 DBU, so a 32 DBU wire on that
+track, 48 DBU from each strap, is a violation, and the router ran the leg
+one column over. M4 to M7 have the same table (72 DBU from a wide shape).
+In `trunk15`'s routed DEF none of the 138 vertical M7 segments and 555
+horizontal M6 segments lies on one of the 59 M7 or 58 M6 tracks between a
+VDD and a VSS strap.
+
+The change tried (on a branch at cd69a41, not merged):
+
+- the LEF reader keeps each layer's `SPACINGTABLE PARALLELRUNLENGTH`;
+- a shape takes every track within its own spacing (by its width and run
+  length) plus half a wire of its edge, where the grid took three quarters
+  of a pitch whatever the width, and in the gcells beside it that this
+  reaches, where only the gcells under the shape lost tracks;
+- overlapping spacings of two straps take a track once (a bit set of
+  tracks per gcell), where the counts were subtracted;
+- unit tests for the three rules, and the two routing-grid tests that
+  asserted a free gcell beside a wide blockage now allow the two tracks
+  within its spacing. 176 engine tests passed.
+
+| run | engine build | bars | guide check |
+|---|---|---|---|
+| reduced, rehearsal trunk at 1285338 (grid as on main) | every check met | 28 of 29 (hold WNS at func FF +4.7 against +8.2 ps) | 9 failures |
+| reduced `trunkg` (the change, same placement and stock runs) | every check met, common targets 468.0 / 256.3 ps as before within 0.1 ps | 29 of 29 (skew 12.5 / 7.7 / 14.8 / 9.2 ps, setup SS +17.9, hold FF +10.5 ps, trunk capacitance 29.6% less) | 7 failures |
+| first chip `trunk15` (main) | every check met, common target 512.3 ps at SS | 27 of 29 | 17 failures (15 outside, 2 short) |
+| first chip `trunkg` | `register offset` fails: the registers' mean +30.2 ps from the common target at SS (limit 18 ps); common targets 533.0 / 298.1 ps | 26 of 29: hold WNS at func FF -3.9 ps, hold TNS -6.6 ps, setup WNS at func SS +5.0 against +7.3 ps; skew up to 21.6 ps | 9 failures, none short |
+| first chip `trunkg-r1` (its refinement round) | | 26 of 29: hold WNS at func FF -3.0 ps, setup WNS at func SS +4.5 ps; skew up to 10.6 ps, trunk capacitance 35.9% less | 10 failures (8 outside, 2 short) |
+| second chip, engine build only on `base3`'s bundle | `register window` fails at FF (-26.9 / +24.3 ps around the mean); common targets 586.0 / 331.5 ps against `trunk3`'s 541.9 / 301.4 ps | not routed | |
+
+On the first chip the change moved the tree's first buffer 62 um (the root
+net `clk_in` grew from 115.6 to 159.7 um), although the gcell column that
+`trunk15`'s root ran up stays free in the new grid, and every port and
+register came later. The hold miss of `trunkg-r1` is the path of the
+README's hold bar, `log_entry[0]` into `u_stats/wd_in[0]`, with the memory
+clocked 64.0 ps after the register at FF (13.6 ps on `trunk15`). The rule
+itself is the design rule, and it halves the first chip's guide misses,
+but with it the build loses its register offset on the first chip and its
+register window on the second, so it stays out of main. What moves the
+first buffer was not found.
