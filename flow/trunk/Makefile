@@ -21,6 +21,10 @@ else
 PARTITION_VARIANT := full
 endif
 VIEWS := $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(PARTITION_VARIANT))
+# the view files that the bundle reads; the typical views that signoff adds to
+# the same folders do not make it stale
+VIEW_FILES := $(foreach v,$(VIEWS),$(foreach p,$(firstword $(subst -, ,$(notdir $(v)))),\
+  $(v)/$(p).lef $(v)/$(p)_slow.lib $(v)/$(p)_fast.lib $(v)/latency.json))
 TRUNK_ENV := TRUNK_VIEWS="$(VIEWS)" CLOCK_PERIOD_PS=$(or $(CLOCK_PERIOD_PS),750)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(CORES)
 
@@ -32,7 +36,7 @@ engine:
 bundle:
 	@test -f $(BUILD)/3_place.odb || { echo "trunk: no placement, run make -C flow/chip place ARR=$(ARR)" >&2; exit 1; }
 	$(REDO) $(BUILD)/bundle.stamp $(BUILD)/3_place.odb $(ROOT)/tcl $(TRUNK) $(CHIP)/func.sdc $(CHIP)/half.sdc \
-	  $(VIEWS) -- sh -c '$(TRUNK_ENV) TRUNK_DB=$(BUILD)/3_place.odb TRUNK_BUNDLE=$(BUILD)/bundle \
+	  $(VIEW_FILES) -- sh -c '$(TRUNK_ENV) TRUNK_DB=$(BUILD)/3_place.odb TRUNK_BUNDLE=$(BUILD)/bundle \
 	  $(OPENROAD) $(TRUNK)/export.tcl >$(BUILD)/bundle.log 2>&1 || { tail -30 $(BUILD)/bundle.log; exit 1; }'
 
 # engine build, then the shared post-placement flow with the engine's trunk;
