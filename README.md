@@ -167,8 +167,6 @@ its reason. Figures name their run.
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
 | signoff of the first chip | not signed off: `trunk15` ends OPEN with drc, routing, LVS, parasitics and exceptions on their pending rows and no check failed (runs/chip-first-offset.md); `trunk14` ends OPEN on main's pending list, with drc (two V1.M2.EN.2 markers at the held nets' tap cells), routing (Rect_Only on M5 at `u_coder1`'s clock pin), LVS (wells), parasitics and exceptions open; `trunk12-r1`, `trunk13` and `trunk10-r1` failed clocks at TT; `base9` fails slack in half mode (37 of 42) | every open item has its reason in signoff/pending; the last three are signoff's own faults |
 | signoff's own faults | held-net parasitics, the half.sdc:18-19 path match and the partitions' L taps are `tool:` rows in signoff/pending | stand-ins: `make -C flow/trunk check-trunk`, `make -C flow/chip exceptions`, `make -C flow/chip wells` |
-| typical corner | signoff reads the partitions' slow views at TT, so its sdc check asks them and `u_stats` for the 10% derate of typical-only views | the partitions have no TT views, and flow/chip/func.sdc gives the statistics memory no 10% derate; changing it reruns every chip run |
-| chip mutants | not run | Yosys cannot read the `$error` in the memory model, an input of every partition's stamp |
 | repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engine versions | seen on trees with repeaters near the root (runs/engine-guides.md); the cause in OpenROAD is not known |
 | mirrored registers | 429 registers are placed mirrored and the legalizer after hold repair flips them back, moving their clock pins | the engine guides both pin positions (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session (`flow/chip/finish.tcl`), checked by a round trip that must leave func's figures unchanged | the installed OpenROAD's multi-mode scenes gave ideal launch clocks in func when tried, and crashed with signal 6 in a later try |
