@@ -451,7 +451,8 @@ target                                        does
                                               ``build/chip/ARR/R`` (``trunk``)
 ``make -C flow/trunk check-trunk RUN=R``      guide and held-net check of the run
 ``make -C flow/trunk measure-trunk RUN=R``    measures the run again
-``make -C flow/trunk measure-base BASE=R``    measures a stock run (``base``)
+``make -C flow/trunk measure-base BASE=R``    measures a stock run (``base``), after the bundle, which
+                                              it exports first where its stamp is stale
 ``make -C flow/trunk refine RUN=R ROUND=N``   refinement round N into ``R-rN`` (``ROUND`` 1)
 ``make -C flow/trunk check-refine ROUND=N``   guide check of round N
 ``make -C flow/trunk picture RUN=R``          picture of the routed trunk in doc/
