@@ -565,7 +565,7 @@ In `trunk15`'s routed DEF none of the 138 vertical M7 segments and 555
 horizontal M6 segments lies on one of the 59 M7 or 58 M6 tracks between a
 VDD and a VSS strap.
 
-The change tried (on a branch at cd69a41, not merged):
+The change tried (branch `wide-spacing`, on cd69a41, not merged):
 
 - the LEF reader keeps each layer's `SPACINGTABLE PARALLELRUNLENGTH`;
 - a shape takes every track within its own spacing (by its width and run
