@@ -72,6 +72,19 @@ f1b026e on a new machine, figure for figure (runs/chip-first-offset.md,
 runs/chip-second.md). Main's engine writes `trunk15`'s and `trunk3`'s change
 lists byte for byte.
 
+Release 1.3 is commit be97c52. Its release run built the first chip from a
+clean checkout with `make full`'s first half (runs/release-1.3.md): the
+partitions and their signoff (PASS, 26 each), the placement, `base9` and
+`rerun9` (byte-identical), `trunk15` (byte-identical to the run of the
+README's figures), its bars (27 of 29, the same two misses), its guide
+check (failed, 17 failures), its cross-check against flat timing (passed,
+2.17 ps against 2.25 ps) and the whole signoff of both databases (`trunk15`
+OPEN with 22 passed and nothing failed; `base9` failed on setup in half
+mode). Release 1.3 does not meet two of the first chip's timing bars, the
+guide check, the reduced chip's bars in CI or the CI time; each is in the
+known issues with its figures. Commits after be97c52 change the bundle's
+stamp inputs, the test runner and the documents, not the results.
+
 | part | state | figures (run) |
 |---|---|---|
 | partitions | tile, coder and dmux hardened at full and reduced size at 750 ps, both corners, 65% utilization, routing and grid to M5 | full tile 25,815 cells, +21 ps setup at SS; coder 8,484 cells, +5.4 ps; dmux 8,079 cells, +0.5 ps (runs/tile.md, runs/coder.md, runs/dmux.md) |
@@ -83,12 +96,13 @@ lists byte for byte.
 | engine | main's engine builds the first chip's `trunk15` in 103 to 108 s on a shared machine, 6 stages, common targets 512.3 / 286.4 ps at SS / FF in its calibrated model, every build check met; on the reduced chip's bundle every check is met where the engine before spare levels failed two; the engine of b007938 built the second chip's `trunk2` in 741.3 s (divider-pin check missed); 175 engine tests pass and 14 are listed misses (`cargo test --release` at ae04a59); the report's check `register offset` gives the registers' mean against the common target (+16.4 / -18.3 ps at SS / FF on the first chip), and refine corrects register-tree buffers by the measured errors of every register (one resize on `trunk15`'s figures, runs/engine-register-refine.md) | runs/engine-spread.md, runs/engine-calibration.md, runs/engine-refine-replan.md, runs/chip-second.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 2.17 ps of spread on `trunk15` (largest port difference -4.74 ps, signoff's setup slack equal to the measurement's; runs/release-1.2.md) and 1.48 ps on `trunk12-r1` (tolerance 2.25 ps, met in every mode, corner and view; largest port difference -3.86 ps), and its slack equals flat timing's; 2.69 ps on `trunk8` (missed); not run on `trunk10-r1` | runs/release-1.1.md, runs/crosscheck-first.md |
-| full signoff | first chip `trunk15`, whole configuration, in the checkout of the partitions' own signoff runs at f1b026e: OPEN, 22 passed (slack 42 of 42, clocks, mutants, levels, equiv, gatesim, IR drop and the rest), nothing failed, drc, routing, LVS, parasitics and exceptions open on their pending rows (runs/chip-first-offset.md); `base9` in the release checkout: slack failed in half mode (37 of 42), levels passed; first chip `trunk14`, whole configuration: 22 passed (slack 42 of 42, clocks with the TT clock slew, mutants, gatesim, equiv, IR drop, electrical and the rest), drc, routing, LVS, parasitics and exceptions open on their pending rows, and record failed only on the stale `chip:record` row, since removed, so on main's pending list it is OPEN; second chip `trunk3` with designs/chip-second.json: 21 passed (rtl, bench, gatesim, power, IR drop, equiv, clocks, mutants, levels among them), slack failed at SS (-20.5 ps on the arrangement's own input path, the stock tree -26.7 ps, now a pending row), routing and drc failed only on the first chip's pending rows, since narrowed to its runs, after which routing passed 4 of 4 and the drc deck 3 of 3, leaving every check passed or open on a pending row (runs/chip-second.md); release run's `base9`: slack failed in half mode | runs/chip-first-calibrated.md, runs/chip-second.md, signoff/pending, runs/signoff.csv |
+| full signoff | first chip `trunk15`, whole configuration, in the release run at be97c52: OPEN, 22 passed (slack 42 of 42, clocks, mutants, levels, equiv, gatesim, IR drop and the rest), nothing failed, drc, routing, LVS, parasitics and exceptions open on their pending rows (runs/release-1.3.md), as in the checkout of the partitions' own signoff runs at f1b026e (runs/chip-first-offset.md); `base9` in the release checkout: slack failed in half mode (37 of 42), levels passed; first chip `trunk14`, whole configuration: 22 passed (slack 42 of 42, clocks with the TT clock slew, mutants, gatesim, equiv, IR drop, electrical and the rest), drc, routing, LVS, parasitics and exceptions open on their pending rows, and record failed only on the stale `chip:record` row, since removed, so on main's pending list it is OPEN; second chip `trunk3` with designs/chip-second.json: 21 passed (rtl, bench, gatesim, power, IR drop, equiv, clocks, mutants, levels among them), slack failed at SS (-20.5 ps on the arrangement's own input path, the stock tree -26.7 ps, now a pending row), routing and drc failed only on the first chip's pending rows, since narrowed to its runs, after which routing passed 4 of 4 and the drc deck 3 of 3, leaving every check passed or open on a pending row (runs/chip-second.md); release run's `base9`: slack failed in half mode | runs/chip-first-calibrated.md, runs/chip-second.md, signoff/pending, runs/signoff.csv |
 | planted faults | F01, F02 and F03 caught in the CI rehearsals at commits 92a262d and 214fc1c | runs/faults.md |
 | user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
 | release 1.0 | made at commit 7f37bbf: `make full` from a clean checkout in 1:50:27 reproduced every README bar figure (29 of 29 met); it does not meet chip signoff (both databases fail static IR drop on VDD, 23.3% against 5% at the same point inside `u_tile2`), the guide check, the cross-check spread or the reduced chip's bars. Main after 7f37bbf feeds the chip from area bumps (the drop came from the partitions' power on an edge-fed grid), adds the post-route hold step and the engine reserves, and its first-chip figures above come from runs made step by step, not from a whole `make full` | runs/release-1.0.md |
 | release run at f9aefdf | from a clean checkout: partitions, views, placement, bundle and `trunk10`'s engine build reproduced byte for byte, `base9` and `rerun9` byte-identical; `rerun9`'s router was killed for lack of memory and the steps left were run with `make full`'s own targets; `trunk12-r1` met 26 of 29 bars (skew 23.3 ps at func SS, 30.2 and 27.9 ps in half, trunk capacitance 284.9 fF, 17.9% less than 346.9 fF), its cross-check passed (1.48 ps spread) | runs/release-1.1.md |
 | release run at c4aaf36 and 5cedbd8 | from a clean checkout: partitions and their signoff (PASS, 26 each), placement, `base9` and `rerun9` byte-identical and measured as before; `make full` at c4aaf36 stopped before the trunk (its `TRUNK` variable overrode flow/trunk's, fixed at 8b78585), and at 5cedbd8 it placed the chip again byte for byte and built `trunk15`, byte-identical to the run of runs/engine-spread.md: 27 of 29 bars | runs/release-1.2.md |
+| release 1.3 (commit be97c52) | from a clean checkout of cd69a41, moved to be97c52 after `make full` stopped at the bundle (the stock measurement ran beside the bundle's export under `-j2`, fixed in be97c52): partitions and their signoff (PASS, 26 each), placement, `base9` and `rerun9` byte-identical to each other and to the rebuild at f1b026e, `trunk15` byte-identical: 27 of 29 bars, guide check 17 failures, cross-check passed (2.17 ps), signoff of `trunk15` OPEN (22 passed, nothing failed) and of `base9` FAIL (slack in half mode); 3 h 1 min of wall time | runs/release-1.3.md |
 
 ### First chip, calamansi trunk against the stock tree
 
@@ -158,14 +172,14 @@ its reason. Figures name their run.
 | half repair after global routing | the two-corner half repair still misreads `clk_half` paths at FF; the post-route hold step repairs both modes in one two-corner session too, so at FF it may add buffers on `clk_half` paths that need none | with both corners loaded the divided clock takes the slow corner's delay up to the divider; the divider's hold path that the global-route estimate read 84 ps too well (`trunk10-r1`, u_div to phase_q) is closed only by the post-route step (runs/baseline-hold.md, runs/chip-first-grid.md) |
 | stock post-route hold step | met on `base9` and `rerun9` (byte-identical after it); `base8`'s was killed by the kernel for lack of memory | the routing session used to stay open beside the hold step (about 23 GB a run); it now ends first (runs/ci-time.md) |
 | refinement rounds | the round now gives padding back on a clock mux leg and lets the coders' reset synchronizer follow its leg: on `trunk12` it measured 29 of 29 bars (`trunk12x-r1`, skew 21.0 ps at most) where the old round measured 26; on `trunk13` it brought the coders within 2 ps of the model but left 25 of 29 bars (the dmux 24.5 ps late); `make full` keeps a round only when it meets more bars than its trunk | every round that rerouted the dmux's 196 um branch measured 28.3 fF on it against 23.6 fF, as it then ran beside the tiles' long net; a measured correction holds only while a net keeps its route (runs/engine-refine-replan.md, runs/chip-first-calibrated.md) |
-| first chip bars | `trunk15` (engine of main, what `make full` keeps) misses 2 of 29: setup WNS at func SS +3.6 against +7.3 ps and hold WNS at FF +7.8 against +8.2 ps, reproduced from a clean checkout at f1b026e; `trunk16` +3.1 and +4.9 ps; `trunk17` (window of 16.5 ps) +3.4 and +0.9 ps; `trunk14` missed 4 (half skew 26.0 and 23.3 ps, setup +4.7, hold +2.6 ps). The best run on this placement, `trunk12x-r1` (engine of f9aefdf), met 29 of 29 | neither path reaches a partition. The setup path runs from the input `stat_valid` to `read_address[5]`, whose input delay counts from the registers' late mean (550.8 ps) while its capture is the early view of a register 21.1 ps before that mean; the trunk's registers stand 77.8 ps later than the stock tree's, as they are balanced to the partitions, and the 5% derate on each side of that costs input paths about 7.8 ps. The hold path runs from `log_entry[3]` into the statistics memory's `wd_in[3]` (50 ps hold time), the memory clocked 13.6 ps after the register at FF. Four attempts at the register side have missed: the review fix of T1, T3, T4 and T8 (`trunk11`, 23 of 29), the mean aimed at the common target (`trunk16`), the window narrowed to 16.5 ps as review row T2 asks (`trunk17`, whose measured window halved while the next input path, `out_ready` to `log_entry[3]`, took over at +3.4 ps; runs/chip-first-offset.md), and refinement of register trees by measured errors (one resize, runs/engine-register-refine.md). While the registers stand at the partitions' latency, input paths lose about 5 ps more of the derate's split than with the stock tree. Both end points are where the post-route hold step and its incremental route leave them, positive with either tree |
+| first chip bars | `trunk15` (engine of main, what `make full` keeps) misses 2 of 29: setup WNS at func SS +3.6 against +7.3 ps and hold WNS at FF +7.8 against +8.2 ps, reproduced from clean checkouts at f1b026e and in the release run at be97c52; `trunk16` +3.1 and +4.9 ps; `trunk17` (window of 16.5 ps) +3.4 and +0.9 ps; `trunk14` missed 4 (half skew 26.0 and 23.3 ps, setup +4.7, hold +2.6 ps). The best run on this placement, `trunk12x-r1` (engine of f9aefdf), met 29 of 29 | neither path reaches a partition. The setup path runs from the input `stat_valid` to `read_address[5]`, whose input delay counts from the registers' late mean (550.8 ps) while its capture is the early view of a register 21.1 ps before that mean; the trunk's registers stand 77.8 ps later than the stock tree's, as they are balanced to the partitions, and the 5% derate on each side of that costs input paths about 7.8 ps. The hold path runs from `log_entry[3]` into the statistics memory's `wd_in[3]` (50 ps hold time), the memory clocked 13.6 ps after the register at FF. Four attempts at the register side have missed: the review fix of T1, T3, T4 and T8 (`trunk11`, 23 of 29), the mean aimed at the common target (`trunk16`), the window narrowed to 16.5 ps as review row T2 asks (`trunk17`, whose measured window halved while the next input path, `out_ready` to `log_entry[3]`, took over at +3.4 ps; runs/chip-first-offset.md), and refinement of register trees by measured errors (one resize, runs/engine-register-refine.md). While the registers stand at the partitions' latency, input paths lose about 5 ps more of the derate's split than with the stock tree. Both end points are where the post-route hold step and its incremental route leave them, positive with either tree |
 | clock-pin slew at TT | passes on `trunk15` and `trunk14` (signoff's clocks check, every register clock pin within 60 ps); failed on `trunk10-r1`, `trunk12-r1` and `trunk13` (62.8 to 65.2 ps on 3 pins beside the statistics memory) | the engine had timed leaf nets on the trunk layers; with the leaf factors its model read that leaf at 64.3 ps and the build split the cluster (runs/engine-calibration.md, runs/engine-leaf-slew.md) |
 | second chip | `trunk3` (spare-level engine) meets 27 of 29 bars against `base3` with `rerun3` byte-identical to it: it misses setup WNS at FF in both modes (+111.0 against +126.3 ps, and +110.9 against +126.2 ps in half); its measured register window is -34.1 / +39.0 ps around the mean at func SS, over signoff's 30 ps; the guide check fails on 11 nets, the root net `clk_in` among them; `trunk2` (calibrated engine) missed the same two bars (+103.3 ps) and its build failed its own divider-pin check | the trunk's registers stand at a late mean of 333.9 ps at func FF against the stock tree's 294.7 ps, since they are balanced to the partitions, and the derate's split of that insertion comes off the input paths; the top's own setup at SS is negative with either tree (out_ready to log_address[6]); the engine's error on single register arrivals is not uniform (design review T2) (runs/chip-second.md) |
 | signoff of the second chip | `trunk3` fails slack at SS (-20.5 ps at func SS, out_ready to log_address[6]), now listed as a pending row of the second chip's runs; its routing and drc checks failed only because the first chip's pending rows had nothing under them there, and those rows now name the first chip's runs; rerun with the narrowed rows, routing passed 4 of 4 and drc 3 of 3, so every check has passed or stands open on a pending row, though the whole configuration was not run again in one piece | the top's own input path misses with either tree (`base3` -26.7 ps); placement, equiv, electrical, clocks, corners, grid, mutants, rtl, gatesim, power and IR drop passed (runs/chip-second.md) |
 | detailed router crash | on the second chip the stock flow's detailed routing crashed at its end on 5 threads, twice with the same inputs (signal 11 in `updateDbAccessPoints`); on 3 threads it routed and matched `base2` byte for byte | an OpenROAD fault; `make full` runs the second chip on 3 threads |
 | engine tests added as known misses | the refine of a clock mux leg late in func leaves 12.6 ps at func FF against the 9 ps target once refine may not size the divider's driver down; a non-positive leaf factor is refused without naming its key; the spare-level case under a six-stage divider leg measures 9.31 ps of SS spread over both modes against the 9.00 ps target (the engine before spare levels built the same case at 7 stages and 11.18 ps) | see the `#[ignore]` reasons |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
-| signoff of the first chip | not signed off: `trunk15` ends OPEN with drc, routing, LVS, parasitics and exceptions on their pending rows and no check failed (runs/chip-first-offset.md); `trunk14` ends OPEN on main's pending list, with drc (two V1.M2.EN.2 markers at the held nets' tap cells), routing (Rect_Only on M5 at `u_coder1`'s clock pin), LVS (wells), parasitics and exceptions open; `trunk12-r1`, `trunk13` and `trunk10-r1` failed clocks at TT; `base9` fails slack in half mode (37 of 42) | every open item has its reason in signoff/pending; the last three are signoff's own faults |
+| signoff of the first chip | not signed off: `trunk15` ends OPEN with drc, routing, LVS, parasitics and exceptions on their pending rows and no check failed, in the release run at be97c52 (runs/release-1.3.md) as at f1b026e (runs/chip-first-offset.md); `trunk14` ends OPEN on main's pending list, with drc (two V1.M2.EN.2 markers at the held nets' tap cells), routing (Rect_Only on M5 at `u_coder1`'s clock pin), LVS (wells), parasitics and exceptions open; `trunk12-r1`, `trunk13` and `trunk10-r1` failed clocks at TT; `base9` fails slack in half mode (37 of 42) | every open item has its reason in signoff/pending; the last three are signoff's own faults |
 | signoff's own faults | held-net parasitics, the half.sdc:18-19 path match and the partitions' L taps are `tool:` rows in signoff/pending | stand-ins: `make -C flow/trunk check-trunk`, `make -C flow/chip exceptions`, `make -C flow/chip wells` |
 | repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engine versions | seen on trees with repeaters near the root (runs/engine-guides.md); the cause in OpenROAD is not known |
 | mirrored registers | 429 registers are placed mirrored and the legalizer after hold repair flips them back, moving their clock pins | the engine guides both pin positions (runs/engine-guides.md) |
