@@ -137,7 +137,8 @@ skew budget leaves for model error. It misses two bars by small margins in
 the top's own register paths: setup WNS at func SS (+3.6 against +7.3 ps)
 and hold WNS at FF (+7.8 against +8.2 ps), on an input-to-register path and
 a register-to-memory path (runs/chip-first-offset.md). A clean checkout at
-f1b026e rebuilt `base9`, `rerun9` and `trunk15` with the same figures.
+f1b026e and the release run at be97c52 rebuilt `base9`, `rerun9` and
+`trunk15` with the same figures.
 `trunk16`, built with the registers' mean aimed within 3.75 ps of the
 common target, and `trunk17`, built with a register window of 16.5 ps,
 missed the same two bars by more (+3.1 / +4.9 and +3.4 / +0.9 ps).
