@@ -176,7 +176,7 @@ its reason. Figures name their run.
 | first chip bars | `trunk15` (engine of main, what `make full` keeps) misses 2 of 29: setup WNS at func SS +3.6 against +7.3 ps and hold WNS at FF +7.8 against +8.2 ps, reproduced from clean checkouts at f1b026e and in the release run at be97c52; `trunk16` +3.1 and +4.9 ps; `trunk17` (window of 16.5 ps) +3.4 and +0.9 ps; `trunk14` missed 4 (half skew 26.0 and 23.3 ps, setup +4.7, hold +2.6 ps). The best run on this placement, `trunk12x-r1` (engine of f9aefdf), met 29 of 29 | neither path reaches a partition. The setup path runs from the input `stat_valid` to `read_address[5]`, whose input delay counts from the registers' late mean (550.8 ps) while its capture is the early view of a register 21.1 ps before that mean; the trunk's registers stand 77.8 ps later than the stock tree's, as they are balanced to the partitions, and the 5% derate on each side of that costs input paths about 7.8 ps. The hold path runs from `log_entry[3]` into the statistics memory's `wd_in[3]` (50 ps hold time), the memory clocked 13.6 ps after the register at FF. Four attempts at the register side have missed: the review fix of T1, T3, T4 and T8 (`trunk11`, 23 of 29), the mean aimed at the common target (`trunk16`), the window narrowed to 16.5 ps as review row T2 asks (`trunk17`, whose measured window halved while the next input path, `out_ready` to `log_entry[3]`, took over at +3.4 ps; runs/chip-first-offset.md), and refinement of register trees by measured errors (one resize, runs/engine-register-refine.md). While the registers stand at the partitions' latency, input paths lose about 5 ps more of the derate's split than with the stock tree. Both end points are where the post-route hold step and its incremental route leave them, positive with either tree |
 | clock-pin slew at TT | passes on `trunk15` and `trunk14` (signoff's clocks check, every register clock pin within 60 ps); failed on `trunk10-r1`, `trunk12-r1` and `trunk13` (62.8 to 65.2 ps on 3 pins beside the statistics memory) | the engine had timed leaf nets on the trunk layers; with the leaf factors its model read that leaf at 64.3 ps and the build split the cluster (runs/engine-calibration.md, runs/engine-leaf-slew.md) |
 | second chip | `trunk3` (spare-level engine) meets 27 of 29 bars against `base3` with `rerun3` byte-identical to it: it misses setup WNS at FF in both modes (+111.0 against +126.3 ps, and +110.9 against +126.2 ps in half); its measured register window is -34.1 / +39.0 ps around the mean at func SS, over signoff's 30 ps; the guide check fails on 11 nets, the root net `clk_in` among them; `trunk2` (calibrated engine) missed the same two bars (+103.3 ps) and its build failed its own divider-pin check | the trunk's registers stand at a late mean of 333.9 ps at func FF against the stock tree's 294.7 ps, since they are balanced to the partitions, and the derate's split of that insertion comes off the input paths; the top's own setup at SS is negative with either tree (out_ready to log_address[6]); the engine's error on single register arrivals is not uniform (design review T2) (runs/chip-second.md) |
-| signoff of the second chip | `trunk3` fails slack at SS (-20.5 ps at func SS, out_ready to log_address[6]), now listed as a pending row of the second chip's runs; its routing and drc checks failed only because the first chip's pending rows had nothing under them there, and those rows now name the first chip's runs; rerun with the narrowed rows, routing passed 4 of 4 and drc 3 of 3, so every check has passed or stands open on a pending row, though the whole configuration was not run again in one piece | the top's own input path misses with either tree (`base3` -26.7 ps); placement, equiv, electrical, clocks, corners, grid, mutants, rtl, gatesim, power and IR drop passed (runs/chip-second.md) |
+| signoff of the second chip | not signed off: `trunk3`'s whole signoff in one run ends OPEN, 23 passed (routing 4 of 4, drc 3 of 3, clocks, mutants, levels, equiv, gatesim, IR drop among them), nothing failed; slack (setup at SS, -20.5 ps at func SS, out_ready to log_address[6]), LVS, parasitics and exceptions open on their pending rows (runs/chip-second.md) | the top's own input path misses with either tree (`base3` -26.7 ps); the other open items are those of the first chip |
 | detailed router crash | on the second chip the stock flow's detailed routing crashed at its end on 5 threads, twice with the same inputs (signal 11 in `updateDbAccessPoints`); on 3 threads it routed and matched `base2` byte for byte | an OpenROAD fault; `make full` runs the second chip on 3 threads |
 | engine tests added as known misses | the refine of a clock mux leg late in func leaves 12.6 ps at func FF against the 9 ps target once refine may not size the divider's driver down; a non-positive leaf factor is refused without naming its key; the spare-level case under a six-stage divider leg measures 9.31 ps of SS spread over both modes against the 9.00 ps target (the engine before spare levels built the same case at 7 stages and 11.18 ps) | see the `#[ignore]` reasons |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |

@@ -360,3 +360,26 @@ arrangement=second -D run=trunk3 --only drc,slack,routing` gave:
 so every check of the whole run has passed or stands on a pending row:
 23 passed, with slack, lvs, parasitics and exceptions open. The whole
 configuration was not run again in one piece.
+
+## Whole signoff of `trunk3` in one piece
+
+`make -C flow/chip signoff ARR=second RUN=trunk3 CORES=3 RECORD=1`, the
+whole configuration in one run, in the working checkout at 115f648 (the
+signoff configuration, pending rows and design files as at cd69a41), from
+06:07 to 07:15 beside the first chip's release run:
+
+    PASS  routing      4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  slack        40 of 42 items passed (setup at func and half SS,
+                       -20.5 and -18.9 ps, out_ready to log_address[6], on
+                       the second chip's pending row)
+    OPEN  lvs, parasitics, exceptions (each on its pending row)
+    PASS  size, structure, design, placement, crossings, equiv, grid, rtl,
+          power, electrical, corners, coverage, bench, ir, constrained,
+          clocks, sdc, macros, gatesim, mutants, levels
+    SIGNOFF OPEN chip-second-trunk3 (not signed off): 23 passed; open: lvs,
+      parasitics, slack, exceptions
+
+Every check passed or stands open on its pending row, nothing failed, as
+the partial runs above had put together. The figures it recorded in
+runs/signoff.csv are the ones already there.
