@@ -96,7 +96,7 @@ stamp inputs, the test runner and the documents, not the results.
 | engine | main's engine builds the first chip's `trunk15` in 103 to 108 s on a shared machine, 6 stages, common targets 512.3 / 286.4 ps at SS / FF in its calibrated model, every build check met; on the reduced chip's bundle every check is met where the engine before spare levels failed two; the engine of b007938 built the second chip's `trunk2` in 741.3 s (divider-pin check missed); 175 engine tests pass and 14 are listed misses (`cargo test --release` at ae04a59); the report's check `register offset` gives the registers' mean against the common target (+16.4 / -18.3 ps at SS / FF on the first chip), and refine corrects register-tree buffers by the measured errors of every register (one resize on `trunk15`'s figures, runs/engine-register-refine.md) | runs/engine-spread.md, runs/engine-calibration.md, runs/engine-refine-replan.md, runs/chip-second.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 2.17 ps of spread on `trunk15` (largest port difference -4.74 ps, signoff's setup slack equal to the measurement's; runs/release-1.2.md) and 1.48 ps on `trunk12-r1` (tolerance 2.25 ps, met in every mode, corner and view; largest port difference -3.86 ps), and its slack equals flat timing's; 2.69 ps on `trunk8` (missed); not run on `trunk10-r1` | runs/release-1.1.md, runs/crosscheck-first.md |
-| full signoff | first chip `trunk15`, whole configuration, in the release run at be97c52: OPEN, 22 passed (slack 42 of 42, clocks, mutants, levels, equiv, gatesim, IR drop and the rest), nothing failed, drc, routing, LVS, parasitics and exceptions open on their pending rows (runs/release-1.3.md), as in the checkout of the partitions' own signoff runs at f1b026e (runs/chip-first-offset.md); `base9` in the release checkout: slack failed in half mode (37 of 42), levels passed; first chip `trunk14`, whole configuration: 22 passed (slack 42 of 42, clocks with the TT clock slew, mutants, gatesim, equiv, IR drop, electrical and the rest), drc, routing, LVS, parasitics and exceptions open on their pending rows, and record failed only on the stale `chip:record` row, since removed, so on main's pending list it is OPEN; second chip `trunk3` with designs/chip-second.json: 21 passed (rtl, bench, gatesim, power, IR drop, equiv, clocks, mutants, levels among them), slack failed at SS (-20.5 ps on the arrangement's own input path, the stock tree -26.7 ps, now a pending row), routing and drc failed only on the first chip's pending rows, since narrowed to its runs, after which routing passed 4 of 4 and the drc deck 3 of 3, leaving every check passed or open on a pending row (runs/chip-second.md); release run's `base9`: slack failed in half mode | runs/chip-first-calibrated.md, runs/chip-second.md, signoff/pending, runs/signoff.csv |
+| full signoff | first chip `trunk15`, whole configuration, in the release run at be97c52: OPEN, 22 passed (slack 42 of 42, clocks, mutants, levels, equiv, gatesim, IR drop and the rest), nothing failed, drc, routing, LVS, parasitics and exceptions open on their pending rows (runs/release-1.3.md), as in the checkout of the partitions' own signoff runs at f1b026e (runs/chip-first-offset.md); `base9` in the release checkout: slack failed in half mode (37 of 42), levels passed; first chip `trunk14`, whole configuration: 22 passed (slack 42 of 42, clocks with the TT clock slew, mutants, gatesim, equiv, IR drop, electrical and the rest), drc, routing, LVS, parasitics and exceptions open on their pending rows, and record failed only on the stale `chip:record` row, since removed, so on main's pending list it is OPEN; second chip `trunk3` with designs/chip-second.json, the whole configuration in one run: OPEN, 23 passed (routing 4 of 4, drc 3 of 3, rtl, bench, gatesim, power, IR drop, equiv, clocks, mutants, levels among them), nothing failed, slack at SS (-20.5 ps on the arrangement's own input path, the stock tree -26.7 ps), LVS, parasitics and exceptions open on their pending rows (runs/chip-second.md); release run's `base9`: slack failed in half mode | runs/chip-first-calibrated.md, runs/chip-second.md, signoff/pending, runs/signoff.csv |
 | planted faults | F01, F02 and F03 caught in the CI rehearsals at commits 92a262d and 214fc1c | runs/faults.md |
 | user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
 | release 1.0 | made at commit 7f37bbf: `make full` from a clean checkout in 1:50:27 reproduced every README bar figure (29 of 29 met); it does not meet chip signoff (both databases fail static IR drop on VDD, 23.3% against 5% at the same point inside `u_tile2`), the guide check, the cross-check spread or the reduced chip's bars. Main after 7f37bbf feeds the chip from area bumps (the drop came from the partitions' power on an edge-fed grid), adds the post-route hold step and the engine reserves, and its first-chip figures above come from runs made step by step, not from a whole `make full` | runs/release-1.0.md |
