@@ -333,3 +333,26 @@ Two findings follow, neither of them a fix:
 Both steps are part of the frozen post-placement flow that the baseline and
 the trunk share, so they were left as they are, and CI stays over the
 twenty-minute aim (listed in the README).
+
+## Rehearsal at d526bad
+
+A clean clone of commit d526bad (the step-limited known miss of the
+reduced chip and the bundle's stamp on view files), `.ci/run` with an
+empty HOME under `nice -n 5`, with the first chip's signoff of `trunk15`
+and the second chip's whole signoff running beside it until about 07:15:
+
+    suites: 13 passed, 0 failed in 2362s on 15 cores
+
+| step | time (s) |
+|---|---|
+| reduced partitions (three flows side by side) | 492 to 533 |
+| views | 16 to 23 |
+| placement | 205 |
+| stock baseline and its rerun, side by side | 1,586 and 1,593 |
+| bundle, trunk, refinement round | 15, 781, 772 |
+| guide checks | 8 and 10 (9 failures each) |
+
+The reduced chip's suite took 1,601 s and was reported as its known miss
+with only its two guide checks failing (`[7 passed, 2 failed]`); the bars
+suite gave 27 of 29 (hold WNS at func FF 7.6 against 8.2 ps, setup WNS at
+func SS 12.4 against 12.6 ps), the figures of the rehearsal at 1285338.
