@@ -158,8 +158,8 @@ its reason. Figures name their run.
 | item | state | reason |
 |---|---|---|
 | guide check on the first chip | failed: 15 nets of `trunk15` leave their guides and `ctr_net_3299` (-14.1%) and `ctr_net_3326` (-10.2%) run short of the engine's route (runs/release-1.2.md); 11 nets of `trunk12-r1` and 24 of `trunk10-r1` (`ctr_net_3331` 41.4% short), 32 on `trunk8`; both held nets held | the router takes the other trunk layer of the same direction or a short M3 piece for some runs, and `ctr_leafnet_2236` is a leaf net that the router joins within three gcells where the engine counts gcell steps. Wider guides near pins and at folds, bends and gcell edges held more nets when stored trees were routed again, but the whole run `trunk9` with them lost 5 bars (skew 39.3 ps, padding detours shortened), so they were withdrawn (runs/engine-guides.md). The grid also counted free the one track between a VDD and a VSS strap, which ASAP7's 72 DBU wide-metal spacing forbids and no routed wire uses; taking it cut `trunk15`'s misses from 17 to 9 (`trunkg`) and the reduced chip's from 9 to 7, but the first chip's build then failed its register offset check and lost hold at FF (-3.9 ps), and the second chip's failed its register window, so it was not merged (runs/engine-guides.md) |
-| guide checks on the reduced chip | failed with 9 failures in both the trunk and its refinement round in the CI rehearsal at 1285338 (28 nets each at 92a262d) | as above |
-| reduced chip bars | 27 of 29 in the CI rehearsal at 1285338: hold WNS at func FF +7.6 against +8.2 ps and setup WNS at func SS +12.4 against +12.6 ps, both on the refinement round; the trunk before it had +4.7 ps of hold at FF and +15.5 ps of setup at SS | the same register-window paths as on the first chip; 23 of 29 at 92a262d, with the engine before spare levels (runs/ci-time.md) |
+| guide checks on the reduced chip | failed with 9 failures in both the trunk and its refinement round in the CI rehearsals at 1285338 and d526bad (28 nets each at 92a262d) | as above |
+| reduced chip bars | 27 of 29 in the CI rehearsals at 1285338 and d526bad: hold WNS at func FF +7.6 against +8.2 ps and setup WNS at func SS +12.4 against +12.6 ps, both on the refinement round; the trunk before it had +4.7 ps of hold at FF and +15.5 ps of setup at SS | the same register-window paths as on the first chip; 23 of 29 at 92a262d, with the engine before spare levels (runs/ci-time.md) |
 | measured register window | -21.9 / +19.4 ps around the mean at func SS and -15.1 / +25.0 ps at func FF on `trunk15` (late view), 2.5 ps over the 22.5 ps the engine builds at FF; `trunk10-r1`: -30.8 / +15.9 and -19.3 / +23.6 ps; `trunk8`: -37.5 / +28.3 and -28.0 / +20.8 ps | the engine's error on register arrivals is not uniform (design review T2). Refine now corrects register-tree buffers by each register's measured error, but on `trunk15`'s figures it found one resize: the late end at FF sits below a leaf with no free site for a larger master and BUFx4 stages that move 20 to 40 ps a step, and a cut-in stage or a moved leaf would change the routes the corrections came from (runs/engine-register-refine.md) |
 | third design review | eight faults (T1 to T8 in doc/design_review.rst), every fix open in the engine; a branch that fixes T1, T3, T4 and T8 in the specification and the engine was run on the first chip as `trunk11` and measured 23 of 29 bars (setup at func SS -25.9 ps, hold at func FF -17.7 ps, trunk capacitance only 2.7% less than the stock tree; the registers' mean rose to 606.5 ps at SS, and its own offset check failed at FF by -38.8 ps against 16.5 ps), so it was not merged (runs/chip-first-grid.md) | the registers' mean has no limit against the common target (60.3 ps before it in the model on `trunk8`, 41 ps measured before the ports), the engine centres its window on every register where signoff checks the port-path registers against its own reference, eco has no register-window rule, own-branch and held-target certificates do not prove unreachability, and sizing up the latest paths can use the eco reserve |
 | cross-check against flat timing | met on `trunk15` (2.17 ps against 2.25 ps) and `trunk12-r1` (1.48 ps); missed on `trunk8`: spread of port differences 2.69 ps against the tolerance of 2.25 ps (func and half, SS, early view, `trunk8`) | the partitions' latency tables read 3 to 4.6 ps above flat timing in the early view, unevenly between masters, and the views' clock pin loads give the trunk a smaller port slew (51.8 against 57.7 ps at `u_tile0/clk`); flat setup at func SS reads -31.4 ps against +3.8 ps, as input budgets in flat timing count from a mean that includes the partitions' registers (runs/views.md) |
