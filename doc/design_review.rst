@@ -398,3 +398,288 @@ specification, the others not yet.
      - Drop the register clause from refine, whose register nets stay as
        built, and bound the target's move by the offset limit of T1.
      - *open*; a fix in the engine, run on the first chip as ``trunk11``, lost 6 of 29 bars and was not merged (runs/chip-first-grid.md)
+
+Netlist drop and eco
+--------------------
+
+This review worked the second release's netlist drop of the first chip
+through the specification's sections on eco, the reserve, refinement, the
+change list and the tree file, and through ``eco`` and its tests as they
+stand. The figures are those of the first chip: a period of 750 ps, B =
+22.5 ps, an engine window of half of 0.40 B (4.5 ps) around each target,
+the released trunk ``trunk15`` (release 1.3, no refinement round, ports
+measured 7.1 to 19.1 ps late of the model, runs/engine-spread.md), and the
+specification's example reserve of 24.1 ps at SS and 10.3 ps at FF. Padding
+elements shift SS and FF delay in ratios from 1.35 (wire with its driver)
+to 2.4 (load), and a partition's latency rises 1.6 to 1.8 times as much at
+SS as at FF. Nothing below was run. The arithmetic is the review's own and
+every engine figure is quoted from the run or test named. The fixes of D1
+to D8 are in the specification, and none is in the engine or the flow yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - D1
+     - A drop moves ``u_dmux/clk``. Eco removes its last stage, creates it
+       again by the new port under a new name, attaches it to the parent
+       net and as driver of its own net, and clears and redraws both nets'
+       guides. It resizes the target-setting port's reserve stage up one
+       step. The commands exist, but the Tcl tests apply only ``resize``
+       (``tests/tcl/resize.tcl``). No test passes ``remove``,
+       ``remove_net``, ``detach``, ``attach`` to an existing net or
+       ``clear_guides`` through ``calamansi::apply``, and the engine tests
+       replay eco's lists through the engine's own stand-in for apply. A
+       drop that takes registers out of the netlist gives a list that apply
+       must reject: the delta detaches the clock pin of every sink missing
+       from the new tree, its instance included, so the T5 case stops on
+       ``instance u_near_reg_1_0 does not exist``. The specification says
+       nothing of sinks that leave the netlist, and no make target runs eco
+       at full size.
+     - serious
+     - A sink whose instance has left the bundle is dropped from its net
+       with no line, because its connections went with the instance. It is
+       named in ``removed sinks``, a buffer left driving nothing is removed
+       with its net, and a register branch that lost a register is named in
+       ``register branches touched``. Apply checks a list in its own order,
+       so a ``remove`` frees its name and sites for a later ``cell``.
+     - *open*: Tcl test ``eco_delta`` applies an eco list holding
+       ``remove``, ``cell``, ``attach``, ``detach``, ``remove_net``,
+       ``clear_guides``, ``guide`` and ``resize`` to the mini database and
+       compares a DEF dump, guides included, with the eco tree; its planted
+       copy detaches a missing instance and must be refused with nothing
+       written. Engine test
+       ``eco_keeps_the_held_reference_when_registers_are_taken_out``, a
+       listed known miss, also asserts that no line names an instance
+       absent from the bundle. The drop's make target: *open*
+   * - D2
+     - The released trunk is ``trunk15``, whose build list is the whole
+       trunk, since the release ran no refinement round. For a trunk with
+       rounds, no command writes "one change list from the tree file": the
+       refine deltas presume the database of the round before, and a delta
+       from an empty tree would attach every sink without detaching it from
+       the placed clock net. The frozen placement (the first chip's
+       ``3_place.odb``) holds the first partition masters inside the
+       database, and a dmux whose clock pin moved cannot be loaded over a
+       master of the same name. The specification does not say how the new
+       views enter, and nothing checks that every top cell stands where it
+       stood.
+     - serious
+     - The engine writes a tree file's whole trunk as one list in the
+       build's form (cells, sink detaches, nets, attaches, rules, guides).
+       The frozen placement takes the new views by writing its placement as
+       DEF and reading it with the new abstracts, and a check compares
+       every instance's master name, location and orientation with the
+       frozen database (no difference allowed). The replayed database is
+       compared with the release's applied database by the comparison of
+       D5, and must keep every node apart from the moved port's edge. The
+       record gives the checksum of each side's starting database and of
+       the views.
+     - *open*: Tcl test ``replay_tree`` on the mini database (a build list
+       and a refine delta applied in turn, and the tree file's single list,
+       give equal DEF dumps); the drop's record names both starting
+       databases
+   * - D3
+     - ``trunk15`` ran no refinement round, so its tree file holds no
+       measured corrections and eco works in model terms. Eco also passes
+       no corrections to its own padding program. A rerouted dmux branch
+       carries a raw model error anywhere from 7.1 to 19.1 ps, up to about
+       6 ps from the ports' mean error against 3.94 ps per arrival in the
+       budget. Corrections taken from the release's measurement against
+       the dropped bundle would cancel the drop itself: measured (old
+       latency) less modelled (new latency) is the model error less the
+       latency change, so the changed port's corrected arrival stays where
+       it was measured and eco sees no change. Refinement after eco has
+       nothing that names eco's branches, and its first step takes padding
+       out of any edge, while survival is judged after eco's delta only.
+     - serious
+     - Eco stops with exit 2 when an active port scenario has no
+       correction. Corrections are always taken against the bundle that
+       was measured, and a released trunk without them gets a refine round
+       on its own bundle and measurement first, which must change nothing.
+       A port whose path eco reroutes takes the mean correction of the
+       ports in that scenario and is named uncorrected. The tree file lists
+       eco's changed nodes (``eco_changed``). Refine on such a tree uses
+       only those nodes, takes out no padding elsewhere, and survival is
+       judged again on the last round's database.
+     - *open*: engine tests ``eco_holds_targets_in_measured_terms`` (a tree
+       file with corrections of +4 and -3 ps on two unchanged ports: eco on
+       the same bundle changes nothing, and with one latency raised changes
+       only that branch), ``eco_without_corrections_stops`` (exit 2, no
+       output) and ``refine_after_eco_keeps_to_eco_changed_nodes``; the
+       drop's record gives eco's targets against ``trunk15``'s measured
+       arrivals
+   * - D4
+     - The specification states no largest rise and reports none, and its
+       only rule, every reserve above 0 ps, passes a reserve of 0.1 ps.
+       After a release nothing can speed the branch further at FF, so a
+       port at the late edge of its window absorbs a rise of at most the
+       reserve's FF delay. With the example reserve (ratio 2.34) that is a
+       rise of 16.0, 17.5 and 18.5 ps at SS for a latency ratio of 1.6, 1.7
+       and 1.8, and up to 23.5 to 24.0 ps for a port at the window's centre
+       at FF. The reserve of the T7 case (12.1 and 4.0 ps, ratio 3.0)
+       absorbs at most 6.0 to 7.0 ps at SS, less than the 10 ps that the
+       drop must move to be accepted, so every accepted drop on it moves
+       the targets. Refine's first step would take out the removable detour
+       that the plan adds, since nothing marks it. No run record gives the
+       ``reserves`` lines of ``trunk15``, so whether the released trunk
+       holds a reserve at all is not known.
+     - serious
+     - The reserve takes up a rise of 15 ps at SS and 9.4 ps at FF, at any
+       ratio from 1.6 to 1.8 (specification, Reserve). It is a size step
+       plus, where the step's FF delay falls short of that, a detour of
+       wire on the same private edge, held like the stage. Each reserve
+       reports what it absorbs at each corner, found by eco's own-branch
+       program on the finished trunk. With the T7 case's step the detour is
+       5.4 ps at FF (7.3 ps at SS, about 21 um). On ``trunk15`` that much
+       more FF delay on the target would take the register offset (-18.3
+       ps at FF) beyond W unless the register trees follow, so the build
+       counts the reserve before it aims the registers.
+     - engine test
+       ``eco_absorbs_a_rise_equal_to_the_reserve_by_releasing_it_alone``,
+       passing. *open*: ``reserve_absorbs_the_stated_rise_at_both_ratio_ends``
+       (15 / 9.4 and 15 / 8.3 ps with the targets held and every other
+       branch kept), ``eco_moves_the_targets_for_a_rise_beyond_what_the_reserve_absorbs``
+       (3 ps at FF over the reported figure) and
+       ``refine_keeps_the_reserve_detour``; the drop's record gives the
+       rise against ``absorbs_ps`` at each corner and ``trunk15``'s
+       ``reserves`` lines
+   * - D5
+     - The tree file holds no delays, so "the comparison's own
+       recomputation from the tree file's delays" has nothing to read. The
+       database holds guides per net, not per node, and on a net shared by
+       the moved stage and an unchanged sibling, eco's ``clear_guides``
+       rewrites the whole net, so the sibling's guides are undefined. A
+       node with both changed and unchanged ports below it is not
+       protected: a resize of the top buffer moves every unchanged port
+       while every node that the rule checks stays equal, and the
+       comparison passes. Routing takes the trunk's guides from the tree
+       file (``merge_guides -tree``), not from the database, so a guide
+       that eco's tree changed with no line in the delta passes the
+       comparison and still routes differently.
+     - serious
+     - The tree file gives each port's trunk delay and slew in every
+       scenario. A node's guides are the rectangles that the released tree
+       gives the edge above it, and each must still be among its net's
+       guides in the dropped database. A node with both kinds of port below
+       it may change only the route of its edge toward a changed port.
+       Every unchanged port whose path holds such a node must have the same
+       trunk delay in both tree files within 0.5 ps. Every trunk net's
+       guides in the database must equal its tree file's.
+     - *open*: test ``survival_comparison`` on the mini database. A delta
+       that resizes a buffer of an unchanged branch, one that resizes the
+       top buffer and one that changes a guide only in the tree file must
+       each fail it, and eco's own delta must pass. At full size it is run
+       after eco's delta and after the last refinement round
+   * - D6
+     - A drop changes a master, so every instance of it rises. With the
+       coder's latency 15 ps up at SS and 8.8 ps at FF, ``u_coder1`` holds
+       the reserve, but ``u_coder0`` rises as much and holds none. Its
+       branch under the specification is its last stage alone, because the
+       buffer beside the mux and both mux legs lead to both coders, though
+       every port below them changed. Eco gives no drawn padding back (it
+       runs the program without replanning), so from the centre of its
+       window ``u_coder0`` needs 10.5 ps at SS and 4.3 ps at FF from one
+       size step up of that stage, where a larger master fits. Otherwise
+       the targets move. Four tile instances would be the same case three
+       times over.
+     - serious
+     - A changed port's branch is every node whose partition ports below
+       are all changed ports, counting through clock-logic cells, and eco
+       may give back padding drawn there as refine does. An instance of a
+       target-setting port's master that is not itself target-setting
+       keeps removable padding of at least the stated rise, or the build
+       reports the shortfall.
+     - *open*: engine test ``eco_absorbs_a_master_rise_on_every_instance``
+       (two instances of one master raised by 15 / 8.8 ps, targets held,
+       every other branch kept)
+   * - D7
+     - After a retarget the check ``register offset`` passes for eco
+       whatever the offset, since it fails only a build, and the
+       specification is silent. ``trunk15``'s registers stand 18.3 ps
+       before the target at FF, 4.2 ps inside W, so an eco that raises the
+       FF target by more than 4.2 ps leaves their mean beyond W with every
+       check passing.
+     - serious
+     - Eco holds the offset within W as a build does, by padding or sizing
+       the top stage of each register tree, its one allowed register
+       element, and the check fails eco as it fails a build.
+     - engine test
+       ``eco_that_moves_the_targets_pads_and_resizes_no_register_branch``,
+       passing, which does not look at the offset. *open*:
+       ``eco_that_moves_the_targets_keeps_the_register_offset``
+   * - D8
+     - The moved port's last private stage may also drive a register leaf.
+       The specification moves that stage with the port, and its register
+       rule forbids moving a node with a register below it. Eco moves a
+       stage only when it has one child, and otherwise reroutes the port
+       from it, which changes a net that times registers, also forbidden.
+       The moved stage takes the nearest free site, which may lie in the
+       footprint that a reserve needs to take its release master.
+     - minor
+     - A moved port's stage moves only when it drives nothing else.
+       Otherwise the port's edge is rerouted from it, every register on
+       that net is named ``rerouted`` and judged against the held
+       reference. A moved stage never takes the sites that a reserve's
+       release master needs.
+     - *open*: engine test ``moved_port_beside_a_register_leaf``
+   * - D9
+     - R8 and S4's test
+       ``eco_absorbs_a_raised_latency_and_a_moved_port...`` asks for held
+       targets on a case whose tile holds no reserve (BUFx2 below its BUFx4
+       is 3.0 ps slower at SS and 1.0 ps faster at FF). A rise of 8 ps at
+       SS and 4 ps at FF there must move the targets under the
+       specification, so the test cannot pass however eco is written. Its
+       rise ratio of 2.0 is also outside a partition's 1.6 to 1.8.
+     - minor
+     - The test stays a listed known miss. A test beside it uses the
+       4 fF port load of engine/tests/reserve.rs, so that the tile holds a
+       reserve, and a rise inside what that reserve absorbs.
+     - engine test ``eco_absorbs_a_raised_latency...``, a listed known
+       miss; *open*:
+       ``eco_absorbs_a_reserved_rise_and_a_moved_port_and_keeps_the_unchanged_branch``
+   * - D10
+     - T7's smaller rise (6 ps at SS and 2 ps at FF short of the 12.1 and
+       4.0 ps reserve) is a rise of 6.1 and 2.0 ps. Released, the branch
+       moves 6.0 and 2.0 ps earlier. Wherever the port stood in its window,
+       at most 6 ps of wire at SS (4.4 ps at FF) brings it back inside, so
+       the specification holds the targets and eco's retarget is the
+       engine's own fault. Its check also names ``u_dmux/clk`` and
+       ``ctr_buf_3`` rerouted while its list holds no change, because eco
+       compares its model's trunks before and after and not what it writes
+       (D5). Refine inside the stop writes a report with no ``reserves``,
+       against the rule that every report gives one entry per
+       target-setting port, and D3's round before eco runs inside the stop.
+     - serious
+     - No change to the specification. Eco tries the release with padding
+       in the own branch before any retarget, and names touched branches
+       from its change list. Refine writes ``reserves`` on every exit.
+     - engine tests
+       ``eco_absorbs_a_rise_smaller_than_the_reserve_inside_its_own_branch_with_the_targets_held``
+       and ``refine_keeps_the_reserve_stage_at_its_reserve_master_and_reports_it``,
+       listed known misses
+   * - D11
+     - T6's refutable certificate is the build's, and eco lists its ports
+       with the same proof, set up from eco's model alone (no corrections,
+       no measured offset on the floors), where the specification asks for
+       that command's own timing with measured corrections. After a
+       retarget, eco's program excluded register-branch elements, other
+       branches' reserve stages and drawn padding, while the proof's
+       subtree program may use all of them. A port eco left outside is
+       then a build miss and eco exits 1, which the specification does not
+       foresee for a drop.
+     - serious
+     - Eco proves with its corrections (D3) and against its own targets,
+       and a port that its rules alone leave outside is reported as a
+       build miss naming the rule. Every eco listing passes the checks of
+       engine/tests/out_of_reach.rs.
+     - engine test
+       ``review_case_of_a_port_needing_10_ps_at_ss_and_2_ps_at_ff_is_never_proved_unreachable``,
+       a listed known miss; *open*: ``eco_listing_holds_against_the_padding_search``
+       (an eco that retargets on the review-offset case, its listings
+       checked by ``listing_problems`` and the refutation search)
