@@ -646,19 +646,23 @@ to D8 are in the specification, and none is in the engine or the flow yet.
    * - D10
      - T7's smaller rise (6 ps at SS and 2 ps at FF short of the 12.1 and
        4.0 ps reserve) is a rise of 6.1 and 2.0 ps. Released, the branch
-       moves 6.0 and 2.0 ps earlier. Wherever the port stood in its window,
-       at most 6 ps of wire at SS (4.4 ps at FF) brings it back inside, so
-       the specification holds the targets and eco's retarget is the
-       engine's own fault. Its check also names ``u_dmux/clk`` and
+       moves 6.0 and 2.0 ps earlier. Unless the port stood 3.5 ps or more
+       early at SS and at the late edge of its window at FF, where the
+       padding would need a ratio above 2.4, at most 6 ps of padding at SS
+       brings it back inside, so the specification holds the targets there
+       and eco's retarget is the engine's own fault. The test does not
+       state where the port stood, and the corner case has no rule. Its check also names ``u_dmux/clk`` and
        ``ctr_buf_3`` rerouted while its list holds no change, because eco
        compares its model's trunks before and after and not what it writes
        (D5). Refine inside the stop writes a report with no ``reserves``,
        against the rule that every report gives one entry per
        target-setting port, and D3's round before eco runs inside the stop.
      - serious
-     - No change to the specification. Eco tries the release with padding
-       in the own branch before any retarget, and names touched branches
-       from its change list. Refine writes ``reserves`` on every exit.
+     - The reserve's reported absorption (D4) is found from the port's own
+       place in its window, which settles the corner case. Eco tries the
+       release with padding in the own branch before any retarget, and
+       names touched branches from its change list. Refine writes
+       ``reserves`` on every exit.
      - engine tests
        ``eco_absorbs_a_rise_smaller_than_the_reserve_inside_its_own_branch_with_the_targets_held``
        and ``refine_keeps_the_reserve_stage_at_its_reserve_master_and_reports_it``,
