@@ -387,9 +387,13 @@ Tree file
 cell, sink) with its master, location and parent, every edge with its layer,
 width and guide rectangles, the common target of each corner, each branch's
 reserve, the build's register reference, and the measured correction of each
-sink in each scenario. Names in it match the database. Its ``format`` is
-``"calamansi-tree 1"``. The reserves and the register reference are described
-under Reserve and Netlist drop.
+sink in each scenario. Each partition port also carries its modelled trunk
+delay and slew in every scenario (``timing``, a list of ``{scenario,
+trunk_ps, slew_ps}``), so that a comparison of two trees needs no timer. A
+tree written by eco lists the nodes that eco changed as ``eco_changed``.
+Names in it match the database. Its ``format`` is ``"calamansi-tree 1"``.
+The reserves and the register reference are described under Reserve and
+Netlist drop.
 
 Guides
 ------
@@ -812,12 +816,40 @@ arrival with the stage at its reserve size less its arrival at the release
 master on the finished trunk, late view, the smallest over the modes in which
 the port is active.
 
+A reserve takes up a rise of its port's partition latency of up to 15 ps at SS
+and 9.4 ps at FF, at any ratio of the SS rise to the FF rise from 1.6 to 1.8,
+with the targets held. 15 ps is the 10 ps by which a drop must move a latency
+to be accepted as a test, plus the per-arrival model error of 3.94 ps, rounded
+up, and 9.4 ps is 15 ps at a ratio of 1.6. Once the stage is back at its
+release master nothing in the branch can speed the port further, so a port at
+the late edge of its window at FF takes up at most its reserve's FF delay. A
+size step slows its stage about 2.4 times as much at SS as at FF and falls
+short at FF first. With the port at the late edge of its window at both
+corners, the example below absorbs 16.0 ps at SS at a ratio of 1.6, and a step
+of 12.1 and 4.0 ps only 6.0 ps. Where the step's FF delay and the port's room
+to the late edge of its window at FF fall short of 9.4 ps, the reserve adds a
+detour of padding wire on the edge above the stage, which gives back about 1.35
+times as much at SS as at FF when it is taken out. For the 12.1 and 4.0 ps step
+at the late edge that is 5.4 ps at FF and 7.3 ps at SS, about 21 um. The
+padding program and refine never take the detour out, and only eco may, in part
+or whole. The build places the reserves, detours included, before it aims the
+registers, so the register offset counts them.
+
 The tree file's ``reserves`` holds each reserve as ``{node, port, master,
-release_master, delay_ps: {CORNER: ps}}``. Every report has the key
-``reserves`` with one entry for each target-setting port in the same form, and
-``report.txt`` one line for each::
+release_master, detour_um, delay_ps: {CORNER: ps}, absorbs_ps: {CORNER: ps}}``.
+``delay_ps`` counts the step and the detour together. ``absorbs_ps`` gives at
+SS the largest rise that eco's own-branch program takes up at every ratio from
+1.6 to 1.8, on the finished trunk and from the port's own place in its window,
+and at FF that rise over 1.6. Every report has the key ``reserves`` with one
+entry for each target-setting port in the same form, and ``report.txt`` two
+lines for each::
 
    reserve u_coder1/clk at ctr_buf_12 BUFx6f_ASAP7_75t_R (release BUFx8_ASAP7_75t_R): fast 10.3 ps, slow 24.1 ps
+   reserve u_coder1/clk absorbs: fast 10.0 ps, slow 16.0 ps, detour 0.0 um
+
+A reserve whose ``absorbs_ps`` is below 15 ps at SS or 9.4 ps at FF stays in
+the report with its figures, and the drop's record compares its rise with
+them.
 
 Every reserve in ``report.json`` is above 0 ps at every corner. A
 target-setting port whose last stage is not private, is already the smallest
@@ -915,22 +947,50 @@ window of both trees and every register's arrival.
 Netlist drop
 ------------
 
-``calamansi-cts eco`` reads the tree file of the last run and a bundle
-exported again from the database that holds the trunk. It keeps the tree's
-common targets, register reference and reserves, and changes as little as it
-can. A moved port is reached from its last private stage, which moves with it
-under a new name. A port outside its window at the held targets is a changed
-port, and its own branch (the nodes that lead to it and to no other partition
-port) absorbs the change with padding wire, sizes and its reserve. The held
-targets stand when every port ends inside its window around them, and the
+``calamansi-cts eco`` reads the tree file of the last run and a bundle exported
+again from the database that holds the trunk. It keeps the tree's common
+targets, register reference and reserves, and changes as little as it can.
+
+It works in measured terms: every port active in a scenario must have a
+correction in the tree file, or eco stops with exit 2. A released trunk that
+ran no refinement round gets one first on its own bundle and measurement,
+without register arrivals and inside the stop, so that it writes no change, and
+its tree file is the one eco reads. A correction is always taken against the
+bundle that was measured and never against the dropped one, because measured
+arrival less modelled arrival at the new latency table is the model error less
+the latency's own change, which would hide the drop. A port whose path eco
+reroutes takes the mean correction of the ports in that scenario and is named
+in the check ``moved port``, since its own error was measured on a route that
+no longer exists.
+
+A moved port is reached from its last private stage, which moves with it under
+a new name when it drives nothing else. A stage that also drives registers
+stays, the port's edge is rerouted from it, and every register on that net is
+named ``rerouted`` in ``register branches touched``. A moved stage never takes
+the sites that a reserve's release master needs. A port outside its window at
+the held targets is a changed port. Its branch is every node whose partition
+ports below it, counting through clock-logic cells, are all changed ports, so
+two instances of one changed master share the nodes above them that lead to
+them alone. That branch absorbs the change with padding wire, sizes, its
+reserves, and padding drawn on it, which eco may give back as refine does. The
+held targets stand when every port ends inside its window around them, and the
 detail of the check ``targets held`` then names each reserve released as
-``reserve released: PORT at NODE taken up to MASTER``. The release is one whole
-size step, so a rise close to the reserve at both corners is absorbed by it
-alone, while a smaller rise has to be padded back inside the branch at the
-corner ratio of wire. Only when the own branches cannot absorb the change do
-the targets move, and the check ``targets held`` then fails and names every
-unchanged branch that was touched. A new partition port or clock-logic input
-needs a build, and eco stops on it with exit 2.
+``reserve released: PORT at NODE taken up to MASTER``. The size step is
+released whole and the detour in part or whole, so a rise that matches the
+reserve is absorbed by it alone, while a smaller rise is padded back inside the
+branch. Only when the own branches cannot absorb the change do the targets
+move, and the check ``targets held`` then fails and names every unchanged
+branch that was touched.
+
+When the targets move, eco keeps the register offset within W as a build does,
+by padding or sizing the top stage of each register tree, and the check
+``register offset`` fails eco as it fails a build. A new partition port or
+clock-logic input needs a build, and eco stops on it with exit 2. A sink whose
+instance has left the bundle is dropped from its net with no line in the change
+list, because its connections went with the instance. It is named in ``removed
+sinks``, a buffer left driving nothing is removed with its net, and a register
+branch that lost a register is named in ``register branches touched`` as ``NODE
+(removed register INST/PIN)``.
 
 Eco pads no edge and resizes no buffer on a register branch, a node with a
 register clock pin below it, counting through clock-logic cells. The one
@@ -958,6 +1018,28 @@ branch that eco changed is named in the check ``register branches touched``
 as ``NODE (why)``, where why is ``resized``, ``rerouted``, ``padded`` or ``new
 register INST/PIN``, and its detail is ``none`` when eco touched none. That
 check is a listing and always passes.
+
+Refine on a tree that lists ``eco_changed`` uses elements of those nodes
+only, and takes padding out of no other edge.
+
+Survival of unchanged branches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survival is judged on the databases and the tree files, never on eco's
+report, after eco's change list is applied and again after the last
+refinement round. A node is unchanged when no changed port lies below it. It
+keeps its cell, master, site and name, and every guide rectangle that the
+released tree gives the edge above it is still among its net's guides in the
+dropped database, because ``clear_guides`` rewrites a net whole. A node with
+both changed and unchanged ports below it may change only the route of its
+edge toward a changed port. Every unchanged port whose path holds such a
+node has the same ``trunk_ps`` in both tree files within 0.5 ps in every
+scenario. Every trunk net's guides in the database equal those of its tree
+file, because routing reads them from the tree. A kept node may change only
+when eco's targets moved and the released tree's ``trunk_ps``, the port's
+correction and its new latency put its ports outside their windows around
+the new targets. The comparison reports kept, changed, added and removed
+cells and nets.
 
 Register clock slew at typical
 ------------------------------
