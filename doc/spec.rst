@@ -391,6 +391,28 @@ sink in each scenario. Names in it match the database. Its ``format`` is
 ``"calamansi-tree 1"``. The reserves and the register reference are described
 under Reserve and Netlist drop.
 
+The file also holds the arrivals of the trunk it describes, as the command
+timed it, so that a later check can judge a branch without a timer.
+``window_ps`` is w, the half width of every port's window, and ``delays``
+has one entry for each mode, corner and view:
+
+=================== =========================================================
+key                 value
+=================== =========================================================
+mode, corner, view  the scenario
+arrival_ps          by node name, the arrival at the node's input pin (at
+                    the pin for a sink) in the engine's model
+port_ps             by partition port (``inst/pin``), the port's arrival
+                    with its internal latency, in the terms of the file's
+                    ``targets``
+=================== =========================================================
+
+A refine's port timings carry the measured common offset of each corner and
+view, and ``port_ps`` leaves it out as the targets do, so a port lies inside
+its window when ``port_ps`` is within w of the target of its corner and view
+(key ``slow`` for the late view at the slow corner, ``slow/early`` for the
+early view).
+
 Guides
 ------
 

@@ -3405,7 +3405,8 @@ pub fn write_outputs(bundle: &Bundle, options: &Options, f: &Finished, command: 
         }
     }
 
-    let tree = to_tree(bundle, f)?;
+    let mut tree = to_tree(bundle, f)?;
+    tree.window_ps = 0.5 * settings.bound_ps;
     let report = build_report(bundle, options, &settings, f, command, previous, &tree)?;
     let text = report_text(&report);
     Ok(Output {
@@ -3574,6 +3575,30 @@ pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
                 mean_ps: mean,
                 count: registers,
             });
+        }
+    }
+    // arrivals as timed, ports in the terms of the targets written above
+    if f.timings.len() == slots.len() {
+        for (s, slot) in slots.iter().enumerate() {
+            let offset = f.offsets.get(&(slot.corner, slot.view)).copied().unwrap_or(0.0);
+            let mut delays = crate::tree::Delays {
+                mode: bundle.modes[slot.mode].name.clone(),
+                corner: bundle.corners[slot.corner].name.clone(),
+                view: slot.view.name().to_string(),
+                ..Default::default()
+            };
+            for (n, node) in trunk.nodes.iter().enumerate() {
+                if !reach_all[n] {
+                    continue;
+                }
+                if let Some(a) = f.timings[s].arrival[n] {
+                    delays.arrival_ps.insert(node.name.clone(), a);
+                }
+                if let Some(a) = f.timings[s].port[n] {
+                    delays.port_ps.insert(node.name.clone(), a - offset);
+                }
+            }
+            tree.delays.push(delays);
         }
     }
     for entry in &f.reserves {

@@ -447,6 +447,34 @@ mod tests {
     }
 
     #[test]
+    fn tree_holds_every_port_delay_and_the_window() {
+        let bundle = bundle_with("algo-eco-delays", |_, t| t);
+        let first = build::run(&bundle, &Options::default()).unwrap();
+        let again = run(&bundle, &first.tree, &Options::default()).unwrap();
+        for output in [&first, &again] {
+            let tree = &output.tree;
+            assert!((tree.window_ps - 0.5 * 0.4 * 22.5).abs() < 1e-9, "{}", tree.window_ps);
+            assert_eq!(tree.delays.len(), 2 * 2 * bundle.modes.len());
+            for scenario in &output.report.scenarios {
+                let delays = tree
+                    .delays
+                    .iter()
+                    .find(|d| d.mode == scenario.mode && d.corner == scenario.corner && d.view == "late")
+                    .unwrap();
+                assert!(!scenario.ports.is_empty());
+                for port in &scenario.ports {
+                    let name = format!("{}/{}", port.inst, port.pin);
+                    assert!((delays.port_ps[&name] - port.arrival_ps).abs() < 1e-9, "{name}");
+                    assert!((delays.arrival_ps[&name] - port.trunk_ps).abs() < 1e-9, "{name}");
+                }
+            }
+            let read = Tree::from_json(&tree.to_json().unwrap(), "tree.json").unwrap();
+            assert_eq!(read.delays.len(), tree.delays.len());
+            assert_eq!(read.delays[0].port_ps.len(), tree.delays[0].port_ps.len());
+        }
+    }
+
+    #[test]
     fn moved_port_is_rerouted_and_the_rest_is_kept() {
         let bundle = bundle_with("algo-eco-base", |_, t| t);
         let first = build::run(&bundle, &Options::default()).unwrap();

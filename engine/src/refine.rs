@@ -994,11 +994,19 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
         let (windows_after, _) = register_windows(&registers, &timings, &Corrections::new(), settings.register_window_ps);
         let (guides, occupancy_errors) = guides_keeping_tree(&start, &trunk, bundle, &router, tree);
         let reserves = reserves_of(&trunk, tree);
+        // the port timings carry the measured common offset, which the tree
+        // file's targets and port delays leave out
+        let model_targets = targets_of(bundle, tree);
+        let offsets: HashMap<(usize, View), f64> = measured_targets(&before, &slots, &corrections)
+            .into_iter()
+            .filter_map(|(key, common)| Some((key, common - model_targets.get(&key)?)))
+            .collect();
+        let targets = model_targets.iter().map(|(key, t)| (*key, t + offsets.get(key).copied().unwrap_or(0.0))).collect();
         let finished = Finished {
             trunk,
             timings,
-            targets: targets_of(bundle, tree),
-            offsets: HashMap::new(),
+            targets,
+            offsets,
             misses: Vec::new(),
             reserves,
             guides,
@@ -1008,6 +1016,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
             overloaded: Vec::new(),
         };
         let mut new_tree = build::to_tree(bundle, &finished)?;
+        new_tree.window_ps = 0.5 * settings.bound_ps;
         new_tree.corrections = finished_tree.corrections.clone();
         new_tree.register_reference = tree.register_reference.clone();
         let changes = if resized.is_empty() {

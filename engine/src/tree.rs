@@ -102,6 +102,19 @@ pub struct RegisterReference {
     pub count: usize,
 }
 
+/// Arrivals of one mode, corner and view as the command timed its trunk.
+#[derive(Clone, Debug, Default, PartialEq, Serialize, Deserialize)]
+pub struct Delays {
+    pub mode: String,
+    pub corner: String,
+    pub view: String,
+    /// arrival at each node's input (a sink's pin), ps
+    pub arrival_ps: BTreeMap<String, f64>,
+    /// each partition port's arrival with its latency, in the terms of the
+    /// file's targets, ps
+    pub port_ps: BTreeMap<String, f64>,
+}
+
 #[derive(Clone, Debug, PartialEq, Serialize, Deserialize)]
 pub struct Correction {
     /// sink as inst/pin
@@ -132,6 +145,11 @@ pub struct Tree {
     pub register_reference: Vec<RegisterReference>,
     #[serde(default)]
     pub corrections: Vec<Correction>,
+    /// half of the engine's skew target, the window around each target
+    #[serde(default)]
+    pub window_ps: f64,
+    #[serde(default)]
+    pub delays: Vec<Delays>,
 }
 
 impl Tree {
@@ -148,6 +166,8 @@ impl Tree {
             reserves: Vec::new(),
             register_reference: Vec::new(),
             corrections: Vec::new(),
+            window_ps: 0.0,
+            delays: Vec::new(),
         }
     }
 
