@@ -28,7 +28,7 @@ VIEW_FILES := $(foreach v,$(VIEWS),$(foreach p,$(firstword $(subst -, ,$(notdir 
 TRUNK_ENV := TRUNK_VIEWS="$(VIEWS)" CLOCK_PERIOD_PS=$(or $(CLOCK_PERIOD_PS),750)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(CORES)
 
-.PHONY: engine bundle trunk check-trunk measure-base measure-trunk refine check-refine picture
+.PHONY: engine bundle trunk check-trunk measure-base measure-trunk refine check-refine survival picture
 engine:
 	CARGO_TARGET_DIR=$(ENGINE_TARGET) cargo build --release --quiet --manifest-path $(ROOT)/engine/Cargo.toml
 
@@ -99,6 +99,28 @@ check-refine:
 	$(TRUNK_ENV) TRUNK_ROUTED=$(NEXT)/6_final.odb TRUNK_TREE=$(NEXT)/refine/tree.json \
 	  TRUNK_BUNDLE=$(BUILD)/bundle TRUNK_REPORT=$(NEXT)/guides.txt \
 	  $(OPENROAD) $(TRUNK)/check.tcl >$(NEXT)/check.log 2>&1 || { grep -E 'leaves|long|held' $(NEXT)/check.log | head -20; exit 1; }
+
+# Survival of the released trunk through a netlist drop, judged on the two
+# databases before repair: RELEASED names the released run, RUN the drop's
+# eco run. Every file can be given instead.
+RELEASED ?=
+RELEASED_ODB ?= $(BUILD)/$(RELEASED)/4_0_trunk.odb
+RELEASED_TREE ?= $(firstword $(wildcard $(BUILD)/$(RELEASED)/refine/tree.json $(BUILD)/$(RELEASED)/engine/tree.json))
+RELEASED_LATENCY ?= $(BUILD)/bundle/latency.json
+DROPPED_ODB ?= $(OUT)/4_0_trunk.odb
+DROPPED_TREE ?= $(OUT)/eco/tree.json
+DROPPED_LATENCY ?= $(OUT)/bundle/latency.json
+SURVIVAL_OUT ?= $(OUT)/survival
+survival:
+	@test -n "$(RELEASED_TREE)" || { echo "survival: no tree file in $(BUILD)/$(RELEASED), give RELEASED or RELEASED_TREE" >&2; exit 2; }
+	mkdir -p $(SURVIVAL_OUT)
+	SURVIVAL_DB=$(RELEASED_ODB) SURVIVAL_TREE=$(RELEASED_TREE) SURVIVAL_DUMP=$(SURVIVAL_OUT)/released.txt \
+	  $(OPENROAD) $(TRUNK)/survival.tcl >$(SURVIVAL_OUT)/released.log 2>&1 || { tail -20 $(SURVIVAL_OUT)/released.log; exit 2; }
+	SURVIVAL_DB=$(DROPPED_ODB) SURVIVAL_TREE=$(DROPPED_TREE) SURVIVAL_DUMP=$(SURVIVAL_OUT)/dropped.txt \
+	  $(OPENROAD) $(TRUNK)/survival.tcl >$(SURVIVAL_OUT)/dropped.log 2>&1 || { tail -20 $(SURVIVAL_OUT)/dropped.log; exit 2; }
+	python3 $(TRUNK)/survival.py --released-tree $(RELEASED_TREE) --released-dump $(SURVIVAL_OUT)/released.txt \
+	  --released-latency $(RELEASED_LATENCY) --dropped-tree $(DROPPED_TREE) --dropped-dump $(SURVIVAL_OUT)/dropped.txt \
+	  --dropped-latency $(DROPPED_LATENCY) --out $(SURVIVAL_OUT)
 
 # placement with the trunk's cells and routed wires, for the documents
 picture:
