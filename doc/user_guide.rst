@@ -343,7 +343,60 @@ After a netlist drop the bundle is exported again from the database that
 holds the trunk, and ``calamansi-cts eco --bundle DIR --tree FILE --out DIR``
 rebuilds the tree that ``tree.json`` describes, keeps the previous common
 targets and absorbs each changed sink inside its own branch. No make target
-runs it yet, and it has not been run on a chip.
+runs it yet, and it has not been run on a chip. Such a bundle lists the
+trunk's own buffers as clock-logic cells, and eco stops on their inputs
+(``sink ctr_buf_78/A is new``), so the survival suite takes them out of
+``clock_network.json`` before eco reads it.
+
+The unchanged branches survive the drop when every trunk node with no
+changed sink below it keeps its cell, master, site, orientation, name and
+input net, and the pins, rule and guides of the net it drives. ``make -C
+flow/trunk survival RELEASED=R RUN=D`` judges this on two databases before
+repair, the released trunk's applied database and the dropped one after
+eco's delta, and does not read eco's report. ``flow/trunk/survival.tcl`` runs
+once on each database with its own tree file and writes the trunk's cells,
+sinks, nets and guides to a dump, and ``flow/trunk/survival.py`` compares
+the two dumps node by node along the tree files.
+
+A sink is changed when it is new or gone, when it or its pin moved, when
+its master changed, or, for a partition port, when its latency table
+differs between the two bundles' ``latency.json``. A node is judged when no
+changed sink lies below it in either tree, counting through the inputs of
+clock-logic cells. A judged node that was not kept fails, unless the targets
+moved and one of its ports, kept as released below the node, lies outside
+its window around the new target. That port's arrival is its ``port_ps`` in
+the released tree plus the shift of the node's own ``arrival_ps`` between
+the two trees (doc/spec.rst, Tree file), and the window is the dropped
+tree's ``window_ps``. A node with no partition port below it, such as a
+register leaf, cannot be justified.
+
+==================== ============================================= ======================================
+variable             default                                       content
+==================== ============================================= ======================================
+``RELEASED``         none                                          the released run
+``RELEASED_ODB``     ``build/chip/ARR/RELEASED/4_0_trunk.odb``     released trunk as applied
+``RELEASED_TREE``    ``refine/tree.json`` of ``RELEASED``, else     the released tree file
+                     ``engine/tree.json``
+``RELEASED_LATENCY`` ``build/chip/ARR/bundle/latency.json``        the released partitions' latency
+``DROPPED_ODB``      ``build/chip/ARR/RUN/4_0_trunk.odb``          the drop after eco's delta
+``DROPPED_TREE``     ``build/chip/ARR/RUN/eco/tree.json``          eco's tree file
+``DROPPED_LATENCY``  ``build/chip/ARR/RUN/bundle/latency.json``    the dropped partitions' latency
+``SURVIVAL_OUT``     ``build/chip/ARR/RUN/survival``               dumps, ``survival.txt`` and
+                                                                   ``survival.json``
+==================== ============================================= ======================================
+
+``survival.txt`` gives the targets of both trees, the changed sinks, the
+kept, changed, added and removed cells (the trunk's buffers) and nets (the
+tree files' nets and every net with the prefix), and one line for each
+judged node that was not kept, with what changed and why it is justified or
+fails. ``survival.json`` holds the same under ``targets``, ``changed_sinks``,
+``counts``, ``cells``, ``nets`` and ``not_kept``, each node there with its
+``recomputed`` port, scenario, arrival as kept, target and window, and
+``pass``. The comparison exits 0 when every unchanged branch survived, 1 when
+a node fails, and 2 on a missing file, an unparsed dump line, a node of a
+tree file that its database lacks, a trunk cell that its tree file lacks or
+a tree file without delays. ``tests/survival/run.sh`` runs it on the mini
+top with one port moved, and on deltas that touch an unchanged branch.
 
 Options
 -------
@@ -455,6 +508,8 @@ target                                        does
                                               it exports first where its stamp is stale
 ``make -C flow/trunk refine RUN=R ROUND=N``   refinement round N into ``R-rN`` (``ROUND`` 1)
 ``make -C flow/trunk check-refine ROUND=N``   guide check of round N
+``make -C flow/trunk survival RELEASED=R``    survival of the unchanged branches of ``R`` through the drop run
+                                              ``RUN``, judged on both databases
 ``make -C flow/trunk picture RUN=R``          picture of the routed trunk in doc/
 ============================================= ================================================================
 
@@ -992,6 +1047,10 @@ Flow scripts and make
      - Give the ``measure.json`` that ``calamansi::measure`` wrote.
    * - ``cts_hook: the tree file has no routed length``
      - The tree holds no edge. Build again.
+   * - ``survival: no tree file in DIR, give RELEASED or RELEASED_TREE``
+     - Name the released run, or give its files.
+   * - ``survival: PATH: the tree file holds no delays or window``
+     - The tree file was written by an engine before the tree file held its arrivals. Run the command again.
 
 Limits
 ------
