@@ -16,6 +16,10 @@ module dmux_tb;
   int          ready_percent;
   int          flush_percent;
   int          resets;
+  bit          directed;
+  int          frame_latency;
+  int          staging_words;
+  int          stalled_words;
 
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -58,6 +62,12 @@ module dmux_tb;
         frames_per_input = 3;
         long_percent = 60;
         max_length = 40;
+      end
+      "depth": begin
+        directed = 1'b1;
+        if (!$value$plusargs("latency=%d", frame_latency) || !$value$plusargs("staging=%d", staging_words) ||
+            !$value$plusargs("stalled=%d", stalled_words))
+          $display("BENCH FAIL test depth needs +latency=CYCLES, +staging=WORDS and +stalled=WORDS");
       end
       "workload": begin
         frames_per_input = 16;
@@ -255,7 +265,7 @@ module dmux_tb;
     end
 
     // senders move on after a transfer, and restart after a reset or a flush
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 4 && !directed; i++) begin
       if (!rst_n || s_flush[i]) begin
         frame[i].delete();
       end else if (s_valid[i] && s_ready[i] && frame[i].size() != 0) begin
@@ -270,7 +280,8 @@ module dmux_tb;
       else
         s_valid[i] <= 1'b0;
     end
-    m_ready <= $urandom_range(99) < ready_percent;
+    if (!directed)
+      m_ready <= $urandom_range(99) < ready_percent;
 
     for (int i = 0; i < 4; i++) begin
       if (flush_left[i] > 0)
@@ -290,6 +301,94 @@ module dmux_tb;
     end
   end
 
+  // directed test: one word of input i at every edge that takes one, so a frame goes at full rate
+  int directed_edges;
+
+  always @(posedge clk)
+    directed_edges++;
+
+  task automatic send(int i, int length, int first_word = 0);
+    for (int k = first_word; k < length; k++) begin
+      s_valid[i] <= 1'b1;
+      s_data[32*i +: 32] <= $urandom();
+      s_first[i] <= k == 0;
+      s_last[i] <= k == length - 1;
+      do @(posedge clk); while (!s_ready[i]);
+    end
+    s_valid[i] <= 1'b0;
+  endtask
+
+  task automatic settle(int edges);
+    repeat (edges) @(posedge clk);
+  endtask
+
+  int measured_latency, measured_staging, measured_stalled;
+
+  // words that input i takes, each offered at once, until it has taken none for 30 edges
+  task automatic fill(int i, bit single, output int taken);
+    int idle;
+    taken = 0;
+    idle = 0;
+    s_valid[i] <= 1'b1;
+    s_data[32*i +: 32] <= $urandom();
+    s_first[i] <= 1'b1;
+    s_last[i] <= single;
+    while (idle < 30) begin
+      @(posedge clk);
+      if (s_ready[i]) begin
+        taken++;
+        idle = 0;
+        s_data[32*i +: 32] <= $urandom();
+        s_first[i] <= single;
+      end else begin
+        idle++;
+      end
+    end
+  endtask
+
+  task automatic run_directed();
+    int start;
+    m_ready <= 1'b1;
+    wait (rst_n);
+    settle(8);
+
+    // frame latency from the edge that takes the last word, both buffers empty and idle
+    send(0, 3);
+    start = directed_edges;
+    do @(posedge clk); while (!m_valid && directed_edges - start < 100);
+    measured_latency = directed_edges - start;
+    if (measured_latency != frame_latency)
+      fail($sformatf("frame latency %0d cycles, expected %0d", measured_latency, frame_latency));
+    settle(20);
+
+    // staging depth: both buffers hold frames that the stalled output cannot drain, so input 1
+    // takes only what its staging queue holds
+    m_ready <= 1'b0;
+    send(0, 20);
+    send(0, 20);
+    settle(20);
+    fill(1, 1'b0, measured_staging);
+    if (measured_staging != staging_words)
+      fail($sformatf("input 1 staged %0d words, expected %0d", measured_staging, staging_words));
+    m_ready <= 1'b1;
+    send(1, 40, measured_staging);
+    settle(100);
+
+    // one-word frames into a stalled output fill the output queue, then both buffers, then staging
+    m_ready <= 1'b0;
+    fill(2, 1'b1, measured_stalled);
+    s_valid[2] <= 1'b0;
+    if (measured_stalled != stalled_words)
+      fail($sformatf("input 2 took %0d one-word frames into a stalled output, expected %0d",
+                     measured_stalled, stalled_words));
+    m_ready <= 1'b1;
+    settle(100);
+
+    // a short frame from every input
+    for (int i = 0; i < 4; i++)
+      send(i, 3);
+  endtask
+
   // sequence
   int pending;
   initial begin
@@ -308,7 +407,9 @@ module dmux_tb;
     wait (period_ns > 0.0);
 
     // traffic until every input has sent its frames
-    while (!(sent_frames[0] >= frames_per_input && sent_frames[1] >= frames_per_input &&
+    if (directed)
+      run_directed();
+    while (!directed && !(sent_frames[0] >= frames_per_input && sent_frames[1] >= frames_per_input &&
              sent_frames[2] >= frames_per_input && sent_frames[3] >= frames_per_input &&
              frame[0].size() == 0 && frame[1].size() == 0 && frame[2].size() == 0 &&
              frame[3].size() == 0) && cycle < 200000)
@@ -339,6 +440,9 @@ module dmux_tb;
       fail($sformatf("only %0d frames came out", frames_out));
     if (test == "long" && cut_frames == 0)
       fail("no frame was cut");
+    if (directed)
+      $display("dmux_tb depth: frame latency %0d cycles, %0d words staged, %0d one-word frames at a stalled output",
+               measured_latency, measured_staging, measured_stalled);
 
     $display("dmux_tb %s seed %0d: %0d frames, %0d words, %0d cut, %0d flushed, %0d checks, %0d errors",
              test, seed, frames_out, words_out, cut_frames, dropped_flushes, checks, errors);
