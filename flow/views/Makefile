@@ -11,7 +11,8 @@ endif
 
 VARIANT ?= full
 RESULTS ?= $(ROOT)/build/flow/$(BLOCK)-$(VARIANT)/results/asap7/$(BLOCK)/$(VARIANT)
-CONFIG ?= $(ROOT)/flow/$(BLOCK)/config.mk
+drop := $(filter drop,$(VARIANT))
+CONFIG ?= $(ROOT)/flow/$(if $(drop),drop/)$(BLOCK)/config.mk
 OUT ?= $(ROOT)/build/views/$(BLOCK)-$(VARIANT)
 
 # the partition's flow writes its stamp only after a finished run
@@ -36,6 +37,12 @@ libs_fast := $(call orfs_value,FAST_LIB_FILES)
 # ran at slow and fast, so its typical Liberty is the kit's TT set with the
 # memory's one view
 libs_typical := $(call orfs_value,TC_NLDM_LIB_FILES) $(filter %/fakeram7_256x32.lib,$(libs_slow))
+
+# a netlist drop keeps the first version's abstract apart from the pins that
+# flow/drop/BLOCK/pins.tcl moves
+FIRST_LEF ?= $(ROOT)/build/views/$(BLOCK)-full/$(BLOCK).lef
+MOVED_PINS_dmux := clk
+moved_pins := $(MOVED_PINS_$(BLOCK))
 
 session = VIEW_ODB=$(ODB) VIEW_SDC=$(SDC) VIEW_SPEF=$(SPEF) VIEW_WORK=$(OUT) VIEW_BLOCK=$(BLOCK)
 openroad = openroad -exit -no_init -threads 1
@@ -89,6 +96,7 @@ check: lef lib latency
 	tclsh $(VIEWS)/check.tcl lib $(OUT)/$(BLOCK)_fast.lib $(BLOCK) $(OUT)/latency.json fast $(MODEL_SLEW)
 	tclsh $(VIEWS)/check.tcl corners $(OUT)/$(BLOCK)_slow.lib $(BLOCK) $(OUT)/$(BLOCK)_fast.lib
 	tclsh $(VIEWS)/check.tcl lef $(OUT)/$(BLOCK).lef $(BLOCK) "$(BLOCKED_LAYERS)" "$(FREE_LAYERS)"
+	$(if $(drop),tclsh $(VIEWS)/check.tcl footprint $(OUT)/$(BLOCK).lef $(BLOCK) $(FIRST_LEF) "$(moved_pins)")
 
 # a typical view, written in a session of its own like the others, and
 # ordered between the slow and fast ones

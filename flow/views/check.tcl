@@ -467,6 +467,110 @@ proc uncovered {rects width height} {
   return ""
 }
 
+# pins of a macro as name -> direction, use and shapes in file order
+proc lef_pins {path block} {
+  set text [read_file $path]
+  if {![regexp "MACRO\\s+$block\\s(.*?)\\nEND\\s+$block\\s" $text -> body]} {
+    error "no macro $block in $path"
+  }
+  if {![regexp {\sSIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $body -> width height]} {
+    error "macro $block has no SIZE in $path"
+  }
+  set pins [dict create]
+  set pin ""
+  set layer ""
+  foreach line [split $body "\n"] {
+    set words [regexp -all -inline {[^\s;]+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; dict set pins $pin {direction {} use {} shapes {}} }
+      OBS { set pin "" }
+      DIRECTION - USE {
+        if {$pin ne ""} {
+          dict set pins $pin [string tolower [lindex $words 0]] [lindex $words 1]
+        }
+      }
+      LAYER { set layer [lindex $words 1] }
+      RECT - POLYGON {
+        if {$pin ne ""} {
+          dict with pins $pin {
+            lappend shapes [concat $layer $words]
+          }
+        }
+      }
+    }
+  }
+  return [list $width $height $pins]
+}
+
+# the die edge that every shape of a pin touches
+proc pin_edge {shapes width height} {
+  set edges {}
+  foreach shape $shapes {
+    lassign $shape layer kind x1 y1 x2 y2
+    if {$kind ne "RECT"} {
+      return ""
+    }
+    set touched {}
+    if {min($y1, $y2) == 0} { lappend touched bottom }
+    if {max($y1, $y2) == $height} { lappend touched top }
+    if {min($x1, $x2) == 0} { lappend touched left }
+    if {max($x1, $x2) == $width} { lappend touched right }
+    if {[llength $touched] != 1} {
+      return ""
+    }
+    lappend edges $touched
+  }
+  set edges [lsort -unique $edges]
+  return [expr {[llength $edges] == 1 ? $edges : ""}]
+}
+
+# a new version of a partition keeps its size, pins and power, and moves only the named pins
+# along their edges
+proc check_footprint {path block first moved} {
+  lassign [lef_pins $path $block] width height pins
+  lassign [lef_pins $first $block] first_width first_height first_pins
+  if {$width != $first_width || $height != $first_height} {
+    fail "size $width by $height, first version $first_width by $first_height"
+  }
+  foreach name [lsort [dict keys $first_pins]] {
+    if {![dict exists $pins $name]} {
+      fail "pin $name of the first version is missing"
+    }
+  }
+  foreach name [lsort [dict keys $pins]] {
+    if {![dict exists $first_pins $name]} {
+      fail "pin $name is not in the first version"
+      continue
+    }
+    set pin [dict get $pins $name]
+    set old [dict get $first_pins $name]
+    foreach key {direction use} {
+      if {[dict get $pin $key] ne [dict get $old $key]} {
+        fail "pin $name has $key [dict get $pin $key], first version [dict get $old $key]"
+      }
+    }
+    set same [expr {[dict get $pin shapes] eq [dict get $old shapes]}]
+    if {$name ni $moved} {
+      if {!$same} {
+        fail "pin $name moved: [dict get $pin shapes], first version [dict get $old shapes]"
+      }
+      continue
+    }
+    set edge [pin_edge [dict get $pin shapes] $width $height]
+    set old_edge [pin_edge [dict get $old shapes] $width $height]
+    if {$same} {
+      fail "pin $name did not move"
+    } elseif {$edge eq "" || $edge ne $old_edge} {
+      fail "pin $name left its edge: [dict get $pin shapes], first version [dict get $old shapes]"
+    }
+  }
+  foreach name $moved {
+    if {![dict exists $pins $name]} {
+      fail "moved pin $name is not in $path"
+    }
+  }
+}
+
 lassign $argv kind path
 set arguments [lrange $argv 2 end]
 if {![file readable $path]} {
@@ -477,6 +581,7 @@ if {![file readable $path]} {
     lib { check_lib $path {*}$arguments }
     lef { check_lef $path {*}$arguments }
     corners { check_corners $path {*}$arguments }
+    footprint { check_footprint $path {*}$arguments }
     default { fail "unknown check $kind" }
   }
 } message]} {
