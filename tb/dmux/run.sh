@@ -13,7 +13,7 @@ tests=("+test=smoke +seed=1" "+test=stalls +seed=2" "+test=reset +seed=3"
 declare -A source=([first]=rtl/dmux/dmux.sv [drop]=rtl/drop/dmux/dmux.sv)
 declare -A latency=([first]=7 [drop]=8)
 declare -A staging=([first,4]=7 [first,1]=3 [drop,4]=7 [drop,1]=3)
-declare -A stalled=([first,4]=15 [first,1]=11 [drop,4]=19 [drop,1]=15)
+declare -A stalled=([first,4]=15 [first,1]=11 [drop,4]=27 [drop,1]=23)
 
 passed=0
 failed=0

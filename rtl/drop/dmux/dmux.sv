@@ -21,8 +21,8 @@ module dmux #(
 
   // four staged words keep a granted input at full rate behind its registered ready
   localparam int STAGE = LANES < 2 ? 4 : 8;
-  // eight queued words let a stalled output take a short frame whole, which frees its buffer
-  localparam int OUT_DEPTH = 8;
+  // sixteen queued words let a stalled output take a short frame whole, which frees its buffer
+  localparam int OUT_DEPTH = 16;
   localparam int QW = $clog2(OUT_DEPTH);
 
   // the reset is registered like every other input, and only s_ready and m_valid see it unregistered

@@ -1,0 +1,16 @@
+DROP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(DROP_FLOW)/../../coder/config.mk
+
+# synthesis
+export VERILOG_FILES = $(CODER_ROOT)/rtl/drop/coder/coder.sv \
+  $(CODER_ROOT)/rtl/drop/coder/coder_buffer.sv \
+  $(CODER_ROOT)/rtl/coder/coder_tags.sv
+
+# floorplan: the first version's die and core, which its flow sized at 65% utilization
+export CORE_UTILIZATION =
+export DIE_AREA = 0 0 54.493 54.493
+export CORE_AREA = 1.026 1.08 53.46 53.46
+
+# placement: every pin where the first version's flow put it
+export PRE_IO_PLACEMENT_TCL = $(DROP_FLOW)/pins.tcl
+export DROP_PINS = $(CODER_ROOT)/build/flow/coder-full/results/asap7/coder/full/3_2_place_iop.tcl
