@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: run.sh [ARRANGEMENT...]; default reduced and fork, the two small ones for CI
+# usage: run.sh [ARRANGEMENT...]; default reduced and fork, the two small ones for CI, and
+# drop for the first arrangement with the netlist drop's partitions
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -11,11 +12,21 @@ failed=0
 parameters() {
   case $1 in
     first)   echo "-GTILES=4 -GCODERS=2 -GLANES=4" ;;
+    drop)    echo "-GTILES=4 -GCODERS=2 -GLANES=4" ;;
     second)  echo "-GTILES=3 -GCODERS=4 -GLANES=4" ;;
     reduced) echo "-GTILES=4 -GCODERS=2 -GLANES=1" ;;
     fork)    echo "-GTILES=3 -GCODERS=4 -GLANES=1" ;;
     *)       return 1 ;;
   esac
+}
+
+# partition sources, with the netlist drop's files in place of the first ones of their names
+sources() {
+  local file drop
+  for file in "$root"/rtl/tile/*.sv "$root"/rtl/coder/*.sv "$root"/rtl/dmux/*.sv; do
+    drop=$root/rtl/drop/${file#"$root"/rtl/}
+    if [[ $1 == drop && -f $drop ]]; then echo "$drop"; else echo "$file"; fi
+  done
 }
 
 for arrangement in "${@:-reduced fork}"; do
@@ -32,7 +43,7 @@ for arrangement in "${@:-reduced fork}"; do
         +define+CHIP_ARRANGEMENT -I"$root/tb/chip" \
         --top-module chip_tb --Mdir "$dir/obj" -o chip_tb \
         "$root/tb/chip/cells.sv" "$root/rtl/mem/fakeram7_256x32.sv" \
-        "$root"/rtl/tile/*.sv "$root"/rtl/coder/*.sv "$root"/rtl/dmux/*.sv \
+        $(sources "$name") \
         "$root/rtl/chip/chip_stage.sv" "$root/rtl/chip/chip.sv" "$root/tb/chip/chip_tb.sv" \
         >"$dir/build.log" 2>&1; then
       echo "$name: build failed, see $dir/build.log"

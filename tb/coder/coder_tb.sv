@@ -55,6 +55,7 @@ module coder_tb;
   int    left;
   int    errors;
   int    received;
+  int    accepted;
 
   function automatic void model_reset();
     expected.delete();
@@ -194,8 +195,10 @@ module coder_tb;
 
     if (!rst_n)
       model_reset();
-    else if (s_valid && s_ready)
+    else if (s_valid && s_ready) begin
       model_word(s_data, s_sof, s_eol);
+      accepted++;
+    end
 
     reset_seen_2 <= reset_seen_1;
     reset_seen_1 <= rst_n;
@@ -306,6 +309,31 @@ module coder_tb;
         repeat (60) add_frame(1, pick(1, 2), pick(0, 3));
         drain(20000);
       end
+      // one-word frames into a stalled output fill the frame-end queue, the pipeline, the
+      // input events and the head queues, so the words taken measure their depths
+      "stalled_output": begin
+        int expected_words, idle;
+        if (!$value$plusargs("stalled=%d", expected_words)) begin
+          $display("ERROR: stalled_output needs +stalled=WORDS");
+          errors++;
+        end
+        start_scenario(2, 100, 100);
+        stall_until = cycle + 1000000;
+        repeat (400) add_frame(1, 1, 1);
+        accepted = 0;
+        idle = 0;
+        while (idle < 50) begin
+          @(posedge clk);
+          idle = s_ready ? 0 : idle + 1;
+        end
+        if (accepted != expected_words) begin
+          $display("ERROR: a stalled output took %0d one-word frames, expected %0d", accepted, expected_words);
+          errors++;
+        end
+        $display("stalled_output: %0d one-word frames taken", accepted);
+        stall_until = cycle;
+        drain(40000);
+      end
       "reset_mid_frame": begin
         start_scenario(2, 80, 60);
         add_frames(30, 3, 8, -1);
@@ -333,7 +361,7 @@ module coder_tb;
   endtask
 
   string scenarios[$] = '{"smooth", "every_k", "escapes", "stalls", "backlog", "short_frames",
-                          "reset_mid_frame"};
+                          "reset_mid_frame", "stalled_output"};
 
   initial begin
     string only;
