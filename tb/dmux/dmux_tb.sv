@@ -301,45 +301,46 @@ module dmux_tb;
     end
   end
 
-  // directed test: one word of input i at every edge that takes one, so a frame goes at full rate
-  int directed_edges;
-
-  always @(posedge clk)
-    directed_edges++;
-
+  // Directed test. Its inputs change and its decisions are taken at the falling edge, where
+  // every output of the design is settled, so that no rising edge sees a race between the
+  // bench and a netlist whose clock passes through buffers.
   task automatic send(int i, int length, int first_word = 0);
     for (int k = first_word; k < length; k++) begin
-      s_valid[i] <= 1'b1;
-      s_data[32*i +: 32] <= $urandom();
-      s_first[i] <= k == 0;
-      s_last[i] <= k == length - 1;
-      do @(posedge clk); while (!s_ready[i]);
+      s_valid[i] = 1'b1;
+      s_data[32*i +: 32] = $urandom();
+      s_first[i] = k == 0;
+      s_last[i] = k == length - 1;
+      while (!s_ready[i])
+        @(negedge clk);
+      @(negedge clk);
     end
-    s_valid[i] <= 1'b0;
+    s_valid[i] = 1'b0;
   endtask
 
-  task automatic settle(int edges);
-    repeat (edges) @(posedge clk);
+  task automatic settle(int cycles);
+    repeat (cycles) @(negedge clk);
   endtask
 
   int measured_latency, measured_staging, measured_stalled;
 
-  // words that input i takes, each offered at once, until it has taken none for 30 edges
+  // words that input i takes, each offered at once, until it has taken none for 30 cycles
   task automatic fill(int i, bit single, output int taken);
     int idle;
+    bit take;
     taken = 0;
     idle = 0;
-    s_valid[i] <= 1'b1;
-    s_data[32*i +: 32] <= $urandom();
-    s_first[i] <= 1'b1;
-    s_last[i] <= single;
+    s_valid[i] = 1'b1;
+    s_data[32*i +: 32] = $urandom();
+    s_first[i] = 1'b1;
+    s_last[i] = single;
     while (idle < 30) begin
-      @(posedge clk);
-      if (s_ready[i]) begin
+      take = s_ready[i];
+      @(negedge clk);
+      if (take) begin
         taken++;
         idle = 0;
-        s_data[32*i +: 32] <= $urandom();
-        s_first[i] <= single;
+        s_data[32*i +: 32] = $urandom();
+        s_first[i] = single;
       end else begin
         idle++;
       end
@@ -347,41 +348,43 @@ module dmux_tb;
   endtask
 
   task automatic run_directed();
-    int start;
-    m_ready <= 1'b1;
+    m_ready = 1'b1;
     wait (rst_n);
     settle(8);
 
-    // frame latency from the edge that takes the last word, both buffers empty and idle
+    // frame latency in cycles from the edge that takes the last word to the edge that raises
+    // m_valid, both buffers empty and idle
     send(0, 3);
-    start = directed_edges;
-    do @(posedge clk); while (!m_valid && directed_edges - start < 100);
-    measured_latency = directed_edges - start;
+    measured_latency = 0;
+    while (!m_valid && measured_latency < 100) begin
+      @(negedge clk);
+      measured_latency++;
+    end
     if (measured_latency != frame_latency)
       fail($sformatf("frame latency %0d cycles, expected %0d", measured_latency, frame_latency));
     settle(20);
 
     // staging depth: both buffers hold frames that the stalled output cannot drain, so input 1
     // takes only what its staging queue holds
-    m_ready <= 1'b0;
+    m_ready = 1'b0;
     send(0, 20);
     send(0, 20);
     settle(20);
     fill(1, 1'b0, measured_staging);
     if (measured_staging != staging_words)
       fail($sformatf("input 1 staged %0d words, expected %0d", measured_staging, staging_words));
-    m_ready <= 1'b1;
+    m_ready = 1'b1;
     send(1, 40, measured_staging);
     settle(100);
 
     // one-word frames into a stalled output fill the output queue, then both buffers, then staging
-    m_ready <= 1'b0;
+    m_ready = 1'b0;
     fill(2, 1'b1, measured_stalled);
-    s_valid[2] <= 1'b0;
+    s_valid[2] = 1'b0;
     if (measured_stalled != stalled_words)
       fail($sformatf("input 2 took %0d one-word frames into a stalled output, expected %0d",
                      measured_stalled, stalled_words));
-    m_ready <= 1'b1;
+    m_ready = 1'b1;
     settle(100);
 
     // a short frame from every input

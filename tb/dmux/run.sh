@@ -7,13 +7,13 @@ tests=("+test=smoke +seed=1" "+test=stalls +seed=2" "+test=reset +seed=3"
        "+test=flush +seed=4" "+test=long +seed=5" "+test=workload +seed=6")
 
 # Each version's source and frame latency, the words that an input takes while no buffer
-# is free (one less than its staging queue), and the one-word frames that a stalled output
-# takes (the output queue, the output and skid registers, both buffers and the staging words),
-# at LANES=4 and LANES=1.
+# is free (its staging queue), and the one-word frames that a stalled output takes (the
+# output queue, the output and skid registers, both buffers and the staging queue), at
+# LANES=4 and LANES=1.
 declare -A source=([first]=rtl/dmux/dmux.sv [drop]=rtl/drop/dmux/dmux.sv)
 declare -A latency=([first]=7 [drop]=8)
-declare -A staging=([first,4]=7 [first,1]=3 [drop,4]=7 [drop,1]=3)
-declare -A stalled=([first,4]=15 [first,1]=11 [drop,4]=27 [drop,1]=23)
+declare -A staging=([first,4]=8 [first,1]=4 [drop,4]=8 [drop,1]=4)
+declare -A stalled=([first,4]=16 [first,1]=12 [drop,4]=28 [drop,1]=24)
 
 passed=0
 failed=0
