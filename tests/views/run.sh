@@ -148,6 +148,16 @@ expect "corners with a slow fast view" "in the fast view" \
 expect "lef good" ok $check lef $cases/lef_good.lef probe_block "${layers[@]}"
 expect "lef with an M6 strap" "layer M6 has shapes" $check lef $cases/lef_m6_strap.lef probe_block "${layers[@]}"
 expect "lef with an M3 gap" "layer M3 is not blocked" $check lef $cases/lef_m3_gap.lef probe_block "${layers[@]}"
+expect "footprint with the clock moved along its edge" ok \
+  $check footprint $cases/lef_clock_moved.lef probe_block $cases/lef_good.lef clk
+expect "footprint with an unnamed pin moved" "pin clk moved" \
+  $check footprint $cases/lef_clock_moved.lef probe_block $cases/lef_good.lef ""
+expect "footprint with the clock off its edge" "pin clk left its edge" \
+  $check footprint $cases/lef_clock_off_edge.lef probe_block $cases/lef_good.lef clk
+expect "footprint with a bus pin moved" "pin d moved" \
+  $check footprint $cases/lef_bus_moved.lef probe_block $cases/lef_good.lef clk
+expect "footprint with the clock in place" "pin clk did not move" \
+  $check footprint $cases/lef_good.lef probe_block $cases/lef_good.lef clk
 expect "tree builder reads tree paths" ok probe probe_block $cases/lef_good.lef $cases/lib_good.lib $work/probe-good
 expect "tree builder without tree paths" "no insertion delay read" \
   probe probe_block $cases/lef_good.lef $cases/lib_no_tree_path.lib $work/probe-bare
