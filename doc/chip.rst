@@ -245,3 +245,86 @@ straps between bump sites.
 The row at the bottom edge of the die is removed before taps are placed,
 because its VSS rail would lie half outside the die and reach no via. Pins on
 the top edge are placed on M3, since the channels' M5 straps run up to it.
+
+Netlist drop
+------------
+
+The netlist drop of the first chip is new RTL of two partition masters, the
+dmux and the coder, each hardened again by the partition flow with the first
+version's die, core, power grid and pins. Only the dmux's ``clk`` moves, along
+the bottom edge. The chip keeps the first arrangement's placement.
+
+The dmux is the master whose port sets the released trunk's common target at
+SS. In the build of run ``trunk15`` the target-setting ports are ``u_tile3``,
+``u_tile1``, ``u_dmux`` and ``u_coder1``. ``u_dmux`` arrives latest at SS
+(512.0 ps in ``func`` against a common target of 512.3 ps) and holds the
+largest reserve, and the tiles hold none. The dmux has one instance and its
+clock port is the one that moves, so the second master is the coder, whose
+``u_coder1`` is itself a target-setting port.
+
+===== ========================================== ==============================
+block change                                     sources
+===== ========================================== ==============================
+dmux  pop stage before the frame buffers, 16-word rtl/drop/dmux/dmux.sv
+      output queue, ``clk`` from 30% to 95% of
+      the bottom edge
+coder head queues of 7 words, 16 input events, rtl/drop/coder/coder.sv,
+      8 output frame ends                        rtl/drop/coder/coder_buffer.sv
+===== ========================================== ==============================
+
+Both versions build from one checkout. The drop's files sit in ``rtl/drop``
+and its flow settings in ``flow/drop``, so the first version's sources and
+stamps are untouched. ``make -C flow BLOCK VARIANT=drop`` hardens a drop
+master (it needs the full variant's run for the pins), ``make -C flow
+views-BLOCK VARIANT=drop`` writes its views to ``build/views/BLOCK-drop``, and
+``designs/chip-drop.json`` is the chip's design file with the drop's sources.
+``tb/chip/run.sh drop`` runs the chip bench on the first arrangement with them.
+
+Latencies
+~~~~~~~~~
+
+Mean clock latency from each view's table, late view, at the port slew that
+the build of ``trunk15`` delivers (SS / FF). The first version's views are
+those of that run, and the drop's those of runs ``dmux-drop`` and
+``coder-drop`` (runs/drop.md).
+
+============= =============== ======== ======== ======= ======= ======= =======
+port          slew, ps        SS first SS drop  rise    FF first FF drop rise
+============= =============== ======== ======== ======= ======= ======= =======
+``u_dmux``    65.2 / 36.0     204.00   216.92   +12.92  119.68  129.02  +9.33
+``u_coder1``  29.2 / 15.8     142.19   157.16   +14.97  89.93   98.81   +8.88
+``u_coder0``  36.7 / 22.2     143.60   158.62   +15.02  90.81   99.70   +8.90
+============= =============== ======== ======== ======= ======= ======= =======
+
+Over the whole table (5 to 320 ps of port slew) the late mean at SS rises by
+11.6 to 14.1 ps on the dmux and 14.8 to 15.2 ps on the coder. The early mean
+at SS rises by 8.8 to 11.0 ps on the dmux and 14.8 to 15.2 ps on the coder.
+The dmux's port capacitance grows from 7.9 to 11.7 fF at SS, because its port
+net runs 33 um further to the partition's tree.
+
+The rise against the reserves that ``trunk15`` holds:
+
+============= ========= ============ ============ ==============================
+port          corner    reserve, ps  rise, ps     rise
+============= ========= ============ ============ ==============================
+``u_dmux``    SS        20.2         12.9         inside, 7.3 ps to spare
+``u_dmux``    FF        7.1          9.3          2.2 ps beyond
+``u_coder1``  SS        13.4         15.0         1.6 ps beyond
+``u_coder1``  FF        6.4          8.9          2.5 ps beyond
+============= ========= ============ ============ ==============================
+
+The partitions' latency rises 1.4 (dmux) and 1.7 (coder) times as much at SS
+as at FF, while a reserve's size step is 2.1 (coder) and 2.9 (dmux) times as
+slow at SS as at FF, so both rises exceed the reserve at FF.
+
+Moved port
+~~~~~~~~~~
+
+The dmux's ``clk`` moves from 15.276 to 48.396 um along the bottom edge, 33.1
+um, which places it at (346.284, 81.594) um on the chip. The branch's last
+private stage in ``trunk15``, ``ctr_buf_3312`` (the reserve, a BUFx4), stands
+at (305.046, 79.110) um, 10.6 um from the old port and 43.7 um from the new
+one, and drives a 53.0 um net that carries padding. A move along this edge
+cannot exceed one stage's reach (271 um at SS), and no site on the edge lies
+further from the stage than the wire it already drives, so the stage moves
+only because eco places a moved port's private stage beside the port.

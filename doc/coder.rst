@@ -121,7 +121,10 @@ smooth, noisy and flat pixels, escapes, random stalls on both sides, a long
 output stall that fills both memories, frames of one word, and resets in mid
 frame. During each reset the bench offers a word and is ready for one, checks
 that ``s_ready`` and ``m_valid`` stay low, and offers a word in the first
-cycle after release.
+cycle after release. The bench is built for this version and for the netlist
+drop, and its scenario ``stalled_output`` counts the one-word frames that the
+coder takes while ``m_ready`` is held low, against the figure of the version
+built (``+stalled``).
 
 Floorplan and constraints
 -------------------------
@@ -149,3 +152,30 @@ chip top. The constraints are in ps. Every port except ``clk`` has an input
 or output delay of half the period, counted from the mean clock arrival at
 the registers, so that the top and the coder each get half a period on every
 boundary path.
+
+Netlist drop
+------------
+
+The netlist drop (``rtl/drop/coder/coder.sv`` and ``coder_buffer.sv``, with
+the same ``coder_tags``) keeps every port, the footprint, the power pins and
+every pin. It buffers deeper at three places, and the pipeline stages are
+unchanged.
+
+==================================================== ========== ==========
+figure                                               first      drop
+==================================================== ========== ==========
+head queue of each memory, words                     3          7
+pending ``sof``/``eol`` flags at the input           8          16
+flags pending when the input stalls                  6          14
+pending frame ends at the output                     4          8
+one-word frames that a stalled output takes,         15 (17)    27 (29)
+``LANES=4`` (``LANES=1``)
+==================================================== ========== ==========
+
+A stalled output takes twelve more one-word frames from the drop, four
+frame ends at the output and eight flags at the input. The deeper head
+queues let each memory's reads run further ahead of the stage that drains
+it. The drop is hardened by ``make -C flow coder VARIANT=drop``, whose
+settings in ``flow/drop/coder`` take the first version's die, core and pins,
+and its views come from ``make -C flow views-coder VARIANT=drop``. The test
+chip manual gives its latencies.

@@ -182,8 +182,8 @@ that chose it in ``runs/dmux.md``.
 Verification
 ------------
 
-``tb/dmux/run.sh`` builds the testbench at ``LANES=4`` and ``LANES=1`` and
-runs six tests on each. The bench keeps its own model of every input (framing,
+``tb/dmux/run.sh`` builds the testbench at ``LANES=4`` and ``LANES=1``, for
+this version and for the netlist drop, and runs seven tests on each. The bench keeps its own model of every input (framing,
 cut, flush and reset), checks every output word, its tags and its frame
 length against it, and checks that every stored frame comes out and that every
 input delivers frames. It checks
@@ -199,6 +199,43 @@ reset      up to eight resets of 1 to 6 cycles during traffic
 flush      flushes of 1 to 3 cycles, stray words
 long       frames of 253 to 296 words among short ones
 workload   all of the above at lower rates
+depth      directed: the frame latency, the words that an input takes while
+           no buffer is free, and the one-word frames that a stalled output
+           takes, each against the figure of the version built
 ========== ===================================================================
 
 Frame order across inputs is not checked, only the order within each input.
+The depth test drives its inputs and reads the outputs at the falling edge,
+because a netlist's buffered clock makes a read at the rising edge race the
+design's own registers.
+
+Netlist drop
+------------
+
+The netlist drop (``rtl/drop/dmux/dmux.sv`` with the same ``dmux_input``)
+keeps every port, the footprint, the power pins and every pin but ``clk``.
+It adds two features.
+
+- A pop stage between the staging queues and the write register registers
+  the head word of every input, so that the grant selects among registers
+  and not behind the staging read. A frame reaches its buffer one cycle
+  later.
+- The output queue holds 16 words in place of 4, so that a stalled output
+  takes a short frame whole and frees its buffer for the next.
+
+================================================ ============ ============
+figure, ``LANES=4`` (``LANES=1``)                first        drop
+================================================ ============ ============
+frame's last word accepted to ``m_valid`` rising 7 cycles     8 cycles
+words that an input takes while no buffer is     8 (4)        8 (4)
+free
+one-word frames that a stalled output takes      16 (12)      28 (24)
+``clk`` on the bottom edge, from the left        30%          95%
+================================================ ============ ============
+
+The drop is hardened by ``make -C flow dmux VARIANT=drop``, whose settings in
+``flow/drop/dmux`` take the first version's die and core and place every bus
+pin and ``rst_n`` where the first version's flow put them. Its views come
+from ``make -C flow views-dmux VARIANT=drop``, whose check holds the abstract
+to the first version's size, pins and power with only ``clk`` moved along
+its edge. The test chip manual gives its latencies.

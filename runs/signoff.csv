@@ -68,6 +68,18 @@ chip-second-trunk3,setup_slack_ns,-0.020464
 chip-second-trunk3,synth_cells,8141
 chip-second-trunk3,timed_endpoints,5569
 chip-second-trunk3,wire_length_um,95118.8
+coder-drop,cell_area_um2,1458.98
+coder-drop,core_area_um2,2746.49
+coder-drop,die_area_um2,2969.49
+coder-drop,excepted_endpoints,0
+coder-drop,exceptions,0
+coder-drop,hold_slack_ns,0.021391
+coder-drop,period_ns,0.75
+coder-drop,power_mw,12.8944
+coder-drop,setup_slack_ns,9.8e-05
+coder-drop,synth_cells,10924
+coder-drop,timed_endpoints,1436
+coder-drop,wire_length_um,41111.4
 coder-full,cell_area_um2,1133.04
 coder-full,core_area_um2,2746.49
 coder-full,die_area_um2,2969.49
@@ -80,6 +92,18 @@ coder-full,setup_slack_ns,0.005428
 coder-full,synth_cells,8482
 coder-full,timed_endpoints,1046
 coder-full,wire_length_um,32638.6
+dmux-drop,cell_area_um2,1639.58
+dmux-drop,core_area_um2,2863.29
+dmux-drop,die_area_um2,3088.61
+dmux-drop,excepted_endpoints,0
+dmux-drop,exceptions,0
+dmux-drop,hold_slack_ns,0.011501
+dmux-drop,period_ns,0.75
+dmux-drop,power_mw,15.0745
+dmux-drop,setup_slack_ns,0.008993
+dmux-drop,synth_cells,10756
+dmux-drop,timed_endpoints,2339
+dmux-drop,wire_length_um,46636.4
 dmux-full,cell_area_um2,1256.65
 dmux-full,core_area_um2,2863.29
 dmux-full,die_area_um2,3088.61

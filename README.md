@@ -180,6 +180,7 @@ its reason. Figures name their run.
 | detailed router crash | on the second chip the stock flow's detailed routing crashed at its end on 5 threads, twice with the same inputs (signal 11 in `updateDbAccessPoints`); on 3 threads it routed and matched `base2` byte for byte | an OpenROAD fault; `make full` runs the second chip on 3 threads |
 | engine tests added as known misses | the refine of a clock mux leg late in func leaves 12.6 ps at func FF against the 9 ps target once refine may not size the divider's driver down; a non-positive leaf factor is refused without naming its key; the spare-level case under a six-stage divider leg measures 9.31 ps of SS spread over both modes against the 9.00 ps target (the engine before spare levels built the same case at 7 stages and 11.18 ps) | see the `#[ignore]` reasons |
 | netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
+| netlist drop partitions | the dmux and the coder are hardened again at the first footprint (`dmux-drop`, `coder-drop`), with views and their own signoff; at the ports' slews in `trunk15` the late mean rises +12.9 / +9.3 ps (dmux) and +15.0 / +8.9 ps (`u_coder1`) at SS / FF, beyond the reserves at FF and for `u_coder1` at SS (runs/drop.md); the dmux's early mean at SS rises 8.8 to 11.0 ps; the dropped chip is not placed and flow/chip does not select the drop's views | the dmux's `clk` can move only along a 50.9 um edge, so no new site is further from its last private stage than the 53.0 um of wire that stage already drives, and the stage moves by eco's rule for a moved port alone |
 | signoff of the first chip | not signed off: `trunk15` ends OPEN with drc, routing, LVS, parasitics and exceptions on their pending rows and no check failed, in the release run at be97c52 (runs/release-1.3.md) as at f1b026e (runs/chip-first-offset.md); `trunk14` ends OPEN on main's pending list, with drc (two V1.M2.EN.2 markers at the held nets' tap cells), routing (Rect_Only on M5 at `u_coder1`'s clock pin), LVS (wells), parasitics and exceptions open; `trunk12-r1`, `trunk13` and `trunk10-r1` failed clocks at TT; `base9` fails slack in half mode (37 of 42) | every open item has its reason in signoff/pending; the last three are signoff's own faults |
 | signoff's own faults | held-net parasitics, the half.sdc:18-19 path match and the partitions' L taps are `tool:` rows in signoff/pending | stand-ins: `make -C flow/trunk check-trunk`, `make -C flow/chip exceptions`, `make -C flow/chip wells` |
 | repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engine versions | seen on trees with repeaters near the root (runs/engine-guides.md); the cause in OpenROAD is not known |

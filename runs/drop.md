@@ -1,0 +1,146 @@
+# Netlist drop of the first chip
+
+The drop changes the dmux and the coder (doc/chip.rst, Netlist drop). The
+masters were chosen from the build of `trunk15` on the first chip's bundle:
+`calamansi-cts build --bundle build/chip/first/bundle --out build/engine-first`
+at a37f912 wrote the same change list as the run `trunk15` of that bundle, and
+its report gives the target-setting ports and their reserves:
+
+    common targets: fast 286.4 ps, slow 512.3 ps
+    reserve u_tile3/clk: none (BUFx4_ASAP7_75t_R is already the smallest master)
+    reserve u_tile1/clk: none (BUFx4_ASAP7_75t_R is already the smallest master)
+    reserve u_dmux/clk at ctr_buf_3312 BUFx4_ASAP7_75t_R (release BUFx8_ASAP7_75t_R): fast 7.1 ps, slow 20.2 ps
+    reserve u_coder1/clk at ctr_buf_3296 BUFx8_ASAP7_75t_R (release BUFx12f_ASAP7_75t_R): fast 6.4 ps, slow 13.4 ps
+
+`u_dmux` is the latest port at func SS (512.01 ps), so the dmux sets the
+target and the coder is the second master.
+
+Each drop master was hardened with `make -C flow BLOCK VARIANT=drop CORES=5`
+and its views written with `make -C flow views-BLOCK VARIANT=drop`. The first
+versions' views and layouts are those of the full-size rebuild that `trunk15`
+used. The stamps of flow/redo.sh for the full variants are current against
+this branch, checked by running each full variant's redo.sh command line
+against the rebuild's stamps. The views' commands for the full and reduced
+variants are the same as at a37f912.
+
+## Dmux: first RTL change missed
+
+Run 1 (commit e10be96) added the pop stage and an 8-word output queue and
+moved `clk` to 85% of the bottom edge. The routed late mean at SS rose by
+8.9 ps at 20 ps of port slew and 7.4 ps at 80 ps, short of the 10 ps that the
+drop needs. Timed on the routed databases, the rise came mostly from the port
+net (the register tree's root buffer output 34.3 to 40.8 ps), and the 288 new
+sinks added 2.4 ps below it. Run 2 (commit 82b634c, run `dmux-drop`) deepens
+the output queue to 16 words and moves `clk` to 95%. Run 1 is kept under
+build/flow/dmux-drop-run1.
+
+Candidates were screened at the clock tree stage (`make ... cts` of the
+drop's config with other RTL, the mean register clock arrival at SS with
+placement parasitics and a 20 ps ramp at the port). These figures run high
+against the routed views, most of all for the port move: the first RTL with
+run 1's pin read 16.3 ps later than the first version at this stage, where
+the routed run 1 puts the port net's share at 6.5 ps.
+
+| candidate | register sinks | mean at SS, ps |
+|---|---|---|
+| dmux, first version | 1,635 | 218.8 |
+| first RTL, `clk` at 85% | 1,635 | 235.1 |
+| pop stage | 1,776 | 232.1 |
+| pop stage, 8-word output queue (run 1) | 1,923 | 237.8 |
+| pop stage, 16-word output queue | 2,214 | 240.8 |
+| coder, first version and first RTL in the drop's config | 926 | 154.4 |
+| head queues of 7 words | 1,184 | 156.5 |
+| and 16 input events, 8 output frame ends (run `coder-drop`) | 1,316 | 172.0 |
+
+The coder's deeper head queues alone added a level to the H-tree but no
+buffer to the clock path, and moved the mean by 2 ps. With the tag queues
+deepened too, the register tree got one more buffer on every path (4 where
+the first version has 3), which is where the coder's rise comes from.
+
+## Flow results
+
+| figure | dmux first | dmux run 1 | `dmux-drop` | coder first | `coder-drop` |
+|---|---|---|---|---|---|
+| commit | rebuild | e10be96 | 82b634c | rebuild | 4f5ac0e |
+| standard cells after routing | 9,567 | 10,444 | 12,032 | 9,215 | 11,435 |
+| standard cell area, um2 | 1,280 | 1,446 | 1,663 | 1,148 | 1,474 |
+| utilization, cells and macros over core | 69.2% | 75.0% | 82.6% | 67.4% | 79.2% |
+| setup worst slack, SS (flow) | +0.52 ps | +39.8 ps | +9.75 ps | +5.43 ps | +0.12 ps |
+| hold worst slack, FF (flow) | +5.24 ps | +5.11 ps | +6.21 ps | +13.79 ps | +18.59 ps |
+| routed wire, um | 38,984 | 38,111 | 46,636 | | 41,111 |
+| router DRC violations | 0 | 0 | 0 | 0 | 0 |
+| flow time on the shared machine | | 26 min | 38 min | | 54 min |
+
+`dmux-drop` is layout 96c28a57b5a6 and `coder-drop` ed11f88e4148 (first 12
+hex digits of the SHA-256 of `6_final.odb`). The pop stage takes the dmux's
+critical staging read out of the write path, so run 1 gained 39 ps of setup
+slack, and the 16-word queue gave most of it back. The views' footprint
+check passed on both:
+
+    check footprint build/views/dmux-drop/dmux.lef: ok
+    check footprint build/views/coder-drop/coder.lef: ok
+
+## Latencies
+
+Late and early means in ps from the views' tables, first version against the
+drop, at 20 and 80 ps of port slew:
+
+| view | sinks | pin cap SS, fF | SS late 20 / 80 | SS early 20 / 80 | FF late 20 / 80 |
+|---|---|---|---|---|---|
+| dmux-full | 1,637 | 7.899 | 189.53 / 207.96 | 157.96 / 174.88 | 116.49 / 125.85 |
+| dmux run 1 | 1,925 | 10.832 | 198.45 / 215.34 | 164.80 / 180.40 | 123.28 / 131.37 |
+| dmux-drop | 2,216 | 11.692 | 203.44 / 220.24 | 168.72 / 184.29 | 126.55 / 134.57 |
+| coder-full | 928 | 8.334 | 139.80 / 150.60 | 116.82 / 126.83 | 90.52 / 96.00 |
+| coder-drop | 1,318 | 8.064 | 154.69 / 165.74 | 131.72 / 141.93 | 99.40 / 105.04 |
+
+At the ports' slews in `trunk15` the rises are +12.92 ps (SS) and +9.33 ps
+(FF) on `u_dmux`, +14.97 and +8.88 ps on `u_coder1` and +15.02 and +8.90 ps on
+`u_coder0`. Against the reserves, the dmux's rise is inside at SS and 2.2 ps
+beyond at FF, and `u_coder1`'s is 1.6 ps beyond at SS and 2.5 ps beyond at
+FF. The dmux's early mean at SS rises by only 8.8 to 11.0 ps over the table,
+9.9 ps at its port slew, under the 10 ps that the late view meets.
+
+## Benches
+
+`tb/dmux/run.sh` 28 passed, `tb/coder/run.sh` 32 passed and
+`tb/chip/run.sh drop first` 32 passed at commit 7448d48. The depth tests fail on the
+other version's figures, for example the drop's dmux with the first
+version's:
+
+    ERROR at 18000: frame latency 8 cycles, expected 7
+
+## Signoff
+
+`signoff run signoff/dmux-drop.toml -j 4 --record --out build/signoff/dmux-drop`
+first failed gatesim and mutants on the depth test alone, on the netlist and
+on the RTL as Yosys reads it:
+
+    fail synth/test=depth,...: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR at 107000: m_first 1 at word 1
+
+The directed test drove its inputs and read `s_ready` and `m_valid` from an
+initial block right after the rising edge. Against the netlist, whose clock
+reaches the registers through buffers, that read raced the registers, and in
+the RTL run it read each output one edge late, so the expected figures had
+been set one word low. The test now drives and decides at the falling edge
+(commit 9ad492e), and its figures are those of the bench's own model (8
+staged words, 16 and 28 one-word frames). The second run passed:
+
+    SIGNOFF PASS dmux-drop: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+`signoff run signoff/coder-drop.toml -j 4 --record --out build/signoff/coder-drop`
+passed at the first run, with 0.1 ps of setup slack at SS (the first
+version's signoff run: 5.4 ps):
+
+    SIGNOFF PASS coder-drop: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Both runs wrote their figures to runs/signoff.csv.
+
+## Not checked
+
+The dropped chip was not placed, built, routed or measured here, and
+`calamansi-cts eco` was not run on the drop's views. Only the dmux's move is
+assessed against `trunk15`'s tree file; no site on the dmux's bottom edge is
+further from its last private stage than the 53.0 um of wire that stage
+already drives, so the move forces the stage only by eco's rule for a moved
+port, not by reach or wire length. flow/chip does not yet select the drop's
+views.
