@@ -103,7 +103,8 @@ FF. The dmux's early mean at SS rises by only 8.8 to 11.0 ps over the table,
 ## Benches
 
 `tb/dmux/run.sh` 28 passed, `tb/coder/run.sh` 32 passed and
-`tb/chip/run.sh drop first` 32 passed at commit 7448d48. The depth tests fail on the
+`tb/chip/run.sh drop first` 32 passed at commit 7448d48, and
+`tests/views/run.sh dmux-drop coder-drop` 30. The depth tests fail on the
 other version's figures, for example the drop's dmux with the first
 version's:
 
