@@ -328,7 +328,9 @@ pub fn delta(bundle: &Bundle, old: &Tree, new: &Tree) -> ChangeList {
     }
     for (pin, net) in &net_of_before {
         let removed_cell = before.contains_key(&pin.0) && !after.contains_key(&pin.0);
-        if net_of_after.get(pin) != Some(net) && !removed_cell {
+        // an instance that the drop took out has left its net with it
+        let dropped = pin.0 != "PIN" && bundle.def.component(&pin.0).is_none();
+        if net_of_after.get(pin) != Some(net) && !removed_cell && !dropped {
             changes.push(Change::Detach {
                 inst: pin.0.clone(),
                 pin: pin.1.clone(),

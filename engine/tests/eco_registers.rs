@@ -318,7 +318,6 @@ fn new_register_joins_a_leaf_net_and_stays_within_the_window_of_the_held_referen
 }
 
 #[test]
-#[ignore = "known miss: with three of the six flops taken out of the bundle, eco stops with exit 2 (internal error: change list line 3: instance u_near_reg_1_0 does not exist) and writes nothing"]
 fn eco_keeps_the_held_reference_when_registers_are_taken_out() {
     let case = register_case("removed-registers");
     let bundle = case.load().unwrap();
@@ -331,6 +330,53 @@ fn eco_keeps_the_held_reference_when_registers_are_taken_out() {
     let problems = outside_reference(&bundle, &new, &report);
     assert!(problems.is_empty(), "{}", problems.join("\n"));
     assert_eq!(run.code, 0);
+}
+
+#[test]
+fn eco_removes_the_cells_and_nets_of_a_register_branch_whose_registers_are_all_gone() {
+    let case = register_case("all-registers-gone");
+    let (tree, _) = built(&case);
+    let names: Vec<String> = (0..3).flat_map(|c| (0..2).map(move |r| format!("u_near_reg_{c}_{r}"))).collect();
+    let dropped: Vec<&str> = names.iter().map(String::as_str).collect();
+    case.drop_instances(&dropped);
+    let run = eco(&case, "built/tree.json", "eco");
+    assert!(matches!(run.code, 0 | 1), "eco exited {}: {}", run.code, run.stderr);
+    let (new, changes) = (run.tree.unwrap(), run.changes.unwrap());
+
+    // every buffer with no sink left below it goes, with the net it drove
+    let mut below: BTreeMap<String, usize> = BTreeMap::new();
+    for node in tree.nodes.iter().filter(|n| n.kind == NodeKind::Sink && !dropped.iter().any(|d| n.name.starts_with(&format!("{d}/")))) {
+        let mut cursor = node.parent.clone();
+        while let Some(name) = cursor {
+            *below.entry(name.clone()).or_default() += 1;
+            cursor = tree.node(&name).and_then(|n| n.parent.clone());
+        }
+    }
+    let orphans: Vec<&calamansi::tree::Node> = tree.nodes.iter().filter(|n| n.kind == NodeKind::Buffer && !below.contains_key(&n.name)).collect();
+    assert!(!orphans.is_empty(), "the case leaves no buffer without sinks");
+    for node in &orphans {
+        assert!(new.node(&node.name).is_none(), "{} is still in the tree", node.name);
+        assert!(changes.changes.iter().any(|c| matches!(c, Change::Remove(n) if *n == node.name)), "no remove of {}", node.name);
+        let net = node.net.clone().expect("a buffer drives a net");
+        assert!(changes.changes.iter().any(|c| matches!(c, Change::RemoveNet(n) if *n == net)), "no remove_net of {net}");
+    }
+    for change in &changes.changes {
+        let inst = match change {
+            Change::Attach { inst, .. } | Change::Detach { inst, .. } => inst,
+            _ => continue,
+        };
+        assert!(!dropped.contains(&inst.as_str()), "{change:?} names an instance the drop took out");
+    }
+
+    // the net that fed the branch lets go of its first buffer
+    let top = orphans.iter().find(|n| n.parent.as_deref().is_some_and(|p| below.contains_key(p))).expect("the branch hangs from a kept node");
+    let input = top.input.clone().unwrap_or_default();
+    assert!(
+        changes.changes.iter().any(|c| matches!(c, Change::Remove(n) if *n == top.name))
+            || changes.changes.iter().any(|c| matches!(c, Change::Detach { inst, pin } if *inst == top.name && *pin == input)),
+        "{} leaves its net neither removed nor detached",
+        top.name
+    );
 }
 
 #[test]
