@@ -2395,6 +2395,21 @@ pub fn time_reserves(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], entries: &m
     Ok(())
 }
 
+/// Report entries of the reserves, by the trunk's names.
+pub fn reserve_results(trunk: &Trunk, entries: &[ReserveEntry]) -> Vec<report::ReserveResult> {
+    entries
+        .iter()
+        .map(|entry| report::ReserveResult {
+            port: trunk.nodes[entry.port].name.clone(),
+            node: entry.node.map(|n| trunk.nodes[n].name.clone()),
+            master: entry.master.clone(),
+            release_master: entry.release.clone(),
+            delay_ps: entry.delay_ps.clone(),
+            reason: entry.reason.clone(),
+        })
+        .collect()
+}
+
 /// Everything a build writes, before the files.
 pub struct Finished {
     pub trunk: Trunk,
@@ -3920,17 +3935,7 @@ fn build_report(
 
     report.counts = counts(tree, previous);
 
-    // reserves of the target-setting ports
-    for entry in &f.reserves {
-        report.reserves.push(report::ReserveResult {
-            port: trunk.nodes[entry.port].name.clone(),
-            node: entry.node.map(|n| trunk.nodes[n].name.clone()),
-            master: entry.master.clone(),
-            release_master: entry.release.clone(),
-            delay_ps: entry.delay_ps.clone(),
-            reason: entry.reason.clone(),
-        });
-    }
+    report.reserves = reserve_results(trunk, &f.reserves);
     let _ = options;
     let mut skew_ok = report.scenarios.iter().all(|s| s.skew_ps <= settings.bound_ps + 1e-6);
     let mut across = Vec::new();

@@ -968,6 +968,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
     if measured_skew <= stop && register_errors.is_none() {
         let mut changes = ChangeList::default();
         changes.push(Change::Design(bundle.design().to_string()));
+        report.reserves = build::reserve_results(&trunk, &reserves_of(&trunk, tree));
         report.check(
             "measured skew",
             true,
@@ -1025,6 +1026,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
             format!("{measured_skew:.2} ps is within 0.90 B = {stop:.2} ps, so the trunk nets are left as they are"),
         );
         register_checks(&mut report, bundle, &finished.trunk, &slots, &windows_before, &windows_after, &resized, settings.register_window_ps);
+        report.reserves = build::reserve_results(&finished.trunk, &finished.reserves);
         if !finished.occupancy_errors.is_empty() && !resized.is_empty() {
             report.check("guides on free resources", false, finished.occupancy_errors.join(", "));
         }

@@ -334,7 +334,6 @@ fn eco_absorbs_a_rise_smaller_than_the_reserve_inside_its_own_branch_with_the_ta
 }
 
 #[test]
-#[ignore = "known miss: refine with the stream mux measured 3 / 2 ps late (inside the stop) writes no change and a report with no reserves entry, while its tree file keeps the 12.1 / 4.0 ps reserve at ctr_buf_1; the round outside the stop keeps and reports it"]
 fn refine_keeps_the_reserve_stage_at_its_reserve_master_and_reports_it() {
     let case = reserve_case("refine-reserve");
     let bundle = case.load().unwrap();
