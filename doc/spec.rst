@@ -293,21 +293,37 @@ port. The program has:
 
 * every element at a node of the subtree, the node of the highest shared
   element included, with its effect on every port of the subtree in every
-  scenario taken from the model;
+  scenario taken from the model: one size step up and one down of every
+  buffer, as far as the manifest's ``buffers`` goes, reserve stages included,
+  and up to 400 um of wire on every edge and 50 fF of load at every node's
+  input, whether or not the build could draw them;
+* for every net that an element changes and every scenario, its slew and
+  capacitance within the limits with margin, or no higher where the net
+  already stands over one;
 * one target for each corner and view, free above its floor, where the late
   view's floor is ``lowest_target_ps`` of that corner in the report's
   ``floors`` and the early view's target has no floor;
 * for every port of the subtree and every scenario in which it is active, the
   rows ``PORT.early >= target - w`` and ``PORT.late <= target + w``.
 
-Size steps are first taken as amounts from 0 to 1, with at most one step in
-all on one buffer. When that program has no solution, its Farkas multipliers
-refute every choice of whole steps at once and the port is proved out of
-reach. Otherwise every choice of whole steps is tried, each buffer at most one
-new master, because a size split between two masters is no solution. When
-every choice fails the port is proved out of reach, and when one succeeds it
-is a build miss. A subtree with more than 20,000 choices of size steps is not
-tried and each of its ports is a build miss with that reason. Refine and eco
+Every choice of whole size steps is tried, each buffer at most one new
+master, because a size split between two masters is no solution. A choice is
+solved on the trunk with its steps in place, each element's effect taken as
+its slope there. Load, wire and the steps act on each other and on the port
+slews that the latency tables read, so one set of slopes does not hold across
+the program: loading a tile port of the engine's own cases to the slew limit
+raises its SS latency several times faster than its FF latency. A choice's
+solution is therefore timed again with its units in place and the slopes
+measured anew there, for up to 12 rounds, each program aimed 0.05 inside
+every row. A choice is reached when the model itself puts every port of the
+subtree inside its window at targets above the floors with every net within
+its limits, and refuted when a round's program has no solution, whose Farkas
+multipliers stand for it. When every choice is refuted the port is proved out
+of reach. When one is reached the port is a build miss whose reason gives the
+moves of that solution. A choice that 12 rounds neither reach nor refute, a
+subtree with more than 20,000 choices of size steps, and a proof that would
+time the trunk more than 20,000 times leave each port of the subtree a build
+miss with that reason. Refine and eco
 prove again against their own targets: the program is set up from that
 command's own timing, measured corrections included, with each late floor
 moved by the same common offset as that command's targets, and no listing or
@@ -331,12 +347,12 @@ each mode), ``achievable_ratio`` (the range its elements offer) and
 ``gap_ps``. A row is named ``SCENARIO: PORT.early >= target - W`` or
 ``SCENARIO: PORT.late <= target + W`` with SCENARIO as ``mode/corner/view``,
 ``CORNER/VIEW target >= FLOOR`` for a floor, ``NODE takes at most one size
-step`` for a buffer, and by the element it limits for an element's bound
-(``... at most ...``). Every multiplier is non-negative. When the program with
-steps taken as amounts is infeasible, ``multipliers`` refute it and ``cases``
-is empty. Otherwise ``multipliers`` refute the choice with no step taken, and
-every other choice of whole steps follows in ``cases`` with its ``steps``, its
-own ``multipliers`` and ``gap_ps``. The reason of a proved port reads
+step`` for a buffer, ``net of NODE slew at most LIMIT ps in SCENARIO`` and
+``net of NODE capacitance at most LIMIT fF in SCENARIO`` for the net that
+NODE drives, and by the element it limits for an element's bound (``... at
+most ...``). Every multiplier is non-negative. ``multipliers`` refute the
+choice with no step taken, and every other choice of whole steps follows in
+``cases`` with its ``steps``, its own ``multipliers`` and ``gap_ps``. The reason of a proved port reads
 ``unreachable: ... no padding below NODE ...`` with NODE the subtree's node. A build miss gives its shortfall, its stage count and the lowest
 stage whose ports spread over ``build_target_ps``, or says that the common
 target missed the port. It fails the check ``ports outside the window``, so

@@ -3910,8 +3910,10 @@ fn build_report(
                 ),
                 open => {
                     let why = match open {
-                        PathProof::Undecided(choices) => format!("the proof over its subtree was not run ({choices} choices of size steps)"),
-                        _ => "the program over its subtree has a solution".to_string(),
+                        PathProof::Undecided(why) => format!("the proof over its subtree was not run ({why})"),
+                        PathProof::Unconfirmed => "the program over its subtree has a solution in its slopes that the model does not confirm".to_string(),
+                        PathProof::Reachable(moves) => format!("the program over its subtree has a solution that the model confirms ({moves})"),
+                        PathProof::Unreachable(_) => unreachable!("a proof is listed above"),
                     };
                     let merge = missed_merge(bundle, trunk, &f.timings[s], p, settings.bound_ps);
                     build_misses.push(format!("{} {scenario}", trunk.nodes[p].name));
@@ -4017,9 +4019,12 @@ fn site_check(bundle: &Bundle, trunk: &Trunk) -> Vec<String> {
 enum PathProof {
     /// the program, targets free above their floors, has no solution
     Unreachable(serde_json::Value),
-    Reachable,
-    /// too many choices of size steps to try
-    Undecided(usize),
+    /// the moves of a solution that the model confirms
+    Reachable(String),
+    /// the program has a solution that the model does not bear out
+    Unconfirmed,
+    /// too many choices of size steps, or timings, to try
+    Undecided(String),
 }
 
 /// Nodes from a node up to the root, through every input of a clock-logic
@@ -4047,6 +4052,24 @@ fn nodes_above(trunk: &Trunk, bundle: &Bundle, start: usize) -> HashSet<usize> {
 
 /// Most choices of whole size steps the proof tries for one subtree.
 const MOST_STEP_CHOICES: usize = 20_000;
+
+/// Most timings of the trunk one proof may take, and the rounds of
+/// slopes that one choice of size steps may take.
+const PROOF_MOST_EVALUATIONS: usize = 20_000;
+const PROOF_ROUNDS: usize = 12;
+const PROOF_MARGIN: f64 = 0.05;
+
+/// A trunk's timing and the effect of every proof element on it.
+struct Effects {
+    timings: Vec<dme::SlotTiming>,
+    nets: BTreeMap<(usize, usize), (f64, f64)>,
+    effects: Vec<Vec<Vec<f64>>>,
+    net_effects: Vec<BTreeMap<(usize, usize), (f64, f64)>>,
+}
+
+/// Most wire and load the proof offers one element, before the limit rows.
+const PROOF_MOST_WIRE_UM: f64 = 400.0;
+const PROOF_MOST_LOAD_FF: f64 = 50.0;
 
 /// The padding program over the subtree below a port's highest shared
 /// element: every port of it inside its window, one target per corner and
@@ -4085,27 +4108,73 @@ fn path_proof(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize, f
     };
     let inside: HashSet<usize> = members.iter().flat_map(|q| above[q].iter().copied()).filter(|n| !over.contains(n)).collect();
 
-    // effects on every port of the subtree
-    let base = evaluate_trunk(trunk, bundle, slots)?;
-    let mut elements: Vec<(Knob2, Vec<Vec<f64>>)> = Vec::new();
-    for k in all.into_iter().filter(|k| inside.contains(&node_of(&k.knob))) {
-        let mut moved = trunk.clone();
-        let step = if k.integral { 1.0 } else { 10.0 };
-        apply_knob(&mut moved, &k.knob, step);
-        let t = evaluate_trunk(&moved, bundle, slots)?;
-        let effect = members
-            .iter()
-            .map(|&q| {
-                (0..slots.len())
-                    .map(|s| match (t[s].port[q], base[s].port[q]) {
-                        (Some(a), Some(b)) => (a - b) / step,
-                        _ => 0.0,
-                    })
-                    .collect()
-            })
-            .collect();
-        elements.push((k, effect));
+    // Every move of the model counts, not only the ones the build draws:
+    // wire on every edge of the subtree and load at every node's input, as
+    // far as the limit rows below let them go.
+    let mut all: Vec<Knob2> = all.into_iter().filter(|k| inside.contains(&node_of(&k.knob)) && !matches!(k.knob, Knob::Wire { .. })).collect();
+    let slow = bundle.corners.iter().position(|c| c.role == Role::Slow).unwrap_or(0);
+    let c_per_um = dme::wire_rc(&bundle.corners[slow].rc, &settings.estimate_layer).map(|w| w.c_ff_per_um).unwrap_or(0.2);
+    let mut open: Vec<usize> = inside.iter().copied().filter(|&n| trunk.nodes[n].parent.is_some() && trunk.driver_of(n).is_some()).collect();
+    open.sort();
+    for n in open {
+        if !trunk.nodes[n].kept {
+            let knob = Knob::Wire { node: n, layer: settings.estimate_layer.clone(), width_um: 0.0 };
+            all.push(Knob2 { knob, cap_ff: c_per_um, max_units: PROOF_MOST_WIRE_UM, integral: false });
+        }
+        all.push(Knob2 { knob: Knob::Load { node: n }, cap_ff: 1.0, max_units: PROOF_MOST_LOAD_FF, integral: false });
     }
+
+    // effects of every element on each port of the subtree and on the slew
+    // and load of every net, by (slot, driver), measured on one trunk
+    let net_limits = |t: &[dme::SlotTiming]| -> BTreeMap<(usize, usize), (f64, f64)> {
+        t.iter().enumerate().flat_map(|(s, timing)| timing.nets.iter().map(move |net| ((s, net.driver), (net.max_slew_ps, net.wire_ff + net.pin_ff)))).collect()
+    };
+    let measure = |state: &Trunk, integral_too: bool| -> Result<Effects> {
+        let timings = evaluate_trunk(state, bundle, slots)?;
+        let nets = net_limits(&timings);
+        let mut effects = Vec::new();
+        let mut net_effects = Vec::new();
+        for k in &all {
+            if k.integral && !integral_too {
+                effects.push(vec![vec![0.0; slots.len()]; members.len()]);
+                net_effects.push(BTreeMap::new());
+                continue;
+            }
+            let mut moved = state.clone();
+            let step = match k.knob {
+                _ if k.integral => 1.0,
+                Knob::Load { .. } => 1.0,
+                _ => 10.0,
+            };
+            apply_knob(&mut moved, &k.knob, step);
+            let t = evaluate_trunk(&moved, bundle, slots)?;
+            effects.push(
+                members
+                    .iter()
+                    .map(|&q| {
+                        (0..slots.len())
+                            .map(|s| match (t[s].port[q], timings[s].port[q]) {
+                                (Some(a), Some(b)) => (a - b) / step,
+                                _ => 0.0,
+                            })
+                            .collect()
+                    })
+                    .collect(),
+            );
+            net_effects.push(
+                net_limits(&t)
+                    .into_iter()
+                    .filter_map(|(key, (slew, cap))| {
+                        let (slew0, cap0) = nets.get(&key)?;
+                        let change = ((slew - slew0) / step, (cap - cap0) / step);
+                        (change.0.abs() > 1e-9 || change.1.abs() > 1e-9).then_some((key, change))
+                    })
+                    .collect(),
+            );
+        }
+        Ok(Effects { timings, nets, effects, net_effects })
+    };
+    let at_base = measure(trunk, true)?;
 
     // one target per corner and view, each free above its floor
     let mut keys: Vec<(usize, View)> = slots.iter().map(|s| (s.corner, s.view)).collect();
@@ -4113,38 +4182,12 @@ fn path_proof(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize, f
     keys.dedup();
     let key_name = |k: &(usize, View)| format!("{}/{}", bundle.corners[k.0].name, k.1.name());
     let window = 0.5 * settings.bound_ps;
-    let n_elements = elements.len();
+    let n_elements = all.len();
     let columns = n_elements + keys.len();
-    let mut lp = Lp::new(columns);
-    for (j, (k, _)) in elements.iter().enumerate() {
-        lp.cost[j] = k.cap_ff.abs().max(0.01);
-        lp.upper[j] = Some(k.max_units);
-    }
-    for (i, key) in keys.iter().enumerate() {
-        let mut coef = vec![0.0; columns];
-        coef[n_elements + i] = 1.0;
-        let floor = floors.get(key).copied().unwrap_or(0.0);
-        lp.add(coef, Sense::Ge, 0.0, format!("{} target >= {floor:.2}", key_name(key)));
-    }
-    for (m, &q) in members.iter().enumerate() {
-        for (s, slot) in slots.iter().enumerate() {
-            let Some(arrival) = f.timings[s].port[q] else { continue };
-            let key = keys.iter().position(|k| *k == (slot.corner, slot.view)).expect("every slot has its key");
-            let floor = floors.get(&keys[key]).copied().unwrap_or(0.0);
-            let mut coef = vec![0.0; columns];
-            for (j, (_, effect)) in elements.iter().enumerate() {
-                coef[j] = effect[m][s];
-            }
-            coef[n_elements + key] = -1.0;
-            let name = &trunk.nodes[q].name;
-            lp.add(coef.clone(), Sense::Ge, floor - window - arrival, format!("{}: {name}.early >= target - {window:.2}", names[s]));
-            lp.add(coef, Sense::Le, floor + window - arrival, format!("{}: {name}.late <= target + {window:.2}", names[s]));
-        }
-    }
 
     // a buffer has one master
     let mut groups: Vec<(usize, Vec<usize>)> = Vec::new();
-    for (j, (k, _)) in elements.iter().enumerate() {
+    for (j, k) in all.iter().enumerate() {
         if let Knob::Resize { node, .. } = k.knob {
             match groups.iter_mut().find(|g| g.0 == node) {
                 Some(g) => g.1.push(j),
@@ -4152,15 +4195,126 @@ fn path_proof(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize, f
             }
         }
     }
-    for (node, list) in groups.iter().filter(|g| g.1.len() > 1) {
-        let mut coef = vec![0.0; columns];
-        list.iter().for_each(|&j| coef[j] = 1.0);
-        lp.add(coef, Sense::Le, 1.0, format!("{} takes at most one size step", trunk.nodes[*node].name));
-    }
+
+    // The program on a trunk measured as `at`, whose arrivals stand that
+    // far from the finished trunk's.
+    let assemble = |at: &Effects, point: &[f64], margin: f64| -> Lp {
+        // the model's values at `point`, carried back to no units along the
+        // effects measured there
+        let taken_port = |m: usize, s: usize| -> f64 { at.effects.iter().zip(point).map(|(e, x)| e[m][s] * x).sum() };
+        let taken_net = |key: &(usize, usize)| -> (f64, f64) {
+            at.net_effects.iter().zip(point).fold((0.0, 0.0), |sum, (nets, x)| match nets.get(key) {
+                Some((slew, cap)) => (sum.0 + slew * x, sum.1 + cap * x),
+                None => sum,
+            })
+        };
+        let mut lp = Lp::new(columns);
+        for (j, k) in all.iter().enumerate() {
+            lp.cost[j] = k.cap_ff.abs().max(0.01);
+            lp.upper[j] = Some(k.max_units);
+        }
+        for (i, key) in keys.iter().enumerate() {
+            let mut coef = vec![0.0; columns];
+            coef[n_elements + i] = 1.0;
+            let floor = floors.get(key).copied().unwrap_or(0.0);
+            lp.add(coef, Sense::Ge, 0.0, format!("{} target >= {floor:.2}", key_name(key)));
+        }
+        for (m, &q) in members.iter().enumerate() {
+            for (s, slot) in slots.iter().enumerate() {
+                let (Some(arrival), Some(now), Some(then)) = (f.timings[s].port[q], at.timings[s].port[q], at_base.timings[s].port[q]) else { continue };
+                let arrival = arrival + now - then - taken_port(m, s);
+                let key = keys.iter().position(|k| *k == (slot.corner, slot.view)).expect("every slot has its key");
+                let floor = floors.get(&keys[key]).copied().unwrap_or(0.0);
+                let mut coef = vec![0.0; columns];
+                for (j, effect) in at.effects.iter().enumerate() {
+                    coef[j] = effect[m][s];
+                }
+                coef[n_elements + key] = -1.0;
+                let name = &trunk.nodes[q].name;
+                lp.add(coef.clone(), Sense::Ge, floor - window + margin - arrival, format!("{}: {name}.early >= target - {window:.2}", names[s]));
+                lp.add(coef, Sense::Le, floor + window - margin - arrival, format!("{}: {name}.late <= target + {window:.2}", names[s]));
+            }
+        }
+
+        // every net inside its slew and capacitance limits, or no worse
+        // where it stands over one already
+        let mut touched: BTreeMap<(usize, usize), Vec<(usize, f64, f64)>> = BTreeMap::new();
+        for (j, nets) in at.net_effects.iter().enumerate() {
+            for (key, (slew, cap)) in nets {
+                touched.entry(*key).or_default().push((j, *slew, *cap));
+            }
+        }
+        for ((s, driver), list) in &touched {
+            let corner = slots[*s].corner;
+            let (slew_now, cap_now) = at.nets[&(*s, *driver)];
+            let (slew_taken, cap_taken) = taken_net(&(*s, *driver));
+            let (slew0, cap0) = (slew_now - slew_taken, cap_now - cap_taken);
+            let (limit_slew, limit_cap) = match at_base.nets.get(&(*s, *driver)) {
+                Some((slew, cap)) => (settings.max_slew_ps[corner].max(*slew), settings.max_cap_ff[corner].max(*cap)),
+                None => (settings.max_slew_ps[corner], settings.max_cap_ff[corner]),
+            };
+            let name = &trunk.nodes[*driver].name;
+            for (which, limit, now) in [(0, limit_slew, slew0), (1, limit_cap, cap0)] {
+                let mut coef = vec![0.0; columns];
+                for &(j, slew, cap) in list {
+                    coef[j] = if which == 0 { slew } else { cap };
+                }
+                if coef.iter().all(|c| c.abs() <= 1e-9) {
+                    continue;
+                }
+                let label = if which == 0 {
+                    format!("net of {name} slew at most {limit:.1} ps in {}", names[*s])
+                } else {
+                    format!("net of {name} capacitance at most {limit:.1} fF in {}", names[*s])
+                };
+                lp.add(coef, Sense::Le, limit - margin - now, label);
+            }
+        }
+        for (node, list) in groups.iter().filter(|g| g.1.len() > 1) {
+            let mut coef = vec![0.0; columns];
+            list.iter().for_each(|&j| coef[j] = 1.0);
+            lp.add(coef, Sense::Le, 1.0, format!("{} takes at most one size step", trunk.nodes[*node].name));
+        }
+        lp
+    };
+
+    // whether units of every element bring each port into its window at
+    // some targets above the floors, every net within its limits or no
+    // worse than it stood, in the model itself
+    let confirmed = |state: &Trunk| -> Result<bool> {
+        let t = evaluate_trunk(state, bundle, slots)?;
+        for (key, (slew, cap)) in net_limits(&t) {
+            let corner = slots[key.0].corner;
+            let (slew0, cap0) = at_base.nets.get(&key).copied().unwrap_or((0.0, 0.0));
+            if slew > settings.max_slew_ps[corner].max(slew0) + 1e-6 || cap > settings.max_cap_ff[corner].max(cap0) + 1e-6 {
+                return Ok(false);
+            }
+        }
+        if t.iter().zip(&at_base.timings).any(|(a, b)| a.off_table.len() > b.off_table.len()) {
+            return Ok(false);
+        }
+        for key in &keys {
+            let mut low = f64::INFINITY;
+            let mut high = f64::NEG_INFINITY;
+            for s in (0..slots.len()).filter(|&s| (slots[s].corner, slots[s].view) == *key) {
+                for &q in &members {
+                    let (Some(arrival), Some(now), Some(then)) = (f.timings[s].port[q], t[s].port[q], at_base.timings[s].port[q]) else { continue };
+                    let a = arrival + now - then;
+                    low = low.min(a);
+                    high = high.max(a);
+                }
+            }
+            let floor = floors.get(key).copied().unwrap_or(f64::NEG_INFINITY);
+            if low.is_finite() && (high - window).max(floor) > low + window + 1e-6 {
+                return Ok(false);
+            }
+        }
+        Ok(true)
+    };
 
     // rows as the certificate names them
     let describe = |j: usize| -> String {
-        let (k, _) = &elements[j];
+        let k = &all[j];
         match &k.knob {
             Knob::Wire { node, .. } => {
                 format!("wire on the edge to {} at most {:.1} um (slew, capacitance or reach)", trunk.nodes[*node].name, k.max_units)
@@ -4190,65 +4344,106 @@ fn path_proof(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize, f
             _ => None,
         }
     };
-    let with_steps = |taken: &[usize]| -> Lp {
-        let mut fixed = lp.clone();
+
+    // Load, wire and the size steps act on each other and on the port
+    // slews that the latency tables read, so no one set of slopes holds
+    // across the program. Every choice of whole steps is solved on the
+    // trunk with its steps in place, again and again at each solution's own
+    // slopes, and is reached only when the model itself confirms a solution.
+    let mut count: usize = 1;
+    for g in &groups {
+        count = count.saturating_mul(g.1.len() + 1);
+    }
+    if count > MOST_STEP_CHOICES {
+        return Ok(PathProof::Undecided(format!("{count} choices of size steps")));
+    }
+    let cost = 1 + all.iter().filter(|k| !k.integral).count();
+    let mut spent = 0;
+    let mut refuted = Vec::new();
+    for index in 0..count {
+        let mut taken = Vec::new();
+        let mut rest = index;
         for (_, list) in &groups {
-            for &j in list {
-                let units = if taken.contains(&j) { 1.0 } else { 0.0 };
-                fixed.upper[j] = Some(units);
-                if units > 0.0 {
-                    let mut coef = vec![0.0; columns];
-                    coef[j] = 1.0;
-                    fixed.add(coef, Sense::Ge, 1.0, format!("{} taken", describe(j)));
-                }
+            let digit = rest % (list.len() + 1);
+            rest /= list.len() + 1;
+            if digit > 0 {
+                taken.push(list[digit - 1]);
             }
         }
-        fixed
-    };
-
-    let (multipliers, gap, cases) = match refute(&lp) {
-        Some((multipliers, gap)) => (multipliers, gap, Vec::new()),
-        None => {
-            let mut count: usize = 1;
-            for g in &groups {
-                count = count.saturating_mul(g.1.len() + 1);
+        let mut stepped = trunk.clone();
+        for &j in &taken {
+            apply_knob(&mut stepped, &all[j].knob, 1.0);
+        }
+        let mut point = vec![0.0; n_elements];
+        let mut found = None;
+        for _ in 0..PROOF_ROUNDS {
+            spent += cost;
+            if spent > PROOF_MOST_EVALUATIONS {
+                return Ok(PathProof::Undecided(format!("more than {PROOF_MOST_EVALUATIONS} timings over {count} choices of size steps")));
             }
-            if count > MOST_STEP_CHOICES {
-                return Ok(PathProof::Undecided(count));
+            let mut state = stepped.clone();
+            for (j, k) in all.iter().enumerate() {
+                apply_knob(&mut state, &k.knob, point[j]);
             }
-            let mut refuted = Vec::new();
-            for index in 0..count {
-                let mut taken = Vec::new();
-                let mut rest = index;
+            let at = if taken.is_empty() && point.iter().all(|x| *x == 0.0) { None } else { Some(measure(&state, false)?) };
+            let at = at.as_ref().unwrap_or(&at_base);
+            let fixed = |mut program: Lp| {
                 for (_, list) in &groups {
-                    let digit = rest % (list.len() + 1);
-                    rest /= list.len() + 1;
-                    if digit > 0 {
-                        taken.push(list[digit - 1]);
+                    for &j in list {
+                        program.upper[j] = Some(0.0);
                     }
                 }
-                match refute(&with_steps(&taken)) {
-                    Some(found) => refuted.push((taken, found)),
-                    None => return Ok(PathProof::Reachable),
+                program
+            };
+            // aimed a little inside every row, so that a point the model
+            // confirms does not stand on an edge of the slopes
+            match fixed(assemble(at, &point, PROOF_MARGIN)).solve() {
+                LpOutcome::Optimal { x, .. } => {
+                    point = x[..n_elements].to_vec();
+                    let mut state = stepped.clone();
+                    for (j, k) in all.iter().enumerate() {
+                        apply_knob(&mut state, &k.knob, point[j]);
+                    }
+                    if confirmed(&state)? {
+                        let mut moves: Vec<String> = taken.iter().map(|&j| match &all[j].knob {
+                            Knob::Resize { node, to, .. } => format!("{} to {to}", trunk.nodes[*node].name),
+                            _ => describe(j),
+                        }).collect();
+                        for (j, k) in all.iter().enumerate().filter(|(j, k)| !k.integral && point[*j] > 0.005) {
+                            moves.push(match &k.knob {
+                                Knob::Wire { node, .. } => format!("{:.1} um of wire on the edge to {}", point[j], trunk.nodes[*node].name),
+                                Knob::Load { node } => format!("{:.2} fF at {}", point[j], trunk.nodes[*node].name),
+                                Knob::Resize { .. } => describe(j),
+                            });
+                        }
+                        return Ok(PathProof::Reachable(moves.join(", ")));
+                    }
+                }
+                _ => {
+                    found = refute(&fixed(assemble(at, &point, 0.0)));
+                    break;
                 }
             }
-            let mut refuted = refuted.into_iter();
-            let (_, (multipliers, gap)) = refuted.next().expect("the choice without steps is always tried");
-            let cases: Vec<serde_json::Value> = refuted
-                .map(|(taken, (m, g))| {
-                    let steps: Vec<String> = taken
-                        .iter()
-                        .map(|&j| match &elements[j].0.knob {
-                            Knob::Resize { node, from, to } => format!("{} from {from} to {to}", trunk.nodes[*node].name),
-                            _ => describe(j),
-                        })
-                        .collect();
-                    serde_json::json!({"steps": steps, "multipliers": m, "gap_ps": g})
+        }
+        match found {
+            Some(found) => refuted.push((taken, found)),
+            None => return Ok(PathProof::Unconfirmed),
+        }
+    }
+    let mut refuted = refuted.into_iter();
+    let (_, (multipliers, gap)) = refuted.next().expect("the choice without steps is always tried");
+    let cases: Vec<serde_json::Value> = refuted
+        .map(|(taken, (m, g))| {
+            let steps: Vec<String> = taken
+                .iter()
+                .map(|&j| match &all[j].knob {
+                    Knob::Resize { node, from, to } => format!("{} from {from} to {to}", trunk.nodes[*node].name),
+                    _ => describe(j),
                 })
                 .collect();
-            (multipliers, gap, cases)
-        }
-    };
+            serde_json::json!({"steps": steps, "multipliers": m, "gap_ps": g})
+        })
+        .collect();
 
     // ratios of the listed port: the shift to its present target and what
     // its elements offer
@@ -4266,7 +4461,7 @@ fn path_proof(bundle: &Bundle, settings: &Settings, f: &Finished, port: usize, f
         .collect();
     let mut low = f64::INFINITY;
     let mut high = f64::NEG_INFINITY;
-    for (k, effect) in &elements {
+    for (k, effect) in all.iter().zip(&at_base.effects) {
         for (slow, fast) in dme::pairs_of(bundle, slots) {
             let (a, b) = (effect[listed][slow], effect[listed][fast]);
             if b.abs() > 1e-9 && k.max_units > 0.0 {
