@@ -4,7 +4,7 @@ use crate::dme::{Builder, Kind, Node, Trunk};
 use crate::json::{SinkKind, View};
 use crate::pad::Knob;
 use crate::refine::{self, delta, fits, from_tree, targets_of};
-use crate::tree::Tree;
+use crate::tree::{NodeKind, Tree};
 use crate::{Error, Result};
 use std::collections::{HashMap, HashSet};
 
@@ -97,6 +97,30 @@ fn add_register(builder: &mut Builder, settings: &crate::dme::Settings, sink: us
     })?;
     builder.trunk = trunk;
     Ok(leaf)
+}
+
+/// Nodes of the previous tree that lead to a partition port or a
+/// clock-logic input outside the changed branches and whose cell,
+/// connection or guides the new tree changes, each with why. These are what
+/// the change list carries, so a route that moved inside the guides it had
+/// is not named.
+fn touched_branches(old: &Tree, new: &Tree, own: &HashSet<String>, ported: &HashSet<String>) -> Vec<String> {
+    let edge = |t: &Tree, name: &str| t.edges.iter().find(|e| e.to == name).map(|e| (e.from.clone(), e.net.clone(), e.guides.clone()));
+    let mut out = Vec::new();
+    for node in &old.nodes {
+        if node.kind == NodeKind::Root || own.contains(&node.name) || !ported.contains(&node.name) {
+            continue;
+        }
+        let why = match new.node(&node.name) {
+            None => "removed",
+            Some(now) if now.master != node.master => "resized",
+            Some(now) if now.location != node.location || now.parent != node.parent => "moved",
+            Some(_) if edge(old, &node.name) != edge(new, &node.name) => "rerouted",
+            Some(_) => continue,
+        };
+        out.push(format!("{} ({why})", node.name));
+    }
+    out
 }
 
 pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
@@ -254,6 +278,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
     }
     let registers = build::feeding(&trunk, bundle, &[SinkKind::Register]);
     let ported = build::feeding(&trunk, bundle, &[SinkKind::Partition, SinkKind::Logic]);
+    let ported_names: HashSet<String> = (0..trunk.nodes.len()).filter(|&n| ported[n]).map(|n| trunk.nodes[n].name.clone()).collect();
     let open: Vec<bool> = (0..trunk.nodes.len())
         .map(|n| !registers[n] || (!ported[n] && trunk.nodes[n].parent.is_some_and(|p| ported[p])))
         .collect();
@@ -273,6 +298,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
     };
 
     // absorb inside the changed branches with the targets held
+    build::measure_drawable(&mut trunk, bundle, &router, |c, a, b| builder.path_wire(c, a, b));
     let before = trunk.clone();
     let mut no_wire = HashSet::new();
     let allowed_own = |t: &Trunk, k: &Knob| {
@@ -333,20 +359,17 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
     }
     let targets = if result.targets.is_empty() { held.clone() } else { result.targets.clone() };
 
-    // unchanged branches that moved
-    let mut touched = Vec::new();
-    for (n, node) in trunk.nodes.iter().enumerate() {
-        if own.contains(&n) || n >= before.nodes.len() {
-            continue;
+    // register branches that eco changed, a lost register included
+    let mut register_touched = new_registers;
+    for name in &removed {
+        let mut above = tree.node(name).and_then(|n| n.parent.clone());
+        while let Some(node) = above.as_deref().and_then(|a| tree.node(a)).filter(|n| n.kind == NodeKind::Steiner) {
+            above = node.parent.clone();
         }
-        let old = &before.nodes[n];
-        if node.master != old.master || node.wire != old.wire || node.path != old.path {
-            touched.push(format!("{} ({})", node.name, if node.master != old.master { "resized" } else { "rerouted" }));
+        if let Some(leaf) = above {
+            register_touched.push(format!("{leaf} (removed register {name})"));
         }
     }
-
-    // register branches that eco changed
-    let mut register_touched = new_registers;
     let registers_now = build::feeding(&trunk, bundle, &[SinkKind::Register]);
     for (n, node) in trunk.nodes.iter().enumerate() {
         if n >= start.nodes.len() || !registers_now[n] || !matches!(node.kind, Kind::Buffer | Kind::Leaf | Kind::Sink(_) | Kind::Steiner) {
@@ -392,9 +415,14 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         attempts: Vec::new(),
         overloaded: Vec::new(),
     };
+    let own_names: HashSet<String> = own.iter().map(|&n| finished.trunk.nodes[n].name.clone()).collect();
     let mut output = build::write_outputs(bundle, options, &finished, "eco", Some(tree))?;
     output.tree.register_reference = tree.register_reference.clone();
     output.changes = delta(bundle, tree, &output.tree);
+
+    // unchanged branches as the two tree files give them, which is what
+    // the change list writes
+    let touched = touched_branches(tree, &output.tree, &own_names, &ported_names);
     let late_targets: HashMap<String, f64> = output.report.targets.clone().into_iter().collect();
     let held_detail = if retargeted {
         format!(

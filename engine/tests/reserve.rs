@@ -311,7 +311,7 @@ fn eco_absorbs_a_rise_equal_to_the_reserve_by_releasing_it_alone() {
 }
 
 #[test]
-#[ignore = "known miss: a rise 6 ps (SS) and 2 ps (FF) short of the 12.1 / 4.0 ps reserve keeps the reserve and moves the targets to 383.5 / 195.6 ps from 376.1 / 192.5 ps, leaving u_tile0/clk 0.40 ps late of its SS window and u_dmux/clk 0.71 ps late at FF; the check names u_dmux/clk and ctr_buf_3 as rerouted while the change list holds no change"]
+#[ignore = "known miss: the tile's private edges (ctr_buf_6 to ctr_buf_1 and ctr_buf_1 to u_tile0/clk, 3 gcells each) take no hairpin, so the released stage would leave u_tile0/clk 5.6 ps early of the held FF target with no wire in its branch to pad it back, and eco moves the targets to 383.3 / 195.5 ps from 376.1 / 192.5 ps"]
 fn eco_absorbs_a_rise_smaller_than_the_reserve_inside_its_own_branch_with_the_targets_held() {
     let (case, old, _, reserve) = dropped("partial", (-6.0, -2.0));
     let (code, new, report, changes) = eco(&case, "eco");

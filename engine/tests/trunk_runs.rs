@@ -216,7 +216,7 @@ fn own_branch(tree: &Tree, port: &str) -> Vec<String> {
 }
 
 #[test]
-#[ignore = "known miss: the tile branch of this case holds no reserve, because BUFx2 below its BUFx4 last stage is 3.0 ps slower at SS and 1.0 ps faster at FF, so the 8 and 4 ps rise moves the targets and eco reroutes u_tile1/clk"]
+#[ignore = "known miss: the tile branch of this case holds no reserve, because BUFx2 below its BUFx4 last stage is 3.0 ps slower at SS and 1.0 ps faster at FF, so the 8 and 4 ps rise moves the targets to 502.8 / 255.9 ps and eco resizes ctr_buf_15 and reroutes ctr_buf_9 on unchanged branches"]
 fn eco_absorbs_a_raised_latency_and_a_moved_port_and_keeps_the_unchanged_branch() {
     let case = eco_case("eco-base");
     let bundle = case.load().unwrap();
