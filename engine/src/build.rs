@@ -1686,7 +1686,7 @@ pub fn realize_detours(trunk: &mut Trunk, bundle: &Bundle, router: &Router, no_w
 /// Gcells a hairpin on the edge above `n` must keep clear of: the net's
 /// other edges with half a leg gap around them, or the router would join
 /// them.
-fn detour_avoid(trunk: &Trunk, router: &Router, n: usize) -> HashSet<crate::route::Gcell> {
+pub fn detour_avoid(trunk: &Trunk, router: &Router, n: usize) -> HashSet<crate::route::Gcell> {
     let Some(parent) = trunk.nodes[n].parent else { return HashSet::new() };
     let driver = trunk.driver_of(n).unwrap_or(parent);
     let own: HashSet<_> = trunk.nodes[n].path.iter().copied().collect();
@@ -2265,6 +2265,11 @@ pub struct ReserveEntry {
     /// per corner name, late view, the smallest over the port's modes
     pub delay_ps: BTreeMap<String, f64>,
     pub reason: String,
+    /// node whose edge holds the removable detour, and its length in um
+    pub detour: Option<(usize, f64)>,
+    pub detour_ps: BTreeMap<String, f64>,
+    /// per corner name, the largest rise that eco takes up
+    pub absorbs_ps: BTreeMap<String, f64>,
 }
 
 /// Ports within a picosecond of the latest of a corner, late view, over
@@ -2395,6 +2400,117 @@ pub fn time_reserves(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], entries: &m
     Ok(())
 }
 
+/// The rise of a target-setting port's latency that a reserve is built to
+/// take up, at SS, and the range of SS over FF rise of a partition's own
+/// tree.
+pub const RESERVE_RISE_PS: f64 = 15.0;
+pub const RISE_RATIOS: (f64, f64) = (1.6, 1.8);
+
+/// The trunk with the edge above `n` routed again on its shortest path.
+pub fn straightened(trunk: &Trunk, bundle: &Bundle, router: &Router, n: usize, wire_of: &dyn Fn(&[crate::route::Gcell], Point, Point) -> Vec<(String, f64)>) -> Trunk {
+    let mut out = trunk.clone();
+    let (Some(parent), Some(&first), Some(&last)) = (trunk.nodes[n].parent, trunk.nodes[n].path.first(), trunk.nodes[n].path.last()) else { return out };
+    let Some(direct) = router.route(first, last) else { return out };
+    let from = dme::pin_point_of(bundle, trunk, parent, true);
+    let to = dme::pin_point_of(bundle, trunk, n, false);
+    out.nodes[n].wire = wire_of(&direct, from, to);
+    out.nodes[n].path = direct;
+    out.nodes[n].detour_um = 0.0;
+    out
+}
+
+/// Late arrival of `port` per corner name, the smallest over its modes.
+fn late_arrival(bundle: &Bundle, slots: &[Slot], timings: &[dme::SlotTiming], port: usize) -> BTreeMap<String, f64> {
+    let mut out: BTreeMap<String, f64> = BTreeMap::new();
+    for (s, slot) in slots.iter().enumerate().filter(|(_, slot)| slot.view == View::Late) {
+        if let Some(a) = timings[s].port[port] {
+            let d = out.entry(bundle.corners[slot.corner].name.clone()).or_insert(f64::INFINITY);
+            *d = d.min(a);
+        }
+    }
+    out
+}
+
+/// Plans each reserve's detour: wire on the edge from the reserve stage to
+/// its port, long enough that the size step and the detour together give
+/// back the stated rise at FF at the low ratio. A size step slows a stage
+/// about 2.4 times as much at SS as at FF while a partition's latency rises
+/// only 1.6 to 1.8 times as much, so the step alone falls short at FF. The
+/// edge above the stage is not used, because its wire loads the net of the
+/// stage's parent and giving it back would move every port beside it.
+fn plan_reserve_detours(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings, reserves: &mut [ReserveEntry]) -> Result<()> {
+    let Some(fast) = bundle.corners.iter().find(|c| c.role == Role::Fast).map(|c| c.name.clone()) else { return Ok(()) };
+    let slots = &settings.slots;
+    for entry in reserves.iter_mut() {
+        if entry.node.is_none() {
+            continue;
+        }
+        let step = entry.delay_ps.get(&fast).copied().unwrap_or(0.0);
+        let need = RESERVE_RISE_PS / RISE_RATIOS.0 - step;
+        let edge = entry.port;
+        let node = &trunk.nodes[edge];
+        if need <= 0.0 || node.kept || node.parent.is_none() || node.path.len() < 3 || node.drawable_um < 1.0 {
+            continue;
+        }
+        let base = evaluate_trunk(trunk, bundle, slots)?;
+        let now = late_arrival(bundle, slots, &base, edge);
+        let mut probe = trunk.clone();
+        probe.nodes[edge].detour_um += 10.0;
+        let after = late_arrival(bundle, slots, &evaluate_trunk(&probe, bundle, slots)?, edge);
+        let rate = (after.get(&fast).copied().unwrap_or(0.0) - now.get(&fast).copied().unwrap_or(0.0)) / 10.0;
+        if rate <= 1e-6 {
+            continue;
+        }
+        let mut um = (need / rate).min(node.drawable_um);
+
+        // the detour keeps every slew inside its limit
+        for _ in 0..6 {
+            let mut trial = trunk.clone();
+            trial.nodes[edge].detour_um += um;
+            let t = evaluate_trunk(&trial, bundle, slots)?;
+            let legal = t.iter().zip(&base).enumerate().all(|(s, (a, b))| {
+                let limit = settings.max_slew_ps[slots[s].corner];
+                a.off_table.len() <= b.off_table.len() && a.nets.iter().zip(&b.nets).all(|(x, y)| x.max_slew_ps <= limit.max(y.max_slew_ps) + 1e-9)
+            });
+            if legal {
+                break;
+            }
+            um *= 0.5;
+        }
+        if um < 1.0 {
+            continue;
+        }
+        trunk.nodes[edge].detour_um += um;
+        entry.detour = Some((edge, um));
+    }
+    Ok(())
+}
+
+/// Each reserve's detour as drawn, measured against the edge on its
+/// shortest route, with its delay per corner. A detour that was not drawn
+/// is dropped.
+pub fn time_reserve_detours(trunk: &Trunk, bundle: &Bundle, settings: &Settings, router: &Router, entries: &mut [ReserveEntry]) -> Result<()> {
+    let builder = Builder { bundle, router, settings, trunk: Trunk::default(), counter: 0 };
+    let wire_of = |c: &[crate::route::Gcell], a: Point, b: Point| builder.path_wire(c, a, b);
+    let now = evaluate_trunk(trunk, bundle, &settings.slots)?;
+    for entry in entries.iter_mut() {
+        entry.detour_ps.clear();
+        let Some((edge, _)) = entry.detour else { continue };
+        let short = straightened(trunk, bundle, router, edge, &wire_of);
+        let um = trunk.nodes[edge].wire_um() - short.nodes[edge].wire_um();
+        if entry.node.is_none() || um < 1.0 {
+            entry.detour = None;
+            continue;
+        }
+        entry.detour = Some((edge, um));
+        let without = late_arrival(bundle, &settings.slots, &evaluate_trunk(&short, bundle, &settings.slots)?, entry.port);
+        for (corner, a) in late_arrival(bundle, &settings.slots, &now, entry.port) {
+            entry.detour_ps.insert(corner.clone(), a - without.get(&corner).copied().unwrap_or(a));
+        }
+    }
+    Ok(())
+}
+
 /// Report entries of the reserves, by the trunk's names.
 pub fn reserve_results(trunk: &Trunk, entries: &[ReserveEntry]) -> Vec<report::ReserveResult> {
     entries
@@ -2406,6 +2522,10 @@ pub fn reserve_results(trunk: &Trunk, entries: &[ReserveEntry]) -> Vec<report::R
             release_master: entry.release.clone(),
             delay_ps: entry.delay_ps.clone(),
             reason: entry.reason.clone(),
+            detour_edge: entry.detour.map(|(n, _)| trunk.nodes[n].name.clone()),
+            detour_um: entry.detour.map_or(0.0, |(_, um)| um),
+            detour_ps: entry.detour_ps.clone(),
+            absorbs_ps: entry.absorbs_ps.clone(),
         })
         .collect()
 }
@@ -2559,6 +2679,7 @@ pub fn construct(bundle: &Bundle, options: &Options) -> Result<Finished> {
     let best = best.map(|(f, _)| f);
     let mut best = best.ok_or_else(|| Error::input("no stage count gave a trunk"))?;
     best.attempts = attempts;
+    crate::eco::reserve_absorbs(&mut best, bundle, &settings, &router)?;
     Ok(best)
 }
 
@@ -2720,6 +2841,9 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
     let fractions = [0.6, 0.85, 1.0];
     let mut drawn = 0;
     measure_drawable(&mut trunk, bundle, router, wire_of);
+    plan_reserve_detours(&mut trunk, bundle, settings, &mut reserves)?;
+    let detours: HashSet<usize> = reserves.iter().filter_map(|e| e.detour.map(|(n, _)| n)).collect();
+    let not_detour = |k: &Knob| !matches!(k, Knob::Wire { node, .. } if detours.contains(node));
     for round in 0..16 {
         let sizes = round == 0;
         last = balance_program(
@@ -2732,7 +2856,7 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
             false,
             true,
             &no_wire,
-            &|t, k| keeps_size(t, k) && (sizes || private_stage(t, bundle, k)),
+            &|t, k| keeps_size(t, k) && (sizes || private_stage(t, bundle, k)) && not_detour(k),
         )?;
         let w = worst_of(&trunk)?;
         let settled = round > 0 && w <= 0.85 * settings.bound_ps;
@@ -2771,7 +2895,7 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
             &Corrections::new(),
             false,
             &no_wire,
-            &|_, k| !matches!(k, Knob::Resize { .. }),
+            &|_, k| !matches!(k, Knob::Resize { .. }) && not_detour(k),
         )?;
         realize_detours(&mut trunk, bundle, router, &mut no_wire, |cells, from, to| builder.path_wire(cells, from, to));
     }
@@ -2798,6 +2922,7 @@ fn settle_with(bundle: &Bundle, settings: &Settings, router: &Router, built: Bui
     }
 
     time_reserves(&trunk, bundle, &settings.slots, &mut reserves)?;
+    time_reserve_detours(&trunk, bundle, settings, router, &mut reserves)?;
     let (guides, occupancy_errors) = net_guides(&trunk, bundle, router);
     Ok(Finished {
         trunk,
@@ -3599,6 +3724,10 @@ pub fn to_tree(bundle: &Bundle, f: &Finished) -> Result<Tree> {
             master: entry.master.clone(),
             release_master: entry.release.clone(),
             delay_ps: entry.delay_ps.clone(),
+            detour_edge: entry.detour.map(|(n, _)| trunk.nodes[n].name.clone()),
+            detour_um: entry.detour.map_or(0.0, |(_, um)| um),
+            detour_ps: entry.detour_ps.clone(),
+            absorbs_ps: entry.absorbs_ps.clone(),
         });
     }
     Ok(tree)
@@ -3912,6 +4041,7 @@ fn build_report(
                     let why = match open {
                         PathProof::Undecided(why) => format!("the proof over its subtree was not run ({why})"),
                         PathProof::Unconfirmed => "the program over its subtree has a solution in its slopes that the model does not confirm".to_string(),
+                        PathProof::Reachable(moves) if moves.is_empty() => "its subtree's ports fit their windows at other targets above the floors".to_string(),
                         PathProof::Reachable(moves) => format!("the program over its subtree has a solution that the model confirms ({moves})"),
                         PathProof::Unreachable(_) => unreachable!("a proof is listed above"),
                     };
@@ -4608,6 +4738,14 @@ pub fn report_text(report: &Report) -> String {
             Some(node) => {
                 let delays: Vec<String> = r.delay_ps.iter().map(|(c, d)| format!("{c} {d:.1} ps")).collect();
                 let _ = writeln!(text, "reserve {} at {node} {} (release {}): {}", r.port, r.master, r.release_master, delays.join(", "));
+                if let Some(edge) = &r.detour_edge {
+                    let delays: Vec<String> = r.detour_ps.iter().map(|(c, d)| format!("{c} {d:.1} ps")).collect();
+                    let _ = writeln!(text, "reserve {} detour {:.1} um on the edge to {edge}: {}", r.port, r.detour_um, delays.join(", "));
+                }
+                if !r.absorbs_ps.is_empty() {
+                    let rises: Vec<String> = r.absorbs_ps.iter().map(|(c, d)| format!("{c} {d:.1} ps")).collect();
+                    let _ = writeln!(text, "reserve {} absorbs a rise of {}", r.port, rises.join(", "));
+                }
             }
             None => {
                 let _ = writeln!(text, "reserve {}: none ({})", r.port, r.reason);

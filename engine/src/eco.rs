@@ -1,4 +1,6 @@
-use crate::build::{self, Corrections, Finished, Options, Output};
+use crate::build::{self, Corrections, Finished, Options, Output, RESERVE_RISE_PS, RISE_RATIOS};
+use crate::dme::Settings;
+use crate::route::Router;
 use crate::bundle::Bundle;
 use crate::dme::{Builder, Kind, Node, Trunk};
 use crate::json::{SinkKind, View};
@@ -121,6 +123,224 @@ fn touched_branches(old: &Tree, new: &Tree, own: &HashSet<String>, ported: &Hash
         out.push(format!("{} ({why})", node.name));
     }
     out
+}
+
+/// Nodes on which eco may use an element: none on a register branch apart
+/// from the top stage of a register tree, which moves every register of it
+/// alike, and none whose driver's net times a register through another of
+/// its nodes, since an element also changes the net that drives its node.
+fn register_free(trunk: &Trunk, bundle: &Bundle) -> Vec<bool> {
+    let registers = build::feeding(trunk, bundle, &[SinkKind::Register]);
+    let ported = build::feeding(trunk, bundle, &[SinkKind::Partition, SinkKind::Logic]);
+    let open: Vec<bool> = (0..trunk.nodes.len())
+        .map(|n| !registers[n] || (!ported[n] && trunk.nodes[n].parent.is_some_and(|p| ported[p])))
+        .collect();
+    (0..trunk.nodes.len())
+        .map(|n| open[n] && trunk.driver_of(n).is_none_or(|d| trunk.net_nodes(d).into_iter().all(|m| m == n || !registers[m])))
+        .collect()
+}
+
+/// Whether every port, its correction added, stands inside its window
+/// around the held target of its corner and view.
+fn inside(trunk: &Trunk, bundle: &Bundle, settings: &Settings, held: &HashMap<(usize, View), f64>, corrections: &Corrections) -> Result<bool> {
+    let window = 0.5 * settings.bound_ps;
+    let after = build::evaluate_all(trunk, bundle, &settings.slots)?;
+    Ok(settings.slots.iter().enumerate().all(|(s, slot)| {
+        let Some(&target) = held.get(&(slot.corner, slot.view)) else { return true };
+        after[s].port.iter().enumerate().all(|(n, a)| {
+            a.is_none_or(|a| (a + corrections.get(&(n, s)).copied().unwrap_or(0.0) - target).abs() <= window + 1e-6)
+        })
+    }))
+}
+
+/// Takes up a change inside the nodes of `own` with the targets held, by
+/// the elements that `allowed` gives: first with every reserve detour
+/// kept, then with the detours in `own` planned again as wire that the
+/// program may give back in part or whole. On success the trunk holds the
+/// result; otherwise it is left as it was.
+#[allow(clippy::too_many_arguments)]
+pub fn absorb(
+    trunk: &mut Trunk,
+    bundle: &Bundle,
+    settings: &Settings,
+    router: &Router,
+    own: &HashSet<usize>,
+    held: &HashMap<(usize, View), f64>,
+    corrections: &Corrections,
+    detours: &[(usize, f64)],
+    releases: &[(usize, String)],
+    allowed: &dyn Fn(&Trunk, &Knob) -> bool,
+) -> Result<bool> {
+    let builder = Builder { bundle, router, settings, trunk: Trunk::default(), counter: 0 };
+    let wire_of = |c: &[crate::route::Gcell], a: crate::geom::Point, b: crate::geom::Point| builder.path_wire(c, a, b);
+    let window = 0.5 * settings.bound_ps;
+    // wire on an edge loads the net that drives it, so only edges whose net
+    // serves the changed branch alone take padding here
+    let private_net = |t: &Trunk, n: usize| t.driver_of(n).is_some_and(|d| t.net_nodes(d).iter().all(|m| own.contains(m)));
+    let in_own = |t: &Trunk, k: &Knob| {
+        own.contains(&knob_node(k)) && allowed(t, k) && (!matches!(k, Knob::Wire { .. }) || private_net(t, knob_node(k)))
+    };
+    let given_back: Vec<(usize, f64)> = detours.iter().copied().filter(|(n, _)| own.contains(n)).collect();
+    for attempt in 0..2 {
+        if attempt == 1 && given_back.is_empty() {
+            break;
+        }
+        let mut trial = trunk.clone();
+        if attempt == 1 {
+            for &(n, um) in &given_back {
+                trial = build::straightened(&trial, bundle, router, n, &wire_of);
+                trial.nodes[n].detour_um = um;
+            }
+        }
+        build::measure_drawable(&mut trial, bundle, router, wire_of);
+        let mut no_wire = HashSet::new();
+        for round in 0..3 {
+            build::balance_program(&mut trial, bundle, settings, 0.9 * window, Some(held), corrections, false, attempt == 1 && round == 0, &no_wire, &in_own)?;
+            build::realize_detours(&mut trial, bundle, router, &mut no_wire, wire_of);
+        }
+        if inside(&trial, bundle, settings, held, corrections)? {
+            *trunk = trial;
+            return Ok(true);
+        }
+    }
+
+    // A hairpin comes in whole gcells, so a plan between two of them is
+    // drawn short or not at all. Last, every length that the branch's own
+    // edges take is tried as drawn, with the reserve stages released and
+    // kept, and the least change that holds every port is taken.
+    let mut edges: Vec<usize> = own
+        .iter()
+        .copied()
+        .filter(|&n| trunk.nodes[n].parent.is_some() && !trunk.nodes[n].kept && trunk.nodes[n].path.len() >= 2 && private_net(trunk, n))
+        .collect();
+    edges.sort();
+    edges.truncate(MOST_DRAWN_EDGES);
+    let mut options: Vec<Vec<(f64, Vec<crate::route::Gcell>, Vec<(String, f64)>)>> = Vec::new();
+    for &n in &edges {
+        let straight = build::straightened(trunk, bundle, router, n, &wire_of);
+        let parent = trunk.nodes[n].parent.expect("an edge has a parent");
+        let avoid = build::detour_avoid(&straight, router, n);
+        let from = crate::dme::pin_point_of(bundle, &straight, parent, true);
+        let to = crate::dme::pin_point_of(bundle, &straight, n, false);
+        let now = trunk.nodes[n].wire_um();
+        let base = straight.nodes[n].wire_um();
+        let mut list: Vec<(f64, Vec<crate::route::Gcell>, Vec<(String, f64)>)> = vec![(now, trunk.nodes[n].path.clone(), trunk.nodes[n].wire.clone())];
+        let mut extra = 0.0;
+        while extra <= now - base + 40.0 {
+            let mut path = straight.nodes[n].path.clone();
+            let added = if extra > 0.0 { router.add_detour(&mut path, extra, &avoid) } else { 0.0 };
+            let wire = wire_of(&path, from, to);
+            let um: f64 = wire.iter().map(|(_, l)| l).sum();
+            if (extra == 0.0 || added > 0.0) && list.iter().all(|(l, _, _)| (l - um).abs() > 1.0) {
+                list.push((um, path, wire));
+            }
+            extra += 0.5 * router.step_um(true).min(router.step_um(false));
+        }
+        options.push(list);
+    }
+    let count: usize = options.iter().map(|o| o.len()).product::<usize>();
+    let mut best: Option<((usize, f64), Trunk)> = None;
+    for released in [false, true] {
+        if released && releases.is_empty() {
+            continue;
+        }
+        for index in 0..count {
+            let mut trial = trunk.clone();
+            if released {
+                for (stage, master) in releases {
+                    trial.nodes[*stage].master = master.clone();
+                }
+            }
+            let mut rest = index;
+            let mut moved = 0.0;
+            for (e, &n) in edges.iter().enumerate() {
+                let (um, path, wire) = &options[e][rest % options[e].len()];
+                rest /= options[e].len();
+                moved += (um - trunk.nodes[n].wire_um()).abs();
+                trial.nodes[n].path = path.clone();
+                trial.nodes[n].wire = wire.clone();
+                trial.nodes[n].detour_um = 0.0;
+            }
+            let score = (released as usize, moved);
+            if best.as_ref().is_some_and(|(b, _)| *b <= score) {
+                continue;
+            }
+            if inside(&trial, bundle, settings, held, corrections)? {
+                best = Some((score, trial));
+            }
+        }
+    }
+    match best {
+        Some((_, found)) => {
+            *trunk = found;
+            Ok(true)
+        }
+        None => Ok(false),
+    }
+}
+
+/// Most of a changed branch's own edges whose drawn lengths eco tries
+/// together.
+const MOST_DRAWN_EDGES: usize = 2;
+
+const ABSORB_STEP_PS: f64 = 0.5;
+
+/// What each reserve of a finished build takes up: the largest rise of its
+/// port's latency at SS below which every rise, with the FF rise at either
+/// end of the ratio range, is absorbed by eco's program in the port's own
+/// branch with the targets held. The early view rises by the same amount
+/// scaled by its derate.
+pub fn reserve_absorbs(finished: &mut Finished, bundle: &Bundle, settings: &Settings, router: &Router) -> Result<()> {
+    let free = register_free(&finished.trunk, bundle);
+    let rank = |m: &str| settings.buffers.iter().position(|b| b == m);
+    let detours: Vec<(usize, f64)> = finished.reserves.iter().filter_map(|e| e.detour).collect();
+    for r in 0..finished.reserves.len() {
+        let entry = finished.reserves[r].clone();
+        let Some(stage) = entry.node else { continue };
+        let Some(release) = rank(&entry.release) else { continue };
+        let own = own_branch(&finished.trunk, bundle, entry.port);
+        let mut trunk = finished.trunk.clone();
+        trunk.nodes[stage].reserve = false;
+        let allowed = |t: &Trunk, k: &Knob| {
+            free.get(knob_node(k)).copied().unwrap_or(true)
+                && match k {
+                    Knob::Resize { node, from, to } if *node == stage => rank(from) < rank(to) && rank(to).is_some_and(|k| k <= release),
+                    Knob::Resize { node, .. } if t.nodes[*node].reserve => false,
+                    Knob::Resize { node, to, .. } => fits(bundle, t, *node, to),
+                    _ => true,
+                }
+        };
+        let absorbed = |rise: f64, ratio: f64| -> Result<bool> {
+            let mut corrections = Corrections::new();
+            for (s, slot) in settings.slots.iter().enumerate() {
+                let corner = &bundle.corners[slot.corner];
+                let at = if corner.role == crate::json::Role::Fast { rise / ratio } else { rise };
+                let scale = if slot.view == View::Early { corner.derate_early / corner.derate_late } else { 1.0 };
+                corrections.insert((entry.port, s), at * scale);
+            }
+            let mut trial = trunk.clone();
+            absorb(&mut trial, bundle, settings, router, &own, &finished.targets, &corrections, &detours, &[(stage, entry.release.clone())], &allowed)
+        };
+        // every rise up to the figure is taken up, not just the figure, so
+        // the rises are tried from the least upwards in steps of
+        // ABSORB_STEP_PS
+        let mut low = 0.0;
+        while low < 3.0 * RESERVE_RISE_PS {
+            let next = low + ABSORB_STEP_PS;
+            if !(absorbed(next, RISE_RATIOS.0)? && absorbed(next, RISE_RATIOS.1)?) {
+                break;
+            }
+            low = next;
+        }
+        if low == 0.0 {
+            continue;
+        }
+        for corner in &bundle.corners {
+            let rise = if corner.role == crate::json::Role::Fast { low / RISE_RATIOS.0 } else { low };
+            finished.reserves[r].absorbs_ps.insert(corner.name.clone(), rise);
+        }
+    }
+    Ok(())
 }
 
 pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
@@ -276,17 +496,9 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
             }
         }
     }
-    let registers = build::feeding(&trunk, bundle, &[SinkKind::Register]);
     let ported = build::feeding(&trunk, bundle, &[SinkKind::Partition, SinkKind::Logic]);
     let ported_names: HashSet<String> = (0..trunk.nodes.len()).filter(|&n| ported[n]).map(|n| trunk.nodes[n].name.clone()).collect();
-    let open: Vec<bool> = (0..trunk.nodes.len())
-        .map(|n| !registers[n] || (!ported[n] && trunk.nodes[n].parent.is_some_and(|p| ported[p])))
-        .collect();
-    // an element also changes the net that drives its node, so that net may
-    // time no register other than through the node itself
-    let free: Vec<bool> = (0..trunk.nodes.len())
-        .map(|n| open[n] && trunk.driver_of(n).is_none_or(|d| trunk.net_nodes(d).into_iter().all(|m| m == n || !registers[m])))
-        .collect();
+    let free = register_free(&trunk, bundle);
     let free_of_registers = |n: usize| n >= free.len() || free[n];
     let within_release = |t: &Trunk, k: &Knob| match k {
         Knob::Resize { node, from, to } => match (release.get(node), t.nodes[*node].reserve) {
@@ -296,65 +508,28 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         },
         _ => true,
     };
+    let allowed = |t: &Trunk, k: &Knob| {
+        free_of_registers(knob_node(k)) && within_release(t, k) && !matches!(k, Knob::Resize { node, to, .. } if !fits(bundle, t, *node, to))
+    };
+    let detours: Vec<(usize, f64)> = reserves.iter().filter_map(|e| e.detour).collect();
 
     // absorb inside the changed branches with the targets held
     build::measure_drawable(&mut trunk, bundle, &router, |c, a, b| builder.path_wire(c, a, b));
     let before = trunk.clone();
-    let mut no_wire = HashSet::new();
-    let allowed_own = |t: &Trunk, k: &Knob| {
-        own.contains(&knob_node(k))
-            && free_of_registers(knob_node(k))
-            && within_release(t, k)
-            && !matches!(k, Knob::Resize { node, to, .. } if !fits(bundle, t, *node, to))
-    };
     let mut result = build::Balance::default();
     let mut retargeted = false;
-    if !changed.is_empty() {
+    let releases: Vec<(usize, String)> = reserves
+        .iter()
+        .filter_map(|e| e.node.filter(|n| own.contains(n)).map(|n| (n, e.release.clone())))
+        .collect();
+    if !changed.is_empty() && !absorb(&mut trunk, bundle, &settings, &router, &own, &held, &Corrections::new(), &detours, &releases, &allowed)? {
+        // the change exceeds what the branches hold, so the targets move
+        retargeted = true;
+        trunk = before.clone();
+        let mut no_wire = HashSet::new();
         for _ in 0..3 {
-            result = build::balance_round(
-                &mut trunk,
-                bundle,
-                &settings,
-                0.9 * window,
-                Some(&held),
-                &Corrections::new(),
-                false,
-                &no_wire,
-                &allowed_own,
-            )?;
+            result = build::balance_round(&mut trunk, bundle, &settings, 0.9 * window, None, &Corrections::new(), false, &no_wire, &allowed)?;
             build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
-        }
-        // the program aims inside 0.9 of the window, and the held targets
-        // stand when every port is inside the window itself
-        let after = build::evaluate_all(&trunk, bundle, &settings.slots)?;
-        let outside = settings.slots.iter().enumerate().any(|(s, slot)| {
-            let Some(&target) = held.get(&(slot.corner, slot.view)) else { return false };
-            after[s].port.iter().flatten().any(|a| (a - target).abs() > window + 1e-6)
-        });
-        if outside {
-            // the change exceeds what the branches hold, so the targets move
-            retargeted = true;
-            trunk = before.clone();
-            no_wire.clear();
-            let allowed_all = |t: &Trunk, k: &Knob| {
-                free_of_registers(knob_node(k))
-                    && within_release(t, k)
-                    && !matches!(k, Knob::Resize { node, to, .. } if !fits(bundle, t, *node, to))
-            };
-            for _ in 0..3 {
-                result = build::balance_round(
-                    &mut trunk,
-                    bundle,
-                    &settings,
-                    0.9 * window,
-                    None,
-                    &Corrections::new(),
-                    false,
-                    &no_wire,
-                    &allowed_all,
-                )?;
-                build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
-            }
         }
     }
     let targets = if result.targets.is_empty() { held.clone() } else { result.targets.clone() };
@@ -398,11 +573,13 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
             released.push(format!("{} at {} taken up to {}", trunk.nodes[entry.port].name, trunk.nodes[stage].name, trunk.nodes[stage].master));
         }
     }
-    let reserves = refine::reserves_of(&trunk, tree);
+    let mut reserves = refine::reserves_of(&trunk, tree);
+    build::time_reserve_detours(&trunk, bundle, &settings, &router, &mut reserves)?;
+    let changed_reserves: Vec<usize> = reserves.iter().filter(|e| e.node.is_some_and(|n| own.contains(&n))).map(|e| e.port).collect();
 
     let timings = build::evaluate_all(&trunk, bundle, &settings.slots)?;
     let (guides, occupancy_errors) = build::net_guides(&trunk, bundle, &router);
-    let finished = Finished {
+    let mut finished = Finished {
         trunk,
         timings,
         targets,
@@ -415,6 +592,13 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         attempts: Vec::new(),
         overloaded: Vec::new(),
     };
+    // a reserve that took up part of a change is timed again for what it has left
+    if !changed_reserves.is_empty() || retargeted {
+        for entry in finished.reserves.iter_mut() {
+            entry.absorbs_ps.clear();
+        }
+        reserve_absorbs(&mut finished, bundle, &settings, &router)?;
+    }
     let own_names: HashSet<String> = own.iter().map(|&n| finished.trunk.nodes[n].name.clone()).collect();
     let mut output = build::write_outputs(bundle, options, &finished, "eco", Some(tree))?;
     output.tree.register_reference = tree.register_reference.clone();

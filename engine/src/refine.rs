@@ -190,6 +190,7 @@ pub fn reserves_of(trunk: &Trunk, tree: &Tree) -> Vec<build::ReserveEntry> {
             if trunk.nodes[stage].master != master || trunk.nodes[stage].parent.is_none() {
                 return None;
             }
+            let detour = r.detour_edge.as_deref().and_then(find).map(|n| (n, r.detour_um));
             Some(build::ReserveEntry {
                 port,
                 node: Some(stage),
@@ -197,6 +198,9 @@ pub fn reserves_of(trunk: &Trunk, tree: &Tree) -> Vec<build::ReserveEntry> {
                 release: r.release_master.clone(),
                 delay_ps: r.delay_ps.clone(),
                 reason: String::new(),
+                detour,
+                detour_ps: r.detour_ps.clone(),
+                absorbs_ps: r.absorbs_ps.clone(),
             })
         })
         .collect()
@@ -1096,9 +1100,12 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
     let clear_of_registers = |t: &Trunk, node: usize| {
         clear(node) && t.driver_of(node).is_some_and(|d| t.net_nodes(d).into_iter().all(clear))
     };
+    // a reserve's detour is held like its stage, for eco alone to give back
+    let detours: HashSet<usize> = reserves_of(&trunk, tree).iter().filter_map(|e| e.detour.map(|(n, _)| n)).collect();
+    let may_pad = |t: &Trunk, node: usize| clear_of_registers(t, node) && !detours.contains(&node);
     let allowed = |t: &Trunk, k: &Knob| match k {
         Knob::Resize { node, to, .. } => clear_of_registers(t, *node) && fits(bundle, t, *node, to),
-        Knob::Wire { node, .. } => clear_of_registers(t, *node),
+        Knob::Wire { node, .. } => may_pad(t, *node),
         Knob::Load { .. } => false,
     };
     let ports: Vec<usize> = (0..trunk.nodes.len()).filter(|&n| before.iter().any(|t| t.port[n].is_some())).collect();
@@ -1131,7 +1138,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
         for n in 0..trunk.nodes.len() {
             let Some(parent) = trunk.nodes[n].parent else { continue };
             let node = &trunk.nodes[n];
-            if node.kept || node.path.len() < 2 || !clear_of_registers(&trunk, n) {
+            if node.kept || node.path.len() < 2 || !may_pad(&trunk, n) {
                 continue;
             }
             let (Some(&first), Some(&last)) = (node.path.first(), node.path.last()) else { continue };
@@ -1161,7 +1168,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, measured_path: &Path, options: &Options
     // as add to it: a branch or a clock mux leg that measures late in one
     // mode then gives back what that mode needs, where taking the whole
     // hairpin out would make it early.
-    let drawn = replan_drawn(&mut trunk, bundle, &router, &clear_of_registers, wire_of);
+    let drawn = replan_drawn(&mut trunk, bundle, &router, &may_pad, wire_of);
 
     // the padding is planned at the measured timing and solved again at
     // each round's own, then drawn, and what the drawing moved is corrected

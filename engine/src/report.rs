@@ -106,6 +106,17 @@ pub struct ReserveResult {
     pub delay_ps: BTreeMap<String, f64>,
     #[serde(default, skip_serializing_if = "String::is_empty")]
     pub reason: String,
+    /// the node whose edge holds the reserve's detour, its length and its
+    /// delay per corner
+    #[serde(default, skip_serializing_if = "Option::is_none")]
+    pub detour_edge: Option<String>,
+    #[serde(default)]
+    pub detour_um: f64,
+    #[serde(default, skip_serializing_if = "BTreeMap::is_empty")]
+    pub detour_ps: BTreeMap<String, f64>,
+    /// corner -> largest rise that eco takes up with the targets held, ps
+    #[serde(default, skip_serializing_if = "BTreeMap::is_empty")]
+    pub absorbs_ps: BTreeMap<String, f64>,
 }
 
 #[derive(Clone, Copy, Debug, Default, PartialEq, Serialize, Deserialize)]

@@ -89,6 +89,22 @@ pub struct Reserve {
     pub release_master: String,
     /// removable delay per corner, ps
     pub delay_ps: BTreeMap<String, f64>,
+    /// removable padding wire held beside the stage: the node whose edge
+    /// carries it, its length and its delay per corner
+    #[serde(default, skip_serializing_if = "Option::is_none")]
+    pub detour_edge: Option<String>,
+    #[serde(default, skip_serializing_if = "is_zero")]
+    pub detour_um: f64,
+    #[serde(default, skip_serializing_if = "BTreeMap::is_empty")]
+    pub detour_ps: BTreeMap<String, f64>,
+    /// largest rise of the port's latency that eco takes up with the
+    /// targets held, per corner, ps
+    #[serde(default, skip_serializing_if = "BTreeMap::is_empty")]
+    pub absorbs_ps: BTreeMap<String, f64>,
+}
+
+fn is_zero(value: &f64) -> bool {
+    *value == 0.0
 }
 
 /// The build's mean register arrival in one mode, corner and view, held
