@@ -140,15 +140,15 @@ fn register_free(trunk: &Trunk, bundle: &Bundle) -> Vec<bool> {
         .collect()
 }
 
-/// Whether every port, its correction added, stands inside its window
-/// around the held target of its corner and view.
-fn inside(trunk: &Trunk, bundle: &Bundle, settings: &Settings, held: &HashMap<(usize, View), f64>, corrections: &Corrections) -> Result<bool> {
+/// Whether every port but the pending ones, its correction added, stands
+/// inside its window around the held target of its corner and view.
+fn inside(trunk: &Trunk, bundle: &Bundle, settings: &Settings, held: &HashMap<(usize, View), f64>, corrections: &Corrections, pending: &HashSet<usize>) -> Result<bool> {
     let window = 0.5 * settings.bound_ps;
     let after = build::evaluate_all(trunk, bundle, &settings.slots)?;
     Ok(settings.slots.iter().enumerate().all(|(s, slot)| {
         let Some(&target) = held.get(&(slot.corner, slot.view)) else { return true };
         after[s].port.iter().enumerate().all(|(n, a)| {
-            a.is_none_or(|a| (a + corrections.get(&(n, s)).copied().unwrap_or(0.0) - target).abs() <= window + 1e-6)
+            pending.contains(&n) || a.is_none_or(|a| (a + corrections.get(&(n, s)).copied().unwrap_or(0.0) - target).abs() <= window + 1e-6)
         })
     }))
 }
@@ -169,6 +169,7 @@ pub fn absorb(
     corrections: &Corrections,
     detours: &[(usize, f64)],
     releases: &[(usize, String)],
+    pending: &HashSet<usize>,
     allowed: &dyn Fn(&Trunk, &Knob) -> bool,
 ) -> Result<bool> {
     let builder = Builder { bundle, router, settings, trunk: Trunk::default(), counter: 0 };
@@ -181,6 +182,7 @@ pub fn absorb(
         own.contains(&knob_node(k)) && allowed(t, k) && (!matches!(k, Knob::Wire { .. }) || private_net(t, knob_node(k)))
     };
     let given_back: Vec<(usize, f64)> = detours.iter().copied().filter(|(n, _)| own.contains(n)).collect();
+    let mut starts = vec![trunk.clone()];
     for attempt in 0..2 {
         if attempt == 1 && given_back.is_empty() {
             break;
@@ -198,24 +200,26 @@ pub fn absorb(
             build::balance_program(&mut trial, bundle, settings, 0.9 * window, Some(held), corrections, false, attempt == 1 && round == 0, &no_wire, &in_own)?;
             build::realize_detours(&mut trial, bundle, router, &mut no_wire, wire_of);
         }
-        if inside(&trial, bundle, settings, held, corrections)? {
+        if inside(&trial, bundle, settings, held, corrections, pending)? {
             *trunk = trial;
             return Ok(true);
         }
+        starts.push(trial);
     }
 
-    // A hairpin comes in whole gcells, so a plan between two of them is
-    // drawn short or not at all. Last, every length that the branch's own
-    // edges take is tried as drawn, with the reserve stages released and
-    // kept, and the least change that holds every port is taken.
+    // A hairpin comes in whole gcells and a size in whole steps, so the
+    // program's plan is drawn a little off. Last, from the trunk as it came
+    // and from each attempt, single moves are taken while one brings the
+    // ports nearer their windows: a size step of a buffer of the branch,
+    // every length that a hairpin on one of its own edges takes as drawn,
+    // and a reserve stage released or kept.
     let mut edges: Vec<usize> = own
         .iter()
         .copied()
         .filter(|&n| trunk.nodes[n].parent.is_some() && !trunk.nodes[n].kept && trunk.nodes[n].path.len() >= 2 && private_net(trunk, n))
         .collect();
     edges.sort();
-    edges.truncate(MOST_DRAWN_EDGES);
-    let mut options: Vec<Vec<(f64, Vec<crate::route::Gcell>, Vec<(String, f64)>)>> = Vec::new();
+    let mut drawn: Vec<(usize, Vec<(Vec<crate::route::Gcell>, Vec<(String, f64)>)>)> = Vec::new();
     for &n in &edges {
         let straight = build::straightened(trunk, bundle, router, n, &wire_of);
         let parent = trunk.nodes[n].parent.expect("an edge has a parent");
@@ -224,64 +228,96 @@ pub fn absorb(
         let to = crate::dme::pin_point_of(bundle, &straight, n, false);
         let now = trunk.nodes[n].wire_um();
         let base = straight.nodes[n].wire_um();
-        let mut list: Vec<(f64, Vec<crate::route::Gcell>, Vec<(String, f64)>)> = vec![(now, trunk.nodes[n].path.clone(), trunk.nodes[n].wire.clone())];
+        let mut lengths: Vec<f64> = vec![now];
+        let mut list = vec![(trunk.nodes[n].path.clone(), trunk.nodes[n].wire.clone())];
         let mut extra = 0.0;
         while extra <= now - base + 40.0 {
             let mut path = straight.nodes[n].path.clone();
             let added = if extra > 0.0 { router.add_detour(&mut path, extra, &avoid) } else { 0.0 };
             let wire = wire_of(&path, from, to);
             let um: f64 = wire.iter().map(|(_, l)| l).sum();
-            if (extra == 0.0 || added > 0.0) && list.iter().all(|(l, _, _)| (l - um).abs() > 1.0) {
-                list.push((um, path, wire));
+            if (extra == 0.0 || added > 0.0) && lengths.iter().all(|l| (l - um).abs() > 1.0) {
+                lengths.push(um);
+                list.push((path, wire));
             }
             extra += 0.5 * router.step_um(true).min(router.step_um(false));
         }
-        options.push(list);
+        drawn.push((n, list));
     }
-    let count: usize = options.iter().map(|o| o.len()).product::<usize>();
-    let mut best: Option<((usize, f64), Trunk)> = None;
-    for released in [false, true] {
-        if released && releases.is_empty() {
-            continue;
-        }
-        for index in 0..count {
-            let mut trial = trunk.clone();
-            if released {
-                for (stage, master) in releases {
-                    trial.nodes[*stage].master = master.clone();
+    let buffers: Vec<usize> = own.iter().copied().filter(|&n| trunk.nodes[n].kind == Kind::Buffer).collect();
+    let window = 0.5 * settings.bound_ps;
+    let excess = |t: &Trunk| -> Result<f64> {
+        let after = build::evaluate_all(t, bundle, &settings.slots)?;
+        let mut sum = 0.0;
+        for (s, slot) in settings.slots.iter().enumerate() {
+            let Some(&target) = held.get(&(slot.corner, slot.view)) else { continue };
+            for (n, a) in after[s].port.iter().enumerate() {
+                if let (Some(a), false) = (a, pending.contains(&n)) {
+                    sum += ((a + corrections.get(&(n, s)).copied().unwrap_or(0.0) - target).abs() - window).max(0.0);
                 }
             }
-            let mut rest = index;
-            let mut moved = 0.0;
-            for (e, &n) in edges.iter().enumerate() {
-                let (um, path, wire) = &options[e][rest % options[e].len()];
-                rest /= options[e].len();
-                moved += (um - trunk.nodes[n].wire_um()).abs();
-                trial.nodes[n].path = path.clone();
-                trial.nodes[n].wire = wire.clone();
-                trial.nodes[n].detour_um = 0.0;
+        }
+        Ok(sum)
+    };
+    for start in starts {
+        let mut current = start;
+        let mut worst = excess(&current)?;
+        for _ in 0..MOST_POLISH_MOVES {
+            if worst <= 1e-9 {
+                break;
             }
-            let score = (released as usize, moved);
-            if best.as_ref().is_some_and(|(b, _)| *b <= score) {
-                continue;
+            let mut moves: Vec<Trunk> = Vec::new();
+            for &n in &buffers {
+                let Some(k) = settings.buffers.iter().position(|b| *b == current.nodes[n].master) else { continue };
+                for to in [k.checked_sub(1), Some(k + 1)].into_iter().flatten().filter(|&to| to < settings.buffers.len()) {
+                    let knob = Knob::Resize { node: n, from: current.nodes[n].master.clone(), to: settings.buffers[to].clone() };
+                    if allowed(&current, &knob) {
+                        let mut moved = current.clone();
+                        moved.nodes[n].master = settings.buffers[to].clone();
+                        moves.push(moved);
+                    }
+                }
             }
-            if inside(&trial, bundle, settings, held, corrections)? {
-                best = Some((score, trial));
+            for (stage, master) in releases {
+                if current.nodes[*stage].master != *master {
+                    let mut moved = current.clone();
+                    moved.nodes[*stage].master = master.clone();
+                    moves.push(moved);
+                }
             }
+            for (n, list) in &drawn {
+                for (path, wire) in list {
+                    if current.nodes[*n].path != *path {
+                        let mut moved = current.clone();
+                        moved.nodes[*n].path = path.clone();
+                        moved.nodes[*n].wire = wire.clone();
+                        moved.nodes[*n].detour_um = 0.0;
+                        moves.push(moved);
+                    }
+                }
+            }
+            let mut best: Option<(f64, Trunk)> = None;
+            for moved in moves {
+                let e = excess(&moved)?;
+                if e < worst - 1e-6 && best.as_ref().is_none_or(|(b, _)| e < *b) {
+                    best = Some((e, moved));
+                }
+            }
+            let Some((e, moved)) = best else { break };
+            worst = e;
+            current = moved;
+        }
+        if worst <= 1e-9 && inside(&current, bundle, settings, held, corrections, pending)? {
+            *trunk = current;
+            return Ok(true);
         }
     }
-    match best {
-        Some((_, found)) => {
-            *trunk = found;
-            Ok(true)
-        }
-        None => Ok(false),
-    }
+    Ok(false)
 }
 
-/// Most of a changed branch's own edges whose drawn lengths eco tries
-/// together.
-const MOST_DRAWN_EDGES: usize = 2;
+/// Most single moves eco takes to bring a changed branch's ports into
+/// their windows once the program's plan is drawn.
+const MOST_POLISH_MOVES: usize = 12;
 
 const ABSORB_STEP_PS: f64 = 0.5;
 
@@ -319,7 +355,7 @@ pub fn reserve_absorbs(finished: &mut Finished, bundle: &Bundle, settings: &Sett
                 corrections.insert((entry.port, s), at * scale);
             }
             let mut trial = trunk.clone();
-            absorb(&mut trial, bundle, settings, router, &own, &finished.targets, &corrections, &detours, &[(stage, entry.release.clone())], &allowed)
+            absorb(&mut trial, bundle, settings, router, &own, &finished.targets, &corrections, &detours, &[(stage, entry.release.clone())], &HashSet::new(), &allowed)
         };
         // every rise up to the figure is taken up, not just the figure, so
         // the rises are tried from the least upwards in steps of
@@ -518,11 +554,46 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
     let before = trunk.clone();
     let mut result = build::Balance::default();
     let mut retargeted = false;
-    let releases: Vec<(usize, String)> = reserves
-        .iter()
-        .filter_map(|e| e.node.filter(|n| own.contains(n)).map(|n| (n, e.release.clone())))
-        .collect();
-    if !changed.is_empty() && !absorb(&mut trunk, bundle, &settings, &router, &own, &held, &Corrections::new(), &detours, &releases, &allowed)? {
+    // All changed branches at once, else each in turn in either order. The
+    // ports still to come are corrected to their targets meanwhile, so that
+    // the program does not spend the branch at hand on their spread.
+    let mut order: Vec<usize> = changed.iter().copied().collect();
+    order.sort();
+    let releases_in = |branch: &HashSet<usize>| -> Vec<(usize, String)> {
+        reserves.iter().filter_map(|e| e.node.filter(|n| branch.contains(n)).map(|n| (n, e.release.clone()))).collect()
+    };
+    let mut absorbed = order.is_empty()
+        || absorb(&mut trunk, bundle, &settings, &router, &own, &held, &Corrections::new(), &detours, &releases_in(&own), &HashSet::new(), &allowed)?;
+    for reverse in [false, true] {
+        if absorbed || order.len() < 2 {
+            break;
+        }
+        let mut trial = before.clone();
+        let sequence: Vec<usize> = if reverse { order.iter().rev().copied().collect() } else { order.clone() };
+        absorbed = true;
+        for (k, &port) in sequence.iter().enumerate() {
+            let branch = own_branch(&trial, bundle, port);
+            let pending: HashSet<usize> = sequence[k + 1..].iter().copied().collect();
+            let now = build::evaluate_all(&trial, bundle, &settings.slots)?;
+            let mut aside = Corrections::new();
+            for (s, slot) in settings.slots.iter().enumerate() {
+                let Some(&target) = held.get(&(slot.corner, slot.view)) else { continue };
+                for &q in &pending {
+                    if let Some(a) = now[s].port[q] {
+                        aside.insert((q, s), target - a);
+                    }
+                }
+            }
+            if !absorb(&mut trial, bundle, &settings, &router, &branch, &held, &aside, &detours, &releases_in(&branch), &pending, &allowed)? {
+                absorbed = false;
+                break;
+            }
+        }
+        if absorbed {
+            trunk = trial;
+        }
+    }
+    if !absorbed {
         // the change exceeds what the branches hold, so the targets move
         retargeted = true;
         trunk = before.clone();

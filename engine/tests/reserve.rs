@@ -377,3 +377,143 @@ fn refine_keeps_the_reserve_stage_at_its_reserve_master_and_reports_it() {
     }
     assert!(problems.is_empty(), "{}", problems.join("\n"));
 }
+
+/// Builds the three-port case into `built`, writes the trunk into its
+/// bundle as the export would see it, and gives the stream mux's reserve.
+fn three_ports_built(name: &str) -> (Case, Tree, Report, ReserveResult) {
+    let case = common::three_port_case(name);
+    let (tree, report) = build_files(&case, "built", &[]);
+    let reserve = report.reserves.iter().find(|r| r.node.is_some() && r.detour_edge.is_some()).cloned().expect("the case holds a reserve with a detour");
+    common::apply(&case, &std::fs::read_to_string(case.path("built/changes.txt")).unwrap());
+    (case, tree, report, reserve)
+}
+
+fn master_of(port: &str, bundle: &Bundle) -> String {
+    bundle.sinks.iter().find(|s| s.name() == port).map(|s| s.master.clone()).unwrap_or_default()
+}
+
+#[test]
+fn reserve_gives_its_detour_and_the_rise_it_absorbs_at_every_corner() {
+    let (case, tree, report, reserve) = three_ports_built("detour");
+    let bundle = case.load().unwrap();
+    let problems = reserve_problems(&bundle, &tree, &report, &build_text(&case, "built"));
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+
+    // the detour lies on the edge from the reserve stage to its port
+    assert_eq!(reserve.detour_edge.as_deref(), Some(reserve.port.as_str()));
+    assert_eq!(driver(&tree, &reserve.port).map(|d| d.name.clone()), reserve.node);
+    assert!(reserve.detour_um >= 1.0, "{}", reserve.detour_um);
+    let mut expected = corners(&bundle);
+    expected.sort();
+    for figures in [&reserve.detour_ps, &reserve.absorbs_ps] {
+        assert_eq!(figures.keys().cloned().collect::<Vec<_>>(), expected, "{figures:?}");
+        assert!(figures.values().all(|v| *v > 0.0), "{figures:?}");
+    }
+    // the FF figure is the SS rise at the low end of the ratio range
+    assert!((reserve.absorbs_ps["slow"] / reserve.absorbs_ps["fast"] - 1.6).abs() < 1e-6, "{:?}", reserve.absorbs_ps);
+
+    // the tree file holds the same, and the text gives both lines
+    let held = tree.reserves.iter().find(|r| r.port == reserve.port).expect("the tree file holds the reserve");
+    assert_eq!((&held.detour_edge, held.detour_um, &held.detour_ps, &held.absorbs_ps), (&reserve.detour_edge, reserve.detour_um, &reserve.detour_ps, &reserve.absorbs_ps));
+    let text = build_text(&case, "built");
+    assert!(text.lines().any(|l| l.starts_with(&format!("reserve {} detour {:.1} um on the edge to {}", reserve.port, reserve.detour_um, reserve.port))), "{text}");
+    assert!(text.lines().any(|l| l.starts_with(&format!("reserve {} absorbs a rise of ", reserve.port))), "{text}");
+}
+
+/// Eco on the three-port case with the reserve's port master raised by
+/// `slow` and `fast` ps, and the nodes that serve that port alone.
+fn eco_on_rise(name: &str, rise: impl Fn(&ReserveResult) -> (f64, f64)) -> (Case, Tree, ReserveResult, (i32, Tree, Report, ChangeList), std::collections::BTreeSet<String>) {
+    let (case, tree, _, reserve) = three_ports_built(name);
+    let bundle = case.load().unwrap();
+    let own = common::own_nodes(&bundle, &tree, &[reserve.port.as_str()]);
+    let (slow, fast) = rise(&reserve);
+    raise_latency(&case, &master_of(&reserve.port, &bundle), slow, fast);
+    let result = eco(&case, "eco");
+    (case, tree, reserve, result, own)
+}
+
+#[test]
+fn reserve_absorbs_the_stated_rise_at_both_ratio_ends() {
+    for ratio in [1.6, 1.8] {
+        let (case, old, reserve, (code, new, report, changes), own) = eco_on_rise(&format!("stated-{ratio}"), |_| (15.0, 15.0 / ratio));
+        assert!(reserve.absorbs_ps["slow"] >= 15.0 && reserve.absorbs_ps["fast"] >= 15.0 / 1.6, "{:?}", reserve.absorbs_ps);
+        let held = report.checks.iter().find(|c| c.name == "targets held").expect("a targets held check");
+        assert!(held.pass, "{ratio}: {}", held.detail);
+        assert_eq!(new.targets, old.targets);
+        assert!(report.out_of_bound.is_empty(), "{:?}", report.out_of_bound);
+        assert_eq!(code, 0);
+
+        let bundle = case.load().unwrap();
+        let problems = common::unchanged_branch_problems(&bundle, &old, &new, &own);
+        assert!(problems.is_empty(), "{ratio}: {}", problems.join("\n"));
+        for change in &changes.changes {
+            let named = match change {
+                Change::Cell { name, .. } | Change::Resize { name, .. } | Change::Remove(name) => name,
+                _ => continue,
+            };
+            assert!(own.contains(named), "{ratio}: {change:?} is outside the branch of {}", reserve.port);
+        }
+    }
+}
+
+#[test]
+fn eco_moves_the_targets_for_a_rise_beyond_what_the_reserve_absorbs_and_names_each_touched_branch() {
+    let (case, old, reserve, (_, new, report, _), own) = eco_on_rise("beyond", |r| {
+        let fast = r.absorbs_ps["fast"] + 3.0;
+        (1.6 * fast, fast)
+    });
+    let held = report.checks.iter().find(|c| c.name == "targets held").expect("a targets held check");
+    assert!(!held.pass, "a rise 3 ps past the reserve at FF held the targets: {}", held.detail);
+    assert_ne!(new.targets, old.targets);
+
+    // every unchanged branch that changed is named with why, and no other
+    let bundle = case.load().unwrap();
+    let touched: Vec<String> = common::unchanged_branch_problems(&bundle, &old, &new, &own)
+        .into_iter()
+        .map(|p| p.split(|c| c == ':' || c == ' ').next().unwrap_or_default().to_string())
+        .collect();
+    let listed = held.detail.split("unchanged branches touched: ").nth(1).unwrap_or_default().split("; ").next().unwrap_or_default();
+    let named: Vec<String> = if listed == "none" {
+        Vec::new()
+    } else {
+        listed.split(", ").map(|entry| entry.split(" (").next().unwrap_or_default().to_string()).collect()
+    };
+    for node in &touched {
+        assert!(named.contains(node), "{node} changed and is not named: {}", held.detail);
+    }
+    for entry in listed.split(", ").filter(|_| listed != "none") {
+        assert!(entry.ends_with(')') && entry.contains(" ("), "{entry:?} gives no reason");
+    }
+    for node in &named {
+        assert!(touched.contains(node), "{node} is named but kept: {}", held.detail);
+    }
+    assert!(!named.is_empty(), "the targets moved and no unchanged branch was touched: {}", held.detail);
+    assert!(named.iter().all(|n| !own.contains(n)), "{named:?} lie in the changed branch");
+}
+
+#[test]
+fn refine_keeps_the_reserve_detour() {
+    // the reserve's own port measures late, where refine would first take
+    // out the padding drawn on its branch
+    let (case, tree, built, reserve) = three_ports_built("refine-detour");
+    let mut scenarios = Vec::new();
+    for s in &built.scenarios {
+        let error = if s.corner == "slow" { 25.0 } else { 15.0 };
+        let ports: Vec<serde_json::Value> = s
+            .ports
+            .iter()
+            .map(|p| serde_json::json!({"inst": p.inst, "pin": p.pin, "arrival_ps": p.arrival_ps + if format!("{}/{}", p.inst, p.pin) == reserve.port { error } else { 0.0 }}))
+            .collect();
+        scenarios.push(serde_json::json!({"mode": s.mode, "corner": s.corner, "ports": ports}));
+    }
+    let measured = serde_json::json!({"format": "calamansi-measure 1", "design": "chip", "scenarios": scenarios});
+    std::fs::write(case.path("measured.json"), measured.to_string()).unwrap();
+    let run = case.run(&["refine", "--bundle", "bundle", "--tree", "built/tree.json", "--measured", "measured.json", "--out", "refined"]);
+    assert!(matches!(run.status.code(), Some(0) | Some(1)), "{}", String::from_utf8_lossy(&run.stderr));
+    let refined = Tree::read(&case.path("refined/tree.json")).unwrap();
+    assert_eq!(refined.reserves, tree.reserves);
+    let edge = |t: &Tree| t.edges.iter().find(|e| e.to == reserve.port).map(|e| (e.net.clone(), e.length_dbu, e.path.clone(), e.guides.clone()));
+    assert_eq!(edge(&refined), edge(&tree), "the detour's edge moved");
+    let changes = std::fs::read_to_string(case.path("refined/changes.txt")).unwrap();
+    assert!(ChangeList::parse(&changes, "changes.txt").unwrap().changes.len() > 1, "refine changed nothing, so the case does not test the hold: {changes}");
+}

@@ -298,6 +298,65 @@ fn eco_absorbs_a_raised_latency_and_a_moved_port_and_keeps_the_unchanged_branch(
     assert!(names.contains(&"u_dmux/clk".to_string()));
 }
 
+// The tile's neighbour of the case above holds no reserve, so the test
+// beside it has the stream mux hold one, with its detour, and set the
+// targets: its latency rises by the stated 15 ps at SS and 9.4 ps at FF,
+// and the tile's port moves.
+#[test]
+fn eco_absorbs_a_reserved_rise_and_a_moved_port_and_keeps_the_unchanged_branch() {
+    let base = common::three_port_case("reserved-base");
+    let bundle = base.load().unwrap();
+    let first = build::run(&bundle, &Options::default()).unwrap();
+    let old = first.tree.clone();
+    let reserve = first.report.reserves.iter().find(|r| r.port == "u_dmux/clk" && r.node.is_some()).cloned().expect("the stream mux holds a reserve");
+    assert!(reserve.absorbs_ps["slow"] >= 15.0 && reserve.absorbs_ps["fast"] >= 15.0 / 1.6, "{:?}", reserve.absorbs_ps);
+
+    let dropped = common::three_port_case("reserved-drop");
+    common::raise_latency(&dropped, "dmux", 15.0, 15.0 / 1.6);
+    dropped.replace("floorplan.def", "u_tile0 tile + FIXED ( 10000 70000 )", "u_tile0 tile + FIXED ( 16000 70000 )");
+    common::apply(&dropped, &first.changes.to_text());
+    let new_bundle = dropped.load().unwrap();
+    let output = eco::run(&new_bundle, &old, &Options::default()).unwrap();
+    let new = &output.tree;
+    let report = &output.report;
+    let held = report.checks.iter().find(|c| c.name == "targets held").expect("a targets-held check");
+    assert!(held.pass, "{}", held.detail);
+    for (corner, target) in &old.targets {
+        assert!(close(new.targets[corner], *target, 1e-6), "target {corner} moved");
+    }
+    for s in &report.scenarios {
+        assert!(s.skew_ps <= 0.4 * BOUND + 1e-6, "{} {}", s.corner, s.skew_ps);
+    }
+
+    // every node outside the two changed branches keeps cell, site, name,
+    // parent and the guides and route of its edge
+    let mut changed = common::own_nodes(&new_bundle, &old, &["u_dmux/clk"]);
+    changed.extend(common::own_nodes(&new_bundle, &old, &["u_tile0/clk"]));
+    let problems = common::unchanged_branch_problems(&new_bundle, &old, new, &changed);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+    let unchanged = own_branch(&old, "u_tile1/clk");
+    assert!(unchanged.len() >= 2, "{unchanged:?}");
+    for change in &output.changes.changes {
+        let named = match change {
+            Change::Cell { name, .. } | Change::Resize { name, .. } | Change::Remove(name) => name.clone(),
+            Change::Attach { inst, .. } | Change::Detach { inst, .. } => inst.clone(),
+            _ => continue,
+        };
+        assert!(!unchanged.contains(&named) && named != "u_tile1", "{change:?} touches the unchanged branch");
+    }
+
+    // counts as the two trees show them, and the moved port reached where it is
+    let cells = |t: &Tree| -> HashMap<String, (String, calamansi::geom::Point)> {
+        t.nodes.iter().filter(|n| n.kind == NodeKind::Buffer).map(|n| (n.name.clone(), (n.master.clone(), n.location))).collect()
+    };
+    let (before, after) = (cells(&old), cells(new));
+    let counts = &report.counts;
+    assert_eq!(counts.cells.kept, after.iter().filter(|(n, v)| before.get(*n) == Some(v)).count() as u32);
+    assert_eq!(counts.cells.kept + counts.cells.changed + counts.cells.removed, before.len() as u32);
+    let moved = new_bundle.sinks.iter().find(|s| s.inst == "u_tile0").unwrap().location;
+    assert_eq!(new.node("u_tile0/clk").unwrap().location, moved);
+}
+
 #[test]
 fn eco_command_writes_its_four_files() {
     let case = small("eco-command");

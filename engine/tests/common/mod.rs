@@ -165,6 +165,69 @@ pub fn small(name: &str) -> Case {
     case
 }
 
+/// Three ports on three masters: the tile, a second netlist of it placed
+/// FN, and the stream mux, which stands 60 um right of its place in the
+/// hand-made floorplan. Its last stage then sits far enough from its port
+/// that the edge between them takes the reserve's detour, and the stream
+/// mux sets the common targets.
+pub fn three_port_case(name: &str) -> Case {
+    let case = Case::new(name);
+    case.drop_instances(&["u_tile2", "u_reg0", "u_reg1"]);
+    let tile = case.read("lef/tile.lef").replace("MACRO tile", "MACRO tile_b").replace("END tile\n", "END tile_b\n");
+    case.write("lef/tile_b.lef", &tile);
+    case.edit_json("manifest.json", |m| m["files"]["lefs"].as_array_mut().unwrap().push("lef/tile_b.lef".into()));
+    case.edit_json("latency.json", |l| {
+        let copy = l["masters"]["tile"].clone();
+        l["masters"]["tile_b"] = copy;
+    });
+    case.replace("floorplan.def", "u_tile1 tile + FIXED", "u_tile1 tile_b + FIXED");
+    case.replace("floorplan.def", "u_dmux dmux + FIXED ( 10000 10000 )", "u_dmux dmux + FIXED ( 70000 10000 )");
+    case.edit_json("clock_network.json", |n| {
+        for s in n["sinks"].as_array_mut().unwrap() {
+            if s["inst"] == "u_tile1" {
+                s["master"] = "tile_b".into();
+            }
+        }
+    });
+    case
+}
+
+/// Nodes of the old tree outside `own` that lead to a partition port, and
+/// what of each the new tree changed: master, site, orientation, parent,
+/// or the net, guides and route of the edge above it.
+pub fn unchanged_branch_problems(bundle: &Bundle, old: &Tree, new: &Tree, own: &std::collections::BTreeSet<String>) -> Vec<String> {
+    let below = match ports_below(old, bundle, &[calamansi::json::SinkKind::Partition]) {
+        Ok(b) => b,
+        Err(e) => return vec![e],
+    };
+    let edge = |t: &Tree, name: &str| t.edges.iter().find(|e| e.to == name).map(|e| (e.net.clone(), e.guides.clone(), e.path.clone()));
+    let mut problems = Vec::new();
+    for node in old.nodes.iter().filter(|n| n.kind != NodeKind::Root && below.contains_key(&n.name) && !own.contains(&n.name)) {
+        let Some(now) = new.node(&node.name) else {
+            problems.push(format!("{} is gone", node.name));
+            continue;
+        };
+        if (&node.master, node.location, &node.orient, &node.parent) != (&now.master, now.location, &now.orient, &now.parent) {
+            problems.push(format!("{}: {} at {:?} under {:?} became {} at {:?} under {:?}", node.name, node.master, node.location, node.parent, now.master, now.location, now.parent));
+        }
+        if edge(old, &node.name) != edge(new, &node.name) {
+            problems.push(format!("{}: the edge above it changed", node.name));
+        }
+    }
+    problems
+}
+
+/// Nodes whose partition ports below are exactly `ports`.
+pub fn own_nodes(bundle: &Bundle, tree: &Tree, ports: &[&str]) -> std::collections::BTreeSet<String> {
+    let wanted: std::collections::BTreeSet<String> = ports.iter().map(|p| p.to_string()).collect();
+    ports_below(tree, bundle, &[calamansi::json::SinkKind::Partition])
+        .unwrap_or_default()
+        .into_iter()
+        .filter(|(_, below)| *below == wanted)
+        .map(|(name, _)| name)
+        .collect()
+}
+
 /// The small floorplan with the stream mux fed through a clock mux whose
 /// second input comes from a divide-by-two flop, as the coders are fed in
 /// the half mode.
