@@ -440,10 +440,13 @@ impl Trunk {
         let Some(net) = bundle.def.net(&node.net) else { return Ok(Vec::new()) };
         let library = &bundle.corners[corner].library;
         let mut out = Vec::new();
+        // once the trunk is applied, its own buffers sit on the cell's net
+        // and are timed as its children, not as side loads
+        let trunk_cells: std::collections::HashSet<&str> = self.nodes.iter().filter(|n| matches!(n.kind, Kind::Buffer | Kind::Leaf)).map(|n| n.name.as_str()).collect();
         for (inst, pin) in &net.connections {
             let own_output = *inst == logic.inst && *pin == logic.output;
             let clock_sink = bundle.sinks.iter().any(|s| s.inst == *inst && s.pin == *pin);
-            if own_output || clock_sink || inst == "PIN" {
+            if own_output || clock_sink || inst == "PIN" || trunk_cells.contains(inst.as_str()) {
                 continue;
             }
             let Some(component) = bundle.def.component(inst) else { continue };

@@ -144,7 +144,7 @@ fn register_free(trunk: &Trunk, bundle: &Bundle) -> Vec<bool> {
 /// inside its window around the held target of its corner and view.
 fn inside(trunk: &Trunk, bundle: &Bundle, settings: &Settings, held: &HashMap<(usize, View), f64>, corrections: &Corrections, pending: &HashSet<usize>) -> Result<bool> {
     let window = 0.5 * settings.bound_ps;
-    let after = build::evaluate_all(trunk, bundle, &settings.slots)?;
+    let after = build::evaluate_trunk(trunk, bundle, &settings.slots)?;
     Ok(settings.slots.iter().enumerate().all(|(s, slot)| {
         let Some(&target) = held.get(&(slot.corner, slot.view)) else { return true };
         after[s].port.iter().enumerate().all(|(n, a)| {
@@ -247,7 +247,7 @@ pub fn absorb(
     let buffers: Vec<usize> = own.iter().copied().filter(|&n| trunk.nodes[n].kind == Kind::Buffer).collect();
     let window = 0.5 * settings.bound_ps;
     let excess = |t: &Trunk| -> Result<f64> {
-        let after = build::evaluate_all(t, bundle, &settings.slots)?;
+        let after = build::evaluate_trunk(t, bundle, &settings.slots)?;
         let mut sum = 0.0;
         for (s, slot) in settings.slots.iter().enumerate() {
             let Some(&target) = held.get(&(slot.corner, slot.view)) else { continue };
@@ -319,7 +319,7 @@ pub fn absorb(
 /// their windows once the program's plan is drawn.
 const MOST_POLISH_MOVES: usize = 12;
 
-const ABSORB_STEP_PS: f64 = 0.5;
+const ABSORB_STEP_PS: f64 = 1.0;
 
 /// What each reserve of a finished build takes up: the largest rise of its
 /// port's latency at SS below which every rise, with the FF rise at either
@@ -357,19 +357,28 @@ pub fn reserve_absorbs(finished: &mut Finished, bundle: &Bundle, settings: &Sett
             let mut trial = trunk.clone();
             absorb(&mut trial, bundle, settings, router, &own, &finished.targets, &corrections, &detours, &[(stage, entry.release.clone())], &HashSet::new(), &allowed)
         };
-        // every rise up to the figure is taken up, not just the figure, so
-        // the rises are tried from the least upwards in steps of
-        // ABSORB_STEP_PS
+        // Every rise up to the stated one is tried in steps, since a small
+        // rise can fail where a larger one is taken up by the release.
+        // Past the stated rise the figure is only searched for.
+        let both = |rise: f64| -> Result<bool> { Ok(absorbed(rise, RISE_RATIOS.0)? && absorbed(rise, RISE_RATIOS.1)?) };
         let mut low = 0.0;
-        while low < 3.0 * RESERVE_RISE_PS {
-            let next = low + ABSORB_STEP_PS;
-            if !(absorbed(next, RISE_RATIOS.0)? && absorbed(next, RISE_RATIOS.1)?) {
+        while low < RESERVE_RISE_PS - 1e-9 {
+            let next = (low + ABSORB_STEP_PS).min(RESERVE_RISE_PS);
+            if !both(next)? {
                 break;
             }
             low = next;
         }
-        if low == 0.0 {
-            continue;
+        if low >= RESERVE_RISE_PS - 1e-9 {
+            let mut high = 3.0 * RESERVE_RISE_PS;
+            while high - low > ABSORB_STEP_PS {
+                let middle = 0.5 * (low + high);
+                if both(middle)? {
+                    low = middle;
+                } else {
+                    high = middle;
+                }
+            }
         }
         for corner in &bundle.corners {
             let rise = if corner.role == crate::json::Role::Fast { low / RISE_RATIOS.0 } else { low };
@@ -574,7 +583,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         for (k, &port) in sequence.iter().enumerate() {
             let branch = own_branch(&trial, bundle, port);
             let pending: HashSet<usize> = sequence[k + 1..].iter().copied().collect();
-            let now = build::evaluate_all(&trial, bundle, &settings.slots)?;
+            let now = build::evaluate_trunk(&trial, bundle, &settings.slots)?;
             let mut aside = Corrections::new();
             for (s, slot) in settings.slots.iter().enumerate() {
                 let Some(&target) = held.get(&(slot.corner, slot.view)) else { continue };

@@ -84,3 +84,25 @@ fn two_modes_keep_one_target_per_corner_and_equal_stage_counts() {
         assert!((tile.trunk_ps - other.trunk_ps).abs() < 1e-9, "{}: u_tile0 differs between modes", s.corner);
     }
 }
+
+// Once the trunk is applied, its buffers sit on the nets of the clock mux
+// and the divider. They are the cells' children in the tree and must not
+// load those nets a second time as side loads.
+#[test]
+fn eco_on_the_applied_two_mode_trunk_changes_nothing() {
+    let case = two_mode_case("two-modes-eco");
+    let bundle = case.load().unwrap();
+    let first = build::run(&bundle, &Options::default()).unwrap();
+    common::apply(&case, &first.changes.to_text());
+    let applied = case.load().unwrap();
+    let output = calamansi::eco::run(&applied, &first.tree, &Options::default()).unwrap();
+    let held = output.report.checks.iter().find(|c| c.name == "targets held").expect("a targets held check");
+    assert!(held.pass, "{}", held.detail);
+    assert_eq!(output.changes.changes.len(), 1, "{}", output.changes.to_text());
+    let before: Vec<(String, String, f64)> = first.report.scenarios.iter().flat_map(|s| s.ports.iter().map(move |p| (format!("{}/{}", s.mode, s.corner), p.inst.clone(), p.arrival_ps))).collect();
+    let after: Vec<(String, String, f64)> = output.report.scenarios.iter().flat_map(|s| s.ports.iter().map(move |p| (format!("{}/{}", s.mode, s.corner), p.inst.clone(), p.arrival_ps))).collect();
+    assert_eq!(before.len(), after.len());
+    for ((scenario, inst, a), (_, _, b)) in before.iter().zip(&after) {
+        assert!((a - b).abs() < 0.01, "{scenario} {inst}: {a:.2} ps built, {b:.2} ps in eco");
+    }
+}
