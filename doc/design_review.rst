@@ -109,7 +109,10 @@ First review
        retargets only when a change exceeds the reserve, naming every
        unchanged branch it touched.
      - engine test ``eco_absorbs_a_raised_latency_and_a_moved_port...``, a
-       listed known miss; second release drop: *open*
+       listed known miss, because its tile holds no reserve;
+       ``eco_absorbs_a_reserved_rise_and_a_moved_port...`` (a rise of 15 ps
+       at SS and 9.4 ps at FF on a port whose reserve holds a detour, and a
+       moved port), passing; second release drop: *open*
    * - R9
      - The database journal does not undo a created non-default rule, so a
        change list that fails after creating one leaves it behind.
@@ -230,7 +233,8 @@ Second review
      - Every engine run reads and writes the complete tree file with targets,
        reserves and measured corrections, and the change list has ``resize``,
        ``remove``, ``detach``/``attach`` and ``clear_guides``.
-     - engine test ``eco_absorbs_a_raised_latency...``, a listed known miss
+     - engine test ``eco_absorbs_a_raised_latency...``, a listed known miss;
+       ``eco_absorbs_a_reserved_rise_and_a_moved_port...``, passing
 
 Third review
 ------------
@@ -339,8 +343,9 @@ specification, the others not yet.
        view, the window judged against it, a tree file without it, a new
        register on a leaf net, and no register branch padded or resized
        when eco moves the targets, passing; registers taken out of the
-       bundle, a listed known miss (eco exits 2). Engine test
-       ``eco_absorbs_a_raised_latency...`` stays a listed known miss
+       bundle and a register branch whose registers are all gone, passing.
+       Engine test ``eco_absorbs_a_raised_latency...`` stays a listed known
+       miss
    * - T6
      - The own-branch certificate refutes a program with the shared elements
        held, so it proves no unreachability. Port A needs +10 ps at SS and
@@ -363,9 +368,12 @@ specification, the others not yet.
        certificate); engine tests in engine/tests/out_of_reach.rs check each
        proof's subtree, ports and floors against the tree file and report,
        and search the engine's own model for padding that refutes it. The
-       review's case (a port 10 ps short at SS and at most 2 ps at FF) is a
-       listed known miss: it is proved unreachable, and 4 fF at one port with
-       10 um of wire and 4 fF at the other reach it
+       review's case (a port 10 ps short at SS and at most 2 ps at FF) passes,
+       since the proof now offers load and wire on every edge of its subtree
+       and confirms each solution in the model. Five tests that held proofs
+       of the 150 / 60 ps and 40 / 16 ps cases are listed known misses: the
+       model reaches those ports, the first by loading a tile port to its
+       slew limit, where its SS latency rises far faster than at FF
    * - T7
      - Sizing up the latest ports' paths leaves no exception for the reserve
        of R8, a last private stage one size down on each target-setting
@@ -380,10 +388,10 @@ specification, the others not yet.
        tests in engine/tests/reserve.rs: the reserve one size below its
        release master, every reserve in ps against the model and every
        ``none`` against its reason, eco releasing it for a rise equal to it,
-       passing; a smaller rise absorbed in its own branch and refine's report
-       inside the stop, listed known misses. R8's engine test
-       ``eco_absorbs_a_raised_latency...`` stays a listed known miss, because
-       its tile holds no reserve
+       refine's report inside the stop, passing; a smaller rise absorbed in
+       its own branch, a listed known miss, because the tile's private edges
+       take no hairpin. R8's engine test ``eco_absorbs_a_raised_latency...``
+       stays a listed known miss, because its tile holds no reserve
    * - T8
      - Refine lets a target move from the measured common arrival only as
        far as keeps every register inside the build's register error, which

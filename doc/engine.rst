@@ -323,6 +323,8 @@ The net of a clock-logic cell is the design's own, and pins on it that carry
 no clock, such as the divider flop's data input and the logic that reads its
 phase, load the cell as much as its clock sinks. ``Trunk::side_loads`` takes
 them from the floorplan's net and lumps their pin capacitance at the driver.
+It leaves out the trunk's own buffers, which an applied trunk puts on those
+nets and which the tree already times as the cell's children.
 Without them the divider's clock-to-output arc was timed 4.7 ps short at SS
 and the coders' half-mode leg 7 ps short in all.
 

@@ -554,6 +554,7 @@ modelled) corrects the early view too.
 
 Refine corrects each port by its measured error and solves the build's
 padding program again with sizes at existing levels and padding wire only.
+It never touches a reserve stage or the edge that holds a reserve's detour.
 Before it adds anything, it takes out padding that the build drew on an edge,
 routing the edge again on its shortest path, edge by edge while the corrected
 spread falls, because a branch that measures late may be the one that was
@@ -817,30 +818,65 @@ port of a corner in the late view over all modes after the size-up step, or
 any port within 1 ps of it. Its last private stage is the buffer that drives
 it and leads to no other partition port.
 
-The size-up step chooses its sizes as above. Each target-setting port's last
-private stage is then set below the size that the step chose for it, which is
-its release master, to the largest smaller master of the manifest's
-``buffers`` that makes the port later at every corner and keeps the slew
-limit, because a smaller master at a light load need not be slower. The
-padding program and refine never resize a reserve stage, and only eco may
-take it back up to its release master. The reserve of a corner is the port's
-arrival with the stage at its reserve size less its arrival at the release
-master on the finished trunk, late view, the smallest over the modes in which
-the port is active.
+The reserve is built to take up a rise of the port's latency of 15 ps at SS
+with an FF rise anywhere from 15/1.8 = 8.3 ps to 15/1.6 = 9.4 ps, the range
+of a partition's own tree. It has two parts:
+
+* a size step. The size-up step chooses its sizes as above. Each
+  target-setting port's last private stage is then set below the size that
+  the step chose for it, which is its release master, to the largest smaller
+  master of the manifest's ``buffers`` that makes the port later at every
+  corner and keeps the slew limit, because a smaller master at a light load
+  need not be slower.
+* a detour, where the step gives back less than 9.4 ps at FF. A size step
+  slows its stage about 2.4 times as much at SS as at FF, so the step alone
+  falls short at FF. Padding wire is planned on the edge from the reserve
+  stage to its port, long enough for the step and the detour together to
+  give back 9.4 ps at FF, within the slew limit and what a hairpin there can
+  take, and drawn with the rest of the build's padding. The edge above the
+  stage is not used, since its wire loads the net of the stage's parent and
+  giving it back would move every port beside it.
+
+The padding program and refine never resize a reserve stage and never pad,
+straighten or replan its detour. Only eco may take the stage back up to its
+release master or give the detour back in part or whole. The reserve of a
+corner is the port's arrival with the stage at its reserve size less its
+arrival at the release master on the finished trunk, late view, the smallest
+over the modes in which the port is active. The detour's delay of a corner is
+the port's arrival less its arrival with the edge routed on its shortest path,
+and its length the edge's wire less that route's. A detour shorter than 1 um
+after drawing is dropped.
+
+What a reserve absorbs is found with eco's own program (see Netlist drop) on
+the finished trunk, with the targets held. The port's latency is raised in
+steps of 1 ps at SS, with the FF rise at SS/1.6 and at SS/1.8 and the early
+view raised by the same amount times its derate ratio, until a step at either
+ratio is no longer taken up inside the port's own branch or the step reaches
+15 ps. From 15 ps the largest rise taken up is then bisected to within 1 ps,
+up to 45 ps. The rise found is ``absorbs_ps`` at SS, and that rise over 1.6
+at FF. A small rise is stepped through because it can fail where a larger one
+is taken up: a released stage gives back its whole step. A reserve that
+absorbs less than the rise it is built for is reported with its figure, 0 ps
+where not even 1 ps is taken up, and the build still passes, since the
+reserve serves a later netlist drop and no bar of this one.
 
 The tree file's ``reserves`` holds each reserve as ``{node, port, master,
-release_master, delay_ps: {CORNER: ps}}``. Every report has the key
-``reserves`` with one entry for each target-setting port in the same form, and
-``report.txt`` one line for each::
+release_master, delay_ps, detour_edge, detour_um, detour_ps, absorbs_ps}``,
+with ``delay_ps``, ``detour_ps`` and ``absorbs_ps`` per corner and
+``detour_edge`` the node whose edge holds the detour (the port). Every report
+has the key ``reserves`` with one entry for each target-setting port in the
+same form, and ``report.txt`` gives each reserve one line, its detour a second
+and what it absorbs a third::
 
-   reserve u_coder1/clk at ctr_buf_12 BUFx6f_ASAP7_75t_R (release BUFx8_ASAP7_75t_R): fast 10.3 ps, slow 24.1 ps
+   reserve u_dmux/clk at ctr_buf_5 BUFx4_ASAP7_75t_R (release BUFx8_ASAP7_75t_R): fast 5.0 ps, slow 15.4 ps
+   reserve u_dmux/clk detour 21.8 um on the edge to u_dmux/clk: fast 5.2 ps, slow 13.5 ps
+   reserve u_dmux/clk absorbs a rise of fast 15.8 ps, slow 25.3 ps
 
 Every reserve in ``report.json`` is above 0 ps at every corner. A
 target-setting port whose last stage is not private, is already the smallest
 master, or has no smaller master that is slower at every corner within the
 slew limit gets no reserve. Its entry has ``node`` null and a ``reason``, and
-its line reads ``reserve PORT: none (REASON)``. The build still passes, since
-the reserve serves a later netlist drop and no bar of this one.
+its line reads ``reserve PORT: none (REASON)``.
 
 A reserve slows its branch more at SS, relative to FF, than padding wire can
 follow on the other branches. The engine's build of the reduced chip's bundle
@@ -851,7 +887,32 @@ outside its window or a net beyond one stage's reach with its reserves is
 therefore settled again without them, and that trunk is kept when it meets
 both. Every target-setting port's entry then has ``node`` null and the reason
 ``the trunk at N stages meets the window only without it``. Refine and eco
-report the reserves that the tree file holds and that their trunk keeps.
+report the reserves that the tree file holds and that their trunk keeps, on
+every exit.
+
+On the engine's own cases (``cargo test`` in ``engine/``, tests in
+``engine/tests/reserve.rs`` and ``trunk_runs.rs``) and on the first chip's
+bundle (run record "Eco on the engine's cases and the first chip") the
+reserves are:
+
+=============================== ================ ================== ================
+case, port                      step, fast /     detour             absorbs, fast /
+                                slow                                slow
+=============================== ================ ================== ================
+small floorplan, 4 fF tile      4.0 / 12.1 ps    none, its port     0 / 0 ps
+port, ``u_tile0``                                edge takes no
+                                                 hairpin
+three ports, stream mux moved   5.0 / 15.4 ps    21.8 um, 5.2 /     15.8 / 25.3 ps
+60 um right, ``u_dmux``                          13.5 ps
+first chip, ``u_dmux``          6.5 / 17.1 ps    16.2 um, 3.5 /     14.1 / 22.5 ps
+                                                 6.8 ps
+first chip, ``u_coder1``        5.8 / 13.3 ps    24.0 um, 3.9 /     4.4 / 7.0 ps
+                                                 6.0 ps
+=============================== ================ ================== ================
+
+A step alone absorbs no rise much smaller than itself: released, it leaves
+the port early of its window, and only padding in the port's own branch can
+bring it back, which the small floorplan's 3-gcell private edges cannot take.
 
 Register window
 ---------------
@@ -936,17 +997,47 @@ exported again from the database that holds the trunk. It keeps the tree's
 common targets, register reference and reserves, and changes as little as it
 can. A moved port is reached from its last private stage, which moves with it
 under a new name. A port outside its window at the held targets is a changed
-port, and its own branch (the nodes that lead to it and to no other partition
-port) absorbs the change with padding wire, sizes and its reserve. The held
-targets stand when every port ends inside its window around them, and the
-detail of the check ``targets held`` then names each reserve released as
-``reserve released: PORT at NODE taken up to MASTER``. The release is one whole
-size step, so a rise close to the reserve at both corners is absorbed by it
-alone, while a smaller rise has to be padded back inside the branch at the
-corner ratio of wire. Only when the own branches cannot absorb the change do
-the targets move, and the check ``targets held`` then fails and names every
-unchanged branch that was touched. A new partition port or clock-logic input
-needs a build, and eco stops on it with exit 2.
+port. A new partition port or clock-logic input needs a build, and eco stops
+on it with exit 2.
+
+A sink whose instance has left the bundle is dropped from its net with no
+line in the change list, because its connections left with the instance. It
+is named in the check ``removed sinks``, a buffer left driving nothing is
+removed with its net, and a register branch that lost a register is named in
+the check ``register branches touched``.
+
+Each changed port's own branch (the nodes that lead to it and to no other
+partition port) absorbs the change with the targets held. Its elements are
+size steps of its buffers, its reserve stage taken up to the release master,
+its reserve detour given back in part or whole, and padding wire on its edges
+whose net serves that branch alone, because wire also loads the net that
+drives it. Eco tries, in this order, until every port ends inside its window:
+
+#. the padding program over the branch with the detours kept, then with the
+   detours routed on their shortest path and planned again as wire the
+   program may keep in part, each over three rounds with the plan drawn
+   between them;
+#. from the branch as it came and from each of those results, single moves
+   taken while one brings the ports nearer their windows, at most 12: a size
+   step of a buffer of the branch, every length that a hairpin on one of its
+   own edges takes as drawn (from none up to 40 um more than it holds), and
+   a reserve stage released or kept. A hairpin comes in whole gcells and a
+   size in whole steps, so the program's plan is drawn a little off, and
+   these moves finish it.
+
+Several changed branches are first absorbed together, and then one after the
+other in the order of their ports and in the reverse order. While a branch is
+absorbed alone, the ports still to come are held at their targets in the
+program and are not judged. The held targets stand when every port ends
+inside its window around them, and the detail of the check ``targets held``
+then names each reserve released as ``reserve released: PORT at NODE taken
+up to MASTER``. Only when the own branches cannot absorb the change do the
+targets move. The check ``targets held`` then fails and names every node of
+the previous tree that leads to a partition port or clock-logic input
+outside the changed branches and whose cell, connection or guides the new
+tree changes, as ``NODE (why)`` with why ``resized``, ``moved``,
+``rerouted`` or ``removed``. These are what the change list carries, so a
+route that moved inside the guides it had is not named.
 
 Eco pads no edge and resizes no buffer on a register branch, a node with a
 register clock pin below it, counting through clock-logic cells. The one
@@ -971,9 +1062,9 @@ slew and capacitance limits. A tree file without a register reference stops
 eco with exit 2 when a register is new, and otherwise fails the check
 ``register window`` for every mode, corner and view it lacks. Every register
 branch that eco changed is named in the check ``register branches touched``
-as ``NODE (why)``, where why is ``resized``, ``rerouted``, ``padded`` or ``new
-register INST/PIN``, and its detail is ``none`` when eco touched none. That
-check is a listing and always passes.
+as ``NODE (why)``, where why is ``resized``, ``rerouted``, ``padded``, ``new
+register INST/PIN`` or ``removed register INST/PIN``, and its detail is
+``none`` when eco touched none. That check is a listing and always passes.
 
 Register clock slew at typical
 ------------------------------

@@ -342,8 +342,13 @@ Netlist drop
 After a netlist drop the bundle is exported again from the database that
 holds the trunk, and ``calamansi-cts eco --bundle DIR --tree FILE --out DIR``
 rebuilds the tree that ``tree.json`` describes, keeps the previous common
-targets and absorbs each changed sink inside its own branch. No make target
-runs it yet, and it has not been run on a chip.
+targets and absorbs each changed sink inside its own branch. Registers that
+the drop took out simply leave their nets, and a buffer left with nothing to
+drive is removed. The report's ``reserves`` lines say how much of a rise each
+target-setting port's reserve takes up before the targets move. No make
+target runs eco yet. It has been run by the engine alone on the first chip's
+bundle with the trunk written into the DEF by the engine tests' own stand-in
+for apply, and no dropped chip has been routed.
 
 Options
 -------
@@ -581,7 +586,7 @@ that run had no port out of bound.
    * - ``targets`` (refine)
      - Never fails. It gives the measured common arrival of each corner and how far the targets moved from it.
    * - ``targets held`` (eco)
-     - A change exceeded the reserve and the targets moved. The detail names the unchanged branches that were touched.
+     - A change exceeded what the changed branches could take up and the targets moved. The detail names each unchanged branch that was touched, and why.
    * - ``moved port``, ``removed sinks`` (eco)
      - Never fail. They are notes of an eco.
 
@@ -1018,4 +1023,4 @@ Limits
    * - a clock-logic cell that drives registers and other clock-logic inputs at once
      - Stopped by the engine.
    * - netlist drop
-     - ``calamansi-cts eco`` is built, but no make target runs it and it has not been run on a chip.
+     - ``calamansi-cts eco`` is built and has been run on the first chip's bundle by the engine alone, but no make target runs it and no dropped chip has been routed.
