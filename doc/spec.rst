@@ -1006,8 +1006,11 @@ is named in the check ``removed sinks``, a buffer left driving nothing is
 removed with its net, and a register branch that lost a register is named in
 the check ``register branches touched``.
 
-Each changed port's own branch (the nodes that lead to it and to no other
-partition port) absorbs the change with the targets held. Its elements are
+Each changed port's own branch absorbs the change with the targets held. A
+port's own chain is the nodes that lead to it and to no other partition port.
+Its whole branch is every node whose partition ports below, counting through
+clock-logic cells, are all changed ports, from the highest such node above
+it down to those ports. Its elements are
 size steps of its buffers, its reserve stage taken up to the release master,
 its reserve detour given back in part or whole, and padding wire on its edges
 whose net serves that branch alone, because wire also loads the net that
@@ -1025,10 +1028,12 @@ drives it. Eco tries, in this order, until every port ends inside its window:
    size in whole steps, so the program's plan is drawn a little off, and
    these moves finish it.
 
-Several changed branches are first absorbed together, and then one after the
-other in the order of their ports and in the reverse order. While a branch is
+The changed ports' own chains are first absorbed together, then one after
+the other in the order of their ports and in the reverse order, and last the
+whole branches together, where changed ports share nodes. While a chain is
 absorbed alone, the ports still to come are held at their targets in the
-program and are not judged. The held targets stand when every port ends
+program and are not judged. Nodes of a whole branch are changed nodes and
+are never named as unchanged branches that were touched. The held targets stand when every port ends
 inside its window around them, and the detail of the check ``targets held``
 then names each reserve released as ``reserve released: PORT at NODE taken
 up to MASTER``. Only when the own branches cannot absorb the change do the

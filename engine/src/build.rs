@@ -4159,7 +4159,7 @@ enum PathProof {
 
 /// Nodes from a node up to the root, through every input of a clock-logic
 /// cell on the way.
-fn nodes_above(trunk: &Trunk, bundle: &Bundle, start: usize) -> HashSet<usize> {
+pub fn nodes_above(trunk: &Trunk, bundle: &Bundle, start: usize) -> HashSet<usize> {
     let mut on_path = HashSet::new();
     let mut open = vec![start];
     while let Some(q) = open.pop() {

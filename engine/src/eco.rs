@@ -10,23 +10,40 @@ use crate::tree::{NodeKind, Tree};
 use crate::{Error, Result};
 use std::collections::{HashMap, HashSet};
 
-/// Nodes whose elements move only the given port: the port's own chain up
-/// to the first node that also leads to another port.
-fn own_branch(trunk: &Trunk, bundle: &Bundle, port: usize) -> HashSet<usize> {
-    let mut out = HashSet::new();
-    let mut n = port;
-    loop {
-        out.insert(n);
-        let Some(p) = trunk.nodes[n].parent else { break };
-        let ports = trunk
-            .sinks_below(p, bundle)
+/// A changed port's own branch: every node whose partition ports below,
+/// counting through clock-logic cells, are all changed ports, on the way
+/// from the highest such node above the port down to those ports.
+fn own_branch(trunk: &Trunk, bundle: &Bundle, port: usize, changed: &HashSet<usize>) -> HashSet<usize> {
+    let ports_below = |n: usize| -> Vec<usize> {
+        trunk
+            .sinks_below(n, bundle)
             .into_iter()
             .filter(|&s| matches!(trunk.nodes[s].kind, Kind::Sink(k) if bundle.sinks[k].kind == SinkKind::Partition))
-            .count();
-        if ports > 1 || trunk.nodes[p].kind == Kind::Root {
+            .collect()
+    };
+    let mut top = port;
+    while let Some(p) = trunk.nodes[top].parent {
+        if trunk.nodes[p].kind == Kind::Root || !ports_below(p).iter().all(|q| *q == port || changed.contains(q)) {
             break;
         }
-        n = p;
+        top = p;
+    }
+    let mut below: HashSet<usize> = HashSet::new();
+    let mut open = vec![top];
+    while let Some(n) = open.pop() {
+        if !below.insert(n) {
+            continue;
+        }
+        open.extend(trunk.nodes[n].children.iter().copied());
+        if let Kind::Sink(s) = trunk.nodes[n].kind {
+            if let Some(l) = crate::dme::logic_cell_of(bundle, s).and_then(|c| trunk.logic_node(c)) {
+                open.push(l);
+            }
+        }
+    }
+    let mut out = HashSet::new();
+    for q in ports_below(top) {
+        out.extend(build::nodes_above(trunk, bundle, q).into_iter().filter(|n| below.contains(n)));
     }
     out
 }
@@ -334,7 +351,7 @@ pub fn reserve_absorbs(finished: &mut Finished, bundle: &Bundle, settings: &Sett
         let entry = finished.reserves[r].clone();
         let Some(stage) = entry.node else { continue };
         let Some(release) = rank(&entry.release) else { continue };
-        let own = own_branch(&finished.trunk, bundle, entry.port);
+        let own = own_branch(&finished.trunk, bundle, entry.port, &HashSet::new());
         let mut trunk = finished.trunk.clone();
         trunk.nodes[stage].reserve = false;
         let allowed = |t: &Trunk, k: &Knob| {
@@ -523,7 +540,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
     }
     let mut own: HashSet<usize> = HashSet::new();
     for &p in &changed {
-        own.extend(own_branch(&trunk, bundle, p));
+        own.extend(own_branch(&trunk, bundle, p, &changed));
     }
 
     // A changed branch may take its reserve stage back up to its release
@@ -563,16 +580,19 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
     let before = trunk.clone();
     let mut result = build::Balance::default();
     let mut retargeted = false;
-    // All changed branches at once, else each in turn in either order. The
+    // Each port's own chain first, all at once, else each in turn in either
+    // order, and last the whole branches that the changed ports share. The
     // ports still to come are corrected to their targets meanwhile, so that
     // the program does not spend the branch at hand on their spread.
     let mut order: Vec<usize> = changed.iter().copied().collect();
     order.sort();
+    let alone = HashSet::new();
+    let chains: HashSet<usize> = order.iter().flat_map(|&p| own_branch(&trunk, bundle, p, &alone)).collect();
     let releases_in = |branch: &HashSet<usize>| -> Vec<(usize, String)> {
         reserves.iter().filter_map(|e| e.node.filter(|n| branch.contains(n)).map(|n| (n, e.release.clone()))).collect()
     };
     let mut absorbed = order.is_empty()
-        || absorb(&mut trunk, bundle, &settings, &router, &own, &held, &Corrections::new(), &detours, &releases_in(&own), &HashSet::new(), &allowed)?;
+        || absorb(&mut trunk, bundle, &settings, &router, &chains, &held, &Corrections::new(), &detours, &releases_in(&chains), &HashSet::new(), &allowed)?;
     for reverse in [false, true] {
         if absorbed || order.len() < 2 {
             break;
@@ -581,7 +601,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         let sequence: Vec<usize> = if reverse { order.iter().rev().copied().collect() } else { order.clone() };
         absorbed = true;
         for (k, &port) in sequence.iter().enumerate() {
-            let branch = own_branch(&trial, bundle, port);
+            let branch = own_branch(&trial, bundle, port, &alone);
             let pending: HashSet<usize> = sequence[k + 1..].iter().copied().collect();
             let now = build::evaluate_trunk(&trial, bundle, &settings.slots)?;
             let mut aside = Corrections::new();
@@ -601,6 +621,9 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         if absorbed {
             trunk = trial;
         }
+    }
+    if !absorbed && own != chains {
+        absorbed = absorb(&mut trunk, bundle, &settings, &router, &own, &held, &Corrections::new(), &detours, &releases_in(&own), &HashSet::new(), &allowed)?;
     }
     if !absorbed {
         // the change exceeds what the branches hold, so the targets move
@@ -724,6 +747,35 @@ mod tests {
         let dir = sample::folder(name);
         sample::write_with(&dir, edit);
         Bundle::load(&dir).unwrap()
+    }
+
+    #[test]
+    fn a_branch_grows_over_every_node_whose_ports_all_changed() {
+        let bundle = bundle_with("algo-eco-branch", |_, t| t);
+        let first = build::run(&bundle, &Options::default()).unwrap();
+        let (trunk, _) = from_tree(&bundle, &first.tree).unwrap();
+        let ports: Vec<usize> = (0..trunk.nodes.len())
+            .filter(|&n| matches!(trunk.nodes[n].kind, Kind::Sink(k) if bundle.sinks[k].kind == SinkKind::Partition))
+            .collect();
+        assert_eq!(ports.len(), 2);
+        let shared: Vec<usize> = build::nodes_above(&trunk, &bundle, ports[0])
+            .intersection(&build::nodes_above(&trunk, &bundle, ports[1]))
+            .copied()
+            .filter(|&n| trunk.nodes[n].kind != Kind::Root)
+            .collect();
+        assert!(!shared.is_empty(), "the two ports share no node below the root");
+
+        // alone, a port's branch stops below the first node it shares
+        let alone = own_branch(&trunk, &bundle, ports[0], &HashSet::new());
+        assert!(alone.contains(&ports[0]) && !alone.contains(&ports[1]));
+        assert!(shared.iter().all(|n| !alone.contains(n)), "{alone:?} holds a shared node");
+
+        // with both changed it takes in the shared nodes and the other port's chain
+        let both: HashSet<usize> = ports.iter().copied().collect();
+        let wide = own_branch(&trunk, &bundle, ports[0], &both);
+        assert!(shared.iter().all(|n| wide.contains(n)), "{wide:?} lacks a shared node of {shared:?}");
+        assert!(wide.contains(&ports[1]) && wide.is_superset(&own_branch(&trunk, &bundle, ports[1], &HashSet::new())));
+        assert!(!wide.contains(&trunk.root));
     }
 
     #[test]
