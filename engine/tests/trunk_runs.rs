@@ -93,7 +93,7 @@ fn change_list_has_its_header_its_count_and_prefixed_names_and_a_cut_file_is_ref
 }
 
 #[test]
-#[ignore = "known miss: refine brings the planted dmux error inside the stop (12.07 and 13.54 ps at SS and FF), but on the refined tree a measurement just outside the stop (u_dmux/clk 20.50 ps after u_tile0/clk at SS) writes no change: the engine's own model closes it with 13.7 um of wire on the edge to u_tile0/clk, and that 3-gcell edge, like the tile's other private edge, takes no hairpin, while the dmux port slew sits at the low edge of its table, so its branch cannot be made faster"]
+#[ignore = "known miss: refine brings the planted dmux error inside the stop (12.07 and 13.54 ps at SS and FF), but on the refined tree a measurement just outside the stop (u_dmux/clk 20.50 ps after u_tile0/clk at SS) writes no change: the engine's own model closes it with 13.7 um of wire on the edge to u_tile0/clk, and that 3-gcell edge, like the tile's other private edge, takes no hairpin, and refine finds no size step that closes it"]
 fn refine_on_stored_arrivals_corrects_the_model_and_stops_inside_the_noise_allowance() {
     let case = small("refine");
     let run = case.run(&["build", "--bundle", "bundle", "--out", "built"]);
