@@ -183,4 +183,49 @@ fn no_padding_of_the_subtree_refutes_a_port_proved_150_ps_out_of_reach() {
     assert!(!proved(&report).is_empty(), "150 ps at SS is not proved out of reach: {:?}", report.out_of_bound);
     let found = refuted(&bundle, &tree, &report);
     assert!(found.is_empty(), "{}", found.join("\n"));
+
+    // the same checks refuse a planted own-branch certificate and a held floor
+    let first = report.out_of_bound.iter().position(|o| o.reason.starts_with("unreachable: ")).unwrap();
+    let port = format!("{}/{}", report.out_of_bound[first].inst, report.out_of_bound[first].pin);
+    let mut own = report.clone();
+    own.out_of_bound[first].certificate["subtree"] = port.clone().into();
+    own.out_of_bound[first].certificate["ports"] = serde_json::json!([port]);
+    assert!(!listing_problems(&bundle, &tree, &own).is_empty(), "an own-branch certificate passed");
+    let mut held_floor = report.clone();
+    held_floor.out_of_bound[first].certificate["floors"]["fast/early"] = 150.0.into();
+    assert!(!listing_problems(&bundle, &tree, &held_floor).is_empty(), "an early floor passed");
+}
+
+// Eco proves against its own targets with the same program as the build,
+// so a port it leaves outside after moving the targets is never listed
+// unreachable where padding in its own model reaches it.
+#[test]
+fn eco_listing_holds_against_the_padding_search() {
+    let case = dmux_offset("eco-listing", 19.0, -7.0);
+    build_files(&case, "built", &["--max-extra-levels", "0"]);
+    common::apply(&case, &std::fs::read_to_string(case.path("built/changes.txt")).unwrap());
+    common::raise_latency(&case, "dmux", 20.0, 10.0);
+    let run = case.run(&["eco", "--bundle", "bundle", "--tree", "built/tree.json", "--out", "eco", "--max-extra-levels", "0"]);
+    assert!(matches!(run.status.code(), Some(0) | Some(1)), "{}", String::from_utf8_lossy(&run.stderr));
+    let bundle = case.load().unwrap();
+    let tree = Tree::read(&case.path("eco/tree.json")).unwrap();
+    let report: Report = serde_json::from_str(&std::fs::read_to_string(case.path("eco/report.json")).unwrap()).unwrap();
+    let held = report.checks.iter().find(|c| c.name == "targets held").expect("a targets held check");
+    assert!(!held.pass, "a rise of 20 ps at SS held the targets: {}", held.detail);
+    assert!(!proved(&report).is_empty(), "eco proves no port out of reach, so nothing is checked: {:?}", report.out_of_bound);
+    let problems = listing_problems(&bundle, &tree, &report);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+    let found = refuted(&bundle, &tree, &report);
+    assert!(found.is_empty(), "{}", found.join("\n"));
+
+    // the same checks refuse a planted own-branch certificate and a held floor
+    let first = report.out_of_bound.iter().position(|o| o.reason.starts_with("unreachable: ")).unwrap();
+    let port = format!("{}/{}", report.out_of_bound[first].inst, report.out_of_bound[first].pin);
+    let mut own = report.clone();
+    own.out_of_bound[first].certificate["subtree"] = port.clone().into();
+    own.out_of_bound[first].certificate["ports"] = serde_json::json!([port]);
+    assert!(!listing_problems(&bundle, &tree, &own).is_empty(), "an own-branch certificate passed");
+    let mut held_floor = report.clone();
+    held_floor.out_of_bound[first].certificate["floors"]["fast/early"] = 150.0.into();
+    assert!(!listing_problems(&bundle, &tree, &held_floor).is_empty(), "an early floor passed");
 }
