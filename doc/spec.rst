@@ -293,21 +293,37 @@ port. The program has:
 
 * every element at a node of the subtree, the node of the highest shared
   element included, with its effect on every port of the subtree in every
-  scenario taken from the model;
+  scenario taken from the model: one size step up and one down of every
+  buffer, as far as the manifest's ``buffers`` goes, reserve stages included,
+  and up to 400 um of wire on every edge and 50 fF of load at every node's
+  input, whether or not the build could draw them;
+* for every net that an element changes and every scenario, its slew and
+  capacitance within the limits with margin, or no higher where the net
+  already stands over one;
 * one target for each corner and view, free above its floor, where the late
   view's floor is ``lowest_target_ps`` of that corner in the report's
   ``floors`` and the early view's target has no floor;
 * for every port of the subtree and every scenario in which it is active, the
   rows ``PORT.early >= target - w`` and ``PORT.late <= target + w``.
 
-Size steps are first taken as amounts from 0 to 1, with at most one step in
-all on one buffer. When that program has no solution, its Farkas multipliers
-refute every choice of whole steps at once and the port is proved out of
-reach. Otherwise every choice of whole steps is tried, each buffer at most one
-new master, because a size split between two masters is no solution. When
-every choice fails the port is proved out of reach, and when one succeeds it
-is a build miss. A subtree with more than 20,000 choices of size steps is not
-tried and each of its ports is a build miss with that reason. Refine and eco
+Every choice of whole size steps is tried, each buffer at most one new
+master, because a size split between two masters is no solution. A choice is
+solved on the trunk with its steps in place, each element's effect taken as
+its slope there. Load, wire and the steps act on each other and on the port
+slews that the latency tables read, so one set of slopes does not hold across
+the program: loading a tile port of the engine's own cases to the slew limit
+raises its SS latency several times faster than its FF latency. A choice's
+solution is therefore timed again with its units in place and the slopes
+measured anew there, for up to 12 rounds, each program aimed 0.05 inside
+every row. A choice is reached when the model itself puts every port of the
+subtree inside its window at targets above the floors with every net within
+its limits, and refuted when a round's program has no solution, whose Farkas
+multipliers stand for it. When every choice is refuted the port is proved out
+of reach. When one is reached the port is a build miss whose reason gives the
+moves of that solution. A choice that 12 rounds neither reach nor refute, a
+subtree with more than 20,000 choices of size steps, and a proof that would
+time the trunk more than 20,000 times leave each port of the subtree a build
+miss with that reason. Refine and eco
 prove again against their own targets: the program is set up from that
 command's own timing, measured corrections included, with each late floor
 moved by the same common offset as that command's targets, and no listing or
@@ -331,12 +347,12 @@ each mode), ``achievable_ratio`` (the range its elements offer) and
 ``gap_ps``. A row is named ``SCENARIO: PORT.early >= target - W`` or
 ``SCENARIO: PORT.late <= target + W`` with SCENARIO as ``mode/corner/view``,
 ``CORNER/VIEW target >= FLOOR`` for a floor, ``NODE takes at most one size
-step`` for a buffer, and by the element it limits for an element's bound
-(``... at most ...``). Every multiplier is non-negative. When the program with
-steps taken as amounts is infeasible, ``multipliers`` refute it and ``cases``
-is empty. Otherwise ``multipliers`` refute the choice with no step taken, and
-every other choice of whole steps follows in ``cases`` with its ``steps``, its
-own ``multipliers`` and ``gap_ps``. The reason of a proved port reads
+step`` for a buffer, ``net of NODE slew at most LIMIT ps in SCENARIO`` and
+``net of NODE capacitance at most LIMIT fF in SCENARIO`` for the net that
+NODE drives, and by the element it limits for an element's bound (``... at
+most ...``). Every multiplier is non-negative. ``multipliers`` refute the
+choice with no step taken, and every other choice of whole steps follows in
+``cases`` with its ``steps``, its own ``multipliers`` and ``gap_ps``. The reason of a proved port reads
 ``unreachable: ... no padding below NODE ...`` with NODE the subtree's node. A build miss gives its shortfall, its stage count and the lowest
 stage whose ports spread over ``build_target_ps``, or says that the common
 target missed the port. It fails the check ``ports outside the window``, so
@@ -564,6 +580,7 @@ modelled) corrects the early view too.
 
 Refine corrects each port by its measured error and solves the build's
 padding program again with sizes at existing levels and padding wire only.
+It never touches a reserve stage or the edge that holds a reserve's detour.
 Before it adds anything, it takes out padding that the build drew on an edge,
 routing the edge again on its shortest path, edge by edge while the corrected
 spread falls, because a branch that measures late may be the one that was
@@ -827,16 +844,47 @@ port of a corner in the late view over all modes after the size-up step, or
 any port within 1 ps of it. Its last private stage is the buffer that drives
 it and leads to no other partition port.
 
-The size-up step chooses its sizes as above. Each target-setting port's last
-private stage is then set below the size that the step chose for it, which is
-its release master, to the largest smaller master of the manifest's
-``buffers`` that makes the port later at every corner and keeps the slew
-limit, because a smaller master at a light load need not be slower. The
-padding program and refine never resize a reserve stage, and only eco may
-take it back up to its release master. The reserve of a corner is the port's
-arrival with the stage at its reserve size less its arrival at the release
-master on the finished trunk, late view, the smallest over the modes in which
-the port is active.
+The reserve is built to take up a rise of the port's latency of 15 ps at SS
+with an FF rise anywhere from 15/1.8 = 8.3 ps to 15/1.6 = 9.4 ps, the range
+of a partition's own tree. It has two parts:
+
+* a size step. The size-up step chooses its sizes as above. Each
+  target-setting port's last private stage is then set below the size that
+  the step chose for it, which is its release master, to the largest smaller
+  master of the manifest's ``buffers`` that makes the port later at every
+  corner and keeps the slew limit, because a smaller master at a light load
+  need not be slower.
+* a detour, where the step gives back less than 9.4 ps at FF. A size step
+  slows its stage about 2.4 times as much at SS as at FF, so the step alone
+  falls short at FF. Padding wire is planned on the edge from the reserve
+  stage to its port, long enough for the step and the detour together to
+  give back 9.4 ps at FF, within the slew limit and what a hairpin there can
+  take, and drawn with the rest of the build's padding. The edge above the
+  stage is not used, since its wire loads the net of the stage's parent and
+  giving it back would move every port beside it.
+
+The padding program and refine never resize a reserve stage and never pad,
+straighten or replan its detour. Only eco may take the stage back up to its
+release master or give the detour back in part or whole. The reserve of a
+corner is the port's arrival with the stage at its reserve size less its
+arrival at the release master on the finished trunk, late view, the smallest
+over the modes in which the port is active. The detour's delay of a corner is
+the port's arrival less its arrival with the edge routed on its shortest path,
+and its length the edge's wire less that route's. A detour shorter than 1 um
+after drawing is dropped.
+
+What a reserve absorbs is found with eco's own program (see Netlist drop) on
+the finished trunk, with the targets held. The port's latency is raised in
+steps of 1 ps at SS, with the FF rise at SS/1.6 and at SS/1.8 and the early
+view raised by the same amount times its derate ratio, until a step at either
+ratio is no longer taken up inside the port's own branch or the step reaches
+15 ps. From 15 ps the largest rise taken up is then bisected to within 1 ps,
+up to 45 ps. The rise found is ``absorbs_ps`` at SS, and that rise over 1.6
+at FF. A small rise is stepped through because it can fail where a larger one
+is taken up: a released stage gives back its whole step. A reserve that
+absorbs less than the rise it is built for is reported with its figure, 0 ps
+where not even 1 ps is taken up, and the build still passes, since the
+reserve serves a later netlist drop and no bar of this one.
 
 A reserve takes up a rise of its port's partition latency of up to 15 ps at SS
 and 9.4 ps at FF, at any ratio of the SS rise to the FF rise from 1.6 to 1.8,
@@ -858,27 +906,22 @@ or whole. The build places the reserves, detours included, before it aims the
 registers, so the register offset counts them.
 
 The tree file's ``reserves`` holds each reserve as ``{node, port, master,
-release_master, detour_um, delay_ps: {CORNER: ps}, absorbs_ps: {CORNER: ps}}``.
-``delay_ps`` counts the step and the detour together. ``absorbs_ps`` gives at
-SS the largest rise that eco's own-branch program takes up at every ratio from
-1.6 to 1.8, on the finished trunk and from the port's own place in its window,
-and at FF that rise over 1.6. Every report has the key ``reserves`` with one
-entry for each target-setting port in the same form, and ``report.txt`` two
-lines for each::
+release_master, delay_ps, detour_edge, detour_um, detour_ps, absorbs_ps}``,
+with ``delay_ps``, ``detour_ps`` and ``absorbs_ps`` per corner and
+``detour_edge`` the node whose edge holds the detour (the port). Every report
+has the key ``reserves`` with one entry for each target-setting port in the
+same form, and ``report.txt`` gives each reserve one line, its detour a second
+and what it absorbs a third::
 
-   reserve u_coder1/clk at ctr_buf_12 BUFx6f_ASAP7_75t_R (release BUFx8_ASAP7_75t_R): fast 10.3 ps, slow 24.1 ps
-   reserve u_coder1/clk absorbs: fast 10.0 ps, slow 16.0 ps, detour 0.0 um
-
-A reserve whose ``absorbs_ps`` is below 15 ps at SS or 9.4 ps at FF stays in
-the report with its figures, and the drop's record compares its rise with
-them.
+   reserve u_dmux/clk at ctr_buf_5 BUFx4_ASAP7_75t_R (release BUFx8_ASAP7_75t_R): fast 5.0 ps, slow 15.4 ps
+   reserve u_dmux/clk detour 21.8 um on the edge to u_dmux/clk: fast 5.2 ps, slow 13.5 ps
+   reserve u_dmux/clk absorbs a rise of fast 15.8 ps, slow 25.3 ps
 
 Every reserve in ``report.json`` is above 0 ps at every corner. A
 target-setting port whose last stage is not private, is already the smallest
 master, or has no smaller master that is slower at every corner within the
 slew limit gets no reserve. Its entry has ``node`` null and a ``reason``, and
-its line reads ``reserve PORT: none (REASON)``. The build still passes, since
-the reserve serves a later netlist drop and no bar of this one.
+its line reads ``reserve PORT: none (REASON)``.
 
 A reserve slows its branch more at SS, relative to FF, than padding wire can
 follow on the other branches. The engine's build of the reduced chip's bundle
@@ -889,7 +932,32 @@ outside its window or a net beyond one stage's reach with its reserves is
 therefore settled again without them, and that trunk is kept when it meets
 both. Every target-setting port's entry then has ``node`` null and the reason
 ``the trunk at N stages meets the window only without it``. Refine and eco
-report the reserves that the tree file holds and that their trunk keeps.
+report the reserves that the tree file holds and that their trunk keeps, on
+every exit.
+
+On the engine's own cases (``cargo test`` in ``engine/``, tests in
+``engine/tests/reserve.rs`` and ``trunk_runs.rs``) and on the first chip's
+bundle (run record "Eco on the engine's cases and the first chip") the
+reserves are:
+
+=============================== ================ ================== ================
+case, port                      step, fast /     detour             absorbs, fast /
+                                slow                                slow
+=============================== ================ ================== ================
+small floorplan, 4 fF tile      4.0 / 12.1 ps    none, its port     0 / 0 ps
+port, ``u_tile0``                                edge takes no
+                                                 hairpin
+three ports, stream mux moved   5.0 / 15.4 ps    21.8 um, 5.2 /     15.8 / 25.3 ps
+60 um right, ``u_dmux``                          13.5 ps
+first chip, ``u_dmux``          6.5 / 17.1 ps    16.2 um, 3.5 /     14.1 / 22.5 ps
+                                                 6.8 ps
+first chip, ``u_coder1``        5.8 / 13.3 ps    24.0 um, 3.9 /     4.4 / 7.0 ps
+                                                 6.0 ps
+=============================== ================ ================== ================
+
+A step alone absorbs no rise much smaller than itself: released, it leaves
+the port early of its window, and only padding in the port's own branch can
+bring it back, which the small floorplan's 3-gcell private edges cannot take.
 
 Register window
 ---------------
@@ -969,50 +1037,57 @@ window of both trees and every register's arrival.
 Netlist drop
 ------------
 
-``calamansi-cts eco`` reads the tree file of the last run and a bundle exported
-again from the database that holds the trunk. It keeps the tree's common
-targets, register reference and reserves, and changes as little as it can.
+``calamansi-cts eco`` reads the tree file of the last run and a bundle
+exported again from the database that holds the trunk. It keeps the tree's
+common targets, register reference and reserves, and changes as little as it
+can. A moved port is reached from its last private stage, which moves with it
+under a new name. A port outside its window at the held targets is a changed
+port. A new partition port or clock-logic input needs a build, and eco stops
+on it with exit 2.
 
-It works in measured terms: every port active in a scenario must have a
-correction in the tree file, or eco stops with exit 2. A released trunk that
-ran no refinement round gets one first on its own bundle and measurement,
-without register arrivals and inside the stop, so that it writes no change, and
-its tree file is the one eco reads. A correction is always taken against the
-bundle that was measured and never against the dropped one, because measured
-arrival less modelled arrival at the new latency table is the model error less
-the latency's own change, which would hide the drop. A port whose path eco
-reroutes takes the mean correction of the ports in that scenario and is named
-in the check ``moved port``, since its own error was measured on a route that
-no longer exists.
+A sink whose instance has left the bundle is dropped from its net with no
+line in the change list, because its connections left with the instance. It
+is named in the check ``removed sinks``, a buffer left driving nothing is
+removed with its net, and a register branch that lost a register is named in
+the check ``register branches touched``.
 
-A moved port is reached from its last private stage, which moves with it under
-a new name when it drives nothing else. A stage that also drives registers
-stays, the port's edge is rerouted from it, and every register on that net is
-named ``rerouted`` in ``register branches touched``. A moved stage never takes
-the sites that a reserve's release master needs. A port outside its window at
-the held targets is a changed port. Its branch is every node whose partition
-ports below it, counting through clock-logic cells, are all changed ports, so
-two instances of one changed master share the nodes above them that lead to
-them alone. That branch absorbs the change with padding wire, sizes, its
-reserves, and padding drawn on it, which eco may give back as refine does. The
-held targets stand when every port ends inside its window around them, and the
-detail of the check ``targets held`` then names each reserve released as
-``reserve released: PORT at NODE taken up to MASTER``. The size step is
-released whole and the detour in part or whole, so a rise that matches the
-reserve is absorbed by it alone, while a smaller rise is padded back inside the
-branch. Only when the own branches cannot absorb the change do the targets
-move, and the check ``targets held`` then fails and names every unchanged
-branch that was touched.
+Each changed port's own branch absorbs the change with the targets held. A
+port's own chain is the nodes that lead to it and to no other partition port.
+Its whole branch is every node whose partition ports below, counting through
+clock-logic cells, are all changed ports, from the highest such node above
+it down to those ports. Its elements are
+size steps of its buffers, its reserve stage taken up to the release master,
+its reserve detour given back in part or whole, and padding wire on its edges
+whose net serves that branch alone, because wire also loads the net that
+drives it. Eco tries, in this order, until every port ends inside its window:
 
-When the targets move, eco keeps the register offset within W as a build does,
-by padding or sizing the top stage of each register tree, and the check
-``register offset`` fails eco as it fails a build. A new partition port or
-clock-logic input needs a build, and eco stops on it with exit 2. A sink whose
-instance has left the bundle is dropped from its net with no line in the change
-list, because its connections went with the instance. It is named in ``removed
-sinks``, a buffer left driving nothing is removed with its net, and a register
-branch that lost a register is named in ``register branches touched`` as ``NODE
-(removed register INST/PIN)``.
+#. the padding program over the branch with the detours kept, then with the
+   detours routed on their shortest path and planned again as wire the
+   program may keep in part, each over three rounds with the plan drawn
+   between them;
+#. from the branch as it came and from each of those results, single moves
+   taken while one brings the ports nearer their windows, at most 12: a size
+   step of a buffer of the branch, every length that a hairpin on one of its
+   own edges takes as drawn (from none up to 40 um more than it holds), and
+   a reserve stage released or kept. A hairpin comes in whole gcells and a
+   size in whole steps, so the program's plan is drawn a little off, and
+   these moves finish it.
+
+The changed ports' own chains are first absorbed together, then one after
+the other in the order of their ports and in the reverse order, and last the
+whole branches together, where changed ports share nodes. While a chain is
+absorbed alone, the ports still to come are held at their targets in the
+program and are not judged. Nodes of a whole branch are changed nodes and
+are never named as unchanged branches that were touched. The held targets stand when every port ends
+inside its window around them, and the detail of the check ``targets held``
+then names each reserve released as ``reserve released: PORT at NODE taken
+up to MASTER``. Only when the own branches cannot absorb the change do the
+targets move. The check ``targets held`` then fails and names every node of
+the previous tree that leads to a partition port or clock-logic input
+outside the changed branches and whose cell, connection or guides the new
+tree changes, as ``NODE (why)`` with why ``resized``, ``moved``,
+``rerouted`` or ``removed``. These are what the change list carries, so a
+route that moved inside the guides it had is not named.
 
 Eco pads no edge and resizes no buffer on a register branch, a node with a
 register clock pin below it, counting through clock-logic cells. The one
@@ -1037,9 +1112,9 @@ slew and capacitance limits. A tree file without a register reference stops
 eco with exit 2 when a register is new, and otherwise fails the check
 ``register window`` for every mode, corner and view it lacks. Every register
 branch that eco changed is named in the check ``register branches touched``
-as ``NODE (why)``, where why is ``resized``, ``rerouted``, ``padded`` or ``new
-register INST/PIN``, and its detail is ``none`` when eco touched none. That
-check is a listing and always passes.
+as ``NODE (why)``, where why is ``resized``, ``rerouted``, ``padded``, ``new
+register INST/PIN`` or ``removed register INST/PIN``, and its detail is
+``none`` when eco touched none. That check is a listing and always passes.
 
 Refine on a tree that lists ``eco_changed`` uses elements of those nodes
 only, and takes padding out of no other edge.

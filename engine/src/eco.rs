@@ -1,30 +1,49 @@
-use crate::build::{self, Corrections, Finished, Options, Output};
+use crate::build::{self, Corrections, Finished, Options, Output, RESERVE_RISE_PS, RISE_RATIOS};
+use crate::dme::Settings;
+use crate::route::Router;
 use crate::bundle::Bundle;
 use crate::dme::{Builder, Kind, Node, Trunk};
 use crate::json::{SinkKind, View};
 use crate::pad::Knob;
 use crate::refine::{self, delta, fits, from_tree, targets_of};
-use crate::tree::Tree;
+use crate::tree::{NodeKind, Tree};
 use crate::{Error, Result};
 use std::collections::{HashMap, HashSet};
 
-/// Nodes whose elements move only the given port: the port's own chain up
-/// to the first node that also leads to another port.
-fn own_branch(trunk: &Trunk, bundle: &Bundle, port: usize) -> HashSet<usize> {
-    let mut out = HashSet::new();
-    let mut n = port;
-    loop {
-        out.insert(n);
-        let Some(p) = trunk.nodes[n].parent else { break };
-        let ports = trunk
-            .sinks_below(p, bundle)
+/// A changed port's own branch: every node whose partition ports below,
+/// counting through clock-logic cells, are all changed ports, on the way
+/// from the highest such node above the port down to those ports.
+fn own_branch(trunk: &Trunk, bundle: &Bundle, port: usize, changed: &HashSet<usize>) -> HashSet<usize> {
+    let ports_below = |n: usize| -> Vec<usize> {
+        trunk
+            .sinks_below(n, bundle)
             .into_iter()
             .filter(|&s| matches!(trunk.nodes[s].kind, Kind::Sink(k) if bundle.sinks[k].kind == SinkKind::Partition))
-            .count();
-        if ports > 1 || trunk.nodes[p].kind == Kind::Root {
+            .collect()
+    };
+    let mut top = port;
+    while let Some(p) = trunk.nodes[top].parent {
+        if trunk.nodes[p].kind == Kind::Root || !ports_below(p).iter().all(|q| *q == port || changed.contains(q)) {
             break;
         }
-        n = p;
+        top = p;
+    }
+    let mut below: HashSet<usize> = HashSet::new();
+    let mut open = vec![top];
+    while let Some(n) = open.pop() {
+        if !below.insert(n) {
+            continue;
+        }
+        open.extend(trunk.nodes[n].children.iter().copied());
+        if let Kind::Sink(s) = trunk.nodes[n].kind {
+            if let Some(l) = crate::dme::logic_cell_of(bundle, s).and_then(|c| trunk.logic_node(c)) {
+                open.push(l);
+            }
+        }
+    }
+    let mut out = HashSet::new();
+    for q in ports_below(top) {
+        out.extend(build::nodes_above(trunk, bundle, q).into_iter().filter(|n| below.contains(n)));
     }
     out
 }
@@ -97,6 +116,293 @@ fn add_register(builder: &mut Builder, settings: &crate::dme::Settings, sink: us
     })?;
     builder.trunk = trunk;
     Ok(leaf)
+}
+
+/// Nodes of the previous tree that lead to a partition port or a
+/// clock-logic input outside the changed branches and whose cell,
+/// connection or guides the new tree changes, each with why. These are what
+/// the change list carries, so a route that moved inside the guides it had
+/// is not named.
+fn touched_branches(old: &Tree, new: &Tree, own: &HashSet<String>, ported: &HashSet<String>) -> Vec<String> {
+    let edge = |t: &Tree, name: &str| t.edges.iter().find(|e| e.to == name).map(|e| (e.from.clone(), e.net.clone(), e.guides.clone()));
+    let mut out = Vec::new();
+    for node in &old.nodes {
+        if node.kind == NodeKind::Root || own.contains(&node.name) || !ported.contains(&node.name) {
+            continue;
+        }
+        let why = match new.node(&node.name) {
+            None => "removed",
+            Some(now) if now.master != node.master => "resized",
+            Some(now) if now.location != node.location || now.parent != node.parent => "moved",
+            Some(_) if edge(old, &node.name) != edge(new, &node.name) => "rerouted",
+            Some(_) => continue,
+        };
+        out.push(format!("{} ({why})", node.name));
+    }
+    out
+}
+
+/// Nodes on which eco may use an element: none on a register branch apart
+/// from the top stage of a register tree, which moves every register of it
+/// alike, and none whose driver's net times a register through another of
+/// its nodes, since an element also changes the net that drives its node.
+fn register_free(trunk: &Trunk, bundle: &Bundle) -> Vec<bool> {
+    let registers = build::feeding(trunk, bundle, &[SinkKind::Register]);
+    let ported = build::feeding(trunk, bundle, &[SinkKind::Partition, SinkKind::Logic]);
+    let open: Vec<bool> = (0..trunk.nodes.len())
+        .map(|n| !registers[n] || (!ported[n] && trunk.nodes[n].parent.is_some_and(|p| ported[p])))
+        .collect();
+    (0..trunk.nodes.len())
+        .map(|n| open[n] && trunk.driver_of(n).is_none_or(|d| trunk.net_nodes(d).into_iter().all(|m| m == n || !registers[m])))
+        .collect()
+}
+
+/// Whether every port but the pending ones, its correction added, stands
+/// inside its window around the held target of its corner and view.
+fn inside(trunk: &Trunk, bundle: &Bundle, settings: &Settings, held: &HashMap<(usize, View), f64>, corrections: &Corrections, pending: &HashSet<usize>) -> Result<bool> {
+    let window = 0.5 * settings.bound_ps;
+    let after = build::evaluate_trunk(trunk, bundle, &settings.slots)?;
+    Ok(settings.slots.iter().enumerate().all(|(s, slot)| {
+        let Some(&target) = held.get(&(slot.corner, slot.view)) else { return true };
+        after[s].port.iter().enumerate().all(|(n, a)| {
+            pending.contains(&n) || a.is_none_or(|a| (a + corrections.get(&(n, s)).copied().unwrap_or(0.0) - target).abs() <= window + 1e-6)
+        })
+    }))
+}
+
+/// Takes up a change inside the nodes of `own` with the targets held, by
+/// the elements that `allowed` gives: first with every reserve detour
+/// kept, then with the detours in `own` planned again as wire that the
+/// program may give back in part or whole. On success the trunk holds the
+/// result; otherwise it is left as it was.
+#[allow(clippy::too_many_arguments)]
+pub fn absorb(
+    trunk: &mut Trunk,
+    bundle: &Bundle,
+    settings: &Settings,
+    router: &Router,
+    own: &HashSet<usize>,
+    held: &HashMap<(usize, View), f64>,
+    corrections: &Corrections,
+    detours: &[(usize, f64)],
+    releases: &[(usize, String)],
+    pending: &HashSet<usize>,
+    allowed: &dyn Fn(&Trunk, &Knob) -> bool,
+) -> Result<bool> {
+    let builder = Builder { bundle, router, settings, trunk: Trunk::default(), counter: 0 };
+    let wire_of = |c: &[crate::route::Gcell], a: crate::geom::Point, b: crate::geom::Point| builder.path_wire(c, a, b);
+    let window = 0.5 * settings.bound_ps;
+    // wire on an edge loads the net that drives it, so only edges whose net
+    // serves the changed branch alone take padding here
+    let private_net = |t: &Trunk, n: usize| t.driver_of(n).is_some_and(|d| t.net_nodes(d).iter().all(|m| own.contains(m)));
+    let in_own = |t: &Trunk, k: &Knob| {
+        own.contains(&knob_node(k)) && allowed(t, k) && (!matches!(k, Knob::Wire { .. }) || private_net(t, knob_node(k)))
+    };
+    let given_back: Vec<(usize, f64)> = detours.iter().copied().filter(|(n, _)| own.contains(n)).collect();
+    let mut starts = vec![trunk.clone()];
+    for attempt in 0..2 {
+        if attempt == 1 && given_back.is_empty() {
+            break;
+        }
+        let mut trial = trunk.clone();
+        if attempt == 1 {
+            for &(n, um) in &given_back {
+                trial = build::straightened(&trial, bundle, router, n, &wire_of);
+                trial.nodes[n].detour_um = um;
+            }
+        }
+        build::measure_drawable(&mut trial, bundle, router, wire_of);
+        let mut no_wire = HashSet::new();
+        for round in 0..3 {
+            build::balance_program(&mut trial, bundle, settings, 0.9 * window, Some(held), corrections, false, attempt == 1 && round == 0, &no_wire, &in_own)?;
+            build::realize_detours(&mut trial, bundle, router, &mut no_wire, wire_of);
+        }
+        if inside(&trial, bundle, settings, held, corrections, pending)? {
+            *trunk = trial;
+            return Ok(true);
+        }
+        starts.push(trial);
+    }
+
+    // A hairpin comes in whole gcells and a size in whole steps, so the
+    // program's plan is drawn a little off. Last, from the trunk as it came
+    // and from each attempt, single moves are taken while one brings the
+    // ports nearer their windows: a size step of a buffer of the branch,
+    // every length that a hairpin on one of its own edges takes as drawn,
+    // and a reserve stage released or kept.
+    let mut edges: Vec<usize> = own
+        .iter()
+        .copied()
+        .filter(|&n| trunk.nodes[n].parent.is_some() && !trunk.nodes[n].kept && trunk.nodes[n].path.len() >= 2 && private_net(trunk, n))
+        .collect();
+    edges.sort();
+    let mut drawn: Vec<(usize, Vec<(Vec<crate::route::Gcell>, Vec<(String, f64)>)>)> = Vec::new();
+    for &n in &edges {
+        let straight = build::straightened(trunk, bundle, router, n, &wire_of);
+        let parent = trunk.nodes[n].parent.expect("an edge has a parent");
+        let avoid = build::detour_avoid(&straight, router, n);
+        let from = crate::dme::pin_point_of(bundle, &straight, parent, true);
+        let to = crate::dme::pin_point_of(bundle, &straight, n, false);
+        let now = trunk.nodes[n].wire_um();
+        let base = straight.nodes[n].wire_um();
+        let mut lengths: Vec<f64> = vec![now];
+        let mut list = vec![(trunk.nodes[n].path.clone(), trunk.nodes[n].wire.clone())];
+        let mut extra = 0.0;
+        while extra <= now - base + 40.0 {
+            let mut path = straight.nodes[n].path.clone();
+            let added = if extra > 0.0 { router.add_detour(&mut path, extra, &avoid) } else { 0.0 };
+            let wire = wire_of(&path, from, to);
+            let um: f64 = wire.iter().map(|(_, l)| l).sum();
+            if (extra == 0.0 || added > 0.0) && lengths.iter().all(|l| (l - um).abs() > 1.0) {
+                lengths.push(um);
+                list.push((path, wire));
+            }
+            extra += 0.5 * router.step_um(true).min(router.step_um(false));
+        }
+        drawn.push((n, list));
+    }
+    let buffers: Vec<usize> = own.iter().copied().filter(|&n| trunk.nodes[n].kind == Kind::Buffer).collect();
+    let window = 0.5 * settings.bound_ps;
+    let excess = |t: &Trunk| -> Result<f64> {
+        let after = build::evaluate_trunk(t, bundle, &settings.slots)?;
+        let mut sum = 0.0;
+        for (s, slot) in settings.slots.iter().enumerate() {
+            let Some(&target) = held.get(&(slot.corner, slot.view)) else { continue };
+            for (n, a) in after[s].port.iter().enumerate() {
+                if let (Some(a), false) = (a, pending.contains(&n)) {
+                    sum += ((a + corrections.get(&(n, s)).copied().unwrap_or(0.0) - target).abs() - window).max(0.0);
+                }
+            }
+        }
+        Ok(sum)
+    };
+    for start in starts {
+        let mut current = start;
+        let mut worst = excess(&current)?;
+        for _ in 0..MOST_POLISH_MOVES {
+            if worst <= 1e-9 {
+                break;
+            }
+            let mut moves: Vec<Trunk> = Vec::new();
+            for &n in &buffers {
+                let Some(k) = settings.buffers.iter().position(|b| *b == current.nodes[n].master) else { continue };
+                for to in [k.checked_sub(1), Some(k + 1)].into_iter().flatten().filter(|&to| to < settings.buffers.len()) {
+                    let knob = Knob::Resize { node: n, from: current.nodes[n].master.clone(), to: settings.buffers[to].clone() };
+                    if allowed(&current, &knob) {
+                        let mut moved = current.clone();
+                        moved.nodes[n].master = settings.buffers[to].clone();
+                        moves.push(moved);
+                    }
+                }
+            }
+            for (stage, master) in releases {
+                if current.nodes[*stage].master != *master {
+                    let mut moved = current.clone();
+                    moved.nodes[*stage].master = master.clone();
+                    moves.push(moved);
+                }
+            }
+            for (n, list) in &drawn {
+                for (path, wire) in list {
+                    if current.nodes[*n].path != *path {
+                        let mut moved = current.clone();
+                        moved.nodes[*n].path = path.clone();
+                        moved.nodes[*n].wire = wire.clone();
+                        moved.nodes[*n].detour_um = 0.0;
+                        moves.push(moved);
+                    }
+                }
+            }
+            let mut best: Option<(f64, Trunk)> = None;
+            for moved in moves {
+                let e = excess(&moved)?;
+                if e < worst - 1e-6 && best.as_ref().is_none_or(|(b, _)| e < *b) {
+                    best = Some((e, moved));
+                }
+            }
+            let Some((e, moved)) = best else { break };
+            worst = e;
+            current = moved;
+        }
+        if worst <= 1e-9 && inside(&current, bundle, settings, held, corrections, pending)? {
+            *trunk = current;
+            return Ok(true);
+        }
+    }
+    Ok(false)
+}
+
+/// Most single moves eco takes to bring a changed branch's ports into
+/// their windows once the program's plan is drawn.
+const MOST_POLISH_MOVES: usize = 12;
+
+const ABSORB_STEP_PS: f64 = 1.0;
+
+/// What each reserve of a finished build takes up: the largest rise of its
+/// port's latency at SS below which every rise, with the FF rise at either
+/// end of the ratio range, is absorbed by eco's program in the port's own
+/// branch with the targets held. The early view rises by the same amount
+/// scaled by its derate.
+pub fn reserve_absorbs(finished: &mut Finished, bundle: &Bundle, settings: &Settings, router: &Router) -> Result<()> {
+    let free = register_free(&finished.trunk, bundle);
+    let rank = |m: &str| settings.buffers.iter().position(|b| b == m);
+    let detours: Vec<(usize, f64)> = finished.reserves.iter().filter_map(|e| e.detour).collect();
+    for r in 0..finished.reserves.len() {
+        let entry = finished.reserves[r].clone();
+        let Some(stage) = entry.node else { continue };
+        let Some(release) = rank(&entry.release) else { continue };
+        let own = own_branch(&finished.trunk, bundle, entry.port, &HashSet::new());
+        let mut trunk = finished.trunk.clone();
+        trunk.nodes[stage].reserve = false;
+        let allowed = |t: &Trunk, k: &Knob| {
+            free.get(knob_node(k)).copied().unwrap_or(true)
+                && match k {
+                    Knob::Resize { node, from, to } if *node == stage => rank(from) < rank(to) && rank(to).is_some_and(|k| k <= release),
+                    Knob::Resize { node, .. } if t.nodes[*node].reserve => false,
+                    Knob::Resize { node, to, .. } => fits(bundle, t, *node, to),
+                    _ => true,
+                }
+        };
+        let absorbed = |rise: f64, ratio: f64| -> Result<bool> {
+            let mut corrections = Corrections::new();
+            for (s, slot) in settings.slots.iter().enumerate() {
+                let corner = &bundle.corners[slot.corner];
+                let at = if corner.role == crate::json::Role::Fast { rise / ratio } else { rise };
+                let scale = if slot.view == View::Early { corner.derate_early / corner.derate_late } else { 1.0 };
+                corrections.insert((entry.port, s), at * scale);
+            }
+            let mut trial = trunk.clone();
+            absorb(&mut trial, bundle, settings, router, &own, &finished.targets, &corrections, &detours, &[(stage, entry.release.clone())], &HashSet::new(), &allowed)
+        };
+        // Every rise up to the stated one is tried in steps, since a small
+        // rise can fail where a larger one is taken up by the release.
+        // Past the stated rise the figure is only searched for.
+        let both = |rise: f64| -> Result<bool> { Ok(absorbed(rise, RISE_RATIOS.0)? && absorbed(rise, RISE_RATIOS.1)?) };
+        let mut low = 0.0;
+        while low < RESERVE_RISE_PS - 1e-9 {
+            let next = (low + ABSORB_STEP_PS).min(RESERVE_RISE_PS);
+            if !both(next)? {
+                break;
+            }
+            low = next;
+        }
+        if low >= RESERVE_RISE_PS - 1e-9 {
+            let mut high = 3.0 * RESERVE_RISE_PS;
+            while high - low > ABSORB_STEP_PS {
+                let middle = 0.5 * (low + high);
+                if both(middle)? {
+                    low = middle;
+                } else {
+                    high = middle;
+                }
+            }
+        }
+        for corner in &bundle.corners {
+            let rise = if corner.role == crate::json::Role::Fast { low / RISE_RATIOS.0 } else { low };
+            finished.reserves[r].absorbs_ps.insert(corner.name.clone(), rise);
+        }
+    }
+    Ok(())
 }
 
 pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
@@ -234,7 +540,7 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
     }
     let mut own: HashSet<usize> = HashSet::new();
     for &p in &changed {
-        own.extend(own_branch(&trunk, bundle, p));
+        own.extend(own_branch(&trunk, bundle, p, &changed));
     }
 
     // A changed branch may take its reserve stage back up to its release
@@ -252,16 +558,9 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
             }
         }
     }
-    let registers = build::feeding(&trunk, bundle, &[SinkKind::Register]);
     let ported = build::feeding(&trunk, bundle, &[SinkKind::Partition, SinkKind::Logic]);
-    let open: Vec<bool> = (0..trunk.nodes.len())
-        .map(|n| !registers[n] || (!ported[n] && trunk.nodes[n].parent.is_some_and(|p| ported[p])))
-        .collect();
-    // an element also changes the net that drives its node, so that net may
-    // time no register other than through the node itself
-    let free: Vec<bool> = (0..trunk.nodes.len())
-        .map(|n| open[n] && trunk.driver_of(n).is_none_or(|d| trunk.net_nodes(d).into_iter().all(|m| m == n || !registers[m])))
-        .collect();
+    let ported_names: HashSet<String> = (0..trunk.nodes.len()).filter(|&n| ported[n]).map(|n| trunk.nodes[n].name.clone()).collect();
+    let free = register_free(&trunk, bundle);
     let free_of_registers = |n: usize| n >= free.len() || free[n];
     let within_release = |t: &Trunk, k: &Knob| match k {
         Knob::Resize { node, from, to } => match (release.get(node), t.nodes[*node].reserve) {
@@ -271,82 +570,84 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         },
         _ => true,
     };
+    let allowed = |t: &Trunk, k: &Knob| {
+        free_of_registers(knob_node(k)) && within_release(t, k) && !matches!(k, Knob::Resize { node, to, .. } if !fits(bundle, t, *node, to))
+    };
+    let detours: Vec<(usize, f64)> = reserves.iter().filter_map(|e| e.detour).collect();
 
     // absorb inside the changed branches with the targets held
+    build::measure_drawable(&mut trunk, bundle, &router, |c, a, b| builder.path_wire(c, a, b));
     let before = trunk.clone();
-    let mut no_wire = HashSet::new();
-    let allowed_own = |t: &Trunk, k: &Knob| {
-        own.contains(&knob_node(k))
-            && free_of_registers(knob_node(k))
-            && within_release(t, k)
-            && !matches!(k, Knob::Resize { node, to, .. } if !fits(bundle, t, *node, to))
-    };
     let mut result = build::Balance::default();
     let mut retargeted = false;
-    if !changed.is_empty() {
-        for _ in 0..3 {
-            result = build::balance_round(
-                &mut trunk,
-                bundle,
-                &settings,
-                0.9 * window,
-                Some(&held),
-                &Corrections::new(),
-                false,
-                &no_wire,
-                &allowed_own,
-            )?;
-            build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
+    // Each port's own chain first, all at once, else each in turn in either
+    // order, and last the whole branches that the changed ports share. The
+    // ports still to come are corrected to their targets meanwhile, so that
+    // the program does not spend the branch at hand on their spread.
+    let mut order: Vec<usize> = changed.iter().copied().collect();
+    order.sort();
+    let alone = HashSet::new();
+    let chains: HashSet<usize> = order.iter().flat_map(|&p| own_branch(&trunk, bundle, p, &alone)).collect();
+    let releases_in = |branch: &HashSet<usize>| -> Vec<(usize, String)> {
+        reserves.iter().filter_map(|e| e.node.filter(|n| branch.contains(n)).map(|n| (n, e.release.clone()))).collect()
+    };
+    let mut absorbed = order.is_empty()
+        || absorb(&mut trunk, bundle, &settings, &router, &chains, &held, &Corrections::new(), &detours, &releases_in(&chains), &HashSet::new(), &allowed)?;
+    for reverse in [false, true] {
+        if absorbed || order.len() < 2 {
+            break;
         }
-        // the program aims inside 0.9 of the window, and the held targets
-        // stand when every port is inside the window itself
-        let after = build::evaluate_all(&trunk, bundle, &settings.slots)?;
-        let outside = settings.slots.iter().enumerate().any(|(s, slot)| {
-            let Some(&target) = held.get(&(slot.corner, slot.view)) else { return false };
-            after[s].port.iter().flatten().any(|a| (a - target).abs() > window + 1e-6)
-        });
-        if outside {
-            // the change exceeds what the branches hold, so the targets move
-            retargeted = true;
-            trunk = before.clone();
-            no_wire.clear();
-            let allowed_all = |t: &Trunk, k: &Knob| {
-                free_of_registers(knob_node(k))
-                    && within_release(t, k)
-                    && !matches!(k, Knob::Resize { node, to, .. } if !fits(bundle, t, *node, to))
-            };
-            for _ in 0..3 {
-                result = build::balance_round(
-                    &mut trunk,
-                    bundle,
-                    &settings,
-                    0.9 * window,
-                    None,
-                    &Corrections::new(),
-                    false,
-                    &no_wire,
-                    &allowed_all,
-                )?;
-                build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
+        let mut trial = before.clone();
+        let sequence: Vec<usize> = if reverse { order.iter().rev().copied().collect() } else { order.clone() };
+        absorbed = true;
+        for (k, &port) in sequence.iter().enumerate() {
+            let branch = own_branch(&trial, bundle, port, &alone);
+            let pending: HashSet<usize> = sequence[k + 1..].iter().copied().collect();
+            let now = build::evaluate_trunk(&trial, bundle, &settings.slots)?;
+            let mut aside = Corrections::new();
+            for (s, slot) in settings.slots.iter().enumerate() {
+                let Some(&target) = held.get(&(slot.corner, slot.view)) else { continue };
+                for &q in &pending {
+                    if let Some(a) = now[s].port[q] {
+                        aside.insert((q, s), target - a);
+                    }
+                }
             }
+            if !absorb(&mut trial, bundle, &settings, &router, &branch, &held, &aside, &detours, &releases_in(&branch), &pending, &allowed)? {
+                absorbed = false;
+                break;
+            }
+        }
+        if absorbed {
+            trunk = trial;
+        }
+    }
+    if !absorbed && own != chains {
+        absorbed = absorb(&mut trunk, bundle, &settings, &router, &own, &held, &Corrections::new(), &detours, &releases_in(&own), &HashSet::new(), &allowed)?;
+    }
+    if !absorbed {
+        // the change exceeds what the branches hold, so the targets move
+        retargeted = true;
+        trunk = before.clone();
+        let mut no_wire = HashSet::new();
+        for _ in 0..3 {
+            result = build::balance_round(&mut trunk, bundle, &settings, 0.9 * window, None, &Corrections::new(), false, &no_wire, &allowed)?;
+            build::realize_detours(&mut trunk, bundle, &router, &mut no_wire, |c, a, b| builder.path_wire(c, a, b));
         }
     }
     let targets = if result.targets.is_empty() { held.clone() } else { result.targets.clone() };
 
-    // unchanged branches that moved
-    let mut touched = Vec::new();
-    for (n, node) in trunk.nodes.iter().enumerate() {
-        if own.contains(&n) || n >= before.nodes.len() {
-            continue;
+    // register branches that eco changed, a lost register included
+    let mut register_touched = new_registers;
+    for name in &removed {
+        let mut above = tree.node(name).and_then(|n| n.parent.clone());
+        while let Some(node) = above.as_deref().and_then(|a| tree.node(a)).filter(|n| n.kind == NodeKind::Steiner) {
+            above = node.parent.clone();
         }
-        let old = &before.nodes[n];
-        if node.master != old.master || node.wire != old.wire || node.path != old.path {
-            touched.push(format!("{} ({})", node.name, if node.master != old.master { "resized" } else { "rerouted" }));
+        if let Some(leaf) = above {
+            register_touched.push(format!("{leaf} (removed register {name})"));
         }
     }
-
-    // register branches that eco changed
-    let mut register_touched = new_registers;
     let registers_now = build::feeding(&trunk, bundle, &[SinkKind::Register]);
     for (n, node) in trunk.nodes.iter().enumerate() {
         if n >= start.nodes.len() || !registers_now[n] || !matches!(node.kind, Kind::Buffer | Kind::Leaf | Kind::Sink(_) | Kind::Steiner) {
@@ -375,11 +676,13 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
             released.push(format!("{} at {} taken up to {}", trunk.nodes[entry.port].name, trunk.nodes[stage].name, trunk.nodes[stage].master));
         }
     }
-    let reserves = refine::reserves_of(&trunk, tree);
+    let mut reserves = refine::reserves_of(&trunk, tree);
+    build::time_reserve_detours(&trunk, bundle, &settings, &router, &mut reserves)?;
+    let changed_reserves: Vec<usize> = reserves.iter().filter(|e| e.node.is_some_and(|n| own.contains(&n))).map(|e| e.port).collect();
 
     let timings = build::evaluate_all(&trunk, bundle, &settings.slots)?;
     let (guides, occupancy_errors) = build::net_guides(&trunk, bundle, &router);
-    let finished = Finished {
+    let mut finished = Finished {
         trunk,
         timings,
         targets,
@@ -392,9 +695,21 @@ pub fn run(bundle: &Bundle, tree: &Tree, options: &Options) -> Result<Output> {
         attempts: Vec::new(),
         overloaded: Vec::new(),
     };
+    // a reserve that took up part of a change is timed again for what it has left
+    if !changed_reserves.is_empty() || retargeted {
+        for entry in finished.reserves.iter_mut() {
+            entry.absorbs_ps.clear();
+        }
+        reserve_absorbs(&mut finished, bundle, &settings, &router)?;
+    }
+    let own_names: HashSet<String> = own.iter().map(|&n| finished.trunk.nodes[n].name.clone()).collect();
     let mut output = build::write_outputs(bundle, options, &finished, "eco", Some(tree))?;
     output.tree.register_reference = tree.register_reference.clone();
     output.changes = delta(bundle, tree, &output.tree);
+
+    // unchanged branches as the two tree files give them, which is what
+    // the change list writes
+    let touched = touched_branches(tree, &output.tree, &own_names, &ported_names);
     let late_targets: HashMap<String, f64> = output.report.targets.clone().into_iter().collect();
     let held_detail = if retargeted {
         format!(
@@ -432,6 +747,35 @@ mod tests {
         let dir = sample::folder(name);
         sample::write_with(&dir, edit);
         Bundle::load(&dir).unwrap()
+    }
+
+    #[test]
+    fn a_branch_grows_over_every_node_whose_ports_all_changed() {
+        let bundle = bundle_with("algo-eco-branch", |_, t| t);
+        let first = build::run(&bundle, &Options::default()).unwrap();
+        let (trunk, _) = from_tree(&bundle, &first.tree).unwrap();
+        let ports: Vec<usize> = (0..trunk.nodes.len())
+            .filter(|&n| matches!(trunk.nodes[n].kind, Kind::Sink(k) if bundle.sinks[k].kind == SinkKind::Partition))
+            .collect();
+        assert_eq!(ports.len(), 2);
+        let shared: Vec<usize> = build::nodes_above(&trunk, &bundle, ports[0])
+            .intersection(&build::nodes_above(&trunk, &bundle, ports[1]))
+            .copied()
+            .filter(|&n| trunk.nodes[n].kind != Kind::Root)
+            .collect();
+        assert!(!shared.is_empty(), "the two ports share no node below the root");
+
+        // alone, a port's branch stops below the first node it shares
+        let alone = own_branch(&trunk, &bundle, ports[0], &HashSet::new());
+        assert!(alone.contains(&ports[0]) && !alone.contains(&ports[1]));
+        assert!(shared.iter().all(|n| !alone.contains(n)), "{alone:?} holds a shared node");
+
+        // with both changed it takes in the shared nodes and the other port's chain
+        let both: HashSet<usize> = ports.iter().copied().collect();
+        let wide = own_branch(&trunk, &bundle, ports[0], &both);
+        assert!(shared.iter().all(|n| wide.contains(n)), "{wide:?} lacks a shared node of {shared:?}");
+        assert!(wide.contains(&ports[1]) && wide.is_superset(&own_branch(&trunk, &bundle, ports[1], &HashSet::new())));
+        assert!(!wide.contains(&trunk.root));
     }
 
     #[test]

@@ -93,7 +93,7 @@ fn change_list_has_its_header_its_count_and_prefixed_names_and_a_cut_file_is_ref
 }
 
 #[test]
-#[ignore = "known miss: refine now brings the planted dmux error inside the stop (12.96 and 14.45 ps at SS and FF), but on the refined tree a measurement just outside the stop finds no element left, because the tile branch has no room for a hairpin and the dmux port slew sits at the low edge of its table, so no change is written"]
+#[ignore = "known miss: refine brings the planted dmux error inside the stop (12.07 and 13.54 ps at SS and FF), but on the refined tree a measurement just outside the stop (u_dmux/clk 20.50 ps after u_tile0/clk at SS) writes no change: the engine's own model closes it with 13.7 um of wire on the edge to u_tile0/clk, and that 3-gcell edge, like the tile's other private edge, takes no hairpin, and refine finds no size step that closes it"]
 fn refine_on_stored_arrivals_corrects_the_model_and_stops_inside_the_noise_allowance() {
     let case = small("refine");
     let run = case.run(&["build", "--bundle", "bundle", "--out", "built"]);
@@ -216,7 +216,7 @@ fn own_branch(tree: &Tree, port: &str) -> Vec<String> {
 }
 
 #[test]
-#[ignore = "known miss: the tile branch of this case holds no reserve, because BUFx2 below its BUFx4 last stage is 3.0 ps slower at SS and 1.0 ps faster at FF, so the 8 and 4 ps rise moves the targets and eco reroutes u_tile1/clk"]
+#[ignore = "known miss: the tile branch of this case holds no reserve, because BUFx2 below its BUFx4 last stage is 3.0 ps slower at SS and 1.0 ps faster at FF, so the 8 and 4 ps rise moves the targets to 502.8 / 255.9 ps and eco resizes ctr_buf_15 and reroutes ctr_buf_9 on unchanged branches"]
 fn eco_absorbs_a_raised_latency_and_a_moved_port_and_keeps_the_unchanged_branch() {
     let case = eco_case("eco-base");
     let bundle = case.load().unwrap();
@@ -296,6 +296,65 @@ fn eco_absorbs_a_raised_latency_and_a_moved_port_and_keeps_the_unchanged_branch(
     assert_eq!(new.node("u_dmux/clk").unwrap().location, moved);
     let names: HashSet<&String> = old.nodes.iter().map(|n| &n.name).collect();
     assert!(names.contains(&"u_dmux/clk".to_string()));
+}
+
+// The tile's neighbour of the case above holds no reserve, so the test
+// beside it has the stream mux hold one, with its detour, and set the
+// targets: its latency rises by the stated 15 ps at SS and 9.4 ps at FF,
+// and the tile's port moves.
+#[test]
+fn eco_absorbs_a_reserved_rise_and_a_moved_port_and_keeps_the_unchanged_branch() {
+    let base = common::three_port_case("reserved-base");
+    let bundle = base.load().unwrap();
+    let first = build::run(&bundle, &Options::default()).unwrap();
+    let old = first.tree.clone();
+    let reserve = first.report.reserves.iter().find(|r| r.port == "u_dmux/clk" && r.node.is_some()).cloned().expect("the stream mux holds a reserve");
+    assert!(reserve.absorbs_ps["slow"] >= 15.0 && reserve.absorbs_ps["fast"] >= 15.0 / 1.6, "{:?}", reserve.absorbs_ps);
+
+    let dropped = common::three_port_case("reserved-drop");
+    common::raise_latency(&dropped, "dmux", 15.0, 15.0 / 1.6);
+    dropped.replace("floorplan.def", "u_tile0 tile + FIXED ( 10000 70000 )", "u_tile0 tile + FIXED ( 16000 70000 )");
+    common::apply(&dropped, &first.changes.to_text());
+    let new_bundle = dropped.load().unwrap();
+    let output = eco::run(&new_bundle, &old, &Options::default()).unwrap();
+    let new = &output.tree;
+    let report = &output.report;
+    let held = report.checks.iter().find(|c| c.name == "targets held").expect("a targets-held check");
+    assert!(held.pass, "{}", held.detail);
+    for (corner, target) in &old.targets {
+        assert!(close(new.targets[corner], *target, 1e-6), "target {corner} moved");
+    }
+    for s in &report.scenarios {
+        assert!(s.skew_ps <= 0.4 * BOUND + 1e-6, "{} {}", s.corner, s.skew_ps);
+    }
+
+    // every node outside the two changed branches keeps cell, site, name,
+    // parent and the guides and route of its edge
+    let mut changed = common::own_nodes(&new_bundle, &old, &["u_dmux/clk"]);
+    changed.extend(common::own_nodes(&new_bundle, &old, &["u_tile0/clk"]));
+    let problems = common::unchanged_branch_problems(&new_bundle, &old, new, &changed);
+    assert!(problems.is_empty(), "{}", problems.join("\n"));
+    let unchanged = own_branch(&old, "u_tile1/clk");
+    assert!(unchanged.len() >= 2, "{unchanged:?}");
+    for change in &output.changes.changes {
+        let named = match change {
+            Change::Cell { name, .. } | Change::Resize { name, .. } | Change::Remove(name) => name.clone(),
+            Change::Attach { inst, .. } | Change::Detach { inst, .. } => inst.clone(),
+            _ => continue,
+        };
+        assert!(!unchanged.contains(&named) && named != "u_tile1", "{change:?} touches the unchanged branch");
+    }
+
+    // counts as the two trees show them, and the moved port reached where it is
+    let cells = |t: &Tree| -> HashMap<String, (String, calamansi::geom::Point)> {
+        t.nodes.iter().filter(|n| n.kind == NodeKind::Buffer).map(|n| (n.name.clone(), (n.master.clone(), n.location))).collect()
+    };
+    let (before, after) = (cells(&old), cells(new));
+    let counts = &report.counts;
+    assert_eq!(counts.cells.kept, after.iter().filter(|(n, v)| before.get(*n) == Some(v)).count() as u32);
+    assert_eq!(counts.cells.kept + counts.cells.changed + counts.cells.removed, before.len() as u32);
+    let moved = new_bundle.sinks.iter().find(|s| s.inst == "u_tile0").unwrap().location;
+    assert_eq!(new.node("u_tile0/clk").unwrap().location, moved);
 }
 
 #[test]
