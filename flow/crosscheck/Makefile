@@ -87,6 +87,8 @@ $(SIGNOFF_OUT)/report.json: inputs FORCE
 	sed -e 's/-full/-$(VARIANT)/g' -e 's#/full/#/$(VARIANT)/#g' \
 	  -e '/^sdc = /a corners = ["SS", "FF"]' $(SIGNOFF_CONFIG) >$(OUT)/chip.toml
 	cd $(ROOT) && signoff validate $(OUT)/chip.toml
+	# signoff reads the typical views too, whatever corners the copy keeps
+	$(MAKE) -C $(ROOT)/flow -j3 views-typical VARIANT=$(VARIANT)
 	$(REDO) $(OUT)/signoff.stamp $(DESIGN)/5_3_fillcell.odb $(OUT)/chip.toml $(ROOT)/signoff/chip.limits.toml \
 	  $(SDC)/func.sdc $(SDC)/half.sdc $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(VARIANT)) -- \
 	  sh -c 'cd $(ROOT) && signoff run $(OUT)/chip.toml --only timing --out $(SIGNOFF_OUT) -j $(CORES) \
