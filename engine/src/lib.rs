@@ -16,6 +16,7 @@ pub mod dme;
 pub mod eco;
 pub mod pad;
 pub mod refine;
+pub mod replay;
 pub mod route;
 
 use std::fmt;

@@ -4,7 +4,7 @@ use calamansi::grid::GcellState;
 use calamansi::json::SinkKind;
 use calamansi::report;
 use calamansi::tree::Tree;
-use calamansi::{eco, refine, Error, Result};
+use calamansi::{eco, refine, replay, Error, Result};
 use std::path::PathBuf;
 use std::process::ExitCode;
 use std::time::Instant;
@@ -14,6 +14,7 @@ usage:
   calamansi-cts build  --bundle DIR --out DIR [options]
   calamansi-cts refine --bundle DIR --tree FILE --measured FILE --out DIR [options]
   calamansi-cts eco    --bundle DIR --tree FILE --out DIR [options]
+  calamansi-cts replay --bundle DIR --tree FILE --out DIR
   calamansi-cts check  --bundle DIR
 options:
   --build-fraction F   engine skew target as a fraction of the bound (0.40)
@@ -35,7 +36,7 @@ struct Arguments {
 
 fn parse_arguments(args: &[String]) -> Result<Arguments> {
     let command = args.first().cloned().unwrap_or_default();
-    if !matches!(command.as_str(), "build" | "refine" | "eco" | "check") {
+    if !matches!(command.as_str(), "build" | "refine" | "eco" | "replay" | "check") {
         return Err(Error::input(format!(
             "unknown command {command:?}\n{USAGE}"
         )));
@@ -100,7 +101,7 @@ fn parse_arguments(args: &[String]) -> Result<Arguments> {
             ("--measured", parsed.measured.is_some()),
             ("--out", parsed.out.is_some()),
         ],
-        "eco" => &[
+        "eco" | "replay" => &[
             ("--bundle", parsed.bundle.is_some()),
             ("--tree", parsed.tree.is_some()),
             ("--out", parsed.out.is_some()),
@@ -117,7 +118,7 @@ fn parse_arguments(args: &[String]) -> Result<Arguments> {
     }
     let allowed: &[bool] = match parsed.command.as_str() {
         "build" => &[parsed.tree.is_none(), parsed.measured.is_none()],
-        "eco" => &[parsed.measured.is_none()],
+        "eco" | "replay" => &[parsed.measured.is_none()],
         "check" => &[
             parsed.out.is_none(),
             parsed.tree.is_none(),
@@ -225,6 +226,10 @@ fn run(args: &Arguments) -> Result<u8> {
             let measured = args.measured.as_ref().expect("checked with the options");
             refine::run(&bundle, &tree, measured, &args.options)?
         }
+        "replay" => {
+            let tree = Tree::read(args.tree.as_ref().expect("checked with the options"))?;
+            replay::run(&bundle, &tree, &args.options)?
+        }
         _ => {
             let tree = Tree::read(args.tree.as_ref().expect("checked with the options"))?;
             eco::run(&bundle, &tree, &args.options)?
@@ -234,7 +239,14 @@ fn run(args: &Arguments) -> Result<u8> {
     output.report.runtime_s = start.elapsed().as_secs_f64();
     output.text = build::report_text(&output.report);
     let changes = output.changes.to_text();
-    let tree = output.tree.to_json()?;
+    // replay hands on the tree file as it was read, fields this engine does
+    // not know included
+    let tree = if args.command == "replay" {
+        let path = args.tree.as_ref().expect("checked with the options");
+        std::fs::read_to_string(path).map_err(|e| Error::input(format!("{}: {e}", path.display())))?
+    } else {
+        output.tree.to_json()?
+    };
     let report_json = output.report.to_json()?;
     report::write_folder(
         out,
@@ -347,5 +359,8 @@ mod tests {
         assert!(parse_arguments(&words("check --bundle b --out o")).is_err());
         assert!(parse_arguments(&words("build --bundle b --out o --fast 1")).is_err());
         assert!(parse_arguments(&words("route --bundle b")).is_err());
+        assert!(parse_arguments(&words("replay --bundle b --tree t --out o")).is_ok());
+        assert!(parse_arguments(&words("replay --bundle b --out o")).is_err());
+        assert!(parse_arguments(&words("replay --bundle b --tree t --out o --measured m")).is_err());
     }
 }
