@@ -10,15 +10,7 @@ ifndef FLOW_HOME
 $(error FLOW_HOME is not set)
 endif
 
-ifeq ($(ARR),reduced)
-PARTITION_VARIANT := reduced
-else
-PARTITION_VARIANT := full
-endif
-VIEWS_DIR ?= $(ROOT)/build/views
-VIEWS := $(foreach p,tile coder dmux,$(VIEWS_DIR)/$(p)-$(PARTITION_VARIANT))
-VIEW_FILES := $(foreach v,$(VIEWS),$(foreach p,$(firstword $(subst -, ,$(notdir $(v)))),\
-  $(v)/$(p).lef $(v)/$(p)_slow.lib $(v)/$(p)_fast.lib $(v)/latency.json))
+include $(CHIP)/views.mk
 MEMORY_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 
 PLACE_SOURCES := $(addprefix $(CHIP)/,config.mk geometry.tcl names.tcl dont_touch.tcl macros.tcl \
@@ -31,8 +23,12 @@ RESULTS := $(WORK)/results/asap7/chip/$(ARR)
 orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHIP)/config.mk WORK_HOME=$(WORK) \
   FLOW_VARIANT=$(ARR) ARR=$(ARR) VIEWS=$(VIEWS_DIR) NUM_CORES=$(CORES)
 
-.PHONY: place baseline close signoff sources exceptions wells geometry views-present picture
+.PHONY: place drop-place baseline close signoff sources exceptions wells geometry views-present picture
 place: $(BUILD)/3_place.odb
+
+drop-place:
+	@test "$(ARR)" = drop || { echo "chip: drop-place is the placement of ARR=drop" >&2; exit 1; }
+	$(MAKE) place
 
 views-present:
 	@for f in $(VIEW_FILES); do test -f $$f || { echo "chip: missing view $$f" >&2; exit 1; }; done
@@ -41,13 +37,59 @@ geometry: views-present
 	@mkdir -p $(BUILD)
 	tclsh $(CHIP)/geometry.tcl $(ARR) $(BUILD) $(filter %.lef,$(VIEW_FILES)) $(MEMORY_LEF)
 
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STREAM_LEFS := $(CELL_LEFS) $(filter %.lef,$(VIEW_FILES)) $(MEMORY_LEF)
+FROZEN ?= $(ROOT)/build/chip/first/3_place.odb
+FREEZE := $(BUILD)/freeze
+# in the stock flow's order, so that the libraries stand as in the frozen database
+FREEZE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef) \
+  $(filter %.lef,$(VIEW_FILES)) $(MEMORY_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+ifneq ($(ARR),drop)
 # synthesis to placement, redone from scratch when a source, view or setting changes
 $(BUILD)/3_place.odb: geometry FORCE
 	$(REDO) $(BUILD)/place.stamp $(ROOT)/rtl/chip \
 	  $(PLACE_SOURCES) $(VIEW_FILES) ARR=$(ARR) -- \
 	  sh -c 'rm -rf $(WORK) && $(orfs) place && cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BUILD)/'
+	$(MAKE) bumps
+else
+# The netlist drop keeps the first chip's placement. It is written as DEF and
+# read again with the drop's abstracts, because a database cannot load a new
+# master over one of the same name, and what DEF does not carry is restored.
+# The step fails unless every line of the frozen listing comes back.
+$(BUILD)/3_place.odb: views-present FORCE
+	@test -f $(FROZEN) || { echo "chip: no frozen placement $(FROZEN), run make -C flow/chip place ARR=first" >&2; exit 1; }
+	@mkdir -p $(BUILD)
+	$(REDO) $(BUILD)/place.stamp $(FROZEN) $(FREEZE_LEFS) $(CHIP)/freeze_write.tcl $(CHIP)/freeze_read.tcl -- \
+	  sh -c 'rm -rf $(FREEZE) $(BUILD)/3_place.odb && mkdir -p $(FREEZE) && \
+	  { CHIP_FROZEN=$(FROZEN) CHIP_WORK=$(FREEZE) openroad -exit -no_init -no_splash $(CHIP)/freeze_write.tcl \
+	    >$(FREEZE)/write.log 2>&1 || { tail -20 $(FREEZE)/write.log; exit 1; }; } && \
+	  CHIP_WORK=$(FREEZE) CHIP_LEFS="$(FREEZE_LEFS)" CHIP_PLACED=$(FREEZE)/3_place.odb \
+	    openroad -exit -no_init -no_splash $(CHIP)/freeze_read.tcl \
+	    >$(FREEZE)/read.log 2>&1 || { tail -20 $(FREEZE)/read.log; exit 1; }'
+	$(MAKE) same-placement PLACED=$(FREEZE)/3_place.odb
+	cmp -s $(FREEZE)/3_place.odb $(BUILD)/3_place.odb || cp $(FREEZE)/3_place.odb $(BUILD)/3_place.odb
+	$(MAKE) bumps
+endif
+
+.PHONY: bumps same-placement
+bumps:
 	CHIP_ODB=$(BUILD)/3_place.odb CHIP_BUMPS=$(BUILD)/bumps.toml openroad -exit -no_init -no_splash $(CHIP)/bumps.tcl >$(BUILD)/bumps.log 2>&1 \
 	  || { tail -5 $(BUILD)/bumps.log; exit 1; }
+
+# every instance, net, pin, row and blockage of the frozen placement as it
+# stood, in a database of the drop (PLACED)
+PLACED ?= $(BUILD)/3_place.odb
+same-placement:
+	@test -f $(FROZEN) || { echo "chip: no frozen placement $(FROZEN)" >&2; exit 1; }
+	@mkdir -p $(FREEZE)
+	$(REDO) $(FREEZE)/same.stamp $(FROZEN) $(PLACED) $(CHIP)/listing.tcl $(CHIP)/same_placement.tcl -- \
+	  sh -c 'for side in frozen:$(FROZEN) placed:$(PLACED); do \
+	    CHIP_ODB=$${side#*:} CHIP_LISTING=$(FREEZE)/$${side%%:*}.listing openroad -exit -no_init -no_splash \
+	      $(CHIP)/listing.tcl >$(FREEZE)/$${side%%:*}.listing.log 2>&1 || { tail -5 $(FREEZE)/$${side%%:*}.listing.log; exit 1; }; \
+	  done && tclsh $(CHIP)/same_placement.tcl $(FREEZE)/frozen.listing $(FREEZE)/placed.listing'
 
 # post-placement flow with the stock tree builder, one folder a run
 baseline: place
@@ -68,13 +110,9 @@ baseline: place
 
 # filler cells, final netlist and GDS of a finished run, for every baseline,
 # trunk and refinement run
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PARTITION_GDS := $(foreach p,tile coder dmux,\
-  $(ROOT)/build/flow/$(p)-$(PARTITION_VARIANT)/results/asap7/$(p)/$(PARTITION_VARIANT)/6_final.gds)
-STREAM_LEFS := $(CELL_LEFS) $(filter %.lef,$(VIEW_FILES)) $(MEMORY_LEF)
+  $(ROOT)/build/flow/$(p)-$(call variant_of,$(p))/results/asap7/$(p)/$(call variant_of,$(p))/6_final.gds)
 FINAL := $(BUILD)/$(RUN)
 
 # The memory has no layout in the platform and stays an empty cell, as in

@@ -15,16 +15,7 @@ ifndef FLOW_HOME
 $(error FLOW_HOME is not set)
 endif
 
-ifeq ($(ARR),reduced)
-PARTITION_VARIANT := reduced
-else
-PARTITION_VARIANT := full
-endif
-VIEWS := $(foreach p,tile coder dmux,$(ROOT)/build/views/$(p)-$(PARTITION_VARIANT))
-# the view files that the bundle reads; the typical views that signoff adds to
-# the same folders do not make it stale
-VIEW_FILES := $(foreach v,$(VIEWS),$(foreach p,$(firstword $(subst -, ,$(notdir $(v)))),\
-  $(v)/$(p).lef $(v)/$(p)_slow.lib $(v)/$(p)_fast.lib $(v)/latency.json))
+include $(CHIP)/views.mk
 TRUNK_ENV := TRUNK_VIEWS="$(VIEWS)" CLOCK_PERIOD_PS=$(or $(CLOCK_PERIOD_PS),750)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(CORES)
 
