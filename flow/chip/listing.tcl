@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
     halo $halo_text"
 }
 
-# nets with their connections and wires
+# nets with their connections, guides and wires
 foreach net [$block getNets] {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -60,6 +60,10 @@ foreach net [$block getNets] {
   lappend lines "net $name [$net getSigType] special [$net isSpecial] held [$net isDoNotTouch]\
     rule [expr {[$net getNonDefaultRule] eq "NULL" ? "none" : [[$net getNonDefaultRule] getName]}]\
     pins [lsort $pins]"
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend lines "guide $name [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       lappend lines "swire $name [$swire getWireType] [box_text $box] [$box getWireShapeType]"

@@ -1,5 +1,5 @@
 # Compares the listings of two databases (listing.tcl) and fails on any
-# difference: a frozen placement keeps every line.
+# difference, as a frozen placement keeps every line.
 lassign $argv frozen_path dropped_path
 proc read_listing {path} {
   if {![file exists $path]} {
@@ -68,12 +68,12 @@ dict for {key line} $dropped_objects {
 }
 dict for {line count} $frozen_others {
   if {![dict exists $dropped_others $line] || [dict get $dropped_others $line] != $count} {
-    lappend differences "only in the frozen placement: $line"
+    lappend differences "only in [file tail $frozen_path]: $line"
   }
 }
 dict for {line count} $dropped_others {
   if {![dict exists $frozen_others $line] || [dict get $frozen_others $line] != $count} {
-    lappend differences "only in the new placement: $line"
+    lappend differences "only in [file tail $dropped_path]: $line"
   }
 }
 

@@ -20,6 +20,7 @@ TRUNK_ENV := TRUNK_VIEWS="$(VIEWS)" CLOCK_PERIOD_PS=$(or $(CLOCK_PERIOD_PS),750)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(CORES)
 
 .PHONY: engine bundle trunk check-trunk measure-base measure-trunk refine check-refine picture
+.PHONY: corrections replay eco check-replay
 engine:
 	CARGO_TARGET_DIR=$(ENGINE_TARGET) cargo build --release --quiet --manifest-path $(ROOT)/engine/Cargo.toml
 
@@ -31,14 +32,17 @@ bundle:
 	  $(OPENROAD) $(TRUNK)/export.tcl >$(BUILD)/bundle.log 2>&1 || { tail -30 $(BUILD)/bundle.log; exit 1; }'
 
 # engine build, then the shared post-placement flow with the engine's trunk;
-# ENGINE_OPTIONS passes build options such as --register-window
+# ENGINE_OPTIONS passes build options such as --register-window, and eco
+# sets the engine's command and the database it starts from
+TRUNK_ENGINE ?= build --bundle $(BUILD)/bundle
+TRUNK_START ?= $(BUILD)/3_place.odb
 trunk: engine bundle
 	rm -rf $(OUT) && mkdir -p $(OUT)
-	$(ENGINE) build --bundle $(BUILD)/bundle --out $(OUT)/engine $(ENGINE_OPTIONS) >$(OUT)/engine.log 2>&1; \
+	$(ENGINE) $(TRUNK_ENGINE) --out $(OUT)/engine $(ENGINE_OPTIONS) >$(OUT)/engine.log 2>&1; \
 	  status=$$?; cat $(OUT)/engine/report.txt 2>/dev/null || tail -30 $(OUT)/engine.log; \
 	  test $$status -le 1
 	cd $(OUT) && $(TRUNK_ENV) CHIP_ARR=$(ARR) CHIP_CTS=calamansi CHIP_OUT=$(OUT) \
-	  CHIP_PLACED=$(BUILD)/3_place.odb CHIP_VIEWS="$(VIEWS)" CHIP_FLOW=$(CHIP) \
+	  CHIP_PLACED=$(TRUNK_START) CHIP_VIEWS="$(VIEWS)" CHIP_FLOW=$(CHIP) \
 	  CHIP_CTS_HOOK=$(TRUNK)/cts_hook.tcl CHIP_GUIDE_HOOK=$(TRUNK)/guide_hook.tcl \
 	  TRUNK_CHANGES=$(OUT)/engine/changes.txt TRUNK_TREE=$(OUT)/engine/tree.json TRUNK_BUNDLE=$(BUILD)/bundle \
 	  $(OPENROAD) $(CHIP)/finish.tcl >$(OUT)/finish.log 2>&1 || { tail -30 $(OUT)/finish.log; exit 1; }
@@ -90,6 +94,70 @@ check-refine:
 	$(TRUNK_ENV) TRUNK_ROUTED=$(NEXT)/6_final.odb TRUNK_TREE=$(NEXT)/refine/tree.json \
 	  TRUNK_BUNDLE=$(BUILD)/bundle TRUNK_REPORT=$(NEXT)/guides.txt \
 	  $(OPENROAD) $(TRUNK)/check.tcl >$(NEXT)/check.log 2>&1 || { grep -E 'leaves|long|held' $(NEXT)/check.log | head -20; exit 1; }
+
+# The measured corrections of a finished run, which eco reads from its tree
+# file: refine inside its stop on the run's own bundle and measurement. The
+# register arrivals are left out, since refine would resize register trees
+# on them, and the step fails unless refine changes nothing.
+RUN_TREE = $(firstword $(wildcard $(OUT)/refine/tree.json) $(OUT)/engine/tree.json)
+CORRECTED := $(OUT)-corrected
+corrections: engine
+	@test -f $(OUT)/measure/measure.json || { echo "trunk: $(RUN) has no measurement" >&2; exit 1; }
+	rm -rf $(CORRECTED) && mkdir -p $(CORRECTED)
+	$(TRUNK_ENV) TRUNK_DB=$(OUT)/4_2_repair.odb TRUNK_BUNDLE=$(CORRECTED)/bundle \
+	  $(OPENROAD) $(TRUNK)/export.tcl >$(CORRECTED)/bundle.log 2>&1 || { tail -30 $(CORRECTED)/bundle.log; exit 1; }
+	python3 -c 'import json, sys; m = json.load(open(sys.argv[1])); m.pop("register_arrivals", None); \
+	  json.dump(m, open(sys.argv[2], "w"), indent=1)' $(OUT)/measure/measure.json $(CORRECTED)/measured.json
+	$(ENGINE) refine --bundle $(CORRECTED)/bundle --tree $(RUN_TREE) --measured $(CORRECTED)/measured.json \
+	  --out $(CORRECTED)/refine >$(CORRECTED)/refine.log 2>&1 || { tail -30 $(CORRECTED)/refine.log; exit 1; }
+	cat $(CORRECTED)/refine/report.txt
+	@grep -qx 'end 1' $(CORRECTED)/refine/changes.txt || { echo "trunk: refine changes $(RUN), so it is outside the stop" >&2; exit 1; }
+
+# The released trunk, build and every refinement in one change list from its
+# tree file, applied to the frozen placement before any repair, and the
+# bundle exported again from the result. The release is the first chip's
+# final run, with its measured corrections.
+RELEASE_ARR ?= first
+RELEASE_RUN ?= $(shell cat $(ROOT)/build/chip/$(RELEASE_ARR)/final-run 2>/dev/null)
+RELEASE_TREE ?= $(ROOT)/build/chip/$(RELEASE_ARR)/$(RELEASE_RUN)-corrected/refine/tree.json
+REPLAY := $(BUILD)/replay
+replay: engine bundle
+	@test -f $(RELEASE_TREE) || { echo "trunk: no released tree $(RELEASE_TREE), run make corrections \
+	  ARR=$(RELEASE_ARR) RUN=$(RELEASE_RUN)" >&2; exit 1; }
+	rm -rf $(REPLAY) && mkdir -p $(REPLAY)
+	$(ENGINE) replay --bundle $(BUILD)/bundle --tree $(RELEASE_TREE) --out $(REPLAY)/engine >$(REPLAY)/engine.log 2>&1 \
+	  || { tail -20 $(REPLAY)/engine.log; exit 1; }
+	TRUNK_DB=$(BUILD)/3_place.odb TRUNK_CHANGES=$(REPLAY)/engine/changes.txt TRUNK_OUT=$(REPLAY)/replayed.odb \
+	  $(OPENROAD) $(TRUNK)/replay.tcl >$(REPLAY)/apply.log 2>&1 || { tail -20 $(REPLAY)/apply.log; exit 1; }
+	$(TRUNK_ENV) TRUNK_DB=$(REPLAY)/replayed.odb TRUNK_BUNDLE=$(REPLAY)/bundle \
+	  $(OPENROAD) $(TRUNK)/export.tcl >$(REPLAY)/bundle.log 2>&1 || { tail -30 $(REPLAY)/bundle.log; exit 1; }
+
+# eco on the replayed release's bundle and tree, then the same flow as a trunk
+eco:
+	@test -f $(REPLAY)/replayed.odb || { echo "trunk: no replayed release, run make replay ARR=$(ARR)" >&2; exit 1; }
+	$(MAKE) trunk TRUNK_ENGINE="eco --bundle $(REPLAY)/bundle --tree $(REPLAY)/engine/tree.json" \
+	  TRUNK_START=$(REPLAY)/replayed.odb
+
+# A run's tree replayed in one list against its change lists applied in
+# turn (the build's, then ROUNDS refinement rounds'), both on the frozen
+# placement: every cell, master, site, net, rule and guide must agree.
+ROUNDS ?= 0
+ROUND_LISTS := $(foreach r,$(shell seq 1 $(ROUNDS)),$(OUT)-r$(r)/refine/changes.txt)
+REPLAYED_TREE := $(if $(filter 0,$(ROUNDS)),$(OUT)/engine/tree.json,$(OUT)-r$(ROUNDS)/refine/tree.json)
+CHECK := $(OUT)-replay
+check-replay: engine bundle
+	rm -rf $(CHECK) && mkdir -p $(CHECK)
+	$(ENGINE) replay --bundle $(BUILD)/bundle --tree $(REPLAYED_TREE) --out $(CHECK)/engine >$(CHECK)/engine.log 2>&1 \
+	  || { tail -20 $(CHECK)/engine.log; exit 1; }
+	TRUNK_DB=$(BUILD)/3_place.odb TRUNK_CHANGES="$(OUT)/engine/changes.txt $(ROUND_LISTS)" TRUNK_OUT=$(CHECK)/applied.odb \
+	  $(OPENROAD) $(TRUNK)/replay.tcl >$(CHECK)/applied.log 2>&1 || { tail -20 $(CHECK)/applied.log; exit 1; }
+	TRUNK_DB=$(BUILD)/3_place.odb TRUNK_CHANGES=$(CHECK)/engine/changes.txt TRUNK_OUT=$(CHECK)/replayed.odb \
+	  $(OPENROAD) $(TRUNK)/replay.tcl >$(CHECK)/replayed.log 2>&1 || { tail -20 $(CHECK)/replayed.log; exit 1; }
+	for side in applied replayed; do \
+	  CHIP_ODB=$(CHECK)/$$side.odb CHIP_LISTING=$(CHECK)/$$side.listing $(OPENROAD) $(CHIP)/listing.tcl \
+	    >$(CHECK)/$$side.listing.log 2>&1 || { tail -5 $(CHECK)/$$side.listing.log; exit 1; }; \
+	done
+	tclsh $(CHIP)/same_placement.tcl $(CHECK)/applied.listing $(CHECK)/replayed.listing
 
 # placement with the trunk's cells and routed wires, for the documents
 picture:
