@@ -6,15 +6,16 @@ test:
 	tests/run_all.sh
 
 # every full-size result from committed files, under the run names that the
-# README and runs/ quote: the first chip, then the second, since their routed
-# runs would not fit in memory side by side. On each chip the baseline and its
-# rerun route side by side, the baseline's signoff runs beside the trunk, and
-# the trunk gets one refinement round where its measured skew is over 0.9 B,
-# as the engine's refine stop
+# README and runs/ quote: the first chip, its netlist drop, then the second
+# chip, since their routed runs would not fit in memory side by side. On each
+# chip the baseline and its rerun route side by side, the baseline's signoff
+# runs beside the trunk, and the trunk gets one refinement round where its
+# measured skew is over 0.9 B, as the engine's refine stop
 full:
 	$(MAKE) -C flow -j3 partitions VARIANT=full CORES=$(CORES)
 	$(MAKE) -C flow -j3 views VARIANT=full
 	$(MAKE) -j2 full-signoff-partitions full-first
+	$(MAKE) full-drop
 	$(MAKE) full-chip ARR=second BASE=base3 RERUN=rerun3 TRUNK_NAME=trunk3 CORES=3
 
 # The second chip's stock runs were made on 3 threads; on 5 the detailed
@@ -26,32 +27,43 @@ full-first:
 # would override flow/trunk's own TRUNK
 ARR ?= first
 CHIP_BUILD = build/chip/$(ARR)
-.PHONY: full-first full-chip full-trunk full-signoff-base full-signoff-partitions
+.PHONY: full-first full-chip full-bases full-trunk full-signoff-base full-signoff-partitions
 full-chip:
 	$(MAKE) -C flow/chip place ARR=$(ARR) CORES=$(CORES)
+	$(MAKE) full-bases
+	$(MAKE) -j2 full-trunk full-signoff-base
+	$(MAKE) -C flow/trunk picture ARR=$(ARR) RUN=$$(cat $(CHIP_BUILD)/final-run)
+
+# the stock baseline and its unedited rerun side by side, both measured
+full-bases:
 	$(MAKE) -j2 full-base-$(BASE) full-base-$(RERUN)
 	$(MAKE) -C flow/trunk bundle measure-base ARR=$(ARR) BASE=$(BASE)
 	$(MAKE) -C flow/trunk measure-base ARR=$(ARR) BASE=$(RERUN)
-	$(MAKE) -j2 full-trunk full-signoff-base
-	$(MAKE) -C flow/trunk picture ARR=$(ARR) RUN=$$(cat $(CHIP_BUILD)/final-run)
 
 full-base-%:
 	$(MAKE) -C flow/chip baseline ARR=$(ARR) RUN=$* CORES=$(CORES)
 
+# The trunk run of flow/trunk's TRUNK_STEP (trunk, or eco on the drop) and
+# its refinement round; FINAL records the run that was kept. The drop has no
+# cross-check against flat timing and no signoff configuration of its own,
+# so it sets CHIP_CHECKS empty.
+TRUNK_STEP ?= trunk
+FINAL ?= $(CHIP_BUILD)/final-run
+CHIP_CHECKS ?= crosscheck signoff
 full-trunk:
-	$(MAKE) -C flow/trunk trunk ARR=$(ARR) RUN=$(TRUNK_NAME) CORES=$(CORES)
+	$(MAKE) -C flow/trunk $(TRUNK_STEP) ARR=$(ARR) RUN=$(TRUNK_NAME) CORES=$(CORES)
 	if python3 -c 'import json, sys; m = json.load(open("$(CHIP_BUILD)/$(TRUNK_NAME)/measure/measure.json")); \
 	  sys.exit(0 if max(s["skew_ps"] for s in m["skew"]) > 0.9 * m["bound_ps"] else 1)'; then \
 	  $(MAKE) -C flow/trunk refine ARR=$(ARR) RUN=$(TRUNK_NAME) ROUND=1 CORES=$(CORES) && \
 	  python3 tests/e2e/better.py $(CHIP_BUILD)/$(BASE)/measure/measure.json $(CHIP_BUILD)/$(RERUN)/measure/measure.json \
-	    $(CHIP_BUILD)/$(TRUNK_NAME) $(CHIP_BUILD)/$(TRUNK_NAME)-r1 >$(CHIP_BUILD)/final-run; \
-	else echo $(TRUNK_NAME) >$(CHIP_BUILD)/final-run; fi
-	-final=$$(cat $(CHIP_BUILD)/final-run); python3 tests/e2e/compare.py $(CHIP_BUILD)/$(BASE)/measure/measure.json \
+	    $(CHIP_BUILD)/$(TRUNK_NAME) $(CHIP_BUILD)/$(TRUNK_NAME)-r1 >$(FINAL); \
+	else echo $(TRUNK_NAME) >$(FINAL); fi
+	-final=$$(cat $(FINAL)); python3 tests/e2e/compare.py $(CHIP_BUILD)/$(BASE)/measure/measure.json \
 	  $(CHIP_BUILD)/$$final/measure/measure.json --rerun $(CHIP_BUILD)/$(RERUN)/measure/measure.json
-	-if [ "$$(cat $(CHIP_BUILD)/final-run)" = $(TRUNK_NAME) ]; then $(MAKE) -C flow/trunk check-trunk ARR=$(ARR) RUN=$(TRUNK_NAME); \
+	-if [ "$$(cat $(FINAL))" = $(TRUNK_NAME) ]; then $(MAKE) -C flow/trunk check-trunk ARR=$(ARR) RUN=$(TRUNK_NAME); \
 	else $(MAKE) -C flow/trunk check-refine ARR=$(ARR) RUN=$(TRUNK_NAME) ROUND=1; fi
-	-$(MAKE) -C flow/crosscheck ARR=$(ARR) RUN=$$(cat $(CHIP_BUILD)/final-run) CORES=$(CORES)
-	-$(MAKE) -C flow/chip signoff ARR=$(ARR) RUN=$$(cat $(CHIP_BUILD)/final-run) CORES=$(CORES) RECORD=1
+	$(if $(filter crosscheck,$(CHIP_CHECKS)),-$(MAKE) -C flow/crosscheck ARR=$(ARR) RUN=$$(cat $(FINAL)) CORES=$(CORES))
+	$(if $(filter signoff,$(CHIP_CHECKS)),-$(MAKE) -C flow/chip signoff ARR=$(ARR) RUN=$$(cat $(FINAL)) CORES=$(CORES) RECORD=1)
 
 full-signoff-base:
 	-$(MAKE) -C flow/chip signoff ARR=$(ARR) RUN=$(BASE) CORES=$(CORES) RECORD=1
@@ -65,3 +77,41 @@ full-signoff-partitions:
 	    >build/signoff/$$block-full.log 2>&1; \
 	  grep -E '^(FAIL|ERROR|OPEN)' build/signoff/$$block-full.log; tail -1 build/signoff/$$block-full.log; \
 	done
+
+# The netlist drop of the first chip (ARR=drop): the drop's partitions and
+# views, the first chip's placement with those views, its stock baseline and
+# rerun, the released trunk replayed and absorbed by eco, and a full build on
+# the same bundle beside it. The release is the first chip's final run.
+ROOT := $(CURDIR)
+include flow/chip/views.mk
+DROP_BASE ?= base1
+DROP_RERUN ?= rerun1
+DROP_ECO ?= eco1
+DROP_TRUNK ?= trunk1
+DROP_RUNS := ARR=drop BASE=$(DROP_BASE) RERUN=$(DROP_RERUN) CHIP_CHECKS=
+.PHONY: full-drop drop-partitions drop-place drop-base drop-replay drop-eco drop-build
+full-drop:
+	$(MAKE) drop-partitions
+	$(MAKE) drop-place drop-base drop-replay
+	$(MAKE) -j2 drop-eco drop-build
+
+drop-partitions:
+	$(MAKE) -C flow -j2 $(DROP_BLOCKS) VARIANT=drop CORES=$(CORES)
+	$(MAKE) -C flow -j2 $(addprefix views-,$(DROP_BLOCKS)) VARIANT=drop
+
+drop-place:
+	$(MAKE) -C flow/chip drop-place ARR=drop CORES=$(CORES)
+
+drop-base:
+	$(MAKE) full-bases $(DROP_RUNS)
+
+drop-replay:
+	@test -s build/chip/first/final-run || { echo "drop: the first chip has no final run, run make full-first" >&2; exit 1; }
+	$(MAKE) -C flow/trunk corrections ARR=first RUN=$$(cat build/chip/first/final-run) CORES=$(CORES)
+	$(MAKE) -C flow/trunk replay ARR=drop CORES=$(CORES)
+
+drop-eco:
+	$(MAKE) full-trunk $(DROP_RUNS) TRUNK_STEP=eco TRUNK_NAME=$(DROP_ECO) FINAL=build/chip/drop/final-eco
+
+drop-build:
+	$(MAKE) full-trunk $(DROP_RUNS) TRUNK_NAME=$(DROP_TRUNK) FINAL=build/chip/drop/final-build
