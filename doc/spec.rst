@@ -201,6 +201,8 @@ command                                                      does
 ``--measured FILE --out DIR``                                arrivals
 ``calamansi-cts eco --bundle DIR --tree FILE --out DIR``     absorbs a netlist drop, keeping
                                                              unchanged branches
+``calamansi-cts replay --bundle DIR --tree FILE --out DIR``  writes the tree's whole trunk as one
+                                                             change list
 ``calamansi-cts check --bundle DIR``                         reads and checks the bundle only
 ============================================================ ===================================
 
@@ -1021,6 +1023,37 @@ check is a listing and always passes.
 
 Refine on a tree that lists ``eco_changed`` uses elements of those nodes
 only, and takes padding out of no other edge.
+
+Starting databases
+~~~~~~~~~~~~~~~~~~
+
+Both sides of a drop start from the released chip's placed database with the
+new partition views. A database cannot take a new abstract over a master of
+the same name, so the placement is written as DEF and read into a new
+database with the new abstracts, each master under its own name. What DEF
+does not carry is copied from the placed database: every instance's
+placement status (DEF folds ``LOCKED`` and ``FIRM`` into ``FIXED``), the
+dont-touch flags of instances and nets, the core area, the routing layers
+and the supply rules, the last without connecting anything. The step fails
+unless every instance keeps its master name, location, orientation, status
+and flags, and every net its pins, flags and wires, and every row, track
+grid, top-level pin, blockage and special wire is unchanged. The pin access
+that the router kept in the placed database is dropped, because a moved
+port invalidates it.
+
+``calamansi-cts replay`` writes the released tree file's whole trunk,
+build and every refinement, as one change list in the build's form: rules,
+cells, the sinks leaving their placed nets, then each net with its pins,
+rule and guides, where a net of the design (the root's, or a clock-logic
+cell's output) has its guides cleared first. A sink with no edge above it
+keeps its design net, as the connections between clock-logic cells do. The
+list is for a placement that holds no trunk, and replay stops with exit 2
+when the bundle holds a cell or net with the prefix, or when a sink of the
+tree is not a clock sink of the bundle. It writes the tree file unchanged
+beside the list. The trunk side applies that list before any repair, so that
+neither side carries the other netlist's repair cells, and exports the
+bundle that eco reads from the result. The tree file it replays is the one
+with the release's measured corrections.
 
 Survival of unchanged branches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

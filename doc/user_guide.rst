@@ -342,8 +342,31 @@ Netlist drop
 After a netlist drop the bundle is exported again from the database that
 holds the trunk, and ``calamansi-cts eco --bundle DIR --tree FILE --out DIR``
 rebuilds the tree that ``tree.json`` describes, keeps the previous common
-targets and absorbs each changed sink inside its own branch. No make target
-runs it yet, and it has not been run on a chip.
+targets and absorbs each changed sink inside its own branch.
+
+On the first chip the drop is the arrangement ``drop``. It keeps the first
+chip's placement and takes the changed masters (``DROP_BLOCKS``, ``coder`` and
+``dmux``) from their ``drop`` views, the others from the ``full`` views. Both
+sides of the comparison start from that placement:
+
+1. ``make drop-place`` writes the first chip's ``3_place.odb`` as DEF, reads
+   it into a new database with the drop's abstracts, restores what DEF does
+   not carry (placement statuses, dont-touch flags, supply rules, core area
+   and routing layers), and fails unless ``make -C flow/chip same-placement``
+   finds every instance, net, pin, row, blockage and special wire as it
+   stood.
+2. ``make drop-base`` runs the stock baseline and its rerun from it.
+3. ``make drop-replay`` takes the first chip's final run through a
+   refinement inside the stop on its own measurement, which records the
+   measured corrections in its tree file and changes nothing, then writes
+   that tree's whole trunk as one change list with ``calamansi-cts replay``,
+   applies it to the drop's placement before any repair and exports the
+   bundle again.
+4. ``make drop-eco`` runs eco on that bundle and tree and then the same
+   flow as a trunk run, and ``make drop-build`` builds a trunk from scratch
+   on the drop's own bundle for comparison.
+
+``make full-drop`` makes the drop's partitions and views and then all four.
 
 Options
 -------
@@ -356,6 +379,7 @@ Engine
     calamansi-cts build  --bundle DIR --out DIR [options]
     calamansi-cts refine --bundle DIR --tree FILE --measured FILE --out DIR [options]
     calamansi-cts eco    --bundle DIR --tree FILE --out DIR [options]
+    calamansi-cts replay --bundle DIR --tree FILE --out DIR
     calamansi-cts check  --bundle DIR
 
 The options, their defaults and the exit codes are in doc/spec.rst (Engine
@@ -420,8 +444,9 @@ Make targets
 ~~~~~~~~~~~~
 
 Every Makefile stops when ``FLOW_HOME`` is not set. ``ARR`` is ``reduced``
-(the default), ``first`` or ``second``, and picks the partitions' variant
-(``reduced`` for the reduced chip, ``full`` otherwise).
+(the default), ``first``, ``second`` or ``drop``, and picks the partitions'
+variant (``reduced`` for the reduced chip, ``full`` otherwise, and ``drop``
+for the drop's changed masters).
 
 ============================================= ================================================================
 target                                        does
@@ -456,6 +481,18 @@ target                                        does
 ``make -C flow/trunk refine RUN=R ROUND=N``   refinement round N into ``R-rN`` (``ROUND`` 1)
 ``make -C flow/trunk check-refine ROUND=N``   guide check of round N
 ``make -C flow/trunk picture RUN=R``          picture of the routed trunk in doc/
+``make -C flow/chip drop-place``              ``ARR=drop``: the first chip's placement with the drop's views
+``make -C flow/chip same-placement``          compares ``PLACED`` (the drop's ``3_place.odb``) with ``FROZEN``
+                                              (the first chip's)
+``make -C flow/trunk corrections RUN=R``      refine inside the stop on R's own measurement into
+                                              ``R-corrected``, failing if it changes anything
+``make -C flow/trunk replay``                 ``ARR=drop``: the released tree (``RELEASE_TREE``) in one list,
+                                              applied and exported again into ``build/chip/drop/replay``
+``make -C flow/trunk eco RUN=R``              ``ARR=drop``: eco on the replayed release, then the trunk flow
+``make -C flow/trunk check-replay RUN=R``     R's tree replayed against its own lists applied in turn
+                                              (``ROUNDS`` refinement rounds, 0)
+``make drop-place``, ``drop-base``,           the steps of the netlist drop, and ``make full-drop`` for all
+``drop-replay``, ``drop-eco``, ``drop-build`` of them (runs ``base1``, ``rerun1``, ``eco1``, ``trunk1``)
 ============================================= ================================================================
 
 ``CLOCK_PERIOD_PS`` (750) is the period that the trunk scripts pass on, and
@@ -805,6 +842,10 @@ Refine and eco
      - ``eco`` needs a tree written by a build.
    * - ``sink NAME is new; eco absorbs changed and moved sinks, and a new sink needs a build``
      - A partition or clock-logic input was added. Run ``build``.
+   * - ``the bundle already holds trunk cell NAME; replay starts from a placement without a trunk``
+     - ``replay`` was given a bundle exported after an apply. Give the frozen placement's bundle.
+   * - ``tree sink INST/PIN is not a clock sink of the bundle; a changed netlist needs eco``
+     - The top-level netlist changed since the tree was written, which ``replay`` does not cover.
    * - ``no free site near moved port NAME``
      - Make room in the channel near the port.
 
@@ -992,6 +1033,14 @@ Flow scripts and make
      - Give the ``measure.json`` that ``calamansi::measure`` wrote.
    * - ``cts_hook: the tree file has no routed length``
      - The tree holds no edge. Build again.
+   * - ``chip: no frozen placement PATH``
+     - Place the first chip before the drop.
+   * - ``same_placement: inst NAME: was {...}, is {...}``, ``only in FILE: LINE``
+     - The drop's database differs from the frozen placement. The line names the object and both states.
+   * - ``trunk: refine changes R, so it is outside the stop``
+     - The released run's measured skew is over 0.9 B, so it is not a finished release.
+   * - ``trunk: no released tree PATH``, ``trunk: no replayed release``
+     - Run ``make -C flow/trunk corrections`` on the release, then ``replay``.
 
 Limits
 ------
