@@ -94,6 +94,28 @@ else
   pass apply_bad_output
 fi
 
+# a frozen placement read again through DEF, and two that must fail
+lefs="$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+chip=$repo/flow/chip
+listing() {
+  check "listing_$1" env CHIP_ODB="$work/$1.odb" CHIP_LISTING="$work/$1.listing" "${openroad_run[@]}" "$chip/listing.tcl"
+}
+check freeze_write env CHIP_FROZEN="$work/placed.odb" CHIP_WORK="$work/freeze" "${openroad_run[@]}" "$chip/freeze_write.tcl"
+check freeze_read env CHIP_WORK="$work/freeze" CHIP_LEFS="$lefs" CHIP_PLACED="$work/frozen.odb" \
+  "${openroad_run[@]}" "$chip/freeze_read.tcl"
+listing placed
+listing frozen
+check same_placement tclsh "$chip/same_placement.tcl" "$work/placed.listing" "$work/frozen.listing"
+check planted_moved env PLANT=moved "${openroad_run[@]}" "$here/planted_placement.tcl"
+listing planted_moved
+check_fails same_placement_moved "inst u_coder_1: was" \
+  tclsh "$chip/same_placement.tcl" "$work/placed.listing" "$work/planted_moved.listing"
+check planted_raw env PLANT=raw CHIP_LEFS="$lefs" "${openroad_run[@]}" "$here/planted_placement.tcl"
+listing planted_raw
+check_fails same_placement_raw "net hold_in: was" \
+  tclsh "$chip/same_placement.tcl" "$work/placed.listing" "$work/planted_raw.listing"
+
 # routing with the engine's guides
 check route "${openroad_run[@]}" "$here/route.tcl"
 check_fails moved_guide "trunk net ctr_clk_2 leaves its guides" \
