@@ -89,11 +89,12 @@ DROP_RERUN ?= rerun1
 DROP_ECO ?= eco1
 DROP_TRUNK ?= trunk1
 DROP_RUNS := ARR=drop BASE=$(DROP_BASE) RERUN=$(DROP_RERUN) CHIP_CHECKS=
-.PHONY: full-drop drop-partitions drop-place drop-base drop-replay drop-eco drop-build
+.PHONY: full-drop drop-partitions drop-place drop-base drop-replay drop-eco drop-build drop-survival
 full-drop:
 	$(MAKE) drop-partitions
 	$(MAKE) drop-place drop-base drop-replay
 	$(MAKE) -j2 drop-eco drop-build
+	$(MAKE) drop-survival
 
 drop-partitions:
 	$(MAKE) -C flow -j2 $(DROP_BLOCKS) VARIANT=drop CORES=$(CORES)
@@ -115,3 +116,15 @@ drop-eco:
 
 drop-build:
 	$(MAKE) full-trunk $(DROP_RUNS) TRUNK_NAME=$(DROP_TRUNK) FINAL=build/chip/drop/final-build
+
+# survival of the release's unchanged branches, judged after eco's delta and
+# again after eco's refinement round where there was one
+RELEASE_DIR = $(CURDIR)/build/chip/first/$$(cat build/chip/first/final-run)
+DROP_DIR := $(CURDIR)/build/chip/drop
+SURVIVAL_FILES = RELEASED_ODB=$(RELEASE_DIR)/4_0_trunk.odb RELEASED_TREE=$(RELEASE_DIR)-corrected/refine/tree.json \
+  RELEASED_LATENCY=$(CURDIR)/build/chip/first/bundle/latency.json DROPPED_LATENCY=$(DROP_DIR)/replay/bundle/latency.json
+drop-survival:
+	$(MAKE) -C flow/trunk survival ARR=drop RUN=$(DROP_ECO) $(SURVIVAL_FILES) DROPPED_TREE=$(DROP_DIR)/$(DROP_ECO)/engine/tree.json
+	if [ "$$(cat build/chip/drop/final-eco)" != $(DROP_ECO) ]; then \
+	  $(MAKE) -C flow/trunk survival ARR=drop RUN=$(DROP_ECO)-r1 $(SURVIVAL_FILES) \
+	    DROPPED_TREE=$(DROP_DIR)/$(DROP_ECO)-r1/refine/tree.json; fi
