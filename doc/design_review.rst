@@ -456,7 +456,9 @@ to D8 are in the specification, and none is in the engine or the flow yet.
        written. Engine test
        ``eco_keeps_the_held_reference_when_registers_are_taken_out``, a
        listed known miss, also asserts that no line names an instance
-       absent from the bundle. The drop's make target: *open*
+       absent from the bundle. The drop's make targets: ``make
+       full-drop`` (runs/drop-flow.md), whose eco step stops on the
+       replayed bundle's trunk buffers, *open*
    * - D2
      - The released trunk is ``trunk15``, whose build list is the whole
        trunk, since the release ran no refinement round. For a trunk with
@@ -480,10 +482,15 @@ to D8 are in the specification, and none is in the engine or the flow yet.
        D5, and must keep every node apart from the moved port's edge. The
        record gives the checksum of each side's starting database and of
        the views.
-     - *open*: Tcl test ``replay_tree`` on the mini database (a build list
-       and a refine delta applied in turn, and the tree file's single list,
-       give equal DEF dumps); the drop's record names both starting
-       databases
+     - engine tests of engine/tests/replay.rs (a built tree replays to the
+       build's list, a refined tree to what the build list and the refine
+       delta leave in turn, and a replay onto a placement that holds a
+       trunk or lacks a sink writes nothing); Tcl tests
+       ``same_placement``, ``same_placement_moved`` and
+       ``same_placement_raw``; ``make -C flow/trunk check-replay`` and
+       ``make -C flow/chip drop-place`` on the first chip
+       (runs/drop-flow.md). *open*: the drop's record names both
+       starting databases
    * - D3
      - ``trunk15`` ran no refinement round, so its tree file holds no
        measured corrections and eco works in model terms. Eco also passes

@@ -162,7 +162,7 @@ its reason. Figures name their run.
 | reduced chip bars | 27 of 29 in the CI rehearsals at 1285338 and d526bad: hold WNS at func FF +7.6 against +8.2 ps and setup WNS at func SS +12.4 against +12.6 ps, both on the refinement round; the trunk before it had +4.7 ps of hold at FF and +15.5 ps of setup at SS | the same register-window paths as on the first chip; 23 of 29 at 92a262d, with the engine before spare levels (runs/ci-time.md) |
 | measured register window | -21.9 / +19.4 ps around the mean at func SS and -15.1 / +25.0 ps at func FF on `trunk15` (late view), 2.5 ps over the 22.5 ps the engine builds at FF; `trunk10-r1`: -30.8 / +15.9 and -19.3 / +23.6 ps; `trunk8`: -37.5 / +28.3 and -28.0 / +20.8 ps | the engine's error on register arrivals is not uniform (design review T2). Refine now corrects register-tree buffers by each register's measured error, but on `trunk15`'s figures it found one resize: the late end at FF sits below a leaf with no free site for a larger master and BUFx4 stages that move 20 to 40 ps a step, and a cut-in stage or a moved leaf would change the routes the corrections came from (runs/engine-register-refine.md) |
 | third design review | eight faults (T1 to T8 in doc/design_review.rst), every fix open in the engine; a branch that fixes T1, T3, T4 and T8 in the specification and the engine was run on the first chip as `trunk11` and measured 23 of 29 bars (setup at func SS -25.9 ps, hold at func FF -17.7 ps, trunk capacitance only 2.7% less than the stock tree; the registers' mean rose to 606.5 ps at SS, and its own offset check failed at FF by -38.8 ps against 16.5 ps), so it was not merged (runs/chip-first-grid.md) | the registers' mean has no limit against the common target (60.3 ps before it in the model on `trunk8`, 41 ps measured before the ports), the engine centres its window on every register where signoff checks the port-path registers against its own reference, eco has no register-window rule, own-branch and held-target certificates do not prove unreachability, and sizing up the latest paths can use the eco reserve |
-| review of the netlist drop and eco | eleven faults (D1 to D11 in doc/design_review.rst); the fixes of D1 to D8 are in the specification, none in the engine or the flow, and every new test and the drop's make target are open | eco's lists are not applied by `calamansi::apply` in any test and detach removed instances; no command replays a tree file in one list; `trunk15` holds no measured corrections and no record of its reserves; a size-step reserve at the late edge of its window absorbs no more than its FF delay (6.0 ps at SS for the reduced case's 12.1 / 4.0 ps step); the tree file holds no delays for the survival comparison; other instances of a changed master have nothing to give back; eco's register offset check always passes |
+| review of the netlist drop and eco | eleven faults (D1 to D11 in doc/design_review.rst); the fixes of D1 to D8 are in the specification; D2's replay and frozen placement are in the engine and the flow, and the other new tests are open | eco's lists are not applied by `calamansi::apply` in any test and detach removed instances; `trunk15` holds no measured corrections and no record of its reserves; a size-step reserve at the late edge of its window absorbs no more than its FF delay (6.0 ps at SS for the reduced case's 12.1 / 4.0 ps step); the tree file holds no delays for the survival comparison; other instances of a changed master have nothing to give back; eco's register offset check always passes |
 | cross-check against flat timing | met on `trunk15` (2.17 ps against 2.25 ps) and `trunk12-r1` (1.48 ps); missed on `trunk8`: spread of port differences 2.69 ps against the tolerance of 2.25 ps (func and half, SS, early view, `trunk8`) | the partitions' latency tables read 3 to 4.6 ps above flat timing in the early view, unevenly between masters, and the views' clock pin loads give the trunk a smaller port slew (51.8 against 57.7 ps at `u_tile0/clk`); flat setup at func SS reads -31.4 ps against +3.8 ps, as input budgets in flat timing count from a mean that includes the partitions' registers (runs/views.md) |
 | partition views against flat timing | hold through partition outputs up to 4.6 ps optimistic at SS and 2.2 ps at FF; setup through a heavily loaded output up to 7.0 ps (`trunk6-r1`) | what write_timing_model's arcs leave out (runs/views.md, doc/views.rst); in half, hold from `clk` registers into the coders is paired 750 ps earlier through the views than flat, cause not found |
 | engine model error | on `trunk15` the ports came +7.1 to +19.1 ps late of the model, a spread of 4.5 to 7.6 ps a scenario against the 7.9 ps budget; on `trunk14` the dmux came 19.3 ps late (one 338 um net at 176.7 ps of slew against 130.9 ps modelled), which the spare-level rule removed | a routed net's capacitance scatters from 1.05 to 1.47 times the calibrated figure with the nets routed beside it; the factors are medians of four routed runs (runs/engine-calibration.md, runs/engine-spread.md) |
@@ -180,7 +180,7 @@ its reason. Figures name their run.
 | signoff of the second chip | not signed off: `trunk3`'s whole signoff in one run ends OPEN, 23 passed (routing 4 of 4, drc 3 of 3, clocks, mutants, levels, equiv, gatesim, IR drop among them), nothing failed; slack (setup at SS, -20.5 ps at func SS, out_ready to log_address[6]), LVS, parasitics and exceptions open on their pending rows (runs/chip-second.md) | the top's own input path misses with either tree (`base3` -26.7 ps); the other open items are those of the first chip |
 | detailed router crash | on the second chip the stock flow's detailed routing crashed at its end on 5 threads, twice with the same inputs (signal 11 in `updateDbAccessPoints`); on 3 threads it routed and matched `base2` byte for byte | an OpenROAD fault; `make full` runs the second chip on 3 threads |
 | engine tests added as known misses | the refine of a clock mux leg late in func leaves 12.6 ps at func FF against the 9 ps target once refine may not size the divider's driver down; a non-positive leaf factor is refused without naming its key; the spare-level case under a six-stage divider leg measures 9.31 ps of SS spread over both modes against the 9.00 ps target (the engine before spare levels built the same case at 7 stages and 11.18 ps) | see the `#[ignore]` reasons |
-| netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
+| netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss; `make full-drop` runs the drop, whose views are not built yet, and on rehearsal views its eco step stops on the trunk buffers that the bundle of the replayed database lists as clock-logic cells (runs/drop-flow.md) |
 | signoff of the first chip | not signed off: `trunk15` ends OPEN with drc, routing, LVS, parasitics and exceptions on their pending rows and no check failed, in the release run at be97c52 (runs/release-1.3.md) as at f1b026e (runs/chip-first-offset.md); `trunk14` ends OPEN on main's pending list, with drc (two V1.M2.EN.2 markers at the held nets' tap cells), routing (Rect_Only on M5 at `u_coder1`'s clock pin), LVS (wells), parasitics and exceptions open; `trunk12-r1`, `trunk13` and `trunk10-r1` failed clocks at TT; `base9` fails slack in half mode (37 of 42) | every open item has its reason in signoff/pending; the last three are signoff's own faults |
 | signoff's own faults | held-net parasitics, the half.sdc:18-19 path match and the partitions' L taps are `tool:` rows in signoff/pending | stand-ins: `make -C flow/trunk check-trunk`, `make -C flow/chip exceptions`, `make -C flow/chip wells` |
 | repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engine versions | seen on trees with repeaters near the root (runs/engine-guides.md); the cause in OpenROAD is not known |
