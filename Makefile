@@ -81,7 +81,9 @@ full-signoff-partitions:
 # The netlist drop of the first chip (ARR=drop): the drop's partitions and
 # views, the first chip's placement with those views, its stock baseline and
 # rerun, the released trunk replayed and absorbed by eco, and a full build on
-# the same bundle beside it. The release is the first chip's final run.
+# the same bundle beside it. The release is the first chip's final run, and
+# starting.md5 holds the checksums of both sides' starting databases and of
+# the drop's views.
 ROOT := $(CURDIR)
 include flow/chip/views.mk
 DROP_BASE ?= base1
@@ -110,6 +112,9 @@ drop-replay:
 	@test -s build/chip/first/final-run || { echo "drop: the first chip has no final run, run make full-first" >&2; exit 1; }
 	$(MAKE) -C flow/trunk corrections ARR=first RUN=$$(cat build/chip/first/final-run) CORES=$(CORES)
 	$(MAKE) -C flow/trunk replay ARR=drop CORES=$(CORES)
+	md5sum build/chip/first/3_place.odb build/chip/drop/3_place.odb build/chip/drop/replay/replayed.odb \
+	  $(foreach b,$(DROP_BLOCKS),$(addprefix build/views/$(b)-drop/,$(b).lef $(b)_slow.lib $(b)_fast.lib latency.json)) \
+	  >build/chip/drop/starting.md5
 
 drop-eco:
 	$(MAKE) full-trunk $(DROP_RUNS) TRUNK_STEP=eco TRUNK_NAME=$(DROP_ECO) FINAL=build/chip/drop/final-eco
