@@ -1058,8 +1058,9 @@ placement status (DEF folds ``LOCKED`` and ``FIRM`` into ``FIXED``), the
 dont-touch flags of instances and nets, the core area, the routing layers
 and the supply rules, the last without connecting anything. The step fails
 unless every instance keeps its master name, location, orientation, status
-and flags, and every net its pins, flags and wires, and every row, track
-grid, top-level pin, blockage and special wire is unchanged. The pin access
+and flags, every master its footprint, and every net its pins, flags and
+wires, and every row, track grid, top-level pin, blockage and special wire
+is unchanged. The pin access
 that the router kept in the placed database is dropped, because a moved
 port invalidates it.
 

@@ -358,8 +358,8 @@ sides of the comparison start from that placement:
    it into a new database with the drop's abstracts, restores what DEF does
    not carry (placement statuses, dont-touch flags, supply rules, core area
    and routing layers), and fails unless ``make -C flow/chip same-placement``
-   finds every instance, net, pin, row, blockage and special wire as it
-   stood.
+   finds every instance, master footprint, net, pin, row, blockage and
+   special wire as it stood.
 2. ``make drop-base`` runs the stock baseline and its rerun from it.
 3. ``make drop-replay`` takes the first chip's final run through a
    refinement inside the stop on its own measurement, which records the

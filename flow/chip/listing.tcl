@@ -37,7 +37,14 @@ foreach grid [$block getTrackGrids] {
   lappend lines "tracks $layer x [$grid getGridX] y [$grid getGridY]"
 }
 
-# instances
+# instances, and the footprint of every master they use
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $masters {
+  lappend lines "master $name [$master getWidth] [$master getHeight] [$master getType]"
+}
 foreach inst [$block getInsts] {
   set origin [$inst getOrigin]
   set halo [$inst getHalo]

@@ -22,7 +22,7 @@ proc keyed {lines} {
   set others [dict create]
   foreach line $lines {
     set kind [lindex $line 0]
-    if {$kind in {inst net design die core}} {
+    if {$kind in {inst net master design die core}} {
       dict set objects "$kind [lindex $line 1]" $line
     } else {
       dict incr others $line

@@ -55,6 +55,11 @@ The check fails on a cell moved by one site (`input100`, 54 DBU) in the
     same_placement: inst input100: was {inst input100 BUFx2_ASAP7_75t_R 110754 221400 MX PLACED held 0 source TIMING halo none}, is {inst input100 BUFx2_ASAP7_75t_R 110808 221670 MX PLACED held 0 source TIMING halo none}
     same_placement: 14508 instances, 7402 nets and 135099 other lines compared, 1 differences
 
+A third copy of the `moved` views, with the dmux abstract 0.4 um wider
+(`SIZE 51.3 BY 60.68`), stops the step before it writes a placement:
+
+    same_placement: master dmux: was {master dmux 50900 60680 BLOCK}, is {master dmux 51300 60680 BLOCK}
+
 ## Replay against the build's own list
 
     calamansi-cts build --bundle build/chip/first/bundle --out build/chip/first/eng1/engine --threads 3
