@@ -72,6 +72,13 @@ databases, each applied to the frozen placement, list the same:
 
     same_placement: 14641 instances, 7535 nets and 164436 other lines compared, 0 differences
 
+The release's own `trunk15` (engine change list md5 5953b6ae..., as in
+runs/release-1.3.md) was checked the same way once its engine had run, with
+the same result, and `eng1`'s list is byte-identical to it:
+
+    make -C flow/trunk check-replay ARR=first RUN=trunk15
+    same_placement: 14641 instances, 7535 nets and 164436 other lines compared, 0 differences
+
 The listing holds every instance with its master, origin, orientation and
 status, every net's pins and rule, and 29337 guide rectangles. A copy of the
 replayed list with `ctr_buf_3296` moved by one site fails the comparison on
