@@ -84,27 +84,50 @@ status, every net's pins and rule, and 29337 guide rectangles. A copy of the
 replayed list with `ctr_buf_3296` moved by one site fails the comparison on
 that cell alone.
 
+## Corrections of the release
+
+    make -C flow/trunk corrections ARR=first RUN=trunk15
+
+With `trunk15` routed and measured (measured skew 13.7 ps at most, half/fast),
+refine inside the stop on its own bundle, exported again from its
+`4_2_repair.odb`, and on its measurement without the register arrivals wrote
+no change (`end 1`) and a tree file with 56 corrections, one for each of the
+7 ports in each of the 8 mode, corner and view scenarios, from -8.2 to
++19.1 ps.
+
 ## Replay onto the moved port, and eco
 
     make -C flow/trunk replay ARR=drop VIEWS_DIR=build/rehearsal/moved/views BUILD=build/rehearsal/moved RELEASE_TREE=build/chip/first/eng1/engine/tree.json
     make -C flow/trunk eco ARR=drop VIEWS_DIR=build/rehearsal/moved/views BUILD=build/rehearsal/moved RUN=eco0
 
-Replay wrote 133 cells, 133 new nets, 1759 sinks taken off their placed nets
-and 29337 guides, apply took the list on the `moved` placement, and the
-bundle was exported again from the result. Eco then stopped with exit 2 and
-wrote nothing:
+The first replay used `eng1`'s tree. It was run again with the default
+release tree, `trunk15`'s tree with its corrections, which replay handed on
+unchanged. Both times replay wrote 133 cells, 133 new nets, 1759 sinks taken
+off their placed nets and 29337 guides, apply took the list on the `moved`
+placement, and the bundle was exported again from the result. Eco then
+stopped with exit 2 and wrote nothing:
 
     calamansi-cts: input error: sink ctr_buf_3341/A is new; eco absorbs changed and moved sinks and new registers, and a new port or clock-logic input needs a build
 
 The export traces the trunk's own buffers as clock-logic cells (139
 clock-logic inputs against 6 in the placed bundle), and eco takes their
-inputs for new sinks. The `eng1` tree also holds no measured corrections,
-which the specification requires of eco's input. The eco step of the flow is
-therefore not yet shown past the engine.
+inputs for new sinks. The eco step of the flow is therefore not yet shown
+past the engine.
+
+As a diagnostic outside the flow, eco was run on a copy of that bundle with
+the trunk's buffers taken out of `clock_network.json`, as the survival suite
+does. It ran in 4.5 s, moved the dmux's last stage (`ctr_buf_3312` is now
+`ctr_buf_3592`) and met every build check but one:
+
+    FAIL targets held                 the change exceeds the reserve, targets moved to {"slow": 529.9316084174044, "fast": 295.46988792892785}; unchanged branches touched: ctr_st_3303 (rerouted), ctr_buf_3319 (resized), ctr_buf_3330 (resized)
+    cells kept 129 changed 3 added 1 removed 1, nets kept 136 changed 3 added 0 removed 0
+
+No latency changed in this rehearsal, yet eco moved both targets (512.3 to
+529.9 ps at SS, 286.4 to 295.5 ps at FF) and touched three unchanged
+branches, and it exited 0 with that check failed.
 
 ## Not run
 
-The corrections round (`make -C flow/trunk corrections`), which needs a
-routed and measured release, the stock baseline of the drop and its rerun,
+The stock baseline of the drop and its rerun,
 eco's post-placement flow, the build beside it and the survival comparison
 were checked only with `make -n`.
