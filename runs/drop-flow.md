@@ -128,6 +128,6 @@ branches, and it exited 0 with that check failed.
 
 ## Not run
 
-The stock baseline of the drop and its rerun,
-eco's post-placement flow, the build beside it and the survival comparison
-were checked only with `make -n`.
+The stock baseline of the drop and its rerun, eco's post-placement flow, the
+build beside it and the survival comparison were checked only with
+`make -n`.
