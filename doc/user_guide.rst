@@ -345,10 +345,31 @@ rebuilds the tree that ``tree.json`` describes, keeps the previous common
 targets and absorbs each changed sink inside its own branch. Registers that
 the drop took out simply leave their nets, and a buffer left with nothing to
 drive is removed. The report's ``reserves`` lines say how much of a rise each
-target-setting port's reserve takes up before the targets move. No make
-target runs eco yet. It has been run by the engine alone on the first chip's
-bundle with the trunk written into the DEF by the engine tests' own stand-in
-for apply, and no dropped chip has been routed.
+target-setting port's reserve takes up before the targets move.
+
+On the first chip the drop is the arrangement ``drop``. It keeps the first
+chip's placement and takes the changed masters (``DROP_BLOCKS``, ``coder`` and
+``dmux``) from their ``drop`` views, the others from the ``full`` views. Both
+sides of the comparison start from that placement:
+
+1. ``make drop-place`` writes the first chip's ``3_place.odb`` as DEF, reads
+   it into a new database with the drop's abstracts, restores what DEF does
+   not carry (placement statuses, dont-touch flags, supply rules, core area
+   and routing layers), and fails unless ``make -C flow/chip same-placement``
+   finds every instance, master footprint, net, pin, row, blockage and
+   special wire as it stood.
+2. ``make drop-base`` runs the stock baseline and its rerun from it.
+3. ``make drop-replay`` takes the first chip's final run through a
+   refinement inside the stop on its own measurement, which records the
+   measured corrections in its tree file and changes nothing, then writes
+   that tree's whole trunk as one change list with ``calamansi-cts replay``,
+   applies it to the drop's placement before any repair and exports the
+   bundle again.
+4. ``make drop-eco`` runs eco on that bundle and tree and then the same
+   flow as a trunk run, and ``make drop-build`` builds a trunk from scratch
+   on the drop's own bundle for comparison.
+
+``make full-drop`` makes the drop's partitions and views and then all four.
 
 The unchanged branches survive the drop when every trunk node with no
 changed sink below it keeps its cell, master, site, orientation, name and
@@ -411,6 +432,7 @@ Engine
     calamansi-cts build  --bundle DIR --out DIR [options]
     calamansi-cts refine --bundle DIR --tree FILE --measured FILE --out DIR [options]
     calamansi-cts eco    --bundle DIR --tree FILE --out DIR [options]
+    calamansi-cts replay --bundle DIR --tree FILE --out DIR
     calamansi-cts check  --bundle DIR
 
 The options, their defaults and the exit codes are in doc/spec.rst (Engine
@@ -475,8 +497,9 @@ Make targets
 ~~~~~~~~~~~~
 
 Every Makefile stops when ``FLOW_HOME`` is not set. ``ARR`` is ``reduced``
-(the default), ``first`` or ``second``, and picks the partitions' variant
-(``reduced`` for the reduced chip, ``full`` otherwise).
+(the default), ``first``, ``second`` or ``drop``, and picks the partitions'
+variant (``reduced`` for the reduced chip, ``full`` otherwise, and ``drop``
+for the drop's changed masters).
 
 ============================================= ================================================================
 target                                        does
@@ -513,6 +536,18 @@ target                                        does
 ``make -C flow/trunk survival RELEASED=R``    survival of the unchanged branches of ``R`` through the drop run
                                               ``RUN``, judged on both databases
 ``make -C flow/trunk picture RUN=R``          picture of the routed trunk in doc/
+``make -C flow/chip drop-place``              ``ARR=drop``: the first chip's placement with the drop's views
+``make -C flow/chip same-placement``          compares ``PLACED`` (the drop's ``3_place.odb``) with ``FROZEN``
+                                              (the first chip's)
+``make -C flow/trunk corrections RUN=R``      refine inside the stop on R's own measurement into
+                                              ``R-corrected``, failing if it changes anything
+``make -C flow/trunk replay``                 ``ARR=drop``: the released tree (``RELEASE_TREE``) in one list,
+                                              applied and exported again into ``build/chip/drop/replay``
+``make -C flow/trunk eco RUN=R``              ``ARR=drop``: eco on the replayed release, then the trunk flow
+``make -C flow/trunk check-replay RUN=R``     R's tree replayed against its own lists applied in turn
+                                              (``ROUNDS`` refinement rounds, 0)
+``make drop-place``, ``drop-base``,           the steps of the netlist drop, and ``make full-drop`` for all
+``drop-replay``, ``drop-eco``, ``drop-build`` of them (runs ``base1``, ``rerun1``, ``eco1``, ``trunk1``)
 ============================================= ================================================================
 
 ``CLOCK_PERIOD_PS`` (750) is the period that the trunk scripts pass on, and
@@ -862,6 +897,10 @@ Refine and eco
      - ``eco`` needs a tree written by a build.
    * - ``sink NAME is new; eco absorbs changed and moved sinks, and a new sink needs a build``
      - A partition or clock-logic input was added. Run ``build``.
+   * - ``the bundle already holds trunk cell NAME; replay starts from a placement without a trunk``
+     - ``replay`` was given a bundle exported after an apply. Give the frozen placement's bundle.
+   * - ``tree sink INST/PIN is not a clock sink of the bundle; a changed netlist needs eco``
+     - The top-level netlist changed since the tree was written, which ``replay`` does not cover.
    * - ``no free site near moved port NAME``
      - Make room in the channel near the port.
 
@@ -1049,6 +1088,14 @@ Flow scripts and make
      - Give the ``measure.json`` that ``calamansi::measure`` wrote.
    * - ``cts_hook: the tree file has no routed length``
      - The tree holds no edge. Build again.
+   * - ``chip: no frozen placement PATH``
+     - Place the first chip before the drop.
+   * - ``same_placement: inst NAME: was {...}, is {...}``, ``only in FILE: LINE``
+     - The drop's database differs from the frozen placement. The line names the object and both states.
+   * - ``trunk: refine changes R, so it is outside the stop``
+     - The released run's measured skew is over 0.9 B, so it is not a finished release.
+   * - ``trunk: no released tree PATH``, ``trunk: no replayed release``
+     - Run ``make -C flow/trunk corrections`` on the release, then ``replay``.
    * - ``survival: no tree file in DIR, give RELEASED or RELEASED_TREE``
      - Name the released run, or give its files.
    * - ``survival: PATH: the tree file holds no delays or window``
