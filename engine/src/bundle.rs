@@ -282,6 +282,18 @@ pub fn place_shapes(
 impl Bundle {
     /// Reads and cross-checks a bundle folder.
     pub fn load(dir: &Path) -> Result<Bundle> {
+        Self::read(dir, false)
+    }
+
+    /// Loads a bundle exported from a database that already holds a trunk,
+    /// with the trunk's own cells taken out of its clock network: the tree
+    /// file rebuilds them, and eco would otherwise read their inputs as new
+    /// clock-logic sinks.
+    pub fn load_without_trunk(dir: &Path) -> Result<Bundle> {
+        Self::read(dir, true)
+    }
+
+    fn read(dir: &Path, without_trunk: bool) -> Result<Bundle> {
         let manifest_path = file_in(dir, "manifest.json")?;
         let manifest = json::manifest(&json::read_value(&manifest_path)?, "manifest.json")?;
         let files = manifest.files.clone();
@@ -316,10 +328,13 @@ impl Bundle {
 
         // cells the engine times: buffers, clock logic, sinks and the
         // partitions, and driving cells of the SDC
-        let network = json::clock_network(
+        let mut network = json::clock_network(
             &json::read_value(&file_in(dir, &files.clock_network)?)?,
             &files.clock_network,
         )?;
+        if without_trunk {
+            network = strip_trunk(network, &manifest.prefix, &files.clock_network)?;
+        }
         let mut needed: HashSet<String> = manifest.buffers.iter().cloned().collect();
         needed.extend(network.cells.iter().map(|c| c.master.clone()));
         for sink in &network.sinks {
@@ -470,7 +485,17 @@ impl Bundle {
                 )));
             }
         }
-        // traced nets as connected in the floorplan
+        // traced nets as connected in the floorplan; without the trunk, a
+        // sink may sit on one of the trunk's own nets
+        let on_trunk: HashSet<(&str, &str)> = if without_trunk {
+            def.nets
+                .iter()
+                .filter(|n| n.name.starts_with(&manifest.prefix))
+                .flat_map(|n| n.connections.iter().map(|(i, p)| (i.as_str(), p.as_str())))
+                .collect()
+        } else {
+            HashSet::new()
+        };
         for net in &network.nets {
             let placed = def.net(&net.name).ok_or_else(|| {
                 Error::input(format!(
@@ -483,6 +508,7 @@ impl Bundle {
                     .connections
                     .iter()
                     .any(|(i, p)| i == inst && p == pin)
+                    && !on_trunk.contains(&(inst.as_str(), pin.as_str()))
                 {
                     return Err(Error::input(format!(
                         "{}: clock net {} connects {inst}/{pin}, the floorplan's does not",
@@ -1311,6 +1337,31 @@ mod tests {
     }
 
     #[test]
+    fn an_applied_trunk_leaves_the_clock_network_as_placed() {
+        let text = r#"{"format": "calamansi-clocks 1", "root": "clk_in",
+          "cells": [{"inst": "u_mux", "master": "MUX", "output": "Y", "arcs": {"func": [["A", "Y"]]}},
+                    {"inst": "ctr_buf_1", "master": "BUF", "output": "Y", "arcs": {"func": [["A", "Y"]]}},
+                    {"inst": "ctr_buf_2", "master": "BUF", "output": "Y", "arcs": {"func": [["A", "Y"]]}}],
+          "nets": [{"name": "clk_in", "driver": ["PIN", "clk_in"], "sinks": [["ctr_buf_1", "A"]]},
+                   {"name": "ctr_net_1", "driver": ["ctr_buf_1", "Y"], "sinks": [["u_mux", "A"], ["ctr_buf_2", "A"]]},
+                   {"name": "ctr_net_2", "driver": ["ctr_buf_2", "Y"], "sinks": [["u_p", "clk"], ["r1", "CLK"]]}],
+          "sinks": [{"inst": "ctr_buf_1", "pin": "A", "kind": "logic", "master": "BUF", "modes": ["func"]},
+                    {"inst": "ctr_buf_2", "pin": "A", "kind": "logic", "master": "BUF", "modes": ["func"]},
+                    {"inst": "u_mux", "pin": "A", "kind": "logic", "master": "MUX", "modes": ["func"]},
+                    {"inst": "u_p", "pin": "clk", "kind": "partition", "master": "P", "modes": ["func"]},
+                    {"inst": "r1", "pin": "CLK", "kind": "register", "master": "DFF", "modes": ["func"]}],
+          "modes": {"func": {"clocks": [{"name": "clk", "source": "clk_in", "period_ps": 750}], "generated": []}}}"#;
+        let network = json::clock_network(&json::parse_text(text, "n").unwrap(), "n").unwrap();
+        let placed = strip_trunk(network, "ctr_", "n").unwrap();
+        assert_eq!(placed.cells.iter().map(|c| c.inst.as_str()).collect::<Vec<_>>(), ["u_mux"]);
+        assert_eq!(placed.nets.len(), 1);
+        let mut sinks = placed.nets[0].sinks.clone();
+        sinks.sort();
+        assert_eq!(sinks, [("r1".to_string(), "CLK".to_string()), ("u_mux".into(), "A".into()), ("u_p".into(), "clk".into())]);
+        assert!(placed.sinks.iter().all(|s| !s.inst.starts_with("ctr_")));
+    }
+
+    #[test]
     fn a_movable_register_carries_its_mirrored_pin() {
         let b = load_edited("flipped", |_, t| t).unwrap();
         let register = b.sinks.iter().find(|s| s.inst == "u_reg0").unwrap();
@@ -1548,4 +1599,63 @@ mod tests {
         .unwrap_err();
         assert!(err.to_string().contains("u_tile0/clk"), "{err}");
     }
+}
+
+/// The clock network as it stood before the trunk: every cell named with the
+/// trunk's prefix is removed, and the sinks of the nets it drove join the net
+/// that drives its input.
+pub fn strip_trunk(mut network: json::ClockNetwork, prefix: &str, file: &str) -> Result<json::ClockNetwork> {
+    let trunk = |inst: &str| inst.starts_with(prefix);
+    if !network.cells.iter().any(|c| trunk(&c.inst)) {
+        return Ok(network);
+    }
+
+    // sinks gathered from each trunk cell's output, through further trunk cells
+    let mut below: HashMap<String, Vec<(String, String)>> = HashMap::new();
+    for net in &network.nets {
+        if trunk(&net.driver.0) {
+            below.insert(net.driver.0.clone(), net.sinks.clone());
+        }
+    }
+    fn gather(
+        cell: &str,
+        below: &HashMap<String, Vec<(String, String)>>,
+        trunk: &dyn Fn(&str) -> bool,
+        depth: usize,
+        out: &mut Vec<(String, String)>,
+    ) -> std::result::Result<(), String> {
+        if depth > 1000 {
+            return Err(format!("trunk cell {cell} lies on a loop"));
+        }
+        for (inst, pin) in below.get(cell).map(|v| v.as_slice()).unwrap_or(&[]) {
+            if trunk(inst) {
+                gather(inst, below, trunk, depth + 1, out)?;
+            } else {
+                out.push((inst.clone(), pin.clone()));
+            }
+        }
+        Ok(())
+    }
+
+    let mut nets = Vec::new();
+    for net in &network.nets {
+        if trunk(&net.driver.0) {
+            continue;
+        }
+        let mut sinks = Vec::new();
+        for (inst, pin) in &net.sinks {
+            if trunk(inst) {
+                gather(inst, &below, &trunk, 0, &mut sinks).map_err(|e| Error::input(format!("{file}: {e}")))?;
+            } else {
+                sinks.push((inst.clone(), pin.clone()));
+            }
+        }
+        let mut next = net.clone();
+        next.sinks = sinks;
+        nets.push(next);
+    }
+    network.nets = nets;
+    network.cells.retain(|c| !trunk(&c.inst));
+    network.sinks.retain(|s| !trunk(&s.inst));
+    Ok(network)
 }

@@ -200,7 +200,7 @@ fn check(bundle: &Bundle) -> String {
 fn run(args: &Arguments) -> Result<u8> {
     let start = Instant::now();
     let dir = args.bundle.as_ref().expect("checked with the options");
-    let bundle = Bundle::load(dir)?;
+    let bundle = if args.command == "eco" { Bundle::load_without_trunk(dir)? } else { Bundle::load(dir)? };
     if args.command == "check" {
         print!("{}", check(&bundle));
         return Ok(0);
