@@ -191,6 +191,7 @@ pub fn settings(bundle: &Bundle, options: &Options) -> Result<Settings> {
         weight_ps: 20.0,
         register_window_ps: options.register_window * bundle.manifest.period_ps,
         register_offset_ps: options.register_offset * bundle.manifest.period_ps,
+        threads: options.threads.max(1),
     })
 }
 
@@ -1038,14 +1039,42 @@ pub fn evaluate_trunk(trunk: &Trunk, bundle: &Bundle, slots: &[Slot]) -> Result<
     evaluate_slots(trunk, bundle, slots, false)
 }
 
+/// `evaluate_all` of a trial that differs from the trunk timed in `base`
+/// only in the nets that the drivers in `changed` drive.
+pub fn evaluate_all_changed(trial: &Trunk, bundle: &Bundle, slots: &[Slot], base: &[dme::SlotTiming], changed: &[usize]) -> Result<Vec<dme::SlotTiming>> {
+    evaluate_slots_reusing(trial, bundle, slots, true, Some((base, changed)))
+}
+
+/// `evaluate_trunk` of such a trial, with `base` from `evaluate_trunk`.
+pub fn evaluate_trunk_changed(trial: &Trunk, bundle: &Bundle, slots: &[Slot], base: &[dme::SlotTiming], changed: &[usize]) -> Result<Vec<dme::SlotTiming>> {
+    evaluate_slots_reusing(trial, bundle, slots, false, Some((base, changed)))
+}
+
+/// Drivers whose nets change when the cell of `node` does: its own, and the
+/// one its input pin loads.
+pub fn resized_nets(trunk: &Trunk, node: usize) -> Vec<usize> {
+    std::iter::once(node).chain(trunk.driver_of(node)).collect()
+}
+
 /// Each mode and corner is timed once, the second derate view follows by scaling.
 fn evaluate_slots(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], leaves: bool) -> Result<Vec<dme::SlotTiming>> {
+    evaluate_slots_reusing(trunk, bundle, slots, leaves, None)
+}
+
+fn evaluate_slots_reusing(
+    trunk: &Trunk,
+    bundle: &Bundle,
+    slots: &[Slot],
+    leaves: bool,
+    reuse: Option<(&[dme::SlotTiming], &[usize])>,
+) -> Result<Vec<dme::SlotTiming>> {
     let mut out: Vec<Option<dme::SlotTiming>> = vec![None; slots.len()];
     for s in 0..slots.len() {
         let twin = (0..s).find(|&k| slots[k].mode == slots[s].mode && slots[k].corner == slots[s].corner);
-        out[s] = Some(match twin {
-            Some(k) => trunk.other_view(bundle, out[k].as_ref().unwrap(), slots[k], slots[s])?,
-            None => trunk.evaluate_with(bundle, slots[s], leaves)?,
+        out[s] = Some(match (twin, reuse) {
+            (Some(k), _) => trunk.other_view(bundle, out[k].as_ref().unwrap(), slots[k], slots[s])?,
+            (None, Some((base, changed))) => trunk.evaluate_changed(bundle, slots[s], leaves, &base[s], changed)?,
+            (None, None) => trunk.evaluate_with(bundle, slots[s], leaves)?,
         });
     }
     Ok(out.into_iter().map(|t| t.unwrap()).collect())
@@ -2414,13 +2443,15 @@ pub struct Finished {
 }
 
 pub fn run(bundle: &Bundle, options: &Options) -> Result<Output> {
-    let started = std::time::Instant::now();
-    let finished = construct(bundle, options)?;
-    let mut output = write_outputs(bundle, options, &finished, "build", None)?;
-    output.report.attempts = finished.attempts.clone();
-    output.report.runtime_s = started.elapsed().as_secs_f64();
-    output.text = report_text(&output.report);
-    Ok(output)
+    crate::cache::scope(|| {
+        let started = std::time::Instant::now();
+        let finished = construct(bundle, options)?;
+        let mut output = write_outputs(bundle, options, &finished, "build", None)?;
+        output.report.attempts = finished.attempts.clone();
+        output.report.runtime_s = started.elapsed().as_secs_f64();
+        output.text = report_text(&output.report);
+        Ok(output)
+    })
 }
 
 /// Longest routed distance from the root to any sink, um.
@@ -2555,13 +2586,17 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
 
 /// `settle`, with or without the reserves of the target-setting ports.
 pub fn settle_reserved(bundle: &Bundle, settings: &Settings, router: &Router, built: Built, reserve: bool) -> Result<Finished> {
-    // the two variants are independent, so they settle side by side
+    // the two variants are independent, so with threads to spare they
+    // settle side by side and share the workers out
     let copy = built.clone();
-    let (kept, moved) = std::thread::scope(|scope| {
-        let other = scope.spawn(|| settle_with(bundle, settings, router, copy, false, reserve));
-        let moved = settle_with(bundle, settings, router, built, true, reserve);
-        (other.join().unwrap_or_else(|_| Err(Error::internal("a settling thread panicked"))), moved)
-    });
+    let mut shared = settings.clone();
+    shared.threads = (settings.threads / 2).max(1);
+    let each = if settings.threads >= 2 { &shared } else { settings };
+    let (moved, kept) = crate::parallel::join(
+        settings.threads,
+        || settle_with(bundle, each, router, built, true, reserve),
+        || settle_with(bundle, each, router, copy, false, reserve),
+    );
     let (kept, moved) = (kept?, moved?);
     let judge = |f: &Finished| -> (bool, f64, f64) {
         let worst = spreads(&f.timings, &partition_ports(&f.trunk, bundle)).into_iter().fold(0.0, f64::max);
@@ -2984,7 +3019,7 @@ pub fn balance_registers(
         ends.sort_unstable();
         ends.dedup();
         let mut tried: HashSet<(usize, bool)> = HashSet::new();
-        let mut best: Option<(f64, usize, String)> = None;
+        let mut trials: Vec<(usize, String)> = Vec::new();
         for &(r, faster) in &ends {
             let mut n = r;
             while let Some(p) = trunk.nodes[n].parent {
@@ -3001,18 +3036,27 @@ pub fn balance_registers(
                 } else {
                     settings.buffers[..k].iter().rev().collect()
                 };
-                for size in sizes {
-                    let mut trial = trunk.clone();
-                    trial.nodes[n].master = size.clone();
-                    let after = evaluate_all(&trial, bundle, &late)?;
-                    if !legal(&trial, &timings, &after, n)? {
-                        continue;
-                    }
-                    let value = excess(&trial, &after);
-                    if better(value, now) && best.as_ref().is_none_or(|b| better(value, b.0)) {
-                        best = Some((value, n, size.clone()));
-                    }
+                trials.extend(sizes.into_iter().map(|size| (n, size.clone())));
+            }
+        }
+        let base: &Trunk = trunk;
+        let values = crate::parallel::map_with(settings.threads, &trials, || base.clone(), |trial, (n, size)| {
+            let was = std::mem::replace(&mut trial.nodes[*n].master, size.clone());
+            let value = (|| {
+                let after = evaluate_all_changed(trial, bundle, &late, &timings, &resized_nets(base, *n))?;
+                if !legal(trial, &timings, &after, *n)? {
+                    return Ok(None);
                 }
+                Ok(Some(excess(trial, &after)))
+            })();
+            trial.nodes[*n].master = was;
+            value
+        })?;
+        let mut best: Option<(f64, usize, String)> = None;
+        for ((n, size), value) in trials.iter().zip(values) {
+            let Some(value) = value else { continue };
+            if better(value, now) && best.as_ref().is_none_or(|b| better(value, b.0)) {
+                best = Some((value, *n, size.clone()));
             }
         }
         if let Some((_, n, size)) = best {
@@ -3062,7 +3106,7 @@ pub fn balance_registers(
             builder.steinerize(driver)?;
             for size in &settings.buffers {
                 builder.trunk.nodes[up.node].master = size.clone();
-                let after = evaluate_all(&builder.trunk, bundle, &late)?;
+                let after = evaluate_all_changed(&builder.trunk, bundle, &late, &timings, &[driver, up.node])?;
                 if !legal(&builder.trunk, &timings, &after, up.node)? {
                     continue;
                 }

@@ -6,6 +6,7 @@ use crate::route::{Gcell, Router};
 use crate::timing::{self, Edge, RcTree};
 use crate::{Error, Result};
 use std::collections::HashMap;
+use std::sync::Arc;
 
 #[derive(Clone, Debug, PartialEq)]
 pub enum Kind {
@@ -124,6 +125,16 @@ pub struct NetTiming {
     pub max_slew_ps: f64,
     /// a net that reaches only registers
     pub leaf: bool,
+    pub stage: Arc<NetStage>,
+}
+
+/// Stage timing of one net: its RC tree, the trunk node of each RC sink
+/// and the timing of each sink, derated.
+#[derive(Clone, Debug, Default)]
+pub struct NetStage {
+    pub tree: Arc<RcTree>,
+    pub ends: Vec<usize>,
+    pub sinks: Vec<timing::SinkTiming>,
 }
 
 #[derive(Clone, Debug, Default)]
@@ -232,10 +243,29 @@ impl Trunk {
         leaves: bool,
         net_of: &dyn Fn(usize) -> Result<(RcTree, Vec<usize>)>,
     ) -> Result<SlotTiming> {
+        self.evaluate_reusing(bundle, slot, leaves, net_of, None)
+    }
+
+    /// `evaluate_with` for a trunk that differs from the one `base` was
+    /// timed on (same slot and `leaves`) only in the nets that the drivers
+    /// in `changed` drive: a cell of its own, a load, a wire, or a net that
+    /// a new buffer was cut into. Nodes may be added but keep their
+    /// indices. Every other net keeps its RC tree from `base`, and its
+    /// timing too where its input arrival and slew come out exactly as
+    /// there, so a trial move costs the nets below it and not the tree.
+    pub fn evaluate_changed(&self, bundle: &Bundle, slot: Slot, leaves: bool, base: &SlotTiming, changed: &[usize]) -> Result<SlotTiming> {
+        self.evaluate_reusing(bundle, slot, leaves, &|d| self.net_tree(d, bundle, slot.corner), Some((base, changed)))
+    }
+
+    fn evaluate_reusing(
+        &self,
+        bundle: &Bundle,
+        slot: Slot,
+        leaves: bool,
+        net_of: &dyn Fn(usize) -> Result<(RcTree, Vec<usize>)>,
+        reuse: Option<(&SlotTiming, &[usize])>,
+    ) -> Result<SlotTiming> {
         let n = self.nodes.len();
-        let corner = &bundle.corners[slot.corner];
-        let library = &corner.library;
-        let derate = corner.derate(slot.view);
         let mut t = SlotTiming {
             arrival: vec![None; n],
             slew: vec![0.0; n],
@@ -247,6 +277,18 @@ impl Trunk {
         };
         let mode_name = &bundle.modes[slot.mode].name;
         let mut inputs: HashMap<usize, String> = HashMap::new();
+        let mut base_net = Vec::new();
+        if let Some((base, _)) = reuse {
+            base_net = vec![usize::MAX; base.arrival.len()];
+            for (k, net) in base.nets.iter().enumerate() {
+                base_net[net.driver] = k;
+            }
+        }
+        let same_input = |t: &SlotTiming, d: usize| {
+            reuse.is_some_and(|(base, _)| {
+                t.arrival[d].map(f64::to_bits) == base.arrival[d].map(f64::to_bits) && t.slew[d].to_bits() == base.slew[d].to_bits()
+            })
+        };
         t.arrival[self.root] = Some(0.0);
         t.slew[self.root] = self.source_slew_ps;
         let mut queue = vec![self.root];
@@ -255,50 +297,42 @@ impl Trunk {
             let d = queue[head];
             head += 1;
             let arrival = t.arrival[d].unwrap_or(0.0);
-            let (tree, ends) = net_of(d)?;
             let node = &self.nodes[d];
-            let sinks = match node.kind {
-                Kind::Root => match root_drive(bundle, slot, &node.name) {
-                    Some((cell, input, slew)) => {
-                        let rise = timing::stage(cell, &input, Edge::Rise, slew, &tree, derate, library)?;
-                        let fall = timing::stage(cell, &input, Edge::Fall, slew, &tree, derate, library)?;
-                        // the timer counts only what the load adds to the cell's delay
-                        let mut unloaded = RcTree::new();
-                        unloaded.set_sink(0, 0, 0.0);
-                        let intrinsic = timing::stage(cell, &input, Edge::Rise, slew, &unloaded, derate, library)?.cell_delay_ps;
-                        let mut sinks = worse_slew(rise, &fall);
-                        for s in &mut sinks {
-                            s.delay_ps -= intrinsic;
-                        }
-                        sinks
-                    }
-                    None => timing::ideal_stage(t.slew[d], &tree, derate, library),
-                },
-                Kind::Buffer | Kind::Leaf | Kind::Logic(_) => {
-                    let cell = library.cell(&node.master)?;
-                    let input = match node.kind {
-                        Kind::Logic(_) => inputs.get(&d).cloned().unwrap_or_default(),
-                        _ => cell
-                            .single_arc()
-                            .map(|(i, _, _)| i.name.clone())
-                            .ok_or_else(|| Error::input(format!("{}: not a buffer", node.master)))?,
+            // a net outside `changed` keeps its RC tree, and its timing too
+            // where its input is as it was
+            let kept = reuse.and_then(|(base, changed)| {
+                let k = *base_net.get(d)?;
+                (k != usize::MAX && !changed.contains(&d)).then(|| &base.nets[k])
+            });
+            let (stage, wire_ff, pin_ff) = match kept {
+                Some(net) if same_input(&t, d) => (net.stage.clone(), net.wire_ff, net.pin_ff),
+                Some(net) => {
+                    let sinks = self.net_sinks(bundle, slot, &t, &inputs, d, &net.stage.tree)?;
+                    let stage = NetStage {
+                        tree: net.stage.tree.clone(),
+                        ends: net.stage.ends.clone(),
+                        sinks,
                     };
-                    let rise = timing::stage(cell, &input, Edge::Rise, t.slew[d], &tree, derate, library)?;
-                    let fall = timing::stage(cell, &input, Edge::Fall, t.slew[d], &tree, derate, library)?;
-                    worse_slew(rise, &fall)
+                    (Arc::new(stage), net.wire_ff, net.pin_ff)
                 }
-                _ => Vec::new(),
+                None => {
+                    let (tree, ends) = net_of(d)?;
+                    let sinks = self.net_sinks(bundle, slot, &t, &inputs, d, &tree)?;
+                    let (wire_ff, pin_ff) = (tree.wire_cap(), tree.pin_cap());
+                    (Arc::new(NetStage { tree: Arc::new(tree), ends, sinks }), wire_ff, pin_ff)
+                }
             };
             let mut net = NetTiming {
                 driver: d,
-                wire_ff: tree.wire_cap(),
-                pin_ff: tree.pin_cap(),
+                wire_ff,
+                pin_ff,
                 max_slew_ps: 0.0,
                 leaf: node.kind == Kind::Leaf,
+                stage: stage.clone(),
             };
             let stage_here = t.stages[d] + u32::from(node.is_stage());
-            for s in &sinks {
-                let end = ends[s.sink];
+            for s in &stage.sinks {
+                let end = stage.ends[s.sink];
                 t.arrival[end] = Some(arrival + s.delay_ps);
                 t.slew[end] = s.slew_ps;
                 t.stages[end] = stage_here;
@@ -349,6 +383,56 @@ impl Trunk {
             t.nets.push(net);
         }
         Ok(t)
+    }
+
+    /// Stage timing of the net that `d` drives, on its RC tree `tree`.
+    fn net_sinks(
+        &self,
+        bundle: &Bundle,
+        slot: Slot,
+        t: &SlotTiming,
+        inputs: &HashMap<usize, String>,
+        d: usize,
+        tree: &RcTree,
+    ) -> Result<Vec<timing::SinkTiming>> {
+        let corner = &bundle.corners[slot.corner];
+        let library = &corner.library;
+        let derate = corner.derate(slot.view);
+        let node = &self.nodes[d];
+        Ok(match node.kind {
+            Kind::Root => match root_drive(bundle, slot, &node.name) {
+                Some((cell, input, slew)) => {
+                    let rise = timing::stage(cell, &input, Edge::Rise, slew, tree, derate, library)?;
+                    let fall = timing::stage(cell, &input, Edge::Fall, slew, tree, derate, library)?;
+                    // the timer counts only what the load adds to the cell's delay
+                    let mut unloaded = RcTree::new();
+                    unloaded.set_sink(0, 0, 0.0);
+                    let intrinsic = timing::stage(cell, &input, Edge::Rise, slew, &unloaded, derate, library)?.cell_delay_ps;
+                    let mut sinks = worse_slew(rise, &fall);
+                    for s in &mut sinks {
+                        s.delay_ps -= intrinsic;
+                    }
+                    sinks
+                }
+                None => timing::ideal_stage(t.slew[d], tree, derate, library),
+            },
+            Kind::Buffer | Kind::Leaf | Kind::Logic(_) => {
+                let cell = library.cell(&node.master)?;
+                let input = match node.kind {
+                    Kind::Logic(_) => inputs.get(&d).cloned().unwrap_or_default(),
+                    _ => cell
+                        .single_arc()
+                        .map(|(i, _, _)| i.name.clone())
+                        .ok_or_else(|| Error::input(format!("{}: not a buffer", node.master)))?,
+                };
+                crate::cache::stage_sinks(library, &node.master, &input, t.slew[d], derate, tree, || {
+                    let rise = timing::stage(cell, &input, Edge::Rise, t.slew[d], tree, derate, library)?;
+                    let fall = timing::stage(cell, &input, Edge::Fall, t.slew[d], tree, derate, library)?;
+                    Ok(worse_slew(rise, &fall))
+                })?
+            }
+            _ => Vec::new(),
+        })
     }
 
     /// Timing of `slot` from the timing of the same mode and corner in
@@ -624,6 +708,8 @@ pub struct Settings {
     pub register_window_ps: f64,
     /// aim of the registers' mean around the common target, ps
     pub register_offset_ps: f64,
+    /// worker threads for trials that do not depend on each other
+    pub threads: usize,
 }
 
 /// Bottom-up construction: merging and promotion with names handed out in order.

@@ -1,4 +1,5 @@
 pub mod bundle;
+pub mod cache;
 pub mod changes;
 pub mod def;
 pub mod geom;
@@ -15,6 +16,7 @@ pub mod build;
 pub mod dme;
 pub mod eco;
 pub mod pad;
+pub mod parallel;
 pub mod refine;
 pub mod route;
 

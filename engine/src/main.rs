@@ -218,18 +218,18 @@ fn run(args: &Arguments) -> Result<u8> {
         )));
     }
 
-    let mut output = match args.command.as_str() {
-        "build" => build::run(&bundle, &args.options)?,
+    let mut output = calamansi::cache::scope(|| match args.command.as_str() {
+        "build" => build::run(&bundle, &args.options),
         "refine" => {
             let tree = Tree::read(args.tree.as_ref().expect("checked with the options"))?;
             let measured = args.measured.as_ref().expect("checked with the options");
-            refine::run(&bundle, &tree, measured, &args.options)?
+            refine::run(&bundle, &tree, measured, &args.options)
         }
         _ => {
             let tree = Tree::read(args.tree.as_ref().expect("checked with the options"))?;
-            eco::run(&bundle, &tree, &args.options)?
+            eco::run(&bundle, &tree, &args.options)
         }
-    };
+    })?;
     output.changes.check(&bundle)?;
     output.report.runtime_s = start.elapsed().as_secs_f64();
     output.text = build::report_text(&output.report);
