@@ -1291,6 +1291,20 @@ pub fn knobs(trunk: &Trunk, bundle: &Bundle, settings: &Settings, resize_only: b
     list
 }
 
+fn knob_node(knob: &Knob) -> usize {
+    match knob {
+        Knob::Wire { node, .. } | Knob::Load { node } | Knob::Resize { node, .. } => *node,
+    }
+}
+
+/// Drivers whose nets a knob changes.
+pub fn knob_nets(trunk: &Trunk, knob: &Knob) -> Vec<usize> {
+    match knob {
+        Knob::Resize { node, .. } => resized_nets(trunk, *node),
+        Knob::Wire { node, .. } | Knob::Load { node } => trunk.driver_of(*node).into_iter().collect(),
+    }
+}
+
 pub fn apply_knob(trunk: &mut Trunk, knob: &Knob, units: f64) {
     match knob {
         Knob::Wire { node, .. } => trunk.nodes[*node].detour_um += units,
@@ -1395,11 +1409,17 @@ pub fn balance_within(
     let mut effect: Vec<Vec<Vec<f64>>> = Vec::with_capacity(knobs.len());
     // rise of each net's worst slew per unit, by (knob, net driver, slot)
     let mut slew_rate: BTreeMap<(usize, usize), Vec<(usize, f64)>> = BTreeMap::new();
-    for (j, k) in knobs.iter_mut().enumerate() {
-        let mut moved = trunk.clone();
+    let base_nets: Vec<HashMap<usize, usize>> = base.iter().map(|t| t.nets.iter().enumerate().map(|(i, n)| (n.driver, i)).collect()).collect();
+    // each element is probed on a scratch copy of the trunk and put back
+    let probes = crate::parallel::map_with(settings.threads, &knobs, || trunk.clone(), |moved, k| {
+        let node = knob_node(&k.knob);
+        let saved = moved.nodes[node].clone();
         let step = if k.integral { 1.0 } else { probe_um };
-        apply_knob(&mut moved, &k.knob, step);
-        let t = evaluate_trunk(&moved, bundle, slots)?;
+        apply_knob(moved, &k.knob, step);
+        let t = evaluate_trunk_changed(moved, bundle, slots, &base, &knob_nets(trunk, &k.knob));
+        moved.nodes[node] = saved;
+        let t = t?;
+        let mut max_units = k.max_units;
         let mut room = f64::INFINITY;
         for (s, slot) in slots.iter().enumerate() {
             let limit = settings.max_slew_ps[slot.corner];
@@ -1433,7 +1453,7 @@ pub fn balance_within(
         }
         if k.integral {
             if room < 1.0 {
-                k.max_units = 0.0;
+                max_units = 0.0;
             }
         } else {
             // the net may grow to 80% of one stage's reach and no further
@@ -1443,16 +1463,17 @@ pub fn balance_within(
             };
             let driver = trunk.driver_of(node).unwrap_or(trunk.root);
             let length: f64 = trunk.net_nodes(driver).iter().map(|&m| trunk.nodes[m].wire_um()).sum();
-            k.max_units = k.max_units.min(0.9 * room).min((0.8 * reach - length).max(0.0));
+            max_units = max_units.min(0.9 * room).min((0.8 * reach - length).max(0.0));
             // and the net's capacitance stays inside its limit
             for (s, slot) in slots.iter().enumerate() {
-                if let Some(net) = base[s].nets.iter().find(|n| n.driver == driver) {
+                if let Some(&i) = base_nets[s].get(&driver) {
+                    let net = &base[s].nets[i];
                     let left = settings.max_cap_ff[slot.corner] - net.wire_ff - net.pin_ff;
-                    k.max_units = k.max_units.min((0.8 * left / worst_c_per_um).max(0.0));
+                    max_units = max_units.min((0.8 * left / worst_c_per_um).max(0.0));
                 }
             }
         }
-        let e = (0..slots.len())
+        let e: Vec<Vec<f64>> = (0..slots.len())
             .map(|s| {
                 ports
                     .iter()
@@ -1463,19 +1484,27 @@ pub fn balance_within(
                     .collect()
             })
             .collect();
-        effect.push(e);
+        let mut rises = Vec::new();
         for (slot, (after, now)) in t.iter().zip(&base).enumerate() {
             // both views share their slews
             if slots[slot].view == View::Early {
                 continue;
             }
             for net in &after.nets {
-                let Some(before) = now.nets.iter().find(|x| x.driver == net.driver) else { continue };
-                let rate = (net.max_slew_ps - before.max_slew_ps) / step;
+                let Some(&i) = base_nets[slot].get(&net.driver) else { continue };
+                let rate = (net.max_slew_ps - now.nets[i].max_slew_ps) / step;
                 if rate > 1e-3 {
-                    slew_rate.entry((net.driver, slot)).or_default().push((j, rate));
+                    rises.push(((net.driver, slot), rate));
                 }
             }
+        }
+        Ok((max_units, e, rises))
+    })?;
+    for (j, (k, (max_units, e, rises))) in knobs.iter_mut().zip(probes).enumerate() {
+        k.max_units = max_units;
+        effect.push(e);
+        for (key, rate) in rises {
+            slew_rate.entry(key).or_default().push((j, rate));
         }
     }
 
@@ -2084,9 +2113,9 @@ pub fn speed_up_latest(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) 
                 }
             }
         }
-        let mut best: Option<(f64, usize, String)> = None;
         let mut list: Vec<usize> = candidates.into_iter().collect();
         list.sort();
+        let mut trials: Vec<(usize, String)> = Vec::new();
         for n in list {
             let node = &trunk.nodes[n];
             if node.kind != Kind::Buffer || node.reserve {
@@ -2094,21 +2123,26 @@ pub fn speed_up_latest(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) 
             }
             let Some(k) = settings.buffers.iter().position(|b| *b == node.master) else { continue };
             // the list is by drive, and a larger size need not be faster than the next
-            for up in &settings.buffers[k + 1..] {
-                let mut trial = trunk.clone();
-                trial.nodes[n].master = up.clone();
-                let after = evaluate_trunk(&trial, bundle, slots)?;
-                if !legal(&after) {
-                    continue;
-                }
-                let gain = now - score(&latest_arrivals(&trial, bundle, slots, &after));
-                if gain < 0.5 {
-                    continue;
-                }
-                let per_ff = gain / (input_cap(up) - input_cap(&node.master)).max(0.1);
-                if best.as_ref().is_none_or(|b| per_ff > b.0) {
-                    best = Some((per_ff, n, up.clone()));
-                }
+            trials.extend(settings.buffers[k + 1..].iter().map(|up| (n, up.clone())));
+        }
+        let current: &Trunk = trunk;
+        let scores = crate::parallel::map_with(settings.threads, &trials, || current.clone(), |trial, (n, up)| {
+            let was = std::mem::replace(&mut trial.nodes[*n].master, up.clone());
+            let after = evaluate_trunk_changed(trial, bundle, slots, &base, &resized_nets(current, *n));
+            let value = after.map(|after| legal(&after).then(|| score(&latest_arrivals(trial, bundle, slots, &after))));
+            trial.nodes[*n].master = was;
+            value
+        })?;
+        let mut best: Option<(f64, usize, String)> = None;
+        for ((n, up), value) in trials.iter().zip(scores) {
+            let Some(value) = value else { continue };
+            let gain = now - value;
+            if gain < 0.5 {
+                continue;
+            }
+            let per_ff = gain / (input_cap(up) - input_cap(&trunk.nodes[*n].master)).max(0.1);
+            if best.as_ref().is_none_or(|b| per_ff > b.0) {
+                best = Some((per_ff, *n, up.clone()));
             }
         }
         let Some((_, n, up)) = best else { break };
