@@ -871,25 +871,25 @@ impl<'a> Builder<'a> {
             y2 + margin,
         ));
         while !left.is_empty() {
-            let (dist, trace) = self.router.tree_distances(&on_tree, window);
-            if window.is_some() && left.iter().any(|e| !dist[self.router.grid.index(e.1 .0, e.1 .1)].is_finite()) {
+            let search = self.router.tree_distances(&on_tree, window);
+            if window.is_some() && left.iter().any(|e| !search.at(e.1).is_finite()) {
                 window = None;
                 continue;
             }
             let (k, _) = left
                 .iter()
                 .enumerate()
-                .map(|(k, (_, c))| (k, dist[self.router.grid.index(c.0, c.1)]))
+                .map(|(k, (_, c))| (k, search.at(*c)))
                 .min_by(|a, b| a.1.partial_cmp(&b.1).unwrap())
                 .unwrap();
             let (end, cell) = left.remove(k);
-            if !dist[self.router.grid.index(cell.0, cell.1)].is_finite() {
+            if !search.at(cell).is_finite() {
                 return Err(Error::input(format!(
                     "no legal trunk route from {} to {}",
                     self.trunk.nodes[driver].name, self.trunk.nodes[end].name
                 )));
             }
-            let path = trace(cell);
+            let path = search.path(cell);
             for w in path.windows(2) {
                 if on_tree.contains(&w[0]) {
                     break;

@@ -48,6 +48,53 @@ pub struct GuideRect {
     pub rect: Rect,
 }
 
+/// Distances of a tree search over a box of the gcell grid, with the way
+/// back from each gcell to the tree.
+pub struct TreeDistances {
+    nx: usize,
+    origin: Gcell,
+    width: usize,
+    height: usize,
+    /// three states a gcell, by arrival direction
+    dist: Vec<f64>,
+    /// the state each state was reached from, as a whole-grid state
+    back: Vec<usize>,
+}
+
+impl TreeDistances {
+    fn local(&self, c: Gcell) -> Option<usize> {
+        let (x, y) = (c.0.checked_sub(self.origin.0)?, c.1.checked_sub(self.origin.1)?);
+        (x < self.width && y < self.height).then_some(y * self.width + x)
+    }
+
+    /// Routed distance of a gcell from the tree, um, infinite outside the box.
+    pub fn at(&self, c: Gcell) -> f64 {
+        self.local(c).map_or(f64::INFINITY, |i| self.dist[3 * i].min(self.dist[3 * i + 1]).min(self.dist[3 * i + 2]))
+    }
+
+    /// Gcells from `to` back to the tree, `to` first.
+    pub fn path(&self, to: Gcell) -> Vec<Gcell> {
+        let Some(i) = self.local(to) else { return vec![to] };
+        let mut state = (0..3)
+            .map(|d| 3 * i + d)
+            .min_by(|a, b| self.dist[*a].partial_cmp(&self.dist[*b]).unwrap())
+            .unwrap();
+        let mut out = Vec::new();
+        loop {
+            let cell = state / 3;
+            let c = (self.origin.0 + cell % self.width, self.origin.1 + cell / self.width);
+            out.push(c);
+            let back = self.back[state];
+            if back == usize::MAX {
+                break;
+            }
+            let from = (back / 3 % self.nx, back / 3 / self.nx);
+            state = 3 * self.local(from).expect("states lie in the box") + back % 3;
+        }
+        out
+    }
+}
+
 impl Router {
     /// `cost` orders the layers of one direction, lowest first.
     pub fn new(grid: &Grid, trunk: &[String], dbu_per_um: i64, cost: impl Fn(&str) -> f64) -> Router {
@@ -157,68 +204,77 @@ impl Router {
     /// Routes from the nearest of `sources` to every gcell, turning only
     /// where a via stack is legal and branching off the sources only there.
     /// Returns the distance of every gcell and a path back to a source.
-    pub fn tree_distances(&self, sources: &[Gcell], window: Option<(usize, usize, usize, usize)>) -> (Vec<f64>, impl Fn(Gcell) -> Vec<Gcell>) {
+    /// With a window the search stays inside it, and only the window and
+    /// the sources are held in memory, since the grid of a full chip is far
+    /// larger than the net.
+    pub fn tree_distances(&self, sources: &[Gcell], window: Option<(usize, usize, usize, usize)>) -> TreeDistances {
         let inside = |c: Gcell| window.is_none_or(|(x1, y1, x2, y2)| c.0 >= x1 && c.0 <= x2 && c.1 >= y1 && c.1 <= y2);
-        let n = self.grid.nx * self.grid.ny;
-        let nx = self.grid.nx;
+        let (nx, ny) = (self.grid.nx, self.grid.ny);
+        let (mut x1, mut y1, mut x2, mut y2) = match window {
+            Some((x1, y1, x2, y2)) => (x1.min(nx - 1), y1.min(ny - 1), x2.min(nx - 1), y2.min(ny - 1)),
+            None => (0, 0, nx - 1, ny - 1),
+        };
+        for s in sources {
+            (x1, y1, x2, y2) = (x1.min(s.0), y1.min(s.1), x2.max(s.0), y2.max(s.1));
+        }
+        let mut out = TreeDistances {
+            nx,
+            origin: (x1, y1),
+            width: x2 - x1 + 1,
+            height: y2 - y1 + 1,
+            dist: Vec::new(),
+            back: Vec::new(),
+        };
+        let cells = out.width * out.height;
+        // states: gcell and arrival direction (0 none, 1 horizontal, 2 vertical);
+        // the heap holds whole-grid states so that ties pop in grid order
+        out.dist = vec![f64::INFINITY; 3 * cells];
+        out.back = vec![usize::MAX; 3 * cells];
         let index = move |c: Gcell| c.1 * nx + c.0;
-        // states: gcell and arrival direction (0 none, 1 horizontal, 2 vertical)
-        let mut dist = vec![f64::INFINITY; 3 * n];
-        let mut back: Vec<usize> = vec![usize::MAX; 3 * n];
         let mut heap = BinaryHeap::new();
         let key = |d: f64| Reverse((d * 1000.0) as i64);
         for (k, &s) in sources.iter().enumerate() {
             if k > 0 && !self.can_turn(s) {
                 continue;
             }
-            dist[3 * index(s)] = 0.0;
+            let at = out.local(s).expect("sources lie in the box");
+            out.dist[3 * at] = 0.0;
             heap.push((key(0.0), 3 * index(s)));
         }
-        let mut turn: HashMap<usize, bool> = HashMap::new();
+        // whether each gcell of the box may turn: 0 not yet known, 1 no, 2 yes
+        let mut turn = vec![0u8; cells];
         while let Some((Reverse(k), state)) = heap.pop() {
-            let d = dist[state];
+            let (cell, dir) = (state / 3, state % 3);
+            let c = (cell % nx, cell / nx);
+            let here = out.local(c).expect("states lie in the box");
+            let d = out.dist[3 * here + dir];
             if (k as f64) > d * 1000.0 + 0.5 {
                 continue;
             }
-            let (cell, dir) = (state / 3, state % 3);
-            let c = (cell % nx, cell / nx);
             for m in self.neighbours(c) {
                 if !inside(m) {
                     continue;
                 }
                 let horizontal = m.1 == c.1;
                 let ndir = if horizontal { 1 } else { 2 };
-                if dir != 0 && dir != ndir && !*turn.entry(cell).or_insert_with(|| self.can_turn(c)) {
-                    continue;
+                if dir != 0 && dir != ndir {
+                    if turn[here] == 0 {
+                        turn[here] = if self.can_turn(c) { 2 } else { 1 };
+                    }
+                    if turn[here] == 1 {
+                        continue;
+                    }
                 }
-                let next = 3 * index(m) + ndir;
+                let next = 3 * out.local(m).expect("the window lies in the box") + ndir;
                 let nd = d + self.step_um(horizontal);
-                if nd < dist[next] - 1e-9 {
-                    dist[next] = nd;
-                    back[next] = state;
-                    heap.push((key(nd), next));
+                if nd < out.dist[next] - 1e-9 {
+                    out.dist[next] = nd;
+                    out.back[next] = state;
+                    heap.push((key(nd), 3 * index(m) + ndir));
                 }
             }
         }
-        let cells: Vec<f64> = (0..n).map(|i| dist[3 * i].min(dist[3 * i + 1]).min(dist[3 * i + 2])).collect();
-        let trace = move |to: Gcell| -> Vec<Gcell> {
-            let i = index(to);
-            let mut state = (0..3)
-                .map(|d| 3 * i + d)
-                .min_by(|a, b| dist[*a].partial_cmp(&dist[*b]).unwrap())
-                .unwrap();
-            let mut out = Vec::new();
-            loop {
-                let cell = state / 3;
-                out.push((cell % nx, cell / nx));
-                if back[state] == usize::MAX {
-                    break;
-                }
-                state = back[state];
-            }
-            out
-        };
-        (cells, trace)
+        out
     }
 
     /// Shortest routed path with a small penalty on bends, searched towards
