@@ -2877,6 +2877,11 @@ pub fn register_window(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: 
 /// `register_window`; with `root_tree_only` the registers behind a
 /// clock-logic cell, such as a clock mux, are left out.
 pub fn register_window_of(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: &[dme::SlotTiming], root_tree_only: bool) -> Vec<(usize, f64, f64, f64)> {
+    window_over(&window_registers(trunk, bundle, root_tree_only), slots, timings)
+}
+
+/// Register pins that `register_window_of` spans.
+fn window_registers(trunk: &Trunk, bundle: &Bundle, root_tree_only: bool) -> Vec<usize> {
     let reach = reachable(trunk, bundle);
     let under_root = |n: usize| {
         let mut top = n;
@@ -2885,10 +2890,13 @@ pub fn register_window_of(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timing
         }
         top == trunk.root
     };
-    let registers: Vec<usize> = (0..trunk.nodes.len())
+    (0..trunk.nodes.len())
         .filter(|&n| reach[n] && matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register))
         .filter(|&n| !root_tree_only || under_root(n))
-        .collect();
+        .collect()
+}
+
+fn window_over(registers: &[usize], slots: &[Slot], timings: &[dme::SlotTiming]) -> Vec<(usize, f64, f64, f64)> {
     let mut out = Vec::new();
     for (s, _) in slots.iter().enumerate() {
         let arrivals: Vec<f64> = registers.iter().filter_map(|&n| timings[s].arrival[n]).collect();
@@ -2908,12 +2916,20 @@ pub fn register_window_of(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timing
 /// on a trunk net, such as the divider flop, is clock logic and stands
 /// where its leg puts it.
 pub fn register_tree_means(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: &[dme::SlotTiming]) -> HashMap<usize, f64> {
+    means_over(&tree_registers(trunk, bundle), slots, timings)
+}
+
+/// Register pins that `register_tree_means` averages.
+fn tree_registers(trunk: &Trunk, bundle: &Bundle) -> Vec<usize> {
     let reach = reachable(trunk, bundle);
     let feeds = feeds_port(trunk, bundle);
-    let registers: Vec<usize> = (0..trunk.nodes.len())
+    (0..trunk.nodes.len())
         .filter(|&n| reach[n] && matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register))
         .filter(|&n| trunk.driver_of(n).is_some_and(|d| !feeds[d]))
-        .collect();
+        .collect()
+}
+
+fn means_over(registers: &[usize], slots: &[Slot], timings: &[dme::SlotTiming]) -> HashMap<usize, f64> {
     let mut out = HashMap::new();
     for s in 0..slots.len() {
         let arrivals: Vec<f64> = registers.iter().filter_map(|&n| timings[s].arrival[n]).collect();
@@ -2941,8 +2957,12 @@ pub fn register_step_legal(
 ) -> Result<bool> {
     let slews_ok = after.iter().zip(before).enumerate().all(|(s, (timing, now))| {
         let held = 0.5 * settings.max_slew_ps[slots[s].corner];
+        let mut before_slew: HashMap<usize, f64> = HashMap::new();
+        for m in &now.nets {
+            before_slew.entry(m.driver).or_insert(m.max_slew_ps);
+        }
         timing.nets.iter().all(|n| {
-            let was = now.nets.iter().find(|m| m.driver == n.driver).map_or(0.0, |m| m.max_slew_ps);
+            let was = before_slew.get(&n.driver).copied().unwrap_or(0.0);
             feeds.get(n.driver).copied().unwrap_or(false) || n.max_slew_ps <= held.max(was + 1e-6)
         })
     });
@@ -2992,10 +3012,13 @@ pub fn balance_registers(
     // time, and a large group brought in shifts the mean against the ends,
     // so the widest register alone would stall the search.
     let count = registers.len() as f64;
-    let excess = |trunk: &Trunk, t: &[dme::SlotTiming]| -> f64 {
+    // the pins that the window and the tree means take depend only on the
+    // tree's connections, which a resize leaves as they are
+    let sets = |trunk: &Trunk| (window_registers(trunk, bundle, false), tree_registers(trunk, bundle));
+    let excess = |sets: &(Vec<usize>, Vec<usize>), t: &[dme::SlotTiming]| -> f64 {
         let mut sum = 0.0;
-        let tree_means = register_tree_means(trunk, bundle, &late, t);
-        for (s, low, mean, high) in register_window(trunk, bundle, &late, t) {
+        let tree_means = means_over(&sets.1, &late, t);
+        for (s, low, mean, high) in window_over(&sets.0, &late, t) {
             let target = targets.get(&(late[s].corner, View::Late)).copied();
             let offset = match (tree_means.get(&s), target) {
                 (Some(m), Some(t)) => m - t,
@@ -3021,15 +3044,16 @@ pub fn balance_registers(
     let mut added = 0;
     for _ in 0..160 {
         let timings = evaluate_all(trunk, bundle, &late)?;
-        let now = excess(trunk, &timings);
+        let now_sets = sets(trunk);
+        let now = excess(&now_sets, &timings);
         if now < 0.05 {
             break;
         }
         // the registers outside the window or farthest from the mean on
         // each side, and which way their own buffers should move
         let mut ends: Vec<(usize, bool)> = Vec::new();
-        let tree_means = register_tree_means(trunk, bundle, &late, &timings);
-        for &(s, low, mean, high) in &register_window(trunk, bundle, &late, &timings) {
+        let tree_means = means_over(&now_sets.1, &late, &timings);
+        for &(s, low, mean, high) in &window_over(&now_sets.0, &late, &timings) {
             let target = targets.get(&(late[s].corner, View::Late)).copied();
             let offset = match (tree_means.get(&s), target) {
                 (Some(m), Some(t)) => m - t,
@@ -3081,7 +3105,7 @@ pub fn balance_registers(
                 if !legal(trial, &timings, &after, *n)? {
                     return Ok(None);
                 }
-                Ok(Some(excess(trial, &after)))
+                Ok(Some(excess(&now_sets, &after)))
             })();
             trial.nodes[*n].master = was;
             value
@@ -3138,13 +3162,14 @@ pub fn balance_registers(
             let (up, _) = builder.promote_at(&item, &mut trial_sites, Some(at))?;
             builder.trunk.connect(driver, up.node);
             builder.steinerize(driver)?;
+            let trial_sets = sets(&builder.trunk);
             for size in &settings.buffers {
                 builder.trunk.nodes[up.node].master = size.clone();
                 let after = evaluate_all_changed(&builder.trunk, bundle, &late, &timings, &[driver, up.node])?;
                 if !legal(&builder.trunk, &timings, &after, up.node)? {
                     continue;
                 }
-                let value = excess(&builder.trunk, &after);
+                let value = excess(&trial_sets, &after);
                 if better(value, now) && grown.as_ref().is_none_or(|g| better(value, g.0)) {
                     grown = Some((value, builder.trunk.clone(), trial_sites.clone(), builder.counter));
                 }
