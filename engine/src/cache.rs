@@ -26,8 +26,9 @@ struct Shard {
 
 const SHARDS: usize = 16;
 
-// about 128 MB of keys in each generation of a shard's entries
-const SHARD_WORDS: usize = 1 << 24;
+// about 2 MB of keys in each generation of a shard, 64 MB in all; a larger
+// cache was no faster on the second chip and held 1.6 GB
+const SHARD_WORDS: usize = 1 << 18;
 
 impl StageCache {
     pub fn new() -> StageCache {
