@@ -759,30 +759,9 @@ pub fn correct_registers(trunk: &mut Trunk, bundle: &Bundle, settings: &dme::Set
             .flat_map(|&n| settings.buffers.iter().map(move |b| (n, b.clone())))
             .filter(|(n, b)| *b != trunk.nodes[*n].master && fits(bundle, trunk, *n, b))
             .collect();
-        let chunk = choices.len().div_ceil(threads.max(1)).max(1);
         let base: &Trunk = trunk;
         let before: &[dme::SlotTiming] = &timings;
-        let results: Vec<Result<Vec<Option<f64>>>> = std::thread::scope(|scope| {
-            let handles: Vec<_> = choices
-                .chunks(chunk)
-                .map(|part| {
-                    let trial = &trial;
-                    scope.spawn(move || {
-                        part.iter()
-                            .map(|(n, b)| Ok(trial(base, before, *n, b)?.map(|(cost, _)| cost)))
-                            .collect::<Result<Vec<Option<f64>>>>()
-                    })
-                })
-                .collect();
-            handles
-                .into_iter()
-                .map(|h| h.join().unwrap_or_else(|_| Err(Error::internal("a register trial thread panicked"))))
-                .collect()
-        });
-        let mut costs = Vec::new();
-        for part in results {
-            costs.extend(part?);
-        }
+        let costs = crate::parallel::map(threads, &choices, |(n, b)| Ok(trial(base, before, *n, b)?.map(|(cost, _)| cost)))?;
         let best = costs
             .iter()
             .enumerate()
