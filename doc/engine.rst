@@ -333,6 +333,35 @@ slew, wire delay and sink slew (``timing::tests::driver_and_wire_follow_the_time
 holds the timer's figures, and the run record "Engine stage model against the
 timer" gives the comparison).
 
+Trial timing (``dme``, ``cache``, ``parallel``)
+-----------------------------------------------
+
+The build tries many small moves and keeps the best: a size step of a buffer,
+padding wire on an edge, a buffer cut in above a register branch. A trial
+names the drivers whose nets it changes (``build::resized_nets``,
+``build::knob_nets``), and ``Trunk::evaluate_changed`` times it from the
+timing of the trunk it was made from. Every other net keeps its RC tree, and
+its stage timing too while its input arrival and slew are the same to the bit,
+so a trial costs the nets below the move. ``NetTiming::stage`` carries what a
+net's timing needs for this. The result is the timing of the whole tree
+evaluated again, field for field (``tests/trial_timing.rs``), and a trial that
+names too few nets is seen to differ there.
+
+Stage timings computed once in a command are kept in ``cache::StageCache``,
+keyed by the driver's library and master, input pin, input slew, derate and
+the whole RC tree, all compared exactly. The command line opens one cache for
+the command. Each of its 16 shards holds two generations of about 2 MB of
+keys, and the older one is dropped when the newer fills. On the second chip
+this cache took the build from 319 s to 184 s, and caches 4 and 64 times
+larger were no faster (runs/engine-runtime.md).
+
+``--threads N`` spreads independent trials over N threads with
+``parallel::map_with`` and settles the two placements of the top buffer side
+by side, each with half the threads. Results are gathered in the trials'
+order and each pick is made on one thread, so the outputs are the same for
+every thread count. Refinement's register resizing uses the same map. With
+one thread the engine starts no other thread.
+
 Writers (``changes``, ``tree``, ``report``)
 -------------------------------------------
 

@@ -216,7 +216,8 @@ option                 default meaning
 ``--margin``           0.10    slew and capacitance margin
 ``--max-extra-levels`` 2       extra stage levels tried before a port is
                                reported out of bound
-``--threads``          1       worker threads
+``--threads``          1       worker threads; the outputs are the same for
+                               every count
 ``--register-window``  0.03    window of the top's registers around their
                                mean, as a fraction of the period
 ``--register-offset``  0.024   aim of the registers' mean around the common

@@ -373,8 +373,10 @@ option                 when to change it
                        or capacitance limits
 ``--max-extra-levels`` raise it when every attempt in the report misses and the
                        attempts' spread falls with each extra level
-``--threads``          read and checked, but not used at this commit: the
-                       engine runs on one thread
+``--threads``          give it the cores the run may take; trials that do not
+                       depend on each other spread over them and the outputs
+                       stay the same, and the specification's ten minutes hold
+                       on one
 ``--register-window``  a chip whose signoff limit on the registers' spread
                        around their mean is wider or narrower than 30 ps
 ``--register-offset``  widen it where the register tree cannot reach the

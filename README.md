@@ -93,7 +93,7 @@ stamp inputs, the test runner and the documents, not the results.
 | first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), fed from area bumps over an M8 and M9 mesh (doc/chip.rst); trunk `trunk15` built, repaired, routed, repaired again on extracted parasitics and measured beside the baseline: 27 of 29 bars, skew 13.7 ps at most, rebuilt from a clean checkout at f1b026e with the same figures (runs/chip-first-offset.md); `trunk16` (register mean aimed within 3.75 ps of the common target) 27 of 29, both misses 0.5 and 2.9 ps further off; `trunk14` (engine before spare levels) 25 of 29, signed off; `trunk12x-r1` 29 of 29 | runs/engine-spread.md, runs/chip-first-offset.md, runs/chip-first-calibrated.md, runs/chip-first-grid.md, runs/release-1.1.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
 | reduced chip | run end to end in CI: stock baseline and rerun (byte-identical), trunk, one refinement round that also corrects register-tree buffers by their measured errors, measurement, guide checks | CI rehearsal at commit 1285338 (runs/ci-time.md): skew 13.5 ps at most, 6 stages, trunk capacitance 189.7 fF against the stock tree's 269.7 fF (29.7% less), 27 of 29 bars; guide checks failed (9 failures each) |
 | second chip | placed: 372.4 x 223.6 um, 8 partitions (none mirrored, lower coders raised in their slots), 8,138 top cells; stock `base3` and its rerun `rerun3` byte-identical and equal in every figure to `base2`'s record; trunk `trunk3` (spare-level engine) routed with 0 DRC violations: 27 of 29 bars, skew 7.4 / 7.4 ps func and 9.4 / 10.2 ps half, trunk capacitance 260.3 fF, 23.8% less than the stock tree's 341.6 fF, setup at func SS -20.5 / -61.9 ps against the stock -26.7 / -238.0 ps; it misses setup WNS at FF in both modes (+111.0 against +126.3 ps); `trunk2` (engine of b007938) 27 of 29 | runs/chip-second.md, doc/chip-second-placement.png, doc/chip-second-trunk.png (`make -C flow/trunk picture ARR=second RUN=trunk3`) |
-| engine | main's engine builds the first chip's `trunk15` in 103 to 108 s on a shared machine, 6 stages, common targets 512.3 / 286.4 ps at SS / FF in its calibrated model, every build check met; on the reduced chip's bundle every check is met where the engine before spare levels failed two; the engine of b007938 built the second chip's `trunk2` in 741.3 s (divider-pin check missed); 175 engine tests pass and 14 are listed misses (`cargo test --release` at ae04a59); the report's check `register offset` gives the registers' mean against the common target (+16.4 / -18.3 ps at SS / FF on the first chip), and refine corrects register-tree buffers by the measured errors of every register (one resize on `trunk15`'s figures, runs/engine-register-refine.md) | runs/engine-spread.md, runs/engine-calibration.md, runs/engine-refine-replan.md, runs/chip-second.md |
+| engine | main's engine builds the first chip's `trunk15` in 103 to 108 s on a shared machine, 6 stages, common targets 512.3 / 286.4 ps at SS / FF in its calibrated model, every build check met; on the reduced chip's bundle every check is met where the engine before spare levels failed two; the engine of b007938 built the second chip's `trunk2` in 741.3 s (divider-pin check missed); the engine of db4b4a7 builds the current placements' bundles on one cpu in 192.3 s (second chip, 899.9 s at a37f912) and 46.5 s (first chip, 152.7 s) with the same outputs, 118.0 s and 25.0 s with `--threads 2`, and refines them in 26.3 s and 6.6 s (runs/engine-runtime.md); 175 engine tests pass and 14 are listed misses (`cargo test --release` at ae04a59); the report's check `register offset` gives the registers' mean against the common target (+16.4 / -18.3 ps at SS / FF on the first chip), and refine corrects register-tree buffers by the measured errors of every register (one resize on `trunk15`'s figures, runs/engine-register-refine.md) | runs/engine-spread.md, runs/engine-calibration.md, runs/engine-refine-replan.md, runs/chip-second.md, runs/engine-runtime.md |
 | Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
 | measurement | agrees with flat timing within 2.17 ps of spread on `trunk15` (largest port difference -4.74 ps, signoff's setup slack equal to the measurement's; runs/release-1.2.md) and 1.48 ps on `trunk12-r1` (tolerance 2.25 ps, met in every mode, corner and view; largest port difference -3.86 ps), and its slack equals flat timing's; 2.69 ps on `trunk8` (missed); not run on `trunk10-r1` | runs/release-1.1.md, runs/crosscheck-first.md |
 | full signoff | first chip `trunk15`, whole configuration, in the release run at be97c52: OPEN, 22 passed (slack 42 of 42, clocks, mutants, levels, equiv, gatesim, IR drop and the rest), nothing failed, drc, routing, LVS, parasitics and exceptions open on their pending rows (runs/release-1.3.md), as in the checkout of the partitions' own signoff runs at f1b026e (runs/chip-first-offset.md); `base9` in the release checkout: slack failed in half mode (37 of 42), levels passed; first chip `trunk14`, whole configuration: 22 passed (slack 42 of 42, clocks with the TT clock slew, mutants, gatesim, equiv, IR drop, electrical and the rest), drc, routing, LVS, parasitics and exceptions open on their pending rows, and record failed only on the stale `chip:record` row, since removed, so on main's pending list it is OPEN; second chip `trunk3` with designs/chip-second.json, the whole configuration in one run: OPEN, 23 passed (routing 4 of 4, drc 3 of 3, rtl, bench, gatesim, power, IR drop, equiv, clocks, mutants, levels among them), nothing failed, slack at SS (-20.5 ps on the arrangement's own input path, the stock tree -26.7 ps), LVS, parasitics and exceptions open on their pending rows (runs/chip-second.md); release run's `base9`: slack failed in half mode | runs/chip-first-calibrated.md, runs/chip-second.md, signoff/pending, runs/signoff.csv |
@@ -167,7 +167,6 @@ its reason. Figures name their run.
 | engine model error | on `trunk15` the ports came +7.1 to +19.1 ps late of the model, a spread of 4.5 to 7.6 ps a scenario against the 7.9 ps budget; on `trunk14` the dmux came 19.3 ps late (one 338 um net at 176.7 ps of slew against 130.9 ps modelled), which the spare-level rule removed | a routed net's capacitance scatters from 1.05 to 1.47 times the calibrated figure with the nets routed beside it; the factors are medians of four routed runs (runs/engine-calibration.md, runs/engine-spread.md) |
 | divider clock-pin slew | the engine holds register clock pins on trunk nets to 0.65 of the 60 ps typical limit; signoff reads 57.0 ps at worst on `trunk8`'s registers at TT | its wire estimate of that net read 25% light on `trunk6-r1` (86.1 ps measured at TT against 58.7 ps modelled); the margin rests on one net |
 | engine tests marked `known miss` | refine stop, eco (no reserve kept), the two old stage-retry cases (their case closes at the first stage count), the one-retry case (no attempt closes it: 11.98, 9.15 and 9.83 ps against 9.00), the lone far register cluster (-10.10 ps from the target at SS), the register cluster nearest the root (+6.13 to +6.89 ps at FF), the review's port proved unreachable although padding reaches it (T6), an eco rise smaller than the reserve, refine's report inside the stop without its reserve, and eco with registers taken out (exit 2) | see the `#[ignore]` reason of each |
-| engine threads | `--threads` is read and checked, not used | the engine runs on one thread apart from two settling variants |
 | refinement with nothing to change | `make refine` replays an empty change list through repair and routing | the target does not look at the change list first |
 | stock baseline's func hold at FF | met on the bump-fed placement: +1.2 ps on `base8`, +7.2 ps on `rerun8` after the post-route hold step (-20.3 ps on `base7`) | the pixel input stage that the stock tree clocked 108 ps late at FF on `base7` (runs/baseline-hold.md) |
 | half repair after global routing | the two-corner half repair still misreads `clk_half` paths at FF; the post-route hold step repairs both modes in one two-corner session too, so at FF it may add buffers on `clk_half` paths that need none | with both corners loaded the divided clock takes the slow corner's delay up to the divider; the divider's hold path that the global-route estimate read 84 ps too well (`trunk10-r1`, u_div to phase_q) is closed only by the post-route step (runs/baseline-hold.md, runs/chip-first-grid.md) |
@@ -179,7 +178,7 @@ its reason. Figures name their run.
 | signoff of the second chip | not signed off: `trunk3`'s whole signoff in one run ends OPEN, 23 passed (routing 4 of 4, drc 3 of 3, clocks, mutants, levels, equiv, gatesim, IR drop among them), nothing failed; slack (setup at SS, -20.5 ps at func SS, out_ready to log_address[6]), LVS, parasitics and exceptions open on their pending rows (runs/chip-second.md) | the top's own input path misses with either tree (`base3` -26.7 ps); the other open items are those of the first chip |
 | detailed router crash | on the second chip the stock flow's detailed routing crashed at its end on 5 threads, twice with the same inputs (signal 11 in `updateDbAccessPoints`); on 3 threads it routed and matched `base2` byte for byte | an OpenROAD fault; `make full` runs the second chip on 3 threads |
 | engine tests added as known misses | the refine of a clock mux leg late in func leaves 12.6 ps at func FF against the 9 ps target once refine may not size the divider's driver down; a non-positive leaf factor is refused without naming its key; the spare-level case under a six-stage divider leg measures 9.31 ps of SS spread over both modes against the 9.00 ps target (the engine before spare levels built the same case at 7 stages and 11.18 ps) | see the `#[ignore]` reasons |
-| netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss |
+| netlist drop (eco) on the first chip | not run | second release; the engine's `eco` is built and its command test passes, the eco test of the independent suite is a known miss; on a bundle exported with a trunk applied it stops at input (`sink ctr_buf_3341/A is new`), so its full-size time (1.7 to 2.0 s) is of its work before the command line's change-list check (runs/engine-runtime.md) |
 | signoff of the first chip | not signed off: `trunk15` ends OPEN with drc, routing, LVS, parasitics and exceptions on their pending rows and no check failed, in the release run at be97c52 (runs/release-1.3.md) as at f1b026e (runs/chip-first-offset.md); `trunk14` ends OPEN on main's pending list, with drc (two V1.M2.EN.2 markers at the held nets' tap cells), routing (Rect_Only on M5 at `u_coder1`'s clock pin), LVS (wells), parasitics and exceptions open; `trunk12-r1`, `trunk13` and `trunk10-r1` failed clocks at TT; `base9` fails slack in half mode (37 of 42) | every open item has its reason in signoff/pending; the last three are signoff's own faults |
 | signoff's own faults | held-net parasitics, the half.sdc:18-19 path match and the partitions' L taps are `tool:` rows in signoff/pending | stand-ins: `make -C flow/trunk check-trunk`, `make -C flow/chip exceptions`, `make -C flow/chip wells` |
 | repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engine versions | seen on trees with repeaters near the root (runs/engine-guides.md); the cause in OpenROAD is not known |
