@@ -191,6 +191,7 @@ pub fn settings(bundle: &Bundle, options: &Options) -> Result<Settings> {
         weight_ps: 20.0,
         register_window_ps: options.register_window * bundle.manifest.period_ps,
         register_offset_ps: options.register_offset * bundle.manifest.period_ps,
+        threads: options.threads.max(1),
     })
 }
 
@@ -1038,14 +1039,42 @@ pub fn evaluate_trunk(trunk: &Trunk, bundle: &Bundle, slots: &[Slot]) -> Result<
     evaluate_slots(trunk, bundle, slots, false)
 }
 
+/// `evaluate_all` of a trial that differs from the trunk timed in `base`
+/// only in the nets that the drivers in `changed` drive.
+pub fn evaluate_all_changed(trial: &Trunk, bundle: &Bundle, slots: &[Slot], base: &[dme::SlotTiming], changed: &[usize]) -> Result<Vec<dme::SlotTiming>> {
+    evaluate_slots_reusing(trial, bundle, slots, true, Some((base, changed)))
+}
+
+/// `evaluate_trunk` of such a trial, with `base` from `evaluate_trunk`.
+pub fn evaluate_trunk_changed(trial: &Trunk, bundle: &Bundle, slots: &[Slot], base: &[dme::SlotTiming], changed: &[usize]) -> Result<Vec<dme::SlotTiming>> {
+    evaluate_slots_reusing(trial, bundle, slots, false, Some((base, changed)))
+}
+
+/// Drivers whose nets change when the cell of `node` does: its own, and the
+/// one its input pin loads.
+pub fn resized_nets(trunk: &Trunk, node: usize) -> Vec<usize> {
+    std::iter::once(node).chain(trunk.driver_of(node)).collect()
+}
+
 /// Each mode and corner is timed once, the second derate view follows by scaling.
 fn evaluate_slots(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], leaves: bool) -> Result<Vec<dme::SlotTiming>> {
+    evaluate_slots_reusing(trunk, bundle, slots, leaves, None)
+}
+
+fn evaluate_slots_reusing(
+    trunk: &Trunk,
+    bundle: &Bundle,
+    slots: &[Slot],
+    leaves: bool,
+    reuse: Option<(&[dme::SlotTiming], &[usize])>,
+) -> Result<Vec<dme::SlotTiming>> {
     let mut out: Vec<Option<dme::SlotTiming>> = vec![None; slots.len()];
     for s in 0..slots.len() {
         let twin = (0..s).find(|&k| slots[k].mode == slots[s].mode && slots[k].corner == slots[s].corner);
-        out[s] = Some(match twin {
-            Some(k) => trunk.other_view(bundle, out[k].as_ref().unwrap(), slots[k], slots[s])?,
-            None => trunk.evaluate_with(bundle, slots[s], leaves)?,
+        out[s] = Some(match (twin, reuse) {
+            (Some(k), _) => trunk.other_view(bundle, out[k].as_ref().unwrap(), slots[k], slots[s])?,
+            (None, Some((base, changed))) => trunk.evaluate_changed(bundle, slots[s], leaves, &base[s], changed)?,
+            (None, None) => trunk.evaluate_with(bundle, slots[s], leaves)?,
         });
     }
     Ok(out.into_iter().map(|t| t.unwrap()).collect())
@@ -1262,6 +1291,20 @@ pub fn knobs(trunk: &Trunk, bundle: &Bundle, settings: &Settings, resize_only: b
     list
 }
 
+fn knob_node(knob: &Knob) -> usize {
+    match knob {
+        Knob::Wire { node, .. } | Knob::Load { node } | Knob::Resize { node, .. } => *node,
+    }
+}
+
+/// Drivers whose nets a knob changes.
+pub fn knob_nets(trunk: &Trunk, knob: &Knob) -> Vec<usize> {
+    match knob {
+        Knob::Resize { node, .. } => resized_nets(trunk, *node),
+        Knob::Wire { node, .. } | Knob::Load { node } => trunk.driver_of(*node).into_iter().collect(),
+    }
+}
+
 pub fn apply_knob(trunk: &mut Trunk, knob: &Knob, units: f64) {
     match knob {
         Knob::Wire { node, .. } => trunk.nodes[*node].detour_um += units,
@@ -1366,11 +1409,17 @@ pub fn balance_within(
     let mut effect: Vec<Vec<Vec<f64>>> = Vec::with_capacity(knobs.len());
     // rise of each net's worst slew per unit, by (knob, net driver, slot)
     let mut slew_rate: BTreeMap<(usize, usize), Vec<(usize, f64)>> = BTreeMap::new();
-    for (j, k) in knobs.iter_mut().enumerate() {
-        let mut moved = trunk.clone();
+    let base_nets: Vec<HashMap<usize, usize>> = base.iter().map(|t| t.nets.iter().enumerate().map(|(i, n)| (n.driver, i)).collect()).collect();
+    // each element is probed on a scratch copy of the trunk and put back
+    let probes = crate::parallel::map_with(settings.threads, &knobs, || trunk.clone(), |moved, k| {
+        let node = knob_node(&k.knob);
+        let saved = moved.nodes[node].clone();
         let step = if k.integral { 1.0 } else { probe_um };
-        apply_knob(&mut moved, &k.knob, step);
-        let t = evaluate_trunk(&moved, bundle, slots)?;
+        apply_knob(moved, &k.knob, step);
+        let t = evaluate_trunk_changed(moved, bundle, slots, &base, &knob_nets(trunk, &k.knob));
+        moved.nodes[node] = saved;
+        let t = t?;
+        let mut max_units = k.max_units;
         let mut room = f64::INFINITY;
         for (s, slot) in slots.iter().enumerate() {
             let limit = settings.max_slew_ps[slot.corner];
@@ -1404,7 +1453,7 @@ pub fn balance_within(
         }
         if k.integral {
             if room < 1.0 {
-                k.max_units = 0.0;
+                max_units = 0.0;
             }
         } else {
             // the net may grow to 80% of one stage's reach and no further
@@ -1414,16 +1463,17 @@ pub fn balance_within(
             };
             let driver = trunk.driver_of(node).unwrap_or(trunk.root);
             let length: f64 = trunk.net_nodes(driver).iter().map(|&m| trunk.nodes[m].wire_um()).sum();
-            k.max_units = k.max_units.min(0.9 * room).min((0.8 * reach - length).max(0.0));
+            max_units = max_units.min(0.9 * room).min((0.8 * reach - length).max(0.0));
             // and the net's capacitance stays inside its limit
             for (s, slot) in slots.iter().enumerate() {
-                if let Some(net) = base[s].nets.iter().find(|n| n.driver == driver) {
+                if let Some(&i) = base_nets[s].get(&driver) {
+                    let net = &base[s].nets[i];
                     let left = settings.max_cap_ff[slot.corner] - net.wire_ff - net.pin_ff;
-                    k.max_units = k.max_units.min((0.8 * left / worst_c_per_um).max(0.0));
+                    max_units = max_units.min((0.8 * left / worst_c_per_um).max(0.0));
                 }
             }
         }
-        let e = (0..slots.len())
+        let e: Vec<Vec<f64>> = (0..slots.len())
             .map(|s| {
                 ports
                     .iter()
@@ -1434,19 +1484,27 @@ pub fn balance_within(
                     .collect()
             })
             .collect();
-        effect.push(e);
+        let mut rises = Vec::new();
         for (slot, (after, now)) in t.iter().zip(&base).enumerate() {
             // both views share their slews
             if slots[slot].view == View::Early {
                 continue;
             }
             for net in &after.nets {
-                let Some(before) = now.nets.iter().find(|x| x.driver == net.driver) else { continue };
-                let rate = (net.max_slew_ps - before.max_slew_ps) / step;
+                let Some(&i) = base_nets[slot].get(&net.driver) else { continue };
+                let rate = (net.max_slew_ps - now.nets[i].max_slew_ps) / step;
                 if rate > 1e-3 {
-                    slew_rate.entry((net.driver, slot)).or_default().push((j, rate));
+                    rises.push(((net.driver, slot), rate));
                 }
             }
+        }
+        Ok((max_units, e, rises))
+    })?;
+    for (j, (k, (max_units, e, rises))) in knobs.iter_mut().zip(probes).enumerate() {
+        k.max_units = max_units;
+        effect.push(e);
+        for (key, rate) in rises {
+            slew_rate.entry(key).or_default().push((j, rate));
         }
     }
 
@@ -2055,9 +2113,9 @@ pub fn speed_up_latest(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) 
                 }
             }
         }
-        let mut best: Option<(f64, usize, String)> = None;
         let mut list: Vec<usize> = candidates.into_iter().collect();
         list.sort();
+        let mut trials: Vec<(usize, String)> = Vec::new();
         for n in list {
             let node = &trunk.nodes[n];
             if node.kind != Kind::Buffer || node.reserve {
@@ -2065,21 +2123,26 @@ pub fn speed_up_latest(trunk: &mut Trunk, bundle: &Bundle, settings: &Settings) 
             }
             let Some(k) = settings.buffers.iter().position(|b| *b == node.master) else { continue };
             // the list is by drive, and a larger size need not be faster than the next
-            for up in &settings.buffers[k + 1..] {
-                let mut trial = trunk.clone();
-                trial.nodes[n].master = up.clone();
-                let after = evaluate_trunk(&trial, bundle, slots)?;
-                if !legal(&after) {
-                    continue;
-                }
-                let gain = now - score(&latest_arrivals(&trial, bundle, slots, &after));
-                if gain < 0.5 {
-                    continue;
-                }
-                let per_ff = gain / (input_cap(up) - input_cap(&node.master)).max(0.1);
-                if best.as_ref().is_none_or(|b| per_ff > b.0) {
-                    best = Some((per_ff, n, up.clone()));
-                }
+            trials.extend(settings.buffers[k + 1..].iter().map(|up| (n, up.clone())));
+        }
+        let current: &Trunk = trunk;
+        let scores = crate::parallel::map_with(settings.threads, &trials, || current.clone(), |trial, (n, up)| {
+            let was = std::mem::replace(&mut trial.nodes[*n].master, up.clone());
+            let after = evaluate_trunk_changed(trial, bundle, slots, &base, &resized_nets(current, *n));
+            let value = after.map(|after| legal(&after).then(|| score(&latest_arrivals(trial, bundle, slots, &after))));
+            trial.nodes[*n].master = was;
+            value
+        })?;
+        let mut best: Option<(f64, usize, String)> = None;
+        for ((n, up), value) in trials.iter().zip(scores) {
+            let Some(value) = value else { continue };
+            let gain = now - value;
+            if gain < 0.5 {
+                continue;
+            }
+            let per_ff = gain / (input_cap(up) - input_cap(&trunk.nodes[*n].master)).max(0.1);
+            if best.as_ref().is_none_or(|b| per_ff > b.0) {
+                best = Some((per_ff, *n, up.clone()));
             }
         }
         let Some((_, n, up)) = best else { break };
@@ -2549,13 +2612,15 @@ pub struct Finished {
 }
 
 pub fn run(bundle: &Bundle, options: &Options) -> Result<Output> {
-    let started = std::time::Instant::now();
-    let finished = construct(bundle, options)?;
-    let mut output = write_outputs(bundle, options, &finished, "build", None)?;
-    output.report.attempts = finished.attempts.clone();
-    output.report.runtime_s = started.elapsed().as_secs_f64();
-    output.text = report_text(&output.report);
-    Ok(output)
+    crate::cache::scope(|| {
+        let started = std::time::Instant::now();
+        let finished = construct(bundle, options)?;
+        let mut output = write_outputs(bundle, options, &finished, "build", None)?;
+        output.report.attempts = finished.attempts.clone();
+        output.report.runtime_s = started.elapsed().as_secs_f64();
+        output.text = report_text(&output.report);
+        Ok(output)
+    })
 }
 
 /// Longest routed distance from the root to any sink, um.
@@ -2691,13 +2756,17 @@ pub fn settle(bundle: &Bundle, settings: &Settings, router: &Router, built: Buil
 
 /// `settle`, with or without the reserves of the target-setting ports.
 pub fn settle_reserved(bundle: &Bundle, settings: &Settings, router: &Router, built: Built, reserve: bool) -> Result<Finished> {
-    // the two variants are independent, so they settle side by side
+    // the two variants are independent, so with threads to spare they
+    // settle side by side and share the workers out
     let copy = built.clone();
-    let (kept, moved) = std::thread::scope(|scope| {
-        let other = scope.spawn(|| settle_with(bundle, settings, router, copy, false, reserve));
-        let moved = settle_with(bundle, settings, router, built, true, reserve);
-        (other.join().unwrap_or_else(|_| Err(Error::internal("a settling thread panicked"))), moved)
-    });
+    let mut shared = settings.clone();
+    shared.threads = (settings.threads / 2).max(1);
+    let each = if settings.threads >= 2 { &shared } else { settings };
+    let (moved, kept) = crate::parallel::join(
+        settings.threads,
+        || settle_with(bundle, each, router, built, true, reserve),
+        || settle_with(bundle, each, router, copy, false, reserve),
+    );
     let (kept, moved) = (kept?, moved?);
     let judge = |f: &Finished| -> (bool, f64, f64) {
         let worst = spreads(&f.timings, &partition_ports(&f.trunk, bundle)).into_iter().fold(0.0, f64::max);
@@ -2948,6 +3017,11 @@ pub fn register_window(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: 
 /// `register_window`; with `root_tree_only` the registers behind a
 /// clock-logic cell, such as a clock mux, are left out.
 pub fn register_window_of(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: &[dme::SlotTiming], root_tree_only: bool) -> Vec<(usize, f64, f64, f64)> {
+    window_over(&window_registers(trunk, bundle, root_tree_only), slots, timings)
+}
+
+/// Register pins that `register_window_of` spans.
+fn window_registers(trunk: &Trunk, bundle: &Bundle, root_tree_only: bool) -> Vec<usize> {
     let reach = reachable(trunk, bundle);
     let under_root = |n: usize| {
         let mut top = n;
@@ -2956,10 +3030,13 @@ pub fn register_window_of(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timing
         }
         top == trunk.root
     };
-    let registers: Vec<usize> = (0..trunk.nodes.len())
+    (0..trunk.nodes.len())
         .filter(|&n| reach[n] && matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register))
         .filter(|&n| !root_tree_only || under_root(n))
-        .collect();
+        .collect()
+}
+
+fn window_over(registers: &[usize], slots: &[Slot], timings: &[dme::SlotTiming]) -> Vec<(usize, f64, f64, f64)> {
     let mut out = Vec::new();
     for (s, _) in slots.iter().enumerate() {
         let arrivals: Vec<f64> = registers.iter().filter_map(|&n| timings[s].arrival[n]).collect();
@@ -2979,12 +3056,20 @@ pub fn register_window_of(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timing
 /// on a trunk net, such as the divider flop, is clock logic and stands
 /// where its leg puts it.
 pub fn register_tree_means(trunk: &Trunk, bundle: &Bundle, slots: &[Slot], timings: &[dme::SlotTiming]) -> HashMap<usize, f64> {
+    means_over(&tree_registers(trunk, bundle), slots, timings)
+}
+
+/// Register pins that `register_tree_means` averages.
+fn tree_registers(trunk: &Trunk, bundle: &Bundle) -> Vec<usize> {
     let reach = reachable(trunk, bundle);
     let feeds = feeds_port(trunk, bundle);
-    let registers: Vec<usize> = (0..trunk.nodes.len())
+    (0..trunk.nodes.len())
         .filter(|&n| reach[n] && matches!(trunk.nodes[n].kind, Kind::Sink(s) if bundle.sinks[s].kind == SinkKind::Register))
         .filter(|&n| trunk.driver_of(n).is_some_and(|d| !feeds[d]))
-        .collect();
+        .collect()
+}
+
+fn means_over(registers: &[usize], slots: &[Slot], timings: &[dme::SlotTiming]) -> HashMap<usize, f64> {
     let mut out = HashMap::new();
     for s in 0..slots.len() {
         let arrivals: Vec<f64> = registers.iter().filter_map(|&n| timings[s].arrival[n]).collect();
@@ -3012,8 +3097,12 @@ pub fn register_step_legal(
 ) -> Result<bool> {
     let slews_ok = after.iter().zip(before).enumerate().all(|(s, (timing, now))| {
         let held = 0.5 * settings.max_slew_ps[slots[s].corner];
+        let mut before_slew: HashMap<usize, f64> = HashMap::new();
+        for m in &now.nets {
+            before_slew.entry(m.driver).or_insert(m.max_slew_ps);
+        }
         timing.nets.iter().all(|n| {
-            let was = now.nets.iter().find(|m| m.driver == n.driver).map_or(0.0, |m| m.max_slew_ps);
+            let was = before_slew.get(&n.driver).copied().unwrap_or(0.0);
             feeds.get(n.driver).copied().unwrap_or(false) || n.max_slew_ps <= held.max(was + 1e-6)
         })
     });
@@ -3063,10 +3152,13 @@ pub fn balance_registers(
     // time, and a large group brought in shifts the mean against the ends,
     // so the widest register alone would stall the search.
     let count = registers.len() as f64;
-    let excess = |trunk: &Trunk, t: &[dme::SlotTiming]| -> f64 {
+    // the pins that the window and the tree means take depend only on the
+    // tree's connections, which a resize leaves as they are
+    let sets = |trunk: &Trunk| (window_registers(trunk, bundle, false), tree_registers(trunk, bundle));
+    let excess = |sets: &(Vec<usize>, Vec<usize>), t: &[dme::SlotTiming]| -> f64 {
         let mut sum = 0.0;
-        let tree_means = register_tree_means(trunk, bundle, &late, t);
-        for (s, low, mean, high) in register_window(trunk, bundle, &late, t) {
+        let tree_means = means_over(&sets.1, &late, t);
+        for (s, low, mean, high) in window_over(&sets.0, &late, t) {
             let target = targets.get(&(late[s].corner, View::Late)).copied();
             let offset = match (tree_means.get(&s), target) {
                 (Some(m), Some(t)) => m - t,
@@ -3092,15 +3184,16 @@ pub fn balance_registers(
     let mut added = 0;
     for _ in 0..160 {
         let timings = evaluate_all(trunk, bundle, &late)?;
-        let now = excess(trunk, &timings);
+        let now_sets = sets(trunk);
+        let now = excess(&now_sets, &timings);
         if now < 0.05 {
             break;
         }
         // the registers outside the window or farthest from the mean on
         // each side, and which way their own buffers should move
         let mut ends: Vec<(usize, bool)> = Vec::new();
-        let tree_means = register_tree_means(trunk, bundle, &late, &timings);
-        for &(s, low, mean, high) in &register_window(trunk, bundle, &late, &timings) {
+        let tree_means = means_over(&now_sets.1, &late, &timings);
+        for &(s, low, mean, high) in &window_over(&now_sets.0, &late, &timings) {
             let target = targets.get(&(late[s].corner, View::Late)).copied();
             let offset = match (tree_means.get(&s), target) {
                 (Some(m), Some(t)) => m - t,
@@ -3124,7 +3217,7 @@ pub fn balance_registers(
         ends.sort_unstable();
         ends.dedup();
         let mut tried: HashSet<(usize, bool)> = HashSet::new();
-        let mut best: Option<(f64, usize, String)> = None;
+        let mut trials: Vec<(usize, String)> = Vec::new();
         for &(r, faster) in &ends {
             let mut n = r;
             while let Some(p) = trunk.nodes[n].parent {
@@ -3141,18 +3234,27 @@ pub fn balance_registers(
                 } else {
                     settings.buffers[..k].iter().rev().collect()
                 };
-                for size in sizes {
-                    let mut trial = trunk.clone();
-                    trial.nodes[n].master = size.clone();
-                    let after = evaluate_all(&trial, bundle, &late)?;
-                    if !legal(&trial, &timings, &after, n)? {
-                        continue;
-                    }
-                    let value = excess(&trial, &after);
-                    if better(value, now) && best.as_ref().is_none_or(|b| better(value, b.0)) {
-                        best = Some((value, n, size.clone()));
-                    }
+                trials.extend(sizes.into_iter().map(|size| (n, size.clone())));
+            }
+        }
+        let base: &Trunk = trunk;
+        let values = crate::parallel::map_with(settings.threads, &trials, || base.clone(), |trial, (n, size)| {
+            let was = std::mem::replace(&mut trial.nodes[*n].master, size.clone());
+            let value = (|| {
+                let after = evaluate_all_changed(trial, bundle, &late, &timings, &resized_nets(base, *n))?;
+                if !legal(trial, &timings, &after, *n)? {
+                    return Ok(None);
                 }
+                Ok(Some(excess(&now_sets, &after)))
+            })();
+            trial.nodes[*n].master = was;
+            value
+        })?;
+        let mut best: Option<(f64, usize, String)> = None;
+        for ((n, size), value) in trials.iter().zip(values) {
+            let Some(value) = value else { continue };
+            if better(value, now) && best.as_ref().is_none_or(|b| better(value, b.0)) {
+                best = Some((value, *n, size.clone()));
             }
         }
         if let Some((_, n, size)) = best {
@@ -3200,13 +3302,14 @@ pub fn balance_registers(
             let (up, _) = builder.promote_at(&item, &mut trial_sites, Some(at))?;
             builder.trunk.connect(driver, up.node);
             builder.steinerize(driver)?;
+            let trial_sets = sets(&builder.trunk);
             for size in &settings.buffers {
                 builder.trunk.nodes[up.node].master = size.clone();
-                let after = evaluate_all(&builder.trunk, bundle, &late)?;
+                let after = evaluate_all_changed(&builder.trunk, bundle, &late, &timings, &[driver, up.node])?;
                 if !legal(&builder.trunk, &timings, &after, up.node)? {
                     continue;
                 }
-                let value = excess(&builder.trunk, &after);
+                let value = excess(&trial_sets, &after);
                 if better(value, now) && grown.as_ref().is_none_or(|g| better(value, g.0)) {
                     grown = Some((value, builder.trunk.clone(), trial_sites.clone(), builder.counter));
                 }
