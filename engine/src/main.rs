@@ -228,7 +228,7 @@ fn run(args: &Arguments) -> Result<u8> {
         }
         "replay" => {
             let tree = Tree::read(args.tree.as_ref().expect("checked with the options"))?;
-            replay::run(&bundle, &tree, &args.options)?
+            replay::run(&bundle, &tree, &args.options)
         }
         _ => {
             let tree = Tree::read(args.tree.as_ref().expect("checked with the options"))?;
