@@ -44,11 +44,12 @@ full-base-%:
 	$(MAKE) -C flow/chip baseline ARR=$(ARR) RUN=$* CORES=$(CORES)
 
 # The trunk run of flow/trunk's TRUNK_STEP (trunk, or eco on the drop) and
-# its refinement round; FINAL records the run that was kept. The drop has no
+# its refinement round; FINAL_RUN (not FINAL, which flow/chip uses) records
+# the run that was kept. The drop has no
 # cross-check against flat timing and no signoff configuration of its own,
 # so it sets CHIP_CHECKS empty.
 TRUNK_STEP ?= trunk
-FINAL ?= $(CHIP_BUILD)/final-run
+FINAL_RUN ?= $(CHIP_BUILD)/final-run
 CHIP_CHECKS ?= crosscheck signoff
 full-trunk:
 	$(MAKE) -C flow/trunk $(TRUNK_STEP) ARR=$(ARR) RUN=$(TRUNK_NAME) CORES=$(CORES)
@@ -56,14 +57,14 @@ full-trunk:
 	  sys.exit(0 if max(s["skew_ps"] for s in m["skew"]) > 0.9 * m["bound_ps"] else 1)'; then \
 	  $(MAKE) -C flow/trunk refine ARR=$(ARR) RUN=$(TRUNK_NAME) ROUND=1 CORES=$(CORES) && \
 	  python3 tests/e2e/better.py $(CHIP_BUILD)/$(BASE)/measure/measure.json $(CHIP_BUILD)/$(RERUN)/measure/measure.json \
-	    $(CHIP_BUILD)/$(TRUNK_NAME) $(CHIP_BUILD)/$(TRUNK_NAME)-r1 >$(FINAL); \
-	else echo $(TRUNK_NAME) >$(FINAL); fi
-	-final=$$(cat $(FINAL)); python3 tests/e2e/compare.py $(CHIP_BUILD)/$(BASE)/measure/measure.json \
+	    $(CHIP_BUILD)/$(TRUNK_NAME) $(CHIP_BUILD)/$(TRUNK_NAME)-r1 >$(FINAL_RUN); \
+	else echo $(TRUNK_NAME) >$(FINAL_RUN); fi
+	-final=$$(cat $(FINAL_RUN)); python3 tests/e2e/compare.py $(CHIP_BUILD)/$(BASE)/measure/measure.json \
 	  $(CHIP_BUILD)/$$final/measure/measure.json --rerun $(CHIP_BUILD)/$(RERUN)/measure/measure.json
-	-if [ "$$(cat $(FINAL))" = $(TRUNK_NAME) ]; then $(MAKE) -C flow/trunk check-trunk ARR=$(ARR) RUN=$(TRUNK_NAME); \
+	-if [ "$$(cat $(FINAL_RUN))" = $(TRUNK_NAME) ]; then $(MAKE) -C flow/trunk check-trunk ARR=$(ARR) RUN=$(TRUNK_NAME); \
 	else $(MAKE) -C flow/trunk check-refine ARR=$(ARR) RUN=$(TRUNK_NAME) ROUND=1; fi
-	$(if $(filter crosscheck,$(CHIP_CHECKS)),-$(MAKE) -C flow/crosscheck ARR=$(ARR) RUN=$$(cat $(FINAL)) CORES=$(CORES))
-	$(if $(filter signoff,$(CHIP_CHECKS)),-$(MAKE) -C flow/chip signoff ARR=$(ARR) RUN=$$(cat $(FINAL)) CORES=$(CORES) RECORD=1)
+	$(if $(filter crosscheck,$(CHIP_CHECKS)),-$(MAKE) -C flow/crosscheck ARR=$(ARR) RUN=$$(cat $(FINAL_RUN)) CORES=$(CORES))
+	$(if $(filter signoff,$(CHIP_CHECKS)),-$(MAKE) -C flow/chip signoff ARR=$(ARR) RUN=$$(cat $(FINAL_RUN)) CORES=$(CORES) RECORD=1)
 
 full-signoff-base:
 	-$(MAKE) -C flow/chip signoff ARR=$(ARR) RUN=$(BASE) CORES=$(CORES) RECORD=1
@@ -117,10 +118,10 @@ drop-replay:
 	  >build/chip/drop/starting.md5
 
 drop-eco:
-	$(MAKE) full-trunk $(DROP_RUNS) TRUNK_STEP=eco TRUNK_NAME=$(DROP_ECO) FINAL=build/chip/drop/final-eco
+	$(MAKE) full-trunk $(DROP_RUNS) TRUNK_STEP=eco TRUNK_NAME=$(DROP_ECO) FINAL_RUN=build/chip/drop/final-eco
 
 drop-build:
-	$(MAKE) full-trunk $(DROP_RUNS) TRUNK_NAME=$(DROP_TRUNK) FINAL=build/chip/drop/final-build
+	$(MAKE) full-trunk $(DROP_RUNS) TRUNK_NAME=$(DROP_TRUNK) FINAL_RUN=build/chip/drop/final-build
 
 # survival of the release's unchanged branches, judged after eco's delta and
 # again after eco's refinement round where there was one
