@@ -53,7 +53,12 @@ foreach node [dict get $tree nodes] {
   }
   set name [dict get $node name]
   set pin [dict get $node pin]
-  set inst [$block findInst [string range $name 0 end-[string length /$pin]]]
+  set inst_name [string range $name 0 end-[string length /$pin]]
+  set inst [$block findInst $inst_name]
+  # the database keeps a bus bit's brackets escaped in instance names
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\[ \] \\]} $inst_name]]
+  }
   if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} {
     lappend lines "missing sink $name"
     continue
