@@ -136,12 +136,78 @@ version's signoff run: 5.4 ps):
 
 Both runs wrote their figures to runs/signoff.csv.
 
+## The dropped chip at full size
+
+Run at 48335f3 and b40ecc2 (engine) from a build folder emptied at the
+start of the session, with `make drop-place drop-base` and `make
+drop-replay drop-eco`; `drop-eco` stopped at `close` (a command-line
+`FINAL` overrode flow/chip's own, fixed in the top Makefile as `FINAL_RUN`),
+and `close`, `measure-trunk`, the bars, the guide check and `make
+drop-survival` were then run by hand. The starting databases
+(build/chip/drop/starting.md5):
+
+| database | md5 |
+|---|---|
+| first chip's placement | 8127d8bc... |
+| drop's frozen placement, drop views | 6a843969... |
+| `trunk15` replayed onto it before repair | df6c4c07... |
+
+`same-placement` found 0 differences over 14,508 instances and 7,402 nets.
+The stock baseline `base1` and its rerun `rerun1` wrote byte-identical
+databases (md5 4745522a...), so the rerun noise is 0.0 ps.
+
+Eco read the replayed bundle and `trunk15`'s tree file after its corrections
+round, in 16.1 s. The dmux's move re-placed its last private stage
+(`ctr_buf_3312` is now `ctr_buf_3592`). The rises exceed the reserves at FF,
+so eco moved the common targets, and by more than the rises:
+
+    common targets: fast 309.5 ps, slow 546.8 ps
+    FAIL targets held  the change exceeds the reserve, targets moved to {"slow": 546.83, "fast": 309.52};
+         unchanged branches touched: ctr_buf_3319 (resized), ctr_buf_3327 (resized), ctr_buf_3330 (resized), ctr_st_3332 (rerouted)
+    pass register offset  registers' mean from the common target: func/slow -18.1 ps, func/fast -41.5 ps
+
+The targets rose 34.5 ps at SS and 23.1 ps at FF, where the coders' rise was
+1.6 ps (SS) and 2.5 ps (FF) beyond their reserve. Why eco settles that high
+is not found. The registers stay at the held reference, so their mean now
+stands 41.5 ps before the target at FF (design review D7).
+
+`eco1` routed with the stock flow and was measured against `base1` and
+`rerun1` (`tests/e2e/compare.py`): 28 of 29 bars.
+
+| bar | `eco1` | stock `base1` |
+|---|---|---|
+| skew func SS / FF (ps) | 16.9 / 21.3 | 180.6 / 121.0 |
+| skew half SS / FF (ps) | 20.0 / 22.2 | 517.4 / 282.7 |
+| stages, func and half | 6 and 6 | 5 to 10, and 5 to 18 |
+| trunk violations | 0 | 0 |
+| trunk capacitance at SS (fF) | 262.0, 27.9% less | 363.5 |
+| setup WNS func SS (ps) | +4.3 | -12.5 |
+| hold WNS func FF (ps) | +6.6, missed | +8.7 |
+| setup WNS half SS (ps) | +4.3 | -371.7 |
+| hold WNS half SS / FF (ps) | +32.2 / +6.6 | -47.1 / -63.5 |
+| router DRC violations | 3 | 3 |
+
+The skew is over 0.9 B in three scenarios, so `make full-drop` would run a
+refinement round; it was not run. The guide check failed on 13 nets
+(`trunk15`: 15 outside and 2 short).
+
+The survival comparison (`make drop-survival`, first run stopped with exit
+2 on bus-bit instance names, fixed in flow/trunk/survival.tcl) passed:
+
+    target slow            512.35 ->    546.83 ps  moved
+             kept  changed  added  removed
+    cells     129        3      1        1
+    nets      134        5      0        0
+    1880 nodes hold no changed sink below them, 2 not kept, 0 of them unjustified
+      justified ctr_buf_3319  master BUFx12f -> BUFx16f (u_tile2/clk at func/slow/early 480.81 ps as kept, target 485.80 +- 4.50 ps)
+      justified ctr_buf_3327  master BUFx12f -> BUFx8 (u_tile2/clk at func/slow/late 520.16 ps as kept, target 546.83 +- 4.50 ps)
+
 ## Not checked
 
-The dropped chip was not placed, built, routed or measured here, and
-`calamansi-cts eco` was not run on the drop's views. Only the dmux's move is
-assessed against `trunk15`'s tree file; no site on the dmux's bottom edge is
-further from its last private stage than the 53.0 um of wire that stage
-already drives, so the move forces the stage only by eco's rule for a moved
-port, not by reach or wire length. flow/chip does not yet select the drop's
-views.
+The full build on the dropped chip (`make drop-build`), a refinement round
+after eco, the cross-check against flat timing and the whole signoff of the
+dropped chip were not run. signoff/chip.toml names the full views, so the
+drop has no signoff configuration. Only the dmux's move is assessed against
+`trunk15`'s tree file; no site on the dmux's bottom edge is further from its
+last private stage than the 53.0 um of wire that stage already drives, so the
+move forces the stage only by eco's rule for a moved port, not by reach.
