@@ -1,13 +1,29 @@
 # calamansi-cts
 
 calamansi-cts builds the top-level clock trunk of a chip made of hardened
-partitions on ASAP7. A Tcl package inside OpenROAD exports the placed top as a
-bundle, the Rust engine `calamansi-cts` builds a bounded-skew trunk from it at
-the slow and fast corners in every clock mode, and the Tcl package replays the
-engine's change list into the database before top-level routing. The
-specification is doc/spec.rst, the test chip doc/chip.rst, the design review
-doc/design_review.rst, the engine's library doc/engine.rst, the Tcl
-package doc/tcl.rst and the user guide doc/user_guide.rst.
+partitions on ASAP7. It holds every partition's clock arrival, the
+partition's own internal latency included, inside 3% of the period at the
+slow and fast corners in every clock mode, with the same number of stages on
+every path, and it uses less wire than the stock tree builder on the same
+placement.
+
+A Tcl package inside OpenROAD exports the placed top as a bundle. The Rust
+engine `calamansi-cts` builds the trunk from the bundle and writes a change
+list and a tree file. The Tcl package replays the change list into the
+database, and the stock post-placement flow then repairs, routes the trunk on
+the engine's guides, extracts and measures. `calamansi-cts refine` corrects a
+built trunk against measured arrivals, and `calamansi-cts eco` carries a
+trunk over a netlist drop while keeping the branches that the drop did not
+change.
+
+| document | content |
+|---|---|
+| doc/spec.rst | the specification: bundle, change list, tree file, reports, checks |
+| doc/user_guide.rst | how to run the tool on a chip and what to do when it stops |
+| doc/chip.rst | the test chip: partitions, arrangements, period, netlist drop |
+| doc/engine.rst, doc/tcl.rst | the engine's library and the Tcl package's commands |
+| doc/design_review.rst | the design reviews, one row each with its test or run |
+| runs/ | records of the runs that decided something, with their figures |
 
 ## Layout
 
@@ -17,179 +33,104 @@ package doc/tcl.rst and the user guide doc/user_guide.rst.
 | tcl/ | the `calamansi` Tcl package: export, apply, guides, measure |
 | rtl/, tb/ | the test chip (tile, coder, dmux, chip top) and its benches |
 | flow/ | partition flows, views, chip placement and baseline, trunk flow |
-| signoff/, designs/ | signoff configurations and design files of the partitions and the chip, one chip design file per arrangement |
-| tests/ | test driver, cases, constraint check, planted faults, end to end runs |
-| runs/ | figures and records of the runs that decided something |
+| signoff/, designs/ | signoff configurations and design files of the partitions and the chips |
+| tests/ | test driver, cases, constraint check, planted faults, end-to-end runs |
+| runs/ | figures and records of runs |
 
 ## Test
 
     make test
 
-runs the suites of tests/suites.txt: the engine's unit and integration tests,
-the four smoke benches, the Tcl package's tests on the mini top, the reduced
-chip end to end in three stages (partitions and their views, placement,
-then the stock baseline and its rerun beside the bundle, the trunk and one
-refinement round, with measurements and guide checks), the views' checks, the
-constraint check, the reduced chip's bars, the stamps of flow/redo.sh, the
-test runner's own known-miss rule and the planted faults. A suite
-starts once the suites it needs have ended, and suites run side by side
-within `TEST_CORES` (every core of the machine by default), the reduced chip
-taking most of them and its detailed routing the whole machine. Each prints one line with its outcome and time when it
-ends, and the run closes with `suites: N passed, N failed`. A suite that
-needs a failed one is reported as failed without running. Suites listed in
-tests/known_misses.txt are reported as known misses, and a listed suite that
-passes is flagged. A line `SUITE:STEP,STEP` covers only those steps: the
-suite fails if its log names any other failing step, or none.
-`tests/run_all.sh NAME...` runs the named suites only, and `tests/e2e/run.sh`
-runs the reduced chip alone on `E2E_CORES` cores. CI calls `make test` through `.ci/run`,
-which installs what it needs.
+runs the suites of tests/suites.txt side by side within `TEST_CORES` (every
+core by default): the engine's unit and integration tests, the smoke benches,
+the Tcl package's tests, the reduced chip end to end (partitions and views,
+placement, the stock baseline and its rerun, the trunk and one refinement
+round, measurement, guide checks, bars), the views' and constraints' checks,
+the flow's stamps, the runner's own rules, the survival comparison on the
+mini top and the planted faults. Each suite
+prints its outcome and time, and the run ends with `suites: N passed, N
+failed`. Suites in tests/known_misses.txt are reported as known misses
+(`SUITE:STEP,STEP` covers only those steps). CI calls `make test` through
+`.ci/run`, which installs what it needs.
 
-`make full` rebuilds every full-size result from committed files under the
-run names quoted below: the full partitions, their views and their signoff,
-then for the first chip and after it the second, the placement, the stock
-baseline twice, the trunk (and a refinement round where the measured skew
-asks for one), the bars, the guide checks, the cross-check, the full signoff
-of the baseline and the trunk, and the picture. `make full-chip ARR=...
-BASE=... RERUN=... TRUNK_NAME=...` runs one chip.
+## Full-size runs
+
+    make full
+
+rebuilds every full-size result from committed files under the run names
+below: the partitions, their views and their signoff, then each chip's
+placement, the stock baseline twice, the trunk (with a refinement round where
+the measured skew asks for one), the bars, the guide check, the cross-check
+against flat timing, the whole signoff of the baseline and the trunk, and the
+picture, and between the two chips the netlist drop of the first chip (`make
+full-drop`, doc/chip.rst). `make full-first` runs the first chip alone, `make full-chip ARR=...
+BASE=... RERUN=... TRUNK_NAME=...` one chip. Stages are redone when the
+content of their inputs changes.
 
 ## Status
 
-Figures name the run that made them, and the run records in runs/ give the
-commands and commits. The engine of main (merged at 5cedbd8) spends the
-levels that a branch does not need as repeaters along its longest nets
-rather than stacking them at the branch's top (runs/engine-spread.md). It
-also times register leaf nets with the bundle's leaf factors, splits a
-register cluster whose leaf misses the typical clock slew, and reads a
-bundle whose capacitance is calibrated on four routed trunks
-(runs/engine-calibration.md). Its report gives the registers' mean against
-the common target (check `register offset`), and its refinement corrects
-register-tree buffers by each register's measured error as well as the
-ports (merged at ae04a59, builds unchanged). `make full` keeps a refinement
-round only when it meets more bars than its trunk. The first chip's
-`trunk15` and the second chip's `trunk3` were rebuilt, with their stock
-runs `base9` / `rerun9` and `base3` / `rerun3`, from a clean checkout of
-f1b026e on a new machine, figure for figure (runs/chip-first-offset.md,
-runs/chip-second.md). Main's engine writes `trunk15`'s and `trunk3`'s change
-lists byte for byte.
-
-Release 1.3 is commit be97c52. Its release run built the first chip from a
-clean checkout with `make full`'s first half (runs/release-1.3.md): the
-partitions and their signoff (PASS, 26 each), the placement, `base9` and
-`rerun9` (byte-identical), `trunk15` (byte-identical to the run of the
-README's figures), its bars (27 of 29, the same two misses), its guide
-check (failed, 17 failures), its cross-check against flat timing (passed,
-2.17 ps against 2.25 ps) and the whole signoff of both databases (`trunk15`
-OPEN with 22 passed and nothing failed; `base9` failed on setup in half
-mode). Release 1.3 does not meet two of the first chip's timing bars, the
-guide check, the reduced chip's bars in CI or the CI time; each is in the
-known issues with its figures. Commits after be97c52 change the bundle's
-stamp inputs, the test runner and the documents, not the results.
+Figures name their run; the run records in runs/ give the commands and
+commits. The full-size figures below come from a rebuild of main with an
+empty build folder on 2026-12-24 (partitions, views and the first chip at
+a37f912, the netlist drop and `trunk18` at 48335f3), unless the row names
+another run. The first chip's `base9`, `rerun9` and `trunk15` came out byte
+for byte as in release 1.3 (`6_final.odb` md5 2086044f and 27a1f42b, change
+list 5953b6ae), so its bars and checks are those of runs/release-1.3.md.
 
 | part | state | figures (run) |
 |---|---|---|
-| partitions | tile, coder and dmux hardened at full and reduced size at 750 ps, both corners, 65% utilization, routing and grid to M5 | full tile 25,815 cells, +21 ps setup at SS; coder 8,484 cells, +5.4 ps; dmux 8,079 cells, +0.5 ps (runs/tile.md, runs/coder.md, runs/dmux.md) |
-| partition views | abstract; Liberty per corner with clock-tree-path arcs, earliest and latest clock-to-output arcs and derated check tables; latency tables 5 to 320 ps | runs/views.md; `tests/views/run.sh` 33 passed |
-| chip period and bound | 750 ps, B = 22.5 ps, fixed before tuning | doc/chip.rst |
-| first chip | placed: 368.7 x 223.6 um, 7 partitions (tiles 1 and 3 FN), fed from area bumps over an M8 and M9 mesh (doc/chip.rst); trunk `trunk15` built, repaired, routed, repaired again on extracted parasitics and measured beside the baseline: 27 of 29 bars, skew 13.7 ps at most, rebuilt from a clean checkout at f1b026e with the same figures (runs/chip-first-offset.md); `trunk16` (register mean aimed within 3.75 ps of the common target) 27 of 29, both misses 0.5 and 2.9 ps further off; `trunk14` (engine before spare levels) 25 of 29, signed off; `trunk12x-r1` 29 of 29 | runs/engine-spread.md, runs/chip-first-offset.md, runs/chip-first-calibrated.md, runs/chip-first-grid.md, runs/release-1.1.md, doc/chip-first-placement.png, doc/chip-first-trunk.png |
-| reduced chip | run end to end in CI: stock baseline and rerun (byte-identical), trunk, one refinement round that also corrects register-tree buffers by their measured errors, measurement, guide checks | CI rehearsal at commit 1285338 (runs/ci-time.md): skew 13.5 ps at most, 6 stages, trunk capacitance 189.7 fF against the stock tree's 269.7 fF (29.7% less), 27 of 29 bars; guide checks failed (9 failures each) |
-| second chip | placed: 372.4 x 223.6 um, 8 partitions (none mirrored, lower coders raised in their slots), 8,138 top cells; stock `base3` and its rerun `rerun3` byte-identical and equal in every figure to `base2`'s record; trunk `trunk3` (spare-level engine) routed with 0 DRC violations: 27 of 29 bars, skew 7.4 / 7.4 ps func and 9.4 / 10.2 ps half, trunk capacitance 260.3 fF, 23.8% less than the stock tree's 341.6 fF, setup at func SS -20.5 / -61.9 ps against the stock -26.7 / -238.0 ps; it misses setup WNS at FF in both modes (+111.0 against +126.3 ps); `trunk2` (engine of b007938) 27 of 29 | runs/chip-second.md, doc/chip-second-placement.png, doc/chip-second-trunk.png (`make -C flow/trunk picture ARR=second RUN=trunk3`) |
-| engine | main's engine builds the first chip's `trunk15` in 103 to 108 s on a shared machine, 6 stages, common targets 512.3 / 286.4 ps at SS / FF in its calibrated model, every build check met; on the reduced chip's bundle every check is met where the engine before spare levels failed two; the engine of b007938 built the second chip's `trunk2` in 741.3 s (divider-pin check missed); the engine of db4b4a7 builds the current placements' bundles on one cpu in 192.3 s (second chip, 899.9 s at a37f912) and 46.5 s (first chip, 152.7 s) with the same outputs, 118.0 s and 25.0 s with `--threads 2`, and refines them in 26.3 s and 6.6 s (runs/engine-runtime.md); 175 engine tests pass and 14 are listed misses (`cargo test --release` at ae04a59); the report's check `register offset` gives the registers' mean against the common target (+16.4 / -18.3 ps at SS / FF on the first chip), and refine corrects register-tree buffers by the measured errors of every register (one resize on `trunk15`'s figures, runs/engine-register-refine.md) | runs/engine-spread.md, runs/engine-calibration.md, runs/engine-refine-replan.md, runs/chip-second.md, runs/engine-runtime.md |
-| Tcl package | export, apply, guide merge and check, measurement (its four sessions side by side) | `tests/tcl/run.sh` 25 passed |
-| measurement | agrees with flat timing within 2.17 ps of spread on `trunk15` (largest port difference -4.74 ps, signoff's setup slack equal to the measurement's; runs/release-1.2.md) and 1.48 ps on `trunk12-r1` (tolerance 2.25 ps, met in every mode, corner and view; largest port difference -3.86 ps), and its slack equals flat timing's; 2.69 ps on `trunk8` (missed); not run on `trunk10-r1` | runs/release-1.1.md, runs/crosscheck-first.md |
-| full signoff | first chip `trunk15`, whole configuration, in the release run at be97c52: OPEN, 22 passed (slack 42 of 42, clocks, mutants, levels, equiv, gatesim, IR drop and the rest), nothing failed, drc, routing, LVS, parasitics and exceptions open on their pending rows (runs/release-1.3.md), as in the checkout of the partitions' own signoff runs at f1b026e (runs/chip-first-offset.md); `base9` in the release checkout: slack failed in half mode (37 of 42), levels passed; first chip `trunk14`, whole configuration: 22 passed (slack 42 of 42, clocks with the TT clock slew, mutants, gatesim, equiv, IR drop, electrical and the rest), drc, routing, LVS, parasitics and exceptions open on their pending rows, and record failed only on the stale `chip:record` row, since removed, so on main's pending list it is OPEN; second chip `trunk3` with designs/chip-second.json, the whole configuration in one run: OPEN, 23 passed (routing 4 of 4, drc 3 of 3, rtl, bench, gatesim, power, IR drop, equiv, clocks, mutants, levels among them), nothing failed, slack at SS (-20.5 ps on the arrangement's own input path, the stock tree -26.7 ps), LVS, parasitics and exceptions open on their pending rows (runs/chip-second.md); release run's `base9`: slack failed in half mode | runs/chip-first-calibrated.md, runs/chip-second.md, signoff/pending, runs/signoff.csv |
-| planted faults | F01, F02 and F03 caught in the CI rehearsals at commits 92a262d and 214fc1c | runs/faults.md |
-| user guide | doc/user_guide.rst, followed from a clean clone on the reduced chip at commit c3c317d | runs/user-guide.md |
-| release 1.0 | made at commit 7f37bbf: `make full` from a clean checkout in 1:50:27 reproduced every README bar figure (29 of 29 met); it does not meet chip signoff (both databases fail static IR drop on VDD, 23.3% against 5% at the same point inside `u_tile2`), the guide check, the cross-check spread or the reduced chip's bars. Main after 7f37bbf feeds the chip from area bumps (the drop came from the partitions' power on an edge-fed grid), adds the post-route hold step and the engine reserves, and its first-chip figures above come from runs made step by step, not from a whole `make full` | runs/release-1.0.md |
-| release run at f9aefdf | from a clean checkout: partitions, views, placement, bundle and `trunk10`'s engine build reproduced byte for byte, `base9` and `rerun9` byte-identical; `rerun9`'s router was killed for lack of memory and the steps left were run with `make full`'s own targets; `trunk12-r1` met 26 of 29 bars (skew 23.3 ps at func SS, 30.2 and 27.9 ps in half, trunk capacitance 284.9 fF, 17.9% less than 346.9 fF), its cross-check passed (1.48 ps spread) | runs/release-1.1.md |
-| release run at c4aaf36 and 5cedbd8 | from a clean checkout: partitions and their signoff (PASS, 26 each), placement, `base9` and `rerun9` byte-identical and measured as before; `make full` at c4aaf36 stopped before the trunk (its `TRUNK` variable overrode flow/trunk's, fixed at 8b78585), and at 5cedbd8 it placed the chip again byte for byte and built `trunk15`, byte-identical to the run of runs/engine-spread.md: 27 of 29 bars | runs/release-1.2.md |
-| release 1.3 (commit be97c52) | from a clean checkout of cd69a41, moved to be97c52 after `make full` stopped at the bundle (the stock measurement ran beside the bundle's export under `-j2`, fixed in be97c52): partitions and their signoff (PASS, 26 each), placement, `base9` and `rerun9` byte-identical to each other and to the rebuild at f1b026e, `trunk15` byte-identical: 27 of 29 bars, guide check 17 failures, cross-check passed (2.17 ps), signoff of `trunk15` OPEN (22 passed, nothing failed) and of `base9` FAIL (slack in half mode); 3 h 1 min of wall time | runs/release-1.3.md |
-
-### First chip, calamansi trunk against the stock tree
-
-Both trees went through the same post-placement flow
-(`flow/chip/finish.tcl`: hold repair in half, setup and hold repair in func,
-hold on the divided clock again with one corner a session, the repair again
-on global-route parasitics, detailed routing and extraction in a session of
-their own (`flow/chip/route.tcl`), then hold repair on the extracted
-parasitics with incremental routing (`flow/chip/eco_hold.tcl`)) and were
-measured in a fresh process a mode and corner. `base9` and `rerun9` wrote
-byte-identical databases, so the rerun noise is 0.0 ps. Bars by
-`tests/e2e/compare.py` (runs/engine-spread.md, runs/chip-first-calibrated.md):
-
-| bar | `trunk15` (engine of main) | `trunk14` | `trunk12x-r1` | stock `base9` |
-|---|---|---|---|---|
-| global skew, func SS / FF (ps) | 5.6 / 5.1 | 20.9 / 15.2 | 21.0 / 21.1 | 113.8 / 63.7 |
-| global skew, half SS / FF (ps) | 6.7 / 13.7 | 26.0 / 23.3 | 18.7 / 21.1 | 525.9 / 291.2 |
-| stage counts, func and half | 6 and 6 | 6 and 6 | 6 and 6 | 3 to 8, and 3 to 16 |
-| trunk max-transition and max-capacitance violations | 0 | 0 | 0 | 0 |
-| trunk capacitance at SS (fF) | 249.3, 28.1% less | 245.7, 29.2% less | 249.7, 28.0% less | 346.9 |
-| setup WNS / TNS func SS (ps) | +3.6 / 0.0 | +4.7 / 0.0 | +7.7 / 0.0 | +7.3 / 0.0 |
-| hold WNS func SS / FF (ps) | +9.8 / +7.8 | +26.3 / +2.6 | +10.5 / +9.7 | +7.5 / +8.2 |
-| setup WNS half SS (ps) | +3.0 | +4.7 | +7.0 | -337.9 |
-| hold WNS half SS / FF (ps) | +9.8 / +7.8 | +26.3 / +2.6 | +10.5 / +9.2 | -21.9 / -41.2 |
-| router DRC violations | 3 | 3 | 3 | 3 |
-| bars met | 27 of 29 | 25 of 29 | 29 of 29 | |
-
-`trunk15` is what `make full` builds at main. Its skew is inside 0.9 B, so
-no refinement round is due, and every port came 7 to 19 ps late of the
-model with a spread of 4.5 to 7.6 ps a scenario, inside the 7.9 ps that the
-skew budget leaves for model error. It misses two bars by small margins in
-the top's own register paths: setup WNS at func SS (+3.6 against +7.3 ps)
-and hold WNS at FF (+7.8 against +8.2 ps), on an input-to-register path and
-a register-to-memory path (runs/chip-first-offset.md). A clean checkout at
-f1b026e and the release run at be97c52 rebuilt `base9`, `rerun9` and
-`trunk15` with the same figures.
-`trunk16`, built with the registers' mean aimed within 3.75 ps of the
-common target, and `trunk17`, built with a register window of 16.5 ps,
-missed the same two bars by more (+3.1 / +4.9 and +3.4 / +0.9 ps).
-`trunk14` (the engine before spare levels) missed the half-mode skew, as
-one 338 um net to the dmux reached its far end at 176.7 ps of slew against
-a modelled 130.9 ps; it passed signoff's slack and clocks checks.
-`trunk12x-r1` is a refinement round on the release run's `trunk12` (engine
-of f9aefdf), the only run that met every bar on this placement, which
-`make full` at main does not reproduce. The picture of the first chip with
-`trunk15` is doc/chip-first-trunk.png.
+| partitions | tile, coder and dmux at 750 ps, both corners, 65% utilization, routing and grid to M5; whole signoff PASS, 26 checks each, in the rebuild | tile 25,815 cells, coder 8,484, dmux 8,079 (runs/tile.md, runs/coder.md, runs/dmux.md) |
+| partition views | abstract, Liberty per corner in a session of its own with clock-tree-path arcs, latency tables | runs/views.md |
+| first chip, `trunk15` (release 1.3's engine) | 27 of 29 bars against `base9` with `rerun9` byte-identical; skew 13.7 ps at most; trunk capacitance 249.3 fF, 28.1% below the stock tree's 346.9 fF; cross-check against flat timing PASS (spread 2.17 ps against 2.25 ps); guide check failed (17 nets); whole signoff OPEN with nothing failed | rebuild at a37f912, runs/release-1.3.md, doc/chip-first-trunk.png |
+| first chip, `trunk18` (main's engine) | built in 84 s with every build check met, common targets 522.7 / 291.5 ps (trunk15: 512.3 / 286.4 ps), as the reserves now carry a detour wire; being routed when this README was written | runs/engine-eco.md |
+| netlist drop of the first chip | dmux (pop stage, 16-word output queue, clock port 33.1 um along its edge) and coder (deeper head and tag queues) hardened again at the first footprint, each PASS in its own whole signoff; late mean latency at SS +12.9 ps (dmux) and +15.0 ps (coder); frozen placement checked equal (14,508 instances, 0 differences) | runs/drop.md, runs/drop-flow.md |
+| drop, eco side `eco1` | 28 of 29 bars against the drop's own `base1` / `rerun1` (byte-identical): hold WNS at func FF missed (+6.6 against +8.7 ps); skew 22.2 ps at most; trunk capacitance 262.0 fF, 27.9% below the stock tree's 363.5 fF; eco in 16.1 s moved the common targets 34.5 / 23.1 ps at SS / FF; survival PASS on the databases (cells 129 kept, 3 changed, 1 added, 1 removed; 1,880 unchanged nodes, 2 changed, both justified by the moved targets); guide check failed (13 nets) | runs/drop.md |
+| second chip, `trunk3` | 27 of 29 bars against `base3` / `rerun3` (setup WNS at FF missed in both modes, +111.0 against +126.3 ps); skew 10.2 ps at most; trunk capacitance 23.8% below stock; whole signoff OPEN with nothing failed. Not routed again with main's engine | runs/chip-second.md (engine of 600a6a6) |
+| engine run time | build on one thread: first chip 84 s, second chip 145 s with main's engine at 48335f3, on a machine loaded 11 to 15 on 15 cores (ten-minute limit met); the change that timed only the nets a trial moves took the second chip from 900 s to 192 s with the same outputs; refine 26 s and eco 2 to 16 s | runs/engine-runtime.md, runs/engine-eco.md |
+| reduced chip (CI) | stock baseline and rerun (byte-identical), trunk, one refinement round, measurement, guide checks: 27 of 29 bars in the clean-clone rehearsal at d526bad (hold WNS at func FF +7.6 against +8.2 ps, setup WNS at func SS +12.4 against +12.6 ps), guide checks failed (9 nets each) | runs/chip-reduced.md, runs/ci-time.md |
+| engine tests | 192 pass, 16 listed as known misses (`cargo test --release` at 48335f3) | `#[ignore]` reasons |
+| survival comparison | `make -C flow/trunk survival` on the mini top: a delta that keeps the unchanged branches passes, one that touches one fails | runs/survival-mini.md |
+| planted faults | F01, F02 and F03 caught in CI | runs/faults.md |
 
 ## Known issues
 
-Missed targets, failing or ignored tests and parts not yet built, each with
-its reason. Figures name their run.
+One row per open item, with its best figure and cause. The detail is in the
+run record named.
 
-| item | state | reason |
+| item | state | reason (record) |
 |---|---|---|
-| guide check on the first chip | failed: 15 nets of `trunk15` leave their guides and `ctr_net_3299` (-14.1%) and `ctr_net_3326` (-10.2%) run short of the engine's route (runs/release-1.2.md); 11 nets of `trunk12-r1` and 24 of `trunk10-r1` (`ctr_net_3331` 41.4% short), 32 on `trunk8`; both held nets held | the router takes the other trunk layer of the same direction or a short M3 piece for some runs, and `ctr_leafnet_2236` is a leaf net that the router joins within three gcells where the engine counts gcell steps. Wider guides near pins and at folds, bends and gcell edges held more nets when stored trees were routed again, but the whole run `trunk9` with them lost 5 bars (skew 39.3 ps, padding detours shortened), so they were withdrawn (runs/engine-guides.md). The grid also counted free the one track between a VDD and a VSS strap, which ASAP7's 72 DBU wide-metal spacing forbids and no routed wire uses; taking it cut `trunk15`'s misses from 17 to 9 (`trunkg`) and the reduced chip's from 9 to 7, but the first chip's build then failed its register offset check and lost hold at FF (-3.9 ps), and the second chip's failed its register window, so it was not merged (runs/engine-guides.md) |
-| guide checks on the reduced chip | failed with 9 failures in both the trunk and its refinement round in the CI rehearsals at 1285338 and d526bad (28 nets each at 92a262d) | as above |
-| reduced chip bars | 27 of 29 in the CI rehearsals at 1285338 and d526bad: hold WNS at func FF +7.6 against +8.2 ps and setup WNS at func SS +12.4 against +12.6 ps, both on the refinement round; the trunk before it had +4.7 ps of hold at FF and +15.5 ps of setup at SS | the same register-window paths as on the first chip; 23 of 29 at 92a262d, with the engine before spare levels (runs/ci-time.md) |
-| measured register window | -21.9 / +19.4 ps around the mean at func SS and -15.1 / +25.0 ps at func FF on `trunk15` (late view), 2.5 ps over the 22.5 ps the engine builds at FF; `trunk10-r1`: -30.8 / +15.9 and -19.3 / +23.6 ps; `trunk8`: -37.5 / +28.3 and -28.0 / +20.8 ps | the engine's error on register arrivals is not uniform (design review T2). Refine now corrects register-tree buffers by each register's measured error, but on `trunk15`'s figures it found one resize: the late end at FF sits below a leaf with no free site for a larger master and BUFx4 stages that move 20 to 40 ps a step, and a cut-in stage or a moved leaf would change the routes the corrections came from (runs/engine-register-refine.md) |
-| third design review | eight faults (T1 to T8 in doc/design_review.rst), every fix open in the engine; a branch that fixes T1, T3, T4 and T8 in the specification and the engine was run on the first chip as `trunk11` and measured 23 of 29 bars (setup at func SS -25.9 ps, hold at func FF -17.7 ps, trunk capacitance only 2.7% less than the stock tree; the registers' mean rose to 606.5 ps at SS, and its own offset check failed at FF by -38.8 ps against 16.5 ps), so it was not merged (runs/chip-first-grid.md) | the registers' mean has no limit against the common target (60.3 ps before it in the model on `trunk8`, 41 ps measured before the ports), the engine centres its window on every register where signoff checks the port-path registers against its own reference, eco has no register-window rule, own-branch and held-target certificates do not prove unreachability, and sizing up the latest paths can use the eco reserve |
-| review of the netlist drop and eco | eleven faults (D1 to D11 in doc/design_review.rst); the fixes of D1 to D8 are in the specification; D2's replay and frozen placement are in the engine and the flow, and the other new tests are open | eco's lists are not applied by `calamansi::apply` in any test and detach removed instances; `trunk15` holds no measured corrections and no record of its reserves; a size-step reserve at the late edge of its window absorbs no more than its FF delay (6.0 ps at SS for the reduced case's 12.1 / 4.0 ps step); the tree file holds no delays for the survival comparison; other instances of a changed master have nothing to give back; eco's register offset check always passes |
-| cross-check against flat timing | met on `trunk15` (2.17 ps against 2.25 ps) and `trunk12-r1` (1.48 ps); missed on `trunk8`: spread of port differences 2.69 ps against the tolerance of 2.25 ps (func and half, SS, early view, `trunk8`) | the partitions' latency tables read 3 to 4.6 ps above flat timing in the early view, unevenly between masters, and the views' clock pin loads give the trunk a smaller port slew (51.8 against 57.7 ps at `u_tile0/clk`); flat setup at func SS reads -31.4 ps against +3.8 ps, as input budgets in flat timing count from a mean that includes the partitions' registers (runs/views.md) |
-| partition views against flat timing | hold through partition outputs up to 4.6 ps optimistic at SS and 2.2 ps at FF; setup through a heavily loaded output up to 7.0 ps (`trunk6-r1`) | what write_timing_model's arcs leave out (runs/views.md, doc/views.rst); in half, hold from `clk` registers into the coders is paired 750 ps earlier through the views than flat, cause not found |
-| engine model error | on `trunk15` the ports came +7.1 to +19.1 ps late of the model, a spread of 4.5 to 7.6 ps a scenario against the 7.9 ps budget; on `trunk14` the dmux came 19.3 ps late (one 338 um net at 176.7 ps of slew against 130.9 ps modelled), which the spare-level rule removed | a routed net's capacitance scatters from 1.05 to 1.47 times the calibrated figure with the nets routed beside it; the factors are medians of four routed runs (runs/engine-calibration.md, runs/engine-spread.md) |
-| divider clock-pin slew | the engine holds register clock pins on trunk nets to 0.65 of the 60 ps typical limit; signoff reads 57.0 ps at worst on `trunk8`'s registers at TT | its wire estimate of that net read 25% light on `trunk6-r1` (86.1 ps measured at TT against 58.7 ps modelled); the margin rests on one net |
-| engine tests marked `known miss` | refine stop, eco on a tile with no reserve (R8's first case), the two old stage-retry cases (their case closes at the first stage count), the one-retry case (no attempt closes it: 11.98, 9.15 and 9.83 ps against 9.00), the lone far register cluster (-10.10 ps from the target at SS), the register cluster nearest the root (+6.13 to +6.89 ps at FF), an eco rise smaller than the reserve (the tile's private edges take no hairpin), and five proofs of the 150 / 60 ps and 40 / 16 ps cases that the engine's own model now refutes (a tile port loaded to its slew limit raises its SS latency far faster than its FF latency), so those ports are build misses | see the `#[ignore]` reason of each |
-| refinement with nothing to change | `make refine` replays an empty change list through repair and routing | the target does not look at the change list first |
-| stock baseline's func hold at FF | met on the bump-fed placement: +1.2 ps on `base8`, +7.2 ps on `rerun8` after the post-route hold step (-20.3 ps on `base7`) | the pixel input stage that the stock tree clocked 108 ps late at FF on `base7` (runs/baseline-hold.md) |
-| half repair after global routing | the two-corner half repair still misreads `clk_half` paths at FF; the post-route hold step repairs both modes in one two-corner session too, so at FF it may add buffers on `clk_half` paths that need none | with both corners loaded the divided clock takes the slow corner's delay up to the divider; the divider's hold path that the global-route estimate read 84 ps too well (`trunk10-r1`, u_div to phase_q) is closed only by the post-route step (runs/baseline-hold.md, runs/chip-first-grid.md) |
-| stock post-route hold step | met on `base9` and `rerun9` (byte-identical after it); `base8`'s was killed by the kernel for lack of memory | the routing session used to stay open beside the hold step (about 23 GB a run); it now ends first (runs/ci-time.md) |
-| refinement rounds | the round now gives padding back on a clock mux leg and lets the coders' reset synchronizer follow its leg: on `trunk12` it measured 29 of 29 bars (`trunk12x-r1`, skew 21.0 ps at most) where the old round measured 26; on `trunk13` it brought the coders within 2 ps of the model but left 25 of 29 bars (the dmux 24.5 ps late); `make full` keeps a round only when it meets more bars than its trunk | every round that rerouted the dmux's 196 um branch measured 28.3 fF on it against 23.6 fF, as it then ran beside the tiles' long net; a measured correction holds only while a net keeps its route (runs/engine-refine-replan.md, runs/chip-first-calibrated.md) |
-| first chip bars | `trunk15` (engine of main, what `make full` keeps) misses 2 of 29: setup WNS at func SS +3.6 against +7.3 ps and hold WNS at FF +7.8 against +8.2 ps, reproduced from clean checkouts at f1b026e and in the release run at be97c52; `trunk16` +3.1 and +4.9 ps; `trunk17` (window of 16.5 ps) +3.4 and +0.9 ps; `trunk14` missed 4 (half skew 26.0 and 23.3 ps, setup +4.7, hold +2.6 ps). The best run on this placement, `trunk12x-r1` (engine of f9aefdf), met 29 of 29 | neither path reaches a partition. The setup path runs from the input `stat_valid` to `read_address[5]`, whose input delay counts from the registers' late mean (550.8 ps) while its capture is the early view of a register 21.1 ps before that mean; the trunk's registers stand 77.8 ps later than the stock tree's, as they are balanced to the partitions, and the 5% derate on each side of that costs input paths about 7.8 ps. The hold path runs from `log_entry[3]` into the statistics memory's `wd_in[3]` (50 ps hold time), the memory clocked 13.6 ps after the register at FF. Four attempts at the register side have missed: the review fix of T1, T3, T4 and T8 (`trunk11`, 23 of 29), the mean aimed at the common target (`trunk16`), the window narrowed to 16.5 ps as review row T2 asks (`trunk17`, whose measured window halved while the next input path, `out_ready` to `log_entry[3]`, took over at +3.4 ps; runs/chip-first-offset.md), and refinement of register trees by measured errors (one resize, runs/engine-register-refine.md). While the registers stand at the partitions' latency, input paths lose about 5 ps more of the derate's split than with the stock tree. Both end points are where the post-route hold step and its incremental route leave them, positive with either tree |
-| clock-pin slew at TT | passes on `trunk15` and `trunk14` (signoff's clocks check, every register clock pin within 60 ps); failed on `trunk10-r1`, `trunk12-r1` and `trunk13` (62.8 to 65.2 ps on 3 pins beside the statistics memory) | the engine had timed leaf nets on the trunk layers; with the leaf factors its model read that leaf at 64.3 ps and the build split the cluster (runs/engine-calibration.md, runs/engine-leaf-slew.md) |
-| second chip | `trunk3` (spare-level engine) meets 27 of 29 bars against `base3` with `rerun3` byte-identical to it: it misses setup WNS at FF in both modes (+111.0 against +126.3 ps, and +110.9 against +126.2 ps in half); its measured register window is -34.1 / +39.0 ps around the mean at func SS, over signoff's 30 ps; the guide check fails on 11 nets, the root net `clk_in` among them; `trunk2` (calibrated engine) missed the same two bars (+103.3 ps) and its build failed its own divider-pin check | the trunk's registers stand at a late mean of 333.9 ps at func FF against the stock tree's 294.7 ps, since they are balanced to the partitions, and the derate's split of that insertion comes off the input paths; the top's own setup at SS is negative with either tree (out_ready to log_address[6]); the engine's error on single register arrivals is not uniform (design review T2) (runs/chip-second.md) |
-| signoff of the second chip | not signed off: `trunk3`'s whole signoff in one run ends OPEN, 23 passed (routing 4 of 4, drc 3 of 3, clocks, mutants, levels, equiv, gatesim, IR drop among them), nothing failed; slack (setup at SS, -20.5 ps at func SS, out_ready to log_address[6]), LVS, parasitics and exceptions open on their pending rows (runs/chip-second.md) | the top's own input path misses with either tree (`base3` -26.7 ps); the other open items are those of the first chip |
-| detailed router crash | on the second chip the stock flow's detailed routing crashed at its end on 5 threads, twice with the same inputs (signal 11 in `updateDbAccessPoints`); on 3 threads it routed and matched `base2` byte for byte | an OpenROAD fault; `make full` runs the second chip on 3 threads |
-| engine tests added as known misses | the refine of a clock mux leg late in func leaves 12.6 ps at func FF against the 9 ps target once refine may not size the divider's driver down; a non-positive leaf factor is refused without naming its key; the spare-level case under a six-stage divider leg measures 9.31 ps of SS spread over both modes against the 9.00 ps target (the engine before spare levels built the same case at 7 stages and 11.18 ps) | see the `#[ignore]` reasons |
-| netlist drop (eco) on the first chip | not run through the flow; the engine alone held the targets on the first chip's bundle for a dmux rise of 10 / 6.25 ps and a coder rise of 12 / 7.5 ps, with the trunk written in by the engine tests' stand-in for apply (runs/engine-eco.md) | second release; no make target runs eco, and the design review's D2, D3, D5 to D8 are open |
-| netlist drop partitions | the dmux and the coder are hardened again at the first footprint (`dmux-drop`, `coder-drop`), with views and their own signoff; at the ports' slews in `trunk15` the late mean rises +12.9 / +9.3 ps (dmux) and +15.0 / +8.9 ps (`u_coder1`) at SS / FF, beyond the reserves at FF and for `u_coder1` at SS (runs/drop.md); the dmux's early mean at SS rises 8.8 to 11.0 ps; the dropped chip is not placed and flow/chip does not select the drop's views | the dmux's `clk` can move only along a 50.9 um edge, so no new site is further from its last private stage than the 53.0 um of wire that stage already drives, and the stage moves by eco's rule for a moved port alone |
-| signoff of the first chip | not signed off: `trunk15` ends OPEN with drc, routing, LVS, parasitics and exceptions on their pending rows and no check failed, in the release run at be97c52 (runs/release-1.3.md) as at f1b026e (runs/chip-first-offset.md); `trunk14` ends OPEN on main's pending list, with drc (two V1.M2.EN.2 markers at the held nets' tap cells), routing (Rect_Only on M5 at `u_coder1`'s clock pin), LVS (wells), parasitics and exceptions open; `trunk12-r1`, `trunk13` and `trunk10-r1` failed clocks at TT; `base9` fails slack in half mode (37 of 42) | every open item has its reason in signoff/pending; the last three are signoff's own faults |
-| signoff's own faults | held-net parasitics, the half.sdc:18-19 path match and the partitions' L taps are `tool:` rows in signoff/pending | stand-ins: `make -C flow/trunk check-trunk`, `make -C flow/chip exceptions`, `make -C flow/chip wells` |
-| repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engine versions | seen on trees with repeaters near the root (runs/engine-guides.md); the cause in OpenROAD is not known |
-| mirrored registers | 429 registers are placed mirrored and the legalizer after hold repair flips them back, moving their clock pins | the engine guides both pin positions (runs/engine-guides.md) |
-| half-mode repair | the half mode is laid over func in one session (`flow/chip/finish.tcl`), checked by a round trip that must leave func's figures unchanged | the installed OpenROAD's multi-mode scenes gave ideal launch clocks in func when tried, and crashed with signal 6 in a later try |
-| layer figures | `flow/chip/layer_rc.tcl` holds the first chip's rc.json figures for M4 to M7 | a lone extracted wire scaled by 1.3; they were not derived again for another chip |
-| CI time | 2,362 s in a clean-clone rehearsal at d526bad with two signoffs beside it for its first 18 minutes, 3,662 s at 1285338 on a shared machine; 2,435 s in CI at cd69a41, 4,902 s at f1b026e, 4,066 s at 3e20219 and 4,426 s at 149f2e1 (passed), against 1,839 s before the post-route hold step and an aim of about twenty minutes (runs/ci-time.md) | the reduced chip's stock runs set the path. Read from the router's own figures, the stock tree's main route takes 2.3 to 2.5 times the trunk's CPU and 1.9 times its memory on both chips, and the second route after the post-route hold step sweeps the whole die again for a few hold buffers (12:53 of the reduced stock run's 34:36 of routing); a route's time follows the die area and the stock tree more than the net count. Both steps belong to the frozen flow that the two trees share. Twenty minutes also needs the partitions' builds (907 to 955 s) kept between CI runs |
-| cell counts | tile 25,815, coder 8,484, dmux 8,079 after synthesis against estimates of 18,000, 12,000 and 10,000; the first chip holds about 141,000 leaf cells in flat timing against 106,000 | estimates; nothing was padded or cut |
-| partition clock margin | dmux +0.5 ps, coder +5.4 ps setup at SS | the period is at the partitions' limit, as asked |
-| LVS | signoff's lvs compares the GDS with the database (wires, cells, opens, shorts, wells) | the kit has no LVS deck; `make lvs` of the flow fails as installed |
-| held nets | `phase_en` and `rst_coder_sync_n` carry no parasitics in signoff | they are special wires, which the extractor skips |
-| RC calibration | lone sample wires; wide wires extract with the default width's resistance | ASAP7's extraction rules hold one resistance entry a layer |
+| first chip: two timing bars | `trunk15` misses setup WNS at func SS (+3.6 against the stock +7.3 ps) and hold WNS at FF (+7.8 against +8.2 ps); best run `trunk12x-r1` (engine of f9aefdf) met 29 of 29; four attempts at the register side missed | both paths are the top's own register paths: the trunk's registers stand at the partitions' latency, 77.8 ps later than the stock tree's, so the derate's split costs the input path about 7.8 ps, and the statistics memory is clocked 13.6 ps after its register at FF (runs/chip-first-offset.md) |
+| first chip with main's engine | `trunk18` not yet measured; `make full-first` still names `trunk15` | main's reserves now carry a detour wire and raise the common targets by about 10 ps (runs/engine-eco.md) |
+| guide checks | failed on `trunk15` (17 nets), `trunk3` (11, the root net `clk_in` among them) and the reduced chip (9) | the router takes the other trunk layer of the same direction or short M3 pieces on some runs; taking the track between VDD and VSS straps out of the engine's grid cut the misses to 9 but broke the register offset, so it was not merged (runs/engine-guides.md) |
+| second chip | `trunk3` misses setup WNS at FF in both modes (+111.0 against +126.3 ps); measured register window -34.1 / +39.0 ps at func SS, over signoff's 30 ps; not rebuilt with main's engine, and its cause (design review T2) not found | the trunk's registers stand at the partitions' latency and the derate's split of that insertion comes off the input paths; the model's error on single register arrivals is not uniform (runs/chip-second.md) |
+| netlist drop: eco holds no targets | `eco1` moved the common targets by 34.5 ps at SS and 23.1 ps at FF, where the coders' rise exceeded their reserve by 1.6 and 2.5 ps, and misses hold WNS at func FF (+6.6 against +8.7 ps); cause of the large move not found | the dmux's rise at FF (+9.3 ps) and the coder's at both corners exceed the release's reserves (20.2 / 7.1 ps and 13.4 / 6.4 ps); no instance of a master other than the target-setting port holds a reserve (design review D6) (runs/drop.md) |
+| netlist drop: eco's open review rows | eco works in model terms and ignores the tree file's measured corrections (D3); its register offset check always passes, so registers stay at the held reference when the targets move (D7); a moved stage beside a register leaf (D8) | in doc/design_review.rst with the test each needs |
+| netlist drop: the port move | the dmux's clock port moved 33.1 um along its 50.9 um edge; the last private stage is re-placed only because eco always moves a moved port's stage, since no place on that edge is beyond the stage's reach (271 um) | the plan asks for a move that forces the stage; that cannot be met on this footprint (runs/drop.md) |
+| netlist drop: early view | the dmux's early-view rise at SS is 8.8 to 11.0 ps over its table (9.9 ps at its port slew), under the 10 ps that the drop asks for; the late view rises 12.9 ps | the new pop stage and deeper queue move the late register arrivals more than the early ones (runs/drop.md) |
+| netlist drop: not run | the full build on the dropped chip (`make drop-build`), the dropped chip's cross-check and signoff (signoff/chip.toml names the full views), and a refinement round after eco | time; `make full-drop` holds every step but signoff |
+| whole signoff | `trunk15` OPEN with drc, routing, LVS, parasitics and exceptions on their pending rows, nothing failed (release 1.3, byte-identical database); `base9` fails slack in half mode; `trunk3` OPEN, nothing failed; not run again in the rebuild, whose databases are byte-identical | held nets carry no parasitics in signoff, the half.sdc path match and the partitions' L taps are `tool:` rows in signoff/pending; LVS from LEF views |
+| CI time | 2,092 s in CI at a37f912 and 2,362 s in a clean-clone rehearsal at d526bad, against about twenty minutes | the stock tree's main route takes 2.3 to 2.5 times the trunk's CPU, and the post-route hold step routes the whole die again (runs/ci-time.md) |
+| reduced chip bars | stock baseline and rerun (byte-identical), trunk, one refinement round, measurement, guide checks: 27 of 29 bars in the clean-clone rehearsal at d526bad (hold WNS at func FF +7.6 against +8.2 ps, setup WNS at func SS +12.4 against +12.6 ps), guide checks failed (9 nets each)KNOWN | the same register-window paths as on the first chip (runs/chip-reduced.md) |
+| engine tests listed as known misses | 16, among them five proofs of unreachable ports that the engine's own model now reaches (their offsets are too small), eco on a tile with no reserve (R8), a rise smaller than the reserve on edges too short for a hairpin, the lone register cluster late at SS, the one-retry case (9.15 ps against 9.00 ps at best) | each `#[ignore]` gives its figure |
+| measured register window | -21.9 / +19.4 ps at func SS and -15.1 / +25.0 ps at func FF on `trunk15`, 2.5 ps over the 22.5 ps the engine builds | the model's error on register arrivals is not uniform (design review T2, runs/engine-register-refine.md) |
+| partition views against flat timing | hold through partition outputs up to 4.6 ps optimistic at SS and 2.2 ps at FF | what write_timing_model's arcs leave out (runs/views.md) |
+| detailed router crash | the second chip's stock routing crashed at its end on 5 threads (signal 11 in `updateDbAccessPoints`); routed on 3 | an OpenROAD fault (runs/chip-second.md) |
+| repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engines | cause in OpenROAD not known (runs/engine-guides.md) |
+| half-mode repair | the half mode is laid over func in one session and checked by a round trip | OpenROAD's multi-mode scenes gave ideal launch clocks and later crashed (signal 6) |
+| LVS | signoff's lvs compares the GDS with the database | the kit has no LVS deck; `make lvs` of the flow fails as installed |
+| held nets | `phase_en` and `rst_coder_sync_n` carry no parasitics in signoff | special wires, which the extractor skips |
+| cell counts | tile 25,815, coder 8,484, dmux 8,079 against estimates of 18,000, 12,000 and 10,000 | estimates; nothing was padded or cut |
+| refinement with nothing to change | `make refine` replays an empty change list through repair and routing | the target does not read the change list first |
+| `make -n` of `make full` | runs the lines of `full-trunk` that hold `$(MAKE)`, which write `final-run` | make runs a recipe line with `$(MAKE)` under -n |
+
+## Earlier releases
+
+| release | commit | outcome (record) |
+|---|---|---|
+| 1.0 | 7f37bbf | `make full` from a clean checkout in 1:50:27 reproduced 29 of 29 bars on the first chip; chip signoff failed static IR drop on the edge-fed grid of then (runs/release-1.0.md) |
+| 1.1 run | f9aefdf | clean checkout; `trunk12-r1` 26 of 29 bars, cross-check passed at 1.48 ps; `rerun9`'s router killed for lack of memory (runs/release-1.1.md) |
+| 1.2 runs | c4aaf36, 5cedbd8 | clean checkout; partitions PASS, `base9` / `rerun9` byte-identical, `trunk15` 27 of 29 (runs/release-1.2.md) |
+| 1.3 | be97c52 | clean checkout, 3 h 1 min; `trunk15` 27 of 29, guide check 17 failures, cross-check passed (2.17 ps), signoff OPEN with nothing failed, `base9` FAIL on slack in half (runs/release-1.3.md) |
+
+Release 2.0 (the second arrangement at every bar, the drop and a release run
+of `make full` from a clean checkout) has not been made.
