@@ -81,10 +81,10 @@ list 5953b6ae), so its bars and checks are those of runs/release-1.3.md.
 |---|---|---|
 | partitions | tile, coder and dmux at 750 ps, both corners, 65% utilization, routing and grid to M5; whole signoff PASS, 26 checks each, in the rebuild | tile 25,815 cells, coder 8,484, dmux 8,079 (runs/tile.md, runs/coder.md, runs/dmux.md) |
 | partition views | abstract, Liberty per corner in a session of its own with clock-tree-path arcs, latency tables | runs/views.md |
-| first chip, `trunk15` (release 1.3's engine) | 27 of 29 bars against `base9` with `rerun9` byte-identical; skew 13.7 ps at most; trunk capacitance 249.3 fF, 28.1% below the stock tree's 346.9 fF; cross-check against flat timing PASS (spread 2.17 ps against 2.25 ps); guide check failed (17 nets); whole signoff OPEN with nothing failed | rebuild at a37f912, runs/release-1.3.md, doc/chip-first-trunk.png |
-| first chip, `trunk18` (main's engine) | built in 84 s with every build check met, common targets 522.7 / 291.5 ps (trunk15: 512.3 / 286.4 ps), as the reserves now carry a detour wire; being routed when this README was written | runs/engine-eco.md |
+| first chip, `trunk15` (release 1.3's engine, rebuilt) | 27 of 29 bars against `base9` with `rerun9` byte-identical; skew 13.7 ps at most; trunk capacitance 249.3 fF, 28.1% below the stock tree's 346.9 fF; cross-check against flat timing PASS (spread 2.17 ps against 2.25 ps); guide check failed (17 nets); whole signoff OPEN with nothing failed | rebuild at a37f912, runs/release-1.3.md, |
+| first chip, `trunk18` (main's engine, what `make full-first` builds) | 28 of 29 bars against `base9` / `rerun9`: setup WNS at func SS missed (+4.3 against +7.3 ps), hold WNS at FF met (+8.5 against +8.2 ps); skew 14.9 ps at most; trunk capacitance 266.7 fF, 23.1% below stock; engine 84 s; guide check failed (15 nets); no cross-check or signoff yet | runs/engine-main.md, doc/chip-first-trunk.png |
 | netlist drop of the first chip | dmux (pop stage, 16-word output queue, clock port 33.1 um along its edge) and coder (deeper head and tag queues) hardened again at the first footprint, each PASS in its own whole signoff; late mean latency at SS +12.9 ps (dmux) and +15.0 ps (coder); frozen placement checked equal (14,508 instances, 0 differences) | runs/drop.md, runs/drop-flow.md |
-| drop, eco side `eco1` | 28 of 29 bars against the drop's own `base1` / `rerun1` (byte-identical): hold WNS at func FF missed (+6.6 against +8.7 ps); skew 22.2 ps at most; trunk capacitance 262.0 fF, 27.9% below the stock tree's 363.5 fF; eco in 16.1 s moved the common targets 34.5 / 23.1 ps at SS / FF; survival PASS on the databases (cells 129 kept, 3 changed, 1 added, 1 removed; 1,880 unchanged nodes, 2 changed, both justified by the moved targets); guide check failed (13 nets) | runs/drop.md |
+| netlist drop, `eco1` (doc/chip-drop-trunk.png) | 28 of 29 bars against the drop's own `base1` / `rerun1` (byte-identical): hold WNS at func FF missed (+6.6 against +8.7 ps); skew 22.2 ps at most; trunk capacitance 262.0 fF, 27.9% below the stock tree's 363.5 fF; eco in 16.1 s moved the common targets 34.5 / 23.1 ps at SS / FF; survival PASS on the databases (cells 129 kept, 3 changed, 1 added, 1 removed; 1,880 unchanged nodes, 2 changed, both justified by the moved targets); guide check failed (13 nets) | runs/drop.md |
 | second chip, `trunk3` | 27 of 29 bars against `base3` / `rerun3` (setup WNS at FF missed in both modes, +111.0 against +126.3 ps); skew 10.2 ps at most; trunk capacitance 23.8% below stock; whole signoff OPEN with nothing failed. Not routed again with main's engine | runs/chip-second.md (engine of 600a6a6) |
 | engine run time | build on one thread: first chip 84 s, second chip 145 s with main's engine at 48335f3, on a machine loaded 11 to 15 on 15 cores (ten-minute limit met); the change that timed only the nets a trial moves took the second chip from 900 s to 192 s with the same outputs; refine 26 s and eco 2 to 16 s | runs/engine-runtime.md, runs/engine-eco.md |
 | reduced chip (CI) | stock baseline and rerun (byte-identical), trunk, one refinement round, measurement, guide checks: 27 of 29 bars in the clean-clone rehearsal at d526bad (hold WNS at func FF +7.6 against +8.2 ps, setup WNS at func SS +12.4 against +12.6 ps), guide checks failed (9 nets each) | runs/chip-reduced.md, runs/ci-time.md |
@@ -99,9 +99,8 @@ run record named.
 
 | item | state | reason (record) |
 |---|---|---|
-| first chip: two timing bars | `trunk15` misses setup WNS at func SS (+3.6 against the stock +7.3 ps) and hold WNS at FF (+7.8 against +8.2 ps); best run `trunk12x-r1` (engine of f9aefdf) met 29 of 29; four attempts at the register side missed | both paths are the top's own register paths: the trunk's registers stand at the partitions' latency, 77.8 ps later than the stock tree's, so the derate's split costs the input path about 7.8 ps, and the statistics memory is clocked 13.6 ps after its register at FF (runs/chip-first-offset.md) |
-| first chip with main's engine | `trunk18` not yet measured; `make full-first` still names `trunk15` | main's reserves now carry a detour wire and raise the common targets by about 10 ps (runs/engine-eco.md) |
-| guide checks | failed on `trunk15` (17 nets), `trunk3` (11, the root net `clk_in` among them) and the reduced chip (9) | the router takes the other trunk layer of the same direction or short M3 pieces on some runs; taking the track between VDD and VSS straps out of the engine's grid cut the misses to 9 but broke the register offset, so it was not merged (runs/engine-guides.md) |
+| first chip: setup at func SS | `trunk18` misses setup WNS at func SS (+4.3 against the stock +7.3 ps) and meets the other 28 bars; `trunk15` missed it at +3.6 ps and hold WNS at FF (+7.8 against +8.2 ps); best run `trunk12x-r1` (engine of f9aefdf) met 29 of 29; four attempts at the register side missed | both paths are the top's own register paths: the trunk's registers stand at the partitions' latency, 77.8 ps later than the stock tree's, so the derate's split costs the input path about 7.8 ps, and the statistics memory is clocked 13.6 ps after its register at FF (runs/chip-first-offset.md) |
+| guide checks | failed on `trunk18` (15 nets), `trunk15` (17), `eco1` (13), `trunk3` (11, the root net `clk_in` among them) and the reduced chip (9) | the router takes the other trunk layer of the same direction or short M3 pieces on some runs; taking the track between VDD and VSS straps out of the engine's grid cut the misses to 9 but broke the register offset, so it was not merged (runs/engine-guides.md) |
 | second chip | `trunk3` misses setup WNS at FF in both modes (+111.0 against +126.3 ps); measured register window -34.1 / +39.0 ps at func SS, over signoff's 30 ps; not rebuilt with main's engine, and its cause (design review T2) not found | the trunk's registers stand at the partitions' latency and the derate's split of that insertion comes off the input paths; the model's error on single register arrivals is not uniform (runs/chip-second.md) |
 | netlist drop: eco holds no targets | `eco1` moved the common targets by 34.5 ps at SS and 23.1 ps at FF, where the coders' rise exceeded their reserve by 1.6 and 2.5 ps, and misses hold WNS at func FF (+6.6 against +8.7 ps); cause of the large move not found | the dmux's rise at FF (+9.3 ps) and the coder's at both corners exceed the release's reserves (20.2 / 7.1 ps and 13.4 / 6.4 ps); no instance of a master other than the target-setting port holds a reserve (design review D6) (runs/drop.md) |
 | netlist drop: eco's open review rows | eco works in model terms and ignores the tree file's measured corrections (D3); its register offset check always passes, so registers stay at the held reference when the targets move (D7); a moved stage beside a register leaf (D8) | in doc/design_review.rst with the test each needs |
