@@ -204,7 +204,9 @@ The survival comparison (`make drop-survival`, first run stopped with exit
 
 ## Not checked
 
-The full build on the dropped chip (`make drop-build`), a refinement round
+The release replayed here is `trunk15`, release 1.3's trunk. `make full-first`
+now builds `trunk18`, so `make full-drop` at a later commit replays that
+trunk instead. The full build on the dropped chip (`make drop-build`), a refinement round
 after eco, the cross-check against flat timing and the whole signoff of the
 dropped chip were not run. signoff/chip.toml names the full views, so the
 drop has no signoff configuration. Only the dmux's move is assessed against
