@@ -71,11 +71,11 @@ module chip #(
   BUFx12_ASAP7_75t_R u_phase_buf (.A(phase_q), .Y(phase_en));
 
   // reset synchronizers, asserted at once and released on the second edge
-  // The registers take their reset on the next edge, so every handshake
-  // signal that leaves the core domain is also gated by its synchronizer
-  // output to fall at once.
+  // The core's registers take their reset on the next edge, so every
+  // handshake pin of the chip is also gated by the synchronizer output to
+  // fall at once. Nothing of the other domain sees that output.
   logic [1:0] core_sync, coder_sync;
-  logic       rst_core_sync_n, rst_coder_sync_n;
+  logic       rst_core_sync_n, coder_up, rst_coder_sync_n;
 
   always_ff @(posedge clk_in or negedge rst_core_n)
     if (!rst_core_n)
@@ -91,7 +91,13 @@ module chip #(
 
   assign rst_core_sync_n = core_sync[1];
 
-  BUFx4_ASAP7_75t_R u_rst_coder_buf (.A(coder_sync[1]), .Y(rst_coder_sync_n));
+  // The coders' reset is taken one edge after their synchronizer, from a
+  // register that changes only at coder clock edges, because the core side
+  // samples it too.
+  always_ff @(posedge clk_coder)
+    coder_up <= coder_sync[1];
+
+  BUFx4_ASAP7_75t_R u_rst_coder_buf (.A(coder_up), .Y(rst_coder_sync_n));
 
   // coder-side taps of the two held nets
   logic [CODERS-1:0] phase_local, coder_run;
@@ -102,7 +108,8 @@ module chip #(
   end
 
   // A coder in reset holds its dmux input flushed and empties the two stages
-  // between them.
+  // between them. coder_run changes only at coder clock edges, which are
+  // master edges, so this is a timed path.
   logic coder_held;
 
   always_ff @(posedge clk_in)
@@ -218,8 +225,6 @@ module chip #(
   end
 
   // coders
-  logic                stage_in_valid  [CODERS];
-  logic                stage_out_ready [CODERS];
   logic                coder_in_valid  [CODERS];
   logic                coder_in_ready  [CODERS];
   logic [PIXEL_BUS-1:0] coder_in_data  [CODERS];
@@ -236,6 +241,8 @@ module chip #(
     logic [CODERS-1:0]   others;
     logic                word_valid, word_ready;
     logic [WORD_BUS-1:0] word_data;
+    logic                in_take, out_take;
+    logic [WORD_BUS-1:0] coder_word;
 
     assign fire_enable = phase_local[j] && coder_run[j];
     assign move_enable = !(phase_local[j] && mode_half);
@@ -250,11 +257,9 @@ module chip #(
       .clk(clk_in), .rst_n(rst_core_sync_n), .clear(1'b0),
       .fire_enable, .move_enable,
       .s_valid(fork_valid), .s_ready(fork_ready[j]), .s_data(chain_data[CHAIN]),
-      .m_valid(stage_in_valid[j]), .m_ready(coder_in_ready[j]), .m_data(coder_in_data[j])
+      .m_valid(coder_in_valid[j]), .m_ready(coder_in_ready[j]), .m_data(coder_in_data[j]),
+      .s_take(), .m_take(in_take)
     );
-
-    assign coder_in_valid[j]  = stage_in_valid[j] && rst_core_sync_n;
-    assign coder_out_ready[j] = stage_out_ready[j] && rst_core_sync_n;
 
     coder #(.LANES(LANES)) u_coder (
       .clk(clk_coder), .rst_n(rst_coder_sync_n),
@@ -267,11 +272,45 @@ module chip #(
       .cfg_k(k[j])
     );
 
+    // frames cut by a core reset
+    // A core reset cuts the frame that the coder has open and the frames in
+    // transit to the dmux. The coder keeps running, so the core side counts
+    // the frames that the coder holds, and after the reset clears the first
+    // flag of that many frames as they leave it. The dmux drops their words
+    // as words outside a frame.
+    logic [5:0] frames_held, frames_cut, frames_next;
+    logic       frame_in, frame_out;
+
+    assign frame_in    = in_take && coder_in_data[j][PIXELS+1];
+    assign frame_out   = out_take && coder_out_data[j][32];
+    assign frames_next = frames_held + 6'(frame_in) - 6'(frame_out);
+
+    always_ff @(posedge clk_in)
+      if (coder_held)
+        frames_held <= '0;
+      else
+        frames_held <= frames_next;
+
+    always_ff @(posedge clk_in)
+      if (coder_held)
+        frames_cut <= '0;
+      else if (!rst_core_sync_n)
+        frames_cut <= frames_next;
+      else if (frame_out && frames_cut != '0)
+        frames_cut <= frames_cut - 6'd1;
+
+    always_ff @(posedge clk_in)
+      assert (coder_held || frames_held != 6'h3f || !frame_in || frame_out)
+        else $error("chip %m: frame count overflow");
+
+    assign coder_word = {coder_out_data[j][33] && frames_cut == '0, coder_out_data[j][32:0]};
+
     chip_stage #(.WIDTH(WORD_BUS), .SINK_FACES_CODER(1'b1)) u_stage_out (
       .clk(clk_in), .rst_n(rst_core_sync_n), .clear(coder_held),
       .fire_enable, .move_enable,
-      .s_valid(coder_out_valid[j]), .s_ready(stage_out_ready[j]), .s_data(coder_out_data[j]),
-      .m_valid(word_valid), .m_ready(word_ready), .m_data(word_data)
+      .s_valid(coder_out_valid[j]), .s_ready(coder_out_ready[j]), .s_data(coder_word),
+      .m_valid(word_valid), .m_ready(word_ready), .m_data(word_data),
+      .s_take(out_take), .m_take()
     );
 
     chip_stage #(.WIDTH(WORD_BUS)) u_stage_dmux (

@@ -1,7 +1,7 @@
 // Two-entry register slice. A side that faces a coder completes transfers only
 // where fire_enable is high and changes its own registers only where
-// move_enable is high, so in half mode nothing the coder samples moves on the
-// master edge where the coder's clock rises.
+// move_enable is high, reset and clear included, so in half mode nothing the
+// coder samples moves on the master edge where the coder's clock rises.
 module chip_stage #(
   parameter int WIDTH = 8,
   parameter bit SINK_FACES_CODER = 1'b0,
@@ -19,7 +19,10 @@ module chip_stage #(
 
   output logic             m_valid,
   input  logic             m_ready,
-  output logic [WIDTH-1:0] m_data
+  output logic [WIDTH-1:0] m_data,
+
+  output logic             s_take,
+  output logic             m_take
 );
 
   logic             skid_valid;
@@ -29,6 +32,8 @@ module chip_stage #(
   logic s_fire, m_fire;
   assign s_fire = s_valid && s_ready && (!SINK_FACES_CODER || fire_enable);
   assign m_fire = m_valid && m_ready && !taken && (!SOURCE_FACES_CODER || fire_enable);
+  assign s_take = s_fire;
+  assign m_take = m_fire;
 
   // output register
   logic out_move, out_free;
@@ -36,7 +41,7 @@ module chip_stage #(
   assign out_free = out_move && (!m_valid || taken || m_fire);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if ((!rst_n || clear) && out_move) begin
       m_valid <= 1'b0;
       taken   <= 1'b0;
     end else if (out_free) begin
@@ -67,11 +72,8 @@ module chip_stage #(
       skid_data <= s_data;
 
   // ready promises the skid register for the next accepted word
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      s_ready <= 1'b0;
-    else if (!SINK_FACES_CODER || move_enable)
-      s_ready <= !clear && !skid_next;
-  end
+  always_ff @(posedge clk)
+    if (!SINK_FACES_CODER || move_enable)
+      s_ready <= rst_n && !clear && !skid_next;
 
 endmodule

@@ -316,8 +316,25 @@ module coder #(
         word_sequence <= word_sequence + 9'd1;
     end
 
+  // A frame's words wait in the output buffer until its last word is
+  // written, so a chain that pauses between frames leaves no part of its open
+  // frame in the dmux. An open frame that fills the output memory alone leaves
+  // at once, since the dmux keeps only a frame's first 256 words.
+  logic release_open;
+  logic releasable;
+
+  assign releasable = last_valid || release_open;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      release_open <= 1'b0;
+    else if (out_level == 9'd256 && !last_valid)
+      release_open <= 1'b1;
+    else if (word_pop && word_last)
+      release_open <= 1'b0;
+
   // output register: m_ready only selects between holding and loading it
-  assign word_pop = word_valid && (!m_valid || m_ready);
+  assign word_pop = word_valid && releasable && (!m_valid || m_ready);
 
   always_ff @(posedge clk) begin
     m_valid <= rst_n && reset_n && (word_pop || (m_valid && !m_ready));

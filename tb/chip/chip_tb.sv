@@ -377,14 +377,15 @@ module chip_tb;
                              dut.gen_coder[j].u_coder.s_sof, dut.gen_coder[j].u_coder.s_eol,
                              dut.gen_coder[j].u_coder.m_ready};
 
-    // An edge that starts a reset is not a transfer on the side being reset.
+    // A word moves on the edge that first samples a core reset, and on none
+    // that the coder's reset register has fallen before.
     always @(posedge clk_in) begin
-      if (dut.gen_coder[j].u_stage_in.m_fire && dut.rst_core_sync_n) begin
+      if (dut.gen_coder[j].u_stage_in.m_fire) begin
         top_in[j]++;
         if (!dut.rst_coder_sync_n)
           fail($sformatf("coder %0d input taken in reset", j));
       end
-      if (dut.gen_coder[j].u_stage_out.s_fire && dut.rst_core_sync_n) begin
+      if (dut.gen_coder[j].u_stage_out.s_fire) begin
         top_out[j]++;
         if (!dut.rst_coder_sync_n)
           fail($sformatf("coder %0d output taken in reset", j));

@@ -44,6 +44,7 @@ module coder_tb;
     logic [31:0] data;
     logic        first;
     logic        last;
+    int          frame;
   } word_t;
 
   word_t expected[$];
@@ -52,6 +53,7 @@ module coder_tb;
   bit    frame_open;
   bit    line_start;
   int    frame_words;
+  int    frame_number;
   int    left;
   int    errors;
   int    received;
@@ -80,6 +82,7 @@ module coder_tb;
         w.data[i] = stream.pop_front();
     w.first = frame_words == 0;
     w.last  = last;
+    w.frame = frame_number;
     expected.push_back(w);
     frame_words++;
   endfunction
@@ -93,6 +96,7 @@ module coder_tb;
         put_word(1);
       synced      = 1;
       frame_open  = 1;
+      frame_number++;
       line_start  = 1;
       frame_words = 0;
     end
@@ -185,6 +189,10 @@ module coder_tb;
       end else begin
         word_t w;
         w = expected.pop_front();
+        if (frame_open && w.frame == frame_number && frame_words < 256) begin
+          $display("ERROR %0d: word %h of the open frame left before the frame was closed", cycle, m_data);
+          errors++;
+        end
         if (w.data !== m_data || w.first !== m_first || w.last !== m_last) begin
           $display("ERROR %0d: word %h first=%b last=%b, expected %h first=%b last=%b",
                    cycle, m_data, m_first, m_last, w.data, w.first, w.last);
@@ -237,12 +245,21 @@ module coder_tb;
     reset_request = 1'b0;
   endtask
 
+  // words of the frame still open, which stay in the coder until it is closed
+  function automatic int open_words();
+    int count = 0;
+    foreach (expected[i])
+      if (frame_open && expected[i].frame == frame_number)
+        count++;
+    return count;
+  endfunction
+
   task automatic drain(int limit);
     int idle = 0;
     while (idle < 200 && limit > 0) begin
       @(posedge clk);
       limit--;
-      if (source.size() == 0 && !s_valid && expected.size() == 0)
+      if (source.size() == 0 && !s_valid && expected.size() == open_words())
         idle++;
       else
         idle = 0;
@@ -334,6 +351,23 @@ module coder_tb;
         stall_until = cycle;
         drain(40000);
       end
+      // an open frame that fills the output memory leaves without its closing sof
+      "long_open_frame": begin
+        start_scenario(0, 100, 100);
+        add_frame(1, 700, 1);
+        drain(20000);
+        begin
+          int quiet = 0;
+          for (int limit = 20000; limit > 0 && quiet < 300; limit--) begin
+            @(posedge clk);
+            quiet = m_valid && m_ready ? 0 : quiet + 1;
+          end
+        end
+        if (expected.size() != 0) begin
+          $display("ERROR: %0d words of a %0d-word open frame held", expected.size(), frame_words);
+          errors++;
+        end
+      end
       "reset_mid_frame": begin
         start_scenario(2, 80, 60);
         add_frames(30, 3, 8, -1);
@@ -361,7 +395,7 @@ module coder_tb;
   endtask
 
   string scenarios[$] = '{"smooth", "every_k", "escapes", "stalls", "backlog", "short_frames",
-                          "reset_mid_frame", "stalled_output"};
+                          "reset_mid_frame", "stalled_output", "long_open_frame"};
 
   initial begin
     string only;
