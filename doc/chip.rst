@@ -160,6 +160,45 @@ pins. Coder ``j`` is fed by chain ``j mod C``. Where one chain feeds two
 coders, a word moves only when both take it. Coder ``j`` drives dmux input
 ``j``. Unused dmux inputs are tied idle.
 
+Pins
+~~~~
+
+The pixel pins carry one pixel bus for each chain, and ``CHAINS`` is the
+number of chains (``C`` above, ``min(TILES, CODERS)``).
+
+============== ===== ================== ======================================
+pin            dir   width              meaning
+============== ===== ================== ======================================
+clk_in         in    1                  master clock
+rst_core_n     in    1                  ``clk_in`` domain reset, active low
+rst_coder_n    in    1                  coder domain reset, active low
+mode_half      in    1                  high selects mode ``half``
+pix_valid      in    CHAINS             pixel buses in
+pix_ready      out   CHAINS
+pix_data       in    CHAINS x 8 x LANES
+pix_sof        in    CHAINS
+pix_eol        in    CHAINS
+out_valid      out   1                  word bus out
+out_ready      in    1
+out_data       out   32
+out_id         out   2                  input the frame came from
+out_first      out   1
+out_last       out   1
+cfg_we         in    1                  settings write
+cfg_addr       in    7                  setting address
+cfg_wdata      in    8                  setting value
+stat_valid     in    1                  statistics read
+stat_ready     out   1
+stat_addr      in    8                  entry to read
+stat_rvalid    out   1                  entry read is valid
+stat_rdata     out   32                 entry read
+stat_count     out   8                  entries written
+============== ===== ================== ======================================
+
+Chain ``c`` uses bit ``c`` of ``pix_valid``, ``pix_ready``, ``pix_sof`` and
+``pix_eol``, and bits ``8 x LANES x c`` to ``8 x LANES x c + 8 x LANES - 1``
+of ``pix_data``. ``out_id`` is the dmux input, that is, the coder.
+
 Clocks and modes
 ~~~~~~~~~~~~~~~~
 
@@ -167,7 +206,8 @@ Clocks and modes
 divide-by-two flop at the top makes ``clk_half``, and a clock mux selected by
 the ``mode_half`` pin feeds the coders either ``clk_in`` (mode ``func``) or
 ``clk_half`` (mode ``half``). ``mode_half`` is static and held by case
-analysis in each mode's SDC.
+analysis in each mode's SDC, so its paths are not timed. It may change only
+while both resets are held low.
 
 In ``half`` the full-rate logic on either side of a coder sees the divided
 clock's phase. The divider drives a phase enable, high in ``func`` and high in
@@ -191,7 +231,9 @@ Resets
 
 ``rst_core_n`` resets the ``clk_in`` domain (tiles, dmux, top registers) and
 ``rst_coder_n`` the coder domain. Each is synchronized at the top in its own
-domain, asserted at once and released on the second edge. A reset of one
+domain, asserted at once and released on the second edge. After
+``rst_core_n`` rises, the earliest transfer at the chip's ports is on the
+fourth edge that samples it high. A reset of one
 domain alone discards the frames in progress in that domain. The other domain
 sees no transfer from it during reset, keeps its own state, and after release
 the next frame starts at a word flagged ``sof`` or ``first``. While a coder is
@@ -203,16 +245,21 @@ Top-level structure
 Every bus between partitions has a pipeline register stage at the top next to
 each end. A top-level ``fakeram7_256x32`` macro, the statistics store
 (``u_stats``), is placed so that its blockage cuts one channel. It logs every
-frame taken at the output pins at the next of its 256 entries. Bits 8..0 of
-an entry hold the frame's word count, bits 10..9 its input number, bits 31..16
-the xor of the two halves of the xor of its words, and bits 15..11 are zero.
+frame taken at the output pins at the next of its 256 entries. After a core
+reset, logging starts again at entry 0. Bits 8..0 of an entry hold the frame's
+word count, bits 10..9 its input number, bits 31..16 the xor of the two halves
+of the xor of its words, and bits 15..11 are zero.
 ``stat_count`` gives the entries written since the core reset, modulo 256,
 and the memory itself is not cleared. A read is a transfer on
 ``stat_valid``/``stat_ready`` with ``stat_addr``. ``stat_rdata`` follows two
 cycles later with ``stat_rvalid`` high for one cycle, later if a log write
 takes the memory. Settings are written through ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata``: tile t at 16t+0..8 for its coefficients and 16t+9 for its
-shift, coder j at 64+j for its k. Two dont-touch nets, the coder-domain reset after its synchronizer and
+shift, coder j at 64+j for its k. A shift takes the low 4 bits of
+``cfg_wdata`` and a k the low 3, and writes to other addresses change nothing.
+The settings are not reset. Tile settings may be written only while
+``rst_core_n`` is low, and a coder's k only while ``rst_coder_n`` is low. Two
+dont-touch nets, the coder-domain reset after its synchronizer and
 the phase enable, are routed before the trunk through two channels.
 
 Power grid

@@ -87,11 +87,13 @@ output register   ``m_valid``, ``m_data``, ``m_first``, ``m_last``
 A word that finds its memory empty bypasses it into the head queue, so with
 both sides ready a pixel word is taken every cycle. Each memory has one port.
 While the input memory holds words, ``s_ready`` drops every other cycle to
-leave cycles for reads, and the output buffer gives its reads priority over
-the packer's writes, so either side runs at one word in two cycles while its
-memory is in use. The packer takes a pixel word only if all its codes fit in
-the accumulator and sends at most one coded word a cycle, so long codes stall
-the input.
+leave cycles for reads, and the input takes at most one word in two cycles.
+The output buffer gives its reads priority over the packer's writes. While
+the output memory holds words, the output sends at least one word in two
+cycles, and while it drains, the packer, and through it the input, gets only
+the cycles that its reads leave. The packer takes a pixel word only if all
+its codes fit in the accumulator and sends at most one coded word a cycle, so
+long codes stall the input.
 
 The input stalls as well when 6 flags are pending, because ``s_ready`` keeps
 room for two words beyond the boundary register. With short lines this, and
@@ -161,16 +163,17 @@ the same ``coder_tags``) keeps every port, the footprint, the power pins and
 every pin. It buffers deeper at three places, and the pipeline stages are
 unchanged.
 
-==================================================== ========== ==========
-figure                                               first      drop
-==================================================== ========== ==========
-head queue of each memory, words                     3          7
-pending ``sof``/``eol`` flags at the input           8          16
-flags pending when the input stalls                  6          14
-pending frame ends at the output                     4          8
-one-word frames that a stalled output takes,         15 (17)    27 (29)
+==================================================== ============= =============
+figure                                               first         drop
+==================================================== ============= =============
+head queue of each memory, words                     3             7
+pending ``sof``/``eol`` flags at the input           8             16
+flags pending when the input stalls                  6             14
+pending frame ends at the output                     4             8
+frames of one pixel word that a stalled output       14 to 17 (17) 26 to 29 (29)
+takes, over the pixels and ``cfg_k`` tried,
 ``LANES=4`` (``LANES=1``)
-==================================================== ========== ==========
+==================================================== ============= =============
 
 A stalled output takes twelve more one-word frames from the drop, four
 frame ends at the output and eight flags at the input. The deeper head

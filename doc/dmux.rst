@@ -98,7 +98,8 @@ event                                            cycles
 ================================================ ==========================
 frame's last word accepted to its first word on  7
 ``m_valid``, both buffers empty and idle
-gap between two frames filled from staged words  2
+idle cycles on ``m_valid`` between two frames    1
+filled from staged words, ``m_ready`` high
 words out per cycle within a frame               1
 ================================================ ==========================
 
@@ -111,7 +112,8 @@ Long frames
 A frame of more than 256 words is stored as its first 256 words, and the
 256th word is sent with ``m_last``. The rest of the frame is dropped, up to
 and including its ``s_last`` word, and the input then waits for its next first
-word like an input after reset.
+word like an input after reset. A word flagged ``s_first`` in the dropped rest
+opens a new frame.
 
 Flush
 ~~~~~
@@ -123,8 +125,9 @@ still staged or already stored. If the granted input is flushed before the
 end of its frame is staged, the partial frame in the buffer is abandoned and
 the grant passes on. Otherwise the granted input pauses for the cycle of the
 flush, so that a flush never meets a read of the same staging queue. A flush sampled at one edge holds ``s_ready[i]`` low in
-the cycle after the next edge. After a flush the input waits for a word
-flagged ``s_first``.
+the cycle after the next edge. A flush sampled at an edge that samples
+``rst_n`` low, or at the next edge, has no effect. After a flush the input
+waits for a word flagged ``s_first``.
 
 Reset
 -----
@@ -227,6 +230,8 @@ It adds two features.
 figure, ``LANES=4`` (``LANES=1``)                first        drop
 ================================================ ============ ============
 frame's last word accepted to ``m_valid`` rising 7 cycles     8 cycles
+idle cycles on ``m_valid`` between two frames    1            1 or 2
+filled from staged words, ``m_ready`` high
 words that an input takes while no buffer is     8 (4)        8 (4)
 free
 one-word frames that a stalled output takes      16 (12)      28 (24)

@@ -42,8 +42,10 @@ last frame before an idle period stays inside the tile until the next frame
 starts.
 
 Every line of a frame must have the same number of words, from 1 to 256. A
-frame may have any number of lines. A frame whose lines differ in length gives
-undefined pixels but never stops the stream.
+frame may have any number of lines. Every line, the last included, ends with a
+word flagged ``s_eol``. A frame that breaks this, or whose lines differ in
+length, gives output frames of undefined number, size and pixels, but never
+stops the stream, and the frames after it are exact.
 
 Ports
 -----
