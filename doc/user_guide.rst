@@ -332,7 +332,10 @@ through the stock ``clock_tree_synthesis`` and the same ``finish.tcl``, and
 ``tests/e2e/compare.py BASE TRUNK --rerun BASE2`` judges the trunk's
 ``measure.json`` against the bars and the baseline's, one line per bar, and
 exits 0 when every bar is met, 1 when one is missed and 2 on unreadable
-input. ``--rerun`` takes the measurement of a second, unedited baseline run
+input. Each missed bar is also named at the end in a line such as
+``FAIL  bar.hold_wns.func.fast``, which ``tests/run_all.sh`` reads as a
+failing step, so a known miss of the ``reduced-bars`` suite can be limited to
+the bars that miss. ``--rerun`` takes the measurement of a second, unedited baseline run
 (``make -C flow/chip baseline RUN=base2`` and its ``measure-base``), whose
 difference from the first is the noise that the timing bars allow. Without a
 rerun, ``--noise-ps N`` gives the noise, and one of the two must be given.

@@ -6,6 +6,7 @@ Exit 0 when every bar is met, 1 when one is missed, 2 on unreadable input.
 """
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -88,8 +89,9 @@ def main():
 
     rows = []
 
-    def bar(name, met, figure):
-        rows.append((name, "met" if met else "MISSED", figure))
+    def bar(name, met, figure, step=None):
+        step = re.sub(r"[^A-Za-z0-9_.-]+", "_", step or ".".join(name.split()))
+        rows.append((name, "met" if met else "MISSED", figure, f"bar.{step}"))
 
     bound = trunk["bound_ps"]
     for entry in trunk["skew"]:
@@ -114,12 +116,13 @@ def main():
     stock_cap = base["capacitance"]["trunk"]["total_ff"]
     saving = 1.0 - trunk_cap / stock_cap if stock_cap else 0.0
     bar("trunk capacitance", saving >= 0.15,
-        f"{trunk_cap:.1f} fF vs stock {stock_cap:.1f} fF, {100 * saving:.1f}% less")
+        f"{trunk_cap:.1f} fF vs stock {stock_cap:.1f} fF, {100 * saving:.1f}% less", "trunk_capacitance")
     leaf, stock_leaf = trunk["capacitance"]["leaf"]["total_ff"], base["capacitance"]["leaf"]["total_ff"]
-    bar("leaf capacitance", leaf <= stock_leaf, f"{leaf:.1f} fF vs stock {stock_leaf:.1f} fF")
+    bar("leaf capacitance", leaf <= stock_leaf, f"{leaf:.1f} fF vs stock {stock_leaf:.1f} fF",
+        "leaf_capacitance")
 
     width = max(len(row[0]) for row in rows)
-    for name, verdict, figure in rows:
+    for name, verdict, figure, _ in rows:
         print(f"{name:<{width}}  {verdict:<6}  {figure}")
 
     # the stock tree's port arrivals beside the trunk's common target, and
@@ -149,8 +152,15 @@ def main():
             else:
                 cells.append(f"{'none':>9}  {'':>10}  {'':>9}")
         print(f"{mode + ' ' + corner:<26} {cells[0]}  {cells[1]}")
-    missed = sum(1 for row in rows if row[1] != "met")
-    print(f"bars: {len(rows) - missed} passed, {missed} failed")
+
+    # a failing step for tests/run_all.sh on each missed bar, printed last so
+    # that a crash before it names no step and fails a suite with a listed miss
+    missed = [row for row in rows if row[1] != "met"]
+    if missed:
+        print()
+    for row in missed:
+        print(f"FAIL  {row[3]}")
+    print(f"bars: {len(rows) - len(missed)} passed, {len(missed)} failed")
     sys.exit(1 if missed else 0)
 
 

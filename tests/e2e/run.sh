@@ -120,11 +120,13 @@ routed() {
   wait
   tally "${names[@]}"
 
-  # the bars are reported here and judged by their own suite
+  # The bars are reported here and judged by their own suite. They are
+  # indented, because a missed bar's `FAIL  bar.*` line at the start of a line
+  # would count as a failing step of this suite.
   python3 "$root/tests/e2e/compare.py" "$build/base/measure/measure.json" \
     "$build/trunk-r1/measure/measure.json" --rerun "$build/base2/measure/measure.json" \
     >"$build/bars.txt" 2>&1
-  cat "$build/bars.txt"
+  sed 's/^/    /' "$build/bars.txt"
 }
 
 stages=("$@")

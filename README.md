@@ -46,7 +46,7 @@ core by default): the engine's unit and integration tests, the smoke benches,
 the Tcl package's tests, the reduced chip end to end (partitions and views,
 placement, the stock baseline and its rerun, the trunk and one refinement
 round, measurement, guide checks, bars), the views' and constraints' checks,
-the flow's stamps, the runner's own rules, the survival comparison on the
+the flow's stamps, the runner's own rules, the bars' failing steps, the survival comparison on the
 mini top and the planted faults. Each suite
 prints its outcome and time, and the run ends with `suites: N passed, N
 failed`. Suites in tests/known_misses.txt are reported as known misses
