@@ -245,6 +245,15 @@ databases with that grid, where the channels' M5 straps share the current. The b
 path to 35 um on M8 and M9 and leaves the drop to the via stacks and the
 straps between bump sites.
 
+A partition's own drop adds to the top's drop at its pins, so the 5% static
+drop that signoff allows on each supply is shared out between the levels. The
+top's grid gets 4% and each partition's grid 1%, set as ``ir_drop_pct`` in
+their signoff limits, because the top carries the current of every
+partition over the longest paths. With the bumps as sources the first chip's
+top measured 2.52% on VDD and 2.67% on VSS at most, both at ``u_dmux``, and a
+tile fed over its M5 pin shapes measured 0.30% on VDD and 0.28% on VSS. The
+coder's and the dmux's drops were not recorded.
+
 The row at the bottom edge of the die is removed before taps are placed,
 because its VSS rail would lie half outside the die and reach no via. Pins on
 the top edge are placed on M3, since the channels' M5 straps run up to it.

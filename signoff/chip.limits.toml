@@ -2,6 +2,10 @@ kind = "block"
 kit = "asap7"
 cells = 106000
 
+# the top's share of the static drop, the partitions keep the rest
+[limits]
+ir_drop_pct = 4
+
 [timing]
 max_delay_ns = 0.75
 

@@ -2,6 +2,10 @@ kind = "block"
 kit = "asap7"
 cells = 10000
 
+# the partition's share of the static drop, the chip top keeps the rest
+[limits]
+ir_drop_pct = 1
+
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"

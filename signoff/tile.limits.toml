@@ -2,6 +2,10 @@ kind = "block"
 kit = "asap7"
 cells = 18000
 
+# the partition's share of the static drop, the chip top keeps the rest
+[limits]
+ir_drop_pct = 1
+
 [[timing.clock]]
 name = "*"
 period_ns = 0.75

@@ -123,6 +123,7 @@ run record named.
 | detailed router crash | the second chip's stock routing crashed at its end on 5 threads (signal 11 in `updateDbAccessPoints`); routed on 3 | an OpenROAD fault (runs/chip-second.md) |
 | repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engines | cause in OpenROAD not known (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session and checked by a round trip | OpenROAD's multi-mode scenes gave ideal launch clocks and later crashed (signal 6) |
+| static drop shares | the top's limit is 4% and each partition's 1% of the 5% that signoff allows; no whole signoff of a partition or a chip has judged them yet, and the coder's and the dmux's own drops are not recorded | the drops of the levels add, and signoff judges each level alone; the top's and the tile's figures on record fit (doc/chip.rst, runs/chip-first-grid.md, runs/tile.md) |
 | LVS | signoff's lvs compares the GDS with the database | the kit has no LVS deck; `make lvs` of the flow fails as installed |
 | held nets | `phase_en` and `rst_coder_sync_n` carry no parasitics in signoff | special wires, which the extractor skips |
 | cell counts | tile 25,815, coder 8,484, dmux 8,079 against estimates of 18,000, 12,000 and 10,000 | estimates; nothing was padded or cut |
