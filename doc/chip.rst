@@ -231,13 +231,26 @@ Resets
 
 ``rst_core_n`` resets the ``clk_in`` domain (tiles, dmux, top registers) and
 ``rst_coder_n`` the coder domain. Each is synchronized at the top in its own
-domain, asserted at once and released on the second edge. After
-``rst_core_n`` rises, the earliest transfer at the chip's ports is on the
-fourth edge that samples it high. A reset of one
-domain alone discards the frames in progress in that domain. The other domain
-sees no transfer from it during reset, keeps its own state, and after release
-the next frame starts at a word flagged ``sof`` or ``first``. While a coder is
-in reset its dmux input is flushed.
+domain, asserted at once and released on the second edge. The coders and the
+core side take the coder reset one coder edge later, from a register clocked
+by ``clk_coder``. After ``rst_core_n`` rises, the earliest transfer at the
+chip's ports is on the fourth edge that samples it high.
+
+A reset of one domain alone discards the frames in progress in that domain.
+The other domain sees no transfer from it during reset, keeps its own state,
+and after release the next frame starts at a word flagged ``sof`` or
+``first``. A word that is offered across the boundary on the first edge that
+samples ``rst_core_n`` low still moves. A core reset discards every frame that
+a coder holds at that edge, because the frame it has open has lost its tail
+and any frame in transit to the dmux its head. The top counts the frames that
+each coder holds, and after the reset clears the ``first`` flag of that many
+frames as they leave the coder, so that the dmux drops them as words outside
+a frame. While a coder is in reset its dmux input is flushed and the two
+stages between them are emptied.
+
+Neither reset pin reaches a register of the other domain through logic. What
+the other domain sees of a reset comes from registers that change only at
+clock edges, and ``tests/rdc`` checks this on the RTL.
 
 Top-level structure
 ~~~~~~~~~~~~~~~~~~~
@@ -260,7 +273,7 @@ shift, coder j at 64+j for its k. A shift takes the low 4 bits of
 The settings are not reset. Tile settings may be written only while
 ``rst_core_n`` is low, and a coder's k only while ``rst_coder_n`` is low. Two
 dont-touch nets, the coder-domain reset after its synchronizer and
-the phase enable, are routed before the trunk through two channels.
+register and the phase enable, are routed before the trunk through two channels.
 
 Power grid
 ~~~~~~~~~~

@@ -62,9 +62,13 @@ A frame starts at a word flagged ``s_sof``. The pixel bus has no end-of-frame
 flag, so a frame is closed by the next word flagged ``s_sof``. Its last code
 bits are then sent as one word, padded with zeros and flagged ``m_last``. The
 first word of each frame is flagged ``m_first``, and a frame of 32 bits or
-fewer is one word with both flags set. A full word leaves only once a later
-bit of the same frame exists, so the last word of a frame waits for the next
-``s_sof``. After reset every input word is dropped until one with ``s_sof``.
+fewer is one word with both flags set. The words of a frame wait in the
+output buffer until its last word is written there, so nothing of a frame
+leaves before the next ``s_sof``. A chain that pauses between frames then
+holds no part of its open frame downstream. An open frame that alone fills
+the output memory leaves from then on without waiting, because the dmux keeps
+only a frame's first 256 words. After reset every input word is dropped until
+one with ``s_sof``.
 
 Structure and latency
 ---------------------
@@ -120,8 +124,9 @@ Verification
 and 1 and runs it against a behavioural model in the bench, which codes bit by
 bit and forms words by the rules above. The scenarios cover every ``cfg_k``,
 smooth, noisy and flat pixels, escapes, random stalls on both sides, a long
-output stall that fills both memories, frames of one word, and resets in mid
-frame. During each reset the bench offers a word and is ready for one, checks
+output stall that fills both memories, frames of one word, an open frame that
+fills the output memory, and resets in mid frame. A word of an open frame that
+leaves before the frame has 256 words is an error. During each reset the bench offers a word and is ready for one, checks
 that ``s_ready`` and ``m_valid`` stay low, and offers a word in the first
 cycle after release. The bench is built for this version and for the netlist
 drop, and its scenario ``stalled_output`` counts the one-word frames that the
