@@ -16,12 +16,12 @@ full:
 	$(MAKE) -C flow -j3 views VARIANT=full
 	$(MAKE) -j2 full-signoff-partitions full-first
 	$(MAKE) full-drop
-	$(MAKE) full-chip ARR=second BASE=base3 RERUN=rerun3 TRUNK_NAME=trunk4 CORES=3
+	$(MAKE) full-chip ARR=second BASE=base4 RERUN=rerun4 TRUNK_NAME=trunk5 CORES=3
 
 # The second chip's stock runs were made on 3 threads; on 5 the detailed
 # router crashed twice at its end on the same inputs (runs/chip-second.md).
 full-first:
-	$(MAKE) full-chip ARR=first BASE=base9 RERUN=rerun9 TRUNK_NAME=trunk18
+	$(MAKE) full-chip ARR=first BASE=base10 RERUN=rerun10 TRUNK_NAME=trunk19
 
 # TRUNK_NAME, not TRUNK: a command-line variable reaches every sub-make and
 # would override flow/trunk's own TRUNK
@@ -88,10 +88,10 @@ full-signoff-partitions:
 # checksums of both sides' starting databases and of the drop's views.
 ROOT := $(CURDIR)
 include flow/chip/views.mk
-DROP_BASE ?= base1
-DROP_RERUN ?= rerun1
-DROP_ECO ?= eco1
-DROP_TRUNK ?= trunk1
+DROP_BASE ?= base2
+DROP_RERUN ?= rerun2
+DROP_ECO ?= eco3
+DROP_TRUNK ?= trunk2
 DROP_RUNS := ARR=drop BASE=$(DROP_BASE) RERUN=$(DROP_RERUN)
 .PHONY: full-drop drop-partitions drop-place drop-base drop-signoff-base drop-replay drop-eco drop-build drop-survival
 full-drop:
