@@ -197,6 +197,27 @@ sees no transfer from it during reset, keeps its own state, and after release
 the next frame starts at a word flagged ``sof`` or ``first``. While a coder is
 in reset its dmux input is flushed.
 
+Reset-domain check
+~~~~~~~~~~~~~~~~~~
+
+A reset pin's assertion must reach no register of the other domain through
+logic. What one domain sees of the other's reset must come from registers
+that change only at clock edges. ``tests/rdc/run.sh`` checks this rule on the
+chip top of every design file (``designs/chip-*.json``), with that file's
+defines.
+
+A register belongs to the core domain when its clock traces back through
+buffers and inverters to ``clk_in``, and to the coder domain when it traces
+to the output of ``u_clkmux``. The partitions and the statistics memory are
+read as black boxes, and every input of one counts as a register of the
+domain of its ``clk``, since the partitions register every input at their
+boundary. The check follows each reset pin forward through logic, and on
+through the output of every register whose asynchronous reset it reaches. It
+fails when this cone reaches a register or black-box input of the other
+domain at any pin, and it cannot pass when a register's clock belongs to
+neither domain or the netlist holds a cell it does not model. Logic inside
+the partitions is not checked.
+
 Top-level structure
 ~~~~~~~~~~~~~~~~~~~
 

@@ -46,8 +46,8 @@ core by default): the engine's unit and integration tests, the smoke benches,
 the Tcl package's tests, the reduced chip end to end (partitions and views,
 placement, the stock baseline and its rerun, the trunk and one refinement
 round, measurement, guide checks, bars), the views' and constraints' checks,
-the flow's stamps, the runner's own rules, the survival comparison on the
-mini top and the planted faults. Each suite
+the chip top's reset-domain check, the flow's stamps, the runner's own rules,
+the survival comparison on the mini top and the planted faults. Each suite
 prints its outcome and time, and the run ends with `suites: N passed, N
 failed`. Suites in tests/known_misses.txt are reported as known misses
 (`SUITE:STEP,STEP` covers only those steps). CI calls `make test` through
@@ -123,6 +123,7 @@ run record named.
 | detailed router crash | the second chip's stock routing crashed at its end on 5 threads (signal 11 in `updateDbAccessPoints`); routed on 3 | an OpenROAD fault (runs/chip-second.md) |
 | repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engines | cause in OpenROAD not known (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session and checked by a round trip | OpenROAD's multi-mode scenes gave ideal launch clocks and later crashed (signal 6) |
+| chip top's reset-domain crossings | the reset-domain check (suite `rdc`) fails on every chip design file: `rst_core_n` reaches every coder's `s_valid` and `m_ready`, and `rst_coder_n` the core-domain registers of the coder-facing stages and `coder_held` | the reset synchronizers' outputs gate handshakes and stage enables of the other domain through logic (runs/rdc-check.md) |
 | LVS | signoff's lvs compares the GDS with the database | the kit has no LVS deck; `make lvs` of the flow fails as installed |
 | held nets | `phase_en` and `rst_coder_sync_n` carry no parasitics in signoff | special wires, which the extractor skips |
 | cell counts | tile 25,815, coder 8,484, dmux 8,079 against estimates of 18,000, 12,000 and 10,000 | estimates; nothing was padded or cut |
