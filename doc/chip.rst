@@ -249,6 +249,68 @@ The row at the bottom edge of the die is removed before taps are placed,
 because its VSS rail would lie half outside the die and reach no via. Pins on
 the top edge are placed on M3, since the channels' M5 straps run up to it.
 
+Verification
+------------
+
+``tb/chip/run.sh`` builds the bench ``chip_tb`` with Verilator for each
+arrangement it is given and runs every test below in ``func`` and ``half``
+with two seeds. It knows ``first``, ``second``, ``reduced``, ``chain``,
+``drop`` and ``fork`` (three tiles, four coders and one lane, in which chain 0
+feeds coders 0 and 3), and runs ``reduced``, ``chain`` and ``fork`` by
+default. The bench models every tile and coder from its settings and checks
+each frame at the output pins against the model, in order for each input,
+and the statistics log against the frames seen at the pins. The pins must be
+quiet in reset and in the first cycle after it. The coder manual's rule that
+a frame is closed only by the next ``sof`` means that the last frame sent to
+a chain never leaves, so each group of frames ends with a small black frame
+that closes the one before it and is not expected itself.
+
+============== ================================================================
+test           traffic
+============== ================================================================
+frames         three groups of 4 to 8 random frames, no stalls
+stalls         senders idle 40% and the output 60% of cycles, the output held
+               for the first 2,000 cycles
+core_reset     a core reset of 1 to 6 cycles in mid-traffic, with a frame and
+               a statistics read waiting at the pins through the release
+coder_reset    a coder reset of 1 to 6 cycles in mid-traffic
+core_reset_cut directed: a core reset of 3 cycles while every coder holds the
+               head of a frame, none of whose coded words has left it
+idle_chain     directed: chain 0 sends one frame and stops while every other
+               chain sends six
+============== ================================================================
+
+In ``core_reset`` and ``coder_reset`` the frames in flight at the reset may be
+lost or leave cut, until the first frame sent after it. The directed tests
+excuse nothing.
+
+``core_reset_cut`` sets every tile to pass its pixels unchanged (coefficient
+4 at 1, the others 0, shift 0) and every coder to ``cfg_k`` 0, so a black
+pixel codes to one bit. From the first cycle of ``pix_ready`` each chain is
+sent a black frame of 4 lines of 4 words, and 400 cycles after its last word
+``rst_core_n`` is held low for 3 cycles. The tiles of a chain of ``d`` tiles
+hold ``d`` lines, and the coder receives the other ``4 - d`` lines. Where
+these would code to more than 32 bits, in the second arrangement, the frame
+is 2 words wide. Two frames of 4 lines of 4 words of random pixels for each
+chain wait at the pins through the release. These frames alone must leave,
+and ``stat_count`` must count them and no other.
+
+``idle_chain`` sets the tiles to pass their pixels unchanged and ``cfg_k`` to
+2 to 7, at least 3 bits a pixel, so that coded words of the frame of chain 0
+leave its coders before the frame is closed. From the release chain 0 is sent
+one frame of 4 lines of 8 words, and from 300 cycles later every other chain
+is sent six frames of 4 lines of 4 words.
+The first five frames of every other chain must leave within 3,000 cycles of
+their first word, and nothing from chain 0. The bound follows from the
+partition manuals. In ``half`` a coder takes a pixel word at worst every four
+master cycles while its input memory holds words, so a chain's 96 words
+enter in 384 cycles. A pixel codes to at most 25 bits, so five frames of 16
+words of four lanes code to at most 250 words, which leave a coder at the
+same worst rate in 1,000 cycles. The dmux takes the 500 words of two chains
+at one a cycle in less time than that, and the tiles, stages and dmux add
+tens of cycles. The bound is about twice the sum. The test then closes every
+frame and checks that all of them leave.
+
 Netlist drop
 ------------
 

@@ -69,6 +69,7 @@ module chip_tb;
 
   int errors = 0;
   int cycle = 0;
+  int released = 0;
 
   function automatic void fail(string message);
     $display("ERROR %0d: %s", cycle, message);
@@ -213,13 +214,33 @@ module chip_tb;
   // of it leaves the chain and the dmux never waits on it.
   localparam int DEPTH = (TILES + CHAINS - 1) / CHAINS;
 
+  // The frame that a core reset cuts is black at cfg_k 0, one code bit a
+  // pixel. It is narrowed where the lines that pass the tiles before the next
+  // frame would code to more than 32 bits, so that no coded word of it leaves
+  // a coder before the reset.
+  localparam int CUT_LINES = 4;
+  localparam int CUT_WORDS = DEPTH >= CUT_LINES || (CUT_LINES - DEPTH) * LANES * 4 <= 32 ? 4
+                             : 32 / ((CUT_LINES - DEPTH) * LANES);
+
+  // closed frames of the busy chains leave within this many cycles of their first word
+  localparam int IDLE_BOUND = 3000;
+
+  function automatic void add_closing(int c);
+    add_frame(c, DEPTH + 1, DEPTH + 1, 1'b0, 1'b1);
+  endfunction
+
   function automatic void add_burst(int frames, int max_words, int max_lines);
     burst++;
     for (int c = 0; c < CHAINS; c++) begin
       for (int f = 0; f < frames; f++)
         add_frame(c, pick(1, max_words), pick(1, max_lines), 1'b1, 1'b0);
-      add_frame(c, DEPTH + 1, DEPTH + 1, 1'b0, 1'b1);
+      add_closing(c);
     end
+  endfunction
+
+  function automatic void clear_expected();
+    for (int j = 0; j < CODERS; j++)
+      expected[j].delete();
   endfunction
 
   function automatic void risk_burst();
@@ -237,6 +258,7 @@ module chip_tb;
   int          open_id;
   int          matched = 0;
   int          damaged = 0;
+  int          received [4];
 
   typedef struct {
     int id;
@@ -330,6 +352,7 @@ module chip_tb;
         foreach (receiving[open_id][i])
           fold ^= int'(receiving[open_id][i][31:16] ^ receiving[open_id][i][15:0]);
         frame_log.push_back('{open_id, receiving[open_id].size(), fold});
+        received[open_id]++;
         check_frame(open_id, receiving[open_id]);
         open_frame = 1'b0;
       end
@@ -434,6 +457,21 @@ module chip_tb;
     end
     for (int j = 0; j < CODERS; j++) begin
       rice_k[j] = pick(0, 7);
+      write_setting(64 + j, rice_k[j]);
+    end
+  endtask
+
+  task automatic configure_identity(int k_low, int k_high);
+    for (int t = 0; t < TILES; t++) begin
+      for (int i = 0; i < 9; i++) begin
+        coef[t][i] = i == 4 ? 1 : 0;
+        write_setting(16 * t + i, coef[t][i]);
+      end
+      shift[t] = 0;
+      write_setting(16 * t + 9, shift[t]);
+    end
+    for (int j = 0; j < CODERS; j++) begin
+      rice_k[j] = pick(k_low, k_high);
       write_setting(64 + j, rice_k[j]);
     end
   endtask
@@ -543,11 +581,26 @@ module chip_tb;
       void'($urandom(seed));
     mode_half = mode == "half";
 
+    // settings, and the first frames of the directed tests waiting at the pins
     repeat (4) @(posedge clk_in);
-    configure();
+    case (test)
+      "core_reset_cut": begin
+        configure_identity(0, 0);
+        // nothing of the frames that the core reset cuts may leave
+        for (int c = 0; c < CHAINS; c++)
+          add_frame(c, CUT_WORDS, CUT_LINES, 1'b0, 1'b1);
+        clear_expected();
+      end
+      "idle_chain": begin
+        configure_identity(2, 7);
+        add_frame(0, 8, 4, 1'b1, 1'b0);
+      end
+      default: configure();
+    endcase
     @(negedge clk_in);
     rst_core_n = 1'b1;
     rst_coder_n = 1'b1;
+    released = cycle;
     repeat (4) @(posedge clk_in);
 
     case (test)
@@ -590,6 +643,59 @@ module chip_tb;
         reset_coder(pick(1, 6));
         drain();
         add_burst(3, 4, 3);
+        drain();
+      end
+      "core_reset_cut": begin
+        wait_sent();
+        repeat (400) @(posedge clk_in);
+
+        // core reset alone, the next frames waiting at the pins through it
+        @(negedge clk_in);
+        rst_core_n = 1'b0;
+        for (int c = 0; c < CHAINS; c++) begin
+          repeat (2) add_frame(c, 4, 4, 1'b1, 1'b0);
+          add_closing(c);
+        end
+        repeat (3) @(posedge clk_in);
+        @(negedge clk_in);
+        rst_core_n = 1'b1;
+        drain();
+
+        if (frame_log.size() != 2 * CODERS)
+          fail($sformatf("%0d frames out after the core reset, expected %0d",
+                         frame_log.size(), 2 * CODERS));
+        if (int'(stat_count) != 2 * CODERS)
+          fail($sformatf("stat_count %0d after the core reset, expected %0d",
+                         stat_count, 2 * CODERS));
+      end
+      "idle_chain": begin
+        int busy_start;
+        int waiting;
+        do @(posedge clk_in); while (cycle < released + 300);
+        busy_start = cycle;
+        for (int c = 1; c < CHAINS; c++)
+          repeat (6) add_frame(c, 4, 4, 1'b1, 1'b0);
+
+        // the first five frames of every busy chain are closed and must leave
+        do begin
+          @(posedge clk_in);
+          waiting = 0;
+          for (int j = 0; j < CODERS; j++)
+            if (j % CHAINS != 0 && received[j] < 5)
+              waiting++;
+        end while (waiting != 0 && cycle < busy_start + IDLE_BOUND);
+        for (int j = 0; j < CODERS; j++)
+          if (j % CHAINS == 0 && received[j] != 0)
+            fail($sformatf("input %0d: %0d frames out from the idle chain", j, received[j]));
+          else if (j % CHAINS != 0 && received[j] != 5)
+            fail($sformatf("input %0d: %0d of 5 closed frames out within %0d cycles", j,
+                           received[j], IDLE_BOUND));
+        $display("idle_chain %s: closed frames out %0d cycles after the busy chains started",
+                 mode, cycle - busy_start);
+
+        // every frame left open is closed and leaves
+        for (int c = 0; c < CHAINS; c++)
+          add_closing(c);
         drain();
       end
       default: fail({"unknown test ", test});
