@@ -239,8 +239,10 @@ module chip_tb;
   endfunction
 
   function automatic void clear_expected();
-    for (int j = 0; j < CODERS; j++)
+    for (int j = 0; j < CODERS; j++) begin
       expected[j].delete();
+      places[j] = '{0};
+    end
   endfunction
 
   function automatic void risk_burst();
@@ -253,6 +255,9 @@ module chip_tb;
   endfunction
 
   // received frames
+  // A frame lost to a reset can look like a later one, so every place in the
+  // expected queue that the frames so far can have reached is kept.
+  int          places [4][$] = '{'{0}, '{0}, '{0}, '{0}};
   logic [33:0] receiving [4][$];
   bit          open_frame;
   int          open_id;
@@ -283,19 +288,28 @@ module chip_tb;
       fail($sformatf("frame from unused input %0d", id));
       return;
     end
-    foreach (expected[id][i]) begin
-      if (same(expected[id][i].words, got)) begin
-        found = i;
-        break;
+    begin
+      int reached[$];
+      foreach (places[id][p])
+        for (int i = places[id][p]; i < expected[id].size(); i++) begin
+          if (same(expected[id][i].words, got) && !(i + 1 inside {reached}))
+            reached.push_back(i + 1);
+          if (expected[id][i].required)
+            break;
+        end
+      if (reached.size() != 0) begin
+        int first = reached.min()[0];
+        for (int i = 0; i < first; i++)
+          if (expected[id][i].required)
+            lenient[id] = 1'b0;
+        repeat (first) void'(expected[id].pop_front());
+        places[id].delete();
+        foreach (reached[r])
+          places[id].push_back(reached[r] - first);
+        found = 0;
       end
-      if (expected[id][i].required)
-        break;
     end
     if (found >= 0) begin
-      repeat (found) void'(expected[id].pop_front());
-      if (expected[id][0].required)
-        lenient[id] = 1'b0;
-      void'(expected[id].pop_front());
       matched++;
     end else if (lenient[id]) begin
       damaged++;
@@ -559,6 +573,7 @@ module chip_tb;
 
   task automatic finish_checks();
     for (int j = 0; j < CODERS; j++) begin
+      repeat (places[j].max()[0]) void'(expected[j].pop_front());
       foreach (expected[j][i])
         if (expected[j][i].required)
           fail($sformatf("input %0d: required frame of burst %0d never arrived", j,
