@@ -247,7 +247,9 @@ module coder #(
   assign closing   = string_valid && string_sof && frame_open;
   assign emit_full = filled > FILL'(32);
   assign emit_last = closing && !emit_full;
-  assign emit      = (emit_full || emit_last) && out_level != 9'd256 && !out_read_wanted
+  // the output memory never holds more than 256 words, so its top count bit
+  // is its full flag, one gate shorter on the packer's path than a compare
+  assign emit      = (emit_full || emit_last) && !out_level[8] && !out_read_wanted
                      && (!emit_last || last_count < ($clog2(LASTS) + 1)'(LASTS));
 
   assign filled_after      = !emit ? filled : emit_last ? '0 : filled - FILL'(32);
@@ -330,7 +332,7 @@ module coder #(
   always_ff @(posedge clk)
     if (!reset_n)
       release_open <= 1'b0;
-    else if (out_level == 9'd256 && !last_valid)
+    else if (out_level[8] && !last_valid)
       release_open <= 1'b1;
     else if (word_pop && word_last)
       release_open <= 1'b0;
