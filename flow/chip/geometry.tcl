@@ -112,7 +112,9 @@ lassign [dict get $size fakeram7_256x32] ram_w ram_h
 set channel_x0 [expr {[dict get $left 1] + [dict get $widths 1]}]
 set channel_x1 [dict get $left 2]
 set ram_x [snap [expr {$channel_x0 + ($channel - $ram_w) / 2.0}] 0.108]
-set ram_y [snap [expr {$bottom(1) + ([dict get $heights 1] - $ram_h) / 2.0}] 0.27]
+# Its y is a row boundary. At an odd half row its halo's top edge fell 0.01 um
+# under a rail and the grid could not repair the rail channel above it.
+set ram_y [snap [expr {$bottom(1) + ([dict get $heights 1] - $ram_h) / 2.0}] 0.54]
 lappend placements [list u_stats fakeram7_256x32 $ram_x $ram_y N]
 
 # clock logic and the ends of the held nets
