@@ -150,18 +150,18 @@ coder-drop,setup_slack_ns,9.8e-05
 coder-drop,synth_cells,10924
 coder-drop,timed_endpoints,1436
 coder-drop,wire_length_um,41111.4
-coder-full,cell_area_um2,1133.04
-coder-full,core_area_um2,2746.49
-coder-full,die_area_um2,2969.49
+coder-full,cell_area_um2,1117.62
+coder-full,core_area_um2,2726.71
+coder-full,die_area_um2,2956.53
 coder-full,excepted_endpoints,0
 coder-full,exceptions,0
-coder-full,hold_slack_ns,0.019134
+coder-full,hold_slack_ns,0.016443
 coder-full,period_ns,0.75
-coder-full,power_mw,11.7308
-coder-full,setup_slack_ns,0.005428
-coder-full,synth_cells,8482
-coder-full,timed_endpoints,1046
-coder-full,wire_length_um,32638.6
+coder-full,power_mw,11.7405
+coder-full,setup_slack_ns,0.012294
+coder-full,synth_cells,8331
+coder-full,timed_endpoints,1047
+coder-full,wire_length_um,31992.2
 dmux-drop,cell_area_um2,1639.58
 dmux-drop,core_area_um2,2863.29
 dmux-drop,die_area_um2,3088.61
