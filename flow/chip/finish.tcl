@@ -111,12 +111,25 @@ foreach corner {slow fast} {
     >@ stdout 2>@ stderr
 }
 
+# The detailed router can crash (signal 11) as it writes the pin access points
+# back, an OpenROAD fault that follows the thread count on the same inputs,
+# so a session that crashes is run again on one thread fewer.
+proc routing_session {script} {
+  set threads [ord::thread_count]
+  while {[catch {exec openroad -exit -no_init -threads $threads [require CHIP_FLOW]/$script \
+      >@ stdout 2>@ stderr} message options]} {
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDKILLED" || $threads <= 2} {
+      return -options $options $message
+    }
+    incr threads -1
+    puts "finish: $script stopped ($message), again on $threads threads"
+  }
+}
+
 # routing in a session of its own, as the stock flow runs its stages
-exec openroad -exit -no_init -threads [ord::thread_count] [require CHIP_FLOW]/route.tcl \
-  >@ stdout 2>@ stderr
+routing_session route.tcl
 
 # Hold on extracted parasitics follows in a session of its own, started from
 # here so that the routing session has ended and given back its memory (it
 # held 11 GB while the hold step loaded 12 GB beside it).
-exec openroad -exit -no_init -threads [ord::thread_count] [require CHIP_FLOW]/eco_hold.tcl \
-  >@ stdout 2>@ stderr
+routing_session eco_hold.tcl

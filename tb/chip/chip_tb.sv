@@ -661,6 +661,25 @@ module chip_tb;
         add_burst(3, 4, 3);
         drain();
       end
+      // an output stall long enough to fill the coders' output memories
+      "backlog": begin
+        add_burst(10, 8, 5);
+        stall_until = cycle + 8000;
+        drain();
+        add_burst(3, 4, 3);
+        drain();
+      end
+      // a coder reset in an output stall, with short frames, so that the
+      // dmux's staging holds whole frames ahead of a partial one at the flush
+      "backlog_reset": begin
+        add_burst(30, 2, 2);
+        stall_until = cycle + 6000;
+        repeat (pick(2000, 4000)) @(posedge clk_in);
+        reset_coder(pick(1, 6));
+        drain();
+        add_burst(3, 4, 3);
+        drain();
+      end
       "core_reset_cut": begin
         wait_sent();
         repeat (400) @(posedge clk_in);

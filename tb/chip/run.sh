@@ -51,7 +51,7 @@ for arrangement in "${@:-reduced chain fork}"; do
       failed=$((failed + 1))
       continue
     fi
-    for test in frames stalls core_reset coder_reset core_reset_cut idle_chain; do
+    for test in frames stalls core_reset coder_reset core_reset_cut idle_chain backlog backlog_reset; do
       for mode in func half; do
         for seed in $seeds; do
           log=$dir/$test-$mode-$seed.log

@@ -104,9 +104,11 @@ routed() {
   forget "${names[@]}"
   rm -f "$build/bars.txt"
 
-  { step baseline make -C "$root/flow/chip" baseline ARR=reduced RUN=base CORES="$each" &&
+  # The stock runs route on 3 threads, because on 4 and 5 the detailed router
+  # crashed at its end on this chip (runs/chip-reduced.md).
+  { step baseline make -C "$root/flow/chip" baseline ARR=reduced RUN=base CORES=3 &&
       await bundle && step measure-base make -C "$root/flow/trunk" measure-base ARR=reduced BASE=base; } &
-  { step baseline-rerun make -C "$root/flow/chip" baseline ARR=reduced RUN=base2 CORES="$each" &&
+  { step baseline-rerun make -C "$root/flow/chip" baseline ARR=reduced RUN=base2 CORES=3 &&
       await bundle && step measure-rerun make -C "$root/flow/trunk" measure-base ARR=reduced BASE=base2; } &
 
   # a guide miss leaves the run measured and refined
