@@ -27,6 +27,20 @@ chip-drop-eco1,setup_slack_ns,0.00431
 chip-drop-eco1,synth_cells,6837
 chip-drop-eco1,timed_endpoints,4917
 chip-drop-eco1,wire_length_um,78979.1
+chip-first-base10,cell_area_um2,1377.21
+chip-first-base10,core_area_um2,82429.3
+chip-first-base10,die_area_um2,82429.3
+chip-first-base10,excepted_endpoints,88
+chip-first-base10,exceptions,8
+chip-first-base10,hold_slack_ns,-0.052493
+chip-first-base10,max_delays_ns,0.75
+chip-first-base10,multicycles,3
+chip-first-base10,period_ns,0.75
+chip-first-base10,power_mw,107.956
+chip-first-base10,setup_slack_ns,-0.327102
+chip-first-base10,synth_cells,7804
+chip-first-base10,timed_endpoints,4967
+chip-first-base10,wire_length_um,78958.9
 chip-first-base9,cell_area_um2,1307.05
 chip-first-base9,core_area_um2,82429.3
 chip-first-base9,die_area_um2,82429.3
@@ -83,6 +97,20 @@ chip-first-trunk18,setup_slack_ns,0.00428
 chip-first-trunk18,synth_cells,6837
 chip-first-trunk18,timed_endpoints,4917
 chip-first-trunk18,wire_length_um,78815
+chip-first-trunk19,cell_area_um2,1260.11
+chip-first-trunk19,core_area_um2,82429.3
+chip-first-trunk19,die_area_um2,82429.3
+chip-first-trunk19,excepted_endpoints,88
+chip-first-trunk19,exceptions,8
+chip-first-trunk19,hold_slack_ns,0.010127
+chip-first-trunk19,max_delays_ns,0.75
+chip-first-trunk19,multicycles,3
+chip-first-trunk19,period_ns,0.75
+chip-first-trunk19,power_mw,106.37
+chip-first-trunk19,setup_slack_ns,-0.009282
+chip-first-trunk19,synth_cells,7804
+chip-first-trunk19,timed_endpoints,4967
+chip-first-trunk19,wire_length_um,77839.4
 chip-second-base3,cell_area_um2,1555.64
 chip-second-base3,core_area_um2,83250.2
 chip-second-base3,die_area_um2,83250.2

@@ -71,27 +71,40 @@ content of their inputs changes.
 ## Status
 
 Figures name their run; the run records in runs/ give the commands and
-commits. The full-size figures below come from a rebuild of main with an
-empty build folder on 2026-12-24 (partitions, views and the first chip at
-a37f912, the netlist drop and `trunk18` at 48335f3, the second chip's
-`base3`, `rerun3` and `trunk4`, the drop's `trunk1` and the checks of
-`trunk18` at 314fac3, the drop's `eco2` at be67827), unless the row names
-another run. The first chip's `base9`, `rerun9` and `trunk15` came out byte
-for byte as in release 1.3 (`6_final.odb` md5 2086044f and 27a1f42b, change
-list 5953b6ae), so its bars and checks are those of runs/release-1.3.md.
+commits.
+
+The test chip's RTL was mended at 64b1039 and 0a3ebdf (runs/chip-reset-mends.md).
+A coder now sends a frame only once it is closed, so a chain that pauses
+between frames no longer stops the others. A core reset drops the frames that
+a coder holds, so the frame it cut never leaves the chip. Neither reset pin
+reaches the other domain through logic. Rows marked *mended layout* come from
+a rebuild with an empty build folder on 2026-12-25, from the RTL and flow of
+395119a (later commits change documents and records only): the partitions,
+their views and whole signoff, and the first chip's placement, `base10`,
+`rerun10`, `trunk19` and their checks (runs/chip-first-mended.md). Rows
+marked *previous layout* come from the RTL of 28ac02b, rebuilt on 2026-12-24
+(partitions, views and the first chip at a37f912, the netlist drop and
+`trunk18` at 48335f3, the second chip's `base3`, `rerun3` and `trunk4`, the
+drop's `trunk1` and the checks of `trunk18` at 314fac3, the drop's `eco2` at
+be67827). The netlist drop and the second chip have not been laid out again
+from the mended RTL. `make full` names their next runs `base2`, `rerun2`,
+`eco3` and `trunk2` (drop) and `base4`, `rerun4` and `trunk5` (second chip).
+No ECO or metal patch of the previous layout stands outside the flow, so
+none is kept aside.
 
 | part | state | figures (run) |
 |---|---|---|
-| partitions | tile, coder and dmux at 750 ps, both corners, 65% utilization, routing and grid to M5; whole signoff PASS, 26 checks each, in the rebuild | tile 25,815 cells, coder 8,484, dmux 8,079 (runs/tile.md, runs/coder.md, runs/dmux.md) |
+| partitions (mended layout) | tile, coder and dmux at 750 ps, both corners, 65% utilization, routing and grid to M5; whole signoff PASS, 26 checks each, static drop 0.30%, 0.31% and 0.99% against the partitions' share of 1% | tile 25,815 cells, coder 8,331, dmux 8,079; tile and dmux figures as before the mend (runs/chip-first-mended.md, runs/tile.md, runs/coder.md, runs/dmux.md) |
 | partition views | abstract, Liberty per corner in a session of its own with clock-tree-path arcs, latency tables | runs/views.md |
-| first chip, `trunk15` (release 1.3's engine, rebuilt) | 27 of 29 bars against `base9` with `rerun9` byte-identical; skew 13.7 ps at most; trunk capacitance 249.3 fF, 28.1% below the stock tree's 346.9 fF; cross-check against flat timing PASS (spread 2.17 ps against 2.25 ps); guide check failed (17 nets); whole signoff OPEN with nothing failed | rebuild at a37f912, runs/release-1.3.md, |
-| first chip, `trunk18` (main's engine, what `make full-first` builds) | 28 of 29 bars against `base9` / `rerun9`: setup WNS at func SS missed (+4.3 against +7.3 ps), hold WNS at FF met (+8.5 against +8.2 ps); skew 14.9 ps at most; trunk capacitance 266.7 fF, 23.1% below stock; engine 84 s; cross-check against flat timing PASS (spread 2.23 ps against 2.25 ps); whole signoff OPEN, 22 passed, nothing failed; guide check failed (15 nets) | runs/engine-main.md (main at 48335f3, checks at 314fac3), doc/chip-first-trunk.png |
-| netlist drop of the first chip | dmux (pop stage, 16-word output queue, clock port 33.1 um along its edge) and coder (deeper head and tag queues) hardened again at the first footprint, each PASS in its own whole signoff; late mean latency at SS +12.9 ps (dmux) and +15.0 ps (coder); frozen placement checked equal (14,508 instances, 0 differences) | runs/drop.md, runs/drop-flow.md |
-| netlist drop, `eco2` (eco of a46cc36, replaying `trunk18`) | eco in 58 s held the release's measured common arrival and moved the targets +0.1 / +2.3 ps at SS / FF, touching no unchanged trunk branch; 25 of 29 bars against the drop's own `base1` / `rerun1` (byte-identical): setup WNS at FF in both modes (+147.3 against +149.0 ps), hold WNS at func FF (+8.1 against +8.7) and at func SS (+10.9 against +30.0) missed; skew 12.0 ps at most; trunk capacitance 273.7 fF, 24.7% below the stock tree's 363.5 fF; survival FAIL on four register-tree nodes that eco moved with the targets; cross-check FAIL (spread 3.19 ps); guide check failed (12 nets) | runs/drop.md, runs/engine-eco-targets.md |
-| netlist drop, `eco1` (eco of 48335f3, replaying `trunk15`; doc/chip-drop-trunk.png) | 28 of 29 bars: hold WNS at func FF missed (+6.6 against +8.7 ps); skew 22.2 ps at most; trunk capacitance 262.0 fF, 27.9% below stock; eco moved the common targets 34.5 / 23.1 ps; survival PASS (1,880 unchanged nodes, 2 changed, both justified by the moved targets); whole signoff FAIL on mutants alone; cross-check FAIL (spread 3.77 ps) | runs/drop.md |
-| netlist drop, `trunk1` (full build on the dropped chip) | 27 of 29 bars: hold WNS at func FF (+5.4 against +8.7 ps) and func SS (+25.9 against +30.0) missed; skew 18.5 ps at most; trunk capacitance 250.4 fF, 31.1% below stock; cross-check FAIL (spread 3.87 ps) | runs/drop.md |
-| second chip, `trunk4` (main's engine, what `make full` builds) | stock `base3` and `rerun3` rebuilt byte-identical; 27 of 29 bars: setup WNS at FF missed in both modes (+118.8 against +126.3 ps; `trunk3` +111.0), setup at func SS -8.9 against the stock -26.7 ps; skew 12.7 ps at most; trunk capacitance 261.9 fF, 23.3% below the stock tree's 341.6 fF; cross-check against flat timing PASS (spread 2.12 ps); whole signoff OPEN, 23 passed, nothing failed (stock `base3` FAIL on slack and port skew); guide check failed (14 lines, `clk_in` among them) | runs/chip-second.md (main at 314fac3), doc/chip-second-trunk.png |
-| engine run time | build on one thread: first chip 84 s, second chip 145 s with main's engine at 48335f3, on a machine loaded 11 to 15 on 15 cores (ten-minute limit met); the change that timed only the nets a trial moves took the second chip from 900 s to 192 s with the same outputs; refine 26 s, eco 58 s on the drop (`eco2`, 76 s alone in runs/engine-eco-targets.md); the second chip's build took 506.9 s inside `make full-trunk` beside two routed runs, two signoffs and a CI rehearsal | runs/engine-runtime.md, runs/engine-eco.md |
+| first chip, `trunk19` (mended layout, what `make full-first` builds) | 29 of 29 bars against `base10` with `rerun10` byte-identical; skew 12.5 ps at most; trunk capacitance 243.0 fF, 28.6% below the stock tree's 340.3 fF; engine 85.3 s; setup WNS at func SS -9.2 ps (stock -81.9 ps); cross-check against flat timing FAIL (spread 2.33 ps against 2.25 ps); guide check failed (11 lines); whole signoff FAIL, 20 passed, failed slack (setup -9.2 ps at SS) and mutants (24 of 30 caught), drc, routing, LVS, parasitics and exceptions open on their pending rows, clocks passed; stock `base10` FAIL on slack, clocks (port skew 51.5 ps) and mutants | runs/chip-first-mended.md, doc/chip-first-trunk.png |
+| first chip, `trunk15` (previous layout, release 1.3's engine, rebuilt) | 27 of 29 bars against `base9` with `rerun9` byte-identical; skew 13.7 ps at most; trunk capacitance 249.3 fF, 28.1% below the stock tree's 346.9 fF; cross-check against flat timing PASS (spread 2.17 ps against 2.25 ps); guide check failed (17 nets); whole signoff OPEN with nothing failed | rebuild at a37f912, runs/release-1.3.md, |
+| first chip, `trunk18` (previous layout, main's engine) | 28 of 29 bars against `base9` / `rerun9`: setup WNS at func SS missed (+4.3 against +7.3 ps), hold WNS at FF met (+8.5 against +8.2 ps); skew 14.9 ps at most; trunk capacitance 266.7 fF, 23.1% below stock; engine 84 s; cross-check against flat timing PASS (spread 2.23 ps against 2.25 ps); whole signoff OPEN, 22 passed, nothing failed; guide check failed (15 nets) | runs/engine-main.md (main at 48335f3, checks at 314fac3) |
+| netlist drop of the first chip (previous layout) | dmux (pop stage, 16-word output queue, clock port 33.1 um along its edge) and coder (deeper head and tag queues) hardened again at the first footprint, each PASS in its own whole signoff; late mean latency at SS +12.9 ps (dmux) and +15.0 ps (coder); frozen placement checked equal (14,508 instances, 0 differences) | runs/drop.md, runs/drop-flow.md |
+| netlist drop, `eco2` (previous layout, eco of a46cc36, replaying `trunk18`) | eco in 58 s held the release's measured common arrival and moved the targets +0.1 / +2.3 ps at SS / FF, touching no unchanged trunk branch; 25 of 29 bars against the drop's own `base1` / `rerun1` (byte-identical): setup WNS at FF in both modes (+147.3 against +149.0 ps), hold WNS at func FF (+8.1 against +8.7) and at func SS (+10.9 against +30.0) missed; skew 12.0 ps at most; trunk capacitance 273.7 fF, 24.7% below the stock tree's 363.5 fF; survival FAIL on four register-tree nodes that eco moved with the targets; cross-check FAIL (spread 3.19 ps); guide check failed (12 nets) | runs/drop.md, runs/engine-eco-targets.md |
+| netlist drop, `eco1` (previous layout, eco of 48335f3, replaying `trunk15`; doc/chip-drop-trunk.png) | 28 of 29 bars: hold WNS at func FF missed (+6.6 against +8.7 ps); skew 22.2 ps at most; trunk capacitance 262.0 fF, 27.9% below stock; eco moved the common targets 34.5 / 23.1 ps; survival PASS (1,880 unchanged nodes, 2 changed, both justified by the moved targets); whole signoff FAIL on mutants alone; cross-check FAIL (spread 3.77 ps) | runs/drop.md |
+| netlist drop, `trunk1` (previous layout, full build on the dropped chip) | 27 of 29 bars: hold WNS at func FF (+5.4 against +8.7 ps) and func SS (+25.9 against +30.0) missed; skew 18.5 ps at most; trunk capacitance 250.4 fF, 31.1% below stock; cross-check FAIL (spread 3.87 ps) | runs/drop.md |
+| second chip, `trunk4` (previous layout, main's engine) | stock `base3` and `rerun3` rebuilt byte-identical; 27 of 29 bars: setup WNS at FF missed in both modes (+118.8 against +126.3 ps; `trunk3` +111.0), setup at func SS -8.9 against the stock -26.7 ps; skew 12.7 ps at most; trunk capacitance 261.9 fF, 23.3% below the stock tree's 341.6 fF; cross-check against flat timing PASS (spread 2.12 ps); whole signoff OPEN, 23 passed, nothing failed (stock `base3` FAIL on slack and port skew); guide check failed (14 lines, `clk_in` among them) | runs/chip-second.md (main at 314fac3), doc/chip-second-trunk.png |
+| engine run time | build on one thread: first chip 85.3 s on the mended layout (`trunk19`, beside two signoffs and a CI rehearsal) and 84 s before, second chip 145 s with main's engine at 48335f3, on a machine loaded 11 to 15 on 15 cores (ten-minute limit met); the change that timed only the nets a trial moves took the second chip from 900 s to 192 s with the same outputs; refine 26 s, eco 58 s on the drop (`eco2`, 76 s alone in runs/engine-eco-targets.md); the second chip's build took 506.9 s inside `make full-trunk` beside two routed runs, two signoffs and a CI rehearsal | runs/engine-runtime.md, runs/engine-eco.md |
 | reduced chip (CI) | two tiles (both FN), two coders and the dmux on 183.4 x 145.8 um: stock baseline and rerun (byte-identical), trunk, one refinement round, measurement, guide checks; 28 of 29 bars in the clean-clone rehearsal at f47091b (hold WNS at func FF +13.8 against +14.2 ps; +13.3 at 245e4c5 and ad69ffe), guide checks failed (9 nets each), 14 suites passed | runs/chip-reduced.md, runs/ci-time.md |
 | engine tests | 198 pass, 16 listed as known misses (`cargo test --release` at a46cc36) | `#[ignore]` reasons |
 | survival comparison | `make -C flow/trunk survival` on the mini top: a delta that keeps the unchanged branches passes, one that touches one fails | runs/survival-mini.md |
@@ -104,27 +117,33 @@ run record named.
 
 | item | state | reason (record) |
 |---|---|---|
-| first chip: setup at func SS | `trunk18` misses setup WNS at func SS (+4.3 against the stock +7.3 ps) and meets the other 28 bars; `trunk15` missed it at +3.6 ps and hold WNS at FF (+7.8 against +8.2 ps); best run `trunk12x-r1` (engine of f9aefdf) met 29 of 29; four attempts at the register side missed | both paths are the top's own register paths: the trunk's registers stand at the partitions' latency, 77.8 ps later than the stock tree's, so the derate's split costs the input path about 7.8 ps, and the statistics memory is clocked 13.6 ps after its register at FF (runs/chip-first-offset.md) |
-| guide checks | failed on `trunk18` (15 nets), `trunk15` (17), `eco1` (13), `trunk1` (13), `trunk4` (14 lines, the root net `clk_in` among them) and the reduced chip (9) | the router takes the other trunk layer of the same direction or short M3 pieces on some runs (`clk_in` on `trunk4` runs 57.0 of its 113 um rise on M5 in place of the guided M7); taking the track between VDD and VSS straps out of the engine's grid cut the misses to 9 but broke the register offset, so it was not merged (runs/engine-guides.md, runs/chip-second.md) |
+| first chip: setup at func SS | `trunk19` (mended layout) meets the bar (-9.2 ps against the stock -81.9 ps), but setup at SS is negative, so its whole signoff fails slack; on the previous layout `trunk18` missed the bar at +4.3 against +7.3 ps and `trunk15` at +3.6 ps; best run `trunk12x-r1` (engine of f9aefdf) met 29 of 29 with positive slack; four attempts at the register side missed | the path is the top's own input path from `out_ready` to the statistics logger (`log_entry`): its budget counts half a period from the registers' mean late arrival, the capturing flop's early, derated arrival stands 78 ps before it, and hold repair for the port's zero minimum delay put two buffers (71 ps) on it (runs/chip-first-mended.md, runs/chip-first-offset.md) |
+| guide checks | failed on `trunk19` (11 lines, ten nets off their guides and one 14.9% short), `trunk18` (15 nets), `trunk15` (17), `eco1` (13), `trunk1` (13), `trunk4` (14 lines, the root net `clk_in` among them) and the reduced chip (9) | the router takes the other trunk layer of the same direction or short M3 pieces on some runs (`clk_in` on `trunk4` runs 57.0 of its 113 um rise on M5 in place of the guided M7); taking the track between VDD and VSS straps out of the engine's grid cut the misses to 9 but broke the register offset, so it was not merged (runs/engine-guides.md, runs/chip-second.md) |
 | second chip | `trunk4` misses setup WNS at FF in both modes (+118.8 against +126.3 ps; `trunk3` +111.0); measured register window -35.6 / +39.4 ps at func SS, over signoff's 30 ps; two engines' trunks missed it | the trunk's registers stand at the partitions' latency, and 44.7 / 36.1 ps later than the engine's model at SS / FF; the model lacked the pin access and via stacks of every clock net, which a measured change re-times to +24.1 / +16.4 ps there and about 2 ps on the first chip, not yet in main's engine because it changes every trunk and none of its builds was routed; the rest is coupling between the engine's own parent and child nets (runs/engine-register-model.md, runs/chip-second.md) |
 | netlist drop: eco's bars | `eco2` meets 25 of 29: setup WNS at FF in both modes (+147.3 against +149.0 ps) and hold WNS at func FF (+8.1 against +8.7) and func SS (+10.9 against +30.0); `eco1` met 28 with targets moved 34.5 / 23.1 ps; two target rules tried | eco now holds the ports on target, and the registers follow the model's offset of +15.2 / -22.0 ps at SS / FF, which is what the stock tree's registers (523.9 / 308.1 ps) beat on those paths; the model's register error is the open T2 (runs/drop.md, runs/engine-register-model.md) |
 | netlist drop: survival of `eco2` | FAIL: 4 of 1,882 unchanged nodes changed unjustified, all register-tree nodes that eco moved with the targets | the comparison recomputes ports only and cannot justify a register-tree change (design review D7 against the survival rule) (runs/drop.md) |
 | netlist drop: eco's open review rows | D3 (measured terms) and D7 (registers follow the targets, offset check able to fail) are met by engine tests (runs/engine-eco-targets.md); D8 (a moved stage beside a register leaf) is open; the tree file does not list the nodes eco changed, so a refinement round after eco cannot be limited to them | in doc/design_review.rst with the test each needs |
 | netlist drop: the port move | the dmux's clock port moved 33.1 um along its 50.9 um edge; the last private stage is re-placed only because eco always moves a moved port's stage, since no place on that edge is beyond the stage's reach (271 um) | the plan asks for a move that forces the stage; that cannot be met on this footprint (runs/drop.md) |
 | netlist drop: early view | the dmux's early-view rise at SS is 8.8 to 11.0 ps over its table (9.9 ps at its port slew), under the 10 ps that the drop asks for; the late view rises 12.9 ps | the new pop stage and deeper queue move the late register arrivals more than the early ones (runs/drop.md) |
+| mended RTL not laid out on the drop and the second chip | the netlist drop and the second chip's rows give the previous layout's figures (RTL of 28ac02b); the drop's coder carries the same mend in its RTL | time; `make full-drop` and `make full-chip ARR=second ...` rebuild them under the run names that `make full` gives |
 | netlist drop: not run | a refinement round after eco (neither eco run measured skew over 0.9 B), the whole signoff of `trunk1` and `eco2`, and `make full-drop` with its checks from a clean checkout | time |
 | netlist drop: whole signoff | `eco1` FAIL on mutants alone (24 of 30 caught, 85% needed), drc, routing, LVS, parasitics and exceptions open on the first chip's items; `base1` FAIL on mutants and slack (the stock tree's half mode as on `base9`, and func SS setup -12.5 ps) | three survivors in rtl/dmux/dmux_input.sv that the first chip's run proved equivalent go untried, because the drop's netlist for that proof (40.38 MB) is over signoff's 40 MB limit (runs/drop.md) |
+| first chip: cross-check | `trunk19` (mended layout) FAIL, spread of port differences 2.33 ps against 2.25 ps at SS in the early view (largest -4.84 ps at `u_dmux/clk`); flat skew 11.56 ps, inside the bound; flat timing shows hold -0.75 ps at func SS where the views give +10.78 ps | the latency tables and the partitions' views against flat timing, as on the drop; `trunk18` passed at 2.23 ps (runs/chip-first-mended.md) |
 | netlist drop: cross-check | fails on `eco1` (spread 3.77 ps) and `trunk1` (3.87 ps) against 2.25 ps; flat skew inside the bound on both | the dmux's moved port lengthens its internal port net, whose slew the latency table (ideal ramp at the port) degrades 9.5 ps more than flat timing does, so the table puts `u_dmux` about 3.5 ps late at SS (runs/drop.md) |
-| whole signoff | `trunk18` and `trunk4` OPEN, nothing failed, with drc, routing, LVS, parasitics, exceptions or slack on their pending rows; `trunk15` as in release 1.3; stock `base9` fails slack in half mode and `base3` slack and port skew; the drop's rows are listed above | held nets carry no parasitics in signoff, the half.sdc path match and the partitions' L taps are `tool:` rows in signoff/pending; LVS from LEF views (runs/engine-main.md, runs/chip-second.md) |
+| whole signoff | `trunk19` (mended layout) FAIL on slack (above) and mutants (below), nothing else failed; stock `base10` FAIL on slack, clocks and mutants; on the previous layout `trunk18` and `trunk4` OPEN, nothing failed, with drc, routing, LVS, parasitics, exceptions or slack on their pending rows; `trunk15` as in release 1.3; stock `base9` fails slack in half mode and `base3` slack and port skew; the drop's rows are listed above | held nets carry no parasitics in signoff, the half.sdc path match and the partitions' L taps are `tool:` rows in signoff/pending; LVS from LEF views (runs/engine-main.md, runs/chip-second.md) |
+| signoff's mutants on the mended RTL | 24 of 30 caught (80%, 85% needed) on `base10` and `trunk19`, control logic 16 of 20; with the chip bench's `backlog` test added after those runs, 25 of 30 are expected, not yet rerun | the new RTL drew new mutants; three survivors sit in the dmux's unused inputs 2 and 3, whose equivalence proof signoff skips on this RTL as too large; the top bit of a coder's frame count is never reached; the dmux's flush end pointer is not caught because the bench excuses every frame of a burst that a coder reset meets (runs/chip-first-mended.md) |
 | CI time | 2,630 s in CI at 314fac3, 2,222 s in a clean-clone rehearsal of the two-tile reduced chip at 245e4c5 and 3,325 s at f47091b on a machine shared with full-size routes and signoffs, against about twenty minutes | the stock tree's rules double the spacing on Pad too, which widens the detailed router's windows 2.25 times and doubles the stock routes; setting the rules above M7 back to the layers' own halved them with DRC at 0 and the trunk byte-identical, but it puts every full-size stock run out of date and needs the thread split between the chains changed, so it waits for the next release run (runs/ci-route.md); the post-route hold step routes the whole die again, and the partitions take 732 s from a clean clone (runs/ci-time.md) |
 | reduced chip bars | 28 of 29 in the clean-clone rehearsal at f47091b: hold WNS at func FF +13.8 against +14.2 ps (+13.3 at 245e4c5 and ad69ffe, before eco's fit on cut rows changed the refinement round) | the same register-window paths as on the first chip (runs/chip-reduced.md, runs/ci-time.md) |
 | engine tests listed as known misses | 16, among them five proofs of unreachable ports that the engine's own model now reaches (their offsets are too small), eco on a tile with no reserve (R8), a rise smaller than the reserve on edges too short for a hairpin, the lone register cluster late at SS, the one-retry case (9.15 ps against 9.00 ps at best) | each `#[ignore]` gives its figure |
 | measured register window | -21.9 / +19.4 ps at func SS and -15.1 / +25.0 ps at func FF on `trunk15`, 2.5 ps over the 22.5 ps the engine builds; -35.6 / +39.4 ps on the second chip's `trunk4` | the model's mean error is the missing pin access (design review T2, runs/engine-register-model.md); its per-register spread comes from coupling on single register-tree nets and stays over the 7.5 ps allowance after that change |
 | partition views against flat timing | hold through partition outputs up to 4.6 ps optimistic at SS and 2.2 ps at FF | what write_timing_model's arcs leave out (runs/views.md) |
-| detailed router crash | the second chip's stock routing crashed at its end on 5 threads (signal 11 in `updateDbAccessPoints`); routed on 3 | an OpenROAD fault (runs/chip-second.md) |
+| detailed router crash | the router crashes at the end of detailed routing (signal 11 in `updateDbAccessPoints`) on some thread counts with the same inputs: the second chip's stock routes on 5 threads, and on the mended RTL the reduced chip's stock routes on 4 and 5; both are routed on 3, and the post-placement flow runs a crashed routing session again on one thread fewer | an OpenROAD fault that follows the thread count (runs/chip-second.md, runs/chip-reduced.md) |
 | repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engines | cause in OpenROAD not known (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session and checked by a round trip | OpenROAD's multi-mode scenes gave ideal launch clocks and later crashed (signal 6) |
-| static drop shares | the top's limit is 4% and each partition's 1% of the 5% that signoff allows; no whole signoff of a partition or a chip has judged them yet, and the coder's and the dmux's own drops are not recorded | the drops of the levels add, and signoff judges each level alone; the top's and the tile's figures on record fit (doc/chip.rst, runs/chip-first-grid.md, runs/tile.md) |
+| static drop shares | the top's limit is 4% and each partition's 1% of the 5% that signoff allows; the partitions' whole signoffs on the mended layout passed at 0.30% (tile), 0.31% (coder) and 0.99% (dmux); the top's share is judged in the chip's whole signoff (the top measured 2.68% on `base10`) | the drops of the levels add, and signoff judges each level alone; the dmux stands 0.01 points under its share (runs/chip-first-mended.md, doc/chip.rst) |
+| coder bench `stalled_output` | counts 15 and 27 one-word frames at `LANES=4` with seed 1, against fixed figures; other seeds give 14 to 16 | the count depends on the random pixels (runs/chip-reset-mends.md) |
+| frames cut by a coder reset | covered only by the random `coder_reset` test of the chip bench, which keeps every frame at risk of the reset optional; no directed test | not written (runs/chip-reset-mends.md) |
+| reset crossings in simulation | the benches run in Verilator, two-state, so they show the protocol at a reset but no metastability; the reset-domain check reads the partitions as black boxes | structural check of the top only (runs/rdc-check.md) |
 | LVS | signoff's lvs compares the GDS with the database | the kit has no LVS deck; `make lvs` of the flow fails as installed |
 | held nets | `phase_en` and `rst_coder_sync_n` carry no parasitics in signoff | special wires, which the extractor skips |
 | cell counts | tile 25,815, coder 8,484, dmux 8,079 against estimates of 18,000, 12,000 and 10,000 | estimates; nothing was padded or cut |
