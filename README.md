@@ -105,7 +105,7 @@ none is kept aside.
 | netlist drop, `trunk1` (previous layout, full build on the dropped chip) | 27 of 29 bars: hold WNS at func FF (+5.4 against +8.7 ps) and func SS (+25.9 against +30.0) missed; skew 18.5 ps at most; trunk capacitance 250.4 fF, 31.1% below stock; cross-check FAIL (spread 3.87 ps) | runs/drop.md |
 | second chip, `trunk4` (previous layout, main's engine) | stock `base3` and `rerun3` rebuilt byte-identical; 27 of 29 bars: setup WNS at FF missed in both modes (+118.8 against +126.3 ps; `trunk3` +111.0), setup at func SS -8.9 against the stock -26.7 ps; skew 12.7 ps at most; trunk capacitance 261.9 fF, 23.3% below the stock tree's 341.6 fF; cross-check against flat timing PASS (spread 2.12 ps); whole signoff OPEN, 23 passed, nothing failed (stock `base3` FAIL on slack and port skew); guide check failed (14 lines, `clk_in` among them) | runs/chip-second.md (main at 314fac3), doc/chip-second-trunk.png |
 | engine run time | build on one thread: first chip 85.3 s on the mended layout (`trunk19`, beside two signoffs and a CI rehearsal) and 84 s before, second chip 145 s with main's engine at 48335f3, on a machine loaded 11 to 15 on 15 cores (ten-minute limit met); the change that timed only the nets a trial moves took the second chip from 900 s to 192 s with the same outputs; refine 26 s, eco 58 s on the drop (`eco2`, 76 s alone in runs/engine-eco-targets.md); the second chip's build took 506.9 s inside `make full-trunk` beside two routed runs, two signoffs and a CI rehearsal | runs/engine-runtime.md, runs/engine-eco.md |
-| reduced chip (CI) | two tiles (both FN), two coders and the dmux on 183.4 x 145.8 um: stock baseline and rerun (byte-identical), trunk, one refinement round, measurement, guide checks; 28 of 29 bars in the clean-clone rehearsal at f47091b (hold WNS at func FF +13.8 against +14.2 ps; +13.3 at 245e4c5 and ad69ffe), guide checks failed (9 nets each), 14 suites passed | runs/chip-reduced.md, runs/ci-time.md |
+| reduced chip (CI) | two tiles (both FN), two coders and the dmux on 183.4 x 146.3 um (mended RTL): stock baseline and rerun (byte-identical, routed on 3 threads), trunk, one refinement round, measurement, guide checks; 26 of 29 bars in the clean-clone rehearsal at e511b20 (setup WNS at func FF 166.7 against 175.6 ps, func SS 17.3 against 18.2, half FF 166.8 against 175.5), trunk capacitance 38.4% below stock, guide checks failed (9 and 8 nets); 17 suites passed or listed | runs/chip-reduced.md |
 | engine tests | 198 pass, 16 listed as known misses (`cargo test --release` at a46cc36) | `#[ignore]` reasons |
 | survival comparison | `make -C flow/trunk survival` on the mini top: a delta that keeps the unchanged branches passes, one that touches one fails | runs/survival-mini.md |
 | planted faults | F01, F02 and F03 caught in CI | runs/faults.md |
@@ -132,8 +132,8 @@ run record named.
 | netlist drop: cross-check | fails on `eco1` (spread 3.77 ps) and `trunk1` (3.87 ps) against 2.25 ps; flat skew inside the bound on both | the dmux's moved port lengthens its internal port net, whose slew the latency table (ideal ramp at the port) degrades 9.5 ps more than flat timing does, so the table puts `u_dmux` about 3.5 ps late at SS (runs/drop.md) |
 | whole signoff | `trunk19` (mended layout) FAIL on slack (above) and mutants (below), nothing else failed; stock `base10` FAIL on slack, clocks and mutants; on the previous layout `trunk18` and `trunk4` OPEN, nothing failed, with drc, routing, LVS, parasitics, exceptions or slack on their pending rows; `trunk15` as in release 1.3; stock `base9` fails slack in half mode and `base3` slack and port skew; the drop's rows are listed above | held nets carry no parasitics in signoff, the half.sdc path match and the partitions' L taps are `tool:` rows in signoff/pending; LVS from LEF views (runs/engine-main.md, runs/chip-second.md) |
 | signoff's mutants on the mended RTL | 24 of 30 caught (80%, 85% needed) on `base10` and `trunk19`, control logic 16 of 20; with the chip bench's `backlog` test added after those runs, 25 of 30 are expected, not yet rerun | the new RTL drew new mutants; three survivors sit in the dmux's unused inputs 2 and 3, whose equivalence proof signoff skips on this RTL as too large; the top bit of a coder's frame count is never reached; the dmux's flush end pointer is not caught because the bench excuses every frame of a burst that a coder reset meets (runs/chip-first-mended.md) |
-| CI time | 2,630 s in CI at 314fac3, 2,222 s in a clean-clone rehearsal of the two-tile reduced chip at 245e4c5 and 3,325 s at f47091b on a machine shared with full-size routes and signoffs, against about twenty minutes | the stock tree's rules double the spacing on Pad too, which widens the detailed router's windows 2.25 times and doubles the stock routes; setting the rules above M7 back to the layers' own halved them with DRC at 0 and the trunk byte-identical, but it puts every full-size stock run out of date and needs the thread split between the chains changed, so it waits for the next release run (runs/ci-route.md); the post-route hold step routes the whole die again, and the partitions take 732 s from a clean clone (runs/ci-time.md) |
-| reduced chip bars | 28 of 29 in the clean-clone rehearsal at f47091b: hold WNS at func FF +13.8 against +14.2 ps (+13.3 at 245e4c5 and ad69ffe, before eco's fit on cut rows changed the refinement round) | the same register-window paths as on the first chip (runs/chip-reduced.md, runs/ci-time.md) |
+| CI time | 2,652 s in the clean-clone rehearsal at e511b20 beside the first chip's signoff and the drop's partitions, 2,004 s in CI at 28ac02b, 2,630 s at 314fac3, 2,222 s in a clean-clone rehearsal of the two-tile reduced chip at 245e4c5 and 3,325 s at f47091b on a machine shared with full-size routes and signoffs, against about twenty minutes | the stock tree's rules double the spacing on Pad too, which widens the detailed router's windows 2.25 times and doubles the stock routes; setting the rules above M7 back to the layers' own halved them with DRC at 0 and the trunk byte-identical, but it puts every full-size stock run out of date and needs the thread split between the chains changed, so it waits for the next release run (runs/ci-route.md); the post-route hold step routes the whole die again, and the partitions take 732 s from a clean clone (runs/ci-time.md) |
+| reduced chip bars | 26 of 29 in the clean-clone rehearsal at e511b20: setup WNS at func FF (166.7 against 175.6 ps), func SS (17.3 against 18.2) and half FF (166.8 against 175.5) missed; hold at func FF, missed before the mend, is met (13.7 against 8.0) | the stock tree's setup rose with the mended RTL and its routes on 3 threads, while the trunk's stayed; the paths are not yet traced (runs/chip-reduced.md) |
 | engine tests listed as known misses | 16, among them five proofs of unreachable ports that the engine's own model now reaches (their offsets are too small), eco on a tile with no reserve (R8), a rise smaller than the reserve on edges too short for a hairpin, the lone register cluster late at SS, the one-retry case (9.15 ps against 9.00 ps at best) | each `#[ignore]` gives its figure |
 | measured register window | -21.9 / +19.4 ps at func SS and -15.1 / +25.0 ps at func FF on `trunk15`, 2.5 ps over the 22.5 ps the engine builds; -35.6 / +39.4 ps on the second chip's `trunk4` | the model's mean error is the missing pin access (design review T2, runs/engine-register-model.md); its per-register spread comes from coupling on single register-tree nets and stays over the 7.5 ps allowance after that change |
 | partition views against flat timing | hold through partition outputs up to 4.6 ps optimistic at SS and 2.2 ps at FF | what write_timing_model's arcs leave out (runs/views.md) |

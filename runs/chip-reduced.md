@@ -10,6 +10,45 @@ stamps, because the reduced arrangement has its own configuration
 (`flow/chip/config_reduced.mk`) and floorplan script
 (`flow/chip/geometry_reduced.tcl`).
 
+## Mended RTL
+
+The clean-clone rehearsal of CI at e511b20 (`.ci/run` with an empty HOME, on a
+machine shared with the first chip's signoff and the drop's partitions, 2,652
+s in all) gives the reduced chip's figures on the mended RTL of the test chip
+(runs/chip-reset-mends.md). The mended coder made the die 0.54 um taller,
+183.384 x 146.340 um. At the first rehearsal the power grid then stopped with
+PDN-0179 on a rail channel above the statistics memory, whose halo's top edge
+fell 0.01 um under a rail; the memory is now placed on a row boundary
+(395119a). At the second, the stock baseline and its rerun crashed
+identically at the end of detailed routing on 5 threads (signal 11 in
+`odb::dbITerm::setAccessPoint` under `drt::io::Writer::updateDbAccessPoints`).
+The same routing session, from the same `4_3_hold.odb`, crashed on 4 threads
+and routed on 3, so the end-to-end run now routes the stock runs on 3 threads
+(e511b20).
+
+| figure | value |
+|---|---|
+| `base`, `base2` | byte-identical `6_final.odb` (md5 5d02bc17...), rerun noise 0.0 ps |
+| engine | 36.9 s, 6 stages, common targets 452.2 / 254.0 ps at SS / FF |
+| round against stock | 26 of 29 bars |
+| trunk capacitance | 147.6 fF against 239.6 fF, 38.4% less |
+| guide checks | trunk 9 nets, refinement round 8 nets off their guides |
+
+    skew half fast        met     11.6 ps (bound 22.5, stock 237.6)
+    setup_wns func fast   MISSED  166.7 ps (stock 175.6, noise 0.0)
+    hold_wns func fast    met     13.7 ps (stock 8.0, noise 0.0)
+    setup_wns func slow   MISSED  17.3 ps (stock 18.2, noise 0.0)
+    setup_wns half fast   MISSED  166.8 ps (stock 175.5, noise 0.0)
+    setup_wns half slow   met     17.3 ps (stock -302.5, noise 0.0)
+    bars: 26 passed, 3 failed
+
+The hold miss at func FF of the earlier runs is gone, and three setup bars
+miss instead. An end-to-end run of the mended RTL before 0a3ebdf, with the
+stock runs on 2 threads, gave the trunk 166.8 ps and the stock tree 158.1 ps
+at func FF, and met all 29 bars. The trunk's figure stayed and the stock
+tree's rose. The paths behind the three misses were not traced.
+tests/known_misses.txt lists the three bars.
+
 ## Two-tile floorplan
 
 The figures below come from one end-to-end run at commit f5b9f67
