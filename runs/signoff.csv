@@ -166,18 +166,18 @@ chip-second-trunk4,setup_slack_ns,-0.008956
 chip-second-trunk4,synth_cells,8141
 chip-second-trunk4,timed_endpoints,5569
 chip-second-trunk4,wire_length_um,95095.2
-coder-drop,cell_area_um2,1458.98
-coder-drop,core_area_um2,2746.49
-coder-drop,die_area_um2,2969.49
+coder-drop,cell_area_um2,1451.83
+coder-drop,core_area_um2,2726.71
+coder-drop,die_area_um2,2956.53
 coder-drop,excepted_endpoints,0
 coder-drop,exceptions,0
-coder-drop,hold_slack_ns,0.021391
+coder-drop,hold_slack_ns,0.013864
 coder-drop,period_ns,0.75
-coder-drop,power_mw,12.8944
-coder-drop,setup_slack_ns,9.8e-05
-coder-drop,synth_cells,10924
-coder-drop,timed_endpoints,1436
-coder-drop,wire_length_um,41111.4
+coder-drop,power_mw,13.0968
+coder-drop,setup_slack_ns,-0.035348
+coder-drop,synth_cells,10925
+coder-drop,timed_endpoints,1437
+coder-drop,wire_length_um,40336.7
 coder-full,cell_area_um2,1117.62
 coder-full,core_area_um2,2726.71
 coder-full,die_area_um2,2956.53

@@ -125,7 +125,7 @@ run record named.
 | netlist drop: eco's open review rows | D3 (measured terms) and D7 (registers follow the targets, offset check able to fail) are met by engine tests (runs/engine-eco-targets.md); D8 (a moved stage beside a register leaf) is open; the tree file does not list the nodes eco changed, so a refinement round after eco cannot be limited to them | in doc/design_review.rst with the test each needs |
 | netlist drop: the port move | the dmux's clock port moved 33.1 um along its 50.9 um edge; the last private stage is re-placed only because eco always moves a moved port's stage, since no place on that edge is beyond the stage's reach (271 um) | the plan asks for a move that forces the stage; that cannot be met on this footprint (runs/drop.md) |
 | netlist drop: early view | the dmux's early-view rise at SS is 8.8 to 11.0 ps over its table (9.9 ps at its port slew), under the 10 ps that the drop asks for; the late view rises 12.9 ps | the new pop stage and deeper queue move the late register arrivals more than the early ones (runs/drop.md) |
-| mended RTL not laid out on the drop and the second chip | the netlist drop and the second chip's rows give the previous layout's figures (RTL of 28ac02b); the drop's coder carries the same mend in its RTL | time; `make full-drop` and `make full-chip ARR=second ...` rebuild them under the run names that `make full` gives |
+| mended RTL on the drop and the second chip | the drop's coder and dmux were hardened again from the mended RTL (the coder at the mended first version's die, 54.374 um square); the coder-drop signoff fails setup by 35.3 ps at SS (m_ready to its 7-word head queue; +0.1 ps before the mend) and the dmux-drop signoff the static drop share (1.58% on VSS against 1%), both on signoff/pending; the dropped chip's runs `base2`, `rerun2`, `eco3` and `trunk2` and the second chip were not laid out again, so their rows give the previous layout's figures (RTL of 28ac02b) | time; the coder's pop term meets the drop's deeper head queue, and the dmux's drop is not traced (runs/chip-first-mended.md) |
 | netlist drop: not run | a refinement round after eco (neither eco run measured skew over 0.9 B), the whole signoff of `trunk1` and `eco2`, and `make full-drop` with its checks from a clean checkout | time |
 | netlist drop: whole signoff | `eco1` FAIL on mutants alone (24 of 30 caught, 85% needed), drc, routing, LVS, parasitics and exceptions open on the first chip's items; `base1` FAIL on mutants and slack (the stock tree's half mode as on `base9`, and func SS setup -12.5 ps) | three survivors in rtl/dmux/dmux_input.sv that the first chip's run proved equivalent go untried, because the drop's netlist for that proof (40.38 MB) is over signoff's 40 MB limit (runs/drop.md) |
 | first chip: cross-check | `trunk19` (mended layout) FAIL, spread of port differences 2.33 ps against 2.25 ps at SS in the early view (largest -4.84 ps at `u_dmux/clk`); flat skew 11.56 ps, inside the bound; flat timing shows hold -0.75 ps at func SS where the views give +10.78 ps | the latency tables and the partitions' views against flat timing, as on the drop; `trunk18` passed at 2.23 ps (runs/chip-first-mended.md) |

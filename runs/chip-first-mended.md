@@ -121,3 +121,20 @@ lvs, parasitics and exceptions on the same pending rows as `base10`.
 
 Both signoffs ran with the chip bench of 0a3ebdf, before the tests of e511b20.
 Neither was run again with them.
+
+## Netlist drop's partitions
+
+`make drop-partitions` hardened the drop's coder and dmux from the mended RTL
+at fb844fd, where the drop's coder takes the mended first version's die,
+54.374 um square, wrote their views and ran their whole signoffs:
+
+| partition | verdict | failed |
+|---|---|---|
+| coder-drop | FAIL, 25 passed | setup -35.3 ps at func SS, `m_ready` to `output_buffer.queue[0][3]`, 37 endpoints (the drop had +0.1 ps before the mend) |
+| dmux-drop | FAIL, 25 passed | static drop 1.58% on VSS against the partitions' share of 1% |
+
+The drop coder's fixed die had stayed at the previous first version's 54.493
+um, so its right-edge pins stood 0.119 um off the mended first version's and
+the views' footprint check stopped. Both misses are on signoff/pending. The
+dropped chip's placement and stock runs were started and were not finished
+in this session.
