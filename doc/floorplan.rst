@@ -64,7 +64,9 @@ Every channel and the band along each die edge is 20 um wide. The width is set
 by three needs.
 
 The statistics memory (``fakeram7_256x32``, 8.36 um by 42 um) sits in the
-middle of the channel it cuts. Rows stop 6 um short of every macro
+middle of the channel it cuts, on a row boundary, because with its bottom at
+a half row its 2 um grid halo ended just under a rail and left a rail channel
+that the grid could not repair. Rows stop 6 um short of every macro
 (``MACRO_ROWS_HALO_X``), so beside the memory no row is left across the
 channel, which is closed to cells over the memory's height plus 2 um at each
 end. The same halo leaves 8 um of rows in the middle of every channel between
@@ -91,7 +93,7 @@ follows the die area, so its channels are 14 um wide, its edge bands 10 um
 and its row halo 4 um. The statistics memory leaves under 3 um on each side,
 less than the halo, so it still closes its channel. A channel between two
 partitions keeps 6 um of rows and an edge band 6 um. Its die is 183.4 um by
-145.8 um.
+146.3 um.
 
 The channel widths also set the height of each partition's bottom edge,
 where every partition has its clock and reset pins on M5. An edge that lies

@@ -111,7 +111,7 @@ The reduced chip, step by step
 ------------------------------
 
 The reduced chip has small partitions and one column of each kind: two
-tiles (both placed FN), two coders and one dmux on a die of 183.4 by 145.8
+tiles (both placed FN), two coders and one dmux on a die of 183.4 by 146.3
 um, period 750 ps, bound B = 22.5 ps. Each step below is
 one make target. ``CORES`` is the thread count of the OpenROAD runs that
 take it, and the routed runs need a few GB of memory each.
