@@ -86,14 +86,16 @@ marked *previous layout* come from the RTL of 28ac02b, rebuilt on 2026-12-24
 (partitions, views and the first chip at a37f912, the netlist drop and
 `trunk18` at 48335f3, the second chip's `base3`, `rerun3` and `trunk4`, the
 drop's `trunk1` and the checks of `trunk18` at 314fac3, the drop's `eco2` at
-be67827). The netlist drop and the second chip have not been laid out again
-from the mended RTL. `make full` names their next runs `base2`, `rerun2`,
+be67827). The drop's partitions were hardened again from the mended RTL
+(fb844fd), but the dropped chip and the second chip have not been laid out
+again. `make full` names their next runs `base2`, `rerun2`,
 `eco3` and `trunk2` (drop) and `base4`, `rerun4` and `trunk5` (second chip).
 No ECO or metal patch of the previous layout stands outside the flow, so
 none is kept aside.
 
 | part | state | figures (run) |
 |---|---|---|
+| test chip RTL (mended) | chip bench: 8 tests in both modes on every arrangement, `core_reset_cut` and `idle_chain` among them (0 of 24 passed each on the previous RTL); coder bench 36 scenarios, `long_open_frame` among them; the top's reset-domain check 0 crossings on every design file (25 to 49 before) | runs/chip-reset-mends.md, runs/chip-bench-faults.md, runs/rdc-check.md |
 | partitions (mended layout) | tile, coder and dmux at 750 ps, both corners, 65% utilization, routing and grid to M5; whole signoff PASS, 26 checks each, static drop 0.30%, 0.31% and 0.99% against the partitions' share of 1% | tile 25,815 cells, coder 8,331, dmux 8,079; tile and dmux figures as before the mend (runs/chip-first-mended.md, runs/tile.md, runs/coder.md, runs/dmux.md) |
 | partition views | abstract, Liberty per corner in a session of its own with clock-tree-path arcs, latency tables | runs/views.md |
 | first chip, `trunk19` (mended layout, what `make full-first` builds) | 29 of 29 bars against `base10` with `rerun10` byte-identical; skew 12.5 ps at most; trunk capacitance 243.0 fF, 28.6% below the stock tree's 340.3 fF; engine 85.3 s; setup WNS at func SS -9.2 ps (stock -81.9 ps); cross-check against flat timing FAIL (spread 2.33 ps against 2.25 ps); guide check failed (11 lines); whole signoff FAIL, 20 passed, failed slack (setup -9.2 ps at SS) and mutants (24 of 30 caught), drc, routing, LVS, parasitics and exceptions open on their pending rows, clocks passed; stock `base10` FAIL on slack, clocks (port skew 51.5 ps) and mutants | runs/chip-first-mended.md, doc/chip-first-trunk.png |
