@@ -367,9 +367,13 @@ core_reset_cut directed: a core reset of 3 cycles while every coder holds the
                head of a frame, none of whose coded words has left it
 idle_chain     directed: chain 0 sends one frame and stops while every other
                chain sends six
+backlog        ten frames of up to 5 lines of 8 words a chain into an output
+               held for 8,000 cycles, which fills the coders' output memories
+backlog_reset  thirty frames of up to 2 lines of 2 words a chain into a held
+               output, with a coder reset of 1 to 6 cycles inside the stall
 ============== ================================================================
 
-In ``core_reset`` and ``coder_reset`` the frames in flight at the reset may be
+In ``core_reset``, ``coder_reset`` and ``backlog_reset`` the frames in flight at the reset may be
 lost or leave cut, until the first frame sent after it. The directed tests
 excuse nothing.
 
