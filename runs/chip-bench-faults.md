@@ -75,3 +75,6 @@ word, against the bound of 3,000.
 No mended RTL exists yet, so the tests have not passed on the chip RTL. Until
 they do, the tb-chip suite fails. The frames that a coder reset cuts are not
 covered by a directed test.
+
+On the mended RTL of 64b1039 both tests pass on every arrangement in both
+modes (runs/chip-reset-mends.md).

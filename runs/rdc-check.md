@@ -95,3 +95,6 @@ are not followed, so a partition that drove a reset-derived signal out
 combinationally would go unseen too. The check is structural: a path counts
 whether or not it can be sensitized, and it says nothing of clock-domain
 crossings of data, which it does not check.
+
+On the mended RTL of 64b1039 the same check passes on all four design files,
+with 0 crossings (runs/chip-reset-mends.md).
