@@ -86,9 +86,9 @@ marked *previous layout* come from the RTL of 28ac02b, rebuilt on 2026-12-24
 (partitions, views and the first chip at a37f912, the netlist drop and
 `trunk18` at 48335f3, the second chip's `base3`, `rerun3` and `trunk4`, the
 drop's `trunk1` and the checks of `trunk18` at 314fac3, the drop's `eco2` at
-be67827). The drop's partitions were hardened again from the mended RTL
-(fb844fd), but the dropped chip and the second chip have not been laid out
-again. `make full` names their next runs `base2`, `rerun2`,
+be67827). The drop's partitions and the dropped chip's stock runs and `eco3`
+were made again from the mended RTL (runs/drop-mended.md); the second chip
+has not been laid out again. `make full` names their next runs `base2`, `rerun2`,
 `eco3` and `trunk2` (drop) and `base4`, `rerun4` and `trunk5` (second chip).
 No ECO or metal patch of the previous layout stands outside the flow, so
 none is kept aside.
@@ -101,6 +101,8 @@ none is kept aside.
 | first chip, `trunk19` (mended layout, what `make full-first` builds) | 29 of 29 bars against `base10` with `rerun10` byte-identical; skew 12.5 ps at most; trunk capacitance 243.0 fF, 28.6% below the stock tree's 340.3 fF; engine 85.3 s; setup WNS at func SS -9.2 ps (stock -81.9 ps); cross-check against flat timing FAIL (spread 2.33 ps against 2.25 ps); guide check failed (11 lines); whole signoff FAIL, 20 passed, failed slack (setup -9.2 ps at SS) and mutants (24 of 30 caught), drc, routing, LVS, parasitics and exceptions open on their pending rows, clocks passed; stock `base10` FAIL on slack, clocks (port skew 51.5 ps) and mutants | runs/chip-first-mended.md, doc/chip-first-trunk.png |
 | first chip, `trunk15` (previous layout, release 1.3's engine, rebuilt) | 27 of 29 bars against `base9` with `rerun9` byte-identical; skew 13.7 ps at most; trunk capacitance 249.3 fF, 28.1% below the stock tree's 346.9 fF; cross-check against flat timing PASS (spread 2.17 ps against 2.25 ps); guide check failed (17 nets); whole signoff OPEN with nothing failed | rebuild at a37f912, runs/release-1.3.md, |
 | first chip, `trunk18` (previous layout, main's engine) | 28 of 29 bars against `base9` / `rerun9`: setup WNS at func SS missed (+4.3 against +7.3 ps), hold WNS at FF met (+8.5 against +8.2 ps); skew 14.9 ps at most; trunk capacitance 266.7 fF, 23.1% below stock; engine 84 s; cross-check against flat timing PASS (spread 2.23 ps against 2.25 ps); whole signoff OPEN, 22 passed, nothing failed; guide check failed (15 nets) | runs/engine-main.md (main at 48335f3, checks at 314fac3) |
+| netlist drop, `eco3` (mended layout, eco of main replaying `trunk19`) | eco in 50.4 s, targets moved +0.5 / 0.0 ps at FF / SS, no unchanged trunk or register branch touched; 29 of 29 bars against the drop's own `base2` / `rerun2` (byte-identical); skew 9.7 ps at most; trunk capacitance 248.3 fF, 29.5% below the stock tree's 352.1 fF; setup WNS at func SS -34.1 ps (stock -52.5 ps); survival PASS (1,905 unchanged nodes, none changed); guide check failed (11 nets); cross-check and whole signoff not finished | runs/drop-mended.md |
+| netlist drop, `trunk2` (mended layout, full build on the dropped chip) | engine 53.3 s; routed skew 29.9 ps at func SS, over the bound; its refinement round did not finish in the session, so it has no bars | runs/drop-mended.md |
 | netlist drop of the first chip (previous layout) | dmux (pop stage, 16-word output queue, clock port 33.1 um along its edge) and coder (deeper head and tag queues) hardened again at the first footprint, each PASS in its own whole signoff; late mean latency at SS +12.9 ps (dmux) and +15.0 ps (coder); frozen placement checked equal (14,508 instances, 0 differences) | runs/drop.md, runs/drop-flow.md |
 | netlist drop, `eco2` (previous layout, eco of a46cc36, replaying `trunk18`) | eco in 58 s held the release's measured common arrival and moved the targets +0.1 / +2.3 ps at SS / FF, touching no unchanged trunk branch; 25 of 29 bars against the drop's own `base1` / `rerun1` (byte-identical): setup WNS at FF in both modes (+147.3 against +149.0 ps), hold WNS at func FF (+8.1 against +8.7) and at func SS (+10.9 against +30.0) missed; skew 12.0 ps at most; trunk capacitance 273.7 fF, 24.7% below the stock tree's 363.5 fF; survival FAIL on four register-tree nodes that eco moved with the targets; cross-check FAIL (spread 3.19 ps); guide check failed (12 nets) | runs/drop.md, runs/engine-eco-targets.md |
 | netlist drop, `eco1` (previous layout, eco of 48335f3, replaying `trunk15`; doc/chip-drop-trunk.png) | 28 of 29 bars: hold WNS at func FF missed (+6.6 against +8.7 ps); skew 22.2 ps at most; trunk capacitance 262.0 fF, 27.9% below stock; eco moved the common targets 34.5 / 23.1 ps; survival PASS (1,880 unchanged nodes, 2 changed, both justified by the moved targets); whole signoff FAIL on mutants alone; cross-check FAIL (spread 3.77 ps) | runs/drop.md |
@@ -127,7 +129,7 @@ run record named.
 | netlist drop: eco's open review rows | D3 (measured terms) and D7 (registers follow the targets, offset check able to fail) are met by engine tests (runs/engine-eco-targets.md); D8 (a moved stage beside a register leaf) is open; the tree file does not list the nodes eco changed, so a refinement round after eco cannot be limited to them | in doc/design_review.rst with the test each needs |
 | netlist drop: the port move | the dmux's clock port moved 33.1 um along its 50.9 um edge; the last private stage is re-placed only because eco always moves a moved port's stage, since no place on that edge is beyond the stage's reach (271 um) | the plan asks for a move that forces the stage; that cannot be met on this footprint (runs/drop.md) |
 | netlist drop: early view | the dmux's early-view rise at SS is 8.8 to 11.0 ps over its table (9.9 ps at its port slew), under the 10 ps that the drop asks for; the late view rises 12.9 ps | the new pop stage and deeper queue move the late register arrivals more than the early ones (runs/drop.md) |
-| mended RTL on the drop and the second chip | the drop's coder and dmux were hardened again from the mended RTL (the coder at the mended first version's die, 54.374 um square); the coder-drop signoff fails setup by 35.3 ps at SS (m_ready to its 7-word head queue; +0.1 ps before the mend) and the dmux-drop signoff the static drop share (1.58% on VSS against 1%), both on signoff/pending; the dropped chip's runs `base2`, `rerun2`, `eco3` and `trunk2` and the second chip were not laid out again, so their rows give the previous layout's figures (RTL of 28ac02b) | time; the coder's pop term meets the drop's deeper head queue, and the dmux's drop is not traced (runs/chip-first-mended.md) |
+| mended RTL on the drop and the second chip | the drop's coder and dmux were hardened again from the mended RTL (the coder at the mended first version's die, 54.374 um square); the coder-drop signoff fails setup by 35.3 ps at SS (m_ready to its 7-word head queue; +0.1 ps before the mend) and the dmux-drop signoff the static drop share (1.58% on VSS against 1%), both on signoff/pending; on the dropped chip `eco3` was measured and `trunk2`'s refinement round, both cross-checks and all three whole signoffs did not finish; the second chip was not laid out again, so its row gives the previous layout's figures (RTL of 28ac02b) | time; the coder's pop term meets the drop's deeper head queue, and the dmux's drop is not traced (runs/drop-mended.md, runs/chip-first-mended.md) |
 | netlist drop: not run | a refinement round after eco (neither eco run measured skew over 0.9 B), the whole signoff of `trunk1` and `eco2`, and `make full-drop` with its checks from a clean checkout | time |
 | netlist drop: whole signoff | `eco1` FAIL on mutants alone (24 of 30 caught, 85% needed), drc, routing, LVS, parasitics and exceptions open on the first chip's items; `base1` FAIL on mutants and slack (the stock tree's half mode as on `base9`, and func SS setup -12.5 ps) | three survivors in rtl/dmux/dmux_input.sv that the first chip's run proved equivalent go untried, because the drop's netlist for that proof (40.38 MB) is over signoff's 40 MB limit (runs/drop.md) |
 | first chip: cross-check | `trunk19` (mended layout) FAIL, spread of port differences 2.33 ps against 2.25 ps at SS in the early view (largest -4.84 ps at `u_dmux/clk`); flat skew 11.56 ps, inside the bound; flat timing shows hold -0.75 ps at func SS where the views give +10.78 ps | the latency tables and the partitions' views against flat timing, as on the drop; `trunk18` passed at 2.23 ps (runs/chip-first-mended.md) |
