@@ -88,8 +88,9 @@ marked *previous layout* come from the RTL of 28ac02b, rebuilt on 2026-12-24
 drop's `trunk1` and the checks of `trunk18` at 314fac3, the drop's `eco2` at
 be67827). The drop's partitions and the dropped chip's stock runs and `eco3`
 were made again from the mended RTL (runs/drop-mended.md); the second chip
-has not been laid out again. `make full` names their next runs `base2`, `rerun2`,
-`eco3` and `trunk2` (drop) and `base4`, `rerun4` and `trunk5` (second chip).
+has not been laid out again. `make full` names the drop's runs `base2`,
+`rerun2`, `eco3` and `trunk2` and the second chip's next runs `base4`,
+`rerun4` and `trunk5`.
 No ECO or metal patch of the previous layout stands outside the flow, so
 none is kept aside.
 
