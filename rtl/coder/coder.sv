@@ -70,26 +70,29 @@ module coder #(
   logic              pixel_eol;
 
   coder_buffer #(.WIDTH(PIXELS)) input_buffer (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .push        (keep),
-    .push_data   (in_data),
-    .stored      (in_level),
-    .read_wanted (in_read_wanted),
-    .out_valid   (pixel_valid),
-    .out_data    (pixel_word),
-    .pop         (pixel_pop)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .push           (keep),
+    .push_data      (in_data),
+    .stored         (in_level),
+    .read_wanted    (in_read_wanted),
+    .occupancy      (),
+    .out_valid      (pixel_valid),
+    .out_valid_next (),
+    .out_data       (pixel_word),
+    .pop            (pixel_pop)
   );
 
   coder_tags #(.WIDTH(11), .DEPTH(EVENTS)) input_events (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .push      (keep && (in_sof || in_eol)),
-    .push_data ({in_sequence, in_sof, in_eol}),
-    .pop       (pixel_pop && event_match),
-    .valid     (event_valid),
-    .head      (event_head),
-    .count     (event_count)
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .push       (keep && (in_sof || in_eol)),
+    .push_data  ({in_sequence, in_sof, in_eol}),
+    .pop        (pixel_pop && event_match),
+    .valid      (event_valid),
+    .valid_next (),
+    .head       (event_head),
+    .count      (event_count)
   );
 
   assign event_match = event_valid && event_head[10:2] == pixel_sequence;
@@ -233,7 +236,7 @@ module coder #(
   logic [FILL-1:0]  filled;
   logic             frame_open;
   logic [8:0]       out_level;
-  logic             out_read_wanted;
+  logic [1:0]       out_queued;
   logic [2:0]       last_count;
   logic             closing;
   logic             emit_full;
@@ -245,9 +248,11 @@ module coder #(
   assign closing   = string_valid && string_sof && frame_open;
   assign emit_full = filled > FILL'(32);
   assign emit_last = closing && !emit_full;
-  // the output memory never holds more than 256 words, so its top count bit
-  // is its full flag, one gate shorter on the packer's path than a compare
-  assign emit      = (emit_full || emit_last) && !out_level[8] && !out_read_wanted
+  // the output buffer holds at most 256 words beyond its head queue, so the
+  // top bit of that count is its full flag, one gate shorter on the packer's
+  // path than a compare. The buffer stages its writes, so the packer is never
+  // held off by its reads.
+  assign emit      = (emit_full || emit_last) && !out_level[8]
                      && (!emit_last || last_count < 3'(LASTS));
 
   assign filled_after      = !emit ? filled : emit_last ? '0 : filled - FILL'(32);
@@ -273,7 +278,8 @@ module coder #(
 
   // output buffer, with last words marked by sequence number
   logic [8:0]  out_sequence;
-  logic        word_valid;
+  logic        word_valid_next;
+  logic        last_valid_next;
   logic [31:0] word;
   logic        word_pop;
   logic [8:0]  word_sequence;
@@ -282,27 +288,30 @@ module coder #(
   logic        word_last;
   logic        next_first;
 
-  coder_buffer #(.WIDTH(32), .READ_FIRST(1'b1)) output_buffer (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .push        (emit),
-    .push_data   (accumulator[ACCUM-1 -: 32]),
-    .stored      (out_level),
-    .read_wanted (out_read_wanted),
-    .out_valid   (word_valid),
-    .out_data    (word),
-    .pop         (word_pop)
+  coder_buffer #(.WIDTH(32), .STAGED(1'b1)) output_buffer (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .push           (emit),
+    .push_data      (accumulator[ACCUM-1 -: 32]),
+    .stored         (out_level),
+    .read_wanted    (),
+    .occupancy      (out_queued),
+    .out_valid      (),
+    .out_valid_next (word_valid_next),
+    .out_data       (word),
+    .pop            (word_pop)
   );
 
   coder_tags #(.WIDTH(9), .DEPTH(LASTS)) output_lasts (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .push      (emit && emit_last),
-    .push_data (out_sequence),
-    .pop       (word_pop && word_last),
-    .valid     (last_valid),
-    .head      (last_head),
-    .count     (last_count)
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .push       (emit && emit_last),
+    .push_data  (out_sequence),
+    .pop        (word_pop && word_last),
+    .valid      (last_valid),
+    .valid_next (last_valid_next),
+    .head       (last_head),
+    .count      (last_count)
   );
 
   assign word_last = last_valid && last_head == word_sequence;
@@ -320,23 +329,34 @@ module coder #(
 
   // A frame's words wait in the output buffer until its last word is
   // written, so a chain that pauses between frames leaves no part of its open
-  // frame in the dmux. An open frame that fills the output memory alone leaves
-  // at once, since the dmux keeps only a frame's first 256 words.
+  // frame in the dmux. An open frame of which the buffer holds 256 words
+  // leaves at once, since the dmux keeps only a frame's first 256 words.
+  // pop_ready is the next state of (head queue not empty) && (last_valid || release_open),
+  // kept in a flop
+  // so that m_ready meets one gate on its way to the head queue.
   logic release_open;
-  logic releasable;
+  logic release_open_next;
+  logic pop_ready;
 
-  assign releasable = last_valid || release_open;
+  always_comb
+    if (!last_valid && 10'(out_level) + 10'(out_queued) >= 10'd256)
+      release_open_next = 1'b1;
+    else if (word_pop && word_last)
+      release_open_next = 1'b0;
+    else
+      release_open_next = release_open;
 
   always_ff @(posedge clk)
-    if (!reset_n)
+    if (!reset_n) begin
       release_open <= 1'b0;
-    else if (out_level[8] && !last_valid)
-      release_open <= 1'b1;
-    else if (word_pop && word_last)
-      release_open <= 1'b0;
+      pop_ready    <= 1'b0;
+    end else begin
+      release_open <= release_open_next;
+      pop_ready    <= word_valid_next && (last_valid_next || release_open_next);
+    end
 
   // output register: m_ready only selects between holding and loading it
-  assign word_pop = word_valid && releasable && (!m_valid || m_ready);
+  assign word_pop = pop_ready && (!m_valid || m_ready);
 
   always_ff @(posedge clk) begin
     m_valid <= rst_n && reset_n && (word_pop || (m_valid && !m_ready));

@@ -8,6 +8,7 @@ module coder_tags #(
   input  logic [WIDTH-1:0]       push_data,
   input  logic                   pop,
   output logic                   valid,
+  output logic                   valid_next,
   output logic [WIDTH-1:0]       head,
   output logic [$clog2(DEPTH):0] count
 );
@@ -35,7 +36,8 @@ module coder_tags #(
       count <= count + (AW + 1)'(push) - (AW + 1)'(pop && valid);
     end
 
-  assign valid = count != 0;
+  assign valid      = count != 0;
+  assign valid_next = push || count > (AW + 1)'(pop && valid);
   assign head  = entry[read_index];
 
 endmodule

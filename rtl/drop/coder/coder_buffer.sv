@@ -1,12 +1,15 @@
 // first-word-fall-through queue in one single-port memory with a short flop
-// queue at its head. A word that finds the memory empty bypasses it. By
-// default a write takes the port ahead of a read, so the pusher must leave
-// read cycles free. With READ_FIRST the pusher must instead hold off while
-// read_wanted is high, which keeps the memory address off the push path.
+// queue at its head. A word that finds the memory empty bypasses it.
+// Without STAGED a write takes the port ahead of a read, so the pusher must
+// leave read cycles free. With STAGED a pushed word that does not bypass
+// waits one cycle in a stage register and is written from there, ahead of
+// any read: the pusher is never held off, and the memory's address, enable
+// and write data come from registers. stored then counts the staged word.
+// pop may be high only while out_valid is.
 module coder_buffer #(
-  parameter int WIDTH      = 32,
-  parameter bit READ_FIRST = 1'b0,
-  parameter int QUEUE      = 3
+  parameter int WIDTH  = 32,
+  parameter bit STAGED = 1'b0,
+  parameter int QUEUE  = 3
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,7 +17,9 @@ module coder_buffer #(
   input  logic [WIDTH-1:0] push_data,
   output logic [8:0]       stored,
   output logic             read_wanted,
+  output logic [$clog2(QUEUE + 1)-1:0] occupancy,
   output logic             out_valid,
+  output logic             out_valid_next,
   output logic [WIDTH-1:0] out_data,
   input  logic             pop
 );
@@ -26,26 +31,29 @@ module coder_buffer #(
   logic [7:0]       write_address;
   logic [7:0]       read_address;
   logic             reading;
+  logic             staged;
+  logic [WIDTH-1:0] stage_data;
   // narrow words leave the upper memory bits unused
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]      read_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // port arbitration
-  logic [QW-1:0] occupancy;
   logic       bypass;
+  logic       enter;
   logic       write;
   logic       read;
 
   assign occupancy   = queued + QW'(reading);
-  assign read_wanted = stored != 0 && occupancy < QW'(QUEUE);
+  assign read_wanted = stored > 9'(staged) && occupancy < QW'(QUEUE);
   assign bypass      = push && stored == 0 && !reading && queued < QW'(QUEUE);
-  assign write       = push && !bypass;
-  assign read        = READ_FIRST ? read_wanted : read_wanted && !write;
+  assign enter       = push && !bypass;
+  assign write       = STAGED ? staged : enter;
+  assign read        = read_wanted && !write;
 
   logic [31:0] write_word;
 
-  assign write_word = 32'(push_data);
+  assign write_word = 32'(STAGED ? stage_data : push_data);
 
   fakeram7_256x32 memory (
     .clk     (clk),
@@ -56,6 +64,10 @@ module coder_buffer #(
     .rd_out  (read_word)
   );
 
+  always_ff @(posedge clk)
+    if (STAGED && enter)
+      stage_data <= push_data;
+
   // head queue
   logic             arrive;
   logic [WIDTH-1:0] arrival;
@@ -64,7 +76,7 @@ module coder_buffer #(
 
   assign arrive  = reading || bypass;
   assign arrival = reading ? read_word[WIDTH-1:0] : push_data;
-  assign leave   = pop && queued != 0;
+  assign leave   = pop;
   assign slot    = queued - QW'(leave);
 
   always_ff @(posedge clk)
@@ -81,17 +93,20 @@ module coder_buffer #(
       write_address <= '0;
       read_address  <= '0;
       reading       <= 1'b0;
+      staged        <= 1'b0;
     end else begin
       reading <= read;
       queued  <= queued + QW'(arrive) - QW'(leave);
-      stored  <= stored + 9'(write) - 9'(read);
+      stored  <= stored + 9'(enter) - 9'(read);
+      staged  <= STAGED && enter;
       if (write)
         write_address <= write_address + 8'd1;
       if (read)
         read_address <= read_address + 8'd1;
     end
 
-  assign out_valid = queued != 0;
-  assign out_data  = queue[0];
+  assign out_valid      = queued != 0;
+  assign out_valid_next = queued + QW'(arrive) != QW'(leave);
+  assign out_data       = queue[0];
 
 endmodule
