@@ -333,9 +333,9 @@ module coder #(
   // written, so a chain that pauses between frames leaves no part of its open
   // frame in the dmux. An open frame of which the buffer holds 256 words
   // leaves at once, since the dmux keeps only a frame's first 256 words.
-  // pop_ready is the next state of (head queue not empty) && (last_valid || release_open),
-  // kept in a flop
-  // so that m_ready meets one gate on its way to the head queue.
+  // pop_ready, a flop, is the next state of (head queue not empty) &&
+  // (last_valid || release_open), so that m_ready meets one gate on its way
+  // to the head queue.
   logic release_open;
   logic release_open_next;
   logic pop_ready;
