@@ -76,6 +76,7 @@ module coder #(
     .push_data      (in_data),
     .stored         (in_level),
     .read_wanted    (in_read_wanted),
+    .push_hold      (),
     .occupancy      (),
     .out_valid      (pixel_valid),
     .out_valid_next (),
@@ -236,6 +237,7 @@ module coder #(
   logic [FILL-1:0]  filled;
   logic             frame_open;
   logic [8:0]       out_level;
+  logic             out_hold;
   logic [1:0]       out_queued;
   logic [2:0]       last_count;
   logic             closing;
@@ -250,9 +252,9 @@ module coder #(
   assign emit_last = closing && !emit_full;
   // the output buffer holds at most 256 words beyond its head queue, so the
   // top bit of that count is its full flag, one gate shorter on the packer's
-  // path than a compare. The buffer stages its writes, so the packer is never
-  // held off by its reads.
-  assign emit      = (emit_full || emit_last) && !out_level[8]
+  // path than a compare. The buffer stages its writes, and holds the packer
+  // off only in the cycle after a write that a read takes.
+  assign emit      = (emit_full || emit_last) && !out_level[8] && !out_hold
                      && (!emit_last || last_count < 3'(LASTS));
 
   assign filled_after      = !emit ? filled : emit_last ? '0 : filled - FILL'(32);
@@ -295,6 +297,7 @@ module coder #(
     .push_data      (accumulator[ACCUM-1 -: 32]),
     .stored         (out_level),
     .read_wanted    (),
+    .push_hold      (out_hold),
     .occupancy      (out_queued),
     .out_valid      (),
     .out_valid_next (word_valid_next),

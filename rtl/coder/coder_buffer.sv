@@ -2,10 +2,12 @@
 // queue at its head. A word that finds the memory empty bypasses it.
 // Without STAGED a write takes the port ahead of a read, so the pusher must
 // leave read cycles free. With STAGED a pushed word that does not bypass
-// waits one cycle in a stage register and is written from there, ahead of
-// any read: the pusher is never held off, and the memory's address, enable
-// and write data come from registers. stored then counts the staged word.
-// pop may be high only while out_valid is.
+// waits in a stage register and is written from there, so the memory's
+// address, enable and write data come from registers. The staged word takes
+// the port ahead of a read, except in the cycle after a write, which goes to
+// a wanted read: neither side then waits more than a cycle. The pusher holds
+// off while push_hold is high. stored counts the staged word. pop may be
+// high only while out_valid is.
 module coder_buffer #(
   parameter int WIDTH  = 32,
   parameter bit STAGED = 1'b0
@@ -16,6 +18,7 @@ module coder_buffer #(
   input  logic [WIDTH-1:0] push_data,
   output logic [8:0]       stored,
   output logic             read_wanted,
+  output logic             push_hold,
   output logic [1:0]       occupancy,
   output logic             out_valid,
   output logic             out_valid_next,
@@ -41,6 +44,8 @@ module coder_buffer #(
   // port arbitration
   logic       bypass;
   logic       enter;
+  logic       wrote;
+  logic       read_turn;
   logic       write;
   logic       read;
 
@@ -48,7 +53,9 @@ module coder_buffer #(
   assign read_wanted = stored > 9'(staged) && occupancy < QW'(QUEUE);
   assign bypass      = push && stored == 0 && !reading && queued < QW'(QUEUE);
   assign enter       = push && !bypass;
-  assign write       = STAGED ? staged : enter;
+  assign read_turn   = STAGED && wrote && read_wanted;
+  assign push_hold   = staged && read_turn;
+  assign write       = STAGED ? staged && !read_turn : enter;
   assign read        = read_wanted && !write;
 
   logic [31:0] write_word;
@@ -94,11 +101,13 @@ module coder_buffer #(
       read_address  <= '0;
       reading       <= 1'b0;
       staged        <= 1'b0;
+      wrote         <= 1'b0;
     end else begin
       reading <= read;
       queued  <= queued + QW'(arrive) - QW'(leave);
       stored  <= stored + 9'(enter) - 9'(read);
-      staged  <= STAGED && enter;
+      staged  <= STAGED && (enter || (staged && !write));
+      wrote   <= write;
       if (write)
         write_address <= write_address + 8'd1;
       if (read)

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 
 # one-word frames that a stalled output takes, at LANES=4 and LANES=1; the drop's
 # are four frame ends and eight input events more
-declare -A stalled=([first,4]=15 [first,1]=17 [drop,4]=27 [drop,1]=29)
+declare -A stalled=([first,4]=15 [first,1]=17 [drop,4]=28 [drop,1]=29)
 
 passed=0
 failed=0
