@@ -73,8 +73,8 @@ codes into 32-bit words, most significant bit first. A frame's last word is
 padded with zeros and flagged ``last``. Two memories buffer the pixel input
 and the packed output. A ``sof`` that arrives in mid-frame closes the frame in
 progress, and after reset the coder drops input words until one with ``sof``.
-A frame's words leave only once the frame is closed, or once it alone fills
-the output memory, so a chain that pauses between frames never holds the
+A frame's words leave only once the frame is closed, or once the coder holds
+256 words of it, so a chain that pauses between frames never holds the
 dmux's grant.
 
 ============== ===== ============ ==========================================

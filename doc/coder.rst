@@ -65,9 +65,9 @@ first word of each frame is flagged ``m_first``, and a frame of 32 bits or
 fewer is one word with both flags set. The words of a frame wait in the
 output buffer until its last word is written there, so nothing of a frame
 leaves before the next ``s_sof``. A chain that pauses between frames then
-holds no part of its open frame downstream. An open frame that alone fills
-the output memory leaves from then on without waiting, because the dmux keeps
-only a frame's first 256 words. After reset every input word is dropped until
+holds no part of its open frame downstream. An open frame of which the output
+buffer holds 256 words, head queue included, leaves from then on without
+waiting, because the dmux keeps only a frame's first 256 words. After reset every input word is dropped until
 one with ``s_sof``.
 
 Structure and latency
@@ -83,21 +83,39 @@ residual          zigzag differences of one word
 code              one code per lane, aligned to the top of a 25-bit field
 string            the word's codes joined, lane 0 first, and their length
 packer            accumulator of ``32 + 25 x LANES`` bits
-output buffer     memory queue of coded words, a 3-word head queue, and a
-                  queue of 4 pending frame ends kept by word number
+output buffer     memory queue of coded words, a write stage register, a
+                  3-word head queue, and a queue of 4 pending frame ends
+                  kept by word number
 output register   ``m_valid``, ``m_data``, ``m_first``, ``m_last``
 ================= ==========================================================
 
-A word that finds its memory empty bypasses it into the head queue, so with
-both sides ready a pixel word is taken every cycle. Each memory has one port.
-While the input memory holds words, ``s_ready`` drops every other cycle to
-leave cycles for reads, and the input takes at most one word in two cycles.
-The output buffer gives its reads priority over the packer's writes. While
-the output memory holds words, the output sends at least one word in two
-cycles, and while it drains, the packer, and through it the input, gets only
-the cycles that its reads leave. The packer takes a pixel word only if all
-its codes fit in the accumulator and sends at most one coded word a cycle, so
-long codes stall the input.
+A word that finds its memory empty bypasses it into the head queue. Each
+memory has one port. While the input memory holds words, ``s_ready`` drops
+every other cycle to leave cycles for reads, and the input takes at most one
+word in two cycles.
+
+The packer's words wait one cycle in a stage register and are written to the
+output memory from there. The staged word takes the port ahead of a read,
+except in the cycle after a write, which goes to a read if one is wanted; the
+packer holds off in that cycle only. While the output memory holds words of a
+closed frame and ``m_ready`` is high, the output therefore sends at least one
+word in two cycles. Words of a frame that is still open stay in the buffer
+and do not leave (see Frames).
+
+Every word of a frame that does not fit in the head queue passes the output
+memory's port twice, once written and once read. With both sides ready, in a
+stream of frames whose codes take 16 bits or fewer for each pixel word (at
+``LANES=4``, flat pixels at ``cfg_k`` 3 or less), the packer is never held off
+and the input takes a pixel word every cycle. Longer codes share the port
+between the packer's writes and the reads, and the input then slows with the
+packer. The packer takes a pixel word only if all its codes fit in the
+accumulator and sends at most one coded word a cycle, so codes of more than
+32 bits a pixel word stall the input. A frame that closes while more than 32
+of its bits wait in the accumulator sends two words before the next frame's
+first codes are taken, which stalls the pipeline for one cycle. Each such
+cycle leaves one more word in the input's head queue; once that queue is
+full, input words go to the input memory, and the input then takes one word
+in two cycles until the memory is empty again.
 
 The input stalls as well when 6 flags are pending, because ``s_ready`` keeps
 room for two words beyond the boundary register. With short lines this, and
