@@ -166,6 +166,17 @@ module coder_tb;
       add_frame(pick(1, max_lines), pick(1, max_words), kind < 0 ? pick(0, 3) : kind);
   endfunction
 
+  // frames of zero pixels, with s_eol on every line_words-th word
+  function automatic void add_zero_frame(int words, int line_words);
+    for (int w = 0; w < words; w++) begin
+      pixel_word_t p;
+      p.data = '0;
+      p.sof  = w == 0;
+      p.eol  = w % line_words == line_words - 1;
+      source.push_back(p);
+    end
+  endfunction
+
   // bench process: checks, model and drivers on one edge. The reset is driven
   // from here too, so that the coder and the model see it on the same edge.
   bit reset_request = 1'b1;
@@ -290,6 +301,45 @@ module coder_tb;
     reset_for(3, k);
   endtask
 
+  // Counts the cycles from the first input transfer to the words-th, and those
+  // of them with s_ready low. The stream must be queued back to back with
+  // send_percent at 100, so s_valid is high in every one of them.
+  task automatic input_rate(string name, int words);
+    int transfers = 0;
+    int cycles = 0;
+    int low = 0;
+    int first_low = 0;
+    for (int limit = 4 * words + 1000; limit > 0 && transfers < words; limit--) begin
+      @(posedge clk);
+      if (transfers != 0 || (s_valid && s_ready)) begin
+        cycles++;
+        if (!s_ready) begin
+          if (low == 0)
+            first_low = transfers;
+          low++;
+        end
+      end
+      if (s_valid && s_ready)
+        transfers++;
+    end
+    $display("%s: %0d words in %0d cycles, s_ready low in %0d", name, transfers, cycles, low);
+    if (transfers != words || cycles != words || low != 0) begin
+      $display("ERROR: %s took %0d of %0d words in %0d cycles, s_ready low in %0d from word %0d, expected one word a cycle",
+               name, transfers, words, cycles, low, first_low + 1);
+      errors++;
+    end
+  endtask
+
+  // zero pixels back to back with m_ready high, then a one-word frame to close the last
+  task automatic zero_stream(string name, int k, int frames, int words, int line_words);
+    start_scenario(k, 100, 100);
+    stall_until = cycle;
+    repeat (frames) add_zero_frame(words, line_words);
+    add_zero_frame(1, 1);
+    input_rate(name, frames * words);
+    drain(20000);
+  endtask
+
   // scenarios
   task automatic run_scenario(string name);
     case (name)
@@ -368,6 +418,67 @@ module coder_tb;
           errors++;
         end
       end
+      // short codes at one word a cycle: 4 bits a pixel at k=3, 2 at k=1
+      "frame_stream":
+        zero_stream(name, 3, 20, 16, 16);
+      "frame_stream_long":
+        zero_stream(name, 1, 20, 200, 16);
+      // an open frame is held, and once closed it leaves at least one word in two cycles
+      "open_frame_hold": begin
+        int held, taken, gap, longest, waited;
+        start_scenario(7, 100, 100);
+        stall_until = cycle;
+        add_zero_frame(100, 16);
+        for (int limit = 2000; limit > 0 && (source.size() != 0 || s_valid); limit--)
+          @(posedge clk);
+        if (source.size() != 0 || s_valid) begin
+          $display("ERROR: the open frame's 100 words were not taken");
+          errors++;
+        end
+        taken = 0;
+        repeat (600) begin
+          @(posedge clk);
+          if (m_valid)
+            taken++;
+        end
+        if (taken != 0) begin
+          $display("ERROR: m_valid high in %0d of 600 cycles while the frame was open", taken);
+          errors++;
+        end
+
+        // a zero pixel at k=7 is a zero and seven remainder bits
+        held = (100 * LANES * 8 + 31) / 32;
+        add_zero_frame(1, 1);
+        taken = 0;
+        gap = 0;
+        longest = 0;
+        waited = 0;
+        for (int limit = 2000; limit > 0; limit--) begin
+          @(posedge clk);
+          if (taken != 0)
+            waited++;
+          if (m_valid && m_ready) begin
+            taken++;
+            gap = 0;
+            if (m_last)
+              break;
+          end else if (taken != 0 && m_ready) begin
+            gap++;
+            longest = gap > longest ? gap : longest;
+          end
+        end
+        $display("open_frame_hold: %0d of %0d held words out in %0d cycles, m_valid low for at most %0d in a row",
+                 taken, held, waited + 1, longest);
+        if (taken != held) begin
+          $display("ERROR: %0d words of the closed frame left, expected %0d", taken, held);
+          errors++;
+        end
+        if (longest >= 2) begin
+          $display("ERROR: m_valid low for %0d cycles in a row while the closed frame drained", longest);
+          errors++;
+        end
+        drain(20000);
+      end
       "reset_mid_frame": begin
         start_scenario(2, 80, 60);
         add_frames(30, 3, 8, -1);
@@ -395,7 +506,8 @@ module coder_tb;
   endtask
 
   string scenarios[$] = '{"smooth", "every_k", "escapes", "stalls", "backlog", "short_frames",
-                          "reset_mid_frame", "stalled_output", "long_open_frame"};
+                          "reset_mid_frame", "stalled_output", "long_open_frame", "frame_stream",
+                          "frame_stream_long", "open_frame_hold"};
 
   initial begin
     string only;
