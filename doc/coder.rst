@@ -151,6 +151,17 @@ drop, and its scenario ``stalled_output`` counts the one-word frames that the
 coder takes while ``m_ready`` is held low, against the figure of the version
 built (``+stalled``).
 
+Three scenarios check the rates, with zero pixels and ``m_ready`` held high.
+``frame_stream`` offers 20 frames of one 16-word line at ``cfg_k`` of 3 back
+to back, and ``frame_stream_long`` 20 frames of 200 words with a line end
+every 16 words at ``cfg_k`` of 1. Each fails if ``s_ready`` is low in any cycle
+from the first transfer to the last. ``open_frame_hold`` offers an open frame
+of 100 words at ``cfg_k`` of 7, of which no word may leave in the next 600
+cycles, and then closes it. All its words must then leave, and ``m_valid`` may
+not be low for two cycles in a row between its first word and its last.
+``run.sh +test=NAME`` runs one scenario, and ``VERSIONS`` and ``LANES_LIST``
+narrow the builds.
+
 Floorplan and constraints
 -------------------------
 
