@@ -182,8 +182,32 @@ foreach output $outputs {
   }
 }
 
+# A clock pin's capacitance is its port net's, pin loads and wire, at max.
+# The cells' pins have a capacitance range, which flat timing takes at its
+# low end in the early view, so the clock pin gets the net's range as well:
+# with max alone, the early view drove the last trunk buffer heavier than
+# flat timing did.
+set text [liberty::rewrite $text $block $slews $output_tables $check_tables]
+foreach port $clock_ports {
+  set net [[[dict get $port_pins $port] term] net]
+  set low [expr {[$net capacitance [sta::cmd_scene] min] * 1e15}]
+  set pattern "pin\\(\"[string map {[ \\[ ] \\]} $port]\"\\)\\s*\\{\[^\}\]*?\\n(\\s*)capacitance\\s*:\\s*(\[0-9.eE+-\]+);"
+  if {![regexp -indices $pattern $text whole indent value]} {
+    error "views: the clock pin $port has no capacitance in the model"
+  }
+  set high [string range $text {*}$value]
+  if {$low > $high + 1e-3} {
+    error "views: clock pin $port: min capacitance $low fF over its max $high fF"
+  }
+  set range [format "(%.4f, %.4f)" [expr {min($low, $high)}] $high]
+  set lead [string cat "\n" [string range $text {*}$indent]]
+  set text [string cat [string range $text 0 [lindex $whole 1]] \
+    $lead "rise_capacitance_range : $range;" $lead "fall_capacitance_range : $range;" \
+    [string range $text [lindex $whole 1]+1 end]]
+  puts "views: clock pin $port capacitance range $range fF"
+}
 set sink [open $::env(VIEW_OUT) w]
-puts -nonewline $sink [liberty::rewrite $text $block $slews $output_tables $check_tables]
+puts -nonewline $sink $text
 close $sink
 file delete $model
 puts "views: [llength $outputs] clock-to-output arcs, latest and earliest, and [llength $arcs] setup and\
