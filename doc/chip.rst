@@ -278,10 +278,13 @@ Top-level structure
 Every bus between partitions has a pipeline register stage at the top next to
 each end. A top-level ``fakeram7_256x32`` macro, the statistics store
 (``u_stats``), is placed so that its blockage cuts one channel. It logs every
-frame taken at the output pins at the next of its 256 entries. After a core
-reset, logging starts again at entry 0. Bits 8..0 of an entry hold the frame's
-word count, bits 10..9 its input number, bits 31..16 the xor of the two halves
-of the xor of its words, and bits 15..11 are zero.
+frame taken at the output pins at the next of its 256 entries. The logger
+reads the output handshake through a register, so that ``out_ready`` reaches
+only the output stage and that register. A frame's entry is written, and
+counted in ``stat_count``, on the second edge after the edge that takes its
+last word. After a core reset, logging starts again at entry 0. Bits 8..0 of
+an entry hold the frame's word count, bits 10..9 its input number, bits 31..16
+the xor of the two halves of the xor of its words, and bits 15..11 are zero.
 ``stat_count`` gives the entries written since the core reset, modulo 256,
 and the memory itself is not cleared. A read is a transfer on
 ``stat_valid``/``stat_ready`` with ``stat_addr``. ``stat_rdata`` follows two

@@ -367,15 +367,33 @@ module chip #(
   // frame statistics
   // Every frame that leaves the pins is logged at the next of 256 entries as
   // its word count, input number and a 16-bit fold of the xor of its words.
-  logic        out_fire;
+  // The logger takes each word through a register, one edge after the pins.
+  // out_ready has only half a period of input budget, and the log's enables
+  // reach 41 registers.
+  logic        take, take_first, take_last;
+  logic [1:0]  take_id;
+  logic [15:0] take_fold;
+
+  always_ff @(posedge clk_in)
+    if (!rst_core_sync_n)
+      take <= 1'b0;
+    else
+      take <= out_valid && out_ready;
+
+  always_ff @(posedge clk_in) begin
+    take_first <= out_first;
+    take_last  <= out_last;
+    take_id    <= out_id;
+    take_fold  <= out_data[31:16] ^ out_data[15:0];
+  end
+
   logic [8:0]  frame_words;
   logic [15:0] frame_fold;
   logic [8:0]  words_next;
   logic [15:0] fold_next;
 
-  assign out_fire   = out_valid && out_ready;
-  assign words_next = (out_first ? 9'd0 : frame_words) + 9'd1;
-  assign fold_next  = (out_first ? 16'd0 : frame_fold) ^ out_data[31:16] ^ out_data[15:0];
+  assign words_next = (take_first ? 9'd0 : frame_words) + 9'd1;
+  assign fold_next  = (take_first ? 16'd0 : frame_fold) ^ take_fold;
 
   logic        log_write;
   logic [7:0]  log_address;
@@ -388,10 +406,10 @@ module chip #(
       log_write   <= 1'b0;
       stat_count  <= '0;
     end else begin
-      log_write <= out_fire && out_last;
-      if (out_fire) begin
-        frame_words <= out_last ? 9'd0 : words_next;
-        frame_fold  <= out_last ? 16'd0 : fold_next;
+      log_write <= take && take_last;
+      if (take) begin
+        frame_words <= take_last ? 9'd0 : words_next;
+        frame_fold  <= take_last ? 16'd0 : fold_next;
       end
       if (log_write)
         stat_count <= stat_count + 8'd1;
@@ -399,9 +417,9 @@ module chip #(
   end
 
   always_ff @(posedge clk_in)
-    if (out_fire && out_last) begin
+    if (take && take_last) begin
       log_address <= stat_count + 8'(log_write);
-      log_entry   <= {fold_next, 5'd0, out_id, words_next};
+      log_entry   <= {fold_next, 5'd0, take_id, words_next};
     end
 
   // reads from the pins wait for a cycle with no log write
