@@ -251,6 +251,18 @@ frames as they leave the coder, so that the dmux drops them as words outside
 a frame. While a coder is in reset its dmux input is flushed and the two
 stages between them are emptied.
 
+A coder holds a frame from the transfer of its ``sof`` word into the coder
+until its last word is taken from the coder. It holds at most 17 frames at
+once. Eight have their ``sof`` word at the input, in the boundary register or
+among the pending ``sof``/``eol`` flags, whose stall keeps the two together at
+8 or fewer. Three more sit in the residual, code and string stages, one is open
+in the packer, four are closed in the output buffer (its pending frame ends)
+and one is in the output register. The netlist drop's coder keeps 16 at the
+input and 8 closed in its output buffer, 29 in all. These are the figures that
+the coder's bench reaches with a stalled output (the coder manual's netlist
+drop table). The top counts held frames and frames still to cut in 5 bits,
+which covers both versions.
+
 Reset-domain check
 ~~~~~~~~~~~~~~~~~~
 

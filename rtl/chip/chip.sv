@@ -277,13 +277,14 @@ module chip #(
     // transit to the dmux. The coder keeps running, so the core side counts
     // the frames that the coder holds, and after the reset clears the first
     // flag of that many frames as they leave it. The dmux drops their words
-    // as words outside a frame.
-    logic [5:0] frames_held, frames_cut, frames_next;
+    // as words outside a frame. A coder holds at most 17 frames and the
+    // netlist drop's coder 29, so 5 bits count them.
+    logic [4:0] frames_held, frames_cut, frames_next;
     logic       frame_in, frame_out;
 
     assign frame_in    = in_take && coder_in_data[j][PIXELS+1];
     assign frame_out   = out_take && coder_out_data[j][32];
-    assign frames_next = frames_held + 6'(frame_in) - 6'(frame_out);
+    assign frames_next = frames_held + 5'(frame_in) - 5'(frame_out);
 
     always_ff @(posedge clk_in)
       if (coder_held)
@@ -297,11 +298,15 @@ module chip #(
       else if (!rst_core_sync_n)
         frames_cut <= frames_next;
       else if (frame_out && frames_cut != '0)
-        frames_cut <= frames_cut - 6'd1;
+        frames_cut <= frames_cut - 5'd1;
 
     always_ff @(posedge clk_in)
-      assert (coder_held || frames_held != 6'h3f || !frame_in || frame_out)
+      assert (coder_held || frames_held != 5'h1f || !frame_in || frame_out)
         else $error("chip %m: frame count overflow");
+
+    always_ff @(posedge clk_in)
+      assert (coder_held || frames_held != '0 || !frame_out || frame_in)
+        else $error("chip %m: frame count underflow");
 
     assign coder_word = {coder_out_data[j][33] && frames_cut == '0, coder_out_data[j][32:0]};
 
