@@ -191,7 +191,7 @@ set text [liberty::rewrite $text $block $slews $output_tables $check_tables]
 foreach port $clock_ports {
   set net [[[dict get $port_pins $port] term] net]
   set low [expr {[$net capacitance [sta::cmd_scene] min] * 1e15}]
-  set pattern "pin\\(\"[string map {[ \\[ ] \\]} $port]\"\\)\\s*\\{\[^\}\]*?\\n(\\s*)capacitance\\s*:\\s*(\[0-9.eE+-\]+);"
+  set pattern [string cat {pin\("} $port {"\)\s*\{[^\}]*?\n(\s*)capacitance\s*:\s*([0-9.eE+-]+);}]
   if {![regexp -indices $pattern $text whole indent value]} {
     error "views: the clock pin $port has no capacitance in the model"
   }
