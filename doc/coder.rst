@@ -105,8 +105,9 @@ and do not leave (see Frames).
 Every word of a frame that does not fit in the head queue passes the output
 memory's port twice, once written and once read. With both sides ready, in a
 stream of frames whose codes take 16 bits or fewer for each pixel word (at
-``LANES=4``, flat pixels at ``cfg_k`` 3 or less), the packer is never held off
-and the input takes a pixel word every cycle. Longer codes share the port
+``LANES=4``, flat pixels at ``cfg_k`` 3 or less), the output buffer never
+holds the packer off, and the input takes a pixel word every cycle as long as
+no frame closes with more than 32 of its bits waiting (below). Longer codes share the port
 between the packer's writes and the reads, and the input then slows with the
 packer. The packer takes a pixel word only if all its codes fit in the
 accumulator and sends at most one coded word a cycle, so codes of more than
