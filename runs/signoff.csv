@@ -178,18 +178,18 @@ coder-drop,setup_slack_ns,-0.035348
 coder-drop,synth_cells,10925
 coder-drop,timed_endpoints,1437
 coder-drop,wire_length_um,40336.7
-coder-full,cell_area_um2,1117.62
-coder-full,core_area_um2,2726.71
-coder-full,die_area_um2,2956.53
+coder-full,cell_area_um2,1133.41
+coder-full,core_area_um2,2752.15
+coder-full,die_area_um2,2980.5
 coder-full,excepted_endpoints,0
 coder-full,exceptions,0
-coder-full,hold_slack_ns,0.016443
+coder-full,hold_slack_ns,0.017187
 coder-full,period_ns,0.75
-coder-full,power_mw,11.7405
-coder-full,setup_slack_ns,0.012294
-coder-full,synth_cells,8331
-coder-full,timed_endpoints,1047
-coder-full,wire_length_um,31992.2
+coder-full,power_mw,11.8231
+coder-full,setup_slack_ns,0.008209
+coder-full,synth_cells,8391
+coder-full,timed_endpoints,1082
+coder-full,wire_length_um,33241
 dmux-drop,cell_area_um2,1639.58
 dmux-drop,core_area_um2,2863.29
 dmux-drop,die_area_um2,3088.61

@@ -202,7 +202,7 @@ foreach port $clock_ports {
   set range [format "(%.4f, %.4f)" [expr {min($low, $high)}] $high]
   set lead [string cat "\n" [string range $text {*}$indent]]
   set text [string cat [string range $text 0 [lindex $whole 1]] \
-    $lead "rise_capacitance_range : $range;" $lead "fall_capacitance_range : $range;" \
+    $lead "rise_capacitance_range $range;" $lead "fall_capacitance_range $range;" \
     [string range $text [lindex $whole 1]+1 end]]
   puts "views: clock pin $port capacitance range $range fF"
 }
