@@ -292,7 +292,7 @@ module coder #(
   logic        word_last;
   logic        next_first;
 
-  coder_buffer #(.WIDTH(32), .STAGED(1'b1), .QUEUE(HEAD)) output_buffer (
+  coder_buffer #(.WIDTH(32), .STAGED(1'b1), .RING(1'b1), .QUEUE(HEAD)) output_buffer (
     .clk            (clk),
     .rst_n          (reset_n),
     .push           (emit),

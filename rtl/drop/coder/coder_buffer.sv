@@ -7,10 +7,13 @@
 // the port ahead of a read, except in the cycle after a write, which goes to
 // a wanted read: neither side then waits more than a cycle. The pusher holds
 // off while push_hold is high. stored counts the staged word. pop may be
-// high only while out_valid is.
+// high only while out_valid is. With RING the head queue is a ring with head
+// and tail indices, so that pop moves only an index and never the queued
+// words; out_data then passes a multiplexer.
 module coder_buffer #(
   parameter int WIDTH  = 32,
   parameter bit STAGED = 1'b0,
+  parameter bit RING   = 1'b0,
   parameter int QUEUE  = 3
 ) (
   input  logic             clk,
@@ -86,12 +89,44 @@ module coder_buffer #(
   assign leave   = pop;
   assign slot    = queued - QW'(leave);
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < QUEUE; i++)
-      if (arrive && slot == QW'(i))
-        queue[i] <= arrival;
-      else if (leave && i < QUEUE - 1)
-        queue[i] <= queue[(i + 1) % QUEUE];
+  localparam int QI = $clog2(QUEUE);
+
+  logic [QI-1:0] head;
+  logic [QI-1:0] tail;
+
+  function automatic logic [QI-1:0] next_index(logic [QI-1:0] index);
+    return index == QI'(QUEUE - 1) ? '0 : index + QI'(1);
+  endfunction
+
+  if (RING) begin : g_ring
+    always_ff @(posedge clk)
+      if (arrive)
+        queue[tail] <= arrival;
+
+    always_ff @(posedge clk)
+      if (!rst_n) begin
+        head <= '0;
+        tail <= '0;
+      end else begin
+        if (arrive)
+          tail <= next_index(tail);
+        if (leave)
+          head <= next_index(head);
+      end
+
+    assign out_data = queue[head];
+  end else begin : g_shift
+    always_ff @(posedge clk)
+      for (int i = 0; i < QUEUE; i++)
+        if (arrive && slot == QW'(i))
+          queue[i] <= arrival;
+        else if (leave && i < QUEUE - 1)
+          queue[i] <= queue[(i + 1) % QUEUE];
+
+    assign head     = '0;
+    assign tail     = '0;
+    assign out_data = queue[0];
+  end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -116,6 +151,5 @@ module coder_buffer #(
 
   assign out_valid      = queued != 0;
   assign out_valid_next = queued + QW'(arrive) != QW'(leave);
-  assign out_data       = queue[0];
 
 endmodule
