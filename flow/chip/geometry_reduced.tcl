@@ -72,29 +72,46 @@ set bottom(0) $edge
 set bottom(1) [expr {$edge + [dict get $heights 0] + $channel}]
 set die_h [snap [expr {$bottom(1) + [dict get $heights 1] + $edge}] 0.54]
 
-# partitions, centred in their slots
-set placements {}
-foreach {inst master column row orient} $slots {
-  lassign [dict get $size $master] w h
-  set px [expr {[dict get $left $column] + ([dict get $widths $column] - $w) / 2.0}]
-  if {$row eq "mid"} {
-    set py [expr {($die_h - $h) / 2.0}]
-  } else {
-    set py [expr {$bottom($row) + ([dict get $heights $row] - $h) / 2.0}]
-  }
-  lappend placements [list $inst $master [snap $px 0.108] [snap $py 0.27] $orient]
-  set box($inst) [list $px $py [expr {$px + $w}] [expr {$py + $h}]]
-}
-
 # Every partition has its clock and reset pins on M5 at its bottom edge. A
 # pin under a VDD and VSS pair of the top grid's M6 straps (pdn.tcl: 0.288 um
 # wide, 0.096 um apart, pitch 5.4 um from 1.0 um) gets no legal access, and
 # the router leaves a violation at it, so each bottom edge must clear the
 # pair below it and its pins the next pair above it by 0.5 um.
+proc clears_straps {py} {
+  set offset [expr {fmod($py - 1.0, 5.4)}]
+  return [expr {$offset >= 0.672 + 0.5 && $offset + 0.288 <= 5.4 - 0.5}]
+}
+
+# partitions, centred in their slots; one in a row whose centred bottom edge
+# falls under a strap pair moves by the fewest rows of 0.27 um that clear it
+# and keep it inside its slot
+set placements {}
+foreach {inst master column row orient} $slots {
+  lassign [dict get $size $master] w h
+  set px [expr {[dict get $left $column] + ([dict get $widths $column] - $w) / 2.0}]
+  if {$row eq "mid"} {
+    set py [snap [expr {($die_h - $h) / 2.0}] 0.27]
+  } else {
+    set py [snap [expr {$bottom($row) + ([dict get $heights $row] - $h) / 2.0}] 0.27]
+    set low $bottom($row)
+    set high [expr {$bottom($row) + [dict get $heights $row] - $h}]
+    for {set step 1} {![clears_straps $py] && $step <= 20} {incr step} {
+      foreach sign {-1 1} {
+        set moved [snap [expr {$py + $sign * $step * 0.27}] 0.27]
+        if {$moved >= $low - 1e-6 && $moved <= $high + 1e-6 && [clears_straps $moved]} {
+          set py $moved
+          break
+        }
+      }
+    }
+  }
+  lappend placements [list $inst $master [snap $px 0.108] $py $orient]
+  set box($inst) [list $px $py [expr {$px + $w}] [expr {$py + $h}]]
+}
+
 foreach placement $placements {
   lassign $placement inst master px py orient
-  set offset [expr {fmod($py - 1.0, 5.4)}]
-  if {$offset < 0.672 + 0.5 || $offset + 0.288 > 5.4 - 0.5} {
+  if {![clears_straps $py]} {
     puts stderr "geometry_reduced: $inst at y = $py has its bottom-edge pins under an M6 strap pair"
     exit 1
   }
