@@ -379,18 +379,31 @@ core_reset     a core reset of 1 to 6 cycles in mid-traffic, with a frame and
                a statistics read waiting at the pins through the release
 coder_reset    a coder reset of 1 to 6 cycles in mid-traffic
 core_reset_cut directed: a core reset of 3 cycles while every coder holds the
-               head of a frame, none of whose coded words has left it
+               head of a frame, none of whose coded words has left it, and
+               a second while every coder holds as many frames as it can
 idle_chain     directed: chain 0 sends one frame and stops while every other
                chain sends six
-backlog        ten frames of up to 5 lines of 8 words a chain into an output
-               held for 8,000 cycles, which fills the coders' output memories
-backlog_reset  thirty frames of up to 2 lines of 2 words a chain into a held
-               output, with a coder reset of 1 to 6 cycles inside the stall
+backlog        ten frames of 5 lines of 32 pixels a chain at ``cfg_k`` 6 or 7
+               into an output held for 8,000 cycles, which keeps more than
+               128 words in each coder's output memory
+backlog_reset  thirty frames of up to 2 lines of 2 words a chain, each coding
+               to an even number of words, into a held output, with a coder
+               reset of 1 to 6 cycles inside the stall
 ============== ================================================================
 
-In ``core_reset``, ``coder_reset`` and ``backlog_reset`` the frames in flight at the reset may be
-lost or leave cut, until the first frame sent after it. The directed tests
-excuse nothing.
+In ``core_reset`` the frames in flight at the reset may be lost or leave cut,
+until the first frame sent after it. A coder reset loses only frames that the
+coder domain holds, in the coder and on their way to the dmux, and the dmux's
+flush keeps every frame whose end it has staged. So in ``coder_reset`` and
+``backlog_reset`` a frame may be lost only if its first word was taken at the
+pins before the edge that samples ``rst_coder_n`` low, and no frame may leave
+damaged. The directed tests excuse nothing.
+
+In ``backlog`` every pixel codes to at least 7 bits, so a frame codes to at
+least 35 words and the four closed frames that an output memory keeps come to
+more than 128. In ``backlog_reset`` every frame ends at an odd place of the
+dmux's 8-word staging, whose pointer takes a carry after it. The flush then
+keeps a frame end where a wrong end pointer would cut it.
 
 ``core_reset_cut`` sets every tile to pass its pixels unchanged (coefficient
 4 at 1, the others 0, shift 0) and every coder to ``cfg_k`` 0, so a black
@@ -402,6 +415,17 @@ these would code to more than 32 bits, in the second arrangement, the frame
 is 2 words wide. Two frames of 4 lines of 4 words of random pixels for each
 chain wait at the pins through the release. These frames alone must leave,
 and ``stat_count`` must count them and no other.
+
+The test then holds the output and sends each chain 100 black frames of one
+word, until the pins have taken none for 300 cycles. Each coder then holds 16
+(``func``) or 17 (``half``) frames in the first arrangement, which uses the top
+bit of the top's frame count. The bench built by tb/chip/run.sh checks that
+a coder of every chain holds at least 16, because where a chain feeds two
+coders the one that fills first stops the other. ``rst_core_n`` is held low for 3 cycles again, with
+two random frames for each chain waiting at the pins, and the output is
+released. The black frame offered at the pins through the reset enters after
+it and must leave too. These frames alone must leave, and ``stat_count`` must
+count them.
 
 ``idle_chain`` sets the tiles to pass their pixels unchanged and ``cfg_k`` to
 2 to 7, at least 3 bits a pixel, so that coded words of the frame of chain 0

@@ -162,6 +162,7 @@ module chip_tb;
   class Expect;
     logic [33:0] words[$];
     int          burst;
+    int          number;
     bit          required;
   endclass
 
@@ -169,16 +170,20 @@ module chip_tb;
   int    burst = 0;
   bit    lenient [CODERS];
 
-  // stimulus: words of {sof, eol, pixels} per chain
+  // stimulus: words of {sof, eol, pixels} per chain, and the number of each
+  // frame in its chain beside its first word
   // The simulator mishandles an array of three queues, so there are always four.
   logic [PIXELS+1:0] source [4][$];
+  int                source_frame [4][$];
+  int                added [4];
+  int                presented [4];
+  int                entered [4];
   int send_percent = 100;
   int take_percent = 100;
   int stall_until = 0;
 
-  function automatic void add_frame(int c, int words, int lines, bit required, bit black);
+  function automatic Frame make_frame(int words, int lines, bit black);
     Frame in = new(words, lines);
-    Frame chain_out;
     int   kind = pick(0, 2);
     int   value = pick(0, 255);
     for (int i = 0; i < in.pixel.size(); i++) begin
@@ -189,23 +194,58 @@ module chip_tb;
       endcase
       in.pixel[i] = black ? 0 : value;
     end
-    for (int row = 0; row < lines; row++)
-      for (int w = 0; w < words; w++) begin
-        logic [PIXELS-1:0] data;
-        for (int i = 0; i < LANES; i++)
-          data[8*i +: 8] = 8'(in.at(row, w * LANES + i));
-        source[c].push_back({row == 0 && w == 0, w == words - 1, data});
-      end
-    chain_out = in;
+    return in;
+  endfunction
+
+  // the frames that the coders of chain c make of a frame sent to it
+  function automatic void expect_frame(int c, Frame in, bit required);
+    Frame chain_out = in;
     for (int t = c; t < TILES; t += CHAINS)
       chain_out = filter(chain_out, t);
     for (int j = c; j < CODERS; j += CHAINS) begin
       Expect e = new();
       e.words = code(chain_out, rice_k[j]);
       e.burst = burst;
+      e.number = added[c];
       e.required = required;
       expected[j].push_back(e);
     end
+    added[c]++;
+  endfunction
+
+  function automatic void push_frame(int c, Frame in, bit required);
+    for (int row = 0; row < in.lines; row++)
+      for (int w = 0; w < in.words; w++) begin
+        logic [PIXELS-1:0] data;
+        for (int i = 0; i < LANES; i++)
+          data[8*i +: 8] = 8'(in.at(row, w * LANES + i));
+        source[c].push_back({row == 0 && w == 0, w == in.words - 1, data});
+      end
+    source_frame[c].push_back(added[c]);
+    expect_frame(c, in, required);
+  endfunction
+
+  function automatic void add_frame(int c, int words, int lines, bit required, bit black);
+    push_frame(c, make_frame(words, lines, black), required);
+  endfunction
+
+  // a random frame that codes to an even number of words at every coder of its chain
+  function automatic void add_even_frame(int c, int max_words, int max_lines);
+    for (int tries = 0; tries < 1000; tries++) begin
+      Frame in = make_frame(pick(1, max_words), pick(1, max_lines), 1'b0);
+      Frame chain_out = in;
+      bit   even = 1'b1;
+      for (int t = c; t < TILES; t += CHAINS)
+        chain_out = filter(chain_out, t);
+      for (int j = c; j < CODERS; j += CHAINS)
+        if (code(chain_out, rice_k[j]).size() % 2 != 0)
+          even = 1'b0;
+      if (even) begin
+        push_frame(c, in, 1'b1);
+        return;
+      end
+    end
+    fail($sformatf("chain %0d: no frame of an even number of coded words", c));
   endfunction
 
   // Every frame but the last of a burst is required. The last one closes the
@@ -229,11 +269,14 @@ module chip_tb;
     add_frame(c, DEPTH + 1, DEPTH + 1, 1'b0, 1'b1);
   endfunction
 
-  function automatic void add_burst(int frames, int max_words, int max_lines);
+  function automatic void add_burst(int frames, int max_words, int max_lines, bit even = 1'b0);
     burst++;
     for (int c = 0; c < CHAINS; c++) begin
       for (int f = 0; f < frames; f++)
-        add_frame(c, pick(1, max_words), pick(1, max_lines), 1'b1, 1'b0);
+        if (even)
+          add_even_frame(c, max_words, max_lines);
+        else
+          add_frame(c, pick(1, max_words), pick(1, max_lines), 1'b1, 1'b0);
       add_closing(c);
     end
   endfunction
@@ -252,6 +295,18 @@ module chip_tb;
           expected[j][i].required = 1'b0;
       lenient[j] = 1'b1;
     end
+  endfunction
+
+  // A coder reset loses the frames that the coder domain holds, in the coder
+  // and on their way to the dmux, but a flush keeps every frame whose end the
+  // dmux has staged, so no frame leaves damaged. A frame whose first word
+  // enters the pins from the edge that samples the reset on reaches the coder
+  // only after it, and is kept whole.
+  function automatic void risk_entered();
+    for (int j = 0; j < CODERS; j++)
+      foreach (expected[j][i])
+        if (expected[j][i].number < entered[j % CHAINS])
+          expected[j][i].required = 1'b0;
   endfunction
 
   // received frames
@@ -324,6 +379,7 @@ module chip_tb;
   bit out_held = 1'b0;
   logic [35:0] out_last_word;
   int idle = 0;
+  int last_pixel = 0;
 
   always @(posedge clk_in) begin
     cycle <= cycle + 1;
@@ -380,13 +436,19 @@ module chip_tb;
       idle <= 0;
     else
       idle <= idle + 1;
+    if ((pix_valid & pix_ready) != '0)
+      last_pixel <= cycle;
 
     // pixel drivers
-    for (int c = 0; c < CHAINS; c++)
+    for (int c = 0; c < CHAINS; c++) begin
+      if (pix_valid[c] && pix_ready[c] && pix_sof[c])
+        entered[c] = presented[c] + 1;
       if (!pix_valid[c] || pix_ready[c]) begin
         if (source[c].size() != 0 && int'($urandom_range(99)) < send_percent) begin
           logic [PIXELS+1:0] w;
           w = source[c].pop_front();
+          if (w[PIXELS+1])
+            presented[c] = source_frame[c].pop_front();
           pix_valid[c] <= 1'b1;
           pix_sof[c] <= w[PIXELS+1];
           pix_eol[c] <= w[PIXELS];
@@ -395,6 +457,7 @@ module chip_tb;
           pix_valid[c] <= 1'b0;
         end
       end
+    end
 
     out_ready <= cycle >= stall_until && int'($urandom_range(99)) < take_percent;
   end
@@ -407,6 +470,7 @@ module chip_tb;
   int top_out [CODERS];
   int coder_in [CODERS];
   int coder_out [CODERS];
+  int held_at_reset [CODERS];
 
   for (genvar j = 0; j < CODERS; j++) begin : gen_watch
     logic [PIXELS+3:0] sampled;
@@ -428,6 +492,9 @@ module chip_tb;
           fail($sformatf("coder %0d output taken in reset", j));
       end
     end
+
+    always @(negedge rst_core_n)
+      held_at_reset[j] = int'(dut.gen_coder[j].frames_held);
 
     always @(posedge dut.clk_coder)
       if (dut.rst_coder_sync_n) begin
@@ -542,8 +609,10 @@ module chip_tb;
   endtask
 
   task automatic clear_sources();
-    for (int c = 0; c < CHAINS; c++)
+    for (int c = 0; c < CHAINS; c++) begin
       source[c].delete();
+      source_frame[c].delete();
+    end
   endtask
 
   task automatic reset_core(int cycles);
@@ -565,7 +634,7 @@ module chip_tb;
   task automatic reset_coder(int cycles);
     @(negedge clk_in);
     rst_coder_n = 1'b0;
-    risk_burst();
+    risk_entered();
     repeat (cycles) @(posedge clk_in);
     @(negedge clk_in);
     rst_coder_n = 1'b1;
@@ -610,6 +679,14 @@ module chip_tb;
       "idle_chain": begin
         configure_identity(2, 7);
         add_frame(0, 8, 4, 1'b1, 1'b0);
+      end
+      // at cfg_k 6 or 7 every pixel codes to at least 7 bits
+      "backlog": begin
+        configure();
+        for (int j = 0; j < CODERS; j++) begin
+          rice_k[j] = pick(6, 7);
+          write_setting(64 + j, rice_k[j]);
+        end
       end
       default: configure();
     endcase
@@ -662,8 +739,14 @@ module chip_tb;
         drain();
       end
       // an output stall long enough to fill the coders' output memories
+      // A frame of 5 lines of 32 pixels codes to at least 35 words, so the
+      // four closed frames that an output memory keeps hold more than 128.
       "backlog": begin
-        add_burst(10, 8, 5);
+        burst++;
+        for (int c = 0; c < CHAINS; c++) begin
+          repeat (10) add_frame(c, 32 / LANES, 5, 1'b1, 1'b0);
+          add_closing(c);
+        end
         stall_until = cycle + 8000;
         drain();
         add_burst(3, 4, 3);
@@ -671,8 +754,11 @@ module chip_tb;
       end
       // a coder reset in an output stall, with short frames, so that the
       // dmux's staging holds whole frames ahead of a partial one at the flush
+      // Every frame codes to an even number of words, so every frame end that
+      // the flush keeps sits at an odd place of the dmux's staging, where the
+      // place after it takes a carry.
       "backlog_reset": begin
-        add_burst(30, 2, 2);
+        add_burst(30, 2, 2, 1'b1);
         stall_until = cycle + 6000;
         repeat (pick(2000, 4000)) @(posedge clk_in);
         reset_coder(pick(1, 6));
@@ -702,6 +788,58 @@ module chip_tb;
         if (int'(stat_count) != 2 * CODERS)
           fail($sformatf("stat_count %0d after the core reset, expected %0d",
                          stat_count, 2 * CODERS));
+
+        // again, with every coder holding as many frames as it can
+        // One-word black frames go into a held output until the pins take no
+        // more, which fills each coder to the top of its frame count.
+        stall_until = CYCLE_LIMIT;
+        for (int c = 0; c < CHAINS; c++)
+          repeat (100) add_frame(c, 1, 1, 1'b0, 1'b1);
+        last_pixel = cycle;
+        do @(posedge clk_in); while (cycle < last_pixel + 300 && cycle < CYCLE_LIMIT);
+
+        @(negedge clk_in);
+        rst_core_n = 1'b0;
+        clear_sources();
+        clear_expected();
+        begin
+          int after = 0;
+          // a frame offered at the pins through the reset enters after it
+          for (int c = 0; c < CHAINS; c++) begin
+            if (pix_valid[c])
+              expect_frame(c, make_frame(1, 1, 1'b1), 1'b1);
+            repeat (2) add_frame(c, 4, 4, 1'b1, 1'b0);
+            add_closing(c);
+          end
+          for (int j = 0; j < CODERS; j++)
+            foreach (expected[j][i])
+              after += int'(expected[j][i].required);
+          repeat (3) @(posedge clk_in);
+          @(negedge clk_in);
+          rst_core_n = 1'b1;
+          stall_until = 0;
+          drain();
+
+          if (frame_log.size() != after)
+            fail($sformatf("%0d frames out after the second core reset, expected %0d",
+                           frame_log.size(), after));
+          if (int'(stat_count) != after)
+            fail($sformatf("stat_count %0d after the second core reset, expected %0d",
+                           stat_count, after));
+        end
+`ifdef CHIP_INTERNAL_CHECKS
+        // Where a chain feeds two coders, the one that fills first stops the
+        // other, so one coder of each chain must reach the count's top bit.
+        for (int c = 0; c < CHAINS; c++) begin
+          int most = 0;
+          for (int j = c; j < CODERS; j += CHAINS)
+            most = held_at_reset[j] > most ? held_at_reset[j] : most;
+          if (most < 16)
+            fail($sformatf("chain %0d: its coders held at most %0d frames at the second core reset, fewer than 16",
+                           c, most));
+        end
+        $display("core_reset_cut %s: frames held at the second core reset %p", mode, held_at_reset);
+`endif
       end
       "idle_chain": begin
         int busy_start;
