@@ -419,13 +419,13 @@ and ``stat_count`` must count them and no other.
 The test then holds the output and sends each chain 100 black frames of one
 word, until the pins have taken none for 300 cycles. Each coder then holds 16
 (``func``) or 17 (``half``) frames in the first arrangement, which uses the top
-bit of the top's frame count. The bench built by tb/chip/run.sh checks that
-a coder of every chain holds at least 16, because where a chain feeds two
-coders the one that fills first stops the other. ``rst_core_n`` is held low for 3 cycles again, with
-two random frames for each chain waiting at the pins, and the output is
-released. The black frame offered at the pins through the reset enters after
-it and must leave too. These frames alone must leave, and ``stat_count`` must
-count them.
+bit of the top's frame count. The bench built by tb/chip/run.sh checks that a
+coder of every chain holds at least 16, because where a chain feeds two coders
+the one that fills first stops the other. ``rst_core_n`` is held low for 3
+cycles again, with two random frames for each chain waiting at the pins, and
+the output is released. The black frame offered at the pins through the reset
+enters after it and must leave too. These frames alone must leave, and
+``stat_count`` must count them.
 
 ``idle_chain`` sets the tiles to pass their pixels unchanged and ``cfg_k`` to
 2 to 7, at least 3 bits a pixel, so that coded words of the frame of chain 0
