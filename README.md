@@ -136,7 +136,7 @@ run record named.
 | first chip: cross-check | `trunk19` (mended layout) FAIL, spread of port differences 2.33 ps against 2.25 ps at SS in the early view (largest -4.84 ps at `u_dmux/clk`); flat skew 11.56 ps, inside the bound; flat timing shows hold -0.75 ps at func SS where the views give +10.78 ps | the latency tables and the partitions' views against flat timing, as on the drop; `trunk18` passed at 2.23 ps (runs/chip-first-mended.md) |
 | netlist drop: cross-check | fails on `eco1` (spread 3.77 ps) and `trunk1` (3.87 ps) against 2.25 ps; flat skew inside the bound on both | the dmux's moved port lengthens its internal port net, whose slew the latency table (ideal ramp at the port) degrades 9.5 ps more than flat timing does, so the table puts `u_dmux` about 3.5 ps late at SS (runs/drop.md) |
 | whole signoff | `trunk19` (mended layout) FAIL on slack (above) and mutants (below), nothing else failed; stock `base10` FAIL on slack, clocks and mutants; on the previous layout `trunk18` and `trunk4` OPEN, nothing failed, with drc, routing, LVS, parasitics, exceptions or slack on their pending rows; `trunk15` as in release 1.3; stock `base9` fails slack in half mode and `base3` slack and port skew; the drop's rows are listed above | held nets carry no parasitics in signoff, the half.sdc path match and the partitions' L taps are `tool:` rows in signoff/pending; LVS from LEF views (runs/engine-main.md, runs/chip-second.md) |
-| signoff's mutants on the mended RTL | 27 of 30 caught (90%, 85% needed) and control logic 16 of 20 on the first chip's sources at 8e347b9 (design, bench, coverage and mutants alone); 24 of 30 on `base10` and `trunk19`, before the 5-bit frame count and the bench's changes | the three survivors sit in the dmux's inputs 2 and 3, which the first chip ties idle; signoff leaves them untried, its model of the chip being 40.005 MB against its 40 MB limit, and tests/mutants/run.sh proves each one changes nothing while the input is tied idle (runs/chip-mutants.md) |
+| signoff's mutants on the mended RTL | 27 of 30 caught (90%, 85% needed) and control logic 16 of 20 on the first chip's sources at ea64c7d (design, bench, coverage and mutants alone); 24 of 30 on `base10` and `trunk19`, before the 5-bit frame count and the bench's changes; the drop's sources 26 of 30 and 18 of 20 (24 of 30 on `eco1`) | the three survivors sit in the dmux's inputs 2 and 3, which the first chip ties idle; signoff leaves them untried, its model of the chip being 40.005 MB against its 40 MB limit, and tests/mutants/run.sh proves each one changes nothing while the input is tied idle (runs/chip-mutants.md) |
 | CI time | 2,652 s in the clean-clone rehearsal at e511b20 beside the first chip's signoff and the drop's partitions, 2,004 s in CI at 28ac02b, 2,630 s at 314fac3, 2,222 s in a clean-clone rehearsal of the two-tile reduced chip at 245e4c5 and 3,325 s at f47091b on a machine shared with full-size routes and signoffs, against about twenty minutes | the stock tree's rules double the spacing on Pad too, which widens the detailed router's windows 2.25 times and doubles the stock routes; setting the rules above M7 back to the layers' own halved them with DRC at 0 and the trunk byte-identical, but it puts every full-size stock run out of date and needs the thread split between the chains changed, so it waits for the next release run (runs/ci-route.md); the post-route hold step routes the whole die again, and the partitions take 732 s from a clean clone (runs/ci-time.md) |
 | reduced chip bars | 26 of 29 in the clean-clone rehearsal at e511b20: setup WNS at func FF (166.7 against 175.6 ps), func SS (17.3 against 18.2) and half FF (166.8 against 175.5) missed; hold at func FF, missed before the mend, is met (13.7 against 8.0) | the stock tree's setup rose with the mended RTL and its routes on 3 threads, while the trunk's stayed; the paths are not yet traced (runs/chip-reduced.md) |
 | engine tests listed as known misses | 16, among them five proofs of unreachable ports that the engine's own model now reaches (their offsets are too small), eco on a tile with no reserve (R8), a rise smaller than the reserve on edges too short for a hairpin, the lone register cluster late at SS, the one-retry case (9.15 ps against 9.00 ps at best) | each `#[ignore]` gives its figure |

@@ -64,7 +64,7 @@ them:
 
 `signoff run` with signoff/chip.toml less its include of the bump sites
 (which only the IR check reads), `-D arrangement=first -D run=mutants -j 2
---only design,bench,coverage,mutants`, at 8e347b9:
+--only design,bench,coverage,mutants`, at ea64c7d:
 
 | figure | `trunk19` | this run |
 |---|---|---|
@@ -98,6 +98,16 @@ with `s_valid` and `s_flush` tied low, from a start of zeros, every output of
 the input compared, `s_ready` included (Yosys `sat -tempinduct`, induction at
 22 or 23 steps). The same proof with `s_valid` free finds the `level` mutant
 at step 10. Suite time 9 s.
+
+## Netlist drop
+
+The same check on designs/chip-drop.json (signoff/chip-drop.toml less its
+bump sites, `-D run=mutants`, same flags) passed: 26 of 30 caught (86.7%) and
+control logic 18 of 20, where `eco1` had 24 of 30. Three survivors are the
+same three mutants of dmux inputs 2 and 3 (the drop keeps rtl/dmux/dmux_input.sv),
+untried at 40,397,305 bytes. The fourth, `'slot == QW'(i)'` held at 1 in the
+head queue of coder 0's output buffer (rtl/drop/coder/coder_buffer.sv:72), was
+not looked into.
 
 ## Other checks
 
