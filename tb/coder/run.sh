@@ -16,7 +16,7 @@ for version in ${VERSIONS:-first drop}; do
   if [[ $version == drop ]]; then rtl=$root/rtl/drop/coder; else rtl=$root/rtl/coder; fi
   sources=(
     "$root/rtl/mem/fakeram7_256x32.sv"
-    "$root/rtl/coder/coder_tags.sv"
+    "$rtl/coder_tags.sv"
     "$rtl/coder_buffer.sv"
     "$rtl/coder.sv"
     "$root/tb/coder/coder_tb.sv"
