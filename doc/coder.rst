@@ -193,10 +193,14 @@ boundary path.
 Netlist drop
 ------------
 
-The netlist drop (``rtl/drop/coder/coder.sv`` and ``coder_buffer.sv``, with
-the same ``coder_tags``) keeps every port, the footprint, the power pins and
-every pin. It buffers deeper at three places, and the pipeline stages are
-unchanged.
+The netlist drop (``rtl/drop/coder/coder.sv``, ``coder_buffer.sv`` and
+``coder_tags.sv``) keeps every port, the footprint, the power pins and every
+pin. It buffers deeper at three places, and the pipeline stages are
+unchanged. Two changes of structure keep its deeper queues inside the clock
+period: its output head queue is a ring, written at a tail index and popped
+by moving a head index, so that ``m_ready`` moves no queued word; and its tag
+queues keep their head word in a register, so that the input's flag compare
+starts at a flop.
 
 ==================================================== ============= =============
 figure                                               first         drop
