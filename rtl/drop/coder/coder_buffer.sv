@@ -53,7 +53,17 @@ module coder_buffer #(
   logic       read;
 
   assign occupancy   = queued + QW'(reading);
-  assign read_wanted = stored > 9'(staged) && occupancy < QW'(QUEUE);
+  // With STAGED, read_wanted comes from a flop that holds its next state, so
+  // that push_hold, which the packer's emit decision waits for, is one gate
+  // from flops.
+  logic read_wanted_now;
+  logic read_wanted_next;
+  logic read_wanted_q;
+
+  assign read_wanted_now  = stored > 9'(staged) && occupancy < QW'(QUEUE);
+  assign read_wanted_next = stored + 9'(enter) - 9'(read) > 9'(STAGED && (enter || (staged && !write)))
+                            && queued + QW'(arrive) - QW'(leave) + QW'(read) < QW'(QUEUE);
+  assign read_wanted      = STAGED ? read_wanted_q : read_wanted_now;
   assign bypass      = push && stored == 0 && !reading && queued < QW'(QUEUE);
   assign enter       = push && !bypass;
   assign read_turn   = STAGED && wrote && read_wanted;
@@ -137,12 +147,14 @@ module coder_buffer #(
       reading       <= 1'b0;
       staged        <= 1'b0;
       wrote         <= 1'b0;
+      read_wanted_q <= 1'b0;
     end else begin
       reading <= read;
       queued  <= queued + QW'(arrive) - QW'(leave);
       stored  <= stored + 9'(enter) - 9'(read);
       staged  <= STAGED && (enter || (staged && !write));
       wrote   <= write;
+      read_wanted_q <= read_wanted_next;
       if (write)
         write_address <= write_address + 8'd1;
       if (read)
