@@ -1,0 +1,123 @@
+# Coder rate mend and the first chip laid out again: base11, rerun11, trunk20
+
+The coder's frame hold of the last round (runs/chip-reset-mends.md) stalled
+its input in a stream of frames, the netlist drop's coder missed the 750 ps
+clock, and the first chip's `trunk19` failed three checks that `trunk18` had
+passed. This round mends each cause and lays out the first chip once more,
+from committed files, on 2026-12-25, on the machine of the previous round
+(15 cores, 47 GB), with the build folder of that round.
+
+## Coder input rate
+
+The output buffer kept every word of an open frame in its memory. Its reads
+went ahead of the packer's writes, so when a frame closed the buffer read
+the memory every cycle and the packer, and through it the input, stopped
+until the frame had drained. Once input words were in the input memory, the
+input took one word in two cycles until the source paused.
+
+Mend (102a9e5, a8e71c5):
+
+- The packer's words that do not bypass the memory wait one cycle in a stage
+  register and are written from there. The staged word takes the port ahead
+  of a read, except in the cycle after a write, which goes to a read if one
+  is wanted; the packer holds off in that cycle only (`push_hold`). The
+  memory's address, enable and write data now come from registers.
+- An open frame is released once the buffer holds 256 of its words, head
+  queue included, so that the memory keeps room while the release starts.
+- `pop_ready`, a flop holding the next state of (head queue not empty) and
+  (a closed frame pending or the open frame released), replaces the release
+  logic on the path from `m_ready` into the head queue.
+
+The coder bench's new scenarios (written from the manual, 6c4741f and the two
+commits before it), on the RTL before the mend (7d5f22f) and after:
+
+| scenario, `LANES=4` | first, before | drop, before | both, after |
+|---|---|---|---|
+| `frame_stream`: 20 frames of 16 zero words, `cfg_k` 3 | 320 words in 583 cycles, `s_ready` low in 263 | 515 cycles, low in 195 | 320 cycles, never low |
+| `frame_stream_long`: 20 frames of 200 zero words, `cfg_k` 1 | 4,000 words in 7,718 cycles | 7,748 cycles | 4,000 cycles |
+| `open_frame_hold`: an open frame of 100 words at `cfg_k` 7 | passed | passed | passed |
+
+At `LANES=1` both streams passed before and after. `tb/coder/run.sh`: 48 of
+48 scenarios pass on the mended RTL (12 scenarios, both versions, both
+widths).
+
+The rate probe `tb/coder/rate/rate.sh` (figures only) gives, at `LANES=4`:
+
+| stream | 28ac02b | 7d5f22f | first, mended | drop, mended |
+|---|---|---|---|---|
+| 20 frames of 16 words, `cfg_k` 3 | 320 | 584 | 320 | 320 |
+| 20 frames of 200 words, `cfg_k` 1 | 4,000 | 7,719 | 4,000 | 4,000 |
+| one frame of 1,500 words, `cfg_k` 3 | 1,500 | 2,547 | 1,500 | 1,500 |
+| 20 frames of 51 words, `cfg_k` 3 | 1,930 | not run | 1,930 | 1,722 |
+| 10 frames of 21 lines of 51 words, `cfg_k` 4 | 19,270 | 22,441 | 20,971 | 20,951 |
+
+The last two streams do not run at one word a cycle, before the hold or
+after it. A 51-word frame at `cfg_k` 3 closes with 48 bits waiting, so the
+packer sends two words before the next frame's first codes and the pipeline
+stops for a cycle; once the input's head queue is full, input words go to
+the input memory and the input takes one word in two cycles. At `cfg_k` 4 a
+pixel word codes to 20 bits, and the words of a held frame pass the output
+memory's single port twice, so the port, not the packer, sets the rate.
+
+## Netlist drop's coder at 750 ps
+
+The release term on the `m_ready` path is gone in both versions
+(`pop_ready`). The drop's coder then needed three more changes, each found in
+the report of a build:
+
+| build | RTL | flow's worst setup at SS | path |
+|---|---|---|---|
+| 1 | staged buffer, `pop_ready` (a8e71c5) | -13.8 ps | `m_ready` through a 128-load net into the shift head queue's selects |
+| 2 | output head queue as a ring (7e6d3ba), die 54.594 um | -70.3 ps, and slew 0.377 ns at 53 pins (limit 0.32) | the input flag queue's read index (103 loads) through its 16-way read multiplexer and the flag compare to the residual registers |
+| 3 | registered tag head (a drop copy of `coder_tags`), `SLEW_MARGIN` 20 | -25.1 ps | the output buffer's stored count through the `read_wanted` compare and `push_hold` into the packer's emit and the pipeline's advance |
+| 4 | `read_wanted` from a flop holding its next state | see below | |
+
+Build 2's whole signoff (`signoff run signoff/coder-drop.toml`) failed on
+slack (-70.3 ps) and electrical (slew, 53 to 56 pins over at each corner).
+The drop's die and core were set to the mended first version's, 54.594 um
+square (86445e8), since the staged buffer grew the first version by 0.22 um.
+
+## First chip: changes for the new layout
+
+- Statistics logger (daf8167): it reads the output handshake through a
+  register (fire, first, last, input number and the 16-bit fold), so
+  `out_ready` reaches only the output stage and that register. On `trunk19`
+  the path `out_ready` to `log_entry[8]` lost 77.8 ps to the clock (the
+  reference's late arrival 524.9 ps against the capturing flop's early 447.1
+  ps) and carried two hold buffers (71 ps at SS) that the post-route hold
+  repair put on its shared enable for the port's zero minimum delay; `base10`
+  had no hold buffers there and met it (+15.8 ps). Three output-stage
+  endpoints (`u_stage_pins.m_data`, -3.4 ps at worst on `trunk19`) carry two
+  such buffers from the repair before routing and must see `out_ready` in
+  the same cycle, so they are not changed.
+- Frame counts (16b0bdc): 5 bits, the 17 frames a coder holds and the
+  drop's 29 (runs/chip-mutants.md).
+- Chip bench (96fcb1a) and the proof for the dmux's idle inputs (45b6a0d),
+  runs/chip-mutants.md.
+- Views (dbc68f2, 29168dc): the clock pin carries its port net's
+  capacitance range. With the net's max alone, the early view drove the
+  last trunk buffer heavier than flat timing, which takes the cells' pin
+  capacitance at the low end of its range there: on `trunk19` the dmux's
+  early port arrival at SS stood 4.84 ps off flat timing. With the range in
+  copies of the dmux's and tiles' slow views, the spread of `trunk19`'s
+  slow early view fell from 2.33 to 1.76 ps (a timing run on the saved
+  layout; the fast corner was not tried).
+- Reduced chip geometry (10e3606): a partition whose centred bottom edge
+  falls under an M6 strap pair moves by the fewest 0.27 um rows that clear
+  it; the grown reduced coder had put the tile's edge under a pair, and the
+  clean-clone rehearsal stopped there.
+
+## Runs
+
+    make -C flow coder VARIANT=full
+    make -C flow -j3 views VARIANT=full
+    make full-signoff-partitions SIGNOFF_RUNS=coder-full
+    make full-first          # base11, rerun11, trunk20
+    make drop-partitions
+
+The tile and the dmux were not hardened again (their stamps held); their
+views were written again, since the view flow changed.
+
+| partition | cells after synthesis | setup at SS | hold at FF | static drop | whole signoff |
+|---|---|---|---|---|---|
+| coder | 8,391 | +8.2 ps | +17.2 ps | 0.22% | PASS, 26 checks |
