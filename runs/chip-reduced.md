@@ -192,3 +192,28 @@ Detailed routing of the reduced top takes about 13 minutes an iteration on
 two threads, on a grid of 507 by 301 gcells, so the whole run takes about
 40 minutes. The first run on this flow, on earlier views, went from 1,787
 violations after its first iteration to 0 in about 40 minutes.
+
+## Clean-clone rehearsal at dcea256: six bars missed
+
+The rehearsal of the coder rate mend (new coder RTL, the logger's registered
+handshake, the tile moved 0.27 um down by the strap rule, views with a
+clock-pin capacitance range) met 23 of 29 bars; trunk capacitance 149.1 fF,
+37.9% below the stock tree's 240.1 fF; skew 10.6 ps at most. The six misses
+were traced by re-timing the rehearsal's saved databases and parasitics one
+mode and corner a session, as `calamansi::measure_session` does (scripts not
+committed); the re-timing gave back all eight setup and hold WNS figures.
+
+| bar | trunk | stock | cause |
+|---|---|---|---|
+| setup WNS func SS | -5.9 ps | -2.8 ps | `out_ready` to `u_stage_pins.m_data`: the stock tree clocks those registers 13.8 ps after its mean register, the trunk 5.2 ps before its own, so the clock term is 10.1 ps worse; the trunk's data path is 4.7 ps shorter |
+| setup TNS func SS | -42.5 ps | -2.8 ps | the same path, 13 endpoints against 1 |
+| setup WNS func FF, half FF | 151.8, 151.9 ps | 177.3, 176.8 ps | the same path: the stock run's setup repair saw 82 violators on estimated parasitics and split the 60-load net of `place474` into three; the trunk run's saw 2 and left it, so its data path is 20.5 ps longer (98 ps slew at the next gate against 28) |
+| hold WNS func FF | 10.4 ps | 11.7 ps | `pix_data` to `u_stage_far.skid_data[1]` of tile 1, at the post-route hold repair's 10 ps margin: the trunk's clock term is better by 9.8 ps, but it carries 10.9 ps less hold padding and its BUFx4 leaf of 19 registers gives 27 ps of clock slew (hold time +3.5 ps) |
+| hold WNS half SS | 25.0 ps | 40.4 ps | the same trunk path (25.0 ps in both modes); the stock's worst func path (17.7 ps) is relaxed by the half mode's multicycle, so its half worst is another path |
+
+Both runs repair setup to 0 ps on estimated parasitics, which extraction
+reads 6.5 ps (trunk) and 3.3 ps (stock) worse. A setup margin in the shared
+post-placement repair would change the stock baseline as well; it was not
+tried. The e511b20 layout was not kept, so the change against it is
+inferred: the four setup bars are on a path that the logger change left as
+the only load of `out_ready` besides the output stage.
