@@ -20,7 +20,3 @@ export DROP_PINS = $(CODER_ROOT)/build/flow/coder-full/results/asap7/coder/full/
 # routing (limit 0.32 ns)
 export SLEW_MARGIN = 20
 
-# repair: setup to 15 ps before routing, since the drop's routed setup came
-# out 8.7 and 14.2 ps below the flow's figure after the clock tree in two
-# builds (the first version meets with no margin)
-export SETUP_SLACK_MARGIN = 15

@@ -260,6 +260,18 @@ module coder #(
                      && (!emit_last || last_count < ($clog2(LASTS) + 1)'(LASTS));
 
   assign filled_after      = !emit ? filled : emit_last ? '0 : filled - FILL'(32);
+
+  // The string is shifted to the fill before the emit decision, which then
+  // only selects: a full word leaves only with more than 32 bits filled, so
+  // the string shifted to the fill within a word more of room, and read a
+  // word lower, equals it shifted to the fill less 32. The shifter's amount
+  // thus comes from a flop.
+  logic [ACCUM+31:0] string_at_fill;
+  logic [ACCUM-1:0]  string_placed;
+
+  assign string_at_fill = {string_bits, 64'd0} >> filled;
+  assign string_placed  = !emit ? string_at_fill[ACCUM+31:32]
+                          : emit_last ? {string_bits, 32'd0} : string_at_fill[ACCUM-1:0];
   assign accumulator_after = !emit ? accumulator : emit_last ? '0 : accumulator << 32;
 
   assign take = string_valid && (!string_sof || !frame_open || (emit && emit_last))
@@ -271,8 +283,7 @@ module coder #(
       filled      <= '0;
       frame_open  <= 1'b0;
     end else begin
-      accumulator <= accumulator_after
-                     | (take ? {string_bits, 32'd0} >> filled_after : '0);
+      accumulator <= accumulator_after | (take ? string_placed : '0);
       filled      <= filled_after + (take ? FILL'(string_length) : '0);
       if (take)
         frame_open <= 1'b1;
