@@ -196,11 +196,15 @@ Netlist drop
 The netlist drop (``rtl/drop/coder/coder.sv``, ``coder_buffer.sv`` and
 ``coder_tags.sv``) keeps every port, the footprint, the power pins and every
 pin. It buffers deeper at three places, and the pipeline stages are
-unchanged. Two changes of structure keep its deeper queues inside the clock
-period: its output head queue is a ring, written at a tail index and popped
-by moving a head index, so that ``m_ready`` moves no queued word; and its tag
-queues keep their head word in a register, so that the input's flag compare
-starts at a flop.
+unchanged. Four changes of structure, none of which changes what it sends,
+keep its deeper queues inside the clock period: its output head queue is a
+ring, written at a tail index and popped by moving a head index, so that
+``m_ready`` moves no queued word; its tag queues keep their head word in a
+register, so that the input's flag compare starts at a flop; the output
+buffer's ``read_wanted`` comes from a flop that holds its next state; and the
+packer shifts each string to the current fill in a field a word wider before
+the emit decision, which then only selects that field's upper or lower word
+span.
 
 ==================================================== ============= =============
 figure                                               first         drop
