@@ -13,4 +13,4 @@ model = ["rtl/mem/fakeram7_256x32.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["flow/coder/constraint.sdc"]
+sdc = ["flow/drop/coder/constraint.sdc"]

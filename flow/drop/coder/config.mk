@@ -20,3 +20,6 @@ export DROP_PINS = $(CODER_ROOT)/build/flow/coder-full/results/asap7/coder/full/
 # routing (limit 0.32 ns)
 export SLEW_MARGIN = 20
 
+
+# constraints: the first version's and a fanout limit
+export SDC_FILE = $(DROP_FLOW)/constraint.sdc
