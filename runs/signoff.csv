@@ -166,18 +166,18 @@ chip-second-trunk4,setup_slack_ns,-0.008956
 chip-second-trunk4,synth_cells,8141
 chip-second-trunk4,timed_endpoints,5569
 chip-second-trunk4,wire_length_um,95095.2
-coder-drop,cell_area_um2,1453.25
+coder-drop,cell_area_um2,1493.37
 coder-drop,core_area_um2,2752.15
 coder-drop,die_area_um2,2980.5
 coder-drop,excepted_endpoints,0
 coder-drop,exceptions,0
-coder-drop,hold_slack_ns,0.019783
+coder-drop,hold_slack_ns,0.021269
 coder-drop,period_ns,0.75
-coder-drop,power_mw,13.2061
-coder-drop,setup_slack_ns,-0.008606
-coder-drop,synth_cells,10648
+coder-drop,power_mw,13.3297
+coder-drop,setup_slack_ns,-0.000583
+coder-drop,synth_cells,11320
 coder-drop,timed_endpoints,1492
-coder-drop,wire_length_um,39919.7
+coder-drop,wire_length_um,42871
 coder-full,cell_area_um2,1133.41
 coder-full,core_area_um2,2752.15
 coder-full,die_area_um2,2980.5

@@ -73,33 +73,42 @@ content of their inputs changes.
 Figures name their run; the run records in runs/ give the commands and
 commits.
 
-The test chip's RTL was mended at 64b1039 and 0a3ebdf (runs/chip-reset-mends.md).
-A coder now sends a frame only once it is closed, so a chain that pauses
-between frames no longer stops the others. A core reset drops the frames that
-a coder holds, so the frame it cut never leaves the chip. Neither reset pin
-reaches the other domain through logic. Rows marked *mended layout* come from
-a rebuild with an empty build folder on 2026-12-25, from the RTL and flow of
-395119a (later commits change documents and records only): the partitions,
-their views and whole signoff, and the first chip's placement, `base10`,
-`rerun10`, `trunk19` and their checks (runs/chip-first-mended.md). Rows
-marked *previous layout* come from the RTL of 28ac02b, rebuilt on 2026-12-24
-(partitions, views and the first chip at a37f912, the netlist drop and
-`trunk18` at 48335f3, the second chip's `base3`, `rerun3` and `trunk4`, the
-drop's `trunk1` and the checks of `trunk18` at 314fac3, the drop's `eco2` at
-be67827). The drop's partitions and the dropped chip's stock runs and `eco3`
-were made again from the mended RTL (runs/drop-mended.md); the second chip
-has not been laid out again. `make full` names the drop's runs `base2`,
-`rerun2`, `eco3` and `trunk2` and the second chip's next runs `base4`,
-`rerun4` and `trunk5`.
-No ECO or metal patch of the previous layout stands outside the flow, so
-none is kept aside.
+The test chip's RTL was mended at 64b1039 and 0a3ebdf (runs/chip-reset-mends.md):
+a coder sends a frame only once it is closed, a core reset drops the frames
+that a coder holds, and neither reset pin reaches the other domain through
+logic. The coder's output buffer then stages its memory writes, so that a
+stream of frames of short codes is taken at one word a cycle again, and the
+netlist drop's coder was restructured to meet 750 ps with its deeper queues;
+the top's statistics logger reads the output handshake through a register,
+the frame counts are 5 bits, the chip bench excuses only frames that a coder
+reset can lose, and the views give the clock pin its capacitance range
+(runs/chip-first-rate.md, runs/chip-mutants.md). Rows marked *new layout*
+come from that RTL and flow, laid out on 2026-12-25 with the build folder of
+the previous layout: the coder hardened again at a8e71c5 (the tile and the
+dmux, whose RTL and flows did not change, kept), every view written again,
+and the first chip's placement, `base11`, `rerun11` and `trunk20` at
+29168dc, whose first-chip RTL and flow are those of the landing commit, with
+their checks on the chip bench of 96fcb1a; the netlist drop's partitions at
+the commits that runs/chip-first-rate.md names. Rows marked *mended layout*
+come from the RTL of 0a3ebdf (runs/chip-first-mended.md, runs/drop-mended.md)
+and *previous layout* from the RTL of 28ac02b (partitions, views and the
+first chip at a37f912, the netlist drop and `trunk18` at 48335f3, the second
+chip's `base3`, `rerun3` and `trunk4`, the drop's `trunk1` and the checks of
+`trunk18` at 314fac3, the drop's `eco2` at be67827). The dropped chip and the
+second chip were not laid out on the new RTL. `make full` names the first
+chip's runs `base11`, `rerun11` and `trunk20`, the drop's `base2`, `rerun2`,
+`eco3` and `trunk2`, and the second chip's next runs `base4`, `rerun4` and
+`trunk5`.
+No ECO or metal patch of an earlier layout stands outside the flow, so none
+is kept aside.
 
 | part | state | figures (run) |
 |---|---|---|
-| test chip RTL (mended) | chip bench: 8 tests in both modes on every arrangement, `core_reset_cut` and `idle_chain` among them (0 of 24 passed each on the previous RTL); coder bench 36 scenarios, `long_open_frame` among them; the top's reset-domain check 0 crossings on every design file (25 to 49 before) | runs/chip-reset-mends.md, runs/chip-bench-faults.md, runs/rdc-check.md |
-| partitions (mended layout) | tile, coder and dmux at 750 ps, both corners, 65% utilization, routing and grid to M5; whole signoff PASS, 26 checks each, static drop 0.30%, 0.31% and 0.99% against the partitions' share of 1% | tile 25,815 cells, coder 8,331, dmux 8,079; tile and dmux figures as before the mend (runs/chip-first-mended.md, runs/tile.md, runs/coder.md, runs/dmux.md) |
+| test chip RTL (new layout) | chip bench: 8 tests in both modes on every arrangement, `core_reset_cut` and `idle_chain` among them (0 of 24 passed each on the RTL before the reset mends), every run passed on every arrangement with seeds 1 and 2; coder bench 48 scenarios, `frame_stream` and `frame_stream_long` among them (both failed at `LANES=4` on the RTL before the rate mend: 583 and 7,718 cycles for 320 and 4,000 words); the top's reset-domain check 0 crossings on every design file; the dmux's idle-input mutants proved unchanged (`tests/mutants`) | runs/chip-first-rate.md, runs/chip-mutants.md, runs/chip-reset-mends.md, runs/rdc-check.md |
+| partitions (new layout) | coder hardened again at 750 ps, both corners, 65% utilization (die 54.594 um square), whole signoff PASS with 26 checks, setup +8.2 ps at SS, hold +17.2 ps at FF, static drop 0.22% against the partitions' share of 1%; tile and dmux as on the mended layout (PASS, 26 checks each, 0.30% and 0.99%), their views written again | coder 8,391 cells after synthesis, tile 25,815, dmux 8,079 (runs/chip-first-rate.md, runs/chip-first-mended.md) |
 | partition views | abstract, Liberty per corner in a session of its own with clock-tree-path arcs, latency tables | runs/views.md |
-| first chip, `trunk19` (mended layout, what `make full-first` builds) | 29 of 29 bars against `base10` with `rerun10` byte-identical; skew 12.5 ps at most; trunk capacitance 243.0 fF, 28.6% below the stock tree's 340.3 fF; engine 85.3 s; setup WNS at func SS -9.2 ps (stock -81.9 ps); cross-check against flat timing FAIL (spread 2.33 ps against 2.25 ps); guide check failed (11 lines); whole signoff FAIL, 20 passed, failed slack (setup -9.2 ps at SS) and mutants (24 of 30 caught), drc, routing, LVS, parasitics and exceptions open on their pending rows, clocks passed; stock `base10` FAIL on slack, clocks (port skew 51.5 ps) and mutants | runs/chip-first-mended.md, doc/chip-first-trunk.png |
+| first chip, `trunk20` (new layout, what `make full-first` builds) | 28 of 29 bars against `base11` with `rerun11` byte-identical: hold WNS at func SS missed (11.3 against 13.3 ps); skew 13.6 ps at most; trunk capacitance 233.8 fF, 33.0% below the stock tree's 349.0 fF; engine 68.9 s; setup WNS at func SS -11.2 ps on one endpoint (stock -29.1 ps on 51); cross-check against flat timing PASS (spread 1.79 ps at most against 2.25 ps); guide check failed (9 lines); whole signoff not finished at the time of writing (slack failed: setup -11.2 ps at func SS and -11.7 ps at half SS on `u_stage_pins.m_data[27]`); stock `base11` failed slack, clocks (port skew 57.1 ps against 37.5 ps) and passed mutants, its drc not finished | runs/chip-first-rate.md, doc/chip-first-trunk.png |
+| first chip, `trunk19` (mended layout) | 29 of 29 bars against `base10` with `rerun10` byte-identical; skew 12.5 ps at most; trunk capacitance 243.0 fF, 28.6% below the stock tree's 340.3 fF; engine 85.3 s; setup WNS at func SS -9.2 ps (stock -81.9 ps); cross-check against flat timing FAIL (spread 2.33 ps against 2.25 ps); guide check failed (11 lines); whole signoff FAIL, 20 passed, failed slack (setup -9.2 ps at SS) and mutants (24 of 30 caught), drc, routing, LVS, parasitics and exceptions open on their pending rows, clocks passed; stock `base10` FAIL on slack, clocks (port skew 51.5 ps) and mutants | runs/chip-first-mended.md |
 | first chip, `trunk15` (previous layout, release 1.3's engine, rebuilt) | 27 of 29 bars against `base9` with `rerun9` byte-identical; skew 13.7 ps at most; trunk capacitance 249.3 fF, 28.1% below the stock tree's 346.9 fF; cross-check against flat timing PASS (spread 2.17 ps against 2.25 ps); guide check failed (17 nets); whole signoff OPEN with nothing failed | rebuild at a37f912, runs/release-1.3.md, |
 | first chip, `trunk18` (previous layout, main's engine) | 28 of 29 bars against `base9` / `rerun9`: setup WNS at func SS missed (+4.3 against +7.3 ps), hold WNS at FF met (+8.5 against +8.2 ps); skew 14.9 ps at most; trunk capacitance 266.7 fF, 23.1% below stock; engine 84 s; cross-check against flat timing PASS (spread 2.23 ps against 2.25 ps); whole signoff OPEN, 22 passed, nothing failed; guide check failed (15 nets) | runs/engine-main.md (main at 48335f3, checks at 314fac3) |
 | netlist drop, `eco3` (mended layout, eco of main replaying `trunk19`) | eco in 50.4 s, targets moved +0.5 / 0.0 ps at FF / SS, no unchanged trunk or register branch touched; 29 of 29 bars against the drop's own `base2` / `rerun2` (byte-identical); skew 9.7 ps at most; trunk capacitance 248.3 fF, 29.5% below the stock tree's 352.1 fF; setup WNS at func SS -34.1 ps (stock -52.5 ps); survival PASS (1,905 unchanged nodes, none changed); guide check failed (11 nets); cross-check and whole signoff not finished | runs/drop-mended.md |
@@ -122,8 +131,10 @@ run record named.
 
 | item | state | reason (record) |
 |---|---|---|
-| first chip: setup at func SS | `trunk19` (mended layout) meets the bar (-9.2 ps against the stock -81.9 ps), but setup at SS is negative, so its whole signoff fails slack; on the previous layout `trunk18` missed the bar at +4.3 against +7.3 ps and `trunk15` at +3.6 ps; best run `trunk12x-r1` (engine of f9aefdf) met 29 of 29 with positive slack; four attempts at the register side missed | the path is the top's own input path from `out_ready` to the statistics logger (`log_entry`): its budget counts half a period from the registers' mean late arrival, the capturing flop's early, derated arrival stands 78 ps before it, and hold repair for the port's zero minimum delay put two buffers (71 ps) on it (runs/chip-first-mended.md, runs/chip-first-offset.md) |
-| guide checks | failed on `trunk19` (11 lines, ten nets off their guides and one 14.9% short), `trunk18` (15 nets), `trunk15` (17), `eco1` (13), `trunk1` (13), `trunk4` (14 lines, the root net `clk_in` among them) and the reduced chip (9) | the router takes the other trunk layer of the same direction or short M3 pieces on some runs (`clk_in` on `trunk4` runs 57.0 of its 113 um rise on M5 in place of the guided M7); taking the track between VDD and VSS straps out of the engine's grid cut the misses to 9 but broke the register offset, so it was not merged (runs/engine-guides.md, runs/chip-second.md) |
+| first chip: setup at func SS | `trunk20` (new layout) meets the bar (-11.2 ps against the stock `base11`'s -29.1 ps) on one endpoint, so its whole signoff fails slack; `trunk19` (mended layout) -9.2 ps on 8 endpoints; on the previous layout `trunk18` missed the bar at +4.3 against +7.3 ps; best run `trunk12x-r1` (engine of f9aefdf) met 29 of 29 with positive slack; the logger's registered handshake took the `log_entry` endpoints off `out_ready` | the path left is `out_ready` to `u_stage_pins.m_data[27]` of the output stage, which must see `out_ready` in the same cycle: the input delay counts from the mean-arrival register, whose late arrival (529.1 ps) stands 63 ps after the capturing flop's early one, and hold repair for the port's zero minimum delay put two buffers (65 ps at SS) on it (runs/chip-first-rate.md, runs/chip-first-offset.md) |
+| first chip: hold WNS bar at func SS | `trunk20` (new layout) 11.3 ps against the stock `base11`'s 13.3 ps, the one bar of 29 missed; hold is positive at every corner | the trunk's worst is the input path `cfg_addr[2]` to `write_address[2]` of the configuration port, four hold buffers set by the post-route hold repair's margin at FF; the stock's worst is another path (`u_stage_end.skid_data[30]` of chain 1) (runs/chip-first-rate.md) |
+| coder input rate | one pixel word a cycle in a stream of frames only where each pixel word codes to 16 bits or fewer and no frame closes with more than 32 bits waiting: 20 frames of 51 zero words at `cfg_k` 3 take 1,930 cycles for 1,020 words (1,930 at 28ac02b as well), and ten frames of 21 lines of 51 words at `cfg_k` 4 take 20,971 cycles (19,270 at 28ac02b, 22,441 before the mend) | a frame that closes with more than 32 bits waiting stops the pipeline for a cycle, and once the input's head queue is full the input memory's single port halves the input until the source pauses; codes over 16 bits a word pass the output memory's port twice a word while the frame is held (runs/chip-first-rate.md, tb/coder/rate) |
+| guide checks | failed on `trunk20` (9 lines, eight nets off their guides and `ctr_net_3411` 11.4% short), `trunk19` (11 lines), `trunk18` (15 nets), `trunk15` (17), `eco1` (13), `trunk1` (13), `trunk4` (14 lines, the root net `clk_in` among them) and the reduced chip (9) | the router takes the other trunk layer of the same direction or short M3 pieces on some runs (`clk_in` on `trunk4` runs 57.0 of its 113 um rise on M5 in place of the guided M7); taking the track between VDD and VSS straps out of the engine's grid cut the misses to 9 but broke the register offset, so it was not merged (runs/engine-guides.md, runs/chip-second.md) |
 | second chip | `trunk4` misses setup WNS at FF in both modes (+118.8 against +126.3 ps; `trunk3` +111.0); measured register window -35.6 / +39.4 ps at func SS, over signoff's 30 ps; two engines' trunks missed it | the trunk's registers stand at the partitions' latency, and 44.7 / 36.1 ps later than the engine's model at SS / FF; the model lacked the pin access and via stacks of every clock net, which a measured change re-times to +24.1 / +16.4 ps there and about 2 ps on the first chip, not yet in main's engine because it changes every trunk and none of its builds was routed; the rest is coupling between the engine's own parent and child nets (runs/engine-register-model.md, runs/chip-second.md) |
 | netlist drop: eco's bars | `eco2` meets 25 of 29: setup WNS at FF in both modes (+147.3 against +149.0 ps) and hold WNS at func FF (+8.1 against +8.7) and func SS (+10.9 against +30.0); `eco1` met 28 with targets moved 34.5 / 23.1 ps; two target rules tried | eco now holds the ports on target, and the registers follow the model's offset of +15.2 / -22.0 ps at SS / FF, which is what the stock tree's registers (523.9 / 308.1 ps) beat on those paths; the model's register error is the open T2 (runs/drop.md, runs/engine-register-model.md) |
 | netlist drop: survival of `eco2` | FAIL: 4 of 1,882 unchanged nodes changed unjustified, all register-tree nodes that eco moved with the targets | the comparison recomputes ports only and cannot justify a register-tree change (design review D7 against the survival rule) (runs/drop.md) |
@@ -133,12 +144,12 @@ run record named.
 | mended RTL on the drop and the second chip | the drop's coder and dmux were hardened again from the mended RTL (the coder at the mended first version's die, 54.374 um square); the coder-drop signoff fails setup by 35.3 ps at SS (m_ready to its 7-word head queue; +0.1 ps before the mend) and the dmux-drop signoff the static drop share (1.58% on VSS against 1%), both on signoff/pending; on the dropped chip `eco3` was measured and `trunk2`'s refinement round, both cross-checks and all three whole signoffs did not finish; the second chip was not laid out again, so its row gives the previous layout's figures (RTL of 28ac02b) | time; the coder's pop term meets the drop's deeper head queue, and the dmux's drop is not traced (runs/drop-mended.md, runs/chip-first-mended.md) |
 | netlist drop: not run | a refinement round after eco (neither eco run measured skew over 0.9 B), the whole signoff of `trunk1` and `eco2`, and `make full-drop` with its checks from a clean checkout | time |
 | netlist drop: whole signoff | `eco1` FAIL on mutants alone (24 of 30 caught, 85% needed), drc, routing, LVS, parasitics and exceptions open on the first chip's items; `base1` FAIL on mutants and slack (the stock tree's half mode as on `base9`, and func SS setup -12.5 ps) | three survivors in rtl/dmux/dmux_input.sv that the first chip's run proved equivalent go untried, because the drop's netlist for that proof (40.38 MB) is over signoff's 40 MB limit (runs/drop.md) |
-| first chip: cross-check | `trunk19` (mended layout) FAIL, spread of port differences 2.33 ps against 2.25 ps at SS in the early view (largest -4.84 ps at `u_dmux/clk`); flat skew 11.56 ps, inside the bound; flat timing shows hold -0.75 ps at func SS where the views give +10.78 ps | the latency tables and the partitions' views against flat timing, as on the drop; `trunk18` passed at 2.23 ps (runs/chip-first-mended.md) |
+| first chip: cross-check | `trunk20` (new layout) PASS, spread of port differences 1.79 ps at most (half FF late) against 2.25 ps, largest port difference -2.23 ps; flat timing shows hold -11.5 ps at func SS where signoff gives +11.3 ps; `trunk19` (mended layout) FAIL at 2.33 ps, before the views gave the clock pin its capacitance range | the flat hold figure is the input path `cfg_addr[2]` to `write_address[2]`: its input delay counts from the register nearest the mean arrival, which flat timing picks among the partitions' registers too (one in `u_tile0`, 22.8 ps earlier than the top register that signoff picks) (runs/chip-first-rate.md) |
 | netlist drop: cross-check | fails on `eco1` (spread 3.77 ps) and `trunk1` (3.87 ps) against 2.25 ps; flat skew inside the bound on both | the dmux's moved port lengthens its internal port net, whose slew the latency table (ideal ramp at the port) degrades 9.5 ps more than flat timing does, so the table puts `u_dmux` about 3.5 ps late at SS (runs/drop.md) |
 | whole signoff | `trunk19` (mended layout) FAIL on slack (above) and mutants (below), nothing else failed; stock `base10` FAIL on slack, clocks and mutants; on the previous layout `trunk18` and `trunk4` OPEN, nothing failed, with drc, routing, LVS, parasitics, exceptions or slack on their pending rows; `trunk15` as in release 1.3; stock `base9` fails slack in half mode and `base3` slack and port skew; the drop's rows are listed above | held nets carry no parasitics in signoff, the half.sdc path match and the partitions' L taps are `tool:` rows in signoff/pending; LVS from LEF views (runs/engine-main.md, runs/chip-second.md) |
-| signoff's mutants on the mended RTL | 27 of 30 caught (90%, 85% needed) and control logic 16 of 20 on the first chip's sources at ea64c7d (design, bench, coverage and mutants alone); 24 of 30 on `base10` and `trunk19`, before the 5-bit frame count and the bench's changes; the drop's sources 26 of 30 and 18 of 20 (24 of 30 on `eco1`) | the three survivors sit in the dmux's inputs 2 and 3, which the first chip ties idle; signoff leaves them untried, its model of the chip being 40.005 MB against its 40 MB limit, and tests/mutants/run.sh proves each one changes nothing while the input is tied idle (runs/chip-mutants.md) |
+| signoff's mutants | met on the new layout: 27 of 30 caught (90%, 85% needed) and control logic 18 of 20 in `base11`'s whole signoff; 24 of 30 on `base10` and `trunk19` (mended layout); the drop's sources 26 of 30 and 18 of 20 at ea64c7d (24 of 30 on `eco1`) | the three survivors of the main draw sit in the dmux's inputs 2 and 3, which the first chip ties idle; signoff leaves them untried, its model of the chip being over its 40 MB limit, and tests/mutants/run.sh proves each one changes nothing while the input is tied idle; the two control survivors (the statistics memory's write enable stuck at 1, a chip stage's `!out_free` stuck at 1) are not answered (runs/chip-mutants.md, runs/chip-first-rate.md) |
 | CI time | 2,652 s in the clean-clone rehearsal at e511b20 beside the first chip's signoff and the drop's partitions, 2,004 s in CI at 28ac02b, 2,630 s at 314fac3, 2,222 s in a clean-clone rehearsal of the two-tile reduced chip at 245e4c5 and 3,325 s at f47091b on a machine shared with full-size routes and signoffs, against about twenty minutes | the stock tree's rules double the spacing on Pad too, which widens the detailed router's windows 2.25 times and doubles the stock routes; setting the rules above M7 back to the layers' own halved them with DRC at 0 and the trunk byte-identical, but it puts every full-size stock run out of date and needs the thread split between the chains changed, so it waits for the next release run (runs/ci-route.md); the post-route hold step routes the whole die again, and the partitions take 732 s from a clean clone (runs/ci-time.md) |
-| reduced chip bars | 26 of 29 in the clean-clone rehearsal at e511b20: setup WNS at func FF (166.7 against 175.6 ps), func SS (17.3 against 18.2) and half FF (166.8 against 175.5) missed; hold at func FF, missed before the mend, is met (13.7 against 8.0) | the stock tree's setup rose with the mended RTL and its routes on 3 threads, while the trunk's stayed; the paths are not yet traced (runs/chip-reduced.md) |
+| reduced chip bars | 23 of 29 in the clean-clone rehearsal at dcea256: setup WNS func FF 151.8 against 177.3 ps, half FF 151.9 against 176.8, func SS -5.9 against -2.8 and its TNS -42.5 against -2.8, hold WNS func FF 10.4 against 11.7 and half SS 25.0 against 40.4; 26 of 29 at e511b20 | the four setup bars are the input path `out_ready` to `u_stage_pins.m_data`: the stock run's setup repair split its 60-load net and the trunk run's did not (20.5 ps at FF), and the stock tree clocks its registers 14 ps after the mean register where the trunk clocks them 5 ps before (10.1 ps at SS); the hold bars end at the post-route hold repair's 10 ps margin, with less hold padding on the trunk and its BUFx4 leaf's clock slew; a setup margin in the shared repair, which changes the baseline too, was not tried (runs/chip-reduced.md) |
 | engine tests listed as known misses | 16, among them five proofs of unreachable ports that the engine's own model now reaches (their offsets are too small), eco on a tile with no reserve (R8), a rise smaller than the reserve on edges too short for a hairpin, the lone register cluster late at SS, the one-retry case (9.15 ps against 9.00 ps at best) | each `#[ignore]` gives its figure |
 | measured register window | -21.9 / +19.4 ps at func SS and -15.1 / +25.0 ps at func FF on `trunk15`, 2.5 ps over the 22.5 ps the engine builds; -35.6 / +39.4 ps on the second chip's `trunk4` | the model's mean error is the missing pin access (design review T2, runs/engine-register-model.md); its per-register spread comes from coupling on single register-tree nets and stays over the 7.5 ps allowance after that change |
 | partition views against flat timing | hold through partition outputs up to 4.6 ps optimistic at SS and 2.2 ps at FF | what write_timing_model's arcs leave out (runs/views.md) |
@@ -146,12 +157,12 @@ run record named.
 | repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engines | cause in OpenROAD not known (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session and checked by a round trip | OpenROAD's multi-mode scenes gave ideal launch clocks and later crashed (signal 6) |
 | static drop shares | the top's limit is 4% and each partition's 1% of the 5% that signoff allows; the partitions' whole signoffs on the mended layout passed at 0.30% (tile), 0.31% (coder) and 0.99% (dmux); the top's share is judged in the chip's whole signoff (the top measured 2.68% on `base10`) | the drops of the levels add, and signoff judges each level alone; the dmux stands 0.01 points under its share (runs/chip-first-mended.md, doc/chip.rst) |
-| coder bench `stalled_output` | counts 15 and 27 one-word frames at `LANES=4` with seed 1, against fixed figures; other seeds give 14 to 16 | the count depends on the random pixels (runs/chip-reset-mends.md) |
+| coder bench `stalled_output` | counts 15 and 28 one-word frames at `LANES=4` with seed 1, against fixed figures; seeds 1 to 12 give 14 to 16 and 26 to 28 | the count depends on the random pixels (runs/chip-first-rate.md) |
 | frames cut by a coder reset | covered only by the random `coder_reset` test of the chip bench, which keeps every frame at risk of the reset optional; no directed test | not written (runs/chip-reset-mends.md) |
 | reset crossings in simulation | the benches run in Verilator, two-state, so they show the protocol at a reset but no metastability; the reset-domain check reads the partitions as black boxes | structural check of the top only (runs/rdc-check.md) |
 | LVS | signoff's lvs compares the GDS with the database | the kit has no LVS deck; `make lvs` of the flow fails as installed |
 | held nets | `phase_en` and `rst_coder_sync_n` carry no parasitics in signoff | special wires, which the extractor skips |
-| cell counts | tile 25,815, coder 8,484, dmux 8,079 against estimates of 18,000, 12,000 and 10,000 | estimates; nothing was padded or cut |
+| cell counts | tile 25,815, coder 8,391, dmux 8,079 against estimates of 18,000, 12,000 and 10,000 | estimates; nothing was padded or cut |
 | refinement with nothing to change | `make refine` replays an empty change list through repair and routing | the target does not read the change list first |
 | `make -n` of `make full` | runs the lines of `full-trunk` that hold `$(MAKE)`, which write `final-run` | make runs a recipe line with `$(MAKE)` under -n |
 

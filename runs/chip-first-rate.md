@@ -121,3 +121,65 @@ views were written again, since the view flow changed.
 | partition | cells after synthesis | setup at SS | hold at FF | static drop | whole signoff |
 |---|---|---|---|---|---|
 | coder | 8,391 | +8.2 ps | +17.2 ps | 0.22% | PASS, 26 checks |
+| tile, dmux | as on the mended layout (runs/chip-first-mended.md) | | | | not run again |
+
+## Stock runs and trunk
+
+`base11` and `rerun11` routed byte-identical (`6_final.odb` md5
+01b2d305...), so the rerun noise is 0.0 ps; placement `3_place.odb` md5
+e422806b.... The engine built `trunk20` in 68.9 s on one thread, with common
+targets of 503.7 ps at SS and 279.9 ps at FF and every check of the build
+met. Its measured skew stayed inside 0.9 B, so no refinement round ran.
+`tests/e2e/compare.py` against `base11` with `rerun11`:
+
+    skew func slow        met     13.6 ps (bound 22.5, stock 120.5)
+    skew func fast        met     13.6 ps (bound 22.5, stock 74.9)
+    skew half slow        met     6.5 ps (bound 22.5, stock 530.8)
+    skew half fast        met     13.6 ps (bound 22.5, stock 295.8)
+    stages func           met     [6] (stock [4, 5, 6, 7, 9])
+    stages half           met     [6] (stock [4, 5, 6, 7, 9, 17])
+    setup_wns func fast   met     160.9 ps (stock 156.2, noise 0.0)
+    hold_wns func fast    met     10.2 ps (stock -24.0, noise 0.0)
+    setup_wns func slow   met     -11.2 ps (stock -29.1, noise 0.0)
+    setup_tns func slow   met     -11.2 ps (stock -594.8, noise 0.0)
+    hold_wns func slow    MISSED  11.3 ps (stock 13.3, noise 0.0)
+    setup_wns half slow   met     -11.7 ps (stock -375.3, noise 0.0)
+    hold_wns half slow    met     10.9 ps (stock -51.8, noise 0.0)
+    drc                   met     3 (stock 3)
+    trunk capacitance     met     233.8 fF vs stock 349.0 fF, 33.0% less
+    bars: 28 passed, 1 failed
+
+| figure (late view, func) | stock `base11` | `trunk20` |
+|---|---|---|
+| port arrival mean, SS / FF | 465.4 / 281.3 ps | 506.9 / 289.0 ps |
+| registers min / mean / max, SS | 448.7 / 497.7 / 562.9 ps | 509.6 / 529.9 / 544.8 ps |
+| registers min / mean / max, FF | 241.4 / 294.4 / 358.5 ps | 260.4 / 284.0 / 298.6 ps |
+
+Paths, from a re-timing of the saved databases and parasitics one mode and
+corner a session, as the measurement does (func, SS; scripts not committed):
+
+- Setup, `trunk20`: one endpoint below zero, `out_ready` to
+  `u_stage_pins.m_data[27]`, -11.2 ps. The input delay counts from the
+  register nearest the mean arrival (`u_stage_mux.m_data[22]`, late 529.1
+  ps); the capturing flop's early arrival is 466.2 ps; the data path carries
+  two hold buffers (`hold1600`, `hold2478`, 65 ps) for the port's zero
+  minimum delay. The next endpoint has +1.9 ps. The logger's endpoints no
+  longer appear.
+- Hold, `trunk20`: `cfg_addr[2]` to `write_address[2]`, +11.3 ps, through
+  four hold buffers; `base11`'s worst is `u_stage_end.skid_data[30]` of
+  chain 1, +13.3 ps. The bar misses by 2.0 ps with hold positive.
+
+## Checks
+
+- Guide check (`make -C flow/trunk check-trunk`): FAIL, 9 lines: eight nets
+  off their guides (`ctr_net_3438` at 42 sample points on M5, `ctr_net_3430`
+  at 25 on M7) and `ctr_net_3411` 11.4% short of the engine's length.
+- Cross-check against flat timing: PASS. The spread of port differences is
+  1.05 to 1.79 ps over the eight mode, corner and view cases (tolerance
+  2.25 ps), the largest port difference -2.23 ps (`u_tile1/clk`, func SS
+  late). Flat timing gives setup +0.52 ps and hold -11.50 ps at func SS,
+  where signoff with the views gives -11.23 and +11.32 ps. The flat hold
+  path is `cfg_addr[2]` to `write_address[2]`: its input delay counts from
+  the register nearest the mean arrival, which flat timing picks among the
+  partitions' registers as well (`u_tile0/output_queue.body[5][1]`, early
+  440.1 ps, against the top register at 462.9 ps in signoff).
