@@ -41,6 +41,20 @@ chip-first-base10,setup_slack_ns,-0.327102
 chip-first-base10,synth_cells,7804
 chip-first-base10,timed_endpoints,4967
 chip-first-base10,wire_length_um,78958.9
+chip-first-base11,cell_area_um2,1370.18
+chip-first-base11,core_area_um2,82477.5
+chip-first-base11,die_area_um2,82477.5
+chip-first-base11,excepted_endpoints,88
+chip-first-base11,exceptions,8
+chip-first-base11,hold_slack_ns,-0.0649
+chip-first-base11,max_delays_ns,0.75
+chip-first-base11,multicycles,3
+chip-first-base11,period_ns,0.75
+chip-first-base11,power_mw,108.233
+chip-first-base11,setup_slack_ns,-0.375329
+chip-first-base11,synth_cells,7791
+chip-first-base11,timed_endpoints,5001
+chip-first-base11,wire_length_um,79256.6
 chip-first-base9,cell_area_um2,1307.05
 chip-first-base9,core_area_um2,82429.3
 chip-first-base9,die_area_um2,82429.3

@@ -44,7 +44,9 @@ module coder_buffer #(
   logic [31:0]      read_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // port arbitration
+  // port arbitration, and the head queue's arrivals and departures
+  logic       arrive;
+  logic       leave;
   logic       bypass;
   logic       enter;
   logic       wrote;
@@ -89,9 +91,7 @@ module coder_buffer #(
       stage_data <= push_data;
 
   // head queue
-  logic             arrive;
   logic [WIDTH-1:0] arrival;
-  logic             leave;
   logic [QW-1:0]    slot;
 
   assign arrive  = reading || bypass;
