@@ -65,17 +65,22 @@ The release term on the `m_ready` path is gone in both versions
 (`pop_ready`). The drop's coder then needed three more changes, each found in
 the report of a build:
 
-| build | RTL | flow's worst setup at SS | path |
+| build | change | worst setup at SS | path or failure |
 |---|---|---|---|
-| 1 | staged buffer, `pop_ready` (a8e71c5) | -13.8 ps | `m_ready` through a 128-load net into the shift head queue's selects |
-| 2 | output head queue as a ring (7e6d3ba), die 54.594 um | -70.3 ps, and slew 0.377 ns at 53 pins (limit 0.32) | the input flag queue's read index (103 loads) through its 16-way read multiplexer and the flag compare to the residual registers |
-| 3 | registered tag head (a drop copy of `coder_tags`), `SLEW_MARGIN` 20 | -25.1 ps | the output buffer's stored count through the `read_wanted` compare and `push_hold` into the packer's emit and the pipeline's advance |
-| 4 | `read_wanted` from a flop holding its next state | see below | |
+| 1 | staged buffer, `pop_ready` (a8e71c5), die 54.374 um | -13.8 ps (flow) | `m_ready` through a 128-load net into the shift head queue's selects |
+| 2 | output head queue as a ring (7e6d3ba), die 54.594 um (86445e8) | -70.3 ps (signoff), slew 0.377 ns at 53 pins (limit 0.32) | the input flag queue's read index (103 loads) through its 16-way read multiplexer and the flag compare to the residual registers |
+| 3 | registered tag head, a drop copy of `coder_tags`, and `SLEW_MARGIN` 20 (d6520b5) | -25.1 ps (flow) | the output buffer's stored count through the `read_wanted` compare and `push_hold` into the packer's emit and the pipeline's advance |
+| 4 | `read_wanted` from a flop holding its next state (5fc7ec0) | -8.6 ps (flow) | `string_sof` through the emit decision (100 loads) into the accumulator's shifter amount |
+| 5 | a 15 ps setup margin before routing (13f2d85) | -24.3 ps (flow) | the same, through two nets of 100 and 108 loads; the margin was taken out |
+| 6 | the packer shifts each string to the fill before the emit decision (d6412e1) | -0.58 ps (signoff, 3 endpoints, 1.5 ps in all), slew 0.338 ns at 25 pins | `k` to `code`; the slew on the inverted fill bit 2, 108 loads on one BUFx10 |
+| 7 | the drop's own constraints with `set_max_fanout 32` (ad09a5f, and ccf484c, which declares two signals before their use) | DROP7 | |
 
-Build 2's whole signoff (`signoff run signoff/coder-drop.toml`) failed on
-slack (-70.3 ps) and electrical (slew, 53 to 56 pins over at each corner).
-The drop's die and core were set to the mended first version's, 54.594 um
-square (86445e8), since the staged buffer grew the first version by 0.22 um.
+Builds 2 and 6 were signed off whole (`signoff run signoff/coder-drop.toml`);
+the flow's figure is its final report after routing. The drop's die and
+core follow the mended first version's, 54.594 um square, since the staged
+buffer grew it by 0.22 um. Each change keeps what the coder sends: the
+drop's coder bench passed 24 of 24 after each, and the drop's rate probe
+figures stayed as above.
 
 ## First chip: changes for the new layout
 
