@@ -107,7 +107,7 @@ is kept aside.
 | test chip RTL (new layout) | chip bench: 8 tests in both modes on every arrangement, `core_reset_cut` and `idle_chain` among them (0 of 24 passed each on the RTL before the reset mends), every run passed on every arrangement with seeds 1 and 2; coder bench 48 scenarios, `frame_stream` and `frame_stream_long` among them (both failed at `LANES=4` on the RTL before the rate mend: 583 and 7,718 cycles for 320 and 4,000 words); the top's reset-domain check 0 crossings on every design file; the dmux's idle-input mutants proved unchanged (`tests/mutants`) | runs/chip-first-rate.md, runs/chip-mutants.md, runs/chip-reset-mends.md, runs/rdc-check.md |
 | partitions (new layout) | coder hardened again at 750 ps, both corners, 65% utilization (die 54.594 um square), whole signoff PASS with 26 checks, setup +8.2 ps at SS, hold +17.2 ps at FF, static drop 0.22% against the partitions' share of 1%; tile and dmux as on the mended layout (PASS, 26 checks each, 0.30% and 0.99%), their views written again | coder 8,391 cells after synthesis, tile 25,815, dmux 8,079 (runs/chip-first-rate.md, runs/chip-first-mended.md) |
 | partition views | abstract, Liberty per corner in a session of its own with clock-tree-path arcs, latency tables | runs/views.md |
-| first chip, `trunk20` (new layout, what `make full-first` builds) | 28 of 29 bars against `base11` with `rerun11` byte-identical: hold WNS at func SS missed (11.3 against 13.3 ps); skew 13.6 ps at most; trunk capacitance 233.8 fF, 33.0% below the stock tree's 349.0 fF; engine 68.9 s; setup WNS at func SS -11.2 ps on one endpoint (stock -29.1 ps on 51); cross-check against flat timing PASS (spread 1.79 ps at most against 2.25 ps); guide check failed (9 lines); whole signoff not finished at the time of writing (slack failed: setup -11.2 ps at func SS and -11.7 ps at half SS on `u_stage_pins.m_data[27]`); stock `base11` failed slack, clocks (port skew 57.1 ps against 37.5 ps) and passed mutants, its drc not finished | runs/chip-first-rate.md, doc/chip-first-trunk.png |
+| first chip, `trunk20` (new layout, what `make full-first` builds) | 28 of 29 bars against `base11` with `rerun11` byte-identical: hold WNS at func SS missed (11.3 against 13.3 ps); skew 13.6 ps at most; trunk capacitance 233.8 fF, 33.0% below the stock tree's 349.0 fF; engine 68.9 s; setup WNS at func SS -11.2 ps on one endpoint (stock -29.1 ps on 51); cross-check against flat timing PASS (spread 1.79 ps at most against 2.25 ps); guide check failed (9 lines); whole signoff not finished at the time of writing (slack failed: setup -11.2 ps at func SS and -11.7 ps at half SS on `u_stage_pins.m_data[27]`); stock `base11` FAIL, 20 passed, failed slack (setup -29.1 ps at func SS, -375.3 ps at half SS, hold -24.0 ps at func FF) and clocks (port skew 57.1 ps against 37.5 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows | runs/chip-first-rate.md, doc/chip-first-trunk.png |
 | first chip, `trunk19` (mended layout) | 29 of 29 bars against `base10` with `rerun10` byte-identical; skew 12.5 ps at most; trunk capacitance 243.0 fF, 28.6% below the stock tree's 340.3 fF; engine 85.3 s; setup WNS at func SS -9.2 ps (stock -81.9 ps); cross-check against flat timing FAIL (spread 2.33 ps against 2.25 ps); guide check failed (11 lines); whole signoff FAIL, 20 passed, failed slack (setup -9.2 ps at SS) and mutants (24 of 30 caught), drc, routing, LVS, parasitics and exceptions open on their pending rows, clocks passed; stock `base10` FAIL on slack, clocks (port skew 51.5 ps) and mutants | runs/chip-first-mended.md |
 | first chip, `trunk15` (previous layout, release 1.3's engine, rebuilt) | 27 of 29 bars against `base9` with `rerun9` byte-identical; skew 13.7 ps at most; trunk capacitance 249.3 fF, 28.1% below the stock tree's 346.9 fF; cross-check against flat timing PASS (spread 2.17 ps against 2.25 ps); guide check failed (17 nets); whole signoff OPEN with nothing failed | rebuild at a37f912, runs/release-1.3.md, |
 | first chip, `trunk18` (previous layout, main's engine) | 28 of 29 bars against `base9` / `rerun9`: setup WNS at func SS missed (+4.3 against +7.3 ps), hold WNS at FF met (+8.5 against +8.2 ps); skew 14.9 ps at most; trunk capacitance 266.7 fF, 23.1% below stock; engine 84 s; cross-check against flat timing PASS (spread 2.23 ps against 2.25 ps); whole signoff OPEN, 22 passed, nothing failed; guide check failed (15 nets) | runs/engine-main.md (main at 48335f3, checks at 314fac3) |

@@ -188,3 +188,22 @@ corner a session, as the measurement does (func, SS; scripts not committed):
   the register nearest the mean arrival, which flat timing picks among the
   partitions' registers as well (`u_tile0/output_queue.body[5][1]`, early
   440.1 ps, against the top register at 462.9 ps in signoff).
+
+## Whole signoff
+
+`base11`, `signoff run signoff/chip.toml -D arrangement=first -D run=base11`
+(`make -C flow/chip signoff ARR=first RUN=base11 RECORD=1`): FAIL, 20 passed;
+failed slack (setup -29.1 ps at func SS on 51 endpoints, `out_ready` to
+`u_stage_pins.m_data[13]`; -375.3 ps at half SS, `coder_up` to the coders'
+input stages; hold -24.0 ps at func FF, `pix_valid[0]` to tile 0's far
+stage, and -64.9 ps at half FF, `k` to the coders' `cfg_k`) and clocks (port
+skew 57.1 ps against 37.5 ps, 71 of 286 port registers over); open routing,
+drc (two V1.M2.EN.2 markers at the held nets' tap cells), lvs, parasitics
+and exceptions on their pending rows; static drop 2.67%, inside the top's
+share of 4%. Mutants: 27 of 30 caught (90%) and control logic 18 of 20. The
+three survivors of the main draw are the dmux's idle-input mutants of
+runs/chip-mutants.md (12, 13 and 18 in this draw), which signoff leaves
+untried because the design is too large, and which tests/mutants/run.sh
+proves unchanged while the inputs are tied idle. The two control survivors
+are the statistics memory's write enable stuck at 1 and `!out_free` stuck
+at 1 in coder 0's dmux-side stage; neither is answered.
