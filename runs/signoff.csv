@@ -125,6 +125,20 @@ chip-first-trunk19,setup_slack_ns,-0.009282
 chip-first-trunk19,synth_cells,7804
 chip-first-trunk19,timed_endpoints,4967
 chip-first-trunk19,wire_length_um,77839.4
+chip-first-trunk20,cell_area_um2,1282.94
+chip-first-trunk20,core_area_um2,82477.5
+chip-first-trunk20,die_area_um2,82477.5
+chip-first-trunk20,excepted_endpoints,88
+chip-first-trunk20,exceptions,8
+chip-first-trunk20,hold_slack_ns,0.01019
+chip-first-trunk20,max_delays_ns,0.75
+chip-first-trunk20,multicycles,3
+chip-first-trunk20,period_ns,0.75
+chip-first-trunk20,power_mw,106.602
+chip-first-trunk20,setup_slack_ns,-0.011681
+chip-first-trunk20,synth_cells,7791
+chip-first-trunk20,timed_endpoints,5001
+chip-first-trunk20,wire_length_um,78931.6
 chip-second-base3,cell_area_um2,1555.64
 chip-second-base3,core_area_um2,83250.2
 chip-second-base3,die_area_um2,83250.2
