@@ -107,7 +107,7 @@ is kept aside.
 | test chip RTL (new layout) | chip bench: 8 tests in both modes on every arrangement, `core_reset_cut` and `idle_chain` among them (0 of 24 passed each on the RTL before the reset mends), every run passed on every arrangement with seeds 1 and 2; coder bench 48 scenarios, `frame_stream` and `frame_stream_long` among them (both failed at `LANES=4` on the RTL before the rate mend: 583 and 7,718 cycles for 320 and 4,000 words); the top's reset-domain check 0 crossings on every design file; the dmux's idle-input mutants proved unchanged (`tests/mutants`) | runs/chip-first-rate.md, runs/chip-mutants.md, runs/chip-reset-mends.md, runs/rdc-check.md |
 | partitions (new layout) | coder hardened again at 750 ps, both corners, 65% utilization (die 54.594 um square), whole signoff PASS with 26 checks, setup +8.2 ps at SS, hold +17.2 ps at FF, static drop 0.22% against the partitions' share of 1%; tile and dmux as on the mended layout (PASS, 26 checks each, 0.30% and 0.99%), their views written again | coder 8,391 cells after synthesis, tile 25,815, dmux 8,079 (runs/chip-first-rate.md, runs/chip-first-mended.md) |
 | partition views | abstract, Liberty per corner in a session of its own with clock-tree-path arcs, latency tables | runs/views.md |
-| first chip, `trunk20` (new layout, what `make full-first` builds) | 28 of 29 bars against `base11` with `rerun11` byte-identical: hold WNS at func SS missed (11.3 against 13.3 ps); skew 13.6 ps at most; trunk capacitance 233.8 fF, 33.0% below the stock tree's 349.0 fF; engine 68.9 s; setup WNS at func SS -11.2 ps on one endpoint (stock -29.1 ps on 51); cross-check against flat timing PASS (spread 1.79 ps at most against 2.25 ps); guide check failed (9 lines); whole signoff not finished at the time of writing (slack failed: setup -11.2 ps at func SS and -11.7 ps at half SS on `u_stage_pins.m_data[27]`); stock `base11` FAIL, 20 passed, failed slack (setup -29.1 ps at func SS, -375.3 ps at half SS, hold -24.0 ps at func FF) and clocks (port skew 57.1 ps against 37.5 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows | runs/chip-first-rate.md, doc/chip-first-trunk.png |
+| first chip, `trunk20` (new layout, what `make full-first` builds) | 28 of 29 bars against `base11` with `rerun11` byte-identical: hold WNS at func SS missed (11.3 against 13.3 ps); skew 13.6 ps at most; trunk capacitance 233.8 fF, 33.0% below the stock tree's 349.0 fF; engine 68.9 s; setup WNS at func SS -11.2 ps on one endpoint (stock -29.1 ps on 51); cross-check against flat timing PASS (spread 1.79 ps at most against 2.25 ps); guide check failed (9 lines); whole signoff FAIL, 21 passed, failed slack alone (setup -11.2 ps at func SS and -11.7 ps at half SS, one endpoint, `u_stage_pins.m_data[27]`), clocks passed (port skew 20.7 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows; stock `base11` FAIL, 20 passed, failed slack (setup -29.1 ps at func SS, -375.3 ps at half SS, hold -24.0 ps at func FF) and clocks (port skew 57.1 ps against 37.5 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows | runs/chip-first-rate.md, doc/chip-first-trunk.png |
 | first chip, `trunk19` (mended layout) | 29 of 29 bars against `base10` with `rerun10` byte-identical; skew 12.5 ps at most; trunk capacitance 243.0 fF, 28.6% below the stock tree's 340.3 fF; engine 85.3 s; setup WNS at func SS -9.2 ps (stock -81.9 ps); cross-check against flat timing FAIL (spread 2.33 ps against 2.25 ps); guide check failed (11 lines); whole signoff FAIL, 20 passed, failed slack (setup -9.2 ps at SS) and mutants (24 of 30 caught), drc, routing, LVS, parasitics and exceptions open on their pending rows, clocks passed; stock `base10` FAIL on slack, clocks (port skew 51.5 ps) and mutants | runs/chip-first-mended.md |
 | first chip, `trunk15` (previous layout, release 1.3's engine, rebuilt) | 27 of 29 bars against `base9` with `rerun9` byte-identical; skew 13.7 ps at most; trunk capacitance 249.3 fF, 28.1% below the stock tree's 346.9 fF; cross-check against flat timing PASS (spread 2.17 ps against 2.25 ps); guide check failed (17 nets); whole signoff OPEN with nothing failed | rebuild at a37f912, runs/release-1.3.md, |
 | first chip, `trunk18` (previous layout, main's engine) | 28 of 29 bars against `base9` / `rerun9`: setup WNS at func SS missed (+4.3 against +7.3 ps), hold WNS at FF met (+8.5 against +8.2 ps); skew 14.9 ps at most; trunk capacitance 266.7 fF, 23.1% below stock; engine 84 s; cross-check against flat timing PASS (spread 2.23 ps against 2.25 ps); whole signoff OPEN, 22 passed, nothing failed; guide check failed (15 nets) | runs/engine-main.md (main at 48335f3, checks at 314fac3) |
@@ -146,7 +146,7 @@ run record named.
 | netlist drop: whole signoff | `eco1` FAIL on mutants alone (24 of 30 caught, 85% needed), drc, routing, LVS, parasitics and exceptions open on the first chip's items; `base1` FAIL on mutants and slack (the stock tree's half mode as on `base9`, and func SS setup -12.5 ps) | three survivors in rtl/dmux/dmux_input.sv that the first chip's run proved equivalent go untried, because the drop's netlist for that proof (40.38 MB) is over signoff's 40 MB limit (runs/drop.md) |
 | first chip: cross-check | `trunk20` (new layout) PASS, spread of port differences 1.79 ps at most (half FF late) against 2.25 ps, largest port difference -2.23 ps; flat timing shows hold -11.5 ps at func SS where signoff gives +11.3 ps; `trunk19` (mended layout) FAIL at 2.33 ps, before the views gave the clock pin its capacitance range | the flat hold figure is the input path `cfg_addr[2]` to `write_address[2]`: its input delay counts from the register nearest the mean arrival, which flat timing picks among the partitions' registers too (one in `u_tile0`, 22.8 ps earlier than the top register that signoff picks) (runs/chip-first-rate.md) |
 | netlist drop: cross-check | fails on `eco1` (spread 3.77 ps) and `trunk1` (3.87 ps) against 2.25 ps; flat skew inside the bound on both | the dmux's moved port lengthens its internal port net, whose slew the latency table (ideal ramp at the port) degrades 9.5 ps more than flat timing does, so the table puts `u_dmux` about 3.5 ps late at SS (runs/drop.md) |
-| whole signoff | `trunk19` (mended layout) FAIL on slack (above) and mutants (below), nothing else failed; stock `base10` FAIL on slack, clocks and mutants; on the previous layout `trunk18` and `trunk4` OPEN, nothing failed, with drc, routing, LVS, parasitics, exceptions or slack on their pending rows; `trunk15` as in release 1.3; stock `base9` fails slack in half mode and `base3` slack and port skew; the drop's rows are listed above | held nets carry no parasitics in signoff, the half.sdc path match and the partitions' L taps are `tool:` rows in signoff/pending; LVS from LEF views (runs/engine-main.md, runs/chip-second.md) |
+| whole signoff | `trunk20` (new layout) FAIL on slack alone (one endpoint at SS, above); stock `base11` FAIL on slack and clocks; `trunk19` (mended layout) FAIL on slack and mutants and `base10` on slack, clocks and mutants; on the previous layout `trunk18` and `trunk4` OPEN, nothing failed, with drc, routing, LVS, parasitics, exceptions or slack on their pending rows; `trunk15` as in release 1.3; stock `base9` fails slack in half mode and `base3` slack and port skew; the drop's rows are listed above | held nets carry no parasitics in signoff, the half.sdc path match and the partitions' L taps are `tool:` rows in signoff/pending; LVS from LEF views (runs/chip-first-rate.md, runs/engine-main.md, runs/chip-second.md) |
 | signoff's mutants | met on the new layout: 27 of 30 caught (90%, 85% needed) and control logic 18 of 20 in `base11`'s whole signoff; 24 of 30 on `base10` and `trunk19` (mended layout); the drop's sources 26 of 30 and 18 of 20 at ea64c7d (24 of 30 on `eco1`) | the three survivors of the main draw sit in the dmux's inputs 2 and 3, which the first chip ties idle; signoff leaves them untried, its model of the chip being over its 40 MB limit, and tests/mutants/run.sh proves each one changes nothing while the input is tied idle; the two control survivors (the statistics memory's write enable stuck at 1, a chip stage's `!out_free` stuck at 1) are not answered (runs/chip-mutants.md, runs/chip-first-rate.md) |
 | CI time | 2,652 s in the clean-clone rehearsal at e511b20 beside the first chip's signoff and the drop's partitions, 2,004 s in CI at 28ac02b, 2,630 s at 314fac3, 2,222 s in a clean-clone rehearsal of the two-tile reduced chip at 245e4c5 and 3,325 s at f47091b on a machine shared with full-size routes and signoffs, against about twenty minutes | the stock tree's rules double the spacing on Pad too, which widens the detailed router's windows 2.25 times and doubles the stock routes; setting the rules above M7 back to the layers' own halved them with DRC at 0 and the trunk byte-identical, but it puts every full-size stock run out of date and needs the thread split between the chains changed, so it waits for the next release run (runs/ci-route.md); the post-route hold step routes the whole die again, and the partitions take 732 s from a clean clone (runs/ci-time.md) |
 | reduced chip bars | 23 of 29 in the clean-clone rehearsal at dcea256: setup WNS func FF 151.8 against 177.3 ps, half FF 151.9 against 176.8, func SS -5.9 against -2.8 and its TNS -42.5 against -2.8, hold WNS func FF 10.4 against 11.7 and half SS 25.0 against 40.4; 26 of 29 at e511b20 | the four setup bars are the input path `out_ready` to `u_stage_pins.m_data`: the stock run's setup repair split its 60-load net and the trunk run's did not (20.5 ps at FF), and the stock tree clocks its registers 14 ps after the mean register where the trunk clocks them 5 ps before (10.1 ps at SS); the hold bars end at the post-route hold repair's 10 ps margin, with less hold padding on the trunk and its BUFx4 leaf's clock slew; a setup margin in the shared repair, which changes the baseline too, was not tried (runs/chip-reduced.md) |

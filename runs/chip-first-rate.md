@@ -207,3 +207,14 @@ untried because the design is too large, and which tests/mutants/run.sh
 proves unchanged while the inputs are tied idle. The two control survivors
 are the statistics memory's write enable stuck at 1 and `!out_free` stuck
 at 1 in coder 0's dmux-side stage; neither is answered.
+
+`trunk20`, `signoff run signoff/chip.toml -D arrangement=first -D
+run=trunk20`: FAIL, 21 passed; failed slack alone (setup -11.2 ps at func SS
+and -11.7 ps at half SS, one endpoint each, `out_ready` to
+`u_stage_pins.m_data[27]`; hold +10.2 ps); clocks PASS (port skew 20.7 ps);
+open routing (three Rect_Only markers on `ctr_net_3409` on M5, and the
+partitions' taps), drc (the same two V1.M2.EN.2 markers as `base11`), lvs,
+parasitics and exceptions on their pending rows; static drop 2.67%; mutants
+the same draw as `base11`, 27 of 30 and 18 of 20. `trunk19` had failed slack
+on 8 endpoints and mutants; `trunk18`, on the RTL of 28ac02b, was OPEN with
+nothing failed.
