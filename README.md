@@ -119,7 +119,7 @@ is kept aside.
 | netlist drop, `trunk1` (previous layout, full build on the dropped chip) | 27 of 29 bars: hold WNS at func FF (+5.4 against +8.7 ps) and func SS (+25.9 against +30.0) missed; skew 18.5 ps at most; trunk capacitance 250.4 fF, 31.1% below stock; cross-check FAIL (spread 3.87 ps) | runs/drop.md |
 | second chip, `trunk4` (previous layout, main's engine) | stock `base3` and `rerun3` rebuilt byte-identical; 27 of 29 bars: setup WNS at FF missed in both modes (+118.8 against +126.3 ps; `trunk3` +111.0), setup at func SS -8.9 against the stock -26.7 ps; skew 12.7 ps at most; trunk capacitance 261.9 fF, 23.3% below the stock tree's 341.6 fF; cross-check against flat timing PASS (spread 2.12 ps); whole signoff OPEN, 23 passed, nothing failed (stock `base3` FAIL on slack and port skew); guide check failed (14 lines, `clk_in` among them) | runs/chip-second.md (main at 314fac3), doc/chip-second-trunk.png |
 | engine run time | build on one thread: first chip 85.3 s on the mended layout (`trunk19`, beside two signoffs and a CI rehearsal) and 84 s before, second chip 145 s with main's engine at 48335f3, on a machine loaded 11 to 15 on 15 cores (ten-minute limit met); the change that timed only the nets a trial moves took the second chip from 900 s to 192 s with the same outputs; refine 26 s, eco 58 s on the drop (`eco2`, 76 s alone in runs/engine-eco-targets.md); the second chip's build took 506.9 s inside `make full-trunk` beside two routed runs, two signoffs and a CI rehearsal | runs/engine-runtime.md, runs/engine-eco.md |
-| reduced chip (CI) | two tiles (both FN), two coders and the dmux on 183.4 x 146.3 um (mended RTL): stock baseline and rerun (byte-identical, routed on 3 threads), trunk, one refinement round, measurement, guide checks; 26 of 29 bars in the clean-clone rehearsal at e511b20 (setup WNS at func FF 166.7 against 175.6 ps, func SS 17.3 against 18.2, half FF 166.8 against 175.5), trunk capacitance 38.4% below stock, guide checks failed (9 and 8 nets); 17 suites passed or listed | runs/chip-reduced.md |
+| reduced chip (CI) | two tiles (both FN), two coders and the dmux on 183.6 x 146.9 um (RTL of the rate mend): stock baseline and rerun (byte-identical, routed on 3 threads), trunk, one refinement round, measurement, guide checks; 23 of 29 bars in the clean-clone rehearsal at dcea256 (the six misses traced, in the known issues), skew 10.6 ps at most, trunk capacitance 149.1 fF, 37.9% below the stock tree's 240.1 fF, guide checks failed; 18 suites passed or listed | runs/chip-reduced.md |
 | engine tests | 198 pass, 16 listed as known misses (`cargo test --release` at a46cc36) | `#[ignore]` reasons |
 | survival comparison | `make -C flow/trunk survival` on the mini top: a delta that keeps the unchanged branches passes, one that touches one fails | runs/survival-mini.md |
 | planted faults | F01, F02 and F03 caught in CI | runs/faults.md |
