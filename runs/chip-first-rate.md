@@ -73,7 +73,7 @@ the report of a build:
 | 4 | `read_wanted` from a flop holding its next state (5fc7ec0) | -8.6 ps (flow) | `string_sof` through the emit decision (100 loads) into the accumulator's shifter amount |
 | 5 | a 15 ps setup margin before routing (13f2d85) | -24.3 ps (flow) | the same, through two nets of 100 and 108 loads; the margin was taken out |
 | 6 | the packer shifts each string to the fill before the emit decision (d6412e1) | -0.58 ps (signoff, 3 endpoints, 1.5 ps in all), slew 0.338 ns at 25 pins | `k` to `code`; the slew on the inverted fill bit 2, 108 loads on one BUFx10 |
-| 7 | the drop's own constraints with `set_max_fanout 32` (ad09a5f, and ccf484c, which declares two signals before their use) | DROP7 | |
+| 7 | the drop's own constraints with `set_max_fanout 32` (ad09a5f, and ccf484c, which declares two signals before their use) | +5.8 ps (signoff), hold +20.4 ps at FF, no slew over | met |
 
 Builds 2 and 6 were signed off whole (`signoff run signoff/coder-drop.toml`);
 the flow's figure is its final report after routing. The drop's die and
@@ -218,3 +218,17 @@ parasitics and exceptions on their pending rows; static drop 2.67%; mutants
 the same draw as `base11`, 27 of 30 and 18 of 20. `trunk19` had failed slack
 on 8 endpoints and mutants; `trunk18`, on the RTL of 28ac02b, was OPEN with
 nothing failed.
+
+## Netlist drop's partitions
+
+`make drop-partitions` after build 7: the drop's coder (11,320 cells after
+synthesis, 80.3% utilization at the first version's die) passed every check
+of its whole signoff but slack, 25 passed, and slack failed only on the
+pending row of the earlier miss, under which nothing failed any more: setup
++5.8 ps at SS, hold +20.4 ps, electrical PASS, static drop 0.29%, mutants
+86.7% and control 100%. With the row removed from signoff/pending, slack and
+electrical pass (`signoff run signoff/coder-drop.toml --only
+slack,electrical`). The drop's dmux, whose RTL did not change, kept its
+hardening; its whole signoff with the new views is OPEN with 25 passed, on
+its pending row for the static drop (1.58% on VSS against the partitions'
+1%), not traced. The dropped chip was not laid out again.
