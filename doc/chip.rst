@@ -466,7 +466,10 @@ dmux  pop stage before the frame buffers,        rtl/drop/dmux/dmux.sv
       16-word output queue, ``clk`` from 30% to
       95% of the bottom edge
 coder head queues of 7 words, 16 input           rtl/drop/coder/coder.sv,
-      events, 8 output frame ends                rtl/drop/coder/coder_buffer.sv
+      events, 8 output frame ends, and four      rtl/drop/coder/coder_buffer.sv,
+      changes of structure for timing (the       rtl/drop/coder/coder_tags.sv,
+      coder manual, Netlist drop); a fanout      flow/drop/coder/constraint.sdc
+      limit of 32 in its constraints
 ===== ========================================== ==============================
 
 Both versions build from one checkout. The drop's files sit in ``rtl/drop``
