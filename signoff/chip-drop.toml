@@ -20,6 +20,10 @@ gds = "build/chip/drop/$run/6_final.gds"
 name = "fakeram7_256x32"
 model = ["rtl/mem/fakeram7_256x32.sv"]
 
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/coder/fakeram7_128x64.sv"]
+
 # the tile is the first version's, the coder and the dmux the drop's
 [[macro]]
 name = "tile"

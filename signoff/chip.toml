@@ -20,6 +20,10 @@ gds = "build/chip/$arrangement/$run/6_final.gds"
 name = "fakeram7_256x32"
 model = ["rtl/mem/fakeram7_256x32.sv"]
 
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/coder/fakeram7_128x64.sv"]
+
 # The partitions' flows ran at slow and fast; their typical views are written
 # from the same routed databases with the kit's typical Liberty, in a session
 # of their own (make -C flow views-typical), for signoff's typical corner.

@@ -14,6 +14,10 @@ gds = "build/flow/coder-$variant/results/asap7/coder/$variant/6_final.gds"
 name = "fakeram7_256x32"
 model = ["rtl/mem/fakeram7_256x32.sv"]
 
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/coder/fakeram7_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/coder/constraint.sdc"]

@@ -10,6 +10,7 @@ VARIANT ?= full
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(CODER_ROOT)/rtl/coder/coder.sv \
   $(CODER_ROOT)/rtl/coder/coder_buffer.sv \
+  $(CODER_ROOT)/rtl/coder/coder_pairs.sv \
   $(CODER_ROOT)/rtl/coder/coder_tags.sv
 ifeq ($(VARIANT),reduced)
 export VERILOG_TOP_PARAMS = LANES 1
@@ -23,13 +24,14 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIBS)
 
 # corners
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
 
 # floorplan: the reduced core is made taller so that the 42 um memories fit
 export CORE_UTILIZATION = 65

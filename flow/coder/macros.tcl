@@ -23,11 +23,17 @@ if {[llength $input_memory] != 1 || [llength $output_memory] != 1} {
 
 # both memories at the top corners with their pins facing the core, which
 # leaves the lower left and right edges free for the bus pins
-set memory_width 8.36
-set memory_height 42.0
 set row 0.27
 set site 0.054
-set bottom [expr {floor(($core_top - $memory_height) / $row) * $row}]
-set right [expr {floor(($core_right - $memory_width) / $site) * $site}]
-place_macro -macro_name $input_memory -location [list $core_left $bottom] -orientation MY
-place_macro -macro_name $output_memory -location [list $right $bottom] -orientation R0
+foreach {name orientation} [list $input_memory MY $output_memory R0] {
+  set master [[$block findInst $name] getMaster]
+  set memory_width [expr {double([$master getWidth]) / $micron}]
+  set memory_height [expr {double([$master getHeight]) / $micron}]
+  set bottom [expr {floor(($core_top - $memory_height) / $row) * $row}]
+  if {$orientation eq "MY"} {
+    set left $core_left
+  } else {
+    set left [expr {floor(($core_right - $memory_width) / $site) * $site}]
+  }
+  place_macro -macro_name $name -location [list $left $bottom] -orientation $orientation
+}

@@ -1,16 +1,10 @@
 // first-word-fall-through queue in one single-port memory with a short flop
-// queue at its head. A word that finds the memory empty bypasses it.
-// Without STAGED a write takes the port ahead of a read, so the pusher must
-// leave read cycles free. With STAGED a pushed word that does not bypass
-// waits in a stage register and is written from there, so the memory's
-// address, enable and write data come from registers. The staged word takes
-// the port ahead of a read, except in the cycle after a write, which goes to
-// a wanted read: neither side then waits more than a cycle. The pusher holds
-// off while push_hold is high. stored counts the staged word. pop may be
-// high only while out_valid is.
+// queue at its head. A word that finds the memory empty bypasses it. A write
+// takes the port ahead of a read, so the pusher must leave read cycles free.
+// pop may be high only while out_valid is.
 module coder_buffer #(
-  parameter int WIDTH  = 32,
-  parameter bit STAGED = 1'b0
+  parameter int WIDTH = 32,
+  parameter int QUEUE = 3
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -18,67 +12,46 @@ module coder_buffer #(
   input  logic [WIDTH-1:0] push_data,
   output logic [8:0]       stored,
   output logic             read_wanted,
-  output logic             push_hold,
-  output logic [1:0]       occupancy,
   output logic             out_valid,
-  output logic             out_valid_next,
   output logic [WIDTH-1:0] out_data,
   input  logic             pop
 );
 
-  localparam int QUEUE = 3;
-  localparam int QW    = $clog2(QUEUE + 1);
+  localparam int QW = $clog2(QUEUE + 1);
 
   logic [WIDTH-1:0] queue [QUEUE];
   logic [QW-1:0]    queued;
   logic [7:0]       write_address;
   logic [7:0]       read_address;
   logic             reading;
-  logic             staged;
-  logic [WIDTH-1:0] stage_data;
   // narrow words leave the upper memory bits unused
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]      read_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // port arbitration
+  // port arbitration, and the head queue's arrivals and departures
+  logic       arrive;
+  logic       leave;
   logic       bypass;
-  logic       enter;
-  logic       wrote;
-  logic       read_turn;
   logic       write;
   logic       read;
 
-  assign occupancy   = queued + QW'(reading);
-  assign read_wanted = stored > 9'(staged) && occupancy < QW'(QUEUE);
+  assign read_wanted = stored != 0 && queued + QW'(reading) < QW'(QUEUE);
   assign bypass      = push && stored == 0 && !reading && queued < QW'(QUEUE);
-  assign enter       = push && !bypass;
-  assign read_turn   = STAGED && wrote && read_wanted;
-  assign push_hold   = staged && read_turn;
-  assign write       = STAGED ? staged && !read_turn : enter;
+  assign write       = push && !bypass;
   assign read        = read_wanted && !write;
-
-  logic [31:0] write_word;
-
-  assign write_word = 32'(STAGED ? stage_data : push_data);
 
   fakeram7_256x32 memory (
     .clk     (clk),
     .ce_in   (write || read),
     .we_in   (write),
     .addr_in (read ? read_address : write_address),
-    .wd_in   (write_word),
+    .wd_in   (32'(push_data)),
     .rd_out  (read_word)
   );
 
-  always_ff @(posedge clk)
-    if (STAGED && enter)
-      stage_data <= push_data;
-
   // head queue
-  logic             arrive;
   logic [WIDTH-1:0] arrival;
-  logic             leave;
   logic [QW-1:0]    slot;
 
   assign arrive  = reading || bypass;
@@ -100,22 +73,17 @@ module coder_buffer #(
       write_address <= '0;
       read_address  <= '0;
       reading       <= 1'b0;
-      staged        <= 1'b0;
-      wrote         <= 1'b0;
     end else begin
       reading <= read;
       queued  <= queued + QW'(arrive) - QW'(leave);
-      stored  <= stored + 9'(enter) - 9'(read);
-      staged  <= STAGED && (enter || (staged && !write));
-      wrote   <= write;
+      stored  <= stored + 9'(write) - 9'(read);
       if (write)
         write_address <= write_address + 8'd1;
       if (read)
         read_address <= read_address + 8'd1;
     end
 
-  assign out_valid      = queued != 0;
-  assign out_valid_next = queued + QW'(arrive) != QW'(leave);
-  assign out_data       = queue[0];
+  assign out_valid = queued != 0;
+  assign out_data  = queue[0];
 
 endmodule

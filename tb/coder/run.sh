@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 
 # one-word frames that a stalled output takes, at LANES=4 and LANES=1; the drop's
 # are four frame ends and eight input events more
-declare -A stalled=([first,4]=15 [first,1]=17 [drop,4]=28 [drop,1]=29)
+declare -A stalled=([first,4]=17 [first,1]=17 [drop,4]=27 [drop,1]=29)
 
 passed=0
 failed=0
@@ -16,8 +16,10 @@ for version in ${VERSIONS:-first drop}; do
   if [[ $version == drop ]]; then rtl=$root/rtl/drop/coder; else rtl=$root/rtl/coder; fi
   sources=(
     "$root/rtl/mem/fakeram7_256x32.sv"
+    "$root/rtl/coder/fakeram7_128x64.sv"
     "$rtl/coder_tags.sv"
-    "$rtl/coder_buffer.sv"
+    "$root/rtl/coder/coder_buffer.sv"
+    "$root/rtl/coder/coder_pairs.sv"
     "$rtl/coder.sv"
     "$root/tb/coder/coder_tb.sv"
   )

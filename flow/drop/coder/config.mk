@@ -3,7 +3,8 @@ include $(DROP_FLOW)/../../coder/config.mk
 
 # synthesis
 export VERILOG_FILES = $(CODER_ROOT)/rtl/drop/coder/coder.sv \
-  $(CODER_ROOT)/rtl/drop/coder/coder_buffer.sv \
+  $(CODER_ROOT)/rtl/coder/coder_buffer.sv \
+  $(CODER_ROOT)/rtl/coder/coder_pairs.sv \
   $(CODER_ROOT)/rtl/drop/coder/coder_tags.sv
 
 # floorplan: the first version's die and core, which its flow sized at 65% utilization

@@ -78,10 +78,7 @@ module coder #(
     .push_data      (in_data),
     .stored         (in_level),
     .read_wanted    (in_read_wanted),
-    .push_hold      (),
-    .occupancy      (),
     .out_valid      (pixel_valid),
-    .out_valid_next (),
     .out_data       (pixel_word),
     .pop            (pixel_pop)
   );
@@ -238,28 +235,38 @@ module coder #(
   logic [ACCUM-1:0] accumulator;
   logic [FILL-1:0]  filled;
   logic             frame_open;
+  logic             last_pending;
   logic [8:0]       out_level;
-  logic             out_hold;
-  logic [2:0]       out_queued;
+  logic [3:0]       out_queued;
   logic [$clog2(LASTS):0] last_count;
   logic             closing;
   logic             emit_full;
   logic             emit_last;
+  logic             emit_is_last;
   logic             emit;
+  logic             split;
   logic [FILL-1:0]  filled_after;
+  logic [FILL-1:0]  place;
   logic [ACCUM-1:0] accumulator_after;
 
-  assign closing   = string_valid && string_sof && frame_open;
-  assign emit_full = filled > FILL'(32);
-  assign emit_last = closing && !emit_full;
+  assign closing      = string_valid && string_sof && frame_open;
+  assign emit_full    = !last_pending && filled > FILL'(32);
+  assign emit_last    = !last_pending && closing && !emit_full;
+  assign emit_is_last = last_pending || emit_last;
   // the output buffer holds at most 256 words beyond its head queue, so the
   // top bit of that count is its full flag, one gate shorter on the packer's
-  // path than a compare. The buffer stages its writes, and holds the packer
-  // off only in the cycle after a write that a read takes.
-  assign emit      = (emit_full || emit_last) && !out_level[8] && !out_hold
-                     && (!emit_last || last_count < ($clog2(LASTS) + 1)'(LASTS));
+  // path than a compare
+  assign emit         = (last_pending || emit_full || emit_last) && !out_level[8]
+                        && (!emit_is_last || last_count < ($clog2(LASTS) + 1)'(LASTS));
 
-  assign filled_after      = !emit ? filled : emit_last ? '0 : filled - FILL'(32);
+  // A frame that closes with 33 to 64 bits waiting sends a full word now. Its
+  // remainder, padded to a word, stays at the top as the pending last word,
+  // and the next frame's string is taken behind it in the same cycle, so that
+  // the close costs the pipeline no cycle.
+  assign split = closing && emit && !emit_last && filled > FILL'(32) && filled <= FILL'(64);
+
+  assign filled_after = !emit ? filled : emit_last ? '0 : filled - FILL'(32);
+  assign place        = split ? FILL'(32) : filled_after;
 
   // The string is shifted to the fill before the emit decision, which then
   // only selects: a full word leaves only with more than 32 bits filled, so
@@ -270,25 +277,31 @@ module coder #(
   logic [ACCUM-1:0]  string_placed;
 
   assign string_at_fill = {string_bits, 64'd0} >> filled;
-  assign string_placed  = !emit ? string_at_fill[ACCUM+31:32]
+  assign string_placed  = split ? {32'd0, string_bits}
+                          : !emit ? string_at_fill[ACCUM+31:32]
                           : emit_last ? {string_bits, 32'd0} : string_at_fill[ACCUM-1:0];
   assign accumulator_after = !emit ? accumulator : emit_last ? '0 : accumulator << 32;
 
-  assign take = string_valid && (!string_sof || !frame_open || (emit && emit_last))
-                && (FILL + 1)'(filled_after) + (FILL + 1)'(string_length) <= (FILL + 1)'(ACCUM);
+  assign take = string_valid && (!string_sof || !frame_open || (emit && emit_last) || split)
+                && (FILL + 1)'(place) + (FILL + 1)'(string_length) <= (FILL + 1)'(ACCUM);
 
   always_ff @(posedge clk)
     if (!reset_n) begin
-      accumulator <= '0;
-      filled      <= '0;
-      frame_open  <= 1'b0;
+      accumulator  <= '0;
+      filled       <= '0;
+      frame_open   <= 1'b0;
+      last_pending <= 1'b0;
     end else begin
       accumulator <= accumulator_after | (take ? string_placed : '0);
-      filled      <= filled_after + (take ? FILL'(string_length) : '0);
+      filled      <= place + (take ? FILL'(string_length) : '0);
       if (take)
         frame_open <= 1'b1;
       else if (emit && emit_last)
         frame_open <= 1'b0;
+      if (split)
+        last_pending <= 1'b1;
+      else if (emit)
+        last_pending <= 1'b0;
     end
 
   // output buffer, with last words marked by sequence number
@@ -303,16 +316,13 @@ module coder #(
   logic        word_last;
   logic        next_first;
 
-  coder_buffer #(.WIDTH(32), .STAGED(1'b1), .RING(1'b1), .QUEUE(HEAD)) output_buffer (
+  coder_pairs #(.QUEUE(8), .RING(1'b1)) output_buffer (
     .clk            (clk),
     .rst_n          (reset_n),
     .push           (emit),
     .push_data      (accumulator[ACCUM-1 -: 32]),
     .stored         (out_level),
-    .read_wanted    (),
-    .push_hold      (out_hold),
     .occupancy      (out_queued),
-    .out_valid      (),
     .out_valid_next (word_valid_next),
     .out_data       (word),
     .pop            (word_pop)
@@ -321,7 +331,7 @@ module coder #(
   coder_tags #(.WIDTH(9), .DEPTH(LASTS)) output_lasts (
     .clk        (clk),
     .rst_n      (reset_n),
-    .push       (emit && emit_last),
+    .push       (emit && emit_is_last),
     .push_data  (out_sequence),
     .pop        (word_pop && word_last),
     .valid      (last_valid),

@@ -8,7 +8,8 @@ if [[ $version == drop ]]; then rtl=$root/rtl/drop/coder; else rtl=$root/rtl/cod
 out=$root/build/tb/coder/rate/$version
 mkdir -p "$out"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module rate_tb --Mdir "$out" -o rate_tb \
-  "$root/rtl/mem/fakeram7_256x32.sv" "$rtl/coder_tags.sv" "$rtl/coder_buffer.sv" "$rtl/coder.sv" \
+  "$root/rtl/mem/fakeram7_256x32.sv" "$root/rtl/coder/fakeram7_128x64.sv" "$rtl/coder_tags.sv" \
+  "$root/rtl/coder/coder_buffer.sv" "$root/rtl/coder/coder_pairs.sv" "$rtl/coder.sv" \
   "$root/tb/coder/rate/rate_tb.sv" >"$out/build.log" 2>&1 || { echo "rate: build failed, see $out/build.log"; exit 1; }
 while read -r name args; do
   line=$("$out/rate_tb" $args | grep '^words ' || true)
