@@ -166,13 +166,14 @@ module coder_tb;
       add_frame(pick(1, max_lines), pick(1, max_words), kind < 0 ? pick(0, 3) : kind);
   endfunction
 
-  // frames of zero pixels, with s_eol on every line_words-th word
-  function automatic void add_zero_frame(int words, int line_words);
+  // frames of zero pixels, with s_eol on every line_words-th word and, with
+  // last_eol set, on the frame's last word too
+  function automatic void add_zero_frame(int words, int line_words, bit last_eol = 0);
     for (int w = 0; w < words; w++) begin
       pixel_word_t p;
       p.data = '0;
       p.sof  = w == 0;
-      p.eol  = w % line_words == line_words - 1;
+      p.eol  = w % line_words == line_words - 1 || (last_eol && w == words - 1);
       source.push_back(p);
     end
   endfunction
@@ -331,10 +332,11 @@ module coder_tb;
   endtask
 
   // zero pixels back to back with m_ready high, then a one-word frame to close the last
-  task automatic zero_stream(string name, int k, int frames, int words, int line_words);
+  task automatic zero_stream(string name, int k, int frames, int words, int line_words,
+                             bit last_eol = 0);
     start_scenario(k, 100, 100);
     stall_until = cycle;
-    repeat (frames) add_zero_frame(words, line_words);
+    repeat (frames) add_zero_frame(words, line_words, last_eol);
     add_zero_frame(1, 1);
     input_rate(name, frames * words);
     drain(20000);
@@ -423,6 +425,17 @@ module coder_tb;
         zero_stream(name, 3, 20, 16, 16);
       "frame_stream_long":
         zero_stream(name, 1, 20, 200, 16);
+      // 5 to 8 bits a pixel at k=4 to 7, so at most one coded word a pixel word
+      "frame_stream_k4":
+        zero_stream(name, 4, 20, 16, 16, 1);
+      "frame_stream_long_k4":
+        zero_stream(name, 4, 20, 200, 16, 1);
+      "frame_stream_long_k5":
+        zero_stream(name, 5, 20, 200, 16, 1);
+      "frame_stream_long_k6":
+        zero_stream(name, 6, 20, 200, 16, 1);
+      "long_frame_k7":
+        zero_stream(name, 7, 1, 1500, 64, 1);
       // an open frame is held, and once closed it leaves at least one word in two cycles
       "open_frame_hold": begin
         int held, taken, gap, longest, waited;
@@ -507,7 +520,9 @@ module coder_tb;
 
   string scenarios[$] = '{"smooth", "every_k", "escapes", "stalls", "backlog", "short_frames",
                           "reset_mid_frame", "stalled_output", "long_open_frame", "frame_stream",
-                          "frame_stream_long", "open_frame_hold"};
+                          "frame_stream_long", "open_frame_hold", "frame_stream_k4",
+                          "frame_stream_long_k4", "frame_stream_long_k5", "frame_stream_long_k6",
+                          "long_frame_k7"};
 
   initial begin
     string only;
