@@ -436,6 +436,16 @@ module coder_tb;
         zero_stream(name, 6, 20, 200, 16, 1);
       "long_frame_k7":
         zero_stream(name, 7, 1, 1500, 64, 1);
+      // frames that close with more than 32 bits in the packer, so the next
+      // frame's first codes meet a full word still to be sent
+      "frame_close_k0":
+        zero_stream(name, 0, 20, 17, 16, 1);
+      "frame_close_long_k2":
+        zero_stream(name, 2, 20, 51, 16, 1);
+      "frame_close_long_k3":
+        zero_stream(name, 3, 20, 51, 16, 1);
+      "frame_close_k7":
+        zero_stream(name, 7, 20, 17, 16, 1);
       // an open frame is held, and once closed it leaves at least one word in two cycles
       "open_frame_hold": begin
         int held, taken, gap, longest, waited;
@@ -522,7 +532,8 @@ module coder_tb;
                           "reset_mid_frame", "stalled_output", "long_open_frame", "frame_stream",
                           "frame_stream_long", "open_frame_hold", "frame_stream_k4",
                           "frame_stream_long_k4", "frame_stream_long_k5", "frame_stream_long_k6",
-                          "long_frame_k7"};
+                          "long_frame_k7", "frame_close_k0", "frame_close_long_k2",
+                          "frame_close_long_k3", "frame_close_k7"};
 
   initial begin
     string only;
