@@ -21,4 +21,13 @@ done <<'CASES'
 one-1500-word-frame-k3 +k=3 +frames=1 +len=1500 +eol=16
 51-word-frames-k3 +k=3 +frames=20 +len=51 +eol=51
 21x51-word-frames-k4 +k=4 +frames=10 +len=1071 +eol=51
+16-word-frames-k4 +k=4 +frames=20 +len=16 +eol=16
+200-word-frames-k4 +k=4 +frames=20 +len=200 +eol=16 +lasteol=1
+200-word-frames-k5 +k=5 +frames=20 +len=200 +eol=16 +lasteol=1
+200-word-frames-k6 +k=6 +frames=20 +len=200 +eol=16 +lasteol=1
+one-1500-word-frame-k7 +k=7 +frames=1 +len=1500 +eol=64 +lasteol=1
+17-word-frames-k0 +k=0 +frames=20 +len=17 +eol=16 +lasteol=1
+51-word-frames-k2-eol16 +k=2 +frames=20 +len=51 +eol=16 +lasteol=1
+51-word-frames-k3-eol16 +k=3 +frames=20 +len=51 +eol=16 +lasteol=1
+17-word-frames-k7 +k=7 +frames=20 +len=17 +eol=16 +lasteol=1
 CASES
