@@ -152,11 +152,28 @@ drop, and its scenario ``stalled_output`` counts the one-word frames that the
 coder takes while ``m_ready`` is held low, against the figure of the version
 built (``+stalled``).
 
-Three scenarios check the rates, with zero pixels and ``m_ready`` held high.
+Twelve scenarios check the rates, with zero pixels and ``m_ready`` held high.
 ``frame_stream`` offers 20 frames of one 16-word line at ``cfg_k`` of 3 back
 to back, and ``frame_stream_long`` 20 frames of 200 words with a line end
 every 16 words at ``cfg_k`` of 1. Each fails if ``s_ready`` is low in any cycle
-from the first transfer to the last. ``open_frame_hold`` offers an open frame
+from the first transfer to the last. Nine more streams are judged the same
+way, with a line end on every 16th word and on each frame's last word:
+
+================================ ============================== =======
+scenario                         frames                         cfg_k
+================================ ============================== =======
+``frame_stream_k4``              20 of 16 words                 4
+``frame_stream_long_k4`` to _k6  20 of 200 words                4 to 6
+``long_frame_k7``                1 of 1,500 words, a line end   7
+                                 every 64 words
+``frame_close_k0``               20 of 17 words                 0
+``frame_close_long_k2``, _k3     20 of 51 words                 2, 3
+``frame_close_k7``               20 of 17 words                 7
+================================ ============================== =======
+
+The first five have codes of 5 to 8 bits a pixel. In the last four, each
+frame closes with more than 32 of its bits waiting in the packer at
+``LANES=4``. ``open_frame_hold`` offers an open frame
 of 100 words at ``cfg_k`` of 7, of which no word may leave in the next 600
 cycles, and then closes it. All its words must then leave, and ``m_valid`` may
 not be low for two cycles in a row between its first word and its last.
