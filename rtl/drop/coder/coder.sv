@@ -263,7 +263,8 @@ module coder #(
   // remainder, padded to a word, stays at the top as the pending last word,
   // and the next frame's string is taken behind it in the same cycle, so that
   // the close costs the pipeline no cycle.
-  assign split = closing && emit && !emit_last && filled > FILL'(32) && filled <= FILL'(64);
+  assign split = closing && emit && !emit_last && filled > FILL'(32)
+                 && (FILL + 1)'(filled) <= (FILL + 1)'(64);
 
   assign filled_after = !emit ? filled : emit_last ? '0 : filled - FILL'(32);
   assign place        = split ? FILL'(32) : filled_after;
