@@ -83,11 +83,14 @@ if {[slack_figures] ne $before} {
 }
 
 # half-mode hold first, then both checks in func
+# Hold buffers before routing keep 15 ps of setup, because a port path lost
+# more than 11 ps of setup at SS between the estimates and extraction. Hold
+# that this leaves is repaired on the extracted parasitics (eco_hold.tcl).
 enter_half
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 -setup_margin 15
 leave_half
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 -setup_margin 15
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -24,10 +24,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 enter_half
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 -setup_margin 15
 leave_half
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 -setup_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_timing.rpt
