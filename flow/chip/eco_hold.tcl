@@ -31,9 +31,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 enter_half
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 leave_half
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 
