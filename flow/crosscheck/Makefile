@@ -29,7 +29,8 @@ PARTITION_FILES := $(filter-out tile coder dmux,$(PARTITIONS))
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(NLDM)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
-  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) $(NLDM)/fakeram7_256x32.lib
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) $(NLDM)/fakeram7_256x32.lib \
+  $(NLDM)/fakeram7_128x64.lib
 LIBS_slow := $(call libs,SS)
 LIBS_fast := $(call libs,FF)
 

@@ -35,8 +35,8 @@ libs_slow := $(call orfs_value,SLOW_LIB_FILES)
 libs_fast := $(call orfs_value,FAST_LIB_FILES)
 # the typical view, for signoff's typical corner only: the block's own flow
 # ran at slow and fast, so its typical Liberty is the kit's TT set with the
-# memory's one view
-libs_typical := $(call orfs_value,TC_NLDM_LIB_FILES) $(filter %/fakeram7_256x32.lib,$(libs_slow))
+# memories' one view
+libs_typical := $(call orfs_value,TC_NLDM_LIB_FILES) $(filter %/fakeram7_256x32.lib %/fakeram7_128x64.lib,$(libs_slow))
 
 # a netlist drop keeps the first version's abstract apart from the pins that
 # flow/drop/BLOCK/pins.tcl moves
