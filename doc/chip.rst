@@ -252,15 +252,15 @@ a frame. While a coder is in reset its dmux input is flushed and the two
 stages between them are emptied.
 
 A coder holds a frame from the transfer of its ``sof`` word into the coder
-until its last word is taken from the coder. It holds at most 17 frames at
+until its last word is taken from the coder. It holds at most 18 frames at
 once. Eight have their ``sof`` word at the input, in the boundary register or
 among the pending ``sof``/``eol`` flags, whose stall keeps the two together at
-8 or fewer. Three more sit in the residual, code and string stages, one is open
-in the packer, four are closed in the output buffer (its pending frame ends)
-and one is in the output register. The netlist drop's coder keeps 16 at the
-input and 8 closed in its output buffer, 29 in all. These are the figures that
-the coder's bench reaches with a stalled output (the coder manual's netlist
-drop table). The top counts held frames and frames still to cut in 5 bits,
+8 or fewer. Three more sit in the residual, code and string stages, two are in
+the packer (one open and one whose last word is pending), four are closed in
+the output buffer (its pending frame ends) and one is in the output register.
+The netlist drop's coder keeps 16 at the input and 8 closed in its output
+buffer, 30 in all. The coder's bench reaches 17 and 29 with a stalled output
+(the coder manual's netlist drop table). The top counts held frames and frames still to cut in 5 bits,
 which covers both versions.
 
 Reset-domain check
@@ -465,10 +465,10 @@ block change                                     sources
 dmux  pop stage before the frame buffers,        rtl/drop/dmux/dmux.sv
       16-word output queue, ``clk`` from 30% to
       95% of the bottom edge
-coder head queues of 7 words, 16 input           rtl/drop/coder/coder.sv,
-      events, 8 output frame ends, and four      rtl/drop/coder/coder_buffer.sv,
-      changes of structure for timing (the       rtl/drop/coder/coder_tags.sv,
-      coder manual, Netlist drop); a fanout      flow/drop/coder/constraint.sdc
+coder head queues of 7 and 8 words, 16 input     rtl/drop/coder/coder.sv,
+      events, 8 output frame ends, and three     rtl/drop/coder/coder_tags.sv,
+      changes of structure for timing (the       flow/drop/coder/constraint.sdc
+      coder manual, Netlist drop); a fanout
       limit of 32 in its constraints
 ===== ========================================== ==============================
 

@@ -4,9 +4,10 @@ Coder partition
 The coder turns a pixel stream into a bit stream of Rice codes. Each pixel is
 predicted by its left neighbour, the difference is mapped to an unsigned
 value, and that value is Rice coded with parameter ``cfg_k``. Codes are packed
-most significant bit first into 32-bit words, which leave on the word bus. One
-``fakeram7_256x32`` memory buffers input words and a second buffers output
-words, so that short stalls on either side do not reach the other.
+most significant bit first into 32-bit words, which leave on the word bus. A
+``fakeram7_256x32`` memory buffers input words and a ``fakeram7_128x64`` of
+the same area buffers output words, two to a row, so that short stalls on
+either side do not reach the other.
 
 Ports
 -----
@@ -83,40 +84,35 @@ residual          zigzag differences of one word
 code              one code per lane, aligned to the top of a 25-bit field
 string            the word's codes joined, lane 0 first, and their length
 packer            accumulator of ``32 + 25 x LANES`` bits
-output buffer     memory queue of coded words, a write stage register, a
-                  3-word head queue, and a queue of 4 pending frame ends
-                  kept by word number
+output buffer     memory queue of coded words two to a row, a stage of one
+                  forming word and one full pair, a 6-word head queue, and
+                  a queue of 4 pending frame ends kept by word number
 output register   ``m_valid``, ``m_data``, ``m_first``, ``m_last``
 ================= ==========================================================
 
-A word that finds its memory empty bypasses it into the head queue. Each
-memory has one port. While the input memory holds words, ``s_ready`` drops
-every other cycle to leave cycles for reads, and the input takes at most one
-word in two cycles.
+A word that finds its memory empty bypasses it into the head queue. The
+input memory has one port. While it holds words, ``s_ready`` drops every
+other cycle to leave cycles for reads, and the input takes at most one word
+in two cycles.
 
-The packer's words wait one cycle in a stage register and are written to the
-output memory from there. The staged word takes the port ahead of a read,
-except in the cycle after a write, which goes to a read if one is wanted; the
-packer holds off in that cycle only. While the output memory holds words of a
-closed frame and ``m_ready`` is high, the output therefore sends at least one
-word in two cycles. Words of a frame that is still open stay in the buffer
-and do not leave (see Frames).
+The packer's words gather in the output stage, and a full pair is written to
+the output memory as one row. A read brings a whole row into the head queue,
+so a word costs half a port cycle on its way in and half on its way out. A
+pair that must leave to make room for the next word is written ahead of a
+read. Such writes come at most every other cycle, which leaves the cycles
+between to the reads, so only the full flag (256 words stored) holds the
+packer off. While the buffer holds words of a closed frame and ``m_ready`` is
+high, the output sends a word every cycle. Words of a frame that is still
+open stay in the buffer (see Frames).
 
-Every word of a frame that does not fit in the head queue passes the output
-memory's port twice, once written and once read. With both sides ready, in a
-stream of frames whose codes take 16 bits or fewer for each pixel word (at
-``LANES=4``, flat pixels at ``cfg_k`` 3 or less), the output buffer never
-holds the packer off, and the input takes a pixel word every cycle as long as
-no frame closes with more than 32 of its bits waiting (below). Longer codes share the port
-between the packer's writes and the reads, and the input then slows with the
-packer. The packer takes a pixel word only if all its codes fit in the
-accumulator and sends at most one coded word a cycle, so codes of more than
-32 bits a pixel word stall the input. A frame that closes while more than 32
-of its bits wait in the accumulator sends two words before the next frame's
-first codes are taken, which stalls the pipeline for one cycle. Each such
-cycle leaves one more word in the input's head queue; once that queue is
-full, input words go to the input memory, and the input then takes one word
-in two cycles until the memory is empty again.
+The packer takes a pixel word only if all its codes fit in the accumulator,
+and it sends at most one coded word a cycle. A frame that closes with 33 to
+64 of its bits waiting sends a full word in the closing cycle and keeps the
+rest, padded with zeros, as its pending last word. That word leaves in the
+next cycle, and the next frame's first codes are taken behind it in the
+closing cycle. With both sides ready, the coder therefore takes a pixel word
+every cycle in any stream of frames whose codes take 32 bits or fewer for
+each pixel word, whatever the frame lengths. Longer codes stall the input.
 
 The input stalls as well when 6 flags are pending, because ``s_ready`` keeps
 room for two words beyond the boundary register. With short lines this, and
@@ -173,7 +169,7 @@ scenario                         frames                         cfg_k
 
 The first five have codes of 5 to 8 bits a pixel. In the last four, each
 frame closes with more than 32 of its bits waiting in the packer at
-``LANES=4``. ``open_frame_hold`` offers an open frame
+``LANES=4``, and at ``cfg_k`` of 7 at ``LANES=1`` too. ``open_frame_hold`` offers an open frame
 of 100 words at ``cfg_k`` of 7, of which no word may leave in the next 600
 cycles, and then closes it. All its words must then leave, and ``m_valid`` may
 not be low for two cycles in a row between its first word and its last.
@@ -186,9 +182,10 @@ Floorplan and constraints
 The core is sized by ORFS for 65% utilization of cells and memories together.
 It is square in the chip variant. In the reduced variant it is 1.6 times
 taller than wide, because a square core of that area would be lower than a
-42 um memory. The input memory is placed in the top left corner of the core,
-mirrored so that its pins (all on one edge, on M4) face the logic, and the
-output memory in the top right corner unmirrored. The logic and the hold
+42 um input memory. The input memory is placed in the top left corner of the
+core, mirrored so that its pins (all on one edge, on M4) face the logic, and
+the output memory (16.72 um wide, 21.6 um tall) in the top right corner
+unmirrored. The logic and the hold
 buffers at the memory pins fill the area between them.
 
 ============ ============================================================
@@ -210,28 +207,27 @@ boundary path.
 Netlist drop
 ------------
 
-The netlist drop (``rtl/drop/coder/coder.sv``, ``coder_buffer.sv`` and
-``coder_tags.sv``) keeps every port, the footprint, the power pins and every
-pin. It buffers deeper at three places, and the pipeline stages are
-unchanged. Four changes of structure, none of which changes what it sends,
-keep its deeper queues inside the clock period: its output head queue is a
-ring, written at a tail index and popped by moving a head index, so that
-``m_ready`` moves no queued word; its tag queues keep their head word in a
-register, so that the input's flag compare starts at a flop; the output
-buffer's ``read_wanted`` comes from a flop that holds its next state; and the
-packer shifts each string to the current fill in a field a word wider before
-the emit decision, which then only selects that field's upper or lower word
-span.
+The netlist drop (``rtl/drop/coder/coder.sv`` and ``coder_tags.sv``, with
+the first version's two buffers) keeps every port, the footprint, the power
+pins and every pin. It buffers deeper at three places, and the pipeline
+stages are unchanged. Three changes of structure, none of which changes what
+it sends, keep its deeper queues inside the clock period. Its output head
+queue is a ring, written at a tail index and popped by moving a head index,
+so that ``m_ready`` moves no queued word. Its tag queues keep their head word
+in a register, so that the input's flag compare starts at a flop. Its packer
+shifts each string to the current fill in a field a word wider before the
+emit decision, which then only selects among that field's word spans.
 
 ==================================================== ============= =============
 figure                                               first         drop
 ==================================================== ============= =============
-head queue of each memory, words                     3             7
+head queue of the input memory, words                3             7
+head queue of the output memory, words               6             8
 pending ``sof``/``eol`` flags at the input           8             16
 flags pending when the input stalls                  6             14
 pending frame ends at the output                     4             8
-frames of one pixel word that a stalled output       14 to 17 (17) 26 to 29 (29)
-takes, over the pixels and ``cfg_k`` tried,
+frames of one pixel word that a stalled output       15 to 17 (17) 27 to 29 (29)
+takes, ``stalled_output`` at seeds 1 to 12,
 ``LANES=4`` (``LANES=1``)
 ==================================================== ============= =============
 

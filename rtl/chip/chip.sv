@@ -277,8 +277,8 @@ module chip #(
     // transit to the dmux. The coder keeps running, so the core side counts
     // the frames that the coder holds, and after the reset clears the first
     // flag of that many frames as they leave it. The dmux drops their words
-    // as words outside a frame. A coder holds at most 17 frames and the
-    // netlist drop's coder 29, so 5 bits count them.
+    // as words outside a frame. A coder holds at most 18 frames and the
+    // netlist drop's coder 30, so 5 bits count them.
     logic [4:0] frames_held, frames_cut, frames_next;
     logic       frame_in, frame_out;
 
