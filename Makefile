@@ -21,7 +21,7 @@ full:
 # The second chip's stock runs were made on 3 threads; on 5 the detailed
 # router crashed twice at its end on the same inputs (runs/chip-second.md).
 full-first:
-	$(MAKE) full-chip ARR=first BASE=base11 RERUN=rerun11 TRUNK_NAME=trunk20
+	$(MAKE) full-chip ARR=first BASE=base12 RERUN=rerun12 TRUNK_NAME=trunk21
 
 # TRUNK_NAME, not TRUNK: a command-line variable reaches every sub-make and
 # would override flow/trunk's own TRUNK

@@ -1,0 +1,72 @@
+# Coder output memory of word pairs, and the first chip laid out again: base12, rerun12, trunk21
+
+After the last round the coder still halved its input in two kinds of
+frame stream, and the first chip's `trunk20` failed setup at SS on one
+endpoint and missed the hold WNS bar at func SS. This round mends both
+causes in the coder, changes the chip flow's hold repair, and lays out the
+first chip once more from committed files, on 2026-12-25, on the machine of
+the previous rounds (15 cores, 47 GB).
+
+## Coder input rate
+
+Two causes, both in the first version and the netlist drop:
+
+- Codes of more than 16 bits a pixel word. Every word of a held frame that
+  does not fit in the head queue is written to the output memory and read
+  back through its single port, two port cycles a word. Above half a coded
+  word per pixel word the port was short, the packer was held, and the input
+  head queue filled until input words went to the input memory, whose single
+  port then halved the input for as long as the source streamed.
+- A frame that closes with 33 to 64 bits waiting. The packer sent a full
+  word, then the last word, and took the next frame's codes a cycle late.
+  The lost cycle reached the input memory the same way.
+
+Mend (14820d9, 6350c06):
+
+- The output buffer (`rtl/coder/coder_pairs.sv`, used by both versions) keeps
+  two words a row in a `fakeram7_128x64`, which has the area of the
+  `fakeram7_256x32` it replaces. Words gather as a forming word and a full
+  pair, a pair is written as one row and a read brings a row into the head
+  queue, so a word costs one port cycle in all. A pair that must make room
+  for the next word is written ahead of a read; such writes come at most
+  every other cycle, so nothing holds the packer but the full flag. The
+  head queue is 6 words in the first version and an 8-word ring in the drop.
+- The packer sends the full word of a frame that closes with 33 to 64 bits
+  waiting and keeps the padded remainder as a pending last word, which
+  leaves in the next cycle; the next frame's string is taken in the closing
+  cycle. (6350c06 widens the bound's compare, which wrapped at `LANES=1`.)
+- `coder_buffer.sv` lost its staged mode, which only the output used; the
+  drop now uses the first version's file with a 7-word head queue.
+
+The coder bench's nine new scenarios (a5f25f0 and the commit before it,
+written from the issue's cases and the manual), before (5528ade) and after:
+
+| scenario | words | first L4 before | drop L4 before | first L1 before | drop L1 before | after, every build |
+|---|---|---|---|---|---|---|
+| `frame_stream_k4` | 320 | 598 | 578 | 320 | 320 | words = cycles |
+| `frame_stream_long_k4` | 4,000 | 7,758 | 7,738 | 4,000 | 4,000 | words = cycles |
+| `frame_stream_long_k5` | 4,000 | 7,774 | 7,762 | 4,000 | 4,000 | words = cycles |
+| `frame_stream_long_k6` | 4,000 | 7,780 | 7,770 | 4,000 | 4,000 | words = cycles |
+| `long_frame_k7` | 1,500 | 2,726 | 2,718 | 1,500 | 1,500 | words = cycles |
+| `frame_close_k0` | 340 | 637 | 565 | 340 | 340 | words = cycles |
+| `frame_close_long_k2` | 1,020 | 1,929 | 1,721 | 1,020 | 1,020 | words = cycles |
+| `frame_close_long_k3` | 1,020 | 1,929 | 1,721 | 1,020 | 1,020 | words = cycles |
+| `frame_close_k7` | 340 | 642 | 634 | 637 | 565 | words = cycles |
+
+Before the mend 20 of the 36 new runs failed (every `LANES=4` run and
+`frame_close_k7` at `LANES=1`). After it `tb/coder/run.sh` passes 84 of 84
+(21 scenarios, both versions, both widths, seed 1). Seeds 2 to 4 fail only
+`stalled_output`, whose figure depends on the random pixels (below).
+
+The rate probe `tb/coder/rate/rate.sh` gives one word a cycle and `s_ready`
+never low in both versions for every listed stream, the 21 lines of 51 words
+at `cfg_k` 4 included (10,710 cycles for 10,710 words; 20,971 before). Short
+frames of 1, 2, 3 and 5 words at `cfg_k` 6 and 7 were also run with the probe
+in a scratch folder and took one word a cycle.
+
+The packer's pending last word lets a stalled output take one more frame.
+`stalled_output` at seeds 1 to 12 took 15 to 17 one-word frames (first,
+`LANES=4`), 27 to 29 (drop), and 17 and 29 at `LANES=1`; by structure a
+coder holds at most 18 frames and the drop's 30, inside the top's 5-bit
+counts. run.sh's figures for seed 1 are now 17 and 27, and the drop's signoff
+bench entry at seed 8 takes 29.
