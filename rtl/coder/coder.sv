@@ -261,15 +261,25 @@ module coder #(
   // remainder, padded to a word, stays at the top as the pending last word,
   // and the next frame's string is taken behind it in the same cycle, so that
   // the close costs the pipeline no cycle.
-  assign split = closing && emit && !emit_last && filled > FILL'(32)
-                 && (FILL + 1)'(filled) <= (FILL + 1)'(64);
+  logic within_two;
+
+  assign within_two = (FILL + 1)'(filled) <= (FILL + 1)'(64);
+  assign split      = closing && emit && !emit_last && filled > FILL'(32) && within_two;
 
   assign filled_after      = !emit ? filled : emit_last ? '0 : filled - FILL'(32);
   assign accumulator_after = !emit ? accumulator : emit_last ? '0 : accumulator << 32;
   assign place             = split ? FILL'(32) : filled_after;
 
-  assign take = string_valid && (!string_sof || !frame_open || (emit && emit_last) || split)
-                && (FILL + 1)'(place) + (FILL + 1)'(string_length) <= (FILL + 1)'(ACCUM);
+  // The fit checks start at flops, and the emit decision only selects one. A
+  // closing string is taken once the old frame's bits leave or fit a word,
+  // and then it always fits.
+  logic fits_now;
+  logic fits_after_word;
+
+  assign fits_now        = (FILL + 1)'(filled) + (FILL + 1)'(string_length) <= (FILL + 1)'(ACCUM);
+  assign fits_after_word = (FILL + 1)'(filled) + (FILL + 1)'(string_length) <= (FILL + 1)'(ACCUM + 32);
+
+  assign take = string_valid && (closing ? emit && within_two : emit ? fits_after_word : fits_now);
 
   always_ff @(posedge clk)
     if (!reset_n) begin

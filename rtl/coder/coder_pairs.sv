@@ -3,11 +3,9 @@
 // and read into the head queue whole, so a stream of one word a cycle in and
 // out needs one port cycle a word. A word that finds nothing queued behind the
 // head queue bypasses the memory. pop may be high only while the head queue
-// holds a word. With RING the head queue is a ring, so that pop moves only an
-// index.
+// holds a word. The head queue is a ring, so that pop moves only an index.
 module coder_pairs #(
-  parameter int QUEUE = 6,
-  parameter bit RING  = 1'b0
+  parameter int QUEUE = 6
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -92,50 +90,33 @@ module coder_pairs #(
   assign arrival_second = reading ? read_row[63:32] : pair_data[63:32];
   assign leave          = pop;
 
-  if (RING) begin : g_ring
-    logic [QI-1:0] head;
-    logic [QI-1:0] tail;
-    logic [QI-1:0] tail_next;
+  logic [QI-1:0] head;
+  logic [QI-1:0] tail;
+  logic [QI-1:0] tail_next;
 
-    assign tail_next = tail == QI'(QUEUE - 1) ? '0 : tail + QI'(1);
+  assign tail_next = tail == QI'(QUEUE - 1) ? '0 : tail + QI'(1);
 
-    always_ff @(posedge clk) begin
-      if (arrive)
-        queue[tail] <= arrival;
+  always_ff @(posedge clk) begin
+    if (arrive)
+      queue[tail] <= arrival;
+    if (arrive_pair)
+      queue[tail_next] <= arrival_second;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
       if (arrive_pair)
-        queue[tail_next] <= arrival_second;
+        tail <= tail_next == QI'(QUEUE - 1) ? '0 : tail_next + QI'(1);
+      else if (arrive)
+        tail <= tail_next;
+      if (leave)
+        head <= head == QI'(QUEUE - 1) ? '0 : head + QI'(1);
     end
 
-    always_ff @(posedge clk)
-      if (!rst_n) begin
-        head <= '0;
-        tail <= '0;
-      end else begin
-        if (arrive_pair)
-          tail <= tail_next == QI'(QUEUE - 1) ? '0 : tail_next + QI'(1);
-        else if (arrive)
-          tail <= tail_next;
-        if (leave)
-          head <= head == QI'(QUEUE - 1) ? '0 : head + QI'(1);
-      end
-
-    assign out_data = queue[head];
-  end else begin : g_shift
-    logic [QW-1:0] slot;
-
-    assign slot = queued - QW'(leave);
-
-    always_ff @(posedge clk)
-      for (int i = 0; i < QUEUE; i++)
-        if (arrive && slot == QW'(i))
-          queue[i] <= arrival;
-        else if (arrive_pair && slot + QW'(1) == QW'(i))
-          queue[i] <= arrival_second;
-        else if (leave && i < QUEUE - 1)
-          queue[i] <= queue[(i + 1) % QUEUE];
-
-    assign out_data = queue[0];
-  end
+  assign out_data = queue[head];
 
   always_ff @(posedge clk)
     if (!rst_n) begin

@@ -528,12 +528,12 @@ module coder_tb;
     reset_request = 1'b0;
   endtask
 
+  string rates[$] = '{"frame_stream", "frame_stream_long", "frame_stream_k4",
+                      "frame_stream_long_k4", "frame_stream_long_k5", "frame_stream_long_k6",
+                      "long_frame_k7", "frame_close_k0", "frame_close_long_k2",
+                      "frame_close_long_k3", "frame_close_k7"};
   string scenarios[$] = '{"smooth", "every_k", "escapes", "stalls", "backlog", "short_frames",
-                          "reset_mid_frame", "stalled_output", "long_open_frame", "frame_stream",
-                          "frame_stream_long", "open_frame_hold", "frame_stream_k4",
-                          "frame_stream_long_k4", "frame_stream_long_k5", "frame_stream_long_k6",
-                          "long_frame_k7", "frame_close_k0", "frame_close_long_k2",
-                          "frame_close_long_k3", "frame_close_k7"};
+                          "reset_mid_frame", "stalled_output", "long_open_frame", "open_frame_hold"};
 
   initial begin
     string only;
@@ -541,9 +541,14 @@ module coder_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     model_reset();
+    // +test=rates runs the rate scenarios in one run
+    scenarios = {scenarios, rates};
     if ($value$plusargs("test=%s", only) && only != "all") begin
       scenarios.delete();
-      scenarios.push_back(only);
+      if (only == "rates")
+        scenarios = rates;
+      else
+        scenarios.push_back(only);
     end
     foreach (scenarios[i])
       run_scenario(scenarios[i]);
