@@ -9,8 +9,8 @@ export VERILOG_FILES = $(CODER_ROOT)/rtl/drop/coder/coder.sv \
 
 # floorplan: the first version's die and core, which its flow sized at 65% utilization
 export CORE_UTILIZATION =
-export DIE_AREA = 0 0 54.594 54.594
-export CORE_AREA = 1.026 1.08 53.568 53.46
+export DIE_AREA = 0 0 57.618 57.618
+export CORE_AREA = 1.026 1.08 56.592 56.43
 
 # placement: every pin where the first version's flow put it
 export PRE_IO_PLACEMENT_TCL = $(DROP_FLOW)/pins.tcl
