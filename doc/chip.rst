@@ -466,7 +466,7 @@ dmux  pop stage before the frame buffers,        rtl/drop/dmux/dmux.sv
       16-word output queue, ``clk`` from 30% to
       95% of the bottom edge
 coder head queues of 7 and 8 words, 16 input     rtl/drop/coder/coder.sv,
-      events, 8 output frame ends, and three     rtl/drop/coder/coder_tags.sv,
+      events, 8 output frame ends, and two       rtl/drop/coder/coder_tags.sv,
       changes of structure for timing (the       flow/drop/coder/constraint.sdc
       coder manual, Netlist drop); a fanout
       limit of 32 in its constraints

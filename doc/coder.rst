@@ -85,8 +85,9 @@ code              one code per lane, aligned to the top of a 25-bit field
 string            the word's codes joined, lane 0 first, and their length
 packer            accumulator of ``32 + 25 x LANES`` bits
 output buffer     memory queue of coded words two to a row, a stage of one
-                  forming word and one full pair, a 6-word head queue, and
-                  a queue of 4 pending frame ends kept by word number
+                  forming word and one full pair, a 6-word ring as head
+                  queue, and a queue of 4 pending frame ends kept by word
+                  number
 output register   ``m_valid``, ``m_data``, ``m_first``, ``m_last``
 ================= ==========================================================
 
@@ -101,7 +102,8 @@ so a word costs half a port cycle on its way in and half on its way out. A
 pair that must leave to make room for the next word is written ahead of a
 read. Such writes come at most every other cycle, which leaves the cycles
 between to the reads, so only the full flag (256 words stored) holds the
-packer off. While the buffer holds words of a closed frame and ``m_ready`` is
+packer off. The head queue is written at a tail index and popped by moving a
+head index, so that ``m_ready`` moves no queued word. While the buffer holds words of a closed frame and ``m_ready`` is
 high, the output sends a word every cycle. Words of a frame that is still
 open stay in the buffer (see Frames).
 
@@ -173,7 +175,8 @@ frame closes with more than 32 of its bits waiting in the packer at
 of 100 words at ``cfg_k`` of 7, of which no word may leave in the next 600
 cycles, and then closes it. All its words must then leave, and ``m_valid`` may
 not be low for two cycles in a row between its first word and its last.
-``run.sh +test=NAME`` runs one scenario, and ``VERSIONS`` and ``LANES_LIST``
+``run.sh +test=NAME`` runs one scenario and ``+test=rates`` the eleven rate
+scenarios, and ``VERSIONS`` and ``LANES_LIST``
 narrow the builds.
 
 Floorplan and constraints
@@ -210,13 +213,12 @@ Netlist drop
 The netlist drop (``rtl/drop/coder/coder.sv`` and ``coder_tags.sv``, with
 the first version's two buffers) keeps every port, the footprint, the power
 pins and every pin. It buffers deeper at three places, and the pipeline
-stages are unchanged. Three changes of structure, none of which changes what
-it sends, keep its deeper queues inside the clock period. Its output head
-queue is a ring, written at a tail index and popped by moving a head index,
-so that ``m_ready`` moves no queued word. Its tag queues keep their head word
-in a register, so that the input's flag compare starts at a flop. Its packer
-shifts each string to the current fill in a field a word wider before the
-emit decision, which then only selects among that field's word spans.
+stages are unchanged. Two changes of structure, none of which changes what
+it sends, keep its deeper queues inside the clock period. Its tag queues keep
+their head word in a register, so that the input's flag compare starts at a
+flop. Its packer shifts each string to the current fill in a field a word
+wider before the emit decision, which then only selects among that field's
+word spans.
 
 ==================================================== ============= =============
 figure                                               first         drop
