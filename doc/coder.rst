@@ -176,8 +176,7 @@ of 100 words at ``cfg_k`` of 7, of which no word may leave in the next 600
 cycles, and then closes it. All its words must then leave, and ``m_valid`` may
 not be low for two cycles in a row between its first word and its last.
 ``run.sh +test=NAME`` runs one scenario and ``+test=rates`` the eleven rate
-scenarios, and ``VERSIONS`` and ``LANES_LIST``
-narrow the builds.
+scenarios, and ``VERSIONS`` and ``LANES_LIST`` narrow the builds.
 
 Floorplan and constraints
 -------------------------

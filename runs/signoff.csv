@@ -206,18 +206,18 @@ coder-drop,setup_slack_ns,0.005822
 coder-drop,synth_cells,11320
 coder-drop,timed_endpoints,1492
 coder-drop,wire_length_um,42594.1
-coder-full,cell_area_um2,1133.41
-coder-full,core_area_um2,2752.15
-coder-full,die_area_um2,2980.5
+coder-full,cell_area_um2,1349.82
+coder-full,core_area_um2,3066.61
+coder-full,die_area_um2,3301.19
 coder-full,excepted_endpoints,0
 coder-full,exceptions,0
-coder-full,hold_slack_ns,0.017187
+coder-full,hold_slack_ns,0.017744
 coder-full,period_ns,0.75
-coder-full,power_mw,11.8231
-coder-full,setup_slack_ns,0.008209
-coder-full,synth_cells,8391
-coder-full,timed_endpoints,1082
-coder-full,wire_length_um,33241
+coder-full,power_mw,12.4052
+coder-full,setup_slack_ns,0.009736
+coder-full,synth_cells,9828
+coder-full,timed_endpoints,1281
+coder-full,wire_length_um,41920
 dmux-drop,cell_area_um2,1639.58
 dmux-drop,core_area_um2,2863.29
 dmux-drop,die_area_um2,3088.61
