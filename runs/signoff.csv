@@ -206,18 +206,18 @@ coder-drop,setup_slack_ns,0.005822
 coder-drop,synth_cells,11320
 coder-drop,timed_endpoints,1492
 coder-drop,wire_length_um,42594.1
-coder-full,cell_area_um2,1349.82
-coder-full,core_area_um2,3066.61
-coder-full,die_area_um2,3301.19
+coder-full,cell_area_um2,1347.26
+coder-full,core_area_um2,3075.58
+coder-full,die_area_um2,3319.83
 coder-full,excepted_endpoints,0
 coder-full,exceptions,0
-coder-full,hold_slack_ns,0.017744
+coder-full,hold_slack_ns,0.019877
 coder-full,period_ns,0.75
-coder-full,power_mw,12.4052
-coder-full,setup_slack_ns,0.009736
-coder-full,synth_cells,9828
-coder-full,timed_endpoints,1281
-coder-full,wire_length_um,41920
+coder-full,power_mw,12.3623
+coder-full,setup_slack_ns,0.000923
+coder-full,synth_cells,10128
+coder-full,timed_endpoints,1287
+coder-full,wire_length_um,43084.7
 dmux-drop,cell_area_um2,1639.58
 dmux-drop,core_area_um2,2863.29
 dmux-drop,die_area_um2,3088.61

@@ -104,8 +104,8 @@ is kept aside.
 
 | part | state | figures (run) |
 |---|---|---|
-| test chip RTL (new layout) | chip bench: 8 tests in both modes on every arrangement, `core_reset_cut` and `idle_chain` among them (0 of 24 passed each on the RTL before the reset mends), every run passed on every arrangement with seeds 1 and 2; coder bench 48 scenarios, `frame_stream` and `frame_stream_long` among them (both failed at `LANES=4` on the RTL before the rate mend: 583 and 7,718 cycles for 320 and 4,000 words); the top's reset-domain check 0 crossings on every design file; the dmux's idle-input mutants proved unchanged (`tests/mutants`) | runs/chip-first-rate.md, runs/chip-mutants.md, runs/chip-reset-mends.md, runs/rdc-check.md |
-| partitions (new layout) | coder hardened again at 750 ps, both corners, 65% utilization (die 54.594 um square), whole signoff PASS with 26 checks, setup +8.2 ps at SS, hold +17.2 ps at FF, static drop 0.22% against the partitions' share of 1%; tile and dmux as on the mended layout (PASS, 26 checks each, 0.30% and 0.99%), their views written again | coder 8,391 cells after synthesis, tile 25,815, dmux 8,079 (runs/chip-first-rate.md, runs/chip-first-mended.md) |
+| test chip RTL (new layout) | coder bench 21 scenarios at both widths and versions (84 runs), the nine new rate streams among them (at `LANES=4` every one failed on the RTL before the word-pair buffer, e.g. 598 cycles for 320 words at `cfg_k` 4 and 637 for 340 words in frames that close with 68 bits); rate probe one word a cycle in every listed stream, both versions; chip bench 8 tests in both modes on every arrangement, seeds 1 and 2, 192 runs passed; the top's reset-domain check 0 crossings on every design file; the dmux's idle-input mutants proved unchanged (`tests/mutants`) | runs/chip-first-pairs.md, runs/chip-first-rate.md, runs/chip-mutants.md, runs/rdc-check.md |
+| partitions (new layout) | coder hardened again at 750 ps with the word-pair output memory, both corners, 65% utilization (die 57.618 um square), whole signoff PASS with 26 checks, setup +0.9 ps and hold +19.9 ps; tile and dmux as on the mended layout (PASS, 26 checks each, 0.30% and 0.99% static drop), their views kept | coder 10,128 cells after synthesis, tile 25,815, dmux 8,079 (runs/chip-first-pairs.md, runs/chip-first-mended.md) |
 | partition views | abstract, Liberty per corner in a session of its own with clock-tree-path arcs, latency tables | runs/views.md |
 | first chip, `trunk20` (new layout, what `make full-first` builds) | 28 of 29 bars against `base11` with `rerun11` byte-identical: hold WNS at func SS missed (11.3 against 13.3 ps); skew 13.6 ps at most; trunk capacitance 233.8 fF, 33.0% below the stock tree's 349.0 fF; engine 68.9 s; setup WNS at func SS -11.2 ps on one endpoint (stock -29.1 ps on 51); cross-check against flat timing PASS (spread 1.79 ps at most against 2.25 ps); guide check failed (9 lines); whole signoff FAIL, 21 passed, failed slack alone (setup -11.2 ps at func SS and -11.7 ps at half SS, one endpoint, `u_stage_pins.m_data[27]`), clocks passed (port skew 20.7 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows; stock `base11` FAIL, 20 passed, failed slack (setup -29.1 ps at func SS, -375.3 ps at half SS, hold -24.0 ps at func FF) and clocks (port skew 57.1 ps against 37.5 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows | runs/chip-first-rate.md, doc/chip-first-trunk.png |
 | first chip, `trunk19` (mended layout) | 29 of 29 bars against `base10` with `rerun10` byte-identical; skew 12.5 ps at most; trunk capacitance 243.0 fF, 28.6% below the stock tree's 340.3 fF; engine 85.3 s; setup WNS at func SS -9.2 ps (stock -81.9 ps); cross-check against flat timing FAIL (spread 2.33 ps against 2.25 ps); guide check failed (11 lines); whole signoff FAIL, 20 passed, failed slack (setup -9.2 ps at SS) and mutants (24 of 30 caught), drc, routing, LVS, parasitics and exceptions open on their pending rows, clocks passed; stock `base10` FAIL on slack, clocks (port skew 51.5 ps) and mutants | runs/chip-first-mended.md |
@@ -133,7 +133,6 @@ run record named.
 |---|---|---|
 | first chip: setup at func SS | `trunk20` (new layout) meets the bar (-11.2 ps against the stock `base11`'s -29.1 ps) on one endpoint, so its whole signoff fails slack; `trunk19` (mended layout) -9.2 ps on 8 endpoints; on the previous layout `trunk18` missed the bar at +4.3 against +7.3 ps; best run `trunk12x-r1` (engine of f9aefdf) met 29 of 29 with positive slack; the logger's registered handshake took the `log_entry` endpoints off `out_ready` | the path left is `out_ready` to `u_stage_pins.m_data[27]` of the output stage, which must see `out_ready` in the same cycle: the input delay counts from the mean-arrival register, whose late arrival (529.1 ps) stands 63 ps after the capturing flop's early one, and hold repair for the port's zero minimum delay put two buffers (65 ps at SS) on it (runs/chip-first-rate.md, runs/chip-first-offset.md) |
 | first chip: hold WNS bar at func SS | `trunk20` (new layout) 11.3 ps against the stock `base11`'s 13.3 ps, the one bar of 29 missed; hold is positive at every corner | the trunk's worst is the input path `cfg_addr[2]` to `write_address[2]` of the configuration port, four hold buffers set by the post-route hold repair's margin at FF; the stock's worst is another path (`u_stage_end.skid_data[30]` of chain 1) (runs/chip-first-rate.md) |
-| coder input rate | one pixel word a cycle in a stream of frames only where each pixel word codes to 16 bits or fewer and no frame closes with more than 32 bits waiting: 20 frames of 51 zero words at `cfg_k` 3 take 1,930 cycles for 1,020 words (1,930 at 28ac02b as well), and ten frames of 21 lines of 51 words at `cfg_k` 4 take 20,971 cycles (19,270 at 28ac02b, 22,441 before the mend) | a frame that closes with more than 32 bits waiting stops the pipeline for a cycle, and once the input's head queue is full the input memory's single port halves the input until the source pauses; codes over 16 bits a word pass the output memory's port twice a word while the frame is held (runs/chip-first-rate.md, tb/coder/rate) |
 | guide checks | failed on `trunk20` (9 lines, eight nets off their guides and `ctr_net_3411` 11.4% short), `trunk19` (11 lines), `trunk18` (15 nets), `trunk15` (17), `eco1` (13), `trunk1` (13), `trunk4` (14 lines, the root net `clk_in` among them) and the reduced chip (9) | the router takes the other trunk layer of the same direction or short M3 pieces on some runs (`clk_in` on `trunk4` runs 57.0 of its 113 um rise on M5 in place of the guided M7); taking the track between VDD and VSS straps out of the engine's grid cut the misses to 9 but broke the register offset, so it was not merged (runs/engine-guides.md, runs/chip-second.md) |
 | second chip | `trunk4` misses setup WNS at FF in both modes (+118.8 against +126.3 ps; `trunk3` +111.0); measured register window -35.6 / +39.4 ps at func SS, over signoff's 30 ps; two engines' trunks missed it | the trunk's registers stand at the partitions' latency, and 44.7 / 36.1 ps later than the engine's model at SS / FF; the model lacked the pin access and via stacks of every clock net, which a measured change re-times to +24.1 / +16.4 ps there and about 2 ps on the first chip, not yet in main's engine because it changes every trunk and none of its builds was routed; the rest is coupling between the engine's own parent and child nets (runs/engine-register-model.md, runs/chip-second.md) |
 | netlist drop: eco's bars | `eco2` meets 25 of 29: setup WNS at FF in both modes (+147.3 against +149.0 ps) and hold WNS at func FF (+8.1 against +8.7) and func SS (+10.9 against +30.0); `eco1` met 28 with targets moved 34.5 / 23.1 ps; two target rules tried | eco now holds the ports on target, and the registers follow the model's offset of +15.2 / -22.0 ps at SS / FF, which is what the stock tree's registers (523.9 / 308.1 ps) beat on those paths; the model's register error is the open T2 (runs/drop.md, runs/engine-register-model.md) |
@@ -157,12 +156,12 @@ run record named.
 | repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engines | cause in OpenROAD not known (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session and checked by a round trip | OpenROAD's multi-mode scenes gave ideal launch clocks and later crashed (signal 6) |
 | static drop shares | the top's limit is 4% and each partition's 1% of the 5% that signoff allows; the partitions' whole signoffs on the mended layout passed at 0.30% (tile), 0.31% (coder) and 0.99% (dmux); the top's share is judged in the chip's whole signoff (the top measured 2.68% on `base10`) | the drops of the levels add, and signoff judges each level alone; the dmux stands 0.01 points under its share (runs/chip-first-mended.md, doc/chip.rst) |
-| coder bench `stalled_output` | counts 15 and 28 one-word frames at `LANES=4` with seed 1, against fixed figures; seeds 1 to 12 give 14 to 16 and 26 to 28 | the count depends on the random pixels (runs/chip-first-rate.md) |
+| coder bench `stalled_output` | counts 17 and 27 one-word frames at `LANES=4` with seed 1, against fixed figures; seeds 1 to 12 give 15 to 17 and 27 to 29 | the count depends on the random pixels (runs/chip-first-pairs.md) |
 | frames cut by a coder reset | covered only by the random `coder_reset` test of the chip bench, which keeps every frame at risk of the reset optional; no directed test | not written (runs/chip-reset-mends.md) |
 | reset crossings in simulation | the benches run in Verilator, two-state, so they show the protocol at a reset but no metastability; the reset-domain check reads the partitions as black boxes | structural check of the top only (runs/rdc-check.md) |
 | LVS | signoff's lvs compares the GDS with the database | the kit has no LVS deck; `make lvs` of the flow fails as installed |
 | held nets | `phase_en` and `rst_coder_sync_n` carry no parasitics in signoff | special wires, which the extractor skips |
-| cell counts | tile 25,815, coder 8,391, dmux 8,079 against estimates of 18,000, 12,000 and 10,000 | estimates; nothing was padded or cut |
+| cell counts | tile 25,815, coder 10,128, dmux 8,079 against estimates of 18,000, 12,000 and 10,000 | estimates; nothing was padded or cut |
 | refinement with nothing to change | `make refine` replays an empty change list through repair and routing | the target does not read the change list first |
 | `make -n` of `make full` | runs the lines of `full-trunk` that hold `$(MAKE)`, which write `final-run` | make runs a recipe line with `$(MAKE)` under -n |
 

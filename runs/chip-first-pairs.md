@@ -70,3 +70,58 @@ The packer's pending last word lets a stalled output take one more frame.
 coder holds at most 18 frames and the drop's 30, inside the top's 5-bit
 counts. run.sh's figures for seed 1 are now 17 and 27, and the drop's signoff
 bench entry at seed 8 takes 29.
+
+## Coder timing
+
+The first build of the word pairs kept a shifting head queue in the first
+version. Its reduced variant then missed 750 ps by 4.06 ps on `m_ready` to
+the queue (+23.2 ps on the RTL before), and the drop, still on the old die,
+missed by 14.7 ps on `m_ready` to its frame-end tags and by 2.9 ps on the
+fill to the input queue. The second build (4123435) makes the head queue a
+ring in both versions, so `m_ready` moves only an index, and
+`take` selects between two fit compares of flops instead of adding the
+string length to the placed fill. The drop's die follows the first
+version's, which the new buffer grew from 54.594 to 57.618 um.
+
+| build, ORFS final report at SS | worst setup | TNS |
+|---|---|---|
+| first version, full (whole signoff below) | +0.92 ps | 0 |
+| first version, reduced | +20.84 ps | 0 |
+| drop | +7.89 ps | 0 |
+
+The first version's worst path is the fill to the accumulator through the
+string shifter, whose amount is the fill after the emit decision; the drop
+shifts first and has 7 ps more.
+
+`coder-full` whole signoff (`make full-signoff-partitions
+SIGNOFF_RUNS=coder-full`): PASS, 26 checks, 10,128 cells after synthesis,
+setup +0.9 ps, hold +19.9 ps, 1,287 timed endpoints. Its mutants check
+passed with two survivors in the new buffer, both changing only when words
+reach the head queue: the occupancy's low bit stuck at 1 and the pair's
+direct move stuck off. No bench scenario measures the buffer's latency.
+
+## Chip flow: hold repair
+
+A re-timing of `trunk20`'s and `base11`'s saved layouts (one mode and corner
+a session, as the measurement does; scripts not committed) gave the causes:
+
+- Setup, `out_ready` to `u_stage_pins.m_data[27]`, -11.2 ps at func SS. The
+  capturing flop is 5 ps after the reference register in the late view; the
+  62.5 ps between the reference's late arrival and the flop's early one is
+  mostly the 5% derate on the 450 ps of trunk the two share, since the
+  timer gives no common-path credit between an input delay's reference pin
+  and the capturing clock. Of its two hold buffers (65.4 ps at SS),
+  `hold1600` came from the half-mode hold repair after placement and
+  `hold2478` from the repair at the global-route estimate, both at a 15 ps
+  hold margin. Hold on the path was +80.5 / +33.4 ps at SS / FF; without
+  `hold2478` about +52.6 / +19.5. `base11` had no buffer there.
+- Hold bar, `cfg_addr[2]` to `write_address[2]`, +11.3 ps at func SS against
+  `base11`'s +13.3 ps on another path. Its four buffers came from the repair
+  after placement; routing took it to 11.3 ps, and the post-route repair's
+  10 ps margin left it there.
+
+Changes (ec8a1c0, 30939b3), in the flow that the stock baseline and the
+trunk share: the hold repairs before routing keep 15 ps of setup
+(`-setup_margin 15`), and the hold repair on extracted parasitics uses the
+15 ps margin of the repairs before it. Neither was tried on a routed layout
+before this round's runs.
