@@ -194,18 +194,18 @@ chip-second-trunk4,setup_slack_ns,-0.008956
 chip-second-trunk4,synth_cells,8141
 chip-second-trunk4,timed_endpoints,5569
 chip-second-trunk4,wire_length_um,95095.2
-coder-drop,cell_area_um2,1493.71
-coder-drop,core_area_um2,2752.15
-coder-drop,die_area_um2,2980.5
+coder-drop,cell_area_um2,1646.71
+coder-drop,core_area_um2,3075.58
+coder-drop,die_area_um2,3319.83
 coder-drop,excepted_endpoints,0
 coder-drop,exceptions,0
-coder-drop,hold_slack_ns,0.020415
+coder-drop,hold_slack_ns,0.016204
 coder-drop,period_ns,0.75
-coder-drop,power_mw,13.2815
-coder-drop,setup_slack_ns,0.005822
-coder-drop,synth_cells,11320
-coder-drop,timed_endpoints,1492
-coder-drop,wire_length_um,42594.1
+coder-drop,power_mw,13.4583
+coder-drop,setup_slack_ns,0.007137
+coder-drop,synth_cells,12537
+coder-drop,timed_endpoints,1626
+coder-drop,wire_length_um,50714.9
 coder-full,cell_area_um2,1347.26
 coder-full,core_area_um2,3075.58
 coder-full,die_area_um2,3319.83

@@ -140,7 +140,7 @@ run record named.
 | netlist drop: eco's open review rows | D3 (measured terms) and D7 (registers follow the targets, offset check able to fail) are met by engine tests (runs/engine-eco-targets.md); D8 (a moved stage beside a register leaf) is open; the tree file does not list the nodes eco changed, so a refinement round after eco cannot be limited to them | in doc/design_review.rst with the test each needs |
 | netlist drop: the port move | the dmux's clock port moved 33.1 um along its 50.9 um edge; the last private stage is re-placed only because eco always moves a moved port's stage, since no place on that edge is beyond the stage's reach (271 um) | the plan asks for a move that forces the stage; that cannot be met on this footprint (runs/drop.md) |
 | netlist drop: early view | the dmux's early-view rise at SS is 8.8 to 11.0 ps over its table (9.9 ps at its port slew), under the 10 ps that the drop asks for; the late view rises 12.9 ps | the new pop stage and deeper queue move the late register arrivals more than the early ones (runs/drop.md) |
-| the drop and the second chip on the new RTL | the drop's coder, restructured in seven builds, meets 750 ps: setup +5.8 ps at SS, and every check of its whole signoff passes once its pending slack row, under which nothing fails any more, is removed (11,320 cells, 80.3% utilization at the first version's die); the dmux-drop signoff is OPEN on the static drop share (1.58% on VSS against 1%); the dropped chip (`base2`, `rerun2`, `eco3`, `trunk2` on the mended RTL) and the second chip (previous layout) were not laid out on the new RTL, so their rows give the earlier layouts' figures, and `trunk2`'s refinement round, the drop's cross-checks and whole signoffs were not run | time; the dmux's drop is not traced (runs/chip-first-rate.md, runs/drop-mended.md) |
+| the drop and the second chip on the new RTL | the drop's coder takes the same mends (word-pair output memory, pending last word, ring head queue) and meets 750 ps at the first version's new die: whole signoff PASS with 26 checks, setup +7.1 ps, hold +16.2 ps (12,537 cells); the dmux-drop signoff is OPEN on the static drop share (1.58% on VSS against 1%); the dropped chip (`base2`, `rerun2`, `eco3`, `trunk2` on the mended RTL, with the coder at 54.594 um) and the second chip (previous layout) were not laid out on the new RTL, so their rows give the earlier layouts' figures, and `trunk2`'s refinement round, the drop's cross-checks and whole signoffs were not run | time; the dmux's drop is not traced (runs/chip-first-pairs.md, runs/drop-mended.md) |
 | netlist drop: not run | a refinement round after eco (neither eco run measured skew over 0.9 B), the whole signoff of `trunk1` and `eco2`, and `make full-drop` with its checks from a clean checkout | time |
 | netlist drop: whole signoff | `eco1` FAIL on mutants alone (24 of 30 caught, 85% needed), drc, routing, LVS, parasitics and exceptions open on the first chip's items; `base1` FAIL on mutants and slack (the stock tree's half mode as on `base9`, and func SS setup -12.5 ps) | three survivors in rtl/dmux/dmux_input.sv that the first chip's run proved equivalent go untried, because the drop's netlist for that proof (40.38 MB) is over signoff's 40 MB limit (runs/drop.md) |
 | first chip: cross-check | `trunk20` (new layout) PASS, spread of port differences 1.79 ps at most (half FF late) against 2.25 ps, largest port difference -2.23 ps; flat timing shows hold -11.5 ps at func SS where signoff gives +11.3 ps; `trunk19` (mended layout) FAIL at 2.33 ps, before the views gave the clock pin its capacitance range | the flat hold figure is the input path `cfg_addr[2]` to `write_address[2]`: its input delay counts from the register nearest the mean arrival, which flat timing picks among the partitions' registers too (one in `u_tile0`, 22.8 ps earlier than the top register that signoff picks) (runs/chip-first-rate.md) |

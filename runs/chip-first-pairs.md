@@ -125,3 +125,10 @@ trunk share: the hold repairs before routing keep 15 ps of setup
 (`-setup_margin 15`), and the hold repair on extracted parasitics uses the
 15 ps margin of the repairs before it. Neither was tried on a routed layout
 before this round's runs.
+
+`coder-drop` whole signoff (`make full-signoff-partitions
+SIGNOFF_RUNS=coder-drop`, the drop's views written after it): PASS, 26
+checks, 12,537 cells after synthesis at the first version's die, setup
++7.1 ps, hold +16.2 ps. Its mutants check passed with the same two buffer
+survivors and two of the drop's own (a tag queue's bypass compare stuck at
+1, and the `m_valid` reset term stuck at 1).
