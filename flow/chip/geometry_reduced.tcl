@@ -82,26 +82,28 @@ proc clears_straps {py} {
   return [expr {$offset >= 0.672 + 0.5 && $offset + 0.288 <= 5.4 - 0.5}]
 }
 
-# partitions, centred in their slots; one in a row whose centred bottom edge
-# falls under a strap pair moves by the fewest rows of 0.27 um that clear it
-# and keep it inside its slot
+# partitions, centred in their slots; one whose centred bottom edge falls
+# under a strap pair moves by the fewest rows of 0.27 um that clear it and
+# keep it inside its slot
 set placements {}
 foreach {inst master column row orient} $slots {
   lassign [dict get $size $master] w h
   set px [expr {[dict get $left $column] + ([dict get $widths $column] - $w) / 2.0}]
   if {$row eq "mid"} {
     set py [snap [expr {($die_h - $h) / 2.0}] 0.27]
+    set low $edge
+    set high [expr {$die_h - $edge - $h}]
   } else {
     set py [snap [expr {$bottom($row) + ([dict get $heights $row] - $h) / 2.0}] 0.27]
     set low $bottom($row)
     set high [expr {$bottom($row) + [dict get $heights $row] - $h}]
-    for {set step 1} {![clears_straps $py] && $step <= 20} {incr step} {
-      foreach sign {-1 1} {
-        set moved [snap [expr {$py + $sign * $step * 0.27}] 0.27]
-        if {$moved >= $low - 1e-6 && $moved <= $high + 1e-6 && [clears_straps $moved]} {
-          set py $moved
-          break
-        }
+  }
+  for {set step 1} {![clears_straps $py] && $step <= 20} {incr step} {
+    foreach sign {-1 1} {
+      set moved [snap [expr {$py + $sign * $step * 0.27}] 0.27]
+      if {$moved >= $low - 1e-6 && $moved <= $high + 1e-6 && [clears_straps $moved]} {
+        set py $moved
+        break
       }
     }
   }
