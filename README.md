@@ -76,29 +76,28 @@ commits.
 The test chip's RTL was mended at 64b1039 and 0a3ebdf (runs/chip-reset-mends.md):
 a coder sends a frame only once it is closed, a core reset drops the frames
 that a coder holds, and neither reset pin reaches the other domain through
-logic. The coder's output buffer then stages its memory writes, so that a
-stream of frames of short codes is taken at one word a cycle again, and the
-netlist drop's coder was restructured, and meets 750 ps with its deeper queues;
-the top's statistics logger reads the output handshake through a register,
-the frame counts are 5 bits, the chip bench excuses only frames that a coder
-reset can lose, and the views give the clock pin its capacitance range
-(runs/chip-first-rate.md, runs/chip-mutants.md). Rows marked *new layout*
-come from that RTL and flow, laid out on 2026-12-25 with the build folder of
-the previous layout: the coder hardened again at a8e71c5 (the tile and the
-dmux, whose RTL and flows did not change, kept), every view written again,
-and the first chip's placement, `base11`, `rerun11` and `trunk20` at
-29168dc, whose first-chip RTL and flow are those of the landing commit, with
-their checks on the chip bench of 96fcb1a; the netlist drop's partitions at
-the commits that runs/chip-first-rate.md names. Rows marked *mended layout*
-come from the RTL of 0a3ebdf (runs/chip-first-mended.md, runs/drop-mended.md)
-and *previous layout* from the RTL of 28ac02b (partitions, views and the
-first chip at a37f912, the netlist drop and `trunk18` at 48335f3, the second
-chip's `base3`, `rerun3` and `trunk4`, the drop's `trunk1` and the checks of
-`trunk18` at 314fac3, the drop's `eco2` at be67827). The dropped chip and the
-second chip were not laid out on the new RTL. `make full` names the first
-chip's runs `base11`, `rerun11` and `trunk20`, the drop's `base2`, `rerun2`,
-`eco3` and `trunk2`, and the second chip's next runs `base4`, `rerun4` and
-`trunk5`.
+logic. The coder's output buffer now keeps two words a row in a 128x64
+memory, and a frame that closes with more than 32 bits waiting no longer
+stops the packer, so the coder takes a pixel word every cycle in any stream
+of frames whose codes fit one coded word a cycle; the hold repairs of the
+chip flow keep 15 ps of setup before routing and a 15 ps hold margin after
+it (runs/chip-first-pairs.md). Rows marked *new layout* come from that RTL
+and flow, laid out on 2026-12-25 and 26 with the build folder of the
+previous layout: the coder and the drop's coder hardened again at 4123435
+(the tile and the dmux, whose RTL and flows did not change, kept), the
+coder's views written again, and the first chip's placement, `base12`,
+`rerun12` and `trunk21` at 9e6386d; the commits after it change the reduced
+chip's geometry, the records and the documents. Rows marked *rate layout* come from the RTL and flow
+of the last round (runs/chip-first-rate.md: `base11`, `rerun11`, `trunk20`),
+*mended layout* from the RTL of 0a3ebdf (runs/chip-first-mended.md,
+runs/drop-mended.md) and *previous layout* from the RTL of 28ac02b
+(partitions, views and the first chip at a37f912, the netlist drop and
+`trunk18` at 48335f3, the second chip's `base3`, `rerun3` and `trunk4`, the
+drop's `trunk1` and the checks of `trunk18` at 314fac3, the drop's `eco2` at
+be67827). The dropped chip and the second chip were not laid out on the new
+RTL. `make full` names the first chip's runs `base12`, `rerun12` and
+`trunk21`, the drop's `base2`, `rerun2`, `eco3` and `trunk2`, and the second
+chip's next runs `base4`, `rerun4` and `trunk5`.
 No ECO or metal patch of an earlier layout stands outside the flow, so none
 is kept aside.
 
@@ -107,7 +106,7 @@ is kept aside.
 | test chip RTL (new layout) | coder bench 21 scenarios at both widths and versions (84 runs), the nine new rate streams among them (at `LANES=4` every one failed on the RTL before the word-pair buffer, e.g. 598 cycles for 320 words at `cfg_k` 4 and 637 for 340 words in frames that close with 68 bits); rate probe one word a cycle in every listed stream, both versions; chip bench 8 tests in both modes on every arrangement, seeds 1 and 2, 192 runs passed; the top's reset-domain check 0 crossings on every design file; the dmux's idle-input mutants proved unchanged (`tests/mutants`) | runs/chip-first-pairs.md, runs/chip-first-rate.md, runs/chip-mutants.md, runs/rdc-check.md |
 | partitions (new layout) | coder hardened again at 750 ps with the word-pair output memory, both corners, 65% utilization (die 57.618 um square), whole signoff PASS with 26 checks, setup +0.9 ps and hold +19.9 ps; tile and dmux as on the mended layout (PASS, 26 checks each, 0.30% and 0.99% static drop), their views kept | coder 10,128 cells after synthesis, tile 25,815, dmux 8,079 (runs/chip-first-pairs.md, runs/chip-first-mended.md) |
 | partition views | abstract, Liberty per corner in a session of its own with clock-tree-path arcs, latency tables | runs/views.md |
-| first chip, `trunk20` (new layout, what `make full-first` builds) | 28 of 29 bars against `base11` with `rerun11` byte-identical: hold WNS at func SS missed (11.3 against 13.3 ps); skew 13.6 ps at most; trunk capacitance 233.8 fF, 33.0% below the stock tree's 349.0 fF; engine 68.9 s; setup WNS at func SS -11.2 ps on one endpoint (stock -29.1 ps on 51); cross-check against flat timing PASS (spread 1.79 ps at most against 2.25 ps); guide check failed (9 lines); whole signoff FAIL, 21 passed, failed slack alone (setup -11.2 ps at func SS and -11.7 ps at half SS, one endpoint, `u_stage_pins.m_data[27]`), clocks passed (port skew 20.7 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows; stock `base11` FAIL, 20 passed, failed slack (setup -29.1 ps at func SS, -375.3 ps at half SS, hold -24.0 ps at func FF) and clocks (port skew 57.1 ps against 37.5 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows | runs/chip-first-rate.md, doc/chip-first-trunk.png |
+| first chip, `trunk20` (rate layout) | 28 of 29 bars against `base11` with `rerun11` byte-identical: hold WNS at func SS missed (11.3 against 13.3 ps); skew 13.6 ps at most; trunk capacitance 233.8 fF, 33.0% below the stock tree's 349.0 fF; engine 68.9 s; setup WNS at func SS -11.2 ps on one endpoint (stock -29.1 ps on 51); cross-check against flat timing PASS (spread 1.79 ps at most against 2.25 ps); guide check failed (9 lines); whole signoff FAIL, 21 passed, failed slack alone (setup -11.2 ps at func SS and -11.7 ps at half SS, one endpoint, `u_stage_pins.m_data[27]`), clocks passed (port skew 20.7 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows; stock `base11` FAIL, 20 passed, failed slack (setup -29.1 ps at func SS, -375.3 ps at half SS, hold -24.0 ps at func FF) and clocks (port skew 57.1 ps against 37.5 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows | runs/chip-first-rate.md, doc/chip-first-trunk.png |
 | first chip, `trunk19` (mended layout) | 29 of 29 bars against `base10` with `rerun10` byte-identical; skew 12.5 ps at most; trunk capacitance 243.0 fF, 28.6% below the stock tree's 340.3 fF; engine 85.3 s; setup WNS at func SS -9.2 ps (stock -81.9 ps); cross-check against flat timing FAIL (spread 2.33 ps against 2.25 ps); guide check failed (11 lines); whole signoff FAIL, 20 passed, failed slack (setup -9.2 ps at SS) and mutants (24 of 30 caught), drc, routing, LVS, parasitics and exceptions open on their pending rows, clocks passed; stock `base10` FAIL on slack, clocks (port skew 51.5 ps) and mutants | runs/chip-first-mended.md |
 | first chip, `trunk15` (previous layout, release 1.3's engine, rebuilt) | 27 of 29 bars against `base9` with `rerun9` byte-identical; skew 13.7 ps at most; trunk capacitance 249.3 fF, 28.1% below the stock tree's 346.9 fF; cross-check against flat timing PASS (spread 2.17 ps against 2.25 ps); guide check failed (17 nets); whole signoff OPEN with nothing failed | rebuild at a37f912, runs/release-1.3.md, |
 | first chip, `trunk18` (previous layout, main's engine) | 28 of 29 bars against `base9` / `rerun9`: setup WNS at func SS missed (+4.3 against +7.3 ps), hold WNS at FF met (+8.5 against +8.2 ps); skew 14.9 ps at most; trunk capacitance 266.7 fF, 23.1% below stock; engine 84 s; cross-check against flat timing PASS (spread 2.23 ps against 2.25 ps); whole signoff OPEN, 22 passed, nothing failed; guide check failed (15 nets) | runs/engine-main.md (main at 48335f3, checks at 314fac3) |
