@@ -217,3 +217,26 @@ post-placement repair would change the stock baseline as well; it was not
 tried. The e511b20 layout was not kept, so the change against it is
 inferred: the four setup bars are on a path that the logger change left as
 the only load of `out_ready` besides the output stage.
+
+## Clean-clone rehearsal at 9e6386d and 43e0224: five bars missed
+
+The word-pair coder grew the reduced coder, so the reduced die grew to
+186.192 x 154.980 um and the dmux, centred in its two-row slot, fell under an
+M6 strap pair; the first run of the rehearsal at 9e6386d stopped in
+placement. 43e0224 moves the dmux two rows up by the same rule as the other
+partitions, and the reduced stages were run again in the same clone.
+Trunk capacitance 192.4 fF, 20.9% below the stock tree's 243.3 fF; skew
+15.7 ps at most; 24 of 29 bars.
+
+| bar | trunk | stock |
+|---|---|---|
+| setup WNS func FF | 154.2 ps | 157.9 ps |
+| setup WNS half FF | 154.4 ps | 157.8 ps |
+| setup WNS func SS | -1.4 ps | 10.5 ps |
+| setup TNS func SS | -2.1 ps | 0.0 ps |
+| hold WNS half SS | 40.6 ps | 41.5 ps |
+
+The hold bars at func FF, which missed at dcea256, are met (15.2 against
+13.1 ps), since the post-route hold repair now works to 15 ps. The misses
+were not traced on this layout. The guide checks fail on six nets each
+(trunk and refinement round).
