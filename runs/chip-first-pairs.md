@@ -132,3 +132,53 @@ checks, 12,537 cells after synthesis at the first version's die, setup
 +7.1 ps, hold +16.2 ps. Its mutants check passed with the same two buffer
 survivors and two of the drop's own (a tag queue's bypass compare stuck at
 1, and the `m_valid` reset term stuck at 1).
+
+## First chip: base12, rerun12, trunk21
+
+The coder's views were written again (`make -C flow views-coder` and
+`views-typical-coder`, VARIANT=full), the tile's and dmux's kept, and the
+first chip placed and run by `make full-first` at 9e6386d. The coder's new
+die moved the partitions of the first arrangement; the placement met the
+strap rule without a move. The trunk run was started by hand beside the
+stock routes, once the placement and its bundle existed, with the command
+that `make full-trunk` gives (`make -C flow/trunk trunk ARR=first
+RUN=trunk21`), and the steps after it as in `full-trunk`. `base12` and
+`rerun12` are byte-identical (6_final.def and 5_3_fillcell.odb, md5
+2c020d1e and 7914cf9f), and every measured figure is equal.
+
+Engine: 70.9 s on one thread beside two routed runs and a CI rehearsal;
+common targets 296.6 ps at FF and 531.7 ps at SS. Measured skew 19.9 ps at
+most (func SS), under 0.9 B (20.25 ps), so no refinement round was run and
+`trunk21` is the final run.
+
+| bar (func unless noted) | `trunk21` | `base12` |
+|---|---|---|
+| skew SS / FF | 19.9 / 16.6 ps | 134.3 / 82.3 ps |
+| stages | 6 | 5 to 10 |
+| setup WNS SS | +5.3 ps | -14.0 ps |
+| setup TNS SS | 0.0 | -124.9 ps |
+| hold WNS SS | +24.9 ps | +16.9 ps |
+| setup WNS FF | +138.4 ps (missed) | +148.6 ps |
+| hold WNS FF | +7.8 ps | -29.7 ps |
+| hold WNS half FF / half SS | +7.8 / +24.9 ps | -73.1 / -53.1 ps |
+| trunk capacitance at SS | 257.1 fF | 335.7 fF (23.4% less) |
+| router DRC | 0 | 0 |
+
+28 of 29 bars are met. The `out_ready` setup endpoint at SS and the hold bar
+at func SS, which `trunk20` failed, are met: the path to
+`u_stage_pins.m_data` no longer appears among the setup endpoints below
++5 ps, and the hold repair's new margins leave the trunk's worst hold at SS
+at +24.9 ps.
+
+The bar missed is setup WNS at func FF, 138.4 against 148.6 ps (a re-timing
+of both saved layouts at func FF, one corner a session, with
+report_checks). Both worst paths are the same: the core reset synchronizer
+`core_sync[1]` through `stat_ready`, an output whose budget counts from the
+mean-arrival register. The data paths are equal (195.7 and 193.5 ps). The
+trunk clocks `core_sync[1]` 20.9 ps after its reference register (309.6
+against 288.7 ps), the stock tree 12.9 ps after its own (316.6 against
+303.7 ps), so the trunk's clock term is 8 ps worse. No attempt was made on
+this bar in this round.
+
+Guide check (`make -C flow/trunk check-trunk`): FAIL, 10 nets off their
+guides (`ctr_net_3473` and `ctr_net_3457` on M5 and M6 among them).
