@@ -106,6 +106,7 @@ is kept aside.
 | test chip RTL (new layout) | coder bench 21 scenarios at both widths and versions (84 runs), the nine new rate streams among them (at `LANES=4` every one failed on the RTL before the word-pair buffer, e.g. 598 cycles for 320 words at `cfg_k` 4 and 637 for 340 words in frames that close with 68 bits); rate probe one word a cycle in every listed stream, both versions; chip bench 8 tests in both modes on every arrangement, seeds 1 and 2, 192 runs passed; the top's reset-domain check 0 crossings on every design file; the dmux's idle-input mutants proved unchanged (`tests/mutants`) | runs/chip-first-pairs.md, runs/chip-first-rate.md, runs/chip-mutants.md, runs/rdc-check.md |
 | partitions (new layout) | coder hardened again at 750 ps with the word-pair output memory, both corners, 65% utilization (die 57.618 um square), whole signoff PASS with 26 checks, setup +0.9 ps and hold +19.9 ps; tile and dmux as on the mended layout (PASS, 26 checks each, 0.30% and 0.99% static drop), their views kept | coder 10,128 cells after synthesis, tile 25,815, dmux 8,079 (runs/chip-first-pairs.md, runs/chip-first-mended.md) |
 | partition views | abstract, Liberty per corner in a session of its own with clock-tree-path arcs, latency tables | runs/views.md |
+| first chip, `trunk21` (new layout, what `make full-first` builds) | 28 of 29 bars against `base12` with `rerun12` byte-identical: setup WNS at func FF missed (138.4 against 148.6 ps); setup WNS at func SS +5.3 ps (stock -14.0 ps), hold WNS at func SS +24.9 ps (stock +16.9 ps), at func FF +7.8 ps (stock -29.7 ps); skew 19.9 ps at most; trunk capacitance 257.1 fF, 23.4% below the stock tree's 335.7 fF; engine 70.9 s; router DRC 0; guide check failed (10 nets); CROSSCHECK; SIGNOFF | runs/chip-first-pairs.md, doc/chip-first-trunk.png |
 | first chip, `trunk20` (rate layout) | 28 of 29 bars against `base11` with `rerun11` byte-identical: hold WNS at func SS missed (11.3 against 13.3 ps); skew 13.6 ps at most; trunk capacitance 233.8 fF, 33.0% below the stock tree's 349.0 fF; engine 68.9 s; setup WNS at func SS -11.2 ps on one endpoint (stock -29.1 ps on 51); cross-check against flat timing PASS (spread 1.79 ps at most against 2.25 ps); guide check failed (9 lines); whole signoff FAIL, 21 passed, failed slack alone (setup -11.2 ps at func SS and -11.7 ps at half SS, one endpoint, `u_stage_pins.m_data[27]`), clocks passed (port skew 20.7 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows; stock `base11` FAIL, 20 passed, failed slack (setup -29.1 ps at func SS, -375.3 ps at half SS, hold -24.0 ps at func FF) and clocks (port skew 57.1 ps against 37.5 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows | runs/chip-first-rate.md, doc/chip-first-trunk.png |
 | first chip, `trunk19` (mended layout) | 29 of 29 bars against `base10` with `rerun10` byte-identical; skew 12.5 ps at most; trunk capacitance 243.0 fF, 28.6% below the stock tree's 340.3 fF; engine 85.3 s; setup WNS at func SS -9.2 ps (stock -81.9 ps); cross-check against flat timing FAIL (spread 2.33 ps against 2.25 ps); guide check failed (11 lines); whole signoff FAIL, 20 passed, failed slack (setup -9.2 ps at SS) and mutants (24 of 30 caught), drc, routing, LVS, parasitics and exceptions open on their pending rows, clocks passed; stock `base10` FAIL on slack, clocks (port skew 51.5 ps) and mutants | runs/chip-first-mended.md |
 | first chip, `trunk15` (previous layout, release 1.3's engine, rebuilt) | 27 of 29 bars against `base9` with `rerun9` byte-identical; skew 13.7 ps at most; trunk capacitance 249.3 fF, 28.1% below the stock tree's 346.9 fF; cross-check against flat timing PASS (spread 2.17 ps against 2.25 ps); guide check failed (17 nets); whole signoff OPEN with nothing failed | rebuild at a37f912, runs/release-1.3.md, |
@@ -118,7 +119,7 @@ is kept aside.
 | netlist drop, `trunk1` (previous layout, full build on the dropped chip) | 27 of 29 bars: hold WNS at func FF (+5.4 against +8.7 ps) and func SS (+25.9 against +30.0) missed; skew 18.5 ps at most; trunk capacitance 250.4 fF, 31.1% below stock; cross-check FAIL (spread 3.87 ps) | runs/drop.md |
 | second chip, `trunk4` (previous layout, main's engine) | stock `base3` and `rerun3` rebuilt byte-identical; 27 of 29 bars: setup WNS at FF missed in both modes (+118.8 against +126.3 ps; `trunk3` +111.0), setup at func SS -8.9 against the stock -26.7 ps; skew 12.7 ps at most; trunk capacitance 261.9 fF, 23.3% below the stock tree's 341.6 fF; cross-check against flat timing PASS (spread 2.12 ps); whole signoff OPEN, 23 passed, nothing failed (stock `base3` FAIL on slack and port skew); guide check failed (14 lines, `clk_in` among them) | runs/chip-second.md (main at 314fac3), doc/chip-second-trunk.png |
 | engine run time | build on one thread: first chip 85.3 s on the mended layout (`trunk19`, beside two signoffs and a CI rehearsal) and 84 s before, second chip 145 s with main's engine at 48335f3, on a machine loaded 11 to 15 on 15 cores (ten-minute limit met); the change that timed only the nets a trial moves took the second chip from 900 s to 192 s with the same outputs; refine 26 s, eco 58 s on the drop (`eco2`, 76 s alone in runs/engine-eco-targets.md); the second chip's build took 506.9 s inside `make full-trunk` beside two routed runs, two signoffs and a CI rehearsal | runs/engine-runtime.md, runs/engine-eco.md |
-| reduced chip (CI) | two tiles (both FN), two coders and the dmux on 183.6 x 146.9 um (RTL of the rate mend): stock baseline and rerun (byte-identical, routed on 3 threads), trunk, one refinement round, measurement, guide checks; 23 of 29 bars in the clean-clone rehearsal at dcea256 (the six misses traced, in the known issues), skew 10.6 ps at most, trunk capacitance 149.1 fF, 37.9% below the stock tree's 240.1 fF, guide checks failed; in the clean-clone rehearsal at ccf484c 17 suites passed and 3 failed as listed, in 2,469 s | runs/chip-reduced.md |
+| reduced chip (CI) | two tiles (both FN), two coders and the dmux on 186.2 x 155.0 um (word-pair RTL): stock baseline and rerun (byte-identical, routed on 3 threads), trunk, one refinement round, measurement, guide checks; 24 of 29 bars in the clean-clone rehearsal at 43e0224 (misses in the known issues), skew 15.7 ps at most, trunk capacitance 192.4 fF, 20.9% below the stock tree's 243.3 fF, guide checks failed; CITIME | runs/chip-reduced.md |
 | engine tests | 198 pass, 16 listed as known misses (`cargo test --release` at a46cc36) | `#[ignore]` reasons |
 | survival comparison | `make -C flow/trunk survival` on the mini top: a delta that keeps the unchanged branches passes, one that touches one fails | runs/survival-mini.md |
 | planted faults | F01, F02 and F03 caught in CI | runs/faults.md |
@@ -130,9 +131,8 @@ run record named.
 
 | item | state | reason (record) |
 |---|---|---|
-| first chip: setup at func SS | `trunk20` (new layout) meets the bar (-11.2 ps against the stock `base11`'s -29.1 ps) on one endpoint, so its whole signoff fails slack; `trunk19` (mended layout) -9.2 ps on 8 endpoints; on the previous layout `trunk18` missed the bar at +4.3 against +7.3 ps; best run `trunk12x-r1` (engine of f9aefdf) met 29 of 29 with positive slack; the logger's registered handshake took the `log_entry` endpoints off `out_ready` | the path left is `out_ready` to `u_stage_pins.m_data[27]` of the output stage, which must see `out_ready` in the same cycle: the input delay counts from the mean-arrival register, whose late arrival (529.1 ps) stands 63 ps after the capturing flop's early one, and hold repair for the port's zero minimum delay put two buffers (65 ps at SS) on it (runs/chip-first-rate.md, runs/chip-first-offset.md) |
-| first chip: hold WNS bar at func SS | `trunk20` (new layout) 11.3 ps against the stock `base11`'s 13.3 ps, the one bar of 29 missed; hold is positive at every corner | the trunk's worst is the input path `cfg_addr[2]` to `write_address[2]` of the configuration port, four hold buffers set by the post-route hold repair's margin at FF; the stock's worst is another path (`u_stage_end.skid_data[30]` of chain 1) (runs/chip-first-rate.md) |
-| guide checks | failed on `trunk20` (9 lines, eight nets off their guides and `ctr_net_3411` 11.4% short), `trunk19` (11 lines), `trunk18` (15 nets), `trunk15` (17), `eco1` (13), `trunk1` (13), `trunk4` (14 lines, the root net `clk_in` among them) and the reduced chip (9) | the router takes the other trunk layer of the same direction or short M3 pieces on some runs (`clk_in` on `trunk4` runs 57.0 of its 113 um rise on M5 in place of the guided M7); taking the track between VDD and VSS straps out of the engine's grid cut the misses to 9 but broke the register offset, so it was not merged (runs/engine-guides.md, runs/chip-second.md) |
+| first chip: setup WNS bar at func FF | `trunk21` (new layout) 138.4 ps against the stock `base12`'s 148.6 ps, the one bar of 29 missed; no attempt was made on it; `trunk20` (rate layout) met it and missed setup at func SS (-11.2 ps on `out_ready` to `u_stage_pins.m_data[27]`), which `trunk21` meets at +5.3 ps | both worst paths run from the core reset synchronizer `core_sync[1]` to the output `stat_ready`, whose budget counts from the mean-arrival register; the data paths are equal, and the trunk clocks `core_sync[1]` 20.9 ps after its reference register where the stock tree clocks it 12.9 ps after its own (runs/chip-first-pairs.md) |
+| guide checks | failed on `trunk21` (10 nets off their guides), `trunk20` (9 lines, eight nets off their guides and `ctr_net_3411` 11.4% short), `trunk19` (11 lines), `trunk18` (15 nets), `trunk15` (17), `eco1` (13), `trunk1` (13), `trunk4` (14 lines, the root net `clk_in` among them) and the reduced chip (six nets each on the trunk and its refinement round) | the router takes the other trunk layer of the same direction or short M3 pieces on some runs (`clk_in` on `trunk4` runs 57.0 of its 113 um rise on M5 in place of the guided M7); taking the track between VDD and VSS straps out of the engine's grid cut the misses to 9 but broke the register offset, so it was not merged (runs/engine-guides.md, runs/chip-second.md) |
 | second chip | `trunk4` misses setup WNS at FF in both modes (+118.8 against +126.3 ps; `trunk3` +111.0); measured register window -35.6 / +39.4 ps at func SS, over signoff's 30 ps; two engines' trunks missed it | the trunk's registers stand at the partitions' latency, and 44.7 / 36.1 ps later than the engine's model at SS / FF; the model lacked the pin access and via stacks of every clock net, which a measured change re-times to +24.1 / +16.4 ps there and about 2 ps on the first chip, not yet in main's engine because it changes every trunk and none of its builds was routed; the rest is coupling between the engine's own parent and child nets (runs/engine-register-model.md, runs/chip-second.md) |
 | netlist drop: eco's bars | `eco2` meets 25 of 29: setup WNS at FF in both modes (+147.3 against +149.0 ps) and hold WNS at func FF (+8.1 against +8.7) and func SS (+10.9 against +30.0); `eco1` met 28 with targets moved 34.5 / 23.1 ps; two target rules tried | eco now holds the ports on target, and the registers follow the model's offset of +15.2 / -22.0 ps at SS / FF, which is what the stock tree's registers (523.9 / 308.1 ps) beat on those paths; the model's register error is the open T2 (runs/drop.md, runs/engine-register-model.md) |
 | netlist drop: survival of `eco2` | FAIL: 4 of 1,882 unchanged nodes changed unjustified, all register-tree nodes that eco moved with the targets | the comparison recomputes ports only and cannot justify a register-tree change (design review D7 against the survival rule) (runs/drop.md) |
@@ -147,7 +147,7 @@ run record named.
 | whole signoff | `trunk20` (new layout) FAIL on slack alone (one endpoint at SS, above); stock `base11` FAIL on slack and clocks; `trunk19` (mended layout) FAIL on slack and mutants and `base10` on slack, clocks and mutants; on the previous layout `trunk18` and `trunk4` OPEN, nothing failed, with drc, routing, LVS, parasitics, exceptions or slack on their pending rows; `trunk15` as in release 1.3; stock `base9` fails slack in half mode and `base3` slack and port skew; the drop's rows are listed above | held nets carry no parasitics in signoff, the half.sdc path match and the partitions' L taps are `tool:` rows in signoff/pending; LVS from LEF views (runs/chip-first-rate.md, runs/engine-main.md, runs/chip-second.md) |
 | signoff's mutants | met on the new layout: 27 of 30 caught (90%, 85% needed) and control logic 18 of 20 in `base11`'s whole signoff; 24 of 30 on `base10` and `trunk19` (mended layout); the drop's sources 26 of 30 and 18 of 20 at ea64c7d (24 of 30 on `eco1`) | the three survivors of the main draw sit in the dmux's inputs 2 and 3, which the first chip ties idle; signoff leaves them untried, its model of the chip being over its 40 MB limit, and tests/mutants/run.sh proves each one changes nothing while the input is tied idle; the two control survivors (the statistics memory's write enable stuck at 1, a chip stage's `!out_free` stuck at 1) are not answered (runs/chip-mutants.md, runs/chip-first-rate.md) |
 | CI time | 2,469 s in the clean-clone rehearsal at ccf484c beside the first chip's signoffs and the drop coder's hardening, 3,902 s at dcea256 beside the first chip's stock routes, 2,652 s at e511b20, 2,004 s in CI at 28ac02b, 2,630 s at 314fac3, 2,222 s in a clean-clone rehearsal of the two-tile reduced chip at 245e4c5 and 3,325 s at f47091b on a machine shared with full-size routes and signoffs, against about twenty minutes | the stock tree's rules double the spacing on Pad too, which widens the detailed router's windows 2.25 times and doubles the stock routes; setting the rules above M7 back to the layers' own halved them with DRC at 0 and the trunk byte-identical, but it puts every full-size stock run out of date and needs the thread split between the chains changed, so it waits for the next release run (runs/ci-route.md); the post-route hold step routes the whole die again, and the partitions take 732 s from a clean clone (runs/ci-time.md) |
-| reduced chip bars | 23 of 29 in the clean-clone rehearsal at dcea256: setup WNS func FF 151.8 against 177.3 ps, half FF 151.9 against 176.8, func SS -5.9 against -2.8 and its TNS -42.5 against -2.8, hold WNS func FF 10.4 against 11.7 and half SS 25.0 against 40.4; 26 of 29 at e511b20 | the four setup bars are the input path `out_ready` to `u_stage_pins.m_data`: the stock run's setup repair split its 60-load net and the trunk run's did not (20.5 ps at FF), and the stock tree clocks its registers 14 ps after the mean register where the trunk clocks them 5 ps before (10.1 ps at SS); the hold bars end at the post-route hold repair's 10 ps margin, with less hold padding on the trunk and its BUFx4 leaf's clock slew; a setup margin in the shared repair, which changes the baseline too, was not tried (runs/chip-reduced.md) |
+| reduced chip bars | 24 of 29 in the clean-clone rehearsal at 43e0224: setup WNS func FF 154.2 against 157.9 ps and half FF 154.4 against 157.8, setup WNS func SS -1.4 against 10.5 and its TNS -2.1 against 0.0, hold WNS half SS 40.6 against 41.5; 23 of 29 at dcea256 | not traced on this layout; at dcea256 the setup bars were the input path `out_ready` to `u_stage_pins.m_data`, whose 60-load net the stock run's setup repair split and the trunk run's did not, with the stock tree clocking those registers after its mean register and the trunk before it; a setup margin in the shared post-placement repair, which changes the baseline too, was not tried (runs/chip-reduced.md) |
 | engine tests listed as known misses | 16, among them five proofs of unreachable ports that the engine's own model now reaches (their offsets are too small), eco on a tile with no reserve (R8), a rise smaller than the reserve on edges too short for a hairpin, the lone register cluster late at SS, the one-retry case (9.15 ps against 9.00 ps at best) | each `#[ignore]` gives its figure |
 | measured register window | -21.9 / +19.4 ps at func SS and -15.1 / +25.0 ps at func FF on `trunk15`, 2.5 ps over the 22.5 ps the engine builds; -35.6 / +39.4 ps on the second chip's `trunk4` | the model's mean error is the missing pin access (design review T2, runs/engine-register-model.md); its per-register spread comes from coupling on single register-tree nets and stays over the 7.5 ps allowance after that change |
 | partition views against flat timing | hold through partition outputs up to 4.6 ps optimistic at SS and 2.2 ps at FF | what write_timing_model's arcs leave out (runs/views.md) |
