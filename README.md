@@ -106,7 +106,7 @@ is kept aside.
 | test chip RTL (new layout) | coder bench 21 scenarios at both widths and versions (84 runs), the nine new rate streams among them (at `LANES=4` every one failed on the RTL before the word-pair buffer, e.g. 598 cycles for 320 words at `cfg_k` 4 and 637 for 340 words in frames that close with 68 bits); rate probe one word a cycle in every listed stream, both versions; chip bench 8 tests in both modes on every arrangement, seeds 1 and 2, 192 runs passed; the top's reset-domain check 0 crossings on every design file; the dmux's idle-input mutants proved unchanged (`tests/mutants`) | runs/chip-first-pairs.md, runs/chip-first-rate.md, runs/chip-mutants.md, runs/rdc-check.md |
 | partitions (new layout) | coder hardened again at 750 ps with the word-pair output memory, both corners, 65% utilization (die 57.618 um square), whole signoff PASS with 26 checks, setup +0.9 ps and hold +19.9 ps; tile and dmux as on the mended layout (PASS, 26 checks each, 0.30% and 0.99% static drop), their views kept | coder 10,128 cells after synthesis, tile 25,815, dmux 8,079 (runs/chip-first-pairs.md, runs/chip-first-mended.md) |
 | partition views | abstract, Liberty per corner in a session of its own with clock-tree-path arcs, latency tables | runs/views.md |
-| first chip, `trunk21` (new layout, what `make full-first` builds) | 28 of 29 bars against `base12` with `rerun12` byte-identical: setup WNS at func FF missed (138.4 against 148.6 ps); setup WNS at func SS +5.3 ps (stock -14.0 ps), hold WNS at func SS +24.9 ps (stock +16.9 ps), at func FF +7.8 ps (stock -29.7 ps); skew 19.9 ps at most; trunk capacitance 257.1 fF, 23.4% below the stock tree's 335.7 fF; engine 70.9 s; router DRC 0; guide check failed (10 nets); CROSSCHECK; SIGNOFF | runs/chip-first-pairs.md, doc/chip-first-trunk.png |
+| first chip, `trunk21` (new layout, what `make full-first` builds) | 28 of 29 bars against `base12` with `rerun12` byte-identical: setup WNS at func FF missed (138.4 against 148.6 ps); setup WNS at func SS +5.3 ps (stock -14.0 ps), hold WNS at func SS +24.9 ps (stock +16.9 ps), at func FF +7.8 ps (stock -29.7 ps); skew 19.9 ps at most; trunk capacitance 257.1 fF, 23.4% below the stock tree's 335.7 fF; engine 70.9 s; router DRC 0; guide check failed (10 nets); cross-check against flat timing PASS (spread 1.90 ps at most against 2.25 ps; flat setup +0.52 ps and hold +21.4 ps at func SS); SIGNOFF | runs/chip-first-pairs.md, doc/chip-first-trunk.png |
 | first chip, `trunk20` (rate layout) | 28 of 29 bars against `base11` with `rerun11` byte-identical: hold WNS at func SS missed (11.3 against 13.3 ps); skew 13.6 ps at most; trunk capacitance 233.8 fF, 33.0% below the stock tree's 349.0 fF; engine 68.9 s; setup WNS at func SS -11.2 ps on one endpoint (stock -29.1 ps on 51); cross-check against flat timing PASS (spread 1.79 ps at most against 2.25 ps); guide check failed (9 lines); whole signoff FAIL, 21 passed, failed slack alone (setup -11.2 ps at func SS and -11.7 ps at half SS, one endpoint, `u_stage_pins.m_data[27]`), clocks passed (port skew 20.7 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows; stock `base11` FAIL, 20 passed, failed slack (setup -29.1 ps at func SS, -375.3 ps at half SS, hold -24.0 ps at func FF) and clocks (port skew 57.1 ps against 37.5 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows | runs/chip-first-rate.md, doc/chip-first-trunk.png |
 | first chip, `trunk19` (mended layout) | 29 of 29 bars against `base10` with `rerun10` byte-identical; skew 12.5 ps at most; trunk capacitance 243.0 fF, 28.6% below the stock tree's 340.3 fF; engine 85.3 s; setup WNS at func SS -9.2 ps (stock -81.9 ps); cross-check against flat timing FAIL (spread 2.33 ps against 2.25 ps); guide check failed (11 lines); whole signoff FAIL, 20 passed, failed slack (setup -9.2 ps at SS) and mutants (24 of 30 caught), drc, routing, LVS, parasitics and exceptions open on their pending rows, clocks passed; stock `base10` FAIL on slack, clocks (port skew 51.5 ps) and mutants | runs/chip-first-mended.md |
 | first chip, `trunk15` (previous layout, release 1.3's engine, rebuilt) | 27 of 29 bars against `base9` with `rerun9` byte-identical; skew 13.7 ps at most; trunk capacitance 249.3 fF, 28.1% below the stock tree's 346.9 fF; cross-check against flat timing PASS (spread 2.17 ps against 2.25 ps); guide check failed (17 nets); whole signoff OPEN with nothing failed | rebuild at a37f912, runs/release-1.3.md, |
@@ -142,7 +142,7 @@ run record named.
 | the drop and the second chip on the new RTL | the drop's coder takes the same mends (word-pair output memory, pending last word, ring head queue) and meets 750 ps at the first version's new die: whole signoff PASS with 26 checks, setup +7.1 ps, hold +16.2 ps (12,537 cells); the dmux-drop signoff is OPEN on the static drop share (1.58% on VSS against 1%); the dropped chip (`base2`, `rerun2`, `eco3`, `trunk2` on the mended RTL, with the coder at 54.594 um) and the second chip (previous layout) were not laid out on the new RTL, so their rows give the earlier layouts' figures, and `trunk2`'s refinement round, the drop's cross-checks and whole signoffs were not run | time; the dmux's drop is not traced (runs/chip-first-pairs.md, runs/drop-mended.md) |
 | netlist drop: not run | a refinement round after eco (neither eco run measured skew over 0.9 B), the whole signoff of `trunk1` and `eco2`, and `make full-drop` with its checks from a clean checkout | time |
 | netlist drop: whole signoff | `eco1` FAIL on mutants alone (24 of 30 caught, 85% needed), drc, routing, LVS, parasitics and exceptions open on the first chip's items; `base1` FAIL on mutants and slack (the stock tree's half mode as on `base9`, and func SS setup -12.5 ps) | three survivors in rtl/dmux/dmux_input.sv that the first chip's run proved equivalent go untried, because the drop's netlist for that proof (40.38 MB) is over signoff's 40 MB limit (runs/drop.md) |
-| first chip: cross-check | `trunk20` (new layout) PASS, spread of port differences 1.79 ps at most (half FF late) against 2.25 ps, largest port difference -2.23 ps; flat timing shows hold -11.5 ps at func SS where signoff gives +11.3 ps; `trunk19` (mended layout) FAIL at 2.33 ps, before the views gave the clock pin its capacitance range | the flat hold figure is the input path `cfg_addr[2]` to `write_address[2]`: its input delay counts from the register nearest the mean arrival, which flat timing picks among the partitions' registers too (one in `u_tile0`, 22.8 ps earlier than the top register that signoff picks) (runs/chip-first-rate.md) |
+| first chip: cross-check | `trunk21` (new layout) PASS, spread of port differences 1.90 ps at most (func FF late) against 2.25 ps, largest port difference -2.22 ps; flat timing gives setup +0.52 ps and hold +21.4 ps at func SS where signoff gives +5.26 and +24.85 ps; `trunk20` (rate layout) PASS at 1.79 ps with flat hold -11.5 ps at func SS | the spread is under the tolerance; the flat figures differ where the input and output budgets count from the register nearest the mean arrival, which flat timing picks among the partitions' registers too (runs/chip-first-pairs.md, runs/chip-first-rate.md) |
 | netlist drop: cross-check | fails on `eco1` (spread 3.77 ps) and `trunk1` (3.87 ps) against 2.25 ps; flat skew inside the bound on both | the dmux's moved port lengthens its internal port net, whose slew the latency table (ideal ramp at the port) degrades 9.5 ps more than flat timing does, so the table puts `u_dmux` about 3.5 ps late at SS (runs/drop.md) |
 | whole signoff | `trunk20` (new layout) FAIL on slack alone (one endpoint at SS, above); stock `base11` FAIL on slack and clocks; `trunk19` (mended layout) FAIL on slack and mutants and `base10` on slack, clocks and mutants; on the previous layout `trunk18` and `trunk4` OPEN, nothing failed, with drc, routing, LVS, parasitics, exceptions or slack on their pending rows; `trunk15` as in release 1.3; stock `base9` fails slack in half mode and `base3` slack and port skew; the drop's rows are listed above | held nets carry no parasitics in signoff, the half.sdc path match and the partitions' L taps are `tool:` rows in signoff/pending; LVS from LEF views (runs/chip-first-rate.md, runs/engine-main.md, runs/chip-second.md) |
 | signoff's mutants | met on the new layout: 27 of 30 caught (90%, 85% needed) and control logic 18 of 20 in `base11`'s whole signoff; 24 of 30 on `base10` and `trunk19` (mended layout); the drop's sources 26 of 30 and 18 of 20 at ea64c7d (24 of 30 on `eco1`) | the three survivors of the main draw sit in the dmux's inputs 2 and 3, which the first chip ties idle; signoff leaves them untried, its model of the chip being over its 40 MB limit, and tests/mutants/run.sh proves each one changes nothing while the input is tied idle; the two control survivors (the statistics memory's write enable stuck at 1, a chip stage's `!out_free` stuck at 1) are not answered (runs/chip-mutants.md, runs/chip-first-rate.md) |

@@ -182,3 +182,11 @@ this bar in this round.
 
 Guide check (`make -C flow/trunk check-trunk`): FAIL, 10 nets off their
 guides (`ctr_net_3473` and `ctr_net_3457` on M5 and M6 among them).
+
+Cross-check against flat timing (`make -C flow/crosscheck ARR=first
+RUN=trunk21`): PASS, spread of port differences 1.07 to 1.90 ps over the
+eight mode, corner and view cases (tolerance 2.25 ps), largest port
+difference -2.22 ps (`u_tile1/clk`, func SS late). Flat timing gives setup
++0.52 ps and hold +21.4 ps at func SS, and setup +152.0 ps and hold +7.84 ps
+at func FF, where signoff with the views gives +5.26, +24.85, +138.44 and
++7.84 ps.
