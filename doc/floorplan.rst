@@ -92,15 +92,17 @@ The reduced chip exists to keep CI short, and its detailed routing time
 follows the die area, so its channels are 14 um wide, its edge bands 10 um
 and its row halo 4 um. The statistics memory leaves under 3 um on each side,
 less than the halo, so it still closes its channel. A channel between two
-partitions keeps 6 um of rows and an edge band 6 um. Its die is 183.4 um by
-146.3 um.
+partitions keeps 6 um of rows and an edge band 6 um. Its die is 186.2 um by
+155.0 um.
 
 The channel widths also set the height of each partition's bottom edge,
 where every partition has its clock and reset pins on M5. An edge that lies
 under a VDD and VSS pair of the M6 straps, or less than 0.5 um from one,
 leaves the pins without a legal access, and the first layout with 16 um
 channels ended its routing with three violations at ``u_coder0/clk`` for that
-reason. ``geometry_reduced.tcl`` stops on such an edge.
+reason. ``geometry_reduced.tcl`` moves a partition whose centred bottom edge
+lies there by the fewest 0.27 um rows that clear it inside its slot, and stops
+if none does.
 
 The reduced chip's core stops 0.54 um below the top edge of the die. With the
 core at the edge, the top rail and its via stacks at the M5 straps lay on the
