@@ -55,6 +55,20 @@ chip-first-base11,setup_slack_ns,-0.375329
 chip-first-base11,synth_cells,7791
 chip-first-base11,timed_endpoints,5001
 chip-first-base11,wire_length_um,79256.6
+chip-first-base12,cell_area_um2,1367.63
+chip-first-base12,core_area_um2,83153.6
+chip-first-base12,die_area_um2,83153.6
+chip-first-base12,excepted_endpoints,88
+chip-first-base12,exceptions,8
+chip-first-base12,hold_slack_ns,-0.073118
+chip-first-base12,max_delays_ns,0.75
+chip-first-base12,multicycles,3
+chip-first-base12,period_ns,0.75
+chip-first-base12,power_mw,109.221
+chip-first-base12,setup_slack_ns,-0.459877
+chip-first-base12,synth_cells,7791
+chip-first-base12,timed_endpoints,5001
+chip-first-base12,wire_length_um,79850.2
 chip-first-base9,cell_area_um2,1307.05
 chip-first-base9,core_area_um2,82429.3
 chip-first-base9,die_area_um2,82429.3
@@ -139,6 +153,20 @@ chip-first-trunk20,setup_slack_ns,-0.011681
 chip-first-trunk20,synth_cells,7791
 chip-first-trunk20,timed_endpoints,5001
 chip-first-trunk20,wire_length_um,78931.6
+chip-first-trunk21,cell_area_um2,1274.77
+chip-first-trunk21,core_area_um2,83153.6
+chip-first-trunk21,die_area_um2,83153.6
+chip-first-trunk21,excepted_endpoints,88
+chip-first-trunk21,exceptions,8
+chip-first-trunk21,hold_slack_ns,0.00784
+chip-first-trunk21,max_delays_ns,0.75
+chip-first-trunk21,multicycles,3
+chip-first-trunk21,period_ns,0.75
+chip-first-trunk21,power_mw,107.636
+chip-first-trunk21,setup_slack_ns,0.005242
+chip-first-trunk21,synth_cells,7791
+chip-first-trunk21,timed_endpoints,5001
+chip-first-trunk21,wire_length_um,79496.6
 chip-second-base3,cell_area_um2,1555.64
 chip-second-base3,core_area_um2,83250.2
 chip-second-base3,die_area_um2,83250.2

@@ -106,7 +106,7 @@ is kept aside.
 | test chip RTL (new layout) | coder bench 21 scenarios at both widths and versions (84 runs), the nine new rate streams among them (at `LANES=4` every one failed on the RTL before the word-pair buffer, e.g. 598 cycles for 320 words at `cfg_k` 4 and 637 for 340 words in frames that close with 68 bits); rate probe one word a cycle in every listed stream, both versions; chip bench 8 tests in both modes on every arrangement, seeds 1 and 2, 192 runs passed; the top's reset-domain check 0 crossings on every design file; the dmux's idle-input mutants proved unchanged (`tests/mutants`) | runs/chip-first-pairs.md, runs/chip-first-rate.md, runs/chip-mutants.md, runs/rdc-check.md |
 | partitions (new layout) | coder hardened again at 750 ps with the word-pair output memory, both corners, 65% utilization (die 57.618 um square), whole signoff PASS with 26 checks, setup +0.9 ps and hold +19.9 ps; tile and dmux as on the mended layout (PASS, 26 checks each, 0.30% and 0.99% static drop), their views kept | coder 10,128 cells after synthesis, tile 25,815, dmux 8,079 (runs/chip-first-pairs.md, runs/chip-first-mended.md) |
 | partition views | abstract, Liberty per corner in a session of its own with clock-tree-path arcs, latency tables | runs/views.md |
-| first chip, `trunk21` (new layout, what `make full-first` builds) | 28 of 29 bars against `base12` with `rerun12` byte-identical: setup WNS at func FF missed (138.4 against 148.6 ps); setup WNS at func SS +5.3 ps (stock -14.0 ps), hold WNS at func SS +24.9 ps (stock +16.9 ps), at func FF +7.8 ps (stock -29.7 ps); skew 19.9 ps at most; trunk capacitance 257.1 fF, 23.4% below the stock tree's 335.7 fF; engine 70.9 s; router DRC 0; guide check failed (10 nets); cross-check against flat timing PASS (spread 1.90 ps at most against 2.25 ps; flat setup +0.52 ps and hold +21.4 ps at func SS); SIGNOFF | runs/chip-first-pairs.md, doc/chip-first-trunk.png |
+| first chip, `trunk21` (new layout, what `make full-first` builds) | 28 of 29 bars against `base12` with `rerun12` byte-identical: setup WNS at func FF missed (138.4 against 148.6 ps); setup WNS at func SS +5.3 ps (stock -14.0 ps), hold WNS at func SS +24.9 ps (stock +16.9 ps), at func FF +7.8 ps (stock -29.7 ps); skew 19.9 ps at most; trunk capacitance 257.1 fF, 23.4% below the stock tree's 335.7 fF; engine 70.9 s; router DRC 0; guide check failed (10 nets); cross-check against flat timing PASS (spread 1.90 ps at most against 2.25 ps; flat setup +0.52 ps and hold +21.4 ps at func SS); whole signoff OPEN, 23 passed and nothing failed, with drc, LVS, parasitics and exceptions on their pending rows: slack passed (setup +5.2 ps, hold +7.8 ps), clocks passed (port skew 20.0 ps), mutants 26 of 30 and 18 of 20, static drop 2.67% (the routing check passed once the pending row of the first chip's Rect_Only markers, under which nothing failed any more, was removed); stock `base12` FAIL on slack (setup -14.0 ps at func SS, -459.9 ps at half SS, hold -29.7 ps at func FF) and clocks (port skew 58.3 ps against 37.5 ps) | runs/chip-first-pairs.md, doc/chip-first-trunk.png |
 | first chip, `trunk20` (rate layout) | 28 of 29 bars against `base11` with `rerun11` byte-identical: hold WNS at func SS missed (11.3 against 13.3 ps); skew 13.6 ps at most; trunk capacitance 233.8 fF, 33.0% below the stock tree's 349.0 fF; engine 68.9 s; setup WNS at func SS -11.2 ps on one endpoint (stock -29.1 ps on 51); cross-check against flat timing PASS (spread 1.79 ps at most against 2.25 ps); guide check failed (9 lines); whole signoff FAIL, 21 passed, failed slack alone (setup -11.2 ps at func SS and -11.7 ps at half SS, one endpoint, `u_stage_pins.m_data[27]`), clocks passed (port skew 20.7 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows; stock `base11` FAIL, 20 passed, failed slack (setup -29.1 ps at func SS, -375.3 ps at half SS, hold -24.0 ps at func FF) and clocks (port skew 57.1 ps against 37.5 ps), mutants 27 of 30 and 18 of 20, static drop 2.67%, drc, routing, LVS, parasitics and exceptions open on their pending rows | runs/chip-first-rate.md, doc/chip-first-trunk.png |
 | first chip, `trunk19` (mended layout) | 29 of 29 bars against `base10` with `rerun10` byte-identical; skew 12.5 ps at most; trunk capacitance 243.0 fF, 28.6% below the stock tree's 340.3 fF; engine 85.3 s; setup WNS at func SS -9.2 ps (stock -81.9 ps); cross-check against flat timing FAIL (spread 2.33 ps against 2.25 ps); guide check failed (11 lines); whole signoff FAIL, 20 passed, failed slack (setup -9.2 ps at SS) and mutants (24 of 30 caught), drc, routing, LVS, parasitics and exceptions open on their pending rows, clocks passed; stock `base10` FAIL on slack, clocks (port skew 51.5 ps) and mutants | runs/chip-first-mended.md |
 | first chip, `trunk15` (previous layout, release 1.3's engine, rebuilt) | 27 of 29 bars against `base9` with `rerun9` byte-identical; skew 13.7 ps at most; trunk capacitance 249.3 fF, 28.1% below the stock tree's 346.9 fF; cross-check against flat timing PASS (spread 2.17 ps against 2.25 ps); guide check failed (17 nets); whole signoff OPEN with nothing failed | rebuild at a37f912, runs/release-1.3.md, |
@@ -144,8 +144,8 @@ run record named.
 | netlist drop: whole signoff | `eco1` FAIL on mutants alone (24 of 30 caught, 85% needed), drc, routing, LVS, parasitics and exceptions open on the first chip's items; `base1` FAIL on mutants and slack (the stock tree's half mode as on `base9`, and func SS setup -12.5 ps) | three survivors in rtl/dmux/dmux_input.sv that the first chip's run proved equivalent go untried, because the drop's netlist for that proof (40.38 MB) is over signoff's 40 MB limit (runs/drop.md) |
 | first chip: cross-check | `trunk21` (new layout) PASS, spread of port differences 1.90 ps at most (func FF late) against 2.25 ps, largest port difference -2.22 ps; flat timing gives setup +0.52 ps and hold +21.4 ps at func SS where signoff gives +5.26 and +24.85 ps; `trunk20` (rate layout) PASS at 1.79 ps with flat hold -11.5 ps at func SS | the spread is under the tolerance; the flat figures differ where the input and output budgets count from the register nearest the mean arrival, which flat timing picks among the partitions' registers too (runs/chip-first-pairs.md, runs/chip-first-rate.md) |
 | netlist drop: cross-check | fails on `eco1` (spread 3.77 ps) and `trunk1` (3.87 ps) against 2.25 ps; flat skew inside the bound on both | the dmux's moved port lengthens its internal port net, whose slew the latency table (ideal ramp at the port) degrades 9.5 ps more than flat timing does, so the table puts `u_dmux` about 3.5 ps late at SS (runs/drop.md) |
-| whole signoff | `trunk20` (new layout) FAIL on slack alone (one endpoint at SS, above); stock `base11` FAIL on slack and clocks; `trunk19` (mended layout) FAIL on slack and mutants and `base10` on slack, clocks and mutants; on the previous layout `trunk18` and `trunk4` OPEN, nothing failed, with drc, routing, LVS, parasitics, exceptions or slack on their pending rows; `trunk15` as in release 1.3; stock `base9` fails slack in half mode and `base3` slack and port skew; the drop's rows are listed above | held nets carry no parasitics in signoff, the half.sdc path match and the partitions' L taps are `tool:` rows in signoff/pending; LVS from LEF views (runs/chip-first-rate.md, runs/engine-main.md, runs/chip-second.md) |
-| signoff's mutants | met on the new layout: 27 of 30 caught (90%, 85% needed) and control logic 18 of 20 in `base11`'s whole signoff; 24 of 30 on `base10` and `trunk19` (mended layout); the drop's sources 26 of 30 and 18 of 20 at ea64c7d (24 of 30 on `eco1`) | the three survivors of the main draw sit in the dmux's inputs 2 and 3, which the first chip ties idle; signoff leaves them untried, its model of the chip being over its 40 MB limit, and tests/mutants/run.sh proves each one changes nothing while the input is tied idle; the two control survivors (the statistics memory's write enable stuck at 1, a chip stage's `!out_free` stuck at 1) are not answered (runs/chip-mutants.md, runs/chip-first-rate.md) |
+| whole signoff | `trunk21` (new layout) OPEN, nothing failed, with drc, LVS, parasitics and exceptions on their pending rows, as `trunk18` on the previous layout; stock `base12` FAIL on slack and clocks; `trunk20` (rate layout) FAIL on slack alone and `base11` on slack and clocks; `trunk19` (mended layout) FAIL on slack and mutants; `trunk15` as in release 1.3; the drop's rows are listed above | held nets carry no parasitics in signoff, the half.sdc path match and the partitions' L taps are `tool:` rows in signoff/pending; LVS from LEF views (runs/chip-first-pairs.md, runs/chip-first-rate.md, runs/engine-main.md) |
+| signoff's mutants | met on the new layout: 26 of 30 caught (86.7%, 85% needed) and control logic 18 of 20 in the whole signoffs of `trunk21` and `base12`; 27 of 30 on the rate layout; the drop's sources 26 of 30 and 18 of 20 at ea64c7d (24 of 30 on `eco1`) | three survivors of the main draw sit in the dmux's inputs 2 and 3, which the first chip ties idle, and tests/mutants/run.sh proves each one changes nothing while the input is tied idle; the fourth (`read_wanted` stuck at 1 in the word-pair buffer's write decision) only delays a pair's write until the next word or its direct move, and no bench scenario measures that latency; the two control survivors (the statistics memory's write enable stuck at 1, a chip stage's `!out_free` stuck at 1) are not answered (runs/chip-mutants.md, runs/chip-first-pairs.md) |
 | CI time | 2,469 s in the clean-clone rehearsal at ccf484c beside the first chip's signoffs and the drop coder's hardening, 3,902 s at dcea256 beside the first chip's stock routes, 2,652 s at e511b20, 2,004 s in CI at 28ac02b, 2,630 s at 314fac3, 2,222 s in a clean-clone rehearsal of the two-tile reduced chip at 245e4c5 and 3,325 s at f47091b on a machine shared with full-size routes and signoffs, against about twenty minutes | the stock tree's rules double the spacing on Pad too, which widens the detailed router's windows 2.25 times and doubles the stock routes; setting the rules above M7 back to the layers' own halved them with DRC at 0 and the trunk byte-identical, but it puts every full-size stock run out of date and needs the thread split between the chains changed, so it waits for the next release run (runs/ci-route.md); the post-route hold step routes the whole die again, and the partitions take 732 s from a clean clone (runs/ci-time.md) |
 | reduced chip bars | 24 of 29 in the clean-clone rehearsal at 43e0224: setup WNS func FF 154.2 against 157.9 ps and half FF 154.4 against 157.8, setup WNS func SS -1.4 against 10.5 and its TNS -2.1 against 0.0, hold WNS half SS 40.6 against 41.5; 23 of 29 at dcea256 | not traced on this layout; at dcea256 the setup bars were the input path `out_ready` to `u_stage_pins.m_data`, whose 60-load net the stock run's setup repair split and the trunk run's did not, with the stock tree clocking those registers after its mean register and the trunk before it; a setup margin in the shared post-placement repair, which changes the baseline too, was not tried (runs/chip-reduced.md) |
 | engine tests listed as known misses | 16, among them five proofs of unreachable ports that the engine's own model now reaches (their offsets are too small), eco on a tile with no reserve (R8), a rise smaller than the reserve on edges too short for a hairpin, the lone register cluster late at SS, the one-retry case (9.15 ps against 9.00 ps at best) | each `#[ignore]` gives its figure |
@@ -154,7 +154,7 @@ run record named.
 | detailed router crash | the router crashes at the end of detailed routing (signal 11 in `updateDbAccessPoints`) on some thread counts with the same inputs: the second chip's stock routes on 5 threads, and on the mended RTL the reduced chip's stock routes on 4 and 5; both are routed on 3, and the post-placement flow runs a crashed routing session again on one thread fewer | an OpenROAD fault that follows the thread count (runs/chip-second.md, runs/chip-reduced.md) |
 | repair after global routing | OpenROAD crashed (signal 11) three times in it on the reduced chip with two earlier engines | cause in OpenROAD not known (runs/engine-guides.md) |
 | half-mode repair | the half mode is laid over func in one session and checked by a round trip | OpenROAD's multi-mode scenes gave ideal launch clocks and later crashed (signal 6) |
-| static drop shares | the top's limit is 4% and each partition's 1% of the 5% that signoff allows; the partitions' whole signoffs on the mended layout passed at 0.30% (tile), 0.31% (coder) and 0.99% (dmux); the top's share is judged in the chip's whole signoff (the top measured 2.68% on `base10`) | the drops of the levels add, and signoff judges each level alone; the dmux stands 0.01 points under its share (runs/chip-first-mended.md, doc/chip.rst) |
+| static drop shares | the top's limit is 4% and each partition's 1% of the 5% that signoff allows; the partitions' whole signoffs passed at 0.30% (tile, mended layout), 0.30% (coder, new layout) and 0.99% (dmux, mended layout); the drop's coder at 0.35%; the top measured 2.67% on `trunk21` and `base12` | the drops of the levels add, and signoff judges each level alone; the dmux stands 0.01 points under its share (runs/chip-first-pairs.md, runs/chip-first-mended.md, doc/chip.rst) |
 | coder bench `stalled_output` | counts 17 and 27 one-word frames at `LANES=4` with seed 1, against fixed figures; seeds 1 to 12 give 15 to 17 and 27 to 29 | the count depends on the random pixels (runs/chip-first-pairs.md) |
 | frames cut by a coder reset | covered only by the random `coder_reset` test of the chip bench, which keeps every frame at risk of the reset optional; no directed test | not written (runs/chip-reset-mends.md) |
 | reset crossings in simulation | the benches run in Verilator, two-state, so they show the protocol at a reset but no metastability; the reset-domain check reads the partitions as black boxes | structural check of the top only (runs/rdc-check.md) |

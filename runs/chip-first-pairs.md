@@ -190,3 +190,27 @@ difference -2.22 ps (`u_tile1/clk`, func SS late). Flat timing gives setup
 +0.52 ps and hold +21.4 ps at func SS, and setup +152.0 ps and hold +7.84 ps
 at func FF, where signoff with the views gives +5.26, +24.85, +138.44 and
 +7.84 ps.
+
+## Whole signoff
+
+`make -C flow/chip signoff ARR=first RUN=trunk21 RECORD=1` and the same for
+`base12`, side by side:
+
+| check | `trunk21` | `base12` |
+|---|---|---|
+| slack | PASS, setup +5.2 ps, hold +7.8 ps | FAIL, setup -14.0 ps at func SS (24 endpoints, `out_ready` to `u_stage_pins.m_data[32]`), -459.9 ps at half SS, hold -29.7 ps at func FF |
+| clocks | PASS, port skew 20.0 ps | FAIL, port skew 58.3 ps against 37.5 ps |
+| mutants | 26 of 30, control 18 of 20 | 26 of 30, control 18 of 20 |
+| static drop | 2.67% | 2.68% |
+| routing | FAIL on the pending row alone | FAIL on the pending row alone |
+| drc, LVS, parasitics, exceptions | OPEN on their pending rows | OPEN on their pending rows |
+| verdict | FAIL, 22 passed | FAIL, 20 passed |
+
+The routing check failed only because nothing failed under the pending row
+of the three Rect_Only markers at `u_coder1`'s clock pin any more: the new
+coder die moved the coders' bottom edges off the M6 strap pair. The row was
+removed, and `signoff run signoff/chip.toml --only routing` then passed on
+both runs (4 of 4 items), so with the committed pending list `trunk21`'s
+whole signoff is OPEN with nothing failed, as `trunk18`'s was, and
+`base12`'s fails on slack and clocks. The drc row's marker positions were
+updated to the new layout (224.40 and 226.41, 128.60 um).
