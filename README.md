@@ -119,7 +119,7 @@ is kept aside.
 | netlist drop, `trunk1` (previous layout, full build on the dropped chip) | 27 of 29 bars: hold WNS at func FF (+5.4 against +8.7 ps) and func SS (+25.9 against +30.0) missed; skew 18.5 ps at most; trunk capacitance 250.4 fF, 31.1% below stock; cross-check FAIL (spread 3.87 ps) | runs/drop.md |
 | second chip, `trunk4` (previous layout, main's engine) | stock `base3` and `rerun3` rebuilt byte-identical; 27 of 29 bars: setup WNS at FF missed in both modes (+118.8 against +126.3 ps; `trunk3` +111.0), setup at func SS -8.9 against the stock -26.7 ps; skew 12.7 ps at most; trunk capacitance 261.9 fF, 23.3% below the stock tree's 341.6 fF; cross-check against flat timing PASS (spread 2.12 ps); whole signoff OPEN, 23 passed, nothing failed (stock `base3` FAIL on slack and port skew); guide check failed (14 lines, `clk_in` among them) | runs/chip-second.md (main at 314fac3), doc/chip-second-trunk.png |
 | engine run time | build on one thread: first chip 85.3 s on the mended layout (`trunk19`, beside two signoffs and a CI rehearsal) and 84 s before, second chip 145 s with main's engine at 48335f3, on a machine loaded 11 to 15 on 15 cores (ten-minute limit met); the change that timed only the nets a trial moves took the second chip from 900 s to 192 s with the same outputs; refine 26 s, eco 58 s on the drop (`eco2`, 76 s alone in runs/engine-eco-targets.md); the second chip's build took 506.9 s inside `make full-trunk` beside two routed runs, two signoffs and a CI rehearsal | runs/engine-runtime.md, runs/engine-eco.md |
-| reduced chip (CI) | two tiles (both FN), two coders and the dmux on 186.2 x 155.0 um (word-pair RTL): stock baseline and rerun (byte-identical, routed on 3 threads), trunk, one refinement round, measurement, guide checks; 24 of 29 bars in the clean-clone rehearsal at 43e0224 (misses in the known issues), skew 15.7 ps at most, trunk capacitance 192.4 fF, 20.9% below the stock tree's 243.3 fF, guide checks failed; CITIME | runs/chip-reduced.md |
+| reduced chip (CI) | two tiles (both FN), two coders and the dmux on 186.2 x 155.0 um (word-pair RTL): stock baseline and rerun (byte-identical, routed on 3 threads), trunk, one refinement round, measurement, guide checks; 24 of 29 bars in the clean-clone rehearsals at 43e0224 and f26e0e8 (misses in the known issues), skew 15.7 ps at most, trunk capacitance 192.4 fF, 20.9% below the stock tree's 243.3 fF, guide checks failed; in the clean-clone rehearsal at f26e0e8 17 suites passed and 3 failed as listed, in 3,237 s beside the first chip's two whole signoffs, with the same bars as at 43e0224 | runs/chip-reduced.md |
 | engine tests | 198 pass, 16 listed as known misses (`cargo test --release` at a46cc36) | `#[ignore]` reasons |
 | survival comparison | `make -C flow/trunk survival` on the mini top: a delta that keeps the unchanged branches passes, one that touches one fails | runs/survival-mini.md |
 | planted faults | F01, F02 and F03 caught in CI | runs/faults.md |
@@ -146,7 +146,7 @@ run record named.
 | netlist drop: cross-check | fails on `eco1` (spread 3.77 ps) and `trunk1` (3.87 ps) against 2.25 ps; flat skew inside the bound on both | the dmux's moved port lengthens its internal port net, whose slew the latency table (ideal ramp at the port) degrades 9.5 ps more than flat timing does, so the table puts `u_dmux` about 3.5 ps late at SS (runs/drop.md) |
 | whole signoff | `trunk21` (new layout) OPEN, nothing failed, with drc, LVS, parasitics and exceptions on their pending rows, as `trunk18` on the previous layout; stock `base12` FAIL on slack and clocks; `trunk20` (rate layout) FAIL on slack alone and `base11` on slack and clocks; `trunk19` (mended layout) FAIL on slack and mutants; `trunk15` as in release 1.3; the drop's rows are listed above | held nets carry no parasitics in signoff, the half.sdc path match and the partitions' L taps are `tool:` rows in signoff/pending; LVS from LEF views (runs/chip-first-pairs.md, runs/chip-first-rate.md, runs/engine-main.md) |
 | signoff's mutants | met on the new layout: 26 of 30 caught (86.7%, 85% needed) and control logic 18 of 20 in the whole signoffs of `trunk21` and `base12`; 27 of 30 on the rate layout; the drop's sources 26 of 30 and 18 of 20 at ea64c7d (24 of 30 on `eco1`) | three survivors of the main draw sit in the dmux's inputs 2 and 3, which the first chip ties idle, and tests/mutants/run.sh proves each one changes nothing while the input is tied idle; the fourth (`read_wanted` stuck at 1 in the word-pair buffer's write decision) only delays a pair's write until the next word or its direct move, and no bench scenario measures that latency; the two control survivors (the statistics memory's write enable stuck at 1, a chip stage's `!out_free` stuck at 1) are not answered (runs/chip-mutants.md, runs/chip-first-pairs.md) |
-| CI time | 2,469 s in the clean-clone rehearsal at ccf484c beside the first chip's signoffs and the drop coder's hardening, 3,902 s at dcea256 beside the first chip's stock routes, 2,652 s at e511b20, 2,004 s in CI at 28ac02b, 2,630 s at 314fac3, 2,222 s in a clean-clone rehearsal of the two-tile reduced chip at 245e4c5 and 3,325 s at f47091b on a machine shared with full-size routes and signoffs, against about twenty minutes | the stock tree's rules double the spacing on Pad too, which widens the detailed router's windows 2.25 times and doubles the stock routes; setting the rules above M7 back to the layers' own halved them with DRC at 0 and the trunk byte-identical, but it puts every full-size stock run out of date and needs the thread split between the chains changed, so it waits for the next release run (runs/ci-route.md); the post-route hold step routes the whole die again, and the partitions take 732 s from a clean clone (runs/ci-time.md) |
+| CI time | 3,237 s in the clean-clone rehearsal at f26e0e8 beside the first chip's two whole signoffs, 2,469 s at ccf484c beside the first chip's signoffs and the drop coder's hardening, 3,902 s at dcea256 beside the first chip's stock routes, 2,652 s at e511b20, 2,004 s in CI at 28ac02b, 2,630 s at 314fac3, 2,222 s in a clean-clone rehearsal of the two-tile reduced chip at 245e4c5 and 3,325 s at f47091b on a machine shared with full-size routes and signoffs, against about twenty minutes | the stock tree's rules double the spacing on Pad too, which widens the detailed router's windows 2.25 times and doubles the stock routes; setting the rules above M7 back to the layers' own halved them with DRC at 0 and the trunk byte-identical, but it puts every full-size stock run out of date and needs the thread split between the chains changed, so it waits for the next release run (runs/ci-route.md); the post-route hold step routes the whole die again, and the partitions take 732 s from a clean clone (runs/ci-time.md) |
 | reduced chip bars | 24 of 29 in the clean-clone rehearsal at 43e0224: setup WNS func FF 154.2 against 157.9 ps and half FF 154.4 against 157.8, setup WNS func SS -1.4 against 10.5 and its TNS -2.1 against 0.0, hold WNS half SS 40.6 against 41.5; 23 of 29 at dcea256 | not traced on this layout; at dcea256 the setup bars were the input path `out_ready` to `u_stage_pins.m_data`, whose 60-load net the stock run's setup repair split and the trunk run's did not, with the stock tree clocking those registers after its mean register and the trunk before it; a setup margin in the shared post-placement repair, which changes the baseline too, was not tried (runs/chip-reduced.md) |
 | engine tests listed as known misses | 16, among them five proofs of unreachable ports that the engine's own model now reaches (their offsets are too small), eco on a tile with no reserve (R8), a rise smaller than the reserve on edges too short for a hairpin, the lone register cluster late at SS, the one-retry case (9.15 ps against 9.00 ps at best) | each `#[ignore]` gives its figure |
 | measured register window | -21.9 / +19.4 ps at func SS and -15.1 / +25.0 ps at func FF on `trunk15`, 2.5 ps over the 22.5 ps the engine builds; -35.6 / +39.4 ps on the second chip's `trunk4` | the model's mean error is the missing pin access (design review T2, runs/engine-register-model.md); its per-register spread comes from coupling on single register-tree nets and stays over the 7.5 ps allowance after that change |

@@ -240,3 +240,7 @@ The hold bars at func FF, which missed at dcea256, are met (15.2 against
 13.1 ps), since the post-route hold repair now works to 15 ps. The misses
 were not traced on this layout. The guide checks fail on six nets each
 (trunk and refinement round).
+
+A second clean-clone rehearsal at f26e0e8 (`.ci/run` with an empty HOME)
+passed 17 suites with 3 known misses and nothing failed, in 3,237 s beside
+the first chip's two whole signoffs, and gave the same bars as 43e0224.
