@@ -126,7 +126,7 @@ trunk share: the hold repairs before routing keep 15 ps of setup
 15 ps margin of the repairs before it. Neither was tried on a routed layout
 before this round's runs.
 
-`coder-drop` whole signoff at c7e5708 (`make full-signoff-partitions
+`coder-drop` whole signoff of the build of c7e5708, run at 9e6386d (`make full-signoff-partitions
 SIGNOFF_RUNS=coder-drop`, the drop's views written after it): PASS, 26
 checks, 12,537 cells after synthesis at the first version's die, setup
 +7.1 ps, hold +16.2 ps. Its mutants check passed with the same two buffer
