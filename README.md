@@ -83,7 +83,7 @@ of frames whose codes fit one coded word a cycle; the hold repairs of the
 chip flow keep 15 ps of setup before routing and a 15 ps hold margin after
 it (runs/chip-first-pairs.md). Rows marked *new layout* come from that RTL
 and flow, laid out on 2026-12-25 and 26 with the build folder of the
-previous layout: the coder hardened again at 4123435 and the drop's coder at
+previous layout: the coder hardened again at 7ec4c48 and the drop's coder at
 c7e5708 (the tile and the dmux, whose RTL and flows did not change, kept),
 the coders' views written again, and the first chip's placement, `base12`,
 `rerun12` and `trunk21` at 9e6386d; the commits after it change the reduced

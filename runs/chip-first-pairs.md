@@ -77,7 +77,7 @@ The first build of the word pairs kept a shifting head queue in the first
 version. Its reduced variant then missed 750 ps by 4.06 ps on `m_ready` to
 the queue (+23.2 ps on the RTL before), and the drop, still on the old die,
 missed by 14.7 ps on `m_ready` to its frame-end tags and by 2.9 ps on the
-fill to the input queue. The second build (4123435) makes the head queue a
+fill to the input queue. The second build (7ec4c48) makes the head queue a
 ring in both versions, so `m_ready` moves only an index, and
 `take` selects between two fit compares of flops instead of adding the
 string length to the placed fill. The drop's die follows the first
@@ -126,7 +126,7 @@ trunk share: the hold repairs before routing keep 15 ps of setup
 15 ps margin of the repairs before it. Neither was tried on a routed layout
 before this round's runs.
 
-`coder-drop` whole signoff of the build of c7e5708, run at 9e6386d (`make full-signoff-partitions
+`coder-drop` whole signoff of the build of c7e5708, run at 7798b50 (`make full-signoff-partitions
 SIGNOFF_RUNS=coder-drop`, the drop's views written after it): PASS, 26
 checks, 12,537 cells after synthesis at the first version's die, setup
 +7.1 ps, hold +16.2 ps. Its mutants check passed with the same two buffer
