@@ -39,7 +39,7 @@ Mend (14820d9, 6350c06):
   drop now uses the first version's file with a 7-word head queue.
 
 The coder bench's nine new scenarios (a5f25f0 and the commit before it,
-written from the issue's cases and the manual), before (5528ade) and after:
+written from the manual's rate rule and the streams that broke it), before (5528ade) and after:
 
 | scenario | words | first L4 before | drop L4 before | first L1 before | drop L1 before | after, every build |
 |---|---|---|---|---|---|---|
